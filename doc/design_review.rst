@@ -1,0 +1,241 @@
+=========================
+hualpen-bfc Design Review
+=========================
+
+1 Method
+========
+
+The plan, the *Station Beamformer Architecture*, was examined before any
+design work by reviewers who had no part in it and who were given only the
+customer's requirements and the plan. Concrete cases were worked through it
+step by step (rates, buffer depths, clock crossings, resources and pins), its
+budgets were recomputed, and only faults that could be shown with a failing
+case were reported. Findings DR-1 to DR-11 come from that review. Findings
+DR-12 to DR-17 were found later, also by working concrete cases through the
+plan, and each of them held for the plan as written. The *hualpen-bfc
+Station Beamformer Specification* carries the fix of each finding or the
+reason for none, and no requirement was eased.
+
+The fixes of DR-12 to DR-17 change the plan. Such changes are due the same
+independent review, and no such review of them is recorded here.
+
+2 Findings
+==========
+
+The table below keeps each finding with its failing case, its severity, the
+fix or the reason for none, and the test or run that covers it. A serious
+finding gives wrong data, breaks coherence between boards or makes the
+design unbuildable, and a minor one costs margin or format. Test names marked
+"planned" are make targets whose tests have not landed, and a row without a
+landed test says "not yet covered".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 9 31 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Three beam buses each served a third of the engines with beam-major
+       runs. Engines 0 to 7 held beams 0 and 1 and part of beam 2, so they
+       needed all 32 elements in each 16-cycle period on one 32-bit bus,
+       twice its capacity. With nine beams no cut fits three such buses (64
+       deliveries needed, 48 available).
+     - serious
+     - Two beam buses, one per 16-element half, each streams its 16 elements
+       once per period past the 12 engines of the half. Runs of 10 or 11
+       pairs (12 with nine beams) stay within the half. The schedule
+       generator proves bus deliveries and tile port use as well as coverage.
+     - Not yet covered. Planned: ``make schedule-check``, enumeration for
+       eight and nine beams and a self-test that fails on a table with an
+       operand off its bus.
+   * - DR-2
+     - The I tap pairs were pre-added. For output b, taps k and 30 - k are
+       30 - 2k samples apart, 2 mod 4 for even k, so their mixer signs are
+       opposite. Pre-adding gave 0 dB image rejection and 0.29 DC leakage
+       against the limits of 67 dB and 0.001, and a bit-exact model built
+       the same way would still have matched the RTL.
+     - serious
+     - Pre-subtract the eight I pairs, pre-add the seven Q pairs, centre tap
+       alone. The generated coefficient package records the operand kind of
+       each product.
+     - Not yet covered. Planned: ``make model-test`` (``tests/model/``),
+       image and DC rejection of the folded model against an unfolded
+       floating-point mixer and filter.
+   * - DR-3
+     - The read phase was measured once and held, and a later armed PPS
+       moved the slot grid. Converters aligned at power-on arrived at 1, 1,
+       2 and 2 against the free-running counter. The armed PPS cleared the
+       counter at another phase mod 4, and the held read phase then read two
+       converters in their arrival cycle, giving sample n or n - 1 (90
+       degrees at the band centre) until the next power cycle. A missing
+       converter also moved the median by one.
+     - serious
+     - The read phase is a constant cycle of the PPS-cleared slot at the
+       centre of the arrival window. Arrivals only check the window.
+     - Not yet covered. Planned: ``make tb`` (``tests/top/``), converter
+       clock phase swept across the window, PPS armed at each of the four
+       slot phases, reset and realignment, with equal and unchanged
+       pin-to-beam delay checked.
+   * - DR-4
+     - PPS went through an untimed two-stage synchronizer. PPS changes only
+       near reference edges but was sampled at all ten array edges of a
+       reference period. A PPS launched 3 to 12 ns after the reference edge
+       crosses the sample at +10 ns, so two boards cleared their counters one
+       cycle apart and counted one pin sample as n and n + 1.
+     - serious
+     - PPS is registered in its I/O cell on the array clock, with a setup
+       and hold budget against one array edge. The budget allows a 6.5 ns
+       transition window (assumed figures), which a 3 to 12 ns PPS does not
+       meet, so the station timing source must be narrower. This stays open
+       until the board figures are known.
+     - Not yet covered. Planned: ``make tb``, PPS at both edges of its
+       budgeted window.
+   * - DR-5
+     - A converter clock 50 ppm off walks its arrival one array cycle per
+       0.2 ms while the bit clock, frame pattern and lanes stay perfect. The
+       read sat 1 to 2 cycles from the arrival, so a word was skipped or read
+       twice before the 75 MHz edge counter could resolve the error, and the
+       converter then ran one sample off.
+     - serious
+     - A converter whose arrival leaves the window is lost at once and
+       rejoins only when its arrival is back inside.
+     - Not yet covered. Planned: ``make tb``, one converter clock 50 ppm
+       off, with zeroing checked to start before any misindexed sample
+       reaches a beam or a snapshot.
+   * - DR-6
+     - A writer that stopped at a frozen window broke the ring's address rule.
+       A half-ring pre-trigger window read at the beam rate is released
+       0.336 s + L after the trigger, and the writer reaches it at 0.336 s.
+       With L = 50 ms the writer stopped at address A and resumed there
+       312,500 samples later, so later windows spanning A were labelled
+       50 ms wrong on one side.
+     - serious
+     - The record of beam sample b is always at b mod 4,194,304. A blocked
+       writer drops whole frozen blocks and counts them, and the readout
+       releases each block once it has been sent.
+     - Not yet covered. Planned: ``make model`` (Murphi, not built) and
+       ``make tb`` with readout held off by a dead link. The transient unit
+       is not built.
+   * - DR-7
+     - A covariance dump frame of 264 baselines was 4,318 B against the
+       largest frame of 4,158 B given to the back end.
+     - minor
+     - Three dump packets of 176 baselines, 2,926 B frames.
+     - Not yet covered. Planned: ``make tb``, frame-length assertion of the
+       packet checker.
+   * - DR-8
+     - Draining the dump bank in 6.4 us put 8.6 KB into a path that drains
+       800 B in that time, and no buffer held it.
+     - minor
+     - Dump reads are paced by port A's free transmit space, one staged
+       packet at a time.
+     - Not yet covered. Planned: ``make tb``, a dump during full beam
+       traffic with no frame dropped. Transient traffic is not built, so the
+       full case waits for it.
+   * - DR-9
+     - With nine beams port B carried five beams (508 Mb/s) and their
+       transient readout (508 Mb/s).
+     - minor
+     - The fifth beam's readout goes to port A, 917 Mb/s on port A and
+       916 Mb/s on port B.
+     - Not yet covered. Rate run of the nine-beam release (not built).
+   * - DR-10
+     - Nine beams shrink the 64 MB ring below 0.67 s, to 0.597 s at
+       112.5 MB/s.
+     - minor
+     - None possible on the board. Its 64 MB stands and the specification
+       records the arithmetic (sections 9.5 and 15).
+     - No test applies. Specification of the nine-beam release.
+   * - DR-11
+     - Lesser points. A swap at a count that is not a multiple of 512 mixed
+       banks in one packet. Six-period frames do not divide 6,250,000. The
+       SDRAM pins do not fit the bottom bank. An engine may need 900 to 950
+       LUTs rather than 800. A 0.1 s integration is 10^7 cycles, too long
+       for CI.
+     - minor
+     - Swaps fall on packet edges and other requests are refused and
+       counted. Nine-beam integrations are counted in frames. The SDRAM uses
+       21 pins in bank 4 and 36 in bank 3. The LUT excess costs margin only.
+       INT_LENGTH goes down to one snapshot.
+     - Not yet covered. Planned: ``make tb`` for the swap and short
+       integrations, ``make pnr`` for the pins and the LUT count.
+   * - DR-12
+     - The station count runs at 25 MSps, but ring addresses and swaps
+       treated it as a 6.25 MSps count. A ring at c mod 4,194,304 fills one
+       record in four and holds 0.168 s, and a swap at a count c that is a
+       multiple of 512 falls on a multiple of 128 in b, inside a packet.
+     - serious
+     - The ring and swaps use the beam sample number b = c / 4. Swaps are
+       given as b, a multiple of 512, and the ring address is
+       b mod 4,194,304.
+     - Not yet covered. Planned: ``make model-test`` for the count
+       relations and ``make tb`` for swaps on and off the grid.
+   * - DR-13
+     - An array reset on one board broke its count or packet grid against
+       the other boards. A restart that cleared the count lost it, and a
+       packet grid started at the restart PPS lands 64n mod 2,048 slots away
+       from another board's after n seconds, since 25,000,000 mod 2,048 =
+       64. Integrations started at the restart were misaligned in the same
+       way.
+     - serious
+     - pps_count is kept outside the array reset and advanced by 25,000,000
+       at every PPS. The restart loads c = pps_count at the next PPS edge.
+       Packets start at absolute multiples of 512 in b, and integrations at
+       f mod INT_LENGTH = 0, computed by a sequential divider at the
+       restart. The first integration after a restart is flagged partial.
+     - Not yet covered. Planned: ``make tb``, an array reset in mid-traffic
+       with the counts, packet edges and dumps after the restart compared
+       with the model.
+   * - DR-14
+     - After dropped writes a later trigger sent old transient data under
+       new counts. A block dropped while frozen keeps samples one ring pass
+       (0.671 s) older, and a later trigger that covers its address read
+       them and labelled them with the new count.
+     - serious
+     - A block-RAM table of 8,192 entries keeps a valid bit and an epoch tag
+       per 512-record block. The readout omits invalid or stale blocks and
+       counts them, clears a block's valid bit when it releases it, and an
+       array reset clears the table.
+     - Not yet covered. Planned: ``make model`` (Murphi, not built) and
+       ``make tb``. The transient unit is not built.
+   * - DR-15
+     - Transient packets need a converter mask and a weight bank, but the
+       ring stored only beam samples, so a block read out later could not
+       say which converters were zeroed or which bank formed it.
+     - serious
+     - The metadata table keeps the OR of the converter masks and the
+       weight bank of each block, and transient headers take both from it.
+     - Not yet covered. Planned: ``make tb``. The transient unit is not
+       built.
+   * - DR-16
+     - Data lanes cannot be eye-scanned or checked on antenna data, which
+       has no known pattern. Alignment by eye scan and lane check on live
+       data had no reference, so a converter could rejoin with a lane off
+       centre or slipped.
+     - serious
+     - A converter SPI sequencer selects the converter's test pattern,
+       scans and checks all eight lanes and the frame lane, and restores
+       normal data before the converter rejoins. The converter register
+       addresses are assumed. Between realignments only the frame lane and
+       the bit clock are watched, so a fault on one data lane goes
+       undetected until the next realignment (specification section 12.3).
+     - Not yet covered. Planned: ``make tb``, realignment with one lane
+       skewed and a wrong pattern word. The single-lane residue has no fix.
+   * - DR-17
+     - The SDRAM read-data crossing from the capture clock into the array
+       clock was missing from the crossing list and unchecked. nextpnr
+       checks each clock alone, so neither the setup nor the hold of that
+       transfer was checked, and a capture phase near 0 or 360 degrees fails
+       one of them without a report.
+     - serious
+     - The crossing is listed as a synchronous crossing between related
+       clocks, with setup and hold limits derived from the capture phase and
+       the clock skew (specification section 10.3). A project script checks
+       the routed delays against both.
+     - Not yet covered. ``make pnr`` runs ``flow/check_crossings.py``, which
+       checks the maximum delay only. The hold check and the SDRAM unit are
+       not built.

@@ -1,0 +1,695 @@
+=====================
+hualpen-bfc Interface
+=====================
+
+1 Design
+========
+
+The station beamformer connects to four octal converters over LVDS, to two
+gigabit PHYs over RGMII, to a 32-bit SDR SDRAM, and to the station timing
+and control system through a 10 MHz reference, PPS, a trigger input and an
+SPI slave. The station controller sets and reads the design through 32-bit
+registers reached over SPI. Beams, covariance dumps and, in a later release,
+transient records leave as UDP frames. The frame and packet formats are
+given in the *hualpen-bfc Station Beamformer Specification*, section 7, and
+are not repeated here.
+
+This document gives what is seen at the pins and registers, and the outcome
+wherever two requests can meet on one address or resource. Pins are those of
+``constraints/bfc_top.lpf``.
+
+2 Pins
+======
+
+2.1 Banks
+---------
+
+The pins use the banks below. Bank 8 is left to configuration. The package
+has 365 user pins, of which the design uses 180.
+
+====  ============  =====  ====  =========  ====================================================
+Bank  Side          VCCIO  Used  Available  Use
+====  ============  =====  ====  =========  ====================================================
+0     top           2.5 V  14    56         PHY A, RGMII and MDIO, RXC on a PCLK pin
+1     top           2.5 V  14    48         PHY B, RGMII and MDIO, RXC on a PCLK pin
+2     right, upper  2.5 V  40    48         converters 2 and 3, 20 LVDS pairs, DCO on PCLK pairs
+3     right, lower  3.3 V  36    64         SDRAM data and masks
+4     bottom        3.3 V  21    24         SDRAM address, bank, command and clock
+6     left, lower   3.3 V  15    64         reference, PPS, trigger, both SPI buses, PHY resets
+7     left, upper   2.5 V  40    48         converters 0 and 1, 20 LVDS pairs, DCO on PCLK pairs
+====  ============  =====  ====  =========  ====================================================
+
+2.2 Station, control and converter SPI pins
+-------------------------------------------
+
+The reference, timing, station SPI, converter SPI and PHY reset pins are in
+bank 6.
+
+===================  =====  ===  ====  =====  ========  ============================================
+Port                 Dir    Pin  Bank  VCCIO  Standard  Use
+===================  =====  ===  ====  =====  ========  ============================================
+``ref_clk_10m``      in     AD1  6     3.3 V  LVCMOS33  station reference, PLL input
+``pps_in``           in     AB1  6     3.3 V  LVCMOS33  PPS, I/O register on ``clk``
+``trigger_in``       in     AC1  6     3.3 V  LVCMOS33  transient trigger, no effect in this release
+``spi_sck``          in     P5   6     3.3 V  LVCMOS33  station SPI clock
+``spi_cs_n``         in     P4   6     3.3 V  LVCMOS33  station SPI chip select
+``spi_mosi``         in     R7   6     3.3 V  LVCMOS33  station SPI data in
+``spi_miso``         out    T7   6     3.3 V  LVCMOS33  station SPI data out
+``adc_spi_sclk``     out    R6   6     3.3 V  LVCMOS33  converter SPI clock
+``adc_spi_sdio``     inout  T6   6     3.3 V  LVCMOS33  converter SPI data, pull-up
+``adc_spi_cs_n[0]``  out    U6   6     3.3 V  LVCMOS33  converter 0 SPI select
+``adc_spi_cs_n[1]``  out    U7   6     3.3 V  LVCMOS33  converter 1 SPI select
+``adc_spi_cs_n[2]``  out    R4   6     3.3 V  LVCMOS33  converter 2 SPI select
+``adc_spi_cs_n[3]``  out    T5   6     3.3 V  LVCMOS33  converter 3 SPI select
+``phy_a_reset_n``    out    T4   6     3.3 V  LVCMOS33  PHY A reset
+``phy_b_reset_n``    out    U5   6     3.3 V  LVCMOS33  PHY B reset
+===================  =====  ===  ====  =====  ========  ============================================
+
+2.3 Converter pins
+------------------
+
+Each converter pin is an LVDS input with the on-chip 100 ohm differential
+termination enabled, in a 2.5 V bank. Only the P pin of each pair is placed
+in the constraints, and the N pin follows from the pair. Converter n drives
+elements 8n to 8n + 7 on ``adc_data[8n + l]``, lane l.
+
+================  =====  =====  ====  ====  ========================
+Port              P pin  N pin  Bank  Pair  Signal
+================  =====  =====  ====  ====  ========================
+``adc_dco[0]``    N6     N7     7     A/B   bit clock (PCLKT7_1)
+``adc_fco[0]``    N3     N4     7     A/B   frame clock (GR_PCLK7_1)
+``adc_data[0]``   K6     K7     7     A/B   element 0
+``adc_data[1]``   H6     H5     7     A/B   element 1
+``adc_data[2]``   L2     L3     7     A/B   element 2
+``adc_data[3]``   K2     J1     7     A/B   element 3
+``adc_data[4]``   H2     H3     7     A/B   element 4
+``adc_data[5]``   F2     E1     7     A/B   element 5
+``adc_data[6]``   F3     E3     7     A/B   element 6
+``adc_data[7]``   B1     C2     7     A/B   element 7
+``adc_dco[1]``    P6     P7     7     C/D   bit clock (PCLKT7_0)
+``adc_fco[1]``    L7     L6     7     C/D   frame clock (GR_PCLK7_0)
+``adc_data[8]``   K5     L4     7     C/D   element 8
+``adc_data[9]``   J7     J6     7     C/D   element 9
+``adc_data[10]``  J4     K4     7     C/D   element 10
+``adc_data[11]``  K1     L1     7     C/D   element 11
+``adc_data[12]``  J3     K3     7     C/D   element 12
+``adc_data[13]``  F1     H1     7     C/D   element 13
+``adc_data[14]``  C1     D1     7     C/D   element 14
+``adc_data[15]``  D3     D2     7     C/D   element 15
+``adc_dco[2]``    N27    N26    2     A/B   bit clock (PCLKT2_1)
+``adc_fco[2]``    N30    N29    2     A/B   frame clock (GR_PCLK2_1)
+``adc_data[16]``  K27    K26    2     A/B   element 16
+``adc_data[17]``  H27    H28    2     A/B   element 17
+``adc_data[18]``  L31    L30    2     A/B   element 18
+``adc_data[19]``  K31    J32    2     A/B   element 19
+``adc_data[20]``  H31    H30    2     A/B   element 20
+``adc_data[21]``  F31    E32    2     A/B   element 21
+``adc_data[22]``  F30    E30    2     A/B   element 22
+``adc_data[23]``  B32    C31    2     A/B   element 23
+``adc_dco[3]``    P27    P26    2     C/D   bit clock (PCLKT2_0)
+``adc_fco[3]``    L26    L27    2     C/D   frame clock (GR_PCLK2_0)
+``adc_data[24]``  K28    L29    2     C/D   element 24
+``adc_data[25]``  J26    J27    2     C/D   element 25
+``adc_data[26]``  J29    K29    2     C/D   element 26
+``adc_data[27]``  K32    L32    2     C/D   element 27
+``adc_data[28]``  J30    K30    2     C/D   element 28
+``adc_data[29]``  F32    H32    2     C/D   element 29
+``adc_data[30]``  C32    D32    2     C/D   element 30
+``adc_data[31]``  D30    D31    2     C/D   element 31
+================  =====  =====  ====  ====  ========================
+
+2.4 Ethernet pins
+-----------------
+
+PHY A is on bank 0 and PHY B on bank 1. Outputs use fast slew.
+
+================  =====  ===  ====  =====  ========  ================================
+Port              Dir    Pin  Bank  VCCIO  Standard  Note
+================  =====  ===  ====  =====  ========  ================================
+``eth_a_rxc``     in     C17  0     2.5 V  LVCMOS25  receive clock, PCLK pin
+``eth_a_rx_ctl``  in     D17  0     2.5 V  LVCMOS25
+``eth_a_rxd[0]``  in     A17  0     2.5 V  LVCMOS25
+``eth_a_rxd[1]``  in     B17  0     2.5 V  LVCMOS25
+``eth_a_rxd[2]``  in     B16  0     2.5 V  LVCMOS25
+``eth_a_rxd[3]``  in     A16  0     2.5 V  LVCMOS25
+``eth_a_txc``     out    D16  0     2.5 V  LVCMOS25  transmit clock from ``clk_tx90``
+``eth_a_tx_ctl``  out    C16  0     2.5 V  LVCMOS25
+``eth_a_txd[0]``  out    F16  0     2.5 V  LVCMOS25
+``eth_a_txd[1]``  out    E16  0     2.5 V  LVCMOS25
+``eth_a_txd[2]``  out    C15  0     2.5 V  LVCMOS25
+``eth_a_txd[3]``  out    A15  0     2.5 V  LVCMOS25
+``eth_a_mdc``     out    F15  0     2.5 V  LVCMOS25  held low
+``eth_a_mdio``    inout  D15  0     2.5 V  LVCMOS25  pull-up, not driven
+``eth_b_rxc``     in     E17  1     2.5 V  LVCMOS25  receive clock, PCLK pin
+``eth_b_rx_ctl``  in     F17  1     2.5 V  LVCMOS25
+``eth_b_rxd[0]``  in     A18  1     2.5 V  LVCMOS25
+``eth_b_rxd[1]``  in     C18  1     2.5 V  LVCMOS25
+``eth_b_rxd[2]``  in     D18  1     2.5 V  LVCMOS25
+``eth_b_rxd[3]``  in     F18  1     2.5 V  LVCMOS25
+``eth_b_txc``     out    A19  1     2.5 V  LVCMOS25  transmit clock from ``clk_tx90``
+``eth_b_tx_ctl``  out    B19  1     2.5 V  LVCMOS25
+``eth_b_txd[0]``  out    C19  1     2.5 V  LVCMOS25
+``eth_b_txd[1]``  out    D19  1     2.5 V  LVCMOS25
+``eth_b_txd[2]``  out    E19  1     2.5 V  LVCMOS25
+``eth_b_txd[3]``  out    F19  1     2.5 V  LVCMOS25
+``eth_b_mdc``     out    A20  1     2.5 V  LVCMOS25  held low
+``eth_b_mdio``    inout  C20  1     2.5 V  LVCMOS25  pull-up, not driven
+================  =====  ===  ====  =====  ========  ================================
+
+2.5 SDRAM pins
+--------------
+
+All SDRAM pins are LVCMOS33 with fast slew, in 3.3 V banks.
+
+===================  =====  ====  ================================================================
+Port                 Dir    Bank  Pins, most significant bit first
+===================  =====  ====  ================================================================
+``sdram_clk``        out    4     AH28
+``sdram_cke``        out    4     AH30
+``sdram_cs_n``       out    4     AG30
+``sdram_ras_n``      out    4     AK29
+``sdram_cas_n``      out    4     AK30
+``sdram_we_n``       out    4     AH32
+``sdram_ba[1:0]``    out    4     AJ28 AG29
+``sdram_a[12:0]``    out    4     AG28 AL32 AM31 AJ31 AK31 AL30 AM30 AJ32 AK32 AK28 AL28 AM29 AM28
+``sdram_dqm[3:0]``   out    3     AE32 AD30 AE27 Y29
+``sdram_dq[31:24]``  inout  3     AD32 AC32 AB32 AE31 AC31 AB31 AC30 AE30
+``sdram_dq[23:16]``  inout  3     Y32 W31 AD29 AC28 AB29 AB30 AE29 AE28
+``sdram_dq[15:8]``   inout  3     AD27 AD26 AC26 AB27 AB28 AC27 AB26 W29
+``sdram_dq[7:0]``    inout  3     W28 Y28 Y27 Y26 W32 V32 U32 T32
+===================  =====  ====  ================================================================
+
+2.6 Pin behaviour
+-----------------
+
+The pins behave as below in this release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Pins
+     - Behaviour
+   * - ``spi_miso``
+     - driven at all times, so one board is connected per MISO line. Its
+       value outside the four data bytes of a read is not defined.
+   * - ``trigger_in``
+     - no effect until the transient unit is built
+   * - ``eth_*_txc``
+     - 125 MHz from ``clk_tx90`` through an output DDR cell, running through
+       a transmit reset
+   * - ``eth_*_tx_ctl``, ``eth_*_txd``
+     - low between frames and during a transmit reset
+   * - ``eth_*_mdc``, ``eth_*_mdio``
+     - MDC held low and MDIO not driven. The PHYs run in their strapped
+       mode.
+   * - ``phy_a_reset_n``, ``phy_b_reset_n``
+     - low during the power-on reset, high afterwards
+   * - ``sdram_*``
+     - held idle through registered output cells: CKE low, CS_n high,
+       RAS_n, CAS_n and WE_n high (NOP), DQ not driven, DQM high
+   * - ``adc_spi_*``
+     - driven by the converter SPI sequencer at power-on and during
+       realignment, idle (chip selects high) otherwise
+
+3 SPI Frame
+===========
+
+The station SPI slave uses mode 0 (SCK idles low, data is taken on the
+rising edge and changed on the falling edge), MSB first, with SCK up to
+25 MHz. Each frame, from ``spi_cs_n`` falling to ``spi_cs_n`` rising, carries
+one access. The bits of a frame are as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Line
+     - Content
+   * - 1-8
+     - MOSI
+     - command, 0x80 write or 0x00 read. Any other value makes the frame do
+       nothing.
+   * - 9-24
+     - MOSI
+     - word address, 16 bits
+   * - 25-56
+     - MOSI
+     - write only, data bits 31 to 0
+   * - 25-32
+     - MISO
+     - read only, turnaround, value not defined
+   * - 33-64
+     - MISO
+     - read only, data bits 31 to 0
+
+The access takes place at the points below.
+
+- ``spi_cs_n`` falls at least half an SCK period before the first rising
+  edge and stays high for at least one SCK period between frames.
+- A read is performed when SCK falls after bit 24. Its side effects (a
+  LO read latching HI) happen then, even if the frame ends before the data
+  has been shifted out. The data is loaded for the falling edge after bit
+  32, which leaves the register bus 8 SCK periods (320 ns at 25 MHz).
+- A write is performed when SCK falls after bit 56. A frame that ends before
+  that has no effect. A performed write completes even when ``spi_cs_n``
+  rises at once.
+- Bits after bit 56 of a write or bit 64 of a read are ignored.
+- Accesses are performed in frame order, so a read in the frame after a
+  write to the same address returns the written value.
+
+A read of an unmapped or write-only address returns 0. A write to an
+unmapped or read-only address has no effect, except that a write to a
+"write clears" counter clears it whatever the data.
+
+4 Registers
+===========
+
+4.1 Conventions
+---------------
+
+Registers are 32-bit words at 16-bit word addresses. The register file runs
+on the array clock and is reset only by the power-on reset, so all registers
+can be read and written during any other reset. Reserved bits read 0 and
+ignore writes. The access types are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Access
+     - Meaning
+   * - RW
+     - read and write, reads return the last value written
+   * - RO
+     - read only
+   * - RO, WC
+     - read only, a write of any value clears the counter
+   * - WO
+     - write only, reads return 0
+
+Counters are 32 bits. A counter that a write clears stops at 0xFFFFFFFF. The
+counters DUMPS_SENT, FRAMES_SENT and RX_FRAMES cannot be cleared and wrap
+modulo 2^32. An event in the same cycle as a clearing write is counted after
+the clear, so the counter then reads 1.
+
+A 64-bit value is split into LO (bits 31:0) and HI (bits 63:32). For
+PPS_COUNT and SAMPLE_COUNT, reading LO latches HI, and a read of HI returns
+the value latched by the last LO read. CONV_DROP and CONV_REJOIN are not
+latched, and the host reads HI, LO and HI again, repeating when HI changed.
+
+4.2 Register map
+----------------
+
+The register map is as below. The addresses of per-converter and per-port
+registers are given for converter n = 0 to 3 and port p = 0 (A) or 1 (B).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 21 10 12 44
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x42464331
+     - "BFC1"
+   * - 0x001
+     - VERSION
+     - RO
+     - 0x00010000
+     - [31:16] major, [15:0] minor
+   * - 0x002
+     - CONTROL
+     - RW
+     - 0
+     - [0] array_reset, [7:4] capture_reset, [8] tx_reset, [9] rx_reset_a,
+       [10] rx_reset_b, [16] pps_arm
+   * - 0x003
+     - STATUS
+     - RO
+     - 
+     - [0] pll_lock, [1] running, [2] pps_armed, [7:4] converter_aligned,
+       [8] link_a, [9] link_b, [10] swap_pending, [11] active_bank
+   * - 0x004, 0x005
+     - TIME_LOAD_LO, HI
+     - RW
+     - 0
+     - count loaded at the armed PPS edge
+   * - 0x006, 0x007
+     - PPS_COUNT_LO, HI
+     - RO
+     - 0
+     - pps_count, c at the latest PPS edge
+   * - 0x008, 0x009
+     - SAMPLE_COUNT_LO, HI
+     - RO
+     - 0
+     - c of the latest converter sample read
+   * - 0x00A
+     - PPS_PERIOD
+     - RO
+     - 0
+     - array cycles between the last two PPS edges (100,000,000 nominal)
+   * - 0x010-0x016
+     - CLOCK_RATE[0-6]
+     - RO
+     - 0
+     - edges per 1 ms gate, in kHz. 0 to 3, converter geared clocks
+       (75,000). 4, ``eth_a_rxc``. 5, ``eth_b_rxc``. 6, ``clk_tx``
+       (125,000 each).
+   * - 0x020
+     - INT_LENGTH
+     - RW
+     - 125000
+     - [20:0] snapshots per integration, 1 to 1,250,000
+   * - 0x021, 0x022
+     - SWAP_AT_LO, HI
+     - RW
+     - 0
+     - beam sample number b of the next swap. Writing HI requests the swap.
+   * - 0x023
+     - BANK
+     - RO
+     - 0
+     - [0] active_bank, [1] swap_pending
+   * - 0x024
+     - WEIGHT_REFUSED
+     - RO, WC
+     - 0
+     - weight writes refused
+   * - 0x025
+     - SWAP_REFUSED
+     - RO, WC
+     - 0
+     - swap requests refused
+   * - 0x026
+     - STATION_ID
+     - RW
+     - 0
+     - [15:0] station ID, bytes 14-15 of each packet header
+   * - 0x028-0x02F
+     - REQUANT_SHIFT[0-7]
+     - RW
+     - 16
+     - [4:0] shift of beam k
+   * - 0x030-0x037
+     - SATURATIONS[0-7]
+     - RO, WC
+     - 0
+     - beam samples of beam k with I or Q saturated
+   * - 0x038
+     - DUMP_CONTROL
+     - RW
+     - 1
+     - [0] dumps enabled
+   * - 0x039
+     - DUMPS_SENT
+     - RO
+     - 0
+     - dumps whose three frames were all taken by port A
+   * - 0x03A
+     - DUMPS_DROPPED
+     - RO, WC
+     - 0
+     - dumps replaced before they were read out
+   * - 0x040 + 8n
+     - CONV_STATUS[n]
+     - RO
+     - 
+     - [0] aligned, [1] lost, [2] clock present, [3] arrival in window,
+       [5:4] arrival phase, [11:8] bitslip, [22:16] frame lane delay
+   * - 0x041 + 8n
+     - CONV_LOSSES[n]
+     - RO, WC
+     - 0
+     - loss events
+   * - 0x042 + 8n, 0x043 + 8n
+     - CONV_DROP_LO, HI[n]
+     - RO
+     - 0
+     - c of the first invalid sample of the latest loss
+   * - 0x044 + 8n, 0x045 + 8n
+     - CONV_REJOIN_LO, HI[n]
+     - RO
+     - 0
+     - c of the first valid sample after it
+   * - 0x080 + 32p
+     - NET_CONTROL[p]
+     - RW
+     - 0
+     - [0] enable
+   * - 0x081 + 32p
+     - SRC_MAC_HI[p]
+     - RW
+     - 0
+     - [15:0] source MAC bits 47:32
+   * - 0x082 + 32p
+     - SRC_MAC_LO[p]
+     - RW
+     - 0
+     - source MAC bits 31:0
+   * - 0x083 + 32p
+     - DST_MAC_HI[p]
+     - RW
+     - 0
+     - [15:0] destination MAC bits 47:32
+   * - 0x084 + 32p
+     - DST_MAC_LO[p]
+     - RW
+     - 0
+     - destination MAC bits 31:0
+   * - 0x085 + 32p
+     - SRC_IP[p]
+     - RW
+     - 0
+     - source IPv4 address
+   * - 0x086 + 32p
+     - DST_IP[p]
+     - RW
+     - 0
+     - destination IPv4 address
+   * - 0x087 + 32p
+     - BEAM_PORTS[p]
+     - RW
+     - 0
+     - [31:16] source, [15:0] destination UDP port of beam frames
+   * - 0x088
+     - DUMP_PORTS
+     - RW
+     - 0
+     - as BEAM_PORTS, dump frames, port A only (0x0A8 is unmapped)
+   * - 0x089 + 32p
+     - TRANSIENT_PORTS[p]
+     - RW
+     - 0
+     - as BEAM_PORTS, transient frames, unused until the transient unit
+   * - 0x08A + 32p
+     - FRAMES_SENT[p]
+     - RO
+     - 0
+     - frames taken whole into the transmit FIFO
+   * - 0x08B + 32p
+     - FRAMES_DROPPED[p]
+     - RO, WC
+     - 0
+     - frames dropped at the packetizer or cut by a transmit reset
+   * - 0x08C + 32p
+     - RX_FRAMES[p]
+     - RO
+     - 0
+     - frames started on the receive pins
+   * - 0x08D + 32p
+     - LINK_STATUS[p]
+     - RO
+     - 0
+     - [0] link up, [2:1] speed (0 10 Mb/s, 1 100 Mb/s, 2 1,000 Mb/s),
+       [3] full duplex, from the RGMII in-band status
+   * - 0x400 + 32k + e
+     - WEIGHT[k][e]
+     - WO
+     - 
+     - [31:16] hr, [15:0] hi of beam k = 0 to 7, element e = 0 to 31, into
+       the shadow bank (k = 8 with nine beams)
+
+4.3 Field details
+-----------------
+
+The fields below need more than their name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Field
+     - Meaning
+   * - CONTROL.array_reset, capture_reset, tx_reset, rx_reset_a, rx_reset_b
+     - level resets, asserted while the bit is 1 (section 6)
+   * - CONTROL.pps_arm
+     - writing 1 arms the next PPS edge, reads 0. The other CONTROL bits are
+       written in the same access, so the host keeps them.
+   * - STATUS.pps_armed
+     - 1 from the arming write until the armed PPS edge
+   * - STATUS.running
+     - the data path has started at a PPS edge and is not in reset
+   * - STATUS.converter_aligned[n], CONV_STATUS[n].aligned
+     - converter n's samples are valid and used
+   * - STATUS.link_a, link_b
+     - the port can take frames: link up at 1,000 Mb/s, full duplex, and the
+       receive clock present
+   * - CONV_STATUS.lost
+     - the converter was aligned since power-on and is not aligned now
+   * - CONV_STATUS.clock present
+     - the converter's geared clock was counted in the last 1 ms gate
+   * - CONV_STATUS.arrival phase
+     - cycle of the four-cycle slot in which the converter's latest sample
+       was seen in the array domain
+   * - CONV_STATUS.bitslip, frame lane delay
+     - word alignment and DELAYF tap of the frame lane from the last
+       alignment
+   * - SAMPLE_COUNT
+     - c of the latest converter sample read at the read phase. It holds its
+       last value while STATUS.running is 0.
+   * - PPS_PERIOD
+     - 0 until two PPS edges have been seen
+
+5 Data Output
+=============
+
+Port A carries beam frames of beams 0 to 3 and the covariance dumps. Port B
+carries beam frames of beams 4 to 7. Each frame carries its count in bytes 0
+to 7 of the UDP payload, and receivers use that count. The delay from a
+sample at the converter pins to the frame that carries it is constant but
+is not part of this interface. A port takes frames only while it is enabled
+and its link is up (STATUS.link_a or link_b), and each frame it cannot take
+whole is counted in FRAMES_DROPPED. Each port sends 12,207 beam frames per
+second, and at the shortest normal integration (0.1 s) port A adds three
+dump frames ten times per second.
+
+6 Requests That Meet
+====================
+
+6.1 Order of requests
+---------------------
+
+Host accesses are serialized by the SPI frame, so two host requests do not
+meet in one cycle. The outcomes below cover a host request against the
+design's events, and events against each other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Weight write while a swap is pending
+     - refused, WEIGHT_REFUSED + 1, weights unchanged
+   * - Weight write during an array reset
+     - refused, WEIGHT_REFUSED + 1
+   * - Swap request (SWAP_AT_HI write) with b mod 512 not 0
+     - refused, SWAP_REFUSED + 1, a pending swap stays as it was
+   * - Swap request during an array reset
+     - refused, SWAP_REFUSED + 1
+   * - Swap request while another is pending
+     - replaces it, the earlier b is dropped
+   * - Swap request for a b already passed
+     - the swap takes place at the next packet edge, the first b >= SWAP_AT
+       with b mod 512 = 0
+   * - Swap pending at an array reset
+     - kept, and applied at the first packet edge at or after SWAP_AT once
+       the data path runs again
+   * - Integration ends while the previous dump is not yet read out
+     - the new dump replaces it, DUMPS_DROPPED + 1. Frames of the old dump
+       already staged are still sent, and a receiver keeps only dumps whose
+       three packets carry the same count.
+   * - DUMP_CONTROL written during a dump
+     - taken at the start of each dump, a dump in progress finishes as it
+       began
+   * - INT_LENGTH written while running
+     - reads back at once, applied at the next restart (array reset release
+       and PPS edge, or armed PPS edge). A value of 0 or above 1,250,000 is
+       ignored and the register keeps its value.
+   * - CONTROL.pps_arm written in the same cycle as a PPS edge
+     - the edge is handled unarmed, the arm applies to the next edge
+   * - TIME_LOAD written in the same cycle as the armed edge
+     - the edge loads the value before the write
+   * - PPS edge while the data path waits after power-on or an array reset
+       release
+     - restart at that edge (armed or not), STATUS.running = 1. An edge while
+       the array reset is still asserted updates only PPS_COUNT, PPS_PERIOD
+       and the armed state.
+   * - Armed PPS edge while running
+     - restart at that edge with c = TIME_LOAD. The open integration and the
+       beam packet in progress are abandoned without a dump, a frame or a
+       count.
+   * - Clearing write to a counter in the same cycle as an event
+     - the event counts after the clear, the counter reads 1
+   * - MAC, IP, UDP port or STATION_ID written during a frame
+     - the frame in progress keeps the values taken at its start, the next
+       frame uses the new ones
+   * - REQUANT_SHIFT written
+     - applies from the next beam sample formed, so one packet can carry two
+       scalings. The header does not carry the shift.
+   * - NET_CONTROL.enable cleared during a frame
+     - the frame in progress is sent whole, later frames are dropped and
+       counted
+   * - Link drops during a frame
+     - the frame already taken is sent whole and counts in FRAMES_SENT.
+       Frames offered while the link is down are dropped and counted.
+   * - Transmit reset during a frame
+     - the frame is cut on the wire and counts in FRAMES_DROPPED
+   * - Capture reset during a realignment
+     - the realignment stops and starts again after release
+   * - Trigger during a freeze (transient unit, not built)
+     - ignored and counted
+   * - LO read of a 64-bit register while its value changes
+     - LO and the latched HI are taken in the same cycle and belong together
+
+6.2 Resets at the interface
+---------------------------
+
+All registers can be accessed during any reset except the power-on reset.
+What is seen during each reset and in the first cycle after it ends is as
+below. The internal effects are given in the *hualpen-bfc Station Beamformer
+Specification*, section 13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - Seen while asserted
+     - First cycle after release
+   * - Power-on
+     - SPI frames have no effect, reads return 0, pins as in section 2.6
+     - registers hold their reset values. A request whose last bit arrived
+       during the reset is dropped. One completed after release is served.
+   * - Array
+     - STATUS.running = 0, SAMPLE_COUNT holds. No beam or dump frames.
+       Weight writes and swap requests are refused and counted. Registers,
+       PPS_COUNT and the weights are kept.
+     - weight writes and swap requests are accepted. The data path waits
+       for the next PPS edge, and the first beam frame is the first whole
+       packet after it.
+   * - Capture n
+     - CONV_STATUS[n].aligned = 0, lost = 1 if it was aligned, CONV_LOSSES
+       + 1 at assertion. Converter n's elements are zero and its mask bit set
+       in each packet.
+     - the converter starts aligning. It rejoins only after its
+       realignment, with CONV_REJOIN latched.
+   * - Transmit
+     - each frame is dropped and counted on both ports
+     - frames are still dropped and counted until the transmitter reports
+       alive, a few array cycles after release, then taken normally
+   * - Receive A or B
+     - LINK_STATUS[p] = 0, RX_FRAMES[p] = 0, so port p drops and counts
+       each frame
+     - the link reads down until the next in-band status from the PHY
+   * - SPI, ``spi_cs_n`` high
+     - no access, a frame cut short has no effect
+     - the first rising SCK edge after ``spi_cs_n`` falls is bit 1

@@ -1,0 +1,1562 @@
+============================================
+hualpen-bfc Station Beamformer Specification
+============================================
+
+1 Design
+========
+
+The station beamformer digitizes 32 antenna elements on one LFE5U-85F-8BG756
+(ECP5, CABGA756, speed grade 8). Four octal 12-bit converters at 25 MSps feed
+the device over 40 LVDS pairs. Each element is mixed to complex baseband at
+fs/4 by commutation and filtered and decimated by four to 6.25 MSps. One array
+of 24 complex multiply-accumulate engines forms eight beams on each beam
+sample and the 528-baseline covariance matrix on one snapshot in five. Beams
+are requantized to 8+8 bits and sent four per RGMII gigabit port as UDP.
+Covariance dumps leave on port A. A 32-bit SDR SDRAM holds a 0.671 s ring of
+all beams for triggered transient readout. The station controller reaches
+the register file over SPI.
+
+The downconverter and the three-multiplier complex product follow
+*Beamforming for Radar Systems on COTS Heterogeneous Computing Platforms*,
+sections Digital Down Converter, Equalizer and Beamformer Module Constraints.
+The plan behind this design is the *Station Beamformer Architecture*. The
+ports and registers are given in the *hualpen-bfc Interface*, and the faults
+found in the plan and their fixes in the *hualpen-bfc Design Review*.
+
+The figures in this document are derived by arithmetic from the formats and
+rates given here or from the assumed board figures, which are marked
+"assumed". No figure here comes from a synthesis, place-and-route or
+simulation run. Measured figures are kept with their runs under ``runs/``.
+
+1.1 Release content
+-------------------
+
+The units below make up the design. Units marked "not built" have their rules
+in this specification so that the built units leave room for them, but no RTL
+or model of them exists in this release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Unit
+     - Source
+     - Release status
+   * - Converter capture, alignment, mailbox, converter SPI sequencer
+     - ``rtl/capture/``
+     - this release
+   * - fs/4 downconverter, 32 elements, zero spans
+     - ``rtl/ddc/``
+     - this release
+   * - Channel tile, snapshot, engines, engine array, collector, dump reader
+     - ``rtl/engine/``
+     - this release
+   * - Requantizer, beam and dump packetizers, FIFOs, MAC and RGMII
+     - ``rtl/net/``
+     - this release
+   * - SPI slave, register file, station timing, clock monitors, resets
+     - ``rtl/regs/``
+     - this release
+   * - SDRAM controller, transient writer, trigger and readout
+     - none
+     - not built
+   * - Murphi models of the ring protocol (``make model``)
+     - none
+     - not built
+   * - Ninth beam
+     - none
+     - not built (later release)
+   * - ARP replies on the receive path, MDIO management of the PHYs
+     - none
+     - not built
+
+2 Timing Grid and Counts
+========================
+
+2.1 Counts
+----------
+
+All labels in the design derive from one 64-bit station sample count. The
+relations below hold on all boards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 24 38
+
+   * - Quantity
+     - Symbol
+     - Step
+     - Relation
+   * - Station sample count
+     - c
+     - 40 ns (one converter slot)
+     - 25,000,000 per second, 4 array cycles per slot
+   * - Beam sample number
+     - b
+     - 160 ns
+     - b = c / 4, one sample period of 16 array cycles
+   * - Frame number
+     - f
+     - 800 ns
+     - f = b div 5 (b div 6 with nine beams), snapshot of frame f at b = 5f
+   * - Beam packet
+     - 
+     - 512 beam samples, 81.92 us
+     - starts at b mod 512 = 0 (c mod 2,048 = 0)
+   * - Weight bank swap
+     - 
+     - 
+     - at a b with b mod 512 = 0
+   * - Integration
+     - 
+     - INT_LENGTH frames
+     - starts at a frame with f mod INT_LENGTH = 0
+   * - Ring record address
+     - 
+     - 16 B record
+     - b mod 4,194,304
+
+A converter sample is labelled with the slot in which it was at the converter
+pins. The capture-to-read-phase latency is a constant number of slots, and
+the timing unit subtracts it. Downconverter output b is computed from the
+converter samples with c = 4b - k, k = 0 to 30, so each downconverter output,
+beam sample and snapshot carries the b of its newest input.
+
+2.2 Count rules
+---------------
+
+The rules below are fixed. Each is given with its reason.
+
+1. The count c runs at 25 MSps, and the beam-rate quantities are taken from
+   b = c / 4. The transient ring is addressed by b mod 4,194,304 and weight
+   swaps are given as b, a multiple of 512. A ring addressed by
+   c mod 4,194,304 would fill one record in four and hold 0.168 s, and a swap
+   given as a count c that is a multiple of 512 would fall on a multiple of
+   128 in b, inside a packet, so one packet could carry two weight banks.
+
+2. pps_count is kept outside the array reset and is advanced by 25,000,000 at
+   each PPS edge, also while the data path is stopped. After an array reset
+   the data path restarts at the next PPS edge with c = pps_count, and the
+   first beam packet starts at the next multiple of 512 in b. Integrations
+   start at absolute frame numbers (f mod INT_LENGTH = 0). A board that is
+   reset therefore rejoins the count, the packet grid and the integration
+   grid of the other boards. A packet grid started at the restart edge would
+   not do this, because 25,000,000 mod 2,048 = 64. A board restarted n seconds
+   after another would have its packet edges 64n mod 2,048 slots away from
+   the other board's, so the back end could not add their packets sample by
+   sample.
+
+3. The timing unit computes the integration phase f mod INT_LENGTH of the
+   restart frame with a sequential divider, and the phase must be ready
+   before the first snapshot after the restart. The first integration after
+   a restart is always treated as partial, and its dump carries the partial
+   flag, because its first snapshots follow the restart and their spans are
+   not yet valid.
+
+2.3 PPS and restart
+-------------------
+
+PPS is registered in its I/O cell on the array clock. A PPS edge is the first
+array cycle in which the registered PPS is high after being low. The timing
+unit does the following at each PPS edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Condition at the edge
+     - Action
+   * - Not armed
+     - pps_count += 25,000,000
+   * - Armed (TIME_LOAD written, then CONTROL.pps_arm set)
+     - pps_count = TIME_LOAD, armed flag cleared
+   * - Data path waiting (after power-on or array reset release)
+     - data path starts, and the slot of the edge is slot c = pps_count
+   * - Armed and data path running
+     - data path restarts at the edge with c = TIME_LOAD (same as a restart)
+   * - Any edge
+     - PPS_PERIOD = array cycles since the previous edge
+
+The slot grid is fixed by the restart edge. Later unarmed edges do not move
+it, and a running board sees c = pps_count at each edge only while the PPS
+period is 100,000,000 array cycles. A missing or extra PPS edge, or a
+reference fault, leaves pps_count different from c at the edge, and a later
+restart would then load the wrong count. PPS_PERIOD shows such a
+fault, and the host re-arms all boards after one.
+
+After power-on pps_count is 0 and the first PPS edge sets c = 25,000,000,
+which differs between boards powered in different seconds. Boards are
+therefore started by arming the same TIME_LOAD on all boards for the same
+PPS edge. TIME_LOAD needs no alignment, because the grids of section 2.1 are
+taken from the absolute count.
+
+An armed PPS edge while running abandons the open integration and the beam
+packet in progress without a dump, a frame or a count. Downconverter outputs
+whose span reaches back before the edge are zero (section 12.2).
+
+3 Number Formats and Bit Growth
+===============================
+
+3.1 Formats
+-----------
+
+The formats below hold at the unit boundaries. Ranges are inclusive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - Point
+     - Format
+     - Range and rule
+   * - Converter sample
+     - 12-bit two's complement
+     - -2,048 to 2,047
+   * - Folded tap pair
+     - 13-bit signed
+     - I pair x[4b - k] - x[4b - 30 + k], -4,095 to 4,095. Q pair
+       x[4b - k] + x[4b - 30 + k], -4,096 to 4,094. Centre tap alone.
+   * - Downconverter coefficient
+     - 18-bit signed constant
+     - generated by the model
+   * - Downconverter output
+     - 16+16 signed
+     - round half up, saturate to -32,767 to 32,767
+   * - Weight (hr, hi)
+     - 16+16 signed from the host
+     - tile stores hr (16), hr - hi (17), hr + hi (17)
+   * - Complex product
+     - three MULT18X18D
+     - P1 = (xr - xi) hr, P2 = xi (hr - hi), P3 = xr (hr + hi),
+       re = P1 + P2, im = P3 - P1
+   * - Beam partial sum and beam sum
+     - 38+38 signed
+     - exact, no rounding
+   * - Covariance accumulator
+     - 54+54 signed
+     - exact, no wrap at full scale for 1,250,000 snapshots
+   * - Covariance dump word
+     - 64+64 signed
+     - accumulator sign-extended
+   * - Requantized beam
+     - 8+8 signed
+     - shift s = 0 to 31, round half away from zero, saturate to -127 to
+       127, counted
+
+Beam k is B_k[b] = sum over e of x_e[b] w_k,e, with the weight not
+conjugated. Baseline (i, j), 0 <= i <= j <= 31, accumulates
+V_ij = sum of x_i conj(x_j) over the snapshots of an integration. Baseline
+index n runs over i = 0 to 31 and j = i to 31, so n = 0 is (0, 0), n = 31 is
+(0, 31), n = 32 is (1, 1) and n = 527 is (31, 31). A covariance product
+takes the second element conjugated as its weight operand, so hr = xr_j and
+hi = -xi_j.
+
+3.2 Beam sum width
+------------------
+
+The symmetric saturation of the downconverter bounds each sample component
+to 32,767 in magnitude, and a weight component lies in -32,768 to 32,767.
+Each of re = xr hr - xi hi and im = xr hi + xi hr is then at most
+2 x 32,767 x 32,768 = 2,147,418,112 in magnitude, just under 2^31. The
+three-multiplier terms are wider (P1 is a 17 x 16-bit product of up to 33
+bits), but their combinations re and im are bounded as above, and modular
+addition gives the exact result whenever the final value fits.
+
+A beam sums 32 products, so its magnitude is at most
+32 x 2,147,418,112 = 68,717,379,584 = 2^36 - 2^21. The exact worst case
+therefore fits 37 bits. The bound from operand widths alone (a 33-bit
+product term plus five bits for 32 terms) gives 38 bits, and the beam format
+keeps 38 bits, one bit above the exact worst case. Per-engine partial sums
+cover at most 12 elements and use the same 38-bit format.
+
+3.3 Covariance accumulator width
+--------------------------------
+
+A covariance product re = xr_i xr_j + xi_i xi_j, or im = xi_i xr_j -
+xr_i xi_j, is at most 2 x 32,767^2 = 2,147,352,578 in magnitude. The longest
+integration is 1,250,000 snapshots (1 s at one snapshot in five), so a sum is
+at most 1,250,000 x 2,147,352,578 = 2,684,190,722,500,000, below
+2^52 = 4,503,599,627,370,496. The exact worst case therefore fits 53 bits.
+The operand-width bound (33-bit product term plus 21 bits for 1,250,000
+terms) gives 54 bits, which the accumulator keeps. A 54-bit accumulator holds
+4,194,560 full-scale snapshots before it could wrap, 3.36 times the longest
+integration. With nine beams the snapshot rate falls to one in six, so the
+same INT_LENGTH is 1.2 s and the bound is unchanged.
+
+3.4 Requantizer
+---------------
+
+Each beam component v (38 bits) is requantized with the shift s of its beam
+(REQUANT_SHIFT, reset value 16). For s = 0 the result is v. For s >= 1 it is
+sign(v) x floor((abs(v) + 2^(s-1)) / 2^s), which rounds ties away from zero.
+The result is then limited to -127 to 127, so the code -128 does not appear. A
+beam sample counts once in SATURATIONS[k] when its I part, its Q part or both
+were limited. The model gives the rms level and the saturation rate for the
+supported gains and shifts.
+
+4 Downconverter
+===============
+
+4.1 Commutation and folding
+---------------------------
+
+Each element is mixed by exp(-j pi n / 2), with n = c, and filtered by a
+real symmetric 31-tap filter h[k] = h[30 - k]. Output b is taken at
+n = 4b. Because the decimation factor equals the mixer period, the mixer
+factor at tap k is exp(-j pi (4b - k) / 2) = j^k, a fixed property of the
+tap:
+
+  I[b] = sum over even k of h[k] (-1)^(k/2) x[4b - k]
+
+  Q[b] = sum over odd k of h[k] (-1)^((k-1)/2) x[4b - k]
+
+Taps k and 30 - k are 30 - 2k samples apart. This lag is 2 mod 4 for even k
+and 0 mod 4 for odd k. A lag of 2 mod 4 turns the mixer factor to its
+negative and a lag of 0 mod 4 keeps it. The eight I pairs (k, 30 - k),
+k = 0, 2, ..., 14, therefore have opposite signs and are pre-subtracted, the
+seven Q pairs, k = 1, 3, ..., 13, have equal signs and are pre-added, and
+the centre tap k = 15 stands alone in Q. The 31 taps fold into 16 products
+per output, which is one product per array cycle over a 16-cycle sample
+period and one multiplier per element. Pre-adding the I pairs instead would
+leave no image rejection at all (*hualpen-bfc Design Review*, DR-2).
+
+Because the mixer phase is taken from the absolute count c, the decimation
+instant and the mixer signs are the same on all boards and after each
+restart.
+
+4.2 Coefficients and output
+---------------------------
+
+The coefficients are generated by the model (``model/gen_ddc_coefficients.py``)
+into ``rtl/gen/bfc_ddc_coefficients_pkg.sv``, which also holds the product
+order, the operand kind of each product, the output shift DDC_OUTPUT_SHIFT
+and the accumulator width DDC_ACC_WIDTH. The commutation sign of each tap is
+folded into its coefficient. The generator forces an integer null of the
+filter at fs/4, where a DC input lands after mixing.
+
+The 16 products are accumulated exactly in DDC_ACC_WIDTH bits, the exact
+extreme over all 12-bit inputs recorded in the package. The result is
+rounded half up (add 2^(s-1), shift right arithmetically by
+s = DDC_OUTPUT_SHIFT) and limited to -32,767 to 32,767.
+
+The downconverter must meet the limits below. Their check, planned under
+``make model-test``, compares the folded model with an unfolded
+floating-point mixer and filter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Figure
+     - Limit
+   * - Image rejection, real tone at fs/4 + delta, abs(delta) <= 2 MHz
+     - at least 67 dB (component at -delta against +delta)
+   * - DC leakage, output for a DC input over the passband gain
+     - at most 0.001
+   * - Passband gain, full-scale tone (amplitude 2,047) at fs/4 + delta
+     - complex output amplitude close to 2,047 x 16, below saturation
+
+The image component at -delta comes from the filter response at
+fs/2 - delta, which the decimation by four folds onto -delta.
+
+5 Engine Array and Schedule
+===========================
+
+5.1 Work per frame
+------------------
+
+The engine array runs a fixed schedule frame of five sample periods (80
+cycles) on 24 engines, 1,920 engine cycles per frame. The work divides as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Work
+     - Engine cycles
+     - Derivation
+   * - Beams
+     - 1,280
+     - 5 periods x 8 beams x 32 elements
+   * - Covariance of one snapshot
+     - 528
+     - 32 x 33 / 2 baselines, 22 per engine
+   * - Idle
+     - 112
+     - 5.8% of 1,920, 3 or 8 per engine
+   * - Total
+     - 1,920
+     - 24 engines x 80 cycles
+
+One complex product takes one engine cycle on three multipliers, so the 24
+engines use 72 MULT18X18D.
+
+5.2 Runs and buses
+------------------
+
+The engines form two groups of 12, one for each 16-element half of the
+array (elements 0 to 15 and 16 to 31). Within a half, the 128 (beam, element)
+pairs of a sample period are listed in beam-major order and cut into 12 runs,
+eight of 11 pairs and four of 10, one run per engine. A run is shorter than
+16, so it does not need an element twice, and it spans at most two beams, so
+an engine produces one or two beam-tagged partial sums per sample period.
+
+Operands reach the engines on three pipelined 32-bit broadcast buses from
+the channel tile. Each of the two beam buses streams the 16 elements of its
+half once per sample period, in a fixed cyclic order, past the 12 engines of
+that half, and an engine takes the elements of its run as they pass. One
+delivery per element therefore serves all 12 engines of a half. The
+snapshot bus carries the 32 elements of the frame's snapshot once per frame
+into a double-buffered 32-entry LUT-RAM store in each engine, from which
+covariance operands are read during the following frame. Each bus is
+registered at each engine, and the schedule absorbs the skew.
+
+5.3 Covariance work and idle blocks
+-----------------------------------
+
+An engine spends 10 or 11 cycles of each sample period on its run. Its
+remaining 5 or 6 cycles fall in one block, because its run takes consecutive
+elements of the cyclic stream. Over a frame that is 30 or 25 free cycles, of
+which 22 compute baselines and 8 or 3 stay idle. Each engine computes its 22
+baselines in runs that hold one element of the pair fixed. Idle cycles carry
+dump-bank reads (section 6.3) and need no multiplier.
+
+5.4 Tile memory
+---------------
+
+Each engine owns one tile of three DP16KD in 512 x 36 pseudo-dual-port mode,
+108 bits per word. Its words are used as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Region
+     - Words
+     - Word content
+   * - Weights, bank 0
+     - 10 or 11
+     - hr, hr - hi, hr + hi (16 + 17 + 17 bits)
+   * - Weights, bank 1
+     - 10 or 11
+     - as bank 0
+   * - Accumulators
+     - 22
+     - re and im, 54 + 54 bits
+   * - Dump bank
+     - 22
+     - re and im of the last finished integration
+   * - Total
+     - at most 66
+     - of 512 (68 with nine beams)
+
+The read port reads weights in beam cycles and accumulators or the dump bank
+in covariance and idle cycles. Accumulation is a read-modify-write through
+the registered RAM output and a two-stage adder with a registered carry
+between 27-bit halves. Each accumulator word is touched once per frame, so
+the read-modify-write latency of a few cycles cannot meet a second access to
+the same word. Weight writes from the register bus use free write-port
+slots, at least one per frame.
+
+5.5 Weights and bank swap
+-------------------------
+
+Host weight writes go to the shadow bank of the engine that owns the
+(beam, element) pair. The active bank swaps in all engines at the same beam
+sample, the first b with b >= SWAP_AT and b mod 512 = 0. In normal use this
+is SWAP_AT itself, so a beam packet does not mix banks. A weight write while a
+swap is pending is refused and counted, because it would land in the old or
+the new active bank depending on when it reached the engine. The weights,
+the active bank and a pending swap are kept through an array reset, so a
+reset board uses the same beams as the others when it rejoins.
+
+5.6 Schedule generator
+----------------------
+
+The schedule is a table produced by ``model/gen_schedule.py``
+(``model/bfc_model/schedule.py``). For eight and nine beams it proves by
+enumeration that each (beam, element) pair is computed once per sample
+period and each baseline once per frame, that each operand is on the
+engine's bus or in its snapshot store in the cycle it is used, and that no
+tile port is used twice in one cycle. The RTL reads the table as a
+generated ROM and the model uses the same table. ``make schedule-check`` is
+the target that runs the proofs.
+
+5.7 Nine beams
+--------------
+
+The ninth beam, an interference reference, uses the same array, buses and
+pins. Its schedule differs as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Eight beams
+     - Nine beams
+   * - Pairs per half per period
+     - 128
+     - 144
+   * - Runs
+     - 8 of 11, 4 of 10
+     - 12 of 12
+   * - Free cycles per engine per period
+     - 5 or 6
+     - 4
+   * - Frame
+     - 5 periods, 80 cycles
+     - 6 periods, 96 cycles
+   * - Engine cycles per frame
+     - 1,280 + 528 + 112 = 1,920
+     - 1,728 + 528 + 48 = 2,304
+   * - Idle cycles per engine per frame
+     - 3 or 8
+     - 2
+   * - Snapshot rate
+     - one in five, 1,250,000/s
+     - one in six, 1,041,666.7/s
+
+Because 6,250,000 is not a multiple of 6, nine-beam frames do not line up
+with each PPS. Integrations are counted in frames from f = b div 6, which is
+still an absolute number, so boards stay aligned.
+
+6 Covariance Integration and Dumps
+==================================
+
+6.1 Accumulation and dump bank
+------------------------------
+
+The first snapshot of an integration writes the bare product to each
+accumulator word, and later snapshots add to it, so no clearing pass is
+needed. The last snapshot of an integration writes its sums to the dump bank
+instead of the accumulators. The dump bank then holds a finished integration
+until the next integration ends.
+
+An element of a converter whose downconverter span is invalid is zero in the
+snapshot, and each integration counts, for each of the ten converter pairs
+(0,0), (0,1), (0,2), (0,3), (1,1), (1,2), (1,3), (2,2), (2,3) and (3,3), the
+snapshots in which both converters were valid. Baseline (i, j) belongs to
+pair (i div 8, j div 8), and V_ij divided by that count estimates the mean
+product over the valid snapshots.
+
+6.2 Integration alignment
+-------------------------
+
+Integration m covers frames m x INT_LENGTH to (m + 1) x INT_LENGTH - 1, and
+its dump is labelled with c of its first snapshot, 20 x m x INT_LENGTH for a
+full integration. INT_LENGTH is 1 to 1,250,000 (0.8 us to 1 s), and a new
+value is applied at the next restart. Lengths down to a few snapshots serve
+the testbench, where an integration of 0.1 s (10^7 cycles) is too long.
+
+6.3 Dump protocol
+-----------------
+
+The engine array presents the dump bank as an ordered stream of the 528
+baselines, n = 0 to 527, with a valid and ready handshake. The first word
+carries the integration's first count, the snapshots taken, INT_LENGTH, the
+ten pair counts and the partial flag. The dump packetizer stages one packet
+of 176 baselines at a time, and only when port A has room for the whole
+frame, so the stream is paced by port A's free transmit space. Beam frames
+go first at each frame boundary of port A. With DUMP_CONTROL cleared the
+stream is read and discarded.
+
+Reading the dump bank uses the idle cycles of the engines, 3 to 8 per engine
+per frame. An engine with three idle cycles needs eight frames (6.4 us) for
+its 22 baselines. On the wire the three dump frames take 3 x 2,946 B at
+1 Gb/s, 70.7 us, and beam frames leave 59% of port A free, so a dump needs at
+least 120 us of port A. A dump therefore leaves well within the shortest
+normal integration (0.1 s), but integrations of fewer than about 150 frames
+end before the previous dump can have left.
+
+If an integration ends while the previous dump has not been read out
+completely, the new dump replaces it, the unread part of the old dump is
+abandoned, and DUMPS_DROPPED counts one. Packets of the old dump that were
+already staged are still sent. A receiver keeps a dump only when all three
+packets with the same count (bytes 0 to 7) arrive.
+
+7 Packets
+=========
+
+7.1 Common header
+-----------------
+
+Each UDP payload starts with the 16-byte header below. Multi-byte fields in
+headers and payloads are big-endian.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Bytes
+     - Field
+   * - 0-7
+     - station sample count c of the first sample (beam, transient) or of
+       the integration's first snapshot (dump), at the converter pins
+   * - 8
+     - header type, 0x01 beam, 0x02 covariance dump, 0x03 transient
+   * - 9
+     - format version, 0x01
+   * - 10
+     - beam and transient, first beam index (0 or 4). Dump, packet index 0 to 2
+   * - 11
+     - beam and transient, beams in the packet (4). Dump, baselines in the
+       packet (176)
+   * - 12
+     - bits 3:0, converter mask. A bit is set when its converter was zeroed
+       in at least one sample of the packet (dump, in at least one snapshot
+       of the integration). Bits 7:4 are zero.
+   * - 13
+     - flags. Bit 0, weight bank (beam, transient). Bit 1, partial
+       integration (dump). Bit 2, block incomplete (transient). Other bits
+       zero.
+   * - 14-15
+     - station ID (register STATION_ID)
+
+7.2 Beam packet
+---------------
+
+A beam packet carries beam samples b = 512q to 512q + 511 of four beams.
+Port A carries beams 0 to 3 and port B beams 4 to 7, so beam j of a packet
+on port p is beam 4p + j. The first sample's count is c = 2,048q. The UDP
+payload is laid out as below, with s = 0 to 511 and j = 0 to 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Payload offset
+     - Bytes
+     - Field
+   * - 0
+     - 16
+     - common header, type 0x01
+   * - 16 + 8s + 2j
+     - 1
+     - I of sample s, beam j (int8)
+   * - 17 + 8s + 2j
+     - 1
+     - Q of sample s, beam j (int8)
+
+The payload is 4,112 bytes. A packet is sent only when all 512 samples were
+formed without a gap, so after a restart the first packet is the first whole
+one.
+
+7.3 Dump packet
+---------------
+
+A dump is three packets, p = 0 to 2, with baselines n = 176p to
+176p + 175. Each packet's UDP payload is laid out as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Payload offset
+     - Bytes
+     - Field
+   * - 0
+     - 16
+     - common header, type 0x02, byte 10 = p
+   * - 16
+     - 4
+     - INT_LENGTH of the integration
+   * - 20
+     - 4
+     - snapshots taken in the integration
+   * - 24
+     - 40
+     - ten 32-bit valid-snapshot counts, pairs in the order of section 6.1
+   * - 64 + 16i
+     - 8
+     - re of baseline n = 176p + i, i = 0 to 175
+   * - 72 + 16i
+     - 8
+     - im of baseline n = 176p + i
+
+The payload is 2,880 bytes. The converter mask of a dump sets bit n when the
+pair count of (n, n) is below the snapshots taken.
+
+7.4 Transient packet
+--------------------
+
+A transient packet has the beam layout of section 7.2 with header type 0x03
+and its own UDP ports (TRANSIENT_PORTS). It carries one 512-record block of
+the ring, beams 0 to 3 on port A and beams 4 to 7 on port B. The count, the
+converter mask and the weight bank come from the block and its metadata
+entry (section 9.4). Flag bit 2 is reserved for a block with missing
+records. Under the readout rules of section 9.3 such a block is not sent,
+so the bit is zero in all transient packets of this format version.
+
+7.5 Ethernet, IPv4 and UDP framing
+----------------------------------
+
+Each frame is an Ethernet II frame carrying IPv4 and UDP, with the fields
+below. Header fields are held for the whole frame.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Field
+     - Value
+   * - Preamble and SFD
+     - 7 x 0x55, 0xD5
+   * - Destination and source MAC
+     - DST_MAC and SRC_MAC of the port
+   * - Ethertype
+     - 0x0800
+   * - IPv4 version, IHL, DSCP and ECN
+     - 4, 5, 0 (first bytes 0x45 0x00)
+   * - Total length
+     - 20 + UDP length
+   * - Identification
+     - per port, +1 for each frame sent
+   * - Flags and fragment offset
+     - 0x4000 (DF)
+   * - TTL, protocol
+     - 64, 17
+   * - Header checksum
+     - IPv4 ones' complement sum
+   * - Source and destination IP
+     - SRC_IP and DST_IP of the port
+   * - UDP source and destination port
+     - from BEAM_PORTS, DUMP_PORTS or TRANSIENT_PORTS
+   * - UDP length, checksum
+     - 8 + payload, 0
+   * - FCS
+     - CRC-32 (IEEE 802.3)
+   * - Inter-frame gap
+     - at least 12 bytes
+
+The frame sizes follow from the payloads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Frame
+     - UDP payload
+     - UDP length
+     - IPv4 length
+     - Frame with FCS
+   * - Beam, transient (4 beams)
+     - 4,112
+     - 4,120
+     - 4,140
+     - 4,158
+   * - Covariance dump
+     - 2,880
+     - 2,888
+     - 2,908
+     - 2,926
+   * - Beam, transient (5 beams)
+     - 5,136
+     - 5,144
+     - 5,164
+     - 5,182
+
+Beam frames are jumbo frames. 4,158 B is the largest frame with eight beams
+and 5,182 B with nine, so the back end must accept frames of that size.
+
+7.6 Nine-beam layout
+--------------------
+
+With nine beams, port A carries beam packets of beams 0 to 3 and port B of
+beams 4 to 8 (byte 10 = 4, byte 11 = 5, sample s of beam j at offset
+16 + 10s + 2j). Transient readout of beams 0 to 3 and 8 goes to port A and of
+beams 4 to 7 to port B, so both ports carry one four-beam and one five-beam
+stream. A five-beam transient packet on port A lists beams 0, 1, 2, 3 and 8
+in that order, which byte 10 cannot express, so the nine-beam release raises
+the format version.
+
+8 Link Budgets
+==============
+
+Each port carries 6,250,000 / 512 = 12,207 beam packets per second. On the
+wire a beam frame takes 4,178 B (4,096 B payload, 16 B beam header, 42 B of
+Ethernet, IPv4 and UDP headers, 4 B FCS, 8 B preamble and 12 B gap), which
+is 408.0 Mb/s. The load per port is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Stream
+     - Port A (Mb/s)
+     - Port B (Mb/s)
+     - Wire bytes per frame
+   * - Beams
+     - 408.0
+     - 408.0
+     - 4,178
+   * - Transient readout at the beam rate
+     - 408.0
+     - 408.0
+     - 4,178
+   * - Covariance dumps, 0.1 s integrations
+     - 0.7
+     - 0
+     - 2,946
+   * - Total
+     - 816.7
+     - 816.0
+     - 
+   * - Free of 1,000 Mb/s
+     - 18%
+     - 18%
+     - 
+
+With nine beams, port A carries 408.0 + 508.0 + 0.7 = 916.7 Mb/s and port B
+508.0 + 408.0 = 916.0 Mb/s (5,202 B per five-beam frame on the wire), which
+leaves 8% of each link free. Beam frames do not wait, so a port without room
+for a whole frame drops it and counts it.
+
+9 Transient Ring
+================
+
+The SDRAM controller, the transient writer, the trigger logic and the readout
+are not built in this release. Their rules are fixed here, and the SDRAM pins
+are held idle (CKE low, CS_n high, DQ tri-stated, DQM high).
+
+9.1 Ring addressing
+-------------------
+
+The SDRAM has 512 Mbit in 4 banks of 8,192 rows of 512 columns of 32 bits,
+64 MiB. It runs at 100 MHz from the array clock with CAS latency 3, bursts of
+256 words within a row and a refresh each 7.8 us. Its contents are used as
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Record
+     - one beam sample of eight beams, 8 x (8+8) bits = 16 B
+   * - Record address
+     - b mod 4,194,304
+   * - Ring length
+     - 4,194,304 records = 64 MiB, 0.671 s at 6,250,000 records/s
+   * - Block
+     - 512 records (8 KiB, four rows), one transient packet per port
+   * - Blocks in the ring
+     - 8,192
+   * - Largest trigger window
+     - half the ring, 4,096 blocks, 0.336 s
+
+Because the address follows from b, each record sits at the address of its
+count whatever the writer dropped before, and the count of a record read
+back is known from its address and its epoch.
+
+9.2 SDRAM bandwidth
+-------------------
+
+The SDRAM bus gives 32 bits x 100 MHz = 400 MB/s raw. The specification
+allows 70% of it, 280 MB/s. The streams below use it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Stream
+     - MB/s
+     - Share of raw
+   * - Record writes, eight beams
+     - 100.0
+     - 25.0%
+   * - Readout at the beam rate
+     - 100.0
+     - 25.0%
+   * - Total, eight beams
+     - 200.0
+     - 50.0% (limit 70%)
+   * - Total, nine beams (18 B records)
+     - 225.0
+     - 56.3% (limit 70%)
+
+A 256-word burst carries 64 records (10.24 us of samples) and occupies 256
+data cycles plus at most 10 cycles of activate, precharge and read latency
+(assumed from a typical 100 MHz SDR SDRAM), 3.9% overhead. Refresh of 8,192
+rows in 64 ms takes one refresh each 7.8 us of about 70 ns (assumed), 0.9%.
+With both overheads eight beams need 52.9% of the cycles.
+
+9.3 Trigger, freeze, readout and release
+----------------------------------------
+
+A trigger comes from the register bus or the trigger pin (two-stage
+synchronizer and rising-edge detect on the array clock). Its window is a
+whole number of blocks before and after the trigger, at most 4,096 blocks in
+all. The rules are as follows.
+
+1. The writer writes each record at b mod 4,194,304 while the data path
+   runs. It decides at record 0 of each block whether the block is frozen,
+   and then writes or drops the whole block. A block of a window is frozen
+   from the time its records of the window's pass are complete until the
+   readout releases it. A dropped block is counted and flagged.
+
+2. The readout reads the window's blocks in order, each only when it is
+   complete. For each block it checks the metadata entry (section 9.4) and
+   sends the block as two packets, or omits it and counts it. It streams at
+   up to the beam rate. It waits while a port cannot take a transient frame,
+   because transient data cannot be recalculated. The array and the writer
+   do not wait on it.
+
+3. After a block's packets have been taken by both ports, or the block was
+   omitted, the readout clears the block's valid bit and releases the block.
+   The writer writes it again on its next pass.
+
+4. A trigger while a window is frozen, or while the data path is stopped, is
+   ignored and counted.
+
+5. An array reset ends the window, stops the writer and clears all valid
+   bits of the metadata table in a pass of 8,192 cycles that starts at the
+   reset release. The SDRAM controller is reset only by power-on and keeps
+   refreshing through an array reset.
+
+A pre-trigger window of 0.336 s read from the trigger at the beam rate stays
+ahead of the writer's next pass, because its first block is read at the
+trigger and the writer returns to it 0.336 s later. Readout that is held off
+(a dead link) lets the writer reach frozen blocks, and those records are
+dropped while all other records keep their address.
+
+9.4 Block metadata table
+------------------------
+
+A block-RAM table of 8,192 entries, one per block, is written together with
+the records. An entry is 9 bits, so the table fills four DP16KD in
+2,048 x 9 mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 25 63
+
+   * - Bits
+     - Field
+     - Written
+   * - 8
+     - valid
+     - cleared when the writer writes its first record into the block
+       (record 0, or the first record after a restart). Set when record 511
+       is written and every record 0 to 511 of the block was written in this
+       pass. Cleared by the readout at release and by an array reset.
+   * - 7:5
+     - epoch tag
+     - (b div 4,194,304) mod 8 of the block, written with valid
+   * - 4:1
+     - converter mask
+     - OR of the converter masks of the block's 512 records
+   * - 0
+     - weight bank
+     - bank of the block's records (constant within a block, section 5.5)
+
+The readout sends block m (b = 512m to 512m + 511) only when its entry is
+valid and its tag equals (m div 8,192) mod 8. Otherwise the block is invalid
+or stale and is omitted and counted. The tag tells the readout that a block
+still holds samples one or more ring passes (0.671 s) older. A three-bit tag
+would alias after eight passes, but the clear at release and at array reset
+leave no valid block that is older than one pass. The transient header takes
+its converter mask and weight bank from the entry.
+
+9.5 Nine beams
+--------------
+
+Nine beams make 18 B records and 112.5 MB/s. The 64 MiB of the board then
+hold 67,108,864 / 112,500,000 = 0.597 s. In whole blocks of 9,216 B the ring
+is 7,281 blocks, 3,727,872 records or 0.596 s, and its address is
+b mod 3,727,872 with the epoch b div 3,727,872, kept by counters because the
+length is not a power of two. The table then has 7,281 entries.
+
+9.6 Model checking
+------------------
+
+The write, freeze, readout and release rules are to be model-checked in
+Murphi before the transient RTL is written: a model of the messages between
+writer, trigger, readout and release at the smallest ring in which they
+collide, where a message that a state does not expect is an error, and a
+cycle model of the SDRAM controller's command pipeline if it reads bank state
+and writes it later. They check ownership, data, order and deadlock. Neither
+model is built in this release, and ``make model`` fails with a message that
+says so. The rules above are therefore not yet model-checked.
+
+10 Clocks and Crossings
+=======================
+
+10.1 Clocks
+-----------
+
+The design has the clocks below. Only the station reference is trusted for
+frequency. The board locks the converter clocks to it, and the RGMII receive
+clocks are free-running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 32 24
+
+   * - Clock
+     - Frequency
+     - Source
+     - Drives
+   * - ``ref_clk_10m``
+     - 10 MHz
+     - pin AD1 (LLC_GPLL0T_IN, bank 6)
+     - EHXPLLL only
+   * - ``clk`` (array)
+     - 100 MHz
+     - EHXPLLL CLKOP, VCO 500 MHz, CLKOP_DIV 5, feedback CLKOP, CLKFB_DIV 10
+     - data path, register file, timing, SDRAM controller
+   * - ``clk_tx``, ``clk_tx90``
+     - 125 MHz, 125 MHz at 90 degrees
+     - EHXPLLL CLKOS, CLKOS2
+     - both MAC transmitters, TXC output cells
+   * - ``clk_sdram_capture``
+     - 100 MHz, phase from the SDRAM budget
+     - EHXPLLL CLKOS3
+     - SDRAM read-data capture only (not built)
+   * - ``adc_eclk[n]``
+     - 150 MHz, 4
+     - ``adc_dco[n]`` PCLK pin, ECLKSYNCB
+     - IDDRX2F edge clocks
+   * - ``adc_sclk[n]``
+     - 75 MHz, 4
+     - CLKDIVF divide by 2
+     - capture, alignment, mailbox write side
+   * - ``eth_a_rxc``, ``eth_b_rxc``
+     - 125 MHz, 2
+     - PCLK pins
+     - receive status and frame count
+   * - ``spi_sck``
+     - up to 25 MHz
+     - station controller
+     - SPI slave shift registers
+
+10.2 Clock crossings
+--------------------
+
+The crossings between clocks are listed below. nextpnr ignores false
+paths and times each clock alone, so ``flow/check_crossings.py`` takes the
+worst routed path of each clock pair from the nextpnr timing report and
+fails on a pair that is not listed or exceeds its bound. The script bounds
+the worst path of a pair, so a pair with several crossings is held to the
+tightest of their bounds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 17 27 20 16
+
+   * - Crossing
+     - Clocks
+     - Method
+     - Synchronizer
+     - Routed bound
+   * - Samples
+     - ``adc_sclk[n]`` to ``clk``
+     - mailbox with toggle, read at the common read phase (section 11)
+     - two flops on the toggle
+     - 10.0 ns
+   * - Capture status (aligned, lost, bitslip, delays, counts)
+     - ``adc_sclk[n]`` to ``clk``
+     - levels, and multi-bit fields with a toggle handshake
+     - two flops
+     - 10.0 ns
+   * - Capture reset, realign request, delay control
+     - ``clk`` to ``adc_sclk[n]``
+     - reset synchronizer, toggle handshake
+     - two flops
+     - 10.0 ns
+   * - Frames
+     - ``clk`` to ``clk_tx``
+     - asynchronous FIFO, Gray pointers, frames committed whole
+     - two flops per pointer bit
+     - 8.0 ns
+   * - FIFO read pointer, transmitter alive
+     - ``clk_tx`` to ``clk``
+     - Gray pointer, level
+     - two flops
+     - 8.0 ns
+   * - Link status, RX frame count
+     - ``eth_*_rxc`` to ``clk``
+     - levels, Gray-coded counter
+     - two flops
+     - 8.0 ns
+   * - Register access
+     - ``spi_sck`` to ``clk``
+     - word handshake framed by chip select, fields held 24 SCK periods
+     - two flops on the request toggle
+     - 10.0 ns
+   * - Read data
+     - ``clk`` to ``spi_sck``
+     - word held stable from 7 array cycles after the request to the end of
+       the frame, taken 8 SCK periods after the request
+     - none, held by protocol
+     - 10.0 ns
+   * - Clock rate monitors
+     - ``adc_sclk[n]``, ``eth_*_rxc``, ``clk_tx`` to ``clk``
+     - Gray-coded edge counters read once per 1 ms gate
+     - two flops
+     - 8.0 ns, 10.0 ns for ``adc_sclk[n]``
+   * - Resets
+     - ``clk`` to each domain
+     - asynchronous assertion, synchronous release
+     - two flops in the destination
+     - shorter period of the pair
+   * - SDRAM read data
+     - ``clk_sdram_capture`` to ``clk``
+     - synchronous, same frequency, fixed phase (section 10.3)
+     - none
+     - setup and hold limits of section 10.3 (not built)
+   * - PPS
+     - pin to ``clk``
+     - input register in the I/O cell, synchronous input (section 10.4)
+     - none
+     - interface budget
+   * - Trigger pin
+     - pin to ``clk``
+     - two-stage synchronizer and edge detect (not built)
+     - two flops
+     - none, no source clock
+
+The bound of a crossing is the shorter period of its two clocks. For a
+toggle or Gray-coded word it keeps all bits of one change within one sampling
+interval, and for held data it is at least one destination cycle shorter than
+the time the protocol holds the data stable. The read-data word of the SPI
+slave is a held word without a synchronizer, and a testbench assertion checks
+that it is stable when the SCK domain takes it. No data path crosses between
+``clk_tx`` and ``clk_tx90``, because ``clk_tx90`` drives only the TXC output
+cells with constant data. The IDDRX2F cells move data from ``adc_eclk[n]`` to
+``adc_sclk[n]`` inside the primitive, which ECLKSYNCB and CLKDIVF keep
+aligned.
+
+10.3 SDRAM read-data crossing
+-----------------------------
+
+The SDRAM read data is captured on ``clk_sdram_capture`` (CLKOS3), at the
+array frequency with a fixed phase phi after ``clk``, and passed to ``clk`` at
+the next array edge. Both clocks come from one PLL, so this is a synchronous
+crossing between related clocks, but nextpnr does not relate them and checks
+each domain alone. Its limits are therefore derived here and checked by a
+project script on the routed delays.
+
+The capture phase is set by the read budget below. The SDRAM clock leaves
+the FPGA through an output register on ``clk``. All figures are assumed until
+the SDRAM unit fixes them from the fitted part and the board.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - Term
+     - Minimum (ns)
+     - Maximum (ns)
+   * - ``clk`` edge to ``sdram_clk`` at the SDRAM (assumed)
+     - 4.3
+     - 6.6
+   * - SDRAM clock to data valid, tAC at CL 3 (assumed)
+     - 
+     - 5.4
+   * - SDRAM data hold after clock, tOH (assumed)
+     - 2.7
+     - 
+   * - Board trace back and input cell to the capture register (assumed)
+     - 1.1
+     - 2.1
+   * - Data valid at the capture register, after the launching ``clk``
+       edge
+     - 
+     - 14.1
+   * - Same data held at the capture register, after the launching
+       ``clk`` edge (next SDRAM clock edge 10 ns later)
+     - 18.1
+     - 
+
+The data is valid from 14.1 ns to 18.1 ns after the launching edge, a 4.0 ns
+eye. Capturing at its centre, 16.1 ns, puts ``clk_sdram_capture`` at
+phi = 6.1 ns (220 degrees) after ``clk``, with 2.0 ns on each side for the
+input register's setup and hold and the PLL phase error.
+
+The captured word is launched at phi and taken by the next ``clk`` edge,
+T - phi later, with T = 10 ns. With the routed delay d of the path, the
+capture register setup t_su and hold t_h, and the skew s between the two
+clock networks at the two registers, the limits are:
+
+- setup: d_max <= T - phi - t_su - s_max, 3.9 ns - t_su - s_max at
+  phi = 6.1 ns
+- hold: d_min >= t_h + s_max - phi, which any routed path meets at
+  phi = 6.1 ns, but which binds when the budget moves phi close to 0
+
+``flow/check_crossings.py`` bounds only the maximum delay of each clock
+pair. The minimum-delay check of this crossing has to be added with the
+SDRAM unit. Until then the crossing has no path in the design and nothing is
+checked.
+
+10.4 External interface budgets
+-------------------------------
+
+Each external interface has the budget below. Figures marked "assumed" are
+not from a data sheet or a board and must be replaced before the release
+that depends on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Interface
+     - Budget
+   * - PPS
+     - PPS is sampled by its I/O register at each array edge, and all
+       boards must see the edge in the same array cycle. The PPS transition
+       must therefore lie between two array edges, clear of the register's
+       setup and hold and of the phase uncertainty of ``clk`` against the
+       reference pin. With setup plus hold 1.5 ns (assumed) and a phase
+       uncertainty of 2.0 ns (assumed), the transition must fall inside a
+       6.5 ns window at a fixed place in the 10 ns array period. A PPS that
+       changes anywhere from 3 to 12 ns after the reference edge (9 ns) does
+       not fit, and the station timing source must be narrower.
+   * - Converter LVDS
+     - 300 Mb/s DDR, 3.33 ns unit interval. Each lane and the frame lane are
+       centred in their eye by the delay scan, so the margin is the eye
+       width less one DELAYF step and the drift between realignments.
+   * - RGMII transmit
+     - TXC from ``clk_tx90`` puts the data edges 2.0 ns from the clock edges.
+       Less an output skew of 0.5 ns (assumed) this leaves 1.5 ns setup and
+       hold at the PHY against 1.0 ns needed (assumed).
+   * - RGMII receive
+     - the PHYs add the RXC delay (assumed, strapped), and the inputs carry
+       only in-band status and frame starts
+   * - SDRAM
+     - section 10.3, all terms assumed
+   * - Station SPI
+     - mode 0, SCK up to 25 MHz, read data needed 8 SCK periods (320 ns)
+       after the last address bit
+
+11 Sample Timing
+================
+
+The timing unit keeps a slot grid of four array cycles that starts at the
+restart PPS edge, so the slot grid, the decimation phase and the schedule
+frame are fixed against PPS. Each converter writes each 12-bit word into a
+mailbox in its ``adc_sclk[n]`` domain and flips a toggle. The array domain
+synchronizes each toggle and records the cycle of the slot in which it was
+seen, the arrival phase. All four mailboxes are read at one common read
+phase R, a constant cycle of the slot. The read phase is not moved by
+arrivals. Arrivals only check the window.
+
+The arrival window is 1 to 3 array cycles before R, centred on 2 cycles
+before R. The board sets the nominal arrival through the phase of the
+converter clocks against PPS, and R is chosen so that this nominal arrival
+sits at the centre. The window, 3 array cycles or 30 ns of arrival time,
+must hold the terms below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Term
+     - ns
+     - Source
+   * - One 75 MHz capture cycle (the word can complete anywhere in it)
+     - 13.3
+     - design
+   * - One synchronizer cycle (a toggle near an edge is seen one cycle late)
+     - 10.0
+     - design
+   * - Skew between converters at the pins, with toggle routing
+     - 3.0
+     - assumed
+   * - Drift of the converter clock phase against the reference
+     - 2.0
+     - assumed
+   * - Total
+     - 28.3
+     - 
+   * - Margin within 30 ns
+     - 1.7
+     - 
+
+A word read at R has been in its mailbox for at least one array cycle after
+its toggle was seen, so its data is settled, and it is read before the next
+word of the same converter overwrites it. After the mailbox all paths are
+fixed pipelines, so the delay from pin to beam output is the same for all
+elements, after any reset and after any realignment. An arrival outside
+the window marks the converter lost at once (section 12.1), so the budget
+decides how often a converter is available, not which sample is used.
+
+12 Faults
+=========
+
+12.1 Converter loss
+-------------------
+
+A converter is lost when any of the conditions below occurs. Its samples are
+then marked invalid from a sample before the first corrupt one until it
+rejoins, so no corrupt sample reaches a beam or a snapshot. The detection
+latency must stay below the depth of the capture delay line that holds
+samples before they are marked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Condition
+     - Detection
+   * - Bit clock lost
+     - no mailbox toggle in a slot (seen at once), and no edges at the
+       geared clock monitor (seen within 1 ms)
+   * - Frame pattern wrong
+     - the frame lane word differs from six ones and six zeros
+   * - Lane check failed
+     - during realignment only, a data lane differs from the test pattern
+       (section 12.3)
+   * - Arrival outside the window
+     - arrival phase not 1 to 3 cycles before R, for example a converter
+       clock 50 ppm off, which walks one array cycle per 0.2 ms
+   * - Capture reset
+     - CONTROL.capture_reset[n] set
+
+Any change of a converter from valid to invalid is a loss event, whatever
+its cause. It counts in CONV_LOSSES[n], latches the count c of the first
+invalid sample in CONV_DROP[n], and the count of the first valid sample after
+it in CONV_REJOIN[n]. The other converters run on.
+
+12.2 Zero spans
+---------------
+
+A downconverter output whose 31-sample span holds an invalid sample of its
+converter is forced to zero for all eight elements of that converter, and
+ddc_valid of that converter is low. The span rule also applies across
+a restart or a jump of the count, where the samples before the jump do not
+belong to the new labels. Zeroed elements contribute nothing to beams and
+snapshots. Beam and transient packets set the converter's mask bit, and the
+dump's pair counts leave out the snapshots in which either converter of the
+pair was zeroed.
+
+12.3 Realignment without the host
+---------------------------------
+
+Data lanes cannot be checked on live antenna data, which has no known
+pattern. Alignment therefore uses the converter's test pattern, selected
+over the converter SPI by a sequencer in the capture unit. At power-on and
+after every loss of a converter the steps below run for that converter, with
+its samples invalid throughout. SPI accesses to different converters take
+turns on the common bus.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Step
+     - Action
+     - Converter register (all assumed)
+   * - 1
+     - select all eight channels and a fixed user pattern word with no
+       repeat under rotation within 12 bits, alternating with its complement
+     - channel index 0x004 = 0x0F and 0x005 = 0x3F, test mode 0x00D =
+       0x08, user pattern 0x019 to 0x01C, transfer 0x0FF = 0x01
+   * - 2
+     - train the frame lane on its six-ones, six-zeros pattern, centre it by
+       a DELAYF scan and find the word boundary by bitslip
+     - 
+   * - 3
+     - centre each of the eight data lanes by a DELAYF scan and align
+       its word to the frame lane by bitslip
+     - 
+   * - 4
+     - check all eight data lanes and the frame lane against the pattern
+       over a run of words, and return to step 2 on any error
+     - 
+   * - 5
+     - restore normal data
+     - test mode 0x00D = 0x00, transfer 0x0FF = 0x01
+   * - 6
+     - wait until the arrival is inside the window, then mark the converter
+       valid from its next sample
+     - 
+
+The register addresses and values are assumptions from a typical octal
+converter with a three-wire SPI and must be confirmed against the data sheet
+of the fitted part. The sequencer drives ``adc_spi_sclk`` and
+``adc_spi_sdio`` between the converters and selects one with
+``adc_spi_cs_n[n]``.
+
+Between realignments only the frame lane and the bit clock are watched. A
+fault on a single data lane is therefore not detected while the frame lane
+and the bit clock stay good. Such faults are a lane drifting out of its eye,
+a lane gaining a bit slip, a stuck or open lane, and bit errors on one lane.
+The element of that lane is then wrong in beams and covariance without a
+flag. The covariance dumps show it at the back end (for example a step in the
+element's power), and the host can force a realignment at any time with
+CONTROL.capture_reset[n], which costs the converter's samples for the
+duration and is counted as a loss.
+
+12.4 Ethernet link loss
+-----------------------
+
+A port takes a frame only while it is enabled (NET_CONTROL), its link is up
+at 1,000 Mb/s full duplex by the in-band RGMII status, its receive clock is
+present, its transmitter is out of reset and its FIFO has room for the whole
+frame. The decision is made once per frame at its first byte. A beam frame
+that cannot be taken is dropped whole at the packetizer and counted in
+FRAMES_DROPPED. A dump frame waits for room but is dropped and counted when
+the port is unavailable. The array never waits on a port. A frame already
+taken is sent whole on the RGMII pins even if the link drops during it, and
+only a transmitter reset can cut a frame on the wire.
+
+13 Resets
+=========
+
+The power-on reset comes from PLL lock and a start-up counter, with no pin.
+The register file, the timing unit's pps_count, the SDRAM controller and the
+converter SPI sequencer are reset only by it. CONTROL gives the level resets
+below, each asserted asynchronously and released synchronously in its
+domain. No port accepts a transfer while the logic behind it is in reset.
+What each reset does alone is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 28 28
+
+   * - Reset
+     - Clears
+     - Keeps
+     - While asserted, and at release
+   * - Power-on
+     - everything, registers to their reset values
+     - nothing
+     - SPI frames have no effect and reads return 0. At release the
+       converters align and the data path waits for the first PPS edge.
+   * - Array, CONTROL[0]
+     - timing (running, c, slot grid), downconverters, tile, snapshot,
+       engines and accumulators, collector, requantizers, packetizers, open
+       integration, unsent dump, transient writer and readout, metadata
+       valid bits
+     - registers, pps_count, weights, active bank, pending swap, capture and
+       alignment, transmitters, receivers, SDRAM refresh
+     - no beam, dump or transient frames. Weight writes and swap requests
+       are refused and counted. Frames already in a transmit FIFO are sent.
+       At release the data path waits for the next PPS edge (section 2.3).
+   * - Capture n, CONTROL[4+n]
+     - converter n's capture, delays, bitslip and mailbox
+     - the other converters
+     - converter n is lost (elements zero, mask set, one loss counted). At
+       release it realigns by itself (section 12.3).
+   * - Transmit, CONTROL[8]
+     - both MAC transmitters, RGMII transmit cells, FIFO read sides and FIFO
+       contents
+     - receivers, array
+     - a frame on the wire is cut, any frame offered is dropped and
+       counted, TX_CTL is low. Frames are taken again once the transmit side
+       reports itself alive, a few array cycles after release.
+   * - Receive A or B, CONTROL[9] or [10]
+     - that port's link status and RX frame count
+     - transmitters
+     - the link reads down, so frames to that port are dropped and counted.
+       At release the link reads up at the next in-band status.
+   * - SPI, ``spi_cs_n`` high
+     - the frame in progress
+     - a request already launched
+     - a frame cut short has no effect. The first rising SCK edge after
+       ``spi_cs_n`` falls is bit 1 of a new frame.
+
+14 Resources
+============
+
+The budget below is the plan for the eight-beam release. The figures are
+planning estimates, not targets to pad or cut to. The device has 83,640
+LUTs, 208 DP16KD and 156 MULT18X18D.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 8 16 10 10
+
+   * - Unit
+     - Count
+     - LUTs
+     - RAMs
+     - Mults
+   * - Converter capture, alignment, deskew
+     - 4
+     - 3,200
+     - 0
+     - 0
+   * - fs/4 downconverter and decimating filter
+     - 32
+     - 11,200
+     - 16
+     - 32
+   * - Channel-tile snapshot and scheduler
+     - 1
+     - 2,500
+     - 16
+     - 0
+   * - Complex MAC engine with weight and covariance tiles
+     - 24
+     - 19,200
+     - 72
+     - 72
+   * - Requantizer and UDP packetizer
+     - 2
+     - 3,000
+     - 8
+     - 0
+   * - Gigabit MAC with FIFOs
+     - 2
+     - 4,000
+     - 12
+     - 0
+   * - SDRAM controller and transient DMA (not built)
+     - 1
+     - 2,700
+     - 8
+     - 0
+   * - Register bus, PPS timestamps, clock monitors
+     - 1
+     - 1,500
+     - 0
+     - 0
+   * - Total
+     - 
+     - 47,300
+     - 132
+     - 104
+   * - Share of the device
+     - 
+     - 57%
+     - 63%
+     - 67%
+
+An engine may need 900 to 950 LUTs rather than 800, which costs margin only.
+The ninth beam adds one RAM for port B's 10,240 B payload buffer.
+
+The design uses 180 of the 365 user pins of the package: 80 LVDS pins (40
+pairs), 57 SDRAM pins, 28 Ethernet pins and 15 pins for the reference, PPS,
+trigger, station SPI, converter SPI and PHY resets.
+
+15 Reconciled Figures
+=====================
+
+Where two figures disagree, the external one stands and the arithmetic is
+recorded below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figures
+     - Arithmetic and outcome
+   * - Ring of 0.67 s of all beams in 64 MB, and nine beams
+     - 64 MiB at 100 MB/s holds 0.671 s, so the 0.67 s figure holds for the
+       eight beams of this release. At nine beams 64 MiB at 112.5 MB/s holds
+       0.597 s, and 0.596 s in whole blocks. The board memory is fixed, so
+       the nine-beam ring holds 0.596 s.
+   * - SDRAM on the bottom of the board, and 57 SDRAM pins
+     - The bottom edge of the package has only bank 4 (24 pins) besides the
+       configuration bank 8, so the 21 address, command and clock pins use
+       bank 4 and the 36 data and mask pins the lower part of bank 3, both at
+       3.3 V.
+   * - Beam sum of 38 bits and accumulator of 54 bits
+     - The exact worst cases need 37 and 53 bits (sections 3.2 and 3.3). The
+       formats keep 38 and 54 bits, one bit of margin each.
+   * - About 410 Mb/s per port with headers
+     - 12,207 frames/s of 4,178 B on the wire are 408.0 Mb/s.
