@@ -1,0 +1,309 @@
+// ----------------------------------------------------------------------------
+// bfc_tb_top.sv  station beamformer top-level testbench
+// ----------------------------------------------------------------------------
+`timescale 1ns/1ps
+
+`ifndef BFC_DUT
+`define BFC_DUT bfc_top
+`endif
+
+module bfc_tb_top;
+
+  int log_file;
+
+  // ---------------------------------------------------------------- pins
+  logic        ref_clk_10m;
+  logic        pps_in;
+  logic        trigger_in;
+  logic        spi_sck;
+  logic        spi_cs_n;
+  logic        spi_mosi;
+  wire         spi_miso;
+  wire         adc_spi_sclk;
+  wire         adc_spi_sdio;
+  wire  [3:0]  adc_spi_cs_n;
+  wire         phy_a_reset_n;
+  wire         phy_b_reset_n;
+
+  logic [3:0]  adc_dco;
+  logic [3:0]  adc_fco;
+  logic [31:0] adc_data;
+
+  wire         eth_a_txc;
+  wire         eth_a_tx_ctl;
+  wire  [3:0]  eth_a_txd;
+  wire         eth_a_mdc;
+  logic        eth_a_rxc;
+  logic        eth_a_rx_ctl;
+  logic [3:0]  eth_a_rxd;
+  wire         eth_a_mdio;
+  wire         eth_b_txc;
+  wire         eth_b_tx_ctl;
+  wire  [3:0]  eth_b_txd;
+  wire         eth_b_mdc;
+  logic        eth_b_rxc;
+  logic        eth_b_rx_ctl;
+  logic [3:0]  eth_b_rxd;
+  wire         eth_b_mdio;
+
+  wire         sdram_clk;
+  wire         sdram_cke;
+  wire         sdram_cs_n;
+  wire         sdram_ras_n;
+  wire         sdram_cas_n;
+  wire         sdram_we_n;
+  wire  [12:0] sdram_a;
+  wire  [1:0]  sdram_ba;
+  wire  [31:0] sdram_dq;
+  wire  [3:0]  sdram_dqm;
+
+  // ---------------------------------------------------------------- design under test
+  `BFC_DUT dut (
+    .ref_clk_10m   (ref_clk_10m),
+    .pps_in        (pps_in),
+    .trigger_in    (trigger_in),
+    .spi_sck       (spi_sck),
+    .spi_cs_n      (spi_cs_n),
+    .spi_mosi      (spi_mosi),
+    .spi_miso      (spi_miso),
+    .adc_spi_sclk  (adc_spi_sclk),
+    .adc_spi_sdio  (adc_spi_sdio),
+    .adc_spi_cs_n  (adc_spi_cs_n),
+    .phy_a_reset_n (phy_a_reset_n),
+    .phy_b_reset_n (phy_b_reset_n),
+    .adc_dco       (adc_dco),
+    .adc_fco       (adc_fco),
+    .adc_data      (adc_data),
+    .eth_a_txc     (eth_a_txc),
+    .eth_a_tx_ctl  (eth_a_tx_ctl),
+    .eth_a_txd     (eth_a_txd),
+    .eth_a_mdc     (eth_a_mdc),
+    .eth_a_rxc     (eth_a_rxc),
+    .eth_a_rx_ctl  (eth_a_rx_ctl),
+    .eth_a_rxd     (eth_a_rxd),
+    .eth_a_mdio    (eth_a_mdio),
+    .eth_b_txc     (eth_b_txc),
+    .eth_b_tx_ctl  (eth_b_tx_ctl),
+    .eth_b_txd     (eth_b_txd),
+    .eth_b_mdc     (eth_b_mdc),
+    .eth_b_rxc     (eth_b_rxc),
+    .eth_b_rx_ctl  (eth_b_rx_ctl),
+    .eth_b_rxd     (eth_b_rxd),
+    .eth_b_mdio    (eth_b_mdio),
+    .sdram_clk     (sdram_clk),
+    .sdram_cke     (sdram_cke),
+    .sdram_cs_n    (sdram_cs_n),
+    .sdram_ras_n   (sdram_ras_n),
+    .sdram_cas_n   (sdram_cas_n),
+    .sdram_we_n    (sdram_we_n),
+    .sdram_a       (sdram_a),
+    .sdram_ba      (sdram_ba),
+    .sdram_dq      (sdram_dq),
+    .sdram_dqm     (sdram_dqm)
+  );
+
+  // ---------------------------------------------------------------- board pull-ups
+  pullup (adc_spi_sdio);
+  pullup (eth_a_mdio);
+  pullup (eth_b_mdio);
+
+  // ---------------------------------------------------------------- converters
+  for (genvar n = 0; n < 4; n++) begin : converter
+    bfc_adc_bfm #(.CONVERTER(n)) adc (
+      .dco      (adc_dco[n]),
+      .fco      (adc_fco[n]),
+      .data     (adc_data[8*n +: 8]),
+      .spi_sclk (adc_spi_sclk),
+      .spi_sdio (adc_spi_sdio),
+      .spi_cs_n (adc_spi_cs_n[n]),
+      .log_file (log_file)
+    );
+  end
+
+  // ---------------------------------------------------------------- station timing
+  bfc_ref_bfm reference (
+    .ref_clk (ref_clk_10m),
+    .pps     (pps_in)
+  );
+
+  // ---------------------------------------------------------------- station controller
+  bfc_spi_master spi (
+    .sck  (spi_sck),
+    .cs_n (spi_cs_n),
+    .mosi (spi_mosi),
+    .miso (spi_miso)
+  );
+
+  // ---------------------------------------------------------------- Ethernet PHYs
+  bfc_rgmii_monitor #(.NAME("a")) monitor_a (
+    .txc    (eth_a_txc),
+    .tx_ctl (eth_a_tx_ctl),
+    .txd    (eth_a_txd)
+  );
+
+  bfc_rgmii_monitor #(.NAME("b")) monitor_b (
+    .txc    (eth_b_txc),
+    .tx_ctl (eth_b_tx_ctl),
+    .txd    (eth_b_txd)
+  );
+
+  bfc_rgmii_source #(.NAME("a")) phy_a (
+    .rxc    (eth_a_rxc),
+    .rx_ctl (eth_a_rx_ctl),
+    .rxd    (eth_a_rxd)
+  );
+
+  bfc_rgmii_source #(.NAME("b")) phy_b (
+    .rxc    (eth_b_rxc),
+    .rx_ctl (eth_b_rx_ctl),
+    .rxd    (eth_b_rxd)
+  );
+
+  // ---------------------------------------------------------------- scenario script
+
+  // $realtime is read into a variable before scaling, because Verilator
+  // 5.046 scales the integer time when $realtime sits inside an expression
+  function automatic longint now_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1.0e3);
+  endfunction
+
+  task automatic wait_until_ps(input longint target);
+    if (target > now_ps())
+      #(real'(target - now_ps()) / 1.0e3);
+  endtask
+
+  task automatic run_script(input int file);
+    string       command;
+    string       text;
+    int          count;
+    longint      time_ps;
+    longint      interval_ps;
+    longint      deadline;
+    int          port;
+    int          level;
+    int          size;
+    int          bits;
+    logic [15:0] address;
+    logic [31:0] value;
+    logic [31:0] mask;
+    logic [31:0] expected;
+    logic [1:0]  speed;
+    logic        duplex;
+    forever begin
+      count = $fscanf(file, "%s", command);
+      if (count != 1) begin
+        $fwrite(log_file, "%0d error script ends without finish\n", now_ps());
+        return;
+      end
+      if (command == "at") begin
+        count = $fscanf(file, "%d", time_ps);
+        wait_until_ps(time_ps);
+      end else if (command == "wait") begin
+        count = $fscanf(file, "%d", time_ps);
+        wait_until_ps(now_ps() + time_ps);
+      end else if (command == "spi") begin
+        count = $fscanf(file, "%d %d", time_ps, interval_ps);
+        spi.set_timing(real'(time_ps) / 1.0e3, real'(interval_ps) / 1.0e3);
+      end else if (command == "write") begin
+        count = $fscanf(file, "%h %h", address, value);
+        $fwrite(log_file, "%0d write %04x %08x\n", now_ps(), address, value);
+        spi.write_word(address, value);
+      end else if (command == "read") begin
+        count = $fscanf(file, "%h", address);
+        time_ps = now_ps();
+        spi.read_word(address, value);
+        $fwrite(log_file, "%0d read %04x %08x\n", time_ps, address, value);
+      end else if (command == "poll") begin
+        count = $fscanf(file, "%h %h %h %d %d", address, mask, expected, interval_ps, deadline);
+        deadline += now_ps();
+        forever begin
+          time_ps = now_ps();
+          spi.read_word(address, value);
+          if ((value & mask) == expected) begin
+            $fwrite(log_file, "%0d poll %04x %08x done\n", time_ps, address, value);
+            break;
+          end
+          if (now_ps() + interval_ps > deadline) begin
+            $fwrite(log_file, "%0d poll %04x %08x timeout\n", time_ps, address, value);
+            break;
+          end
+          wait_until_ps(now_ps() + interval_ps);
+        end
+      end else if (command == "abort") begin
+        count = $fscanf(file, "%h %h %d", address, value, bits);
+        $fwrite(log_file, "%0d abort %04x %08x %0d\n", now_ps(), address, value, bits);
+        spi.abort_write(address, value, bits);
+      end else if (command == "link") begin
+        count = $fscanf(file, "%d %d %d %d", port, level, speed, duplex);
+        $fwrite(log_file, "%0d link %0d %0d %0d %0d\n", now_ps(), port, level, speed, duplex);
+        if (port == 0)
+          phy_a.set_link(level[0], speed, duplex);
+        else
+          phy_b.set_link(level[0], speed, duplex);
+      end else if (command == "rxclock") begin
+        count = $fscanf(file, "%d %d", port, level);
+        $fwrite(log_file, "%0d rxclock %0d %0d\n", now_ps(), port, level);
+        if (port == 0)
+          phy_a.set_clock(level[0]);
+        else
+          phy_b.set_clock(level[0]);
+      end else if (command == "rxframes") begin
+        count = $fscanf(file, "%d %d %d", port, level, size);
+        $fwrite(log_file, "%0d rxframes %0d %0d %0d\n", now_ps(), port, level, size);
+        if (port == 0)
+          phy_a.queue_frames(level, size);
+        else
+          phy_b.queue_frames(level, size);
+      end else if (command == "trigger") begin
+        count = $fscanf(file, "%d", level);
+        $fwrite(log_file, "%0d trigger %0d\n", now_ps(), level);
+        trigger_in = level[0];
+      end else if (command == "mark") begin
+        count = $fscanf(file, "%s", text);
+        $fwrite(log_file, "%0d mark %s\n", now_ps(), text);
+      end else if (command == "finish") begin
+        $fwrite(log_file, "%0d finish\n", now_ps());
+        return;
+      end else begin
+        $fwrite(log_file, "%0d error unknown command %s\n", now_ps(), command);
+        return;
+      end
+      $fflush(log_file);
+    end
+  endtask
+
+  initial begin
+    string  name;
+    int     script;
+    trigger_in = 0;
+    log_file = 0;
+    if ($value$plusargs("log=%s", name))
+      log_file = $fopen(name, "w");
+    if (log_file == 0)
+      log_file = 32'h8000_0001;
+    if ($value$plusargs("script=%s", name)) begin
+      script = $fopen(name, "r");
+      if (script == 0) begin
+        $fwrite(log_file, "0 error cannot open %s\n", name);
+        $finish;
+      end
+      run_script(script);
+      $fflush(log_file);
+      $finish;
+    end
+  end
+
+  // A run never outlives its stop time, so a hung script ends as a timeout
+  initial begin
+    longint stop_ns;
+    if ($value$plusargs("stop_ns=%d", stop_ns)) begin
+      #(real'(stop_ns));
+      $fwrite(log_file, "%0d timeout\n", now_ps());
+      $fflush(log_file);
+      $finish;
+    end
+  end
+
+endmodule

@@ -1,0 +1,112 @@
+# ----------------------------------------------------------------------------
+# test_top_checks.py  frame and register checks on made-up captures
+# ----------------------------------------------------------------------------
+import pytest
+
+from tb_expect import compare_port, expected_frames, planned_validity, register_faults
+from tb_station import (BANK, CONV_LOSSES, FRAMES_SENT, STATUS, conv_register, load_case,
+                        model, net_register, plan, port_configs, render_scenes)
+
+READS_AT_PS = 10**15
+
+
+@pytest.fixture(scope="module")
+def reference():
+    case = load_case("link_drop")
+    case["optional_windows"] = {}
+    built = plan(case)
+    scenes = render_scenes(case, built.frames, built.epochs)
+    return case, built, expected_frames(built, scenes, planned_validity(built))
+
+
+def capture_lines(case, items, port_number, identification=0, gap=12, edit=None):
+    """A capture file as the RGMII monitor writes it, for the given frames."""
+    packets, _, _, _ = model()
+    port = port_configs(case)[port_number]
+    lines = []
+    for number, item in enumerate(items):
+        udp = port.beam_ports if item.kind == packets.TYPE_BEAM else port.dump_ports
+        frame = packets.build_frame(item.payload, port, udp, identification + number)
+        if edit:
+            frame = edit(number, frame)
+        lines.append(f"{1_000_000 * (number + 1)} {gap} 7 0 {len(frame)} {frame.hex()}")
+    return "\n".join(lines) + "\n"
+
+
+def write_capture(tmp_path, text):
+    path = tmp_path / "capture.txt"
+    path.write_text(text)
+    return path
+
+
+def refcs(frame):
+    packets, _, _, _ = model()
+    body = bytearray(frame[:-4])
+    return bytes(body) + packets.crc32(body).to_bytes(4, "little")
+
+
+def test_perfect_capture_passes(reference, tmp_path):
+    case, _, model_run = reference
+    for port in range(2):
+        items = [item for item in model_run.frames[port] if item.required]
+        path = write_capture(tmp_path, capture_lines(case, items, port))
+        assert compare_port(path, model_run.frames[port], port, case, READS_AT_PS).faults == []
+
+
+# Each fault below must be reported: a changed beam value under a good FCS,
+# a bad FCS, a missing required frame, a broken identification sequence,
+# a short gap and a frame twice
+def flip_beam_value(number, frame):
+    if number != 1:
+        return frame
+    data = bytearray(frame)
+    data[42 + 16 + 100] ^= 0x01
+    return refcs(bytes(data))
+
+
+def bad_fcs(number, frame):
+    return frame[:-1] + bytes([frame[-1] ^ 0xFF]) if number == 0 else frame
+
+
+@pytest.mark.parametrize("fault,phrase", [
+    ("value", "beam values differ"),
+    ("fcs", "bad FCS"),
+    ("missing", "missing frame"),
+    ("identification", "identification"),
+    ("gap", "gap of 11 bytes"),
+    ("twice", "sent twice"),
+])
+def test_port_check_catches(reference, tmp_path, fault, phrase):
+    case, _, model_run = reference
+    items = [item for item in model_run.frames[1] if item.required]
+    if fault == "value":
+        text = capture_lines(case, items, 1, edit=flip_beam_value)
+    elif fault == "fcs":
+        text = capture_lines(case, items, 1, edit=bad_fcs)
+    elif fault == "missing":
+        text = capture_lines(case, items[:1] + items[2:], 1)
+    elif fault == "identification":
+        text = capture_lines(case, items[:2], 1) + capture_lines(case, items[2:], 1, identification=7)
+    elif fault == "gap":
+        text = capture_lines(case, items, 1, gap=11)
+    else:
+        text = capture_lines(case, items + items[-1:], 1)
+    faults = compare_port(write_capture(tmp_path, text), model_run.frames[1], 1, case,
+                          READS_AT_PS).faults
+    assert any(phrase in found for found in faults), faults
+
+
+def test_register_check_catches(reference, tmp_path):
+    case, _, model_run = reference
+    ports = []
+    for port in range(2):
+        items = [item for item in model_run.frames[port] if item.required]
+        path = write_capture(tmp_path, capture_lines(case, items, port))
+        ports.append(compare_port(path, model_run.frames[port], port, case, READS_AT_PS))
+    case = dict(case, expect={})
+    good = {STATUS: 0xF3, BANK: 1, net_register(0, FRAMES_SENT): ports[0].captured,
+            net_register(1, FRAMES_SENT): ports[1].captured}
+    assert register_faults(good, case, model_run, ports) == []
+    for address, value in ((STATUS, 0x73), (conv_register(2, CONV_LOSSES), 1),
+                           (net_register(1, FRAMES_SENT), 0)):
+        assert register_faults({**good, address: value}, case, model_run, ports) != []

@@ -1,0 +1,233 @@
+# ----------------------------------------------------------------------------
+# test_top_scenarios.py  top-level scenarios against the bit-exact model
+# ----------------------------------------------------------------------------
+from dataclasses import dataclass
+
+import numpy as np
+import pytest
+
+import tb_harness
+from tb_expect import (compare_port, expected_frames, final_registers, measured_validity,
+                       planned_validity, register_faults)
+from tb_harness import FeatureMissing, check_script_finished, run_directory, simulate
+from tb_station import (CASES, DUMPS_DROPPED, FRAMES_DROPPED, SLOT_PS, load_case,
+                        net_register, plan, read_faults, render_scenes, us, write_stimulus)
+
+# Every scenario needs the integrated top level. Until it exists the build
+# raises FeatureMissing, and only that exception counts as the expected
+# failure: any other error in preparing the run fails the test.
+TOP_MISSING = pytest.mark.xfail(
+    strict=True, raises=FeatureMissing,
+    reason="rtl/top/bfc_top.sv is not integrated yet (build raises FeatureMissing)")
+
+SIMULATION_TIMEOUT = 3600
+
+
+@dataclass
+class Outcome:
+    plan: object
+    scenes: list
+    events: list
+    registers: dict
+    model_run: object
+    ports: list
+    faults: list
+
+
+def case_variant(name, **overrides):
+    case = load_case(name)
+    for key, value in overrides.items():
+        if key == "reset":
+            variant = case.pop("resets")[value]
+            case.update(variant)
+        else:
+            case[key] = value
+    case.pop("resets", None)
+    return case
+
+
+def prepare(case):
+    built = plan(case)
+    scenes = render_scenes(case, built.frames, built.epochs)
+    planned = expected_frames(built, scenes, planned_validity(built))
+    return built, scenes, planned
+
+
+def run_scenario(name, case):
+    """Stimulus and the planned model run first (they need no design), then
+    the build, the run and the comparison."""
+    built, scenes, _ = prepare(case)
+    directory = run_directory(name)
+    plusargs = write_stimulus(directory, built, scenes)
+    binary = tb_harness.build("top")
+    run = simulate(binary, directory, plusargs, timeout=SIMULATION_TIMEOUT)
+
+    events = run.log()
+    faults = check_script_finished(events)
+    faults += read_faults(events, built.read_checks)
+    registers = final_registers(events, built.reads_at_ps)
+    model_run = expected_frames(built, scenes, measured_validity(registers))
+    ports = [compare_port(run.path(f"eth_{letter}.txt"), model_run.frames[number], number, case,
+                          built.reads_at_ps)
+             for number, letter in enumerate("ab")]
+    for letter, port in zip("ab", ports):
+        faults += [f"port {letter}: {fault}" for fault in port.faults]
+    faults += register_faults(registers, case, model_run, ports)
+    return Outcome(built, scenes, events, registers, model_run, ports, faults)
+
+
+# ---------------------------------------------------------------- case files
+CASE_NAMES = sorted(path.stem for path in CASES.glob("*.json") if path.stem != "station")
+
+
+@pytest.mark.parametrize("name", CASE_NAMES)
+def test_case_prepares(name):
+    """Every scenario file plans, renders and runs through the model without
+    the design: beam frames on both ports, some of them required, the weight
+    swap inside the run and no saturation."""
+    variants = [{}]
+    if name == "reset":
+        variants = [{"reset": kind} for kind in load_case("reset")["resets"]]
+    for overrides in variants:
+        case = case_variant(name, **overrides)
+        built, scenes, planned = prepare(case)
+        for port in range(2):
+            required = [item for item in planned.frames[port] if item.required and item.kind == 1]
+            assert len(required) >= 2, (name, overrides, port)
+        assert all(4 * block < built.epochs[-1].count + (us(case["duration_us"])
+                   - built.epochs[-1].start_ps) // SLOT_PS for block in built.swap_at), built.swap_at
+        assert not planned.saturations.any(), planned.saturations
+
+
+def test_case_check_rejects_overlapping_arming():
+    case = load_case("basic")
+    case["pps"] = [{"ref_edge": 300, "offset_ps": 5000, "time_load": 75001792}]
+    with pytest.raises(ValueError):
+        plan(case)
+
+
+# ---------------------------------------------------------------- scenarios
+@TOP_MISSING
+def test_basic_beams_and_dumps():
+    outcome = run_scenario("basic", case_variant("basic"))
+    assert outcome.faults == []
+    assert all(port.beam_frames >= 4 for port in outcome.ports)
+    assert outcome.ports[0].dump_frames > 0
+
+
+@TOP_MISSING
+def test_converter_dropout_and_recovery():
+    case = case_variant("dropout")
+    outcome = run_scenario("dropout", case)
+    faults = list(outcome.faults)
+    (drop, rejoin), = measured_validity(outcome.registers)[2]
+    frames = outcome.plan.frames[2]
+    corrupt = frames.labels[frames.flags != 0]
+    if not corrupt.size or not drop <= corrupt.min() or not rejoin > corrupt.max():
+        faults.append(f"invalid span [{drop}, {rejoin}) does not cover the corrupt samples")
+    if corrupt.size and corrupt.min() - drop > 64:
+        faults.append(f"converter 2 dropped {corrupt.min() - drop} samples before the first corrupt one")
+    masked = [item for item in outcome.model_run.frames[0] if item.kind == 1
+              and item.payload[12] & 0x4]
+    if not masked:
+        faults.append("no beam packet carries the converter 2 mask bit")
+    assert faults == []
+
+
+@TOP_MISSING
+@pytest.mark.parametrize("phases", [(-12000, -4000, 4000, 12000), (12000, 4000, -4000, -12000)])
+def test_phase_sweep_keeps_pin_to_beam_delay(phases):
+    case = case_variant("phase_sweep")
+    for converter, phase in enumerate(phases):
+        case["converters"][converter]["phase_ps"] = phase
+    outcome = run_scenario(f"phase_sweep_{'_'.join(str(p) for p in phases)}", case)
+    faults = list(outcome.faults)
+    counts = {item.count for item in outcome.model_run.frames[1] if item.kind == 1 and item.required}
+    for number, epoch in enumerate(outcome.plan.epochs):
+        if not any(epoch.count <= count < epoch.count + (epoch.end_ps - epoch.start_ps) // SLOT_PS
+                   for count in counts):
+            faults.append(f"epoch {number} (c = {epoch.count}) has no required beam packet")
+    assert faults == []
+
+
+# The PPS budget leaves a 6.5 ns window in the 10 ns array period. Centred
+# between the array edges at and after the reference edge, it runs from
+# 1.75 ns to 8.25 ns after the reference edge.
+@TOP_MISSING
+@pytest.mark.parametrize("offset_ps", [1751, 8249])
+def test_pps_at_window_edges(offset_ps):
+    case = case_variant("pps_window")
+    case["pps"][0]["offset_ps"] = offset_ps
+    outcome = run_scenario(f"pps_window_{offset_ps}", case)
+    assert outcome.faults == []
+
+
+@TOP_MISSING
+def test_drifting_converter_zeroed_before_misindexing():
+    case = case_variant("drift")
+    outcome = run_scenario("drift", case)
+    faults = list(outcome.faults)
+    frames = outcome.plan.frames[1]
+    (drop, _), = measured_validity(outcome.registers)[1] or [(None, None)]
+    misindexed = frames.labels[(np.abs(frames.deviation_ps) >= SLOT_PS // 2 - 1000)
+                               & (frames.times_ps > outcome.plan.epochs[0].start_ps)]
+    if drop is None:
+        faults.append("converter 1 was never dropped")
+    elif misindexed.size and drop > misindexed.min():
+        faults.append(f"converter 1 dropped at c = {drop}, after the first sample at the slot "
+                      f"edge (c = {misindexed.min()})")
+    assert faults == []
+
+
+@TOP_MISSING
+def test_link_drop_on_port_b():
+    case = case_variant("link_drop")
+    outcome = run_scenario("link_drop", case)
+    faults = list(outcome.faults)
+    dropped = outcome.registers.get(net_register(1, FRAMES_DROPPED), 0)
+    missing = outcome.ports[1].missing_in_windows + outcome.ports[1].missing_required
+    if dropped != missing:
+        faults.append(f"FRAMES_DROPPED[1] is {dropped}, {missing} port B frames are missing")
+    if outcome.ports[0].missing_required or outcome.ports[0].missing_optional > 1:
+        faults.append("port A lost frames")
+    assert faults == []
+
+
+@TOP_MISSING
+@pytest.mark.parametrize("reset", ["array", "capture1", "tx", "rx_a", "rx_b"])
+def test_reset_alone_in_traffic(reset):
+    outcome = run_scenario(f"reset_{reset}", case_variant("reset", reset=reset))
+    assert outcome.faults == []
+
+
+@TOP_MISSING
+def test_weight_swap_at_packet_edge():
+    case = case_variant("weight_swap")
+    outcome = run_scenario("weight_swap", case)
+    faults = list(outcome.faults)
+    for port in range(2):
+        for item in outcome.model_run.frames[port]:
+            if item.kind == 1:
+                bank = item.payload[13] & 1
+                swaps = sum(1 for block in outcome.plan.swap_at if item.count >= 4 * block)
+                if bank != swaps % 2:
+                    faults.append(f"model bank {bank} at count {item.count}")
+    assert faults == []
+
+
+@TOP_MISSING
+def test_weight_write_refused_while_swap_pending():
+    outcome = run_scenario("weight_refused", case_variant("weight_refused"))
+    assert outcome.faults == []
+
+
+@TOP_MISSING
+def test_dump_during_full_beam_traffic():
+    case = case_variant("dump_traffic")
+    outcome = run_scenario("dump_traffic", case)
+    faults = list(outcome.faults)
+    if outcome.registers.get(DUMPS_DROPPED, 0):
+        faults.append(f"DUMPS_DROPPED is {outcome.registers[DUMPS_DROPPED]}")
+    if outcome.ports[0].complete_dumps < 3:
+        faults.append(f"{outcome.ports[0].complete_dumps} complete dumps")
+    assert faults == []
