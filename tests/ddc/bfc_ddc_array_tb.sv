@@ -1,0 +1,138 @@
+// ----------------------------------------------------------------------------
+// bfc_ddc_array_tb.sv  file-driven unit testbench of the downconverter array
+// ----------------------------------------------------------------------------
+module bfc_ddc_array_tb;
+  import bfc_pkg::*;
+
+  // ------------------------------------------------------------------ clock and DUT
+  logic                                  clk = 1'b0;
+  logic                                  rst_n = 1'b0;
+  logic                                  sample_strobe = 1'b0;
+  logic [COUNT_WIDTH-1:0]                sample_count = '0;
+  logic [ELEMENTS-1:0][SAMPLE_WIDTH-1:0] element_sample = '0;
+  logic [CONVERTERS-1:0]                 converter_valid = '0;
+
+  logic                                  ddc_strobe;
+  logic [COUNT_WIDTH-1:0]                ddc_count;
+  logic [ELEMENTS-1:0][DDC_WIDTH-1:0]    ddc_re;
+  logic [ELEMENTS-1:0][DDC_WIDTH-1:0]    ddc_im;
+  logic [CONVERTERS-1:0]                 ddc_valid;
+
+  always #5 clk = ~clk;
+
+  bfc_ddc_array u_dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .sample_strobe   (sample_strobe),
+    .sample_count    (sample_count),
+    .element_sample  (element_sample),
+    .converter_valid (converter_valid),
+    .ddc_strobe      (ddc_strobe),
+    .ddc_count       (ddc_count),
+    .ddc_re          (ddc_re),
+    .ddc_im          (ddc_im),
+    .ddc_valid       (ddc_valid)
+  );
+
+  // ------------------------------------------------------------------ response file
+  // Lines: I cycle count (input strobe), R cycle (reset asserted), X cycle
+  // (unknown on an output), O cycle count valid re[0..31] im[0..31], and E
+  // cycle once the stimulus is used up.
+  string  stimulus_name;
+  string  response_name;
+  integer stimulus;
+  integer response;
+  longint cycle = 0;
+  logic   reset_seen = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("stimulus=%s", stimulus_name) || !$value$plusargs("response=%s", response_name)) begin
+      $display("bfc_ddc_array_tb: need +stimulus= and +response=");
+      $fatal(1);
+    end
+    response = $fopen(response_name, "w");
+    if (response == 0) begin
+      $display("bfc_ddc_array_tb: cannot write %s", response_name);
+      $fatal(1);
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+      $fdisplay(response, "R %0d", cycle);
+    end
+    if (sample_strobe)
+      $fdisplay(response, "I %0d %016h", cycle, sample_count);
+    if (reset_seen && rst_n && ^{ddc_strobe, ddc_valid} === 1'bx)
+      $fdisplay(response, "X %0d", cycle);
+    if (ddc_strobe) begin
+      if (^{ddc_count, ddc_re, ddc_im} === 1'bx)
+        $fdisplay(response, "X %0d", cycle);
+      $fwrite(response, "O %0d %016h %01h", cycle, ddc_count, ddc_valid);
+      for (int e = 0; e < ELEMENTS; e++)
+        $fwrite(response, " %04h", ddc_re[e]);
+      for (int e = 0; e < ELEMENTS; e++)
+        $fwrite(response, " %04h", ddc_im[e]);
+      $fwrite(response, "\n");
+    end
+  end
+
+  // ------------------------------------------------------------------ stimulus
+  // Lines: reset_cycles idle_slots count valid sample[0..31], hexadecimal
+  // except the first two fields. A sample occupies one 4-cycle slot. Inputs
+  // change on the falling edge, clear of the DUT's sampling edge.
+  integer      reset_cycles;
+  integer      idle_slots;
+  logic [63:0] line_count;
+  logic [3:0]  line_valid;
+  logic [11:0] line_sample;
+  integer      fields;
+
+  initial begin
+    stimulus = $fopen(stimulus_name, "r");
+    if (stimulus == 0) begin
+      $display("bfc_ddc_array_tb: cannot read %s", stimulus_name);
+      $fatal(1);
+    end
+
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+
+    forever begin
+      fields = $fscanf(stimulus, "%d %d %h %h", reset_cycles, idle_slots, line_count, line_valid);
+      if (fields != 4)
+        break;
+      for (int e = 0; e < ELEMENTS; e++) begin
+        fields = $fscanf(stimulus, "%h", line_sample);
+        if (fields != 1) begin
+          $display("bfc_ddc_array_tb: short stimulus line");
+          $fatal(1);
+        end
+        element_sample[e] = line_sample;
+      end
+
+      if (reset_cycles > 0) begin
+        rst_n = 1'b0;
+        repeat (reset_cycles) @(negedge clk);
+        rst_n = 1'b1;
+      end
+      repeat (4 * idle_slots) @(negedge clk);
+
+      sample_strobe   = 1'b1;
+      sample_count    = line_count;
+      converter_valid = line_valid;
+      @(negedge clk);
+      sample_strobe   = 1'b0;
+      repeat (3) @(negedge clk);
+    end
+
+    repeat (64) @(negedge clk);
+    $fdisplay(response, "E %0d", cycle);
+    $fclose(stimulus);
+    $fclose(response);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,9 @@
+# ----------------------------------------------------------------------------
+# conftest.py  downconverter testbench import paths
+# ----------------------------------------------------------------------------
+import sys
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+sys.path.insert(0, str(HERE))
+sys.path.insert(0, str(HERE.parents[1] / "model"))
