@@ -1,0 +1,152 @@
+// ----------------------------------------------------------------------------
+// bfc_beam_packetizer.sv  double-buffered beam payloads of 512 samples
+// ----------------------------------------------------------------------------
+module bfc_beam_packetizer
+  import bfc_pkg::*;
+#(
+  parameter logic [7:0] FIRST_BEAM = 8'd0
+) (
+  input  logic                           clk,
+  input  logic                           rst_n,
+
+  input  logic                           quant_strobe,
+  input  logic [COUNT_WIDTH-1:0]         quant_count,
+  input  logic [3:0][2*QUANT_WIDTH-1:0]  quant_data,
+  input  logic [CONVERTERS-1:0]          quant_mask,
+  input  logic                           quant_bank,
+  input  logic [15:0]                    station_id,
+
+  output logic                           frame_request,
+  input  logic                           frame_release,
+  input  logic [12:0]                    payload_offset,
+  output logic [7:0]                     payload_data
+);
+
+  localparam int SAMPLE_BITS = $clog2(PACKET_SAMPLES);
+  localparam int WORD_BITS   = 4 * 2 * QUANT_WIDTH;
+
+  // ------------------------------------------------------------------ fill
+  // A block starts only at sample 0 of the 512 grid and must run without a
+  // gap to sample 511, so a partial first block is never sent.
+  logic [SAMPLE_BITS-1:0] sample;
+  logic [SAMPLE_BITS-1:0] next_sample;
+  logic                   filling;
+  logic                   fill_buffer;
+  logic [CONVERTERS-1:0]  fill_mask;
+  logic                   block_start;
+  logic                   block_continue;
+  logic                   block_end;
+
+  assign sample         = quant_count[SAMPLE_BITS+1:2];
+  assign block_start    = quant_strobe && sample == '0;
+  assign block_continue = quant_strobe && filling && sample == next_sample && sample != '0;
+  assign block_end      = block_continue && sample == SAMPLE_BITS'(PACKET_SAMPLES - 1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      filling     <= 1'b0;
+      fill_buffer <= 1'b0;
+    end else if (block_start) begin
+      filling     <= 1'b1;
+    end else if (block_end) begin
+      filling     <= 1'b0;
+      fill_buffer <= !fill_buffer;
+    end else if (quant_strobe && !block_continue) begin
+      filling     <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (block_start || block_continue)
+      next_sample <= sample + 1'b1;
+    if (block_start)
+      fill_mask <= quant_mask;
+    else if (block_continue)
+      fill_mask <= fill_mask | quant_mask;
+  end
+
+  // ------------------------------------------------------------------ block labels
+  logic [1:0][COUNT_WIDTH-1:0]  block_count;
+  logic [1:0][CONVERTERS-1:0]   block_mask;
+  logic [1:0]                   block_bank;
+
+  always_ff @(posedge clk) begin
+    if (block_start) begin
+      block_count[fill_buffer] <= quant_count;
+      block_bank[fill_buffer]  <= quant_bank;
+    end
+    if (block_end)
+      block_mask[fill_buffer] <= fill_mask | quant_mask;
+  end
+
+  // ------------------------------------------------------------------ hand-off
+  logic [1:0] pending;
+  logic       read_buffer;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending     <= '0;
+      read_buffer <= 1'b0;
+    end else begin
+      for (int n = 0; n < 2; n++) begin
+        if (block_end && fill_buffer == n[0])
+          pending[n] <= 1'b1;
+        else if (frame_release && read_buffer == n[0])
+          pending[n] <= 1'b0;
+      end
+      if (frame_release)
+        read_buffer <= !read_buffer;
+    end
+  end
+
+  assign frame_request = pending[read_buffer];
+
+  // ------------------------------------------------------------------ payload store
+  logic [WORD_BITS-1:0] payload_store [0:2*PACKET_SAMPLES-1];
+  logic [WORD_BITS-1:0] store_q;
+  logic [WORD_BITS-1:0] store_held;
+  logic [SAMPLE_BITS-1:0] read_word;
+
+  always_ff @(posedge clk) begin
+    if (block_start || block_continue)
+      payload_store[{fill_buffer, sample}] <= {quant_data[0], quant_data[1], quant_data[2], quant_data[3]};
+  end
+
+  assign read_word = SAMPLE_BITS'(payload_offset[12:3] - 10'd2);
+
+  // The block RAM output is registered once more before the byte select.
+  always_ff @(posedge clk) begin
+    store_q    <= payload_store[{read_buffer, read_word}];
+    store_held <= store_q;
+  end
+
+  // ------------------------------------------------------------------ payload bytes
+  logic [127:0] header;
+  logic [12:0]  offset_read;
+  logic [12:0]  offset_held;
+
+  assign header = {block_count[read_buffer], 8'h01, 8'h01, FIRST_BEAM, 8'd4,
+                   4'd0, block_mask[read_buffer], 7'd0, block_bank[read_buffer],
+                   station_id};
+
+  always_ff @(posedge clk) begin
+    offset_read <= payload_offset;
+    offset_held <= offset_read;
+    if (offset_held < 13'd16)
+      payload_data <= header[127 - 8*offset_held[3:0] -: 8];
+    else
+      payload_data <= store_held[WORD_BITS - 1 - 8*offset_held[2:0] -: 8];
+  end
+
+`ifndef SYNTHESIS
+  // A block must never start in a buffer still held by the framer. The framer
+  // bounds that wait to well under one block time.
+  always @(posedge clk) begin
+    if (rst_n && block_start && pending[fill_buffer])
+      $error("bfc_beam_packetizer: block started in a buffer still pending");
+    if (rst_n && block_continue && quant_bank != block_bank[fill_buffer])
+      $error("bfc_beam_packetizer: weight bank changed inside a block");
+  end
+`endif
+
+endmodule

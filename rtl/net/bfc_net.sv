@@ -1,0 +1,326 @@
+// ----------------------------------------------------------------------------
+// bfc_net.sv  beam and dump output over two RGMII ports
+// ----------------------------------------------------------------------------
+module bfc_net
+  import bfc_pkg::*;
+#(
+  parameter int FIFO_DEPTH = 10240
+) (
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+  input  logic                                  por_n,
+  input  logic                                  tx_rst_n,
+  input  logic [1:0]                            rx_rst_n,
+  input  logic                                  clk_tx,
+  input  logic                                  clk_tx90,
+
+  // beams
+  input  logic                                  beam_strobe,
+  input  logic [COUNT_WIDTH-1:0]                beam_count,
+  input  logic [BEAMS-1:0][BEAM_WIDTH-1:0]      beam_re,
+  input  logic [BEAMS-1:0][BEAM_WIDTH-1:0]      beam_im,
+  input  logic [CONVERTERS-1:0]                 beam_mask,
+  input  logic                                  beam_bank,
+
+  // covariance dump stream
+  input  logic                                  dump_valid,
+  output logic                                  dump_ready,
+  input  logic [9:0]                            dump_index,
+  input  logic [DUMP_WIDTH-1:0]                 dump_re,
+  input  logic [DUMP_WIDTH-1:0]                 dump_im,
+  input  logic                                  dump_first,
+  input  logic [COUNT_WIDTH-1:0]                dump_info_count,
+  input  logic [31:0]                           dump_info_frames,
+  input  logic [31:0]                           dump_info_length,
+  input  logic [CONVERTER_PAIRS-1:0][31:0]      dump_info_pair_valid,
+  input  logic                                  dump_info_partial,
+
+  // configuration
+  input  logic [BEAMS-1:0][4:0]                 requant_shift,
+  input  logic [15:0]                           station_id,
+  input  logic                                  dumps_enabled,
+  input  logic [1:0]                            net_enable,
+  input  logic [1:0][47:0]                      src_mac,
+  input  logic [1:0][47:0]                      dst_mac,
+  input  logic [1:0][31:0]                      src_ip,
+  input  logic [1:0][31:0]                      dst_ip,
+  input  logic [1:0][31:0]                      beam_ports,
+  input  logic [31:0]                           dump_ports,
+
+  // status
+  output wire  [BEAMS-1:0]                      saturation_pulse,
+  output wire  [1:0]                            frame_dropped,
+  output logic                                  dump_sent,
+  output wire  [1:0][31:0]                      frames_sent,
+  output wire  [1:0][31:0]                      rx_frames,
+  output wire  [1:0][3:0]                       link_status,
+
+  // port A
+  output logic                                  eth_a_txc,
+  output logic                                  eth_a_tx_ctl,
+  output logic [3:0]                            eth_a_txd,
+  input  logic                                  eth_a_rxc,
+  input  logic                                  eth_a_rx_ctl,
+  input  logic [3:0]                            eth_a_rxd,
+
+  // port B
+  output logic                                  eth_b_txc,
+  output logic                                  eth_b_tx_ctl,
+  output logic [3:0]                            eth_b_txd,
+  input  logic                                  eth_b_rxc,
+  input  logic                                  eth_b_rx_ctl,
+  input  logic [3:0]                            eth_b_rxd
+);
+
+  localparam int FREE_WIDTH = $clog2(FIFO_DEPTH) + 1;
+
+  // ------------------------------------------------------------------ transmit clock resets
+  // The synchronizers take registered copies of the array-clock resets, so no
+  // reset net is used both as a synchronous and as an asynchronous reset.
+  logic tx_reset_source_n;
+  logic por_source_n;
+  logic tx_clk_rst_n;
+  logic tx_clk_por_n;
+
+  always_ff @(posedge clk) begin
+    tx_reset_source_n <= tx_rst_n;
+    por_source_n      <= por_n;
+  end
+
+  bfc_reset_sync tx_reset_sync (
+    .clk         (clk_tx),
+    .async_rst_n (tx_reset_source_n),
+    .rst_n       (tx_clk_rst_n)
+  );
+
+  bfc_reset_sync tx_por_sync (
+    .clk         (clk_tx),
+    .async_rst_n (por_source_n),
+    .rst_n       (tx_clk_por_n)
+  );
+
+  // ------------------------------------------------------------------ pin groups
+  logic [1:0]       rgmii_rxc;
+  logic [1:0]       rgmii_rx_ctl;
+  logic [1:0][3:0]  rgmii_rxd;
+  // Each port drives its own slice, so these are nets rather than variables.
+  wire  [1:0]       rgmii_txc;
+  wire  [1:0]       rgmii_tx_ctl;
+  wire  [1:0][3:0]  rgmii_txd;
+
+  assign rgmii_rxc    = {eth_b_rxc, eth_a_rxc};
+  assign rgmii_rx_ctl = {eth_b_rx_ctl, eth_a_rx_ctl};
+  assign rgmii_rxd    = {eth_b_rxd, eth_a_rxd};
+  assign eth_a_txc    = rgmii_txc[0];
+  assign eth_a_tx_ctl = rgmii_tx_ctl[0];
+  assign eth_a_txd    = rgmii_txd[0];
+  assign eth_b_txc    = rgmii_txc[1];
+  assign eth_b_tx_ctl = rgmii_tx_ctl[1];
+  assign eth_b_txd    = rgmii_txd[1];
+
+  // ------------------------------------------------------------------ dump source, port A only
+  logic        dump_request;
+  logic        dump_release;
+  logic        dump_frame_sent;
+  logic        dump_pace;
+  logic [12:0] dump_offset;
+  logic [7:0]  dump_payload;
+
+  bfc_dump_packetizer dump_packetizer (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .dump_valid           (dump_valid),
+    .dump_ready           (dump_ready),
+    .dump_index           (dump_index),
+    .dump_re              (dump_re),
+    .dump_im              (dump_im),
+    .dump_first           (dump_first),
+    .dump_info_count      (dump_info_count),
+    .dump_info_frames     (dump_info_frames),
+    .dump_info_length     (dump_info_length),
+    .dump_info_pair_valid (dump_info_pair_valid),
+    .dump_info_partial    (dump_info_partial),
+    .dumps_enabled        (dumps_enabled),
+    .station_id           (station_id),
+    .dump_pace            (dump_pace),
+    .frame_request        (dump_request),
+    .frame_release        (dump_release),
+    .frame_sent           (dump_frame_sent),
+    .payload_offset       (dump_offset),
+    .payload_data         (dump_payload),
+    .dump_sent            (dump_sent)
+  );
+
+  // ------------------------------------------------------------------ two ports
+  for (genvar p = 0; p < 2; p++) begin : g_port
+    logic                                quant_strobe;
+    logic [COUNT_WIDTH-1:0]              quant_count;
+    logic [3:0][2*QUANT_WIDTH-1:0]       quant_data;
+    logic [CONVERTERS-1:0]               quant_mask;
+    logic                                quant_bank;
+    logic                                beam_request;
+    logic                                beam_release;
+    logic [12:0]                         payload_offset;
+    logic [7:0]                          beam_payload;
+    logic                                link_ready;
+    logic                                fifo_write;
+    logic                                fifo_first;
+    logic                                fifo_last;
+    logic [7:0]                          fifo_data;
+    logic                                fifo_alive;
+    logic [FREE_WIDTH-1:0]               fifo_free;
+    logic                                read_valid;
+    logic [7:0]                          read_data;
+    logic                                read_last;
+    logic                                read_pop;
+    logic [7:0]                          tx_data;
+    logic                                tx_en;
+    logic                                tx_er;
+    logic                                mac_frame_sent;
+    logic                                framer_dump_request;
+    logic                                framer_dump_release;
+    logic                                framer_frame_sent;
+    logic                                framer_dump_pace;
+
+    // requantizer
+    bfc_requant requant (
+      .clk              (clk),
+      .rst_n            (rst_n),
+      .beam_strobe      (beam_strobe),
+      .beam_count       (beam_count),
+      .beam_re          (beam_re[4*p +: 4]),
+      .beam_im          (beam_im[4*p +: 4]),
+      .beam_mask        (beam_mask),
+      .beam_bank        (beam_bank),
+      .shift            (requant_shift[4*p +: 4]),
+      .quant_strobe     (quant_strobe),
+      .quant_count      (quant_count),
+      .quant_data       (quant_data),
+      .quant_mask       (quant_mask),
+      .quant_bank       (quant_bank),
+      .saturation_pulse (saturation_pulse[4*p +: 4])
+    );
+
+    // beam packets
+    bfc_beam_packetizer #(.FIRST_BEAM(8'(4 * p))) beam_packetizer (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .quant_strobe   (quant_strobe),
+      .quant_count    (quant_count),
+      .quant_data     (quant_data),
+      .quant_mask     (quant_mask),
+      .quant_bank     (quant_bank),
+      .station_id     (station_id),
+      .frame_request  (beam_request),
+      .frame_release  (beam_release),
+      .payload_offset (payload_offset),
+      .payload_data   (beam_payload)
+    );
+
+    // framing
+    bfc_udp_framer #(.FREE_WIDTH(FREE_WIDTH)) framer (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .port_enable    (net_enable[p]),
+      .link_ready     (link_ready),
+      .src_mac        (src_mac[p]),
+      .dst_mac        (dst_mac[p]),
+      .src_ip         (src_ip[p]),
+      .dst_ip         (dst_ip[p]),
+      .beam_ports     (beam_ports[p]),
+      .dump_ports     (dump_ports),
+      .beam_request   (beam_request),
+      .beam_release   (beam_release),
+      .dump_request   (framer_dump_request),
+      .dump_release   (framer_dump_release),
+      .frame_sent     (framer_frame_sent),
+      .dump_pace      (framer_dump_pace),
+      .payload_offset (payload_offset),
+      .beam_payload   (beam_payload),
+      .dump_payload   (dump_payload),
+      .fifo_write     (fifo_write),
+      .fifo_first     (fifo_first),
+      .fifo_last      (fifo_last),
+      .fifo_data      (fifo_data),
+      .fifo_alive     (fifo_alive),
+      .fifo_free      (fifo_free),
+      .frame_dropped  (frame_dropped[p])
+    );
+
+    if (p == 0) begin : g_dump_port
+      assign framer_dump_request = dump_request;
+      assign dump_release        = framer_dump_release;
+      assign dump_frame_sent     = framer_frame_sent;
+      assign dump_pace           = framer_dump_pace;
+      assign dump_offset         = payload_offset;
+    end else begin : g_beam_port
+      assign framer_dump_request = 1'b0;
+    end
+
+    // clock crossing
+    bfc_tx_fifo #(.DEPTH(FIFO_DEPTH)) fifo (
+      .clk         (clk),
+      .rst_n       (tx_rst_n),
+      .write       (fifo_write),
+      .write_first (fifo_first),
+      .write_last  (fifo_last),
+      .write_data  (fifo_data),
+      .write_alive (fifo_alive),
+      .write_free  (fifo_free),
+      .clk_tx      (clk_tx),
+      .tx_rst_n    (tx_clk_rst_n),
+      .read_valid  (read_valid),
+      .read_data   (read_data),
+      .read_last   (read_last),
+      .read_pop    (read_pop)
+    );
+
+    // transmit MAC and pins
+    bfc_mac_tx mac (
+      .clk_tx     (clk_tx),
+      .rst_n      (tx_clk_rst_n),
+      .read_valid (read_valid),
+      .read_data  (read_data),
+      .read_last  (read_last),
+      .read_pop   (read_pop),
+      .tx_data    (tx_data),
+      .tx_en      (tx_en),
+      .tx_er      (tx_er),
+      .frame_sent (mac_frame_sent)
+    );
+
+    bfc_gray_counter_sync #(.WIDTH(32)) sent_counter (
+      .source_clk        (clk_tx),
+      .source_rst_n      (tx_clk_por_n),
+      .source_increment  (mac_frame_sent),
+      .destination_clk   (clk),
+      .destination_rst_n (por_n),
+      .destination_count (frames_sent[p])
+    );
+
+    bfc_rgmii_tx rgmii_tx (
+      .clk_tx       (clk_tx),
+      .clk_tx90     (clk_tx90),
+      .tx_data      (tx_data),
+      .tx_en        (tx_en),
+      .tx_er        (tx_er),
+      .rgmii_txc    (rgmii_txc[p]),
+      .rgmii_tx_ctl (rgmii_tx_ctl[p]),
+      .rgmii_txd    (rgmii_txd[p])
+    );
+
+    // receive status
+    bfc_rgmii_rx_status rx_status (
+      .clk          (clk),
+      .por_n        (por_n),
+      .rx_rst_n     (rx_rst_n[p]),
+      .rgmii_rxc    (rgmii_rxc[p]),
+      .rgmii_rx_ctl (rgmii_rx_ctl[p]),
+      .rgmii_rxd    (rgmii_rxd[p]),
+      .link_status  (link_status[p]),
+      .link_ready   (link_ready),
+      .rx_frames    (rx_frames[p])
+    );
+  end
+
+endmodule

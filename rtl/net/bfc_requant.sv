@@ -1,0 +1,226 @@
+// ----------------------------------------------------------------------------
+// bfc_requant.sv  beam sums to 8+8 bits for four beams
+// ----------------------------------------------------------------------------
+module bfc_requant
+  import bfc_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+
+  input  logic                                beam_strobe,
+  input  logic [COUNT_WIDTH-1:0]              beam_count,
+  input  logic [3:0][BEAM_WIDTH-1:0]          beam_re,
+  input  logic [3:0][BEAM_WIDTH-1:0]          beam_im,
+  input  logic [CONVERTERS-1:0]               beam_mask,
+  input  logic                                beam_bank,
+  input  logic [3:0][4:0]                     shift,
+
+  output logic                                quant_strobe,
+  output logic [COUNT_WIDTH-1:0]              quant_count,
+  output logic [3:0][2*QUANT_WIDTH-1:0]       quant_data,
+  output logic [CONVERTERS-1:0]               quant_mask,
+  output logic                                quant_bank,
+  output logic [3:0]                          saturation_pulse
+);
+
+  localparam int COMPONENTS = 8;
+  localparam int WIDE       = BEAM_WIDTH + 1;
+  localparam int LIMIT      = (1 << (QUANT_WIDTH - 1)) - 1;
+
+  // ------------------------------------------------------------------ capture
+  // One datapath serves the eight components in turn, the real part of beam j
+  // at phase 2j and its imaginary part at 2j+1. A sample leaves 14 cycles
+  // after its strobe, inside the 16-cycle sample period.
+  logic [COMPONENTS-1:0][BEAM_WIDTH-1:0] held;
+  logic [3:0][4:0]                       held_shift;
+  logic [COUNT_WIDTH-1:0]                held_count;
+  logic [CONVERTERS-1:0]                 held_mask;
+  logic                                  held_bank;
+  logic                                  active;
+  logic [2:0]                            phase;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      phase  <= '0;
+    end else if (beam_strobe) begin
+      active <= 1'b1;
+      phase  <= '0;
+    end else if (active) begin
+      phase <= phase + 1'b1;
+      if (phase == 3'(COMPONENTS - 1))
+        active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beam_strobe) begin
+      for (int j = 0; j < 4; j++) begin
+        held[2*j]     <= beam_re[j];
+        held[2*j + 1] <= beam_im[j];
+      end
+      held_shift <= shift;
+      held_count <= beam_count;
+      held_mask  <= beam_mask;
+      held_bank  <= beam_bank;
+    end else begin
+      held <= {BEAM_WIDTH'(0), held[COMPONENTS-1:1]};
+    end
+  end
+
+  // ------------------------------------------------------------------ round half away from zero
+  // The bias is half an output LSB, or one less for a negative value, so the
+  // arithmetic shift (a floor) rounds ties away from zero on both sides. Both
+  // forms are per-bit functions of the shift and need no carry chain.
+  logic signed [WIDE-1:0] value;
+  logic [4:0]             value_shift;
+  logic [WIDE-1:0]        bias;
+  logic signed [WIDE-1:0] operand;
+  logic [WIDE-1:0]        operand_bias;
+  logic [4:0]             operand_shift;
+  logic [2:0]             operand_phase;
+  logic signed [WIDE-1:0] biased;
+  logic [4:0]             biased_shift;
+  logic [2:0]             biased_phase;
+
+  assign value       = WIDE'(signed'(held[0]));
+  assign value_shift = held_shift[phase[2:1]];
+
+  always_comb begin
+    for (int i = 0; i < WIDE; i++) begin
+      if (value < 0)
+        bias[i] = i + 1 < int'(value_shift);
+      else
+        bias[i] = i + 1 == int'(value_shift);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    operand       <= value;
+    operand_bias  <= bias;
+    operand_shift <= value_shift;
+    operand_phase <= phase;
+  end
+
+  always_ff @(posedge clk) begin
+    biased       <= operand + signed'(operand_bias);
+    biased_shift <= operand_shift;
+    biased_phase <= operand_phase;
+  end
+
+  // ------------------------------------------------------------------ shift
+  logic signed [WIDE-1:0] shifted;
+  logic [2:0]             shifted_phase;
+  logic                   operand_valid;
+  logic                   biased_valid;
+  logic                   shifted_valid;
+
+  always_ff @(posedge clk) begin
+    shifted       <= biased >>> biased_shift;
+    shifted_phase <= biased_phase;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      operand_valid <= 1'b0;
+      biased_valid  <= 1'b0;
+      shifted_valid <= 1'b0;
+    end else begin
+      operand_valid <= active;
+      biased_valid  <= operand_valid;
+      shifted_valid <= biased_valid;
+    end
+  end
+
+  // ------------------------------------------------------------------ saturate
+  // A value fits in eight bits when bits 38..7 all equal the sign, which needs
+  // no comparator chain. The one fitting value outside +/-127 is -128.
+  logic                   fits;
+  logic [QUANT_WIDTH-1:0] limited;
+  logic                   limited_saturated;
+  logic [2:0]             limited_phase;
+  logic                   limited_valid;
+
+  assign fits = &shifted[WIDE-1:QUANT_WIDTH-1] || !(|shifted[WIDE-1:QUANT_WIDTH-1]);
+
+  always_ff @(posedge clk) begin
+    limited_phase <= shifted_phase;
+    if (!fits) begin
+      limited           <= shifted[WIDE-1] ? QUANT_WIDTH'(-LIMIT) : QUANT_WIDTH'(LIMIT);
+      limited_saturated <= 1'b1;
+    end else if (shifted[QUANT_WIDTH-1:0] == QUANT_WIDTH'(-LIMIT - 1)) begin
+      limited           <= QUANT_WIDTH'(-LIMIT);
+      limited_saturated <= 1'b1;
+    end else begin
+      limited           <= shifted[QUANT_WIDTH-1:0];
+      limited_saturated <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      limited_valid <= 1'b0;
+    else
+      limited_valid <= shifted_valid;
+  end
+
+  // ------------------------------------------------------------------ collect
+  logic [COMPONENTS-1:0][QUANT_WIDTH-1:0] collected;
+  logic [COMPONENTS-1:0]                  saturated;
+
+  always_ff @(posedge clk) begin
+    if (limited_valid) begin
+      collected[limited_phase] <= limited;
+      saturated[limited_phase] <= limited_saturated;
+    end
+  end
+
+  // ------------------------------------------------------------------ output
+  logic collect_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      collect_done <= 1'b0;
+    else
+      collect_done <= limited_valid && limited_phase == 3'(COMPONENTS - 1);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      quant_strobe     <= 1'b0;
+      saturation_pulse <= '0;
+    end else begin
+      quant_strobe <= collect_done;
+      for (int j = 0; j < 4; j++)
+        saturation_pulse[j] <= collect_done && (saturated[2*j] || saturated[2*j + 1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (collect_done) begin
+      quant_count <= held_count;
+      quant_mask  <= held_mask;
+      quant_bank  <= held_bank;
+      for (int j = 0; j < 4; j++)
+        quant_data[j] <= {collected[2*j], collected[2*j + 1]};
+    end
+  end
+
+`ifndef SYNTHESIS
+  // The labels are held from the strobe until the collected sample leaves, so
+  // a strobe must not arrive inside that window.
+  logic busy;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      busy <= 1'b0;
+    else if (beam_strobe)
+      busy <= 1'b1;
+    else if (collect_done)
+      busy <= 1'b0;
+    if (rst_n && beam_strobe && busy)
+      $error("bfc_requant: beam strobe before the previous sample left");
+  end
+`endif
+
+endmodule

@@ -1,0 +1,348 @@
+// ----------------------------------------------------------------------------
+// bfc_tx_fifo.sv  asynchronous frame FIFO, array clock to transmit clock
+// ----------------------------------------------------------------------------
+module bfc_tx_fifo #(
+  parameter int DEPTH = 10240
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       write,
+  input  logic                       write_first,
+  input  logic                       write_last,
+  input  logic [7:0]                 write_data,
+  output logic                       write_alive,
+  output logic [$clog2(DEPTH):0]     write_free,
+
+  input  logic                       clk_tx,
+  input  logic                       tx_rst_n,
+  output logic                       read_valid,
+  output logic [7:0]                 read_data,
+  output logic                       read_last,
+  input  logic                       read_pop
+);
+
+  // ------------------------------------------------------------------ pointer code
+  // Pointers run over 2 x DEPTH values placed symmetrically about the middle
+  // of a power-of-two range, [HALF - DEPTH, HALF + DEPTH). The reflected Gray
+  // codes of the two ends differ in the top bit only, so the wrap is a single
+  // bit change although DEPTH (five 2048 x 9 block RAMs) is not a power of two.
+  localparam int ADDRESS_WIDTH = $clog2(DEPTH);
+  localparam int POINTER_WIDTH = ADDRESS_WIDTH + 1;
+  localparam int HALF          = 1 << ADDRESS_WIDTH;
+
+  typedef logic [POINTER_WIDTH-1:0] pointer_t;
+  typedef logic [ADDRESS_WIDTH-1:0] address_t;
+
+  localparam pointer_t POINTER_FIRST = pointer_t'(HALF - DEPTH);
+  localparam pointer_t POINTER_FINAL = pointer_t'(HALF + DEPTH - 1);
+  localparam address_t ADDRESS_FINAL = address_t'(DEPTH - 1);
+
+  function automatic pointer_t pointer_step(input pointer_t pointer);
+    return pointer == POINTER_FINAL ? POINTER_FIRST : pointer + 1'b1;
+  endfunction
+
+  function automatic address_t address_step(input address_t address);
+    return address == ADDRESS_FINAL ? '0 : address + 1'b1;
+  endfunction
+
+  function automatic pointer_t to_gray(input pointer_t value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic pointer_t from_gray(input pointer_t gray);
+    pointer_t value;
+    for (int i = 0; i < POINTER_WIDTH; i++)
+      value[i] = ^(gray >> i);
+    return value;
+  endfunction
+
+  pointer_t   read_gray;
+  logic       read_alive;
+
+  // ------------------------------------------------------------------ frame lengths
+  // The length of each committed frame sits in a small LUT RAM slot written
+  // in the same cycle as the frame count that publishes it. The read side
+  // reads a slot only after that count has crossed, so the slot is stable.
+  // Lengths let the read side fetch ahead without waiting for a last flag.
+  localparam int SLOTS             = 16;
+  localparam int SLOT_WIDTH        = $clog2(SLOTS);
+  localparam int FRAME_COUNT_WIDTH = SLOT_WIDTH + 1;
+  localparam int LENGTH_WIDTH      = ADDRESS_WIDTH + 1;
+
+  typedef logic [FRAME_COUNT_WIDTH-1:0] frame_count_t;
+  typedef logic [LENGTH_WIDTH-1:0]      length_t;
+
+  function automatic frame_count_t count_to_gray(input frame_count_t value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic frame_count_t count_from_gray(input frame_count_t gray);
+    frame_count_t value;
+    for (int i = 0; i < FRAME_COUNT_WIDTH; i++)
+      value[i] = ^(gray >> i);
+    return value;
+  endfunction
+
+  length_t      frame_length [0:SLOTS-1];
+  frame_count_t frames_started_gray;
+  logic         fetch;
+  address_t     read_address;
+
+  // ==================================================================== write side
+  // Frames are committed whole. The read side learns of a frame only through
+  // a Gray-coded count of completed frames, and a frame left open by its
+  // writer is discarded when the next frame starts at the last commit.
+  pointer_t     write_pointer;
+  pointer_t     commit_pointer;
+  address_t     write_address;
+  address_t     commit_address;
+  length_t      write_length;
+  logic         frame_open;
+  frame_count_t frames_written;
+  frame_count_t frames_written_gray;
+  logic         accept;
+  address_t     store_address;
+  pointer_t     store_pointer;
+  length_t      store_length;
+
+  assign accept        = write && write_alive && (write_first || frame_open);
+  assign store_address = write_first ? commit_address : write_address;
+  assign store_pointer = write_first ? commit_pointer : write_pointer;
+  assign store_length  = write_first ? length_t'(1) : write_length + 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (accept && write_last)
+      frame_length[frames_written[SLOT_WIDTH-1:0]] <= store_length;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer       <= POINTER_FIRST;
+      commit_pointer      <= POINTER_FIRST;
+      write_address       <= '0;
+      commit_address      <= '0;
+      write_length        <= '0;
+      frame_open          <= 1'b0;
+      frames_written      <= '0;
+      frames_written_gray <= '0;
+    end else if (accept) begin
+      write_pointer <= pointer_step(store_pointer);
+      write_address <= address_step(store_address);
+      write_length  <= store_length;
+      frame_open    <= !write_last;
+      if (write_last) begin
+        commit_pointer      <= pointer_step(store_pointer);
+        commit_address      <= address_step(store_address);
+        frames_written      <= frames_written + 1'b1;
+        frames_written_gray <= count_to_gray(frames_written + 1'b1);
+      end
+    end else if (!write_alive) begin
+      frame_open <= 1'b0;
+    end
+  end
+
+  // read pointer, frames started and read-side state into the array clock
+  (* async_reg = "true" *) pointer_t     read_gray_meta;
+  (* async_reg = "true" *) pointer_t     read_gray_stable;
+  (* async_reg = "true" *) frame_count_t started_gray_meta;
+  (* async_reg = "true" *) frame_count_t started_gray_stable;
+  (* async_reg = "true" *) logic [1:0]   alive_sync;
+  pointer_t                        read_pointer_seen;
+  frame_count_t                    frames_started_seen;
+  logic signed [POINTER_WIDTH+1:0] used_raw;
+  logic signed [POINTER_WIDTH+1:0] used_wrapped;
+  logic [POINTER_WIDTH-1:0]        used;
+  frame_count_t                    slots_used;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_gray_meta      <= to_gray(POINTER_FIRST);
+      read_gray_stable    <= to_gray(POINTER_FIRST);
+      read_pointer_seen   <= POINTER_FIRST;
+      started_gray_meta   <= '0;
+      started_gray_stable <= '0;
+      frames_started_seen <= '0;
+      alive_sync          <= '0;
+      write_alive         <= 1'b0;
+    end else begin
+      read_gray_meta      <= read_gray;
+      read_gray_stable    <= read_gray_meta;
+      read_pointer_seen   <= from_gray(read_gray_stable);
+      started_gray_meta   <= frames_started_gray;
+      started_gray_stable <= started_gray_meta;
+      frames_started_seen <= count_from_gray(started_gray_stable);
+      alive_sync          <= {alive_sync[0], read_alive};
+      write_alive         <= alive_sync[1];
+    end
+  end
+
+  assign used_raw     = signed'({2'b00, commit_pointer}) - signed'({2'b00, read_pointer_seen});
+  assign used_wrapped = used_raw + (POINTER_WIDTH+2)'(2 * DEPTH);
+  assign used         = POINTER_WIDTH'(used_raw < 0 ? used_wrapped : used_raw);
+  assign slots_used   = frames_written - frames_started_seen;
+
+  // A full set of length slots shows as no room, so a frame never overwrites
+  // the length of one that has not started.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      write_free <= '0;
+    else if (slots_used >= frame_count_t'(SLOTS - 1))
+      write_free <= '0;
+    else
+      write_free <= POINTER_WIDTH'(DEPTH) - used;
+  end
+
+  // ------------------------------------------------------------------ frame store
+  // One 2048 x 9 block RAM per bank, each read into a fabric register before
+  // the bank select, so the slow block RAM output drives no logic.
+  localparam int BANK_DEPTH   = 2048;
+  localparam int BANKS        = DEPTH / BANK_DEPTH;
+  localparam int OFFSET_WIDTH = $clog2(BANK_DEPTH);
+
+  typedef logic [ADDRESS_WIDTH-OFFSET_WIDTH-1:0] bank_t;
+
+  logic [BANKS-1:0][8:0] bank_q;
+  logic [BANKS-1:0][8:0] bank_held;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic [8:0] bank_store [0:BANK_DEPTH-1];
+
+    always_ff @(posedge clk) begin
+      if (accept && store_address[ADDRESS_WIDTH-1:OFFSET_WIDTH] == bank_t'(b))
+        bank_store[store_address[OFFSET_WIDTH-1:0]] <= {write_last, write_data};
+    end
+
+    always_ff @(posedge clk_tx) begin
+      if (fetch)
+        bank_q[b] <= bank_store[read_address[OFFSET_WIDTH-1:0]];
+      bank_held[b] <= bank_q[b];
+    end
+  end
+
+`ifndef SYNTHESIS
+  initial begin
+    if (DEPTH % BANK_DEPTH != 0 || BANKS < 2)
+      $fatal(1, "bfc_tx_fifo: DEPTH must be a multiple of %0d, at least two banks", BANK_DEPTH);
+  end
+`endif
+
+  // ===================================================================== read side
+  // Bytes are fetched by length, two cycles ahead of a four-entry output
+  // buffer, so the MAC's pop never reaches the block RAM enable.
+  localparam int BUFFER = 4;
+
+  pointer_t     read_pointer;
+  (* async_reg = "true" *) frame_count_t frames_gray_meta;
+  (* async_reg = "true" *) frame_count_t frames_gray_stable;
+  frame_count_t frames_committed;
+  frame_count_t frames_started;
+  length_t      fetch_remaining;
+  logic         fetching;
+  logic         fetch_last;
+  logic         fetched;
+  logic         fetched_last;
+  bank_t        fetched_bank;
+  logic         staged;
+  logic         staged_last;
+  bank_t        staged_bank;
+  logic [8:0]   staged_data;
+  logic [BUFFER-1:0][8:0] buffer;
+  logic [$clog2(BUFFER)-1:0] buffer_write;
+  logic [$clog2(BUFFER)-1:0] buffer_read;
+  logic [$clog2(BUFFER):0]   buffer_count;
+  logic [8:0]   head;
+  logic         pop;
+
+  assign pop        = read_pop && read_valid;
+  assign fetch      = fetching && int'(buffer_count) + int'(fetched) + int'(staged) < BUFFER;
+  assign fetch_last = fetch_remaining == length_t'(1);
+
+  always_ff @(posedge clk_tx or negedge tx_rst_n) begin
+    if (!tx_rst_n) begin
+      read_alive          <= 1'b0;
+      frames_gray_meta    <= '0;
+      frames_gray_stable  <= '0;
+      frames_committed    <= '0;
+    end else begin
+      read_alive          <= 1'b1;
+      frames_gray_meta    <= frames_written_gray;
+      frames_gray_stable  <= frames_gray_meta;
+      frames_committed    <= count_from_gray(frames_gray_stable);
+    end
+  end
+
+  // fetch by length
+  always_ff @(posedge clk_tx or negedge tx_rst_n) begin
+    if (!tx_rst_n) begin
+      read_pointer        <= POINTER_FIRST;
+      read_gray           <= to_gray(POINTER_FIRST);
+      read_address        <= '0;
+      frames_started      <= '0;
+      frames_started_gray <= '0;
+      fetching            <= 1'b0;
+      fetch_remaining     <= '0;
+    end else begin
+      if (!fetching && frames_started != frames_committed) begin
+        fetching            <= 1'b1;
+        fetch_remaining     <= frame_length[frames_started[SLOT_WIDTH-1:0]];
+        frames_started      <= frames_started + 1'b1;
+        frames_started_gray <= count_to_gray(frames_started + 1'b1);
+      end else if (fetch) begin
+        fetch_remaining <= fetch_remaining - 1'b1;
+        if (fetch_last)
+          fetching <= 1'b0;
+      end
+      if (fetch) begin
+        read_pointer <= pointer_step(read_pointer);
+        read_gray    <= to_gray(pointer_step(read_pointer));
+        read_address <= address_step(read_address);
+      end
+    end
+  end
+
+  // stage and output buffer
+  always_ff @(posedge clk_tx or negedge tx_rst_n) begin
+    if (!tx_rst_n) begin
+      fetched      <= 1'b0;
+      fetched_last <= 1'b0;
+      staged       <= 1'b0;
+      staged_last  <= 1'b0;
+      buffer_write <= '0;
+      buffer_read  <= '0;
+      buffer_count <= '0;
+    end else begin
+      fetched      <= fetch;
+      fetched_last <= fetch && fetch_last;
+      staged       <= fetched;
+      staged_last  <= fetched_last;
+      if (staged)
+        buffer_write <= buffer_write + 1'b1;
+      if (pop)
+        buffer_read <= buffer_read + 1'b1;
+      buffer_count <= buffer_count + staged - pop;
+    end
+  end
+
+  assign staged_data = bank_held[staged_bank];
+
+  always_ff @(posedge clk_tx) begin
+    fetched_bank <= read_address[ADDRESS_WIDTH-1:OFFSET_WIDTH];
+    staged_bank  <= fetched_bank;
+    if (staged)
+      buffer[buffer_write] <= {staged_last, staged_data[7:0]};
+  end
+
+  assign head       = buffer[buffer_read];
+  assign read_valid = buffer_count != '0;
+  assign read_data  = head[7:0];
+  assign read_last  = head[8];
+
+`ifndef SYNTHESIS
+  // The last-byte mark stored with the data must agree with the length.
+  always @(posedge clk_tx) begin
+    if (staged && staged_data[8] != staged_last)
+      $error("bfc_tx_fifo: frame length and last-byte mark disagree");
+  end
+`endif
+
+endmodule

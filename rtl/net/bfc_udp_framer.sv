@@ -1,0 +1,266 @@
+// ----------------------------------------------------------------------------
+// bfc_udp_framer.sv  Ethernet, IPv4 and UDP framing into a transmit FIFO
+// ----------------------------------------------------------------------------
+module bfc_udp_framer #(
+  parameter int FREE_WIDTH = 15
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  input  logic                  port_enable,
+  input  logic                  link_ready,
+  input  logic [47:0]           src_mac,
+  input  logic [47:0]           dst_mac,
+  input  logic [31:0]           src_ip,
+  input  logic [31:0]           dst_ip,
+  input  logic [31:0]           beam_ports,
+  input  logic [31:0]           dump_ports,
+
+  input  logic                  beam_request,
+  output logic                  beam_release,
+  input  logic                  dump_request,
+  output logic                  dump_release,
+  output logic                  frame_sent,
+  output logic                  dump_pace,
+
+  output logic [12:0]           payload_offset,
+  input  logic [7:0]            beam_payload,
+  input  logic [7:0]            dump_payload,
+
+  output logic                  fifo_write,
+  output logic                  fifo_first,
+  output logic                  fifo_last,
+  output logic [7:0]            fifo_data,
+  input  logic                  fifo_alive,
+  input  logic [FREE_WIDTH-1:0] fifo_free,
+
+  output logic                  frame_dropped
+);
+
+  // ------------------------------------------------------------------ frame sizes
+  localparam int HEADER_BYTES       = 42;
+  localparam int BEAM_PAYLOAD_BYTES = 4112;
+  localparam int DUMP_PAYLOAD_BYTES = 2880;
+  localparam int BEAM_FRAME_BYTES   = HEADER_BYTES + BEAM_PAYLOAD_BYTES;
+  localparam int DUMP_FRAME_BYTES   = HEADER_BYTES + DUMP_PAYLOAD_BYTES;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    SETUP,
+    SEND,
+    FLUSH,
+    DONE
+  } state_t;
+
+  state_t      state;
+  logic [1:0]  step;
+  logic        dump_frame;
+  logic [12:0] index;
+  logic [12:0] last_index;
+  logic        port_ok;
+  logic        beam_fits;
+  logic        dump_fits;
+
+  assign port_ok   = port_enable && link_ready && fifo_alive;
+  assign beam_fits = fifo_free >= FREE_WIDTH'(BEAM_FRAME_BYTES);
+  assign dump_fits = fifo_free >= FREE_WIDTH'(DUMP_FRAME_BYTES);
+  assign dump_pace = !port_ok || dump_fits;
+
+  // ------------------------------------------------------------------ frame sequence
+  // Beam frames win every frame boundary. A beam frame that cannot go whole is
+  // dropped at once. A dump frame waits for room, because its stream is paced
+  // by that room, and is dropped only when the port itself is unavailable.
+  logic pipe_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state         <= IDLE;
+      step          <= '0;
+      dump_frame    <= 1'b0;
+      beam_release  <= 1'b0;
+      dump_release  <= 1'b0;
+      frame_sent    <= 1'b0;
+      frame_dropped <= 1'b0;
+    end else begin
+      beam_release  <= 1'b0;
+      dump_release  <= 1'b0;
+      frame_sent    <= 1'b0;
+      frame_dropped <= 1'b0;
+
+      case (state)
+        IDLE: begin
+          if (beam_request) begin
+            dump_frame <= 1'b0;
+            if (port_ok && beam_fits) begin
+              state <= SETUP;
+              step  <= '0;
+            end else begin
+              state         <= DONE;
+              beam_release  <= 1'b1;
+              frame_dropped <= 1'b1;
+            end
+          end else if (dump_request) begin
+            dump_frame <= 1'b1;
+            if (!port_ok) begin
+              state         <= DONE;
+              dump_release  <= 1'b1;
+              frame_dropped <= 1'b1;
+            end else if (dump_fits) begin
+              state <= SETUP;
+              step  <= '0;
+            end
+          end
+        end
+
+        SETUP: begin
+          step <= step + 1'b1;
+          if (step == 2'd3)
+            state <= SEND;
+        end
+
+        SEND: begin
+          if (!fifo_alive) begin
+            state         <= DONE;
+            beam_release  <= !dump_frame;
+            dump_release  <= dump_frame;
+            frame_dropped <= 1'b1;
+          end else if (index == last_index) begin
+            state <= FLUSH;
+          end
+        end
+
+        FLUSH: begin
+          if (!fifo_alive || pipe_last) begin
+            state         <= DONE;
+            beam_release  <= !dump_frame;
+            dump_release  <= dump_frame;
+            frame_sent    <= fifo_alive;
+            frame_dropped <= !fifo_alive;
+          end
+        end
+
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  // ------------------------------------------------------------------ header fields
+  // Fields are held for the whole frame, so a register write in mid-frame
+  // never splits a header from its checksum.
+  logic [47:0] frame_src_mac;
+  logic [47:0] frame_dst_mac;
+  logic [31:0] frame_src_ip;
+  logic [31:0] frame_dst_ip;
+  logic [31:0] frame_ports;
+  logic [15:0] ip_length;
+  logic [15:0] udp_length;
+  logic [15:0] identification;
+  logic [19:0] checksum_sum;
+  logic [16:0] checksum_fold;
+  logic [15:0] checksum;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      identification <= '0;
+    else if (state == FLUSH && (pipe_last && fifo_alive))
+      identification <= identification + 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == SETUP) begin
+      case (step)
+        2'd0: begin
+          frame_src_mac <= src_mac;
+          frame_dst_mac <= dst_mac;
+          frame_src_ip  <= src_ip;
+          frame_dst_ip  <= dst_ip;
+          frame_ports   <= dump_frame ? dump_ports : beam_ports;
+          ip_length     <= 16'(dump_frame ? DUMP_FRAME_BYTES - 14 : BEAM_FRAME_BYTES - 14);
+          udp_length    <= 16'(dump_frame ? DUMP_PAYLOAD_BYTES + 8 : BEAM_PAYLOAD_BYTES + 8);
+          last_index    <= 13'(dump_frame ? DUMP_FRAME_BYTES - 1 : BEAM_FRAME_BYTES - 1);
+        end
+        2'd1: checksum_sum <= 20'h4500 + 20'(ip_length) + 20'(identification) + 20'h4000 + 20'h4011
+                              + 20'(frame_src_ip[31:16]) + 20'(frame_src_ip[15:0])
+                              + 20'(frame_dst_ip[31:16]) + 20'(frame_dst_ip[15:0]);
+        2'd2: checksum_fold <= 17'(checksum_sum[15:0]) + 17'(checksum_sum[19:16]);
+        default: checksum <= ~(checksum_fold[15:0] + 16'(checksum_fold[16]));
+      endcase
+    end
+  end
+
+  // The header is padded to six 64-bit words for a two-step byte select.
+  localparam int HEADER_WORDS = 6;
+
+  logic [HEADER_WORDS-1:0][63:0] header;
+
+  assign header = {frame_dst_mac, frame_src_mac, 16'h0800,
+                   16'h4500, ip_length, identification, 16'h4000, 8'd64, 8'd17, checksum,
+                   frame_src_ip, frame_dst_ip,
+                   frame_ports, udp_length, 16'h0000,
+                   48'd0};
+
+  // ------------------------------------------------------------------ byte index
+  always_ff @(posedge clk) begin
+    if (state != SEND) begin
+      index          <= '0;
+      payload_offset <= 13'(-HEADER_BYTES);
+    end else begin
+      index          <= index + 1'b1;
+      payload_offset <= payload_offset + 1'b1;
+    end
+  end
+
+  // ------------------------------------------------------------------ write pipeline
+  // The stages match the payload sources' read latency. Header bytes take
+  // the same time, a word select and then a byte select.
+  localparam int SOURCE_LATENCY = 3;
+  localparam int LAST_STAGE     = SOURCE_LATENCY - 1;
+
+  logic [LAST_STAGE:0]       pipe_valid;
+  logic [LAST_STAGE:0]       pipe_first;
+  logic [LAST_STAGE:0]       pipe_end;
+  logic [LAST_STAGE:0]       pipe_header;
+  logic [LAST_STAGE-1:0][7:0] pipe_byte;
+  logic [2:0]                header_word;
+  logic [63:0]               word_held;
+  logic [2:0]                byte_held;
+
+  assign header_word = index < 13'(HEADER_BYTES) ? 3'(HEADER_WORDS - 1) - index[5:3] : 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pipe_valid <= '0;
+    end else begin
+      pipe_valid <= {pipe_valid[LAST_STAGE-1:0], state == SEND && fifo_alive};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pipe_first  <= {pipe_first[LAST_STAGE-1:0], index == '0};
+    pipe_end    <= {pipe_end[LAST_STAGE-1:0], index == last_index};
+    pipe_header <= {pipe_header[LAST_STAGE-1:0], index < 13'(HEADER_BYTES)};
+    word_held   <= header[header_word];
+    byte_held   <= index[2:0];
+    pipe_byte   <= {pipe_byte[LAST_STAGE-2:0], word_held[63 - 8*byte_held -: 8]};
+  end
+
+  assign pipe_last = pipe_valid[LAST_STAGE] && pipe_end[LAST_STAGE];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fifo_write <= 1'b0;
+    end else begin
+      fifo_write <= pipe_valid[LAST_STAGE] && fifo_alive;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fifo_first <= pipe_first[LAST_STAGE];
+    fifo_last  <= pipe_end[LAST_STAGE];
+    if (pipe_header[LAST_STAGE])
+      fifo_data <= pipe_byte[LAST_STAGE-1];
+    else
+      fifo_data <= dump_frame ? dump_payload : beam_payload;
+  end
+
+endmodule

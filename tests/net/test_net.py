@@ -1,0 +1,603 @@
+# ----------------------------------------------------------------------------
+# test_net.py  network unit testbench runs and their checks
+# ----------------------------------------------------------------------------
+import hashlib
+import os
+import pathlib
+import subprocess
+import sys
+
+import numpy as np
+import pytest
+
+import net_frames as nf
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "model"))
+
+from bfc_model import packets as model_packets  # noqa: E402
+from bfc_model import requant as model_requant  # noqa: E402
+
+BUILD = ROOT / "build" / "net"
+# BFC_NET_RTL points the testbench at a copy of rtl/net, for planted faults.
+RTL_NET = pathlib.Path(os.environ.get("BFC_NET_RTL", ROOT / "rtl" / "net"))
+COMMON = [ROOT / "rtl" / "common" / name
+          for name in ("bfc_sync_bit.sv", "bfc_reset_sync.sv", "bfc_gray_counter_sync.sv")]
+RTL = [ROOT / "rtl" / "bfc_pkg.sv"] + COMMON + sorted(RTL_NET.glob("*.sv"))
+BENCH = [ROOT / "sim" / "ecp5" / "ODDRX1F.sv", ROOT / "sim" / "ecp5" / "IDDRX1F.sv",
+         ROOT / "tests" / "net" / "tb_net.sv"]
+
+BEAMS = 8
+BEAM_WIDTH = 38
+BASELINES = 528
+MAX_DUMPS = 4
+SHIFTS = (0, 1, 5, 16, 31, 20, 12, 8)
+STATION_ID = 0x5A3C
+DUMP_PORTS = 0xB000B001
+PORTS = (
+    {"src_mac": 0x02424643000A, "dst_mac": 0x02000000010A, "src_ip": 0x0A010002,
+     "dst_ip": 0x0A010001, "ports": 0xC000C001},
+    {"src_mac": 0x02424643000B, "dst_mac": 0x02000000010B, "src_ip": 0x0A020002,
+     "dst_ip": 0x0A020001, "ports": 0xC004C005},
+)
+SIM_TIMEOUT = 900
+
+
+# ==================================================================== build
+def build(depth):
+    """Verilate the testbench once per FIFO depth and return the binary."""
+    variant = "" if RTL_NET == ROOT / "rtl" / "net" else "_" + RTL_NET.name
+    target = BUILD / "obj" / f"depth{depth}{variant}"
+    binary = target / "Vtb_net"
+    command = ["verilator", "--binary", "--timing", "--no-sched-zero-delay",
+               "--timescale-override", "1ns/1fs", "-j", "2", "-O2", "--top-module", "tb_net",
+               f"-GFIFO_DEPTH={depth}", "-Mdir", str(target)] + [str(p) for p in RTL + BENCH]
+    stamp = target / "command.txt"
+    sources = "".join(p.read_text() for p in RTL + BENCH)
+    key = " ".join(command) + "\n" + hashlib.sha256(sources.encode()).hexdigest()
+    if binary.exists() and stamp.exists() and stamp.read_text() == key:
+        return binary
+    target.mkdir(parents=True, exist_ok=True)
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    if result.returncode != 0:
+        pytest.fail(f"verilator failed:\n{result.stdout[-4000:]}\n{result.stderr[-4000:]}")
+    stamp.write_text(key)
+    return binary
+
+
+@pytest.fixture(scope="session")
+def binaries():
+    return {}
+
+
+def binary_for(binaries, depth):
+    if depth not in binaries:
+        binaries[depth] = build(depth)
+    return binaries[depth]
+
+
+# ==================================================================== stimulus
+class Scenario:
+    """Beam samples in segments of contiguous counts, dumps and timed events."""
+
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = np.random.default_rng(seed)
+        self.samples = []
+        self.segment_starts = []
+        self.events = []
+        self.dumps = []
+        self.dumps_enabled = 1
+        self.dump_enabled_at = {}
+
+    def segment(self, base, length):
+        """Samples b = base .. base+length-1, appended after any earlier ones."""
+        self.segment_starts.append(len(self.samples))
+        masked = set()
+        for _ in range(3):
+            start = int(self.rng.integers(0, length))
+            masked.update(range(start, start + int(self.rng.integers(5, 60))))
+        for i in range(length):
+            b = base + i
+            mask = int(self.rng.integers(1, 16)) if i in masked else 0
+            bank = (b // 512 // 3) % 2
+            re = [self.value(SHIFTS[k]) for k in range(BEAMS)]
+            im = [self.value(SHIFTS[k]) for k in range(BEAMS)]
+            self.samples.append((4 * b, mask, bank, re, im))
+
+    def value(self, shift):
+        low, high = -(1 << (BEAM_WIDTH - 1)), (1 << (BEAM_WIDTH - 1)) - 1
+        pick = self.rng.random()
+        if pick < 0.01:
+            return int(self.rng.choice([low, high, low + 1, -high]))
+        if pick < 0.04:
+            return int(np.clip(int(self.rng.integers(-400, 400)) << shift, low, high))
+        if pick < 0.12 and shift > 0:
+            return int(np.clip((2 * int(self.rng.integers(-140, 140)) + 1) << (shift - 1), low, high))
+        return int(np.clip(int(self.rng.normal() * 40.0 * (1 << shift)), low, high))
+
+    def event(self, sample, action, a=0, b=0):
+        self.events.append((sample, action, a, b))
+
+    def dump(self, sample, partial=False):
+        number = len(self.dumps)
+        assert number < MAX_DUMPS
+        limit = 1 << 53
+        words = [(int(self.rng.integers(-limit, limit)), int(self.rng.integers(-limit, limit)))
+                 for _ in range(BASELINES)]
+        words[0] = (limit - 1, -limit)
+        frames = int(self.rng.integers(100, 125000))
+        pair_valid = [frames] * 10
+        if partial:
+            pair_valid[4] = frames - 7
+            pair_valid[5] = frames - 7
+            pair_valid[9] = frames - 1
+        info = {"count": int(self.rng.integers(0, 1 << 62)) * 4, "frames": frames,
+                "length": 125000, "pair_valid": pair_valid, "partial": int(partial)}
+        self.dumps.append((words, info))
+        self.event(sample, "dump", number, 0)
+        return number
+
+    # ---------------------------------------------------------------- files
+    def write(self, directory):
+        directory.mkdir(parents=True, exist_ok=True)
+        with open(directory / "samples.hex", "w") as handle:
+            for count, mask, bank, re, im in self.samples:
+                fields = [f"{count:016x}", f"{(bank << 4) | mask:02x}"]
+                fields += [f"{v & ((1 << 40) - 1):010x}" for v in re + im]
+                handle.write("".join(fields) + "\n")
+        with open(directory / "dumps.hex", "w") as handle:
+            for number in range(MAX_DUMPS):
+                words = self.dumps[number][0] if number < len(self.dumps) else [(0, 0)] * BASELINES
+                for re, im in words:
+                    handle.write(f"{re & (2**64 - 1):016x}{im & (2**64 - 1):016x}\n")
+        with open(directory / "info.hex", "w") as handle:
+            for number in range(MAX_DUMPS):
+                if number < len(self.dumps):
+                    info = self.dumps[number][1]
+                    text = f"{info['partial']:01x}{info['count']:016x}{info['frames']:08x}{info['length']:08x}"
+                    text += "".join(f"{v:08x}" for v in reversed(info["pair_valid"]))
+                else:
+                    text = "0" * 113
+                handle.write(text + "\n")
+        with open(directory / "config.txt", "w") as handle:
+            handle.write(f"{len(self.samples)} {STATION_ID:04x} {self.dumps_enabled:b} 11 {DUMP_PORTS:08x}\n")
+            for port in PORTS:
+                handle.write(f"{port['src_mac']:012x} {port['dst_mac']:012x} {port['src_ip']:08x} "
+                             f"{port['dst_ip']:08x} {port['ports']:08x}\n")
+            handle.write(" ".join(str(s) for s in SHIFTS) + "\n")
+        with open(directory / "events.txt", "w") as handle:
+            for sample, action, a, b in sorted(self.events, key=lambda e: e[0]):
+                handle.write(f"{sample} {action} {a} {b}\n")
+
+    # ---------------------------------------------------------------- expectations
+    def blocks(self):
+        """Every complete 512-sample block on the packet grid, by first count."""
+        starts = self.segment_starts + [len(self.samples)]
+        found = {}
+        for first, end in zip(starts[:-1], starts[1:]):
+            for i in range(first, end - 511):
+                count = self.samples[i][0]
+                if (count // 4) % 512 == 0:
+                    found[count] = (i, i + 512)
+        return found
+
+    def quantized(self):
+        """Requantized samples and saturation counts from the model, checked
+        against the independent reference in net_frames."""
+        re = np.array([sample[3] for sample in self.samples], dtype=np.int64)
+        im = np.array([sample[4] for sample in self.samples], dtype=np.int64)
+        quant_re, quant_im, _flags, totals = model_requant.requantize_beams(re, im, SHIFTS)
+        for k in range(BEAMS):
+            for values, quant in ((re[:, k], quant_re[:, k]), (im[:, k], quant_im[:, k])):
+                own = [nf.requantize(int(v), SHIFTS[k])[0] for v in values]
+                assert own == [int(q) for q in quant], f"model and reference differ on beam {k}"
+        return quant_re, quant_im, [int(t) for t in totals]
+
+
+def run(binaries, scenario, depth=10240, tx_ppm=100):
+    binary = binary_for(binaries, depth)
+    directory = BUILD / "cases" / scenario.name
+    scenario.write(directory)
+    out = directory / "frames.txt"
+    if out.exists():
+        out.unlink()
+    result = subprocess.run([str(binary), f"+stim={directory}", f"+out={out}", f"+tx_ppm={tx_ppm}"],
+                            cwd=directory, capture_output=True, text=True, timeout=SIM_TIMEOUT)
+    log = result.stdout + result.stderr
+    (directory / "sim.log").write_text(log)
+    if result.returncode != 0 or "%Error" in log or "%Fatal" in log:
+        pytest.fail(f"simulation failed ({result.returncode}):\n{log[-3000:]}")
+    return parse(out.read_text())
+
+
+def parse(text):
+    record = {"frames": [], "ends": [], "counts": {}, "events": [], "timing": []}
+    ended = False
+    for line in text.splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "FRAME":
+            data = bytes.fromhex(words[5]) if len(words) > 5 else b""
+            record["frames"].append((int(words[1]), float(words[2]), int(words[4]), data))
+            record["ends"].append((int(words[1]), float(words[2]), float(words[3])))
+        elif words[0] == "COUNT":
+            record["counts"][(words[1], int(words[2]))] = int(words[3])
+        elif words[0] == "EVENT":
+            record["events"].append(words[1:])
+        elif words[0] == "TIMING":
+            record["timing"].append(line)
+        elif words[0] == "END":
+            ended = True
+        else:
+            raise AssertionError(f"unparsed testbench line: {line}")
+    assert ended, "testbench output has no END line"
+    return record
+
+
+# ==================================================================== checks
+def check(scenario, record, lost_allowed=(0, 0), truncated_allowed=(0, 0),
+          identification_restarts=False, dump_frames_expected=None, rx_reset_ports=()):
+    """Check every frame on the pins byte for byte and balance frames offered
+    against frames seen and frames counted as dropped, per port."""
+    blocks = scenario.blocks()
+    quant_re, quant_im, saturations = scenario.quantized()
+    assert record["timing"] == [], record["timing"][:5]
+    assert record["counts"][("timing_errors", 0)] == 0
+
+    dump_offered = set()
+    for number, (_words, _info) in enumerate(scenario.dumps):
+        if scenario.dump_enabled_at.get(number, True):
+            dump_offered.update((number, p) for p in range(3))
+
+    # inter-frame gap of at least 12 bytes at the fastest transmit clock
+    for port in (0, 1):
+        spans = sorted((start, end) for p, start, end in record["ends"] if p == port)
+        for (_s0, end), (start, _e1) in zip(spans, spans[1:]):
+            assert start - end >= 12 * 8.0 / (1 + 200e-6) - 0.01, \
+                f"port {port}: gap of {start - end:.3f} ns before the frame at {start:.1f} ns"
+
+    summary = {}
+    for port in (0, 1):
+        settings = PORTS[port]
+        received_beams, received_dumps, truncated = [], [], 0
+        identifications = []
+        for frame_port, _time, error_flag, raw in record["frames"]:
+            if frame_port != port:
+                continue
+            assert error_flag == 0, "TX_ER seen on the pins"
+            try:
+                fields = nf.decode_frame(raw)
+            except nf.FrameError as error:
+                truncated += 1
+                assert truncated <= truncated_allowed[port], f"port {port}: bad frame ({error})"
+                continue
+            assert fields["dst_mac"] == settings["dst_mac"] and fields["src_mac"] == settings["src_mac"]
+            assert fields["src_ip"] == settings["src_ip"] and fields["dst_ip"] == settings["dst_ip"]
+            assert fields["station"] == STATION_ID
+            identifications.append(fields["identification"])
+            if fields["kind"] == nf.TYPE_BEAM:
+                assert (fields["src_port"] << 16 | fields["dst_port"]) == settings["ports"]
+                check_beam(scenario, blocks, port, fields)
+                expected = model_beam_frame(scenario, blocks, quant_re, quant_im, port, fields)
+                received_beams.append(fields["count"])
+            else:
+                assert port == 0, "dump frame on port B"
+                assert (fields["src_port"] << 16 | fields["dst_port"]) == DUMP_PORTS
+                received_dumps.append(check_dump(scenario, fields))
+                expected = model_dump_frame(scenario, received_dumps[-1], fields)
+            assert raw[8:] == expected, f"port {port}: frame differs from the model's frame"
+
+        # order, identification
+        assert received_beams == sorted(set(received_beams)), f"port {port}: beam packets out of order"
+        for before, after in zip(identifications, identifications[1:]):
+            step = (after - before) & 0xFFFF
+            if identification_restarts and after == 0:
+                continue
+            if truncated_allowed[port] or lost_allowed[port]:
+                assert step >= 1
+            else:
+                assert step == 1, f"port {port}: identification {before} -> {after}"
+
+        # frames offered, seen and dropped
+        offered = len(blocks)
+        seen = len(received_beams)
+        if port == 0:
+            assert len(received_dumps) == len(set(received_dumps))
+            assert set(received_dumps) <= dump_offered
+            for number in {n for n, _p in received_dumps}:
+                packets = sorted(p for n, p in received_dumps if n == number)
+                assert packets == list(range(len(packets))), f"dump {number} packets {packets}"
+            if dump_frames_expected is not None:
+                assert len(received_dumps) == dump_frames_expected
+            offered += len(dump_offered)
+            seen += len(received_dumps)
+        dropped = record["counts"][("dropped", port)]
+        lost = offered - seen - dropped
+        assert 0 <= lost <= lost_allowed[port], \
+            f"port {port}: offered {offered}, seen {seen}, dropped {dropped}"
+        good = len(received_beams) + (len(received_dumps) if port == 0 else 0)
+        assert record["counts"][("frames_sent", port)] == good
+        counted = record["counts"][("rx_counted", port)]
+        if port in rx_reset_ports:
+            assert record["counts"][("rx_sent", port)] > counted
+            assert counted - 1 <= record["counts"][("rx_frames", port)] <= counted
+        else:
+            assert record["counts"][("rx_sent", port)] == counted
+            assert record["counts"][("rx_frames", port)] == counted
+        assert record["counts"][("rx_sent", port)] > 0
+        assert record["counts"][("link_status", port)] == 0b1101
+        summary[port] = {"offered": offered, "seen": seen, "dropped": dropped, "lost": lost,
+                         "truncated": truncated, "beams": received_beams,
+                         "dumps": received_dumps if port == 0 else []}
+
+    for k in range(BEAMS):
+        assert record["counts"][("saturations", k)] == saturations[k], f"beam {k} saturations"
+    # a shift of 31 leaves at most 64 from a 38-bit sum, so it can never saturate
+    assert all(saturations[k] > 0 for k in range(BEAMS) if SHIFTS[k] <= 30), saturations
+    return summary
+
+
+def model_port(port):
+    settings = PORTS[port]
+    return model_packets.PortConfig(src_mac=settings["src_mac"], dst_mac=settings["dst_mac"],
+                                    src_ip=settings["src_ip"], dst_ip=settings["dst_ip"])
+
+
+def model_beam_frame(scenario, blocks, quant_re, quant_im, port, fields):
+    """The frame the model builds for this block, with the identification seen."""
+    first, end = blocks[fields["count"]]
+    mask = 0
+    for sample in scenario.samples[first:end]:
+        mask |= sample[1]
+    beams = slice(4 * port, 4 * port + 4)
+    packet = model_packets.BeamPacket(count=fields["count"], first_beam=4 * port, mask=mask,
+                                      bank=scenario.samples[first][2], station_id=STATION_ID,
+                                      quant_re=quant_re[first:end, beams],
+                                      quant_im=quant_im[first:end, beams])
+    ports = PORTS[port]["ports"]
+    return model_packets.build_frame(model_packets.build_beam_payload(packet), model_port(port),
+                                     (ports >> 16, ports & 0xFFFF), fields["identification"])
+
+
+def model_dump_frame(scenario, received, fields):
+    number, index = received
+    words, info = scenario.dumps[number]
+    span = slice(index * nf.PACKET_BASELINES, (index + 1) * nf.PACKET_BASELINES)
+    packet = model_packets.DumpPacket(count=info["count"], index=index, mask=nf.dump_mask(info),
+                                      partial=bool(info["partial"]), station_id=STATION_ID,
+                                      int_length=info["length"], frames=info["frames"],
+                                      pair_valid=tuple(info["pair_valid"]),
+                                      re=[w[0] for w in words[span]], im=[w[1] for w in words[span]])
+    return model_packets.build_frame(model_packets.build_dump_payload(packet), model_port(0),
+                                     (DUMP_PORTS >> 16, DUMP_PORTS & 0xFFFF),
+                                     fields["identification"])
+
+
+def check_beam(scenario, blocks, port, fields):
+    count = fields["count"]
+    assert count in blocks, f"port {port}: beam packet {count:#x} matches no complete block"
+    first, end = blocks[count]
+    samples = scenario.samples[first:end]
+    mask = 0
+    for _c, sample_mask, _bank, _re, _im in samples:
+        mask |= sample_mask
+    assert fields["field10"] == 4 * port and fields["field11"] == 4
+    assert fields["mask"] == mask, f"mask {fields['mask']:#x} expected {mask:#x}"
+    assert fields["flags"] == samples[0][2]
+    quantized = []
+    for _c, _m, _b, re, im in samples:
+        quantized.append(([nf.requantize(v, SHIFTS[k])[0] for k, v in enumerate(re)],
+                          [nf.requantize(v, SHIFTS[k])[0] for k, v in enumerate(im)]))
+    expected = nf.beam_payload(quantized, 4 * port)
+    got = fields["payload"][16:]
+    if got != expected:
+        offset = next(i for i in range(len(expected)) if got[i] != expected[i])
+        raise AssertionError(f"port {port} packet {count:#x}: payload byte {offset} "
+                             f"is {got[offset]:#04x}, expected {expected[offset]:#04x}")
+
+
+def check_dump(scenario, fields):
+    matches = [n for n, (_w, info) in enumerate(scenario.dumps) if info["count"] == fields["count"]]
+    assert len(matches) == 1, f"dump count {fields['count']:#x} matches no dump"
+    number = matches[0]
+    words, info = scenario.dumps[number]
+    packet = fields["field10"]
+    assert packet in (0, 1, 2) and fields["field11"] == nf.PACKET_BASELINES
+    assert fields["mask"] == nf.dump_mask(info)
+    assert fields["flags"] == (info["partial"] << 1)
+    assert fields["payload"][16:] == nf.dump_payload(info, words, packet), f"dump {number} packet {packet}"
+    return (number, packet)
+
+
+def event_times(record, name):
+    return [float(e[-1]) for e in record["events"] if e[0] == name]
+
+
+# ==================================================================== scenarios
+def base_scenario(name, seed, blocks=14):
+    scenario = Scenario(name, seed)
+    scenario.segment(3 * 6_250_000 + 440, 24 + 512 * blocks + 100)
+    return scenario
+
+
+@pytest.mark.parametrize("tx_ppm", [100, -100])
+def test_traffic(binaries, tx_ppm):
+    """Full beam traffic on both ports with two dumps on port A, transmit clock
+    100 ppm fast or slow. Nothing may be dropped."""
+    scenario = base_scenario(f"traffic_{'fast' if tx_ppm > 0 else 'slow'}", 11 + (tx_ppm > 0))
+    scenario.dump(1000)
+    scenario.dump(4000, partial=True)
+    record = run(binaries, scenario, tx_ppm=tx_ppm)
+    summary = check(scenario, record, dump_frames_expected=6)
+    assert summary[0]["dropped"] == 0 and summary[1]["dropped"] == 0
+    assert summary[0]["seen"] == 14 + 6 and summary[1]["seen"] == 14
+    assert record["counts"][("dumps_sent", 0)] == 2
+
+
+def test_link_drop(binaries):
+    """Link loss in mid-frame on each port, a port disabled, and a dump while
+    port A is down: whole frames only, every missing frame counted."""
+    scenario = base_scenario("link_drop", 21)
+    scenario.event(1500, "link_busy", 0, 1500)
+    scenario.dump(2600)
+    scenario.event(3600, "link", 0, 1)
+    scenario.dump(5000)
+    scenario.event(3000, "enable", 1, 0)
+    scenario.event(4300, "enable", 1, 1)
+    scenario.event(5600, "link_busy", 1, 3000)
+    scenario.event(6300, "link", 1, 1)
+    record = run(binaries, scenario)
+    summary = check(scenario, record, dump_frames_expected=3)
+    assert summary[0]["dropped"] >= 2 + 3 and summary[1]["dropped"] >= 3
+    assert record["counts"][("dumps_sent", 0)] == 1
+    dropped_at = event_times(record, "link_dropped")
+    assert len(dropped_at) == 2
+
+
+def test_tx_reset(binaries):
+    """Transmitter reset in mid-frame, released in the cycle a beam frame is
+    offered: that frame is dropped and counted, later frames are whole."""
+    scenario = base_scenario("tx_reset", 31)
+    scenario.event(1500, "txreset_busy", 0, 2000)
+    scenario.event(2400, "release_on_request", 0, 0)
+    scenario.dump(4000)
+    record = run(binaries, scenario)
+    summary = check(scenario, record, lost_allowed=(3, 3), truncated_allowed=(1, 1),
+                    dump_frames_expected=3)
+    assert summary[0]["truncated"] == 1
+    released = [e for e in record["events"] if e[0] == "reset_released_with_request"]
+    assert len(released) == 1
+    released_at = float(released[0][-1])
+    asserted_at = event_times(record, "tx_reset_asserted")[0]
+    for port in (0, 1):
+        after = [t for p, t, _e, raw in record["frames"] if p == port and t > released_at]
+        before = [t for p, t, _e, raw in record["frames"] if p == port and asserted_at < t < released_at]
+        assert before == [], f"port {port}: frame started while the transmitter was in reset"
+        assert after, f"port {port}: no frame after the reset"
+        # the frame offered with the release is dropped, so the next frame on
+        # the pins starts one block later
+        assert after[0] - released_at > 8192 * 10 * 0.9
+    assert record["counts"][("dumps_sent", 0)] == 1
+
+
+def test_array_reset(binaries):
+    """Array reset while both framers write into their FIFOs and while a dump is
+    being staged. The partial frames never reach the pins, the dump stream is
+    resynchronized at the next dump, and the counts restart on a new base."""
+    scenario = Scenario("array_reset", 41)
+    scenario.segment(3 * 6_250_000 + 440, 24 + 512 * 4 + 40)
+    scenario.dump(24 + 512 * 4 - 20)
+    scenario.event(24 + 512 * 4 + 40, "arrayreset", 20, 0)
+    scenario.segment(4 * 6_250_000 + 416, 32 + 512 * 6 + 60)
+    scenario.dump(24 + 512 * 4 + 40 + 1000)
+    record = run(binaries, scenario)
+    writing = [e for e in record["events"] if e[0] == "array_reset_writing"]
+    assert writing and writing[0][1] == "1" and writing[0][2] == "1", writing
+    summary = check(scenario, record, lost_allowed=(2 + 3, 2), identification_restarts=True)
+    assert [n for n, _p in summary[0]["dumps"]].count(1) == 3
+    assert record["counts"][("dumps_sent", 0)] >= 1
+    second = [c for c in summary[1]["beams"] if c >= 4 * 4 * 6_250_000]
+    assert len(second) == 6
+
+
+def test_rx_reset_and_disabled_dumps(binaries):
+    """Receiver reset on port B drops its frames until the in-band status is
+    seen again. A dump with dumps disabled is drained without a frame."""
+    scenario = base_scenario("rx_reset", 51)
+    scenario.event(500, "dumps", 0, 0)
+    scenario.dump(600)
+    scenario.dump_enabled_at[0] = False
+    scenario.event(1800, "dumps", 0, 1)
+    scenario.event(2000, "rxreset", 1, 1)
+    scenario.event(2600, "release_on_request", 1, 0)
+    scenario.dump(4000)
+    record = run(binaries, scenario)
+    summary = check(scenario, record, dump_frames_expected=3, rx_reset_ports=(1,))
+    assert summary[0]["dropped"] == 0
+    assert summary[1]["dropped"] >= 2
+    assert record["counts"][("dumps_sent", 0)] == 1
+    released = [e for e in record["events"] if e[0] == "reset_released_with_request"]
+    assert len(released) == 1
+    released_at = float(released[0][-1])
+    after = [t for p, t, _e, _raw in record["frames"] if p == 1 and t > released_at]
+    assert after and after[0] - released_at > 8192 * 10 * 0.9
+
+
+def test_no_room(binaries):
+    """A FIFO of 4,096 bytes can never take a 4,154-byte beam frame, so every
+    beam frame is dropped for lack of room, while dump frames still pass."""
+    scenario = base_scenario("no_room", 61, blocks=6)
+    scenario.dump(700)
+    record = run(binaries, scenario, depth=4096)
+    summary = check(scenario, record, dump_frames_expected=3)
+    assert summary[0]["beams"] == [] and summary[1]["beams"] == []
+    assert summary[0]["dropped"] == 6 and summary[1]["dropped"] == 6
+    assert record["counts"][("dumps_sent", 0)] == 1
+
+
+def test_icarus_four_state(binaries):
+    """A short run under Icarus, four-state: no unknown value reaches the pins,
+    the status outputs or the frames, and the frames pass the same checks."""
+    scenario = base_scenario("icarus", 71, blocks=3)
+    scenario.dump(300)
+    directory = BUILD / "cases" / scenario.name
+    scenario.write(directory)
+    timescale = BUILD / "icarus_timescale.sv"
+    timescale.write_text("`timescale 1ns / 1fs\n")
+    image = BUILD / "icarus" / "tb_net.vvp"
+    image.parent.mkdir(parents=True, exist_ok=True)
+    # The primitive models carry their own timescale, so the testbench's
+    # femtosecond precision is set in a file compiled after them.
+    sources = BENCH[:2] + [timescale] + RTL + BENCH[2:]
+    result = subprocess.run(["iverilog", "-g2012", "-s", "tb_net", "-o", str(image)]
+                            + [str(p) for p in sources], cwd=ROOT, capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout + result.stderr
+    out = directory / "frames.txt"
+    result = subprocess.run(["vvp", "-n", str(image), f"+stim={directory}", f"+out={out}"],
+                            cwd=directory, capture_output=True, text=True, timeout=SIM_TIMEOUT)
+    assert result.returncode == 0 and "ERROR" not in result.stdout, result.stdout[-3000:]
+    text = out.read_text()
+    lines = [line for line in text.splitlines() if line.startswith(("FRAME", "COUNT"))]
+    assert not any(set(word) & set("xXzZ") for line in lines for word in line.split()[1:]
+                   if word not in ("frames_sent", "rx_frames", "rx_sent", "rx_counted",
+                                   "link_status", "saturations", "dumps_sent", "dropped",
+                                   "timing_errors")), "unknown value in the testbench output"
+    summary = check(scenario, parse(text), dump_frames_expected=3)
+    assert summary[0]["dropped"] == 0 and summary[1]["seen"] == 3
+
+
+def test_checker_rejects_bad_frames():
+    """The frame checks fail on a corrupted byte, a wrong checksum and a
+    requantizer that rounds ties up."""
+    good = bytes(nf.PREAMBLE) + build_frame()
+    nf.decode_frame(good)
+    corrupted = bytearray(good)
+    corrupted[100] ^= 0x01
+    with pytest.raises(nf.FrameError, match="FCS"):
+        nf.decode_frame(bytes(corrupted))
+    bad_checksum = bytearray(build_frame(checksum_error=True))
+    with pytest.raises(nf.FrameError, match="checksum"):
+        nf.decode_frame(bytes(nf.PREAMBLE) + bytes(bad_checksum))
+    assert nf.requantize(-3, 1) == (-2, False)
+    assert nf.requantize(3, 1) == (2, False)
+    assert nf.requantize(-254, 1) == (-127, False)
+    assert nf.requantize(-255, 1) == (-127, True)
+    assert nf.requantize(128, 0) == (127, True)
+
+
+def build_frame(checksum_error=False):
+    import struct
+    import zlib
+    payload = bytes(nf.DUMP_PAYLOAD_BYTES)
+    ip = bytearray(struct.pack(">BBHHHBBHII", 0x45, 0, 20 + 8 + len(payload), 7, 0x4000, 64, 17, 0,
+                               0x0A010002, 0x0A010001))
+    checksum = 0xFFFF - nf.ones_complement_sum(bytes(ip))
+    ip[10:12] = struct.pack(">H", checksum ^ (1 if checksum_error else 0))
+    payload = bytearray(payload)
+    payload[8] = nf.TYPE_DUMP
+    payload[9] = nf.FORMAT_VERSION
+    frame = (bytes(6) + bytes(6) + struct.pack(">H", 0x0800) + bytes(ip)
+             + struct.pack(">HHHH", 1, 2, 8 + len(payload), 0) + bytes(payload))
+    return frame + zlib.crc32(frame).to_bytes(4, "little")
