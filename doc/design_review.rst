@@ -16,8 +16,11 @@ plan, and each of them held for the plan as written. The *hualpen-bfc
 Station Beamformer Specification* carries the fix of each finding or the
 reason for none, and no requirement was eased.
 
-The fixes of DR-12 to DR-17 change the plan. Such changes are due the same
-independent review, and no such review of them is recorded here.
+The fixes of DR-12 to DR-17 changed the plan. A second independent review
+of the changed specification gave findings DR-18 to DR-27. Their fixes
+change the plan again, and no independent review of those fixes is recorded
+here. DR-20, DR-25 and DR-26 concern the SDRAM and
+transient units, which are not built, and are fixed as rules only.
 
 2 Findings
 ==========
@@ -91,7 +94,7 @@ landed test says "not yet covered".
        and hold budget against one array edge. The budget allows a 6.5 ns
        transition window (assumed figures), which a 3 to 12 ns PPS does not
        meet, so the station timing source must be narrower. This stays open
-       until the board figures are known.
+       until the board figures are known. Replaced by the fix of DR-18.
      - Not yet covered. Planned: ``make tb``, PPS at both edges of its
        budgeted window.
    * - DR-5
@@ -187,6 +190,7 @@ landed test says "not yet covered".
        Packets start at absolute multiples of 512 in b, and integrations at
        f mod INT_LENGTH = 0, computed by a sequential divider at the
        restart. The first integration after a restart is flagged partial.
+       The flywheel of DR-19 and the phase timing of DR-24 refine it.
      - Not yet covered. Planned: ``make tb``, an array reset in mid-traffic
        with the counts, packet edges and dumps after the restart compared
        with the model.
@@ -223,6 +227,7 @@ landed test says "not yet covered".
        addresses are assumed. Between realignments only the frame lane and
        the bit clock are watched, so a fault on one data lane goes
        undetected until the next realignment (specification section 12.3).
+       The sequence was corrected by DR-21 to DR-23.
      - Not yet covered. Planned: ``make tb``, realignment with one lane
        skewed and a wrong pattern word. The single-lane residue has no fix.
    * - DR-17
@@ -239,3 +244,148 @@ landed test says "not yet covered".
      - Not yet covered. ``make pnr`` runs ``flow/check_crossings.py``, which
        checks the maximum delay only. The hold check and the SDRAM unit are
        not built.
+   * - DR-18
+     - PPS was still sampled at every array edge. It changes 3 to 12 ns
+       after a reference edge (assumed), so the edge 10 ns after the
+       reference edge sees it on one board and misses it on another. The
+       two boards take the same PPS one array cycle apart and place their
+       slot grids a quarter slot apart, and no placement of a 6.5 ns window
+       in the 10 ns period covers a 9 ns spread.
+     - serious
+     - ``ref_clk_10m`` is also registered in the fabric on ``clk``
+       (``ref_sample``), a counter ``ref_phase`` is set from its first rise
+       and checked in every reference period, and PPS is used only at
+       ``ref_phase`` 2, 20 to 40 ns after the reference edge. Setup slack is
+       at least 6 ns and hold slack 61 ns (assumed figures). The first edge
+       that sees the reference must be the same on every board, a
+       place-and-route condition (specification sections 2.3 and 10.4).
+     - Not yet covered. Planned: ``make tb``, PPS swept from 3 to 12 ns
+       after the reference edge on boards whose ``ref_sample`` catches the
+       reference 0, 10 and 20 ns after it, with equal counts checked, and
+       ``make pnr``, AD1 driving the EHXPLLL and ``ref_sample`` with the
+       routed delay checked.
+   * - DR-19
+     - pps_count was advanced at every PPS edge seen. A missing pulse left
+       it 25,000,000 behind c and a glitch put it 25,000,000 ahead, and a
+       board reset later restarted with that count. A glitch while the data
+       path waited also started it at a cycle off the other boards' slot
+       grid. PPS_PERIOD showed only the last period, so a fault in an
+       earlier second left no trace.
+     - serious
+     - A flywheel advances pps_count by 25,000,000 every 100,000,000 array
+       cycles from the acquisition edge. Edges are taken only in the
+       expected cycle, also for restarts and armed loads, and every action
+       happens there whether or not the edge came. Off-time and missing
+       edges and reference phase errors count in PPS_ERRORS (0x00B), with
+       STATUS.pps_missing, pps_error and pps_locked (bits 12 to 14).
+       CONTROL.pps_acquire, taken only during an array reset, re-acquires a
+       PPS that has moved for good.
+     - Not yet covered. Planned: ``make tb`` with a shortened flywheel
+       period, a missing pulse, an extra pulse, a pulse one reference period
+       late and a re-acquisition, with pps_count, the restart count and
+       PPS_ERRORS checked.
+   * - DR-20
+     - SDRAM commands, address and write data were launched on the rising
+       edge of ``clk``, the same edge that launches ``sdram_clk``. With 4.3
+       to 6.6 ns from ``clk`` to the SDRAM for both (assumed), a command can
+       arrive 2.3 ns after the clock edge that takes it, against 1.5 ns of
+       setup (assumed). The budget covered reads only.
+     - serious
+     - Commands, address, DQM, DQ and the DQ enable leave through output
+       registers on the falling edge of ``clk``, which gives 2.7 ns of setup
+       and of hold at the SDRAM against 1.5 and 0.8 ns needed (assumed).
+       The command and write budget is in specification section 10.3.
+     - Not yet covered. Planned: the budget check of ``make pnr`` with the
+       SDRAM unit (not built).
+   * - DR-21
+     - A lane-check error returned the realignment to the frame-lane step.
+       When the test-mode write of the first step had not been applied (the
+       converter's clock absent at the write, assumed to lose the transfer,
+       or a converter that reset itself), every check failed and the loop
+       never wrote the mode again, so the converter did not rejoin without
+       the host.
+     - serious
+     - Any failure in the scan, boundary or check steps returns to the
+       first step, which repeats the test-mode writes. The first step waits
+       for a full 1 ms gate, begun after the loss, with the geared clock
+       within 1% of 75 MHz.
+     - Not yet covered. Planned: ``make tb``, a converter model whose clock
+       is absent at the first test-mode write and one that drops a write,
+       with the rejoin checked.
+   * - DR-22
+     - The converter can still send pattern words for some samples after
+       the test-mode-off transfer (assumed). The converter was marked valid
+       from its next sample once its arrival was in the window, so pattern
+       words could reach beams and snapshots as antenna data.
+     - minor
+     - The converter stays invalid for at least 64 samples after the chip
+       select of the transfer write rises.
+     - Not yet covered. Planned: ``make tb``, a converter model that holds
+       the pattern for 63 samples after the transfer, with beams compared
+       against the model.
+   * - DR-23
+     - The rule asked for a word with 12 distinct rotations alternating with
+       its complement. The alternation has no known phase against the frame
+       clock (assumed), so the check must accept either phase, and then
+       0x0F0 alternating with 0xF0F, which meets the rule, passes a lane
+       slipped by 4 or 8 bits.
+     - minor
+     - Single-word mode with 0xB54, whose 12 rotations are distinct, so a
+       lane slipped by 1 to 11 bits reads another word. Whole-word slips are
+       excluded by the two-bit search range around the frame lane.
+     - Not yet covered. Planned: ``make tb``, a data lane delayed by one and
+       by two bits with the check failure and the retry checked.
+   * - DR-24
+     - The restart phases were computed by a sequential divider after the
+       restart edge, with no deadline. A 64-bit restoring divide takes more
+       than 64 cycles, and a restart at c0 mod 20 = 16 reaches its first
+       frame boundary 16 cycles after the edge. The first snapshot after a
+       restart in mid-integration also added to accumulator words still
+       holding sums from before the restart.
+     - minor
+     - c0 mod 20 and (c0 div 20) mod INT_LENGTH are computed from the
+       restart count known 1,000 cycles before the expected edge (pps_count
+       + 25,000,000, or TIME_LOAD when armed). The first snapshot after any
+       restart writes the bare product.
+     - Not yet covered. Planned: ``make tb``, restarts at several slot
+       phases of a frame with INT_LENGTH 1, 3 and 7, and arm and INT_LENGTH
+       writes on both sides of the latch point, with the dumps compared
+       against the model.
+   * - DR-25
+     - An armed restart while running starts no clearing pass. After a jump
+       of the count back by less than one ring pass, blocks below the new
+       write position keep valid entries with a matching epoch tag, and a
+       pre-trigger window reaching into them sends records from before the
+       jump under the new counts. A trigger during the clearing pass after
+       an array reset meets entries not yet cleared.
+     - minor
+     - Each restart latches its absolute block number m0, the readout omits
+       and counts window blocks below m0, every restart starts the clearing
+       pass, and triggers are ignored and counted until it ends.
+     - Not yet covered. Planned: ``make model`` (Murphi, not built) and
+       ``make tb``. The transient unit is not built.
+   * - DR-26
+     - The transient readout waited while a port could not take a frame.
+       With port B's link down it waited for good, the window stayed
+       frozen, the writer dropped those blocks on every pass, and later
+       triggers were ignored until an array reset.
+     - minor
+     - The readout waits only for FIFO room on a port that can take frames.
+       Packets for a port that cannot are dropped and counted, and a host
+       abort bit ends the window and releases its blocks.
+     - Not yet covered. Planned: ``make model`` (Murphi, not built) and
+       ``make tb`` with port B down during a readout. The transient unit is
+       not built.
+   * - DR-27
+     - Swap requests and weight writes were refused during an array reset.
+       A host that sends the same weights and SWAP_AT to all boards while
+       one is in reset saw them refused there, and that board rejoined with
+       the old bank while the others swapped.
+     - minor
+     - The weight write path and the pending-swap register are reset only
+       by power-on, so both requests are taken during an array reset as at
+       any other time. The tile write port carries only weight writes while
+       the array is in reset.
+     - Not yet covered. Planned: ``make tb``, weight writes and a swap
+       request during an array reset, with the beams after the restart
+       compared against the model.

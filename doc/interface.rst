@@ -48,8 +48,8 @@ bank 6.
 ===================  =====  ===  ====  =====  ========  ============================================
 Port                 Dir    Pin  Bank  VCCIO  Standard  Use
 ===================  =====  ===  ====  =====  ========  ============================================
-``ref_clk_10m``      in     AD1  6     3.3 V  LVCMOS33  station reference, PLL input
-``pps_in``           in     AB1  6     3.3 V  LVCMOS33  PPS, I/O register on ``clk``
+``ref_clk_10m``      in     AD1  6     3.3 V  LVCMOS33  station reference, PLL and ``ref_sample``
+``pps_in``           in     AB1  6     3.3 V  LVCMOS33  PPS, I/O register, used at ``ref_phase`` 2
 ``trigger_in``       in     AC1  6     3.3 V  LVCMOS33  transient trigger, no effect in this release
 ``spi_sck``          in     P5   6     3.3 V  LVCMOS33  station SPI clock
 ``spi_cs_n``         in     P4   6     3.3 V  LVCMOS33  station SPI chip select
@@ -210,7 +210,9 @@ The pins behave as below in this release.
        RAS_n, CAS_n and WE_n high (NOP), DQ not driven, DQM high
    * - ``adc_spi_*``
      - driven by the converter SPI sequencer at power-on and during
-       realignment, idle (chip selects high) otherwise
+       realignment with 24-bit write frames (*hualpen-bfc Station
+       Beamformer Specification*, section 12.3), idle (chip selects high)
+       otherwise
 
 3 SPI Frame
 ===========
@@ -329,13 +331,14 @@ registers are given for converter n = 0 to 3 and port p = 0 (A) or 1 (B).
      - RW
      - 0
      - [0] array_reset, [7:4] capture_reset, [8] tx_reset, [9] rx_reset_a,
-       [10] rx_reset_b, [16] pps_arm
+       [10] rx_reset_b, [16] pps_arm, [17] pps_acquire
    * - 0x003
      - STATUS
      - RO
      - 
      - [0] pll_lock, [1] running, [2] pps_armed, [7:4] converter_aligned,
-       [8] link_a, [9] link_b, [10] swap_pending, [11] active_bank
+       [8] link_a, [9] link_b, [10] swap_pending, [11] active_bank,
+       [12] pps_missing, [13] pps_error, [14] pps_locked
    * - 0x004, 0x005
      - TIME_LOAD_LO, HI
      - RW
@@ -345,7 +348,7 @@ registers are given for converter n = 0 to 3 and port p = 0 (A) or 1 (B).
      - PPS_COUNT_LO, HI
      - RO
      - 0
-     - pps_count, c at the latest PPS edge
+     - pps_count, c at the latest expected PPS cycle
    * - 0x008, 0x009
      - SAMPLE_COUNT_LO, HI
      - RO
@@ -355,7 +358,13 @@ registers are given for converter n = 0 to 3 and port p = 0 (A) or 1 (B).
      - PPS_PERIOD
      - RO
      - 0
-     - array cycles between the last two PPS edges (100,000,000 nominal)
+     - array cycles between the last two PPS edges seen, on time or not
+       (100,000,000 nominal)
+   * - 0x00B
+     - PPS_ERRORS
+     - RO, WC
+     - 0
+     - off-time PPS edges, missing PPS edges and reference phase errors
    * - 0x010-0x016
      - CLOCK_RATE[0-6]
      - RO
@@ -382,12 +391,12 @@ registers are given for converter n = 0 to 3 and port p = 0 (A) or 1 (B).
      - WEIGHT_REFUSED
      - RO, WC
      - 0
-     - weight writes refused
+     - weight writes refused while a swap was pending
    * - 0x025
      - SWAP_REFUSED
      - RO, WC
      - 0
-     - swap requests refused
+     - swap requests refused for b mod 512 not 0
    * - 0x026
      - STATION_ID
      - RW
@@ -531,12 +540,29 @@ The fields below need more than their name.
    * - CONTROL.array_reset, capture_reset, tx_reset, rx_reset_a, rx_reset_b
      - level resets, asserted while the bit is 1 (section 6)
    * - CONTROL.pps_arm
-     - writing 1 arms the next PPS edge, reads 0. The other CONTROL bits are
-       written in the same access, so the host keeps them.
+     - writing 1 arms the next expected PPS cycle whose latch point, 1,000
+       array cycles before it, follows the write. TIME_LOAD is taken at that
+       latch point. Reads 0. The other CONTROL bits are written in the same
+       access, so the host keeps them.
+   * - CONTROL.pps_acquire
+     - writing 1 while array_reset is 1 (in the same access or earlier)
+       drops the PPS lock. The reference phase is taken again at the next
+       reference rise and the next PPS edge becomes the acquisition edge.
+       Written while array_reset is 0 it has no effect. Reads 0.
    * - STATUS.pps_armed
-     - 1 from the arming write until the armed PPS edge
+     - 1 from the arming write until the armed expected cycle
    * - STATUS.running
-     - the data path has started at a PPS edge and is not in reset
+     - the data path has started at an expected PPS cycle and is not in
+       reset
+   * - STATUS.pps_locked
+     - an acquisition edge has fixed the expected PPS cycles, one every
+       100,000,000 array cycles. 0 after the power-on reset and after
+       pps_acquire until the next PPS edge.
+   * - STATUS.pps_missing
+     - the latest expected cycle had no PPS edge. Cleared by the next
+       on-time edge.
+   * - STATUS.pps_error
+     - PPS_ERRORS is not zero
    * - STATUS.converter_aligned[n], CONV_STATUS[n].aligned
      - converter n's samples are valid and used
    * - STATUS.link_a, link_b
@@ -556,7 +582,13 @@ The fields below need more than their name.
      - c of the latest converter sample read at the read phase. It holds its
        last value while STATUS.running is 0.
    * - PPS_PERIOD
-     - 0 until two PPS edges have been seen
+     - 0 until two PPS edges have been seen. PPS is used once per reference
+       period, so the value is a multiple of 10.
+   * - PPS_ERRORS
+     - counts one for each PPS edge outside an expected cycle, each expected
+       cycle without an edge, and each reference period in which
+       ``ref_sample`` rises at a phase other than 0 or does not rise at
+       phase 0
 
 5 Data Output
 =============
@@ -570,6 +602,12 @@ and its link is up (STATUS.link_a or link_b), and each frame it cannot take
 whole is counted in FRAMES_DROPPED. Each port sends 12,207 beam frames per
 second, and at the shortest normal integration (0.1 s) port A adds three
 dump frames ten times per second.
+
+After each start or restart of the data path, the 7 or 8 beam samples whose
+downconverter span reaches back before the first converter sample of the
+start are zero, and a packet that holds any of them has all four converter
+mask bits set. The first beam frame after a restart is the first whole
+packet, so these samples are sent only when a packet edge falls among them.
 
 6 Requests That Meet
 ====================
@@ -590,11 +628,12 @@ design's events, and events against each other.
    * - Weight write while a swap is pending
      - refused, WEIGHT_REFUSED + 1, weights unchanged
    * - Weight write during an array reset
-     - refused, WEIGHT_REFUSED + 1
+     - taken into the shadow bank as when running, unless a swap is pending
    * - Swap request (SWAP_AT_HI write) with b mod 512 not 0
      - refused, SWAP_REFUSED + 1, a pending swap stays as it was
    * - Swap request during an array reset
-     - refused, SWAP_REFUSED + 1
+     - taken into the pending-swap register as when running, and applied
+       at the first packet edge at or after SWAP_AT once the data path runs
    * - Swap request while another is pending
      - replaces it, the earlier b is dropped
    * - Swap request for a b already passed
@@ -611,22 +650,31 @@ design's events, and events against each other.
      - taken at the start of each dump, a dump in progress finishes as it
        began
    * - INT_LENGTH written while running
-     - reads back at once, applied at the next restart (array reset release
-       and PPS edge, or armed PPS edge). A value of 0 or above 1,250,000 is
-       ignored and the register keeps its value.
-   * - CONTROL.pps_arm written in the same cycle as a PPS edge
-     - the edge is handled unarmed, the arm applies to the next edge
-   * - TIME_LOAD written in the same cycle as the armed edge
-     - the edge loads the value before the write
-   * - PPS edge while the data path waits after power-on or an array reset
-       release
-     - restart at that edge (armed or not), STATUS.running = 1. An edge while
-       the array reset is still asserted updates only PPS_COUNT, PPS_PERIOD
-       and the armed state.
-   * - Armed PPS edge while running
-     - restart at that edge with c = TIME_LOAD. The open integration and the
-       beam packet in progress are abandoned without a dump, a frame or a
-       count.
+     - reads back at once, applied at the first restart whose latch point
+       (1,000 array cycles before its expected PPS cycle) follows the
+       write. A value of 0 or above 1,250,000 is ignored and the register
+       keeps its value.
+   * - CONTROL.pps_arm or TIME_LOAD written after the latch point of an
+       expected cycle
+     - that cycle is handled as the state at the latch point gives, and
+       the write applies from the next expected cycle
+   * - Expected PPS cycle while the data path waits after power-on or an
+       array reset release
+     - start in that cycle (armed or not, edge seen or missing),
+       STATUS.running = 1. An expected cycle while the array reset is still
+       asserted updates only PPS_COUNT and the armed state.
+   * - Armed expected PPS cycle while running
+     - restart in that cycle with c = TIME_LOAD. The open integration and
+       the beam packet in progress are abandoned without a dump, a frame or
+       a count.
+   * - PPS edge outside an expected cycle
+     - ignored except by PPS_PERIOD, PPS_ERRORS + 1
+   * - Expected PPS cycle without a PPS edge
+     - handled as with the edge (pps_count, arm, start), PPS_ERRORS + 1,
+       STATUS.pps_missing = 1 until the next on-time edge
+   * - PPS edges before STATUS.pps_locked is 1
+     - the first one is the acquisition edge: pps_count + 25,000,000, no arm
+       taken, no start
    * - Clearing write to a counter in the same cycle as an event
      - the event counts after the clear, the counter reads 1
    * - MAC, IP, UDP port or STATION_ID written during a frame
@@ -645,8 +693,14 @@ design's events, and events against each other.
      - the frame is cut on the wire and counts in FRAMES_DROPPED
    * - Capture reset during a realignment
      - the realignment stops and starts again after release
-   * - Trigger during a freeze (transient unit, not built)
+   * - Trigger during a freeze, or during the clearing pass after a
+       restart (transient unit, not built)
      - ignored and counted
+   * - Transient readout while a port cannot take frames (transient unit,
+       not built)
+     - that port's packet of each block is dropped and counted in
+       FRAMES_DROPPED, and the readout goes on. The readout waits only for
+       FIFO room on a port that can take frames.
    * - LO read of a 64-bit register while its value changes
      - LO and the latched HI are taken in the same cycle and belong together
 
@@ -671,11 +725,10 @@ Specification*, section 13.
        during the reset is dropped. One completed after release is served.
    * - Array
      - STATUS.running = 0, SAMPLE_COUNT holds. No beam or dump frames.
-       Weight writes and swap requests are refused and counted. Registers,
-       PPS_COUNT and the weights are kept.
-     - weight writes and swap requests are accepted. The data path waits
-       for the next PPS edge, and the first beam frame is the first whole
-       packet after it.
+       Weight writes and swap requests are taken as when running.
+       Registers, PPS_COUNT, the PPS lock and the weights are kept.
+     - the data path waits for the next expected PPS cycle, and the first
+       beam frame is the first whole packet after it
    * - Capture n
      - CONV_STATUS[n].aligned = 0, lost = 1 if it was aligned, CONV_LOSSES
        + 1 at assertion. Converter n's elements are zero and its mask bit set

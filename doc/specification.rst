@@ -135,64 +135,134 @@ The rules below are fixed. Each is given with its reason.
    128 in b, inside a packet, so one packet could carry two weight banks.
 
 2. pps_count is kept outside the array reset and is advanced by 25,000,000 at
-   each PPS edge, also while the data path is stopped. After an array reset
-   the data path restarts at the next PPS edge with c = pps_count, and the
-   first beam packet starts at the next multiple of 512 in b. Integrations
-   start at absolute frame numbers (f mod INT_LENGTH = 0). A board that is
-   reset therefore rejoins the count, the packet grid and the integration
-   grid of the other boards. A packet grid started at the restart edge would
-   not do this, because 25,000,000 mod 2,048 = 64. A board restarted n seconds
-   after another would have its packet edges 64n mod 2,048 slots away from
-   the other board's, so the back end could not add their packets sample by
-   sample.
+   each expected PPS cycle (section 2.4), also while the data path is stopped.
+   After an array reset the data path restarts at the next expected PPS cycle
+   with c = pps_count, and the first beam packet starts at the next multiple
+   of 512 in b. Integrations start at absolute frame numbers
+   (f mod INT_LENGTH = 0). A board that is reset therefore rejoins the count,
+   the packet grid and the integration grid of the other boards. A packet
+   grid started at the restart edge would not do this, because
+   25,000,000 mod 2,048 = 64. A board restarted n seconds after another would
+   have its packet edges 64n mod 2,048 slots away from the other board's, and
+   the back end could not add their packets sample by sample.
 
-3. The timing unit computes the integration phase f mod INT_LENGTH of the
-   restart frame with a sequential divider, and the phase must be ready
-   before the first snapshot after the restart. The first integration after
-   a restart is always treated as partial, and its dump carries the partial
-   flag, because its first snapshots follow the restart and their spans are
-   not yet valid.
+3. The frame phase c mod 20 and the integration phase f mod INT_LENGTH of a
+   restart are computed during the second before the restart edge, from the
+   restart count that the flywheel already holds (section 2.4). They are
+   ready at the edge in whatever slot of a frame it falls. The first
+   snapshot after any restart writes the bare product, because the
+   accumulator words still hold sums from before the restart. The first
+   integration after a restart is always treated as partial, and its dump
+   carries the partial flag.
 
-2.3 PPS and restart
--------------------
+2.3 Reference phase and PPS sampling
+------------------------------------
 
-PPS is registered in its I/O cell on the array clock. A PPS edge is the first
-array cycle in which the registered PPS is high after being low. The timing
-unit does the following at each PPS edge.
+The station timing source changes PPS 3 to 12 ns after a reference edge
+(assumed). Sampled at every array edge, such a PPS can be taken by the edge
+10 ns after the reference edge on one board and by the edge 20 ns after it
+on another, and the two boards then place their slot grids one array cycle
+apart. PPS is therefore used at one array edge per reference period, placed
+by a reference phase that the fabric takes from ``ref_clk_10m`` itself.
+
+The reference pin drives the EHXPLLL and also a fabric register on ``clk``
+(``ref_sample``) with no logic in front of it. A counter ``ref_phase`` runs
+from 0 to 9 on ``clk``. After the power-on reset and at a re-acquisition
+(section 2.4) it is set to 0 in the first cycle in which ``ref_sample`` is
+high after being low, and it then counts freely. In every later reference
+period ``ref_sample`` must rise at ``ref_phase`` 0. A rise at another phase,
+or none at phase 0, is a reference phase error. It counts in PPS_ERRORS and
+does not move ``ref_phase``.
+
+The PPS input register samples ``pps_in`` at every array edge, but only its
+output in the cycle with ``ref_phase`` 2 is used. A PPS edge is a used sample
+that is high after a used sample that was low, and that cycle is the edge
+cycle.
+
+The array edge that first sees the reference high lies 0, 10 or 20 ns after
+the reference edge at the pin, depending on the routed delay to
+``ref_sample`` and on the phase of ``clk`` against the pin. The used PPS
+sample is therefore taken 20 to 40 ns after the reference edge, where a PPS
+that changes 3 to 12 ns after it is stable (section 10.4). The slot grid is
+placed from the edge cycle, and that first array edge must be the same on
+every board and after every power-on. This holds when the reference
+transition seen at ``ref_sample`` stays at least 2.0 ns (assumed) from every
+``clk`` edge, a place-and-route condition given in section 10.4.
+
+2.4 PPS flywheel and restart
+----------------------------
+
+The first PPS edge after the power-on reset or after a re-acquisition is the
+acquisition edge. It advances pps_count by 25,000,000, sets
+STATUS.pps_locked, and fixes the expected cycles
+E_k = E_0 + k x 100,000,000, where E_0 is its edge cycle. It takes no arm and
+starts no data path.
+
+From then on the flywheel keeps pps_count. A PPS edge in an expected cycle is
+on time. An edge in any other cycle is off time and is ignored except by
+PPS_PERIOD. PPS is used once in 10 cycles, so no other used sample lies
+within 9 cycles of an expected cycle, and the acceptance window is that one
+sample. An off-time edge counts one in PPS_ERRORS. An expected cycle without
+an edge counts one and sets STATUS.pps_missing until the next on-time edge.
+STATUS.pps_error is set while PPS_ERRORS is not zero. PPS_PERIOD gives the
+array cycles between the last two PPS edges seen, on time or not.
+
+The timing unit acts in each expected cycle whether or not the edge came. It
+takes its inputs at the latch point L_k = E_k - 1,000 cycles: the armed flag,
+TIME_LOAD and INT_LENGTH. From them it forms the restart count c0 (TIME_LOAD
+when armed, otherwise pps_count + 25,000,000) and starts a divider for
+c0 mod 20 and (c0 div 20) mod INT_LENGTH, which must finish before E_k. An
+arm, a TIME_LOAD write or an INT_LENGTH write after L_k applies from
+E_(k+1). The actions in E_k are as follows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 18 27 55
 
-   * - Condition at the edge
-     - Action
-   * - Not armed
+   * - Armed at L_k
+     - Data path in E_k
+     - Action in E_k
+   * - no
+     - running
      - pps_count += 25,000,000
-   * - Armed (TIME_LOAD written, then CONTROL.pps_arm set)
-     - pps_count = TIME_LOAD, armed flag cleared
-   * - Data path waiting (after power-on or array reset release)
-     - data path starts, and the slot of the edge is slot c = pps_count
-   * - Armed and data path running
-     - data path restarts at the edge with c = TIME_LOAD (same as a restart)
-   * - Any edge
-     - PPS_PERIOD = array cycles since the previous edge
+   * - no
+     - waiting (power-on or array reset released before E_k)
+     - pps_count += 25,000,000, data path starts with c0 = the new
+       pps_count
+   * - yes
+     - running or waiting
+     - pps_count = TIME_LOAD, armed flag cleared, data path starts or
+       restarts with c0 = TIME_LOAD
+   * - either
+     - array reset asserted
+     - pps_count as in the rows above, armed flag cleared, no start
 
-The slot grid is fixed by the restart edge. Later unarmed edges do not move
-it, and a running board sees c = pps_count at each edge only while the PPS
-period is 100,000,000 array cycles. A missing or extra PPS edge, or a
-reference fault, leaves pps_count different from c at the edge, and a later
-restart would then load the wrong count. PPS_PERIOD shows such a
-fault, and the host re-arms all boards after one.
+At a start the expected cycle E_k is phase 0 of slot c0, and the frame and
+integration phases from the divider apply from that slot, so
+frame_phase_valid is high from the first slot. The flywheel period and
+increment are parameters of the timing unit (100,000,000 cycles and
+25,000,000 slots). A testbench may shorten both, keeping the increment at a
+quarter of the period.
 
-After power-on pps_count is 0 and the first PPS edge sets c = 25,000,000,
-which differs between boards powered in different seconds. Boards are
-therefore started by arming the same TIME_LOAD on all boards for the same
-PPS edge. TIME_LOAD needs no alignment, because the grids of section 2.1 are
-taken from the absolute count.
+A running board has c = pps_count in every expected cycle until an armed
+load, and a missing or extra PPS pulse changes neither. A PPS that has moved
+for good shows as one off-time edge and one missing edge every second. The
+host then re-acquires. CONTROL.pps_acquire, written while
+CONTROL.array_reset is 1, clears STATUS.pps_locked, sets ``ref_phase`` again
+at the next rise of ``ref_sample`` and makes the next PPS edge an
+acquisition edge. Written while the array reset is 0 it has no effect.
 
-An armed PPS edge while running abandons the open integration and the beam
+After power-on pps_count is 0. The acquisition edge sets it to 25,000,000 and
+the data path starts one second later with c = 50,000,000, which differs
+between boards powered in different seconds. Boards are therefore started by
+arming the same TIME_LOAD on all boards, once all of them report
+STATUS.pps_locked, before the latch point of the same expected cycle.
+TIME_LOAD needs no alignment, because the grids of section 2.1 are taken
+from the absolute count.
+
+An armed restart while running abandons the open integration and the beam
 packet in progress without a dump, a frame or a count. Downconverter outputs
-whose span reaches back before the edge are zero (section 12.2).
+whose span reaches back before the restart are zero (sections 4.3 and 12.2).
 
 3 Number Formats and Bit Growth
 ===============================
@@ -359,6 +429,32 @@ floating-point mixer and filter.
 The image component at -delta comes from the filter response at
 fs/2 - delta, which the decimation by four folds onto -delta.
 
+4.3 Latency and count jumps
+---------------------------
+
+The downconverter array is a fixed pipeline. The rules below hold at its
+ports (sample_strobe, sample_count and converter_valid in, ddc_strobe,
+ddc_count and ddc_valid out).
+
+1. The ddc_strobe of output b comes exactly 23 array cycles after the
+   sample_strobe of the converter sample with c = 4b, and carries
+   ddc_count = 4b. In normal operation the strobes are 16 cycles apart.
+
+2. Each converter keeps a run of valid samples with consecutive counts.
+   Output b of a converter is valid, with ddc_valid high and its elements not
+   forced to zero, only when its run covers the 31 samples c = 4b - 30 to 4b.
+   A sample whose count is not the previous count + 1, and the first sample
+   after a reset, start the run of every converter again at that sample.
+   After a jump to count c1 the first valid output is the first b with
+   4b - 30 >= c1, and the 7 or 8 outputs from the first b with 4b >= c1 up
+   to it are zero.
+
+3. Each output is computed in 16 step cycles from its starting sample, the
+   sample with c mod 4 = 0. A start within 16 cycles after the previous start,
+   which only a count jump can cause, abandons the earlier output, and no
+   ddc_strobe is given for it. An array reset within the 23 cycles after a
+   start also abandons that output.
+
 5 Engine Array and Schedule
 ===========================
 
@@ -471,6 +567,15 @@ the new active bank depending on when it reached the engine. The weights,
 the active bank and a pending swap are kept through an array reset, so a
 reset board uses the same beams as the others when it rejoins.
 
+The weight write path (the write handshake and the write into the tile) and
+the pending-swap register are reset only by power-on, and the array reset
+does not reach them. A weight write or a swap request during an array reset
+is therefore taken as at any other time, and the rule that no port accepts
+a transfer while the logic behind it is in reset still holds. While the
+array is in reset the schedule is stopped and the tile write port carries
+weight writes only. A swap request is refused only when its b is not a
+multiple of 512, and a weight write only while a swap is pending.
+
 5.6 Schedule generator
 ----------------------
 
@@ -534,6 +639,12 @@ needed. The last snapshot of an integration writes its sums to the dump bank
 instead of the accumulators. The dump bank then holds a finished integration
 until the next integration ends.
 
+The first snapshot after a restart also writes the bare product, whatever
+its place in the integration, because an array reset does not clear the tile
+RAM and an armed restart leaves the open integration's sums in it. When that
+snapshot is also the last of its integration, the bare product goes to the
+dump bank.
+
 An element of a converter whose downconverter span is invalid is zero in the
 snapshot, and each integration counts, for each of the ten converter pairs
 (0,0), (0,1), (0,2), (0,3), (1,1), (1,2), (1,3), (2,2), (2,3) and (3,3), the
@@ -547,7 +658,8 @@ product over the valid snapshots.
 Integration m covers frames m x INT_LENGTH to (m + 1) x INT_LENGTH - 1, and
 its dump is labelled with c of its first snapshot, 20 x m x INT_LENGTH for a
 full integration. INT_LENGTH is 1 to 1,250,000 (0.8 us to 1 s), and a new
-value is applied at the next restart. Lengths down to a few snapshots serve
+value is applied at the first restart whose latch point follows the write
+(section 2.4). Lengths down to a few snapshots serve
 the testbench, where an integration of 0.1 s (10^7 cycles) is too long.
 
 6.3 Dump protocol
@@ -899,27 +1011,47 @@ all. The rules are as follows.
 
 2. The readout reads the window's blocks in order, each only when it is
    complete. For each block it checks the metadata entry (section 9.4) and
-   sends the block as two packets, or omits it and counts it. It streams at
-   up to the beam rate. It waits while a port cannot take a transient frame,
-   because transient data cannot be recalculated. The array and the writer
-   do not wait on it.
+   the restart block of rule 6, and sends the block as two packets, one per
+   port, or omits it and counts it. It streams at up to the beam rate. It
+   waits only while a port that can take frames (enabled, link up,
+   transmitter out of reset) has no room in its FIFO for a whole frame,
+   because transient data cannot be recalculated. While a port cannot take
+   frames, the block's packet for that port is dropped and counted in the
+   port's FRAMES_DROPPED, and the readout goes on. The array and the writer
+   do not wait on the readout.
 
-3. After a block's packets have been taken by both ports, or the block was
-   omitted, the readout clears the block's valid bit and releases the block.
-   The writer writes it again on its next pass.
+3. After a block's packets have been taken or dropped on both ports, or the
+   block was omitted, the readout clears the block's valid bit and releases
+   the block. The writer writes it again on its next pass.
 
-4. A trigger while a window is frozen, or while the data path is stopped, is
-   ignored and counted.
+4. A trigger while a window is frozen, while the data path is stopped, or
+   while a clearing pass of rule 5 runs, is ignored and counted.
 
 5. An array reset ends the window, stops the writer and clears all valid
    bits of the metadata table in a pass of 8,192 cycles that starts at the
-   reset release. The SDRAM controller is reset only by power-on and keeps
+   reset release. An armed restart while running ends the window and starts
+   the same pass at the restart. A block takes 512 records of 16 cycles, so
+   the first block that can become valid after a restart is complete at
+   least 8,192 cycles after it, and the pass never clears an entry of the
+   new pass. The SDRAM controller is reset only by power-on and keeps
    refreshing through an array reset.
+
+6. At each restart the transient unit latches the absolute block number
+   m0 = b0 div 512 of the restart, with b0 = c0 div 4. The readout omits and
+   counts every window block m < m0. Such a block holds records from before
+   the restart, which after a count jump can carry a valid entry and a
+   matching epoch tag. Block m0 becomes valid only when the restart falls on
+   its record 0.
+
+7. A host abort bit, in a transient control register whose address is fixed
+   with the transient unit, ends the window. The readout stops after the
+   frame in progress, counts the unsent blocks as omitted, and clears their
+   valid bits and releases them.
 
 A pre-trigger window of 0.336 s read from the trigger at the beam rate stays
 ahead of the writer's next pass, because its first block is read at the
 trigger and the writer returns to it 0.336 s later. Readout that is held off
-(a dead link) lets the writer reach frozen blocks, and those records are
+by full FIFOs lets the writer reach frozen blocks, and those records are
 dropped while all other records keep their address.
 
 9.4 Block metadata table
@@ -941,7 +1073,8 @@ the records. An entry is 9 bits, so the table fills four DP16KD in
      - cleared when the writer writes its first record into the block
        (record 0, or the first record after a restart). Set when record 511
        is written and every record 0 to 511 of the block was written in this
-       pass. Cleared by the readout at release and by an array reset.
+       pass. Cleared by the readout at release and by the clearing pass
+       after a restart (section 9.3, rule 5).
    * - 7:5
      - epoch tag
      - (b div 4,194,304) mod 8 of the block, written with valid
@@ -953,12 +1086,13 @@ the records. An entry is 9 bits, so the table fills four DP16KD in
      - bank of the block's records (constant within a block, section 5.5)
 
 The readout sends block m (b = 512m to 512m + 511) only when its entry is
-valid and its tag equals (m div 8,192) mod 8. Otherwise the block is invalid
-or stale and is omitted and counted. The tag tells the readout that a block
-still holds samples one or more ring passes (0.671 s) older. A three-bit tag
-would alias after eight passes, but the clear at release and at array reset
-leave no valid block that is older than one pass. The transient header takes
-its converter mask and weight bank from the entry.
+valid, its tag equals (m div 8,192) mod 8 and m is not below the restart block
+m0 (section 9.3, rule 6). Otherwise the block is invalid or stale and is
+omitted and counted. The tag tells the readout that a block still holds
+samples one or more ring passes (0.671 s) older. A three-bit tag would alias
+after eight passes, but the clear at release and the clearing pass after each
+restart leave no valid block that is older than one pass. The transient header
+takes its converter mask and weight bank from the entry.
 
 9.5 Nine beams
 --------------
@@ -1002,7 +1136,7 @@ clocks are free-running.
    * - ``ref_clk_10m``
      - 10 MHz
      - pin AD1 (LLC_GPLL0T_IN, bank 6)
-     - EHXPLLL only
+     - EHXPLLL, and ``ref_sample`` as data (section 2.3)
    * - ``clk`` (array)
      - 100 MHz
      - EHXPLLL CLKOP, VCO 500 MHz, CLKOP_DIV 5, feedback CLKOP, CLKFB_DIV 10
@@ -1109,9 +1243,16 @@ tightest of their bounds.
      - setup and hold limits of section 10.3 (not built)
    * - PPS
      - pin to ``clk``
-     - input register in the I/O cell, synchronous input (section 10.4)
+     - input register in the I/O cell, used at ``ref_phase`` 2 only
+       (sections 2.3 and 10.4)
      - none
      - interface budget
+   * - Reference phase
+     - ``ref_clk_10m`` pin to ``clk``
+     - fabric register ``ref_sample``, rise checked at ``ref_phase`` 0 in
+       each reference period (section 2.3)
+     - none, the PLL locks ``clk`` to the reference
+     - place-and-route condition of section 10.4
    * - Trigger pin
      - pin to ``clk``
      - two-stage synchronizer and edge detect (not built)
@@ -1129,8 +1270,8 @@ cells with constant data. The IDDRX2F cells move data from ``adc_eclk[n]`` to
 ``adc_sclk[n]`` inside the primitive, which ECLKSYNCB and CLKDIVF keep
 aligned.
 
-10.3 SDRAM read-data crossing
------------------------------
+10.3 SDRAM timing
+-----------------
 
 The SDRAM read data is captured on ``clk_sdram_capture`` (CLKOS3), at the
 array frequency with a fixed phase phi after ``clk``, and passed to ``clk`` at
@@ -1191,6 +1332,51 @@ pair. The minimum-delay check of this crossing has to be added with the
 SDRAM unit. Until then the crossing has no path in the design and nothing is
 checked.
 
+Commands, address, DQM, write data and the DQ output enable leave through
+output registers in the I/O cells clocked on the falling edge of ``clk``,
+5.0 ns before the rising edge that launches the SDRAM clock edge which takes
+them. Launched on the rising edge together with the SDRAM clock, they could
+reach the SDRAM 2.3 ns (6.6 - 4.3 ns) after that clock edge, against a setup
+time of 1.5 ns (assumed). The budget below takes the output delay of the
+read budget for every SDRAM output (assumed).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - Term
+     - Minimum (ns)
+     - Maximum (ns)
+   * - ``clk`` rising edge to ``sdram_clk`` at the SDRAM (assumed)
+     - 4.3
+     - 6.6
+   * - ``clk`` falling edge to a command or DQ pin at the SDRAM (assumed)
+     - 4.3
+     - 6.6
+   * - Command or DQ valid at the SDRAM, after the rising edge that
+       launches the taking clock edge
+     - -0.7
+     - 1.6
+   * - Next change at the SDRAM, after the same rising edge
+     - 9.3
+     - 11.6
+   * - Setup at the SDRAM (4.3 - 1.6)
+     - 2.7
+     - 
+   * - Hold at the SDRAM (9.3 - 6.6)
+     - 2.7
+     - 
+   * - Setup needed, tIS and tDS (assumed)
+     - 1.5
+     - 
+   * - Hold needed, tIH and tDH (assumed)
+     - 0.8
+     - 
+
+This leaves 1.2 ns of setup and 1.9 ns of hold margin. Each value for a
+falling-edge output register is formed by rising-edge logic and has half a
+cycle (5.0 ns) to reach it, which nextpnr times within ``clk``.
+
 10.4 External interface budgets
 -------------------------------
 
@@ -1205,15 +1391,23 @@ that depends on them.
    * - Interface
      - Budget
    * - PPS
-     - PPS is sampled by its I/O register at each array edge, and all
-       boards must see the edge in the same array cycle. The PPS transition
-       must therefore lie between two array edges, clear of the register's
-       setup and hold and of the phase uncertainty of ``clk`` against the
-       reference pin. With setup plus hold 1.5 ns (assumed) and a phase
-       uncertainty of 2.0 ns (assumed), the transition must fall inside a
-       6.5 ns window at a fixed place in the 10 ns array period. A PPS that
-       changes anywhere from 3 to 12 ns after the reference edge (9 ns) does
-       not fit, and the station timing source must be narrower.
+     - PPS changes 3 to 12 ns after a reference edge (assumed) and is used
+       only from the array edge 20 to 40 ns after that reference edge
+       (section 2.3). With a phase uncertainty of ``clk`` against the
+       reference pin of 2.0 ns (assumed), the setup slack is at least
+       20 - 12 - 2.0 = 6.0 ns. The used sample of the reference period
+       before is taken at least 63 ns before the earliest change, which
+       leaves a hold slack of 61 ns. Both exceed the input register's setup
+       and hold (1.5 ns together, assumed).
+   * - Reference phase
+     - the array edge that first sees the reference high at ``ref_sample``
+       must be the same on every board and after every power-on. The routed
+       delay from pin AD1 to ``ref_sample``, together with the phase of
+       ``clk`` against the pin, must keep the reference transition at least
+       2.0 ns (assumed) from every ``clk`` edge. That AD1 can drive the
+       EHXPLLL and the fabric together, and this delay, are to be confirmed
+       by the place-and-route of the whole design. nextpnr does not report
+       the phase of ``clk`` against the pin, so that term stays assumed.
    * - Converter LVDS
      - 300 Mb/s DDR, 3.33 ns unit interval. Each lane and the frame lane are
        centred in their eye by the delay scan, so the margin is the eye
@@ -1235,11 +1429,11 @@ that depends on them.
 ================
 
 The timing unit keeps a slot grid of four array cycles that starts at the
-restart PPS edge, so the slot grid, the decimation phase and the schedule
-frame are fixed against PPS. Each converter writes each 12-bit word into a
-mailbox in its ``adc_sclk[n]`` domain and flips a toggle. The array domain
-synchronizes each toggle and records the cycle of the slot in which it was
-seen, the arrival phase. All four mailboxes are read at one common read
+restart cycle (section 2.4), so the slot grid, the decimation phase and the
+schedule frame are fixed against PPS. Each converter writes each 12-bit word
+into a mailbox in its ``adc_sclk[n]`` domain and flips a toggle. The array
+domain synchronizes each toggle and records the cycle of the slot in which it
+was seen, the arrival phase. All four mailboxes are read at one common read
 phase R, a constant cycle of the slot. The read phase is not moved by
 arrivals. Arrivals only check the window.
 
@@ -1325,12 +1519,12 @@ it in CONV_REJOIN[n]. The other converters run on.
 
 A downconverter output whose 31-sample span holds an invalid sample of its
 converter is forced to zero for all eight elements of that converter, and
-ddc_valid of that converter is low. The span rule also applies across
-a restart or a jump of the count, where the samples before the jump do not
-belong to the new labels. Zeroed elements contribute nothing to beams and
-snapshots. Beam and transient packets set the converter's mask bit, and the
-dump's pair counts leave out the snapshots in which either converter of the
-pair was zeroed.
+ddc_valid of that converter is low. The span rule also applies across a
+restart or a jump of the count, where the samples before the jump do not
+belong to the new labels (section 4.3). Zeroed elements contribute nothing to
+beams and snapshots. Beam and transient packets set the converter's mask bit,
+and the dump's pair counts leave out the snapshots in which either converter
+of the pair was zeroed.
 
 12.3 Realignment without the host
 ---------------------------------
@@ -1348,37 +1542,88 @@ turns on the common bus.
 
    * - Step
      - Action
-     - Converter register (all assumed)
+     - Converter writes (all assumed)
    * - 1
-     - select all eight channels and a fixed user pattern word with no
-       repeat under rotation within 12 bits, alternating with its complement
-     - channel index 0x004 = 0x0F and 0x005 = 0x3F, test mode 0x00D =
-       0x08, user pattern 0x019 to 0x01C, transfer 0x0FF = 0x01
+     - wait for a complete 1 ms gate of the clock monitor, begun after the
+       loss, in which CLOCK_RATE[n] is within 1% of 75,000, then select the
+       single-word user pattern 0xB54
+     - 0x019 = 0x54, 0x01A = 0x0B, test mode 0x00D = 0x08, transfer
+       0x0FF = 0x01
    * - 2
      - train the frame lane on its six-ones, six-zeros pattern, centre it by
        a DELAYF scan and find the word boundary by bitslip
      - 
    * - 3
-     - centre each of the eight data lanes by a DELAYF scan and align
-       its word to the frame lane by bitslip
+     - centre each of the eight data lanes by a DELAYF scan and align its
+       word to the frame lane by bitslip, within two bits either way
      - 
    * - 4
-     - check all eight data lanes and the frame lane against the pattern
-       over a run of words, and return to step 2 on any error
+     - check all eight data lanes against 0xB54 and the frame lane against
+       its pattern over a run of words
      - 
    * - 5
      - restore normal data
      - test mode 0x00D = 0x00, transfer 0x0FF = 0x01
    * - 6
+     - keep the converter invalid for at least 64 converter samples
+       (2.56 us) after ``adc_spi_cs_n[n]`` of the transfer write rises
+     - 
+   * - 7
      - wait until the arrival is inside the window, then mark the converter
        valid from its next sample
      - 
 
-The register addresses and values are assumptions from a typical octal
-converter with a three-wire SPI and must be confirmed against the data sheet
-of the fitted part. The sequencer drives ``adc_spi_sclk`` and
-``adc_spi_sdio`` between the converters and selects one with
-``adc_spi_cs_n[n]``.
+Any failure in steps 2 to 4 (no eye, no word boundary, a check error)
+returns to step 1. Step 1 repeats the test-mode writes, so a write that the
+converter did not apply, for example while its clock was absent or after it
+reset itself, is made again. It waits for the clock because the converter
+needs its sample clock to apply a transfer (assumed). The guard of step 6
+covers the converter's output pipeline, which can still deliver pattern
+words for some samples after the transfer (assumed fewer than 64).
+
+The pattern word 0xB54 (1011 0101 0100) has 12 distinct rotations. In
+single-word mode every word on a lane is the same, so a lane that is s bits
+off its word boundary, s = 1 to 11, reads the rotation of 0xB54 by s bits and
+fails the check. An alternating pattern does not give this. Its phase
+against the frame clock is not known (assumed), and a check that accepts
+either phase passes some words at a slip of 4 or 8 bits, for example 0x0F0
+alternating with 0xF0F. A slip of a whole word cannot be seen with a constant
+word, and none can occur, because a data lane is searched only within two
+bits of the frame lane.
+
+The sequencer writes one register per frame and never reads. A frame is 24
+bits, MSB first, in SPI mode 0 at 10 MHz (``clk`` / 10), framed by
+``adc_spi_cs_n[n]`` low, with at least one SCLK period high between frames.
+Its fields are as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Bits
+     - Field
+     - Value
+   * - 23
+     - R/W
+     - 0, write
+   * - 22:21
+     - W1, W0, data bytes less one
+     - 00, one byte
+   * - 20:8
+     - register address
+     - 13 bits
+   * - 7:0
+     - data
+     - one byte
+
+The channel index registers are left at their power-on value, which
+selects all eight channels. The register addresses and values, the
+single-word mode, the placement of the 12-bit word in the two pattern
+registers (right-justified) and the converter behaviour noted above are
+assumptions from a typical octal 12-bit converter with a three-wire SPI, and
+must be confirmed against the data sheet of the fitted part. The sequencer
+drives ``adc_spi_sclk`` and ``adc_spi_sdio`` for all converters and selects
+one with ``adc_spi_cs_n[n]``.
 
 Between realignments only the frame lane and the bit clock are watched. A
 fault on a single data lane is therefore not detected while the frame lane
@@ -1407,11 +1652,12 @@ only a transmitter reset can cut a frame on the wire.
 =========
 
 The power-on reset comes from PLL lock and a start-up counter, with no pin.
-The register file, the timing unit's pps_count, the SDRAM controller and the
+The register file, the timing unit's pps_count, flywheel and ``ref_phase``,
+the weight write path, the pending-swap register, the SDRAM controller and the
 converter SPI sequencer are reset only by it. CONTROL gives the level resets
-below, each asserted asynchronously and released synchronously in its
-domain. No port accepts a transfer while the logic behind it is in reset.
-What each reset does alone is as follows.
+below, each asserted asynchronously and released synchronously in its domain.
+No port accepts a transfer while the logic behind it is in reset. What each
+reset does alone is as follows.
 
 .. list-table::
    :header-rows: 1
@@ -1425,17 +1671,20 @@ What each reset does alone is as follows.
      - everything, registers to their reset values
      - nothing
      - SPI frames have no effect and reads return 0. At release the
-       converters align and the data path waits for the first PPS edge.
+       converters align, the first PPS edge is the acquisition edge, and the
+       data path starts at the expected cycle one second later (section 2.4).
    * - Array, CONTROL[0]
      - timing (running, c, slot grid), downconverters, tile, snapshot,
-       engines and accumulators, collector, requantizers, packetizers, open
-       integration, unsent dump, transient writer and readout, metadata
-       valid bits
-     - registers, pps_count, weights, active bank, pending swap, capture and
-       alignment, transmitters, receivers, SDRAM refresh
+       engines, accumulators (by the first-snapshot rule of section 6.1),
+       collector, requantizers, packetizers, open integration, unsent dump,
+       transient writer and readout, metadata valid bits
+     - registers, pps_count, flywheel and ``ref_phase``, weights, weight
+       write path, active bank, pending swap, capture and alignment,
+       transmitters, receivers, SDRAM refresh
      - no beam, dump or transient frames. Weight writes and swap requests
-       are refused and counted. Frames already in a transmit FIFO are sent.
-       At release the data path waits for the next PPS edge (section 2.3).
+       are taken as when running (section 5.5). Frames already in a
+       transmit FIFO are sent. At release the data path waits for the next
+       expected PPS cycle (section 2.4).
    * - Capture n, CONTROL[4+n]
      - converter n's capture, delays, bitslip and mailbox
      - the other converters
