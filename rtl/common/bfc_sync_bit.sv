@@ -1,0 +1,25 @@
+// ----------------------------------------------------------------------------
+// bfc_sync_bit.sv  two-stage synchronizer for independent bits
+// ----------------------------------------------------------------------------
+module bfc_sync_bit #(
+  parameter int               WIDTH       = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] meta;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      meta <= RESET_VALUE;
+      q    <= RESET_VALUE;
+    end else begin
+      meta <= d;
+      q    <= meta;
+    end
+
+endmodule

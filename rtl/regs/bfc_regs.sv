@@ -1,0 +1,292 @@
+// ----------------------------------------------------------------------------
+// bfc_regs.sv  register bus, station timing, clock monitors and resets
+// ----------------------------------------------------------------------------
+module bfc_regs
+  import bfc_pkg::*;
+#(
+  parameter int          READ_PHASE         = 2,
+  parameter int          PIN_LATENCY_SLOTS  = 4,
+  parameter int          STARTUP_CYCLES     = 65_536,
+  parameter int          GATE_CYCLES        = 100_000,
+  parameter int unsigned MISSING_CYCLES     = 150_000_000,
+  parameter int          WEIGHT_WAIT_CYCLES = 64
+) (
+  input  logic                                  clk,
+  input  logic                                  pll_lock,
+
+  // ---------------------------------------------------------------- pins
+  input  logic                                  spi_sck,
+  input  logic                                  spi_cs_n,
+  input  logic                                  spi_mosi,
+  output logic                                  spi_miso,
+  input  logic                                  pps_sample,
+
+  // ---------------------------------------------------------------- monitored clocks
+  input  logic [CONVERTERS-1:0]                 geared_clock,
+  input  logic                                  rxc_a,
+  input  logic                                  rxc_b,
+  input  logic                                  clk_tx,
+
+  // ---------------------------------------------------------------- resets
+  output logic                                  por_n,
+  output logic                                  array_rst_n,
+  output logic [CONVERTERS-1:0]                 capture_rst_n,
+  output logic [CONVERTERS-1:0]                 capture_array_rst_n,
+  output logic                                  tx_rst_n,
+  output logic                                  tx_array_rst_n,
+  output logic                                  rx_a_rst_n,
+  output logic                                  rx_a_array_rst_n,
+  output logic                                  rx_b_rst_n,
+  output logic                                  rx_b_array_rst_n,
+
+  // ---------------------------------------------------------------- station timing
+  output logic                                  slot_strobe,
+  output logic [COUNT_WIDTH-1:0]                slot_count,
+  output logic                                  running,
+  output logic                                  frame_phase_valid,
+  output logic [INT_LENGTH_WIDTH-1:0]           integration_phase,
+  output logic [INT_LENGTH_WIDTH-1:0]           int_length,
+  output logic [CONVERTERS-1:0]                 converter_clock_present,
+
+  // ---------------------------------------------------------------- engine array
+  output logic                                  weight_valid,
+  input  logic                                  weight_ready,
+  input  logic                                  weight_refused,
+  output logic [3:0]                            weight_beam,
+  output logic [4:0]                            weight_element,
+  output logic [WEIGHT_WIDTH-1:0]               weight_re,
+  output logic [WEIGHT_WIDTH-1:0]               weight_im,
+  output logic                                  swap_request,
+  output logic [COUNT_WIDTH-1:0]                swap_sample,
+  input  logic                                  swap_refused,
+  input  logic                                  active_bank,
+  input  logic                                  swap_pending,
+
+  // ---------------------------------------------------------------- beams and dumps
+  output logic [15:0]                           station_id,
+  output logic [BEAMS-1:0][4:0]                 requant_shift,
+  input  logic [BEAMS-1:0]                      saturation_pulse,
+  output logic                                  dump_enable,
+  input  logic                                  dump_sent,
+  input  logic                                  dump_dropped,
+
+  // ---------------------------------------------------------------- converters
+  input  logic [CONVERTERS-1:0]                 converter_aligned,
+  input  logic [CONVERTERS-1:0]                 converter_lost,
+  input  logic [CONVERTERS-1:0]                 converter_in_window,
+  input  logic [CONVERTERS-1:0][1:0]            converter_arrival_phase,
+  input  logic [CONVERTERS-1:0][3:0]            converter_bitslip,
+  input  logic [CONVERTERS-1:0][6:0]            converter_lane_delay,
+  input  logic [CONVERTERS-1:0]                 converter_loss,
+  input  logic [CONVERTERS-1:0][COUNT_WIDTH-1:0] converter_drop_count,
+  input  logic [CONVERTERS-1:0][COUNT_WIDTH-1:0] converter_rejoin_count,
+
+  // ---------------------------------------------------------------- network
+  output logic [1:0]                            net_enable,
+  output logic [1:0][47:0]                      source_mac,
+  output logic [1:0][47:0]                      destination_mac,
+  output logic [1:0][31:0]                      source_ip,
+  output logic [1:0][31:0]                      destination_ip,
+  output logic [1:0][15:0]                      beam_source_port,
+  output logic [1:0][15:0]                      beam_destination_port,
+  output logic [15:0]                           dump_source_port,
+  output logic [15:0]                           dump_destination_port,
+  output logic [1:0][15:0]                      transient_source_port,
+  output logic [1:0][15:0]                      transient_destination_port,
+  input  logic [1:0][31:0]                      frames_sent,
+  input  logic [1:0][1:0]                       frame_dropped,
+  input  logic [1:0][31:0]                      rx_frames,
+  input  logic [1:0][3:0]                       link_status
+);
+
+  // ---------------------------------------------------------------- resets
+  logic                  pll_locked;
+  logic                  array_reset;
+  logic [CONVERTERS-1:0] capture_reset;
+  logic                  tx_reset;
+  logic                  rx_reset_a;
+  logic                  rx_reset_b;
+
+  bfc_reset_control #(.STARTUP_CYCLES(STARTUP_CYCLES)) reset_control (
+    .clk                 (clk),
+    .pll_lock            (pll_lock),
+    .array_reset         (array_reset),
+    .capture_reset       (capture_reset),
+    .tx_reset            (tx_reset),
+    .rx_reset_a          (rx_reset_a),
+    .rx_reset_b          (rx_reset_b),
+    .geared_clock        (geared_clock),
+    .clk_tx              (clk_tx),
+    .rxc_a               (rxc_a),
+    .rxc_b               (rxc_b),
+    .pll_locked          (pll_locked),
+    .por_n               (por_n),
+    .array_rst_n         (array_rst_n),
+    .capture_rst_n       (capture_rst_n),
+    .capture_array_rst_n (capture_array_rst_n),
+    .tx_rst_n            (tx_rst_n),
+    .tx_array_rst_n      (tx_array_rst_n),
+    .rx_a_rst_n          (rx_a_rst_n),
+    .rx_a_array_rst_n    (rx_a_array_rst_n),
+    .rx_b_rst_n          (rx_b_rst_n),
+    .rx_b_array_rst_n    (rx_b_array_rst_n)
+  );
+
+  // ---------------------------------------------------------------- SPI and register bus
+  logic        request_toggle;
+  logic        request_write;
+  logic [15:0] request_address;
+  logic [31:0] request_data;
+  logic [31:0] read_data;
+  logic        bus_request;
+  logic        bus_write;
+  logic [15:0] bus_address;
+  logic [31:0] bus_write_data;
+  logic        bus_done;
+  logic [31:0] bus_read_data;
+
+  bfc_spi_slave spi_slave (
+    .spi_sck         (spi_sck),
+    .spi_cs_n        (spi_cs_n),
+    .spi_mosi        (spi_mosi),
+    .spi_miso        (spi_miso),
+    .request_toggle  (request_toggle),
+    .request_write   (request_write),
+    .request_address (request_address),
+    .request_data    (request_data),
+    .read_data       (read_data)
+  );
+
+  bfc_register_bus register_bus (
+    .clk             (clk),
+    .rst_n           (por_n),
+    .request_toggle  (request_toggle),
+    .request_write   (request_write),
+    .request_address (request_address),
+    .request_data    (request_data),
+    .read_data       (read_data),
+    .bus_request     (bus_request),
+    .bus_write       (bus_write),
+    .bus_address     (bus_address),
+    .bus_write_data  (bus_write_data),
+    .bus_done        (bus_done),
+    .bus_read_data   (bus_read_data)
+  );
+
+  // ---------------------------------------------------------------- station timing
+  logic                   pps_arm;
+  logic [COUNT_WIDTH-1:0] time_load;
+  logic [COUNT_WIDTH-1:0] pps_count;
+  logic                   pps_armed;
+  logic                   pps_missing;
+  logic [31:0]            pps_period;
+  logic [INT_LENGTH_WIDTH-1:0] int_length_register;
+
+  bfc_timing #(
+    .READ_PHASE        (READ_PHASE),
+    .PIN_LATENCY_SLOTS (PIN_LATENCY_SLOTS),
+    .MISSING_CYCLES    (MISSING_CYCLES)
+  ) timing (
+    .clk               (clk),
+    .rst_n             (por_n),
+    .array_rst_n       (array_rst_n),
+    .pps_sample        (pps_sample),
+    .pps_arm           (pps_arm),
+    .time_load         (time_load),
+    .int_length        (int_length_register),
+    .slot_strobe       (slot_strobe),
+    .slot_count        (slot_count),
+    .running           (running),
+    .frame_phase_valid (frame_phase_valid),
+    .integration_phase (integration_phase),
+    .active_int_length (int_length),
+    .pps_count         (pps_count),
+    .pps_armed         (pps_armed),
+    .pps_missing       (pps_missing),
+    .pps_period        (pps_period)
+  );
+
+  // ---------------------------------------------------------------- clock monitors
+  logic [6:0][31:0] clock_rate;
+
+  bfc_clock_monitor #(.GATE_CYCLES(GATE_CYCLES)) clock_monitor (
+    .clk             (clk),
+    .rst_n           (por_n),
+    .monitored_clock ({clk_tx, rxc_b, rxc_a, geared_clock}),
+    .clock_rate      (clock_rate),
+    .clock_present   (converter_clock_present)
+  );
+
+  // ---------------------------------------------------------------- register file
+  bfc_register_file #(.WEIGHT_WAIT_CYCLES(WEIGHT_WAIT_CYCLES)) register_file (
+    .clk                        (clk),
+    .rst_n                      (por_n),
+    .bus_request                (bus_request),
+    .bus_write                  (bus_write),
+    .bus_address                (bus_address),
+    .bus_write_data             (bus_write_data),
+    .bus_done                   (bus_done),
+    .bus_read_data              (bus_read_data),
+    .array_reset                (array_reset),
+    .capture_reset              (capture_reset),
+    .tx_reset                   (tx_reset),
+    .rx_reset_a                 (rx_reset_a),
+    .rx_reset_b                 (rx_reset_b),
+    .pps_arm                    (pps_arm),
+    .time_load                  (time_load),
+    .int_length                 (int_length_register),
+    .pll_lock                   (pll_locked),
+    .running                    (running),
+    .pps_armed                  (pps_armed),
+    .pps_missing                (pps_missing),
+    .pps_count                  (pps_count),
+    .sample_count               (slot_count),
+    .pps_period                 (pps_period),
+    .clock_rate                 (clock_rate),
+    .array_in_reset             (!array_rst_n),
+    .weight_valid               (weight_valid),
+    .weight_ready               (weight_ready),
+    .weight_refused             (weight_refused),
+    .weight_beam                (weight_beam),
+    .weight_element             (weight_element),
+    .weight_re                  (weight_re),
+    .weight_im                  (weight_im),
+    .swap_request               (swap_request),
+    .swap_sample                (swap_sample),
+    .swap_refused               (swap_refused),
+    .active_bank                (active_bank),
+    .swap_pending               (swap_pending),
+    .station_id                 (station_id),
+    .requant_shift              (requant_shift),
+    .saturation_pulse           (saturation_pulse),
+    .dump_enable                (dump_enable),
+    .dump_sent                  (dump_sent),
+    .dump_dropped               (dump_dropped),
+    .converter_aligned          (converter_aligned),
+    .converter_lost             (converter_lost),
+    .converter_clock_present    (converter_clock_present),
+    .converter_in_window        (converter_in_window),
+    .converter_arrival_phase    (converter_arrival_phase),
+    .converter_bitslip          (converter_bitslip),
+    .converter_lane_delay       (converter_lane_delay),
+    .converter_loss             (converter_loss),
+    .converter_drop_count       (converter_drop_count),
+    .converter_rejoin_count     (converter_rejoin_count),
+    .net_enable                 (net_enable),
+    .source_mac                 (source_mac),
+    .destination_mac            (destination_mac),
+    .source_ip                  (source_ip),
+    .destination_ip             (destination_ip),
+    .beam_source_port           (beam_source_port),
+    .beam_destination_port      (beam_destination_port),
+    .dump_source_port           (dump_source_port),
+    .dump_destination_port      (dump_destination_port),
+    .transient_source_port      (transient_source_port),
+    .transient_destination_port (transient_destination_port),
+    .frames_sent                (frames_sent),
+    .frame_dropped              (frame_dropped),
+    .rx_frames                  (rx_frames),
+    .link_status                (link_status)
+  );
+
+endmodule

@@ -1,0 +1,923 @@
+// ----------------------------------------------------------------------------
+// tb_bfc_regs.sv  register block over SPI with resets and monitors
+// ----------------------------------------------------------------------------
+`timescale 1ns / 1ps
+
+module tb_bfc_regs;
+  import bfc_pkg::*;
+
+  localparam int STARTUP_CYCLES     = 64;
+  localparam int GATE_CYCLES        = 2000;
+  localparam int WEIGHT_WAIT_CYCLES = 64;
+  localparam int ABSENT_CYCLES      = 4;
+  localparam int PRESENT_BOUND      = ABSENT_CYCLES + 6;
+  localparam int DETECT_BOUND       = ABSENT_CYCLES + 5;
+
+  // ---------------------------------------------------------------- clocks
+  logic       clk = 1'b0;
+  logic       pll_lock = 1'b0;
+  logic [3:0] geared_clock = '0;
+  logic       rxc_a = 1'b0;
+  logic       rxc_b = 1'b0;
+  logic       clk_tx = 1'b0;
+  logic [3:0] geared_enable = 4'hf;
+
+  always #5 clk = ~clk;
+
+  for (genvar n = 0; n < 4; n++) begin : geared
+    initial begin
+      #(1.7 * n + 0.3);
+      forever begin
+        #6.6667;
+        if (geared_enable[n]) geared_clock[n] = ~geared_clock[n];
+      end
+    end
+  end
+
+  always #4.0004 rxc_a  = ~rxc_a;
+  always #3.9996 rxc_b  = ~rxc_b;
+  always #4.0    clk_tx = ~clk_tx;
+
+  // ---------------------------------------------------------------- DUT
+  logic        spi_sck = 1'b0;
+  logic        spi_cs_n = 1'b1;
+  logic        spi_mosi = 1'b0;
+  logic        spi_miso;
+  logic        pps_sample = 1'b0;
+
+  logic        por_n, array_rst_n, tx_rst_n, tx_array_rst_n;
+  logic        rx_a_rst_n, rx_a_array_rst_n, rx_b_rst_n, rx_b_array_rst_n;
+  logic [3:0]  capture_rst_n, capture_array_rst_n;
+
+  logic        slot_strobe;
+  logic [63:0] slot_count;
+  logic        running, frame_phase_valid;
+  logic [20:0] integration_phase, int_length;
+  logic [3:0]  converter_clock_present;
+
+  logic        weight_valid;
+  logic        weight_ready = 1'b0;
+  logic        weight_refused = 1'b0;
+  logic [3:0]  weight_beam;
+  logic [4:0]  weight_element;
+  logic [15:0] weight_re, weight_im;
+  logic        swap_request;
+  logic [63:0] swap_sample;
+  logic        swap_refused = 1'b0;
+  logic        active_bank = 1'b0;
+  logic        swap_pending = 1'b0;
+
+  logic [15:0]      station_id;
+  logic [7:0][4:0]  requant_shift;
+  logic [7:0]       saturation_pulse = '0;
+  logic             dump_enable;
+  logic             dump_sent = 1'b0;
+  logic             dump_dropped = 1'b0;
+
+  logic [3:0]        converter_aligned = '0;
+  logic [3:0]        converter_lost = '0;
+  logic [3:0]        converter_in_window = '0;
+  logic [3:0][1:0]   converter_arrival_phase = '0;
+  logic [3:0][3:0]   converter_bitslip = '0;
+  logic [3:0][6:0]   converter_lane_delay = '0;
+  logic [3:0]        converter_loss = '0;
+  logic [3:0][63:0]  converter_drop_count = '0;
+  logic [3:0][63:0]  converter_rejoin_count = '0;
+
+  logic [1:0]        net_enable;
+  logic [1:0][47:0]  source_mac, destination_mac;
+  logic [1:0][31:0]  source_ip, destination_ip;
+  logic [1:0][15:0]  beam_source_port, beam_destination_port;
+  logic [15:0]       dump_source_port, dump_destination_port;
+  logic [1:0][15:0]  transient_source_port, transient_destination_port;
+  logic [1:0][31:0]  frames_sent = '0;
+  logic [1:0][1:0]   frame_dropped = '0;
+  logic [1:0][31:0]  rx_frames = '0;
+  logic [1:0][3:0]   link_status = '0;
+
+  bfc_regs #(
+    .STARTUP_CYCLES     (STARTUP_CYCLES),
+    .GATE_CYCLES        (GATE_CYCLES),
+    .WEIGHT_WAIT_CYCLES (WEIGHT_WAIT_CYCLES)
+  ) dut (.*);
+
+  logic fast_present;
+
+  bfc_clock_detect #(.ABSENT_CYCLES(ABSENT_CYCLES)) fast_detect (
+    .monitored_clock (geared_clock[2]),
+    .monitored_rst_n (capture_rst_n[2]),
+    .clk             (clk),
+    .rst_n           (por_n),
+    .present         (fast_present)
+  );
+
+  // ---------------------------------------------------------------- bookkeeping
+  int errors = 0;
+  int checks = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 30) $display("ERROR %0t: %s", $time, message);
+  endtask
+
+  task automatic expect_equal(input string what, input logic [63:0] got, input logic [63:0] want);
+    checks++;
+    if (got !== want) fail($sformatf("%s: got %h, want %h", what, got, want));
+  endtask
+
+  task automatic wait_cycles(input int n);
+    repeat (n) @(posedge clk);
+    #1;
+  endtask
+
+  // ---------------------------------------------------------------- SPI master
+  // Half periods are 20 ns plus up to 0.5 ns of jitter, so SCK stays at or
+  // below 25 MHz and drifts against the array clock.
+  real cs_setup = 20.0;
+  real cs_idle  = 40.0;
+  bit  jitter   = 1'b1;
+  real sck_half = 20.0;
+  int  sck_half_ps;
+
+  initial if ($value$plusargs("sck_half_ps=%d", sck_half_ps)) sck_half = real'(sck_half_ps) / 1000.0;
+
+  function automatic real half_period();
+    return sck_half + (jitter ? real'($urandom_range(0, 500)) / 1000.0 : 0.0);
+  endfunction
+
+  task automatic spi_transfer(input logic [63:0] frame, input int bits, output logic [31:0] word);
+    logic [63:0] captured;
+    captured = '0;
+    spi_cs_n = 1'b0;
+    #(cs_setup);
+    for (int i = 0; i < bits; i++) begin
+      spi_mosi = frame[63 - i];
+      #(half_period());
+      spi_sck  = 1'b1;
+      captured = {captured[62:0], spi_miso};
+      #(half_period());
+      spi_sck  = 1'b0;
+    end
+    #(20.0);
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    #(cs_idle + real'($urandom_range(0, 200)));
+    word = captured[31:0];
+  endtask
+
+  task automatic spi_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    spi_transfer({8'h80, address, data, 8'h00}, 56, unused);
+  endtask
+
+  task automatic spi_read(input logic [15:0] address, output logic [31:0] data);
+    spi_transfer({8'h00, address, 8'h00, 32'h0}, 64, data);
+  endtask
+
+  task automatic check_read(input string what, input logic [15:0] address, input logic [31:0] want);
+    logic [31:0] data;
+    spi_read(address, data);
+    expect_equal($sformatf("%s (0x%03h)", what, address), 64'(data), 64'(want));
+  endtask
+
+  // ---------------------------------------------------------------- engine array responder
+  typedef enum int {ACCEPT, REFUSE, SILENT} respond_t;
+  respond_t    respond = ACCEPT;
+  int          accepted = 0;
+  logic [3:0]  last_beam;
+  logic [4:0]  last_element;
+  logic [15:0] last_re, last_im;
+  int          valid_in_reset = 0;
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      #1;
+      weight_ready   = 1'b0;
+      weight_refused = 1'b0;
+      if (weight_valid && array_rst_n && respond != SILENT) begin
+        repeat ($urandom_range(0, 20)) begin
+          @(posedge clk);
+          #1;
+        end
+        if (weight_valid && array_rst_n) begin
+          if (respond == ACCEPT) weight_ready = 1'b1;
+          else                   weight_refused = 1'b1;
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (weight_valid && weight_ready) begin
+      accepted     <= accepted + 1;
+      last_beam    <= weight_beam;
+      last_element <= weight_element;
+      last_re      <= weight_re;
+      last_im      <= weight_im;
+    end
+    if (weight_valid && !array_rst_n) valid_in_reset <= valid_in_reset + 1;
+  end
+
+  // ---------------------------------------------------------------- presence watch
+  // A running converter clock must never read as absent.
+  int false_absent = 0;
+
+  // Presence is judged 300 ns after the clock, the power-on reset and, for
+  // the fast detector, its domain reset have all been up.
+  realtime enabled_since [4];
+  realtime por_since;
+  realtime detect_since;
+
+  always @(posedge clk) begin
+    if (!por_n) por_since = $realtime;
+    if (!capture_rst_n[2]) detect_since = $realtime;
+    for (int n = 0; n < 4; n++) begin
+      if (!geared_enable[n]) enabled_since[n] = $realtime;
+      if ($realtime - enabled_since[n] > 300 && $realtime - por_since > 300 && !converter_clock_present[n])
+        false_absent++;
+    end
+    if ($realtime - enabled_since[2] > 300 && $realtime - por_since > 300 &&
+        $realtime - detect_since > 300 && !fast_present)
+      false_absent++;
+  end
+
+  // ---------------------------------------------------------------- reset release checks
+  // Every domain reset must rise on an edge of its own clock.
+  int releases = 0;
+
+  for (genvar n = 0; n < 4; n++) begin : capture_release
+    always @(posedge capture_rst_n[n]) begin
+      releases++;
+      if (geared_clock[n] !== 1'b1) fail($sformatf("capture_rst_n[%0d] released off its clock edge", n));
+    end
+  end
+
+  always @(posedge tx_rst_n)   begin releases++; if (clk_tx !== 1'b1) fail("tx_rst_n released off its clock edge"); end
+  always @(posedge rx_a_rst_n) begin releases++; if (rxc_a  !== 1'b1) fail("rx_a_rst_n released off its clock edge"); end
+  always @(posedge rx_b_rst_n) begin releases++; if (rxc_b  !== 1'b1) fail("rx_b_rst_n released off its clock edge"); end
+  always @(posedge array_rst_n) begin releases++; if (clk !== 1'b1) fail("array_rst_n released off its clock edge"); end
+  always @(posedge por_n)      begin releases++; if (clk !== 1'b1) fail("por_n released off its clock edge"); end
+
+  // ---------------------------------------------------------------- swap watch
+  int          swaps = 0;
+  logic [63:0] last_swap_sample;
+
+  always @(posedge clk)
+    if (swap_request) begin
+      swaps <= swaps + 1;
+      last_swap_sample <= swap_sample;
+    end
+
+  // ---------------------------------------------------------------- sequence
+  logic [31:0] data;
+  logic [31:0] value;
+  logic [63:0] wide;
+
+  logic [15:0] unmapped [13] = '{16'h00B, 16'h00F, 16'h017, 16'h027, 16'h03B, 16'h046, 16'h05F,
+                                 16'h08E, 16'h0A8, 16'h0FF, 16'h100, 16'h400, 16'h4FF};
+  logic [7:0]  bad_command [4] = '{8'h01, 8'h81, 8'hff, 8'h7f};
+
+  initial begin
+    for (int n = 0; n < 4; n++) enabled_since[n] = 0;
+
+    // ------------------------------------------------ power-on
+    #200;
+    pll_lock = 1'b1;
+    wait (por_n === 1'b1);
+    wait_cycles(5);
+    $display("power-on reset released at %0t", $time);
+    check_known("after power-on reset");
+
+    // ------------------------------------------------ reset values
+    check_read("ID", 16'h000, 32'h4246_4331);
+    check_read("VERSION", 16'h001, 32'h0001_0000);
+    check_read("CONTROL", 16'h002, 32'h0);
+    check_read("TIME_LOAD_LO", 16'h004, 32'h0);
+    check_read("TIME_LOAD_HI", 16'h005, 32'h0);
+    check_read("INT_LENGTH", 16'h020, 32'd125_000);
+    check_read("SWAP_AT_LO", 16'h021, 32'h0);
+    check_read("SWAP_AT_HI", 16'h022, 32'h0);
+    check_read("STATION_ID", 16'h026, 32'h0);
+    for (int k = 0; k < 8; k++) check_read("REQUANT_SHIFT", 16'h028 + 16'(k), 32'd16);
+    check_read("DUMP_CONTROL", 16'h038, 32'h1);
+    for (int p = 0; p < 2; p++)
+      for (int f = 0; f < 10; f++)
+        check_read("NET", 16'h080 + 16'(32 * p + f), 32'h0);
+
+    // ------------------------------------------------ read/write registers
+    value = $urandom;
+    spi_write(16'h004, value);        check_read("TIME_LOAD_LO", 16'h004, value);
+    spi_write(16'h005, ~value);       check_read("TIME_LOAD_HI", 16'h005, ~value);
+    spi_write(16'h026, 32'hdead_beef); check_read("STATION_ID", 16'h026, 32'h0000_beef);
+    expect_equal("station_id port", 64'(station_id), 64'h beef);
+    for (int k = 0; k < 8; k++) spi_write(16'h028 + 16'(k), 32'hffff_ffe0 | 32'(k * 3));
+    for (int k = 0; k < 8; k++) begin
+      check_read("REQUANT_SHIFT", 16'h028 + 16'(k), 32'(k * 3));
+      expect_equal("requant_shift port", 64'(requant_shift[k]), 64'(k * 3));
+    end
+    spi_write(16'h038, 32'hffff_fffe); check_read("DUMP_CONTROL", 16'h038, 32'h0);
+    expect_equal("dump_enable port", 64'(dump_enable), 64'h0);
+    spi_write(16'h038, 32'h1);
+
+    spi_write(16'h020, 32'd0);         check_read("INT_LENGTH zero ignored", 16'h020, 32'd125_000);
+    spi_write(16'h020, 32'd1_250_001); check_read("INT_LENGTH over ignored", 16'h020, 32'd125_000);
+    spi_write(16'h020, 32'd1);         check_read("INT_LENGTH 1", 16'h020, 32'd1);
+    spi_write(16'h020, 32'd1_250_000); check_read("INT_LENGTH max", 16'h020, 32'd1_250_000);
+    spi_write(16'h020, 32'd5);         check_read("INT_LENGTH 5", 16'h020, 32'd5);
+
+    for (int p = 0; p < 2; p++) begin
+      logic [31:0] words [10];
+      for (int f = 0; f < 10; f++) words[f] = $urandom;
+      for (int f = 0; f < 10; f++) spi_write(16'h080 + 16'(32 * p + f), words[f]);
+      check_read("NET_CONTROL", 16'h080 + 16'(32 * p), {31'b0, words[0][0]});
+      check_read("SRC_MAC_HI", 16'h081 + 16'(32 * p), {16'b0, words[1][15:0]});
+      check_read("SRC_MAC_LO", 16'h082 + 16'(32 * p), words[2]);
+      check_read("DST_MAC_HI", 16'h083 + 16'(32 * p), {16'b0, words[3][15:0]});
+      check_read("DST_MAC_LO", 16'h084 + 16'(32 * p), words[4]);
+      check_read("SRC_IP", 16'h085 + 16'(32 * p), words[5]);
+      check_read("DST_IP", 16'h086 + 16'(32 * p), words[6]);
+      check_read("BEAM_PORTS", 16'h087 + 16'(32 * p), words[7]);
+      check_read("DUMP_PORTS", 16'h088 + 16'(32 * p), p == 0 ? words[8] : 32'h0);
+      check_read("TRANSIENT_PORTS", 16'h089 + 16'(32 * p), words[9]);
+      expect_equal("net_enable port", 64'(net_enable[p]), 64'(words[0][0]));
+      expect_equal("source_mac port", 64'(source_mac[p]), {16'b0, words[1][15:0], words[2]});
+      expect_equal("destination_mac port", 64'(destination_mac[p]), {16'b0, words[3][15:0], words[4]});
+      expect_equal("source_ip port", 64'(source_ip[p]), 64'(words[5]));
+      expect_equal("destination_ip port", 64'(destination_ip[p]), 64'(words[6]));
+      expect_equal("beam ports", 64'({beam_source_port[p], beam_destination_port[p]}), 64'(words[7]));
+      expect_equal("transient ports", 64'({transient_source_port[p], transient_destination_port[p]}), 64'(words[9]));
+      if (p == 0) expect_equal("dump ports", 64'({dump_source_port, dump_destination_port}), 64'(words[8]));
+    end
+
+    // ------------------------------------------------ read-only status
+    converter_aligned       = 4'b1011;
+    converter_lost          = 4'b0100;
+    converter_in_window     = 4'b1001;
+    link_status             = {4'b1011, 4'b0101};
+    active_bank             = 1'b1;
+    swap_pending            = 1'b1;
+    for (int n = 0; n < 4; n++) begin
+      converter_arrival_phase[n] = 2'(n);
+      converter_bitslip[n]       = 4'(11 - n);
+      converter_lane_delay[n]    = 7'(100 + n);
+      converter_drop_count[n]    = {$urandom, $urandom};
+      converter_rejoin_count[n]  = {$urandom, $urandom};
+    end
+    frames_sent = {32'd777, 32'd123456};
+    rx_frames   = {32'd42, 32'd99};
+    wait_cycles(5);
+    check_read("STATUS", 16'h003, {19'b0, 1'b0, 1'b1, 1'b1, 1'b1, 1'b1, 4'b1011, 1'b0, 1'b0, 1'b0, 1'b1});
+    check_read("BANK", 16'h023, 32'h3);
+    for (int n = 0; n < 4; n++) begin
+      check_read("CONV_STATUS", 16'h040 + 16'(8 * n),
+                 {9'b0, 7'(100 + n), 4'b0, 4'(11 - n), 2'b0, 2'(n), converter_in_window[n],
+                  1'b1, converter_lost[n], converter_aligned[n]});
+      wide = converter_drop_count[n];
+      check_read("CONV_DROP_LO", 16'h042 + 16'(8 * n), wide[31:0]);
+      converter_drop_count[n] = {$urandom, $urandom};
+      check_read("CONV_DROP_HI latched", 16'h043 + 16'(8 * n), wide[63:32]);
+      wide = converter_rejoin_count[n];
+      check_read("CONV_REJOIN_LO", 16'h044 + 16'(8 * n), wide[31:0]);
+      converter_rejoin_count[n] = {$urandom, $urandom};
+      check_read("CONV_REJOIN_HI latched", 16'h045 + 16'(8 * n), wide[63:32]);
+    end
+    check_read("FRAMES_SENT A", 16'h08A, 32'd123456);
+    check_read("FRAMES_SENT B", 16'h0AA, 32'd777);
+    check_read("RX_FRAMES A", 16'h08C, 32'd99);
+    check_read("RX_FRAMES B", 16'h0AC, 32'd42);
+    check_read("LINK_STATUS A", 16'h08D, 32'h5);
+    check_read("LINK_STATUS B", 16'h0AD, 32'hb);
+
+    // ------------------------------------------------ writes to read-only words are ignored
+    spi_write(16'h000, 32'h0);
+    spi_write(16'h003, 32'hffff_ffff);
+    spi_write(16'h023, 32'h0);
+    check_read("ID after write", 16'h000, 32'h4246_4331);
+    check_read("BANK after write", 16'h023, 32'h3);
+
+    // ------------------------------------------------ unmapped and write-only words read 0
+    foreach (unmapped[i]) check_read("unmapped", unmapped[i], 32'h0);
+
+    // ------------------------------------------------ event counters
+    count_events();
+
+    // ------------------------------------------------ weight handshake
+    weight_traffic();
+
+    // ------------------------------------------------ swap requests
+    swap_traffic();
+
+    // ------------------------------------------------ frames cut short and bad commands
+    framing();
+
+    // ------------------------------------------------ clock monitor
+    clock_checks();
+
+    // ------------------------------------------------ station timing through the registers
+    timing_checks();
+
+    // ------------------------------------------------ resets alone in mid-traffic
+    reset_checks();
+
+    // ------------------------------------------------ power-on reset and the first access after it
+    power_on_sweep();
+
+    check_known("at the end");
+    if (false_absent != 0) fail($sformatf("%0d cycles with a running clock read as absent", false_absent));
+    if (valid_in_reset > 1) fail($sformatf("weight_valid high for %0d cycles in array reset", valid_in_reset));
+
+    $display("regs: %0d checks, %0d weights accepted", checks, accepted);
+    if (errors == 0) $display("PASS tb_bfc_regs");
+    else             $display("FAIL tb_bfc_regs: %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #30ms;
+    $display("FAIL tb_bfc_regs: time-out");
+    $finish;
+  end
+
+  // ---------------------------------------------------------------- unknown outputs
+  task automatic check_known(input string when);
+    checks++;
+    // A reduction XOR is unknown if any bit is. Icarus 13 reports
+    // $isunknown of a concatenation as true even when every part is known.
+    if ((^{spi_miso, por_n, array_rst_n, capture_rst_n, capture_array_rst_n, tx_rst_n,
+                    tx_array_rst_n, rx_a_rst_n, rx_a_array_rst_n, rx_b_rst_n, rx_b_array_rst_n,
+                    slot_strobe, slot_count, running, frame_phase_valid, integration_phase, int_length,
+                    converter_clock_present, weight_valid, weight_beam, weight_element, weight_re,
+                    weight_im, swap_request, swap_sample, station_id, requant_shift, dump_enable,
+                    net_enable, source_mac, destination_mac, source_ip, destination_ip,
+                    beam_source_port, beam_destination_port, dump_source_port,
+                    dump_destination_port, transient_source_port, transient_destination_port}) === 1'bx)
+      fail($sformatf("unknown output %s", when));
+  endtask
+
+  // ---------------------------------------------------------------- event counters
+  task automatic pulse_events(input int times, input logic [7:0] beams);
+    repeat (times) begin
+      @(negedge clk);
+      saturation_pulse = beams;
+      @(negedge clk);
+      saturation_pulse = '0;
+    end
+  endtask
+
+  task automatic count_events();
+    int expected [8];
+    for (int k = 0; k < 8; k++) expected[k] = 0;
+    for (int i = 0; i < 40; i++) begin
+      logic [7:0] beams;
+      beams = 8'($urandom);
+      pulse_events(1, beams);
+      for (int k = 0; k < 8; k++) expected[k] += beams[k];
+    end
+    for (int k = 0; k < 8; k++) check_read("SATURATIONS", 16'h030 + 16'(k), 32'(expected[k]));
+
+    spi_write(16'h033, 32'h0);
+    check_read("SATURATIONS[3] cleared", 16'h033, 32'h0);
+    check_read("SATURATIONS[4] kept", 16'h034, 32'(expected[4]));
+
+    // an event in the clearing cycle is counted after the clear
+    fork
+      spi_write(16'h035, 32'h0);
+      begin
+        @(posedge dut.register_file.clear_saturations[5]);
+        #1;
+        saturation_pulse[5] = 1'b1;
+        @(posedge clk);
+        #1;
+        saturation_pulse[5] = 1'b0;
+      end
+    join
+    check_read("SATURATIONS[5] event in clear cycle", 16'h035, 32'h1);
+
+    repeat (7) begin
+      @(negedge clk); dump_sent = 1'b1; dump_dropped = 1'b1;
+      @(negedge clk); dump_sent = 1'b0; dump_dropped = 1'b0;
+    end
+    check_read("DUMPS_SENT", 16'h039, 32'd7);
+    check_read("DUMPS_DROPPED", 16'h03A, 32'd7);
+    spi_write(16'h039, 32'h0);
+    spi_write(16'h03A, 32'h0);
+    check_read("DUMPS_SENT not cleared by write", 16'h039, 32'd7);
+    check_read("DUMPS_DROPPED cleared", 16'h03A, 32'd0);
+
+    for (int n = 0; n < 4; n++)
+      repeat (n + 2) begin
+        @(negedge clk); converter_loss[n] = 1'b1;
+        @(negedge clk); converter_loss[n] = 1'b0;
+      end
+    for (int n = 0; n < 4; n++) check_read("CONV_LOSSES", 16'h041 + 16'(8 * n), 32'(n + 2));
+    spi_write(16'h049, 32'h0);
+    check_read("CONV_LOSSES[1] cleared", 16'h049, 32'h0);
+    check_read("CONV_LOSSES[2] kept", 16'h051, 32'd4);
+
+    // both sources of one port in the same cycle count twice
+    repeat (5) begin
+      @(negedge clk); frame_dropped = {2'b01, 2'b11};
+      @(negedge clk); frame_dropped = '0;
+    end
+    check_read("FRAMES_DROPPED A", 16'h08B, 32'd10);
+    check_read("FRAMES_DROPPED B", 16'h0AB, 32'd5);
+    spi_write(16'h08B, 32'h1234);
+    check_read("FRAMES_DROPPED A cleared", 16'h08B, 32'd0);
+    check_read("FRAMES_DROPPED B kept", 16'h0AB, 32'd5);
+  endtask
+
+  // ---------------------------------------------------------------- weights
+  task automatic weight_traffic();
+    int earlier;
+    for (int i = 0; i < 24; i++) begin
+      logic [3:0]  beam;
+      logic [4:0]  element;
+      logic [31:0] word;
+      beam    = 4'($urandom_range(0, 7));
+      element = 5'($urandom);
+      word    = $urandom;
+      earlier  = accepted;
+      spi_write(16'h400 + 16'(32 * beam) + 16'(element), word);
+      wait_cycles(30);
+      expect_equal("weight accepted", 64'(accepted), 64'(earlier + 1));
+      expect_equal("weight beam", 64'(last_beam), 64'(beam));
+      expect_equal("weight element", 64'(last_element), 64'(element));
+      expect_equal("weight re", 64'(last_re), 64'(word[31:16]));
+      expect_equal("weight im", 64'(last_im), 64'(word[15:0]));
+    end
+
+    respond = REFUSE;
+    for (int i = 0; i < 3; i++) spi_write(16'h400 + 16'(i), 32'h1111_2222);
+    check_read("WEIGHT_REFUSED after refusals", 16'h024, 32'd3);
+
+    // A silent engine holds the bus for the whole wait. A read at the
+    // shortest frame spacing still gets its answer in time.
+    respond  = SILENT;
+    jitter   = 1'b0;
+    cs_idle  = 20.0;
+    spi_write(16'h4E0, 32'h3333_4444);
+    spi_read(16'h024, data);
+    expect_equal("WEIGHT_REFUSED right after a timed-out write", 64'(data), 64'd4);
+    spi_write(16'h4E1, 32'h3333_4444);
+    spi_read(16'h026, data);
+    expect_equal("STATION_ID right after a timed-out write", 64'(data), 64'h beef);
+    check_read("WEIGHT_REFUSED after time-outs", 16'h024, 32'd5);
+    jitter   = 1'b1;
+    cs_idle  = 40.0;
+    respond  = ACCEPT;
+
+    earlier = accepted;
+    spi_write(16'h500, 32'h5555_6666);
+    wait_cycles(40);
+    expect_equal("beam 8 weight ignored", 64'(accepted), 64'(earlier));
+    check_read("WEIGHT_REFUSED unchanged by beam 8", 16'h024, 32'd5);
+    spi_write(16'h024, 32'h0);
+    check_read("WEIGHT_REFUSED cleared", 16'h024, 32'd0);
+  endtask
+
+  // ---------------------------------------------------------------- swaps
+  task automatic swap_traffic();
+    int earlier;
+    earlier = swaps;
+    spi_write(16'h021, 32'h0001_0200);
+    wait_cycles(20);
+    expect_equal("no swap on LO write", 64'(swaps), 64'(earlier));
+    spi_write(16'h022, 32'h0000_0007);
+    wait_cycles(20);
+    expect_equal("swap on HI write", 64'(swaps), 64'(earlier + 1));
+    expect_equal("swap_sample", last_swap_sample, 64'h0000_0007_0001_0200);
+    check_read("SWAP_AT_LO", 16'h021, 32'h0001_0200);
+    check_read("SWAP_AT_HI", 16'h022, 32'h0000_0007);
+    @(negedge clk); swap_refused = 1'b1;
+    @(negedge clk); swap_refused = 1'b0;
+    check_read("SWAP_REFUSED", 16'h025, 32'd1);
+    spi_write(16'h025, 32'h0);
+    check_read("SWAP_REFUSED cleared", 16'h025, 32'd0);
+  endtask
+
+  // ---------------------------------------------------------------- framing
+  task automatic framing();
+    logic [31:0] unused;
+    int          cut [7] = '{1, 8, 23, 24, 25, 40, 55};
+    int          earlier;
+
+    spi_write(16'h026, 32'h0000_1357);
+    foreach (cut[i]) spi_transfer({8'h80, 16'h026, 32'h0000_2468, 8'h00}, cut[i], unused);
+    check_read("STATION_ID after cut-short writes", 16'h026, 32'h1357);
+
+    spi_transfer({8'h80, 16'h026, 32'h0000_9abc, 8'h00}, 64, unused);
+    check_read("STATION_ID after a long write", 16'h026, 32'h9abc);
+
+    foreach (bad_command[i]) spi_transfer({bad_command[i], 16'h026, 32'h0000_4444, 8'h00}, 56, unused);
+    check_read("STATION_ID after bad commands", 16'h026, 32'h9abc);
+    spi_transfer({8'h40, 16'h000, 8'h00, 32'h0}, 64, data);
+    expect_equal("bad read command returns 0", 64'(data), 64'h0);
+
+    earlier = 0;
+    spi_transfer({8'h00, 16'h000, 8'h00, 32'h0}, 20, unused);
+    spi_transfer({8'h00, 16'h000, 8'h00, 32'h0}, 40, unused);
+    check_read("ID after cut-short reads", 16'h000, 32'h4246_4331);
+
+    // shortest chip select setup and gap
+    cs_setup = 2.0;
+    cs_idle  = 20.0;
+    jitter   = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      spi_write(16'h026, 32'(i * 1111));
+      spi_read(16'h026, data);
+      expect_equal("STATION_ID back to back", 64'(data), 64'(16'(i * 1111)));
+    end
+    cs_setup = 20.0;
+    cs_idle  = 40.0;
+    jitter   = 1'b1;
+    spi_write(16'h026, 32'h0000_beef);
+  endtask
+
+  // ---------------------------------------------------------------- clock monitor
+  task automatic clock_checks();
+    longint stop_time;
+    int     monitor_cycles, detect_cycles;
+    int     expected [7] = '{1500, 1500, 1500, 1500, 2500, 2500, 2500};
+
+    wait_cycles(3 * GATE_CYCLES);
+    for (int i = 0; i < 7; i++) begin
+      spi_read(16'h010 + 16'(i), data);
+      checks++;
+      if (int'(data) < expected[i] - 1 || int'(data) > expected[i] + 1)
+        fail($sformatf("CLOCK_RATE[%0d] = %0d, expected %0d +/- 1", i, data, expected[i]));
+    end
+
+    @(posedge geared_clock[2]);
+    #0.5;
+    geared_enable[2] = 1'b0;
+    stop_time = $time;
+    monitor_cycles = 0;
+    detect_cycles = 0;
+    while (converter_clock_present[2] || fast_present) begin
+      @(posedge clk);
+      if (converter_clock_present[2]) monitor_cycles++;
+      if (fast_present) detect_cycles++;
+    end
+    $display("clock loss seen after %0d cycles (monitor, bound %0d) and %0d cycles (fast detector, bound %0d)",
+             monitor_cycles, PRESENT_BOUND, detect_cycles, DETECT_BOUND);
+    checks += 2;
+    if (monitor_cycles > PRESENT_BOUND) fail("clock monitor too slow to see a lost clock");
+    if (detect_cycles > DETECT_BOUND) fail("fast detector too slow to see a lost clock");
+
+    spi_read(16'h050, data);
+    expect_equal("CONV_STATUS[2] clock present", 64'(data[2]), 64'h0);
+    wait_cycles(2 * GATE_CYCLES);
+    check_read("CLOCK_RATE[2] stopped", 16'h012, 32'h0);
+    geared_enable[2] = 1'b1;
+    wait_cycles(20);
+    expect_equal("clock present again", 64'(converter_clock_present[2]), 64'h1);
+  endtask
+
+  // ---------------------------------------------------------------- station timing
+  longint cycle = 0;
+  longint pps_cycles [2] = '{0, 0};
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  task automatic pps_pulse();
+    @(negedge clk);
+    pps_cycles[0] = pps_cycles[1];
+    pps_cycles[1] = cycle;
+    pps_sample = 1'b1;
+    repeat (3) @(negedge clk);
+    pps_sample = 1'b0;
+  endtask
+
+  task automatic timing_checks();
+    logic [31:0] lo, hi;
+    logic [63:0] value, previous, earlier, after;
+    int          pairs, wraps;
+
+    pps_pulse();
+    wait_cycles(400);
+    spi_read(16'h003, data);
+    expect_equal("STATUS running", 64'(data[1]), 64'h1);
+    expect_equal("STATUS pps_missing", 64'(data[12]), 64'h0);
+    check_read("PPS_COUNT_LO", 16'h006, 32'd25_000_000);
+    check_read("PPS_COUNT_HI", 16'h007, 32'd0);
+
+    spi_write(16'h004, 32'hFFFF_F000);
+    spi_write(16'h005, 32'h0000_0000);
+    spi_write(16'h002, 32'h0001_0000);
+    spi_read(16'h003, data);
+    expect_equal("STATUS pps_armed", 64'(data[2]), 64'h1);
+    check_read("CONTROL pps_arm reads 0", 16'h002, 32'h0);
+    wait_cycles(777);
+    pps_pulse();
+    wait_cycles(400);
+    spi_read(16'h003, data);
+    expect_equal("STATUS pps_armed after PPS", 64'(data[2]), 64'h0);
+    check_read("PPS_COUNT_LO armed", 16'h006, 32'hFFFF_F000);
+    check_read("PPS_COUNT_HI armed", 16'h007, 32'h0);
+    check_read("PPS_PERIOD", 16'h00A, 32'(pps_cycles[1] - pps_cycles[0]));
+
+    // LO/HI pairs across the carry into the high word
+    previous = '0;
+    pairs = 0;
+    wraps = 0;
+    while (slot_count < 64'h0000_0001_0000_0400) begin
+      earlier = slot_count;
+      spi_read(16'h008, lo);
+      after = slot_count;
+      spi_read(16'h009, hi);
+      value = {hi, lo};
+      pairs++;
+      checks++;
+      if (value < earlier || value > after || value < previous)
+        fail($sformatf("SAMPLE_COUNT pair %h outside %h..%h", value, earlier, after));
+      if (hi != 0 && previous[63:32] == 0) wraps++;
+      previous = value;
+    end
+    $display("SAMPLE_COUNT: %0d LO/HI pairs read across the carry into the high word", pairs);
+    if (wraps != 1) fail("SAMPLE_COUNT pairs did not cross the carry");
+  endtask
+
+  // ---------------------------------------------------------------- resets
+  task automatic single_reset(input int bit_index, input string name);
+    logic [31:0] control;
+    control = 32'(1) << bit_index;
+    spi_write(16'h002, control);
+    wait_cycles(3);
+    checks++;
+    if (bit_index >= 4 && bit_index <= 7) begin
+      if (capture_rst_n[bit_index - 4] !== 1'b0 || capture_array_rst_n[bit_index - 4] !== 1'b0)
+        fail($sformatf("%s not asserted", name));
+      if ((capture_rst_n | (4'b1 << (bit_index - 4))) !== 4'hf) fail($sformatf("%s disturbed another capture", name));
+    end
+    if (bit_index == 8 && (tx_rst_n !== 1'b0 || tx_array_rst_n !== 1'b0)) fail("tx reset not asserted");
+    if (bit_index == 9 && (rx_a_rst_n !== 1'b0 || rx_a_array_rst_n !== 1'b0)) fail("rx_a reset not asserted");
+    if (bit_index == 10 && (rx_b_rst_n !== 1'b0 || rx_b_array_rst_n !== 1'b0)) fail("rx_b reset not asserted");
+    if (bit_index != 8 && tx_rst_n !== 1'b1) fail($sformatf("%s disturbed tx", name));
+    if (bit_index != 9 && rx_a_rst_n !== 1'b1) fail($sformatf("%s disturbed rx_a", name));
+    if (bit_index != 10 && rx_b_rst_n !== 1'b1) fail($sformatf("%s disturbed rx_b", name));
+    if (array_rst_n !== 1'b1 || por_n !== 1'b1) fail($sformatf("%s disturbed the array", name));
+
+    // traffic carries on while the domain is in reset
+    spi_write(16'h026, 32'(bit_index));
+    check_read($sformatf("STATION_ID during %s", name), 16'h026, 32'(bit_index));
+    check_read($sformatf("CONTROL during %s", name), 16'h002, control);
+    spi_write(16'h002, 32'h0);
+    wait_cycles(6);
+    checks++;
+    if (capture_rst_n !== 4'hf || tx_rst_n !== 1'b1 || rx_a_rst_n !== 1'b1 || rx_b_rst_n !== 1'b1 ||
+        capture_array_rst_n !== 4'hf || tx_array_rst_n !== 1'b1 || rx_a_array_rst_n !== 1'b1 ||
+        rx_b_array_rst_n !== 1'b1)
+      fail($sformatf("%s not released", name));
+  endtask
+
+  task automatic reset_checks();
+    int before_releases;
+    int before_swaps, before_accepted;
+
+    before_releases = releases;
+    for (int n = 0; n < 4; n++) single_reset(4 + n, $sformatf("capture reset %0d", n));
+    single_reset(8, "tx reset");
+    single_reset(9, "rx_a reset");
+    single_reset(10, "rx_b reset");
+    expect_equal("domain releases seen", 64'(releases - before_releases), 64'd7);
+
+    // assertion needs no clock in the domain, release waits for it
+    geared_enable[1] = 1'b0;
+    wait_cycles(5);
+    spi_write(16'h002, 32'h0000_0020);
+    wait_cycles(3);
+    expect_equal("capture reset 1 asserted without its clock", 64'(capture_rst_n[1]), 64'h0);
+    spi_write(16'h002, 32'h0);
+    wait_cycles(20);
+    expect_equal("capture reset 1 held without its clock", 64'(capture_rst_n[1]), 64'h0);
+    geared_enable[1] = 1'b1;
+    wait_cycles(10);
+    expect_equal("capture reset 1 released with its clock", 64'(capture_rst_n[1]), 64'h1);
+
+    // array reset: registers stay, ports refuse, restart at the next PPS
+    spi_write(16'h026, 32'h0000_0abc);
+    spi_write(16'h002, 32'h0000_0001);
+    wait_cycles(3);
+    expect_equal("array reset asserted", 64'(array_rst_n), 64'h0);
+    expect_equal("running dropped", 64'(running), 64'h0);
+    before_accepted = accepted;
+    before_swaps = swaps;
+    spi_write(16'h410, 32'h1234_5678);
+    spi_write(16'h022, 32'h0);
+    wait_cycles(20);
+    expect_equal("no weight taken in array reset", 64'(accepted), 64'(before_accepted));
+    expect_equal("no swap in array reset", 64'(swaps), 64'(before_swaps));
+    check_read("WEIGHT_REFUSED in array reset", 16'h024, 32'd1);
+    check_read("SWAP_REFUSED in array reset", 16'h025, 32'd1);
+    check_read("STATION_ID kept in array reset", 16'h026, 32'h0abc);
+    check_read("INT_LENGTH kept in array reset", 16'h020, 32'd5);
+    spi_read(16'h006, data);
+    pps_pulse();
+    wait_cycles(10);
+    check_read("PPS_COUNT advances in array reset", 16'h006, data + 32'd25_000_000);
+    spi_write(16'h002, 32'h0);
+    wait_cycles(300);
+    expect_equal("no restart without a PPS", 64'(running), 64'h0);
+    pps_pulse();
+    wait_cycles(300);
+    expect_equal("restart at the PPS after array reset", 64'(running), 64'h1);
+    spi_write(16'h410, 32'h1234_5678);
+    wait_cycles(30);
+    expect_equal("weight taken after array reset", 64'(accepted), 64'(before_accepted + 1));
+
+    // Power-on reset while a write frame is on the wire. Its request toggle
+    // comes 56 SCK periods after chip select falls, inside the reset, so the
+    // write is dropped.
+    fork
+      spi_write(16'h026, 32'h0000_7777);
+      begin
+        #(cs_setup + 110.0 * sck_half - 260.0);
+        pll_lock = 1'b0;
+        #0.1;
+        expect_equal("power-on reset asserted at once", 64'(por_n), 64'h0);
+        #100;
+        pll_lock = 1'b1;
+      end
+    join
+    wait (por_n === 1'b1);
+    wait_cycles(3);
+    check_read("STATION_ID after power-on reset", 16'h026, 32'h0);
+    check_read("INT_LENGTH after power-on reset", 16'h020, 32'd125_000);
+    check_read("PPS_COUNT_LO after power-on reset", 16'h006, 32'h0);
+    check_read("WEIGHT_REFUSED after power-on reset", 16'h024, 32'h0);
+  endtask
+
+  // ---------------------------------------------------------------- first access after power-on reset
+  // A read is launched so that its request toggle lands at a swept offset
+  // around the release. A request seen in reset is dropped and reads 0, one
+  // seen from the first cycle after release is served.
+  task automatic power_on_sweep();
+    real    release_delay;
+    real    lock_time;
+    real    frame_time;
+    int     first_cycle_hits = 0;
+    int     served = 0;
+    int     dropped = 0;
+    logic   seen_in_reset;
+    logic   seen_first_cycle;
+
+    jitter   = 1'b0;
+    cs_setup = 20.0;
+
+    // calibrate the release against the lock edge
+    @(posedge clk);
+    #1;
+    pll_lock = 1'b0;
+    #50;
+    @(posedge clk);
+    #1;
+    lock_time = $realtime;
+    pll_lock = 1'b1;
+    wait (por_n === 1'b1);
+    release_delay = $realtime - lock_time;
+
+    for (int step = -24; step <= 24; step++) begin
+      @(posedge clk);
+      #1;
+      pll_lock = 1'b0;
+      lock_time  = $realtime + 2000.0;
+      frame_time = lock_time + release_delay - cs_setup - 48.0 * sck_half + 1.25 * step;
+      seen_in_reset = 1'b0;
+      seen_first_cycle = 1'b0;
+      fork
+        begin
+          #(lock_time - $realtime);
+          pll_lock = 1'b1;
+        end
+        begin
+          #(frame_time - $realtime);
+          spi_read(16'h000, data);
+        end
+        begin
+          #(lock_time - $realtime);
+          while (por_n !== 1'b1) begin
+            @(posedge clk);
+            if (por_n !== 1'b1 && dut.register_bus.request_level != dut.register_bus.request_seen)
+              seen_in_reset = 1'b1;
+          end
+          if (dut.register_bus.request_level != dut.register_bus.request_seen) seen_first_cycle = 1'b1;
+        end
+      join
+      checks++;
+      if (seen_first_cycle) first_cycle_hits++;
+      if (data == 32'h4246_4331) served++;
+      else if (data == 32'h0) dropped++;
+      else fail($sformatf("read around power-on release returned %h", data));
+      if (seen_first_cycle && data != 32'h4246_4331) fail("read in the first cycle after power-on reset not served");
+      if (!seen_first_cycle && !seen_in_reset && data != 32'h4246_4331) fail("read after power-on reset not served");
+      if (seen_in_reset && data != 32'h0) fail("read requested inside power-on reset was served");
+    end
+    $display("power-on sweep: %0d served, %0d dropped in reset, %0d in the first cycle after release",
+             served, dropped, first_cycle_hits);
+    if (first_cycle_hits == 0) fail("sweep never hit the first cycle after power-on reset");
+    if (dropped == 0) fail("sweep never hit a request inside power-on reset");
+    jitter = 1'b1;
+  endtask
+
+endmodule

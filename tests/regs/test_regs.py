@@ -1,0 +1,148 @@
+# ----------------------------------------------------------------------------
+# test_regs.py  register block lint, simulation and planted faults
+# ----------------------------------------------------------------------------
+import pathlib
+import shutil
+import subprocess
+
+import pytest
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+BUILD = ROOT / "build" / "regs" / "tests"
+TESTBENCH = ROOT / "rtl" / "regs" / "tb"
+LINT_CONFIG = ROOT / "tests" / "regs" / "lint.vlt"
+
+
+COMMON = ("bfc_sync_bit.sv", "bfc_reset_sync.sv", "bfc_gray_counter_sync.sv")
+
+
+def design_sources(rtl=ROOT / "rtl"):
+    return [rtl / "bfc_pkg.sv",
+            *(rtl / "common" / name for name in COMMON),
+            *sorted((rtl / "regs").glob("*.sv"))]
+
+
+def tool(name):
+    path = shutil.which(name)
+    if path is None:
+        pytest.fail(f"{name} is not installed")
+    return path
+
+
+def run(command, cwd, timeout=1200):
+    result = subprocess.run([str(part) for part in command], cwd=cwd, capture_output=True,
+                            text=True, timeout=timeout)
+    return result.returncode, result.stdout + result.stderr
+
+
+# ---------------------------------------------------------------- simulators
+def icarus(top, work, rtl=ROOT / "rtl", plusargs=()):
+    work.mkdir(parents=True, exist_ok=True)
+    image = work / f"{top}.vvp"
+    code, text = run([tool("iverilog"), "-g2012", "-o", image, "-s", top,
+                      *design_sources(rtl), TESTBENCH / f"{top}.sv"], work)
+    assert code == 0, text
+    code, text = run([tool("vvp"), "-n", image, *plusargs], work)
+    return text
+
+
+def verilator_build(top, work, rtl=ROOT / "rtl"):
+    work.mkdir(parents=True, exist_ok=True)
+    code, text = run([tool("verilator"), "--binary", "--timing", "-j", "2",
+                      "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", top,
+                      "-Mdir", work / "obj", *design_sources(rtl), TESTBENCH / f"{top}.sv"], work)
+    assert code == 0, text
+    return work / "obj" / f"V{top}"
+
+
+def verilator(top, work, rtl=ROOT / "rtl", plusargs=()):
+    binary = verilator_build(top, work, rtl)
+    code, text = run([binary, *plusargs], work)
+    return text
+
+
+def passed(top, text):
+    return f"PASS {top}" in text and "FAIL" not in text
+
+
+# ---------------------------------------------------------------- static checks
+def test_lint():
+    for top in ("bfc_regs", "bfc_clock_detect"):
+        code, text = run([tool("verilator"), "--lint-only", "-Wall", "-Wno-DECLFILENAME",
+                          LINT_CONFIG, *design_sources(), "--top-module", top], ROOT)
+        assert code == 0, text
+
+
+def test_yosys_elaborates():
+    BUILD.mkdir(parents=True, exist_ok=True)
+    sources = " ".join(str(path) for path in design_sources())
+    code, text = run([tool("yosys"), "-q", "-p",
+                      f"read_slang {sources} --top bfc_regs; hierarchy -check -top bfc_regs; proc; check -assert"],
+                     BUILD)
+    assert code == 0, text
+
+
+# ---------------------------------------------------------------- testbenches
+@pytest.mark.parametrize("top", ["tb_bfc_timing", "tb_bfc_register_file", "tb_bfc_regs"])
+def test_icarus(top):
+    text = icarus(top, BUILD / "icarus")
+    assert passed(top, text), text[-3000:]
+
+
+@pytest.mark.parametrize("top", ["tb_bfc_timing", "tb_bfc_register_file", "tb_bfc_regs"])
+def test_verilator(top):
+    text = verilator(top, BUILD / "verilator" / top)
+    assert passed(top, text), text[-3000:]
+
+
+def test_spi_rate_limit():
+    # A read that follows a weight write left unanswered for the whole wait
+    # still returns in time at 45 MHz SCK. At 50 MHz it cannot, and the
+    # testbench must see the stale word.
+    binary = verilator_build("tb_bfc_regs", BUILD / "verilator" / "tb_bfc_regs")
+    code, text = run([binary, "+sck_half_ps=11000"], BUILD)
+    assert passed("tb_bfc_regs", text), text[-3000:]
+    code, text = run([binary, "+sck_half_ps=10000"], BUILD)
+    assert "STATION_ID right after a timed-out write" in text and "FAIL tb_bfc_regs" in text, text[-3000:]
+
+
+# ---------------------------------------------------------------- planted faults
+# Each fault is applied to a copy of the RTL, and the named testbench must
+# report a failure.
+FAULTS = [
+    ("armed_count_ignored", "regs/bfc_timing.sv",
+     "assign restart_count = pps_armed ? armed_count : pps_next;",
+     "assign restart_count = pps_next;", "tb_bfc_timing", icarus),
+    ("divider_pass_short", "regs/bfc_timing.sv",
+     "if (divider_step == 7'(REMAINDER_WIDTH - 1)) sequence_state <= SEQUENCE_IDLE;",
+     "if (divider_step == 7'(REMAINDER_WIDTH - 2)) sequence_state <= SEQUENCE_IDLE;", "tb_bfc_timing", icarus),
+    ("weight_taken_in_reset", "regs/bfc_register_file.sv",
+     "        if (array_in_reset) begin\n          weight_done          <= 1'b1;",
+     "        if (1'b0) begin\n          weight_done          <= 1'b1;", "tb_bfc_register_file", icarus),
+    ("high_word_latched_late", "regs/bfc_register_file.sv",
+     "if (address == ADDRESS_SAMPLE_COUNT_LO) sample_count_hi <= sample_count[63:32];",
+     "if (address == ADDRESS_SAMPLE_COUNT_HI) sample_count_hi <= sample_count[63:32];", "tb_bfc_regs", verilator),
+    ("reset_assert_synchronous", "common/bfc_reset_sync.sv",
+     "always_ff @(posedge clk or negedge async_rst_n)",
+     "always_ff @(posedge clk)", "tb_bfc_regs", verilator),
+]
+
+
+@pytest.mark.parametrize("name,path,original,fault,top,simulator", FAULTS, ids=[f[0] for f in FAULTS])
+def test_fault_is_caught(name, path, original, fault, top, simulator):
+    work = BUILD / "faults" / name
+    copy = work / "rtl"
+    if copy.exists():
+        shutil.rmtree(copy)
+    (copy / "common").mkdir(parents=True)
+    shutil.copy(ROOT / "rtl" / "bfc_pkg.sv", copy)
+    for name in COMMON:
+        shutil.copy(ROOT / "rtl" / "common" / name, copy / "common")
+    shutil.copytree(ROOT / "rtl" / "regs", copy / "regs", ignore=shutil.ignore_patterns("tb", "*.md"))
+    target = copy / path
+    text = target.read_text()
+    assert text.count(original) == 1, f"fault site for {name} not found exactly once"
+    target.write_text(text.replace(original, fault))
+    output = simulator(top, work, rtl=copy)
+    (work / "simulation.txt").write_text(output)
+    assert "FAIL" in output and f"PASS {top}" not in output, output[-3000:]
