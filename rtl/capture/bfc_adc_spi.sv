@@ -1,0 +1,171 @@
+// ----------------------------------------------------------------------------
+// bfc_adc_spi.sv  converter SPI sequencer for test pattern switching
+// ----------------------------------------------------------------------------
+module bfc_adc_spi
+  import bfc_pkg::CONVERTERS;
+  import bfc_capture_pkg::*;
+#(
+  parameter int CLOCK_DIVIDE  = 10,
+  parameter int SETTLE_CYCLES = 2000
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic [CONVERTERS-1:0] converter_rst_n,
+
+  input  logic [CONVERTERS-1:0] pattern_request,
+  output logic [CONVERTERS-1:0] pattern_on,
+  output logic [CONVERTERS-1:0] pattern_off,
+
+  output logic                  spi_sclk,
+  output logic                  spi_sdio_out,
+  output logic                  spi_sdio_oe,
+  output logic [CONVERTERS-1:0] spi_cs_n
+);
+
+  localparam int FRAME_BITS    = 24;
+  localparam int HALF          = CLOCK_DIVIDE / 2;
+  localparam int CONVERTER_BITS = $clog2(CONVERTERS);
+
+  // ---------------------------------------------------------------- requests
+  logic [CONVERTERS-1:0] request;
+
+  bfc_sync_bit #(.WIDTH(CONVERTERS)) u_request_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (pattern_request),
+    .q     (request)
+  );
+
+  // ---------------------------------------------------------------- write lists
+  // Test pattern on: user pattern low and high bytes, mode, transfer.
+  // Test pattern off: mode, transfer.
+  function automatic logic [FRAME_BITS-1:0] write_frame(input logic pattern, input logic [1:0] index);
+    logic [12:0] address;
+    logic [7:0]  data;
+    if (pattern)
+      case (index)
+        2'd0:    begin address = ADC_USER_LOW;  data = TEST_PATTERN[7:0];          end
+        2'd1:    begin address = ADC_USER_HIGH; data = {4'h0, TEST_PATTERN[11:8]}; end
+        2'd2:    begin address = ADC_TEST_MODE; data = ADC_MODE_USER;              end
+        default: begin address = ADC_TRANSFER;  data = ADC_TRANSFER_GO;            end
+      endcase
+    else
+      case (index)
+        2'd0:    begin address = ADC_TEST_MODE; data = ADC_MODE_NORMAL;            end
+        default: begin address = ADC_TRANSFER;  data = ADC_TRANSFER_GO;            end
+      endcase
+    return {1'b0, 2'b00, address, data};
+  endfunction
+
+  // ---------------------------------------------------------------- job selection
+  typedef enum logic [1:0] {IDLE, FRAME, GAP, SETTLE} state_t;
+
+  state_t                    state;
+  logic [CONVERTERS-1:0]     mode;
+  logic [CONVERTERS-1:0]     known;
+  logic [CONVERTER_BITS-1:0] next_turn;
+  logic [CONVERTER_BITS-1:0] target;
+  logic                      target_mode;
+  logic [1:0]                write_index;
+  logic [FRAME_BITS-1:0]     shift;
+  logic [4:0]                bit_index;
+  logic [$clog2(CLOCK_DIVIDE > SETTLE_CYCLES ? CLOCK_DIVIDE : SETTLE_CYCLES)+1:0] timer;
+
+  logic                      need_any;
+  logic [CONVERTER_BITS-1:0] need_first;
+
+  always_comb begin
+    need_any   = 1'b0;
+    need_first = '0;
+    for (int i = CONVERTERS - 1; i >= 0; i--) begin
+      logic [CONVERTER_BITS-1:0] n;
+      n = CONVERTER_BITS'(next_turn + CONVERTER_BITS'(i));
+      if (!known[n] || request[n] != mode[n]) begin
+        need_any   = 1'b1;
+        need_first = n;
+      end
+    end
+  end
+
+  // A converter of unknown mode reports neither, so alignment waits until a
+  // mode has been written and has settled.
+  assign pattern_on  = known & mode;
+  assign pattern_off = known & ~mode;
+
+  // ---------------------------------------------------------------- shift engine
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      state        <= IDLE;
+      mode         <= '0;
+      known        <= '0;
+      next_turn    <= '0;
+      target       <= '0;
+      target_mode  <= 1'b0;
+      write_index  <= '0;
+      shift        <= '0;
+      bit_index    <= '0;
+      timer        <= '0;
+      spi_sclk     <= 1'b0;
+      spi_sdio_out <= 1'b0;
+      spi_sdio_oe  <= 1'b0;
+      spi_cs_n     <= '1;
+    end else begin
+      timer <= timer + 1'b1;
+      known <= known & converter_rst_n;
+
+      case (state)
+        IDLE:
+          if (need_any) begin
+            target      <= need_first;
+            target_mode <= request[need_first];
+            write_index <= '0;
+            shift       <= write_frame(request[need_first], 2'd0);
+            bit_index   <= '0;
+            timer       <= '0;
+            state       <= FRAME;
+          end
+
+        // mode 0: data set while the clock is low, taken on its rising edge
+        FRAME: begin
+          spi_cs_n[target] <= 1'b0;
+          spi_sdio_oe      <= 1'b1;
+          spi_sdio_out     <= shift[FRAME_BITS-1];
+          if (timer == ($bits(timer))'(HALF - 1)) spi_sclk <= 1'b1;
+          if (timer == ($bits(timer))'(CLOCK_DIVIDE - 1)) begin
+            spi_sclk  <= 1'b0;
+            shift     <= shift << 1;
+            bit_index <= bit_index + 1'b1;
+            timer     <= '0;
+            if (bit_index == 5'(FRAME_BITS - 1)) state <= GAP;
+          end
+        end
+
+        GAP: begin
+          spi_cs_n    <= '1;
+          spi_sdio_oe <= 1'b0;
+          if (timer == ($bits(timer))'(CLOCK_DIVIDE - 1)) begin
+            timer     <= '0;
+            bit_index <= '0;
+            if ((target_mode && write_index == 2'd3) || (!target_mode && write_index == 2'd1)) begin
+              state <= SETTLE;
+            end else begin
+              write_index <= write_index + 1'b1;
+              shift       <= write_frame(target_mode, write_index + 1'b1);
+              state       <= FRAME;
+            end
+          end
+        end
+
+        SETTLE:
+          if (timer == ($bits(timer))'(SETTLE_CYCLES - 1)) begin
+            mode[target]  <= target_mode;
+            known[target] <= converter_rst_n[target];
+            next_turn     <= target + 1'b1;
+            state         <= IDLE;
+          end
+
+        default: state <= IDLE;
+      endcase
+    end
+
+endmodule

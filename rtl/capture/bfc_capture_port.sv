@@ -1,0 +1,305 @@
+// ----------------------------------------------------------------------------
+// bfc_capture_port.sv  mailbox read, arrival window and loss tracking
+// ----------------------------------------------------------------------------
+module bfc_capture_port
+  import bfc_pkg::COUNT_WIDTH;
+  import bfc_capture_pkg::*;
+#(
+  parameter int REJOIN_SLOTS      = 16,
+  parameter int RESTART_CYCLES    = 16,
+  parameter int CLOCK_WAIT_CYCLES = 1024
+) (
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  input  logic                                 converter_rst_n,
+
+  output logic                                 edge_clock_stop,
+  output logic                                 divider_reset,
+  output logic                                 align_rst_n,
+
+  input  logic                                 heartbeat,
+  input  logic                                 mailbox_toggle,
+  input  logic [1:0][ENTRY_BITS-1:0]           mailbox_entry,
+  input  logic                                 aligned_geared,
+  input  logic [3:0]                           bitslip_geared,
+  input  logic [TAP_WIDTH-1:0]                 frame_delay_geared,
+
+  input  logic                                 slot_strobe,
+  input  logic                                 slot_running,
+  input  logic [COUNT_WIDTH-1:0]               read_count,
+  input  logic [COUNT_WIDTH-1:0]               previous_count,
+
+  output logic [DATA_LANES-1:0][WORD_BITS-1:0] sample_word,
+  output logic                                 sample_valid,
+
+  output logic                                 aligned,
+  output logic                                 lost,
+  output logic                                 clock_present,
+  output logic                                 in_window,
+  output logic [1:0]                           arrival_phase,
+  output logic [3:0]                           bitslip,
+  output logic [TAP_WIDTH-1:0]                 frame_delay,
+  output logic                                 loss_pulse,
+  output logic [COUNT_WIDTH-1:0]               drop_count,
+  output logic [COUNT_WIDTH-1:0]               rejoin_count
+);
+
+  localparam int JOIN_WIDTH  = $clog2(REJOIN_SLOTS + 1);
+  localparam int START_WIDTH = $clog2(RESTART_CYCLES + CLOCK_WAIT_CYCLES + 1);
+
+  // ---------------------------------------------------------------- edge clock start
+  // The divider is released while the edge clock is stopped, so the geared
+  // clock starts in a known phase against the edge clock. The sequence runs
+  // again whenever the bit clock stays absent.
+  typedef enum logic [1:0] {HOLD, RELEASE_DIVIDER, RELEASE_STOP, RUN} start_t;
+
+  start_t                 start_state;
+  logic [START_WIDTH-1:0] start_timer;
+
+  always_ff @(posedge clk)
+    if (!converter_rst_n) begin
+      start_state     <= HOLD;
+      start_timer     <= '0;
+      edge_clock_stop <= 1'b1;
+      divider_reset   <= 1'b1;
+      align_rst_n     <= 1'b0;
+    end else begin
+      start_timer <= start_timer + 1'b1;
+      case (start_state)
+        HOLD:
+          if (start_timer == START_WIDTH'(RESTART_CYCLES)) begin
+            start_state   <= RELEASE_DIVIDER;
+            start_timer   <= '0;
+            divider_reset <= 1'b0;
+          end
+        RELEASE_DIVIDER:
+          if (start_timer == START_WIDTH'(RESTART_CYCLES)) begin
+            start_state     <= RELEASE_STOP;
+            start_timer     <= '0;
+            edge_clock_stop <= 1'b0;
+          end
+        RELEASE_STOP:
+          if (start_timer == START_WIDTH'(RESTART_CYCLES)) begin
+            start_state <= RUN;
+            start_timer <= '0;
+            align_rst_n <= 1'b1;
+          end
+        RUN:
+          if (clock_present) begin
+            start_timer <= '0;
+          end else if (start_timer == START_WIDTH'(CLOCK_WAIT_CYCLES)) begin
+            start_state     <= HOLD;
+            start_timer     <= '0;
+            edge_clock_stop <= 1'b1;
+            divider_reset   <= 1'b1;
+            align_rst_n     <= 1'b0;
+          end
+      endcase
+    end
+
+  // ---------------------------------------------------------------- clock present
+  logic       heartbeat_sampled;
+  logic       heartbeat_previous;
+  logic [2:0] unchanged;
+
+  bfc_sync_bit u_heartbeat_sync (
+    .clk   (clk),
+    .rst_n (converter_rst_n),
+    .d     (heartbeat),
+    .q     (heartbeat_sampled)
+  );
+
+  always_ff @(posedge clk)
+    if (!converter_rst_n) begin
+      heartbeat_previous <= 1'b0;
+      unchanged          <= 3'd4;
+      clock_present      <= 1'b0;
+    end else begin
+      heartbeat_previous <= heartbeat_sampled;
+      if (heartbeat_sampled != heartbeat_previous) unchanged <= '0;
+      else if (unchanged != 3'd4)                  unchanged <= unchanged + 1'b1;
+      clock_present <= (heartbeat_sampled != heartbeat_previous) || unchanged < 3'd3;
+    end
+
+  // ---------------------------------------------------------------- arrivals
+  logic       toggle_sampled;
+  logic       toggle_previous;
+  logic       arrival;
+  logic [2:0] since_strobe;
+  logic [1:0] arrivals;
+  logic [1:0] last_arrival;
+  logic       observed;
+
+  bfc_sync_bit u_toggle_sync (
+    .clk   (clk),
+    .rst_n (converter_rst_n),
+    .d     (mailbox_toggle),
+    .q     (toggle_sampled)
+  );
+
+  always_ff @(posedge clk)
+    if (!converter_rst_n) toggle_previous <= 1'b0;
+    else                  toggle_previous <= toggle_sampled;
+
+  assign arrival = toggle_sampled != toggle_previous;
+
+  always_ff @(posedge clk)
+    if (!rst_n || !slot_running) begin
+      since_strobe <= '1;
+      arrivals     <= '0;
+      last_arrival <= '0;
+      observed     <= 1'b0;
+    end else if (slot_strobe) begin
+      since_strobe <= '0;
+      arrivals     <= '0;
+      observed     <= 1'b1;
+    end else begin
+      if (since_strobe != '1) since_strobe <= since_strobe + 1'b1;
+      if (arrival) begin
+        if (arrivals != '1) arrivals <= arrivals + 1'b1;
+        last_arrival <= since_strobe[1:0] + 2'd1;
+      end
+    end
+
+  // ---------------------------------------------------------------- read
+  // The read cycle only registers the word and the facts about its slot. The
+  // verdict follows one cycle later, which is early enough because it acts on
+  // held samples that leave two slots from now.
+  logic [ENTRY_BITS-1:0]                entry;
+  logic                                 window_ok;
+  logic                                 read_pending;
+  logic [DATA_LANES*WORD_BITS-1:0]      read_word;
+  logic                                 read_locked;
+  logic                                 read_window;
+  logic                                 read_clock;
+  logic                                 read_started;
+
+  assign entry     = mailbox_entry[toggle_sampled];
+  assign window_ok = observed && since_strobe == 3'd3 && arrivals == 2'd1 && !arrival;
+
+  always_ff @(posedge clk)
+    if (!rst_n || !slot_running) read_pending <= 1'b0;
+    else                         read_pending <= slot_strobe;
+
+  always_ff @(posedge clk)
+    if (slot_strobe) begin
+      read_word    <= entry[DATA_LANES*WORD_BITS-1:0];
+      read_locked  <= entry[ENTRY_BITS-1];
+      read_window  <= window_ok;
+      read_clock   <= clock_present;
+      read_started <= start_state == RUN;
+    end
+
+  // ---------------------------------------------------------------- slot verdict
+  // A slot is good when exactly one sample arrived one to three cycles before
+  // the read, none in the read cycle itself, and the word was taken while the
+  // lanes were locked with a good frame word.
+  logic                  good;
+  logic                  joined;
+  logic [JOIN_WIDTH-1:0] good_run;
+  logic                  loss;
+  logic                  join_now;
+
+  assign good     = read_window && read_locked && read_clock && read_started;
+  assign loss     = read_pending && joined && !good;
+  assign join_now = read_pending && !joined && good && good_run == JOIN_WIDTH'(REJOIN_SLOTS);
+
+  always_ff @(posedge clk)
+    if (!rst_n || !slot_running) begin
+      joined   <= 1'b0;
+      good_run <= '0;
+    end else if (read_pending) begin
+      if (joined)                                     joined   <= good;
+      else if (join_now)                              joined   <= 1'b1;
+      if (!good)                                      good_run <= '0;
+      else if (good_run != JOIN_WIDTH'(REJOIN_SLOTS)) good_run <= good_run + 1'b1;
+    end
+
+  // The counts are latched a cycle after the verdict, from the count line,
+  // which holds still until the next read. The loss pulse leaves with them.
+  logic loss_held;
+  logic join_held;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      loss_held    <= 1'b0;
+      join_held    <= 1'b0;
+      loss_pulse   <= 1'b0;
+      drop_count   <= '0;
+      rejoin_count <= '0;
+    end else begin
+      loss_held  <= loss;
+      join_held  <= join_now;
+      loss_pulse <= loss_held;
+      if (loss_held) drop_count   <= previous_count;
+      if (join_held) rejoin_count <= read_count;
+    end
+
+  // ---------------------------------------------------------------- hold line
+  // Samples wait two slots before they leave, so a loss found at a read also
+  // withdraws the sample read one slot earlier.
+  logic [DATA_LANES-1:0][WORD_BITS-1:0] held_word [2];
+  logic [1:0]                           held_valid;
+
+  always_ff @(posedge clk)
+    if (read_pending) begin
+      held_word[0] <= read_word;
+      held_word[1] <= held_word[0];
+    end
+
+  always_ff @(posedge clk)
+    if (!rst_n || !slot_running) begin
+      held_valid <= '0;
+    end else if (read_pending) begin
+      held_valid[0] <= (joined && good) || join_now;
+      held_valid[1] <= held_valid[0] && !loss;
+    end
+
+  // An invalid sample leaves as zero through the synchronous clear of the
+  // output register, so no multiplexer sits in front of it. The words take
+  // no reset of their own: the first read after a reset clears them, and the
+  // valid flag is low until then.
+  always_ff @(posedge clk)
+    if (!rst_n) sample_valid <= 1'b0;
+    else if (slot_strobe) sample_valid <= held_valid[1];
+
+  always_ff @(posedge clk)
+    if (slot_strobe) begin
+      if (held_valid[1]) sample_word <= held_word[1];
+      else               sample_word <= '0;
+    end
+
+  // ---------------------------------------------------------------- status
+  logic aligned_sampled;
+
+  bfc_sync_bit u_aligned_sync (
+    .clk   (clk),
+    .rst_n (converter_rst_n),
+    .d     (aligned_geared),
+    .q     (aligned_sampled)
+  );
+
+  // Bitslip and delay change only while the lanes are unlocked, so they are
+  // sampled only while the synchronized locked flag is high.
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      aligned       <= 1'b0;
+      lost          <= 1'b1;
+      in_window     <= 1'b0;
+      arrival_phase <= '0;
+      bitslip       <= '0;
+      frame_delay   <= '0;
+    end else begin
+      aligned <= aligned_sampled;
+      lost    <= !joined;
+      if (aligned_sampled) begin
+        bitslip     <= bitslip_geared;
+        frame_delay <= frame_delay_geared;
+      end
+      if (slot_strobe) begin
+        in_window     <= window_ok;
+        arrival_phase <= arrival ? 2'd0 : 2'(3'd4 - {1'b0, last_arrival});
+      end
+    end
+
+endmodule

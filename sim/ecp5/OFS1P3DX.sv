@@ -1,0 +1,20 @@
+// ----------------------------------------------------------------------------
+// OFS1P3DX.sv  output register with clear, simulation model
+// ----------------------------------------------------------------------------
+`timescale 1ns / 1ps
+module OFS1P3DX #(
+  parameter string GSR = "ENABLED"
+) (
+  input  logic D,
+  input  logic SP,
+  input  logic SCLK,
+  input  logic CD,
+  output logic Q
+);
+
+  always @(posedge SCLK or posedge CD) begin
+    if (CD)      Q <= 1'b0;
+    else if (SP) Q <= D;
+  end
+
+endmodule
