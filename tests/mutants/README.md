@@ -1,0 +1,110 @@
+# Planted Faults
+
+## 1 Design
+
+`mutants.tsv` lists faults that are planted one at a time in copies of the
+repository. Each fault changes one line of the design, the constraints or the
+flow settings, and the check named in its row must fail on that copy while it
+passes on an unchanged copy. `flow/mutate.py` draws the rows, checks the table
+and runs the faults.
+
+A row holds the columns below. Tabs separate the fields, and lines starting
+with `#` are comments (each draw leaves its command line as one).
+
+| Column | Content |
+|---|---|
+| id | `M` and a three-digit number, never reused |
+| file | path from the repository root |
+| anchor | the original line, stripped of leading and trailing white space |
+| occurrence | which line with this text, counted from 0, when the text repeats in the file |
+| operator | fault operator from the list in section 2 |
+| replacement | the faulty line, stripped, written with the indentation of the original |
+| check | shell command run from the root of the copy |
+| status | `open`, or `equivalent: ` followed by the reason |
+
+A row is found by its anchor text, so it follows its line when lines are
+added or moved. A row whose anchor is no longer found makes `check-table` and
+`run` fail. It must then be anchored again by hand on the rewritten line with
+the same fault, and is never dropped for that reason.
+
+## 2 Operators
+
+The operator list is fixed. `draw` picks a line at random with the given seed,
+then one operator that applies to it and one of that operator's sites.
+
+| Files | Operator | Fault |
+|---|---|---|
+| SystemVerilog | relational_flip | `==` and `!=` swapped, `<` to `<=`, `<=` to `<`, `>` to `>=`, `>=` to `>` (nonblocking `<=` excluded) |
+| SystemVerilog | arithmetic_swap | `+` and `-` swapped |
+| SystemVerilog | constant_off_by_one | decimal constant or value of a sized literal plus one (cast widths, bit selects and part-select bounds excluded) |
+| SystemVerilog | bit_select_shift | `[k]` to `[k+1]`, or `[k-1]` at the top of the declared range |
+| SystemVerilog | negation_removed | `!x` to `x` |
+| SystemVerilog | negation_added | `if (c)` to `if (!(c))` |
+| SystemVerilog | and_or_swap | `&&` and `\|\|` swapped, `&` and `\|` swapped |
+| SystemVerilog | literal_inverted | `1'b0` and `1'b1` swapped, `'0` and `'1` swapped |
+| LPF | frequency_lowered | FREQUENCY value halved |
+| LPF | locate_moved | LOCATE site moved to an unused pin of the same bank |
+| LPF | io_type_changed | LVCMOS33 and LVCMOS25 swapped, LVDS to LVCMOS25 |
+| LPF | attribute_removed | one IOBUF attribute other than IO_TYPE removed |
+| Shell, Tcl, make | option_changed | device, package, speed grade, placer or router changed |
+| Shell, Tcl, make | option_removed | one option and its value removed |
+| Shell, Tcl, make | option_added | `--timing-allow-fail` or `--lpf-allow-unconstrained` added to nextpnr-ecp5 |
+| Shell, Tcl, make | command_removed | a whole one-line command removed |
+
+Declarations, comments, parameter defaults (every instance overrides them) and
+system task calls are not mutated. A SystemVerilog fault must pass the lint of
+Verilator and the compile of Icarus on the downconverter sources before it
+can be drawn, since a fault that does not build tests nothing.
+
+## 3 Checks
+
+The check of each file group is set in `CHECKS` of `flow/mutate.py`.
+
+| Files | Check |
+|---|---|
+| `rtl/ddc/*.sv` | `python3 -m pytest -q tests/ddc` |
+| `constraints/bfc_top.lpf` | `flow/pinplan/check_pinplan.py`, then `flow/check_constraints.py` |
+| `flow/pnr.sh`, `flow/synth.tcl` | `flow/check_flow.py` |
+
+`flow/check_constraints.py` requires a FREQUENCY constraint at or above the
+rate of every clock in `flow/clocks.tsv`. A clock that nextpnr derives through
+ECLKSYNCB or CLKDIVF is judged through the constraint of its source pin and
+the ratio in the table.
+
+`flow/check_flow.py` runs `flow/pnr.sh` with a stand-in nextpnr-ecp5 that
+records its arguments. They must select the LFE5U-85F in CABGA756 at speed
+grade 8, the LPF, the seed and the report, log and configuration files that
+the later stages read, and none of the options that let a failing or
+unconstrained design through. The script must fail when nextpnr-ecp5 fails or
+an argument is missing, and succeed when run again into the same folder.
+`flow/synth.tcl` is run with Yosys on a small design, which must give a
+flattened ECP5 netlist with its ODDRX1F kept as the primitive and a
+utilization report, and on a design with a missing module, which must fail. `make -n pnr` must call
+`flow/check_timing.py` on the place-and-route report.
+
+## 4 Running
+
+The commands below are run from the repository root.
+
+    python3 flow/mutate.py check-table
+    python3 flow/mutate.py run
+    python3 flow/mutate.py draw --seed N --count K --files GLOB...
+
+`run` copies every file of `git ls-files`, the untracked files that are not
+ignored and the files listed in `flow/rtl.f` and `flow/sim.f` to
+`build/mutants/<id>/tree`, plants the fault, runs the check with a time-out of
+240 s and keeps its output in `build/mutants/<id>/check.log`. A fault counts as
+caught only when the check exits with a failure. For pytest that means exit
+code 1 with failed tests, and for other checks exit codes 1 to 125 without a
+Python traceback. A time-out, a crash or a fault that does not build counts as
+not caught. `run` exits with 1 when any open row is not caught or when a check
+fails on the unchanged copy. Two runs at the same time must be given separate
+folders with `--work`, because each run replaces its copies.
+
+## 5 Rules
+
+Rows are only ever appended, by `draw`. A row leaves the table only when its
+fault no longer builds or the logic of its line is deleted. A fault shown to be
+equivalent keeps its row with status `equivalent: reason`, and another row is
+drawn in its place. A fault that is not caught keeps its row and status
+`open`, and the check is strengthened until it catches it.
