@@ -2,10 +2,11 @@
 # ----------------------------------------------------------------------------
 # check_pinplan.py  pin and bank plan checked against the device database
 # ----------------------------------------------------------------------------
-"""Usage: check_pinplan.py [--lpf FILE] [--top FILE] [--iodb FILE]
+"""Usage: check_pinplan.py [--lpf FILE] [--top FILE] [--iodb FILE] [--board FILE]
 
-Checks the LPF against the top-level ports and the Trellis I/O database of the
-LFE5U-85F in CABGA756. Every failure is printed and the exit status is 1; a
+Checks the LPF against the top-level ports, the Trellis I/O database of the
+LFE5U-85F in CABGA756 and the frozen board pinout (the pin tables of the
+interface document). Every failure is printed and the exit status is 1; a
 file that cannot be read or a line that cannot be parsed is a failure too.
 """
 import argparse
@@ -157,6 +158,37 @@ def read_iodb(path, report):
 
 
 # ---------------------------------------------------------------- checks
+def read_board(path, report):
+    """Port to pin of the board, from the pin tables of the interface document."""
+    board = {}
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        report.fail(f"cannot read board pinout {path}: {error}")
+        return board
+    for line in lines:
+        match = re.match(r"``([a-z_0-9]+)(?:\[(\d+)(?::(\d+))?\])?``\s+(.*)$", line)
+        if not match:
+            continue
+        name, high, low, rest = match.groups()
+        sites = [token for token in rest.split() if re.fullmatch(r"[A-Z]{1,2}\d{1,2}", token)]
+        if not sites:
+            continue
+        if low is not None:
+            bits = range(int(high), int(low) - 1, -1)
+            if len(sites) < len(bits):
+                report.fail(f"board pinout: {name}[{high}:{low}] lists {len(sites)} pins")
+                continue
+            for bit, site in zip(bits, sites):
+                board.setdefault(f"{name}[{bit}]", site)
+        else:
+            board.setdefault(name if high is None else f"{name}[{high}]", sites[0])
+    if not board:
+        report.fail(f"no pin table found in {path}")
+    return board
+
+
 def complement(pins, site):
     """Site of the other pin of a true pair (A with B, C with D)."""
     info = pins[site]
@@ -167,7 +199,7 @@ def complement(pins, site):
     return None
 
 
-def check(ports, locate, iobuf, frequency, pins, report):
+def check(ports, locate, iobuf, frequency, pins, report, board):
     used_sites = {}
     bank_pins = {bank: 0 for bank in BANK_VCCIO}
     bank_io = {}
@@ -188,6 +220,10 @@ def check(ports, locate, iobuf, frequency, pins, report):
         if site not in pins:
             report.fail(f"{port}: site {site} is not a {PACKAGE} I/O pin")
             continue
+        if port not in board:
+            report.fail(f"{port}: not in the board pinout")
+        elif board[port] != site:
+            report.fail(f"{port}: on {site}, the board has it on {board[port]}")
         info = pins[site]
         io_type = buffer["IO_TYPE"]
         bank = info["bank"]
@@ -260,14 +296,16 @@ def main():
     parser.add_argument("--lpf", default="constraints/bfc_top.lpf")
     parser.add_argument("--top", default="rtl/top/bfc_top.sv")
     parser.add_argument("--iodb", default=DEFAULT_IODB)
+    parser.add_argument("--board", default="doc/interface.rst")
     args = parser.parse_args()
 
     report = Report()
     ports = read_ports(args.top, report)
     locate, iobuf, frequency = read_lpf(args.lpf, report)
     pins = read_iodb(args.iodb, report)
-    if ports and pins:
-        bank_pins = check(ports, locate, iobuf, frequency, pins, report)
+    board = read_board(args.board, report)
+    if ports and pins and board:
+        bank_pins = check(ports, locate, iobuf, frequency, pins, report, board)
     else:
         bank_pins = {}
         report.fail("nothing checked: ports or device database missing")

@@ -44,6 +44,7 @@ BROKEN = {
     "two ports on one pin": [('"pps_in"                 SITE "AB1"', '"pps_in"                 SITE "AC1"')],
     "missing clock constraint": [('FREQUENCY PORT "adc_dco[2]"          150 MHZ;\n', '')],
     "unparsed statement": [('BLOCK RESETPATHS;', 'BLOCK RESETPATH;')],
+    "legal pin off the board pinout": [('"adc_data[24]"           SITE "K28"', '"adc_data[24]"           SITE "C29"')],
 }
 
 
