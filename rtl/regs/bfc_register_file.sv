@@ -24,20 +24,22 @@ module bfc_register_file
   output logic                                rx_reset_a,
   output logic                                rx_reset_b,
   output logic                                pps_arm,
+  output logic                                pps_acquire,
   output logic [COUNT_WIDTH-1:0]              time_load,
   output logic [INT_LENGTH_WIDTH-1:0]         int_length,
 
   input  logic                                pll_lock,
   input  logic                                running,
   input  logic                                pps_armed,
+  input  logic                                pps_locked,
   input  logic                                pps_missing,
+  input  logic [1:0]                          pps_error_pulse,
   input  logic [COUNT_WIDTH-1:0]              pps_count,
   input  logic [COUNT_WIDTH-1:0]              sample_count,
   input  logic [31:0]                         pps_period,
   input  logic [6:0][31:0]                    clock_rate,
 
   // ---------------------------------------------------------------- weights and swap
-  input  logic                                array_in_reset,
   output logic                                weight_valid,
   input  logic                                weight_ready,
   input  logic                                weight_refused,
@@ -101,6 +103,7 @@ module bfc_register_file
   localparam logic [15:0] ADDRESS_SAMPLE_COUNT_LO  = 16'h008;
   localparam logic [15:0] ADDRESS_SAMPLE_COUNT_HI  = 16'h009;
   localparam logic [15:0] ADDRESS_PPS_PERIOD       = 16'h00A;
+  localparam logic [15:0] ADDRESS_PPS_ERRORS       = 16'h00B;
   localparam logic [15:0] ADDRESS_CLOCK_RATE       = 16'h010;
   localparam logic [15:0] ADDRESS_INT_LENGTH       = 16'h020;
   localparam logic [15:0] ADDRESS_SWAP_AT_LO       = 16'h021;
@@ -199,6 +202,7 @@ module bfc_register_file
   logic [31:0] write_data;
   logic [9:0]  write_address;
 
+  logic                  clear_pps_errors;
   logic                  clear_weight_refused;
   logic                  clear_swap_refused;
   logic [BEAMS-1:0]      clear_saturations;
@@ -224,6 +228,7 @@ module bfc_register_file
       write_done           <= 1'b0;
       write_data           <= '0;
       write_address        <= '0;
+      clear_pps_errors     <= 1'b0;
       clear_weight_refused <= 1'b0;
       clear_swap_refused   <= 1'b0;
       clear_saturations    <= '0;
@@ -252,6 +257,7 @@ module bfc_register_file
       // register keeps a length the accumulators can take.
       hit_int_length   <= write_to(ADDRESS_INT_LENGTH) && data != 0 && data <= INT_LENGTH_MAX;
 
+      clear_pps_errors     <= write_to(ADDRESS_PPS_ERRORS);
       clear_weight_refused <= write_to(ADDRESS_WEIGHT_REFUSED);
       clear_swap_refused   <= write_to(ADDRESS_SWAP_REFUSED);
       clear_dumps_dropped  <= write_to(ADDRESS_DUMPS_DROPPED);
@@ -273,8 +279,6 @@ module bfc_register_file
   assign dump_source_port      = dump_port_source;
   assign dump_destination_port = dump_port_destination;
 
-  logic swap_local_refusal;
-
   always_ff @(posedge clk)
     if (!rst_n) begin
       array_reset           <= 1'b0;
@@ -283,22 +287,22 @@ module bfc_register_file
       rx_reset_a            <= 1'b0;
       rx_reset_b            <= 1'b0;
       pps_arm               <= 1'b0;
+      pps_acquire           <= 1'b0;
       time_load_lo          <= '0;
       time_load_hi          <= '0;
       int_length            <= INT_LENGTH_WIDTH'(INT_LENGTH_RESET);
       swap_at_lo            <= '0;
       swap_at_hi            <= '0;
       swap_request          <= 1'b0;
-      swap_local_refusal    <= 1'b0;
       station_id            <= '0;
       requant_shift         <= {BEAMS{5'(REQUANT_SHIFT_RESET)}};
       dump_enable           <= 1'b1;
       dump_port_source      <= '0;
       dump_port_destination <= '0;
     end else begin
-      pps_arm            <= 1'b0;
-      swap_request       <= 1'b0;
-      swap_local_refusal <= 1'b0;
+      pps_arm      <= 1'b0;
+      pps_acquire  <= 1'b0;
+      swap_request <= 1'b0;
 
       if (hit_control) begin
         array_reset   <= write_data[0];
@@ -307,6 +311,7 @@ module bfc_register_file
         rx_reset_a    <= write_data[9];
         rx_reset_b    <= write_data[10];
         pps_arm       <= write_data[16];
+        pps_acquire   <= write_data[17] && write_data[0];
       end
 
       if (hit_time_load_lo) time_load_lo <= write_data;
@@ -315,9 +320,8 @@ module bfc_register_file
 
       if (hit_swap_at_lo) swap_at_lo <= write_data;
       if (hit_swap_at_hi) begin
-        swap_at_hi         <= write_data;
-        swap_request       <= !array_in_reset;
-        swap_local_refusal <=  array_in_reset;
+        swap_at_hi   <= write_data;
+        swap_request <= 1'b1;
       end
 
       if (hit_station_id)   station_id <= write_data[15:0];
@@ -365,8 +369,9 @@ module bfc_register_file
 
   // ---------------------------------------------------------------- weight handshake
   // A weight write holds the bus until the engine array takes or refuses
-  // it. The wait is cut at WEIGHT_WAIT_CYCLES and counted as a refusal,
-  // which frees the bus before the next SPI request can arrive.
+  // it, also during an array reset. The wait is cut at WEIGHT_WAIT_CYCLES
+  // and counted as a refusal, which frees the bus before the next SPI
+  // request can arrive.
   logic                                  weight_waiting;
   logic [$clog2(WEIGHT_WAIT_CYCLES)-1:0] weight_wait;
   logic                                  weight_done;
@@ -393,20 +398,15 @@ module bfc_register_file
         weight_re      <= write_data[31:16];
         weight_im      <= write_data[15:0];
         weight_wait    <= '0;
-        if (array_in_reset) begin
-          weight_done          <= 1'b1;
-          weight_local_refusal <= 1'b1;
-        end else begin
-          weight_valid   <= 1'b1;
-          weight_waiting <= 1'b1;
-        end
+        weight_valid   <= 1'b1;
+        weight_waiting <= 1'b1;
       end else if (weight_waiting) begin
         weight_wait <= weight_wait + 1'b1;
         if (weight_ready || weight_refused) begin
           weight_valid   <= 1'b0;
           weight_waiting <= 1'b0;
           weight_done    <= 1'b1;
-        end else if (array_in_reset || weight_wait == ($clog2(WEIGHT_WAIT_CYCLES))'(WEIGHT_WAIT_CYCLES - 1)) begin
+        end else if (weight_wait == ($clog2(WEIGHT_WAIT_CYCLES))'(WEIGHT_WAIT_CYCLES - 1)) begin
           weight_valid         <= 1'b0;
           weight_waiting       <= 1'b0;
           weight_done          <= 1'b1;
@@ -416,6 +416,7 @@ module bfc_register_file
     end
 
   // ---------------------------------------------------------------- event counters
+  logic [31:0]                 pps_errors_count;
   logic [31:0]                 weight_refused_count;
   logic [31:0]                 swap_refused_count;
   logic [BEAMS-1:0][31:0]      saturation_count;
@@ -423,6 +424,14 @@ module bfc_register_file
   logic [31:0]                 dumps_dropped_count;
   logic [CONVERTERS-1:0][31:0] converter_loss_count;
   logic [1:0][31:0]            frames_dropped_count;
+
+  bfc_event_counter #(.EVENTS(2)) pps_errors_counter (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .clear       (clear_pps_errors),
+    .event_pulse (pps_error_pulse),
+    .count       (pps_errors_count)
+  );
 
   bfc_event_counter #(.EVENTS(2)) weight_refused_counter (
     .clk         (clk),
@@ -432,11 +441,11 @@ module bfc_register_file
     .count       (weight_refused_count)
   );
 
-  bfc_event_counter #(.EVENTS(2)) swap_refused_counter (
+  bfc_event_counter swap_refused_counter (
     .clk         (clk),
     .rst_n       (rst_n),
     .clear       (clear_swap_refused),
-    .event_pulse ({swap_local_refusal, swap_refused}),
+    .event_pulse (swap_refused),
     .count       (swap_refused_count)
   );
 
@@ -559,7 +568,8 @@ module bfc_register_file
     page[slot(ADDRESS_VERSION, 0)]         = VERSION_VALUE;
     page[slot(ADDRESS_CONTROL, 0)]         = {21'b0, rx_reset_b, rx_reset_a, tx_reset, capture_reset,
                                               3'b0, array_reset};
-    page[slot(ADDRESS_STATUS, 0)]          = {19'b0, pps_missing, active_bank, swap_pending,
+    page[slot(ADDRESS_STATUS, 0)]          = {17'b0, pps_locked, pps_errors_count != '0, pps_missing,
+                                              active_bank, swap_pending,
                                               link_status[1][0], link_status[0][0], converter_aligned,
                                               1'b0, pps_armed, running, pll_lock};
     page[slot(ADDRESS_TIME_LOAD_LO, 0)]    = time_load_lo;
@@ -569,6 +579,7 @@ module bfc_register_file
     page[slot(ADDRESS_SAMPLE_COUNT_LO, 0)] = sample_count[31:0];
     page[slot(ADDRESS_SAMPLE_COUNT_HI, 0)] = sample_count_hi;
     page[slot(ADDRESS_PPS_PERIOD, 0)]      = pps_period;
+    page[slot(ADDRESS_PPS_ERRORS, 0)]      = pps_errors_count;
     for (int i = 0; i < 7; i++)
       page[slot(ADDRESS_CLOCK_RATE, i)]    = clock_rate[i];
 

@@ -8,7 +8,8 @@ module bfc_regs
   parameter int          PIN_LATENCY_SLOTS  = 4,
   parameter int          STARTUP_CYCLES     = 65_536,
   parameter int          GATE_CYCLES        = 100_000,
-  parameter int unsigned MISSING_CYCLES     = 150_000_000,
+  parameter int unsigned CYCLES_PER_SECOND  = 100_000_000,
+  parameter int unsigned COUNT_PER_SECOND   = 25_000_000,
   parameter int          WEIGHT_WAIT_CYCLES = 64
 ) (
   input  logic                                  clk,
@@ -19,6 +20,7 @@ module bfc_regs
   input  logic                                  spi_cs_n,
   input  logic                                  spi_mosi,
   output logic                                  spi_miso,
+  input  logic                                  ref_sample,
   input  logic                                  pps_sample,
 
   // ---------------------------------------------------------------- monitored clocks
@@ -42,6 +44,7 @@ module bfc_regs
   // ---------------------------------------------------------------- station timing
   output logic                                  slot_strobe,
   output logic [COUNT_WIDTH-1:0]                slot_count,
+  output logic                                  start_strobe,
   output logic                                  running,
   output logic                                  frame_phase_valid,
   output logic [INT_LENGTH_WIDTH-1:0]           integration_phase,
@@ -174,37 +177,53 @@ module bfc_regs
   );
 
   // ---------------------------------------------------------------- station timing
-  logic                   pps_arm;
-  logic [COUNT_WIDTH-1:0] time_load;
-  logic [COUNT_WIDTH-1:0] pps_count;
-  logic                   pps_armed;
-  logic                   pps_missing;
-  logic [31:0]            pps_period;
+  logic                        pps_arm;
+  logic                        pps_acquire;
+  logic [COUNT_WIDTH-1:0]      time_load;
+  logic [COUNT_WIDTH-1:0]      pps_count;
+  logic                        pps_armed;
+  logic                        pps_locked;
+  logic                        pps_missing;
+  logic [1:0]                  pps_error_pulse;
+  logic [31:0]                 pps_period;
   logic [INT_LENGTH_WIDTH-1:0] int_length_register;
 
   bfc_timing #(
     .READ_PHASE        (READ_PHASE),
     .PIN_LATENCY_SLOTS (PIN_LATENCY_SLOTS),
-    .MISSING_CYCLES    (MISSING_CYCLES)
+    .CYCLES_PER_SECOND (CYCLES_PER_SECOND),
+    .COUNT_PER_SECOND  (COUNT_PER_SECOND)
   ) timing (
     .clk               (clk),
     .rst_n             (por_n),
     .array_rst_n       (array_rst_n),
+    .ref_sample        (ref_sample),
     .pps_sample        (pps_sample),
     .pps_arm           (pps_arm),
+    .pps_acquire       (pps_acquire),
     .time_load         (time_load),
     .int_length        (int_length_register),
     .slot_strobe       (slot_strobe),
     .slot_count        (slot_count),
+    .start_strobe      (start_strobe),
     .running           (running),
     .frame_phase_valid (frame_phase_valid),
     .integration_phase (integration_phase),
     .active_int_length (int_length),
     .pps_count         (pps_count),
     .pps_armed         (pps_armed),
+    .pps_locked        (pps_locked),
     .pps_missing       (pps_missing),
+    .pps_error_pulse   (pps_error_pulse),
     .pps_period        (pps_period)
   );
+
+  // count of the latest sample read, for SAMPLE_COUNT
+  logic [COUNT_WIDTH-1:0] read_count;
+
+  always_ff @(posedge clk)
+    if (!por_n)           read_count <= '0;
+    else if (slot_strobe) read_count <= slot_count;
 
   // ---------------------------------------------------------------- clock monitors
   logic [6:0][31:0] clock_rate;
@@ -233,17 +252,19 @@ module bfc_regs
     .rx_reset_a                 (rx_reset_a),
     .rx_reset_b                 (rx_reset_b),
     .pps_arm                    (pps_arm),
+    .pps_acquire                (pps_acquire),
     .time_load                  (time_load),
     .int_length                 (int_length_register),
     .pll_lock                   (pll_locked),
     .running                    (running),
     .pps_armed                  (pps_armed),
+    .pps_locked                 (pps_locked),
     .pps_missing                (pps_missing),
+    .pps_error_pulse            (pps_error_pulse),
     .pps_count                  (pps_count),
-    .sample_count               (slot_count),
+    .sample_count               (read_count),
     .pps_period                 (pps_period),
     .clock_rate                 (clock_rate),
-    .array_in_reset             (!array_rst_n),
     .weight_valid               (weight_valid),
     .weight_ready               (weight_ready),
     .weight_refused             (weight_refused),

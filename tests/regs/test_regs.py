@@ -8,12 +8,20 @@ import subprocess
 import pytest
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
-BUILD = ROOT / "build" / "regs" / "tests"
+BUILD = ROOT / "build" / "regs2" / "tests"
 TESTBENCH = ROOT / "rtl" / "regs" / "tb"
 LINT_CONFIG = ROOT / "tests" / "regs" / "lint.vlt"
 
 
 COMMON = ("bfc_sync_bit.sv", "bfc_reset_sync.sv", "bfc_gray_counter_sync.sv")
+
+# The timing testbench runs in Verilator with the core's other corner: the
+# read in slot cycle 0, a longer pin latency, a longer second and more
+# restarts than the Icarus run.
+VERILATOR_PARAMETERS = {
+    "tb_bfc_timing": ("-GREAD_PHASE=0", "-GPIN_LATENCY_SLOTS=4", "-GCYCLES_PER_SECOND=4000",
+                      "-GCOUNT_PER_SECOND=1000", "-GRESTARTS=200"),
+}
 
 
 def design_sources(rtl=ROOT / "rtl"):
@@ -36,20 +44,26 @@ def run(command, cwd, timeout=1200):
 
 
 # ---------------------------------------------------------------- simulators
-def icarus(top, work, rtl=ROOT / "rtl", plusargs=()):
+def icarus_build(top, work, rtl=ROOT / "rtl"):
     work.mkdir(parents=True, exist_ok=True)
     image = work / f"{top}.vvp"
     code, text = run([tool("iverilog"), "-g2012", "-o", image, "-s", top,
                       *design_sources(rtl), TESTBENCH / f"{top}.sv"], work)
     assert code == 0, text
+    return image
+
+
+def icarus(top, work, rtl=ROOT / "rtl", plusargs=()):
+    image = icarus_build(top, work, rtl)
     code, text = run([tool("vvp"), "-n", image, *plusargs], work)
     return text
 
 
 def verilator_build(top, work, rtl=ROOT / "rtl"):
     work.mkdir(parents=True, exist_ok=True)
-    code, text = run([tool("verilator"), "--binary", "--timing", "-j", "2",
+    code, text = run([tool("verilator"), "--binary", "--timing", "-j", "3",
                       "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", top,
+                      *VERILATOR_PARAMETERS.get(top, ()),
                       "-Mdir", work / "obj", *design_sources(rtl), TESTBENCH / f"{top}.sv"], work)
     assert code == 0, text
     return work / "obj" / f"V{top}"
@@ -83,13 +97,19 @@ def test_yosys_elaborates():
 
 
 # ---------------------------------------------------------------- testbenches
-@pytest.mark.parametrize("top", ["tb_bfc_timing", "tb_bfc_register_file", "tb_bfc_regs"])
+# tb_bfc_regs takes about 90 s in Icarus against 40 s in Verilator, so
+# Icarus only compiles it to keep the suite within five minutes.
+@pytest.mark.parametrize("top", ["tb_bfc_timing", "tb_bfc_timing_boards", "tb_bfc_register_file"])
 def test_icarus(top):
     text = icarus(top, BUILD / "icarus")
     assert passed(top, text), text[-3000:]
 
 
-@pytest.mark.parametrize("top", ["tb_bfc_timing", "tb_bfc_register_file", "tb_bfc_regs"])
+def test_icarus_compiles_register_block():
+    icarus_build("tb_bfc_regs", BUILD / "icarus")
+
+
+@pytest.mark.parametrize("top", ["tb_bfc_timing", "tb_bfc_timing_boards", "tb_bfc_register_file", "tb_bfc_regs"])
 def test_verilator(top):
     text = verilator(top, BUILD / "verilator" / top)
     assert passed(top, text), text[-3000:]
@@ -106,22 +126,60 @@ def test_spi_rate_limit():
     assert "STATION_ID right after a timed-out write" in text and "FAIL tb_bfc_regs" in text, text[-3000:]
 
 
+def test_reference_route_at_clock_edge():
+    # A reference route that puts the transition 1 ns from the clk edges of
+    # both boards is outside the place-and-route condition, and the two
+    # boards must then be seen to label the same count a cycle apart.
+    text = icarus("tb_bfc_timing_boards", BUILD / "icarus", plusargs=("+route_ps=10000", "+stop_on_error"))
+    assert "grid" in text and "FAIL tb_bfc_timing_boards" in text, text[-3000:]
+
+
 # ---------------------------------------------------------------- planted faults
 # Each fault is applied to a copy of the RTL, and the named testbench must
-# report a failure.
+# report a failure. The testbench stops at its first error.
 FAULTS = [
     ("armed_count_ignored", "regs/bfc_timing.sv",
-     "assign restart_count = pps_armed ? armed_count : pps_next;",
-     "assign restart_count = pps_next;", "tb_bfc_timing", icarus),
+     "restart_count  <= armed_pending ? time_load : pps_next;",
+     "restart_count  <= pps_next;", "tb_bfc_timing", icarus),
     ("divider_pass_short", "regs/bfc_timing.sv",
-     "if (divider_step == 7'(REMAINDER_WIDTH - 1)) sequence_state <= SEQUENCE_IDLE;",
-     "if (divider_step == 7'(REMAINDER_WIDTH - 2)) sequence_state <= SEQUENCE_IDLE;", "tb_bfc_timing", icarus),
-    ("weight_taken_in_reset", "regs/bfc_register_file.sv",
-     "        if (array_in_reset) begin\n          weight_done          <= 1'b1;",
-     "        if (1'b0) begin\n          weight_done          <= 1'b1;", "tb_bfc_register_file", icarus),
+     "if (divider_step == 7'(REMAINDER_WIDTH - 1)) divider_state <= DIVIDER_IDLE;",
+     "if (divider_step == 7'(REMAINDER_WIDTH - 2)) divider_state <= DIVIDER_IDLE;", "tb_bfc_timing", icarus),
+    ("pps_used_every_cycle", "regs/bfc_timing.sv",
+     "assign pps_use  = ref_acquired && ref_phase == 4'(PPS_PHASE);",
+     "assign pps_use  = ref_acquired;", "tb_bfc_timing", icarus),
+    ("pps_used_every_cycle_boards", "regs/bfc_timing.sv",
+     "assign pps_use  = ref_acquired && ref_phase == 4'(PPS_PHASE);",
+     "assign pps_use  = ref_acquired;", "tb_bfc_timing_boards", icarus),
+    ("reference_error_moves_phase", "regs/bfc_timing.sv",
+     "ref_phase <= ref_phase == 4'(REF_CYCLES - 1) ? '0 : ref_phase + 4'd1;",
+     "ref_phase <= ref_rise ? 4'd1 : ref_phase == 4'(REF_CYCLES - 1) ? '0 : ref_phase + 4'd1;",
+     "tb_bfc_timing", icarus),
+    ("start_waits_for_edge", "regs/bfc_timing.sv",
+     "assign start          = before_expected && (restart_pending || armed_latched);",
+     "assign start          = before_expected && (restart_pending || armed_latched) && pps_sample;",
+     "tb_bfc_timing", icarus),
+    ("missing_edge_not_counted", "regs/bfc_timing.sv",
+     "pps_error_pulse[0] <= pps_locked && (pps_edge != expected);",
+     "pps_error_pulse[0] <= pps_locked && pps_edge && !expected;", "tb_bfc_timing", icarus),
+    ("arm_in_latch_cycle_lost", "regs/bfc_timing.sv",
+     "armed_pending  <= pps_arm;",
+     "armed_pending  <= 1'b0;", "tb_bfc_timing", icarus),
+    ("length_taken_at_start", "regs/bfc_timing.sv",
+     "active_int_length <= restart_length;",
+     "active_int_length <= int_length;", "tb_bfc_timing", icarus),
+    ("swap_refused_in_array_reset", "regs/bfc_register_file.sv",
+     "swap_request <= 1'b1;",
+     "swap_request <= !array_reset;", "tb_bfc_register_file", icarus),
+    ("weight_held_in_array_reset", "regs/bfc_register_file.sv",
+     "weight_valid   <= 1'b1;",
+     "weight_valid   <= !array_reset;", "tb_bfc_register_file", icarus),
+    ("acquire_without_array_reset", "regs/bfc_register_file.sv",
+     "pps_acquire   <= write_data[17] && write_data[0];",
+     "pps_acquire   <= write_data[17];", "tb_bfc_register_file", icarus),
     ("high_word_latched_late", "regs/bfc_register_file.sv",
      "if (address == ADDRESS_SAMPLE_COUNT_LO) sample_count_hi <= sample_count[63:32];",
-     "if (address == ADDRESS_SAMPLE_COUNT_HI) sample_count_hi <= sample_count[63:32];", "tb_bfc_regs", verilator),
+     "if (address == ADDRESS_SAMPLE_COUNT_HI) sample_count_hi <= sample_count[63:32];",
+     "tb_bfc_register_file", icarus),
     ("reset_assert_synchronous", "common/bfc_reset_sync.sv",
      "always_ff @(posedge clk or negedge async_rst_n)",
      "always_ff @(posedge clk)", "tb_bfc_regs", verilator),
@@ -143,6 +201,6 @@ def test_fault_is_caught(name, path, original, fault, top, simulator):
     text = target.read_text()
     assert text.count(original) == 1, f"fault site for {name} not found exactly once"
     target.write_text(text.replace(original, fault))
-    output = simulator(top, work, rtl=copy)
+    output = simulator(top, work, rtl=copy, plusargs=("+stop_on_error",))
     (work / "simulation.txt").write_text(output)
     assert "FAIL" in output and f"PASS {top}" not in output, output[-3000:]

@@ -14,7 +14,12 @@ module tb_bfc_register_file;
   logic [31:0] bus_write_data = '0;
   logic        bus_done;
   logic [31:0] bus_read_data;
-  logic        array_in_reset = 1'b0;
+  logic        array_reset;
+  logic        pps_acquire;
+  logic        pps_locked = 1'b0;
+  logic        pps_missing = 1'b0;
+  logic [1:0]  pps_error_pulse = '0;
+  logic [63:0] sample_count = '0;
   logic        weight_valid;
   logic        weight_ready = 1'b0;
   logic        swap_request;
@@ -31,23 +36,25 @@ module tb_bfc_register_file;
     .bus_write_data             (bus_write_data),
     .bus_done                   (bus_done),
     .bus_read_data              (bus_read_data),
-    .array_reset                (),
+    .array_reset                (array_reset),
     .capture_reset              (),
     .tx_reset                   (),
     .rx_reset_a                 (),
     .rx_reset_b                 (),
     .pps_arm                    (),
+    .pps_acquire                (pps_acquire),
     .time_load                  (),
     .int_length                 (),
     .pll_lock                   (1'b1),
     .running                    (1'b0),
     .pps_armed                  (1'b0),
-    .pps_missing                (1'b0),
+    .pps_locked                 (pps_locked),
+    .pps_missing                (pps_missing),
+    .pps_error_pulse            (pps_error_pulse),
     .pps_count                  ('0),
-    .sample_count               ('0),
+    .sample_count               (sample_count),
     .pps_period                 ('0),
     .clock_rate                 ('0),
-    .array_in_reset             (array_in_reset),
     .weight_valid               (weight_valid),
     .weight_ready               (weight_ready),
     .weight_refused             (1'b0),
@@ -99,6 +106,10 @@ module tb_bfc_register_file;
   task automatic fail(input string message);
     errors++;
     $display("ERROR %0t: %s", $time, message);
+    if ($test$plusargs("stop_on_error")) begin
+      $display("FAIL tb_bfc_register_file: stopped at the first error");
+      $finish;
+    end
   endtask
 
   // ---------------------------------------------------------------- bus driver
@@ -124,8 +135,11 @@ module tb_bfc_register_file;
   int swaps = 0;
   always @(posedge clk) if (swap_request) swaps <= swaps + 1;
 
-  int valid_cycles = 0;
-  always @(posedge clk) if (weight_valid) valid_cycles <= valid_cycles + 1;
+  int accepted = 0;
+  always @(posedge clk) if (weight_valid && weight_ready) accepted <= accepted + 1;
+
+  int acquires = 0;
+  always @(posedge clk) if (pps_acquire) acquires <= acquires + 1;
 
   // ---------------------------------------------------------------- sequence
   logic [31:0] word;
@@ -159,64 +173,103 @@ module tb_bfc_register_file;
       if (latency > worst_write) worst_write = latency;
     end
 
-    // Weight write and swap requested back to back at every offset around
-    // the end of array reset. The weight write is decided in the cycle after
-    // its request and the swap one cycle later. At offset 0 the weight
-    // decision falls in the first cycle after the reset, at offset 1 the
-    // swap decision does, and both must be served there.
-    for (int offset = -3; offset <= 3; offset++) begin
-      int valid_before, swaps_before, refused_before, refused_after, swap_refused_before, swap_refused_after;
-      access(1'b0, 16'h024, 32'h0, word, latency);
-      refused_before = int'(word);
-      access(1'b0, 16'h025, 32'h0, word, latency);
-      swap_refused_before = int'(word);
-      valid_before   = valid_cycles;
-      swaps_before   = swaps;
+    // CONTROL write that asserts or releases the array reset, followed in
+    // the next cycles by a weight write and a swap request. Both are taken,
+    // because the weight path and the pending swap are outside that reset.
+    for (int edge_index = 0; edge_index < 2; edge_index++)
+      for (int gap = 0; gap < 3; gap++) begin
+        int accepted_before, swaps_before;
+        accepted_before = accepted;
+        swaps_before    = swaps;
+        access(1'b1, 16'h002, 32'(edge_index), word, latency);
+        @(negedge clk);
+        bus_request    = 1'b1;
+        bus_write      = 1'b1;
+        bus_address    = 16'h002;
+        bus_write_data = 32'(1 - edge_index);
+        repeat (gap) begin
+          @(negedge clk);
+          bus_request  = 1'b0;
+        end
+        @(negedge clk);
+        bus_request    = 1'b1;
+        bus_address    = 16'h421;
+        bus_write_data = 32'h0102_0304;
+        @(negedge clk);
+        bus_address    = 16'h022;
+        bus_write_data = 32'h0;
+        @(negedge clk);
+        bus_request    = 1'b0;
+        repeat (20) @(negedge clk);
+        checks += 3;
+        if (array_reset !== 1'(1 - edge_index)) fail("array_reset not set by CONTROL");
+        if (accepted != accepted_before + 1)
+          fail($sformatf("weight write %0d cycles after array reset %s not taken", gap + 1,
+                         edge_index == 0 ? "assertion" : "release"));
+        if (swaps != swaps_before + 1)
+          fail($sformatf("swap %0d cycles after array reset %s not taken", gap + 2,
+                         edge_index == 0 ? "assertion" : "release"));
+      end
+    access(1'b1, 16'h002, 32'h0, word, latency);
+    access(1'b0, 16'h024, 32'h0, word, latency);
+    checks++;
+    if (word != 0) fail("WEIGHT_REFUSED counted a write around array reset");
+    access(1'b0, 16'h025, 32'h0, word, latency);
+    checks++;
+    if (word != 0) fail("SWAP_REFUSED counted a request around array reset");
 
-      @(negedge clk);
-      array_in_reset = 1'b1;
-      repeat (5) @(negedge clk);
-      fork
-        begin
-          repeat (4 + offset) @(negedge clk);
-          array_in_reset = 1'b0;
-        end
-        begin
-          repeat (3) @(negedge clk);
-          bus_request    = 1'b1;
-          bus_write      = 1'b1;
-          bus_address    = 16'h421;
-          bus_write_data = 32'h0102_0304;
-          @(negedge clk);
-          bus_address    = 16'h022;
-          bus_write_data = 32'h0;
-          @(negedge clk);
-          bus_request    = 1'b0;
-        end
-      join
-      array_in_reset = 1'b0;
-      repeat (20) @(negedge clk);
-      access(1'b0, 16'h024, 32'h0, word, latency);
-      refused_after = int'(word);
-      access(1'b0, 16'h025, 32'h0, word, latency);
-      swap_refused_after = int'(word);
-      checks += 2;
-      if (offset <= 0) begin
-        if (valid_cycles == valid_before)
-          fail($sformatf("weight write at offset %0d refused", offset));
-      end else begin
-        if (valid_cycles != valid_before) fail($sformatf("weight write at offset %0d not refused", offset));
-      end
-      if (offset <= 1) begin
-        if (swaps != swaps_before + 1) fail($sformatf("swap at offset %0d refused", offset));
-      end else begin
-        if (swaps != swaps_before) fail($sformatf("swap at offset %0d not refused", offset));
-      end
-      if (refused_after != refused_before + int'(offset >= 1))
-        fail($sformatf("WEIGHT_REFUSED wrong at offset %0d", offset));
-      if (swap_refused_after != swap_refused_before + int'(offset >= 2))
-        fail($sformatf("SWAP_REFUSED wrong at offset %0d", offset));
+    // pps_acquire only with array_reset in the same write
+    access(1'b1, 16'h002, 32'h0002_0000, word, latency);
+    access(1'b1, 16'h002, 32'h0002_0001, word, latency);
+    access(1'b0, 16'h002, 32'h0, word, latency);
+    checks += 2;
+    if (acquires != 1) fail($sformatf("%0d pps_acquire pulses, expected 1", acquires));
+    if (word != 32'h1 || !array_reset) fail("CONTROL after pps_acquire");
+    access(1'b1, 16'h002, 32'h0, word, latency);
+
+    // SAMPLE_COUNT LO read latches HI
+    sample_count = 64'h0000_0007_FFFF_FFF0;
+    access(1'b0, 16'h008, 32'h0, word, latency);
+    sample_count = 64'h0000_0008_0000_0001;
+    access(1'b0, 16'h009, 32'h0, word, latency);
+    checks++;
+    if (word != 32'h7) fail($sformatf("SAMPLE_COUNT_HI %h after a LO read, expected latched 7", word));
+
+    // STATUS PPS bits and PPS_ERRORS
+    pps_locked  = 1'b1;
+    pps_missing = 1'b1;
+    repeat (3) begin
+      @(negedge clk); pps_error_pulse = 2'b11;
+      @(negedge clk); pps_error_pulse = 2'b00;
+      @(negedge clk); pps_error_pulse = 2'b01;
+      @(negedge clk); pps_error_pulse = 2'b00;
     end
+    access(1'b0, 16'h00B, 32'h0, word, latency);
+    checks++;
+    if (word != 32'd9) fail($sformatf("PPS_ERRORS %0d, expected 9", word));
+    access(1'b0, 16'h003, 32'h0, word, latency);
+    checks++;
+    if (word[14:12] != 3'b111) fail($sformatf("STATUS PPS bits %b, expected 111", word[14:12]));
+    fork
+      access(1'b1, 16'h00B, 32'h0, word, latency);
+      begin
+        @(posedge dut.clear_pps_errors);
+        #1;
+        pps_error_pulse = 2'b10;
+        @(posedge clk);
+        #1;
+        pps_error_pulse = 2'b00;
+      end
+    join
+    access(1'b0, 16'h00B, 32'h0, word, latency);
+    checks++;
+    if (word != 32'd1) fail($sformatf("PPS_ERRORS %0d after a clear with an event, expected 1", word));
+    access(1'b1, 16'h00B, 32'h0, word, latency);
+    pps_locked  = 1'b0;
+    pps_missing = 1'b0;
+    access(1'b0, 16'h003, 32'h0, word, latency);
+    checks++;
+    if (word[14:12] != 3'b000) fail($sformatf("STATUS PPS bits %b after clear, expected 000", word[14:12]));
 
     $display("register file: read latency %0d cycles, write latency %0d cycles", worst_read, worst_write);
     if (errors == 0) $display("PASS tb_bfc_register_file");

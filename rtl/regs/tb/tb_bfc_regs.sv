@@ -9,6 +9,8 @@ module tb_bfc_regs;
   localparam int STARTUP_CYCLES     = 64;
   localparam int GATE_CYCLES        = 2000;
   localparam int WEIGHT_WAIT_CYCLES = 64;
+  localparam int SECOND_CYCLES      = 4_000;
+  localparam int SECOND_COUNT       = SECOND_CYCLES / 4;
   localparam int ABSENT_CYCLES      = 4;
   localparam int PRESENT_BOUND      = ABSENT_CYCLES + 6;
   localparam int DETECT_BOUND       = ABSENT_CYCLES + 5;
@@ -43,6 +45,7 @@ module tb_bfc_regs;
   logic        spi_cs_n = 1'b1;
   logic        spi_mosi = 1'b0;
   logic        spi_miso;
+  logic        ref_sample = 1'b0;
   logic        pps_sample = 1'b0;
 
   logic        por_n, array_rst_n, tx_rst_n, tx_array_rst_n;
@@ -51,6 +54,7 @@ module tb_bfc_regs;
 
   logic        slot_strobe;
   logic [63:0] slot_count;
+  logic        start_strobe;
   logic        running, frame_phase_valid;
   logic [20:0] integration_phase, int_length;
   logic [3:0]  converter_clock_present;
@@ -98,6 +102,8 @@ module tb_bfc_regs;
   bfc_regs #(
     .STARTUP_CYCLES     (STARTUP_CYCLES),
     .GATE_CYCLES        (GATE_CYCLES),
+    .CYCLES_PER_SECOND  (SECOND_CYCLES),
+    .COUNT_PER_SECOND   (SECOND_COUNT),
     .WEIGHT_WAIT_CYCLES (WEIGHT_WAIT_CYCLES)
   ) dut (.*);
 
@@ -118,6 +124,10 @@ module tb_bfc_regs;
   task automatic fail(input string message);
     errors++;
     if (errors <= 30) $display("ERROR %0t: %s", $time, message);
+    if ($test$plusargs("stop_on_error")) begin
+      $display("FAIL tb_bfc_regs: stopped at the first error");
+      $finish;
+    end
   endtask
 
   task automatic expect_equal(input string what, input logic [63:0] got, input logic [63:0] want);
@@ -187,7 +197,6 @@ module tb_bfc_regs;
   logic [3:0]  last_beam;
   logic [4:0]  last_element;
   logic [15:0] last_re, last_im;
-  int          valid_in_reset = 0;
 
   initial begin
     forever begin
@@ -195,12 +204,12 @@ module tb_bfc_regs;
       #1;
       weight_ready   = 1'b0;
       weight_refused = 1'b0;
-      if (weight_valid && array_rst_n && respond != SILENT) begin
+      if (weight_valid && respond != SILENT) begin
         repeat ($urandom_range(0, 20)) begin
           @(posedge clk);
           #1;
         end
-        if (weight_valid && array_rst_n) begin
+        if (weight_valid) begin
           if (respond == ACCEPT) weight_ready = 1'b1;
           else                   weight_refused = 1'b1;
         end
@@ -216,7 +225,6 @@ module tb_bfc_regs;
       last_re      <= weight_re;
       last_im      <= weight_im;
     end
-    if (weight_valid && !array_rst_n) valid_in_reset <= valid_in_reset + 1;
   end
 
   // ---------------------------------------------------------------- presence watch
@@ -274,7 +282,7 @@ module tb_bfc_regs;
   logic [31:0] value;
   logic [63:0] wide;
 
-  logic [15:0] unmapped [13] = '{16'h00B, 16'h00F, 16'h017, 16'h027, 16'h03B, 16'h046, 16'h05F,
+  logic [15:0] unmapped [13] = '{16'h00C, 16'h00F, 16'h017, 16'h027, 16'h03B, 16'h046, 16'h05F,
                                  16'h08E, 16'h0A8, 16'h0FF, 16'h100, 16'h400, 16'h4FF};
   logic [7:0]  bad_command [4] = '{8'h01, 8'h81, 8'hff, 8'h7f};
 
@@ -425,7 +433,6 @@ module tb_bfc_regs;
 
     check_known("at the end");
     if (false_absent != 0) fail($sformatf("%0d cycles with a running clock read as absent", false_absent));
-    if (valid_in_reset > 1) fail($sformatf("weight_valid high for %0d cycles in array reset", valid_in_reset));
 
     $display("regs: %0d checks, %0d weights accepted", checks, accepted);
     if (errors == 0) $display("PASS tb_bfc_regs");
@@ -675,49 +682,85 @@ module tb_bfc_regs;
   endtask
 
   // ---------------------------------------------------------------- station timing
+  // The reference runs from the start. PPS starts with the timing checks,
+  // one pulse per short second, and pps_skip drops the next pulse.
   longint cycle = 0;
-  longint pps_cycles [2] = '{0, 0};
+  bit     pps_enable = 1'b0;
+  bit     pps_skip = 1'b0;
+  longint pps_rises = 0;
 
-  always @(posedge clk) cycle <= cycle + 1;
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    ref_sample <= (cycle + 3) % 10 < 5;
+    if (cycle % SECOND_CYCLES == 7) begin
+      if (pps_enable && !pps_skip) begin
+        pps_sample <= 1'b1;
+        pps_rises++;
+      end
+      pps_skip = 1'b0;
+    end
+    if (cycle % SECOND_CYCLES == 7 + SECOND_CYCLES / 2) pps_sample <= 1'b0;
+  end
 
-  task automatic pps_pulse();
-    @(negedge clk);
-    pps_cycles[0] = pps_cycles[1];
-    pps_cycles[1] = cycle;
-    pps_sample = 1'b1;
-    repeat (3) @(negedge clk);
-    pps_sample = 1'b0;
+  logic [63:0] start_label = '0;
+  int          starts = 0;
+
+  always @(posedge clk)
+    if (start_strobe) begin
+      start_label <= slot_count;
+      starts      <= starts + 1;
+    end
+
+  task automatic wait_pps(input int pulses);
+    longint target;
+    target = pps_rises + pulses;
+    wait (pps_rises == target);
+    wait_cycles(200);
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    spi_read(16'h003, status);
   endtask
 
   task automatic timing_checks();
-    logic [31:0] lo, hi;
+    logic [31:0] lo, hi, count, status;
     logic [63:0] value, previous, earlier, after;
     int          pairs, wraps;
 
-    pps_pulse();
-    wait_cycles(400);
-    spi_read(16'h003, data);
-    expect_equal("STATUS running", 64'(data[1]), 64'h1);
-    expect_equal("STATUS pps_missing", 64'(data[12]), 64'h0);
-    check_read("PPS_COUNT_LO", 16'h006, 32'd25_000_000);
+    // ------------------------------------------------ acquisition, then a start one second later
+    read_status(status);
+    expect_equal("STATUS pps_locked before PPS", 64'(status[14]), 64'h0);
+    pps_enable = 1'b1;
+    wait_pps(1);
+    read_status(status);
+    expect_equal("STATUS pps_locked after acquisition", 64'(status[14]), 64'h1);
+    expect_equal("STATUS running after acquisition", 64'(status[1]), 64'h0);
+    check_read("PPS_COUNT_LO after acquisition", 16'h006, 32'(SECOND_COUNT));
+    wait_pps(1);
+    read_status(status);
+    expect_equal("STATUS running", 64'(status[1]), 64'h1);
+    expect_equal("STATUS PPS error bits", 64'(status[13:12]), 64'h0);
+    check_read("PPS_COUNT_LO", 16'h006, 32'(2 * SECOND_COUNT));
     check_read("PPS_COUNT_HI", 16'h007, 32'd0);
+    check_read("PPS_PERIOD", 16'h00A, 32'(SECOND_CYCLES));
+    check_read("PPS_ERRORS", 16'h00B, 32'd0);
 
+    // ------------------------------------------------ armed restart, written early in a second
+    wait_pps(1);
     spi_write(16'h004, 32'hFFFF_F000);
     spi_write(16'h005, 32'h0000_0000);
     spi_write(16'h002, 32'h0001_0000);
-    spi_read(16'h003, data);
-    expect_equal("STATUS pps_armed", 64'(data[2]), 64'h1);
+    read_status(status);
+    expect_equal("STATUS pps_armed", 64'(status[2]), 64'h1);
     check_read("CONTROL pps_arm reads 0", 16'h002, 32'h0);
-    wait_cycles(777);
-    pps_pulse();
-    wait_cycles(400);
-    spi_read(16'h003, data);
-    expect_equal("STATUS pps_armed after PPS", 64'(data[2]), 64'h0);
+    wait_pps(1);
+    read_status(status);
+    expect_equal("STATUS pps_armed after the expected cycle", 64'(status[2]), 64'h0);
     check_read("PPS_COUNT_LO armed", 16'h006, 32'hFFFF_F000);
     check_read("PPS_COUNT_HI armed", 16'h007, 32'h0);
-    check_read("PPS_PERIOD", 16'h00A, 32'(pps_cycles[1] - pps_cycles[0]));
 
-    // LO/HI pairs across the carry into the high word
+    // LO/HI pairs across the carry into the high word. SAMPLE_COUNT is the
+    // label of the latest read, at most one slot behind slot_count.
     previous = '0;
     pairs = 0;
     wraps = 0;
@@ -729,13 +772,38 @@ module tb_bfc_regs;
       value = {hi, lo};
       pairs++;
       checks++;
-      if (value < earlier || value > after || value < previous)
+      if (value + 64'd1 < earlier || value > after || value < previous)
         fail($sformatf("SAMPLE_COUNT pair %h outside %h..%h", value, earlier, after));
       if (hi != 0 && previous[63:32] == 0) wraps++;
       previous = value;
     end
     $display("SAMPLE_COUNT: %0d LO/HI pairs read across the carry into the high word", pairs);
     if (wraps != 1) fail("SAMPLE_COUNT pairs did not cross the carry");
+
+    // ------------------------------------------------ missing PPS
+    spi_read(16'h006, count);
+    pps_skip = 1'b1;
+    wait (pps_skip == 1'b0);
+    wait_cycles(200);
+    read_status(status);
+    expect_equal("STATUS pps_missing after a missing edge", 64'(status[12]), 64'h1);
+    expect_equal("STATUS pps_error after a missing edge", 64'(status[13]), 64'h1);
+    expect_equal("STATUS running after a missing edge", 64'(status[1]), 64'h1);
+    check_read("PPS_COUNT advanced without an edge", 16'h006, count + 32'(SECOND_COUNT));
+    check_read("PPS_ERRORS after a missing edge", 16'h00B, 32'd1);
+    wait_pps(1);
+    read_status(status);
+    expect_equal("STATUS pps_missing after an on-time edge", 64'(status[12]), 64'h0);
+    spi_write(16'h00B, 32'h0);
+    check_read("PPS_ERRORS cleared", 16'h00B, 32'd0);
+    read_status(status);
+    expect_equal("STATUS pps_error cleared", 64'(status[13]), 64'h0);
+
+    // ------------------------------------------------ pps_acquire without array reset has no effect
+    spi_write(16'h002, 32'h0002_0000);
+    read_status(status);
+    expect_equal("STATUS pps_locked after pps_acquire alone", 64'(status[14]), 64'h1);
+    expect_equal("STATUS running after pps_acquire alone", 64'(status[1]), 64'h1);
   endtask
 
   // ---------------------------------------------------------------- resets
@@ -795,7 +863,8 @@ module tb_bfc_regs;
     wait_cycles(10);
     expect_equal("capture reset 1 released with its clock", 64'(capture_rst_n[1]), 64'h1);
 
-    // array reset: registers stay, ports refuse, restart at the next PPS
+    // array reset: registers stay, weights and swaps are taken, and the
+    // data path restarts at the next expected cycle, with or without an edge
     spi_write(16'h026, 32'h0000_0abc);
     spi_write(16'h002, 32'h0000_0001);
     wait_cycles(3);
@@ -806,25 +875,38 @@ module tb_bfc_regs;
     spi_write(16'h410, 32'h1234_5678);
     spi_write(16'h022, 32'h0);
     wait_cycles(20);
-    expect_equal("no weight taken in array reset", 64'(accepted), 64'(before_accepted));
-    expect_equal("no swap in array reset", 64'(swaps), 64'(before_swaps));
-    check_read("WEIGHT_REFUSED in array reset", 16'h024, 32'd1);
-    check_read("SWAP_REFUSED in array reset", 16'h025, 32'd1);
+    expect_equal("weight taken in array reset", 64'(accepted), 64'(before_accepted + 1));
+    expect_equal("swap taken in array reset", 64'(swaps), 64'(before_swaps + 1));
+    check_read("WEIGHT_REFUSED in array reset", 16'h024, 32'd0);
+    check_read("SWAP_REFUSED in array reset", 16'h025, 32'd0);
     check_read("STATION_ID kept in array reset", 16'h026, 32'h0abc);
     check_read("INT_LENGTH kept in array reset", 16'h020, 32'd5);
     spi_read(16'h006, data);
-    pps_pulse();
-    wait_cycles(10);
-    check_read("PPS_COUNT advances in array reset", 16'h006, data + 32'd25_000_000);
+    wait_pps(1);
+    check_read("PPS_COUNT advances in array reset", 16'h006, data + 32'(SECOND_COUNT));
+    expect_equal("no start in array reset", 64'(running), 64'h0);
     spi_write(16'h002, 32'h0);
-    wait_cycles(300);
-    expect_equal("no restart without a PPS", 64'(running), 64'h0);
-    pps_pulse();
-    wait_cycles(300);
-    expect_equal("restart at the PPS after array reset", 64'(running), 64'h1);
-    spi_write(16'h410, 32'h1234_5678);
-    wait_cycles(30);
-    expect_equal("weight taken after array reset", 64'(accepted), 64'(before_accepted + 1));
+    pps_skip = 1'b1;
+    wait (pps_skip == 1'b0);
+    wait_cycles(200);
+    expect_equal("restart at the expected cycle without an edge", 64'(running), 64'h1);
+    spi_read(16'h006, data);
+    expect_equal("first label after the restart", 64'(start_label[31:0] + 32'd4), 64'(data));
+    spi_write(16'h00B, 32'h0);
+
+    // re-acquisition: pps_acquire with the array reset drops the lock, the
+    // next edge locks again and the start follows a second later
+    spi_write(16'h002, 32'h0002_0001);
+    spi_read(16'h003, data);
+    expect_equal("STATUS pps_locked after pps_acquire", 64'(data[14]), 64'h0);
+    wait_pps(1);
+    spi_read(16'h003, data);
+    expect_equal("STATUS pps_locked after re-acquisition", 64'(data[14]), 64'h1);
+    spi_write(16'h002, 32'h0);
+    wait_pps(1);
+    expect_equal("start a second after re-acquisition", 64'(running), 64'h1);
+    check_read("PPS_ERRORS through re-acquisition", 16'h00B, 32'd0);
+    pps_enable = 1'b0;
 
     // Power-on reset while a write frame is on the wire. Its request toggle
     // comes 56 SCK periods after chip select falls, inside the reset, so the

@@ -11,7 +11,7 @@ the out-of-context run.
 | bfc_spi_slave | spi_sck | SPI mode 0 shift register, request hold, MISO shifter |
 | bfc_register_bus | clk | request toggle synchronizer, one access at a time |
 | bfc_register_file | clk | register map, weight handshake, event counters |
-| bfc_timing | clk | PPS count, station count c, slot grid, frame phase divider |
+| bfc_timing | clk | reference phase, PPS flywheel, station count c, slot grid, restart divider |
 | bfc_clock_monitor | clk and monitored clocks | edge rates and converter clock presence |
 | bfc_reset_control | clk and reset domains | power-on reset and per-domain resets |
 
@@ -55,7 +55,9 @@ dropped and its read returns 0. A request seen in the first cycle after the
 reset is served.
 
 A weight write holds the register bus until the engine array asserts
-weight_ready or weight_refused, the array reset asserts, or 64 cycles pass.
+weight_ready or weight_refused, or 64 cycles pass. The array reset does not
+cut the wait, because the weight path of the engine array is outside that
+reset.
 The bus is idle again at most 72 cycles (720 ns) after the write toggle, while
 the next request can come no sooner than 24 SCK periods (960 ns at 25 MHz).
 A read queued behind a weight write that times out has its word 760 ns after
@@ -81,12 +83,15 @@ Some registers have rules of their own, listed below.
 
 | Register | Rule |
 |---|---|
-| CONTROL | pps_arm is a one-cycle pulse and reads 0 |
-| STATUS | bit 12 pps_missing is set after 1.5 s without a PPS edge |
+| CONTROL | pps_arm and pps_acquire are one-cycle pulses and read 0, and pps_acquire is sent only when bit 0 (array_reset) of the same write is 1 |
+| STATUS | bits 12 pps_missing, 13 pps_error (PPS_ERRORS not zero) and 14 pps_locked, as in section 4 |
+| PPS_ERRORS | counts off-time edges, missing edges and reference phase errors, up to two per cycle |
 | INT_LENGTH | a write outside 1 to 1,250,000 is ignored |
-| SWAP_AT_HI | a write raises swap_request with swap_sample one cycle later, or is refused and counted in SWAP_REFUSED during array reset |
+| SWAP_AT_HI | a write raises swap_request with swap_sample one cycle later, also during array reset |
 | WEIGHT | beam from address bits 8:5, element from bits 4:0, hr from data bits 31:16, hi from bits 15:0, addresses from 0x500 ignored |
-| WEIGHT_REFUSED | counts engine refusals, writes during array reset and writes not taken within 64 cycles |
+| WEIGHT_REFUSED | counts engine refusals and writes not taken within 64 cycles |
+| SWAP_REFUSED | counts engine refusals |
+| SAMPLE_COUNT | slot_count of the latest slot_strobe, held while the data path is stopped |
 | DUMPS_SENT | counts dump_sent pulses and wraps |
 | FRAMES_DROPPED | counts the beam and dump packetizer drop pulses of the port, two per cycle at most |
 | FRAMES_SENT, RX_FRAMES | 32-bit counts supplied in the array clock domain |
@@ -96,28 +101,87 @@ register block while the PLL is unlocked.
 
 ## 4 Station Timing
 
-The PPS pin is registered in its I/O cell on clk and reaches `bfc_timing` as
-pps_sample. A PPS edge is the first cycle with pps_sample high. At every edge
-pps_count takes TIME_LOAD if the unit is armed and otherwise advances by
-25,000,000. An arm and an edge in the same cycle leave that edge unarmed.
+### 4.1 Reference phase and PPS samples
 
-The data path restarts at the first edge after the power-on or array reset and
-at every armed edge. The cycle of the restart edge is slot phase 0 of the slot
-whose count c is the new pps_count, so the first restart after power-on has
-c = 25,000,000. slot_count is the count of the slot at the converter pins less
-PIN_LATENCY_SLOTS, and slot_strobe is high in slot phase READ_PHASE. An
-unarmed edge while running advances pps_count only.
+The reference pin drives the PLL and a plain fabric flop on clk in
+`bfc_top`, whose output reaches `bfc_timing` as ref_sample. PPS is taken by
+the input register of its I/O cell and arrives as pps_sample. Neither has a
+synchronizer, because clk is locked to the reference.
 
-The frame phase comes from a sequential divider started by the restart. It
-takes 2 cycles to form the read label and the dividend, 64 cycles to reduce
-the count modulo 20 times INT_LENGTH and 26 cycles to divide the remainder by
-20, 92 cycles in all. Its result describes the read count 32 slots after the
-restart slot and is used 127 cycles after the edge. An elaboration check and
-a testbench assertion hold the divider to this bound. running and
-frame_phase_valid rise together at the first frame boundary at or after that
-count, 32 to 51 slots after the edge, and no slot_strobe comes before them.
-From then on integration_phase gives f mod INT_LENGTH for every strobe. The
-INT_LENGTH in use is latched at the restart and output as int_length.
+After the power-on reset and after pps_acquire, the cycle in which
+ref_sample is first high after being low is reference phase 0, and the
+counter ref_phase then runs from 0 to 9 freely. Each later reference period
+must hold exactly one rise of ref_sample, at phase 0. Any other pattern is
+one reference phase error, counted at phase 9 of that period, and ref_phase
+is not moved.
+
+Only the pps_sample of the cycle with ref_phase 2 is used. A PPS edge is a
+used sample that is high after a used sample that was low. Before the
+reference phase is taken no sample is used, and a PPS that is already high
+then gives no edge.
+
+### 4.2 Flywheel
+
+The first PPS edge after the power-on reset or after pps_acquire is the
+acquisition edge. It adds COUNT_PER_SECOND to pps_count, sets pps_locked and
+makes its own cycle E_0. The expected cycles are
+E_k = E_0 + k x CYCLES_PER_SECOND, and the latch point L_k lies 1,000 cycles
+before E_k. The events below are judged against them.
+
+| Event | Effect |
+|---|---|
+| edge in E_k | on time, clears pps_missing |
+| edge in any other cycle | off time, PPS_ERRORS + 1, PPS_PERIOD only |
+| E_k without an edge | PPS_ERRORS + 1, pps_missing set, E_k handled as with the edge |
+| reference phase error | PPS_ERRORS + 1 |
+| edge before pps_locked | acquisition edge as above, clears pps_missing, no arm taken, no start |
+
+PPS_PERIOD is the number of cycles between the last two edges, on time or
+not, so it is a multiple of 10. Errors are counted only while pps_locked is
+1, apart from reference phase errors.
+
+At L_k the unit takes the armed flag, TIME_LOAD and INT_LENGTH. The restart
+count c0 is TIME_LOAD when armed and pps_count + COUNT_PER_SECOND otherwise.
+An arm pulse in the latch cycle itself, or later, belongs to E_(k+1), and
+STATUS.pps_armed stays 1 from the arm pulse until the expected cycle that
+takes it. In E_k pps_count becomes c0, and the data path acts as below.
+
+| Armed at L_k | Data path before E_k | Array reset in E_k - 1 | Action at E_k |
+|---|---|---|---|
+| no | running | released | none, c already equals c0 |
+| no | stopped since a reset | released | start with c0 |
+| yes | running or stopped | released | start or restart with c0 = TIME_LOAD |
+| either | any | asserted | no start, the data path waits for the next E |
+
+pps_acquire drops pps_locked and the reference phase in the cycle after
+the pulse. An arm taken at a latch point whose expected cycle then never
+comes is kept for the first latch point after the next acquisition.
+
+### 4.3 Start and restart divider
+
+A divider starts at every latch point. It forms the read label
+c0 - PIN_LATENCY_SLOTS in one cycle, loads in one, reduces the label modulo
+20 x INT_LENGTH in 64 cycles and divides the remainder by 20 in 26, 92
+cycles in all against the 1,000 available. Its results are the slot within
+the frame and f mod INT_LENGTH of that label. The label is used rather than
+c0 because integration_phase describes the frame of slot_count.
+
+The slot grid takes its start values at the clock edge that opens E_k. E_k
+is slot phase 0 of the slot whose count at the pins is c0, slot_count is
+c0 - PIN_LATENCY_SLOTS, and running and frame_phase_valid are 1 from E_k.
+slot_strobe comes in slot phase READ_PHASE of every slot, and start_strobe
+marks the first one after each start. The frame slot and integration_phase
+then advance with slot_count. A running board therefore has
+slot_count + PIN_LATENCY_SLOTS = pps_count in every expected cycle, and a
+missing or extra PPS edge changes neither. The INT_LENGTH taken at the
+latch point is output as int_length from the start.
+
+The array reset stops the slot grid and clears running. slot_count, the
+flywheel, pps_count, the arm and the reference phase are kept, and only the
+power-on reset clears them. A count that passes 2^64 keeps its frame grid
+from the restart, which is 2^64 / 25,000,000 s (over 23,000 years) away.
+
+### 4.4 Parameters
 
 The parameters below are set at integration.
 
@@ -125,11 +189,18 @@ The parameters below are set at integration.
 |---|---|---|
 | READ_PHASE | 2 | slot cycle in which the capture mailboxes are read |
 | PIN_LATENCY_SLOTS | 4 | whole slots from the converter pins to the mailbox read |
-| START_SLOTS | 32 | slots from the restart slot to the first use of the divider result |
-| MISSING_CYCLES | 150,000,000 | cycles without a PPS edge before pps_missing |
+| CYCLES_PER_SECOND | 100,000,000 | flywheel period in array cycles |
+| COUNT_PER_SECOND | 25,000,000 | pps_count increment per flywheel period |
 | STARTUP_CYCLES | 65,536 | cycles of lock before the power-on reset is released |
 | GATE_CYCLES | 100,000 | clock rate gate, 1 ms |
 | WEIGHT_WAIT_CYCLES | 64 | longest wait for the engine array to take a weight |
+
+A simulation may shorten the second with CYCLES_PER_SECOND and
+COUNT_PER_SECOND, for example to 30,000 cycles and 7,500 counts, so that
+PPS edges come 300 us apart. CYCLES_PER_SECOND must be 4 x COUNT_PER_SECOND,
+a multiple of 10 and at least 2,000, which an elaboration check enforces.
+The PPS source must then place its edges exactly CYCLES_PER_SECOND cycles
+apart, on the same phase of the 10 MHz reference.
 
 ## 5 Clock Monitors
 
@@ -164,9 +235,9 @@ asynchronously and released after two edges of its own clock.
 
 Every reset request is a single flop in clk, so no glitch reaches another
 domain. A domain whose clock is absent stays in reset until the clock returns.
-The register file, the register bus and the PPS count are reset only by
-por_n. The array reset clears the slot grid, slot_count and running, and the
-restart waits for the next PPS edge.
+The register file, the register bus, the weight handshake and the flywheel
+are reset only by por_n. The array reset clears the slot grid and running,
+and the data path starts again at the next expected PPS cycle.
 
 ## 7 Clock Crossings
 
@@ -180,20 +251,28 @@ The block has the crossings below.
 | edge counts, monitored clocks to clk | 4-bit Gray code and bfc_sync_bit | one source clock period of skew |
 | reset requests, clk to other domains | bfc_reset_sync | asynchronous assertion |
 | pll_lock to clk | bfc_reset_sync | asynchronous assertion |
+| reference pin to clk | ref_sample flop in bfc_top, checked at ref_phase 0 each period | place-and-route condition, section 4.1 |
+| PPS pin to clk | I/O cell register, used at ref_phase 2 only | interface budget |
 
 ## 8 Verification
 
-The unit tests are `tests/regs/test_regs.py`. They lint the RTL with
-Verilator, elaborate it in Yosys, run the three testbenches of `rtl/regs/tb`
-in Icarus and in Verilator, run the SPI rate limit, and plant five faults in
-copies of the RTL that the testbenches must catch.
+The unit tests are `tests/regs/test_regs.py`, run with
+`python3 -m pytest -q tests/regs`. They lint the RTL with Verilator,
+elaborate it in Yosys, run the testbenches of `rtl/regs/tb` in Icarus and in
+Verilator, run the SPI rate limit and a bad reference route, and plant 14
+faults in copies of the RTL that the testbenches must catch. tb_bfc_regs
+takes about 90 s in Icarus, so Icarus only compiles it and Verilator runs it.
 
 | Testbench | Checks |
 |---|---|
-| tb_bfc_regs | every register class over SPI at 25 MHz with jittered SCK, cut-short frames and bad commands, weight handshake with refusal and time-out, swap requests, each reset alone during SPI traffic, power-on reset during a frame, reads swept around the power-on release, clock rates and loss latency, LO/HI pairs across a carry, unknown outputs after reset |
-| tb_bfc_timing | slot_count, read phase, integration_phase and pps_count against a cycle model over 165 restarts, arming at each of the four slot phases, array reset with PPS during and after it, a PPS in the first cycle after each reset, random counts near wrap and lengths from 1 to 1,250,000, the divider bound, pps_missing and PPS_PERIOD |
-| tb_bfc_register_file | weight writes and swaps decided in every cycle around the end of array reset, a read in the first cycle after power-on reset |
+| tb_bfc_timing | every output in every cycle against a model written in absolute cycles, with a 2,000-cycle second: reference phase acquisition, a PPS high at power-on, the acquisition edge at a PPS rising in any reference phase, missing edges, glitches and an early edge, a late reference rise and a moved reference, array reset released before, one cycle before and in an expected cycle, restart after a missing edge, arming at each slot phase and from 2 cycles before to 2 cycles after the latch point, an arm taken during array reset, INT_LENGTH written after the latch point, 24 armed restarts over all 20 frame slots with counts near 2^64 and lengths 1, 1,250,000 and random, pps_acquire with the PPS and the reference moved, power-on reset, the divider finished before each expected cycle |
+| tb_bfc_timing_boards | two boards in real time on one reference, clk phases within 2 ns of the reference pin, PPS 3 ns and 12 ns after the reference edge, reference routes of 4 to 15 ns: both powered in one second start on one count grid, a board powered again after the start is 2 x COUNT_PER_SECOND behind once it starts, both armed with one TIME_LOAD restart on one grid again, no PPS errors, over six scenarios |
+| tb_bfc_register_file | weight writes and swap requests in the cycles after the array reset is set and cleared, pps_acquire with and without array_reset, STATUS bits 12 to 14, PPS_ERRORS with a clear, SAMPLE_COUNT_HI latched by the LO read, a read in the first cycle after power-on reset |
+| tb_bfc_regs | every register class over SPI at 25 MHz with jittered SCK, cut-short frames and bad commands, weight handshake with refusal and time-out, swap requests, each reset alone during SPI traffic, weights and swaps taken during array reset, acquisition and start through the registers with a 4,000-cycle second, armed restart, missing PPS, restart without an edge, pps_acquire, power-on reset during a frame, reads swept around the power-on release, clock rates and loss latency, LO/HI pairs across a carry, unknown outputs after reset |
 
-With `+full_second`, tb_bfc_timing spaces PPS edges by 100,000,000 cycles and
-checks that every unarmed edge lands on a slot boundary carrying pps_count.
-This run is not part of the unit tests because it takes several minutes.
+In Verilator tb_bfc_timing runs with READ_PHASE 0, PIN_LATENCY_SLOTS 4, a
+4,000-cycle second and 200 restarts, and in Icarus with the core's values,
+3 and 3. Each testbench accepts `+stop_on_error`, which the fault tests use.
+The bad reference route puts the reference transition 1 ns from the clk
+edges of both boards, and tb_bfc_timing_boards must then see the two count
+grids a cycle apart. No run used the full 100,000,000-cycle second.
