@@ -73,7 +73,7 @@ def read_ports(path, report):
         report.fail(f"cannot read {path}: {error}")
         return {}
     text = re.sub(r"//.*", "", text)
-    header = re.search(r"module\s+bfc_top\s*\((.*?)\);", text, re.S)
+    header = re.search(r"module\s+bfc_top\s*(?:#\s*\(.*?\)\s*)?\((.*?)\);", text, re.S)
     if not header:
         report.fail(f"{path}: no port list of module bfc_top")
         return {}

@@ -10,11 +10,12 @@ module bfc_adc_spi
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic [CONVERTERS-1:0] converter_rst_n,
+  input  logic [CONVERTERS-1:0] enable,
 
   input  logic [CONVERTERS-1:0] pattern_request,
   output logic [CONVERTERS-1:0] pattern_on,
   output logic [CONVERTERS-1:0] pattern_off,
+  output logic [CONVERTERS-1:0] pattern_off_written,
 
   output logic                  spi_sclk,
   output logic                  spi_sdio_out,
@@ -58,6 +59,11 @@ module bfc_adc_spi
   endfunction
 
   // ---------------------------------------------------------------- job selection
+  // A converter is served only while enabled, after its clock gate, and its
+  // mode is forgotten whenever it is not. Its first job after the gate is
+  // therefore always the test-mode write, even if the mode was written
+  // before. A job whose converter loses its enable is cut at once and records
+  // no mode, so no frame completes while the converter's clock is in doubt.
   typedef enum logic [1:0] {IDLE, FRAME, GAP, SETTLE} state_t;
 
   state_t                    state;
@@ -66,6 +72,7 @@ module bfc_adc_spi
   logic [CONVERTER_BITS-1:0] next_turn;
   logic [CONVERTER_BITS-1:0] target;
   logic                      target_mode;
+  logic                      last_write;
   logic [1:0]                write_index;
   logic [FRAME_BITS-1:0]     shift;
   logic [4:0]                bit_index;
@@ -80,7 +87,7 @@ module bfc_adc_spi
     for (int i = CONVERTERS - 1; i >= 0; i--) begin
       logic [CONVERTER_BITS-1:0] n;
       n = CONVERTER_BITS'(next_turn + CONVERTER_BITS'(i));
-      if (!known[n] || request[n] != mode[n]) begin
+      if (enable[n] && (known[n] ? request[n] != mode[n] : request[n])) begin
         need_any   = 1'b1;
         need_first = n;
       end
@@ -88,32 +95,42 @@ module bfc_adc_spi
   end
 
   // A converter of unknown mode reports neither, so alignment waits until a
-  // mode has been written and has settled.
+  // mode has been written and, for the test pattern, has settled.
   assign pattern_on  = known & mode;
   assign pattern_off = known & ~mode;
+
+  assign last_write = target_mode ? write_index == 2'd3 : write_index == 2'd1;
 
   // ---------------------------------------------------------------- shift engine
   always_ff @(posedge clk)
     if (!rst_n) begin
-      state        <= IDLE;
-      mode         <= '0;
-      known        <= '0;
-      next_turn    <= '0;
-      target       <= '0;
-      target_mode  <= 1'b0;
-      write_index  <= '0;
-      shift        <= '0;
-      bit_index    <= '0;
-      timer        <= '0;
-      spi_sclk     <= 1'b0;
-      spi_sdio_out <= 1'b0;
-      spi_sdio_oe  <= 1'b0;
-      spi_cs_n     <= '1;
+      state               <= IDLE;
+      mode                <= '0;
+      known               <= '0;
+      next_turn           <= '0;
+      target              <= '0;
+      target_mode         <= 1'b0;
+      pattern_off_written <= '0;
+      write_index         <= '0;
+      shift               <= '0;
+      bit_index           <= '0;
+      timer               <= '0;
+      spi_sclk            <= 1'b0;
+      spi_sdio_out        <= 1'b0;
+      spi_sdio_oe         <= 1'b0;
+      spi_cs_n            <= '1;
     end else begin
-      timer <= timer + 1'b1;
-      known <= known & converter_rst_n;
+      timer               <= timer + 1'b1;
+      known               <= known & enable;
+      pattern_off_written <= '0;
 
-      case (state)
+      if (state != IDLE && !enable[target]) begin
+        spi_cs_n    <= '1;
+        spi_sclk    <= 1'b0;
+        spi_sdio_oe <= 1'b0;
+        next_turn   <= target + 1'b1;
+        state       <= IDLE;
+      end else case (state)
         IDLE:
           if (need_any) begin
             target      <= need_first;
@@ -140,13 +157,17 @@ module bfc_adc_spi
           end
         end
 
+        // The guard after test mode off counts from the chip select rise of
+        // its transfer write, which is this cycle's register update.
         GAP: begin
           spi_cs_n    <= '1;
           spi_sdio_oe <= 1'b0;
+          if (timer == '0 && !target_mode && last_write)
+            pattern_off_written[target] <= 1'b1;
           if (timer == ($bits(timer))'(CLOCK_DIVIDE - 1)) begin
             timer     <= '0;
             bit_index <= '0;
-            if ((target_mode && write_index == 2'd3) || (!target_mode && write_index == 2'd1)) begin
+            if (last_write) begin
               state <= SETTLE;
             end else begin
               write_index <= write_index + 1'b1;
@@ -156,10 +177,12 @@ module bfc_adc_spi
           end
         end
 
+        // Only the test pattern waits for the converter's pipeline here.
+        // After test mode off the array side holds the converter invalid.
         SETTLE:
-          if (timer == ($bits(timer))'(SETTLE_CYCLES - 1)) begin
+          if (!target_mode || timer == ($bits(timer))'(SETTLE_CYCLES - 1)) begin
             mode[target]  <= target_mode;
-            known[target] <= converter_rst_n[target];
+            known[target] <= 1'b1;
             next_turn     <= target + 1'b1;
             state         <= IDLE;
           end

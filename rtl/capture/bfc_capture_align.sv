@@ -8,8 +8,7 @@ module bfc_capture_align
   parameter int SCAN_WINDOW  = 64,
   parameter int CHECK_WORDS  = 16,
   parameter int MIN_EYE_TAPS = 16,
-  parameter int HALF_UI_TAPS = 67,
-  parameter int RETRY_CYCLES = 1024
+  parameter int HALF_UI_TAPS = 67
 ) (
   input  logic                           geared_clock,
   input  logic                           async_rst_n,
@@ -25,7 +24,7 @@ module bfc_capture_align
 
   output logic [1:0][ENTRY_BITS-1:0]     mailbox_entry,
   output logic                           mailbox_toggle,
-  output logic                           heartbeat,
+  output logic                           failed,
 
   output logic                           aligned,
   output logic [3:0]                     bitslip,
@@ -33,7 +32,7 @@ module bfc_capture_align
 );
 
   localparam int TIMER_WIDTH = 16;
-  localparam int WORDS_WIDTH = $clog2(CHECK_WORDS + 1);
+  localparam int WORDS_WIDTH = $clog2(CHECK_WORDS + 2);
   localparam int LANE_BITS   = $clog2(CAPTURE_LANES);
 
   // ---------------------------------------------------------------- reset and handshake
@@ -54,10 +53,6 @@ module bfc_capture_align
     .q     ({pattern_on_sampled, pattern_off_sampled})
   );
 
-  always_ff @(posedge geared_clock)
-    if (!rst_n) heartbeat <= 1'b0;
-    else        heartbeat <= ~heartbeat;
-
   // ---------------------------------------------------------------- word phase
   logic [1:0] phase;
   logic [1:0] emit_phase;
@@ -71,10 +66,10 @@ module bfc_capture_align
   assign emit = phase == emit_phase;
 
   // ---------------------------------------------------------------- sequence state
-  typedef enum logic [3:0] {
+  typedef enum logic [4:0] {
     START, PATTERN_ON, SCAN_LOAD, SCAN_WAIT, SCAN_MEASURE, SCAN_STEP, CENTRE_LOAD,
     CENTRE_LANE, CENTRE_MOVE, CENTRE_SETTLE, FRAME_SEARCH, FRAME_CONFIRM, LANE_CHECK,
-    PATTERN_OFF, LOCKED, RETRY
+    WORD_CHECK, PATTERN_OFF, LOCKED, RETRY
   } state_t;
 
   state_t                 state;
@@ -199,15 +194,18 @@ module bfc_capture_align
   assign frame_ok = frame_match[frame_select];
 
   // ---------------------------------------------------------------- lane check
-  // One data lane at a time is compared with the test pattern at eight fixed
-  // ends. The pattern has no rotation equal to itself, so a clean lane
-  // matches at exactly one.
+  // One data lane at a time is compared with the test pattern at the five
+  // ends within two bits of the frame word's end. The pattern has no rotation
+  // equal to itself, so a clean lane matches at exactly one.
   logic [HISTORY_BITS-1:0]           checked_history;
   logic [DATA_LANES-1:0][HISTORY_BITS-1:0] data_history;
   logic [LANE_OFFSETS-1:0]           match;
   logic [LANE_OFFSETS-1:0]           matched;
+  logic [LANE_OFFSETS-1:0]           near_frame;
   logic [2:0]                        match_offset;
   logic [DATA_LANES-1:0][2:0]        lane_select;
+
+  assign near_frame = LANE_OFFSETS'(5'b11111) << frame_select;
 
   assign data_history    = history[DATA_LANES-1:0];
   assign checked_history = data_history[lane_index[2:0]];
@@ -231,8 +229,10 @@ module bfc_capture_align
   logic                                 write;
   logic [DATA_LANES-1:0][1:0]           capture_phase;
   logic [DATA_LANES-1:0][WORD_BITS-1:0] lane_word;
+  logic                                 words_match;
 
-  assign write = phase == write_phase;
+  assign write       = phase == write_phase;
+  assign words_match = lane_word == {DATA_LANES{TEST_PATTERN}};
 
   for (genvar l = 0; l < DATA_LANES; l++) begin : g_data
     logic [3:0]           end_offset;
@@ -400,7 +400,7 @@ module bfc_capture_align
             end else if (words == WORDS_WIDTH'(CHECK_WORDS - 1)) begin
               words      <= '0;
               lane_index <= '0;
-              matched    <= '1;
+              matched    <= near_frame;
               state      <= LANE_CHECK;
             end else begin
               words <= words + 1'b1;
@@ -415,7 +415,7 @@ module bfc_capture_align
               timer <= '0;
             end else if (words == WORDS_WIDTH'(CHECK_WORDS)) begin
               words      <= '0;
-              matched    <= '1;
+              matched    <= near_frame;
               lane_index <= lane_index + 1'b1;
               lane_select[lane_index[2:0]]   <= match_offset;
               capture_phase[lane_index[2:0]] <= capture_cycle(emit_phase, match_offset);
@@ -423,12 +423,28 @@ module bfc_capture_align
                 state <= RETRY;
                 timer <= '0;
               end else if (lane_index == LANE_BITS'(DATA_LANES - 1)) begin
-                state <= PATTERN_OFF;
-                timer <= '0;
+                state <= WORD_CHECK;
               end
             end else begin
               matched <= matched & match;
               words   <= words + 1'b1;
+            end
+          end
+
+        // every word as it goes to the mailbox, once the last lane select has
+        // passed through the lane history
+        WORD_CHECK:
+          if (emit && !frame_ok) begin
+            state <= RETRY;
+            timer <= '0;
+          end else if (write) begin
+            words <= words + 1'b1;
+            if (words >= WORDS_WIDTH'(2) && !words_match) begin
+              state <= RETRY;
+              timer <= '0;
+            end else if (words == WORDS_WIDTH'(CHECK_WORDS + 1)) begin
+              state <= PATTERN_OFF;
+              timer <= '0;
             end
           end
 
@@ -452,13 +468,10 @@ module bfc_capture_align
             timer <= '0;
           end
 
-        RETRY: begin
-          pattern_request <= 1'b0;
-          if (pattern_off_sampled && timer >= TIMER_WIDTH'(RETRY_CYCLES)) begin
-            state <= START;
-            timer <= '0;
-          end
-        end
+        // The array side restarts from the clock gate and a new test-mode
+        // write. The request is left as it is, so the sequencer starts no
+        // job before the restart takes its enable away.
+        RETRY: ;
 
         default: state <= START;
       endcase
@@ -491,9 +504,11 @@ module bfc_capture_align
   always_ff @(posedge geared_clock)
     if (!rst_n) begin
       aligned <= 1'b0;
+      failed  <= 1'b0;
       bitslip <= '0;
     end else begin
       aligned <= state == LOCKED;
+      failed  <= state == RETRY;
       bitslip <= {emit_phase, frame_select};
     end
 

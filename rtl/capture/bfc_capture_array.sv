@@ -8,9 +8,9 @@ module bfc_capture_array
   parameter int SCAN_SETTLE       = 8,
   parameter int SCAN_WINDOW       = 64,
   parameter int CHECK_WORDS       = 16,
-  parameter int RETRY_CYCLES      = 1024,
   parameter int REJOIN_SLOTS      = 16,
   parameter int CLOCK_WAIT_CYCLES = 1024,
+  parameter int CLOCK_GATE_CYCLES = 100_000,
   parameter int SPI_CLOCK_DIVIDE  = 10,
   parameter int SPI_SETTLE_CYCLES = 2000
 ) (
@@ -53,6 +53,13 @@ module bfc_capture_array
   // read, held_count[0] is the count just read and held_count[1] the one
   // before it.
   logic [COUNT_WIDTH-1:0] held_count [2];
+  logic [1:0]             line_filled;
+
+  // The first two reads after a start find no sample of the new run in the
+  // hold line, only stale counts, so they give no sample_strobe.
+  always_ff @(posedge clk)
+    if (!rst_n || !slot_running) line_filled <= '0;
+    else if (slot_strobe)        line_filled <= {line_filled[0], 1'b1};
 
   always_ff @(posedge clk)
     if (!rst_n) begin
@@ -61,7 +68,7 @@ module bfc_capture_array
       held_count[1] <= '0;
       sample_count  <= '0;
     end else begin
-      sample_strobe <= slot_strobe;
+      sample_strobe <= slot_strobe && line_filled[1];
       if (slot_strobe) begin
         held_count[0] <= slot_count;
         held_count[1] <= held_count[0];
@@ -70,9 +77,11 @@ module bfc_capture_array
     end
 
   // ---------------------------------------------------------------- converters
+  logic [CONVERTERS-1:0] spi_enable;
   logic [CONVERTERS-1:0] pattern_request;
   logic [CONVERTERS-1:0] pattern_on;
   logic [CONVERTERS-1:0] pattern_off;
+  logic [CONVERTERS-1:0] pattern_off_written;
 
   for (genvar n = 0; n < CONVERTERS; n++) begin : g_converter
     logic                                 edge_clock_stop;
@@ -84,7 +93,7 @@ module bfc_capture_array
     logic [CAPTURE_LANES-1:0][3:0]                nibble;
     logic [1:0][ENTRY_BITS-1:0]           mailbox_entry;
     logic                                 mailbox_toggle;
-    logic                                 heartbeat;
+    logic                                 align_failed;
     logic                                 aligned_geared;
     logic [3:0]                           bitslip_geared;
     logic [TAP_WIDTH-1:0]                 frame_delay_geared;
@@ -103,10 +112,9 @@ module bfc_capture_array
     );
 
     bfc_capture_align #(
-      .SCAN_SETTLE  (SCAN_SETTLE),
-      .SCAN_WINDOW  (SCAN_WINDOW),
-      .CHECK_WORDS  (CHECK_WORDS),
-      .RETRY_CYCLES (RETRY_CYCLES)
+      .SCAN_SETTLE (SCAN_SETTLE),
+      .SCAN_WINDOW (SCAN_WINDOW),
+      .CHECK_WORDS (CHECK_WORDS)
     ) u_align (
       .geared_clock    (geared_clock[n]),
       .async_rst_n     (align_rst_n),
@@ -119,7 +127,7 @@ module bfc_capture_array
       .pattern_off     (pattern_off[n]),
       .mailbox_entry   (mailbox_entry),
       .mailbox_toggle  (mailbox_toggle),
-      .heartbeat       (heartbeat),
+      .failed          (align_failed),
       .aligned         (aligned_geared),
       .bitslip         (bitslip_geared),
       .frame_delay     (frame_delay_geared)
@@ -127,36 +135,40 @@ module bfc_capture_array
 
     bfc_capture_port #(
       .REJOIN_SLOTS      (REJOIN_SLOTS),
-      .CLOCK_WAIT_CYCLES (CLOCK_WAIT_CYCLES)
+      .CLOCK_WAIT_CYCLES (CLOCK_WAIT_CYCLES),
+      .CLOCK_GATE_CYCLES (CLOCK_GATE_CYCLES)
     ) u_port (
-      .clk                (clk),
-      .rst_n              (rst_n),
-      .converter_rst_n    (capture_rst_n[n]),
-      .edge_clock_stop    (edge_clock_stop),
-      .divider_reset      (divider_reset),
-      .align_rst_n        (align_rst_n),
-      .heartbeat          (heartbeat),
-      .mailbox_toggle     (mailbox_toggle),
-      .mailbox_entry      (mailbox_entry),
-      .aligned_geared     (aligned_geared),
-      .bitslip_geared     (bitslip_geared),
-      .frame_delay_geared (frame_delay_geared),
-      .slot_strobe        (slot_strobe),
-      .slot_running       (slot_running),
-      .read_count         (held_count[0]),
-      .previous_count     (held_count[1]),
-      .sample_word        (word),
-      .sample_valid       (converter_valid[n]),
-      .aligned            (converter_aligned[n]),
-      .lost               (converter_lost[n]),
-      .clock_present      (converter_clock_present[n]),
-      .in_window          (converter_in_window[n]),
-      .arrival_phase      (converter_arrival_phase[n]),
-      .bitslip            (converter_bitslip[n]),
-      .frame_delay        (converter_frame_delay[n]),
-      .loss_pulse         (converter_loss[n]),
-      .drop_count         (converter_drop_count[n]),
-      .rejoin_count       (converter_rejoin_count[n])
+      .clk                 (clk),
+      .rst_n               (rst_n),
+      .converter_rst_n     (capture_rst_n[n]),
+      .geared_clock        (geared_clock[n]),
+      .edge_clock_stop     (edge_clock_stop),
+      .divider_reset       (divider_reset),
+      .align_rst_n         (align_rst_n),
+      .spi_enable          (spi_enable[n]),
+      .pattern_off_written (pattern_off_written[n]),
+      .align_failed        (align_failed),
+      .mailbox_toggle      (mailbox_toggle),
+      .mailbox_entry       (mailbox_entry),
+      .aligned_geared      (aligned_geared),
+      .bitslip_geared      (bitslip_geared),
+      .frame_delay_geared  (frame_delay_geared),
+      .slot_strobe         (slot_strobe),
+      .slot_running        (slot_running),
+      .read_count          (held_count[0]),
+      .previous_count      (held_count[1]),
+      .sample_word         (word),
+      .sample_valid        (converter_valid[n]),
+      .aligned             (converter_aligned[n]),
+      .lost                (converter_lost[n]),
+      .clock_present       (converter_clock_present[n]),
+      .in_window           (converter_in_window[n]),
+      .arrival_phase       (converter_arrival_phase[n]),
+      .bitslip             (converter_bitslip[n]),
+      .frame_delay         (converter_frame_delay[n]),
+      .loss_pulse          (converter_loss[n]),
+      .drop_count          (converter_drop_count[n]),
+      .rejoin_count        (converter_rejoin_count[n])
     );
 
     for (genvar l = 0; l < DATA_LANES; l++) begin : g_element
@@ -169,16 +181,17 @@ module bfc_capture_array
     .CLOCK_DIVIDE  (SPI_CLOCK_DIVIDE),
     .SETTLE_CYCLES (SPI_SETTLE_CYCLES)
   ) u_spi (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .converter_rst_n (capture_rst_n),
-    .pattern_request (pattern_request),
-    .pattern_on      (pattern_on),
-    .pattern_off     (pattern_off),
-    .spi_sclk        (adc_spi_sclk),
-    .spi_sdio_out    (adc_spi_sdio_out),
-    .spi_sdio_oe     (adc_spi_sdio_oe),
-    .spi_cs_n        (adc_spi_cs_n)
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .enable              (spi_enable),
+    .pattern_request     (pattern_request),
+    .pattern_on          (pattern_on),
+    .pattern_off         (pattern_off),
+    .pattern_off_written (pattern_off_written),
+    .spi_sclk            (adc_spi_sclk),
+    .spi_sdio_out        (adc_spi_sdio_out),
+    .spi_sdio_oe         (adc_spi_sdio_oe),
+    .spi_cs_n            (adc_spi_cs_n)
   );
 
 endmodule

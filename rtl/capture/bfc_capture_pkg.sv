@@ -24,6 +24,11 @@ package bfc_capture_pkg;
   // ---------------------------------------------------------------- mailbox entry
   localparam int               ENTRY_BITS      = DATA_LANES * WORD_BITS + 2;
 
+  // ---------------------------------------------------------------- realignment
+  // Samples at the pins within GUARD_SAMPLES of the test-mode-off transfer may
+  // still carry the pattern, so they are never marked valid.
+  localparam int               GUARD_SAMPLES   = 64;
+
   // ---------------------------------------------------------------- converter SPI
   // Register map of the converter's 3-wire SPI (instruction word R/W, two
   // length bits, 13 address bits, then one data byte).

@@ -7,17 +7,21 @@ module bfc_capture_port
 #(
   parameter int REJOIN_SLOTS      = 16,
   parameter int RESTART_CYCLES    = 16,
-  parameter int CLOCK_WAIT_CYCLES = 1024
+  parameter int CLOCK_WAIT_CYCLES = 1024,
+  parameter int CLOCK_GATE_CYCLES = 100_000
 ) (
   input  logic                                 clk,
   input  logic                                 rst_n,
   input  logic                                 converter_rst_n,
+  input  logic                                 geared_clock,
 
   output logic                                 edge_clock_stop,
   output logic                                 divider_reset,
   output logic                                 align_rst_n,
+  output logic                                 spi_enable,
+  input  logic                                 pattern_off_written,
 
-  input  logic                                 heartbeat,
+  input  logic                                 align_failed,
   input  logic                                 mailbox_toggle,
   input  logic [1:0][ENTRY_BITS-1:0]           mailbox_entry,
   input  logic                                 aligned_geared,
@@ -47,78 +51,166 @@ module bfc_capture_port
   localparam int JOIN_WIDTH  = $clog2(REJOIN_SLOTS + 1);
   localparam int START_WIDTH = $clog2(RESTART_CYCLES + CLOCK_WAIT_CYCLES + 1);
 
-  // ---------------------------------------------------------------- edge clock start
-  // The divider is released while the edge clock is stopped, so the geared
-  // clock starts in a known phase against the edge clock. The sequence runs
-  // again whenever the bit clock stays absent.
-  typedef enum logic [1:0] {HOLD, RELEASE_DIVIDER, RELEASE_STOP, RUN} start_t;
+  // ---------------------------------------------------------------- geared clock count
+  // The geared clock runs at three quarters of clk. A 4-bit Gray counter
+  // crosses it and its steps are summed over each gate. The sum is wide
+  // enough for 15 steps a cycle, so no clock below 1.5 GHz wraps into the
+  // accepted band.
+  localparam int STEP_WIDTH   = 4;
+  localparam int RATE_WIDTH   = $clog2(CLOCK_GATE_CYCLES * 16);
+  localparam int RATE_LOW     = CLOCK_GATE_CYCLES * 3 / 4 * 99 / 100;
+  localparam int RATE_HIGH    = CLOCK_GATE_CYCLES * 3 / 4 * 101 / 100;
+  localparam int ABSENT_STEPS = 4;
 
-  start_t                 start_state;
-  logic [START_WIDTH-1:0] start_timer;
+  logic                  count_rst_n;
+  logic [STEP_WIDTH-1:0] count_sampled;
+  logic [STEP_WIDTH-1:0] count_previous;
+  logic [STEP_WIDTH-1:0] step;
+  logic [2:0]            unchanged;
+
+  bfc_reset_sync u_count_reset (
+    .clk         (geared_clock),
+    .async_rst_n (rst_n),
+    .rst_n       (count_rst_n)
+  );
+
+  bfc_gray_counter_sync #(.WIDTH(STEP_WIDTH)) u_count (
+    .source_clk        (geared_clock),
+    .source_rst_n      (count_rst_n),
+    .source_increment  (1'b1),
+    .destination_clk   (clk),
+    .destination_rst_n (rst_n),
+    .destination_count (count_sampled)
+  );
+
+  assign step = count_sampled - count_previous;
 
   always_ff @(posedge clk)
     if (!converter_rst_n) begin
-      start_state     <= HOLD;
-      start_timer     <= '0;
-      edge_clock_stop <= 1'b1;
-      divider_reset   <= 1'b1;
-      align_rst_n     <= 1'b0;
+      count_previous <= '0;
+      unchanged      <= 3'(ABSENT_STEPS);
+      clock_present  <= 1'b0;
+    end else begin
+      count_previous <= count_sampled;
+      if (step != '0)                         unchanged <= '0;
+      else if (unchanged != 3'(ABSENT_STEPS)) unchanged <= unchanged + 1'b1;
+      clock_present <= step != '0 || unchanged < 3'(ABSENT_STEPS - 1);
+    end
+
+  // ---------------------------------------------------------------- edge clock start and gate
+  // The divider is released while the edge clock is stopped, so the geared
+  // clock starts in a known phase against the edge clock. The alignment is
+  // held in reset until one whole gate has counted the geared clock within 1%
+  // of its rate, because the converter applies no SPI transfer without its
+  // sample clock. A failed gate, a failed alignment, a clock that stays
+  // absent and every loss start the sequence again from the edge clock.
+  typedef enum logic [2:0] {HOLD, RELEASE_DIVIDER, RELEASE_STOP, GATE, ALIGN} start_t;
+
+  start_t                 start_state;
+  logic [START_WIDTH-1:0] start_timer;
+  logic [RATE_WIDTH-1:0]  gate_timer;
+  logic [RATE_WIDTH-1:0]  rate;
+  logic                   failed_sampled;
+  logic                   loss;
+  logic                   restart;
+
+  bfc_sync_bit u_failed_sync (
+    .clk   (clk),
+    .rst_n (converter_rst_n),
+    .d     (align_failed),
+    .q     (failed_sampled)
+  );
+
+  always_ff @(posedge clk)
+    if (!converter_rst_n) restart <= 1'b0;
+    else                  restart <= loss || failed_sampled
+                                     || (!clock_present && start_timer == START_WIDTH'(CLOCK_WAIT_CYCLES));
+
+  always_ff @(posedge clk)
+    if (!converter_rst_n) begin
+      start_state <= HOLD;
+      start_timer <= '0;
+      gate_timer  <= '0;
+      rate        <= '0;
     end else begin
       start_timer <= start_timer + 1'b1;
       case (start_state)
         HOLD:
           if (start_timer == START_WIDTH'(RESTART_CYCLES)) begin
-            start_state   <= RELEASE_DIVIDER;
-            start_timer   <= '0;
-            divider_reset <= 1'b0;
+            start_state <= RELEASE_DIVIDER;
+            start_timer <= '0;
           end
         RELEASE_DIVIDER:
           if (start_timer == START_WIDTH'(RESTART_CYCLES)) begin
-            start_state     <= RELEASE_STOP;
-            start_timer     <= '0;
-            edge_clock_stop <= 1'b0;
+            start_state <= RELEASE_STOP;
+            start_timer <= '0;
           end
         RELEASE_STOP:
           if (start_timer == START_WIDTH'(RESTART_CYCLES)) begin
-            start_state <= RUN;
-            start_timer <= '0;
-            align_rst_n <= 1'b1;
+            start_state <= GATE;
+            gate_timer  <= '0;
+            rate        <= '0;
           end
-        RUN:
-          if (clock_present) begin
+        GATE: begin
+          gate_timer <= gate_timer + 1'b1;
+          rate       <= rate + RATE_WIDTH'(step);
+          if (gate_timer == RATE_WIDTH'(CLOCK_GATE_CYCLES - 1)) begin
             start_timer <= '0;
-          end else if (start_timer == START_WIDTH'(CLOCK_WAIT_CYCLES)) begin
-            start_state     <= HOLD;
-            start_timer     <= '0;
-            edge_clock_stop <= 1'b1;
-            divider_reset   <= 1'b1;
-            align_rst_n     <= 1'b0;
+            if (rate >= RATE_WIDTH'(RATE_LOW) && rate <= RATE_WIDTH'(RATE_HIGH)) start_state <= ALIGN;
+            else                                                                start_state <= HOLD;
           end
+        end
+        ALIGN:
+          if (restart) begin
+            start_state <= HOLD;
+            start_timer <= '0;
+          end else if (clock_present) begin
+            start_timer <= '0;
+          end
+        default: start_state <= HOLD;
       endcase
     end
 
-  // ---------------------------------------------------------------- clock present
-  logic       heartbeat_sampled;
-  logic       heartbeat_previous;
-  logic [2:0] unchanged;
-
-  bfc_sync_bit u_heartbeat_sync (
-    .clk   (clk),
-    .rst_n (converter_rst_n),
-    .d     (heartbeat),
-    .q     (heartbeat_sampled)
-  );
-
+  // The controls are registered decodes of the state, so each lags its state
+  // by one cycle and leaves its flop without a logic cone.
   always_ff @(posedge clk)
     if (!converter_rst_n) begin
-      heartbeat_previous <= 1'b0;
-      unchanged          <= 3'd4;
-      clock_present      <= 1'b0;
+      edge_clock_stop <= 1'b1;
+      divider_reset   <= 1'b1;
+      align_rst_n     <= 1'b0;
+      spi_enable      <= 1'b0;
     end else begin
-      heartbeat_previous <= heartbeat_sampled;
-      if (heartbeat_sampled != heartbeat_previous) unchanged <= '0;
-      else if (unchanged != 3'd4)                  unchanged <= unchanged + 1'b1;
-      clock_present <= (heartbeat_sampled != heartbeat_previous) || unchanged < 3'd3;
+      edge_clock_stop <= start_state == HOLD || start_state == RELEASE_DIVIDER;
+      divider_reset   <= start_state == HOLD;
+      align_rst_n     <= start_state == ALIGN;
+      spi_enable      <= start_state == ALIGN;
+    end
+
+  // ---------------------------------------------------------------- guard after test mode off
+  // A sample is read at most 17 cycles after its first bit was at the pins
+  // (simulated), so the guard runs 24 cycles longer than GUARD_SAMPLES.
+  localparam int GUARD_CYCLES = GUARD_SAMPLES * 4 + 24;
+  localparam int GUARD_WIDTH  = $clog2(GUARD_CYCLES + 1);
+
+  logic [GUARD_WIDTH-1:0] guard_timer;
+  logic                   guard_running;
+  logic                   guard_done;
+
+  always_ff @(posedge clk)
+    if (!converter_rst_n || start_state != ALIGN) begin
+      guard_timer   <= '0;
+      guard_running <= 1'b0;
+      guard_done    <= 1'b0;
+    end else if (pattern_off_written) begin
+      guard_timer   <= '0;
+      guard_running <= 1'b1;
+      guard_done    <= 1'b0;
+    end else if (guard_running) begin
+      guard_timer <= guard_timer + 1'b1;
+      if (guard_timer == GUARD_WIDTH'(GUARD_CYCLES - 1)) begin
+        guard_running <= 1'b0;
+        guard_done    <= 1'b1;
+      end
     end
 
   // ---------------------------------------------------------------- arrivals
@@ -187,7 +279,7 @@ module bfc_capture_port
       read_locked  <= entry[ENTRY_BITS-1];
       read_window  <= window_ok;
       read_clock   <= clock_present;
-      read_started <= start_state == RUN;
+      read_started <= guard_done;
     end
 
   // ---------------------------------------------------------------- slot verdict
@@ -197,7 +289,6 @@ module bfc_capture_port
   logic                  good;
   logic                  joined;
   logic [JOIN_WIDTH-1:0] good_run;
-  logic                  loss;
   logic                  join_now;
 
   assign good     = read_window && read_locked && read_clock && read_started;

@@ -3,12 +3,17 @@
 // ----------------------------------------------------------------------------
 module bfc_core
   import bfc_pkg::*;
-(
+#(
+  parameter int          STARTUP_CYCLES    = 65_536,
+  parameter int unsigned CYCLES_PER_SECOND = 100_000_000,
+  parameter int unsigned COUNT_PER_SECOND  = 25_000_000
+) (
   input  logic                    clk,
   input  logic                    clk_tx,
   input  logic                    clk_tx90,
   input  logic                    clk_sdram_capture,
   input  logic                    pll_lock,
+  input  logic                    ref_sample,
   input  logic                    pps_sample,
   input  logic                    trigger_sample,
 

@@ -4,9 +4,10 @@
 `timescale 1ns / 1ps
 module bfc_capture_tb;
 
-  localparam int  CONVERTERS = 4;
-  localparam int  READ_PHASE = 3;
-  localparam real CLOCK_NS   = 10.0;
+  localparam int  CONVERTERS  = 4;
+  localparam int  READ_PHASE  = 3;
+  localparam real CLOCK_NS    = 10.0;
+  localparam int  GATE_CYCLES = 1000;
 
   // A valid sample must have been written to the mailbox 30 to 60 ns before
   // the clock edge that ends its read cycle, one to three array cycles of
@@ -86,11 +87,11 @@ module bfc_capture_tb;
     .SCAN_SETTLE       (4),
     .SCAN_WINDOW       (16),
     .CHECK_WORDS       (8),
-    .RETRY_CYCLES      (256),
     .REJOIN_SLOTS      (16),
     .CLOCK_WAIT_CYCLES (256),
+    .CLOCK_GATE_CYCLES (GATE_CYCLES),
     .SPI_CLOCK_DIVIDE  (10),
-    .SPI_SETTLE_CYCLES (200)
+    .SPI_SETTLE_CYCLES (300)
   ) dut (
     .clk                     (clk),
     .rst_n                   (rst_n),
@@ -168,6 +169,24 @@ module bfc_capture_tb;
     endcase
   endfunction
 
+  function automatic real model_off_transfer(input int m);
+    case (m)
+      0: return adc0.off_transfer_end;
+      1: return adc1.off_transfer_end;
+      2: return adc2.off_transfer_end;
+      default: return adc3.off_transfer_end;
+    endcase
+  endfunction
+
+  function automatic int model_count(input int m, input int which);
+    case (m)
+      0: return which == 0 ? adc0.early_frames : which == 1 ? adc0.unexpected_frames : adc0.pattern_transfers;
+      1: return which == 0 ? adc1.early_frames : which == 1 ? adc1.unexpected_frames : adc1.pattern_transfers;
+      2: return which == 0 ? adc2.early_frames : which == 1 ? adc2.unexpected_frames : adc2.pattern_transfers;
+      default: return which == 0 ? adc3.early_frames : which == 1 ? adc3.unexpected_frames : adc3.pattern_transfers;
+    endcase
+  endfunction
+
   function automatic logic [11:0] model_word(input int m, input longint n, input int lane);
     return 12'((n * 37 + lane * 1231 + m * 517) & 'hFFF);
   endfunction
@@ -224,6 +243,7 @@ module bfc_capture_tb;
   int     drifting = -1;
   real    delay_low  [CONVERTERS];
   real    delay_high [CONVERTERS];
+  real    guard_low  [CONVERTERS];
   longint expect_drop [CONVERTERS];
   bit     check_rejoin [CONVERTERS];
 
@@ -241,6 +261,7 @@ module bfc_capture_tb;
       have_k[m]     = 0;
       delay_low[m]  = 1.0e9;
       delay_high[m] = -1.0e9;
+      guard_low[m]  = 1.0e9;
     end
 
   // The drop count names the first withdrawn sample, which follows the last
@@ -284,6 +305,13 @@ module bfc_capture_tb;
             if (element_sample[8*m + l] != model_word(m, n, l))
               fail($sformatf("converter %0d count %0d lane %0d: %03h, sample %0d has %03h",
                              m, c, l, element_sample[8*m + l], n, model_word(m, n, l)));
+
+          // No sample within the guard after test mode off is valid.
+          if (model_start(m) + real'(n) * model_period(m) - model_off_transfer(m) < guard_low[m])
+            guard_low[m] = model_start(m) + real'(n) * model_period(m) - model_off_transfer(m);
+          if (model_start(m) + real'(n) * model_period(m) < model_off_transfer(m) + 64.0 * model_period(m))
+            fail($sformatf("converter %0d count %0d: sample %0d at the pins %.1f ns after test mode off",
+                           m, c, n, model_start(m) + real'(n) * model_period(m) - model_off_transfer(m)));
 
           delay = strobe_time(c) + CLOCK_NS / 2.0 - (model_start(m) + real'(n) * model_period(m));
           if (delay < delay_low[m])  delay_low[m]  = delay;
@@ -358,10 +386,24 @@ module bfc_capture_tb;
 
   longint checked_before [CONVERTERS];
 
+  // In single-word mode a lane s bits off its word boundary, s = 1 to 11,
+  // reads the pattern rotated by s, which must differ from the pattern.
+  initial
+    for (int s = 1; s < 12; s++)
+      if (((bfc_capture_pkg::TEST_PATTERN << s) | (bfc_capture_pkg::TEST_PATTERN >> (12 - s))) == bfc_capture_pkg::TEST_PATTERN)
+        fail($sformatf("test pattern %03h equals its rotation by %0d bits", bfc_capture_pkg::TEST_PATTERN, s));
+
   initial begin
     real phase;
+    int  pipeline;
     #1;
     run_until = 200_000.0;
+    if ($value$plusargs("pipeline=%d", pipeline)) begin
+      adc0.pipeline = pipeline;
+      adc1.pipeline = pipeline;
+      adc2.pipeline = pipeline;
+      adc3.pipeline = pipeline;
+    end
     // Phase 11.2 ns puts the first bit of a sample 16.2 ns after the start of
     // its slot, the centre of the band that the arrival window accepts.
     if (!$value$plusargs("phase=%f", phase)) phase = 11.2;
@@ -385,6 +427,26 @@ module bfc_capture_tb;
     end
     if (scenario == "capture_reset")
       run_until = 300_000.0;
+    if (scenario == "lane_retry") begin
+      adc0.lost_pattern = 2;
+      run_until         = 330_000.0;
+    end
+    if (scenario == "lane_dead")
+      adc0.lost_pattern = 1_000_000;
+    if (scenario == "clock_return") begin
+      adc1.dco_stop_from  = 130_000.0;
+      adc1.dco_stop_until = 160_000.0;
+      adc1.rate_from      = 160_000.0;
+      adc1.rate_until     = 190_000.0;
+      run_until           = 360_000.0;
+    end
+    if (scenario == "tail_beyond_guard")
+      adc2.pipeline = 160;
+
+    adc0.gate_ns = real'(GATE_CYCLES) * CLOCK_NS;
+    adc1.gate_ns = real'(GATE_CYCLES) * CLOCK_NS;
+    adc2.gate_ns = real'(GATE_CYCLES) * CLOCK_NS;
+    adc3.gate_ns = real'(GATE_CYCLES) * CLOCK_NS;
 
     adc0.enable = 1;
     adc1.enable = 1;
@@ -404,6 +466,11 @@ module bfc_capture_tb;
       @(posedge clk) capture_rst_n[3] <= 1'b1;
     end
 
+    if (scenario == "clock_return") begin
+      wait_ns(190_000.0 - $realtime);
+      for (int m = 0; m < CONVERTERS; m++) checked_before[m] = checked[m];
+    end
+
     wait_ns(run_until - $realtime);
 
     for (int m = 0; m < CONVERTERS; m++)
@@ -411,7 +478,15 @@ module bfc_capture_tb;
                m, checked[m], losses[m], converter_bitslip[m], converter_frame_delay[m],
                converter_arrival_phase[m], write_low[m], write_high[m], delay_low[m], delay_high[m]);
 
-    if (scenario == "nominal" || scenario == "stuck_lane") begin
+    for (int m = 0; m < CONVERTERS; m++) begin
+      $display("tb: converter %0d SPI frames early %0d, unexpected %0d, test pattern transfers %0d, first valid sample %.1f ns after test mode off",
+               m, model_count(m, 0), model_count(m, 1), model_count(m, 2), guard_low[m]);
+      if (model_count(m, 0) != 0) fail($sformatf("converter %0d written before a whole gate of good clock", m));
+      if (model_count(m, 1) != 0) fail($sformatf("converter %0d sent unexpected SPI frames", m));
+      if (model_count(m, 2) == 0) fail($sformatf("converter %0d never took the test pattern", m));
+    end
+
+    if (scenario == "nominal" || scenario == "stuck_lane" || scenario == "tail_beyond_guard") begin
       for (int m = 0; m < CONVERTERS; m++) begin
         expect_joined(m, 1000);
         if (losses[m] != 0) fail($sformatf("converter %0d lost %0d times", m, losses[m]));
@@ -429,6 +504,20 @@ module bfc_capture_tb;
       end
       if (losses[1] != 1) fail($sformatf("converter 1 lost %0d times, 1 expected", losses[1]));
       if (converter_lost[1]) fail("converter 1 did not rejoin after its bit clock returned");
+    end else if (scenario == "lane_retry" || scenario == "lane_dead") begin
+      for (int m = 0; m < CONVERTERS; m++) begin
+        expect_joined(m, 1000);
+        if (losses[m] != 0) fail($sformatf("converter %0d lost %0d times", m, losses[m]));
+      end
+      if (model_count(0, 2) < 2)
+        fail($sformatf("converter 0 took the test pattern %0d times, a second write expected", model_count(0, 2)));
+    end else if (scenario == "clock_return") begin
+      for (int m = 0; m < CONVERTERS; m++) begin
+        expect_joined(m, 1000);
+        if (m != 1 && losses[m] != 0) fail($sformatf("converter %0d lost %0d times", m, losses[m]));
+      end
+      if (losses[1] != 1) fail($sformatf("converter 1 lost %0d times, 1 expected", losses[1]));
+      if (checked[1] < checked_before[1] + 1000) fail("converter 1 did not rejoin after its bit clock returned");
     end else if (scenario == "capture_reset") begin
       for (int m = 0; m < CONVERTERS; m++) begin
         expect_joined(m, 1000);
