@@ -1,0 +1,473 @@
+// ----------------------------------------------------------------------------
+// bfc_channel_tile.sv  sample register, engine buses and integration state
+// ----------------------------------------------------------------------------
+module bfc_channel_tile
+  import bfc_pkg::*;
+  import bfc_engine_pkg::*;
+  import bfc_schedule_pkg::*;
+#(
+  parameter int BEAM_COUNT = 8
+) (
+  input  logic                                clk,
+  input  logic                                rst_n,
+
+  input  logic                                ddc_strobe,
+  input  logic [COUNT_WIDTH-1:0]              ddc_count,
+  input  logic [ELEMENTS-1:0][DDC_WIDTH-1:0]  ddc_re,
+  input  logic [ELEMENTS-1:0][DDC_WIDTH-1:0]  ddc_im,
+  input  logic [CONVERTERS-1:0]               ddc_valid,
+
+  input  logic [INT_LENGTH_WIDTH-1:0]         int_length,
+  input  logic                                phase_valid,
+  input  logic [INT_LENGTH_WIDTH-1:0]         integration_phase,
+
+  input  logic                                weight_valid,
+  output logic                                weight_ready,
+  input  logic [3:0]                          weight_beam,
+  input  logic [4:0]                          weight_element,
+  input  logic [WEIGHT_WIDTH-1:0]             weight_re,
+  input  logic [WEIGHT_WIDTH-1:0]             weight_im,
+  output logic                                weight_refused,
+
+  input  logic                                swap_request,
+  input  logic [COUNT_WIDTH-1:0]              swap_sample,
+  output logic                                swap_refused,
+  output logic                                active_bank,
+  output logic                                swap_pending,
+
+  output bus_t                                bus [2],
+
+  output logic [6:0]                          stage_cycle,
+  output logic                                period_valid,
+  output logic [COUNT_WIDTH-1:0]              period_count,
+  output logic [CONVERTERS-1:0]               period_mask,
+  output logic                                period_bank,
+
+  output logic                                integration_end,
+  output logic                                end_bank,
+  output logic [COUNT_WIDTH-1:0]              end_count,
+  output logic [INT_LENGTH_WIDTH-1:0]         end_frames,
+  output logic [INT_LENGTH_WIDTH-1:0]         end_length,
+  output logic [CONVERTER_PAIRS-1:0][INT_LENGTH_WIDTH-1:0] end_pair_valid,
+  output logic                                end_partial
+);
+
+  localparam int PERIODS     = frame_cycles(BEAM_COUNT) / PERIOD_CYCLES;
+  localparam int WEIGHT_BUSY = 48;
+
+  // ---------------------------------------------------------------- sample register
+  // Elements of an invalid converter are cleared here as well as in the
+  // downconverter, so beams and snapshots never see them.
+  logic [ELEMENTS-1:0][2*DDC_WIDTH-1:0] sample;
+  logic [COUNT_WIDTH-3:0]                sample_number;
+
+  always_ff @(posedge clk)
+    if (ddc_strobe)
+      for (int e = 0; e < ELEMENTS; e++)
+        sample[e] <= ddc_valid[e / LANES] ? {ddc_re[e], ddc_im[e]} : '0;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      period_count  <= '0;
+      period_mask   <= '0;
+      sample_number <= '0;
+    end else if (ddc_strobe) begin
+      period_count  <= ddc_count;
+      period_mask   <= ~ddc_valid;
+      sample_number <= ddc_count[COUNT_WIDTH-1:2];
+    end
+
+  // ---------------------------------------------------------------- frame position
+  // b mod 5 (or mod 6) is found one nibble pair per cycle after each strobe,
+  // using 16 = 1 mod 3 and mod 5, and predicts the period of the next sample
+  // ten cycles later.
+  localparam int MODULUS = (PERIODS == 5) ? 5 : 3;
+
+  logic [63:0] residue_source;
+  logic [3:0]  residue_step;
+  logic [2:0]  residue;
+  logic [5:0]  residue_sum;
+  logic        residue_busy;
+  logic        residue_done;
+  logic        prediction_valid;
+  logic [2:0]  predicted_period;
+
+  // A lookup over all 64 sums, so that no divider is built.
+  function automatic logic [2:0] reduce(input logic [5:0] value);
+    logic [2:0] result;
+    result = '0;
+    for (int v = 0; v < 64; v++)
+      if (value == 6'(v))
+        result = 3'(v % MODULUS);
+    return result;
+  endfunction
+
+  function automatic logic [2:0] next_period(input logic [2:0] remainder, input logic parity);
+    logic [2:0] period;
+    if (PERIODS == 5)
+      period = remainder;
+    else
+      period = (remainder[0] ^ parity) ? remainder + 3'd3 : remainder;
+    return period == 3'(PERIODS - 1) ? 3'd0 : period + 3'd1;
+  endfunction
+
+  assign residue_sum = {3'b000, residue} + {2'b00, residue_source[3:0]} +
+                       {2'b00, residue_source[7:4]};
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      residue_busy     <= 1'b0;
+      residue_done     <= 1'b0;
+      prediction_valid <= 1'b0;
+      residue_step     <= '0;
+      residue          <= '0;
+    end else if (ddc_strobe) begin
+      residue_source   <= {2'b00, ddc_count[COUNT_WIDTH-1:2]};
+      residue_step     <= '0;
+      residue          <= '0;
+      residue_busy     <= 1'b1;
+    end else if (residue_busy) begin
+      residue        <= reduce(residue_sum);
+      residue_step   <= residue_step + 4'd1;
+      residue_source <= {8'h00, residue_source[63:8]};
+      if (residue_step == 4'd7) begin
+        residue_busy <= 1'b0;
+        residue_done <= 1'b1;
+      end
+    end else if (residue_done) begin
+      residue_done     <= 1'b0;
+      prediction_valid <= 1'b1;
+      predicted_period <= next_period(residue, sample_number[0]);
+    end
+
+  // ---------------------------------------------------------------- period stream
+  // The engines fetch schedule rows four cycles ahead, so the period of a
+  // strobe that does not follow the last one on time is not output.
+  logic [3:0] element_index;
+  logic [2:0] period_index;
+  logic       period_known;
+  logic       stream_valid;
+  logic       streaming;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      element_index <= '0;
+      period_index  <= '0;
+      period_known  <= 1'b0;
+      stream_valid  <= 1'b0;
+      streaming     <= 1'b0;
+    end else if (ddc_strobe) begin
+      element_index <= '0;
+      streaming     <= 1'b1;
+      stream_valid  <= streaming && element_index == 4'd15;
+      period_known  <= prediction_valid;
+      period_index  <= prediction_valid ? predicted_period
+                     : (int'(period_index) == PERIODS - 1 ? 3'd0 : period_index + 3'd1);
+    end else begin
+      element_index <= element_index + 4'd1;
+      if (element_index == 4'd15) begin
+        stream_valid <= 1'b0;
+        streaming    <= 1'b0;
+        period_index <= int'(period_index) == PERIODS - 1 ? 3'd0 : period_index + 3'd1;
+      end
+    end
+
+  // ---------------------------------------------------------------- weight bank swap
+  // The swap is decided from the number of the next sample, known one
+  // sample ahead because samples arrive in order.  A request is taken a
+  // cycle after it arrives, and its target must lie beyond the next sample.
+  logic                   sample_bank;
+  logic [COUNT_WIDTH-1:0] swap_target;
+  logic [COUNT_WIDTH-3:0] next_number;
+  logic [5:0]             weight_busy;
+  logic                   swap_request_q;
+  logic [COUNT_WIDTH-1:0] swap_sample_q;
+  logic                   swap_refuse;
+  logic                   swap_due;
+
+  assign swap_refuse = swap_sample_q[8:0] != '0 || swap_pending || weight_busy != '0 || !streaming ||
+                       swap_sample_q[COUNT_WIDTH-3:0] <= next_number ||
+                       swap_sample_q[COUNT_WIDTH-1 -: 2] != 2'b00;
+
+  always_ff @(posedge clk) begin
+    swap_request_q <= swap_request;
+    swap_sample_q  <= swap_sample;
+    if (ddc_strobe)
+      next_number <= ddc_count[COUNT_WIDTH-1:2] + (COUNT_WIDTH-2)'(1);
+  end
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      active_bank  <= 1'b0;
+      sample_bank  <= 1'b0;
+      swap_pending <= 1'b0;
+      swap_due     <= 1'b0;
+      swap_target  <= '0;
+    end else begin
+      swap_due <= swap_pending && next_number == swap_target[COUNT_WIDTH-3:0];
+      if (swap_request_q && !swap_refuse) begin
+        swap_pending <= 1'b1;
+        swap_target  <= swap_sample_q;
+      end
+      if (ddc_strobe) begin
+        if (swap_due) begin
+          active_bank  <= ~active_bank;
+          sample_bank  <= ~active_bank;
+          swap_pending <= 1'b0;
+        end else begin
+          sample_bank  <= active_bank;
+        end
+      end
+    end
+
+  // Refusals are counted even while the array is in reset.
+  always_ff @(posedge clk)
+    swap_refused <= swap_request_q && (!rst_n || swap_refuse);
+
+  assign period_bank = sample_bank;
+
+  // ---------------------------------------------------------------- weight writes
+  logic                    pending_valid;
+  logic                    pending_half;
+  logic [3:0]              pending_beam;
+  logic [3:0]              pending_u;
+  logic [WEIGHT_WIDTH-1:0] pending_re;
+  logic [WEIGHT_WIDTH-1:0] pending_im;
+  logic                    weight_refuse;
+  logic                    insert;
+
+  assign weight_ready  = !rst_n || weight_busy == '0;
+  assign weight_refuse = swap_pending || int'(weight_beam) >= BEAM_COUNT;
+  assign insert        = pending_valid && period_index != 3'd0;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      pending_valid <= 1'b0;
+      weight_busy   <= '0;
+    end else begin
+      if (weight_busy != '0)
+        weight_busy <= weight_busy - 6'd1;
+      if (insert)
+        pending_valid <= 1'b0;
+      if (weight_valid && weight_ready && !weight_refuse) begin
+        pending_valid    <= 1'b1;
+        pending_half     <= weight_element[4];
+        pending_beam     <= weight_beam;
+        pending_u        <= weight_element[3:0];
+        pending_re       <= weight_re;
+        pending_im       <= weight_im;
+        weight_busy      <= 6'(WEIGHT_BUSY);
+      end
+    end
+
+  always_ff @(posedge clk)
+    weight_refused <= weight_valid && weight_ready && (!rst_n || weight_refuse);
+
+  // ---------------------------------------------------------------- integration state
+  // The strobe only captures the inputs; the frame flags follow in the next
+  // cycle from registers and helpers prepared during the previous frame, and
+  // the integration counts in the cycle after that.
+  // The new frame flags therefore reach the bus one cycle after cycle 0 of
+  // the frame, where no covariance slot reads them: a slot of the new
+  // snapshot needs its store entry written first, and a slot of the old one
+  // reads the flags saved at the end of the frame.
+  logic                                             snapshot_ready;
+  logic                                             snapshot_q;
+  logic                                             phase_valid_q;
+  logic [INT_LENGTH_WIDTH-1:0]                      start_phase_q;
+  logic [INT_LENGTH_WIDTH-1:0]                      start_length_q;
+  logic                                             start_last_q;
+  logic [CONVERTER_PAIRS-1:0]                       pair_now;
+  logic [CONVERTER_PAIRS-1:0]                       pair_q;
+  logic [COUNT_WIDTH-1:0]                           count_q;
+
+  logic                                             tracking;
+  logic [INT_LENGTH_WIDTH-1:0]                      phase;
+  logic [INT_LENGTH_WIDTH-1:0]                      length;
+  logic                                             at_last;
+  logic                                             at_second_last;
+  logic                                             dump_bank;
+  snapshot_flags_t                                  frame_flags;
+  logic [INT_LENGTH_WIDTH-1:0]                      frames;
+  logic [COUNT_WIDTH-1:0]                           first_count;
+  logic [CONVERTER_PAIRS-1:0][INT_LENGTH_WIDTH-1:0] pair_valid;
+  logic                                             partial;
+  logic                                             start;
+  logic                                             counting;
+  logic                                             restart;
+  logic                                             fresh;
+  logic                                             first_now;
+  logic                                             last_now;
+  logic [INT_LENGTH_WIDTH-1:0]                      length_in;
+
+  always_comb begin
+    int k;
+    k = 0;
+    for (int a = 0; a < CONVERTERS; a++)
+      for (int b = a; b < CONVERTERS; b++) begin
+        pair_now[k] = ddc_valid[a] && ddc_valid[b];
+        k++;
+      end
+  end
+
+  // A snapshot is the sample of period 0 after a known last period, so the
+  // engines' row look-ahead never crosses a jump of the cycle count.
+  assign length_in = int_length == '0 ? INT_LENGTH_WIDTH'(1) : int_length;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      snapshot_ready <= 1'b0;
+      snapshot_q     <= 1'b0;
+    end else begin
+      snapshot_ready <= prediction_valid && predicted_period == 3'd0 && period_known &&
+                        int'(period_index) == PERIODS - 1;
+      snapshot_q     <= ddc_strobe && snapshot_ready;
+      if (ddc_strobe) begin
+        phase_valid_q  <= phase_valid;
+        start_phase_q  <= integration_phase >= length_in ? '0 : integration_phase;
+        start_length_q <= length_in;
+        start_last_q   <= integration_phase == length_in - INT_LENGTH_WIDTH'(1) ||
+                          integration_phase >= length_in && length_in == INT_LENGTH_WIDTH'(1);
+        pair_q         <= pair_now;
+        count_q        <= ddc_count;
+      end
+    end
+
+  assign start     = snapshot_q && !tracking && phase_valid_q;
+  assign first_now = start || at_last;
+  assign last_now  = start ? start_last_q : (at_last ? length == INT_LENGTH_WIDTH'(1) : at_second_last);
+
+  // frame flags, the cycle after the strobe
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      tracking       <= 1'b0;
+      phase          <= '0;
+      length         <= INT_LENGTH_WIDTH'(1);
+      at_last        <= 1'b0;
+      at_second_last <= 1'b0;
+      dump_bank      <= 1'b0;
+      frame_flags    <= '0;
+      counting       <= 1'b0;
+      restart        <= 1'b0;
+      fresh          <= 1'b0;
+    end else begin
+      at_last        <= phase + INT_LENGTH_WIDTH'(1) == length;
+      at_second_last <= phase + INT_LENGTH_WIDTH'(2) == length;
+      counting       <= snapshot_q && (start || tracking);
+      restart        <= start && start_phase_q != '0;
+      fresh          <= first_now;
+      if (snapshot_q && (start || tracking)) begin
+        tracking              <= 1'b1;
+        phase                 <= start ? start_phase_q : (at_last ? '0 : phase + INT_LENGTH_WIDTH'(1));
+        length                <= start ? start_length_q : length;
+        frame_flags.valid     <= 1'b1;
+        frame_flags.first     <= first_now;
+        frame_flags.last      <= last_now;
+        frame_flags.dump_bank <= dump_bank;
+        if (last_now)
+          dump_bank <= ~dump_bank;
+      end else if (snapshot_q || (ddc_strobe && !prediction_valid) ||
+                   (!ddc_strobe && element_index == 4'd15)) begin
+        // A period without a sample ends covariance until the next restart.
+        frame_flags <= '0;
+        if (!snapshot_q)
+          tracking  <= 1'b0;
+      end
+    end
+
+  // integration counts, one cycle later still
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      frames      <= '0;
+      first_count <= '0;
+      partial     <= 1'b0;
+    end else if (counting) begin
+      if (fresh) begin
+        frames      <= INT_LENGTH_WIDTH'(1);
+        first_count <= count_q;
+        partial     <= restart;
+        for (int k = 0; k < CONVERTER_PAIRS; k++)
+          pair_valid[k] <= INT_LENGTH_WIDTH'(pair_q[k]);
+      end else begin
+        frames <= frames + INT_LENGTH_WIDTH'(1);
+        for (int k = 0; k < CONVERTER_PAIRS; k++)
+          pair_valid[k] <= pair_valid[k] + INT_LENGTH_WIDTH'(pair_q[k]);
+      end
+    end
+
+  // ---------------------------------------------------------------- bus stage 0
+  logic [2*DDC_WIDTH-1:0] element_word [2];
+
+  for (genvar h = 0; h < 2; h++) begin : half
+    bus_t stage_word;
+
+    assign element_word[h] = sample[16*h + int'(element_index)];
+    assign bus[h]          = stage_word;
+
+    always_ff @(posedge clk)
+      if (!rst_n) begin
+        stage_word <= '0;
+      end else begin
+        stage_word.sample_valid   <= stream_valid;
+        stage_word.cycle          <= {period_index, element_index};
+        stage_word.bank           <= sample_bank;
+        stage_word.beam_re        <= element_word[h][2*DDC_WIDTH-1:DDC_WIDTH];
+        stage_word.beam_im        <= element_word[h][DDC_WIDTH-1:0];
+        stage_word.slot_re        <= (insert && pending_half == 1'(h)) ? pending_re
+                                     : element_word[1-h][2*DDC_WIDTH-1:DDC_WIDTH];
+        stage_word.slot_im        <= (insert && pending_half == 1'(h)) ? pending_im
+                                     : element_word[1-h][DDC_WIDTH-1:0];
+        stage_word.write_valid    <= insert && pending_half == 1'(h);
+        stage_word.write_position <= weight_position(BEAM_COUNT, pending_beam, pending_u);
+        stage_word.write_u        <= pending_u;
+        stage_word.flags          <= frame_flags;
+      end
+  end
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      period_valid <= 1'b0;
+      stage_cycle  <= '0;
+    end else begin
+      period_valid <= stream_valid;
+      stage_cycle  <= {period_index, element_index};
+    end
+
+  // ---------------------------------------------------------------- integration end
+  // Raised with stage 0 at cycle 1 of the frame whose snapshot ends an
+  // integration; the dump reader counts its completion delay from there.
+  // The counts are complete in that cycle and stay put until the next
+  // snapshot, a frame later.
+  always_ff @(posedge clk)
+    if (!rst_n)
+      integration_end <= 1'b0;
+    else
+      integration_end <= stream_valid && period_known && period_index == 3'd0 &&
+                         element_index == 4'd1 && frame_flags.valid && frame_flags.last;
+
+  assign end_bank       = frame_flags.dump_bank;
+  assign end_count      = first_count;
+  assign end_frames     = frames;
+  assign end_length     = length;
+  assign end_pair_valid = pair_valid;
+  assign end_partial    = partial;
+
+`ifndef SYNTHESIS
+  // ---------------------------------------------------------------- checks
+  logic                   counted;
+  logic [COUNT_WIDTH-1:0] next_count;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      counted <= 1'b0;
+    end else if (ddc_strobe) begin
+      assert (!counted || ddc_count == next_count)
+        else $error("downconverter sample count %0d follows %0d", ddc_count, next_count - 4);
+      assert (!counted || element_index == 4'd15)
+        else $error("downconverter strobe %0d cycles after the last", element_index + 1);
+      counted    <= 1'b1;
+      next_count <= ddc_count + COUNT_WIDTH'(4);
+    end
+`endif
+
+endmodule

@@ -1,0 +1,450 @@
+// ----------------------------------------------------------------------------
+// bfc_engine.sv  complex MAC engine with weight and covariance tile
+// ----------------------------------------------------------------------------
+module bfc_engine
+  import bfc_pkg::*;
+  import bfc_engine_pkg::*;
+  import bfc_schedule_pkg::*;
+#(
+  parameter int BEAM_COUNT = 8,
+  parameter int HALF       = 0,
+  parameter int POSITION   = 0
+) (
+  input  logic                         clk,
+  input  logic                         rst_n,
+
+  input  bus_t                         bus_in,
+  output bus_t                         bus_out,
+
+  input  logic signed [BEAM_WIDTH-1:0] chain_in_re,
+  input  logic signed [BEAM_WIDTH-1:0] chain_in_im,
+  output logic signed [BEAM_WIDTH-1:0] chain_out_re,
+  output logic signed [BEAM_WIDTH-1:0] chain_out_im,
+
+  input  dump_request_t                dump_request,
+  output logic                         dump_valid,
+  output logic [TILE_WIDTH-1:0]        dump_word
+);
+
+  localparam int ENGINE = HALF * 12 + POSITION;
+  localparam int FRAME  = frame_cycles(BEAM_COUNT);
+
+  typedef struct packed {
+    logic       beam;
+    logic       cov;
+    logic       write;
+    logic [1:0] mode;
+    logic       last;
+    logic       fixed;
+    logic [4:0] index;
+    logic       first;
+    logic       last_snapshot;
+    logic       dump_bank;
+  } stage_t;
+
+  typedef struct packed {
+    logic signed [16:0] difference;
+    logic signed [16:0] sum;
+    logic signed [15:0] real_part;
+  } operand_t;
+
+  // ---------------------------------------------------------------- bus register
+  bus_t bus_q;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      bus_q.sample_valid <= 1'b0;
+      bus_q.cycle        <= '0;
+      bus_q.bank         <= 1'b0;
+      bus_q.write_valid  <= 1'b0;
+      bus_q.flags        <= '0;
+    end else begin
+      bus_q <= bus_in;
+    end
+
+  assign bus_out = bus_q;
+
+  // ---------------------------------------------------------------- schedule rows
+  // row_ahead holds the row of the slot after the current one, so that the
+  // tile read address can be presented one cycle ahead of the slot; the
+  // look-up cycle and the row are each registered once more before that.
+  schedule_row_t rom_row;
+  schedule_row_t row_far;
+  schedule_row_t row_ahead;
+  schedule_row_t row_now;
+  logic [6:0]    lookup_cycle;
+
+  always_ff @(posedge clk) begin
+    lookup_cycle <= (int'(bus_q.cycle) >= FRAME - 4) ? 7'(int'(bus_q.cycle) + 4 - FRAME)
+                                                     : bus_q.cycle + 7'd4;
+    row_far      <= rom_row;
+  end
+
+  bfc_schedule_rom #(
+    .BEAMS  (BEAM_COUNT),
+    .ENGINE (ENGINE)
+  ) rom (
+    .cycle (lookup_cycle),
+    .row   (rom_row)
+  );
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      row_ahead <= '0;
+      row_now   <= '0;
+    end else begin
+      row_ahead <= row_far;
+      row_now   <= row_ahead;
+    end
+
+  // ---------------------------------------------------------------- dump requests
+  dump_request_t request_q;
+  logic          served;
+  logic          served_tag;
+  logic          dump_hit;
+  logic [2:0]    dump_pending;
+
+  assign dump_hit = row_ahead.kind == KIND_SPARE && request_q.valid &&
+                    request_q.engine == 5'(ENGINE) && !(served && served_tag == request_q.tag);
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      request_q    <= '0;
+      served       <= 1'b0;
+      served_tag   <= 1'b0;
+      dump_pending <= '0;
+    end else begin
+      request_q    <= dump_request;
+      dump_pending <= {dump_pending[1:0], dump_hit};
+      if (dump_hit) begin
+        served     <= 1'b1;
+        served_tag <= request_q.tag;
+      end else if (!request_q.valid || request_q.engine != 5'(ENGINE)) begin
+        served     <= 1'b0;
+      end
+    end
+
+  // ---------------------------------------------------------------- tile
+  logic                          write_enable;
+  logic [TILE_ADDRESS_WIDTH-1:0] write_address;
+  logic [TILE_WIDTH-1:0]         write_data;
+  logic [TILE_ADDRESS_WIDTH-1:0] read_address;
+  logic [TILE_WIDTH-1:0]         tile_q;
+  logic [TILE_WIDTH-1:0]         delay_1;
+
+  always_comb
+    unique case (row_ahead.kind)
+      KIND_BEAM: read_address = tile_address(REGION_WEIGHT, {bus_in.bank, bus_in.cycle[3:0]});
+      KIND_COV:  read_address = tile_address(REGION_ACCUMULATOR, row_ahead.index);
+      default:   read_address = tile_address(REGION_DUMP | 4'(request_q.bank), request_q.index);
+    endcase
+
+  always_ff @(posedge clk)
+    delay_1 <= tile_q;
+
+  bfc_tile_ram tile (
+    .clk           (clk),
+    .write_enable  (write_enable),
+    .write_address (write_address),
+    .write_data    (write_data),
+    .read_address  (read_address),
+    .read_data     (tile_q)
+  );
+
+  // ---------------------------------------------------------------- snapshot store
+  logic [31:0] store_own   [16];
+  logic [31:0] store_other [16];
+  logic [31:0] store_word;
+
+  always_ff @(posedge clk)
+    if (bus_q.cycle[6:4] == 3'd0) begin
+      store_own[bus_q.cycle[3:0]]   <= {bus_q.beam_re, bus_q.beam_im};
+      store_other[bus_q.cycle[3:0]] <= {bus_q.slot_re, bus_q.slot_im};
+    end
+
+  assign store_word = row_now.store_bank ? store_other[row_now.store_entry]
+                                         : store_own[row_now.store_entry];
+
+  // ---------------------------------------------------------------- sample operand
+  logic signed [15:0] sample_re;
+  logic signed [15:0] sample_im;
+  logic signed [15:0] s1_re;
+  logic signed [15:0] s1_im;
+  logic signed [16:0] s1_difference;
+  logic signed [15:0] s2_re;
+  logic signed [15:0] s2_im;
+  logic signed [16:0] s2_difference;
+
+  assign sample_re = row_now.kind == KIND_COV ? store_word[31:16] : bus_q.beam_re;
+  assign sample_im = row_now.kind == KIND_COV ? store_word[15:0]  : bus_q.beam_im;
+
+  always_ff @(posedge clk) begin
+    s1_re         <= sample_re;
+    s1_im         <= sample_im;
+    s1_difference <= 17'(sample_re) - 17'(sample_im);
+    s2_re         <= s1_re;
+    s2_im         <= s1_im;
+    s2_difference <= s1_difference;
+  end
+
+  // ---------------------------------------------------------------- fixed registers and weight hold
+  // One adder pair serves the fixed loads (period 0) and the weight writes
+  // (later periods); the channel tile never issues a weight in period 0.
+  // Its inputs are taken from the upstream register a cycle early, so the
+  // fixed register still loads in the cycle its element is in bus_q.
+  logic signed [15:0]            adder_a;
+  logic signed [15:0]            adder_b;
+  operand_t                      adder_word;
+  operand_t                      fixed_a;
+  operand_t                      fixed_b;
+  logic                          load_a_q;
+  logic                          load_b_q;
+  logic                          weight_arrival;
+  logic                          arrival_q;
+  logic [TILE_ADDRESS_WIDTH-1:0] arrival_address;
+  logic                          hold_valid;
+  logic [TILE_ADDRESS_WIDTH-1:0] hold_address;
+  operand_t                      hold_word;
+
+  assign weight_arrival = bus_in.write_valid && bus_in.write_position == 4'(POSITION);
+
+  always_ff @(posedge clk) begin
+    adder_a         <= (row_ahead.load_other || weight_arrival) ? bus_in.slot_re : bus_in.beam_re;
+    adder_b         <= (row_ahead.load_other || weight_arrival) ? bus_in.slot_im : bus_in.beam_im;
+    arrival_address <= tile_address(REGION_WEIGHT, {~bus_in.bank, bus_in.write_u});
+  end
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      load_a_q  <= 1'b0;
+      load_b_q  <= 1'b0;
+      arrival_q <= 1'b0;
+    end else begin
+      load_a_q  <= row_ahead.load_a;
+      load_b_q  <= row_ahead.load_b;
+      arrival_q <= weight_arrival;
+    end
+
+  assign adder_word.difference = 17'(adder_a) - 17'(adder_b);
+  assign adder_word.sum        = 17'(adder_a) + 17'(adder_b);
+  assign adder_word.real_part  = adder_a;
+
+  always_ff @(posedge clk) begin
+    if (load_a_q)
+      fixed_a <= adder_word;
+    if (load_b_q)
+      fixed_b <= adder_word;
+  end
+
+  // ---------------------------------------------------------------- slot pipeline
+  snapshot_flags_t previous_flags;
+  snapshot_flags_t op_flags;
+  stage_t          stage [1:7];
+
+  stage_t          slot_now;
+  stage_t          stage_2;
+  stage_t          stage_4;
+  stage_t          stage_5;
+  stage_t          stage_7;
+
+  assign op_flags = row_now.late ? previous_flags : bus_q.flags;
+
+  assign slot_now.beam          = row_now.kind == KIND_BEAM;
+  assign slot_now.cov           = row_now.kind == KIND_COV;
+  assign slot_now.write         = row_now.kind == KIND_COV && op_flags.valid;
+  assign slot_now.mode          = row_now.mode;
+  assign slot_now.last          = row_now.last;
+  assign slot_now.fixed         = row_now.fixed;
+  assign slot_now.index         = row_now.index;
+  assign slot_now.first         = op_flags.first;
+  assign slot_now.last_snapshot = op_flags.last;
+  assign slot_now.dump_bank     = op_flags.dump_bank;
+
+  assign stage_2 = stage[2];
+  assign stage_4 = stage[4];
+  assign stage_5 = stage[5];
+  assign stage_7 = stage[7];
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      previous_flags <= '0;
+      for (int k = 1; k <= 7; k++)
+        stage[k] <= '0;
+    end else begin
+      if (int'(bus_q.cycle) == FRAME - 1)
+        previous_flags <= bus_q.flags;
+      stage[1] <= slot_now;
+      for (int k = 2; k <= 7; k++)
+        stage[k] <= stage[k-1];
+    end
+
+  // ---------------------------------------------------------------- multiplier operands
+  // Tile words hold (hr, hr + hi, hr - hi); a fixed register holds
+  // (xr, xr + xi, xr - xi) of conj(x), so the two pick opposite fields.
+  // The tile word is taken from its fabric copy because the block RAM
+  // output is too slow to reach the multiplier through the operand mux.
+  operand_t                      fixed_use;
+  logic signed [OPERAND_WIDTH-1:0] weight_0;
+  logic signed [OPERAND_WIDTH-1:0] weight_1;
+  logic signed [OPERAND_WIDTH-1:0] weight_2;
+  logic signed [PRODUCT_WIDTH-1:0] product_1;
+  logic signed [PRODUCT_WIDTH-1:0] product_2;
+  logic signed [PRODUCT_WIDTH-1:0] product_3;
+
+  assign fixed_use = stage_2.fixed ? fixed_b : fixed_a;
+  assign weight_0  = stage_2.cov ? 17'(fixed_use.real_part) : 17'($signed(delay_1[15:0]));
+  assign weight_1  = stage_2.cov ? fixed_use.sum            : $signed(delay_1[49:33]);
+  assign weight_2  = stage_2.cov ? fixed_use.difference     : $signed(delay_1[32:16]);
+
+  bfc_multiplier multiplier_1 (.clk(clk), .a(s2_difference), .b(weight_0), .product(product_1));
+  bfc_multiplier multiplier_2 (.clk(clk), .a(17'(s2_im)),     .b(weight_1), .product(product_2));
+  bfc_multiplier multiplier_3 (.clk(clk), .a(17'(s2_re)),     .b(weight_2), .product(product_3));
+
+  // ---------------------------------------------------------------- complex product
+  logic signed [PRODUCT_WIDTH-1:0] term_re;
+  logic signed [PRODUCT_WIDTH-1:0] term_im;
+
+  always_ff @(posedge clk) begin
+    term_re <= product_1 + product_2;
+    term_im <= product_3 - product_1;
+  end
+
+  // ---------------------------------------------------------------- beam accumulator
+  logic signed [BEAM_WIDTH-1:0] acc_re;
+  logic signed [BEAM_WIDTH-1:0] acc_im;
+  logic signed [BEAM_WIDTH-1:0] base_re;
+  logic signed [BEAM_WIDTH-1:0] base_im;
+
+  always_comb
+    unique case (stage_5.mode)
+      MODE_ZERO: begin
+        base_re = '0;
+        base_im = '0;
+      end
+      MODE_CHAIN: begin
+        base_re = chain_in_re;
+        base_im = chain_in_im;
+      end
+      default: begin
+        base_re = acc_re;
+        base_im = acc_im;
+      end
+    endcase
+
+  always_ff @(posedge clk) begin
+    if (stage_5.beam) begin
+      acc_re <= base_re + BEAM_WIDTH'(term_re);
+      acc_im <= base_im + BEAM_WIDTH'(term_im);
+    end
+    chain_out_re <= acc_re;
+    chain_out_im <= acc_im;
+  end
+
+  // ---------------------------------------------------------------- covariance read-modify-write
+  // The tile word read for slot s waits four cycles for its product; the
+  // first snapshot of an integration clears it on the way (bare product).
+  logic [TILE_WIDTH-1:0] delay_2;
+  logic [TILE_WIDTH-1:0] delay_3;
+  logic [TILE_WIDTH-1:0] delay_4;
+
+  always_ff @(posedge clk) begin
+    delay_2 <= delay_1;
+    delay_3 <= delay_2;
+    if (stage_4.first)
+      delay_4 <= '0;
+    else
+      delay_4 <= delay_3;
+  end
+
+  logic signed [ACCUMULATOR_WIDTH-1:0] addend_re;
+  logic signed [ACCUMULATOR_WIDTH-1:0] addend_im;
+  logic [HALF_WIDTH:0]                 low_re;
+  logic [HALF_WIDTH:0]                 low_im;
+  logic [HALF_WIDTH-1:0]               high_re_a;
+  logic [HALF_WIDTH-1:0]               high_re_b;
+  logic [HALF_WIDTH-1:0]               high_im_a;
+  logic [HALF_WIDTH-1:0]               high_im_b;
+  logic [HALF_WIDTH-1:0]               low_re_q;
+  logic [HALF_WIDTH-1:0]               low_im_q;
+  logic [HALF_WIDTH-1:0]               high_re;
+  logic [HALF_WIDTH-1:0]               high_im;
+
+  assign addend_re = ACCUMULATOR_WIDTH'(term_re);
+  assign addend_im = ACCUMULATOR_WIDTH'(term_im);
+
+  always_ff @(posedge clk) begin
+    low_re    <= {1'b0, delay_4[0 +: HALF_WIDTH]}  + {1'b0, addend_re[0 +: HALF_WIDTH]};
+    low_im    <= {1'b0, delay_4[54 +: HALF_WIDTH]} + {1'b0, addend_im[0 +: HALF_WIDTH]};
+    high_re_a <= delay_4[27 +: HALF_WIDTH];
+    high_re_b <= addend_re[HALF_WIDTH +: HALF_WIDTH];
+    high_im_a <= delay_4[81 +: HALF_WIDTH];
+    high_im_b <= addend_im[HALF_WIDTH +: HALF_WIDTH];
+
+    low_re_q  <= low_re[HALF_WIDTH-1:0];
+    low_im_q  <= low_im[HALF_WIDTH-1:0];
+    high_re   <= high_re_a + high_re_b + HALF_WIDTH'(low_re[HALF_WIDTH]);
+    high_im   <= high_im_a + high_im_b + HALF_WIDTH'(low_im[HALF_WIDTH]);
+  end
+
+  // ---------------------------------------------------------------- tile writes
+  // A weight waits in the hold register for a cycle without a write-back;
+  // the schedule proof bounds that wait below the weight spacing.
+  logic write_back;
+
+  assign write_back = stage_7.write;
+
+  always_comb begin
+    write_enable = write_back || hold_valid;
+    if (write_back) begin
+      write_address = stage_7.last_snapshot
+                    ? tile_address(REGION_DUMP | 4'(stage_7.dump_bank), stage_7.index)
+                    : tile_address(REGION_ACCUMULATOR, stage_7.index);
+      write_data    = {high_im, low_im_q, high_re, low_re_q};
+    end else begin
+      write_address = hold_address;
+      write_data    = {high_im, low_im_q, high_re[HALF_WIDTH-1 -: 4], hold_word};
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+    end else if (arrival_q) begin
+      hold_valid   <= 1'b1;
+      hold_address <= arrival_address;
+      hold_word    <= adder_word;
+    end else if (!write_back) begin
+      hold_valid   <= 1'b0;
+    end
+
+  // ---------------------------------------------------------------- dump output
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      dump_valid <= 1'b0;
+      dump_word  <= '0;
+    end else begin
+      dump_valid <= dump_pending[2];
+      dump_word  <= dump_pending[2] ? delay_1 : '0;
+    end
+
+`ifndef SYNTHESIS
+  // ---------------------------------------------------------------- checks
+  initial begin
+    assert (PIPE_WEIGHT_READ == -1 && PIPE_ACCUMULATOR_READ == -1 && PIPE_DUMP_READ == -1 &&
+            PIPE_STORE_READ == 0 && PIPE_FIXED_USE == 2 && PIPE_MULTIPLY == 3 &&
+            PIPE_ACCUMULATE == 5 && PIPE_CHAIN == 6 && PIPE_WRITE_BACK == 7)
+      else $fatal(1, "schedule tables were proved for another engine pipeline");
+  end
+
+  always_ff @(posedge clk)
+    if (rst_n) begin
+      assert (!(arrival_q && bus_q.cycle[6:4] == 3'd0))
+        else $error("engine %0d: weight write in period 0", ENGINE);
+      assert (!(arrival_q && hold_valid && write_back))
+        else $error("engine %0d: weight write overran the hold register", ENGINE);
+      assert (!(row_now.kind == KIND_COV && !row_now.late && bus_q.cycle == '0 && bus_q.flags.valid))
+        else $error("engine %0d: covariance slot at cycle 0 would read stale flags", ENGINE);
+    end
+`endif
+
+endmodule

@@ -1,0 +1,211 @@
+// ----------------------------------------------------------------------------
+// bfc_engine_array.sv  24 MAC engines with channel tile and collector
+// ----------------------------------------------------------------------------
+module bfc_engine_array
+  import bfc_pkg::*;
+  import bfc_engine_pkg::*;
+#(
+  parameter int BEAM_COUNT = BEAMS
+) (
+  input  logic                                             clk,
+  input  logic                                             rst_n,
+
+  input  logic                                             ddc_strobe,
+  input  logic [COUNT_WIDTH-1:0]                           ddc_count,
+  input  logic [ELEMENTS-1:0][DDC_WIDTH-1:0]               ddc_re,
+  input  logic [ELEMENTS-1:0][DDC_WIDTH-1:0]               ddc_im,
+  input  logic [CONVERTERS-1:0]                            ddc_valid,
+
+  input  logic [INT_LENGTH_WIDTH-1:0]                      int_length,
+  input  logic                                             frame_phase_valid,
+  input  logic [INT_LENGTH_WIDTH-1:0]                      integration_phase,
+
+  input  logic                                             weight_valid,
+  output logic                                             weight_ready,
+  input  logic [3:0]                                       weight_beam,
+  input  logic [4:0]                                       weight_element,
+  input  logic [WEIGHT_WIDTH-1:0]                          weight_re,
+  input  logic [WEIGHT_WIDTH-1:0]                          weight_im,
+  output logic                                             weight_refused,
+
+  input  logic                                             swap_request,
+  input  logic [COUNT_WIDTH-1:0]                           swap_sample,
+  output logic                                             swap_refused,
+  output logic                                             active_bank,
+  output logic                                             swap_pending,
+
+  output logic                                             beam_strobe,
+  output logic [COUNT_WIDTH-1:0]                           beam_count,
+  output logic [BEAM_COUNT-1:0][BEAM_WIDTH-1:0]            beam_re,
+  output logic [BEAM_COUNT-1:0][BEAM_WIDTH-1:0]            beam_im,
+  output logic [CONVERTERS-1:0]                            beam_mask,
+  output logic                                             beam_bank,
+
+  output logic                                             dump_valid,
+  input  logic                                             dump_ready,
+  output logic [9:0]                                       dump_index,
+  output logic [DUMP_WIDTH-1:0]                            dump_re,
+  output logic [DUMP_WIDTH-1:0]                            dump_im,
+  output logic                                             dump_first,
+  output logic [COUNT_WIDTH-1:0]                           dump_info_count,
+  output logic [31:0]                                      dump_info_frames,
+  output logic [31:0]                                      dump_info_length,
+  output logic [CONVERTER_PAIRS-1:0][31:0]                 dump_info_pair_valid,
+  output logic                                             dump_info_partial,
+  output logic                                             dump_dropped
+);
+
+  // ---------------------------------------------------------------- channel tile
+  bus_t                                             tile_bus [2];
+  logic [6:0]                                       stage_cycle;
+  logic                                             period_valid;
+  logic [COUNT_WIDTH-1:0]                           period_count;
+  logic [CONVERTERS-1:0]                            period_mask;
+  logic                                             period_bank;
+  logic                                             integration_end;
+  logic                                             end_bank;
+  logic [COUNT_WIDTH-1:0]                           end_count;
+  logic [INT_LENGTH_WIDTH-1:0]                      end_frames;
+  logic [INT_LENGTH_WIDTH-1:0]                      end_length;
+  logic [CONVERTER_PAIRS-1:0][INT_LENGTH_WIDTH-1:0] end_pair_valid;
+  logic                                             end_partial;
+
+  bfc_channel_tile #(
+    .BEAM_COUNT (BEAM_COUNT)
+  ) channel_tile (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .ddc_strobe        (ddc_strobe),
+    .ddc_count         (ddc_count),
+    .ddc_re            (ddc_re),
+    .ddc_im            (ddc_im),
+    .ddc_valid         (ddc_valid),
+    .int_length        (int_length),
+    .phase_valid       (frame_phase_valid),
+    .integration_phase (integration_phase),
+    .weight_valid      (weight_valid),
+    .weight_ready      (weight_ready),
+    .weight_beam       (weight_beam),
+    .weight_element    (weight_element),
+    .weight_re         (weight_re),
+    .weight_im         (weight_im),
+    .weight_refused    (weight_refused),
+    .swap_request      (swap_request),
+    .swap_sample       (swap_sample),
+    .swap_refused      (swap_refused),
+    .active_bank       (active_bank),
+    .swap_pending      (swap_pending),
+    .bus               (tile_bus),
+    .stage_cycle       (stage_cycle),
+    .period_valid      (period_valid),
+    .period_count      (period_count),
+    .period_mask       (period_mask),
+    .period_bank       (period_bank),
+    .integration_end   (integration_end),
+    .end_bank          (end_bank),
+    .end_count         (end_count),
+    .end_frames        (end_frames),
+    .end_length        (end_length),
+    .end_pair_valid    (end_pair_valid),
+    .end_partial       (end_partial)
+  );
+
+  // ---------------------------------------------------------------- engines
+  // Each half is one chain: the bus and the partial beam sums pass from
+  // engine to engine, one register per hop.
+  bus_t                                     bus      [2][13];
+  logic signed [1:0][12:0][BEAM_WIDTH-1:0]  chain_re;
+  logic signed [1:0][12:0][BEAM_WIDTH-1:0]  chain_im;
+  dump_request_t                            request;
+  dump_request_t                            request_copy [6];
+  logic [ENGINES-1:0]                       engine_valid;
+  logic [ENGINES-1:0][TILE_WIDTH-1:0]       engine_word;
+
+  // The dump request reaches the engines through one register per group of
+  // four, so that no net fans out across the whole array.
+  for (genvar g = 0; g < 6; g++) begin : request_group
+    always_ff @(posedge clk)
+      if (!rst_n)
+        request_copy[g] <= '0;
+      else
+        request_copy[g] <= request;
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : half
+    assign bus[h][0]      = tile_bus[h];
+    assign chain_re[h][0] = '0;
+    assign chain_im[h][0] = '0;
+
+    for (genvar p = 0; p < 12; p++) begin : engine
+      bfc_engine #(
+        .BEAM_COUNT (BEAM_COUNT),
+        .HALF       (h),
+        .POSITION   (p)
+      ) mac (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .bus_in       (bus[h][p]),
+        .bus_out      (bus[h][p+1]),
+        .chain_in_re  (chain_re[h][p]),
+        .chain_in_im  (chain_im[h][p]),
+        .chain_out_re (chain_re[h][p+1]),
+        .chain_out_im (chain_im[h][p+1]),
+        .dump_request (request_copy[(12*h + p) / 4]),
+        .dump_valid   (engine_valid[12*h + p]),
+        .dump_word    (engine_word[12*h + p])
+      );
+    end
+  end
+
+  // ---------------------------------------------------------------- collector
+  bfc_collector #(
+    .BEAM_COUNT (BEAM_COUNT)
+  ) collector (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .stage_cycle  (stage_cycle),
+    .period_valid (period_valid),
+    .period_count (period_count),
+    .period_mask  (period_mask),
+    .period_bank  (period_bank),
+    .chain_re     (chain_re),
+    .chain_im     (chain_im),
+    .beam_strobe  (beam_strobe),
+    .beam_count   (beam_count),
+    .beam_re      (beam_re),
+    .beam_im      (beam_im),
+    .beam_mask    (beam_mask),
+    .beam_bank    (beam_bank)
+  );
+
+  // ---------------------------------------------------------------- dumps
+  bfc_dump_reader #(
+    .BEAM_COUNT (BEAM_COUNT)
+  ) dump_reader (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .integration_end      (integration_end),
+    .end_bank             (end_bank),
+    .end_count            (end_count),
+    .end_frames           (end_frames),
+    .end_length           (end_length),
+    .end_pair_valid       (end_pair_valid),
+    .end_partial          (end_partial),
+    .request              (request),
+    .engine_valid         (engine_valid),
+    .engine_word          (engine_word),
+    .dump_valid           (dump_valid),
+    .dump_ready           (dump_ready),
+    .dump_index           (dump_index),
+    .dump_re              (dump_re),
+    .dump_im              (dump_im),
+    .dump_first           (dump_first),
+    .dump_info_count      (dump_info_count),
+    .dump_info_frames     (dump_info_frames),
+    .dump_info_length     (dump_info_length),
+    .dump_info_pair_valid (dump_info_pair_valid),
+    .dump_info_partial    (dump_info_partial),
+    .dump_dropped         (dump_dropped)
+  );
+
+endmodule

@@ -1,0 +1,193 @@
+// ----------------------------------------------------------------------------
+// tb_engine_array.sv  engine array driven from files, outputs logged
+// ----------------------------------------------------------------------------
+`timescale 1ns / 1ps
+module tb_engine_array #(
+  parameter int BEAM_COUNT = 8
+);
+  import bfc_pkg::*;
+
+  localparam int MAX_SAMPLES = 16384;
+  localparam int MAX_EVENTS  = 1024;
+
+  // ---------------------------------------------------------------- clock and reset
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #5 clk = ~clk;
+
+  // ---------------------------------------------------------------- device under test
+  logic                                       ddc_strobe = 1'b0;
+  logic [COUNT_WIDTH-1:0]                     ddc_count = '0;
+  logic [ELEMENTS-1:0][DDC_WIDTH-1:0]         ddc_re = '0;
+  logic [ELEMENTS-1:0][DDC_WIDTH-1:0]         ddc_im = '0;
+  logic [CONVERTERS-1:0]                      ddc_valid = '0;
+  logic [INT_LENGTH_WIDTH-1:0]                int_length;
+  logic                                       frame_phase_valid = 1'b0;
+  logic [INT_LENGTH_WIDTH-1:0]                integration_phase = '0;
+  logic                                       weight_valid = 1'b0;
+  logic                                       weight_ready;
+  logic [3:0]                                 weight_beam = '0;
+  logic [4:0]                                 weight_element = '0;
+  logic [WEIGHT_WIDTH-1:0]                    weight_re = '0;
+  logic [WEIGHT_WIDTH-1:0]                    weight_im = '0;
+  logic                                       weight_refused;
+  logic                                       swap_request = 1'b0;
+  logic [COUNT_WIDTH-1:0]                     swap_sample = '0;
+  logic                                       swap_refused;
+  logic                                       active_bank;
+  logic                                       swap_pending;
+  logic                                       beam_strobe;
+  logic [COUNT_WIDTH-1:0]                     beam_count;
+  logic [BEAM_COUNT-1:0][BEAM_WIDTH-1:0]      beam_re;
+  logic [BEAM_COUNT-1:0][BEAM_WIDTH-1:0]      beam_im;
+  logic [CONVERTERS-1:0]                      beam_mask;
+  logic                                       beam_bank;
+  logic                                       dump_valid;
+  logic                                       dump_ready = 1'b1;
+  logic [9:0]                                 dump_index;
+  logic [DUMP_WIDTH-1:0]                      dump_re;
+  logic [DUMP_WIDTH-1:0]                      dump_im;
+  logic                                       dump_first;
+  logic [COUNT_WIDTH-1:0]                     dump_info_count;
+  logic [31:0]                                dump_info_frames;
+  logic [31:0]                                dump_info_length;
+  logic [CONVERTER_PAIRS-1:0][31:0]           dump_info_pair_valid;
+  logic                                       dump_info_partial;
+  logic                                       dump_dropped;
+
+  bfc_engine_array #(.BEAM_COUNT(BEAM_COUNT)) dut (.*);
+
+  // ---------------------------------------------------------------- stimulus files
+  // A sample line is {count, valid mask, 32 x (re, im)}; an event line is
+  // {sample, kind, beam, element, re, im, target}.
+  logic [64+4+ELEMENTS*32-1:0] samples [MAX_SAMPLES];
+  logic [32+8+8+8+16+16+64-1:0] events [MAX_EVENTS];
+  int                          sample_total;
+  int                          event_total;
+  int                          stall_percent;
+  int                          log;
+  string                       directory;
+
+  initial begin
+    if (!$value$plusargs("case=%s", directory))
+      $fatal(1, "missing +case=DIRECTORY");
+    if (!$value$plusargs("samples=%d", sample_total))
+      $fatal(1, "missing +samples=N");
+    if (!$value$plusargs("events=%d", event_total))
+      $fatal(1, "missing +events=N");
+    if (!$value$plusargs("int_length=%d", int_length))
+      $fatal(1, "missing +int_length=N");
+    if (!$value$plusargs("stall=%d", stall_percent))
+      stall_percent = 0;
+    $readmemh({directory, "/samples.hex"}, samples);
+    if (event_total > 0)
+      $readmemh({directory, "/events.hex"}, events);
+    log = $fopen({directory, "/output.txt"}, "w");
+    if (log == 0)
+      $fatal(1, "cannot open the output log");
+  end
+
+  // ---------------------------------------------------------------- samples
+  // One sample per 16 cycles; the timing unit's phase is f mod INT_LENGTH
+  // of the frame of the sample presented (five periods, six for nine beams).
+  int sample_index = -1;
+
+  initial begin
+    repeat (20) @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (20) @(posedge clk);
+    for (int k = 0; k < sample_total; k++) begin
+      logic [63:0] count;
+      count = samples[k][64+4+ELEMENTS*32-1 -: 64];
+      ddc_strobe        <= 1'b1;
+      ddc_count         <= count;
+      ddc_valid         <= samples[k][ELEMENTS*32 +: 4];
+      frame_phase_valid <= 1'b1;
+      integration_phase <= INT_LENGTH_WIDTH'((count / (BEAM_COUNT == 9 ? 24 : 20)) % 64'(int_length));
+      for (int e = 0; e < ELEMENTS; e++) begin
+        ddc_re[e] <= samples[k][32*(ELEMENTS-1-e) + 16 +: 16];
+        ddc_im[e] <= samples[k][32*(ELEMENTS-1-e) +: 16];
+      end
+      sample_index = k;
+      @(posedge clk);
+      ddc_strobe <= 1'b0;
+      repeat (15) @(posedge clk);
+    end
+    repeat (400) @(posedge clk);
+    $fclose(log);
+    $finish;
+  end
+
+  // ---------------------------------------------------------------- events
+  initial begin
+    wait (rst_n);
+    for (int k = 0; k < event_total; k++) begin
+      int          at;
+      logic [7:0]  kind;
+      at   = int'(events[k][32+8+8+8+16+16+64-1 -: 32]);
+      kind = events[k][8+8+16+16+64 +: 8];
+      wait (sample_index >= at);
+      @(posedge clk);
+      $fwrite(log, "E %0d %0d\n", k, sample_index);
+      if (kind == 8'h57) begin
+        weight_valid   <= 1'b1;
+        weight_beam    <= events[k][8+16+16+64 +: 4];
+        weight_element <= events[k][16+16+64 +: 5];
+        weight_re      <= events[k][16+64 +: 16];
+        weight_im      <= events[k][64 +: 16];
+        @(posedge clk);
+        while (!weight_ready)
+          @(posedge clk);
+        weight_valid <= 1'b0;
+      end else if (kind == 8'h53) begin
+        swap_request <= 1'b1;
+        swap_sample  <= events[k][0 +: 64];
+        @(posedge clk);
+        swap_request <= 1'b0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- consumer stalls
+  logic [31:0] lfsr = 32'h1234_5678;
+
+  always_ff @(posedge clk) begin
+    lfsr       <= {lfsr[30:0], lfsr[31] ^ lfsr[21] ^ lfsr[1] ^ lfsr[0]};
+    dump_ready <= (lfsr[6:0] % 100) >= 7'(stall_percent);
+  end
+
+  // ---------------------------------------------------------------- output log
+  int cycle = 0;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  always @(posedge clk)
+    if (rst_n) begin
+      if (beam_strobe) begin
+        $fwrite(log, "B %0d %0d %0d", beam_count, beam_mask, beam_bank);
+        for (int k = 0; k < BEAM_COUNT; k++)
+          $fwrite(log, " %0d %0d", $signed(beam_re[k]), $signed(beam_im[k]));
+        $fwrite(log, "\n");
+      end
+      if (dump_valid && dump_ready) begin
+        $fwrite(log, "D %0d %0d %0d %0d %0d", cycle, dump_index, $signed(dump_re), $signed(dump_im),
+                dump_first);
+        if (dump_first) begin
+          $fwrite(log, " %0d %0d %0d %0d", dump_info_count, dump_info_frames, dump_info_length,
+                  dump_info_partial);
+          for (int k = 0; k < CONVERTER_PAIRS; k++)
+            $fwrite(log, " %0d", dump_info_pair_valid[k]);
+        end
+        $fwrite(log, "\n");
+      end
+      if (weight_refused)
+        $fwrite(log, "W %0d\n", sample_index);
+      if (swap_refused)
+        $fwrite(log, "S %0d\n", sample_index);
+      if (dump_dropped)
+        $fwrite(log, "X %0d\n", sample_index);
+    end
+
+endmodule
