@@ -4,7 +4,7 @@
 PYTHON   ?= python3
 SEED     ?= 1
 SEEDS    ?= 1 2 3 4
-JOBS     ?= 4
+JOBS     ?= 8
 export PYTHONPATH := $(CURDIR)/model
 
 RTL      := $(shell cat flow/rtl.f)
@@ -12,57 +12,93 @@ SIMLIB   := $(shell cat flow/sim.f)
 STAGE    := $(PYTHON) flow/stage.py
 SYNTH    := build/synth
 PNR      := build/pnr/seed$(SEED)
+PYTEST   := $(PYTHON) -m pytest -q -p no:cacheprovider
 
-.PHONY: ci test lint model-test schedule-check tb synth pnr pnr-ci pack release ooc model clean
+.PHONY: ci lint constraints-check model-test schedule-check ddc-test unit-tests tb mutants \
+        synth pnr pnr-ci pack pack-ci release release-checks ooc model clean
 
 # ----------------------------------------------------------------------------
 # continuous integration
 # ----------------------------------------------------------------------------
 ci:
-	$(MAKE) -j$(JOBS) --output-sync=target lint model-test schedule-check tb pack-ci
-
-test: model-test schedule-check
+	$(MAKE) -j$(JOBS) --output-sync=target lint constraints-check model-test schedule-check \
+	    unit-tests tb mutants pack-ci
 
 # ----------------------------------------------------------------------------
 # checks
 # ----------------------------------------------------------------------------
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP -Wno-UNUSEDSIGNAL \
-	    -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY --top-module bfc_top $(SIMLIB) $(RTL)
+	    -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY --timing --top-module bfc_top \
+	    flow/lint.vlt $(SIMLIB) $(RTL)
+
+constraints-check:
+	$(PYTHON) flow/pinplan/check_pinplan.py
+	$(PYTHON) flow/check_constraints.py
+	$(PYTHON) flow/check_flow.py
+	$(PYTEST) flow/pinplan
 
 model-test:
-	$(PYTHON) -m pytest -q tests/model
+	$(PYTEST) tests/model
+	$(PYTHON) model/gen_ddc_coefficients.py --check
 
 schedule-check:
 	$(PYTHON) model/gen_schedule.py --check
 
+unit-tests:
+	$(PYTEST) -n 4 tests/ddc tests/net tests/regs tests/engine tests/capture
+
 tb:
-	$(PYTHON) -m pytest -q tests/top
+	$(PYTEST) -n 6 tests/top
+
+mutants:
+	$(PYTEST) tests/mutants
+	$(PYTHON) flow/mutate.py check-table
+	$(PYTHON) flow/mutate.py run
 
 # ----------------------------------------------------------------------------
 # implementation
 # ----------------------------------------------------------------------------
 synth:
 	mkdir -p $(SYNTH)
-	$(STAGE) synth --in $(RTL) flow/rtl.f flow/synth.tcl --out $(SYNTH)/bfc_top.json -- \
+	$(STAGE) synth --in $(RTL) $(SIMLIB) flow/rtl.f flow/sim.f flow/synth.tcl \
+	    --out $(SYNTH)/bfc_top.json -- \
 	    env OUT=$(SYNTH) yosys -q -l $(SYNTH)/yosys.log -c flow/synth.tcl
 
+# Release place and route: timing-driven, no allow-fail option, every check.
 pnr: synth
 	$(STAGE) pnr-seed$(SEED) --in $(SYNTH)/bfc_top.json constraints/bfc_top.lpf flow/pnr.sh \
-	    --out $(PNR)/bfc_top.config -- sh flow/pnr.sh $(SEED) $(SYNTH)/bfc_top.json $(PNR)
-	$(PYTHON) flow/check_timing.py $(PNR)/report.json $(PNR)/nextpnr.log --summary $(PNR)/timing.txt
+	    --out $(PNR)/report.json -- sh flow/pnr.sh $(SEED) $(SYNTH)/bfc_top.json $(PNR)
+	$(MAKE) release-checks PNR=$(PNR)
+
+release-checks:
+	$(PYTHON) flow/check_timing.py $(PNR)/report.json $(PNR)/nextpnr.log --summary $(PNR)/timing.txt \
+	    $(addprefix --clock ,$(shell cut -f1 flow/report_clocks.txt))
+	$(PYTHON) flow/check_crossings.py $(PNR)/report.json flow/crossings.tsv --summary $(PNR)/crossings.txt
+	$(PYTHON) flow/check_hold.py $(PNR)/bfc_top.sdf $(PNR)/routed.json --summary $(PNR)/hold.txt
 
 pack: pnr
 	$(STAGE) pack-seed$(SEED) --in $(PNR)/bfc_top.config --out $(PNR)/bfc_top.bit -- \
 	    ecppack --compress $(PNR)/bfc_top.config $(PNR)/bfc_top.bit
 
-pack-ci: pack
+# CI shows that the whole design places, routes and packs. It lets timing
+# fail, because timing is judged only by the release runs above.
+pnr-ci: synth
+	$(STAGE) pnr-ci --in $(SYNTH)/bfc_top.json constraints/bfc_top.lpf flow/pnr.sh \
+	    --out build/pnr/ci/bfc_top.config -- \
+	    env PNR_EXTRA=--timing-allow-fail sh flow/pnr.sh 1 $(SYNTH)/bfc_top.json build/pnr/ci
+
+pack-ci: pnr-ci
+	ecppack --compress build/pnr/ci/bfc_top.config build/pnr/ci/bfc_top.bit
+	test -s build/pnr/ci/bfc_top.bit
 
 release:
-	$(MAKE) -j$(JOBS) $(addprefix release-seed,$(SEEDS))
+	$(MAKE) synth
+	$(MAKE) -k -j4 $(addprefix release-seed,$(SEEDS)); \
+	    status=$$?; $(PYTHON) flow/release_summary.py $(SEEDS); exit $$status
 
 release-seed%:
-	-$(MAKE) pnr SEED=$*
+	$(MAKE) pack SEED=$*
 
 # ----------------------------------------------------------------------------
 # unit runs out of context

@@ -9,9 +9,17 @@ out=$3
 mkdir -p "$out"
 
 # place and route
+status=0
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --json "$netlist" --lpf constraints/bfc_top.lpf \
-    --placer static --seed "$seed" \
-    --report "$out/report.json" --write "$out/routed.json" \
+    --placer static --router router2 --seed "$seed" ${PNR_EXTRA:-} \
+    --report "$out/report.json" --write "$out/routed.json" --sdf "$out/bfc_top.sdf" \
     --textcfg "$out/bfc_top.config" \
-    --log "$out/nextpnr.log" --quiet
+    --log "$out/nextpnr.log" --quiet || status=$?
+
+# placement picture, also for a run that missed timing
+if [ -s "$out/routed.json" ]; then
+    python3 flow/placement_png.py "$out/routed.json" "$out/placement.png" \
+        --legend "$out/placement.txt" || echo "pnr.sh: no placement picture drawn" >&2
+fi
+exit $status

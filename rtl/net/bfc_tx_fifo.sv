@@ -338,9 +338,16 @@ module bfc_tx_fifo #(
   assign read_last  = head[8];
 
 `ifndef SYNTHESIS
-  // The last-byte mark stored with the data must agree with the length.
+  // The last-byte mark stored with the data must agree with the length. The
+  // check waits for the first reset, because flops start random before it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always @(posedge clk_tx) begin
-    if (staged && staged_data[8] != staged_last)
+    if (!tx_rst_n)
+      reset_seen <= 1'b1;
+    if (reset_seen && tx_rst_n && staged && staged_data[8] != staged_last)
       $error("bfc_tx_fifo: frame length and last-byte mark disagree");
   end
 `endif

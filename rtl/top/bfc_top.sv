@@ -1,7 +1,13 @@
 // ----------------------------------------------------------------------------
 // bfc_top.sv  pins, I/O cells, PLL and idle SDRAM outputs
 // ----------------------------------------------------------------------------
-module bfc_top (
+module bfc_top #(
+  parameter int          STARTUP_CYCLES    = 65_536,
+  parameter int unsigned CYCLES_PER_SECOND = 100_000_000,
+  parameter int unsigned COUNT_PER_SECOND  = 25_000_000,
+  parameter int          CLOCK_GATE_CYCLES = 100_000,
+  parameter int          SPI_SETTLE        = 2000
+) (
   input  logic        ref_clk_10m,
   input  logic        pps_in,
   input  logic        trigger_in,
@@ -121,6 +127,13 @@ module bfc_top (
     .Q    (pps_sample)
   );
 
+  // The reference pin also feeds a plain fabric flop on clk, with no logic
+  // in front of it, which gives the timing unit the reference phase.
+  logic ref_sample;
+
+  always_ff @(posedge clk)
+    ref_sample <= ref_clk_10m;
+
   bfc_sync_bit u_trigger_sync (
     .clk   (clk),
     .rst_n (1'b1),
@@ -141,13 +154,20 @@ module bfc_top (
   assign eth_b_mdio   = eth_b_mdio_oe   ? eth_b_mdio_out   : 1'bz;
 
   // ---------------------------------------------------------------- array domain
-  bfc_core u_core (
+  bfc_core #(
+    .STARTUP_CYCLES    (STARTUP_CYCLES),
+    .CYCLES_PER_SECOND (CYCLES_PER_SECOND),
+    .COUNT_PER_SECOND  (COUNT_PER_SECOND),
+    .CLOCK_GATE_CYCLES (CLOCK_GATE_CYCLES),
+    .SPI_SETTLE        (SPI_SETTLE)
+  ) u_core (
     .clk               (clk),
     .clk_tx            (clk_tx),
     .clk_tx90          (clk_tx90),
     .clk_sdram_capture (clk_sdram_capture),
     .pll_lock          (pll_lock),
     .pps_sample        (pps_sample),
+    .ref_sample        (ref_sample),
     .trigger_sample    (trigger_sample),
     .spi_sck           (spi_sck),
     .spi_cs_n          (spi_cs_n),
