@@ -10,6 +10,7 @@ module bfc_channel_tile
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                por_n,
 
   input  logic                                ddc_strobe,
   input  logic [COUNT_WIDTH-1:0]              ddc_count,
@@ -37,7 +38,7 @@ module bfc_channel_tile
 
   output bus_t                                bus [2],
 
-  output logic [6:0]                          stage_cycle,
+  output logic [6:0]                          stage_next,
   output logic                                period_valid,
   output logic [COUNT_WIDTH-1:0]              period_count,
   output logic [CONVERTERS-1:0]               period_mask,
@@ -173,56 +174,62 @@ module bfc_channel_tile
     end
 
   // ---------------------------------------------------------------- weight bank swap
-  // The swap is decided from the number of the next sample, known one
-  // sample ahead because samples arrive in order.  A request is taken a
-  // cycle after it arrives, and its target must lie beyond the next sample.
+  // The bank swaps at the first sample b >= swap target with b mod 512 = 0,
+  // decided one sample ahead from the number of the next sample.  A request
+  // waits while a weight write is still on its way to the tiles, and a new
+  // request replaces a pending one.  The swap state, like the weight path,
+  // is reset only by the power-on reset.
   logic                   sample_bank;
   logic [COUNT_WIDTH-1:0] swap_target;
   logic [COUNT_WIDTH-3:0] next_number;
   logic [5:0]             weight_busy;
   logic                   swap_request_q;
   logic [COUNT_WIDTH-1:0] swap_sample_q;
-  logic                   swap_refuse;
+  logic                   swap_unaligned;
+  logic                   swap_waiting;
+  logic [COUNT_WIDTH-1:0] swap_waiting_target;
   logic                   swap_due;
-
-  assign swap_refuse = swap_sample_q[8:0] != '0 || swap_pending || weight_busy != '0 || !streaming ||
-                       swap_sample_q[COUNT_WIDTH-3:0] <= next_number ||
-                       swap_sample_q[COUNT_WIDTH-1 -: 2] != 2'b00;
 
   always_ff @(posedge clk) begin
     swap_request_q <= swap_request;
     swap_sample_q  <= swap_sample;
+    swap_unaligned <= swap_sample[8:0] != '0 || swap_sample[COUNT_WIDTH-1 -: 2] != 2'b00;
     if (ddc_strobe)
       next_number <= ddc_count[COUNT_WIDTH-1:2] + (COUNT_WIDTH-2)'(1);
   end
 
   always_ff @(posedge clk)
-    if (!rst_n) begin
-      active_bank  <= 1'b0;
-      sample_bank  <= 1'b0;
-      swap_pending <= 1'b0;
-      swap_due     <= 1'b0;
-      swap_target  <= '0;
+    if (!por_n) begin
+      active_bank   <= 1'b0;
+      swap_pending  <= 1'b0;
+      swap_waiting  <= 1'b0;
+      swap_due      <= 1'b0;
+      swap_target   <= '0;
+      swap_refused  <= 1'b0;
     end else begin
-      swap_due <= swap_pending && next_number == swap_target[COUNT_WIDTH-3:0];
-      if (swap_request_q && !swap_refuse) begin
+      swap_refused <= swap_request_q && swap_unaligned;
+      swap_due     <= swap_pending && streaming && next_number[8:0] == '0 &&
+                      next_number >= swap_target[COUNT_WIDTH-3:0];
+      if (swap_request_q && !swap_unaligned) begin
+        swap_waiting        <= 1'b1;
+        swap_waiting_target <= swap_sample_q;
+      end else if (swap_waiting && weight_busy == '0) begin
+        swap_waiting <= 1'b0;
         swap_pending <= 1'b1;
-        swap_target  <= swap_sample_q;
+        swap_target  <= swap_waiting_target;
       end
-      if (ddc_strobe) begin
-        if (swap_due) begin
-          active_bank  <= ~active_bank;
-          sample_bank  <= ~active_bank;
-          swap_pending <= 1'b0;
-        end else begin
-          sample_bank  <= active_bank;
-        end
+      if (ddc_strobe && swap_due) begin
+        active_bank  <= ~active_bank;
+        swap_pending <= 1'b0;
+        swap_due     <= 1'b0;
       end
     end
 
-  // Refusals are counted even while the array is in reset.
   always_ff @(posedge clk)
-    swap_refused <= swap_request_q && (!rst_n || swap_refuse);
+    if (!rst_n)
+      sample_bank <= 1'b0;
+    else if (ddc_strobe)
+      sample_bank <= swap_due ? ~active_bank : active_bank;
 
   assign period_bank = sample_bank;
 
@@ -235,33 +242,51 @@ module bfc_channel_tile
   logic [WEIGHT_WIDTH-1:0] pending_im;
   logic                    weight_refuse;
   logic                    insert;
+  logic                    offer_valid;
+  logic [3:0]              offer_beam;
+  logic [4:0]              offer_element;
+  logic [WEIGHT_WIDTH-1:0] offer_re;
+  logic [WEIGHT_WIDTH-1:0] offer_im;
 
-  assign weight_ready  = !rst_n || weight_busy == '0;
-  assign weight_refuse = swap_pending || int'(weight_beam) >= BEAM_COUNT;
-  assign insert        = pending_valid && period_index != 3'd0;
+  // A write is taken into the offer register when ready and judged in the
+  // next cycle.  The weight path is reset only by the power-on reset, so
+  // writes go on into the tiles while the array is in reset.
+  assign weight_ready  = weight_busy == '0;
+  assign weight_refuse = swap_pending || swap_waiting || int'(offer_beam) >= BEAM_COUNT;
+  assign insert        = pending_valid && (period_index != 3'd0 || !rst_n);
 
   always_ff @(posedge clk)
-    if (!rst_n) begin
-      pending_valid <= 1'b0;
-      weight_busy   <= '0;
-    end else begin
-      if (weight_busy != '0)
-        weight_busy <= weight_busy - 6'd1;
-      if (insert)
-        pending_valid <= 1'b0;
-      if (weight_valid && weight_ready && !weight_refuse) begin
-        pending_valid    <= 1'b1;
-        pending_half     <= weight_element[4];
-        pending_beam     <= weight_beam;
-        pending_u        <= weight_element[3:0];
-        pending_re       <= weight_re;
-        pending_im       <= weight_im;
-        weight_busy      <= 6'(WEIGHT_BUSY);
-      end
+    if (weight_valid && weight_ready) begin
+      offer_beam    <= weight_beam;
+      offer_element <= weight_element;
+      offer_re      <= weight_re;
+      offer_im      <= weight_im;
     end
 
   always_ff @(posedge clk)
-    weight_refused <= weight_valid && weight_ready && (!rst_n || weight_refuse);
+    if (!por_n) begin
+      offer_valid    <= 1'b0;
+      pending_valid  <= 1'b0;
+      weight_busy    <= '0;
+      weight_refused <= 1'b0;
+    end else begin
+      offer_valid    <= weight_valid && weight_ready;
+      weight_refused <= offer_valid && weight_refuse;
+      if (weight_busy != '0)
+        weight_busy <= weight_busy - 6'd1;
+      if (weight_valid && weight_ready)
+        weight_busy <= 6'(WEIGHT_BUSY);
+      if (insert)
+        pending_valid <= 1'b0;
+      if (offer_valid && !weight_refuse) begin
+        pending_valid <= 1'b1;
+        pending_half  <= offer_element[4];
+        pending_beam  <= offer_beam;
+        pending_u     <= offer_element[3:0];
+        pending_re    <= offer_re;
+        pending_im    <= offer_im;
+      end
+    end
 
   // ---------------------------------------------------------------- integration state
   // The strobe only captures the inputs; the frame flags follow in the next
@@ -396,42 +421,72 @@ module bfc_channel_tile
     end
 
   // ---------------------------------------------------------------- bus stage 0
-  logic [2*DDC_WIDTH-1:0] element_word [2];
+  // The element mux is split over two cycles: each half keeps the two
+  // candidates u mod 8 and 8 + u mod 8 of the element streamed next, taken
+  // from the downconverter inputs in the strobe cycle.
+  logic [ELEMENTS-1:0][2*DDC_WIDTH-1:0] source;
+  logic [3:0]                           next_index;
+  logic [2*DDC_WIDTH-1:0]               pick [2][2];
+  logic [2*DDC_WIDTH-1:0]               element_word [2];
+
+  always_comb
+    for (int e = 0; e < ELEMENTS; e++)
+      source[e] = !ddc_strobe ? sample[e] : ddc_valid[e / LANES] ? {ddc_re[e], ddc_im[e]} : '0;
+
+  assign next_index = ddc_strobe ? 4'd0 : element_index + 4'd1;
+
+  always_ff @(posedge clk)
+    for (int h = 0; h < 2; h++)
+      for (int a = 0; a < 2; a++)
+        pick[h][a] <= source[16*h + 8*a + int'(next_index[2:0])];
 
   for (genvar h = 0; h < 2; h++) begin : half
     bus_t stage_word;
 
-    assign element_word[h] = sample[16*h + int'(element_index)];
+    assign element_word[h] = pick[h][element_index[3]];
     assign bus[h]          = stage_word;
 
+    // schedule fields, cleared by the array reset
     always_ff @(posedge clk)
       if (!rst_n) begin
-        stage_word <= '0;
+        stage_word.sample_valid <= 1'b0;
+        stage_word.cycle        <= '0;
+        stage_word.flags        <= '0;
       end else begin
-        stage_word.sample_valid   <= stream_valid;
-        stage_word.cycle          <= {period_index, element_index};
-        stage_word.bank           <= sample_bank;
-        stage_word.beam_re        <= element_word[h][2*DDC_WIDTH-1:DDC_WIDTH];
-        stage_word.beam_im        <= element_word[h][DDC_WIDTH-1:0];
-        stage_word.slot_re        <= (insert && pending_half == 1'(h)) ? pending_re
-                                     : element_word[1-h][2*DDC_WIDTH-1:DDC_WIDTH];
-        stage_word.slot_im        <= (insert && pending_half == 1'(h)) ? pending_im
-                                     : element_word[1-h][DDC_WIDTH-1:0];
-        stage_word.write_valid    <= insert && pending_half == 1'(h);
-        stage_word.write_position <= weight_position(BEAM_COUNT, pending_beam, pending_u);
-        stage_word.write_u        <= pending_u;
-        stage_word.flags          <= frame_flags;
+        stage_word.sample_valid <= stream_valid;
+        stage_word.cycle        <= {period_index, element_index};
+        stage_word.flags        <= frame_flags;
       end
+
+    // data and weight fields, which run through the array reset; a weight
+    // goes to the bank opposite the one its bus word's sample reads
+    always_ff @(posedge clk) begin
+      stage_word.bank           <= stream_valid ? sample_bank : active_bank;
+      stage_word.beam_re        <= element_word[h][2*DDC_WIDTH-1:DDC_WIDTH];
+      stage_word.beam_im        <= element_word[h][DDC_WIDTH-1:0];
+      stage_word.slot_re        <= (insert && pending_half == 1'(h)) ? pending_re
+                                   : element_word[1-h][2*DDC_WIDTH-1:DDC_WIDTH];
+      stage_word.slot_im        <= (insert && pending_half == 1'(h)) ? pending_im
+                                   : element_word[1-h][DDC_WIDTH-1:0];
+      stage_word.write_position <= weight_position(BEAM_COUNT, pending_beam, pending_u);
+      stage_word.write_u        <= pending_u;
+    end
+
+    always_ff @(posedge clk)
+      if (!por_n)
+        stage_word.write_valid <= 1'b0;
+      else
+        stage_word.write_valid <= insert && pending_half == 1'(h);
   end
 
+  // stage_next is the cycle that stage 0 holds in the next cycle
+  assign stage_next = {period_index, element_index};
+
   always_ff @(posedge clk)
-    if (!rst_n) begin
+    if (!rst_n)
       period_valid <= 1'b0;
-      stage_cycle  <= '0;
-    end else begin
+    else
       period_valid <= stream_valid;
-      stage_cycle  <= {period_index, element_index};
-    end
 
   // ---------------------------------------------------------------- integration end
   // Raised with stage 0 at cycle 1 of the frame whose snapshot ends an

@@ -11,7 +11,7 @@ module bfc_collector
   input  logic                                        clk,
   input  logic                                        rst_n,
 
-  input  logic [6:0]                                  stage_cycle,
+  input  logic [6:0]                                  stage_next,
   input  logic                                        period_valid,
   input  logic [COUNT_WIDTH-1:0]                      period_count,
   input  logic [CONVERTERS-1:0]                       period_mask,
@@ -51,11 +51,18 @@ module bfc_collector
   assign label_in.bank  = period_bank;
   assign label_out      = label[DEPTH];
 
+  // Enables are decoded from the cycle that stage 0 will hold next and
+  // registered, so that no decode fans out into the wide registers.
+  logic label_shift;
+
+  always_ff @(posedge clk)
+    label_shift <= stage_next[3:0] == 4'd0;
+
   always_ff @(posedge clk)
     if (!rst_n) begin
       for (int k = 0; k <= DEPTH; k++)
         label[k] <= '0;
-    end else if (stage_cycle[3:0] == 4'd0) begin
+    end else if (label_shift) begin
       label[0] <= label_in;
       for (int k = 1; k <= DEPTH; k++)
         label[k] <= label[k-1];
@@ -76,8 +83,13 @@ module bfc_collector
     for (genvar k = 0; k < BEAM_COUNT; k++) begin : beam
       localparam int SOURCE = collector_source(BEAM_COUNT, h, k) + 1;
 
+      logic capture;
+
       always_ff @(posedge clk)
-        if (stage_cycle[3:0] == 4'(capture_time(h, k) % PERIOD_CYCLES)) begin
+        capture <= stage_next[3:0] == 4'(capture_time(h, k) % PERIOD_CYCLES);
+
+      always_ff @(posedge clk)
+        if (capture) begin
           half_re[h][k] <= chain_re[h][SOURCE];
           half_im[h][k] <= chain_im[h][SOURCE];
         end
@@ -93,12 +105,17 @@ module bfc_collector
       beam_im[k] <= half_im[0][k] + half_im[1][k];
     end
 
+  logic sum_now;
+
+  always_ff @(posedge clk)
+    sum_now <= stage_next[3:0] == 4'(PHASE);
+
   always_ff @(posedge clk)
     if (!rst_n) begin
       beam_strobe <= 1'b0;
     end else begin
-      beam_strobe <= stage_cycle[3:0] == 4'(PHASE) && label_out.valid;
-      if (stage_cycle[3:0] == 4'(PHASE)) begin
+      beam_strobe <= sum_now && label_out.valid;
+      if (sum_now) begin
         beam_count <= label_out.count;
         beam_mask  <= label_out.mask;
         beam_bank  <= label_out.bank;

@@ -80,9 +80,11 @@ module bfc_dump_reader
 
   // ---------------------------------------------------------------- completion
   // A dump is complete DELAY cycles after stage 0 started the frame of the
-  // integration's last snapshot, and integration_end comes one cycle after
-  // that start; each bank has its own timer.
+  // integration's last snapshot; integration_end comes one cycle after that
+  // start and is registered here once more.  Each bank has its own timer.
   info_t       info [2];
+  logic        end_q;
+  logic        end_bank_q;
   info_t       info_in;
   info_t       info_now;
   logic [7:0]  timer [2];
@@ -101,12 +103,16 @@ module bfc_dump_reader
 
   always_ff @(posedge clk)
     if (!rst_n) begin
-      timing <= '0;
+      timing     <= '0;
+      end_q      <= 1'b0;
+      end_bank_q <= 1'b0;
     end else begin
+      end_q      <= integration_end;
+      end_bank_q <= end_bank;
       for (int k = 0; k < 2; k++)
-        if (integration_end && end_bank == 1'(k)) begin
+        if (end_q && end_bank_q == 1'(k)) begin
           timing[k] <= 1'b1;
-          timer[k]  <= 8'(DELAY - 3);
+          timer[k]  <= 8'(DELAY - 4);
           info[k]   <= info_in;
         end else if (timing[k]) begin
           timer[k] <= timer[k] - 8'd1;
@@ -159,7 +165,7 @@ module bfc_dump_reader
       dump_dropped <= 1'b0;
     end else begin
       complete_q   <= complete;
-      end_hit_q    <= integration_end && end_bank == bank;
+      end_hit_q    <= end_q && end_bank_q == bank;
       accepted     <= dump_valid && dump_ready;
       dump_dropped <= drop;
       if (quiet != '0)

@@ -12,6 +12,7 @@ module bfc_engine
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         por_n,
 
   input  bus_t                         bus_in,
   output bus_t                         bus_out,
@@ -49,18 +50,36 @@ module bfc_engine
   } operand_t;
 
   // ---------------------------------------------------------------- bus register
+  // Weight writes pass through the array reset; only the power-on reset
+  // clears them.
   bus_t bus_q;
 
   always_ff @(posedge clk)
     if (!rst_n) begin
       bus_q.sample_valid <= 1'b0;
       bus_q.cycle        <= '0;
-      bus_q.bank         <= 1'b0;
-      bus_q.write_valid  <= 1'b0;
       bus_q.flags        <= '0;
     end else begin
-      bus_q <= bus_in;
+      bus_q.sample_valid <= bus_in.sample_valid;
+      bus_q.cycle        <= bus_in.cycle;
+      bus_q.flags        <= bus_in.flags;
     end
+
+  always_ff @(posedge clk) begin
+    bus_q.bank           <= bus_in.bank;
+    bus_q.beam_re        <= bus_in.beam_re;
+    bus_q.beam_im        <= bus_in.beam_im;
+    bus_q.slot_re        <= bus_in.slot_re;
+    bus_q.slot_im        <= bus_in.slot_im;
+    bus_q.write_position <= bus_in.write_position;
+    bus_q.write_u        <= bus_in.write_u;
+  end
+
+  always_ff @(posedge clk)
+    if (!por_n)
+      bus_q.write_valid <= 1'b0;
+    else
+      bus_q.write_valid <= bus_in.write_valid;
 
   assign bus_out = bus_q;
 
@@ -104,8 +123,9 @@ module bfc_engine
   logic          dump_hit;
   logic [2:0]    dump_pending;
 
+  // request_q keeps only a request for this engine.
   assign dump_hit = row_ahead.kind == KIND_SPARE && request_q.valid &&
-                    request_q.engine == 5'(ENGINE) && !(served && served_tag == request_q.tag);
+                    !(served && served_tag == request_q.tag);
 
   always_ff @(posedge clk)
     if (!rst_n) begin
@@ -114,12 +134,12 @@ module bfc_engine
       served_tag   <= 1'b0;
       dump_pending <= '0;
     end else begin
-      request_q    <= dump_request;
+      request_q    <= dump_request.engine == 5'(ENGINE) ? dump_request : '0;
       dump_pending <= {dump_pending[1:0], dump_hit};
       if (dump_hit) begin
         served     <= 1'b1;
         served_tag <= request_q.tag;
-      end else if (!request_q.valid || request_q.engine != 5'(ENGINE)) begin
+      end else if (!request_q.valid) begin
         served     <= 1'b0;
       end
     end
@@ -218,12 +238,16 @@ module bfc_engine
     if (!rst_n) begin
       load_a_q  <= 1'b0;
       load_b_q  <= 1'b0;
-      arrival_q <= 1'b0;
     end else begin
       load_a_q  <= row_ahead.load_a;
       load_b_q  <= row_ahead.load_b;
-      arrival_q <= weight_arrival;
     end
+
+  always_ff @(posedge clk)
+    if (!por_n)
+      arrival_q <= 1'b0;
+    else
+      arrival_q <= weight_arrival;
 
   assign adder_word.difference = 17'(adder_a) - 17'(adder_b);
   assign adder_word.sum        = 17'(adder_a) + 17'(adder_b);
@@ -407,7 +431,7 @@ module bfc_engine
   end
 
   always_ff @(posedge clk)
-    if (!rst_n) begin
+    if (!por_n) begin
       hold_valid <= 1'b0;
     end else if (arrival_q) begin
       hold_valid   <= 1'b1;
@@ -438,7 +462,7 @@ module bfc_engine
 
   always_ff @(posedge clk)
     if (rst_n) begin
-      assert (!(arrival_q && bus_q.cycle[6:4] == 3'd0))
+      assert (!(arrival_q && bus_q.cycle[6:4] == 3'd0 && bus_q.flags.valid))
         else $error("engine %0d: weight write in period 0", ENGINE);
       assert (!(arrival_q && hold_valid && write_back))
         else $error("engine %0d: weight write overran the hold register", ENGINE);

@@ -9,6 +9,7 @@ module bfc_engine_array
 ) (
   input  logic                                             clk,
   input  logic                                             rst_n,
+  input  logic                                             por_n,
 
   input  logic                                             ddc_strobe,
   input  logic [COUNT_WIDTH-1:0]                           ddc_count,
@@ -57,7 +58,7 @@ module bfc_engine_array
 
   // ---------------------------------------------------------------- channel tile
   bus_t                                             tile_bus [2];
-  logic [6:0]                                       stage_cycle;
+  logic [6:0]                                       stage_next;
   logic                                             period_valid;
   logic [COUNT_WIDTH-1:0]                           period_count;
   logic [CONVERTERS-1:0]                            period_mask;
@@ -75,6 +76,7 @@ module bfc_engine_array
   ) channel_tile (
     .clk               (clk),
     .rst_n             (rst_n),
+    .por_n             (por_n),
     .ddc_strobe        (ddc_strobe),
     .ddc_count         (ddc_count),
     .ddc_re            (ddc_re),
@@ -96,7 +98,7 @@ module bfc_engine_array
     .active_bank       (active_bank),
     .swap_pending      (swap_pending),
     .bus               (tile_bus),
-    .stage_cycle       (stage_cycle),
+    .stage_next       (stage_next),
     .period_valid      (period_valid),
     .period_count      (period_count),
     .period_mask       (period_mask),
@@ -122,10 +124,11 @@ module bfc_engine_array
   logic [ENGINES-1:0][TILE_WIDTH-1:0]       engine_word;
 
   // The dump request reaches the engines through one register per group of
-  // four, so that no net fans out across the whole array.
+  // four, so that no net fans out across the whole array.  Each copy holds
+  // only requests for its own group; identical copies would be merged.
   for (genvar g = 0; g < 6; g++) begin : request_group
     always_ff @(posedge clk)
-      if (!rst_n)
+      if (!rst_n || int'(request.engine) / 4 != g)
         request_copy[g] <= '0;
       else
         request_copy[g] <= request;
@@ -144,6 +147,7 @@ module bfc_engine_array
       ) mac (
         .clk          (clk),
         .rst_n        (rst_n),
+        .por_n        (por_n),
         .bus_in       (bus[h][p]),
         .bus_out      (bus[h][p+1]),
         .chain_in_re  (chain_re[h][p]),
@@ -163,7 +167,7 @@ module bfc_engine_array
   ) collector (
     .clk          (clk),
     .rst_n        (rst_n),
-    .stage_cycle  (stage_cycle),
+    .stage_next  (stage_next),
     .period_valid (period_valid),
     .period_count (period_count),
     .period_mask  (period_mask),

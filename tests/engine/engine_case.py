@@ -55,6 +55,7 @@ class Case:
     stall: int
     min_complete: int
     beams: int = 8
+    resets: list = field(default_factory=list)
     dropout: list = field(default_factory=list)
     garbage: bool = True
     events: list = field(default_factory=list)
@@ -106,7 +107,7 @@ def write_stimulus(case, counts, samples, valid, directory):
             mask = sum(1 << c for c in range(CONVERTERS) if valid[k, c])
             words = "".join("%04x%04x" % (presented[k, e, 0] & 0xFFFF, presented[k, e, 1] & 0xFFFF)
                             for e in range(ELEMENTS))
-            handle.write("%016x%01x%s\n" % (counts[k], mask, words))
+            handle.write("%01x%016x%01x%s\n" % (int(in_reset(case, k)), counts[k], mask, words))
     with open(os.path.join(directory, "events.hex"), "w") as handle:
         for at, kind, beam, element, re, im, target in case.events:
             handle.write("%08x%02x%02x%02x%04x%04x%016x\n" % (
@@ -142,6 +143,10 @@ def simulate(case, directory, binary):
         return handle.read().splitlines()
 
 
+def in_reset(case, k):
+    return any(start <= k < stop for start, stop in case.resets)
+
+
 # ---------------------------------------------------------------- reference
 @dataclass
 class Expected:
@@ -167,9 +172,14 @@ def reference(case, counts, samples, valid, corrupt_weight=None):
     events = sorted(case.events, key=lambda event: event[0])
     cursor = 0
     beams = {}
+    # A swap needs a strobe that follows the last one in the same stream; it
+    # happens at the first such b >= the target with b mod 512 = 0.
+    lost = set()
+    for start, stop in case.resets:
+        lost |= set(range(start - 2, stop + 1))
     for k in range(case.samples):
-        # the first period after the stream starts is not output
-        if pending is not None and numbers[k] == pending:
+        streaming = k > 0 and not in_reset(case, k) and not in_reset(case, k - 1)
+        if pending is not None and streaming and numbers[k] % 512 == 0 and numbers[k] >= pending:
             active, pending = 1 - active, None
         while cursor < len(events) and events[cursor][0] <= k:
             at, kind, beam, element, re, im, target = events[cursor]
@@ -180,7 +190,7 @@ def reference(case, counts, samples, valid, corrupt_weight=None):
                 else:
                     banks[1 - active, beam, element] = (re, im)
             else:
-                if target % 512 or pending is not None or target <= numbers[k]:
+                if target % 512:
                     swap_refusals.append(at)
                 else:
                     pending = target
@@ -192,7 +202,9 @@ def reference(case, counts, samples, valid, corrupt_weight=None):
         beam_re = (xr[k][None, :] * wr - xi[k][None, :] * wi).sum(axis=1)
         beam_im = (xr[k][None, :] * wi + xi[k][None, :] * wr).sum(axis=1)
         mask = sum(1 << c for c in range(CONVERTERS) if not valid[k, c])
-        if k == 0:
+        # the first period of a stream is not output, nor are periods whose
+        # output falls in an array reset
+        if k == 0 or k in lost:
             continue
         beams[int(counts[k])] = (mask, active, tuple(int(v) for pair in zip(beam_re, beam_im)
                                                       for v in pair))
@@ -203,7 +215,12 @@ def reference(case, counts, samples, valid, corrupt_weight=None):
     columns = np.array([j for _, j in BASELINES])
     dumps, integrations = {}, []
     current = None
+    # An array reset loses the open integration; covariance starts again
+    # from the third sample after it, like after the first reset.
     for k in range(2, case.samples):
+        if any(start - 2 <= k < stop + 2 for start, stop in case.resets):
+            current = None
+            continue
         if numbers[k] % periods:
             continue
         frame = int(numbers[k] // periods)
@@ -229,6 +246,7 @@ def reference(case, counts, samples, valid, corrupt_weight=None):
 def compare(case, lines, expected):
     problems = []
     beams_seen, dumps_seen, drops = {}, [], 0
+    resets, reset_start = [], None
     weight_refused, swap_refused = [], []
     dump = None
     for line in lines:
@@ -259,6 +277,11 @@ def compare(case, lines, expected):
             swap_refused.append(int(fields[1]))
         elif fields[0] == "X":
             drops += 1
+        elif fields[0] == "R":
+            if int(fields[2]):
+                reset_start = int(fields[1])
+            else:
+                resets.append((reset_start, int(fields[1])))
         elif fields[0] == "E":
             number, issued = int(fields[1]), int(fields[2])
             planned = case.events[number][0]
@@ -304,7 +327,13 @@ def compare(case, lines, expected):
         if len(dump["words"]) == len(BASELINES):
             complete += 1
             spans.append(dump["end"] - dump["start"])
-    cut = sum(1 for dump in dumps_seen[:-1] if len(dump["words"]) != len(BASELINES))
+    def reset_cut(index):
+        end = dumps_seen[index]["end"]
+        following = dumps_seen[index + 1]["start"] if index + 1 < len(dumps_seen) else 1 << 62
+        return any(end <= start < following for start, _ in resets)
+
+    cut = sum(1 for index, dump in enumerate(dumps_seen[:-1])
+              if len(dump["words"]) != len(BASELINES) and not reset_cut(index))
     if cut != drops:
         problems.append("%d dumps cut short but %d drops signalled" % (cut, drops))
     if complete < case.min_complete:

@@ -13,8 +13,14 @@ module tb_engine_array #(
   // ---------------------------------------------------------------- clock and reset
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic por_n = 1'b0;
 
   always #5 clk = ~clk;
+
+  int cycle = 0;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
 
   // ---------------------------------------------------------------- device under test
   logic                                       ddc_strobe = 1'b0;
@@ -59,9 +65,9 @@ module tb_engine_array #(
   bfc_engine_array #(.BEAM_COUNT(BEAM_COUNT)) dut (.*);
 
   // ---------------------------------------------------------------- stimulus files
-  // A sample line is {count, valid mask, 32 x (re, im)}; an event line is
-  // {sample, kind, beam, element, re, im, target}.
-  logic [64+4+ELEMENTS*32-1:0] samples [MAX_SAMPLES];
+  // A sample line is {array reset, count, valid mask, 32 x (re, im)}; an
+  // event line is {sample, kind, beam, element, re, im, target}.
+  logic [4+64+4+ELEMENTS*32-1:0] samples [MAX_SAMPLES];
   logic [32+8+8+8+16+16+64-1:0] events [MAX_EVENTS];
   int                          sample_total;
   int                          event_total;
@@ -95,11 +101,17 @@ module tb_engine_array #(
 
   initial begin
     repeat (20) @(posedge clk);
+    por_n <= 1'b1;
     rst_n <= 1'b1;
     repeat (20) @(posedge clk);
     for (int k = 0; k < sample_total; k++) begin
       logic [63:0] count;
+      logic        reset;
       count = samples[k][64+4+ELEMENTS*32-1 -: 64];
+      reset = samples[k][4+64+4+ELEMENTS*32-1 -: 4] != '0;
+      if (reset != !rst_n)
+        $fwrite(log, "R %0d %0d\n", cycle, reset);
+      rst_n             <= !reset;
       ddc_strobe        <= 1'b1;
       ddc_count         <= count;
       ddc_valid         <= samples[k][ELEMENTS*32 +: 4];
@@ -158,10 +170,16 @@ module tb_engine_array #(
   end
 
   // ---------------------------------------------------------------- output log
-  int cycle = 0;
 
+  // The array reset does not reach the weight path, so refusals and swap
+  // refusals are logged in every cycle.
   always @(posedge clk)
-    cycle <= cycle + 1;
+    if (por_n) begin
+      if (weight_refused)
+        $fwrite(log, "W %0d\n", sample_index);
+      if (swap_refused)
+        $fwrite(log, "S %0d\n", sample_index);
+    end
 
   always @(posedge clk)
     if (rst_n) begin
@@ -182,10 +200,6 @@ module tb_engine_array #(
         end
         $fwrite(log, "\n");
       end
-      if (weight_refused)
-        $fwrite(log, "W %0d\n", sample_index);
-      if (swap_refused)
-        $fwrite(log, "S %0d\n", sample_index);
       if (dump_dropped)
         $fwrite(log, "X %0d\n", sample_index);
     end

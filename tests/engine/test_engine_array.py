@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import engine_case  # noqa: E402
 
-CASES = ("swap_and_dropout", "short_integrations", "single_snapshot", "nine_beams")
+CASES = ("swap_and_dropout", "short_integrations", "single_snapshot", "nine_beams", "array_reset")
 
 
 @pytest.mark.parametrize("name", CASES)

@@ -2,85 +2,114 @@
 
 ## 1 Runs
 
-Every figure below comes from `flow/ooc/engine.sh UNIT SEED PLACER` (`make ooc
-UNIT=engine` runs one engine on seed 1, `sh flow/ooc/engine_array.sh SEED` the whole
-array with the static placer). The script synthesizes with Yosys 0.69 `synth_ecp5
--nowidelut`, the settings of the full-design flow, and places and routes with
-nextpnr-ecp5 0.11.1 `--85k --package CABGA756 --speed 8 --out-of-context --freq 133`.
-The constraint of 133 MHz on `clk` is a third above the array clock. `flow/check_timing.py`
-judges the report. nextpnr runs with `--timing-allow-fail` so that a failing run still
-writes its report, and the verdict comes from the check script alone. Outputs are in
-`build/engine/ooc/UNIT/PLACER_seedN/`.
+Every figure below comes from `flow/ooc/engine.sh UNIT SEED PLACER`. `make ooc
+UNIT=engine` runs one engine on seed 1 with the heap placer, and `make ooc
+UNIT=engine_array` (`flow/ooc/engine_array.sh SEED`) runs the whole array with the
+static placer. The script synthesizes with Yosys 0.69 `synth_ecp5 -nowidelut`, the
+setting of the full-design flow, and places and routes with nextpnr-ecp5 0.11.1
+`--85k --package CABGA756 --speed 8 --out-of-context --freq 133`, a constraint on `clk`
+a third above the array clock. nextpnr runs with `--timing-allow-fail` so that a failing
+run still writes its report, and `flow/check_timing.py` alone gives the verdict. The
+outputs are in `build/engine/ooc/UNIT/PLACER_seedN/`.
 
-The single engine is `bfc_engine` with `HALF=1`, `POSITION=4` (engine 16). It holds two
-fixed columns and reads both banks of its snapshot store, so it carries all the logic an
-engine can have. The multipliers are instantiated `MULT18X18D` cells and the tile is three
-instantiated `DP16KD`, read by Yosys as black boxes through `--blackboxed-module` with
-the behavioural models of `sim/ecp5/` for their port lists.
+The single engine is `bfc_engine` with `HALF=1` and `POSITION=4` (engine 16). It holds
+two fixed columns and reads both banks of its snapshot store, so it carries all the
+logic an engine can have. The multipliers are instantiated `MULT18X18D` and the tile is
+three instantiated `DP16KD`, read by Yosys as black boxes with the port lists of the
+models in `sim/ecp5/`. The array run has no registers on its ports, so paths from its
+inputs start at the port with no source delay.
 
 ## 2 One Engine
 
-The final RTL gave the figures below. LUTs are the TRELLIS_COMB sites nextpnr
+The final RTL gave the figures below. LUTs are the TRELLIS_COMB sites that nextpnr
 reports after packing, which include the LUTs of the carry chains and of the LUT RAM.
 
-| Placer, seed | Fmax | Slack at 133 MHz | COMB | FF | RAMW | DP16KD | MULT18X18D | Run time |
+| Placer, seed | Fmax | Slack at 133 MHz | COMB | FF | RAMW | DP16KD | MULT18X18D | Synthesis + place and route |
 |---|---|---|---|---|---|---|---|---|
-| heap, 1 | 195.85 MHz | 2.413 ns | 927 | 1,515 | 16 | 3 | 3 | 5 s + 14 s |
-| heap, 2 | 194.25 MHz | 2.371 ns | 927 | 1,515 | 16 | 3 | 3 | 6 s + 17 s |
-| heap, 3 | 179.15 MHz | 1.937 ns | 927 | 1,515 | 16 | 3 | 3 | 6 s + 19 s |
-| static, 1 | 182.48 MHz | 2.039 ns | 927 | 1,515 | 16 | 3 | 3 | 7 s + 39 s |
+| heap, 1 | 184.57 MHz | 2.101 ns | 922 | 1,524 | 16 | 3 | 3 | 5 s + 15 s |
+| heap, 2 | 183.12 MHz | 2.058 ns | 922 | 1,524 | 16 | 3 | 3 | 5 s + 13 s |
+| heap, 3 | 184.60 MHz | 2.102 ns | 922 | 1,524 | 16 | 3 | 3 | 5 s + 16 s |
+| static, 1 | 186.64 MHz | 2.161 ns | 922 | 1,524 | 16 | 3 | 3 | 5 s + 31 s |
 
-Synthesis counts 441 LUT4, 166 CCU2C (332 LUTs) and 16 TRELLIS_DPR16X4, so the logic is
-773 LUTs and the snapshot store 16 LUT RAMs. Against the plan's 800 LUTs per engine the
-packed figure of 927 is 16% over, inside the 900 to 950 that the review of the plan
-expected. The flip-flops are the bigger cost: 1,515 per engine, of which 432 delay the
-tile word for four cycles until its product arrives and 272 hold the two-stage covariance
-adder.
+Synthesis counts 440 LUT4, 164 CCU2C (328 LUTs) and 16 TRELLIS_DPR16X4, so the logic
+takes 768 LUTs and the snapshot store 16 LUT RAMs. The plan estimates 800 LUTs per
+engine (Station Beamformer Architecture, section 3), and the packed figure of 922 is 15%
+above it, inside the 900 to 950 expected by the Design Review of the Station
+Beamformer Architecture, section 2. The flip-flops cost more than the LUTs: 1,524 per
+engine, of which 432 delay the tile word four cycles until its product arrives and 272
+hold the two halves of the covariance adder.
 
-The worst paths of the final runs are short:
+The worst paths are an LUT RAM read of the snapshot store through the operand mux into
+the pre-subtractor, and the tile's block RAM output into its fabric register:
 
-    heap, 1:  row_ahead -> store_other (LUT RAM read) -> operand mux -> s1_difference   5.11 ns
-    heap, 3:  tile.block[2].ram (DP16KD clock to output 4.10 ns) -> delay_1           5.58 ns
+    heap, 2:  row_now -> store_other (LUT RAM) -> operand mux -> s1_difference  5.46 ns
+    heap, 1:  tile.block[1].ram (DP16KD clock to output 4.10 ns) -> delay_1     5.42 ns
 
 ## 3 Engine Iterations
 
-The engine reached its final form in four steps, each aimed at the worst path of the run
-before. The first three were made on intermediate RTL (engine 4, `HALF=0`, heap placer,
-seed 1) and are not reproducible from the final tree.
+The engine reached this form in four steps, each aimed at the worst path of the run
+before. Steps A to C were made on intermediate RTL (engine 4, heap placer, seed 1) and
+cannot be rebuilt from the final tree.
 
 | Step | Change | Fmax | Worst path |
 |---|---|---|---|
-| A | first RTL | 148.26 MHz | schedule ROM in a DP16KD without output register (4.10 ns clock to output) to the tile read address, 6.74 ns |
-| B | schedule rows in LUTs (`-nobram`) | 142.43 MHz | tile DP16KD output register (4.10 ns) through the weight operand mux into the multiplier input, 7.02 ns |
-| C | tile word registered in the fabric before the operand mux, one more pipeline stage | 172.03 MHz | bus register through the row look-up adder and the ROM logic to `row_ahead`, 5.81 ns |
-| D | rows written as sums of cycle compares, look-up cycle registered | 180.73 MHz | operand mux to `s1_difference` |
+| A | first RTL | 148.26 MHz | schedule ROM mapped to a DP16KD without output register (4.10 ns) to the tile read address, 6.74 ns |
+| B | schedule rows kept in logic | 142.43 MHz | tile DP16KD output register (4.10 ns) through the weight operand mux into the multiplier input, 7.02 ns |
+| C | tile word registered in the fabric before the operand mux, pipeline one stage deeper | 172.03 MHz | bus register through the row look-up adder and the ROM logic, 5.81 ns |
+| D | look-up cycle and row registered, fixed-register adders fed from the upstream bus register | 184.57 MHz | section 2 |
 
-Step A showed that Yosys turns the constant row table, with the register behind it, into
-a block RAM, and that a DP16KD read costs 4.1 ns in the timing model whether or not its
-output register is used. The generated ROM therefore writes each row bit as an OR of
-cycle compares, which Yosys keeps in logic under the full-design settings, where a case
-statement or an indexed constant was turned into a memory. Step B showed that the block
-RAM output cannot also cross a mux to the multiplier in one cycle, so the tile word now
-passes a fabric register first. The schedule generator carries the pipeline offsets, and
-the tables were proved again for the deeper pipeline.
+Step A showed that Yosys turns a constant row table with a register behind it into a
+block RAM, and that nextpnr times a DP16KD read at 4.1 ns whether or not its output
+register is used. The generated ROM therefore writes each row bit as an OR of cycle
+compares, which stays in logic under the full-design settings, where both a case
+statement and an indexed constant became a memory. Step B showed that the block RAM
+output cannot also cross a mux to the multiplier in one cycle, so the tile word passes a
+fabric register first. The schedule generator holds the pipeline offsets, and the tables
+were proved again after each change.
 
 ## 4 Multipliers
 
-A registered 17 x 17 product written with `*` and fabric registers around it maps to an
-unregistered MULT18X18D. Yosys does not absorb the registers, and the path runs through
-the multiplier array (3.07 ns) between two fabric flip-flops, 182.35 MHz for the product
-alone (`build/engine/exp/m1`). The engine therefore instantiates MULT18X18D with
-`REG_INPUTA_CLK`, `REG_INPUTB_CLK` and `REG_OUTPUT_CLK` on `CLK0`. The same product then
-runs at 322.16 MHz (`build/engine/exp/m2`), and nextpnr times it from the output
-register (clock to output 0.58 ns). The packed netlist of the engine shows the three
-multipliers with these parameters and no fabric register in between.
+A registered 17 x 17 product written with `*` maps to an unregistered MULT18X18D with
+the registers left in the fabric. Yosys does not absorb them, so the path crosses the
+multiplier array (3.07 ns) between two fabric flip-flops, and the product alone reached
+182.35 MHz. Instantiated with `REG_INPUTA_CLK`, `REG_INPUTB_CLK` and `REG_OUTPUT_CLK` on
+`CLK0`, the same product reached 322.16 MHz, timed from the output register (0.58 ns clock
+to output). Both figures come from a two-line test design that is not kept in the tree.
+The engine instantiates the registered form through `bfc_multiplier`, and the packed
+netlist of every run shows the three multipliers with these parameters and no fabric
+register between the operand mux and the multiplier.
 
 ## 5 Engine Array
 
-ARRAY_SECTION
+ARRAY_FINAL
+
+The array took seven rounds, all on seed 1 with the static placer, each aimed at the
+failing endpoints of the one before.
+
+| Round | Change | Fmax | Worst path or failing group |
+|---|---|---|---|
+| 1 | first array | 59.05 MHz | integration state at the strobe: snapshot, start, phase and length compare, first, into the pair counters' reset, 16.94 ns |
+| 2 | integration state one cycle after the strobe, from registered inputs and helpers | 78.45 MHz | frame position residue built as 32-bit arithmetic, 12.75 ns |
+| 3 | residue narrowed; collector copies each half sum from the chain register and adds in a stage of its own; dump return tree of three levels; dump request copies | 86.85 MHz | fixed-register adders fed straight from the bus register, about 1,300 endpoints up to 10.06 ns |
+| 4 | adder inputs taken from the upstream bus register a cycle early | 114.03 MHz | integration count enable (113 endpoints, 8.48 ns) and dump reader control |
+| 5 | counts one cycle later still; dump reader events registered; sums loaded without enable; schedule row registered once more | 127.45 MHz | integration_end across the die into the dump timers, 7.85 ns with 4.79 ns of routing |
+| 6 | integration_end registered at the dump reader; element mux split over two cycles; weight and swap requests registered | 140.65 MHz | stage cycle decode into the collector capture enables, 7.11 ns |
+| 7 | weight path and swap state on the power-on reset, swap rule of the specification | 132.84 MHz (seed 2: 118.92 MHz) | dump request register merged by Yosys across all 24 engines, 7.53 ns; seed 2: collector enables, 8.41 ns |
+
+Round 7 added function, not timing, and lost the margin in two places. Yosys merged the
+six group copies of the dump request, and every engine's own copy, into one register, so
+the request fanned out across the whole array again. Each copy now holds only requests
+for its own group, and each engine's register only its own, so no two are equal. The
+collector decoded its capture enables from the stage cycle in the cycle of use, and
+these are now decoded from the cycle that stage 0 will hold next and registered.
+
+An attempt with the heap placer on the RTL of round 1 was stopped in routing: its
+placement had a wire length of 484,785 against 293,836 for the static placer, and the
+router still had 76,000 overused wires after 132,000 iterations.
 
 ## 6 Not Run or Not Checked
 
-The routed design was not simulated, and no bitstream was packed. nextpnr's timing model
+The routed design was not simulated and no bitstream was packed. nextpnr's timing model
 is the only evidence for the DP16KD and MULT18X18D register modes; their behaviour on
-silicon was not checked. Hold times are not reported by these runs.
+silicon was not checked. These runs report setup only, not hold. The nine-beam
+configuration was simulated but not placed and routed.
