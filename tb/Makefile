@@ -27,13 +27,21 @@ LOOPBACK_FILES := $(TB)/check/bfc_adc_deserializer.sv \
 OBJ       ?= $(BUILD)/obj_$(DUT)
 JOBS      ?= 3
 
+# Parameters of the design under test as NAME=VALUE words, for example a
+# short second and start-up. A design without parameters gets FIXED=1.
+PARAMETERS ?=
+FIXED      ?=
+DUT_DEFINES := +define+BFC_DUT=$(DUT) $(if $(FIXED),+define+BFC_DUT_FIXED)
+
 # ----------------------------------------------------------------------------
 # Verilator
 # ----------------------------------------------------------------------------
+# A port left unconnected in the design is an error, so an interface change
+# that the integration missed cannot build.
 VERILATOR_FLAGS := --binary --timing --top-module bfc_tb_top \
-                   -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+                   -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wwarn-PINMISSING -Werror-PINMISSING \
                    --x-assign unique --x-initial unique \
-                   +define+BFC_DUT=$(DUT) -j $(JOBS)
+                   $(DUT_DEFINES) $(addprefix -G,$(PARAMETERS)) -j $(JOBS)
 
 .PHONY: sim loopback icarus icarus-loopback sources loopback-sources
 
@@ -42,17 +50,18 @@ sim:
 	verilator $(VERILATOR_FLAGS) --Mdir $(OBJ) -o Vbfc_tb_top $(DUT_FILES) $(TB_FILES)
 
 loopback:
-	$(MAKE) -f $(TB)/Makefile sim DUT=bfc_tb_loopback DUT_FILES="$(LOOPBACK_FILES)" OBJ=$(OBJ)
+	$(MAKE) -f $(TB)/Makefile sim DUT=bfc_tb_loopback DUT_FILES="$(LOOPBACK_FILES)" OBJ=$(OBJ) FIXED=1
 
 # ----------------------------------------------------------------------------
 # Icarus
 # ----------------------------------------------------------------------------
 icarus:
 	mkdir -p $(OBJ)
-	iverilog -g2012 -s bfc_tb_top -DBFC_DUT=$(DUT) -o $(OBJ)/bfc_tb_top.vvp $(DUT_FILES) $(TB_FILES)
+	iverilog -g2012 -s bfc_tb_top -DBFC_DUT=$(DUT) $(if $(FIXED),-DBFC_DUT_FIXED) \
+	    $(addprefix -Pbfc_tb_top.,$(PARAMETERS)) -o $(OBJ)/bfc_tb_top.vvp $(DUT_FILES) $(TB_FILES)
 
 icarus-loopback:
-	$(MAKE) -f $(TB)/Makefile icarus DUT=bfc_tb_loopback DUT_FILES="$(LOOPBACK_FILES)" OBJ=$(OBJ)
+	$(MAKE) -f $(TB)/Makefile icarus DUT=bfc_tb_loopback DUT_FILES="$(LOOPBACK_FILES)" OBJ=$(OBJ) FIXED=1
 
 # ----------------------------------------------------------------------------
 # source list for the build cache key

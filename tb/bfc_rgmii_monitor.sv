@@ -6,6 +6,7 @@
 module bfc_rgmii_monitor #(
   parameter string NAME = "a"
 ) (
+  input logic       phy_reset_n,
   input logic       txc,
   input logic       tx_ctl,
   input logic [3:0] txd
@@ -97,9 +98,10 @@ module bfc_rgmii_monitor #(
   endtask
 
   // The byte is complete on the falling edge: low nibble and TX_EN from the
-  // rising edge, high nibble and TX_EN xor TX_ER now
+  // rising edge, high nibble and TX_EN xor TX_ER now. A PHY held in reset
+  // ignores its transmit pins, so nothing is taken before phy_reset_n rises.
   always @(negedge txc) begin
-    if (enabled && clock_seen) begin
+    if (enabled && clock_seen && phy_reset_n) begin
       if (enable_rise) begin
         if (!in_frame) begin
           in_frame = 1;

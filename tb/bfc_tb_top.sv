@@ -7,7 +7,13 @@
 `define BFC_DUT bfc_top
 `endif
 
-module bfc_tb_top;
+module bfc_tb_top #(
+  parameter int          STARTUP_CYCLES    = 65_536,
+  parameter int unsigned CYCLES_PER_SECOND = 100_000_000,
+  parameter int unsigned COUNT_PER_SECOND  = 25_000_000,
+  parameter int          CLOCK_GATE_CYCLES = 100_000,
+  parameter int          SPI_SETTLE        = 2000
+);
 
   int log_file;
 
@@ -58,7 +64,19 @@ module bfc_tb_top;
   wire  [3:0]  sdram_dqm;
 
   // ---------------------------------------------------------------- design under test
+  // A stand-in or a netlist has no parameters, and its build defines
+  // BFC_DUT_FIXED.
+`ifdef BFC_DUT_FIXED
   `BFC_DUT dut (
+`else
+  `BFC_DUT #(
+    .STARTUP_CYCLES    (STARTUP_CYCLES),
+    .CYCLES_PER_SECOND (CYCLES_PER_SECOND),
+    .COUNT_PER_SECOND  (COUNT_PER_SECOND),
+    .CLOCK_GATE_CYCLES (CLOCK_GATE_CYCLES),
+    .SPI_SETTLE        (SPI_SETTLE)
+  ) dut (
+`endif
     .ref_clk_10m   (ref_clk_10m),
     .pps_in        (pps_in),
     .trigger_in    (trigger_in),
@@ -136,15 +154,17 @@ module bfc_tb_top;
 
   // ---------------------------------------------------------------- Ethernet PHYs
   bfc_rgmii_monitor #(.NAME("a")) monitor_a (
-    .txc    (eth_a_txc),
-    .tx_ctl (eth_a_tx_ctl),
-    .txd    (eth_a_txd)
+    .phy_reset_n (phy_a_reset_n),
+    .txc         (eth_a_txc),
+    .tx_ctl      (eth_a_tx_ctl),
+    .txd         (eth_a_txd)
   );
 
   bfc_rgmii_monitor #(.NAME("b")) monitor_b (
-    .txc    (eth_b_txc),
-    .tx_ctl (eth_b_tx_ctl),
-    .txd    (eth_b_txd)
+    .phy_reset_n (phy_b_reset_n),
+    .txc         (eth_b_txc),
+    .tx_ctl      (eth_b_tx_ctl),
+    .txd         (eth_b_txd)
   );
 
   bfc_rgmii_source #(.NAME("a")) phy_a (

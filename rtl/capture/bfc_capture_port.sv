@@ -308,22 +308,31 @@ module bfc_capture_port
 
   // The counts are latched a cycle after the verdict, from the count line,
   // which holds still until the next read. The loss pulse leaves with them.
+  // Only the first join after a loss is a rejoin: the join after each start
+  // of the data path leaves rejoin_count alone.
   logic loss_held;
   logic join_held;
+  logic loss_open;
 
   always_ff @(posedge clk)
     if (!rst_n) begin
       loss_held    <= 1'b0;
       join_held    <= 1'b0;
       loss_pulse   <= 1'b0;
+      loss_open    <= 1'b0;
       drop_count   <= '0;
       rejoin_count <= '0;
     end else begin
       loss_held  <= loss;
       join_held  <= join_now;
       loss_pulse <= loss_held;
-      if (loss_held) drop_count   <= previous_count;
-      if (join_held) rejoin_count <= read_count;
+      if (loss_held) begin
+        drop_count <= previous_count;
+        loss_open  <= 1'b1;
+      end else if (join_held && loss_open) begin
+        rejoin_count <= read_count;
+        loss_open    <= 1'b0;
+      end
     end
 
   // ---------------------------------------------------------------- hold line

@@ -53,13 +53,21 @@ module bfc_dump_packetizer
   logic [DUMP_WIDTH-1:0]  im_held;
   logic                   accept;
 
+  logic                   taken;
+  logic                   restart;
+
   assign accept = dump_valid && dump_ready;
+
+  // A first word after words of the same dump were taken means that the
+  // engine array replaced the dump. The rest of it is abandoned and the new
+  // one is started from WAIT_FIRST, while a packet already staged is sent.
+  assign restart = dump_valid && dump_first && taken;
 
   always_comb begin
     case (state)
       WAIT_FIRST: dump_ready = !staged && dump_valid && !dump_first;
-      DRAIN:      dump_ready = 1'b1;
-      STAGE_RE:   dump_ready = 1'b1;
+      DRAIN:      dump_ready = !restart;
+      STAGE_RE:   dump_ready = !restart;
       default:    dump_ready = 1'b0;
     endcase
   end
@@ -73,7 +81,10 @@ module bfc_dump_packetizer
   logic [CONVERTERS-1:0]              info_mask;
   logic                               info_load;
 
-  assign info_load = state == WAIT_FIRST && !staged && dump_valid && dump_first && dumps_enabled;
+  // The labels are taken again while no word has been taken, since the
+  // dump may be replaced while its first packet waits for room.
+  assign info_load = dump_valid && dump_first && dumps_enabled &&
+                     ((state == WAIT_FIRST && !staged) || (state == PAUSE && !taken));
 
   // A converter is flagged when its own pair (n, n) missed a snapshot. Pairs
   // (0,0), (1,1), (2,2) and (3,3) sit at indices 0, 4, 7 and 9.
@@ -98,7 +109,14 @@ module bfc_dump_packetizer
       packet   <= '0;
       baseline <= '0;
       drained  <= '0;
+      taken    <= 1'b0;
+    end else if (restart && state != WAIT_FIRST) begin
+      state    <= WAIT_FIRST;
+      taken    <= 1'b0;
     end else begin
+      if (state == WAIT_FIRST) taken <= 1'b0;
+      else if (accept)         taken <= 1'b1;
+
       case (state)
         WAIT_FIRST: begin
           if (!staged && dump_valid && dump_first) begin

@@ -186,6 +186,7 @@ module bfc_core
   bfc_engine_array u_engines (
     .clk                  (clk),
     .rst_n                (array_rst_n),
+    .por_n                (por_n),
     .ddc_strobe           (ddc_strobe),
     .ddc_count            (ddc_count),
     .ddc_re               (ddc_re),

@@ -8,14 +8,16 @@ import numpy as np
 from tb_harness import link_faults, parse_capture
 from tb_station import (BANK, CONV_DROP_HI, CONV_DROP_LO, CONV_LOSSES, CONV_REJOIN_HI,
                         CONV_REJOIN_LO, DUMPS_SENT, FRAMES_DROPPED, FRAMES_SENT,
-                        SATURATIONS, SLOT_PS, STATUS, STATUS_PLL_LOCK, STATUS_RUNNING,
-                        SWAP_REFUSED, WEIGHT_REFUSED, conv_register, model, net_register,
-                        port_configs, us)
+                        PIN_LATENCY_SLOTS, SATURATIONS, SLOT_PS, START_JOIN_READS, STATUS,
+                        STATUS_PLL_LOCK, STATUS_RUNNING, SWAP_REFUSED, WEIGHT_REFUSED,
+                        array_resets, conv_register, model, net_register, port_configs, us)
 
 # Frames whose last sample reached the pins within this time of the end of
 # their epoch (a reset, a restart or the end of the run) may be missing,
-# because the pipeline or the wire had not finished with them
-BEAM_LATENCY_PS = 60_000_000
+# because the pipeline or the wire had not finished with them. A beam frame
+# is written into its FIFO at one byte per array cycle (41.6 us) and then
+# takes 33.3 us on the wire. A dump leaves one packet per beam period.
+BEAM_LATENCY_PS = 100_000_000
 DUMP_LATENCY_PS = 400_000_000
 
 
@@ -94,16 +96,19 @@ def expected_frames(plan, scenes, spans):
     saturations = np.zeros(8, dtype=np.int64)
     dumps = 0
     for number, (epoch, epoch_scene) in enumerate(zip(plan.epochs, scenes)):
-        last = epoch.count + (epoch.end_ps - epoch.start_ps) // SLOT_PS - 1
-        rows = slice(epoch.count - epoch_scene.first_count, last - epoch_scene.first_count + 1)
+        first = epoch.first_read
+        last = epoch.count + (epoch.end_ps - epoch.start_ps) // SLOT_PS - 1 - PIN_LATENCY_SLOTS
+        rows = slice(first - epoch_scene.first_count, last - epoch_scene.first_count + 1)
         samples = epoch_scene.samples[rows]
         if samples.shape[0] < 64:
             continue
-        valid = valid_matrix(epoch.count, samples.shape[0], spans)
+        valid = valid_matrix(first, samples.shape[0], spans)
+        if epoch.cold:
+            valid[:START_JOIN_READS] = False
         phase_frames = []
         for phase, (first_b, weight_re, weight_im) in enumerate(plan.weight_phases):
             next_b = plan.weight_phases[phase + 1][0] if phase + 1 < len(plan.weight_phases) else 2 ** 62
-            config = station.RunConfig(first_count=epoch.count, weight_re=weight_re,
+            config = station.RunConfig(first_count=first, weight_re=weight_re,
                                        weight_im=weight_im, swap_at=plan.swap_at,
                                        int_length=case["int_length"],
                                        shifts=(case["shift"],) * 8, station_id=case["station_id"],
@@ -144,6 +149,7 @@ class PortResult:
     missing_optional: int = 0
     missing_required: int = 0
     missing_in_windows: int = 0
+    missing_beams: int = 0
     before_reads: int = 0
 
 
@@ -166,9 +172,11 @@ def compare_port(capture_path, expected, port_number, case, reads_at_ps):
     result = PortResult()
     captured = parse_capture(capture_path)
     result.captured = len(captured)
-    result.before_reads = sum(1 for frame in captured if frame.start_ps < reads_at_ps)
     cut_windows = [(us(low), us(high)) for low, high in case.get("cut_windows", [])]
-    identification_breaks = len(cut_windows)
+
+    # The framer restarts the IPv4 identification at a transmit reset and
+    # at an array reset, which the specification leaves open
+    identification_breaks = len(cut_windows) + len(array_resets(case))
     def broken(frame):
         return len(frame.data) < 64 or \
             packets.crc32(frame.data[:-4]).to_bytes(4, "little") != frame.data[-4:]
@@ -178,6 +186,7 @@ def compare_port(capture_path, expected, port_number, case, reads_at_ps):
     if len(cut) > len(cut_windows):
         result.faults.append(f"{len(cut)} short frames in the cut windows")
     captured = [frame for frame in captured if frame not in cut[:len(cut_windows)]]
+    result.before_reads = sum(1 for frame in captured if frame.start_ps < reads_at_ps)
     result.faults += link_faults(captured)
 
     wanted = {(item.kind, item.count, item.index): item for item in expected}
@@ -229,6 +238,7 @@ def compare_port(capture_path, expected, port_number, case, reads_at_ps):
 
     for item in expected:
         if (item.kind, item.count, item.index) not in seen:
+            result.missing_beams += item.kind == packets.TYPE_BEAM
             if item.required:
                 result.missing_required += 1
                 if result.missing_required <= 5:

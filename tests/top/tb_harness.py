@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 import fcntl
 import hashlib
+import os
 import shlex
 import shutil
 import subprocess
@@ -30,11 +31,25 @@ class SimulationError(Exception):
     pass
 
 
+# ---------------------------------------------------------------- design parameters
+# The top level is built with a short start-up, a short second and a short
+# converter clock gate, so that a run reaches traffic within a few hundred
+# microseconds. 32,640 cycles is 326.4 us, and two seconds of 8,160 counts
+# put the power-on start 64 counts before a packet edge.
+TOP_PARAMETERS = {
+    "STARTUP_CYCLES":    2_000,
+    "CYCLES_PER_SECOND": 32_640,
+    "COUNT_PER_SECOND":  8_160,
+    "CLOCK_GATE_CYCLES": 2_000,
+    "SPI_SETTLE":        200,
+}
+
+
 # ---------------------------------------------------------------- build cache
 def make_variables(kind):
     if kind == "loopback":
         return ["DUT=bfc_tb_loopback"]
-    return []
+    return ["PARAMETERS=" + " ".join(f"{name}={value}" for name, value in TOP_PARAMETERS.items())]
 
 
 def source_list(kind):
@@ -56,7 +71,7 @@ def tool_version(command):
 
 def build_digest(kind, simulator, sources):
     hasher = hashlib.sha256()
-    hasher.update(f"{kind} {simulator}\n".encode())
+    hasher.update(f"{kind} {simulator} {make_variables(kind)}\n".encode())
     if simulator == "verilator":
         hasher.update(tool_version(["verilator", "--version"]).encode())
     else:
@@ -127,7 +142,10 @@ class Run:
 
 
 def run_directory(name):
-    directory = BUILD / "runs" / name
+    """A fresh folder for one run. Under pytest-xdist every worker builds its
+    own module fixtures, so the folder carries the worker name."""
+    worker = os.environ.get("PYTEST_XDIST_WORKER")
+    directory = BUILD / "runs" / (f"{name}_{worker}" if worker else name)
     if directory.exists():
         shutil.rmtree(directory)
     directory.mkdir(parents=True)

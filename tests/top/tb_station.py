@@ -8,19 +8,42 @@ from pathlib import Path
 import numpy as np
 
 from tb_harness import (FLAG_BIT_SLIP, FLAG_CLOCK_STOP, FLAG_FRAME_BROKEN, ROOT,
-                        ConverterStream, FeatureMissing, PpsSchedule, Script,
-                        period_for_ppm)
+                        TOP_PARAMETERS, ConverterStream, FeatureMissing, PpsSchedule,
+                        Script, period_for_ppm)
 
 CASES = ROOT / "tests" / "cases" / "top"
 
 # ---------------------------------------------------------------- time grid (ps)
-SLOT_PS         = 40_000
-ARRAY_PS        = 10_000
-REF_PERIOD_PS   = 100_000
-REF_START_PS    = 100_000
-SLOTS_PER_PPS   = 25_000_000
-CONVERTER_START = 1_000_000
-PPS_WIDTH_NS    = 2_000
+SLOT_PS          = 40_000
+ARRAY_PS         = 10_000
+REF_PERIOD_PS    = 100_000
+REF_START_PS     = 100_000
+CONVERTER_START  = 1_000_000
+PPS_WIDTH_NS     = 2_000
+
+# The PPS input is used only in reference phase 2, the array edge 20 ns after
+# the reference edge (the PLL model puts a clk edge on every reference edge),
+# and that edge opens the acquisition cycle and every expected cycle.
+PPS_SAMPLE_PS    = 20_000
+PPS_EARLIEST_PS  = -80_000
+PPS_LATEST_PS    = 20_000
+
+# A slot's sample is read PIN_LATENCY_SLOTS slots after it was at the pins.
+# After a start from a stopped data path each converter has its arrival
+# checked for 17 reads (one unobserved, then 16 in the window) before it
+# joins, so its samples c0 - 3 to c0 + 13 are invalid.
+PIN_LATENCY_SLOTS = 3
+START_JOIN_READS  = 17
+LATCH_PS          = 1_000 * ARRAY_PS
+
+SECOND_CYCLES    = TOP_PARAMETERS["CYCLES_PER_SECOND"]
+SLOTS_PER_SECOND = TOP_PARAMETERS["COUNT_PER_SECOND"]
+SECOND_PS        = SECOND_CYCLES * ARRAY_PS
+SECOND_REF_EDGES = SECOND_PS // REF_PERIOD_PS
+
+# The PLL model locks on the 17th reference edge, and the power-on reset
+# then runs STARTUP_CYCLES more cycles.
+READY_PS = REF_START_PS + 18 * REF_PERIOD_PS + TOP_PARAMETERS["STARTUP_CYCLES"] * ARRAY_PS
 
 # SPI frame lengths at 25 MHz with the default 40 ns chip select gap
 SPI_WRITE_PS = 2_320_000
@@ -96,47 +119,15 @@ def model():
 
 
 # ---------------------------------------------------------------- settings
-TIMED_KEYS = ("at_us", "from_us", "to_us", "duration_us")
-
-
-def shift_times(item, offset_us):
-    """Every time of a scenario moved by offset_us: event and fault times,
-    windows, PPS reference edges and the run length."""
-    if isinstance(item, list):
-        return [shift_times(value, offset_us) for value in item]
-    if not isinstance(item, dict):
-        return item
-    shifted = {}
-    for key, value in item.items():
-        if key in TIMED_KEYS:
-            shifted[key] = value + offset_us
-        elif key == "ref_edge":
-            shifted[key] = value + round(offset_us * 1_000_000 / REF_PERIOD_PS)
-        elif key in ("optional_windows", "cut_windows"):
-            windows = value if isinstance(value, dict) else {"": value}
-            moved = {port: [[low + offset_us, high + offset_us] for low, high in spans]
-                     for port, spans in windows.items()}
-            shifted[key] = moved if isinstance(value, dict) else moved[""]
-        else:
-            shifted[key] = shift_times(value, offset_us)
-    return shifted
-
-
 def load_case(name):
-    """A scenario file merged over the station defaults. The scenario times
-    are given from a nominal start and moved by the station's start-up time,
-    the power-on reset of the design."""
+    """A scenario file merged over the station defaults. Times are in us
+    from power-on."""
     station = json.loads((CASES / "station.json").read_text())
     case = json.loads((CASES / f"{name}.json").read_text())
     merged = dict(station)
     merged.update(case)
     merged["converters"] = [dict(default, **override) for default, override in
                             zip(station["converters"], case.get("converters", [{}] * 4))]
-    offset = merged.get("startup_us", 0)
-    for key in ("converters", "pps", "events", "weight_sets", "pending_swap", "resets",
-                "optional_windows", "cut_windows", "duration_us"):
-        if key in merged:
-            merged[key] = shift_times({key: merged[key]}, offset)[key]
     return merged
 
 
@@ -146,48 +137,88 @@ def us(value):
 
 @dataclass
 class Epoch:
-    start_ps: int          # array edge at which the slot of count c is taken
-    count: int             # c of that slot
+    start_ps: int          # array edge that opens the expected cycle, slot of count c
+    count: int             # c0, the count of that slot at the pins
     end_ps: int            # array reset, next restart or end of run
     armed: bool
+    cold: bool             # the data path was stopped before the start
+
+    @property
+    def first_read(self):
+        """Count of the first sample the data path reads after the start."""
+        return self.count - PIN_LATENCY_SLOTS
 
 
-def pps_capture_ps(edge):
-    """The PPS register takes the pin at the first array edge after it
-    rises. The array clock is in phase with the reference."""
-    rise = REF_START_PS + edge["ref_edge"] * REF_PERIOD_PS + edge["offset_ps"]
-    if edge["offset_ps"] % ARRAY_PS == 0:
+def acquisition_ps(case):
+    """Array edge of the acquisition cycle: reference phase 2 of the
+    reference edge at or after which the PPS rises."""
+    pps = case["pps"]
+    if not PPS_EARLIEST_PS < pps["offset_ps"] < PPS_LATEST_PS:
+        raise ValueError(f"PPS offset {pps['offset_ps']} ps is not taken at reference phase 2")
+    if pps["offset_ps"] % ARRAY_PS == 0:
         raise ValueError("a PPS edge on an array edge is a race")
-    return (rise // ARRAY_PS + 1) * ARRAY_PS
+    at = REF_START_PS + pps["ref_edge"] * REF_PERIOD_PS + PPS_SAMPLE_PS
+    if at - PPS_SAMPLE_PS + PPS_EARLIEST_PS < READY_PS + REF_PERIOD_PS:
+        raise ValueError("the acquisition PPS edge comes before the power-on reset ends")
+    return at
+
+
+def expected_ps(case, second):
+    return acquisition_ps(case) + second * SECOND_PS
+
+
+def pps_edges(case):
+    """Reference edge numbers of the acquisition edge and of one edge per
+    second after it, to the end of the run."""
+    first = case["pps"]["ref_edge"]
+    total = (us(case["duration_us"]) - acquisition_ps(case)) // SECOND_PS + 1
+    return [first + k * SECOND_REF_EDGES for k in range(total)]
+
+
+def arms(case):
+    return {int(item["second"]): int(item["time_load"]) for item in case.get("arms", [])}
 
 
 def array_resets(case):
-    return [(us(event["at_us"]), us(event["at_us"]) + us(event["hold_us"]))
+    """(asserted, released) of every array reset: the CONTROL write takes a
+    frame to arrive, the release write follows the hold time."""
+    return [(us(event["at_us"]) + SPI_WRITE_PS,
+             us(event["at_us"]) + SPI_WRITE_PS + us(event["hold_us"]) + SPI_WRITE_PS)
             for event in case.get("events", []) if event.get("reset") == "array"]
 
 
 def epochs(case):
-    """Restarts of the data path: the first PPS edge after power-on, every
-    armed edge, and the first edge after each array reset ends."""
+    """Starts of the data path by the PPS flywheel. The acquisition edge
+    sets pps_count to one second of counts and starts nothing. In each later
+    expected cycle pps_count becomes TIME_LOAD when armed and advances by a
+    second of counts otherwise, and the data path starts there when it is
+    armed or waiting, unless the array reset is asserted."""
     end_ps = us(case["duration_us"])
     resets = array_resets(case)
+    armed_at = arms(case)
+    for start, stop in resets:
+        for second in range(1, len(pps_edges(case)) + 1):
+            expected = expected_ps(case, second)
+            if abs(start - expected) < us(20) or abs(stop - expected) < us(20):
+                raise ValueError("an array reset edge lies within 20 us of an expected PPS cycle")
     result = []
-    pps_count = 0
+    pps_count = SLOTS_PER_SECOND
     running = False
-    previous = 0
-    for edge in case["pps"]:
-        at = pps_capture_ps(edge)
-        armed = edge.get("time_load") is not None
-        pps_count = edge["time_load"] if armed else pps_count + SLOTS_PER_PPS
+    second = 1
+    while expected_ps(case, second) < end_ps:
+        at = expected_ps(case, second)
+        previous = expected_ps(case, second - 1)
         if any(previous <= start < at for start, _ in resets):
             running = False
         held = any(start <= at < stop for start, stop in resets)
+        armed = second in armed_at
+        pps_count = armed_at[second] if armed else pps_count + SLOTS_PER_SECOND
         if not held and (armed or not running):
             if result:
                 result[-1].end_ps = min(result[-1].end_ps, at)
-            result.append(Epoch(at, pps_count, end_ps, armed))
+            result.append(Epoch(at, pps_count, end_ps, armed, not running))
             running = True
-        previous = at
+        second += 1
     for epoch in result:
         for start, _ in resets:
             if epoch.start_ps < start < epoch.end_ps:
@@ -208,9 +239,12 @@ class ConverterFrames:
 
 
 def converter_frames(case, converter, epoch_list):
-    """Frame start times of a converter and the slot each belongs to. The
+    """Frame start times of a converter and the count each carries. The
     phase is the deviation of the frame start from the pin offset at the
-    first restart, and a frequency offset then walks it."""
+    first start, and a frequency offset then walks it. A frame takes the
+    count of the epoch in which it is read, PIN_LATENCY_SLOTS slots after
+    its own slot, so the last frames before a restart carry the new counts
+    c0 - 3 to c0 - 1."""
     setting = case["converters"][converter]
     period_fs = period_for_ppm(setting.get("ppm", 0.0))
     first = epoch_list[0]
@@ -222,7 +256,7 @@ def converter_frames(case, converter, epoch_list):
 
     starts = np.array([epoch.start_ps for epoch in epoch_list], dtype=np.int64)
     counts = np.array([epoch.count for epoch in epoch_list], dtype=np.int64)
-    reference = times_ps - case["pin_offset_ps"] + SLOT_PS // 2
+    reference = times_ps - case["pin_offset_ps"] + SLOT_PS // 2 + PIN_LATENCY_SLOTS * SLOT_PS
     index = np.maximum(np.searchsorted(starts, reference, side="right") - 1, 0)
     offset = times_ps - starts[index] - case["pin_offset_ps"]
     slots = np.floor_divide(offset + SLOT_PS // 2, SLOT_PS)
@@ -375,23 +409,28 @@ def plan(case):
     script.link(1, True)
     for address, value in configuration_writes(case):
         script.write(address, value)
-    configured_ps = us(max(case["lock_poll_us"], case.get("startup_us", 0))) \
+    configured_ps = max(us(case["lock_poll_us"]), READY_PS) \
         + len(configuration_writes(case)) * SPI_WRITE_PS
 
-    # Arming: TIME_LOAD, then pps_arm, some time before each armed edge
+    # All converters must be aligned before the first start, and each arm
+    # (TIME_LOAD, then pps_arm) must be written before its latch point
     timeline = []
-    for edge in case["pps"]:
-        if edge.get("time_load") is not None:
-            at = REF_START_PS + edge["ref_edge"] * REF_PERIOD_PS - us(case["arm_before_us"])
-            if at < configured_ps:
-                raise ValueError("configuration does not finish before an arming")
-            timeline.append((at, "arm", edge))
+    first = epoch_list[0]
+    align_at = us(case["align_poll_us"])
+    if align_at < configured_ps:
+        raise ValueError("configuration does not finish before the alignment poll")
+    timeline.append((align_at, "align", first.start_ps - LATCH_PS - us(case["arm_before_us"])))
+    for second, time_load in arms(case).items():
+        at = expected_ps(case, second) - LATCH_PS - us(case["arm_before_us"])
+        if at < align_at:
+            raise ValueError("an arm comes before the alignment poll")
+        timeline.append((at, "arm", time_load))
     for event in case.get("events", []):
         timeline.append((us(event["at_us"]), "event", event))
 
-    # Weight sets go to the shadow bank, each followed by a swap request at
-    # the first packet edge after its writes
-    first = epoch_list[0]
+    # Weight sets go to the shadow bank, each followed by a swap request
+    # (SWAP_AT_LO, SWAP_AT_HI) at the first packet edge that reaches the pins
+    # at least 5 us after the request
     banks_re = np.zeros((2, 8, 32), dtype=np.int64)
     banks_im = np.zeros((2, 8, 32), dtype=np.int64)
     phases = [(0, banks_re.copy(), banks_im.copy())]
@@ -402,7 +441,7 @@ def plan(case):
         hr, hi = weight_set(setting)
         writes = weight_writes(hr, hi, banks_re[shadow] | banks_im[shadow])
         epoch = [e for e in epoch_list if e.start_ps <= at][-1]
-        block = first_block_after(epoch, at + len(writes) * SPI_WRITE_PS + us(5))
+        block = first_block_after(epoch, at + (len(writes) + 2) * SPI_WRITE_PS + us(5))
         banks_re[shadow], banks_im[shadow] = hr, hi
         phases.append((block, banks_re.copy(), banks_im.copy()))
         swaps.append(block)
@@ -423,13 +462,12 @@ def plan(case):
     read_checks = []
     for at, kind, item in timeline:
         script.at(at)
-        if kind == "arm":
-            script.write(TIME_LOAD_LO, item["time_load"] & 0xFFFFFFFF)
-            script.write(TIME_LOAD_HI, item["time_load"] >> 32)
+        if kind == "align":
+            script.poll(STATUS, STATUS_ALIGNED, STATUS_ALIGNED, 5_000_000, item - at)
+        elif kind == "arm":
+            script.write(TIME_LOAD_LO, item & 0xFFFFFFFF)
+            script.write(TIME_LOAD_HI, item >> 32)
             script.write(CONTROL, CONTROL_PPS_ARM)
-            if item is case["pps"][0]:
-                script.poll(STATUS, STATUS_ALIGNED, STATUS_ALIGNED, 5_000_000,
-                            us(case["arm_before_us"]) - us(5))
         elif kind == "weights":
             writes, block, first_set = item
             if first_set:
@@ -453,8 +491,8 @@ def plan(case):
         script.read(address)
     script.finish()
 
-    schedule = PpsSchedule(edges=[(edge["ref_edge"], edge["offset_ps"], PPS_WIDTH_NS)
-                                  for edge in case["pps"]],
+    schedule = PpsSchedule(edges=[(edge, case["pps"]["offset_ps"], PPS_WIDTH_NS)
+                                  for edge in pps_edges(case)],
                            ref_start_ps=REF_START_PS, ref_period_fs=REF_PERIOD_PS * 1000)
     return Plan(case, epoch_list, frames, tuple(swaps), phases, script, schedule, reads_at,
                 read_checks)

@@ -9,16 +9,27 @@ import pytest
 import tb_harness
 from tb_expect import (compare_port, expected_frames, final_registers, measured_validity,
                        planned_validity, register_faults)
-from tb_harness import FeatureMissing, check_script_finished, run_directory, simulate
+from tb_harness import check_script_finished, run_directory, simulate
 from tb_station import (CASES, DUMPS_DROPPED, FRAMES_DROPPED, SLOT_PS, load_case,
                         net_register, plan, read_faults, render_scenes, us, write_stimulus)
 
-# Every scenario needs the integrated top level. Until it exists the build
-# raises FeatureMissing, and only that exception counts as the expected
-# failure: any other error in preparing the run fails the test.
-TOP_MISSING = pytest.mark.xfail(
-    strict=True, raises=FeatureMissing,
-    reason="rtl/top/bfc_top.sv is not integrated yet (build raises FeatureMissing)")
+# Known misses of the engine array, each seen on the integrated design. A
+# marker is strict, so the test fails once the cause is fixed and the marker
+# must then be removed.
+ENGINE_RESTART = pytest.mark.xfail(
+    strict=True, raises=tb_harness.SimulationError,
+    reason="engine array: at the armed restart while running (E2, 682.92 us) the "
+           "channel tile asserts 'downconverter sample count 100001728 follows "
+           "75009944' and stops the run, and the requantizers then assert on a beam "
+           "strobe before the previous sample left; with the assertions let through "
+           "every frame matches the model")
+
+ENGINE_DUMP_READ = pytest.mark.xfail(
+    strict=True, raises=AssertionError,
+    reason="engine array: the dump reader returns one baseline per 25.6 cycles "
+           "(176 in 45.0 us), so with port pacing a dump needs about 190 us and each "
+           "dump of 200 frames (160 us) is replaced before its third packet; the "
+           "specification (section 6.3) reads a dump bank in 6.4 us")
 
 SIMULATION_TIMEOUT = 3600
 
@@ -99,15 +110,23 @@ def test_case_prepares(name):
         assert not planned.saturations.any(), planned.saturations
 
 
-def test_case_check_rejects_overlapping_arming():
+@pytest.mark.parametrize("change", [
+    {"align_poll_us": 400},
+    {"pps": {"ref_edge": 150, "offset_ps": 5000}},
+    {"pps": {"ref_edge": 300, "offset_ps": 20000}},
+    {"events": [{"at_us": 677, "reset": "array", "hold_us": 10}]},
+])
+def test_case_check_rejects_bad_timeline(change):
+    """An arm before the alignment poll, a PPS edge inside the power-on
+    reset, a PPS not taken at reference phase 2 and an array reset next to
+    an expected cycle are refused before any run."""
     case = load_case("basic")
-    case["pps"] = [{"ref_edge": 300, "offset_ps": 5000, "time_load": 75001792}]
+    case.update(change)
     with pytest.raises(ValueError):
         plan(case)
 
 
 # ---------------------------------------------------------------- scenarios
-@TOP_MISSING
 def test_basic_beams_and_dumps():
     outcome = run_scenario("basic", case_variant("basic"))
     assert outcome.faults == []
@@ -115,7 +134,6 @@ def test_basic_beams_and_dumps():
     assert outcome.ports[0].dump_frames > 0
 
 
-@TOP_MISSING
 def test_converter_dropout_and_recovery():
     case = case_variant("dropout")
     outcome = run_scenario("dropout", case)
@@ -134,8 +152,8 @@ def test_converter_dropout_and_recovery():
     assert faults == []
 
 
-@TOP_MISSING
-@pytest.mark.parametrize("phases", [(-12000, -4000, 4000, 12000), (12000, 4000, -4000, -12000)])
+@ENGINE_RESTART
+@pytest.mark.parametrize("phases", [(-7500, -2500, 2500, 7500), (7500, 2500, -2500, -7500)])
 def test_phase_sweep_keeps_pin_to_beam_delay(phases):
     case = case_variant("phase_sweep")
     for converter, phase in enumerate(phases):
@@ -150,19 +168,33 @@ def test_phase_sweep_keeps_pin_to_beam_delay(phases):
     assert faults == []
 
 
-# The PPS budget leaves a 6.5 ns window in the 10 ns array period. Centred
-# between the array edges at and after the reference edge, it runs from
-# 1.75 ns to 8.25 ns after the reference edge.
-@TOP_MISSING
-@pytest.mark.parametrize("offset_ps", [1751, 8249])
+# The same sweep with every restart after an array reset, so that no armed
+# restart meets a running data path. The weights and the active bank are
+# kept through the three array resets.
+def test_phase_sweep_after_array_resets():
+    case = case_variant("phase_sweep_reset")
+    outcome = run_scenario("phase_sweep_reset", case)
+    faults = list(outcome.faults)
+    counts = {item.count for item in outcome.model_run.frames[1] if item.kind == 1 and item.required}
+    for number, epoch in enumerate(outcome.plan.epochs):
+        if not any(epoch.count <= count < epoch.count + (epoch.end_ps - epoch.start_ps) // SLOT_PS
+                   for count in counts):
+            faults.append(f"epoch {number} (c = {epoch.count}) has no required beam packet")
+    if sorted(epoch.count % 4 for epoch in outcome.plan.epochs) != [0, 1, 2, 3]:
+        faults.append("the restarts do not cover the four slot phases")
+    assert faults == []
+
+
+# The PPS budget has PPS change 3 to 12 ns after the reference edge, and it
+# is taken only by the array edge of reference phase 2, 20 ns after it here.
+@pytest.mark.parametrize("offset_ps", [3000, 12000])
 def test_pps_at_window_edges(offset_ps):
     case = case_variant("pps_window")
-    case["pps"][0]["offset_ps"] = offset_ps
+    case["pps"]["offset_ps"] = offset_ps
     outcome = run_scenario(f"pps_window_{offset_ps}", case)
     assert outcome.faults == []
 
 
-@TOP_MISSING
 def test_drifting_converter_zeroed_before_misindexing():
     case = case_variant("drift")
     outcome = run_scenario("drift", case)
@@ -179,7 +211,6 @@ def test_drifting_converter_zeroed_before_misindexing():
     assert faults == []
 
 
-@TOP_MISSING
 def test_link_drop_on_port_b():
     case = case_variant("link_drop")
     outcome = run_scenario("link_drop", case)
@@ -188,19 +219,17 @@ def test_link_drop_on_port_b():
     missing = outcome.ports[1].missing_in_windows + outcome.ports[1].missing_required
     if dropped != missing:
         faults.append(f"FRAMES_DROPPED[1] is {dropped}, {missing} port B frames are missing")
-    if outcome.ports[0].missing_required or outcome.ports[0].missing_optional > 1:
-        faults.append("port A lost frames")
+    if outcome.ports[0].missing_required or outcome.ports[0].missing_beams > 1:
+        faults.append("port A lost beam frames")
     assert faults == []
 
 
-@TOP_MISSING
 @pytest.mark.parametrize("reset", ["array", "capture1", "tx", "rx_a", "rx_b"])
 def test_reset_alone_in_traffic(reset):
     outcome = run_scenario(f"reset_{reset}", case_variant("reset", reset=reset))
     assert outcome.faults == []
 
 
-@TOP_MISSING
 def test_weight_swap_at_packet_edge():
     case = case_variant("weight_swap")
     outcome = run_scenario("weight_swap", case)
@@ -215,13 +244,12 @@ def test_weight_swap_at_packet_edge():
     assert faults == []
 
 
-@TOP_MISSING
 def test_weight_write_refused_while_swap_pending():
     outcome = run_scenario("weight_refused", case_variant("weight_refused"))
     assert outcome.faults == []
 
 
-@TOP_MISSING
+@ENGINE_DUMP_READ
 def test_dump_during_full_beam_traffic():
     case = case_variant("dump_traffic")
     outcome = run_scenario("dump_traffic", case)

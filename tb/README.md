@@ -2,7 +2,7 @@
 
 ## 1 Design
 
-`bfc_tb_top` drives every pin of the design under test from bus functional models and records what the design sends. The design is `bfc_top` from the flow's file lists by default. The make variables `DUT` (module name) and `DUT_FILES` (file list) select another, such as the stand-in `bfc_tb_loopback` that the harness checks use, or a synthesized netlist with its cell models.
+`bfc_tb_top` drives every pin of the design under test from bus functional models and records what the design sends. The design is `bfc_top` from the flow's file lists by default. The make variables `DUT` (module name) and `DUT_FILES` (file list) select another, such as the stand-in `bfc_tb_loopback` that the harness checks use, or a synthesized netlist with its cell models. Such a design has no parameters and is built with `FIXED=1`.
 
 The models are listed below.
 
@@ -11,21 +11,23 @@ The models are listed below.
 | `bfc_adc_bfm` (4) | `adc_dco`, `adc_fco`, `adc_data`, converter SPI | 12-bit words MSB first at 300 Mb/s DDR, DCO edges in the centre of each bit, FCO six ones and six zeros. Own start phase and frame period (ppm), skew per lane, frames with the bit clock stopped, the frame pattern broken or the data slipped by one bit. Three-wire SPI slave with test mode (0x00D), user patterns (0x019 to 0x01C) and transfer (0x0FF). |
 | `bfc_ref_bfm` | `ref_clk_10m`, `pps_in` | 10 MHz reference, PPS edges at a signed offset from a numbered reference edge |
 | `bfc_spi_master` | station SPI | mode 0 at 25 MHz, write, read and cut frames, chip select gap set per run |
-| `bfc_rgmii_monitor` (2) | `eth_*_txc`, `eth_*_tx_ctl`, `eth_*_txd` | samples both TXC edges, strips preamble and SFD, writes each frame with its FCS, gap and error flags |
+| `bfc_rgmii_monitor` (2) | `eth_*_txc`, `eth_*_tx_ctl`, `eth_*_txd`, `phy_*_reset_n` | samples both TXC edges, strips preamble and SFD, writes each frame with its FCS, gap and error flags. Like a PHY in reset it takes nothing while `phy_*_reset_n` is low. |
 | `bfc_rgmii_source` (2) | `eth_*_rxc`, `eth_*_rx_ctl`, `eth_*_rxd` | RXC with centred data, in-band link status between frames, counted frames on request, RXC stop |
+
+The PHY reset gate matters only at power-on. The simulator starts every flop at a random value and the clocks start with the PLL lock, so the transmit pins can show a byte before the power-on reset reaches them, where the device starts every flop from its configured value.
 
 ## 2 Runs
 
-The pytest driver in `tests/top` builds the Verilator model once per source content under `build/tb/`, writes the stimulus of each scenario from the bit-exact model, runs it and compares every captured frame with the model.
+The pytest driver in `tests/top` builds the Verilator model once per source content and parameter set under `build/tb/`, writes the stimulus of each scenario from the bit-exact model, runs it and compares every captured frame with the model. An unconnected port anywhere in the design fails the Verilator build (`PINMISSING` is an error).
 
 | Command | Result |
 |---|---|
-| `make tb` | all top-level tests |
-| `make -f tb/Makefile sim OBJ=DIR` | Verilator build of `bfc_top` |
+| `make tb` | all top-level tests, six at a time |
+| `make -f tb/Makefile sim OBJ=DIR PARAMETERS="NAME=VALUE ..."` | Verilator build of `bfc_top` |
 | `make -f tb/Makefile loopback OBJ=DIR` | Verilator build of the stand-in |
 | `make -f tb/Makefile icarus DUT=NAME DUT_FILES="..." OBJ=DIR` | Icarus build of any design |
 
-A run takes plusargs that name its files: `adc0` to `adc3` (converter stimulus), `pps` (reference and PPS schedule), `script` (timed host actions), `log` (event log), `eth_a` and `eth_b` (captured frames) and `stop_ns` (time limit, after which the log ends in `timeout`).
+A run takes plusargs that name its files: `adc0` to `adc3` (converter stimulus), `pps` (reference and PPS schedule), `script` (timed host actions), `log` (event log), `eth_a` and `eth_b` (captured frames) and `stop_ns` (time limit, after which the log ends in `timeout`). Under pytest-xdist each run folder carries the worker name.
 
 ## 3 Script
 
@@ -41,23 +43,56 @@ The script is read line by line. Times are in ps, addresses and data in hexadeci
 | `link P U S D`, `rxclock P R`, `rxframes P N L` | in-band status, RXC running, N frames of L bytes on port P |
 | `trigger L`, `mark W`, `finish` | trigger pin level, log mark, end of run |
 
-## 4 Station settings
+## 4 Station Timing
 
-The file `tests/cases/top/station.json` holds the settings that every scenario shares. A converter sample with count c is placed at the pins from the start of slot c plus `pin_offset_ps`, and the converter phases of the scenarios are deviations from that point. The slot of count c starts at the array edge that takes the restart PPS edge, 10 ns after the reference edge. Scenario times are written from a nominal start and moved by `startup_us`, the length of the power-on reset. The first PPS edge is then 400 us later to leave time for the four converters to align, and the host arms it 60 us before the edge after polling alignment.
+### 4.1 Short second
+
+The design is built with the parameters below, which `TOP_PARAMETERS` in `tests/top/tb_harness.py` sets for every top-level run. Only these values differ from the device build.
+
+| Parameter | Device | Testbench | Effect |
+|---|---|---|---|
+| STARTUP_CYCLES | 65,536 | 2,000 | power-on reset ends 20 us after PLL lock |
+| CYCLES_PER_SECOND | 100,000,000 | 32,640 | PPS flywheel period 326.4 us |
+| COUNT_PER_SECOND | 25,000,000 | 8,160 | pps_count step per second, a quarter of the period |
+| CLOCK_GATE_CYCLES | 100,000 | 2,000 | converter clock rate gate of the realignment, 20 us |
+| SPI_SETTLE | 2,000 | 200 | wait after the converter test pattern is selected, 2 us |
+
+Two seconds of 8,160 counts put the power-on start (c = 16,320) 64 counts before a packet edge, like the TIME_LOAD of 75,001,792 that most scenarios arm. The clock rate gate and the SPI settle time are shortened so that a converter realigns in about 200 us. The rate limits of the gate scale with it, and the converter model applies a transfer at once.
+
+### 4.2 PPS and starts
+
+The reference starts at 100 ns with a 100 ns period, and the PLL model puts a `clk` edge on every reference edge. The used PPS sample (reference phase 2) is therefore taken by the array edge 20 ns after the reference edge, so a PPS rising from 80 ns before to 20 ns after that edge is taken there. The first PPS edge, at reference edge 300 (30.1 us), is the acquisition edge, and further edges follow every 3,264 reference edges. The expected cycle E_k opens at the array edge 20 ns after the reference edge of the k-th edge after acquisition, so E_1 is at 356.52 us and each later one 326.4 us on.
+
+The driver follows the flywheel of the specification, section 2.4. An arm is written 10 us before the latch point of its expected cycle and then restarts the data path with c0 = TIME_LOAD. Without an arm the data path starts at the first expected cycle after power-on or after an array reset, with c0 = pps_count + COUNT_PER_SECOND. An array reset asserted in an expected cycle prevents the start, and the plan refuses a scenario with an array reset edge within 20 us of an expected cycle.
+
+### 4.3 Counts at the pins
+
+E_k is slot phase 0 of the slot with count c0. A converter sample with count c has its first bit at the pins `pin_offset_ps` (16.2 ns) after the start of slot c, plus the phase of its converter. This is the centre of the band of 7.8 to 24.5 ns that the capture read phase accepts. The data path reads c0 - 3 first, so the three samples at the pins before E_k carry the new counts. After a start from a stopped data path, every converter has its arrival checked for one read without a window and 16 reads in it before it joins, so samples c0 - 3 to c0 + 13 are invalid in the model. The partial first dump of the basic run matches the model only with this rule, since its pair counts leave out the snapshots of the first 17 reads.
+
+### 4.4 Host script
+
+The station settings in `tests/cases/top/station.json` are shared by every scenario. Times in the scenario files are in us from power-on. The host polls PLL lock from 3 us, writes the configuration, polls converter alignment from 100 us and arms each restart. Weights are written once the data path runs, and each set is followed by a swap request at the first packet edge that reaches the pins at least 5 us after the request. The final reads start 177 us before the end of the run.
+
+A frame is required when its last sample reached the pins at least 100 us (beam) or 400 us (dump) before the end of its epoch, and outside the optional windows of its scenario. A beam frame is written into its FIFO at one byte per array cycle (41.6 us) and then takes 33.3 us on the wire. The identification sequence may restart once at each transmit reset and at each array reset, since the framer restarts it there and the specification leaves that open.
 
 ## 5 Scenarios
 
-Each scenario file in `tests/cases/top` overrides the station settings. The tests that need the integrated design are marked as expected failures that accept only the exception raised while `rtl/top/bfc_top.sv` is missing, and a marker is removed when its scenario passes.
+Each scenario file in `tests/cases/top` overrides the station settings. The results below are from `make tb` on the integrated design, which ran 59 tests (17 scenario runs, the rest harness, check and plan tests) in 6 min 48 s with six workers, a fresh Verilator build of 2 to 2.5 min included. It gave 56 passes and 3 expected failures.
 
-| Test | Case |
-|---|---|
-| `test_basic_beams_and_dumps` | basic |
-| `test_converter_dropout_and_recovery` | dropout |
-| `test_phase_sweep_keeps_pin_to_beam_delay` | phase_sweep, two phase sets |
-| `test_pps_at_window_edges` | pps_window, PPS 1.751 and 8.249 ns after the reference edge |
-| `test_drifting_converter_zeroed_before_misindexing` | drift |
-| `test_link_drop_on_port_b` | link_drop |
-| `test_reset_alone_in_traffic` | reset, one run per reset |
-| `test_weight_swap_at_packet_edge` | weight_swap |
-| `test_weight_write_refused_while_swap_pending` | weight_refused |
-| `test_dump_during_full_beam_traffic` | dump_traffic |
+| Test | Case | Simulated | Result |
+|---|---|---|---|
+| `test_basic_beams_and_dumps` | basic, steering weights, INT_LENGTH 400 | 1.55 ms | pass, 13 beam frames per port, 3 dumps |
+| `test_converter_dropout_and_recovery` | dropout, INT_LENGTH 400 | 1.30 ms | pass |
+| `test_phase_sweep_keeps_pin_to_beam_delay` | phase_sweep, two phase sets | stops at 683 us | expected failure (2), engine array |
+| `test_phase_sweep_after_array_resets` | phase_sweep_reset | 1.90 ms | pass |
+| `test_pps_at_window_edges` | pps_window, PPS 3 and 12 ns after the reference edge | 0.80 ms | pass |
+| `test_drifting_converter_zeroed_before_misindexing` | drift | 1.00 ms | pass |
+| `test_link_drop_on_port_b` | link_drop | 1.00 ms | pass |
+| `test_reset_alone_in_traffic` | reset, one run per reset, start without an arm | 1.00 ms | pass |
+| `test_weight_swap_at_packet_edge` | weight_swap | 1.10 ms | pass |
+| `test_weight_write_refused_while_swap_pending` | weight_refused | 1.05 ms | pass |
+| `test_dump_during_full_beam_traffic` | dump_traffic, INT_LENGTH 200 | 1.40 ms | expected failure, engine array |
+
+Every scenario runs on the short second and start-up of section 4.1, with a few beam packets per port and INT_LENGTH 8 unless the table says otherwise. The dumps of INT_LENGTH 8 never leave, so only the scenarios with 400 snapshots check dumps. phase_sweep_reset makes every restart follow an array reset, so it reaches all four slot phases without the armed restart while running that stops phase_sweep.
+
+The expected failures are strict and name their cause in `test_top_scenarios.py`. At the armed restart while running, the channel tile asserts on the jump of the downconverter count and stops the run. With `+verilator+error+limit+100000` the same run went on to 1.56 ms and every one of its frames matched the model. The dump reader returns 176 baselines in about 45 us, so with port pacing a dump needs about 190 us and every dump of 200 snapshots is replaced before its third packet.
