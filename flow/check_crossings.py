@@ -41,6 +41,8 @@ def load_table(path):
 
 
 def clock_name(text):
+    if text.strip() == "<async>":
+        return None
     match = re.fullmatch(r"(posedge|negedge) (.+)", text.strip())
     if not match:
         fail(f"unparsed clock edge {text!r}")
@@ -66,7 +68,9 @@ def main():
     worst = {}
     for path in report["critical_paths"]:
         source, destination = clock_name(path["from"]), clock_name(path["to"])
-        if source == destination:
+        # Paths from or to a pin without a clock belong to the interface
+        # budgets, not to the crossings.
+        if source is None or destination is None or source == destination:
             continue
         try:
             delay = sum(float(step["delay"]) for step in path["path"])

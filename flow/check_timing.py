@@ -2,7 +2,7 @@
 # ----------------------------------------------------------------------------
 # check_timing.py  judge a nextpnr timing report against the constraints
 # ----------------------------------------------------------------------------
-"""Usage: check_timing.py REPORT.json LOG [--clock NAME ...] [--summary FILE]
+"""Usage: check_timing.py REPORT.json LOG [--clock NAME ...] [--clock-file FILE] [--summary FILE]
 
 Fails when the report or log is missing or unreadable, when a required clock is
 absent from the report, when any clock misses its constraint, or when the log
@@ -25,8 +25,15 @@ def main():
     parser.add_argument("log")
     parser.add_argument("--clock", action="append", default=[],
                         help="clock net that must appear in the report")
+    parser.add_argument("--clock-file", help="file naming one required clock per line")
     parser.add_argument("--summary")
     args = parser.parse_args()
+    if args.clock_file:
+        try:
+            with open(args.clock_file) as handle:
+                args.clock += [line.strip() for line in handle if line.strip()]
+        except OSError as error:
+            fail(f"cannot read clock list: {error}")
 
     try:
         with open(args.report) as handle:
