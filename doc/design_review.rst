@@ -28,8 +28,7 @@ transient units, which are not built, and are fixed as rules only.
 The table below keeps each finding with its failing case, its severity, the
 fix or the reason for none, and the test or run that covers it. A serious
 finding gives wrong data, breaks coherence between boards or makes the
-design unbuildable, and a minor one costs margin or format. Test names marked
-"planned" are make targets whose tests have not landed, and a row without a
+design unbuildable, and a minor one costs margin or format. A row without a
 landed test says "not yet covered".
 
 .. list-table::
@@ -52,9 +51,10 @@ landed test says "not yet covered".
        once per period past the 12 engines of the half. Runs of 10 or 11
        pairs (12 with nine beams) stay within the half. The schedule
        generator proves bus deliveries and tile port use as well as coverage.
-     - Not yet covered. Planned: ``make schedule-check``, enumeration for
-       eight and nine beams and a self-test that fails on a table with an
-       operand off its bus.
+     - ``make schedule-check`` (enumeration for eight and nine beams, and a self-
+       test whose corrupted tables are each rejected) and
+       ``tests/model/test_schedule.py``, an independent proof that rejects
+       an operand moved off its bus cycle.
    * - DR-2
      - The I tap pairs were pre-added. For output b, taps k and 30 - k are
        30 - 2k samples apart, 2 mod 4 for even k, so their mixer signs are
@@ -65,9 +65,9 @@ landed test says "not yet covered".
      - Pre-subtract the eight I pairs, pre-add the seven Q pairs, centre tap
        alone. The generated coefficient package records the operand kind of
        each product.
-     - Not yet covered. Planned: ``make model-test`` (``tests/model/``),
-       image and DC rejection of the folded model against an unfolded
-       floating-point mixer and filter.
+     - ``make model-test``: ``tests/model/test_ddc.py`` compares the folded model
+       with an unfolded floating-point mixer and filter, checks 67 dB and
+       0.001, and shows that the pre-added folding fails all three.
    * - DR-3
      - The read phase was measured once and held, and a later armed PPS
        moved the slot grid. Converters aligned at power-on arrived at 1, 1,
@@ -79,10 +79,11 @@ landed test says "not yet covered".
      - serious
      - The read phase is a constant cycle of the PPS-cleared slot at the
        centre of the arrival window. Arrivals only check the window.
-     - Not yet covered. Planned: ``make tb`` (``tests/top/``), converter
-       clock phase swept across the window, PPS armed at each of the four
-       slot phases, reset and realignment, with equal and unchanged
-       pin-to-beam delay checked.
+     - ``make tb``: ``test_phase_sweep_reset`` passes (four slot phases through
+       array resets and a realignment). The two
+       ``test_phase_sweep_keeps_pin_to_beam_delay`` runs are strict
+       expected failures, because the channel tile stops on its count
+       check at an armed restart while running.
    * - DR-4
      - PPS went through an untimed two-stage synchronizer. PPS changes only
        near reference edges but was sampled at all ten array edges of a
@@ -95,8 +96,9 @@ landed test says "not yet covered".
        transition window (assumed figures), which a 3 to 12 ns PPS does not
        meet, so the station timing source must be narrower. This stays open
        until the board figures are known. Replaced by the fix of DR-18.
-     - Not yet covered. Planned: ``make tb``, PPS at both edges of its
-       budgeted window.
+     - Replaced by DR-18. ``make tb`` runs PPS at 3 and 12 ns after the reference
+       edge; zero-delay simulation cannot check the pin setup and hold,
+       which rest on the interface budget and its assumed figures.
    * - DR-5
      - A converter clock 50 ppm off walks its arrival one array cycle per
        0.2 ms while the bit clock, frame pattern and lanes stay perfect. The
@@ -106,9 +108,8 @@ landed test says "not yet covered".
      - serious
      - A converter whose arrival leaves the window is lost at once and
        rejoins only when its arrival is back inside.
-     - Not yet covered. Planned: ``make tb``, one converter clock 50 ppm
-       off, with zeroing checked to start before any misindexed sample
-       reaches a beam or a snapshot.
+     - ``make tb``: ``test_drifting_converter_zeroed_before_misindexing``, and
+       the drift scenario of ``tests/capture``.
    * - DR-6
      - A writer that stopped at a frozen window broke the ring's address rule.
        A half-ring pre-trigger window read at the beam rate is released
@@ -120,25 +121,25 @@ landed test says "not yet covered".
      - The record of beam sample b is always at b mod 4,194,304. A blocked
        writer drops whole frozen blocks and counts them, and the readout
        releases each block once it has been sent.
-     - Not yet covered. Planned: ``make model`` (Murphi, not built) and
-       ``make tb`` with readout held off by a dead link. The transient unit
-       is not built.
+     - Not yet covered. The transient unit and its Murphi model are not built.
    * - DR-7
      - A covariance dump frame of 264 baselines was 4,318 B against the
        largest frame of 4,158 B given to the back end.
      - minor
      - Three dump packets of 176 baselines, 2,926 B frames.
-     - Not yet covered. Planned: ``make tb``, frame-length assertion of the
-       packet checker.
+     - ``make model-test`` (frame lengths 4,158 and 2,926 bytes in
+       ``tests/model/test_packets.py``) and every frame parsed by ``make
+       tb`` and ``tests/net``.
    * - DR-8
      - Draining the dump bank in 6.4 us put 8.6 KB into a path that drains
        800 B in that time, and no buffer held it.
      - minor
      - Dump reads are paced by port A's free transmit space, one staged
        packet at a time.
-     - Not yet covered. Planned: ``make tb``, a dump during full beam
-       traffic with no frame dropped. Transient traffic is not built, so the
-       full case waits for it.
+     - ``tests/net``: a dump during full beam traffic with no frame dropped. At
+       the top level ``test_dump_during_full_beam_traffic`` is a strict
+       expected failure, because the dump reader returns one baseline in
+       about 25.6 cycles.
    * - DR-9
      - With nine beams port B carried five beams (508 Mb/s) and their
        transient readout (508 Mb/s).
@@ -164,8 +165,9 @@ landed test says "not yet covered".
        counted. Nine-beam integrations are counted in frames. The SDRAM uses
        21 pins in bank 4 and 36 in bank 3. The LUT excess costs margin only.
        INT_LENGTH goes down to one snapshot.
-     - Not yet covered. Planned: ``make tb`` for the swap and short
-       integrations, ``make pnr`` for the pins and the LUT count.
+     - ``make tb``: ``test_weight_swap_at_packet_edge`` and short integrations
+       through INT_LENGTH. Pins: ``make constraints-check``. Engine size:
+       ``runs/ooc_engine.md`` (927 packed LUT sites per engine).
    * - DR-12
      - The station count runs at 25 MSps, but ring addresses and swaps
        treated it as a 6.25 MSps count. A ring at c mod 4,194,304 fills one
@@ -175,8 +177,9 @@ landed test says "not yet covered".
      - The ring and swaps use the beam sample number b = c / 4. Swaps are
        given as b, a multiple of 512, and the ring address is
        b mod 4,194,304.
-     - Not yet covered. Planned: ``make model-test`` for the count
-       relations and ``make tb`` for swaps on and off the grid.
+     - ``make model-test``: ``tests/model/test_station_counts.py`` (b = c/4,
+       packet grid, swaps refused off the grid). ``make tb``:
+       ``test_weight_swap_at_packet_edge``. Ring addressing is not built.
    * - DR-13
      - An array reset on one board broke its count or packet grid against
        the other boards. A restart that cleared the count lost it, and a
@@ -191,9 +194,10 @@ landed test says "not yet covered".
        f mod INT_LENGTH = 0, computed by a sequential divider at the
        restart. The first integration after a restart is flagged partial.
        The flywheel of DR-19 and the phase timing of DR-24 refine it.
-     - Not yet covered. Planned: ``make tb``, an array reset in mid-traffic
-       with the counts, packet edges and dumps after the restart compared
-       with the model.
+     - ``make tb``: the array-reset run of ``test_reset_alone_in_traffic`` and
+       ``test_phase_sweep_reset``, with counts, packet edges and dumps
+       compared with the model. ``tests/regs``: restart after an array
+       reset lands on the flywheel count.
    * - DR-14
      - After dropped writes a later trigger sent old transient data under
        new counts. A block dropped while frozen keeps samples one ring pass
@@ -204,8 +208,7 @@ landed test says "not yet covered".
        per 512-record block. The readout omits invalid or stale blocks and
        counts them, clears a block's valid bit when it releases it, and an
        array reset clears the table.
-     - Not yet covered. Planned: ``make model`` (Murphi, not built) and
-       ``make tb``. The transient unit is not built.
+     - Not yet covered. The transient unit and its Murphi model are not built.
    * - DR-15
      - Transient packets need a converter mask and a weight bank, but the
        ring stored only beam samples, so a block read out later could not
@@ -213,8 +216,7 @@ landed test says "not yet covered".
      - serious
      - The metadata table keeps the OR of the converter masks and the
        weight bank of each block, and transient headers take both from it.
-     - Not yet covered. Planned: ``make tb``. The transient unit is not
-       built.
+     - Not yet covered. The transient unit is not built.
    * - DR-16
      - Data lanes cannot be eye-scanned or checked on antenna data, which
        has no known pattern. Alignment by eye scan and lane check on live
@@ -228,8 +230,9 @@ landed test says "not yet covered".
        the bit clock are watched, so a fault on one data lane goes
        undetected until the next realignment (specification section 12.3).
        The sequence was corrected by DR-21 to DR-23.
-     - Not yet covered. Planned: ``make tb``, realignment with one lane
-       skewed and a wrong pattern word. The single-lane residue has no fix.
+     - ``tests/capture``: lane scan and check on the test pattern, with a stuck
+       lane and a dead lane failing. Every ``make tb`` scenario aligns
+       through the pattern.
    * - DR-17
      - The SDRAM read-data crossing from the capture clock into the array
        clock was missing from the crossing list and unchecked. nextpnr
@@ -241,9 +244,8 @@ landed test says "not yet covered".
        clocks, with setup and hold limits derived from the capture phase and
        the clock skew (specification section 10.3). A project script checks
        the routed delays against both.
-     - Not yet covered. ``make pnr`` runs ``flow/check_crossings.py``, which
-       checks the maximum delay only. The hold check and the SDRAM unit are
-       not built.
+     - Not yet covered. The SDRAM unit is not built, and
+       ``flow/check_crossings.py`` bounds the maximum delay only.
    * - DR-18
      - PPS was still sampled at every array edge. It changes 3 to 12 ns
        after a reference edge (assumed), so the edge 10 ns after the
@@ -259,11 +261,8 @@ landed test says "not yet covered".
        at least 6 ns and hold slack 61 ns (assumed figures). The first edge
        that sees the reference must be the same on every board, a
        place-and-route condition (specification sections 2.3 and 10.4).
-     - Not yet covered. Planned: ``make tb``, PPS swept from 3 to 12 ns
-       after the reference edge on boards whose ``ref_sample`` catches the
-       reference 0, 10 and 20 ns after it, with equal counts checked, and
-       ``make pnr``, AD1 driving the EHXPLLL and ``ref_sample`` with the
-       routed delay checked.
+     - ``tests/regs``: two simulated boards with PPS at 3 and 12 ns give the same
+       count. ``make tb``: ``test_pps_at_window_edges`` at 3 and 12 ns.
    * - DR-19
      - pps_count was advanced at every PPS edge seen. A missing pulse left
        it 25,000,000 behind c and a glitch put it 25,000,000 ahead, and a
@@ -280,10 +279,8 @@ landed test says "not yet covered".
        STATUS.pps_missing, pps_error and pps_locked (bits 12 to 14).
        CONTROL.pps_acquire, taken only during an array reset, re-acquires a
        PPS that has moved for good.
-     - Not yet covered. Planned: ``make tb`` with a shortened flywheel
-       period, a missing pulse, an extra pulse, a pulse one reference period
-       late and a re-acquisition, with pps_count, the restart count and
-       PPS_ERRORS checked.
+     - ``tests/regs``: cycle-level timing testbench with a missing, an extra and
+       an early PPS and a restart after a missing PPS.
    * - DR-20
      - SDRAM commands, address and write data were launched on the rising
        edge of ``clk``, the same edge that launches ``sdram_clk``. With 4.3
@@ -295,8 +292,7 @@ landed test says "not yet covered".
        registers on the falling edge of ``clk``, which gives 2.7 ns of setup
        and of hold at the SDRAM against 1.5 and 0.8 ns needed (assumed).
        The command and write budget is in specification section 10.3.
-     - Not yet covered. Planned: the budget check of ``make pnr`` with the
-       SDRAM unit (not built).
+     - Not yet covered. The SDRAM unit is not built.
    * - DR-21
      - A lane-check error returned the realignment to the frame-lane step.
        When the test-mode write of the first step had not been applied (the
@@ -309,9 +305,7 @@ landed test says "not yet covered".
        first step, which repeats the test-mode writes. The first step waits
        for a full 1 ms gate, begun after the loss, with the geared clock
        within 1% of 75 MHz.
-     - Not yet covered. Planned: ``make tb``, a converter model whose clock
-       is absent at the first test-mode write and one that drops a write,
-       with the rejoin checked.
+     - ``tests/capture``: the lane_retry and clock_return scenarios.
    * - DR-22
      - The converter can still send pattern words for some samples after
        the test-mode-off transfer (assumed). The converter was marked valid
@@ -320,9 +314,8 @@ landed test says "not yet covered".
      - minor
      - The converter stays invalid for at least 64 samples after the chip
        select of the transfer write rises.
-     - Not yet covered. Planned: ``make tb``, a converter model that holds
-       the pattern for 63 samples after the transfer, with beams compared
-       against the model.
+     - ``tests/capture``: no valid sample within 64 samples of test mode off in
+       every scenario, and the tail_beyond_guard scenario must fail.
    * - DR-23
      - The rule asked for a word with 12 distinct rotations alternating with
        its complement. The alternation has no known phase against the frame
@@ -333,8 +326,8 @@ landed test says "not yet covered".
      - Single-word mode with 0xB54, whose 12 rotations are distinct, so a
        lane slipped by 1 to 11 bits reads another word. Whole-word slips are
        excluded by the two-bit search range around the frame lane.
-     - Not yet covered. Planned: ``make tb``, a data lane delayed by one and
-       by two bits with the check failure and the retry checked.
+     - ``tests/capture``: rotation check of 0xB54 and the search of plus or minus
+       two bits.
    * - DR-24
      - The restart phases were computed by a sequential divider after the
        restart edge, with no deadline. A 64-bit restoring divide takes more
@@ -347,10 +340,9 @@ landed test says "not yet covered".
        restart count known 1,000 cycles before the expected edge (pps_count
        + 25,000,000, or TIME_LOAD when armed). The first snapshot after any
        restart writes the bare product.
-     - Not yet covered. Planned: ``make tb``, restarts at several slot
-       phases of a frame with INT_LENGTH 1, 3 and 7, and arm and INT_LENGTH
-       writes on both sides of the latch point, with the dumps compared
-       against the model.
+     - ``tests/regs``: all 20 frame slots, arming around the latch point and the
+       divider bound (93 cycles at worst) in the cycle-level timing
+       testbench.
    * - DR-25
      - An armed restart while running starts no clearing pass. After a jump
        of the count back by less than one ring pass, blocks below the new
@@ -362,8 +354,7 @@ landed test says "not yet covered".
      - Each restart latches its absolute block number m0, the readout omits
        and counts window blocks below m0, every restart starts the clearing
        pass, and triggers are ignored and counted until it ends.
-     - Not yet covered. Planned: ``make model`` (Murphi, not built) and
-       ``make tb``. The transient unit is not built.
+     - Not yet covered. The transient unit is not built.
    * - DR-26
      - The transient readout waited while a port could not take a frame.
        With port B's link down it waited for good, the window stayed
@@ -373,9 +364,7 @@ landed test says "not yet covered".
      - The readout waits only for FIFO room on a port that can take frames.
        Packets for a port that cannot are dropped and counted, and a host
        abort bit ends the window and releases its blocks.
-     - Not yet covered. Planned: ``make model`` (Murphi, not built) and
-       ``make tb`` with port B down during a readout. The transient unit is
-       not built.
+     - Not yet covered. The transient unit is not built.
    * - DR-27
      - Swap requests and weight writes were refused during an array reset.
        A host that sends the same weights and SWAP_AT to all boards while
@@ -386,6 +375,6 @@ landed test says "not yet covered".
        by power-on, so both requests are taken during an array reset as at
        any other time. The tile write port carries only weight writes while
        the array is in reset.
-     - Not yet covered. Planned: ``make tb``, weight writes and a swap
-       request during an array reset, with the beams after the restart
-       compared against the model.
+     - ``tests/regs``: swaps and weights accepted during an array reset. ``make
+       tb``: ``test_phase_sweep_reset`` keeps the weights and bank through
+       three array resets.

@@ -1,20 +1,97 @@
 # hualpen-bfc
 
 Production image of a 32-element aperture-array station beamformer on one
-LFE5U-85F-8BG756. Four octal 12-bit converters feed 32 fs/4 downconverters, a
-shared array of 24 complex multiply-accumulate engines forms eight beams on
-every sample and the 528-baseline covariance on one snapshot in five, and two
-RGMII gigabit ports carry the beams and covariance dumps as UDP.
+LFE5U-85F-8BG756. Four octal 12-bit converters feed 32 fs/4 downconverters over 40
+LVDS pairs. A shared array of 24 complex multiply-accumulate engines forms eight beams
+on every sample and the 528-baseline covariance on one snapshot in five. Two RGMII
+gigabit ports carry the requantized beams and the covariance dumps as UDP, and the
+station controller reaches the registers over SPI.
 
-## Test command
+## 1 Test command
 
     make ci
 
-`.ci/run` installs the Python packages it needs and runs this command. It lints
-the RTL, runs the model and schedule checks and the top-level testbench, then
-synthesizes, places, routes and packs the whole design.
+`.ci/run` checks that the tools are installed, installs the Python packages of
+`requirements.txt` and runs this command. It lints the RTL, checks the pin plan, the
+constraints and the flow settings, runs the model and schedule checks, the unit
+testbenches and the top-level testbench, runs the planted-bug checks and synthesizes
+the whole design. Full-size place and route is `make release` (four seeds) or
+`make pnr SEED=n`, run outside CI.
 
-## Status
+## 2 Layout
 
-Work in progress. The status table below is updated with the commit its figures
-come from.
+| Path | Content |
+|---|---|
+| `rtl/` | SystemVerilog of the design, one folder per unit, `rtl/gen/` generated tables |
+| `constraints/bfc_top.lpf` | pins, I/O standards and clock constraints |
+| `model/` | bit-exact NumPy model, DDC coefficient and schedule generators |
+| `sim/ecp5/` | behavioural models of the ECP5 primitives, for simulation only |
+| `tb/`, `tests/top/` | top-level testbench and its pytest driver |
+| `tests/` | unit tests of the model, the generator and each unit; `tests/cases/` inputs |
+| `flow/` | synthesis, place-and-route and report-check scripts |
+| `doc/` | specification, interface and design review |
+| `runs/` | records of the runs that decided something |
+
+## 3 Status
+
+Figures below come from commit 69e228d unless a line says otherwise. The runs are
+recorded in `runs/`.
+
+| Item | State | Source |
+|---|---|---|
+| Bit-exact model, 216 unit tests | met | `make model-test` |
+| Schedule tables for eight and nine beams, proved by enumeration | met | `make schedule-check` |
+| DDC image rejection at least 67 dB, DC leakage at most 0.001 | met: 95.9 dB bit-exact, leakage 0 | model, `tests/model` |
+| Top-level testbench, beams and dumps bit-exact on the real pins | met for 14 of 17 scenario runs, 3 listed below | `make tb` |
+| Pin plan: 180 pins on their banks, two converters per bank | met | `make constraints-check`, `runs/capture_pnr.md` |
+| One engine out of context at 133 MHz | met: 182 to 196 MHz | `runs/ooc_engine.md` |
+| 24-engine array out of context at 133 MHz | not met: best 127.45 MHz | `runs/ooc_engine.md` |
+| DDC, network, registers, capture out of context at a third above their clocks | met | `runs/ooc_*.md`, `runs/capture_pnr.md` |
+| Full-size place and route | not met: no router converged | `runs/full_size_pnr.md` |
+| Every clock at 100 MHz and above on the real pins | not met | `runs/full_size_pnr.md` |
+| Hold, crossing bounds, bitstream from a full-size run | not run | `runs/full_size_pnr.md` |
+| Planted bugs caught by CI | met: 6 of 6 | `make mutants` |
+| 90% line coverage, netlist smoke test, four-state run of the top level | not run | |
+| SDRAM transient buffer, Murphi model, ninth beam | not built | `doc/specification.rst` |
+
+## 4 Known issues
+
+1. The full design does not route. Both routers stall at about 5,000 overused wires
+   after 70 to 90 minutes (`runs/full_size_pnr.md`). The design holds 61,269
+   flip-flops (73% of the device), most of them in the engine array, whose tile-word
+   delay lines and two-stage covariance adder cost about 700 flip-flops per engine.
+2. No clock is shown to meet timing at full size. After placement nextpnr estimated
+   52 to 58 MHz for the array clock against 100 MHz, 118 to 123 MHz for the
+   transmit clock against 125 MHz and 46 to 99 MHz for the converter geared clocks
+   against 75 MHz (runs R1 and R2 of `runs/full_size_pnr.md`). No routed worst path
+   exists yet.
+3. The engine array alone reaches 127.45 MHz out of context against its 133 MHz
+   margin target; the worst path runs from the integration-end flag of the channel
+   tile to the dump reader's timers across the array (`runs/ooc_engine.md`).
+4. Three top-level scenario runs fail and stay in as strict expected failures: the two
+   phase sweeps, because the channel tile stops on its count-continuity assertion at
+   an armed restart while running, and the dump-traffic case, because the dump reader
+   returns one baseline in about 25.6 cycles, so a dump takes about 190 us where the
+   specification expects the dump bank to be read well within an integration.
+5. CI does not place, route and pack the design, because routing the full design
+   takes longer than the CI budget and does not converge yet (item 1).
+6. nextpnr-ecp5 checks setup only. `flow/check_hold.py` computes hold slack from the
+   SDF with an assumed 0.3 ns clock skew; it has not been run on a full-size route.
+7. The PPS window test is weak in zero-delay simulation: offsets from -80 to +20 ns
+   behave alike, so the 3 and 12 ns cases prove the reference-phase logic, not the
+   pin timing.
+8. The simulations use a short start-up (2,000 cycles), a short second (32,640
+   cycles), a short converter clock gate (2,000 cycles) and a short SPI settle time
+   (200 cycles). The production values of the clock gate and the settle time were
+   never simulated at the top level.
+9. The register block is about 3,400 LUTs against the plan's 1,500, the capture array
+   4,205 LUT4 against 3,200, and the network unit 5,500 against 7,000.
+10. The ECP5 primitive models (DELAYF step and polarity, IDDRX2F bit order, ECLKSYNCB
+    and CLKDIVF start-up, EHXPLLL phase) are written from the documented behaviour and
+    share the testbench's assumptions, so a wrong assumption there is not caught.
+11. The converter SPI register map and test pattern are assumptions for a typical octal
+    12-bit converter (specification, converter SPI table).
+12. The SDRAM controller, the transient DMA and trigger, the ring metadata table and
+    their Murphi models are specified but not built; `make model` fails with that
+    message. Their review cases (DR-14, DR-15, DR-17, DR-20, DR-25, DR-26) are not
+    covered.
