@@ -91,7 +91,11 @@ recorded in `runs/`.
     share the testbench's assumptions, so a wrong assumption there is not caught.
 11. The converter SPI register map and test pattern are assumptions for a typical octal
     12-bit converter (specification, converter SPI table).
-12. The SDRAM controller, the transient DMA and trigger, the ring metadata table and
+12. The independent schedule proof of `tests/model/test_schedule.py` does not model
+    when the collector takes each half sum, so it does not reject the generator's
+    "half sum taken too early" fault; those two cases are strict expected failures.
+    The generator's own check does reject it (`make schedule-check`).
+13. The SDRAM controller, the transient DMA and trigger, the ring metadata table and
     their Murphi models are specified but not built; `make model` fails with that
     message. Their review cases (DR-14, DR-15, DR-17, DR-20, DR-25, DR-26) are not
     covered.
