@@ -34,18 +34,18 @@ the whole design. Full-size place and route is `make release` (four seeds) or
 
 ## 3 Status
 
-Figures below come from commit 69e228d unless a line says otherwise. The runs are
-recorded in `runs/`.
+The full-size figures come from commit 69e228d, the test and out-of-context figures
+from the commit that carries this README. The runs are recorded in `runs/`.
 
 | Item | State | Source |
 |---|---|---|
-| Bit-exact model, 216 unit tests | met | `make model-test` |
+| Bit-exact model, 218 unit tests pass, 2 listed misses | met | `make model-test` |
 | Schedule tables for eight and nine beams, proved by enumeration | met | `make schedule-check` |
 | DDC image rejection at least 67 dB, DC leakage at most 0.001 | met: 95.9 dB bit-exact, leakage 0 | model, `tests/model` |
 | Top-level testbench, beams and dumps bit-exact on the real pins | met for 14 of 17 scenario runs, 3 listed below | `make tb` |
 | Pin plan: 180 pins on their banks, two converters per bank | met | `make constraints-check`, `runs/capture_pnr.md` |
 | One engine out of context at 133 MHz | met: 182 to 196 MHz | `runs/ooc_engine.md` |
-| 24-engine array out of context at 133 MHz | not met: best 127.45 MHz | `runs/ooc_engine.md` |
+| 24-engine array out of context at 133 MHz | met on the final engine RTL: 152.86 and 142.76 MHz (seeds 1 and 2) | `runs/ooc_engine.md` |
 | DDC, network, registers, capture out of context at a third above their clocks | met | `runs/ooc_*.md`, `runs/capture_pnr.md` |
 | Full-size place and route | not met: no router converged | `runs/full_size_pnr.md` |
 | Every clock at 100 MHz and above on the real pins | not met | `runs/full_size_pnr.md` |
@@ -56,8 +56,9 @@ recorded in `runs/`.
 
 ## 4 Known issues
 
-1. The full design does not route. Both routers stall at about 5,000 overused wires
-   after 70 to 90 minutes (`runs/full_size_pnr.md`). The design holds 61,269
+1. The full design does not route. router1 left 43,066 arcs unrouted at a 90-minute
+   limit, and router2 reached 3,804 overused wires at best before the overuse grew
+   again (`runs/full_size_pnr.md`). The design holds 61,269
    flip-flops (73% of the device), most of them in the engine array, whose tile-word
    delay lines and two-stage covariance adder cost about 700 flip-flops per engine.
 2. No clock is shown to meet timing at full size. After placement nextpnr estimated
@@ -65,37 +66,53 @@ recorded in `runs/`.
    transmit clock against 125 MHz and 46 to 99 MHz for the converter geared clocks
    against 75 MHz (runs R1 and R2 of `runs/full_size_pnr.md`). No routed worst path
    exists yet.
-3. The engine array alone reaches 127.45 MHz out of context against its 133 MHz
-   margin target; the worst path runs from the integration-end flag of the channel
-   tile to the dump reader's timers across the array (`runs/ooc_engine.md`).
-4. Three top-level scenario runs fail and stay in as strict expected failures: the two
+3. Three top-level scenario runs fail and stay in as strict expected failures: the two
    phase sweeps, because the channel tile stops on its count-continuity assertion at
    an armed restart while running, and the dump-traffic case, because the dump reader
    returns one baseline in about 25.6 cycles, so a dump takes about 190 us where the
    specification expects the dump bank to be read well within an integration.
-5. CI does not place, route and pack the design, because routing the full design
+4. CI does not place, route and pack the design, because routing the full design
    takes longer than the CI budget and does not converge yet (item 1).
-6. nextpnr-ecp5 checks setup only. `flow/check_hold.py` computes hold slack from the
+5. nextpnr-ecp5 checks setup only. `flow/check_hold.py` computes hold slack from the
    SDF with an assumed 0.3 ns clock skew; it has not been run on a full-size route.
-7. The PPS window test is weak in zero-delay simulation: offsets from -80 to +20 ns
+6. The PPS window test is weak in zero-delay simulation: offsets from -80 to +20 ns
    behave alike, so the 3 and 12 ns cases prove the reference-phase logic, not the
    pin timing.
-8. The simulations use a short start-up (2,000 cycles), a short second (32,640
+7. The simulations use a short start-up (2,000 cycles), a short second (32,640
    cycles), a short converter clock gate (2,000 cycles) and a short SPI settle time
    (200 cycles). The production values of the clock gate and the settle time were
    never simulated at the top level.
-9. The register block is about 3,400 LUTs against the plan's 1,500, the capture array
+8. The register block is about 3,400 LUTs against the plan's 1,500, the capture array
    4,205 LUT4 against 3,200, and the network unit 5,500 against 7,000.
-10. The ECP5 primitive models (DELAYF step and polarity, IDDRX2F bit order, ECLKSYNCB
+9. The ECP5 primitive models (DELAYF step and polarity, IDDRX2F bit order, ECLKSYNCB
     and CLKDIVF start-up, EHXPLLL phase) are written from the documented behaviour and
     share the testbench's assumptions, so a wrong assumption there is not caught.
-11. The converter SPI register map and test pattern are assumptions for a typical octal
+10. The converter SPI register map and test pattern are assumptions for a typical octal
     12-bit converter (specification, converter SPI table).
-12. The independent schedule proof of `tests/model/test_schedule.py` does not model
+11. The independent schedule proof of `tests/model/test_schedule.py` does not model
     when the collector takes each half sum, so it does not reject the generator's
     "half sum taken too early" fault; those two cases are strict expected failures.
     The generator's own check does reject it (`make schedule-check`).
-13. The SDRAM controller, the transient DMA and trigger, the ring metadata table and
+12. The SDRAM controller, the transient DMA and trigger, the ring metadata table and
     their Murphi models are specified but not built; `make model` fails with that
     message. Their review cases (DR-14, DR-15, DR-17, DR-20, DR-25, DR-26) are not
     covered.
+13. After a start from a stopped data path the capture unit joins over 17 reads, so
+    samples c0 - 3 to c0 + 13 are invalid. The top-level testbench models this, but
+    the specification does not state it yet.
+14. Some network losses are not counted: frames already in a transmit FIFO when the
+    transmitter resets, a block pending at an array reset, and frames sent into a PHY
+    whose link is down (counted as sent). DUMPS_SENT counts a dump when its last
+    frame enters the FIFO. The minimum beam-strobe spacing and the beam buffer bound
+    are held by simulation assertions only. The IPv4 identification restarts at an
+    array reset, which the specification leaves open.
+15. STATUS link_a and link_b show LINK_STATUS bit 0 only, while the interface asks
+    for 1,000 Mb/s, full duplex and a running receive clock.
+16. The rules that followed the second review (DR-18 to DR-27) have had no
+    independent review of their own. The 2.0 ns margin that the reference-phase rule
+    needs between the reference pin and the array clock edges is not checked by any
+    run, because nextpnr does not report that phase.
+17. Wider planted-bug trials outside the committed table left some downconverter
+    faults uncaught that may be real gaps: a coefficient package that lists a tap
+    twice, a narrowed most-negative limit, a stage index off by one in the sequencer
+    and the reset value of the span tracker's previous-count flag.

@@ -11,10 +11,10 @@ the real pins of `constraints/bfc_top.lpf`. Synthesis is Yosys 0.69 `synth_ecp5
 |---|---|---|---|---|
 | T1 | working tree before the engine landed | router1, timing-driven | 1 | killed at the 90 min limit of the run, 43,066 arcs still unrouted after 4,256 s of routing |
 | T2 | same as T1 | router2, timing-driven | 1 | killed at the 90 min limit, 17,117 wires still overused after 11 iterations |
-| T3 | same as T1 | router2, `--no-tmdriv --timing-allow-fail` | 1 | ROUTE_T3 |
-| R1 | commit 69e228d | router2, timing-driven (`flow/pnr.sh`) | 1 | ROUTE_R1 |
-| R2 | commit 69e228d | router2, timing-driven (`flow/pnr.sh`) | 2 | ROUTE_R2 |
-| R3 | commit 69e228d | router2, `--no-tmdriv --timing-allow-fail` | 1 | ROUTE_R3 |
+| T3 | same as T1 | router2, `--no-tmdriv --timing-allow-fail` | 1 | stopped after 17 router iterations at 4,647 overused wires, no longer falling |
+| R1 | commit 69e228d | router2, timing-driven (`flow/pnr.sh`) | 1 | stopped after 10 router iterations at 18,228 overused wires, to free the machine |
+| R2 | commit 69e228d | router2, timing-driven (`flow/pnr.sh`) | 2 | fewest overused wires 3,804 at iteration 16, then rising to 14,554 at iteration 34, when it was stopped |
+| R3 | commit 69e228d | router2, `--no-tmdriv --timing-allow-fail` | 1 | fewest overused wires 4,667 at iteration 12, then rising to 13,549 at iteration 29, when it was stopped |
 
 The T runs used a netlist synthesized from the working tree while the engine array was
 still being changed, so only their utilization and routing behaviour are kept here. The
@@ -59,14 +59,22 @@ nextpnr's estimates after placement, before routing, were the following (MHz).
 | `eth_b_rxc` | 125 | 252.91 | 237.98 | 246.73 |
 | `spi_sck` | 25 | 108.99 | 112.03 | 123.73 |
 
-ROUTED_TIMING
+No run reached a legal route, so no routed timing, critical path report, hold check or
+crossing check exists. The router2 log of R2 shows the overuse falling to its lowest
+point and then climbing again as the congestion penalties grow:
+
+    Info:     iter=1 wires=1091009 overused=81979 overuse=99686 archfail=NA
+    Info:     iter=11 wires=1191721 overused=5259 overuse=5278 archfail=NA
+    Info:     iter=16 wires=1202044 overused=3804 overuse=3814 archfail=NA
+    Info:     iter=26 wires=1223579 overused=6145 overuse=6203 archfail=NA
+    Info:     iter=31 wires=1240619 overused=10835 overuse=10977 archfail=NA
 
 ## 4 Cause
 
 The design is dominated by flip-flops: 61,269 of 83,640 (73%) against 55% of the LUT
 sites, above the 70% density the static placer aims at. The engine array alone holds
-40,567 flip-flops (the out-of-context run of the array, runs/ooc_engine.md), about 1,690
-per engine, of which 432 per engine delay the 108-bit tile word for four cycles until
+41,011 flip-flops (the final out-of-context run of the array, runs/ooc_engine.md), about
+1,700 per engine with its share of the channel tile and collector, of which 432 per engine delay the 108-bit tile word for four cycles until
 its product arrives and 272 hold the two-stage covariance adder. Every slice that holds
 these registers also needs routing for each input, so the router runs out of wires
 around the engine rows: both timing-driven routers were still far from a legal route

@@ -75,16 +75,33 @@ multiplier array (3.07 ns) between two fabric flip-flops, and the product alone 
 182.35 MHz. Instantiated with `REG_INPUTA_CLK`, `REG_INPUTB_CLK` and `REG_OUTPUT_CLK` on
 `CLK0`, the same product reached 322.16 MHz, timed from the output register (0.58 ns clock
 to output). Both figures come from a two-line test design that is not kept in the tree.
-The engine instantiates the registered form through `bfc_multiplier`, and the packed
-netlist of every run shows the three multipliers with these parameters and no fabric
-register between the operand mux and the multiplier.
+The engine instantiates the registered form through `bfc_multiplier`, and the
+synthesized netlist of the engine run shows the three multipliers with these
+parameters and no fabric register between the operand mux and the multiplier.
 
 ## 5 Engine Array
 
-ARRAY_FINAL
+The final RTL met 133 MHz on both seeds run, with the figures below for the whole
+array (24 engines, channel tile, collector and dump reader).
 
-The array took seven rounds, all on seed 1 with the static placer, each aimed at the
-failing endpoints of the one before.
+| Placer, seed | Fmax | Slack at 133 MHz | COMB | FF | RAMW | DP16KD | MULT18X18D | Synthesis + place and route |
+|---|---|---|---|---|---|---|---|---|
+| static, 1 | 152.86 MHz | 0.977 ns | 25,260 | 41,011 | 344 | 73 | 72 | 142 s + 691 s |
+| static, 2 | 142.76 MHz | 0.514 ns | 25,260 | 41,011 | 344 | 73 | 72 | 145 s + 641 s |
+
+Synthesis counts 13,080 LUT4 and 4,379 CCU2C, 21,838 LUTs of logic, against 21,700 in
+the plan for the engines with the channel tile and scheduler. The 73rd DP16KD holds the
+dump order (528 entries of engine and word). The 73 block RAMs stay below the plan's
+88 (72 for the engines and 16 for the channel tile) and the 72 multipliers match it, but
+the flip-flops take 49% of the device on their own, a figure the plan does not budget.
+
+The worst paths of the two seeds are an engine's snapshot store read into its operand
+register (6.54 ns, 1.84 ns of it logic) and the channel tile's period counter into the
+enable of the integration tracking flag (7.01 ns, 1.12 ns logic); both are mostly
+routing.
+
+The array took eight rounds, on seed 1 with the static placer unless stated, each
+aimed at the failing endpoints of the round before.
 
 | Round | Change | Fmax | Worst path or failing group |
 |---|---|---|---|
@@ -95,6 +112,7 @@ failing endpoints of the one before.
 | 5 | counts one cycle later still; dump reader events registered; sums loaded without enable; schedule row registered once more | 127.45 MHz | integration_end across the die into the dump timers, 7.85 ns with 4.79 ns of routing |
 | 6 | integration_end registered at the dump reader; element mux split over two cycles; weight and swap requests registered | 140.65 MHz | stage cycle decode into the collector capture enables, 7.11 ns |
 | 7 | weight path and swap state on the power-on reset, swap rule of the specification | 132.84 MHz (seed 2: 118.92 MHz) | dump request register merged by Yosys across all 24 engines, 7.53 ns; seed 2: collector enables, 8.41 ns |
+| 8 | dump request copies made distinct; collector enables decoded a cycle ahead and registered | 152.86 MHz (seed 2: 142.76 MHz) | met, see above |
 
 Round 7 added function, not timing, and lost the margin in two places. Yosys merged the
 six group copies of the dump request, and every engine's own copy, into one register, so
