@@ -1,6 +1,7 @@
 # ----------------------------------------------------------------------------
 # engine_case.py  engine array stimulus, direct reference and comparison
 # ----------------------------------------------------------------------------
+import fcntl
 import json
 import os
 import shutil
@@ -32,15 +33,20 @@ def build(beams=8, jobs=1):
     out = os.path.join(BUILD, "obj" if beams == 8 else "obj%d" % beams)
     binary = os.path.join(out, "Vtb_engine_array")
     files = sources()
-    if os.path.exists(binary) and all(os.path.getmtime(f) < os.path.getmtime(binary) for f in files):
-        return binary
-    if shutil.which("verilator") is None:
-        raise RuntimeError("verilator is not installed")
-    os.makedirs(out, exist_ok=True)
-    command = ["verilator", "--binary", "--timing", "-j", str(jobs), "--top-module", "tb_engine_array",
-               "-Wno-fatal", "-Wno-WIDTHTRUNC", "-Wno-WIDTHEXPAND", "--assert",
-               "-O2", "-GBEAM_COUNT=%d" % beams, "--Mdir", out] + files
-    subprocess.run(command, check=True, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT)
+    os.makedirs(BUILD, exist_ok=True)
+
+    # Tests run side by side, so one build at a time and the rest wait for it.
+    with open(os.path.join(BUILD, "build.lock"), "w") as lock:
+        fcntl.flock(lock, fcntl.LOCK_EX)
+        if os.path.exists(binary) and all(os.path.getmtime(f) < os.path.getmtime(binary) for f in files):
+            return binary
+        if shutil.which("verilator") is None:
+            raise RuntimeError("verilator is not installed")
+        os.makedirs(out, exist_ok=True)
+        command = ["verilator", "--binary", "--timing", "-j", str(jobs), "--top-module", "tb_engine_array",
+                   "-Wno-fatal", "-Wno-WIDTHTRUNC", "-Wno-WIDTHEXPAND", "--assert",
+                   "-O2", "-GBEAM_COUNT=%d" % beams, "--Mdir", out] + files
+        subprocess.run(command, check=True, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT)
     return binary
 
 
@@ -351,7 +357,10 @@ def compare(case, lines, expected):
 def run(name, corrupt_weight=None, simulator="verilator"):
     case, rng = load_case(name)
     counts, samples, valid = stimulus(case, rng)
-    directory = os.path.join(BUILD, name if simulator == "verilator" else name + "_" + simulator)
+    label = name if simulator == "verilator" else name + "_" + simulator
+    if corrupt_weight is not None:
+        label += "_corrupt"
+    directory = os.path.join(BUILD, label)
     write_stimulus(case, counts, samples, valid, directory)
     binary = build(case.beams) if simulator == "verilator" else build_icarus()
     lines = simulate(case, directory, binary)

@@ -81,13 +81,14 @@ parameters and no fabric register between the operand mux and the multiplier.
 
 ## 5 Engine Array
 
-The final RTL met 133 MHz on both seeds run, with the figures below for the whole
+The final RTL met 133 MHz on the three seeds run, with the figures below for the whole
 array (24 engines, channel tile, collector and dump reader).
 
 | Placer, seed | Fmax | Slack at 133 MHz | COMB | FF | RAMW | DP16KD | MULT18X18D | Synthesis + place and route |
 |---|---|---|---|---|---|---|---|---|
 | static, 1 | 152.86 MHz | 0.977 ns | 25,260 | 41,011 | 344 | 73 | 72 | 142 s + 691 s |
 | static, 2 | 142.76 MHz | 0.514 ns | 25,260 | 41,011 | 344 | 73 | 72 | 145 s + 641 s |
+| static, 3 | 153.19 MHz | 0.991 ns | 25,260 | 41,011 | 344 | 73 | 72 | 139 s + 937 s |
 
 Synthesis counts 13,080 LUT4 and 4,379 CCU2C, 21,838 LUTs of logic, against 21,700 in
 the plan for the engines with the channel tile and scheduler. The 73rd DP16KD holds the
@@ -95,19 +96,20 @@ dump order (528 entries of engine and word). The 73 block RAMs stay below the pl
 88 (72 for the engines and 16 for the channel tile) and the 72 multipliers match it, but
 the flip-flops take 49% of the device on their own, a figure the plan does not budget.
 
-The worst paths of the two seeds are an engine's snapshot store read into its operand
-register (6.54 ns, 1.84 ns of it logic) and the channel tile's period counter into the
-enable of the integration tracking flag (7.01 ns, 1.12 ns logic); both are mostly
-routing.
+The worst paths are an engine's snapshot store read into its operand register (seed 1,
+6.54 ns, 1.84 ns of it logic) and the channel tile's period counter into the enable of
+the integration tracking flag (seeds 2 and 3, 7.01 and 6.53 ns, 1.12 ns of logic). Both
+are mostly routing.
 
 The array took eight rounds, on seed 1 with the static placer unless stated, each
-aimed at the failing endpoints of the round before.
+aimed at the failing endpoints of the round before. Rounds 1 to 7 ran on intermediate
+RTL and cannot be rebuilt from the final tree.
 
 | Round | Change | Fmax | Worst path or failing group |
 |---|---|---|---|
 | 1 | first array | 59.05 MHz | integration state at the strobe: snapshot, start, phase and length compare, first, into the pair counters' reset, 16.94 ns |
 | 2 | integration state one cycle after the strobe, from registered inputs and helpers | 78.45 MHz | frame position residue built as 32-bit arithmetic, 12.75 ns |
-| 3 | residue narrowed; collector copies each half sum from the chain register and adds in a stage of its own; dump return tree of three levels; dump request copies | 86.85 MHz | fixed-register adders fed straight from the bus register, about 1,300 endpoints up to 10.06 ns |
+| 3 | residue narrowed; collector copies each half sum from the chain register and adds in a stage of its own; dump return tree of three levels; dump request copies | 86.85 MHz | fixed-register adders fed straight from the bus register, about 1,400 endpoints up to 10.06 ns |
 | 4 | adder inputs taken from the upstream bus register a cycle early | 114.03 MHz | integration count enable (113 endpoints, 8.48 ns) and dump reader control |
 | 5 | counts one cycle later still; dump reader events registered; sums loaded without enable; schedule row registered once more | 127.45 MHz | integration_end across the die into the dump timers, 7.85 ns with 4.79 ns of routing |
 | 6 | integration_end registered at the dump reader; element mux split over two cycles; weight and swap requests registered | 140.65 MHz | stage cycle decode into the collector capture enables, 7.11 ns |
