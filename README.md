@@ -116,3 +116,8 @@ from the commit that carries this README. The runs are recorded in `runs/`.
     faults uncaught that may be real gaps: a coefficient package that lists a tap
     twice, a narrowed most-negative limit, a stage index off by one in the sequencer
     and the reset value of the span tracker's previous-count flag.
+18. The engine array needs its input strobes consecutive and 16 cycles apart (held by a
+    simulation assertion only); the first period after a start gives no beam output and
+    covariance starts at the third sample; a swap never lands on the first strobe after
+    a restart, so a target there waits 512 samples; `weight_ready` stays low for 48
+    cycles after each accepted weight write.

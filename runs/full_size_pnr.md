@@ -87,8 +87,18 @@ flip-flops per engine, about 10,000 flip-flops less in the array), and the covar
 adder's second stage is merged with the write-back register. The next full-size runs
 are made from that change.
 
-## 6 Not run or not checked
+## 6 Placement
 
-No run produced a routed design that met timing, so no hold check, crossing check or
-bitstream comes from a full-size run yet. The placement picture is drawn only from a
-completed route.
+The picture `full_size_r2_placement.png` shows the placement of R2. It was drawn by
+`flow/placement_png.py` from a placement-only rerun of R2's netlist and seed
+(`--no-route --write`), which reproduced R2's estimate of 52.35 MHz for `clk`. Each tile
+takes the colour of the unit that owns most of its cells: engine array red (63,970
+cells), downconverters green (13,282), capture yellow (11,476), network blue (11,153),
+registers and timing orange (6,348), top-level cells purple (2,663). The engine array
+covers most of the die, and the other units are squeezed into the top edge and the
+right side, away from the converters on both sides.
+
+## 7 Not run or not checked
+
+No run produced a legal route, so no hold check, crossing check or bitstream comes
+from a full-size run yet.
