@@ -95,8 +95,8 @@ The picture `full_size_r2_placement.png` shows the placement of R2. It was drawn
 takes the colour of the unit that owns most of its cells: engine array red (63,970
 cells), downconverters green (13,282), capture yellow (11,476), network blue (11,153),
 registers and timing orange (6,348), top-level cells purple (2,663). The engine array
-covers most of the die, and the other units are squeezed into the top edge and the
-right side, away from the converters on both sides.
+covers most of the die, and the downconverters, network and registers sit along the
+top edge and the right side.
 
 ## 7 Not run or not checked
 
