@@ -49,13 +49,17 @@ module bfc_dump_reader
   } info_t;
 
   // ---------------------------------------------------------------- return tree
-  // Only the engine serving the request drives a non-zero word, so the
-  // returns are merged with OR gates in three registered levels: groups of
-  // four neighbouring engines, pairs of groups, and the last three.
+  // Only the engine serving the request drives a non-zero word, and it
+  // drives it unregistered, so the returns are merged with OR gates in four
+  // registered levels: groups of four neighbouring engines, pairs of
+  // groups, the last three, and one register that carries the word to the
+  // reader.
   logic [5:0]                 group_valid;
   logic [5:0][TILE_WIDTH-1:0] group_word;
   logic [2:0]                 pair_valid;
   logic [2:0][TILE_WIDTH-1:0] pair_word;
+  logic                       merged_valid;
+  logic [TILE_WIDTH-1:0]      merged_word;
   logic                       return_valid;
   logic [TILE_WIDTH-1:0]      return_word;
 
@@ -63,6 +67,7 @@ module bfc_dump_reader
     if (!rst_n) begin
       group_valid  <= '0;
       pair_valid   <= '0;
+      merged_valid <= 1'b0;
       return_valid <= 1'b0;
     end else begin
       for (int g = 0; g < 6; g++) begin
@@ -74,8 +79,10 @@ module bfc_dump_reader
         pair_valid[g] <= group_valid[2*g] | group_valid[2*g+1];
         pair_word[g]  <= group_word[2*g] | group_word[2*g+1];
       end
-      return_valid <= |pair_valid;
-      return_word  <= pair_word[0] | pair_word[1] | pair_word[2];
+      merged_valid <= |pair_valid;
+      merged_word  <= pair_word[0] | pair_word[1] | pair_word[2];
+      return_valid <= merged_valid;
+      return_word  <= merged_word;
     end
 
   // ---------------------------------------------------------------- completion

@@ -267,7 +267,6 @@ module bfc_engine
 
   stage_t          slot_now;
   stage_t          stage_2;
-  stage_t          stage_4;
   stage_t          stage_5;
   stage_t          stage_7;
 
@@ -285,7 +284,6 @@ module bfc_engine
   assign slot_now.dump_bank     = op_flags.dump_bank;
 
   assign stage_2 = stage[2];
-  assign stage_4 = stage[4];
   assign stage_5 = stage[5];
   assign stage_7 = stage[7];
 
@@ -365,49 +363,40 @@ module bfc_engine
   end
 
   // ---------------------------------------------------------------- covariance read-modify-write
-  // The tile word read for slot s waits four cycles for its product; the
-  // first snapshot of an integration clears it on the way (bare product).
-  logic [TILE_WIDTH-1:0] delay_2;
-  logic [TILE_WIDTH-1:0] delay_3;
-  logic [TILE_WIDTH-1:0] delay_4;
+  // The tile word read for slot s waits for its product in a 16-entry LUT
+  // RAM ring written every cycle from delay_1 and read three entries
+  // behind, so that only the word at stage 6 sits in flip-flops; the first
+  // snapshot of an integration clears it on the way (bare product).  The
+  // sum is one 54-bit add per part, registered at stage 7.
+  logic [TILE_WIDTH-1:0] delay_ring [16];
+  logic [3:0]            ring_write;
+  logic [3:0]            ring_read;
+  logic [TILE_WIDTH-1:0] delay_5;
 
+  // ring_read trails ring_write by three entries from the second cycle
+  // after power-up on, whatever the counters held before.
   always_ff @(posedge clk) begin
-    delay_2 <= delay_1;
-    delay_3 <= delay_2;
-    if (stage_4.first)
-      delay_4 <= '0;
-    else
-      delay_4 <= delay_3;
+    delay_ring[ring_write] <= delay_1;
+    ring_write             <= ring_write + 4'd1;
+    ring_read              <= ring_write - 4'd2;
   end
 
-  logic signed [ACCUMULATOR_WIDTH-1:0] addend_re;
-  logic signed [ACCUMULATOR_WIDTH-1:0] addend_im;
-  logic [HALF_WIDTH:0]                 low_re;
-  logic [HALF_WIDTH:0]                 low_im;
-  logic [HALF_WIDTH-1:0]               high_re_a;
-  logic [HALF_WIDTH-1:0]               high_re_b;
-  logic [HALF_WIDTH-1:0]               high_im_a;
-  logic [HALF_WIDTH-1:0]               high_im_b;
-  logic [HALF_WIDTH-1:0]               low_re_q;
-  logic [HALF_WIDTH-1:0]               low_im_q;
-  logic [HALF_WIDTH-1:0]               high_re;
-  logic [HALF_WIDTH-1:0]               high_im;
+  always_ff @(posedge clk)
+    if (stage_5.first)
+      delay_5 <= '0;
+    else
+      delay_5 <= delay_ring[ring_read];
 
-  assign addend_re = ACCUMULATOR_WIDTH'(term_re);
-  assign addend_im = ACCUMULATOR_WIDTH'(term_im);
+  logic signed [PRODUCT_WIDTH-1:0]     term_re_q;
+  logic signed [PRODUCT_WIDTH-1:0]     term_im_q;
+  logic [ACCUMULATOR_WIDTH-1:0]        sum_re;
+  logic [ACCUMULATOR_WIDTH-1:0]        sum_im;
 
   always_ff @(posedge clk) begin
-    low_re    <= {1'b0, delay_4[0 +: HALF_WIDTH]}  + {1'b0, addend_re[0 +: HALF_WIDTH]};
-    low_im    <= {1'b0, delay_4[54 +: HALF_WIDTH]} + {1'b0, addend_im[0 +: HALF_WIDTH]};
-    high_re_a <= delay_4[27 +: HALF_WIDTH];
-    high_re_b <= addend_re[HALF_WIDTH +: HALF_WIDTH];
-    high_im_a <= delay_4[81 +: HALF_WIDTH];
-    high_im_b <= addend_im[HALF_WIDTH +: HALF_WIDTH];
-
-    low_re_q  <= low_re[HALF_WIDTH-1:0];
-    low_im_q  <= low_im[HALF_WIDTH-1:0];
-    high_re   <= high_re_a + high_re_b + HALF_WIDTH'(low_re[HALF_WIDTH]);
-    high_im   <= high_im_a + high_im_b + HALF_WIDTH'(low_im[HALF_WIDTH]);
+    term_re_q <= term_re;
+    term_im_q <= term_im;
+    sum_re    <= delay_5[0 +: ACCUMULATOR_WIDTH] + ACCUMULATOR_WIDTH'(term_re_q);
+    sum_im    <= delay_5[ACCUMULATOR_WIDTH +: ACCUMULATOR_WIDTH] + ACCUMULATOR_WIDTH'(term_im_q);
   end
 
   // ---------------------------------------------------------------- tile writes
@@ -423,10 +412,10 @@ module bfc_engine
       write_address = stage_7.last_snapshot
                     ? tile_address(REGION_DUMP | 4'(stage_7.dump_bank), stage_7.index)
                     : tile_address(REGION_ACCUMULATOR, stage_7.index);
-      write_data    = {high_im, low_im_q, high_re, low_re_q};
+      write_data    = {sum_im, sum_re};
     end else begin
       write_address = hold_address;
-      write_data    = {high_im, low_im_q, high_re[HALF_WIDTH-1 -: 4], hold_word};
+      write_data    = {sum_im, sum_re[ACCUMULATOR_WIDTH-1 -: 4], hold_word};
     end
   end
 
@@ -442,14 +431,10 @@ module bfc_engine
     end
 
   // ---------------------------------------------------------------- dump output
-  always_ff @(posedge clk)
-    if (!rst_n) begin
-      dump_valid <= 1'b0;
-      dump_word  <= '0;
-    end else begin
-      dump_valid <= dump_pending[2];
-      dump_word  <= dump_pending[2] ? delay_1 : '0;
-    end
+  // The word leaves unregistered and zero unless valid, so that the dump
+  // reader's first OR level takes it straight from delay_1.
+  assign dump_valid = dump_pending[2];
+  assign dump_word  = dump_pending[2] ? delay_1 : '0;
 
 `ifndef SYNTHESIS
   // ---------------------------------------------------------------- checks
