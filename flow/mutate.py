@@ -33,7 +33,8 @@ TABLE_BANNER = [
 # A screen is run on the mutated copy before the check. A fault that fails its
 # screen does not build, so draw passes it over and run reports it apart from
 # the faults that the check catches.
-DDC_SOURCES = ("rtl/bfc_pkg.sv rtl/gen/bfc_ddc_coefficients_pkg.sv rtl/ddc/bfc_ddc_element.sv "
+DDC_SOURCES = ("sim/ecp5/MULT18X18D.sv rtl/bfc_pkg.sv rtl/gen/bfc_ddc_coefficients_pkg.sv "
+               "rtl/common/bfc_multiplier.sv rtl/ddc/bfc_ddc_element.sv "
                "rtl/ddc/bfc_ddc_span.sv rtl/ddc/bfc_ddc_sequencer.sv rtl/ddc/bfc_ddc_array.sv")
 LPF_CHECK = "python3 flow/pinplan/check_pinplan.py && python3 flow/check_constraints.py"
 FLOW_CHECK = "python3 flow/check_flow.py"

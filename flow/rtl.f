@@ -17,7 +17,7 @@ rtl/ddc/bfc_ddc_sequencer.sv
 rtl/ddc/bfc_ddc_array.sv
 rtl/gen/bfc_schedule_rom.sv
 rtl/engine/bfc_tile_ram.sv
-rtl/engine/bfc_multiplier.sv
+rtl/common/bfc_multiplier.sv
 rtl/engine/bfc_engine.sv
 rtl/engine/bfc_channel_tile.sv
 rtl/engine/bfc_collector.sv

@@ -9,9 +9,10 @@ mkdir -p "$out"
 
 # synthesis
 yosys -q -l "$out/yosys.log" -p "
-  read_slang rtl/bfc_pkg.sv rtl/gen/bfc_ddc_coefficients_pkg.sv \
-             rtl/ddc/bfc_ddc_element.sv rtl/ddc/bfc_ddc_span.sv \
-             rtl/ddc/bfc_ddc_sequencer.sv rtl/ddc/bfc_ddc_array.sv --top bfc_ddc_array
+  read_slang sim/ecp5/MULT18X18D.sv rtl/bfc_pkg.sv rtl/gen/bfc_ddc_coefficients_pkg.sv \
+             rtl/common/bfc_multiplier.sv rtl/ddc/bfc_ddc_element.sv rtl/ddc/bfc_ddc_span.sv \
+             rtl/ddc/bfc_ddc_sequencer.sv rtl/ddc/bfc_ddc_array.sv --top bfc_ddc_array \
+             --blackboxed-module MULT18X18D
   synth_ecp5 -top bfc_ddc_array -nowidelut -json $out/bfc_ddc_array.json
   tee -o $out/utilization.txt stat"
 

@@ -3,7 +3,7 @@ rtl/gen/bfc_schedule_pkg.sv
 rtl/engine/bfc_engine_pkg.sv
 rtl/gen/bfc_schedule_rom.sv
 rtl/engine/bfc_tile_ram.sv
-rtl/engine/bfc_multiplier.sv
+rtl/common/bfc_multiplier.sv
 rtl/engine/bfc_engine.sv
 rtl/engine/bfc_channel_tile.sv
 rtl/engine/bfc_collector.sv

@@ -59,24 +59,25 @@ module bfc_ddc_element
       far_sample <= history[read_address_far] ^ {SAMPLE_WIDTH{far_invert}};
   end
 
-  // ------------------------------------------------------------------ tap pair fold
-  logic signed [FOLD_WIDTH-1:0] folded;
+  // ------------------------------------------------------------------ tap pair fold and multiply
+  // The fold and the coefficient are registered in the multiplier's input
+  // registers and the product in its output register, so the product of a
+  // fold formed in cycle n is ready in cycle n + 2.
+  logic signed [FOLD_WIDTH-1:0]    fold_sum;
+  logic signed [PRODUCT_WIDTH-1:0] product;
 
-  always_ff @(posedge clk)
-    folded <= FOLD_WIDTH'(near_sample) + FOLD_WIDTH'(far_sample) + FOLD_WIDTH'(fold_carry);
+  assign fold_sum = FOLD_WIDTH'(near_sample) + FOLD_WIDTH'(far_sample) + FOLD_WIDTH'(fold_carry);
 
-  // ------------------------------------------------------------------ multiply
-  // Each multiplier has its own coefficient register, kept apart from the
-  // other elements' copies, so the route into the multiplier stays short.
-  logic signed [DDC_COEFF_WIDTH-1:0] multiplier_coefficient;
-  logic signed [PRODUCT_WIDTH-1:0]   product;
-
-  (* keep *)
-  always_ff @(posedge clk)
-    multiplier_coefficient <= coefficient;
-
-  always_ff @(posedge clk)
-    product <= folded * multiplier_coefficient;
+  bfc_multiplier #(
+    .A_WIDTH      (FOLD_WIDTH),
+    .B_WIDTH      (DDC_COEFF_WIDTH),
+    .RESULT_WIDTH (PRODUCT_WIDTH)
+  ) multiplier (
+    .clk     (clk),
+    .a       (fold_sum),
+    .b       (coefficient),
+    .product (product)
+  );
 
   // ------------------------------------------------------------------ accumulate
   logic signed [SUM_WIDTH-1:0] accumulator;

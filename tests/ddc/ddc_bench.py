@@ -19,6 +19,8 @@ BUILD = ROOT / "build" / "ddc" / "tb"
 
 PACKAGE = ROOT / "rtl" / "gen" / "bfc_ddc_coefficients_pkg.sv"
 DESIGN = [ROOT / "rtl" / "bfc_pkg.sv",
+          ROOT / "sim" / "ecp5" / "MULT18X18D.sv",
+          ROOT / "rtl" / "common" / "bfc_multiplier.sv",
           ROOT / "rtl" / "ddc" / "bfc_ddc_element.sv",
           ROOT / "rtl" / "ddc" / "bfc_ddc_span.sv",
           ROOT / "rtl" / "ddc" / "bfc_ddc_sequencer.sv",

@@ -1,13 +1,15 @@
 // ----------------------------------------------------------------------------
-// bfc_multiplier.sv  registered 17 x 17 signed product on MULT18X18D
+// bfc_multiplier.sv  registered signed product on MULT18X18D
 // ----------------------------------------------------------------------------
-module bfc_multiplier
-  import bfc_engine_pkg::*;
-(
-  input  logic                            clk,
-  input  logic signed [OPERAND_WIDTH-1:0] a,
-  input  logic signed [OPERAND_WIDTH-1:0] b,
-  output logic signed [PRODUCT_WIDTH-1:0] product
+module bfc_multiplier #(
+  parameter int A_WIDTH      = 17,
+  parameter int B_WIDTH      = 17,
+  parameter int RESULT_WIDTH = A_WIDTH + B_WIDTH
+) (
+  input  logic                           clk,
+  input  logic signed [A_WIDTH-1:0]      a,
+  input  logic signed [B_WIDTH-1:0]      b,
+  output logic signed [RESULT_WIDTH-1:0] product
 );
 
   logic [17:0] operand_a;
@@ -16,10 +18,16 @@ module bfc_multiplier
 
   assign operand_a = 18'(a);
   assign operand_b = 18'(b);
-  assign product   = result[PRODUCT_WIDTH-1:0];
+  assign product   = result[RESULT_WIDTH-1:0];
 
   // Input and output registers sit inside the block: operands presented in
   // cycle n give the product in cycle n + 2.
+`ifndef SYNTHESIS
+  initial
+    assert (A_WIDTH <= 18 && B_WIDTH <= 18 && RESULT_WIDTH <= 36)
+      else $fatal(1, "bfc_multiplier: operands wider than the MULT18X18D");
+`endif
+
   MULT18X18D #(
     .REG_INPUTA_CLK   ("CLK0"),
     .REG_INPUTB_CLK   ("CLK0"),
