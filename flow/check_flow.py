@@ -136,7 +136,8 @@ def check_pnr(work, report):
         report.fail(f"pnr.sh: device options {device}, required [{DEVICE}]")
     required = {"--package": PACKAGE, "--speed": SPEED, "--lpf": LPF, "--json": str(netlist),
                 "--seed": "7", "--report": str(out / "report.json"),
-                "--textcfg": str(out / "bfc_top.config"), "--log": str(out / "nextpnr.log")}
+                "--textcfg": str(out / "bfc_top.config"), "--log": str(out / "nextpnr.log"),
+                "--pre-place": "flow/floorplan.py"}
     for option, value in required.items():
         if option not in options:
             report.fail(f"pnr.sh: nextpnr-ecp5 has no {option} (required {value})")

@@ -12,7 +12,8 @@ mkdir -p "$out"
 status=0
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --json "$netlist" --lpf constraints/bfc_top.lpf \
-    --placer static --router router2 --seed "$seed" ${PNR_EXTRA:-} \
+    --placer static --router router2 --pre-place flow/floorplan.py \
+    --seed "$seed" ${PNR_EXTRA:-} \
     --report "$out/report.json" --write "$out/routed.json" --sdf "$out/bfc_top.sdf" \
     --textcfg "$out/bfc_top.config" \
     --log "$out/nextpnr.log" --quiet || status=$?

@@ -1,0 +1,104 @@
+# ----------------------------------------------------------------------------
+# floorplan.py  hard-block sites for nextpnr-ecp5 --pre-place
+# ----------------------------------------------------------------------------
+# The static placer scatters the three multipliers and three block RAMs of an
+# engine over the whole die, so their operand and product buses cross it. The
+# hard blocks are therefore bound here and the fabric logic follows them.
+import re
+
+ENGINES_PER_HALF = 12
+ENGINE_BLOCKS    = 3
+DDC_LANES        = 8
+
+# rows counted from the top of the die
+HALF_DSP_ROW = {0: 0, 1: 2}
+HALF_EBR_ROW = {0: 0, 1: 2}
+DDC_DSP_ROW  = 1
+
+ENGINE_MULT = re.compile(r"(^|\.)half\[(\d)\]\.engine\[(\d+)\]\.mac\.multiplier_([123])\.mult$")
+ENGINE_RAM  = re.compile(r"(^|\.)half\[(\d)\]\.engine\[(\d+)\]\.mac\.tile\.block\[([012])\]\.ram$")
+DDC_MULT    = re.compile(r"(^|\.)g_converter\[(\d)\]\.g_lane\[(\d)\]\.u_element\.multiplier\.mult$")
+
+
+class FloorplanError(Exception):
+    pass
+
+
+# ---------------------------------------------------------------- device rows
+def rows_of(bel_type):
+    table = {}
+    for bel in ctx.getBels():
+        if str(ctx.getBelType(bel)) != bel_type:
+            continue
+        x, y, _ = str(bel).split("/")
+        table.setdefault(int(y[1:]), []).append((int(x[1:]), bel))
+    return [[bel for _, bel in sorted(table[y], key=lambda site: site[0])] for y in sorted(table)]
+
+
+dsp_rows = rows_of("MULT18X18D")
+ebr_rows = rows_of("DP16KD")
+
+if [len(row) for row in dsp_rows] != [52, 52, 52] or [len(row) for row in ebr_rows] != [52] * 4:
+    raise FloorplanError("floorplan: device rows are not those of the LFE5U-85F")
+
+
+# ---------------------------------------------------------------- sites
+# Engine p of a half takes three neighbouring sites from index 52p/12 of its
+# rows, so the twelve engines of a chain sit in order across the die.
+def engine_site(rows, row, position, block):
+    start = position * len(rows[row]) // ENGINES_PER_HALF
+    return rows[row][start + block]
+
+
+# Converters 0 and 1 enter on the left bank, 2 and 3 on the right, so their
+# elements take the two ends of the middle multiplier row.
+def ddc_site(converter, lane):
+    row = dsp_rows[DDC_DSP_ROW]
+    base = 0 if converter < 2 else len(row) - 2 * DDC_LANES
+    return row[base + (converter % 2) * DDC_LANES + lane]
+
+
+# ---------------------------------------------------------------- binding
+bound = {"engine multiplier": 0, "engine block RAM": 0, "downconverter multiplier": 0}
+multipliers = 0
+
+for item in ctx.cells:
+    name, cell = item.first, item.second
+    kind = str(cell.type)
+    multipliers += kind == "MULT18X18D"
+    engine_mult = ENGINE_MULT.search(name) if kind == "MULT18X18D" else None
+    engine_ram  = ENGINE_RAM.search(name) if kind == "DP16KD" else None
+    ddc_mult    = DDC_MULT.search(name) if kind == "MULT18X18D" else None
+
+    if engine_mult:
+        half, position, block = int(engine_mult.group(2)), int(engine_mult.group(3)), int(engine_mult.group(4)) - 1
+        site = engine_site(dsp_rows, HALF_DSP_ROW[half], position, block)
+        group = "engine multiplier"
+    elif engine_ram:
+        half, position, block = int(engine_ram.group(2)), int(engine_ram.group(3)), int(engine_ram.group(4))
+        site = engine_site(ebr_rows, HALF_EBR_ROW[half], position, block)
+        group = "engine block RAM"
+    elif ddc_mult:
+        site = ddc_site(int(ddc_mult.group(2)), int(ddc_mult.group(3)))
+        group = "downconverter multiplier"
+    else:
+        continue
+
+    if not ctx.checkBelAvail(site):
+        raise FloorplanError("floorplan: site %s for %s is taken" % (site, name))
+    ctx.bindBel(site, cell, STRENGTH_USER)
+    bound[group] += 1
+
+# ---------------------------------------------------------------- check
+# Every multiplier must be bound; the engine array run out of context has no
+# downconverter, so only the engine counts are fixed.
+for group, count in bound.items():
+    print("floorplan: %-26s %3d bound" % (group, count))
+
+engine_blocks = 2 * ENGINES_PER_HALF * ENGINE_BLOCKS
+if bound["engine multiplier"] != engine_blocks or bound["engine block RAM"] != engine_blocks:
+    raise FloorplanError("floorplan: engine hard blocks bound %d and %d, %d expected"
+                         % (bound["engine multiplier"], bound["engine block RAM"], engine_blocks))
+if bound["engine multiplier"] + bound["downconverter multiplier"] != multipliers:
+    raise FloorplanError("floorplan: %d multipliers in the design, %d bound"
+                         % (multipliers, bound["engine multiplier"] + bound["downconverter multiplier"]))
