@@ -10,10 +10,17 @@ ENGINES_PER_HALF = 12
 ENGINE_BLOCKS    = 3
 DDC_LANES        = 8
 
-# rows counted from the top of the die
-HALF_DSP_ROW = {0: 0, 1: 2}
-HALF_EBR_ROW = {0: 0, 1: 2}
-DDC_DSP_ROW  = 1
+# Rows are counted from the top of the die and sites from its left edge. The
+# converter capture logic fills the first and last 16 columns between the
+# first multiplier row and the second block RAM row, so the engines keep to
+# sites 8 to 43 of their rows, with both chains starting at the same column
+# for the channel tile, and the downconverters start six sites in from
+# either edge.
+HALF_DSP_ROW   = {0: 0, 1: 2}
+HALF_EBR_ROW   = {0: 0, 1: 2}
+HALF_SITES     = {0: (8, 36), 1: (8, 36)}
+DDC_DSP_ROW    = 1
+DDC_EDGE_SITES = 6
 
 ENGINE_MULT = re.compile(r"(^|\.)half\[(\d)\]\.engine\[(\d+)\]\.mac\.multiplier_([123])\.mult$")
 ENGINE_RAM  = re.compile(r"(^|\.)half\[(\d)\]\.engine\[(\d+)\]\.mac\.tile\.block\[([012])\]\.ram$")
@@ -43,18 +50,18 @@ if [len(row) for row in dsp_rows] != [52, 52, 52] or [len(row) for row in ebr_ro
 
 
 # ---------------------------------------------------------------- sites
-# Engine p of a half takes three neighbouring sites from index 52p/12 of its
-# rows, so the twelve engines of a chain sit in order across the die.
-def engine_site(rows, row, position, block):
-    start = position * len(rows[row]) // ENGINES_PER_HALF
-    return rows[row][start + block]
+# Engine p of a half takes three neighbouring sites from first + count p / 12
+# of its rows, so the twelve engines of a chain sit in order across the die.
+def engine_site(rows, row, half, position, block):
+    first, count = HALF_SITES[half]
+    return rows[row][first + position * count // ENGINES_PER_HALF + block]
 
 
 # Converters 0 and 1 enter on the left bank, 2 and 3 on the right, so their
 # elements take the two ends of the middle multiplier row.
 def ddc_site(converter, lane):
     row = dsp_rows[DDC_DSP_ROW]
-    base = 0 if converter < 2 else len(row) - 2 * DDC_LANES
+    base = DDC_EDGE_SITES if converter < 2 else len(row) - DDC_EDGE_SITES - 2 * DDC_LANES
     return row[base + (converter % 2) * DDC_LANES + lane]
 
 
@@ -72,11 +79,11 @@ for item in ctx.cells:
 
     if engine_mult:
         half, position, block = int(engine_mult.group(2)), int(engine_mult.group(3)), int(engine_mult.group(4)) - 1
-        site = engine_site(dsp_rows, HALF_DSP_ROW[half], position, block)
+        site = engine_site(dsp_rows, HALF_DSP_ROW[half], half, position, block)
         group = "engine multiplier"
     elif engine_ram:
         half, position, block = int(engine_ram.group(2)), int(engine_ram.group(3)), int(engine_ram.group(4))
-        site = engine_site(ebr_rows, HALF_EBR_ROW[half], position, block)
+        site = engine_site(ebr_rows, HALF_EBR_ROW[half], half, position, block)
         group = "engine block RAM"
     elif ddc_mult:
         site = ddc_site(int(ddc_mult.group(2)), int(ddc_mult.group(3)))
