@@ -12,13 +12,13 @@ DDC_LANES        = 8
 
 # Rows are counted from the top of the die and sites from its left edge. The
 # converter capture logic fills the first and last 16 columns between the
-# first multiplier row and the second block RAM row, so the engines keep to
-# sites 8 to 43 of their rows, with both chains starting at the same column
-# for the channel tile, and the downconverters start six sites in from
-# either edge.
+# first multiplier row and the second block RAM row, so the engines of half 0
+# keep to sites 8 to 43 of their rows and the downconverters start six sites
+# in from either edge. Half 1 lies below the capture logic and spreads over
+# the whole row, because its engines crowd when packed like half 0.
 HALF_DSP_ROW   = {0: 0, 1: 2}
 HALF_EBR_ROW   = {0: 0, 1: 2}
-HALF_SITES     = {0: (8, 36), 1: (8, 36)}
+HALF_SITES     = {0: (8, 36), 1: (0, 52)}
 DDC_DSP_ROW    = 1
 DDC_EDGE_SITES = 6
 
