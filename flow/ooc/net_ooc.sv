@@ -11,6 +11,7 @@ module net_ooc
   input  logic                               clk_tx_rst_n,
 
   input  logic                               beam_strobe,
+  input  logic                               beam_first,
   input  logic [COUNT_WIDTH-1:0]             beam_count,
   input  logic [3:0][BEAM_WIDTH-1:0]         beam_re,
   input  logic [3:0][BEAM_WIDTH-1:0]         beam_im,
@@ -51,6 +52,7 @@ module net_ooc
 );
 
   logic                           quant_strobe;
+  logic                           quant_first;
   logic [COUNT_WIDTH-1:0]         quant_count;
   logic [3:0][2*QUANT_WIDTH-1:0]  quant_data;
   logic [CONVERTERS-1:0]          quant_mask;
@@ -77,16 +79,19 @@ module net_ooc
 
   bfc_requant requant (
     .clk (clk), .rst_n (rst_n),
-    .beam_strobe (beam_strobe), .beam_count (beam_count), .beam_re (beam_re), .beam_im (beam_im),
-    .beam_mask (beam_mask), .beam_bank (beam_bank), .shift (shift),
-    .quant_strobe (quant_strobe), .quant_count (quant_count), .quant_data (quant_data),
+    .beam_strobe (beam_strobe), .beam_first (beam_first), .beam_count (beam_count),
+    .beam_re (beam_re), .beam_im (beam_im), .beam_mask (beam_mask), .beam_bank (beam_bank),
+    .shift (shift),
+    .quant_strobe (quant_strobe), .quant_first (quant_first), .quant_count (quant_count),
+    .quant_data (quant_data),
     .quant_mask (quant_mask), .quant_bank (quant_bank), .saturation_pulse (saturation_pulse)
   );
 
   bfc_beam_packetizer beam_packetizer (
     .clk (clk), .rst_n (rst_n),
-    .quant_strobe (quant_strobe), .quant_count (quant_count), .quant_data (quant_data),
-    .quant_mask (quant_mask), .quant_bank (quant_bank), .station_id (station_id),
+    .quant_strobe (quant_strobe), .quant_first (quant_first), .quant_count (quant_count),
+    .quant_data (quant_data), .quant_mask (quant_mask), .quant_bank (quant_bank),
+    .station_id (station_id),
     .frame_request (beam_request), .frame_release (beam_release),
     .payload_offset (payload_offset), .payload_data (beam_payload)
   );

@@ -11,6 +11,7 @@ module bfc_channel_tile
   input  logic                                clk,
   input  logic                                rst_n,
   input  logic                                por_n,
+  input  logic                                start_strobe,
 
   input  logic                                ddc_strobe,
   input  logic [COUNT_WIDTH-1:0]              ddc_count,
@@ -40,6 +41,7 @@ module bfc_channel_tile
 
   output logic [6:0]                          stage_next,
   output logic                                period_valid,
+  output logic                                period_first,
   output logic [COUNT_WIDTH-1:0]              period_count,
   output logic [CONVERTERS-1:0]               period_mask,
   output logic                                period_bank,
@@ -50,11 +52,43 @@ module bfc_channel_tile
   output logic [INT_LENGTH_WIDTH-1:0]         end_frames,
   output logic [INT_LENGTH_WIDTH-1:0]         end_length,
   output logic [CONVERTER_PAIRS-1:0][INT_LENGTH_WIDTH-1:0] end_pair_valid,
-  output logic                                end_partial
+  output logic                                end_partial,
+  output logic                                end_abandon,
+  output logic                                abandon_bank
 );
 
-  localparam int PERIODS     = frame_cycles(BEAM_COUNT) / PERIOD_CYCLES;
-  localparam int WEIGHT_BUSY = 48;
+  localparam int PERIODS       = frame_cycles(BEAM_COUNT) / PERIOD_CYCLES;
+  localparam int WEIGHT_BUSY   = 48;
+  localparam int RESTART_DELAY = 29;
+
+  // ---------------------------------------------------------------- restart
+  // start_strobe comes from the timing unit with the first slot strobe of a
+  // run. Two reads in the capture hold line and the 23-cycle downconverter
+  // put the first output of the new run 32 to 44 cycles after it, and the
+  // last output of the old run at most 28 cycles after it, so the first
+  // strobe from the armed point 30 cycles on is the run's first output
+  // (run_start). A change of either latency makes the checks below fail at
+  // the next restart that moves the count.
+  logic [4:0] restart_delay;
+  logic       restart_armed;
+  logic       run_start;
+
+  assign run_start = ddc_strobe && restart_armed;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      restart_delay <= '0;
+      restart_armed <= 1'b0;
+    end else begin
+      if (start_strobe)
+        restart_delay <= 5'(RESTART_DELAY);
+      else if (restart_delay != '0)
+        restart_delay <= restart_delay - 5'd1;
+      if (restart_delay == 5'd1)
+        restart_armed <= 1'b1;
+      else if (ddc_strobe)
+        restart_armed <= 1'b0;
+    end
 
   // ---------------------------------------------------------------- sample register
   // Elements of an invalid converter are cleared here as well as in the
@@ -143,12 +177,22 @@ module bfc_channel_tile
 
   // ---------------------------------------------------------------- period stream
   // The engines fetch schedule rows four cycles ahead, so the period of a
-  // strobe that does not follow the last one on time is not output.
+  // strobe that does not follow the last one on time is not output, nor is
+  // the first output of a run after a restart. That output takes the last
+  // period of a frame, and its frame position is found again as after a
+  // reset. The engines save the frame flags, cleared by then, at the end
+  // of that period, so the late covariance slots of the next period 0
+  // cannot write with the flags of a frame from before the restart.
   logic [3:0] element_index;
   logic [2:0] period_index;
   logic       period_known;
   logic       stream_valid;
   logic       streaming;
+  logic       stream_next;
+  logic       run_first;
+  logic       stream_first;
+
+  assign stream_next = streaming && element_index == 4'd15 && !restart_armed;
 
   always_ff @(posedge clk)
     if (!rst_n) begin
@@ -160,9 +204,10 @@ module bfc_channel_tile
     end else if (ddc_strobe) begin
       element_index <= '0;
       streaming     <= 1'b1;
-      stream_valid  <= streaming && element_index == 4'd15;
-      period_known  <= prediction_valid;
-      period_index  <= prediction_valid ? predicted_period
+      stream_valid  <= stream_next;
+      period_known  <= prediction_valid && !restart_armed;
+      period_index  <= restart_armed ? 3'(PERIODS - 1)
+                     : prediction_valid ? predicted_period
                      : (int'(period_index) == PERIODS - 1 ? 3'd0 : period_index + 3'd1);
     end else begin
       element_index <= element_index + 4'd1;
@@ -171,6 +216,18 @@ module bfc_channel_tile
         streaming    <= 1'b0;
         period_index <= int'(period_index) == PERIODS - 1 ? 3'd0 : period_index + 3'd1;
       end
+    end
+
+  // The first period streamed in a run is marked, so that the packetizers
+  // end the packet in progress there even when its number follows the
+  // last one sent.
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      run_first    <= 1'b1;
+      stream_first <= 1'b0;
+    end else if (ddc_strobe) begin
+      run_first    <= restart_armed || (run_first && !stream_next);
+      stream_first <= run_first && stream_next;
     end
 
   // ---------------------------------------------------------------- weight bank swap
@@ -218,7 +275,7 @@ module bfc_channel_tile
         swap_pending <= 1'b1;
         swap_target  <= swap_waiting_target;
       end
-      if (ddc_strobe && swap_due) begin
+      if (ddc_strobe && swap_due && !restart_armed) begin
         active_bank  <= ~active_bank;
         swap_pending <= 1'b0;
         swap_due     <= 1'b0;
@@ -229,7 +286,7 @@ module bfc_channel_tile
     if (!rst_n)
       sample_bank <= 1'b0;
     else if (ddc_strobe)
-      sample_bank <= swap_due ? ~active_bank : active_bank;
+      sample_bank <= swap_due && !restart_armed ? ~active_bank : active_bank;
 
   assign period_bank = sample_bank;
 
@@ -346,7 +403,7 @@ module bfc_channel_tile
     end else begin
       snapshot_ready <= prediction_valid && predicted_period == 3'd0 && period_known &&
                         int'(period_index) == PERIODS - 1;
-      snapshot_q     <= ddc_strobe && snapshot_ready;
+      snapshot_q     <= ddc_strobe && snapshot_ready && !restart_armed;
       if (ddc_strobe) begin
         phase_valid_q  <= phase_valid;
         start_phase_q  <= integration_phase >= length_in ? '0 : integration_phase;
@@ -391,13 +448,25 @@ module bfc_channel_tile
         frame_flags.dump_bank <= dump_bank;
         if (last_now)
           dump_bank <= ~dump_bank;
-      end else if (snapshot_q || (ddc_strobe && !prediction_valid) ||
+      end else if (snapshot_q || (ddc_strobe && !prediction_valid) || run_start ||
                    (!ddc_strobe && element_index == 4'd15)) begin
-        // A period without a sample ends covariance until the next restart.
+        // A period without a sample, and the first output of a run, end
+        // covariance until the next restart.
         frame_flags <= '0;
         if (!snapshot_q)
           tracking  <= 1'b0;
       end
+    end
+
+  // A break in the frame of an integration's last snapshot leaves its dump
+  // bank incomplete, so the dump reader drops that dump unsent and uncounted.
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      end_abandon <= 1'b0;
+    end else begin
+      end_abandon  <= (run_start || (!ddc_strobe && element_index == 4'd15)) &&
+                      frame_flags.valid && frame_flags.last;
+      abandon_bank <= frame_flags.dump_bank;
     end
 
   // integration counts, one cycle later still
@@ -483,10 +552,13 @@ module bfc_channel_tile
   assign stage_next = {period_index, element_index};
 
   always_ff @(posedge clk)
-    if (!rst_n)
+    if (!rst_n) begin
       period_valid <= 1'b0;
-    else
+      period_first <= 1'b0;
+    end else begin
       period_valid <= stream_valid;
+      period_first <= stream_valid && stream_first;
+    end
 
   // ---------------------------------------------------------------- integration end
   // Raised with stage 0 at cycle 1 of the frame whose snapshot ends an
@@ -509,19 +581,28 @@ module bfc_channel_tile
 
 `ifndef SYNTHESIS
   // ---------------------------------------------------------------- checks
+  // Strobes come every 16 cycles with consecutive counts. Only the first
+  // output of a run may jump the count or come late, never early.
   logic                   counted;
   logic [COUNT_WIDTH-1:0] next_count;
+  int unsigned            spacing;
 
   always_ff @(posedge clk)
     if (!rst_n) begin
       counted <= 1'b0;
+      spacing <= 0;
     end else if (ddc_strobe) begin
-      assert (!counted || ddc_count == next_count)
-        else $error("downconverter sample count %0d follows %0d", ddc_count, next_count - 4);
-      assert (!counted || element_index == 4'd15)
-        else $error("downconverter strobe %0d cycles after the last", element_index + 1);
+      assert (!counted || ddc_count == next_count || restart_armed)
+        else $error("downconverter sample count %0d follows %0d outside a restart",
+                    ddc_count, next_count - 4);
+      assert (!counted || spacing == 15 || (restart_armed && spacing > 15))
+        else $error("downconverter strobe %0d cycles after the last%s", spacing + 1,
+                    restart_armed ? "" : " outside a restart");
       counted    <= 1'b1;
+      spacing    <= 0;
       next_count <= ddc_count + COUNT_WIDTH'(4);
+    end else begin
+      spacing <= spacing + 1;
     end
 `endif
 

@@ -13,6 +13,7 @@ module bfc_collector
 
   input  logic [6:0]                                  stage_next,
   input  logic                                        period_valid,
+  input  logic                                        period_first,
   input  logic [COUNT_WIDTH-1:0]                      period_count,
   input  logic [CONVERTERS-1:0]                       period_mask,
   input  logic                                        period_bank,
@@ -21,6 +22,7 @@ module bfc_collector
   input  logic signed [1:0][12:0][BEAM_WIDTH-1:0]     chain_im,
 
   output logic                                        beam_strobe,
+  output logic                                        beam_first,
   output logic [COUNT_WIDTH-1:0]                      beam_count,
   output logic [BEAM_COUNT-1:0][BEAM_WIDTH-1:0]       beam_re,
   output logic [BEAM_COUNT-1:0][BEAM_WIDTH-1:0]       beam_im,
@@ -33,7 +35,7 @@ module bfc_collector
   localparam int PHASE   = SUM_TIME % PERIOD_CYCLES;
 
   typedef struct packed {
-    logic                   valid;
+    logic                   first;
     logic [COUNT_WIDTH-1:0] count;
     logic [CONVERTERS-1:0]  mask;
     logic                   bank;
@@ -41,11 +43,12 @@ module bfc_collector
 
   // ---------------------------------------------------------------- period labels
   // One entry per period in flight, shifted at each period start of stage 0.
-  period_t label [DEPTH+1];
-  period_t label_in;
-  period_t label_out;
+  period_t          label [DEPTH+1];
+  logic [DEPTH:0]   live;
+  period_t          label_in;
+  period_t          label_out;
 
-  assign label_in.valid = period_valid;
+  assign label_in.first = period_first;
   assign label_in.count = period_count;
   assign label_in.mask  = period_mask;
   assign label_in.bank  = period_bank;
@@ -53,16 +56,26 @@ module bfc_collector
 
   // Enables are decoded from the cycle that stage 0 will hold next and
   // registered, so that no decode fans out into the wide registers.
+  // A period that starts before the last one reached cycle 15 (a late
+  // strobe at a restart) moves the capture and sum times of the periods in
+  // flight off their sums, so they are dropped there.
   logic label_shift;
+  logic label_drop;
+  logic period_ended;
 
-  always_ff @(posedge clk)
-    label_shift <= stage_next[3:0] == 4'd0;
+  always_ff @(posedge clk) begin
+    period_ended <= stage_next[3:0] == 4'd15;
+    label_shift  <= stage_next[3:0] == 4'd0;
+    label_drop   <= stage_next[3:0] == 4'd0 && !period_ended;
+  end
 
   always_ff @(posedge clk)
     if (!rst_n) begin
+      live <= '0;
       for (int k = 0; k <= DEPTH; k++)
         label[k] <= '0;
     end else if (label_shift) begin
+      live     <= {live[DEPTH-1:0] & {DEPTH{!label_drop}}, period_valid};
       label[0] <= label_in;
       for (int k = 1; k <= DEPTH; k++)
         label[k] <= label[k-1];
@@ -114,8 +127,9 @@ module bfc_collector
     if (!rst_n) begin
       beam_strobe <= 1'b0;
     end else begin
-      beam_strobe <= sum_now && label_out.valid;
+      beam_strobe <= sum_now && live[DEPTH];
       if (sum_now) begin
+        beam_first <= label_out.first;
         beam_count <= label_out.count;
         beam_mask  <= label_out.mask;
         beam_bank  <= label_out.bank;

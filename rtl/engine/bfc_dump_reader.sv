@@ -18,6 +18,8 @@ module bfc_dump_reader
   input  logic [INT_LENGTH_WIDTH-1:0]                       end_length,
   input  logic [CONVERTER_PAIRS-1:0][INT_LENGTH_WIDTH-1:0]  end_pair_valid,
   input  logic                                              end_partial,
+  input  logic                                              end_abandon,
+  input  logic                                              abandon_bank,
 
   output dump_request_t                                     request,
   input  logic [ENGINES-1:0]                                engine_valid,
@@ -88,7 +90,8 @@ module bfc_dump_reader
   // ---------------------------------------------------------------- completion
   // A dump is complete DELAY cycles after stage 0 started the frame of the
   // integration's last snapshot; integration_end comes one cycle after that
-  // start and is registered here once more.  Each bank has its own timer.
+  // start and is registered here once more.  Each bank has its own timer,
+  // and a restart inside that frame stops it, so the dump is never sent.
   info_t       info [2];
   logic        end_q;
   logic        end_bank_q;
@@ -121,6 +124,8 @@ module bfc_dump_reader
           timing[k] <= 1'b1;
           timer[k]  <= 8'(DELAY - 4);
           info[k]   <= info_in;
+        end else if (end_abandon && abandon_bank == 1'(k)) begin
+          timing[k] <= 1'b0;
         end else if (timing[k]) begin
           timer[k] <= timer[k] - 8'd1;
           if (timer[k] == '0)

@@ -10,6 +10,7 @@ module bfc_engine_array
   input  logic                                             clk,
   input  logic                                             rst_n,
   input  logic                                             por_n,
+  input  logic                                             start_strobe,
 
   input  logic                                             ddc_strobe,
   input  logic [COUNT_WIDTH-1:0]                           ddc_count,
@@ -36,6 +37,7 @@ module bfc_engine_array
   output logic                                             swap_pending,
 
   output logic                                             beam_strobe,
+  output logic                                             beam_first,
   output logic [COUNT_WIDTH-1:0]                           beam_count,
   output logic [BEAM_COUNT-1:0][BEAM_WIDTH-1:0]            beam_re,
   output logic [BEAM_COUNT-1:0][BEAM_WIDTH-1:0]            beam_im,
@@ -60,6 +62,7 @@ module bfc_engine_array
   bus_t                                             tile_bus [2];
   logic [6:0]                                       stage_next;
   logic                                             period_valid;
+  logic                                             period_first;
   logic [COUNT_WIDTH-1:0]                           period_count;
   logic [CONVERTERS-1:0]                            period_mask;
   logic                                             period_bank;
@@ -70,6 +73,8 @@ module bfc_engine_array
   logic [INT_LENGTH_WIDTH-1:0]                      end_length;
   logic [CONVERTER_PAIRS-1:0][INT_LENGTH_WIDTH-1:0] end_pair_valid;
   logic                                             end_partial;
+  logic                                             end_abandon;
+  logic                                             abandon_bank;
 
   bfc_channel_tile #(
     .BEAM_COUNT (BEAM_COUNT)
@@ -77,6 +82,7 @@ module bfc_engine_array
     .clk               (clk),
     .rst_n             (rst_n),
     .por_n             (por_n),
+    .start_strobe      (start_strobe),
     .ddc_strobe        (ddc_strobe),
     .ddc_count         (ddc_count),
     .ddc_re            (ddc_re),
@@ -100,6 +106,7 @@ module bfc_engine_array
     .bus               (tile_bus),
     .stage_next       (stage_next),
     .period_valid      (period_valid),
+    .period_first      (period_first),
     .period_count      (period_count),
     .period_mask       (period_mask),
     .period_bank       (period_bank),
@@ -109,7 +116,9 @@ module bfc_engine_array
     .end_frames        (end_frames),
     .end_length        (end_length),
     .end_pair_valid    (end_pair_valid),
-    .end_partial       (end_partial)
+    .end_partial       (end_partial),
+    .end_abandon       (end_abandon),
+    .abandon_bank      (abandon_bank)
   );
 
   // ---------------------------------------------------------------- engines
@@ -169,12 +178,14 @@ module bfc_engine_array
     .rst_n        (rst_n),
     .stage_next  (stage_next),
     .period_valid (period_valid),
+    .period_first (period_first),
     .period_count (period_count),
     .period_mask  (period_mask),
     .period_bank  (period_bank),
     .chain_re     (chain_re),
     .chain_im     (chain_im),
     .beam_strobe  (beam_strobe),
+    .beam_first   (beam_first),
     .beam_count   (beam_count),
     .beam_re      (beam_re),
     .beam_im      (beam_im),
@@ -195,6 +206,8 @@ module bfc_engine_array
     .end_length           (end_length),
     .end_pair_valid       (end_pair_valid),
     .end_partial          (end_partial),
+    .end_abandon          (end_abandon),
+    .abandon_bank         (abandon_bank),
     .request              (request),
     .engine_valid         (engine_valid),
     .engine_word          (engine_word),

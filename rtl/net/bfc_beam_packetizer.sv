@@ -10,6 +10,7 @@ module bfc_beam_packetizer
   input  logic                           rst_n,
 
   input  logic                           quant_strobe,
+  input  logic                           quant_first,
   input  logic [COUNT_WIDTH-1:0]         quant_count,
   input  logic [3:0][2*QUANT_WIDTH-1:0]  quant_data,
   input  logic [CONVERTERS-1:0]          quant_mask,
@@ -27,7 +28,9 @@ module bfc_beam_packetizer
 
   // ------------------------------------------------------------------ fill
   // A block starts only at sample 0 of the 512 grid and must run without a
-  // gap to sample 511, so a partial first block is never sent.
+  // gap to sample 511, so a partial first block is never sent. The first
+  // sample of a run after a restart ends the block in progress, even when
+  // its number happens to follow the last one.
   logic [SAMPLE_BITS-1:0] sample;
   logic [SAMPLE_BITS-1:0] next_sample;
   logic                   filling;
@@ -39,7 +42,8 @@ module bfc_beam_packetizer
 
   assign sample         = quant_count[SAMPLE_BITS+1:2];
   assign block_start    = quant_strobe && sample == '0;
-  assign block_continue = quant_strobe && filling && sample == next_sample && sample != '0;
+  assign block_continue = quant_strobe && filling && !quant_first && sample == next_sample &&
+                          sample != '0;
   assign block_end      = block_continue && sample == SAMPLE_BITS'(PACKET_SAMPLES - 1);
 
   always_ff @(posedge clk) begin

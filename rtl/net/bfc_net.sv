@@ -16,6 +16,7 @@ module bfc_net
 
   // beams
   input  logic                                  beam_strobe,
+  input  logic                                  beam_first,
   input  logic [COUNT_WIDTH-1:0]                beam_count,
   input  logic [BEAMS-1:0][BEAM_WIDTH-1:0]      beam_re,
   input  logic [BEAMS-1:0][BEAM_WIDTH-1:0]      beam_im,
@@ -154,6 +155,7 @@ module bfc_net
   // ------------------------------------------------------------------ two ports
   for (genvar p = 0; p < 2; p++) begin : g_port
     logic                                quant_strobe;
+    logic                                quant_first;
     logic [COUNT_WIDTH-1:0]              quant_count;
     logic [3:0][2*QUANT_WIDTH-1:0]       quant_data;
     logic [CONVERTERS-1:0]               quant_mask;
@@ -187,6 +189,7 @@ module bfc_net
       .clk              (clk),
       .rst_n            (rst_n),
       .beam_strobe      (beam_strobe),
+      .beam_first       (beam_first),
       .beam_count       (beam_count),
       .beam_re          (beam_re[4*p +: 4]),
       .beam_im          (beam_im[4*p +: 4]),
@@ -194,6 +197,7 @@ module bfc_net
       .beam_bank        (beam_bank),
       .shift            (requant_shift[4*p +: 4]),
       .quant_strobe     (quant_strobe),
+      .quant_first      (quant_first),
       .quant_count      (quant_count),
       .quant_data       (quant_data),
       .quant_mask       (quant_mask),
@@ -206,6 +210,7 @@ module bfc_net
       .clk            (clk),
       .rst_n          (rst_n),
       .quant_strobe   (quant_strobe),
+      .quant_first    (quant_first),
       .quant_count    (quant_count),
       .quant_data     (quant_data),
       .quant_mask     (quant_mask),

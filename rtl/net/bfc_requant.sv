@@ -8,6 +8,7 @@ module bfc_requant
   input  logic                                rst_n,
 
   input  logic                                beam_strobe,
+  input  logic                                beam_first,
   input  logic [COUNT_WIDTH-1:0]              beam_count,
   input  logic [3:0][BEAM_WIDTH-1:0]          beam_re,
   input  logic [3:0][BEAM_WIDTH-1:0]          beam_im,
@@ -16,6 +17,7 @@ module bfc_requant
   input  logic [3:0][4:0]                     shift,
 
   output logic                                quant_strobe,
+  output logic                                quant_first,
   output logic [COUNT_WIDTH-1:0]              quant_count,
   output logic [3:0][2*QUANT_WIDTH-1:0]       quant_data,
   output logic [CONVERTERS-1:0]               quant_mask,
@@ -33,6 +35,7 @@ module bfc_requant
   // after its strobe, inside the 16-cycle sample period.
   logic [COMPONENTS-1:0][BEAM_WIDTH-1:0] held;
   logic [3:0][4:0]                       held_shift;
+  logic                                  held_first;
   logic [COUNT_WIDTH-1:0]                held_count;
   logic [CONVERTERS-1:0]                 held_mask;
   logic                                  held_bank;
@@ -60,6 +63,7 @@ module bfc_requant
         held[2*j + 1] <= beam_im[j];
       end
       held_shift <= shift;
+      held_first <= beam_first;
       held_count <= beam_count;
       held_mask  <= beam_mask;
       held_bank  <= beam_bank;
@@ -198,6 +202,7 @@ module bfc_requant
 
   always_ff @(posedge clk) begin
     if (collect_done) begin
+      quant_first <= held_first;
       quant_count <= held_count;
       quant_mask  <= held_mask;
       quant_bank  <= held_bank;

@@ -71,6 +71,7 @@ module bfc_core
   logic                                   rx_b_array_rst_n;
 
   logic                                   slot_strobe;
+  logic                                   start_strobe;
   logic [COUNT_WIDTH-1:0]                 slot_count;
   logic                                   running;
   logic                                   frame_phase_valid;
@@ -164,6 +165,7 @@ module bfc_core
   logic                                   swap_pending;
 
   logic                                   beam_strobe;
+  logic                                   beam_first;
   logic [COUNT_WIDTH-1:0]                 beam_count;
   logic [BEAMS-1:0][BEAM_WIDTH-1:0]       beam_re;
   logic [BEAMS-1:0][BEAM_WIDTH-1:0]       beam_im;
@@ -187,6 +189,7 @@ module bfc_core
     .clk                  (clk),
     .rst_n                (array_rst_n),
     .por_n                (por_n),
+    .start_strobe         (start_strobe),
     .ddc_strobe           (ddc_strobe),
     .ddc_count            (ddc_count),
     .ddc_re               (ddc_re),
@@ -208,6 +211,7 @@ module bfc_core
     .active_bank          (active_bank),
     .swap_pending         (swap_pending),
     .beam_strobe          (beam_strobe),
+    .beam_first           (beam_first),
     .beam_count           (beam_count),
     .beam_re              (beam_re),
     .beam_im              (beam_im),
@@ -258,6 +262,7 @@ module bfc_core
     .clk_tx               (clk_tx),
     .clk_tx90             (clk_tx90),
     .beam_strobe          (beam_strobe),
+    .beam_first           (beam_first),
     .beam_count           (beam_count),
     .beam_re              (beam_re),
     .beam_im              (beam_im),
@@ -322,7 +327,7 @@ module bfc_core
     .spi_mosi                   (spi_mosi),
     .spi_miso                   (spi_miso),
     .ref_sample                 (ref_sample),
-    .start_strobe               (),
+    .start_strobe               (start_strobe),
     .pps_sample                 (pps_sample),
     .geared_clock               (geared_clock),
     .rxc_a                      (eth_a_rxc),

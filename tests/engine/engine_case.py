@@ -62,6 +62,7 @@ class Case:
     min_complete: int
     beams: int = 8
     resets: list = field(default_factory=list)
+    restarts: list = field(default_factory=list)
     dropout: list = field(default_factory=list)
     garbage: bool = True
     events: list = field(default_factory=list)
@@ -96,11 +97,13 @@ def stimulus(case, rng):
     valid = np.ones((case.samples, CONVERTERS), dtype=bool)
     for converter, start, stop in case.dropout:
         valid[start:stop, converter] = False
-    counts = 4 * (case.first_sample + np.arange(case.samples, dtype=np.int64))
-    return counts, samples, valid
+    numbers = case.first_sample + np.arange(case.samples, dtype=np.int64)
+    for k, number, _late in case.restarts:
+        numbers[k:] = number + np.arange(case.samples - k, dtype=np.int64)
+    return 4 * numbers, samples, valid
 
 
-def write_stimulus(case, counts, samples, valid, directory):
+def write_stimulus(case, counts, samples, valid, directory, marked=True):
     os.makedirs(directory, exist_ok=True)
     presented = samples.copy()
     if case.garbage:
@@ -113,7 +116,9 @@ def write_stimulus(case, counts, samples, valid, directory):
             mask = sum(1 << c for c in range(CONVERTERS) if valid[k, c])
             words = "".join("%04x%04x" % (presented[k, e, 0] & 0xFFFF, presented[k, e, 1] & 0xFFFF)
                             for e in range(ELEMENTS))
-            handle.write("%01x%016x%01x%s\n" % (int(in_reset(case, k)), counts[k], mask, words))
+            control = int(in_reset(case, k)) | 2 * (marked and k in restart_at(case))
+            control |= restart_at(case).get(k, 0) // 4 << 2
+            handle.write("%01x%016x%01x%s\n" % (control, counts[k], mask, words))
     with open(os.path.join(directory, "events.hex"), "w") as handle:
         for at, kind, beam, element, re, im, target in case.events:
             handle.write("%08x%02x%02x%02x%04x%04x%016x\n" % (
@@ -153,6 +158,11 @@ def in_reset(case, k):
     return any(start <= k < stop for start, stop in case.resets)
 
 
+def restart_at(case):
+    """Restart samples and how many cycles late each comes (0, 4, 8 or 12)."""
+    return {k: late for k, _number, late in case.restarts}
+
+
 # ---------------------------------------------------------------- reference
 @dataclass
 class Expected:
@@ -183,8 +193,15 @@ def reference(case, counts, samples, valid, corrupt_weight=None):
     lost = set()
     for start, stop in case.resets:
         lost |= set(range(start - 2, stop + 1))
+    # The first output of a run is not formed either, and a late one moves the
+    # sum times of the sample before it, which is dropped.
+    restarts = restart_at(case)
+    for k, late in restarts.items():
+        lost |= {k, k - 1} if late else {k}
+    opening = True
     for k in range(case.samples):
-        streaming = k > 0 and not in_reset(case, k) and not in_reset(case, k - 1)
+        streaming = k > 0 and not in_reset(case, k) and not in_reset(case, k - 1) and k not in restarts
+        opening = opening or in_reset(case, k) or k in restarts
         if pending is not None and streaming and numbers[k] % 512 == 0 and numbers[k] >= pending:
             active, pending = 1 - active, None
         while cursor < len(events) and events[cursor][0] <= k:
@@ -212,8 +229,9 @@ def reference(case, counts, samples, valid, corrupt_weight=None):
         # output falls in an array reset
         if k == 0 or k in lost:
             continue
-        beams[int(counts[k])] = (mask, active, tuple(int(v) for pair in zip(beam_re, beam_im)
-                                                      for v in pair))
+        beams[int(counts[k])] = (mask, active, int(opening), tuple(int(v) for pair in zip(beam_re, beam_im)
+                                                                   for v in pair))
+        opening = False
 
     # snapshots from the third sample on: the frame position is known from
     # the second, and the first snapshot needs a known period before it
@@ -221,11 +239,16 @@ def reference(case, counts, samples, valid, corrupt_weight=None):
     columns = np.array([j for _, j in BASELINES])
     dumps, integrations = {}, []
     current = None
-    # An array reset loses the open integration; covariance starts again
-    # from the third sample after it, like after the first reset.
+    # An array reset or a restart loses the open integration; covariance
+    # starts again from the third sample after it, like after the first
+    # reset. A restart within the frame of an integration's last snapshot
+    # also loses that integration's dump.
     for k in range(2, case.samples):
-        if any(start - 2 <= k < stop + 2 for start, stop in case.resets):
+        if any(start - 2 <= k < stop + 2 for start, stop in case.resets) or \
+                any(0 <= k - start < 2 for start in restarts):
             current = None
+            if k in restarts and integrations and integrations[-1][1] >= k - periods:
+                del dumps[integrations.pop()[0]]
             continue
         if numbers[k] % periods:
             continue
@@ -260,11 +283,11 @@ def compare(case, lines, expected):
         if not fields:
             continue
         if fields[0] == "B":
-            count, mask, bank = int(fields[1]), int(fields[2]), int(fields[3])
-            values = tuple(int(v) for v in fields[4:])
+            count, mask, bank, first = (int(v) for v in fields[1:5])
+            values = tuple(int(v) for v in fields[5:])
             if count in beams_seen:
                 problems.append("beam sample c=%d output twice" % count)
-            beams_seen[count] = (mask, bank, values)
+            beams_seen[count] = (mask, bank, first, values)
         elif fields[0] == "D":
             cycle, index, re, im, first = (int(v) for v in fields[1:6])
             if first:
@@ -303,12 +326,13 @@ def compare(case, lines, expected):
         elif got != want:
             mismatched += 1
             if mismatched <= 5:
-                if got[:2] != want[:2]:
-                    problems.append("beam sample c=%d: mask, bank %s, want %s" % (count, got[:2], want[:2]))
+                if got[:3] != want[:3]:
+                    problems.append("beam sample c=%d: mask, bank, first %s, want %s"
+                                    % (count, got[:3], want[:3]))
                 else:
-                    k = next(k for k in range(len(want[2])) if got[2][k] != want[2][k]) // 2
+                    k = next(k for k in range(len(want[3])) if got[3][k] != want[3][k]) // 2
                     problems.append("beam sample c=%d beam %d: got %s, want %s"
-                                    % (count, k, got[2][2 * k:2 * k + 2], want[2][2 * k:2 * k + 2]))
+                                    % (count, k, got[3][2 * k:2 * k + 2], want[3][2 * k:2 * k + 2]))
     if mismatched:
         problems.append("%d beam samples differ" % mismatched)
     extra = set(beams_seen) - set(expected.beams)
@@ -354,14 +378,21 @@ def compare(case, lines, expected):
     return problems, summary
 
 
-def run(name, corrupt_weight=None, simulator="verilator"):
+def run(name, corrupt_weight=None, simulator="verilator", restarts=None, marked=True):
+    """restarts replaces the case's restarts, and marked=False leaves out
+    their start_strobe, so that only the count jump or the late strobe is
+    presented."""
     case, rng = load_case(name)
+    if restarts is not None:
+        case.restarts = restarts
     counts, samples, valid = stimulus(case, rng)
     label = name if simulator == "verilator" else name + "_" + simulator
     if corrupt_weight is not None:
         label += "_corrupt"
+    if restarts is not None or not marked:
+        label += "_unmarked" if not marked else "_restarts"
     directory = os.path.join(BUILD, label)
-    write_stimulus(case, counts, samples, valid, directory)
+    write_stimulus(case, counts, samples, valid, directory, marked)
     binary = build(case.beams) if simulator == "verilator" else build_icarus()
     lines = simulate(case, directory, binary)
     expected = reference(case, counts, samples, valid, corrupt_weight)

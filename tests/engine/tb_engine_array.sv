@@ -23,6 +23,7 @@ module tb_engine_array #(
     cycle <= cycle + 1;
 
   // ---------------------------------------------------------------- device under test
+  logic                                       start_strobe = 1'b0;
   logic                                       ddc_strobe = 1'b0;
   logic [COUNT_WIDTH-1:0]                     ddc_count = '0;
   logic [ELEMENTS-1:0][DDC_WIDTH-1:0]         ddc_re = '0;
@@ -44,6 +45,7 @@ module tb_engine_array #(
   logic                                       active_bank;
   logic                                       swap_pending;
   logic                                       beam_strobe;
+  logic                                       beam_first;
   logic [COUNT_WIDTH-1:0]                     beam_count;
   logic [BEAM_COUNT-1:0][BEAM_WIDTH-1:0]      beam_re;
   logic [BEAM_COUNT-1:0][BEAM_WIDTH-1:0]      beam_im;
@@ -65,7 +67,9 @@ module tb_engine_array #(
   bfc_engine_array #(.BEAM_COUNT(BEAM_COUNT)) dut (.*);
 
   // ---------------------------------------------------------------- stimulus files
-  // A sample line is {array reset, count, valid mask, 32 x (re, im)}; an
+  // A sample line is {control, count, valid mask, 32 x (re, im)}, where the
+  // control nibble holds the array reset (bit 0), a restart at the sample
+  // (bit 1) and the sample's lateness in steps of four cycles (bits 3:2); an
   // event line is {sample, kind, beam, element, re, im, target}.
   logic [4+64+4+ELEMENTS*32-1:0] samples [MAX_SAMPLES];
   logic [32+8+8+8+16+16+64-1:0] events [MAX_EVENTS];
@@ -97,7 +101,13 @@ module tb_engine_array #(
   // ---------------------------------------------------------------- samples
   // One sample per 16 cycles; the timing unit's phase is f mod INT_LENGTH
   // of the frame of the sample presented (five periods, six for nine beams).
+  // A restart's start_strobe comes 32 cycles ahead of its sample, as from
+  // the timing unit through the capture hold line and the downconverter.
   int sample_index = -1;
+
+  function automatic logic [3:0] control_of(input int k);
+    return k < sample_total ? samples[k][4+64+4+ELEMENTS*32-1 -: 4] : 4'h0;
+  endfunction
 
   initial begin
     repeat (20) @(posedge clk);
@@ -107,8 +117,22 @@ module tb_engine_array #(
     for (int k = 0; k < sample_total; k++) begin
       logic [63:0] count;
       logic        reset;
-      count = samples[k][64+4+ELEMENTS*32-1 -: 64];
-      reset = samples[k][4+64+4+ELEMENTS*32-1 -: 4] != '0;
+      logic [3:0]  control;
+      logic [3:0]  ahead;
+      count   = samples[k][64+4+ELEMENTS*32-1 -: 64];
+      control = control_of(k);
+      ahead   = control_of(k + 2);
+      reset   = control[0];
+      repeat (4 * int'(control[3:2])) @(posedge clk);
+      if (ahead[1])
+        fork
+          begin
+            repeat (4 * int'(ahead[3:2])) @(posedge clk);
+            start_strobe <= 1'b1;
+            @(posedge clk);
+            start_strobe <= 1'b0;
+          end
+        join_none
       if (reset != !rst_n)
         $fwrite(log, "R %0d %0d\n", cycle, reset);
       rst_n             <= !reset;
@@ -184,7 +208,7 @@ module tb_engine_array #(
   always @(posedge clk)
     if (rst_n) begin
       if (beam_strobe) begin
-        $fwrite(log, "B %0d %0d %0d", beam_count, beam_mask, beam_bank);
+        $fwrite(log, "B %0d %0d %0d %0d", beam_count, beam_mask, beam_bank, beam_first);
         for (int k = 0; k < BEAM_COUNT; k++)
           $fwrite(log, " %0d %0d", $signed(beam_re[k]), $signed(beam_im[k]));
         $fwrite(log, "\n");

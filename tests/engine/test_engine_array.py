@@ -11,7 +11,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import engine_case  # noqa: E402
 
-CASES = ("swap_and_dropout", "short_integrations", "single_snapshot", "nine_beams", "array_reset")
+CASES = ("swap_and_dropout", "short_integrations", "single_snapshot", "nine_beams", "array_reset",
+         "restarts")
 
 
 @pytest.mark.parametrize("name", CASES)
@@ -32,6 +33,20 @@ def test_wrong_weight_is_caught():
     # The reference flips one bit of one weight; the comparison must report it.
     problems, _ = engine_case.run("swap_and_dropout", corrupt_weight=(6, 21))
     assert any("beam samples differ" in text for text in problems)
+
+
+@pytest.mark.parametrize("restart, message", [
+    ((1144, 20437, 0), "sample count 81748 follows 24572 outside a restart"),
+    ((1144, 6144, 4), "strobe 20 cycles after the last outside a restart"),
+])
+def test_unannounced_jump_is_caught(restart, message):
+    # A count jump or a late strobe without the timing unit's start_strobe
+    # must stop the run at the channel tile's checks.
+    with pytest.raises(RuntimeError) as raised:
+        engine_case.run("restarts", restarts=[restart], marked=False)
+    log = str(raised.value).split("see ")[-1]
+    with open(log) as handle:
+        assert message in handle.read()
 
 
 def test_schedule_check():

@@ -72,6 +72,7 @@ module tb_net;
   logic [1:0]                           rx_rst_n = 2'b00;
 
   logic                                 beam_strobe = 1'b0;
+  logic                                 beam_first  = 1'b0;
   logic [COUNT_WIDTH-1:0]               beam_count  = '0;
   logic [BEAMS-1:0][BEAM_WIDTH-1:0]     beam_re     = '0;
   logic [BEAMS-1:0][BEAM_WIDTH-1:0]     beam_im     = '0;
@@ -123,6 +124,7 @@ module tb_net;
     .clk_tx               (clk_tx),
     .clk_tx90             (clk_tx90),
     .beam_strobe          (beam_strobe),
+    .beam_first           (beam_first),
     .beam_count           (beam_count),
     .beam_re              (beam_re),
     .beam_im              (beam_im),
@@ -511,6 +513,7 @@ module tb_net;
 
       word = sample_memory[i];
       beam_count = word[SAMPLE_BITS-1 -: 64];
+      beam_first = word[SAMPLE_BITS-67];
       beam_bank  = word[SAMPLE_BITS-68];
       beam_mask  = word[SAMPLE_BITS-69 -: 4];
       for (int k = 0; k < BEAMS; k++) begin

@@ -91,7 +91,8 @@ class Scenario:
         self.dump_enabled_at = {}
 
     def segment(self, base, length):
-        """Samples b = base .. base+length-1, appended after any earlier ones."""
+        """Samples b = base .. base+length-1, appended after any earlier ones.
+        Each segment is a run, and its first sample carries the run mark."""
         self.segment_starts.append(len(self.samples))
         masked = set()
         for _ in range(3):
@@ -142,8 +143,9 @@ class Scenario:
     def write(self, directory):
         directory.mkdir(parents=True, exist_ok=True)
         with open(directory / "samples.hex", "w") as handle:
-            for count, mask, bank, re, im in self.samples:
-                fields = [f"{count:016x}", f"{(bank << 4) | mask:02x}"]
+            for index, (count, mask, bank, re, im) in enumerate(self.samples):
+                first = int(index in self.segment_starts)
+                fields = [f"{count:016x}", f"{(first << 5) | (bank << 4) | mask:02x}"]
                 fields += [f"{v & ((1 << 40) - 1):010x}" for v in re + im]
                 handle.write("".join(fields) + "\n")
         with open(directory / "dumps.hex", "w") as handle:
@@ -500,6 +502,25 @@ def test_array_reset(binaries):
     assert record["counts"][("dumps_sent", 0)] >= 1
     second = [c for c in summary[1]["beams"] if c >= 4 * 4 * 6_250_000]
     assert len(second) == 6
+
+
+def test_restart_ends_block(binaries):
+    """A restart in mid-block whose first sample number happens to follow the
+    last one: the block in progress is abandoned without a frame or a count,
+    and the first whole block of the new run is sent."""
+    scenario = Scenario("restart", 45)
+    scenario.segment(3 * 6_250_000 + 440, 24 + 512 * 2 + 200)
+    last = scenario.samples[-1][0] // 4
+    base = 5 * 6_250_000 + 120 + 3 * 512
+    assert base % 512 == (last + 1) % 512
+    scenario.segment(base, 312 + 512 * 2 + 50)
+    record = run(binaries, scenario)
+    summary = check(scenario, record)
+    for port in (0, 1):
+        assert summary[port]["dropped"] == 0
+        assert summary[port]["seen"] == 4
+        assert [c for c in summary[port]["beams"] if c > 4 * last] == \
+            [4 * (base + 312), 4 * (base + 312 + 512)]
 
 
 def test_rx_reset_and_disabled_dumps(binaries):
