@@ -436,7 +436,7 @@ module bfc_channel_tile
       at_last        <= phase + INT_LENGTH_WIDTH'(1) == length;
       at_second_last <= phase + INT_LENGTH_WIDTH'(2) == length;
       counting       <= snapshot_q && (start || tracking);
-      restart        <= start && start_phase_q != '0;
+      restart        <= start;
       fresh          <= first_now;
       if (snapshot_q && (start || tracking)) begin
         tracking              <= 1'b1;

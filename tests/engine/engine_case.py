@@ -241,12 +241,15 @@ def reference(case, counts, samples, valid, corrupt_weight=None):
     current = None
     # An array reset or a restart loses the open integration; covariance
     # starts again from the third sample after it, like after the first
-    # reset. A restart within the frame of an integration's last snapshot
-    # also loses that integration's dump.
+    # reset, and the first integration of every run is partial. A restart
+    # within the frame of an integration's last snapshot also loses that
+    # integration's dump.
+    run_opening = True
     for k in range(2, case.samples):
         if any(start - 2 <= k < stop + 2 for start, stop in case.resets) or \
                 any(0 <= k - start < 2 for start in restarts):
             current = None
+            run_opening = True
             if k in restarts and integrations and integrations[-1][1] >= k - periods:
                 del dumps[integrations.pop()[0]]
             continue
@@ -256,9 +259,10 @@ def reference(case, counts, samples, valid, corrupt_weight=None):
         phase = frame % case.int_length
         if current is None or phase == 0:
             current = {"count": int(counts[k]), "frames": 0, "pairs": [0] * len(PAIRS),
-                       "partial": current is None and phase != 0,
+                       "partial": run_opening,
                        "re": np.zeros(len(BASELINES), dtype=np.int64),
                        "im": np.zeros(len(BASELINES), dtype=np.int64)}
+            run_opening = False
         current["frames"] += 1
         for p, (a, b) in enumerate(PAIRS):
             current["pairs"][p] += int(valid[k, a] and valid[k, b])
