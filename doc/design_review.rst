@@ -80,10 +80,9 @@ landed test says "not yet covered".
      - The read phase is a constant cycle of the PPS-cleared slot at the
        centre of the arrival window. Arrivals only check the window.
      - ``make tb``: ``test_phase_sweep_reset`` passes (four slot phases through
-       array resets and a realignment). The two
-       ``test_phase_sweep_keeps_pin_to_beam_delay`` runs are strict
-       expected failures, because the channel tile stops on its count
-       check at an armed restart while running.
+       array resets and a realignment), and so do the two
+       ``test_phase_sweep_keeps_pin_to_beam_delay`` runs, whose restarts
+       at E2 and E4 are armed while the data path runs.
    * - DR-4
      - PPS went through an untimed two-stage synchronizer. PPS changes only
        near reference edges but was sampled at all ten array edges of a

@@ -16,14 +16,6 @@ from tb_station import (CASES, DUMPS_DROPPED, FRAMES_DROPPED, SLOT_PS, load_case
 # Known misses of the engine array, each seen on the integrated design. A
 # marker is strict, so the test fails once the cause is fixed and the marker
 # must then be removed.
-ENGINE_RESTART = pytest.mark.xfail(
-    strict=True, raises=tb_harness.SimulationError,
-    reason="engine array: at the armed restart while running (E2, 682.92 us) the "
-           "channel tile asserts 'downconverter sample count 100001728 follows "
-           "75009944' and stops the run, and the requantizers then assert on a beam "
-           "strobe before the previous sample left; with the assertions let through "
-           "every frame matches the model")
-
 ENGINE_DUMP_READ = pytest.mark.xfail(
     strict=True, raises=AssertionError,
     reason="engine array: the dump reader returns one baseline per 25.6 cycles "
@@ -152,7 +144,6 @@ def test_converter_dropout_and_recovery():
     assert faults == []
 
 
-@ENGINE_RESTART
 @pytest.mark.parametrize("phases", [(-7500, -2500, 2500, 7500), (7500, 2500, -2500, -7500)])
 def test_phase_sweep_keeps_pin_to_beam_delay(phases):
     case = case_variant("phase_sweep")

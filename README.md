@@ -66,11 +66,10 @@ from the commit that carries this README. The runs are recorded in `runs/`.
    transmit clock against 125 MHz and 46 to 99 MHz for the converter geared clocks
    against 75 MHz (runs R1 and R2 of `runs/full_size_pnr.md`). No routed worst path
    exists yet.
-3. Three top-level scenario runs fail and stay in as strict expected failures: the two
-   phase sweeps, because the channel tile stops on its count-continuity assertion at
-   an armed restart while running, and the dump-traffic case, because the dump reader
-   returns one baseline in about 25.6 cycles, so a dump takes about 190 us where the
-   specification expects the dump bank to be read well within an integration.
+3. One top-level scenario run fails and stays in as a strict expected failure: the
+   dump-traffic case, because the dump reader returns one baseline in about 25.6
+   cycles, so a dump takes about 190 us where the specification expects the dump bank
+   to be read well within an integration.
 4. CI does not place, route and pack the design, because routing the full design
    takes longer than the CI budget and does not converge yet (item 1).
 5. nextpnr-ecp5 checks setup only. `flow/check_hold.py` computes hold slack from the

@@ -77,13 +77,13 @@ A frame is required when its last sample reached the pins at least 100 us (beam)
 
 ## 5 Scenarios
 
-Each scenario file in `tests/cases/top` overrides the station settings. The results below are from `make tb` on the integrated design, which ran 59 tests (17 scenario runs, the rest harness, check and plan tests) in 6 min 48 s with six workers, a fresh Verilator build of 2 to 2.5 min included. It gave 56 passes and 3 expected failures.
+Each scenario file in `tests/cases/top` overrides the station settings. The results below are from the tests of `make tb` on the integrated design, run with three workers instead of six (`python3 -m pytest -q -n 3 tests/top`). They ran 59 tests (17 scenario runs, the rest harness, check and plan tests) in 9 min 29 s, a fresh Verilator build included, and gave 58 passes and 1 expected failure.
 
 | Test | Case | Simulated | Result |
 |---|---|---|---|
 | `test_basic_beams_and_dumps` | basic, steering weights, INT_LENGTH 400 | 1.55 ms | pass, 13 beam frames per port, 3 dumps |
 | `test_converter_dropout_and_recovery` | dropout, INT_LENGTH 400 | 1.30 ms | pass |
-| `test_phase_sweep_keeps_pin_to_beam_delay` | phase_sweep, two phase sets | stops at 683 us | expected failure (2), engine array |
+| `test_phase_sweep_keeps_pin_to_beam_delay` | phase_sweep, two phase sets | 1.56 ms | pass (2) |
 | `test_phase_sweep_after_array_resets` | phase_sweep_reset | 1.90 ms | pass |
 | `test_pps_at_window_edges` | pps_window, PPS 3 and 12 ns after the reference edge | 0.80 ms | pass |
 | `test_drifting_converter_zeroed_before_misindexing` | drift | 1.00 ms | pass |
@@ -93,6 +93,6 @@ Each scenario file in `tests/cases/top` overrides the station settings. The resu
 | `test_weight_write_refused_while_swap_pending` | weight_refused | 1.05 ms | pass |
 | `test_dump_during_full_beam_traffic` | dump_traffic, INT_LENGTH 200 | 1.40 ms | expected failure, engine array |
 
-Every scenario runs on the short second and start-up of section 4.1, with a few beam packets per port and INT_LENGTH 8 unless the table says otherwise. The dumps of INT_LENGTH 8 never leave, so only the scenarios with 400 snapshots check dumps. phase_sweep_reset makes every restart follow an array reset, so it reaches all four slot phases without the armed restart while running that stops phase_sweep.
+Every scenario runs on the short second and start-up of section 4.1, with a few beam packets per port and INT_LENGTH 8 unless the table says otherwise. The dumps of INT_LENGTH 8 never leave, so only the scenarios with 400 snapshots check dumps. phase_sweep_reset makes every restart follow an array reset, while phase_sweep arms its restarts at E2 and E4 with the data path running.
 
-The expected failures are strict and name their cause in `test_top_scenarios.py`. At the armed restart while running, the channel tile asserts on the jump of the downconverter count and stops the run. With `+verilator+error+limit+100000` the same run went on to 1.56 ms and every one of its frames matched the model. The dump reader returns 176 baselines in about 45 us, so with port pacing a dump needs about 190 us and every dump of 200 snapshots is replaced before its third packet.
+The expected failure is strict and names its cause in `test_top_scenarios.py`. The dump reader returns 176 baselines in about 45 us, so with port pacing a dump needs about 190 us and every dump of 200 snapshots is replaced before its third packet.
