@@ -261,8 +261,11 @@ TIME_LOAD needs no alignment, because the grids of section 2.1 are taken
 from the absolute count.
 
 An armed restart while running abandons the open integration and the beam
-packet in progress without a dump, a frame or a count. Downconverter outputs
-whose span reaches back before the restart are zero (sections 4.3 and 12.2).
+packet in progress without a dump, a frame or a count. An integration whose
+last snapshot lies in the frame that the restart cuts short is abandoned in
+the same way, because part of that frame's covariance work is lost.
+Downconverter outputs whose span reaches back before a jump of the count at
+the restart are zero (sections 4.3 and 12.2).
 
 3 Number Formats and Bit Growth
 ===============================
