@@ -1785,6 +1785,48 @@ The design uses 180 of the 365 user pins of the package: 80 LVDS pins (40
 pairs), 57 SDRAM pins, 28 Ethernet pins and 15 pins for the reference, PPS,
 trigger, station SPI, converter SPI and PHY resets.
 
+14.1 Floorplan
+--------------
+
+The multipliers of the device lie in three rows and its block RAMs in four,
+each row spanning the die. Rows are counted from the top and sites from the
+left edge. The converter capture logic sits at the banks on either side,
+between the first multiplier row and the second block RAM row, and fills
+about 16 columns there. The hard blocks of the engines and downconverters
+are bound to sites before placement (``flow/floorplan.py``), and the fabric
+logic follows them. Engine p of a half takes three neighbouring sites of its
+rows, starting at site first + count x p / 12, so each chain runs in order
+across the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 22 26
+
+   * - Blocks
+     - Multiplier row
+     - Block RAM row
+     - Sites (first, count)
+   * - Engines of half 0
+     - 1 (Y10)
+     - 1 (Y22)
+     - 8, 36
+   * - Engines of half 1
+     - 3 (Y58)
+     - 3 (Y70)
+     - 0, 52
+   * - Downconverters 0 and 1
+     - 2 (Y34)
+     - none
+     - 6 to 21
+   * - Downconverters 2 and 3
+     - 2 (Y34)
+     - none
+     - 30 to 45
+
+The other block RAMs, and all other logic, are placed freely. Half 0 keeps
+clear of the capture columns. Half 1 lies below them and takes its whole
+rows, because its engines crowded the router when packed like half 0.
+
 15 Reconciled Figures
 =====================
 

@@ -90,12 +90,16 @@ def clock_nets(path):
         for bit in net.get("bits", []):
             if isinstance(bit, int) and (bit not in names or len(name) < len(names[bit])):
                 names[bit] = name
-    clocks = {}
+    clocks, unconnected = {}, set()
     for name, cell in top["cells"].items():
         for port, bits in cell.get("connections", {}).items():
-            if CLOCK_PIN.match(port) and bits and isinstance(bits[0], int):
+            if not CLOCK_PIN.match(port):
+                continue
+            if bits and isinstance(bits[0], int):
                 clocks[(name, port)] = names.get(bits[0], f"net{bits[0]}")
-    return clocks
+            elif not bits:
+                unconnected.add((name, port))
+    return clocks, unconnected
 
 
 def main():
@@ -107,11 +111,17 @@ def main():
     args = parser.parse_args()
 
     edges, launches, checks = parse_sdf(args.sdf)
-    clocks = clock_nets(args.routed)
+    clocks, unconnected = clock_nets(args.routed)
 
+    # The SDF keeps the clock-to-output arcs of a block RAM port whose clock
+    # pin is left open; such a port launches nothing.
     by_clock = collections.defaultdict(list)
+    open_arcs = 0
     for instance, pin, node, delay in launches:
         clock = clocks.get((instance, pin))
+        if clock is None and (instance, pin) in unconnected:
+            open_arcs += 1
+            continue
         if clock is None:
             fail(f"no clock net found for {instance}.{pin}")
         by_clock[clock].append((delay, node))
@@ -145,7 +155,8 @@ def main():
     if worst_all is None:
         fail("no same-clock hold check was reached")
     header = f"{'clock':<40} {'checks':>8} {'slack':>8}  worst endpoint (skew margin {args.skew:.2f} ns)"
-    text = "\n".join([header] + rows) + "\n"
+    footer = f"{open_arcs} clock-to-output arcs of unconnected clock pins launch nothing"
+    text = "\n".join([header] + rows + [footer]) + "\n"
     print(text, end="")
     if args.summary:
         with open(args.summary, "w") as handle:

@@ -47,8 +47,7 @@ def main():
         fail("report has no fmax section")
     if not report["fmax"]:
         fail("report lists no clock")
-    if re.search(r"^ERROR:", log, re.MULTILINE):
-        fail("nextpnr reported an error")
+    errors = re.findall(r"^ERROR:.*$", log, re.MULTILINE)
 
     rows, failed = [], False
     for clock, entry in sorted(report["fmax"].items()):
@@ -71,6 +70,8 @@ def main():
             handle.write(text)
     if missing:
         fail(f"required clocks absent from the report: {', '.join(missing)}")
+    if errors:
+        fail("nextpnr reported an error: " + "; ".join(line[len("ERROR:"):].strip() for line in errors))
     if failed:
         fail("at least one clock misses its constraint")
     print("check_timing: every clock meets its constraint")
