@@ -20,11 +20,11 @@ PYTEST   := $(PYTHON) -m pytest -q -p no:cacheprovider
 # ----------------------------------------------------------------------------
 # continuous integration
 # ----------------------------------------------------------------------------
-# Routing the whole design takes longer than the CI budget, so CI stops after
-# synthesis; `make release` places, routes and packs.
+# CI places and routes without timing-driven placement, which is the quickest
+# route to a bitstream; timing is judged by the release runs.
 ci:
 	$(MAKE) -j$(JOBS) --output-sync=target lint constraints-check model-test schedule-check \
-	    unit-tests tb mutants synth
+	    unit-tests tb mutants pack-ci
 
 # ----------------------------------------------------------------------------
 # checks
@@ -88,7 +88,7 @@ pack: pnr
 pnr-ci: synth
 	$(STAGE) pnr-ci --in $(SYNTH)/bfc_top.json constraints/bfc_top.lpf flow/pnr.sh flow/floorplan.py \
 	    --out build/pnr/ci/bfc_top.config -- \
-	    env PNR_EXTRA=--timing-allow-fail sh flow/pnr.sh 1 $(SYNTH)/bfc_top.json build/pnr/ci
+	    env PNR_EXTRA="--no-tmdriv --timing-allow-fail" sh flow/pnr.sh 1 $(SYNTH)/bfc_top.json build/pnr/ci
 
 pack-ci: pnr-ci
 	ecppack --compress build/pnr/ci/bfc_top.config build/pnr/ci/bfc_top.bit

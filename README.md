@@ -14,9 +14,10 @@ station controller reaches the registers over SPI.
 `.ci/run` checks that the tools are installed, installs the Python packages of
 `requirements.txt` and runs this command. It lints the RTL, checks the pin plan, the
 constraints and the flow settings, runs the model and schedule checks, the unit
-testbenches and the top-level testbench, runs the planted-bug checks and synthesizes
-the whole design. Full-size place and route is `make release` (four seeds) or
-`make pnr SEED=n`, run outside CI.
+testbenches and the top-level testbench, runs the planted-bug checks, and
+synthesizes, places, routes and packs the whole design without timing-driven
+placement. The timing-driven full-size runs are `make release` (four seeds, every
+release check) or `make pnr SEED=n`, run outside CI.
 
 ## 2 Layout
 
@@ -34,46 +35,50 @@ the whole design. Full-size place and route is `make release` (four seeds) or
 
 ## 3 Status
 
-The full-size figures come from commit 69e228d, the test and out-of-context figures
-from the commit that carries this README. The runs are recorded in `runs/`.
+The full-size figures come from commit 6af1862 (runs R13 to R15) and its register-line
+engine variant 8f09cdb (R17), the test and out-of-context figures from the commit that
+carries this README. The runs are recorded in `runs/`.
 
 | Item | State | Source |
 |---|---|---|
 | Bit-exact model, 218 unit tests pass, 2 listed misses | met | `make model-test` |
 | Schedule tables for eight and nine beams, proved by enumeration | met | `make schedule-check` |
 | DDC image rejection at least 67 dB, DC leakage at most 0.001 | met: 95.9 dB bit-exact, leakage 0 | model, `tests/model` |
-| Top-level testbench, beams and dumps bit-exact on the real pins | met for 14 of 17 scenario runs, 3 listed below | `make tb` |
+| Top-level testbench, beams and dumps bit-exact on the real pins | met for 16 of 17 scenario runs, 1 listed below | `make tb` |
 | Pin plan: 180 pins on their banks, two converters per bank | met | `make constraints-check`, `runs/capture_pnr.md` |
-| One engine out of context at 133 MHz | met: 182 to 196 MHz | `runs/ooc_engine.md` |
-| 24-engine array out of context at 133 MHz | met on the final engine RTL: 152.86 and 142.76 MHz (seeds 1 and 2) | `runs/ooc_engine.md` |
+| One engine out of context at 133 MHz | met: 179.02 MHz | `runs/ooc_engine.md` |
+| 24-engine array out of context at 133 MHz | met | `runs/ooc_engine.md` |
 | DDC, network, registers, capture out of context at a third above their clocks | met | `runs/ooc_*.md`, `runs/capture_pnr.md` |
-| Full-size place and route | not met: no router converged | `runs/full_size_pnr.md` |
-| Every clock at 100 MHz and above on the real pins | not met | `runs/full_size_pnr.md` |
-| Hold, crossing bounds, bitstream from a full-size run | not run | `runs/full_size_pnr.md` |
+| Full-size place and route with the real pins | met: R13 and R14 routed timing-driven, R15 and R17 not timing-driven | `runs/full_size_pnr.md` |
+| Array clock at 100 MHz on the real pins | not met: 78.51 MHz at best (R14) | `runs/full_size_pnr.md` |
+| Other clocks at their targets on the real pins | met in R13; `clk_tx` 120.11 MHz against 125 in R14 | `runs/full_size_pnr.md` |
+| Same-clock hold with a 0.3 ns skew margin, crossing bounds | met on R13 | `runs/full_size_pnr.md` |
+| Bitstream packs | met for R13 and R15 | `runs/full_size_pnr.md` |
 | Planted bugs caught by CI | met: 6 of 6 | `make mutants` |
 | 90% line coverage, netlist smoke test, four-state run of the top level | not run | |
 | SDRAM transient buffer, Murphi model, ninth beam | not built | `doc/specification.rst` |
 
 ## 4 Known issues
 
-1. The full design does not route. router1 left 43,066 arcs unrouted at a 90-minute
-   limit, and router2 reached 3,804 overused wires at best before the overuse grew
-   again (`runs/full_size_pnr.md`). The design holds 61,269
-   flip-flops (73% of the device), most of them in the engine array, whose tile-word
-   delay lines and two-stage covariance adder cost about 700 flip-flops per engine.
-2. No clock is shown to meet timing at full size. After placement nextpnr estimated
-   52 to 58 MHz for the array clock against 100 MHz, 118 to 123 MHz for the
-   transmit clock against 125 MHz and 46 to 99 MHz for the converter geared clocks
-   against 75 MHz (runs R1 and R2 of `runs/full_size_pnr.md`). No routed worst path
-   exists yet.
-3. One top-level scenario run fails and stays in as a strict expected failure: the
-   dump-traffic case, because the dump reader returns one baseline in about 25.6
-   cycles, so a dump takes about 190 us where the specification expects the dump bank
-   to be read well within an integration.
-4. CI does not place, route and pack the design, because routing the full design
-   takes longer than the CI budget and does not converge yet (item 1).
+1. The array clock misses 100 MHz at full size: 78.51 MHz in R14 and 66.77 MHz in
+   R13 (`runs/full_size_pnr.md`). The worst paths are long single control nets. In R14
+   the downconverter's 64-bit count-continuity compare runs from `u_ddc.count` through
+   the span tracker into `u_sequencer.start_valid` (12.74 ns, one net of 5.63 ns). In
+   R13 the downconverter strobe and the channel tile's element index cross the die
+   into the tile's sample pick (14.98 ns, nets of 7.01 and 6.46 ns). In the
+   non-timing-driven R15 the register read multiplexer gathers status from the whole
+   die without local registers (23.65 ns). No timing fix has been tried at full size yet.
+2. `clk_tx` met 125 MHz in R13 (127.44 MHz) but not in R14 (120.11 MHz), where the
+   transmit reset synchronizer fans out to both FIFOs' read pointers (8.33 ns).
+3. The dump-traffic scenario of the top-level testbench fails and stays in as a strict
+   expected failure: the dump reader returns one baseline in about 25.6 cycles, so a
+   dump takes about 190 us where the specification reads a dump bank in 6.4 us.
+4. CI places and routes without timing-driven placement and lets timing fail, so it
+   shows that the design routes and packs, not that it meets timing. The route takes
+   about 16 minutes after the six-minute synthesis (R17 of `runs/full_size_pnr.md`),
+   so CI runs over its 20-minute aim.
 5. nextpnr-ecp5 checks setup only. `flow/check_hold.py` computes hold slack from the
-   SDF with an assumed 0.3 ns clock skew; it has not been run on a full-size route.
+   SDF with an assumed 0.3 ns clock skew, which is not derived from the device.
 6. The PPS window test is weak in zero-delay simulation: offsets from -80 to +20 ns
    behave alike, so the 3 and 12 ns cases prove the reference-phase logic, not the
    pin timing.

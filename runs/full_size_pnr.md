@@ -5,100 +5,158 @@
 The whole design was synthesized and placed at full size on the LFE5U-85F-8BG756 with
 the real pins of `constraints/bfc_top.lpf`. Synthesis is Yosys 0.69 `synth_ecp5
 -nowidelut` through `flow/synth.tcl`, place and route nextpnr-ecp5 0.11.1 `--85k
---package CABGA756 --speed 8 --placer static`. Three groups of runs were made.
+--package CABGA756 --speed 8 --placer static`. Each group of runs below was made from a
+clean worktree of the commit named, with `make synth` and
+`sh flow/pnr.sh SEED build/synth/bfc_top.json build/pnr/seedSEED` (router2,
+timing-driven, floorplan from commit 2056b6f on). Runs marked "not timing-driven" add
+`--no-tmdriv --timing-allow-fail` and most of them `--router2-heatmap`. Runs on the same
+netlist, placer and seed share one placement.
 
-| Run | Netlist | Router and options | Seed | Outcome |
-|---|---|---|---|---|
-| T1 | working tree before the engine landed | router1, timing-driven | 1 | killed at the 90 min limit of the run, 43,066 arcs still unrouted after 4,256 s of routing |
-| T2 | same as T1 | router2, timing-driven | 1 | killed at the 90 min limit, 17,117 wires still overused after 11 iterations |
-| T3 | same as T1 | router2, `--no-tmdriv --timing-allow-fail` | 1 | stopped after 17 router iterations at 4,647 overused wires, no longer falling |
-| R1 | commit 69e228d | router2, timing-driven (`flow/pnr.sh`) | 1 | stopped after 10 router iterations at 18,228 overused wires, to free the machine |
-| R2 | commit 69e228d | router2, timing-driven (`flow/pnr.sh`) | 2 | fewest overused wires 3,804 at iteration 16, then rising to 14,554 at iteration 34, when it was stopped |
-| R3 | commit 69e228d | router2, `--no-tmdriv --timing-allow-fail` | 1 | fewest overused wires 4,667 at iteration 12, then rising to 13,549 at iteration 29, when it was stopped |
+| Run | Commit | Change before the run | Router, mode | Seed | Outcome |
+|---|---|---|---|---|---|
+| T1 | working tree | first full design | router1 | 1 | stopped at 90 min, 43,066 arcs unrouted |
+| T2 | working tree | | router2 | 1 | stopped at 90 min, 17,117 overused wires |
+| T3 | working tree | | router2, not timing-driven | 1 | 4,647 overused at best, then rising |
+| R1 | 69e228d | full main path | router2 | 1 | stopped at iteration 10, 18,228 overused |
+| R2 | 69e228d | | router2 | 2 | 3,804 overused at iteration 16, 14,554 at 34 |
+| R3 | 69e228d | | router2, not timing-driven | 1 | 4,667 overused at iteration 12, 13,549 at 29 |
+| R4 | 5e54ee8 | engine tile word in a LUT RAM ring | router2 | 1 | stopped at iteration 7, 17,402 overused |
+| R5 | 5e54ee8 | | router2 | 2 | 14,239 overused at iteration 9, 15,753 at 11 |
+| R6 | 5e54ee8 | | router1 | 1 | stopped after 113 min of routing, 14,401 arcs unrouted |
+| R7 | 2056b6f | downconverter registers in the multipliers, first floorplan | router2 | 1 | 801 overused at iteration 20, 3,163 at 43 |
+| R8 | 2056b6f | | router2 | 2 | 618 overused at iteration 24, 3,842 at 49 |
+| R9 | 2056b6f | | router2, not timing-driven | 1 | 675 overused at iteration 17, 2,846 at 32 |
+| R10 | 956f761 | engines and downconverters clear of the capture columns | router2 | 1 | stopped at iteration 4 |
+| R11 | 956f761 | | router2 | 2 | stopped at iteration 9, 4,186 overused |
+| R12 | 956f761 | | router2, not timing-driven | 1 | 423 overused at iteration 24, 1,602 at 40 |
+| R13 | 6af1862 | half 1 over its whole rows again | router2 | 1 | **routed** in 86 iterations, 27.8 min |
+| R14 | 6af1862 | | router2 | 2 | **routed** in 163 iterations, 28.8 min |
+| R15 | 6af1862 | | router2, not timing-driven | 1 | **routed** in 118 iterations, 18.6 min |
+| R16 | 8f09cdb | engine tile word in a register line again | router2 | 1 | see section 8 |
+| R17 | 8f09cdb | | router2, not timing-driven | 1 | **routed** in 39 iterations, 15.9 min |
 
-The T runs used a netlist synthesized from the working tree while the engine array was
-still being changed, so only their utilization and routing behaviour are kept here. The
-R runs were made from a clean worktree of commit 69e228d with `make synth` and
-`sh flow/pnr.sh SEED build/synth/bfc_top.json build/pnr/seedSEED`.
+The T runs used a netlist synthesized while the engine array was still being changed,
+so only their routing behaviour is kept. Runs that were stopped wrote no placement.
 
-## 2 Utilization
+## 2 Cause and Fix
 
-The packed design of commit 69e228d uses the resources below (nextpnr log of R1, the
-same for every seed). The plan's estimates are given beside them.
+R1 to R3 were read as a flip-flop density problem (61,269 flip-flops, 73%), so the
+engine's 432-flip-flop tile-word delay became a 16-entry LUT RAM ring and its two-stage
+covariance adder one 54-bit add (52,912 flip-flops). R4 to R6 routed no better. The
+router2 congestion heatmaps and the placement of R2 then showed the cause. The static
+placer had scattered the hard blocks of each engine over the whole die:
 
-| Resource | Used | Device | Share | Plan estimate |
-|---|---|---|---|---|
-| TRELLIS_COMB (LUT4 sites) | 46,444 | 83,640 | 55% | 47,300 LUTs |
-| TRELLIS_FF | 61,269 | 83,640 | 73% | |
-| TRELLIS_RAMW (LUT RAM write ports) | 768 | 10,455 | 7% | |
-| DP16KD | 93 | 208 | 44% | 132 |
-| MULT18X18D | 104 | 156 | 66% | 104 |
-| TRELLIS_IO | 140 | 365 | 38% | 180 pins (an LVDS pair is one I/O cell) |
-| CLKDIVF | 4 | 4 | 100% | 4 |
-| ECLKSYNCB | 4 | 10 | 40% | 4 |
-| EHXPLLL | 1 | 4 | 25% | 1 |
+    engine 5 of half 0 in R2: multipliers X96/Y34, X78/Y58, X32/Y58
+                              block RAMs  X8/Y82, X6/Y82, X10/Y70
 
-Synthesis of 69e228d took 346 s and reported 26,173 LUT4, 6,633 CCU2C, 768
-TRELLIS_DPR16X4, 61,295 flip-flops, 93 DP16KD, 104 MULT18X18D, 36 IDDRX2F and 36
-DELAYF (eight data lanes and the frame lane of each converter; the bit clock drives the
-edge clock).
+so its operand and product buses crossed it. The product nets of one engine averaged
+52 tiles of half-perimeter wire length, and the multiplier outputs alone came to about
+a fifth of the design's wire length. From commit 2056b6f the hard blocks are bound to
+sites before placement (`flow/floorplan.py`, specification section 14.1), which cut the
+placer's wire length from 607,000 to 482,000 and brought the overuse from thousands of
+wires down to hundreds (R7 to R9). Each later floorplan was aimed at the heatmap of the
+run before:
 
-## 3 Timing after placement
+| Run | Where the last overuse sat | Fix in the next floorplan |
+|---|---|---|
+| R9 | columns 0 to 18, rows 12 to 42: converter 0 capture, downconverter 0 and the first engine of half 0 | half 0 on sites 8 to 43, downconverters six sites in |
+| R12 | columns 24 to 48, rows 54 to 72: the first four engines of half 1, packed like half 0 | half 1 over its whole rows again |
+| R15 | a few wires around converter 0's capture logic | none needed, routed |
 
-nextpnr's estimates after placement, before routing, were the following (MHz).
+The LUT RAM ring turned out to cost routing: a TRELLIS_DPR16X4 needs 25 routed input
+pins for four bits (16 read address, 4 write address, 4 data, write enable) where four
+flip-flops need four. With the final floorplan the register-line netlist (R17) routed in
+39 iterations against 118 for the ring (R15), so the register line was taken back
+(commit 7902b47).
 
-| Clock | Target | R1 | R2 | R3 |
-|---|---|---|---|---|
-| `clk` (array) | 100 | 57.52 | 52.35 | 44.21 (not timing-driven) |
-| `clk_tx` | 125 | 122.96 | 117.81 | 143.00 |
-| `geared_clock[0]` | 75 | 46.15 | 61.47 | 73.15 |
-| `geared_clock[1]` | 75 | 62.88 | 80.04 | 97.40 |
-| `geared_clock[2]` | 75 | 65.89 | 73.05 | 83.27 |
-| `geared_clock[3]` | 75 | 76.99 | 98.59 | 103.06 |
-| `eth_a_rxc` | 125 | 215.33 | 268.96 | 286.12 |
-| `eth_b_rxc` | 125 | 252.91 | 237.98 | 246.73 |
-| `spi_sck` | 25 | 108.99 | 112.03 | 123.73 |
+## 3 Utilization
 
-No run reached a legal route, so no routed timing, critical path report, hold check or
-crossing check exists. The router2 log of R2 shows the overuse falling to its lowest
-point and then climbing again as the congestion penalties grow:
+The routed runs used the resources below (nextpnr logs of R13 and R17).
 
-    Info:     iter=1 wires=1091009 overused=81979 overuse=99686 archfail=NA
-    Info:     iter=11 wires=1191721 overused=5259 overuse=5278 archfail=NA
-    Info:     iter=16 wires=1202044 overused=3804 overuse=3814 archfail=NA
-    Info:     iter=26 wires=1223579 overused=6145 overuse=6203 archfail=NA
-    Info:     iter=31 wires=1240619 overused=10835 overuse=10977 archfail=NA
+| Resource | R13, R15 (ring) | R17 (register line) | Device |
+|---|---|---|---|
+| TRELLIS_COMB (LUT4 sites) | 52,622 (62%) | 48,532 (58%) | 83,640 |
+| TRELLIS_FF | 50,902 (60%) | 58,486 (69%) | 83,640 |
+| TRELLIS_RAMW | 1,416 | 768 | 10,455 |
+| DP16KD | 93 | 93 | 208 |
+| MULT18X18D | 104 | 104 | 156 |
+| TRELLIS_IO | 140 | 140 | 365 |
+| EHXPLLL, CLKDIVF, ECLKSYNCB | 1, 4, 4 | 1, 4, 4 | 4, 4, 10 |
 
-## 4 Cause
+## 4 Timing
 
-The design is dominated by flip-flops: 61,269 of 83,640 (73%) against 55% of the LUT
-sites, above the 70% density the static placer aims at. The engine array alone holds
-41,011 flip-flops (the final out-of-context run of the array, runs/ooc_engine.md), about
-1,700 per engine with its share of the channel tile and collector, of which 432 per engine delay the 108-bit tile word for four cycles until
-its product arrives and 272 hold the two-stage covariance adder. Every slice that holds
-these registers also needs routing for each input, so the router runs out of wires
-around the engine rows: both timing-driven routers were still far from a legal route
-after 70 to 90 minutes.
+Routed frequencies (MHz) as reported by nextpnr and judged by `flow/check_timing.py`:
 
-## 5 Fix that follows
+| Clock | Target | R13 | R14 | R15 | R17 |
+|---|---|---|---|---|---|
+| `clk` (array) | 100 | 66.77 | **78.51** | 42.29 | 54.64 |
+| `clk_tx` | 125 | **127.44** | 120.11 | 113.35 | 119.52 |
+| `geared_clock[0]` | 75 | 84.93 | 92.23 | 59.52 | 79.20 |
+| `geared_clock[1]` | 75 | 90.21 | 87.01 | 78.70 | 79.57 |
+| `geared_clock[2]` | 75 | 90.18 | 96.90 | 79.17 | 71.08 |
+| `geared_clock[3]` | 75 | 96.44 | 95.54 | 67.69 | 73.64 |
+| `eth_a_rxc` | 125 | 239.46 | 252.46 | 179.82 | 197.59 |
+| `eth_b_rxc` | 125 | 237.25 | 257.67 | 185.53 | 200.16 |
+| `spi_sck` | 25 | 106.18 | 103.67 | 93.60 | 86.87 |
 
-The tile-word delay lines become LUT-RAM delay lines (27 TRELLIS_DPR16X4 instead of 432
-flip-flops per engine, about 10,000 flip-flops less in the array), and the covariance
-adder's second stage is merged with the write-back register. The next full-size runs
-are made from that change.
+In R13 every clock but the array clock meets its target, and in R14 every clock but
+the array clock and `clk_tx`. The best array clock, 78.51 MHz in R14, is limited by the
+downconverter's count-continuity compare (`u_ddc.count` through the span tracker's
+carry chain into `u_sequencer.start_valid`, 12.74 ns with 2.02 ns of logic and one net
+of 5.63 ns). R14's `clk_tx` path is the transmit reset synchronizer's output fanning
+out to the FIFO read pointers (8.33 ns, nets of 3.17 and 4.30 ns). In R13 the array
+clock's worst path is the downconverter strobe into the channel tile's element pick,
+14.98 ns with 0.94 ns of logic:
+
+    u_core.u_ddc.u_sequencer.ddc_strobe          ->  routing 7.01 ns  (u_core.ddc_strobe)
+    u_core.u_engines.channel_tile.next_index     ->  routing 6.46 ns
+    u_core.u_engines.channel_tile.pick[1]         (endpoint)
+
+Both nets are single control nets that fan out across the sample register of the
+channel tile, which the placer put far from the downconverter sequencer. In R15, which
+is not timing-driven, the worst array path was the register read multiplexer
+(`register_bus.bus_address` to `register_file.block_word`, 23.65 ns with 20.2 ns of
+routing), which gathers status from the channel tile, the clock monitor and the
+capture ports without a register near the sources.
+
+## 5 Crossings, Hold and Bitstream
+
+`flow/check_crossings.py` found every crossing of R13 and R14 listed in
+`flow/crossings.tsv` and within its bound. In R15, which is not timing-driven, three crossings were over
+their 8 ns bound: the power-on reset into the clock monitor's reset synchronizers of
+`clk_tx` (8.40 ns), `eth_a_rxc` (9.22 ns) and `eth_b_rxc` (8.60 ns).
+
+`flow/check_hold.py` on the SDFs of R13 and R15 found every same-clock hold check
+positive, the worst 0.059 ns after the 0.3 ns skew margin, over 237,494 checks on `clk`;
+it passed over 18 clock-to-output arcs of block RAM clock pins left open. `ecppack --compress`
+packed R13 and R15 into bitstreams of 1.44 MB (not committed).
 
 ## 6 Placement
 
-The picture `full_size_r2_placement.png` shows the placement of R2. It was drawn by
-`flow/placement_png.py` from a placement-only rerun of R2's netlist and seed
-(`--no-route --write`), which reproduced R2's estimate of 52.35 MHz for `clk`. Each tile
-takes the colour of the unit that owns most of its cells: engine array red (63,970
-cells), downconverters green (13,282), capture yellow (11,476), network blue (11,153),
-registers and timing orange (6,348), top-level cells purple (2,663). The engine array
-covers most of the die, and the downconverters, network and registers sit along the
-top edge and the right side.
+The pictures were drawn by `flow/placement_png.py` from the routed netlists. Each tile
+takes the colour of the unit that owns most of its cells: engine array red,
+downconverters green, capture yellow, network blue, registers and timing orange,
+top-level cells purple.
 
-## 7 Not run or not checked
+| Picture | Run |
+|---|---|
+| `full_size_r13_placement.png` | R13, timing-driven, routed |
+| `full_size_r14_placement.png` | R14, timing-driven, routed |
+| `full_size_r15_placement.png` | R15, not timing-driven, routed |
+| `full_size_r17_placement.png` | R17, register-line engine, not timing-driven, routed |
+| `full_size_r2_placement.png` | R2, before the floorplan (placement-only rerun of its netlist and seed) |
 
-No run produced a legal route, so no hold check, crossing check or bitstream comes
-from a full-size run yet.
+The engines of half 0 fill the band between the first multiplier and block RAM rows,
+half 1 the band between the third of each, and the downconverters the middle row
+between the capture blocks at the banks. The network and register units sit in the
+middle of the die and along the bottom, away from the Ethernet pins at the top.
+
+## 7 Not Run or Not Checked
+
+No seed but 1 and 2 was run on any netlist. The crossing and hold checks of R17 were
+not run. The release flow (`make release`, four seeds, every check without
+allow-fail) has not been run; its array clock would fail as in R13.
+
+## 8 R16
+
+R16 was still routing when this record was written.
