@@ -52,7 +52,7 @@ carries this README. The runs are recorded in `runs/`.
 | Full-size place and route with the real pins | met: R13 and R14 routed timing-driven, R15 and R17 not timing-driven | `runs/full_size_pnr.md` |
 | Array clock at 100 MHz on the real pins | not met: 78.51 MHz at best (R14) | `runs/full_size_pnr.md` |
 | Other clocks at their targets on the real pins | met in R13; `clk_tx` 120.11 MHz against 125 in R14 | `runs/full_size_pnr.md` |
-| Same-clock hold with a 0.3 ns skew margin, crossing bounds | met on R13 | `runs/full_size_pnr.md` |
+| Same-clock hold with a 0.3 ns skew margin, crossing bounds | met on R13 and R14 | `runs/full_size_pnr.md` |
 | Bitstream packs | met for R13 and R15 | `runs/full_size_pnr.md` |
 | Planted bugs caught by CI | met: 6 of 6 | `make mutants` |
 | 90% line coverage, netlist smoke test, four-state run of the top level | not run | |

@@ -95,6 +95,19 @@ Yosys statistics.
 | First | one, after merging | 5,581 | 132.00, failed |
 | Final | four per-converter copies and one per multiplier | 6,280 | 165.56 |
 
+A later change registers the fold, the coefficient and the product inside the
+MULT18X18D (input registers A and B, output register) through `bfc_multiplier`, with
+the latency unchanged. The per-multiplier coefficient copy goes with it, because the
+block's input register now sits at the multiplier. Seed 1 after the change (commit
+f609173):
+
+| Run | TRELLIS_FF | TRELLIS_COMB | Fmax seed 1 (MHz) | Worst path |
+|---|---|---|---|---|
+| Fabric registers | 6,280 | 6,904 | 165.56 | count continuity |
+| Registers in the MULT18X18D | 4,296 | 6,903 | 169.61 | `count` into the span tracker and `start_valid` |
+
+The netlist simulation below was made before this change.
+
 ## 5 Netlist Simulation
 
 The synthesized netlist of seed 1 (`write_verilog` of the Yosys JSON) was simulated once
@@ -108,6 +121,6 @@ netlist was not simulated.
 
 Out of context, nextpnr builds no global clock network and leaves the unit's ports
 unplaced, so paths from and to the ports and clock skew are not timed. Hold was not
-checked, because nextpnr checks setup only. The unit has not yet been placed with the
-rest of the design, where the converters sit on opposite sides of the die, so the
-full-size run may route the per-converter control farther.
+checked, because nextpnr checks setup only. In the full-size run R14 of
+`runs/full_size_pnr.md` the count-continuity compare into `start_valid` became the
+array clock's worst path (12.74 ns), so the margin seen here does not carry over.
