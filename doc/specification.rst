@@ -1822,10 +1822,15 @@ across the die.
      - 2 (Y34)
      - none
      - 30 to 45
+   * - Other block RAMs (network, dump order)
+     - none
+     - 2 (Y46)
+     - consecutive, centred, in name order
 
-The other block RAMs, and all other logic, are placed freely. Half 0 keeps
-clear of the capture columns. Half 1 lies below them and takes its whole
-rows, because its engines crowded the router when packed like half 0.
+All other logic is placed freely. Half 0 keeps clear of the capture columns.
+Half 1 lies below them and takes its whole rows, because its engines crowded
+the router when packed like half 0. The static placer left free block RAMs
+overlapping for thousands of iterations on one netlist, so none is left free.
 
 15 Reconciled Figures
 =====================

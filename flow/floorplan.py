@@ -22,6 +22,11 @@ HALF_SITES     = {0: (8, 36), 1: (0, 52)}
 DDC_DSP_ROW    = 1
 DDC_EDGE_SITES = 6
 
+# The static placer can leave block RAMs overlapping for thousands of
+# iterations when some of them are free, so the network, dump and other block
+# RAMs take consecutive sites of the free second row, centred, in name order.
+OTHER_EBR_ROW  = 1
+
 ENGINE_MULT = re.compile(r"(^|\.)half\[(\d)\]\.engine\[(\d+)\]\.mac\.multiplier_([123])\.mult$")
 ENGINE_RAM  = re.compile(r"(^|\.)half\[(\d)\]\.engine\[(\d+)\]\.mac\.tile\.block\[([012])\]\.ram$")
 DDC_MULT    = re.compile(r"(^|\.)g_converter\[(\d)\]\.g_lane\[(\d)\]\.u_element\.multiplier\.mult$")
@@ -66,13 +71,17 @@ def ddc_site(converter, lane):
 
 
 # ---------------------------------------------------------------- binding
-bound = {"engine multiplier": 0, "engine block RAM": 0, "downconverter multiplier": 0}
+bound = {"engine multiplier": 0, "engine block RAM": 0, "downconverter multiplier": 0,
+         "other block RAM": 0}
 multipliers = 0
+block_rams = 0
+other_rams = []
 
 for item in ctx.cells:
     name, cell = item.first, item.second
     kind = str(cell.type)
     multipliers += kind == "MULT18X18D"
+    block_rams += kind == "DP16KD"
     engine_mult = ENGINE_MULT.search(name) if kind == "MULT18X18D" else None
     engine_ram  = ENGINE_RAM.search(name) if kind == "DP16KD" else None
     ddc_mult    = DDC_MULT.search(name) if kind == "MULT18X18D" else None
@@ -88,6 +97,9 @@ for item in ctx.cells:
     elif ddc_mult:
         site = ddc_site(int(ddc_mult.group(2)), int(ddc_mult.group(3)))
         group = "downconverter multiplier"
+    elif kind == "DP16KD":
+        other_rams.append((name, cell))
+        continue
     else:
         continue
 
@@ -96,9 +108,20 @@ for item in ctx.cells:
     ctx.bindBel(site, cell, STRENGTH_USER)
     bound[group] += 1
 
+row = ebr_rows[OTHER_EBR_ROW]
+first = (len(row) - len(other_rams)) // 2
+if first < 0:
+    raise FloorplanError("floorplan: %d other block RAMs do not fit one row" % len(other_rams))
+for index, (name, cell) in enumerate(sorted(other_rams, key=lambda entry: entry[0])):
+    site = row[first + index]
+    if not ctx.checkBelAvail(site):
+        raise FloorplanError("floorplan: site %s for %s is taken" % (site, name))
+    ctx.bindBel(site, cell, STRENGTH_USER)
+    bound["other block RAM"] += 1
+
 # ---------------------------------------------------------------- check
-# Every multiplier must be bound; the engine array run out of context has no
-# downconverter, so only the engine counts are fixed.
+# Every multiplier and block RAM must be bound; the engine array run out of
+# context has no downconverter, so only the engine counts are fixed.
 for group, count in bound.items():
     print("floorplan: %-26s %3d bound" % (group, count))
 
@@ -106,6 +129,9 @@ engine_blocks = 2 * ENGINES_PER_HALF * ENGINE_BLOCKS
 if bound["engine multiplier"] != engine_blocks or bound["engine block RAM"] != engine_blocks:
     raise FloorplanError("floorplan: engine hard blocks bound %d and %d, %d expected"
                          % (bound["engine multiplier"], bound["engine block RAM"], engine_blocks))
+if bound["engine block RAM"] + bound["other block RAM"] != block_rams:
+    raise FloorplanError("floorplan: %d block RAMs in the design, %d bound"
+                         % (block_rams, bound["engine block RAM"] + bound["other block RAM"]))
 if bound["engine multiplier"] + bound["downconverter multiplier"] != multipliers:
     raise FloorplanError("floorplan: %d multipliers in the design, %d bound"
                          % (multipliers, bound["engine multiplier"] + bound["downconverter multiplier"]))

@@ -34,6 +34,8 @@ netlist, placer and seed share one placement.
 | R15 | 6af1862 | | router2, not timing-driven | 1 | **routed** in 118 iterations, 18.6 min |
 | R16 | 8f09cdb | engine tile word in a register line again | router2 | 1 | see section 8 |
 | R17 | 8f09cdb | | router2, not timing-driven | 1 | **routed** in 39 iterations, 15.9 min |
+| R18 | 8bca75f | restart handling merged, CI route (`make pnr-ci`) | router2, not timing-driven | 1 | placer left 19% block RAM overlap for 5,061 iterations, stopped at 30 min |
+| R19 | 8bca75f | every block RAM bound (`flow/floorplan.py` of the next commit) | router2, not timing-driven | 1 | **routed** in 39 iterations, 12.8 min |
 
 The T runs used a netlist synthesized while the engine array was still being changed,
 so only their routing behaviour is kept. Runs that were stopped wrote no placement.
@@ -62,6 +64,11 @@ run before:
 | R9 | columns 0 to 18, rows 12 to 42: converter 0 capture, downconverter 0 and the first engine of half 0 | half 0 on sites 8 to 43, downconverters six sites in |
 | R12 | columns 24 to 48, rows 54 to 72: the first four engines of half 1, packed like half 0 | half 1 over its whole rows again |
 | R15 | a few wires around converter 0's capture logic | none needed, routed |
+
+R18, the first CI route, never left the static placer's analytic phase: the 21 block
+RAMs that were still free (network FIFOs and payload stores, dump order) stayed 19%
+overlapped while the logic spread, so the floorplan now binds them too, in the middle
+of the free second block RAM row, and R19 routed the same netlist.
 
 The LUT RAM ring turned out to cost routing: a TRELLIS_DPR16X4 needs 25 routed input
 pins for four bits (16 read address, 4 write address, 4 data, write enable) where four
