@@ -35,9 +35,9 @@ release check) or `make pnr SEED=n`, run outside CI.
 
 ## 3 Status
 
-The full-size figures come from commit 6af1862 (runs R13 to R15) and its register-line
-engine variant 8f09cdb (R17), the test and out-of-context figures from the commit that
-carries this README. The runs are recorded in `runs/`.
+The full-size figures come from commit 6af1862 (runs R13 to R15), its register-line
+engine variant 8f09cdb (R16, R17) and commit 8bca75f (R19), the test and
+out-of-context figures from the commit that carries this README. The runs are recorded in `runs/`.
 
 | Item | State | Source |
 |---|---|---|
@@ -49,34 +49,37 @@ carries this README. The runs are recorded in `runs/`.
 | One engine out of context at 133 MHz | met: 179.02 MHz | `runs/ooc_engine.md` |
 | 24-engine array out of context at 133 MHz | met | `runs/ooc_engine.md` |
 | DDC, network, registers, capture out of context at a third above their clocks | met | `runs/ooc_*.md`, `runs/capture_pnr.md` |
-| Full-size place and route with the real pins | met: R13 and R14 routed timing-driven, R15 and R17 not timing-driven | `runs/full_size_pnr.md` |
-| Array clock at 100 MHz on the real pins | not met: 78.51 MHz at best (R14) | `runs/full_size_pnr.md` |
-| Other clocks at their targets on the real pins | met in R13; `clk_tx` 120.11 MHz against 125 in R14 | `runs/full_size_pnr.md` |
+| Full-size place and route with the real pins | met: R13, R14 and R16 routed timing-driven, R15, R17 and R19 not timing-driven | `runs/full_size_pnr.md` |
+| Array clock at 100 MHz on the real pins | not met: 78.51 MHz at best (R14), 78.23 MHz with the register-line engine (R16) | `runs/full_size_pnr.md` |
+| Other clocks at their targets on the real pins | met in R13 and R16; `clk_tx` 120.11 MHz against 125 in R14 | `runs/full_size_pnr.md` |
 | Same-clock hold with a 0.3 ns skew margin, crossing bounds | met on R13 and R14 | `runs/full_size_pnr.md` |
-| Bitstream packs | met for R13 and R15 | `runs/full_size_pnr.md` |
+| Bitstream packs | met for R13, R15, R16 and R19, and in CI | `runs/full_size_pnr.md` |
 | Planted bugs caught by CI | met: 6 of 6 | `make mutants` |
 | 90% line coverage, netlist smoke test, four-state run of the top level | not run | |
 | SDRAM transient buffer, Murphi model, ninth beam | not built | `doc/specification.rst` |
 
 ## 4 Known issues
 
-1. The array clock misses 100 MHz at full size: 78.51 MHz in R14 and 66.77 MHz in
-   R13 (`runs/full_size_pnr.md`). The worst paths are long single control nets. In R14
+1. The array clock misses 100 MHz at full size: 78.51 MHz in R14, 78.23 MHz in R16
+   and 66.77 MHz in R13 (`runs/full_size_pnr.md`). The worst paths are long nets
+   between units. In R16 the dump packetizer's payload multiplexer takes fields from
+   the beam packetizer of port 0 (12.78 ns, nets of 3.88 and 1.76 ns). In R14
    the downconverter's 64-bit count-continuity compare runs from `u_ddc.count` through
    the span tracker into `u_sequencer.start_valid` (12.74 ns, one net of 5.63 ns). In
    R13 the downconverter strobe and the channel tile's element index cross the die
    into the tile's sample pick (14.98 ns, nets of 7.01 and 6.46 ns). In the
    non-timing-driven R15 the register read multiplexer gathers status from the whole
    die without local registers (23.65 ns). No timing fix has been tried at full size yet.
-2. `clk_tx` met 125 MHz in R13 (127.44 MHz) but not in R14 (120.11 MHz), where the
-   transmit reset synchronizer fans out to both FIFOs' read pointers (8.33 ns).
+2. `clk_tx` met 125 MHz in R13 (127.44 MHz) and R16 (146.13 MHz) but not in R14
+   (120.11 MHz), where the transmit reset synchronizer fans out to both FIFOs' read
+   pointers (8.33 ns).
 3. The dump-traffic scenario of the top-level testbench fails and stays in as a strict
    expected failure: the dump reader returns one baseline in about 25.6 cycles, so a
    dump takes about 190 us where the specification reads a dump bank in 6.4 us.
 4. CI places and routes without timing-driven placement and lets timing fail, so it
    shows that the design routes and packs, not that it meets timing. The route takes
-   about 16 minutes after the six-minute synthesis (R17 of `runs/full_size_pnr.md`),
-   so CI runs over its 20-minute aim.
+   13 to 16 minutes after the six-minute synthesis (R17 and R19 of
+   `runs/full_size_pnr.md`), so CI runs over its 20-minute aim.
 5. nextpnr-ecp5 checks setup only. `flow/check_hold.py` computes hold slack from the
    SDF with an assumed 0.3 ns clock skew, which is not derived from the device.
 6. The PPS window test is weak in zero-delay simulation: offsets from -80 to +20 ns

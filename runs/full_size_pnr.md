@@ -32,7 +32,7 @@ netlist, placer and seed share one placement.
 | R13 | 6af1862 | half 1 over its whole rows again | router2 | 1 | **routed** in 86 iterations, 27.8 min |
 | R14 | 6af1862 | | router2 | 2 | **routed** in 163 iterations, 28.8 min |
 | R15 | 6af1862 | | router2, not timing-driven | 1 | **routed** in 118 iterations, 18.6 min |
-| R16 | 8f09cdb | engine tile word in a register line again | router2 | 1 | see section 8 |
+| R16 | 8f09cdb | engine tile word in a register line again | router2 | 1 | **routed** in 77 iterations, 30.9 min |
 | R17 | 8f09cdb | | router2, not timing-driven | 1 | **routed** in 39 iterations, 15.9 min |
 | R18 | 8bca75f | restart handling merged, CI route (`make pnr-ci`) | router2, not timing-driven | 1 | placer left 19% block RAM overlap for 5,061 iterations, stopped at 30 min |
 | R19 | 8bca75f | every block RAM bound (`flow/floorplan.py` of the next commit) | router2, not timing-driven | 1 | **routed** in 39 iterations, 12.8 min |
@@ -94,17 +94,23 @@ The routed runs used the resources below (nextpnr logs of R13 and R17).
 
 Routed frequencies (MHz) as reported by nextpnr and judged by `flow/check_timing.py`:
 
-| Clock | Target | R13 | R14 | R15 | R17 |
-|---|---|---|---|---|---|
-| `clk` (array) | 100 | 66.77 | **78.51** | 42.29 | 54.64 |
-| `clk_tx` | 125 | **127.44** | 120.11 | 113.35 | 119.52 |
-| `geared_clock[0]` | 75 | 84.93 | 92.23 | 59.52 | 79.20 |
-| `geared_clock[1]` | 75 | 90.21 | 87.01 | 78.70 | 79.57 |
-| `geared_clock[2]` | 75 | 90.18 | 96.90 | 79.17 | 71.08 |
-| `geared_clock[3]` | 75 | 96.44 | 95.54 | 67.69 | 73.64 |
-| `eth_a_rxc` | 125 | 239.46 | 252.46 | 179.82 | 197.59 |
-| `eth_b_rxc` | 125 | 237.25 | 257.67 | 185.53 | 200.16 |
-| `spi_sck` | 25 | 106.18 | 103.67 | 93.60 | 86.87 |
+| Clock | Target | R13 | R14 | R16 | R15 | R17 |
+|---|---|---|---|---|---|---|
+| `clk` (array) | 100 | 66.77 | **78.51** | 78.23 | 42.29 | 54.64 |
+| `clk_tx` | 125 | 127.44 | 120.11 | **146.13** | 113.35 | 119.52 |
+| `geared_clock[0]` | 75 | 84.93 | 92.23 | 85.27 | 59.52 | 79.20 |
+| `geared_clock[1]` | 75 | 90.21 | 87.01 | 97.68 | 78.70 | 79.57 |
+| `geared_clock[2]` | 75 | 90.18 | 96.90 | 100.51 | 79.17 | 71.08 |
+| `geared_clock[3]` | 75 | 96.44 | 95.54 | 80.98 | 67.69 | 73.64 |
+| `eth_a_rxc` | 125 | 239.46 | 252.46 | 211.73 | 179.82 | 197.59 |
+| `eth_b_rxc` | 125 | 237.25 | 257.67 | 211.33 | 185.53 | 200.16 |
+| `spi_sck` | 25 | 106.18 | 103.67 | 139.00 | 93.60 | 86.87 |
+
+R13, R14 and R16 are timing-driven; R15 and R17 are not. In R16, the register-line
+engine that the design now uses, every clock but the array clock meets its target, and
+the array clock's worst path is the dump packetizer's payload multiplexer
+(`beam_packetizer.offset_held` of port 0 to `dump_packetizer.payload_data`, 12.78 ns
+with 1.84 ns of logic, nets of 3.88 and 1.76 ns).
 
 In R13 every clock but the array clock meets its target, and in R14 every clock but
 the array clock and `clk_tx`. The best array clock, 78.51 MHz in R14, is limited by the
@@ -128,7 +134,7 @@ capture ports without a register near the sources.
 
 ## 5 Crossings, Hold and Bitstream
 
-`flow/check_crossings.py` found every crossing of R13 and R14 listed in
+`flow/check_crossings.py` found every crossing of R13, R14 and R16 listed in
 `flow/crossings.tsv` and within its bound. In R15, which is not timing-driven, three crossings were over
 their 8 ns bound: the power-on reset into the clock monitor's reset synchronizers of
 `clk_tx` (8.40 ns), `eth_a_rxc` (9.22 ns) and `eth_b_rxc` (8.60 ns).
@@ -149,6 +155,7 @@ top-level cells purple.
 |---|---|
 | `full_size_r13_placement.png` | R13, timing-driven, routed |
 | `full_size_r14_placement.png` | R14, timing-driven, routed |
+| `full_size_r16_placement.png` | R16, register-line engine, timing-driven, routed |
 | `full_size_r15_placement.png` | R15, not timing-driven, routed |
 | `full_size_r17_placement.png` | R17, register-line engine, not timing-driven, routed |
 | `full_size_r2_placement.png` | R2, before the floorplan (placement-only rerun of its netlist and seed) |
@@ -163,7 +170,3 @@ middle of the die and along the bottom, away from the Ethernet pins at the top.
 No seed but 1 and 2 was run on any netlist. The crossing and hold checks of R17 were
 not run. The release flow (`make release`, four seeds, every check without
 allow-fail) has not been run; its array clock would fail as in R13.
-
-## 8 R16
-
-R16 was still routing when this record was written.
