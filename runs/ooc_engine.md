@@ -127,7 +127,30 @@ An attempt with the heap placer on the RTL of round 1 was stopped in routing: it
 placement had a wire length of 484,785 against 293,836 for the static placer, and the
 router still had 76,000 overused wires after 132,000 iterations.
 
-## 6 Not Run or Not Checked
+## 6 Later Engine Changes
+
+The full-size runs (`runs/full_size_pnr.md`) led to three changes in the engine. The
+covariance adder became one 54-bit add per part registered at stage 7, and the dump
+word leaves the engine unregistered and zero unless valid, so the dump reader's first
+OR level takes it from `delay_1` and one more register at the reader keeps the
+latency. The tile-word delay was put into a 16-entry LUT RAM ring and then taken back
+to a register line, because the ring needs more routed pins (full-size runs R15 and
+R17). One engine, heap placer, seed 1:
+
+| Commit | Tile-word delay | FF | COMB | RAMW | Fmax |
+|---|---|---|---|---|---|
+| 69e228d | four 108-bit registers, two-stage adder | 1,524 | 922 | 16 | 184.57 MHz |
+| 5e54ee8 | LUT RAM ring, one-stage adder | 1,152 | 1,183 | 43 | 179.15 MHz |
+| 7902b47 | register line, one-stage adder | 1,468 | 1,018 | 16 | 179.02 MHz |
+
+The array of commit 5e54ee8 reached 147.54 MHz (static placer, seed 1, 2,922 s of place
+and route), and 153.05 MHz when its hard blocks were bound by `flow/floorplan.py` with
+the same seed. The array of commit 8bca75f, with the register line and the restart
+handling, reached 128.17 MHz on seed 1 and misses 133 MHz by 0.28 ns. Its worst path
+is the dump reader's completion flags into the reset of its state register (7.80 ns,
+6.22 ns of routing), in logic that the dump readout rework replaces.
+
+## 7 Not Run or Not Checked
 
 The routed design was not simulated and no bitstream was packed. nextpnr's timing model
 is the only evidence for the DP16KD and MULT18X18D register modes; their behaviour on
