@@ -47,7 +47,7 @@ out-of-context figures from the commit that carries this README. The runs are re
 | Top-level testbench, beams and dumps bit-exact on the real pins | met for 16 of 17 scenario runs, 1 listed below | `make tb` |
 | Pin plan: 180 pins on their banks, two converters per bank | met | `make constraints-check`, `runs/capture_pnr.md` |
 | One engine out of context at 133 MHz | met: 179.02 MHz | `runs/ooc_engine.md` |
-| 24-engine array out of context at 133 MHz | met | `runs/ooc_engine.md` |
+| 24-engine array out of context at 133 MHz | not met on commit 8bca75f: 128.17 MHz, dump reader path | `runs/ooc_engine.md` |
 | DDC, network, registers, capture out of context at a third above their clocks | met | `runs/ooc_*.md`, `runs/capture_pnr.md` |
 | Full-size place and route with the real pins | met: R13, R14 and R16 routed timing-driven, R15, R17 and R19 not timing-driven | `runs/full_size_pnr.md` |
 | Array clock at 100 MHz on the real pins | not met: 78.51 MHz at best (R14), 78.23 MHz with the register-line engine (R16) | `runs/full_size_pnr.md` |
