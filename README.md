@@ -52,7 +52,7 @@ out-of-context figures from the commit that carries this README. The runs are re
 | Full-size place and route with the real pins | met: R13, R14 and R16 routed timing-driven, R15, R17 and R19 not timing-driven | `runs/full_size_pnr.md` |
 | Array clock at 100 MHz on the real pins | not met: 78.51 MHz at best (R14), 78.23 MHz with the register-line engine (R16) | `runs/full_size_pnr.md` |
 | Other clocks at their targets on the real pins | met in R13 and R16; `clk_tx` 120.11 MHz against 125 in R14 | `runs/full_size_pnr.md` |
-| Same-clock hold with a 0.3 ns skew margin, crossing bounds | met on R13 and R14 | `runs/full_size_pnr.md` |
+| Same-clock hold with a 0.3 ns skew margin, crossing bounds | met on R13, R14 and R16 | `runs/full_size_pnr.md` |
 | Bitstream packs | met for R13, R15, R16 and R19, and in CI | `runs/full_size_pnr.md` |
 | Planted bugs caught by CI | met: 6 of 6 | `make mutants` |
 | 90% line coverage, netlist smoke test, four-state run of the top level | not run | |

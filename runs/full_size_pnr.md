@@ -139,10 +139,11 @@ capture ports without a register near the sources.
 their 8 ns bound: the power-on reset into the clock monitor's reset synchronizers of
 `clk_tx` (8.40 ns), `eth_a_rxc` (9.22 ns) and `eth_b_rxc` (8.60 ns).
 
-`flow/check_hold.py` on the SDFs of R13, R14 and R15 found every same-clock hold check
-positive, the worst 0.059 ns after the 0.3 ns skew margin, over 237,494 checks on `clk`;
-it passed over 18 clock-to-output arcs of block RAM clock pins left open. `ecppack --compress`
-packed R13 and R15 into bitstreams of 1.44 MB (not committed).
+`flow/check_hold.py` on the SDFs of R13 to R16 found every same-clock hold check
+positive, the worst 0.059 ns after the 0.3 ns skew margin, over 237,494 checks on `clk`
+in the ring netlist and 226,742 in R16. It passed over 18 clock-to-output arcs of block
+RAM clock pins left open. `ecppack --compress` packed R13, R15, R16 and R19 into
+bitstreams of 1.44 MB (not committed).
 
 ## 6 Placement
 
