@@ -16,6 +16,7 @@ rtl/ddc/bfc_ddc_span.sv
 rtl/ddc/bfc_ddc_sequencer.sv
 rtl/ddc/bfc_ddc_array.sv
 rtl/gen/bfc_schedule_rom.sv
+rtl/gen/bfc_dump_rom.sv
 rtl/engine/bfc_tile_ram.sv
 rtl/engine/bfc_multiplier.sv
 rtl/engine/bfc_engine.sv

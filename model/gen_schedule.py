@@ -85,15 +85,27 @@ def sv_package(layouts):
     lines.append("    endcase")
     lines.append("  endfunction\n")
 
-    lines.append("  // ---------------------------------------------------------------- dump order")
+    lines.append("  // ---------------------------------------------------------------- dump reads")
+    lines.append("  localparam int DUMP_GROUPS = %d;" % (schedule.ENGINES // schedule.DUMP_GROUP_SIZE))
+    lines.append("  localparam int DUMP_WINDOW = %d;" % schedule.DUMP_WINDOW)
+    lines.append("  localparam int DUMP_SLOT_WIDTH = %d;\n" % (schedule.DUMP_WINDOW - 1).bit_length())
+    lines.append("  function automatic int dump_group(input int beams, input int engine);")
+    lines.append("    case ({beams[3:0], engine[4:0]})")
     for layout in layouts:
-        order = schedule.dump_order(layout)
-        values = ["10'h%03x" % ((number << 5) | index) for number, index in reversed(order)]
-        lines.append("  // {engine, accumulator} of baseline n in bits [10n +: 10]")
-        lines.append("  localparam logic [%d:0] DUMP_SOURCE_B%d = {" % (10 * len(values) - 1, layout.beams))
-        for k in range(0, len(values), 8):
-            tail = "," if k + 8 < len(values) else ""
-            lines.append("    " + ", ".join(values[k:k + 8]) + tail)
+        for g, group in enumerate(schedule.dump_groups(layout)):
+            for number in group:
+                lines.append("      {4'd%d, 5'd%d}: return %d;" % (layout.beams, number, g))
+    lines.append("      default: return 0;")
+    lines.append("    endcase")
+    lines.append("  endfunction\n")
+    for layout in layouts:
+        order = schedule.dump_group_order(layout)
+        values = ["3'd%d" % g for g in reversed(order)]
+        lines.append("  // dump group of baseline n in bits [3n +: 3]")
+        lines.append("  localparam logic [%d:0] DUMP_ORDER_B%d = {" % (3 * len(values) - 1, layout.beams))
+        for k in range(0, len(values), 16):
+            tail = "," if k + 16 < len(values) else ""
+            lines.append("    " + ", ".join(values[k:k + 16]) + tail)
         lines.append("  };\n")
     lines.append("endpackage")
     return "\n".join(lines) + "\n"
@@ -138,6 +150,53 @@ def sv_rom(layouts):
     return "\n".join(lines) + "\n"
 
 
+# ---------------------------------------------------------------- SV dump ROM
+def sv_dump_rom(layouts):
+    lines = [banner("bfc_dump_rom.sv", "per-engine dump word order")]
+    lines.append("module bfc_dump_rom #(")
+    lines.append("  parameter int BEAMS  = 8,")
+    lines.append("  parameter int ENGINE = 0")
+    lines.append(") (")
+    lines.append("  input  logic [4:0] word,")
+    lines.append("  output logic [6:0] rank,")
+    lines.append("  output logic [4:0] index")
+    lines.append(");\n")
+    lines.append("  // Word k of the engine is read from accumulator index and is number rank")
+    lines.append("  // among the words of its dump group. Past the last word the rank is 127,")
+    lines.append("  // which never falls in the reader's window.")
+    lines.append("  logic [11:0] bits;\n")
+    lines.append("  assign {rank, index} = bits;\n")
+    lines.append("  generate")
+    first = True
+    for layout in layouts:
+        keyword = "if" if first else "else if"
+        first = False
+        plan = schedule.dump_plan(layout)
+        lines.append("    %s (BEAMS == %d) begin : beams%d" % (keyword, layout.beams, layout.beams))
+        lines.append("      case (ENGINE)")
+        for engine in layout.engines:
+            words = plan[engine.number]
+            values = [(rank << 5) | index for _, index, rank in words]
+            values += [127 << 5] * (32 - len(values))
+            lines.append("        %d: begin : engine%d" % (engine.number, engine.number))
+            for bit in range(12):
+                hits = [k for k, value in enumerate(values) if (value >> bit) & 1]
+                if len(hits) == 32:
+                    terms = "1'b1"
+                else:
+                    terms = " || ".join("word == 5'd%d" % k for k in hits) or "1'b0"
+                lines.append("          assign bits[%d] = %s;" % (bit, terms))
+            lines.append("        end")
+        lines.append("        default: begin : none")
+        lines.append("          assign bits = '1;")
+        lines.append("        end")
+        lines.append("      endcase")
+        lines.append("    end")
+    lines.append("  endgenerate\n")
+    lines.append("endmodule")
+    return "\n".join(lines) + "\n"
+
+
 def json_text(layout):
     tables = schedule.layout_tables(layout)
     tables = dict({"generated_by": GENERATOR + ", do not edit"}, **tables)
@@ -146,7 +205,8 @@ def json_text(layout):
 
 def outputs(layouts):
     files = {os.path.join(GEN, "bfc_schedule_pkg.sv"): sv_package(layouts),
-             os.path.join(GEN, "bfc_schedule_rom.sv"): sv_rom(layouts)}
+             os.path.join(GEN, "bfc_schedule_rom.sv"): sv_rom(layouts),
+             os.path.join(GEN, "bfc_dump_rom.sv"): sv_dump_rom(layouts)}
     for layout in layouts:
         files[json_path(layout.beams)] = json_text(layout)
     return files

@@ -2,6 +2,7 @@ rtl/bfc_pkg.sv
 rtl/gen/bfc_schedule_pkg.sv
 rtl/engine/bfc_engine_pkg.sv
 rtl/gen/bfc_schedule_rom.sv
+rtl/gen/bfc_dump_rom.sv
 rtl/engine/bfc_tile_ram.sv
 rtl/engine/bfc_multiplier.sv
 rtl/engine/bfc_engine.sv

@@ -102,6 +102,7 @@ class Layout:
     collector_time: int
     dump_delay: int
     pipeline: dict = field(default_factory=lambda: dict(PIPELINE))
+    dump_groups: list = None
 
     @property
     def frame(self):
@@ -341,6 +342,73 @@ def dump_delay(layout):
     return last + 1
 
 
+# ---------------------------------------------------------------- dump reads
+# The dump reader merges the words of a group of four engines onto one path
+# and keeps each group's words in a ring of DUMP_WINDOW entries. A word leaves
+# the engine DUMP_RETURN cycles after its read slot.
+DUMP_GROUP_SIZE = 4
+DUMP_WINDOW = 16
+DUMP_RETURN = 3
+
+
+def dump_phases(layout, engine):
+    """Array cycles, modulo the frame, of the engine's dump reads."""
+    return {(t + engine.skew) % layout.frame for t, row in enumerate(engine.rows)
+            if row.kind == KIND_SPARE}
+
+
+def dump_groups(layout):
+    """Groups of four engines of one half whose dump reads never share a
+    cycle, the same positions in both halves, so that a group's words can be
+    merged with OR gates."""
+    phases = [dump_phases(layout, engine) for engine in layout.engines]
+
+    def clash(a, b):
+        return any(phases[h * ENGINES_PER_HALF + a] & phases[h * ENGINES_PER_HALF + b]
+                   for h in range(HALVES))
+
+    def search(left):
+        if not left:
+            return []
+        for rest in itertools.combinations(left[1:], DUMP_GROUP_SIZE - 1):
+            group = (left[0],) + rest
+            if any(clash(a, b) for a, b in itertools.combinations(group, 2)):
+                continue
+            tail = search([p for p in left if p not in group])
+            if tail is not None:
+                return [group] + tail
+        return None
+
+    groups = search(list(range(ENGINES_PER_HALF)))
+    if groups is None:
+        raise ValueError("no grouping keeps the dump reads of a group apart")
+    return [[h * ENGINES_PER_HALF + p for p in group] for h in range(HALVES) for group in groups]
+
+
+def layout_dump_groups(layout):
+    return layout.dump_groups if layout.dump_groups is not None else dump_groups(layout)
+
+
+def dump_plan(layout):
+    """Per engine, its dump words in stream order as (baseline n, accumulator,
+    rank of n among the words of its group)."""
+    order = dump_order(layout)
+    plan = {engine.number: [] for engine in layout.engines}
+    for group in layout_dump_groups(layout):
+        rank = 0
+        for n, (number, index) in enumerate(order):
+            if number in group:
+                plan[number].append((n, index, rank))
+                rank += 1
+    return plan
+
+
+def dump_group_order(layout):
+    """Group of baseline n, n = 0..527."""
+    group_of = {number: g for g, group in enumerate(layout_dump_groups(layout)) for number in group}
+    return [group_of[number] for number, _ in dump_order(layout)]
+
+
 # ---------------------------------------------------------------- proof
 class Checker:
     """Cycle-by-cycle enumeration of the tables over several frames."""
@@ -360,6 +428,7 @@ class Checker:
         self.check_covariance()
         self.check_ports()
         self.check_weight_writes()
+        self.check_dump_reads()
         return self.errors
 
     # rows are well formed
@@ -604,6 +673,46 @@ class Checker:
                            % (engine.number, wait, WEIGHT_SPACING))
             if not any(row.kind == KIND_SPARE for row in engine.rows):
                 self.error("engine %d: no spare slot for dump reads" % engine.number)
+
+
+    # dump reads: groups merged without collision, returns in read order
+    def check_dump_reads(self):
+        layout = self.layout
+        groups = layout_dump_groups(layout)
+        members = sorted(number for group in groups for number in group)
+        if members != list(range(ENGINES)) or any(len(group) != DUMP_GROUP_SIZE for group in groups):
+            self.error("dump groups %s do not hold each engine once in groups of %d"
+                       % (groups, DUMP_GROUP_SIZE))
+            return
+        for g, group in enumerate(groups):
+            owner = {}
+            for number in group:
+                for phase in sorted(dump_phases(layout, layout.engines[number])):
+                    if phase in owner:
+                        self.error("dump group %d: engines %d and %d read in the same cycle %d"
+                                   % (g, owner[phase], number, phase))
+                    owner[phase] = number
+        # The engine names the ring entry of a returning word from its word
+        # count, so a second read must not come before the first word left.
+        for engine in layout.engines:
+            slots = sorted(t for t, row in enumerate(engine.rows) if row.kind == KIND_SPARE)
+            if not slots:
+                continue
+            for a, b in zip(slots, slots[1:] + [slots[0] + layout.frame]):
+                if b - a <= DUMP_RETURN:
+                    self.error("engine %d: dump reads at %d and %d, a word leaves %d cycles "
+                               "after its read" % (engine.number, a, b % layout.frame, DUMP_RETURN))
+        plan = dump_plan(layout)
+        seen = sorted(n for words in plan.values() for n, _, _ in words)
+        if seen != list(range(BASELINES)):
+            self.error("dump plan does not cover each baseline once")
+        for number, words in plan.items():
+            if len(words) != BASELINES_PER_ENGINE:
+                self.error("engine %d: %d dump words" % (number, len(words)))
+            for n, index, _ in words:
+                if layout.accumulator_map.get((number, index)) != n:
+                    self.error("engine %d: dump word of baseline %d read from accumulator %d"
+                               % (number, n, index))
 
 
 def latest(events, cycle):

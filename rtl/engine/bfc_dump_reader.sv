@@ -19,9 +19,10 @@ module bfc_dump_reader
   input  logic [CONVERTER_PAIRS-1:0][INT_LENGTH_WIDTH-1:0]  end_pair_valid,
   input  logic                                              end_partial,
 
-  output dump_request_t                                     request,
+  output dump_window_t [DUMP_GROUPS-1:0]                    window,
   input  logic [ENGINES-1:0]                                engine_valid,
   input  logic [ENGINES-1:0][TILE_WIDTH-1:0]                engine_word,
+  input  logic [ENGINES-1:0][DUMP_SLOT_WIDTH-1:0]           engine_slot,
 
   output logic                                              dump_valid,
   input  logic                                              dump_ready,
@@ -37,8 +38,9 @@ module bfc_dump_reader
   output logic                                              dump_dropped
 );
 
-  localparam int DELAY = dump_delay(BEAM_COUNT);
-  localparam int QUIET = 16;
+  localparam int DELAY       = dump_delay(BEAM_COUNT);
+  localparam int QUIET       = 16;
+  localparam int GROUP_WORDS = BASELINES / DUMP_GROUPS;
 
   typedef struct packed {
     logic [COUNT_WIDTH-1:0]                           count;
@@ -47,43 +49,6 @@ module bfc_dump_reader
     logic [CONVERTER_PAIRS-1:0][INT_LENGTH_WIDTH-1:0] pair_valid;
     logic                                             partial;
   } info_t;
-
-  // ---------------------------------------------------------------- return tree
-  // Only the engine serving the request drives a non-zero word, and it
-  // drives it unregistered, so the returns are merged with OR gates in four
-  // registered levels: groups of four neighbouring engines, pairs of
-  // groups, the last three, and one register that carries the word to the
-  // reader.
-  logic [5:0]                 group_valid;
-  logic [5:0][TILE_WIDTH-1:0] group_word;
-  logic [2:0]                 pair_valid;
-  logic [2:0][TILE_WIDTH-1:0] pair_word;
-  logic                       merged_valid;
-  logic [TILE_WIDTH-1:0]      merged_word;
-  logic                       return_valid;
-  logic [TILE_WIDTH-1:0]      return_word;
-
-  always_ff @(posedge clk)
-    if (!rst_n) begin
-      group_valid  <= '0;
-      pair_valid   <= '0;
-      merged_valid <= 1'b0;
-      return_valid <= 1'b0;
-    end else begin
-      for (int g = 0; g < 6; g++) begin
-        group_valid[g] <= |engine_valid[4*g +: 4];
-        group_word[g]  <= engine_word[4*g] | engine_word[4*g+1] |
-                          engine_word[4*g+2] | engine_word[4*g+3];
-      end
-      for (int g = 0; g < 3; g++) begin
-        pair_valid[g] <= group_valid[2*g] | group_valid[2*g+1];
-        pair_word[g]  <= group_word[2*g] | group_word[2*g+1];
-      end
-      merged_valid <= |pair_valid;
-      merged_word  <= pair_word[0] | pair_word[1] | pair_word[2];
-      return_valid <= merged_valid;
-      return_word  <= merged_word;
-    end
 
   // ---------------------------------------------------------------- completion
   // A dump is complete DELAY cycles after stage 0 started the frame of the
@@ -128,112 +93,203 @@ module bfc_dump_reader
         end
     end
 
-  // ---------------------------------------------------------------- reader
-  typedef enum logic [1:0] {IDLE, LOOKUP, FETCH, OFFER} state_t;
+  // ---------------------------------------------------------------- state
+  typedef enum logic [1:0] {IDLE, SETTLE, READ} state_t;
 
   state_t     state;
   logic       bank;
-  logic [9:0] number;
-  logic [9:0] source;
   logic [4:0] quiet;
   logic [1:0] complete_q;
   logic       end_hit_q;
-  logic       accepted;
+  logic       take;
+  logic       last_taken;
   logic       drop;
-  logic       finishing;
 
   // A new dump replaces an unsent one when it completes; a last snapshot
   // that starts writing the bank being read ends that dump at once.  Both
-  // events, and the consumer's acceptance, act one cycle late from registers.
-  assign finishing = accepted && number == 10'(BASELINES - 1);
-  assign drop      = state != IDLE && !finishing && (complete_q != '0 || end_hit_q);
-
-  generate
-    if (BEAM_COUNT == 8) begin : order8
-      always_ff @(posedge clk)
-        source <= DUMP_SOURCE_B8[10*number +: 10];
-    end else begin : order9
-      always_ff @(posedge clk)
-        source <= DUMP_SOURCE_B9[10*number +: 10];
-    end
-  endgenerate
+  // events act one cycle late from registers.  After a drop the engines are
+  // closed for QUIET cycles, so that no word of the old dump lands in a ring.
+  assign drop = state != IDLE && !last_taken && (complete_q != '0 || end_hit_q);
 
   always_ff @(posedge clk)
     if (!rst_n) begin
       state        <= IDLE;
       bank         <= 1'b0;
-      number       <= '0;
       quiet        <= '0;
-      request      <= '0;
       complete_q   <= '0;
       end_hit_q    <= 1'b0;
-      accepted     <= 1'b0;
       dump_valid   <= 1'b0;
       dump_dropped <= 1'b0;
     end else begin
       complete_q   <= complete;
       end_hit_q    <= end_q && end_bank_q == bank;
-      accepted     <= dump_valid && dump_ready;
       dump_dropped <= drop;
       if (quiet != '0)
         quiet <= quiet - 5'd1;
 
       if (complete_q != '0) begin
-        state      <= LOOKUP;
+        state      <= SETTLE;
         bank       <= complete_q[1];
-        number     <= '0;
-        request    <= '0;
         dump_valid <= 1'b0;
         quiet      <= drop ? 5'(QUIET) : quiet;
       end else if (drop) begin
         state      <= IDLE;
-        request    <= '0;
         dump_valid <= 1'b0;
         quiet      <= 5'(QUIET);
       end else begin
         unique case (state)
           IDLE: ;
-          LOOKUP:
+          SETTLE:
             if (quiet == '0)
-              state <= FETCH;
-          FETCH: begin
-            if (!request.valid) begin
-              request.valid  <= 1'b1;
-              request.tag    <= ~request.tag;
-              request.engine <= source[9:5];
-              request.index  <= source[4:0];
-              request.bank   <= bank;
-            end else if (return_valid) begin
-              request.valid <= 1'b0;
-              dump_valid    <= 1'b1;
-              state         <= OFFER;
-            end
-          end
-          OFFER: begin
-            if (dump_ready)
+              state <= READ;
+          READ: begin
+            if (take)
+              dump_valid <= 1'b1;
+            else if (dump_ready)
               dump_valid <= 1'b0;
-            if (accepted) begin
-              if (number == 10'(BASELINES - 1)) begin
-                state  <= IDLE;
-              end else begin
-                number <= number + 10'd1;
-                state  <= LOOKUP;
-              end
-            end
+            if (last_taken)
+              state <= IDLE;
           end
+          default: state <= IDLE;
         endcase
       end
     end
 
-  // Every return is taken into the output word; only a return for the
-  // request in FETCH is offered, and the word is not reloaded until the
-  // consumer has it, because no other request is out meanwhile.
+  // ---------------------------------------------------------------- group returns
+  // The engines of a group never return in the same cycle, so their words,
+  // zero unless valid, are merged with OR gates into one register per group.
+  logic [DUMP_GROUPS-1:0]                       group_valid;
+  logic [DUMP_GROUPS-1:0][DUMP_SLOT_WIDTH-1:0]  group_slot;
+  logic [DUMP_GROUPS-1:0][TILE_WIDTH-1:0]       group_word;
+
+  for (genvar g = 0; g < DUMP_GROUPS; g++) begin : merge
+    logic                       valid_any;
+    logic [DUMP_SLOT_WIDTH-1:0] slot_any;
+    logic [TILE_WIDTH-1:0]      word_any;
+
+    always_comb begin
+      valid_any = 1'b0;
+      slot_any  = '0;
+      word_any  = '0;
+      for (int e = 0; e < ENGINES; e++)
+        if (dump_group(BEAM_COUNT, e) == g) begin
+          valid_any = valid_any | engine_valid[e];
+          slot_any  = slot_any | engine_slot[e];
+          word_any  = word_any | engine_word[e];
+        end
+    end
+
+    always_ff @(posedge clk)
+      if (!rst_n)
+        group_valid[g] <= 1'b0;
+      else
+        group_valid[g] <= valid_any;
+
+    always_ff @(posedge clk) begin
+      group_slot[g] <= slot_any;
+      group_word[g] <= word_any;
+    end
+  end
+
+  // ---------------------------------------------------------------- stream order
+  // select is the group of baseline number and ahead that of the next one.
+  // A word is taken only while the output register is empty, so takes are
+  // at least two cycles apart, and available, registered from the cycle
+  // before, is then never stale.
+  logic [9:0]  number;
+  logic [2:0]  select;
+  logic [2:0]  ahead;
+  logic        available;
+  logic        last_word;
+  logic [9:0]  following;
+
+  assign following = number == 10'(BASELINES - 1) ? '0 : number + 10'd1;
+
+  generate
+    if (BEAM_COUNT == 8) begin : order8
+      always_ff @(posedge clk)
+        ahead <= DUMP_ORDER_B8[3*following +: 3];
+    end else begin : order9
+      always_ff @(posedge clk)
+        ahead <= DUMP_ORDER_B9[3*following +: 3];
+    end
+  endgenerate
+
+  // ---------------------------------------------------------------- reorder rings
+  // Each group keeps its words in a LUT RAM ring addressed by rank modulo
+  // DUMP_WINDOW; a flag per entry marks a word that has arrived and was not
+  // yet taken.  head counts the group's words taken in this dump.
+  logic [DUMP_GROUPS-1:0][TILE_WIDTH-1:0]  ring_word;
+  logic [DUMP_GROUPS-1:0]                  front;
+  logic [TILE_WIDTH-1:0]                   chosen;
+
+  for (genvar g = 0; g < DUMP_GROUPS; g++) begin : group
+    logic [TILE_WIDTH-1:0]      ring [DUMP_WINDOW];
+    logic [6:0]                 head;
+    logic [DUMP_WINDOW-1:0]     filled;
+    logic [DUMP_SLOT_WIDTH-1:0] slot;
+    logic                       open;
+
+    always_ff @(posedge clk)
+      if (group_valid[g])
+        ring[group_slot[g]] <= group_word[g];
+
+    assign slot         = head[DUMP_SLOT_WIDTH-1:0];
+    assign ring_word[g] = ring[slot];
+    assign front[g]     = filled[slot];
+
+    always_ff @(posedge clk)
+      if (!rst_n || state != READ) begin
+        head   <= '0;
+        filled <= '0;
+      end else begin
+        if (take && select == 3'(g)) begin
+          head         <= head + 7'd1;
+          filled[slot] <= 1'b0;
+        end
+        if (group_valid[g])
+          filled[group_slot[g]] <= 1'b1;
+      end
+
+    // open and bank are gated with the group's own count, so that the six
+    // window registers differ and Yosys keeps one per group.
+    assign open      = state == READ && head != 7'(GROUP_WORDS);
+    assign window[g] = {open, bank && open, head};
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+      if (rst_n)
+        assert (!(state == READ && group_valid[g] && filled[group_slot[g]]))
+          else $error("dump group %0d: word overwrote ring entry %0d before it was taken",
+                      g, group_slot[g]);
+`endif
+  end
+
+  // ---------------------------------------------------------------- output register
+  assign take       = state == READ && available && !dump_valid;
+  assign last_taken = dump_valid && dump_ready && last_word;
+  assign chosen     = ring_word[select];
+
   always_ff @(posedge clk)
-    if (return_valid) begin
+    if (!rst_n || state != READ) begin
+      number    <= '0;
+      select    <= BEAM_COUNT == 8 ? DUMP_ORDER_B8[2:0] : DUMP_ORDER_B9[2:0];
+      available <= 1'b0;
+    end else begin
+      available <= front[select] && number != 10'(BASELINES);
+      if (take) begin
+        number <= number + 10'd1;
+        select <= ahead;
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (take) begin
       dump_index <= number;
       dump_first <= number == '0;
-      dump_re    <= DUMP_WIDTH'($signed(return_word[0 +: ACCUMULATOR_WIDTH]));
-      dump_im    <= DUMP_WIDTH'($signed(return_word[ACCUMULATOR_WIDTH +: ACCUMULATOR_WIDTH]));
+      last_word  <= number == 10'(BASELINES - 1);
+      dump_re    <= DUMP_WIDTH'($signed(chosen[0 +: ACCUMULATOR_WIDTH]));
+      dump_im    <= DUMP_WIDTH'($signed(chosen[ACCUMULATOR_WIDTH +: ACCUMULATOR_WIDTH]));
     end
 
   // ---------------------------------------------------------------- info
@@ -249,9 +305,21 @@ module bfc_dump_reader
   end
 
 `ifndef SYNTHESIS
+  // ---------------------------------------------------------------- checks
   initial
     assert (DELAY < 2 * frame_cycles(BEAM_COUNT) && DELAY < 256)
       else $fatal(1, "dump delay needs more than two completion timers");
+
+  always_ff @(posedge clk)
+    if (rst_n)
+      for (int g = 0; g < DUMP_GROUPS; g++)
+        assert ($countones(engine_valid & group_members(g)) <= 1)
+          else $error("dump group %0d: two engines returned in one cycle", g);
+
+  function automatic logic [ENGINES-1:0] group_members(input int g);
+    for (int e = 0; e < ENGINES; e++)
+      group_members[e] = dump_group(BEAM_COUNT, e) == g;
+  endfunction
 `endif
 
 endmodule

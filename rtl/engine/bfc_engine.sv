@@ -22,9 +22,10 @@ module bfc_engine
   output logic signed [BEAM_WIDTH-1:0] chain_out_re,
   output logic signed [BEAM_WIDTH-1:0] chain_out_im,
 
-  input  dump_request_t                dump_request,
+  input  dump_window_t                 dump_window,
   output logic                         dump_valid,
-  output logic [TILE_WIDTH-1:0]        dump_word
+  output logic [TILE_WIDTH-1:0]        dump_word,
+  output logic [DUMP_SLOT_WIDTH-1:0]   dump_slot
 );
 
   localparam int ENGINE = HALF * 12 + POSITION;
@@ -116,32 +117,49 @@ module bfc_engine
       row_now   <= row_ahead;
     end
 
-  // ---------------------------------------------------------------- dump requests
-  dump_request_t request_q;
-  logic          served;
-  logic          served_tag;
-  logic          dump_hit;
-  logic [2:0]    dump_pending;
+  // ---------------------------------------------------------------- dump reads
+  // Each spare slot reads the engine's next dump word while its rank lies in
+  // the group's window. The ring entry of a returning word is taken from the
+  // count of the word before, which holds because spare slots lie more than
+  // three cycles apart (proved by the schedule generator).
+  logic [4:0]                 dump_count;
+  logic [6:0]                 dump_rank;
+  logic [4:0]                 dump_index;
+  logic [6:0]                 sent_rank;
+  logic                       dump_hit;
+  logic [2:0]                 dump_pending;
 
-  // request_q keeps only a request for this engine.
-  assign dump_hit = row_ahead.kind == KIND_SPARE && request_q.valid &&
-                    !(served && served_tag == request_q.tag);
+  bfc_dump_rom #(
+    .BEAMS  (BEAM_COUNT),
+    .ENGINE (ENGINE)
+  ) dump_next (
+    .word  (dump_count),
+    .rank  (dump_rank),
+    .index (dump_index)
+  );
+
+  bfc_dump_rom #(
+    .BEAMS  (BEAM_COUNT),
+    .ENGINE (ENGINE)
+  ) dump_sent (
+    .word  (dump_count - 5'd1),
+    .rank  (sent_rank),
+    .index ()
+  );
+
+  assign dump_hit = row_ahead.kind == KIND_SPARE && dump_window.open &&
+                    7'(dump_rank - dump_window.head) < 7'(DUMP_WINDOW);
 
   always_ff @(posedge clk)
     if (!rst_n) begin
-      request_q    <= '0;
-      served       <= 1'b0;
-      served_tag   <= 1'b0;
+      dump_count   <= '0;
       dump_pending <= '0;
     end else begin
-      request_q    <= dump_request.engine == 5'(ENGINE) ? dump_request : '0;
       dump_pending <= {dump_pending[1:0], dump_hit};
-      if (dump_hit) begin
-        served     <= 1'b1;
-        served_tag <= request_q.tag;
-      end else if (!request_q.valid) begin
-        served     <= 1'b0;
-      end
+      if (!dump_window.open)
+        dump_count <= '0;
+      else if (dump_hit)
+        dump_count <= dump_count + 5'd1;
     end
 
   // ---------------------------------------------------------------- tile
@@ -156,7 +174,7 @@ module bfc_engine
     unique case (row_ahead.kind)
       KIND_BEAM: read_address = tile_address(REGION_WEIGHT, {bus_in.bank, bus_in.cycle[3:0]});
       KIND_COV:  read_address = tile_address(REGION_ACCUMULATOR, row_ahead.index);
-      default:   read_address = tile_address(REGION_DUMP | 4'(request_q.bank), request_q.index);
+      default:   read_address = tile_address(REGION_DUMP | 4'(dump_window.bank), dump_index);
     endcase
 
   always_ff @(posedge clk)
@@ -432,9 +450,10 @@ module bfc_engine
 
   // ---------------------------------------------------------------- dump output
   // The word leaves unregistered and zero unless valid, so that the dump
-  // reader's first OR level takes it straight from delay_1.
+  // reader's group register takes it straight from delay_1.
   assign dump_valid = dump_pending[2];
   assign dump_word  = dump_pending[2] ? delay_1 : '0;
+  assign dump_slot  = dump_pending[2] ? sent_rank[DUMP_SLOT_WIDTH-1:0] : '0;
 
 `ifndef SYNTHESIS
   // ---------------------------------------------------------------- checks
@@ -453,6 +472,8 @@ module bfc_engine
         else $error("engine %0d: weight write overran the hold register", ENGINE);
       assert (!(row_now.kind == KIND_COV && !row_now.late && bus_q.cycle == '0 && bus_q.flags.valid))
         else $error("engine %0d: covariance slot at cycle 0 would read stale flags", ENGINE);
+      assert (!(dump_hit && dump_pending[1:0] != '0))
+        else $error("engine %0d: dump read before the word of the last one left", ENGINE);
     end
 `endif
 

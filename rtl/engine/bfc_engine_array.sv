@@ -4,6 +4,7 @@
 module bfc_engine_array
   import bfc_pkg::*;
   import bfc_engine_pkg::*;
+  import bfc_schedule_pkg::*;
 #(
   parameter int BEAM_COUNT = BEAMS
 ) (
@@ -118,21 +119,19 @@ module bfc_engine_array
   bus_t                                     bus      [2][13];
   logic signed [1:0][12:0][BEAM_WIDTH-1:0]  chain_re;
   logic signed [1:0][12:0][BEAM_WIDTH-1:0]  chain_im;
-  dump_request_t                            request;
-  dump_request_t                            request_copy [6];
-  logic [ENGINES-1:0]                       engine_valid;
-  logic [ENGINES-1:0][TILE_WIDTH-1:0]       engine_word;
+  dump_window_t [DUMP_GROUPS-1:0]               window;
+  dump_window_t [DUMP_GROUPS-1:0]               window_copy;
+  logic [ENGINES-1:0]                           engine_valid;
+  logic [ENGINES-1:0][TILE_WIDTH-1:0]           engine_word;
+  logic [ENGINES-1:0][DUMP_SLOT_WIDTH-1:0]      engine_slot;
 
-  // The dump request reaches the engines through one register per group of
-  // four, so that no net fans out across the whole array.  Each copy holds
-  // only requests for its own group; identical copies would be merged.
-  for (genvar g = 0; g < 6; g++) begin : request_group
-    always_ff @(posedge clk)
-      if (!rst_n || int'(request.engine) / 4 != g)
-        request_copy[g] <= '0;
-      else
-        request_copy[g] <= request;
-  end
+  // Each dump group's window reaches its four engines through a register of
+  // its own, so that no net fans out across the whole array.
+  always_ff @(posedge clk)
+    if (!rst_n)
+      window_copy <= '0;
+    else
+      window_copy <= window;
 
   for (genvar h = 0; h < 2; h++) begin : half
     assign bus[h][0]      = tile_bus[h];
@@ -154,9 +153,10 @@ module bfc_engine_array
         .chain_in_im  (chain_im[h][p]),
         .chain_out_re (chain_re[h][p+1]),
         .chain_out_im (chain_im[h][p+1]),
-        .dump_request (request_copy[(12*h + p) / 4]),
+        .dump_window  (window_copy[dump_group(BEAM_COUNT, 12*h + p)]),
         .dump_valid   (engine_valid[12*h + p]),
-        .dump_word    (engine_word[12*h + p])
+        .dump_word    (engine_word[12*h + p]),
+        .dump_slot    (engine_slot[12*h + p])
       );
     end
   end
@@ -195,9 +195,10 @@ module bfc_engine_array
     .end_length           (end_length),
     .end_pair_valid       (end_pair_valid),
     .end_partial          (end_partial),
-    .request              (request),
+    .window               (window),
     .engine_valid         (engine_valid),
     .engine_word          (engine_word),
+    .engine_slot          (engine_slot),
     .dump_valid           (dump_valid),
     .dump_ready           (dump_ready),
     .dump_index           (dump_index),

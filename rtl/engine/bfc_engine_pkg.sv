@@ -39,14 +39,14 @@ package bfc_engine_pkg;
     snapshot_flags_t flags;
   } bus_t;
 
-  // ---------------------------------------------------------------- dump request
+  // ---------------------------------------------------------------- dump window
+  // The engines of a dump group read their words in stream order while a
+  // word's rank in the group is below head + DUMP_WINDOW.
   typedef struct packed {
-    logic       valid;
-    logic       tag;
-    logic [4:0] engine;
-    logic [4:0] index;
+    logic       open;
     logic       bank;
-  } dump_request_t;
+    logic [6:0] head;
+  } dump_window_t;
 
   // ---------------------------------------------------------------- tile words
   function automatic logic [TILE_ADDRESS_WIDTH-1:0] tile_address(input logic [3:0] region,

@@ -61,6 +61,7 @@ class Case:
     stall: int
     min_complete: int
     beams: int = 8
+    pause: int = 0
     resets: list = field(default_factory=list)
     dropout: list = field(default_factory=list)
     garbage: bool = True
@@ -135,7 +136,7 @@ def simulate(case, directory, binary):
     runner = ["vvp", "-n", binary] if binary.endswith(".vvp") else [binary]
     command = runner + ["+case=" + directory, "+samples=%d" % case.samples,
                "+events=%d" % len(case.events), "+int_length=%d" % case.int_length,
-               "+stall=%d" % case.stall]
+               "+stall=%d" % case.stall, "+pause=%d" % case.pause]
     result = subprocess.run(command, cwd=directory, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
                             timeout=1800)
     with open(os.path.join(directory, "simulation.log"), "wb") as handle:
@@ -252,6 +253,7 @@ def reference(case, counts, samples, valid, corrupt_weight=None):
 def compare(case, lines, expected):
     problems = []
     beams_seen, dumps_seen, drops = {}, [], 0
+    ends = []
     resets, reset_start = [], None
     weight_refused, swap_refused = [], []
     dump = None
@@ -268,7 +270,8 @@ def compare(case, lines, expected):
         elif fields[0] == "D":
             cycle, index, re, im, first = (int(v) for v in fields[1:6])
             if first:
-                dump = {"info": [int(v) for v in fields[6:]], "words": [], "start": cycle}
+                dump = {"info": [int(v) for v in fields[6:]], "words": [], "start": cycle,
+                        "cycles": [], "ended": ends[-1] if ends else None}
                 dumps_seen.append(dump)
             if dump is None:
                 problems.append("dump word %d without a first word" % index)
@@ -276,6 +279,7 @@ def compare(case, lines, expected):
             if index != len(dump["words"]):
                 problems.append("dump word %d out of order" % index)
             dump["words"].append((re, im))
+            dump["cycles"].append(cycle)
             dump["end"] = cycle
         elif fields[0] == "W":
             weight_refused.append(int(fields[1]))
@@ -283,6 +287,8 @@ def compare(case, lines, expected):
             swap_refused.append(int(fields[1]))
         elif fields[0] == "X":
             drops += 1
+        elif fields[0] == "I":
+            ends.append(int(fields[1]))
         elif fields[0] == "R":
             if int(fields[2]):
                 reset_start = int(fields[1])
@@ -315,7 +321,7 @@ def compare(case, lines, expected):
     if extra:
         problems.append("%d unexpected beam samples" % len(extra))
 
-    complete, spans = 0, []
+    complete, spans, readouts, packets = 0, [], [], []
     for dump in dumps_seen:
         info = dump["info"]
         want = expected.dumps.get(info[0])
@@ -333,6 +339,11 @@ def compare(case, lines, expected):
         if len(dump["words"]) == len(BASELINES):
             complete += 1
             spans.append(dump["end"] - dump["start"])
+            if dump["ended"] is not None:
+                readouts.append(dump["end"] - dump["ended"])
+            size = len(BASELINES) // 3
+            packets += [dump["cycles"][p + size - 1] - dump["cycles"][p]
+                        for p in range(0, len(BASELINES), size)]
     def reset_cut(index):
         end = dumps_seen[index]["end"]
         following = dumps_seen[index + 1]["start"] if index + 1 < len(dumps_seen) else 1 << 62
@@ -350,7 +361,8 @@ def compare(case, lines, expected):
         problems.append("swap refusals at %s, want %s" % (swap_refused, expected.swap_refusals))
     summary = {"beams": len(beams_seen), "dumps": len(dumps_seen), "complete_dumps": complete,
                "drops": drops, "weight_refusals": len(weight_refused),
-               "swap_refusals": len(swap_refused), "dump_cycles": spans}
+               "swap_refusals": len(swap_refused), "dump_cycles": spans,
+               "readout_cycles": readouts, "packet_cycles": packets}
     return problems, summary
 
 

@@ -162,11 +162,30 @@ module tb_engine_array #(
   end
 
   // ---------------------------------------------------------------- consumer stalls
+  // Besides random stalls, the consumer may hold ready low for +pause=N
+  // cycles after each packet of 176 words, as the dump packetizer does while
+  // port A has no room.
   logic [31:0] lfsr = 32'h1234_5678;
+  int          pause_cycles;
+  int          pause_left = 0;
+  int          packet_words = 0;
+
+  initial
+    if (!$value$plusargs("pause=%d", pause_cycles))
+      pause_cycles = 0;
 
   always_ff @(posedge clk) begin
-    lfsr       <= {lfsr[30:0], lfsr[31] ^ lfsr[21] ^ lfsr[1] ^ lfsr[0]};
-    dump_ready <= (lfsr[6:0] % 100) >= 7'(stall_percent);
+    lfsr <= {lfsr[30:0], lfsr[31] ^ lfsr[21] ^ lfsr[1] ^ lfsr[0]};
+    if (pause_cycles > 0 && dump_valid && dump_ready &&
+        (dump_first ? 1 : packet_words + 1) % (BASELINES / 3) == 0) begin
+      pause_left <= pause_cycles;
+      dump_ready <= 1'b0;
+    end else begin
+      pause_left <= pause_left > 0 ? pause_left - 1 : 0;
+      dump_ready <= pause_left <= 1 && (lfsr[6:0] % 100) >= 7'(stall_percent);
+    end
+    if (dump_valid && dump_ready)
+      packet_words <= dump_first ? 1 : packet_words + 1;
   end
 
   // ---------------------------------------------------------------- output log
@@ -202,6 +221,8 @@ module tb_engine_array #(
       end
       if (dump_dropped)
         $fwrite(log, "X %0d\n", sample_index);
+      if (dut.integration_end)
+        $fwrite(log, "I %0d\n", cycle);
     end
 
 endmodule

@@ -1,6 +1,7 @@
 # ----------------------------------------------------------------------------
 # test_engine_array.py  engine array against a direct NumPy reference
 # ----------------------------------------------------------------------------
+import json
 import os
 import subprocess
 import sys
@@ -11,6 +12,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import engine_case  # noqa: E402
 
+sys.path.insert(0, os.path.join(engine_case.ROOT, "model"))
+
+from bfc_model import schedule  # noqa: E402
+
 CASES = ("swap_and_dropout", "short_integrations", "single_snapshot", "nine_beams", "array_reset")
 
 
@@ -19,6 +24,26 @@ def test_bit_exact(name):
     problems, summary = engine_case.run(name)
     assert not problems, "\n".join(problems)
     assert summary["beams"] > 0
+
+
+# An always-ready consumer that takes a word in every other cycle, like the
+# dump packetizer, gets the whole dump within 14 us of the integration's end,
+# and after a pause a packet of 176 words within 4.5 us.  No reader can do
+# much better: engine 8 reads its last word, baseline 297, no earlier than
+# its 22nd spare slot, about 585 cycles on, and 230 words follow it.
+READOUT_LIMIT = 1400
+PACKET_LIMIT = 450
+
+
+@pytest.mark.parametrize("name", ("dump_rate", "dump_paced"))
+def test_dump_readout_rate_and_order(name):
+    problems, summary = engine_case.run(name)
+    assert not problems, "\n".join(problems)
+    assert summary["drops"] == 0
+    assert summary["complete_dumps"] >= 4
+    if name == "dump_rate":
+        assert summary["readout_cycles"] and max(summary["readout_cycles"]) <= READOUT_LIMIT, summary
+    assert max(summary["packet_cycles"]) <= PACKET_LIMIT, summary
 
 
 def test_four_state():
@@ -32,6 +57,25 @@ def test_wrong_weight_is_caught():
     # The reference flips one bit of one weight; the comparison must report it.
     problems, _ = engine_case.run("swap_and_dropout", corrupt_weight=(6, 21))
     assert any("beam samples differ" in text for text in problems)
+
+
+@pytest.mark.parametrize("beams", (8, 9))
+def test_dump_group_proof_rejects_bad_groups_and_close_reads(beams):
+    # Groups of four neighbouring engines put two reads in one cycle, and a
+    # spare slot next to another would name the wrong ring entry.
+    with open(os.path.join(engine_case.ROOT, "rtl", "gen", "bfc_schedule_b%d.json" % beams)) as handle:
+        tables = json.load(handle)
+    layout = schedule.layout_from_tables(tables)
+    assert schedule.check(layout) == []
+
+    layout.dump_groups = [list(range(4 * g, 4 * g + 4)) for g in range(6)]
+    assert any("read in the same cycle" in text for text in schedule.check(layout))
+
+    layout = schedule.layout_from_tables(tables)
+    rows = layout.engines[7].rows
+    spare = next(t for t, row in enumerate(rows) if row.kind == schedule.KIND_SPARE)
+    rows[(spare + 2) % layout.frame].kind = schedule.KIND_SPARE
+    assert any("engine 7: dump reads at" in text for text in schedule.check(layout, frames=2))
 
 
 def test_schedule_check():
