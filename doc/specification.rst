@@ -682,6 +682,15 @@ least 120 us of port A. A dump therefore leaves well within the shortest
 normal integration (0.1 s), but integrations of fewer than about 150 frames
 end before the previous dump can have left.
 
+The engines are read in six groups of four whose idle cycles never fall in
+the same array cycle, a property the schedule generator proves. Each engine
+reads its own words in stream order, each while it is among the next 16
+words of its group still to be taken, and the reader puts them in stream
+order through one 16-word LUT-RAM ring per group. The read-ahead is bounded,
+so the dump bank stays the only full copy, and after a pause of port A the
+next packet is staged at close to the packetizer's own rate of one baseline
+in two cycles.
+
 If an integration ends while the previous dump has not been read out
 completely, the new dump replaces it, the unread part of the old dump is
 abandoned, and DUMPS_DROPPED counts one. Packets of the old dump that were

@@ -26,10 +26,10 @@ ENGINE_RESTART = pytest.mark.xfail(
 
 ENGINE_DUMP_READ = pytest.mark.xfail(
     strict=True, raises=AssertionError,
-    reason="engine array: the dump reader returns one baseline per 25.6 cycles "
-           "(176 in 45.0 us), so with port pacing a dump needs about 190 us and each "
-           "dump of 200 frames (160 us) is replaced before its third packet; the "
-           "specification (section 6.3) reads a dump bank in 6.4 us")
+    reason="port A framer: it writes one byte per array cycle, so a beam frame takes "
+           "41.6 us of every 81.9 us and a dump frame 29.3 us; three dump frames in a "
+           "200-frame integration (160 us) need 105.7% of the framer, and DUMPS_DROPPED "
+           "reaches 2 in 1.4 ms, although the dump reader stages a packet in 3.5 us")
 
 SIMULATION_TIMEOUT = 3600
 

@@ -68,9 +68,12 @@ from the commit that carries this README. The runs are recorded in `runs/`.
    exists yet.
 3. Three top-level scenario runs fail and stay in as strict expected failures: the two
    phase sweeps, because the channel tile stops on its count-continuity assertion at
-   an armed restart while running, and the dump-traffic case, because the dump reader
-   returns one baseline in about 25.6 cycles, so a dump takes about 190 us where the
-   specification expects the dump bank to be read well within an integration.
+   an armed restart while running, and the dump-traffic case. Port A's frame writer
+   takes one byte per array cycle (800 Mb/s), so beam frames hold it for 50.8% of the
+   time and the three frames of a dump of 200 frames (160 us) would need another
+   54.9%. Each dump is then later than the one before, and one in a few is replaced
+   before its third packet. The specification's estimate of about 150 frames as the
+   shortest integration whose dump can leave assumes the full 1 Gb/s.
 4. CI does not place, route and pack the design, because routing the full design
    takes longer than the CI budget and does not converge yet (item 1).
 5. nextpnr-ecp5 checks setup only. `flow/check_hold.py` computes hold slack from the

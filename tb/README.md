@@ -91,8 +91,8 @@ Each scenario file in `tests/cases/top` overrides the station settings. The resu
 | `test_reset_alone_in_traffic` | reset, one run per reset, start without an arm | 1.00 ms | pass |
 | `test_weight_swap_at_packet_edge` | weight_swap | 1.10 ms | pass |
 | `test_weight_write_refused_while_swap_pending` | weight_refused | 1.05 ms | pass |
-| `test_dump_during_full_beam_traffic` | dump_traffic, INT_LENGTH 200 | 1.40 ms | expected failure, engine array |
+| `test_dump_during_full_beam_traffic` | dump_traffic, INT_LENGTH 200 | 1.40 ms | expected failure, port A frame writer |
 
-Every scenario runs on the short second and start-up of section 4.1, with a few beam packets per port and INT_LENGTH 8 unless the table says otherwise. The dumps of INT_LENGTH 8 never leave, so only the scenarios with 400 snapshots check dumps. phase_sweep_reset makes every restart follow an array reset, so it reaches all four slot phases without the armed restart while running that stops phase_sweep.
+Every scenario runs on the short second and start-up of section 4.1, with a few beam packets per port and INT_LENGTH 8 unless the table says otherwise. With INT_LENGTH 8 a dump is replaced every 6.4 us, so mostly the first packet of a dump leaves. These frames are compared with the model but not required, and only the scenarios with 200 or 400 snapshots require whole dumps. The channel tile takes no snapshot in the first two samples of a stream, because a snapshot needs the period before it known, so the expected dump frames are integrated from the third sample of each epoch on (`tb_expect.py`). phase_sweep_reset makes every restart follow an array reset, so it reaches all four slot phases without the armed restart while running that stops phase_sweep.
 
-The expected failures are strict and name their cause in `test_top_scenarios.py`. At the armed restart while running, the channel tile asserts on the jump of the downconverter count and stops the run. With `+verilator+error+limit+100000` the same run went on to 1.56 ms and every one of its frames matched the model. The dump reader returns 176 baselines in about 45 us, so with port pacing a dump needs about 190 us and every dump of 200 snapshots is replaced before its third packet.
+The expected failures are strict and name their cause in `test_top_scenarios.py`. At the armed restart while running, the channel tile asserts on the jump of the downconverter count and stops the run. With `+verilator+error+limit+100000` the same run went on to 1.56 ms and every one of its frames matched the model. In the dump-traffic case the dump reader stages each packet of 176 baselines in 3.5 to 4.1 us, but port A's frame writer takes one byte per array cycle, 41.6 us for a beam frame and 29.3 us for a dump frame. Beam frames and the three frames of each dump of 200 snapshots need 105.7% of its time, so the dumps fall further behind until one is replaced before its third packet (DUMPS_DROPPED 2).
