@@ -692,14 +692,15 @@ class Checker:
                         self.error("dump group %d: engines %d and %d read in the same cycle %d"
                                    % (g, owner[phase], number, phase))
                     owner[phase] = number
-        # The engine names the ring entry of a returning word from its word
-        # count, so a second read must not come before the first word left.
+        # The engine holds the rank of a read until its word has left and
+        # loads the next one a cycle later, so reads lie DUMP_RETURN + 2
+        # cycles apart or more.
         for engine in layout.engines:
             slots = sorted(t for t, row in enumerate(engine.rows) if row.kind == KIND_SPARE)
             if not slots:
                 continue
             for a, b in zip(slots, slots[1:] + [slots[0] + layout.frame]):
-                if b - a <= DUMP_RETURN:
+                if b - a < DUMP_RETURN + 2:
                     self.error("engine %d: dump reads at %d and %d, a word leaves %d cycles "
                                "after its read" % (engine.number, a, b % layout.frame, DUMP_RETURN))
         plan = dump_plan(layout)

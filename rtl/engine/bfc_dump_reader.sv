@@ -40,6 +40,7 @@ module bfc_dump_reader
 
   localparam int DELAY       = dump_delay(BEAM_COUNT);
   localparam int QUIET       = 16;
+  localparam int SETTLE      = 2;
   localparam int GROUP_WORDS = BASELINES / DUMP_GROUPS;
 
   typedef struct packed {
@@ -94,7 +95,7 @@ module bfc_dump_reader
     end
 
   // ---------------------------------------------------------------- state
-  typedef enum logic [1:0] {IDLE, SETTLE, READ} state_t;
+  typedef enum logic [1:0] {IDLE, START, READ} state_t;
 
   state_t     state;
   logic       bank;
@@ -108,7 +109,9 @@ module bfc_dump_reader
   // A new dump replaces an unsent one when it completes; a last snapshot
   // that starts writing the bank being read ends that dump at once.  Both
   // events act one cycle late from registers.  After a drop the engines are
-  // closed for QUIET cycles, so that no word of the old dump lands in a ring.
+  // closed for QUIET cycles, so that no word of the old dump lands in a ring,
+  // and before any dump for SETTLE cycles at least, so that each engine
+  // clears its word count and reloads its rank register.
   assign drop = state != IDLE && !last_taken && (complete_q != '0 || end_hit_q);
 
   always_ff @(posedge clk)
@@ -128,10 +131,10 @@ module bfc_dump_reader
         quiet <= quiet - 5'd1;
 
       if (complete_q != '0) begin
-        state      <= SETTLE;
+        state      <= START;
         bank       <= complete_q[1];
         dump_valid <= 1'b0;
-        quiet      <= drop ? 5'(QUIET) : quiet;
+        quiet      <= drop ? 5'(QUIET) : quiet < 5'(SETTLE) ? 5'(SETTLE) : quiet;
       end else if (drop) begin
         state      <= IDLE;
         dump_valid <= 1'b0;
@@ -139,7 +142,7 @@ module bfc_dump_reader
       end else begin
         unique case (state)
           IDLE: ;
-          SETTLE:
+          START:
             if (quiet == '0)
               state <= READ;
           READ: begin

@@ -119,35 +119,29 @@ module bfc_engine
 
   // ---------------------------------------------------------------- dump reads
   // Each spare slot reads the engine's next dump word while its rank lies in
-  // the group's window. The ring entry of a returning word is taken from the
-  // count of the word before, which holds because spare slots lie more than
-  // three cycles apart (proved by the schedule generator).
+  // the group's window. The rank and accumulator of the next word come from
+  // the ROM through a register that holds still while a read is in flight,
+  // so that it names the ring entry of the returning word; it reloads in the
+  // cycle after, so spare slots must lie five cycles apart (proved by the
+  // schedule generator). dump_pending[3] keeps a closer slot unused.
   logic [4:0]                 dump_count;
+  logic [6:0]                 rom_rank;
+  logic [4:0]                 rom_index;
   logic [6:0]                 dump_rank;
   logic [4:0]                 dump_index;
-  logic [6:0]                 sent_rank;
   logic                       dump_hit;
-  logic [2:0]                 dump_pending;
+  logic [3:0]                 dump_pending;
 
   bfc_dump_rom #(
     .BEAMS  (BEAM_COUNT),
     .ENGINE (ENGINE)
-  ) dump_next (
+  ) dump_rom (
     .word  (dump_count),
-    .rank  (dump_rank),
-    .index (dump_index)
+    .rank  (rom_rank),
+    .index (rom_index)
   );
 
-  bfc_dump_rom #(
-    .BEAMS  (BEAM_COUNT),
-    .ENGINE (ENGINE)
-  ) dump_sent (
-    .word  (dump_count - 5'd1),
-    .rank  (sent_rank),
-    .index ()
-  );
-
-  assign dump_hit = row_ahead.kind == KIND_SPARE && dump_window.open &&
+  assign dump_hit = row_ahead.kind == KIND_SPARE && dump_window.open && dump_pending == '0 &&
                     7'(dump_rank - dump_window.head) < 7'(DUMP_WINDOW);
 
   always_ff @(posedge clk)
@@ -155,11 +149,17 @@ module bfc_engine
       dump_count   <= '0;
       dump_pending <= '0;
     end else begin
-      dump_pending <= {dump_pending[1:0], dump_hit};
+      dump_pending <= {dump_pending[2:0], dump_hit};
       if (!dump_window.open)
         dump_count <= '0;
       else if (dump_hit)
         dump_count <= dump_count + 5'd1;
+    end
+
+  always_ff @(posedge clk)
+    if (dump_pending[2:0] == '0) begin
+      dump_rank  <= rom_rank;
+      dump_index <= rom_index;
     end
 
   // ---------------------------------------------------------------- tile
@@ -453,7 +453,7 @@ module bfc_engine
   // reader's group register takes it straight from delay_1.
   assign dump_valid = dump_pending[2];
   assign dump_word  = dump_pending[2] ? delay_1 : '0;
-  assign dump_slot  = dump_pending[2] ? sent_rank[DUMP_SLOT_WIDTH-1:0] : '0;
+  assign dump_slot  = dump_pending[2] ? dump_rank[DUMP_SLOT_WIDTH-1:0] : '0;
 
 `ifndef SYNTHESIS
   // ---------------------------------------------------------------- checks
@@ -472,8 +472,8 @@ module bfc_engine
         else $error("engine %0d: weight write overran the hold register", ENGINE);
       assert (!(row_now.kind == KIND_COV && !row_now.late && bus_q.cycle == '0 && bus_q.flags.valid))
         else $error("engine %0d: covariance slot at cycle 0 would read stale flags", ENGINE);
-      assert (!(dump_hit && dump_pending[1:0] != '0))
-        else $error("engine %0d: dump read before the word of the last one left", ENGINE);
+      assert (!(row_ahead.kind == KIND_SPARE && dump_pending != '0))
+        else $error("engine %0d: spare slot within four cycles of a dump read", ENGINE);
     end
 `endif
 

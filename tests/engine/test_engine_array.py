@@ -28,9 +28,10 @@ def test_bit_exact(name):
 
 # An always-ready consumer that takes a word in every other cycle, like the
 # dump packetizer, gets the whole dump within 14 us of the integration's end,
-# and after a pause a packet of 176 words within 4.5 us.  No reader can do
-# much better: engine 8 reads its last word, baseline 297, no earlier than
-# its 22nd spare slot, about 585 cycles on, and 230 words follow it.
+# and after a pause a packet of 176 words within 4.5 us.  No in-order reader
+# can go below about 1,160 cycles here: the bank is complete 109 cycles after
+# the end, engine 8 reads its last word, baseline 297, in its 22nd spare
+# slot about 585 cycles later, and 230 words at two cycles each follow it.
 READOUT_LIMIT = 1400
 PACKET_LIMIT = 450
 
