@@ -164,8 +164,16 @@ def sv_dump_rom(layouts):
     lines.append("  // Word k of the engine is read from accumulator index and is number rank")
     lines.append("  // among the words of its dump group. Past the last word the rank is 127,")
     lines.append("  // which never falls in the reader's window.")
-    lines.append("  logic [11:0] bits;\n")
-    lines.append("  assign {rank, index} = bits;\n")
+    lines.append("  //")
+    lines.append("  // Each bit is an OR of compares for each half of k, so that synthesis")
+    lines.append("  // builds logic and no memory, and the two halves are kept as nets, so")
+    lines.append("  // that each bit maps in two LUT levels; left free, bits were chained")
+    lines.append("  // into nine levels.")
+    lines.append("  logic [3:0]        low_word;")
+    lines.append("  (* keep *) logic [11:0] low;")
+    lines.append("  (* keep *) logic [11:0] high;\n")
+    lines.append("  assign low_word      = word[3:0];")
+    lines.append("  assign {rank, index} = word[4] ? high : low;\n")
     lines.append("  generate")
     first = True
     for layout in layouts:
@@ -179,16 +187,19 @@ def sv_dump_rom(layouts):
             values = [(rank << 5) | index for _, index, rank in words]
             values += [127 << 5] * (32 - len(values))
             lines.append("        %d: begin : engine%d" % (engine.number, engine.number))
-            for bit in range(12):
-                hits = [k for k, value in enumerate(values) if (value >> bit) & 1]
-                if len(hits) == 32:
-                    terms = "1'b1"
-                else:
-                    terms = " || ".join("word == 5'd%d" % k for k in hits) or "1'b0"
-                lines.append("          assign bits[%d] = %s;" % (bit, terms))
+            for name, half in (("low", 0), ("high", 1)):
+                for bit in range(12):
+                    hits = [k for k in range(16) if (values[16 * half + k] >> bit) & 1]
+                    if len(hits) == 16:
+                        terms = "1'b1"
+                    else:
+                        terms = " || ".join("low_word == 4'd%d" % k for k in hits) or "1'b0"
+                    target = "%s[%d]" % (name, bit)
+                    lines.append("          assign %-8s = %s;" % (target, terms))
             lines.append("        end")
         lines.append("        default: begin : none")
-        lines.append("          assign bits = '1;")
+        lines.append("          assign low  = '1;")
+        lines.append("          assign high = '1;")
         lines.append("        end")
         lines.append("      endcase")
         lines.append("    end")

@@ -198,7 +198,7 @@ module bfc_dump_reader
   // select is the group of baseline number and ahead that of the next one.
   // A word is taken only while the output register is empty, so takes are
   // at least two cycles apart, and available, registered from the cycle
-  // before, is then never stale.
+  // before, is then never stale; it may only see an arrival a cycle late.
   logic [9:0]  number;
   logic [2:0]  select;
   logic [2:0]  ahead;
@@ -221,9 +221,12 @@ module bfc_dump_reader
   // ---------------------------------------------------------------- reorder rings
   // Each group keeps its words in a LUT RAM ring addressed by rank modulo
   // DUMP_WINDOW; a flag per entry marks a word that has arrived and was not
-  // yet taken.  head counts the group's words taken in this dump.
+  // yet taken.  head counts the group's words taken in this dump.  A take
+  // reaches the group a cycle later through consume, so that the central
+  // take signal drives no group logic; front then looks one entry past head.
   logic [DUMP_GROUPS-1:0][TILE_WIDTH-1:0]  ring_word;
   logic [DUMP_GROUPS-1:0]                  front;
+  logic [DUMP_GROUPS-1:0]                  consume;
   logic [TILE_WIDTH-1:0]                   chosen;
 
   for (genvar g = 0; g < DUMP_GROUPS; g++) begin : group
@@ -231,6 +234,9 @@ module bfc_dump_reader
     logic [6:0]                 head;
     logic [DUMP_WINDOW-1:0]     filled;
     logic [DUMP_SLOT_WIDTH-1:0] slot;
+    logic [DUMP_SLOT_WIDTH-1:0] next_slot;
+    logic                       here;
+    logic                       after;
     logic                       open;
 
     always_ff @(posedge clk)
@@ -238,15 +244,22 @@ module bfc_dump_reader
         ring[group_slot[g]] <= group_word[g];
 
     assign slot         = head[DUMP_SLOT_WIDTH-1:0];
+    assign next_slot    = slot + DUMP_SLOT_WIDTH'(consume[g]);
     assign ring_word[g] = ring[slot];
-    assign front[g]     = filled[slot];
+    assign front[g]     = consume[g] ? after : here;
 
+    // here and after hold the flags of the next entry to take and of the one
+    // behind it, a cycle late, so an arrival counts one cycle later.
     always_ff @(posedge clk)
       if (!rst_n || state != READ) begin
         head   <= '0;
         filled <= '0;
+        here   <= 1'b0;
+        after  <= 1'b0;
       end else begin
-        if (take && select == 3'(g)) begin
+        here  <= filled[next_slot];
+        after <= filled[next_slot + DUMP_SLOT_WIDTH'(1)];
+        if (consume[g]) begin
           head         <= head + 7'd1;
           filled[slot] <= 1'b0;
         end
@@ -278,8 +291,11 @@ module bfc_dump_reader
       number    <= '0;
       select    <= BEAM_COUNT == 8 ? DUMP_ORDER_B8[2:0] : DUMP_ORDER_B9[2:0];
       available <= 1'b0;
+      consume   <= '0;
     end else begin
       available <= front[select] && number != 10'(BASELINES);
+      for (int g = 0; g < DUMP_GROUPS; g++)
+        consume[g] <= take && select == 3'(g);
       if (take) begin
         number <= number + 10'd1;
         select <= ahead;
