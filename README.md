@@ -74,8 +74,13 @@ out-of-context figures from the commit that carries this README. The runs are re
    (120.11 MHz), where the transmit reset synchronizer fans out to both FIFOs' read
    pointers (8.33 ns).
 3. The dump-traffic scenario of the top-level testbench fails and stays in as a strict
-   expected failure: the dump reader returns one baseline in about 25.6 cycles, so a
-   dump takes about 190 us where the specification reads a dump bank in 6.4 us.
+   expected failure. The dump reader now stages a packet of 176 baselines in 3.5 to
+   4.1 us, but port A's frame writer takes one byte per array cycle (800 Mb/s), so beam
+   frames hold it for 50.8% of the time and the three frames of a dump of 200 frames
+   (160 us) would need another 54.9%. Each dump is then later than the one before, and
+   one in a few is replaced before its third packet. The specification's estimate of
+   about 150 frames as the shortest integration whose dump can leave assumes the full
+   1 Gb/s.
 4. CI places and routes without timing-driven placement and lets timing fail, so it
    shows that the design routes and packs, not that it meets timing. The route takes
    13 to 16 minutes after the six-minute synthesis (R17 and R19 of
