@@ -35,9 +35,10 @@ release check) or `make pnr SEED=n`, run outside CI.
 
 ## 3 Status
 
-The full-size figures come from commit 6af1862 (runs R13 to R15), its register-line
-engine variant 8f09cdb (R16, R17) and commit 8bca75f (R19), the test and
-out-of-context figures from the commit that carries this README. The runs are recorded in `runs/`.
+The current design's full-size figures come from commit 94a4c6b (runs R20 and R21);
+earlier runs (R13 to R19, commits 6af1862, 8f09cdb and 8bca75f) are compared in
+`runs/full_size_pnr.md`. The test and out-of-context figures come from the commit that
+carries this README. The runs are recorded in `runs/`.
 
 | Item | State | Source |
 |---|---|---|
@@ -47,32 +48,32 @@ out-of-context figures from the commit that carries this README. The runs are re
 | Top-level testbench, beams and dumps bit-exact on the real pins | met for 16 of 17 scenario runs, 1 listed below | `make tb` |
 | Pin plan: 180 pins on their banks, two converters per bank | met | `make constraints-check`, `runs/capture_pnr.md` |
 | One engine out of context at 133 MHz | met: 179.02 MHz | `runs/ooc_engine.md` |
-| 24-engine array out of context at 133 MHz | not met on commit 8bca75f: 128.17 MHz, dump reader path | `runs/ooc_engine.md` |
+| 24-engine array out of context at 133 MHz | not met: 119.36 MHz (seed 1), dump reader control | `runs/ooc_engine.md` |
 | DDC, network, registers, capture out of context at a third above their clocks | met | `runs/ooc_*.md`, `runs/capture_pnr.md` |
-| Full-size place and route with the real pins | met: R13, R14 and R16 routed timing-driven, R15, R17 and R19 not timing-driven | `runs/full_size_pnr.md` |
-| Array clock at 100 MHz on the real pins | not met: 78.51 MHz at best (R14), 78.23 MHz with the register-line engine (R16) | `runs/full_size_pnr.md` |
-| Other clocks at their targets on the real pins | met in R13 and R16; `clk_tx` 120.11 MHz against 125 in R14 | `runs/full_size_pnr.md` |
-| Same-clock hold with a 0.3 ns skew margin, crossing bounds | met on R13, R14 and R16 | `runs/full_size_pnr.md` |
-| Bitstream packs | met for R13, R15, R16 and R19, and in CI | `runs/full_size_pnr.md` |
+| Full-size place and route with the real pins | met: R21 timing-driven, R20 in CI mode; earlier R13 to R19 | `runs/full_size_pnr.md` |
+| Array clock at 100 MHz on the real pins | not met: 70.74 MHz in R21, 78.51 MHz at best on earlier commits (R14) | `runs/full_size_pnr.md` |
+| Other clocks at their targets on the real pins | met in R21, R13 and R16; `clk_tx` 120.11 MHz against 125 in R14 | `runs/full_size_pnr.md` |
+| Same-clock hold with a 0.3 ns skew margin, crossing bounds | crossings met on R21, R13, R14 and R16; hold met on R13, R14 and R16 | `runs/full_size_pnr.md` |
+| Bitstream packs | met for R20, R21 and earlier runs, and in CI | `runs/full_size_pnr.md` |
 | Planted bugs caught by CI | met: 6 of 6 | `make mutants` |
 | 90% line coverage, netlist smoke test, four-state run of the top level | not run | |
 | SDRAM transient buffer, Murphi model, ninth beam | not built | `doc/specification.rst` |
 
 ## 4 Known issues
 
-1. The array clock misses 100 MHz at full size: 78.51 MHz in R14, 78.23 MHz in R16
-   and 66.77 MHz in R13 (`runs/full_size_pnr.md`). The worst paths are long nets
-   between units. In R16 the dump packetizer's payload multiplexer takes fields from
+1. The array clock misses 100 MHz at full size: 70.74 MHz in R21 on the current
+   design, and 78.51 MHz in R14, 78.23 MHz in R16 and 66.77 MHz in R13 on earlier
+   commits (`runs/full_size_pnr.md`). The worst paths are long nets between units. In
+   R21 and R13 the downconverter strobe and the channel tile's element index cross the
+   die into the tile's sample pick (14.14 ns in R21, nets of 6.88 and 6.38 ns). In R16 the dump packetizer's payload multiplexer takes fields from
    the beam packetizer of port 0 (12.78 ns, nets of 3.88 and 1.76 ns). In R14
    the downconverter's 64-bit count-continuity compare runs from `u_ddc.count` through
-   the span tracker into `u_sequencer.start_valid` (12.74 ns, one net of 5.63 ns). In
-   R13 the downconverter strobe and the channel tile's element index cross the die
-   into the tile's sample pick (14.98 ns, nets of 7.01 and 6.46 ns). In the
+   the span tracker into `u_sequencer.start_valid` (12.74 ns, one net of 5.63 ns). In the
    non-timing-driven R15 the register read multiplexer gathers status from the whole
    die without local registers (23.65 ns). No timing fix has been tried at full size yet.
-2. `clk_tx` met 125 MHz in R13 (127.44 MHz) and R16 (146.13 MHz) but not in R14
-   (120.11 MHz), where the transmit reset synchronizer fans out to both FIFOs' read
-   pointers (8.33 ns).
+2. `clk_tx` met 125 MHz in R21 (154.54 MHz), R13 and R16 but not in R14 (120.11 MHz),
+   where the transmit reset synchronizer fans out to both FIFOs' read pointers
+   (8.33 ns).
 3. The dump-traffic scenario of the top-level testbench fails and stays in as a strict
    expected failure. The dump reader now stages a packet of 176 baselines in 3.5 to
    4.1 us, but port A's frame writer takes one byte per array cycle (800 Mb/s), so beam
@@ -83,8 +84,9 @@ out-of-context figures from the commit that carries this README. The runs are re
    1 Gb/s.
 4. CI places and routes without timing-driven placement and lets timing fail, so it
    shows that the design routes and packs, not that it meets timing. The route takes
-   13 to 16 minutes after the six-minute synthesis (R17 and R19 of
-   `runs/full_size_pnr.md`), so CI runs over its 20-minute aim.
+   13 to 16 minutes after the six-minute synthesis (R17, R19 and R20 of
+   `runs/full_size_pnr.md`), so CI runs over its 20-minute aim: a clean clone of
+   commit 94a4c6b ran `.ci/run` with an empty HOME in 22.5 minutes.
 5. nextpnr-ecp5 checks setup only. `flow/check_hold.py` computes hold slack from the
    SDF with an assumed 0.3 ns clock skew, which is not derived from the device.
 6. The PPS window test is weak in zero-delay simulation: offsets from -80 to +20 ns
@@ -133,3 +135,20 @@ out-of-context figures from the commit that carries this README. The runs are re
     covariance starts at the third sample; a swap never lands on the first strobe after
     a restart, so a target there waits 512 samples; `weight_ready` stays low for 48
     cycles after each accepted weight write.
+19. At an armed restart while running the channel tile takes the first downconverter
+    output after the timing unit's start strobe as the start of a run. The marker that
+    finds it relies on the fixed two-read capture hold line and the 23-cycle
+    downconverter latency, and the checks catch a drift only at a restart that moves
+    the count. A restart that keeps the count abandons the packet and the integration
+    but zeroes no span, while the interface document says that samples after every
+    restart are zero. A dump cut by a restart is dropped by the design but still
+    allowed, not required, by the top-level model.
+20. The first output of every run is never formed, and the first snapshot comes from
+    the third output. A beam packet that would start exactly there is not sent (one
+    start in 512), and when one of the first two outputs is a snapshot sample (two
+    starts in five) the first partial dump's snapshot count and count label differ
+    from the model. No current test reaches either case.
+21. The engine array out of context misses its 133 MHz margin: 119.36 MHz on seed 1
+    after the dump readout rework, 128.17 MHz before it (commit 8bca75f). Both worst
+    paths are the dump reader's completion and drop flags into the enable of its state
+    register, routed across the array (8.38 ns with 7.26 ns of routing).

@@ -36,6 +36,8 @@ netlist, placer and seed share one placement.
 | R17 | 8f09cdb | | router2, not timing-driven | 1 | **routed** in 39 iterations, 15.9 min |
 | R18 | 8bca75f | restart handling merged, CI route (`make pnr-ci`) | router2, not timing-driven | 1 | placer left 19% block RAM overlap for 5,061 iterations, stopped at 30 min |
 | R19 | 8bca75f | every block RAM bound (`flow/floorplan.py` of the next commit) | router2, not timing-driven | 1 | **routed** in 39 iterations, 12.8 min |
+| R20 | 94a4c6b | dump readout rework merged, CI route (`make pnr-ci`) | router2, not timing-driven | 1 | **routed** in 43 iterations, 14.7 min |
+| R21 | 94a4c6b | | router2 | 1 | **routed** in 119 iterations, 36.1 min on a loaded machine |
 
 The T runs used a netlist synthesized while the engine array was still being changed,
 so only their routing behaviour is kept. Runs that were stopped wrote no placement.
@@ -80,33 +82,36 @@ flip-flops need four. With the final floorplan the register-line netlist (R17) r
 
 The routed runs used the resources below (nextpnr logs of R13 and R17).
 
-| Resource | R13, R15 (ring) | R17 (register line) | Device |
-|---|---|---|---|
-| TRELLIS_COMB (LUT4 sites) | 52,622 (62%) | 48,532 (58%) | 83,640 |
-| TRELLIS_FF | 50,902 (60%) | 58,486 (69%) | 83,640 |
-| TRELLIS_RAMW | 1,416 | 768 | 10,455 |
-| DP16KD | 93 | 93 | 208 |
-| MULT18X18D | 104 | 104 | 156 |
-| TRELLIS_IO | 140 | 140 | 365 |
-| EHXPLLL, CLKDIVF, ECLKSYNCB | 1, 4, 4 | 1, 4, 4 | 4, 4, 10 |
+| Resource | R13, R15 (ring) | R17 (register line) | R20 (dump rework) | Device |
+|---|---|---|---|---|
+| TRELLIS_COMB (LUT4 sites) | 52,622 (62%) | 48,532 (58%) | 51,460 (61%) | 83,640 |
+| TRELLIS_FF | 50,902 (60%) | 58,486 (69%) | 58,325 (69%) | 83,640 |
+| TRELLIS_RAMW | 1,416 | 768 | 930 | 10,455 |
+| DP16KD | 93 | 93 | 93 | 208 |
+| MULT18X18D | 104 | 104 | 104 | 156 |
+| TRELLIS_IO | 140 | 140 | 140 | 365 |
+| EHXPLLL, CLKDIVF, ECLKSYNCB | 1, 4, 4 | 1, 4, 4 | 1, 4, 4 | 4, 4, 10 |
 
 ## 4 Timing
 
 Routed frequencies (MHz) as reported by nextpnr and judged by `flow/check_timing.py`:
 
-| Clock | Target | R13 | R14 | R16 | R15 | R17 |
-|---|---|---|---|---|---|---|
-| `clk` (array) | 100 | 66.77 | **78.51** | 78.23 | 42.29 | 54.64 |
-| `clk_tx` | 125 | 127.44 | 120.11 | **146.13** | 113.35 | 119.52 |
-| `geared_clock[0]` | 75 | 84.93 | 92.23 | 85.27 | 59.52 | 79.20 |
-| `geared_clock[1]` | 75 | 90.21 | 87.01 | 97.68 | 78.70 | 79.57 |
-| `geared_clock[2]` | 75 | 90.18 | 96.90 | 100.51 | 79.17 | 71.08 |
-| `geared_clock[3]` | 75 | 96.44 | 95.54 | 80.98 | 67.69 | 73.64 |
-| `eth_a_rxc` | 125 | 239.46 | 252.46 | 211.73 | 179.82 | 197.59 |
-| `eth_b_rxc` | 125 | 237.25 | 257.67 | 211.33 | 185.53 | 200.16 |
-| `spi_sck` | 25 | 106.18 | 103.67 | 139.00 | 93.60 | 86.87 |
+| Clock | Target | R13 | R14 | R16 | R21 | R15 | R17 | R20 |
+|---|---|---|---|---|---|---|---|---|
+| `clk` (array) | 100 | 66.77 | **78.51** | 78.23 | 70.74 | 42.29 | 54.64 | 54.06 |
+| `clk_tx` | 125 | 127.44 | 120.11 | 146.13 | **154.54** | 113.35 | 119.52 | 104.57 |
+| `geared_clock[0]` | 75 | 84.93 | 92.23 | 85.27 | 82.80 | 59.52 | 79.20 | 73.29 |
+| `geared_clock[1]` | 75 | 90.21 | 87.01 | 97.68 | 97.35 | 78.70 | 79.57 | 94.80 |
+| `geared_clock[2]` | 75 | 90.18 | 96.90 | 100.51 | 93.47 | 79.17 | 71.08 | 82.35 |
+| `geared_clock[3]` | 75 | 96.44 | 95.54 | 80.98 | 84.62 | 67.69 | 73.64 | 82.12 |
+| `eth_a_rxc` | 125 | 239.46 | 252.46 | 211.73 | 217.77 | 179.82 | 197.59 | 182.68 |
+| `eth_b_rxc` | 125 | 237.25 | 257.67 | 211.33 | 223.91 | 185.53 | 200.16 | 196.77 |
+| `spi_sck` | 25 | 106.18 | 103.67 | 139.00 | 106.77 | 93.60 | 86.87 | 55.44 |
 
-R13, R14 and R16 are timing-driven; R15 and R17 are not. In R16, the register-line
+R13, R14, R16 and R21 are timing-driven; R15, R17 and R20 are not. R21 is the current
+design (commit 94a4c6b): every clock but the array clock meets its target, and the
+array clock's worst path is again the downconverter strobe into the channel tile's
+element pick (14.14 ns with 0.76 ns of logic, nets of 6.88 and 6.38 ns). In R16, the register-line
 engine that the design now uses, every clock but the array clock meets its target, and
 the array clock's worst path is the dump packetizer's payload multiplexer
 (`beam_packetizer.offset_held` of port 0 to `dump_packetizer.payload_data`, 12.78 ns
@@ -134,7 +139,7 @@ capture ports without a register near the sources.
 
 ## 5 Crossings, Hold and Bitstream
 
-`flow/check_crossings.py` found every crossing of R13, R14 and R16 listed in
+`flow/check_crossings.py` found every crossing of R13, R14, R16 and R21 listed in
 `flow/crossings.tsv` and within its bound. In R15, which is not timing-driven, three crossings were over
 their 8 ns bound: the power-on reset into the clock monitor's reset synchronizers of
 `clk_tx` (8.40 ns), `eth_a_rxc` (9.22 ns) and `eth_b_rxc` (8.60 ns).
@@ -143,7 +148,9 @@ their 8 ns bound: the power-on reset into the clock monitor's reset synchronizer
 positive, the worst 0.059 ns after the 0.3 ns skew margin, over 237,494 checks on `clk`
 in the ring netlist and 226,742 in R16. It passed over 18 clock-to-output arcs of block
 RAM clock pins left open. `ecppack --compress` packed R13, R15, R16 and R19 into
-bitstreams of 1.44 MB (not committed).
+bitstreams of 1.44 MB, and R20 and R21 into 1.48 MB (not committed). In R20, which is not
+timing-driven, the crossing from `clk` into `geared_clock[0]` was 10.39 ns against its
+10 ns bound.
 
 ## 6 Placement
 
@@ -159,6 +166,8 @@ top-level cells purple.
 | `full_size_r16_placement.png` | R16, register-line engine, timing-driven, routed |
 | `full_size_r15_placement.png` | R15, not timing-driven, routed |
 | `full_size_r17_placement.png` | R17, register-line engine, not timing-driven, routed |
+| `full_size_r20_placement.png` | R20, the CI route of commit 94a4c6b, routed |
+| `full_size_r21_placement.png` | R21, commit 94a4c6b, timing-driven, routed |
 | `full_size_r2_placement.png` | R2, before the floorplan (placement-only rerun of its netlist and seed) |
 
 The engines of half 0 fill the band between the first multiplier and block RAM rows,

@@ -148,7 +148,11 @@ and route), and 153.05 MHz when its hard blocks were bound by `flow/floorplan.py
 the same seed. The array of commit 8bca75f, with the register line and the restart
 handling, reached 128.17 MHz on seed 1 and misses 133 MHz by 0.28 ns. Its worst path
 is the dump reader's completion flags into the reset of its state register (7.80 ns,
-6.22 ns of routing), in logic that the dump readout rework replaces.
+6.22 ns of routing). After the dump readout rework (commit 94a4c6b) the array reached
+119.36 MHz on seed 1 (39,599 flip-flops, 29,199 LUT sites, 914 s of place and route),
+with the same kind of path: the completion and drop flags into the enable of the
+reader's state register, 8.38 ns with 7.26 ns of routing across the array. The array
+misses 133 MHz, and this is listed in the known issues.
 
 ## 7 Not Run or Not Checked
 
