@@ -144,9 +144,9 @@ capture ports without a register near the sources.
 their 8 ns bound: the power-on reset into the clock monitor's reset synchronizers of
 `clk_tx` (8.40 ns), `eth_a_rxc` (9.22 ns) and `eth_b_rxc` (8.60 ns).
 
-`flow/check_hold.py` on the SDFs of R13 to R16 found every same-clock hold check
-positive, the worst 0.059 ns after the 0.3 ns skew margin, over 237,494 checks on `clk`
-in the ring netlist and 226,742 in R16. It passed over 18 clock-to-output arcs of block
+`flow/check_hold.py` on the SDFs of R13 to R16 and R21 found every same-clock hold
+check positive, the worst 0.059 ns after the 0.3 ns skew margin, over 237,494 checks on
+`clk` in the ring netlist, 226,742 in R16 and 232,874 in R21. It passed over 18 clock-to-output arcs of block
 RAM clock pins left open. `ecppack --compress` packed R13, R15, R16 and R19 into
 bitstreams of 1.44 MB, and R20 and R21 into 1.48 MB (not committed). In R20, which is not
 timing-driven, the crossing from `clk` into `geared_clock[0]` was 10.39 ns against its
@@ -177,6 +177,6 @@ middle of the die and along the bottom, away from the Ethernet pins at the top.
 
 ## 7 Not Run or Not Checked
 
-No seed but 1 and 2 was run on any netlist. The crossing and hold checks of R17 were
-not run. The release flow (`make release`, four seeds, every check without
+No seed but 1 and 2 was run on any netlist, and only seed 1 on the current design. The
+crossing and hold checks of R17 and the hold checks of R19 and R20 were not run. The release flow (`make release`, four seeds, every check without
 allow-fail) has not been run; its array clock would fail as in R13.
