@@ -178,5 +178,6 @@ middle of the die and along the bottom, away from the Ethernet pins at the top.
 ## 7 Not Run or Not Checked
 
 No seed but 1 and 2 was run on any netlist, and only seed 1 on the current design. The
-crossing and hold checks of R17 and the hold checks of R19 and R20 were not run. The release flow (`make release`, four seeds, every check without
-allow-fail) has not been run; its array clock would fail as in R13.
+crossing and hold checks of R17 and the hold checks of R19 and R20 were not run. The
+release flow (`make release`, four seeds, every check without allow-fail) has not been
+run; its array clock would fail as in R21.
