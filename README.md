@@ -37,8 +37,8 @@ and the Murphi model is `make model`, all run outside CI.
 
 ## 3 Status
 
-The full-size figures of the current design come from commit 28893fa, whose RTL this
-README's commit carries unchanged (run R26 of `runs/full_size_pnr.md`); earlier commits are compared there. The other figures name
+The full-size figures of the current design come from commits 28893fa and 39cb13f, whose RTL this
+README's commit carries unchanged (runs R26 and R28 of `runs/full_size_pnr.md`); earlier commits are compared there. The other figures name
 their commit; the test counts come from the commit that carries this README.
 
 | Item | State | Source |
@@ -49,7 +49,7 @@ their commit; the test counts come from the commit that carries this README.
 | Top-level testbench, beams and dumps bit-exact on the real pins | met: 17 of 17 scenario runs, dump traffic at 160-frame integrations included | `make tb` |
 | Pin plan: 180 pins on their banks, two converters per bank | met | `make constraints-check` |
 | Units out of context at a third above their clocks (133 MHz on the array clock) | met: engine array 143.72 and 153.12 MHz, tile with collector and dump reader 183.35, downconverters 204.79 to 214.32, network 149.63 and 160.05 (`clk_tx` 175.62 and 190.84), registers 147.7 and 165.5, capture 155.45 and 155.59, SDRAM controller 189.61 and 193.01, transient unit 142.21 | `runs/ooc_*.md` |
-| Array clock at 100 MHz on the real pins | not met. The current design has no routed timing-driven run: R26 seed 2 was estimated at 77.62 MHz after placement (R21: 64.28 MHz estimated, 70.74 routed) and its route diverged; best routed figure 78.51 MHz (R14, commit 6af1862) | `runs/full_size_pnr.md` |
+| Array clock at 100 MHz on the real pins | not met. The current design has no routed timing-driven run: R26 seed 2 and R28 seed 4 were estimated at 77.62 and 73.72 MHz after placement (R21: 64.28 MHz estimated, 70.74 routed) and no route converged on seeds 1 to 4 (R26, R28); best routed figure 78.51 MHz (R14, commit 6af1862) | `runs/full_size_pnr.md` |
 | Other clocks at their targets on the real pins | met in R21 (commit 94a4c6b); not routed on the current design, whose R26 placement estimates `clk_tx` at 96.00 MHz and two geared clocks under 75 MHz | `runs/full_size_pnr.md` |
 | Same-clock hold (0.3 ns assumed skew), crossing bounds | met on R21, R13, R14 and R16; not run on the current design | `runs/full_size_pnr.md` |
 | Bitstream packs | met for R20, R21 and earlier commits; not met on the current design, which no route finished | `runs/full_size_pnr.md` |
@@ -76,8 +76,14 @@ their commit; the test counts come from the commit that carries this README.
    could not legalise (R24), and with the tile word back in a LUT RAM ring (58,655,
    70%) the placement of R26 seed 2 was estimated at 77.62 MHz against R21's 64.28
    MHz, but router2 diverged on both timing-driven seeds tried (overuse 8,756 at
-   iteration 39 on seed 2). The limit is now routing congestion of the whole die, not
-   a path. Best routed figure: 78.51 MHz (R14). Only seeds 1 and 2 were tried; `make
+   iteration 39 on seed 2). With `--router2-alt-weights` the routes of seeds 2 to 4
+   no longer diverge but stall (R28, six hours each: best 1,748 overused wires
+   timing-driven, 535 in CI mode). The router2 heatmap puts 88% of the remaining
+   overuse in the left third of the die, around the downconverters of converters 0
+   and 1 and the capture logic of the left banks (`runs/full_size_pnr.md` section 10);
+   spreading the downconverter multipliers over half a row per side cut the overuse
+   at equal iterations by half but had not converged when the session ended (R29,
+   floorplan change not committed). Best routed figure: 78.51 MHz (R14). `make
    release` (four seeds) was not run.
 2. The floorplan's logic regions (specification 14.1) made routing worse on the
    netlists tried, so they are not applied. The placement-only tries P1 to P7 showed why regions
@@ -92,8 +98,7 @@ their commit; the test counts come from the commit that carries this README.
    design synthesizes, not that it routes or packs. On the current design router2
    without timing-driven placement stalled at about 1,550 overused wires after 190
    iterations (R26, seed 1, with `--router2-alt-weights`) and diverged without that
-   option (11,013 at iteration 27); other seeds were still running when this commit
-   was made. `make pack-ci` keeps the CI-mode route for use outside CI. Without place
+   option (11,013 at iteration 27); seeds 2 and 3 stalled too (R28). `make pack-ci` keeps the CI-mode route for use outside CI. Without place
    and route, `.ci/run` passed in 9.4 minutes in a clean clone of commit 18f0b63
    with an empty HOME.
 5. nextpnr-ecp5 gives every sink of a global clock net a route delay of zero

@@ -49,6 +49,9 @@ netlist, placer and seed share one placement.
 | R26 | 28893fa | CI route with `--router2-alt-weights` | router2, not timing-driven | 1 | overuse fell to 1,556 at iteration 153 and stayed near 1,580 to iteration 191, stopped |
 | R26 | 28893fa | CI route with `--router2-alt-weights` | router2, not timing-driven | 2 to 6 | still placing or routing when this record was written |
 | R27 | 28893fa without the ring | register-line tile word | static placer | 1 | strict legalisation of 77,139 cells not ended after 15 min in CI mode and timing-driven, stopped |
+| R28 | 39cb13f | none (RTL of 28893fa), `--router2-alt-weights` | router2 | 3, 4 | post-place estimate 73.72 MHz (seed 4); overuse stalled, best 2,288 (seed 3) and 1,748 (seed 4), 2,855 and 2,400 at iterations 719 and 815 after six hours, stopped |
+| R28 | 39cb13f | as above, CI route with heatmap (seed 2) | router2, not timing-driven | 2, 3 | overuse stalled, best 535 (seed 2) and 892 (seed 3), 701 and 1,270 at iterations 1,627 and 1,331 after six hours, stopped |
+| R29 | 39cb13f + floorplan change | left and right downconverters spread over half a multiplier row each, CI route | router2, not timing-driven | 2 | overuse 416 at iteration 400 (R28 seed 2: 828), then 700 to 900 to iteration 700, stopped at the end of the session |
 
 The T runs used a netlist synthesized while the engine array was still being changed,
 so only their routing behaviour is kept. Runs that were stopped wrote no placement.
@@ -269,3 +272,37 @@ placement of seed 2 was estimated at 77.62 MHz against R21's 64.28 MHz. Router2 
 converge on it in any run made (R26): the limit is now routing congestion of the whole
 die. No routed timing figure, hold or crossing check or bitstream exists for the
 current design.
+
+## 10 Congestion of the Current Design
+
+R28 ran the netlist of the current design (RTL of 28893fa, 58,659 flip-flops, 1,611
+TRELLIS_DPR16X4) on four routes side by side with `--router2-alt-weights`. With that
+option router2 no longer diverges, but none of the four converged: the overuse settles
+and then wanders for hundreds of iterations.
+
+| Run | Seed | Mode | Best overuse | Last reading |
+|---|---|---|---|---|
+| R28 | 2 | CI route | 535 | 701 at iteration 1,627 |
+| R28 | 3 | CI route | 892 | 1,270 at iteration 1,331 |
+| R28 | 3 | timing-driven | 2,288 | 2,855 at iteration 719 |
+| R28 | 4 | timing-driven | 1,748 | 2,400 at iteration 815 |
+| R29 | 2 | CI route, downconverters spread | 416 | 702 at iteration 700 |
+
+The router2 heatmap of R28 seed 2, summed over its last 200 iterations, puts 88% of the
+overuse in columns 0 to 35, the left third of the die, and most of it in rows 50 to 80
+around column 20. That is where the downconverters of converters 0 and 1 sit, sixteen
+multipliers on consecutive sites of the middle multiplier row next to the capture
+logic of the left banks. The nets with the most overused wires there are the
+downconverters' broadcast controls (`u_ddc.far_invert`, `u_ddc.load_output`), the
+channel tile's element pick and the dump reader's group flags.
+
+    x band (columns)   0-11   12-23   24-35   36-47  48-59  60-71  72-83  84-95
+    overuse summed    54,905 133,640  84,977  24,645  3,720  4,202  3,844    738
+
+R29 spread each side's sixteen downconverter multipliers over half of the middle row
+(`flow/floorplan.py` of the run's worktree, not committed). The overuse fell faster
+(416 at iteration 400 against 828), but the route did not converge before the session
+ended, so the change is not taken into the floorplan yet. No placement picture exists
+for R28 and R29, because nextpnr writes the placement only at the end of a route.
+The post-place estimate of R28 seed 4 was 73.72 MHz on the array clock, with
+`clk_tx` at 100.80 MHz and one geared clock at 72.13 MHz.
