@@ -137,7 +137,16 @@ their commit; the test counts come from the commit that carries this README.
     by the testbench only); whether a port can take frames is decided once per block;
     the ring model's cases are replayed with one model record as half a block; a stale
     three-bit tag, a count jump without a restart and a pin trigger in the cycle of a
-    reset release are not tested; some restart rules pass every test alone.
+    reset release are not tested; some restart rules pass every test alone. Found
+    while planning the connection: `bfc_top` synchronizes `trigger_in` and the unit
+    synchronizes its `trigger_pin` again, so the unit needs a synchronized input; the
+    UDP framer writes one pair every cycle of a frame and cannot wait for the
+    readout's words (at most one per three cycles), so a transient frame kind that
+    pauses in its data region is needed; registering the payload handshake at both
+    ends needs a per-word pulse and credit, and `port_free` two registers old needs a
+    queued frame start; registers 0x060 to 0x067 are not decoded by the register
+    file. Specification 9.3 rule 2 still assumes a frame writer of one byte per cycle
+    (about 4,160 cycles a frame), while section 8.1 and the framer write two.
 13. After a start from a stopped data path the capture unit joins over 17 reads, so
     samples c0 - 3 to c0 + 13 are invalid. The top-level testbench models this, but
     the specification does not state it yet.
