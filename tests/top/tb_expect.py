@@ -190,9 +190,10 @@ def payload_difference(packets, got, want):
     return "dump body differs"
 
 
-def compare_port(capture_path, expected, port_number, case, reads_at_ps):
+def compare_port(capture_path, expected, port_number, case, reads_at_ps, transient=None):
     """Frames captured on one port against the model. A transmit reset may
-    cut one frame on the wire and restart the identification sequence."""
+    cut one frame on the wire and restart the identification sequence.
+    Transient frames are handed to the caller in the list transient."""
     packets, _, _, _ = model()
     port = port_configs(case)[port_number]
     result = PortResult()
@@ -250,6 +251,9 @@ def compare_port(capture_path, expected, port_number, case, reads_at_ps):
                                      f"after {previous_identification}")
         previous_identification = parsed.identification
 
+        if header.kind == packets.TYPE_TRANSIENT and transient is not None:
+            transient.append((frame, parsed, header))
+            continue
         key = (header.kind, header.count, header.index)
         if header.kind == packets.TYPE_BEAM:
             result.beam_frames += 1

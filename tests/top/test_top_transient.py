@@ -1,0 +1,309 @@
+# ----------------------------------------------------------------------------
+# test_top_transient.py  top-level transient ring scenarios
+# ----------------------------------------------------------------------------
+import copy
+from dataclasses import dataclass
+
+import pytest
+
+import tb_harness
+from tb_expect import (compare_port, expected_frames, final_registers, measured_validity,
+                       planned_validity, register_faults)
+from tb_harness import check_script_finished, run_directory, simulate
+from tb_station import (DUMPS_DROPPED, DUMPS_SENT, FRAMES_DROPPED, load_case, model,
+                        net_register, plan, read_faults, render_scenes, write_stimulus)
+from tb_transient_expect import (TRANSIENT_OMITTED, TRANSIENT_PACKETS_DROPPED,
+                                 TRIGGERS_IGNORED, Ambiguous, Observed, action_delays,
+                                 close_times,
+                                 expand_script, expect_transient, frames_dropped_bounds,
+                                 read_checks_faults, record_blocks, transient_faults,
+                                 with_actions)
+
+SIMULATION_TIMEOUT = 3600
+TRANSIENT_PORTS = ([16387, 16387], [16388, 16388])
+# A window must have closed this long before the final reads.
+CLOSE_MARGIN = 20_000_000
+RESETS = ["array", "capture1", "tx", "rx_a", "rx_b"]
+
+
+@dataclass
+class Outcome:
+    plan: object
+    expectation: object
+    observed: object
+    registers: dict
+    ports: list
+    transient: object
+    faults: list
+
+
+# ---------------------------------------------------------------- cases
+def transient_case(name, reset=None):
+    case = load_case(f"transient/{name}")
+    if reset is not None:
+        base = load_case("reset")
+        variant = base.pop("resets")[reset]
+        extra = case.pop("then_extra", {}).get(reset, [])
+        case["ignored_in_follow_up"] = case.get("ignored_in_follow_up", {}).get(reset, 0)
+        events = copy.deepcopy(variant.get("events", []))
+        if extra:
+            events[0]["then"] = events[0].get("then", []) + extra
+        case.update({key: value for key, value in variant.items() if key != "events"})
+        case["events"] = events
+        case["arms"] = base["arms"]
+    else:
+        case["ignored_in_follow_up"] = 0
+    case["ports"] = [dict(port, transient_ports=ports)
+                     for port, ports in zip(case["ports"], TRANSIENT_PORTS)]
+    return case
+
+
+def prepare(case):
+    """Plan, script and expectation from the planned faults. A scenario
+    whose actions meet a bound of the readout timing, or that the SPI
+    script reaches late, is refused."""
+    case = with_actions(case)
+    built = plan(case)
+    expand_script(built, case)
+    late = action_delays(built)
+    if late:
+        raise ValueError("; ".join(late))
+    scenes = render_scenes(case, built.frames, built.epochs)
+    blocks = record_blocks(built, scenes, planned_validity(built))
+    expectation = expect_transient(built, blocks)
+    for number, window in enumerate(expectation.windows):
+        if window.end == "done" and close_times(window)[1] + CLOSE_MARGIN > built.reads_at_ps:
+            raise ValueError(f"window {number} may still be open at the final reads "
+                             f"({close_times(window)[1]} ps)")
+    return case, built, scenes, expectation
+
+
+def run_transient(name, case):
+    case, built, scenes, _ = prepare(case)
+    directory = run_directory(name)
+    plusargs = write_stimulus(directory, built, scenes)
+    binary = tb_harness.build("top")
+    run = simulate(binary, directory, plusargs, timeout=SIMULATION_TIMEOUT)
+
+    events = run.log()
+    faults = check_script_finished(events)
+    faults += read_faults(events, built.read_checks)
+    registers = final_registers(events, built.reads_at_ps)
+    spans = measured_validity(registers)
+    model_run = expected_frames(built, scenes, spans)
+    expectation = expect_transient(built, record_blocks(built, scenes, spans))
+    expectation.ignored += case["ignored_in_follow_up"]
+    faults += read_checks_faults(events, expectation.checks)
+
+    transient = ([], [])
+    ports = [compare_port(run.path(f"eth_{letter}.txt"), model_run.frames[number], number, case,
+                          built.reads_at_ps, transient[number])
+             for number, letter in enumerate("ab")]
+    for letter, port in zip("ab", ports):
+        faults += [f"port {letter}: {fault}" for fault in port.faults]
+    observed = Observed(tuple([(parsed, header) for _, parsed, header in transient[port]]
+                              for port in range(2)), registers)
+    lost = (3, 3) if any(event.get("reset") == "tx" for event in case.get("events", [])) \
+        else (0, 0)
+    result = transient_faults(expectation, observed, case, built.reads_at_ps, lost)
+    faults += result.faults
+
+    expect = dict(case.get("expect", {}))
+    expect["frames_dropped"] = [
+        frames_dropped_bounds(case, number, ports[number],
+                              registers.get(TRANSIENT_PACKETS_DROPPED + number, 0))
+        for number in range(2)]
+    faults += register_faults(registers, dict(case, expect=expect), model_run, ports)
+    return Outcome(built, expectation, observed, registers, ports, result, faults)
+
+
+def planted_misses(outcome, case):
+    """Wrong count, mask and bank planted in the expectation of a run that
+    matched. Returns the plants that the comparison did not report."""
+    misses = []
+    for name in ("count", "mask", "bank"):
+        expectation = copy.deepcopy(outcome.expectation)
+        if name == "count":
+            expectation.ignored += 1
+        else:
+            sent = [item for window in expectation.windows for item in window.items
+                    if item.state == "send" and item.block in outcome.transient.sent[0]]
+            if not sent:
+                misses.append(f"{name}: no block sent to plant in")
+                continue
+            payload = bytearray(sent[0].record.payloads[0])
+            payload[12 if name == "mask" else 13] ^= 1
+            sent[0].record.payloads = (bytes(payload), sent[0].record.payloads[1])
+        result = transient_faults(expectation, outcome.observed, case,
+                                  outcome.plan.reads_at_ps)
+        if not result.faults:
+            misses.append(name)
+    return misses
+
+
+def check(outcome, case):
+    faults = list(outcome.faults)
+    if not faults:
+        faults += [f"planted {name} not caught" for name in planted_misses(outcome, case)]
+    return faults
+
+
+# ---------------------------------------------------------------- checks without the design
+CASE_NAMES = ["link_down", "before_start", "mask_bank", "reset_readout", "restart_readout",
+              "ignored", "abort", "load"]
+
+
+def synthetic_observation(expectation, case):
+    """Transient frames and counters of a design that does exactly what the
+    expectation says, taking every block that may go either way."""
+    packets = model()[0]
+    frames = ([], [])
+    omitted = 0
+    dropped = [0, 0]
+    for window in expectation.windows:
+        handled = len(window.items) if window.end == "done" else window.processed[1]
+        for item in window.items[:handled]:
+            if item.state == "omit":
+                omitted += 1
+            elif item.state == "send":
+                for port in range(2):
+                    if item.ports[port] == "drop":
+                        dropped[port] += 1
+                        continue
+                    setting = case["ports"][port]
+                    config = packets.PortConfig(src_mac=int(setting["src_mac"], 16),
+                                                dst_mac=int(setting["dst_mac"], 16),
+                                                src_ip=int(setting["src_ip"], 16),
+                                                dst_ip=int(setting["dst_ip"], 16))
+                    data = packets.build_frame(item.record.payloads[port], config,
+                                               tuple(setting["transient_ports"]), 0)
+                    parsed = packets.parse_frame(data)
+                    frames[port].append((parsed, packets.parse_header(parsed.payload)))
+        if window.end == "abort":
+            omitted += len(window.items) - handled
+    registers = {TRANSIENT_OMITTED: omitted, TRIGGERS_IGNORED: expectation.ignored,
+                 0x063: 0, 0x062: 0,
+                 TRANSIENT_PACKETS_DROPPED: dropped[0], TRANSIENT_PACKETS_DROPPED + 1: dropped[1]}
+    return Observed(frames, registers)
+
+
+@pytest.mark.parametrize("name", CASE_NAMES + [f"reset_busy:{reset}" for reset in RESETS])
+def test_transient_case_prepares(name):
+    """Every scenario plans without an ambiguous event, sends some block,
+    matches a design that follows its expectation exactly, and reports a
+    wrong count, mask and bank planted in the expectation."""
+    base, _, reset = name.partition(":")
+    case, built, _, expectation = prepare(transient_case(base, reset or None))
+    assert expectation.windows, name
+    observed = synthetic_observation(expectation, case)
+    assert any(observed.frames), name
+    result = transient_faults(expectation, observed, case, built.reads_at_ps)
+    assert result.faults == [], result.faults
+
+    fake = Outcome(built, expectation, observed, observed.registers, [], result, [])
+    assert planted_misses(fake, case) == []
+
+
+def test_refuses_trigger_at_block_edge():
+    """A trigger within a few microseconds of a block edge could open
+    either block's window, so the plan refuses it."""
+    case = transient_case("before_start")
+    case["transient"][2]["at_us"] = 603.0
+    with pytest.raises(Ambiguous):
+        prepare(case)
+
+
+# ---------------------------------------------------------------- scenarios
+def test_readout_with_port_b_link_down():
+    case = transient_case("link_down")
+    outcome = run_transient("transient_link_down", case)
+    faults = check(outcome, case)
+    dropped = outcome.registers.get(net_register(1, FRAMES_DROPPED), 0)
+    port = outcome.ports[1]
+    packets_dropped = outcome.registers.get(TRANSIENT_PACKETS_DROPPED + 1, 0)
+    missing = port.missing_in_windows + port.missing_required
+    if dropped != missing + port.window_frames + packets_dropped:
+        faults.append(f"FRAMES_DROPPED[1] is {dropped}: {missing} beam frames missing, "
+                      f"{port.window_frames} on the wire while the link was down, "
+                      f"{packets_dropped} transient packets dropped")
+    if not packets_dropped or not outcome.transient.sent[1]:
+        faults.append("port B neither dropped nor took a transient packet")
+    if outcome.ports[0].missing_required or outcome.registers.get(TRANSIENT_PACKETS_DROPPED, 0):
+        faults.append("port A lost frames")
+    assert faults == []
+
+
+# No short run can make the writer drop a block: it reaches a frozen block
+# only a ring pass (0.671 s) after writing it, and the readout waits only for
+# FIFO room of a port that can take frames, which the wire always drains.
+# The scenario checks the invalid blocks that a short run can offer.
+def test_invalid_blocks_omitted_and_counted():
+    case = transient_case("before_start")
+    outcome = run_transient("transient_before_start", case)
+    faults = check(outcome, case)
+    if outcome.registers.get(TRANSIENT_OMITTED, 0) < 39:
+        faults.append("fewer than 39 blocks omitted")
+    assert faults == []
+
+
+def test_stored_mask_and_bank_in_headers():
+    case = transient_case("mask_bank")
+    outcome = run_transient("transient_mask_bank", case)
+    faults = check(outcome, case)
+    stored = {(item.record.mask, item.record.bank) for window in outcome.expectation.windows
+              for item in window.items if item.state == "send"}
+    if len({mask for mask, _ in stored}) < 2 or len({bank for _, bank in stored}) < 2:
+        faults.append(f"the window does not span two masks and two banks: {sorted(stored)}")
+    assert faults == []
+
+
+@pytest.mark.parametrize("name", ["reset_readout", "restart_readout"])
+def test_array_reset_and_restart_during_readout(name):
+    case = transient_case(name)
+    outcome = run_transient(f"transient_{name}", case)
+    faults = check(outcome, case)
+    first, second = outcome.expectation.windows
+    if first.end not in ("reset", "restart"):
+        faults.append(f"first window ended by {first.end}")
+    if not any(item.state == "omit" and item.block < (second.trigger_block - second.before + 2)
+               for item in second.items):
+        faults.append("the second window has no block below the restart block")
+    assert faults == []
+
+
+def test_ignored_triggers():
+    case = transient_case("ignored")
+    outcome = run_transient("transient_ignored", case)
+    faults = check(outcome, case)
+    if outcome.expectation.ignored != 4:
+        faults.append(f"{outcome.expectation.ignored} ignored triggers planned, 4 wanted")
+    assert faults == []
+
+
+def test_host_abort():
+    case = transient_case("abort")
+    outcome = run_transient("transient_abort", case)
+    faults = check(outcome, case)
+    if outcome.expectation.windows[0].end != "abort":
+        faults.append("first window not ended by the abort")
+    assert faults == []
+
+
+def test_beams_dumps_and_readout_at_load():
+    case = transient_case("load")
+    outcome = run_transient("transient_load", case)
+    faults = check(outcome, case)
+    if outcome.registers.get(DUMPS_DROPPED, 0):
+        faults.append(f"DUMPS_DROPPED is {outcome.registers[DUMPS_DROPPED]}")
+    if outcome.registers.get(DUMPS_SENT, 0) < 1 or outcome.ports[0].complete_dumps < 1:
+        faults.append("no whole dump left port A")
+    if outcome.registers.get(net_register(0, FRAMES_DROPPED), 0):
+        faults.append("port A dropped frames")
+    assert faults == []
+
+
+@pytest.mark.parametrize("reset", RESETS)
+def test_reset_alone_with_transient_traffic(reset):
+    case = transient_case("reset_busy", reset)
+    outcome = run_transient(f"transient_reset_{reset}", case)
+    assert check(outcome, case) == []
