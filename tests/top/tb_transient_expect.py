@@ -171,17 +171,38 @@ def with_actions(case):
     return merged
 
 
+def transient_reads_ps(built):
+    return built.reads_at_ps - len(TRANSIENT_READS) * SPI_READ_PS - 5_000_000
+
+
 def expand_script(built, case):
-    """Replaces each action mark by its commands and adds the transient
-    registers to the final reads."""
+    """Replaces each action mark by its commands and reads the transient
+    registers just before the final reads, which must end with the
+    converter stimulus."""
     lines = []
     for line in built.script.lines:
+        if line == f"at {built.reads_at_ps}":
+            lines += [f"at {transient_reads_ps(built)}", "mark ring_reads"]
+            lines += [f"read {address:04x}" for address in TRANSIENT_READS]
         lines.append(line)
         if line.startswith("mark transient_"):
             lines += action_lines(case["transient"][int(line.split("_")[1])], case)
-        elif line == "mark final_reads":
-            lines += [f"read {address:04x}" for address in TRANSIENT_READS]
+    if "mark ring_reads" not in lines:
+        raise ValueError("the script has no final reads")
     built.script.lines = lines
+
+
+def transient_registers(events):
+    """Values of the transient register reads before the final reads."""
+    marks = [event.time_ps for event in events
+             if event.kind == "mark" and event.fields == ["ring_reads"]]
+    values = {}
+    if marks:
+        for event in events:
+            if event.kind == "read" and event.time_ps >= marks[0] and \
+                    int(event.fields[0], 16) in TRANSIENT_READS:
+                values.setdefault(int(event.fields[0], 16), int(event.fields[1], 16))
+    return values
 
 
 def script_clock(lines):

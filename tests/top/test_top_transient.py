@@ -14,7 +14,7 @@ from tb_station import (DUMPS_DROPPED, DUMPS_SENT, FRAMES_DROPPED, load_case, mo
                         net_register, plan, read_faults, render_scenes, write_stimulus)
 from tb_transient_expect import (TRANSIENT_OMITTED, TRANSIENT_PACKETS_DROPPED,
                                  TRIGGERS_IGNORED, Ambiguous, Observed, action_delays,
-                                 close_times,
+                                 close_times, transient_reads_ps, transient_registers,
                                  expand_script, expect_transient, frames_dropped_bounds,
                                  read_checks_faults, record_blocks, transient_faults,
                                  with_actions)
@@ -72,7 +72,8 @@ def prepare(case):
     blocks = record_blocks(built, scenes, planned_validity(built))
     expectation = expect_transient(built, blocks)
     for number, window in enumerate(expectation.windows):
-        if window.end == "done" and close_times(window)[1] + CLOSE_MARGIN > built.reads_at_ps:
+        if window.end == "done" and \
+                close_times(window)[1] + CLOSE_MARGIN > transient_reads_ps(built):
             raise ValueError(f"window {number} may still be open at the final reads "
                              f"({close_times(window)[1]} ps)")
     return case, built, scenes, expectation
@@ -89,6 +90,7 @@ def run_transient(name, case):
     faults = check_script_finished(events)
     faults += read_faults(events, built.read_checks)
     registers = final_registers(events, built.reads_at_ps)
+    registers.update(transient_registers(events))
     spans = measured_validity(registers)
     model_run = expected_frames(built, scenes, spans)
     expectation = expect_transient(built, record_blocks(built, scenes, spans))
