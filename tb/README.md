@@ -97,6 +97,48 @@ Every scenario runs on the short second and start-up of section 4.1, with a few 
 
 The expected failure is strict and names its cause in `test_top_scenarios.py`. In the dump-traffic case the dump reader stages each packet of 176 baselines in 3.5 to 4.1 us, but port A's frame writer takes one byte per array cycle, 41.6 us for a beam frame and 29.3 us for a dump frame. Beam frames and the three frames of each dump of 200 snapshots need 105.7% of its time, so the dumps fall further behind until one is replaced before its third packet (DUMPS_DROPPED 2).
 
+### 5.1 Transient ring
+
+The transient scenarios of `test_top_transient.py` take their cases from `tests/cases/top/transient`. Each case adds a list of timed host actions to the station settings, and the plan places each action in the script as a mark that is then replaced by its commands. Dumps are off except in the load case, so that port A's frame writer serves only beam and transient frames. The actions are listed below.
+
+| Action | Commands |
+|---|---|
+| `ports` | TRANSIENT_PORTS of both ports (16387 on port A, 16388 on port B) |
+| `window` | TRANSIENT_WINDOW with P and Q |
+| `trigger`, `abort`, `trigger_abort` | TRANSIENT_CONTROL with 1, 2 or 3 |
+| `trigger_pin` | `trigger_in` high for 100 ns |
+| `read` | reads at a time, with the value and mask each must show |
+
+`tb_transient_expect.py` builds the expectation from the model and the rules of the specification, sections 9.3 and 9.4, without reference to the RTL. The records of an epoch are the model's requantized beam samples with their converter mask and weight bank, and a block is whole when all 512 of its records were formed in one epoch and complete before its end. A transient payload is the block's records for the port's four beams in the beam layout, with header type 0x03, the OR of the record masks and the block's bank. The triggers are then followed in time. A trigger while a window is open, while the data path is stopped, in a clearing pass or together with an abort is ignored. A taken trigger opens the blocks P before and Q from the block of the count at the pins. Each block is omitted when it lies below the restart block, was not whole, or was released or cleared by an earlier window or abort, and is sent otherwise. An abort counts every block not yet taken, and an array reset or a restart ends the window uncounted.
+
+The readout timing is not specified to the cycle, so the expectation carries bounds for the time at which each block is taken. A scenario whose trigger, abort, reset, restart or link change falls within 3 us of a bound is refused before any run, since either outcome would then be correct. The bounds are given below.
+
+| Bound | Value |
+|---|---|
+| block complete after its newest sample at the pins | 0 to 10 us |
+| next block taken after a sent block | 40 to 90 us (one byte per cycle, and a beam frame between) |
+| decision after the block is ready | up to 3 us |
+| port able again after link up or a receive or transmit reset | 5 us |
+
+Where a window is cut, the frames show how many blocks it took, and that number must lie within the bounds. The counters then follow from it: TRANSIENT_OMITTED, TRIGGERS_IGNORED, TRANSIENT_PACKETS_DROPPED of each port (less up to three frames lost in a transmit reset), TRANSIENT_DROPPED and TRANSIENT_STATUS at zero after the last window, and FRAMES_DROPPED between the port's dropped transient packets plus its missing beam frames and that figure plus the frames that a reset or the dead link may take. The transient registers are read just before the final reads, which must end while the converters still send.
+
+`test_transient_case_prepares` runs every case through the plan and the expectation without the design, feeds the comparison with the frames and counters of a design that does exactly what the expectation says, and checks that a wrong ignored-trigger count, mask or bank planted in the expectation is reported. Each scenario repeats the three plants against its own run once the run has matched.
+
+The writer drops a block only when it returns to a frozen block a ring pass (0.671 s) after writing it, or in the other cases of the specification, section 9.8, which need the controller to hold a burst. The readout waits only for FIFO room on a port that can take frames, and the wire always drains the FIFO. No short top-level run can therefore make the writer drop blocks, and TRANSIENT_DROPPED is expected at zero in every scenario. The unit testbench covers the drops (`readout_held_off`, `buffer_overflow`). The scenario `before_start` instead shows invalid blocks omitted and counted and never sent under another count.
+
+The scenarios are below. They were run on the design of this commit, in which the transient unit is not connected at the top level, so every one of them fails on its first transient check (a missing transient frame or a TRANSIENT_STATUS read of zero). They have not been run on a design with the unit connected. The 13 runs took 1 min 42 s with six workers, the longest 44 s.
+
+| Test | Case | Simulated |
+|---|---|---|
+| `test_readout_with_port_b_link_down` | link_down, port B down from 560 to 650 us, window P 3, Q 2 | 1.15 ms |
+| `test_invalid_blocks_omitted_and_counted` | before_start, P 40, Q 1 reaching past the first start | 0.98 ms |
+| `test_stored_mask_and_bank_in_headers` | mask_bank, converter 2 dropout and a swap inside a window of P 2, Q 4 | 1.31 ms |
+| `test_array_reset_and_restart_during_readout` | reset_readout and restart_readout, a second window below the restart block | 1.28 and 1.30 ms |
+| `test_ignored_triggers` | ignored, four ignored triggers and two windows | 1.28 ms |
+| `test_host_abort` | abort, a second window over the aborted blocks | 1.43 ms |
+| `test_beams_dumps_and_readout_at_load` | load, INT_LENGTH 160 and a window of P 3, Q 3 | 1.40 ms |
+| `test_reset_alone_with_transient_traffic` | reset_busy over the five cases of reset, window P 3, Q 2 | 1.13 ms each |
+
 ## 6 SDRAM Model
 
 `bfc_sdram_model` stands for the board's 512 Mbit x32 SDR SDRAM. Its ports carry the names of the design's `sdram_*` pins, so `bfc_sdram_model sdram (.*);` connects it, as in `bfc_tb_top`, where any broken rule stops the top-level run. It stores written words in an associative array and returns reads at the CAS latency, burst length and burst type of the mode register, full page and single-location writes included. Its timing figures are parameters with the assumed values of the specification, section 10.3, and `POWER_UP_NS` shortens the power-up wait for simulation (the self-test uses 2,000 ns).
