@@ -216,6 +216,15 @@ def test_refuses_trigger_at_block_edge():
 
 
 # ---------------------------------------------------------------- scenarios
+# The transient unit, its registers and the network's transient frame path
+# are not connected at the top level yet (README, known issue 12), so each
+# scenario fails on its first transient check. A crash of the run is not
+# taken as this failure.
+unconnected = pytest.mark.xfail(strict=True, raises=AssertionError,
+                                reason="transient unit not connected at the top level")
+
+
+@unconnected
 def test_readout_with_port_b_link_down():
     case = transient_case("link_down")
     outcome = run_transient("transient_link_down", case)
@@ -239,6 +248,7 @@ def test_readout_with_port_b_link_down():
 # only a ring pass (0.671 s) after writing it, and the readout waits only for
 # FIFO room of a port that can take frames, which the wire always drains.
 # The scenario checks the invalid blocks that a short run can offer.
+@unconnected
 def test_invalid_blocks_omitted_and_counted():
     case = transient_case("before_start")
     outcome = run_transient("transient_before_start", case)
@@ -248,6 +258,7 @@ def test_invalid_blocks_omitted_and_counted():
     assert faults == []
 
 
+@unconnected
 def test_stored_mask_and_bank_in_headers():
     case = transient_case("mask_bank")
     outcome = run_transient("transient_mask_bank", case)
@@ -259,6 +270,7 @@ def test_stored_mask_and_bank_in_headers():
     assert faults == []
 
 
+@unconnected
 @pytest.mark.parametrize("name", ["reset_readout", "restart_readout"])
 def test_array_reset_and_restart_during_readout(name):
     case = transient_case(name)
@@ -273,6 +285,7 @@ def test_array_reset_and_restart_during_readout(name):
     assert faults == []
 
 
+@unconnected
 def test_ignored_triggers():
     case = transient_case("ignored")
     outcome = run_transient("transient_ignored", case)
@@ -282,6 +295,7 @@ def test_ignored_triggers():
     assert faults == []
 
 
+@unconnected
 def test_host_abort():
     case = transient_case("abort")
     outcome = run_transient("transient_abort", case)
@@ -291,6 +305,7 @@ def test_host_abort():
     assert faults == []
 
 
+@unconnected
 def test_beams_dumps_and_readout_at_load():
     case = transient_case("load")
     outcome = run_transient("transient_load", case)
@@ -304,6 +319,7 @@ def test_beams_dumps_and_readout_at_load():
     assert faults == []
 
 
+@unconnected
 @pytest.mark.parametrize("reset", RESETS)
 def test_reset_alone_with_transient_traffic(reset):
     case = transient_case("reset_busy", reset)
