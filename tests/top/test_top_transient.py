@@ -211,7 +211,7 @@ def test_refuses_trigger_at_block_edge():
     either block's window, so the plan refuses it."""
     case = transient_case("before_start")
     case["transient"][2]["at_us"] = 603.0
-    with pytest.raises(Ambiguous):
+    with pytest.raises(Ambiguous, match="block edge"):
         prepare(case)
 
 

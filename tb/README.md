@@ -126,7 +126,7 @@ Where a window is cut, the frames show how many blocks it took, and that number 
 
 The writer drops a block only when it returns to a frozen block a ring pass (0.671 s) after writing it, or in the other cases of the specification, section 9.8, which need the controller to hold a burst. The readout waits only for FIFO room on a port that can take frames, and the wire always drains the FIFO. No short top-level run can therefore make the writer drop blocks, and TRANSIENT_DROPPED is expected at zero in every scenario. The unit testbench covers the drops (`readout_held_off`, `buffer_overflow`). The scenario `before_start` instead shows invalid blocks omitted and counted and never sent under another count.
 
-The scenarios are below. They were run on the design of this commit, in which the transient unit is not connected at the top level, so every one of them fails on its first transient check (a missing transient frame or a TRANSIENT_STATUS read of zero). They have not been run on a design with the unit connected. The 13 runs took 1 min 42 s with six workers, the longest 44 s.
+The scenarios are below. They were run on the design of this commit, in which the transient unit is not connected at the top level, so every one of them fails on its first transient check (a missing transient frame or a TRANSIENT_STATUS read of zero). They have not been run on a design with the unit connected. The 13 runs took 1 min 42 s with six workers, the longest 44 s. `make tb` then took 3 min 46 s for 83 passes and 13 strict expected failures, against 2 min 51 s for the same command without `test_top_transient.py`, so the scenarios add under a minute to CI and need no marker to run outside it. Each scenario is a strict expected failure (`raises=AssertionError`) while the unit is not connected, and must lose that mark once it passes.
 
 | Test | Case | Simulated |
 |---|---|---|
