@@ -241,7 +241,8 @@ def compare_port(capture_path, expected, port_number, case, reads_at_ps, transie
                 (port.dst_mac, port.src_mac, port.src_ip, port.dst_ip):
             result.faults.append(f"frame {number}: addresses")
         udp = port.beam_ports if header.kind == packets.TYPE_BEAM else port.dump_ports
-        if (parsed.src_port, parsed.dst_port) != tuple(udp):
+        if (header.kind != packets.TYPE_TRANSIENT or transient is None) and \
+                (parsed.src_port, parsed.dst_port) != tuple(udp):
             result.faults.append(f"frame {number}: UDP ports {parsed.src_port}, {parsed.dst_port}")
         if previous_identification is not None and \
                 parsed.identification != (previous_identification + 1) & 0xFFFF:

@@ -206,6 +206,32 @@ def test_transient_case_prepares(name):
     assert planted_misses(fake, case) == []
 
 
+def test_port_comparison_hands_over_transient_frames(tmp_path):
+    """Transient frames in a capture pass the port's framing checks and
+    reach the transient comparison, and without the hand-over they are
+    faults of the port."""
+    packets = model()[0]
+    case, built, _, expectation = prepare(transient_case("before_start"))
+    observed = synthetic_observation(expectation, case)
+    lines = []
+    for number, (parsed, _) in enumerate(observed.frames[0]):
+        config = packets.PortConfig(src_mac=parsed.src_mac, dst_mac=parsed.dst_mac,
+                                    src_ip=parsed.src_ip, dst_ip=parsed.dst_ip)
+        data = packets.build_frame(parsed.payload, config, (parsed.src_port, parsed.dst_port),
+                                   number)
+        lines.append(f"{400_000_000 + 50_000_000 * number} 12 7 0 {len(data)} {data.hex()}")
+    capture = tmp_path / "eth_a.txt"
+    capture.write_text("\n".join(lines) + "\n")
+
+    handed = []
+    result = compare_port(capture, [], 0, case, built.reads_at_ps, handed)
+    assert result.faults == [] and len(handed) == len(lines) >= 2
+    frames = ([(parsed, header) for _, parsed, header in handed], observed.frames[1])
+    assert transient_faults(expectation, Observed(frames, observed.registers), case,
+                            built.reads_at_ps).faults == []
+    assert compare_port(capture, [], 0, case, built.reads_at_ps).faults
+
+
 def test_refuses_trigger_at_block_edge():
     """A trigger within a few microseconds of a block edge could open
     either block's window, so the plan refuses it."""

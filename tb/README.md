@@ -122,7 +122,7 @@ The readout timing is not specified to the cycle, so the expectation carries bou
 
 Where a window is cut, the frames show how many blocks it took, and that number must lie within the bounds. The counters then follow from it: TRANSIENT_OMITTED, TRIGGERS_IGNORED, TRANSIENT_PACKETS_DROPPED of each port (less up to three frames lost in a transmit reset), TRANSIENT_DROPPED and TRANSIENT_STATUS at zero after the last window, and FRAMES_DROPPED between the port's dropped transient packets plus its missing beam frames and that figure plus the frames that a reset or the dead link may take. The transient registers are read just before the final reads, which must end while the converters still send.
 
-`test_transient_case_prepares` runs every case through the plan and the expectation without the design, feeds the comparison with the frames and counters of a design that does exactly what the expectation says, and checks that a wrong ignored-trigger count, mask or bank planted in the expectation is reported. Each scenario repeats the three plants against its own run once the run has matched.
+`test_transient_case_prepares` runs every case through the plan and the expectation without the design, feeds the comparison with the frames and counters of a design that does exactly what the expectation says, and checks that a wrong ignored-trigger count, mask or bank planted in the expectation is reported. Each scenario repeats the three plants against its own run once the run has matched. `test_port_comparison_hands_over_transient_frames` writes such frames into a capture file and checks that `compare_port` passes them to the transient comparison instead of reporting them, which it did on their UDP ports before this check was written.
 
 The writer drops a block only when it returns to a frozen block a ring pass (0.671 s) after writing it, or in the other cases of the specification, section 9.8, which need the controller to hold a burst. The readout waits only for FIFO room on a port that can take frames, and the wire always drains the FIFO. No short top-level run can therefore make the writer drop blocks, and TRANSIENT_DROPPED is expected at zero in every scenario. The unit testbench covers the drops (`readout_held_off`, `buffer_overflow`). The scenario `before_start` instead shows invalid blocks omitted and counted and never sent under another count.
 
