@@ -305,6 +305,7 @@ class Expectation:
     ignored: int
     blocks: dict
     checks: list = field(default_factory=list)   # (action, address, value, mask) of reads
+    window_register: int = 0
 
 
 def epoch_at(plan, time_ps):
@@ -482,7 +483,7 @@ def expect_transient(plan, blocks):
         if epoch_end < close_times(current)[1] and epoch_end_kind(plan, epoch_number) != "run":
             cut_window(current, epoch_end_kind(plan, epoch_number), epoch_end)
         finish(current)
-    return Expectation(windows, ignored, blocks, checks)
+    return Expectation(windows, ignored, blocks, checks, (setting[1] << 16) | setting[0])
 
 
 # ---------------------------------------------------------------- comparison
@@ -587,11 +588,12 @@ def transient_faults(expectation, observed, case, reads_at_ps, lost_in_resets=(0
 
     registers = observed.registers
     want = {TRANSIENT_OMITTED: (omitted, omitted), TRIGGERS_IGNORED: (expectation.ignored,) * 2,
-            TRANSIENT_DROPPED: (0, 0), TRANSIENT_STATUS: (0, 0)}
+            TRANSIENT_DROPPED: (0, 0), TRANSIENT_STATUS: (0, 0),
+            TRANSIENT_WINDOW: (expectation.window_register,) * 2}
     for port in range(2):
         want[TRANSIENT_PACKETS_DROPPED + port] = (dropped[port] - lost_in_resets[port],
                                                   dropped[port])
-    names = {TRANSIENT_OMITTED: "TRANSIENT_OMITTED", TRIGGERS_IGNORED: "TRIGGERS_IGNORED",
+    names = {TRANSIENT_WINDOW: "TRANSIENT_WINDOW", TRANSIENT_OMITTED: "TRANSIENT_OMITTED", TRIGGERS_IGNORED: "TRIGGERS_IGNORED",
              TRANSIENT_DROPPED: "TRANSIENT_DROPPED", TRANSIENT_STATUS: "TRANSIENT_STATUS",
              TRANSIENT_PACKETS_DROPPED: "TRANSIENT_PACKETS_DROPPED[0]",
              TRANSIENT_PACKETS_DROPPED + 1: "TRANSIENT_PACKETS_DROPPED[1]"}

@@ -12,7 +12,8 @@ from tb_expect import (compare_port, expected_frames, final_registers, measured_
 from tb_harness import check_script_finished, run_directory, simulate
 from tb_station import (DUMPS_DROPPED, DUMPS_SENT, FRAMES_DROPPED, load_case, model,
                         net_register, plan, read_faults, render_scenes, write_stimulus)
-from tb_transient_expect import (TRANSIENT_OMITTED, TRANSIENT_PACKETS_DROPPED,
+from tb_transient_expect import (TRANSIENT_DROPPED, TRANSIENT_OMITTED, TRANSIENT_PACKETS_DROPPED,
+                                 TRANSIENT_STATUS, TRANSIENT_WINDOW,
                                  TRIGGERS_IGNORED, Ambiguous, Observed, action_delays,
                                  close_times, transient_reads_ps, transient_registers,
                                  expand_script, expect_transient, frames_dropped_bounds,
@@ -184,7 +185,8 @@ def synthetic_observation(expectation, case):
         if window.end == "abort":
             omitted += len(window.items) - handled
     registers = {TRANSIENT_OMITTED: omitted, TRIGGERS_IGNORED: expectation.ignored,
-                 0x063: 0, 0x062: 0,
+                 TRANSIENT_DROPPED: 0, TRANSIENT_STATUS: 0,
+                 TRANSIENT_WINDOW: expectation.window_register,
                  TRANSIENT_PACKETS_DROPPED: dropped[0], TRANSIENT_PACKETS_DROPPED + 1: dropped[1]}
     return Observed(frames, registers)
 
