@@ -190,9 +190,10 @@ def payload_difference(packets, got, want):
     return "dump body differs"
 
 
-def compare_port(capture_path, expected, port_number, case, reads_at_ps):
+def compare_port(capture_path, expected, port_number, case, reads_at_ps, transient=None):
     """Frames captured on one port against the model. A transmit reset may
-    cut one frame on the wire and restart the identification sequence."""
+    cut one frame on the wire and restart the identification sequence.
+    Transient frames are handed to the caller in the list transient."""
     packets, _, _, _ = model()
     port = port_configs(case)[port_number]
     result = PortResult()
@@ -240,7 +241,8 @@ def compare_port(capture_path, expected, port_number, case, reads_at_ps):
                 (port.dst_mac, port.src_mac, port.src_ip, port.dst_ip):
             result.faults.append(f"frame {number}: addresses")
         udp = port.beam_ports if header.kind == packets.TYPE_BEAM else port.dump_ports
-        if (parsed.src_port, parsed.dst_port) != tuple(udp):
+        if (header.kind != packets.TYPE_TRANSIENT or transient is None) and \
+                (parsed.src_port, parsed.dst_port) != tuple(udp):
             result.faults.append(f"frame {number}: UDP ports {parsed.src_port}, {parsed.dst_port}")
         if previous_identification is not None and \
                 parsed.identification != (previous_identification + 1) & 0xFFFF:
@@ -250,6 +252,9 @@ def compare_port(capture_path, expected, port_number, case, reads_at_ps):
                                      f"after {previous_identification}")
         previous_identification = parsed.identification
 
+        if header.kind == packets.TYPE_TRANSIENT and transient is not None:
+            transient.append((frame, parsed, header))
+            continue
         key = (header.kind, header.count, header.index)
         if header.kind == packets.TYPE_BEAM:
             result.beam_frames += 1
