@@ -130,8 +130,12 @@ their commit; the test counts come from the commit that carries this README.
 12. The transient unit is not connected at the top level: the trigger pin, its
     registers (0x060 to 0x067), the network's transient packet path and the dropped
     frame pulse are not wired, and the SDRAM controller's request port is idle, so
-    `make tb` sees only SDRAM power-up and refresh. No top-level transient scenario,
-    full-length rate run or full-size run with the unit exists. Within the unit: its
+    `make tb` sees only SDRAM power-up and refresh. The eight top-level transient
+    scenarios of `tests/top/test_top_transient.py` (expectation from the model's beam
+    records and the ring rules, tb/README.md section 5.1) are strict expected
+    failures for that reason; their readout timing bounds are assumptions, and no
+    short run can make the writer drop a block (that takes a ring pass, 0.671 s).
+    No full-length rate run or full-size run with the unit exists. Within the unit: its
     freeze test works on slots and can drop more blocks than rule 1 needs and sees a
     release three cycles late; records must come at least eight cycles apart (checked
     by the testbench only); whether a port can take frames is decided once per block;
