@@ -16,7 +16,7 @@ PYTEST   := $(PYTHON) -m pytest -q -p no:cacheprovider
 
 .PHONY: ci lint constraints-check model-test schedule-check ddc-test unit-tests tb mutants \
         synth pnr pnr-ci pack pack-ci release release-checks ooc model model-plants clean \
-        coverage netlist-smoke fourstate
+        coverage netlist-smoke fourstate full-length
 
 # ----------------------------------------------------------------------------
 # continuous integration
@@ -77,6 +77,17 @@ netlist-smoke:
 fourstate:
 	$(PYTHON) flow/fourstate.py
 	$(PYTHON) flow/fourstate.py --plant --stop-us 40
+
+# ----------------------------------------------------------------------------
+# full-length run
+# ----------------------------------------------------------------------------
+# Run outside CI. The checker's own test comes first, then the whole design
+# over one 0.1 s integration, about 10^7 array cycles (runs/full_length.md).
+THREADS  ?= 6
+
+full-length:
+	$(PYTEST) tests/full_length
+	$(PYTHON) tests/full_length/full_length.py --threads $(THREADS)
 
 # ----------------------------------------------------------------------------
 # implementation
