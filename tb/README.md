@@ -139,3 +139,33 @@ The coverage build adds `COVERAGE=1` to the make variables of the harness, so it
 The netlist is synthesized by `flow/netlist_synth.sh` with the flow's `synth_ecp5 -nowidelut` and the short second and start-up of section 4.1, because the device values need a whole second before any traffic. It is simulated with Yosys's `cells_sim.v` and `simcells.v`, read from `yosys-config --datdir`, and with the models of `sim/ecp5/` for the primitives that Yosys has only as black boxes. The Yosys models replace the project's `DP16KD`, `IFS1P3DX`, `OFS1P3BX` and `OFS1P3DX`. The project's `MULT18X18D` has no C inputs, so they are removed from the simulated copy after a check that each is tied to a constant. `tb/netlist.vlt` waives the pins that Yosys leaves out of cell instances. `flow/netlist_smoke.py --invert 'PORT[BIT]'` builds and runs a copy whose top level drives one output bit inverted, which takes a second netlist build.
 
 In the four-state run every port of `bfc_top` and every module below it is read from the compiled Icarus image, and only the ECP5 primitives are left out. A port whose name holds the word `rst` or `por` is a reset of its module, active low when it ends in `_n`. A signal is judged whenever every reset of its module is released, the output pins once every reset in the design is released, and a module without a reset input takes the resets of its nearest parent that has one. A bidirectional pin may float, so only X fails there. The ports `end_pair_valid` and `dump_info_pair_valid` are left out because they carry per-pair counts that are read only with a dump. The PLL model drives LOCK low in the same time step in which the processes start, so Icarus can miss the edge that the reset synchronizers need, and the whole design would then leave reset without being reset. The run makes LOCK unknown at 1 ps and low at 2 ps to give that edge. `flow/fourstate.py --plant` removes the reset of `tx_en` in `bfc_mac_tx` and passes only when that port is reported.
+
+## 8 Full-Length Run
+
+`make full-length` runs the whole design over one covariance integration of 0.1 s, outside CI and outside `make release`. It first runs `tests/full_length`, the checker's own test, and then `tests/full_length/full_length.py`, which plans the scenario `tests/cases/full_length/full_length.json` with the station timeline of section 4, writes the stimulus, builds `bfc_top` with Verilator on `THREADS` threads (6 by default) in `build/full_length/`, runs it and checks what the design sent on its pins. The figures and faults are written to `build/full_length/summary.json`, and the last run is recorded in `runs/full_length.md`.
+
+The build uses the device values of every parameter but the second, as listed below. The first start of the data path comes at the first expected PPS cycle, one second after the acquisition edge, so a second of 10^8 cycles would put ten times the integration ahead of the first sample.
+
+| Parameter | Device | Full-length run |
+|---|---|---|
+| STARTUP_CYCLES | 65,536 | 65,536 |
+| CYCLES_PER_SECOND | 100,000,000 | 32,640 |
+| COUNT_PER_SECOND | 25,000,000 | 8,160 |
+| CLOCK_GATE_CYCLES | 100,000 | 100,000 |
+| SPI_SETTLE | 2,000 | 2,000 |
+
+The PPS acquisition edge is placed at reference edge 17,500 (1.75 ms), after the power-on reset and the converters' clock rate gate, and the converters are aligned at 1.95 ms. The data path starts at 2.08 ms with c0 = 74,998,000, so a partial integration of 100 frames ends 80 us later and integration 30 (c = 75,000,000 to 77,499,999, INT_LENGTH 125,000) follows in full. The scene is one tone 0.5 MHz above fs/4 from the direction of beam 0 at 2,000 codes on every element, with the reference element gains of 0.80 to 1.20, so 13 of the 32 elements clip at the converter limits. The run ends 620 us after the integration, once its dump has left and the final registers are read, at 102.78 ms (10,277,652 array cycles).
+
+The run fails on any fault of the list below.
+
+| Check | Source |
+|---|---|
+| Every captured frame equal to the model, every required beam and dump frame present, link framing, identification and addresses | `compare_port` of `tb_expect.py` on both ports |
+| Final registers, no converter lost | `register_faults` and the drop and rejoin registers |
+| Beam frames inside the integration window follow each other by exactly 2,048 counts, the same counts on both ports | capture start times and headers |
+| Beam wire rate per port within 0.1% of 408.0 Mb/s (4,178 B per 81.92 us) | capture start times |
+| The whole integration's three dump packets present, INT_LENGTH and snapshots 125,000, not partial, every sum below 2^53 | dump packets on port A |
+
+The model runs after the simulation, because it and the simulator together would need more than the six cores that the run may take. The checker's test builds captures from the model for a short cut of the same case and plants a changed beam byte, a changed dump sum, a missing beam frame, a beam spacing 0.2 us too long and a sum at the accumulator limit, and each must be reported.
+
+The SDRAM is not part of this run: the transient unit is not connected at the top level, so the controller's request port is idle and no SDRAM rate can be measured.
