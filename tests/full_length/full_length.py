@@ -284,7 +284,7 @@ def main(argv=None):
         run = tb_harness.simulate(binary, arguments.folder, plusargs, timeout=4 * 3600)
         simulated = time.time()
     cycles = case["duration_us"] * 100
-    speed = cycles / (simulated - built_at)
+    speed = cycles / max(simulated - built_at, 1e-9)
     print(f"simulated {case['duration_us']} us ({cycles:.0f} cycles) in "
           f"{simulated - built_at:.0f} s, {speed:.0f} cycles/s", flush=True)
 
