@@ -6,10 +6,10 @@ covariance integration of 0.1 s. Verilator 5.046 built it with `--threads 6 -O3`
 the default C++ options. The machine had 15 cores and ran place-and-route jobs beside
 the run. The run passed with no fault.
 
-The simulation was started with the script of commit 2c4e13f before one change to the
-checker's interface (the integration length as an argument), and its captures were
-checked again with `full_length.py --check-only` of commit 5403d1a with the same
-result.
+The simulation was started with the script as it stood just before commit 2c4e13f,
+which differs from that commit only in the checker's integration length argument.
+Its captures were checked again with `full_length.py --check-only` of commit 5403d1a
+with the same result.
 
 ## 1 Simulation Speed
 
