@@ -59,13 +59,18 @@ module bfc_channel_tile
 
   localparam int PERIODS       = frame_cycles(BEAM_COUNT) / PERIOD_CYCLES;
   localparam int WEIGHT_BUSY   = 48;
-  localparam int RESTART_DELAY = 29;
+  localparam int HOLD          = 14;
+  localparam int RESTART_DELAY = 38;
 
   // ---------------------------------------------------------------- arrival registers
-  // Every input is registered on arrival, and the control below runs from a
-  // second register stage, so the tile acts two cycles after its inputs.
-  // The samples are held from the first stage by copies of the strobe, one
-  // per four elements, and the element pick reads only that register.
+  // Every input is registered on arrival. The sample then waits HOLD cycles
+  // in the arrival registers, which the downconverter output holds for 16,
+  // while its frame period is found from its count, so that the bus cycle
+  // count is set for it before it is streamed. The control below runs from
+  // a second register stage on the held strobe, so the tile streams a
+  // sample HOLD + 2 cycles after its inputs. The samples are taken from the
+  // first stage by copies of the held strobe, one per four elements, and
+  // the element pick reads only that register.
   localparam int CAPTURE_COPIES = ELEMENTS / 4;
 
   logic [CAPTURE_COPIES-1:0]            capture_strobe;
@@ -78,15 +83,24 @@ module bfc_channel_tile
   logic                                 phase_valid_arrival;
   logic [INT_LENGTH_WIDTH-1:0]          phase_arrival;
 
-  for (genvar k = 0; k < CAPTURE_COPIES; k++) begin : capture
-    (* keep *)
-    always_ff @(posedge clk)
-      capture_strobe[k] <= ddc_strobe;
-  end
-
   (* keep *)
   always_ff @(posedge clk)
     strobe_arrival <= ddc_strobe;
+
+  // strobe_line[k] is high k + 1 cycles after strobe_arrival
+  logic [HOLD-1:0] strobe_line;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      strobe_line <= '0;
+    else
+      strobe_line <= {strobe_line[HOLD-2:0], strobe_arrival};
+
+  for (genvar k = 0; k < CAPTURE_COPIES; k++) begin : capture
+    (* keep *)
+    always_ff @(posedge clk)
+      capture_strobe[k] <= strobe_line[HOLD-2];
+  end
 
   always_ff @(posedge clk) begin
     valid_arrival       <= ddc_valid;
@@ -100,7 +114,6 @@ module bfc_channel_tile
   end
 
   // second stage, with a strobe copy for each group of control registers
-  logic                        strobe_restart;
   logic                        strobe_count;
   logic                        strobe_stream;
   logic                        strobe_state;
@@ -116,23 +129,19 @@ module bfc_channel_tile
 
   (* keep *)
   always_ff @(posedge clk)
-    strobe_restart <= strobe_arrival;
+    strobe_count <= strobe_line[HOLD-1];
 
   (* keep *)
   always_ff @(posedge clk)
-    strobe_count <= strobe_arrival;
+    strobe_stream <= strobe_line[HOLD-1];
 
   (* keep *)
   always_ff @(posedge clk)
-    strobe_stream <= strobe_arrival;
+    strobe_state <= strobe_line[HOLD-1];
 
   (* keep *)
   always_ff @(posedge clk)
-    strobe_state <= strobe_arrival;
-
-  (* keep *)
-  always_ff @(posedge clk)
-    strobe_swap <= strobe_arrival;
+    strobe_swap <= strobe_line[HOLD-1];
 
   always_ff @(posedge clk) begin
     valid_now       <= valid_arrival;
@@ -153,36 +162,40 @@ module bfc_channel_tile
   // start_strobe comes from the timing unit with the first slot strobe of a
   // run. Two reads in the capture hold line and the 23-cycle downconverter
   // put the first output of the new run 32 to 44 cycles after it, and the
-  // last output of the old run at most 28 cycles after it, so the first
-  // strobe from the armed point 30 cycles on is the run's first output
-  // (run_start). A change of either latency makes the checks below fail at
-  // the next restart that moves the count.
-  logic [4:0] restart_delay;
+  // last output of the old run at most 28 cycles after it. The set-up point
+  // of a sample (strobe_lead) comes 11 cycles after its strobe_arrival, so
+  // the first set-up point from the armed point 40 cycles on belongs to the
+  // run's first output. A change of either latency makes the checks below
+  // fail at the next restart that moves the count.
+  logic       strobe_lead;
+  logic [5:0] restart_delay;
   logic       restart_armed;
-  logic       run_start;
+  logic       sample_first;
 
-  assign run_start = strobe_state && restart_armed;
+  assign strobe_lead = strobe_line[HOLD-5];
 
   always_ff @(posedge clk)
     if (!rst_n) begin
       restart_delay <= '0;
-      restart_armed <= 1'b0;
+      restart_armed <= 1'b1;
+      sample_first  <= 1'b0;
     end else begin
       if (start_now)
-        restart_delay <= 5'(RESTART_DELAY);
+        restart_delay <= 6'(RESTART_DELAY);
       else if (restart_delay != '0)
-        restart_delay <= restart_delay - 5'd1;
-      if (restart_delay == 5'd1)
+        restart_delay <= restart_delay - 6'd1;
+      if (restart_delay == 6'd1)
         restart_armed <= 1'b1;
-      else if (strobe_restart)
+      else if (strobe_lead)
         restart_armed <= 1'b0;
+      if (strobe_lead)
+        sample_first <= restart_armed;
     end
 
   // ---------------------------------------------------------------- sample register
   // Elements of an invalid converter are cleared here as well as in the
   // downconverter, so beams and snapshots never see them.
   logic [ELEMENTS-1:0][2*DDC_WIDTH-1:0] sample;
-  logic [COUNT_WIDTH-3:0]                sample_number;
 
   always_ff @(posedge clk)
     for (int e = 0; e < ELEMENTS; e++)
@@ -191,29 +204,27 @@ module bfc_channel_tile
 
   always_ff @(posedge clk)
     if (!rst_n) begin
-      period_count  <= '0;
-      period_mask   <= '0;
-      sample_number <= '0;
+      period_count <= '0;
+      period_mask  <= '0;
     end else if (strobe_count) begin
-      period_count  <= count_now;
-      period_mask   <= ~valid_now;
-      sample_number <= count_now[COUNT_WIDTH-1:2];
+      period_count <= count_now;
+      period_mask  <= ~valid_now;
     end
 
   // ---------------------------------------------------------------- frame position
-  // b mod 5 (or mod 6) is found one nibble pair per cycle after each strobe,
-  // using 16 = 1 mod 3 and mod 5, and predicts the period of the next sample
-  // ten cycles later.
+  // b mod 5 (or mod 6) of the arriving sample is found one nibble pair per
+  // cycle, using 16 = 1 mod 3 and mod 5. lead_period, the period before the
+  // sample's own, is ready ten cycles after strobe_arrival.
   localparam int MODULUS = (PERIODS == 5) ? 5 : 3;
 
   logic [63:0] residue_source;
+  logic        residue_parity;
   logic [3:0]  residue_step;
   logic [2:0]  residue;
   logic [5:0]  residue_sum;
   logic        residue_busy;
   logic        residue_done;
-  logic        prediction_valid;
-  logic [2:0]  predicted_period;
+  logic [2:0]  lead_period;
 
   // A lookup over all 64 sums, so that no divider is built.
   function automatic logic [2:0] reduce(input logic [5:0] value);
@@ -225,13 +236,13 @@ module bfc_channel_tile
     return result;
   endfunction
 
-  function automatic logic [2:0] next_period(input logic [2:0] remainder, input logic parity);
+  function automatic logic [2:0] previous_period(input logic [2:0] remainder, input logic parity);
     logic [2:0] period;
     if (PERIODS == 5)
       period = remainder;
     else
       period = (remainder[0] ^ parity) ? remainder + 3'd3 : remainder;
-    return period == 3'(PERIODS - 1) ? 3'd0 : period + 3'd1;
+    return period == 3'd0 ? 3'(PERIODS - 1) : period - 3'd1;
   endfunction
 
   assign residue_sum = {3'b000, residue} + {2'b00, residue_source[3:0]} +
@@ -239,16 +250,17 @@ module bfc_channel_tile
 
   always_ff @(posedge clk)
     if (!rst_n) begin
-      residue_busy     <= 1'b0;
-      residue_done     <= 1'b0;
-      prediction_valid <= 1'b0;
-      residue_step     <= '0;
-      residue          <= '0;
-    end else if (strobe_count) begin
-      residue_source   <= {2'b00, count_now[COUNT_WIDTH-1:2]};
-      residue_step     <= '0;
-      residue          <= '0;
-      residue_busy     <= 1'b1;
+      residue_busy <= 1'b0;
+      residue_done <= 1'b0;
+      residue_step <= '0;
+      residue      <= '0;
+      lead_period  <= '0;
+    end else if (strobe_arrival) begin
+      residue_source <= {2'b00, count_arrival[COUNT_WIDTH-1:2]};
+      residue_parity <= count_arrival[2];
+      residue_step   <= '0;
+      residue        <= '0;
+      residue_busy   <= 1'b1;
     end else if (residue_busy) begin
       residue        <= reduce(residue_sum);
       residue_step   <= residue_step + 4'd1;
@@ -258,51 +270,55 @@ module bfc_channel_tile
         residue_done <= 1'b1;
       end
     end else if (residue_done) begin
-      residue_done     <= 1'b0;
-      prediction_valid <= 1'b1;
-      predicted_period <= next_period(residue, sample_number[0]);
+      residue_done <= 1'b0;
+      lead_period  <= previous_period(residue, residue_parity);
     end
 
   // ---------------------------------------------------------------- period stream
-  // The engines fetch schedule rows four cycles ahead, so the period of a
-  // strobe that does not follow the last one on time is not output, nor is
-  // the first output of a run after a restart. That output takes the last
-  // period of a frame, and its frame position is found again as after a
-  // reset. The engines save the frame flags, cleared by then, at the end
-  // of that period, so the late covariance slots of the next period 0
-  // cannot write with the flags of a frame from before the restart.
+  // The engines fetch schedule rows four cycles ahead from the bus cycle
+  // count, so the four bus cycles before a sample must count up to it. At
+  // the set-up point, five cycles before the stream, a count that would not
+  // reach the sample's period is set to the last cycle of a frame for one
+  // cycle and then to cycle 12 of lead_period. The last-cycle word carries
+  // cleared frame flags, which the engines save for the late covariance
+  // slots, so the rows fetched before the jump write nothing. A count that
+  // runs on in its element but not in its period only has its period set,
+  // because beam rows are the same in every period. The collector drops
+  // the periods in flight at a jump of the element count.
   logic [3:0] element_index;
   logic [2:0] period_index;
-  logic       period_known;
   logic       stream_valid;
-  logic       streaming;
-  logic       stream_next;
-  logic       run_first;
   logic       stream_first;
+  logic       element_jump;
+  logic       period_jump;
+  logic       realign;
+  logic       lead_break;
 
-  assign stream_next = streaming && element_index == 4'd15 && !restart_armed;
+  assign element_jump = element_index != 4'd10;
+  assign period_jump  = period_index != lead_period;
+  assign lead_break   = strobe_lead && (restart_armed || element_jump || period_jump);
 
   always_ff @(posedge clk)
     if (!rst_n) begin
       element_index <= '0;
       period_index  <= '0;
-      period_known  <= 1'b0;
       stream_valid  <= 1'b0;
-      streaming     <= 1'b0;
-    end else if (strobe_stream) begin
-      element_index <= '0;
-      streaming     <= 1'b1;
-      stream_valid  <= stream_next;
-      period_known  <= prediction_valid && !restart_armed;
-      period_index  <= restart_armed ? 3'(PERIODS - 1)
-                     : prediction_valid ? predicted_period
-                     : (int'(period_index) == PERIODS - 1 ? 3'd0 : period_index + 3'd1);
+      realign       <= 1'b0;
     end else begin
-      element_index <= element_index + 4'd1;
-      if (element_index == 4'd15) begin
-        stream_valid <= 1'b0;
-        streaming    <= 1'b0;
-        period_index <= int'(period_index) == PERIODS - 1 ? 3'd0 : period_index + 3'd1;
+      realign <= strobe_lead && (element_jump || period_jump);
+      if (strobe_lead && element_jump) begin
+        element_index <= 4'd15;
+        period_index  <= 3'(PERIODS - 1);
+        stream_valid  <= 1'b0;
+      end else if (realign) begin
+        element_index <= 4'd12;
+        period_index  <= lead_period;
+      end else begin
+        element_index <= element_index + 4'd1;
+        if (element_index == 4'd15) begin
+          stream_valid <= strobe_stream;
+          period_index <= int'(period_index) == PERIODS - 1 ? 3'd0 : period_index + 3'd1;
+        end
       end
     end
 
@@ -310,23 +326,20 @@ module bfc_channel_tile
   // end the packet in progress there even when its number follows the
   // last one sent.
   always_ff @(posedge clk)
-    if (!rst_n) begin
-      run_first    <= 1'b1;
+    if (!rst_n)
       stream_first <= 1'b0;
-    end else if (strobe_stream) begin
-      run_first    <= restart_armed || (run_first && !stream_next);
-      stream_first <= run_first && stream_next;
-    end
+    else if (strobe_stream)
+      stream_first <= sample_first;
 
   // ---------------------------------------------------------------- weight bank swap
   // The bank swaps at the first sample b >= swap target with b mod 512 = 0,
-  // decided one sample ahead from the number of the next sample.  A request
+  // decided from the number of the sample while it is held.  A request
   // waits while a weight write is still on its way to the tiles, and a new
   // request replaces a pending one.  The swap state, like the weight path,
   // is reset only by the power-on reset.
   logic                   sample_bank;
   logic [COUNT_WIDTH-1:0] swap_target;
-  logic [COUNT_WIDTH-3:0] next_number;
+  logic [COUNT_WIDTH-3:0] swap_number;
   logic [5:0]             weight_busy;
   logic                   swap_request_arrival;
   logic [COUNT_WIDTH-1:0] swap_sample_arrival;
@@ -344,8 +357,8 @@ module bfc_channel_tile
     swap_sample_q        <= swap_sample_arrival;
     swap_unaligned       <= swap_sample_arrival[8:0] != '0 ||
                             swap_sample_arrival[COUNT_WIDTH-1 -: 2] != 2'b00;
-    if (strobe_swap)
-      next_number <= count_now[COUNT_WIDTH-1:2] + (COUNT_WIDTH-2)'(1);
+    if (strobe_arrival)
+      swap_number <= count_arrival[COUNT_WIDTH-1:2];
   end
 
   always_ff @(posedge clk)
@@ -358,8 +371,8 @@ module bfc_channel_tile
       swap_refused  <= 1'b0;
     end else begin
       swap_refused <= swap_request_q && swap_unaligned;
-      swap_due     <= swap_pending && streaming && next_number[8:0] == '0 &&
-                      next_number >= swap_target[COUNT_WIDTH-3:0];
+      swap_due     <= swap_pending && swap_number[8:0] == '0 &&
+                      swap_number >= swap_target[COUNT_WIDTH-3:0];
       if (swap_request_q && !swap_unaligned) begin
         swap_waiting        <= 1'b1;
         swap_waiting_target <= swap_sample_q;
@@ -368,7 +381,7 @@ module bfc_channel_tile
         swap_pending <= 1'b1;
         swap_target  <= swap_waiting_target;
       end
-      if (strobe_swap && swap_due && !restart_armed) begin
+      if (strobe_swap && swap_due) begin
         active_bank  <= ~active_bank;
         swap_pending <= 1'b0;
         swap_due     <= 1'b0;
@@ -379,7 +392,7 @@ module bfc_channel_tile
     if (!rst_n)
       sample_bank <= 1'b0;
     else if (strobe_swap)
-      sample_bank <= swap_due && !restart_armed ? ~active_bank : active_bank;
+      sample_bank <= swap_due ? ~active_bank : active_bank;
 
   assign period_bank = sample_bank;
 
@@ -479,7 +492,6 @@ module bfc_channel_tile
   // the frame, where no covariance slot reads them: a slot of the new
   // snapshot needs its store entry written first, and a slot of the old one
   // reads the flags saved at the end of the frame.
-  logic                                             snapshot_ready;
   logic                                             snapshot_q;
   logic                                             phase_valid_q;
   logic [INT_LENGTH_WIDTH-1:0]                      start_phase_q;
@@ -517,17 +529,12 @@ module bfc_channel_tile
       end
   end
 
-  // A snapshot is the sample of period 0 after a known last period, so the
-  // engines' row look-ahead never crosses a jump of the cycle count.
-
+  // A snapshot is the sample of period 0.
   always_ff @(posedge clk)
     if (!rst_n) begin
-      snapshot_ready <= 1'b0;
-      snapshot_q     <= 1'b0;
+      snapshot_q <= 1'b0;
     end else begin
-      snapshot_ready <= prediction_valid && predicted_period == 3'd0 && period_known &&
-                        int'(period_index) == PERIODS - 1;
-      snapshot_q     <= strobe_state && snapshot_ready && !restart_armed;
+      snapshot_q <= strobe_state && int'(lead_period) == PERIODS - 1;
       if (strobe_state) begin
         phase_valid_q  <= phase_valid_now;
         start_phase_q  <= phase_now >= length_now ? '0 : phase_now;
@@ -571,10 +578,9 @@ module bfc_channel_tile
         frame_flags.dump_bank <= dump_bank;
         if (last_now)
           dump_bank <= ~dump_bank;
-      end else if (snapshot_q || (strobe_state && !prediction_valid) || run_start ||
-                   (!strobe_state && element_index == 4'd15)) begin
-        // A period without a sample, and the first output of a run, end
-        // covariance until the next restart.
+      end else if (snapshot_q || lead_break || (!strobe_state && element_index == 4'd15)) begin
+        // A period without a sample, a jump of the cycle count and the
+        // first output of a run end covariance until the next restart.
         frame_flags <= '0;
         if (!snapshot_q)
           tracking  <= 1'b0;
@@ -587,7 +593,7 @@ module bfc_channel_tile
     if (!rst_n) begin
       end_abandon <= 1'b0;
     end else begin
-      end_abandon  <= (run_start || (!strobe_state && element_index == 4'd15)) &&
+      end_abandon  <= (lead_break || (!strobe_state && element_index == 4'd15)) &&
                       frame_flags.valid && frame_flags.last;
       abandon_bank <= frame_flags.dump_bank;
     end
@@ -624,7 +630,7 @@ module bfc_channel_tile
   for (genvar h = 0; h < 2; h++) begin : pick_half
     (* keep *)
     always_ff @(posedge clk)
-      pick_index[h] <= strobe_arrival ? 3'd0 : !rst_n ? 3'd1 : pick_index[h] + 3'd1;
+      pick_index[h] <= strobe_line[HOLD-1] ? 3'd0 : !rst_n ? 3'd1 : pick_index[h] + 3'd1;
 
     always_ff @(posedge clk)
       for (int a = 0; a < 2; a++)
@@ -691,7 +697,7 @@ module bfc_channel_tile
     if (!rst_n)
       integration_end <= 1'b0;
     else
-      integration_end <= stream_valid && period_known && period_index == 3'd0 &&
+      integration_end <= stream_valid && period_index == 3'd0 &&
                          element_index == 4'd1 && frame_flags.valid && frame_flags.last;
 
   assign end_bank       = frame_flags.dump_bank;
@@ -719,12 +725,12 @@ module bfc_channel_tile
       counted <= 1'b0;
       spacing <= 0;
     end else if (strobe_state) begin
-      assert (!counted || count_now == next_count || restart_armed)
+      assert (!counted || count_now == next_count || sample_first)
         else $error("downconverter sample count %0d follows %0d outside a restart",
                     count_now, next_count - 4);
-      assert (!counted || spacing == 15 || (restart_armed && spacing > 15))
+      assert (!counted || spacing == 15 || (sample_first && spacing > 15))
         else $error("downconverter strobe %0d cycles after the last%s", spacing + 1,
-                    restart_armed ? "" : " outside a restart");
+                    sample_first ? "" : " outside a restart");
       counted    <= 1'b1;
       spacing    <= 0;
       next_count <= count_now + COUNT_WIDTH'(4);

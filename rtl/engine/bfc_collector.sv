@@ -56,17 +56,22 @@ module bfc_collector
 
   // Enables are decoded from the cycle that stage 0 will hold next and
   // registered, so that no decode fans out into the wide registers.
-  // A period that starts before the last one reached cycle 15 (a late
-  // strobe at a restart) moves the capture and sum times of the periods in
-  // flight off their sums, so they are dropped there.
-  logic label_shift;
-  logic label_drop;
-  logic period_ended;
+  // A jump of the element count (the channel tile setting up the first
+  // sample of a run) moves the capture and sum times of the periods in
+  // flight off their sums, so they are dropped at the next period start.
+  logic       label_shift;
+  logic       label_drop;
+  logic [3:0] element_last;
+  logic       element_stepped;
+  logic       element_broken;
+
+  assign element_stepped = stage_next[3:0] == element_last + 4'd1;
 
   always_ff @(posedge clk) begin
-    period_ended <= stage_next[3:0] == 4'd15;
-    label_shift  <= stage_next[3:0] == 4'd0;
-    label_drop   <= stage_next[3:0] == 4'd0 && !period_ended;
+    element_last   <= stage_next[3:0];
+    label_shift    <= stage_next[3:0] == 4'd0;
+    label_drop     <= stage_next[3:0] == 4'd0 && (element_broken || !element_stepped);
+    element_broken <= stage_next[3:0] != 4'd0 && (element_broken || !element_stepped);
   end
 
   always_ff @(posedge clk)

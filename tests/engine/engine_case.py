@@ -18,6 +18,8 @@ CONVERTERS = 4
 PAIRS = [(a, b) for a in range(CONVERTERS) for b in range(a, CONVERTERS)]
 BASELINES = [(i, j) for i in range(ELEMENTS) for j in range(i, ELEMENTS)]
 LIMIT = 32767
+# samples before an array reset that are still in flight when it is asserted
+RESET_REACH = 3
 
 
 # ---------------------------------------------------------------- build
@@ -159,6 +161,16 @@ def in_reset(case, k):
     return any(start <= k < stop for start, stop in case.resets)
 
 
+def reset_lost(case):
+    """Samples whose beams an array reset cuts: those in flight when it is
+    asserted, those presented during it, and the one presented with its
+    release, which meets the channel tile still in reset."""
+    lost = set()
+    for start, stop in case.resets:
+        lost |= set(range(start - RESET_REACH, stop + 1))
+    return lost
+
+
 def restart_at(case):
     """Restart samples and how many cycles late each comes (0, 4, 8 or 12)."""
     return {k: late for k, _number, late in case.restarts}
@@ -189,19 +201,19 @@ def reference(case, counts, samples, valid, corrupt_weight=None):
     events = sorted(case.events, key=lambda event: event[0])
     cursor = 0
     beams = {}
-    # A swap needs a strobe that follows the last one in the same stream; it
-    # happens at the first such b >= the target with b mod 512 = 0.
-    lost = set()
-    for start, stop in case.resets:
-        lost |= set(range(start - 2, stop + 1))
-    # The first output of a run is not formed either, and a late one moves the
-    # sum times of the sample before it, which is dropped.
+    # A swap takes place at the first sample b >= the target with
+    # b mod 512 = 0 that reaches the channel tile out of reset.
+    lost = reset_lost(case)
+    # A late first output of a run jumps the element count, and the samples
+    # still in flight are dropped: the last one before it, and the one before
+    # that too when it comes four cycles late.
     restarts = restart_at(case)
     for k, late in restarts.items():
-        lost |= {k, k - 1} if late else {k}
+        if late:
+            lost |= {k - 1, k - 2} if late == 4 else {k - 1}
     opening = True
     for k in range(case.samples):
-        streaming = k > 0 and not in_reset(case, k) and not in_reset(case, k - 1) and k not in restarts
+        streaming = not in_reset(case, k) and not in_reset(case, k - 1)
         opening = opening or in_reset(case, k) or k in restarts
         if pending is not None and streaming and numbers[k] % 512 == 0 and numbers[k] >= pending:
             active, pending = 1 - active, None
@@ -226,34 +238,31 @@ def reference(case, counts, samples, valid, corrupt_weight=None):
         beam_re = (xr[k][None, :] * wr - xi[k][None, :] * wi).sum(axis=1)
         beam_im = (xr[k][None, :] * wi + xi[k][None, :] * wr).sum(axis=1)
         mask = sum(1 << c for c in range(CONVERTERS) if not valid[k, c])
-        # the first period of a stream is not output, nor are periods whose
-        # output falls in an array reset
-        if k == 0 or k in lost:
+        if k in lost:
             continue
         beams[int(counts[k])] = (mask, active, int(opening), tuple(int(v) for pair in zip(beam_re, beam_im)
                                                                    for v in pair))
         opening = False
 
-    # snapshots from the third sample on: the frame position is known from
-    # the second, and the first snapshot needs a known period before it
     rows = np.array([i for i, _ in BASELINES])
     columns = np.array([j for _, j in BASELINES])
     dumps, integrations = {}, []
     current = None
     # An array reset or a restart loses the open integration; covariance
-    # starts again from the third sample after it, like after the first
-    # reset, and the first integration of every run is partial. A restart
-    # within the frame of an integration's last snapshot also loses that
-    # integration's dump.
+    # starts again from the first sample formed after it, and the first
+    # integration of every run is partial. A restart within the frame of an
+    # integration's last snapshot also loses that integration's dump.
     run_opening = True
-    for k in range(2, case.samples):
-        if any(start - 2 <= k < stop + 2 for start, stop in case.resets) or \
-                any(0 <= k - start < 2 for start in restarts):
+    for k in range(case.samples):
+        if k in reset_lost(case):
             current = None
             run_opening = True
-            if k in restarts and integrations and integrations[-1][1] >= k - periods:
-                del dumps[integrations.pop()[0]]
             continue
+        if k in restarts:
+            current = None
+            run_opening = True
+            if integrations and integrations[-1][1] >= k - periods:
+                del dumps[integrations.pop()[0]]
         if numbers[k] % periods:
             continue
         frame = int(numbers[k] // periods)

@@ -21,7 +21,7 @@ CASES = ("swap_and_dropout", "short_integrations", "single_snapshot", "nine_beam
 
 # Array cycles from the ddc_strobe of a sample to the beam_strobe that
 # carries its count, the same after every reset and restart.
-BEAM_LATENCY = 40
+BEAM_LATENCY = 54
 
 
 @pytest.mark.parametrize("name", CASES)
