@@ -746,11 +746,16 @@ A reset written through CONTROL lasts at least one SPI frame, so a read of
 FRAMES_DROPPED in the first cycle after the reset ends includes the frames
 that the reset lost.
 
-After each start or restart of the data path, the 7 or 8 beam samples whose
+After each restart that moves the count, the 7 or 8 beam samples whose
 downconverter span reaches back before the first converter sample of the
-start are zero, and a packet that holds any of them has all four converter
-mask bits set. The first beam frame after a restart is the first whole
-packet, so these samples are sent only when a packet edge falls among them.
+new count are zero. After a start from a stopped data path (power-on or
+array reset), the converters also join only after 17 reads, so the 11 or 12
+beam samples with 4b from c0 - 3 to c0 + 43 are zero. A packet that holds
+any of these samples has all four converter mask bits set. A restart that
+keeps the count (TIME_LOAD equal to PPS_COUNT + 25,000,000 at the latch
+point) zeroes no sample. The first beam frame after a start or a restart is
+the first whole packet, which starts at the first beam sample of the run
+when its b is a multiple of 512.
 
 6 Requests That Meet
 ====================

@@ -278,9 +278,20 @@ from the absolute count.
 An armed restart while running abandons the open integration and the beam
 packet in progress without a dump, a frame or a count. An integration whose
 last snapshot lies in the frame that the restart cuts short is abandoned in
-the same way, because part of that frame's covariance work is lost.
+the same way, because part of that frame's covariance work is lost. The
+first output of the new run is formed and opens the first packet when its b
+is a multiple of 512.
+
 Downconverter outputs whose span reaches back before a jump of the count at
-the restart are zero (sections 4.3 and 12.2).
+the restart are zero (sections 4.3 and 12.2). A restart that keeps the count
+(TIME_LOAD equal to pps_count + 25,000,000) makes no jump, so it zeroes no
+output. The samples on both sides of it belong to one run of consecutive
+counts and are used as they are, while the packet and the integration are
+still abandoned as above. When the first output of the new run does not
+come exactly 16 cycles after the last output of the old run, which needs a
+jump of the count by other than a multiple of four, the engine array drops
+the one or two outputs of the old run still in flight (section 5.2), and a
+packet that would end with them is not sent.
 
 3 Number Formats and Bit Growth
 ===============================
@@ -582,12 +593,44 @@ where it arrives, and no input reaches logic before that register. The array
 reset and the power-on reset pass one arrival register and are then copied
 once for each engine, the channel tile, the collector and the dump reader.
 The channel tile registers the downconverter outputs, the start strobe, the
-integration settings, the weight write and the swap request. Its sample
-register loads from the arrival registers on copies of the strobe, one per
-four elements, and its control runs from a second register stage with a
-strobe copy for each group of control registers. The tile therefore acts
-exactly two array cycles after its inputs, and the element pick reads the
-sample register only. Each engine takes the dump window of its group
+integration settings, the weight write and the swap request. A sample stays
+in the arrival registers, which the downconverter output holds for 16
+cycles, for 14 cycles (HOLD) while b mod 5 (mod 6 with nine beams) is found
+from its own count. Its sample register then loads from the arrival
+registers on copies of the delayed strobe, one per four elements, and its
+control runs from a second register stage with a strobe copy for each group
+of control registers. The tile therefore streams a sample exactly 16 array
+cycles after its inputs, and the element pick reads the sample register
+only.
+
+Every downconverter output is streamed, the first of a run included. The
+engines fetch their schedule rows four cycles ahead from the cycle count on
+the bus, so the four bus cycles before a sample must count up to its first
+cycle. Five cycles before each stream the tile compares its cycle count with
+the one that reaches the sample's period, and acts as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Cycle count five cycles ahead
+     - Action
+   * - element and period as required
+     - none (every sample in normal operation)
+   * - element as required, period not
+     - the period is set two cycles later, at element 12. Beam rows are
+       the same in every period, so the outputs in flight are kept.
+   * - element not as required
+     - the count is set to the last cycle of a frame for one cycle and then
+       to element 12 of the period before the sample's. That bus word
+       carries cleared frame flags, which the engines save for the late
+       covariance slots, so the rows fetched before the jump write nothing.
+       The collector drops the outputs in flight at the jump.
+
+The first output of a run and every jump clear the frame flags at that
+point, which ends the integration in progress (section 2.4). A swap is
+decided from the number of the sample itself, so it can fall on the first
+output of a run. Each engine takes the dump window of its group
 through a register of its own, and each multiplier of an engine has its own
 copy of the operand selects. These copies carry the ``keep`` attribute, so
 that synthesis does not merge them, and ``flow/ooc/check_copies.py`` checks
@@ -2475,11 +2518,20 @@ its toggle was seen, so its data is settled, and it is read before the next
 word of the same converter overwrites it. After the mailbox all paths are
 fixed pipelines, so the delay from pin to beam output is the same for all
 elements, after any reset and after any realignment. The engine array gives
-the beam_strobe of a sample exactly 40 array cycles after the ddc_strobe
-that carries its count. Two of these cycles are the arrival registers of
-the channel tile (section 5.2). An arrival outside
+the beam_strobe of a sample exactly 54 array cycles after the ddc_strobe
+that carries its count. Sixteen of these cycles are spent in the channel
+tile before the sample is streamed (section 5.2). An arrival outside
 the window marks the converter lost at once (section 12.1), so the budget
 decides how often a converter is available, not which sample is used.
+
+A converter joins only after 16 consecutive reads with their arrival inside
+the window. The first read after a start from a stopped data path (at
+power-on or after an array reset) has no previous arrival to judge, so each
+converter joins at its 18th read, and the samples c0 - 3 to c0 + 13 are
+invalid (c0 - 3 is the first sample read after the start, section 2.1). The
+downconverter outputs whose span holds them are zero and flagged, which are
+the 11 or 12 outputs with 4b from c0 - 3 to c0 + 43. A restart while
+running keeps every converter joined.
 
 12 Faults
 =========
@@ -2573,8 +2625,8 @@ turns on the common bus.
        (2.56 us) after ``adc_spi_cs_n[n]`` of the transfer write rises
      - 
    * - 7
-     - wait until the arrival is inside the window, then mark the converter
-       valid from its next sample
+     - wait for 16 consecutive reads whose arrival is inside the window,
+       then mark the converter valid from the next such read
      - 
 
 Any failure in steps 2 to 4 (no eye, no word boundary, a check error)

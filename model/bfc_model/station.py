@@ -70,10 +70,16 @@ def packet_blocks(beam_sample):
     return list(range(first, last - PACKET_SAMPLES + 2, PACKET_SAMPLES))
 
 
-def run_station(element_samples, converter_valid, config):
+def run_station(element_samples, converter_valid, config, continued=0):
     """element_samples (N, 32) carry counts config.first_count + n and
-    converter_valid (N, 4). The run starts at a restart."""
+    converter_valid (N, 4). The run starts at a restart. The first
+    `continued` samples come before a restart that keeps the count: the
+    downconverter runs over them, and the outputs start after them."""
     output = ddc.downconvert_array(element_samples, config.first_count, converter_valid)
+    if continued:
+        keep = output.beam_sample * DECIMATION >= config.first_count + continued
+        for name in ("beam_sample", "re", "im", "valid", "accumulator_re", "accumulator_im"):
+            setattr(output, name, getattr(output, name)[keep])
     beam_sample = output.beam_sample
     bank = beams.bank_schedule(beam_sample, config.swap_at)
     beam_re, beam_im = beams.form_beams(output.re, output.im,

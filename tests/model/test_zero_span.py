@@ -76,6 +76,32 @@ def test_outputs_with_span_before_restart_are_zero_and_invalid(generator, first_
     assert np.all(result.re[complete] != 0)
 
 
+def test_restart_that_keeps_the_count_zeroes_nothing(generator):
+    """A restart that keeps the count leaves one run of consecutive counts,
+    so the first outputs after it are formed from the samples before it.
+    A restart that moves the count zeroes the 7 or 8 outputs whose span
+    reaches back before it."""
+    first_count = 2048 * 40 - 100
+    restart = 160
+    samples = random_stream(generator, 600)
+    valid = np.ones((600, CONVERTERS), dtype=bool)
+    weights = np.zeros((2, BEAM_COUNT, ELEMENTS), dtype=np.int64)
+    weights[:, :, 0] = 1
+    config = station.RunConfig(first_count=first_count, weight_re=weights, weight_im=weights)
+    whole = station.run_station(samples, valid, config)
+    kept = station.run_station(samples, valid, config, continued=restart)
+    moved = station.run_station(samples[restart:], valid[restart:], station.RunConfig(
+        first_count=first_count + restart, weight_re=weights, weight_im=weights))
+
+    after = whole.beam_sample * 4 >= first_count + restart
+    assert np.array_equal(kept.beam_sample, whole.beam_sample[after])
+    assert np.array_equal(kept.beam_re, whole.beam_re[after])
+    assert kept.ddc.valid.all() and kept.beam_mask.max() == 0
+    assert np.array_equal(moved.beam_sample, kept.beam_sample)
+    assert (~moved.ddc.valid.all(axis=1)).sum() in (7, 8)
+    assert np.all(moved.beam_re[:7] == 0)
+
+
 # ---------------------------------------------------------------- beams, snapshots, headers
 def plain_covariance(sample_re, sample_im, rows):
     """Sum of x_i conj(x_j) over the given rows, in baseline order."""

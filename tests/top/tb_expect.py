@@ -20,10 +20,6 @@ from tb_station import (BANK, CONV_DROP_HI, CONV_DROP_LO, CONV_LOSSES, CONV_REJO
 BEAM_LATENCY_PS = 100_000_000
 DUMP_LATENCY_PS = 400_000_000
 
-# The channel tile takes a snapshot only after a known period, so neither of
-# the first two samples of a stream is one; the station model takes every
-# b = 5f of its run.
-STREAM_SKIP = 2
 
 
 @dataclass
@@ -122,8 +118,7 @@ def expected_frames(plan, scenes, spans):
             result = station.run_station(samples, valid, config)
             inside = (result.beam_sample >= first_b) & (result.beam_sample < next_b)
             saturations += result.saturated[inside].sum(axis=0)
-            stream = stream_dump_frames(packets, result, case) \
-                if any(frame.kind == packets.TYPE_DUMP for frame in result.frames[0]) else []
+            stream = [frame for frame in result.frames[0] if frame.kind == packets.TYPE_DUMP]
             if phase == 0:
                 dumps += len(stream) // 3
                 phase_frames.extend((0, frame) for frame in stream)
@@ -143,24 +138,6 @@ def expected_frames(plan, scenes, spans):
             frames[port].append(Expected(frame.kind, frame.count, frame.index, frame.payload,
                                          ready_ps, required, in_window))
     return ModelRun(list(frames), saturations, dumps)
-
-
-def stream_dump_frames(packets, result, case):
-    """Dump frames of a run whose first STREAM_SKIP samples are no snapshot."""
-    station = model()[3]
-    ddc = result.ddc
-    dumps, _ = station.covariance.integrate(ddc.beam_sample[STREAM_SKIP:], ddc.re[STREAM_SKIP:],
-                                    ddc.im[STREAM_SKIP:], ddc.valid[STREAM_SKIP:],
-                                    case["int_length"])
-    frames = []
-    for dump in dumps:
-        for packet in packets.dump_packets(dump, case["station_id"]):
-            frames.append(station.ExpectedFrame(kind=packets.TYPE_DUMP, count=packet.count,
-                                                index=packet.index,
-                                                ready_sample=dump.last_beam_sample,
-                                                payload=packets.build_dump_payload(packet),
-                                                frame=b""))
-    return frames
 
 
 # ---------------------------------------------------------------- port comparison

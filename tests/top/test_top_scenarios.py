@@ -214,6 +214,24 @@ def test_reset_alone_in_traffic(reset):
     assert outcome.faults == []
 
 
+def test_first_output_of_a_start_is_formed():
+    """The first output after the start is b0 = 18,831,360 (c0 - 3 = 4 b0).
+    Its beam packet on both ports and the one-snapshot partial dump
+    labelled with its count must be sent and match the model bit for bit."""
+    case = case_variant("first_output")
+    outcome = run_scenario("first_output", case)
+    faults = list(outcome.faults)
+    first = outcome.plan.epochs[0].first_read
+    for port in range(2):
+        if not any(item.kind == 1 and item.count == first and item.required
+                   for item in outcome.model_run.frames[port]):
+            faults.append(f"port {port}: no required beam frame at count {first}")
+    if not any(item.kind == 2 and item.count == first and item.required
+               for item in outcome.model_run.frames[0]):
+        faults.append(f"no required dump labelled {first}")
+    assert faults == []
+
+
 def test_weight_swap_at_packet_edge():
     case = case_variant("weight_swap")
     outcome = run_scenario("weight_swap", case)
