@@ -206,11 +206,11 @@ def reference(case, counts, samples, valid, corrupt_weight=None):
     lost = reset_lost(case)
     # A late first output of a run jumps the element count, and the samples
     # still in flight are dropped: the last one before it, and the one before
-    # that too when it comes four cycles late.
+    # that too unless it comes 12 cycles late.
     restarts = restart_at(case)
     for k, late in restarts.items():
         if late:
-            lost |= {k - 1, k - 2} if late == 4 else {k - 1}
+            lost |= {k - 1} if late == 12 else {k - 1, k - 2}
     opening = True
     for k in range(case.samples):
         streaming = not in_reset(case, k) and not in_reset(case, k - 1)

@@ -17,13 +17,17 @@ sys.path.insert(0, os.path.join(engine_case.ROOT, "model"))
 from bfc_model import schedule  # noqa: E402
 
 CASES = ("swap_and_dropout", "short_integrations", "single_snapshot", "nine_beams", "array_reset",
-         "restarts")
+         "restarts", "restart_on_packet")
 
 # Array cycles from the ddc_strobe of a sample to the beam_strobe that
 # carries its count, the same after every reset and restart.
 BEAM_LATENCY = 54
 
 
+# restart_on_packet restarts 8 cycles late at b = 40,960, which opens a
+# packet, is the first snapshot of a partial integration and is the swap
+# target, so the first output of the run carries the new bank and the
+# first dump is labelled with its count.
 @pytest.mark.parametrize("name", CASES)
 def test_bit_exact(name):
     problems, summary = engine_case.run(name)
