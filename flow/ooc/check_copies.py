@@ -20,7 +20,7 @@ ENGINES = 24
 # (label, net name patterns, distinct flip-flops required)
 TILE = [
     ("strobe copies", [r"channel_tile\.capture_strobe",
-                       r"channel_tile\.strobe_(arrival|restart|count|stream|state|swap)"], 8 + 6),
+                       r"channel_tile\.strobe_(arrival|count|stream|state|swap)"], 8 + 5),
     ("pick index copies", [r"channel_tile\.pick_index\[[01]\]"], 2 * 3),
     ("dump group read state", [r"dump_reader\.group_reading"], 6),
     ("dump group bank", [r"dump_reader\.group_bank"], 6),

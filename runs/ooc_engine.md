@@ -223,7 +223,28 @@ index was constant. On commit adb817c it gave:
 | engine window registers | 216 | 216 |
 | operand select copies | 72 | 72 |
 
-## 8 Not Run or Not Checked
+## 8 First Output of a Run
+
+The channel tile used to predict each sample's frame period from the count of the one
+before, so the first output of every run was not streamed, and the first snapshot came
+from the third output. The tile now holds each sample 14 cycles in its arrival
+registers, finds b mod 5 from the sample's own count in that time, and sets the bus
+cycle count before the stream (specification, section 5.2). The delay from ddc_strobe to
+beam_strobe is 54 cycles. The tile run below (`flow/ooc/engine_tile.sh 1`, heap placer)
+compares commit adb817c with this change.
+
+| Commit | Fmax | Slack at 133 MHz | COMB | FF | RAMW | Synthesis + place and route | Worst path |
+|---|---|---|---|---|---|---|---|
+| adb817c | 183.35 MHz | 2.065 ns | 5,583 | 7,798 | 162 | 42 s + 198 s | frame position residue step, 5.45 ns (3.66 ns routing) |
+| 9bc0e9d | 173.16 MHz | 1.744 ns | 5,514 | 7,814 | 162 | 12 s + 82 s | swap_target through the 62-bit swap compare into swap_due, 5.78 ns (2.66 ns routing) |
+
+The swap compare was in the tile before. It now reads the held sample number instead of
+the predicted one, and the placement put its carry chain further from swap_target. The
+copy check failed on the first run of this change, because the strobe copy that marked
+restarts had been removed and the check still required 14 copies. With the list at 13
+every group passed.
+
+## 9 Not Run or Not Checked
 
 Nothing of section 7 was placed and routed at full size, so the array clock on the real
 pins is not known for these commits. The copy check covers the groups listed, not every
