@@ -37,8 +37,7 @@ and the Murphi model is `make model`, all run outside CI.
 
 ## 3 Status
 
-The full-size figures of the current design come from commits 28893fa and 39cb13f, whose RTL this
-README's commit carries unchanged (runs R26 and R28 of `runs/full_size_pnr.md`); earlier commits are compared there. The other figures name
+The full-size figures come from commits 28893fa and 39cb13f (runs R26 and R28 of `runs/full_size_pnr.md`), whose RTL differs from this README's commit only in the channel tile's first-output change (known issue 20); earlier commits are compared there. The other figures name
 their commit; the test counts come from the commit that carries this README.
 
 | Item | State | Source |
@@ -48,7 +47,7 @@ their commit; the test counts come from the commit that carries this README.
 | DDC image rejection at least 67 dB, DC leakage at most 0.001 | met: 95.9 dB bit-exact, leakage 0 | model, `tests/model` |
 | Top-level testbench, beams and dumps bit-exact on the real pins | met: 17 of 17 scenario runs, dump traffic at 160-frame integrations included; the 13 transient scenario runs are strict expected failures (known issue 12) | `make tb` |
 | Pin plan: 180 pins on their banks, two converters per bank | met | `make constraints-check` |
-| Units out of context at a third above their clocks (133 MHz on the array clock) | met: engine array 143.72 and 153.12 MHz, tile with collector and dump reader 183.35, downconverters 204.79 to 214.32, network 149.63 and 160.05 (`clk_tx` 175.62 and 190.84), registers 147.7 and 165.5, capture 155.45 and 155.59, SDRAM controller 189.61 and 193.01, transient unit 142.21 | `runs/ooc_*.md` |
+| Units out of context at a third above their clocks (133 MHz on the array clock) | met: engine array 143.72 and 153.12 MHz, tile with collector and dump reader 173.16 (183.35 before the first-output change), downconverters 204.79 to 214.32, network 149.63 and 160.05 (`clk_tx` 175.62 and 190.84), registers 147.7 and 165.5, capture 155.45 and 155.59, SDRAM controller 189.61 and 193.01, transient unit 142.21 | `runs/ooc_*.md` |
 | Array clock at 100 MHz on the real pins | not met. The current design has no routed timing-driven run: R26 seed 2 and R28 seed 4 were estimated at 77.62 and 73.72 MHz after placement (R21: 64.28 MHz estimated, 70.74 routed) and no route converged on seeds 1 to 4 (R26, R28); best routed figure 78.51 MHz (R14, commit 6af1862) | `runs/full_size_pnr.md` |
 | Other clocks at their targets on the real pins | met in R21 (commit 94a4c6b); not routed on the current design, whose R26 placement estimates `clk_tx` at 96.00 MHz and two geared clocks under 75 MHz | `runs/full_size_pnr.md` |
 | Same-clock hold (0.3 ns assumed skew), crossing bounds | met on R21, R13, R14 and R16; not run on the current design | `runs/full_size_pnr.md` |
@@ -64,7 +63,8 @@ their commit; the test counts come from the commit that carries this README.
 | Murphi model of the transient ring, 4 blocks of 2 records | met: no error, 6,935,010 states, 157 s (commit 814bfed) | `make model` |
 | Planted protocol errors caught by the ring model | met: 7 of 7 | `make model-plants` |
 | Transient unit with the SDRAM controller and device model | met alone: 19 runs and 13 planted faults; not connected at the top level | `tests/transient` |
-| Full-length Verilator run at the stated rates, ninth beam, ARP | not built | |
+| Full-length Verilator run at the stated rates | met for beams and covariance on the RTL of 39cb13f: 408.008 Mb/s of beams per port, a 0.1 s integration at full-scale input equal to the model, largest sum 2^47.2, 82.5 min; SDRAM rates not measured (unit not connected) | `make full-length`, `runs/full_length.md` |
+| Ninth beam, ARP | not built | |
 
 ## 4 Known issues
 
@@ -112,7 +112,8 @@ their commit; the test counts come from the commit that carries this README.
    reference pin and the array clock edges is not checked by any run.
 7. The simulations use a short start-up (2,000 cycles), a short second (32,640
    cycles), a short converter clock gate (2,000 cycles) and a short SPI settle time
-   (200 cycles); the production values were never simulated at the top level.
+   (200 cycles). The full-length run used the device values of all but the second,
+   on the RTL of 39cb13f; the device second was never simulated at the top level.
 8. Units against the plan's LUT estimates: register block 3,797 LUT4 and 4,618
    flip-flops (plan 1,500 LUTs), capture 4,205 LUT4 (3,200), network 6,366 LUT cells
    and 8,572 flip-flops (7,000). The growth in flip-flops comes from the arrival
@@ -152,8 +153,8 @@ their commit; the test counts come from the commit that carries this README.
     file. Specification 9.3 rule 2 still assumes a frame writer of one byte per cycle
     (about 4,160 cycles a frame), while section 8.1 and the framer write two.
 13. After a start from a stopped data path the capture unit joins over 17 reads, so
-    samples c0 - 3 to c0 + 13 are invalid. The top-level testbench models this, but
-    the specification does not state it yet.
+    samples c0 - 3 to c0 + 13 are invalid. The specification now states it; the
+    testbench's model of it was not compared line by line with the new text.
 14. Network counts: DUMPS_SENT counts a dump when its last frame enters the FIFO; a
     dump cut by an array reset before any packet is staged is counted nowhere; the
     IPv4 identification restarts at an array reset; beam-strobe spacing is held by
@@ -190,13 +191,18 @@ their commit; the test counts come from the commit that carries this README.
     output after the timing unit's start strobe as the start of a run. The marker that
     finds it relies on the fixed two-read capture hold line and the 23-cycle
     downconverter latency. A restart that keeps the count abandons the packet and the
-    integration but zeroes no span, while the interface document says that samples
-    after every restart are zero. A reset first asserted 22 cycles after a start strobe
+    integration and zeroes no span, which the specification (2.4), the interface
+    document and the model now state. A reset first asserted 22 cycles after a start strobe
     lets a downconverter strobe arrive in the second cycle of the array reset.
-20. The first output of every run is never formed, and the first snapshot comes from
-    the third output. A beam packet that would start exactly there is not sent (one
-    start in 512), the first partial dump's label can differ from the model, and a
-    restart block m0 can never become valid. No current test reaches these cases.
+20. The channel tile now forms the first output of every run (top-level scenario
+    `first_output`, engine test `restart_on_packet`), which raised the beam latency
+    from 40 to 54 cycles and lowered the tile unit out of context from 183.35 to
+    173.16 MHz. This change came after every full-size run: R28 and R29 and the
+    full-length run used the RTL of 39cb13f, and no full-size run of the new tile
+    exists. At a restart whose count jumps by other than a multiple of four the
+    engine array drops the one or two outputs of the old run still in flight, and a
+    packet that would end with them is not sent. Known issue 18's first-period
+    statement was not re-checked against the new tile.
 21. The SDRAM DQ output registers run on the capture clock (5.25 ns), because one ECP5
     I/O cell has one clock for all its registers; the margins on assumed figures are
     0.95 ns of DQ setup at the SDRAM and 1.15 ns of read setup. No output delay is
