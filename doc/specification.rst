@@ -2880,7 +2880,10 @@ from the top and sites from the left edge; X and Y below are tile coordinates.
 The hard blocks are bound to sites before placement (``flow/floorplan.py``,
 run by nextpnr with ``--pre-place``), and the fabric logic follows them.
 Engine p of a half takes three neighbouring sites of its rows, starting at
-site first + count x p / 12, so each chain runs in order across the die.
+site first + count x p / 12, so each chain runs in order across the die. The
+16 downconverter elements of each side are spread over half the middle row
+(element i = 8 (converter mod 2) + lane), because on consecutive sites they
+made the corner beside the capture logic the most congested part of the die.
 
 .. list-table::
    :header-rows: 1
@@ -2901,11 +2904,11 @@ site first + count x p / 12, so each chain runs in order across the die.
    * - Downconverters 0 and 1
      - 2 (Y34)
      - none
-     - 6 to 21
+     - 0 to 24, element i at 26 i / 16
    * - Downconverters 2 and 3
      - 2 (Y34)
      - none
-     - 30 to 45
+     - 26 to 50, element i at 26 + 26 i / 16
    * - Network block RAMs
      - none
      - 4 (Y82)

@@ -13,14 +13,13 @@ DDC_LANES        = 8
 # Rows are counted from the top of the die and sites from its left edge. The
 # converter capture logic fills the first and last 16 columns between the
 # first multiplier row and the second block RAM row, so the engines of half 0
-# keep to sites 8 to 43 of their rows and the downconverters start six sites
-# in from either edge. Half 1 lies below the capture logic and spreads over
-# the whole row, because its engines crowd when packed like half 0.
+# keep to sites 8 to 43 of their rows. Half 1 lies below the capture logic
+# and spreads over the whole row, because its engines crowd when packed like
+# half 0.
 HALF_DSP_ROW   = {0: 0, 1: 2}
 HALF_EBR_ROW   = {0: 0, 1: 2}
 HALF_SITES     = {0: (8, 36), 1: (0, 52)}
 DDC_DSP_ROW    = 1
-DDC_EDGE_SITES = 6
 
 # The static placer can leave block RAMs overlapping for thousands of
 # iterations when some of them are free, so every other block RAM is bound
@@ -65,11 +64,15 @@ def engine_site(rows, row, half, position, block):
 
 
 # Converters 0 and 1 enter on the left bank, 2 and 3 on the right, so their
-# elements take the two ends of the middle multiplier row.
+# elements take the two halves of the middle multiplier row. Sixteen elements
+# on consecutive sites left the capture corner the most congested part of the
+# die (runs/full_size_pnr.md, section 10), so each side's elements are spread
+# evenly over its half.
 def ddc_site(converter, lane):
     row = dsp_rows[DDC_DSP_ROW]
-    base = DDC_EDGE_SITES if converter < 2 else len(row) - DDC_EDGE_SITES - 2 * DDC_LANES
-    return row[base + (converter % 2) * DDC_LANES + lane]
+    span = len(row) // 2
+    index = (converter % 2) * DDC_LANES + lane
+    return row[(converter // 2) * span + index * span // (2 * DDC_LANES)]
 
 
 # ---------------------------------------------------------------- binding
