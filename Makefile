@@ -21,12 +21,12 @@ PYTEST   := $(PYTHON) -m pytest -q -p no:cacheprovider
 # ----------------------------------------------------------------------------
 # continuous integration
 # ----------------------------------------------------------------------------
-# CI synthesizes the whole design. Its place, route and pack without
-# timing-driven placement (pack-ci) stay outside CI while router2 does not
-# converge on the design (runs R26 of runs/full_size_pnr.md).
+# CI places, routes and packs the whole design without timing-driven
+# placement (pack-ci), beside the simulations, because the route is the
+# longest step.
 ci:
 	$(MAKE) -j$(JOBS) --output-sync=target lint constraints-check model-test schedule-check \
-	    unit-tests tb mutants synth
+	    unit-tests tb mutants pack-ci
 
 # ----------------------------------------------------------------------------
 # checks
@@ -121,7 +121,7 @@ pack: pnr
 pnr-ci: synth
 	$(STAGE) pnr-ci --in $(SYNTH)/bfc_top.json constraints/bfc_top.lpf flow/pnr.sh flow/floorplan.py flow/clock_arrival.py \
 	    --out build/pnr/ci/bfc_top.config -- \
-	    env PNR_EXTRA="--no-tmdriv --timing-allow-fail --router2-alt-weights" sh flow/pnr.sh 1 $(SYNTH)/bfc_top.json build/pnr/ci
+	    env PNR_EXTRA="--no-tmdriv --timing-allow-fail --router2-alt-weights" PNR_TIMEOUT=45m sh flow/pnr.sh 1 $(SYNTH)/bfc_top.json build/pnr/ci
 
 pack-ci: pnr-ci
 	ecppack --compress build/pnr/ci/bfc_top.config build/pnr/ci/bfc_top.bit

@@ -2880,10 +2880,14 @@ from the top and sites from the left edge; X and Y below are tile coordinates.
 The hard blocks are bound to sites before placement (``flow/floorplan.py``,
 run by nextpnr with ``--pre-place``), and the fabric logic follows them.
 Engine p of a half takes three neighbouring sites of its rows, starting at
-site first + count x p / 12, so each chain runs in order across the die. The
-16 downconverter elements of each side are spread over half the middle row
-(element i = 8 (converter mod 2) + lane), because on consecutive sites they
-made the corner beside the capture logic the most congested part of the die.
+site first + count x p / 12, so each chain runs in order across the die.
+The downconverters take the top multiplier row, next to the capture logic
+that feeds them, and the engine halves the middle and bottom rows over their
+whole width. With half 0 in the top row beside the capture columns, the top
+third of the die held most of the router's overuse. The 16 downconverter
+elements of each side are spread over half their row (element i = 8
+(converter mod 2) + lane), because on consecutive sites they made the corner
+beside the capture logic the most congested part of the die.
 
 .. list-table::
    :header-rows: 1
@@ -2894,28 +2898,28 @@ made the corner beside the capture logic the most congested part of the die.
      - Block RAM row
      - Sites (first, count)
    * - Engines of half 0
-     - 1 (Y10)
-     - 1 (Y22)
-     - 8, 36
+     - 2 (Y34)
+     - 2 (Y46)
+     - 0, 52
    * - Engines of half 1
      - 3 (Y58)
      - 3 (Y70)
      - 0, 52
    * - Downconverters 0 and 1
-     - 2 (Y34)
+     - 1 (Y10)
      - none
      - 0 to 24, element i at 26 i / 16
    * - Downconverters 2 and 3
-     - 2 (Y34)
+     - 1 (Y10)
      - none
      - 26 to 50, element i at 26 + 26 i / 16
-   * - Network block RAMs
+   * - Network and transient unit block RAMs
      - none
      - 4 (Y82)
      - consecutive, centred, in name order
    * - Other block RAMs (dump reader)
      - none
-     - 2 (Y46)
+     - 1 (Y22)
      - consecutive, centred, in name order
 
 The static placer spreads logic that has no hard block of its own evenly over
@@ -2941,12 +2945,12 @@ the distance between units costs a register stage and not the clock period.
    * - upper
      - X13 to X113
      - Y1 to Y31
-     - engines of half 0
+     - downconverters
    * - centre
      - X13 to X113
      - Y32 to Y56
-     - downconverters, channel tile, collector, dump reader and the engine
-       array's input and control registers
+     - engines of half 0, channel tile, collector, dump reader and the
+       engine array's input and control registers
    * - lower
      - X1 to X125
      - Y57 to Y94
@@ -2972,17 +2976,20 @@ script).
 .. image:: floorplan.png
    :alt: Floorplan regions of the LFE5U-85F
 
-The PHY banks are on the top edge, but the plan puts the network in the lower
-region. The upper region already holds the 27,000 cells of half 0 at two thirds of
-its sites, and its block RAM row is taken by half 0 and the capture columns,
-so neither the network's 11,000 cells nor its 20 block RAMs fit there. Only
-the RGMII in-band status and the transmit pin registers, which connect to
-the pins and not to the block RAMs, would sit beside the PHY banks. The network's
+The PHY banks are on the top edge, but the network is placed in the lower
+region with its block RAMs in the bottom row. With the network's block RAMs in
+the top row instead, beside the downconverters and the capture logic, the
+route without timing-driven placement had 6,594 overused wires at iteration
+75 where the floorplan above routed (R30), because the network's 11,000 cells
+then compete with the capture corners for the top third of the die. The
+RGMII in-band status and the transmit pin registers connect to the pins and
+not to the block RAMs, so they can sit beside the PHY banks. The network's
 array-side inputs and the transmit path to the pins are registered at both
-ends. The plan puts the SDRAM controller and transient unit in the lower
-region beside banks 3 and 4, and the register unit in the lower region, which
-is the least filled. The register read path is registered in every unit, so its distance
-to the units it reads costs latency and not timing.
+ends. The SDRAM controller and the transient unit are in the lower region
+beside banks 3 and 4, with their block RAMs in the bottom row, and the
+register unit in the lower region, which is the least filled. The register
+read path is registered in every unit, so its distance to the units it reads
+costs latency and not timing.
 
 15 Reconciled Figures
 =====================

@@ -9,9 +9,11 @@ out=$3
 mkdir -p "$out"
 
 # place and route
+# PNR_TIMEOUT bounds a route that stalls instead of converging; the run
+# then fails like any other.
 status=0
 export CLOCK_ARRIVAL="$out/clock_arrival.txt"
-nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
+${PNR_TIMEOUT:+timeout $PNR_TIMEOUT} nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --json "$netlist" --lpf constraints/bfc_top.lpf \
     --placer static --router router2 --pre-place flow/floorplan.py \
     --post-route flow/clock_arrival.py \

@@ -15,9 +15,9 @@ station controller reaches the registers over SPI.
 `requirements.txt` and runs this command. It lints the RTL, checks the pin plan, the
 constraints and the flow settings, runs the model and schedule checks, the unit
 testbenches and the top-level testbench, runs the planted-bug checks, and
-synthesizes the whole design. It does not place, route and pack the design: the
-CI-mode route (`make pack-ci`) does not converge on the current design (known
-issue 4). The timing-driven full-size runs are `make release` (four seeds, every
+synthesizes, places, routes and packs the whole design. The CI route (`make
+pack-ci`) has no timing-driven placement and lets timing fail, so it shows that the
+design fits and packs, not that it meets timing (known issue 4). The timing-driven full-size runs are `make release` (four seeds, every
 release check, coverage, netlist smoke test and four-state run) or `make pnr SEED=n`,
 and the Murphi model is `make model`, all run outside CI.
 
@@ -37,7 +37,7 @@ and the Murphi model is `make model`, all run outside CI.
 
 ## 3 Status
 
-The full-size figures come from commits 28893fa and 39cb13f (runs R26 and R28 of `runs/full_size_pnr.md`), whose RTL differs from this README's commit only in the channel tile's first-output change (known issue 20); earlier commits are compared there. The other figures name
+The full-size figures come from the netlist of commit 0a85af7 with the floorplans of run R30 (`runs/full_size_pnr.md` section 11); floorplan B is the one of this README's commit. Earlier commits are compared there. The other figures name
 their commit; the test counts come from the commit that carries this README.
 
 | Item | State | Source |
@@ -48,10 +48,10 @@ their commit; the test counts come from the commit that carries this README.
 | Top-level testbench, beams and dumps bit-exact on the real pins | met: 17 of 17 scenario runs, dump traffic at 160-frame integrations included; the 13 transient scenario runs are strict expected failures (known issue 12) | `make tb` |
 | Pin plan: 180 pins on their banks, two converters per bank | met | `make constraints-check` |
 | Units out of context at a third above their clocks (133 MHz on the array clock) | met: engine array 143.72 and 153.12 MHz, tile with collector and dump reader 173.16 (183.35 before the first-output change), downconverters 204.79 to 214.32, network 149.63 and 160.05 (`clk_tx` 175.62 and 190.84), registers 147.7 and 165.5, capture 155.45 and 155.59, SDRAM controller 189.61 and 193.01, transient unit 142.21 | `runs/ooc_*.md` |
-| Array clock at 100 MHz on the real pins | not met. The current design has no routed timing-driven run: R26 seed 2 and R28 seed 4 were estimated at 77.62 and 73.72 MHz after placement (R21: 64.28 MHz estimated, 70.74 routed) and no route converged on seeds 1 to 4 (R26, R28); best routed figure 78.51 MHz (R14, commit 6af1862) | `runs/full_size_pnr.md` |
-| Other clocks at their targets on the real pins | met in R21 (commit 94a4c6b); not routed on the current design, whose R26 placement estimates `clk_tx` at 96.00 MHz and two geared clocks under 75 MHz | `runs/full_size_pnr.md` |
-| Same-clock hold (0.3 ns assumed skew), crossing bounds | met on R21, R13, R14 and R16; not run on the current design | `runs/full_size_pnr.md` |
-| Bitstream packs | met for R20, R21 and earlier commits; not met on the current design, which no route finished | `runs/full_size_pnr.md` |
+| Array clock at 100 MHz on the real pins | not met. No timing-driven route of the current design has finished: R30 estimated 88.68, 79.18 and 86.30 MHz after placement with floorplan A (seeds 1 to 3) and 78.03, 75.47 and 82.33 MHz with the committed floorplan B; best routed figure 78.51 MHz (R14, commit 6af1862) | `runs/full_size_pnr.md` |
+| Other clocks at their targets on the real pins | met in R21 (commit 94a4c6b); no timing-driven route of the current design. The CI route of R30 B seed 1 (no timing-driven placement) meets the geared and SPI clocks and misses `clk_tx` (99.63 MHz) and `eth_a_rxc` (108.47 MHz) | `runs/full_size_pnr.md` |
+| Same-clock hold (0.3 ns assumed skew), crossing bounds | met on R21, R13, R14 and R16. On the CI route of R30 B seed 1, hold met (0.059 ns slack) and nine crossings out of the array clock over their bounds (12 to 15 ns against 8 and 10 ns) | `runs/full_size_pnr.md` |
+| Bitstream packs | met: CI route of R30 B seed 1, and `make pack-ci` in CI; no timing-driven route of the current design has finished | `runs/full_size_pnr.md` |
 | Logic regions of the floorplan (specification 14.1) | not met: the regions are in the floorplan script and the specification but not applied, because they cost a third more wire and router2 diverged (R22, R26) | `flow/floorplan.py` |
 | Planted bugs caught by CI | met: 9 of 9 (downconverter, engine array, network, transient unit, constraints, flow) | `make mutants` |
 | 90% line coverage of the RTL by the top-level testbench | met: 96.1% (commit b67fe14) | `make coverage` |
@@ -69,22 +69,20 @@ their commit; the test counts come from the commit that carries this README.
 ## 4 Known issues
 
 1. The array clock misses 100 MHz at full size, and the current design has no routed
-   timing-driven figure. Every inter-unit signal is now registered at its source and
-   near its sinks (downconverters, engine array, network, registers and capture, each
-   at a third above its clock out of context), and the worst paths of R21 are gone by
-   construction. The design grew to 66,099 flip-flops (78%), which the static placer
-   could not legalise (R24), and with the tile word back in a LUT RAM ring (58,655,
-   70%) the placement of R26 seed 2 was estimated at 77.62 MHz against R21's 64.28
-   MHz, but router2 diverged on both timing-driven seeds tried (overuse 8,756 at
-   iteration 39 on seed 2). With `--router2-alt-weights` the routes of seeds 2 to 4
-   no longer diverge but stall (R28, six hours each: best 1,748 overused wires
-   timing-driven, 535 in CI mode). The router2 heatmap puts 88% of the remaining
-   overuse in the left third of the die, around the downconverters of converters 0
-   and 1 and the capture logic of the left banks (`runs/full_size_pnr.md` section 10);
-   spreading the downconverter multipliers over half a row per side cut the overuse
-   at equal iterations by half but had not converged when the session ended (R29,
-   floorplan change not committed). Best routed figure: 78.51 MHz (R14). `make
-   release` (four seeds) was not run.
+   timing-driven figure. Three attempts of different kinds have missed it. Every
+   inter-unit signal was registered at its source and near its sinks (each unit at a
+   third above its clock out of context), which removed the worst paths of R21 but
+   grew the design to 66,099 flip-flops (R24, not legalised). The tile word went back
+   to a LUT RAM ring (58,655 flip-flops, 70%), placed at 77.62 MHz estimated (R26),
+   and router2 with `--router2-alt-weights` stalled (R28). The floorplan was then
+   rebuilt from the router heatmaps: downconverters spread (R29), then half 0 over its
+   whole row (floorplan A, estimates 88.68, 79.18 and 86.30 MHz) and the downconverters
+   and half 0 swapping rows (floorplan B, committed, 78.03, 75.47 and 82.33 MHz). The
+   timing-driven routes of A stood at 445 to 630 overused wires after about 1,000
+   iterations and those of B above 5,000 (R30, `runs/full_size_pnr.md` section 11).
+   What limits the clock is routing congestion at 70% of the flip-flops with the
+   static placer's even spread, not the logic depth of any unit. Best routed figure:
+   78.51 MHz (R14, commit 6af1862). `make release` (four seeds) was not run.
 2. The floorplan's logic regions (specification 14.1) made routing worse on the
    netlists tried, so they are not applied. The placement-only tries P1 to P7 showed why regions
    are hard to use with nextpnr-ecp5: a region bounds only the cells assigned to it,
@@ -94,13 +92,12 @@ their commit; the test counts come from the commit that carries this README.
    and the static placer's strict legalisation did not end in 45 minutes (R24). The
    engine's tile-word delay went back to a LUT RAM ring (58,655 flip-flops, 70%),
    which costs routing (runs/full_size_pnr.md, R13 to R17).
-4. CI no longer places, routes and packs the design, so CI shows that the whole
-   design synthesizes, not that it routes or packs. On the current design router2
-   without timing-driven placement stalled at about 1,550 overused wires after 190
-   iterations (R26, seed 1, with `--router2-alt-weights`) and diverged without that
-   option (11,013 at iteration 27); seeds 2 and 3 stalled too (R28). `make pack-ci` keeps the CI-mode route for use outside CI. Without place
-   and route, `.ci/run` passed in 9.4 minutes in a clean clone of commit 18f0b63
-   with an empty HOME.
+4. CI places, routes and packs without timing-driven placement and with timing
+   allowed to fail, bounded at 45 minutes (`make pack-ci`). With floorplan B it routed
+   on seeds 1 and 2 in 955 and 1,192 router2 iterations, 18 minutes in all (R30), but
+   with the floorplans before it, it stalled for hours, so a change of the netlist can
+   make CI fail on the route alone. The timing-driven routes do not converge (known
+   issue 1).
 5. nextpnr-ecp5 gives every sink of a global clock net a route delay of zero
    (`flow/clock_arrival.py` writes the range after every route), so no clock skew can
    be taken from the routed clock nets. `flow/check_hold.py` charges an assumed 0.3 ns

@@ -52,6 +52,14 @@ netlist, placer and seed share one placement.
 | R28 | 39cb13f | none (RTL of 28893fa), `--router2-alt-weights` | router2 | 3, 4 | post-place estimate 73.72 MHz (seed 4); overuse stalled, best 2,288 (seed 3) and 1,748 (seed 4), 2,855 and 2,400 at iterations 719 and 815 after six hours, stopped |
 | R28 | 39cb13f | as above, CI route with heatmap (seed 2) | router2, not timing-driven | 2, 3 | overuse stalled, best 535 (seed 2) and 892 (seed 3), 701 and 1,270 at iterations 1,627 and 1,331 after six hours, stopped |
 | R29 | 39cb13f + floorplan change | left and right downconverters spread over half a multiplier row each, CI route | router2, not timing-driven | 2 | overuse 416 at iteration 400 (R28 seed 2: 828), then 700 to 900 to iteration 700, stopped at the end of the session |
+| R30 | 8909ad5 | none (RTL of 0a85af7), CI route | router2, not timing-driven | 1 | overuse 83 at best (iteration 1,354), 289 at iteration 2,641 after 65 min, stopped |
+| R30 | 8909ad5 | | router2 | 1, 2 | post-place estimate 65.12 and 62.54 MHz; 2,375 and 1,683 overused at iterations 390 and 615, stopped |
+| R30 | 8909ad5 | router1, CI route | router1, not timing-driven | 1 | about 230 arcs routed a minute of 289,872 (some 20 hours), stopped |
+| R30 A | 8909ad5 + floorplan | half 0 over its whole row | router2, not timing-driven | 1 | **routed** in 2,085 iterations, router 33 min |
+| R30 A | 8909ad5 + floorplan | | router2 | 1, 2, 3 | post-place estimate 88.68, 79.18 and 86.30 MHz; see section 11 |
+| R30 B | 8909ad5 + floorplan | downconverters in the top row, half 0 in the middle row over its whole width | router2, not timing-driven | 1, 2 | **routed** in 955 and 1,192 iterations, router 12.8 and 9.7 min, 18 min in all; seed 1 packs |
+| R30 B | 8909ad5 + floorplan | | router2 | 1, 2, 3 | post-place estimate 78.03, 75.47 and 82.33 MHz; seed 1 stopped at 5,292 overused (iteration 102); see section 11 |
+| R30 C | 8909ad5 + floorplan | as B, network block RAMs in the top row | router2, not timing-driven | 1 | 6,594 overused at iteration 75, stopped |
 
 The T runs used a netlist synthesized while the engine array was still being changed,
 so only their routing behaviour is kept. Runs that were stopped wrote no placement.
@@ -306,3 +314,48 @@ ended, so the change is not taken into the floorplan yet. No placement picture e
 for R28 and R29, because nextpnr writes the placement only at the end of a route.
 The post-place estimate of R28 seed 4 was 73.72 MHz on the array clock, with
 `clk_tx` at 100.80 MHz and one geared clock at 72.13 MHz.
+
+## 11 Floorplan Rows (R30)
+
+R30 ran the netlist of 0a85af7 (58,595 flip-flops, 70%; 56,969 LUT4 sites, 68%) with
+the downconverter spread of R29 committed. The CI route (seed 1) came down to 83
+overused wires and then wandered for 1,300 iterations. Its heatmap, summed over the
+last 60 iterations, was read this time with the file's axes the right way round
+(rows of the CSV are columns X of the die). It put 88% of the overuse in the top third
+of the die, rows Y0 to Y35, and most of that at both corners:
+
+    y band (rows)      0-11   12-23   24-35   36-47  48-59  60-71  72-83  84-96
+    overuse summed    10,190 26,734  19,731   4,272    581  1,646  1,484     36
+
+A placement-only run of the same seed showed why. Half 0's multiplier and block RAM
+rows (Y10 and Y22) lie in the top third, kept to sites 8 to 43, and the capture logic of
+converters 0 and 3 and the downconverters' LUT RAM histories sit in the same rows. In
+the corner X4 to X24, Y0 to Y30 the placer had 1,560 engine flip-flops, 975 downconverter
+LUTs and 1,176 capture flip-flops. The nets with the most overuse were the capture
+alignment histories, the engine tile words (`delay_1`, `tile_q`) and the downconverter
+sample inputs.
+
+Three floorplans were tried side by side from the same netlist:
+
+| Floorplan | Change | CI route | Post-place estimate of `clk`, seeds 1 to 3 (MHz) |
+|---|---|---|---|
+| R30 | as committed in 8909ad5 | stalled near 100 to 300 overused | 65.12, 62.54, not run |
+| A | half 0 over its whole row | routed, 2,085 iterations, 33 min router | 88.68, 79.18, 86.30 |
+| B | as A, and the downconverters and half 0 swap rows (downconverters Y10, half 0 Y34 and Y46) | routed, 955 and 1,192 iterations (seeds 1 and 2), 18 min in all | 78.03, 75.47, 82.33 |
+| C | as B, network block RAMs in the top row beside the PHY banks | 6,594 overused at iteration 75 | not run |
+
+Floorplan B is committed, because it is the only one whose route without timing-driven
+placement ends within the CI time on two seeds, and CI now places, routes and packs the
+design again (`make pack-ci`, bounded at 45 minutes). Its seed 1 route packs to a
+bitstream, and its same-clock hold check passes with 0.059 ns of slack after the assumed
+0.30 ns of skew. Being a route without timing-driven placement, it misses `clk` (64.28
+MHz), `clk_tx` (99.63) and `eth_a_rxc` (108.47), and nine clock crossings out of the
+array clock exceed their bounds (12 to 15 ns against 8 and 10 ns, reset synchronizers
+and toggle handshakes), so it shows that the design fits, not that it meets timing.
+
+The timing-driven routes converge worse than the CI routes on every floorplan. With
+floorplan A they fell to 445 to 630 overused wires after about 1,000 iterations (80 min);
+with floorplan B they stood above 5,000 after 50 to 100 iterations. The placement
+estimates of A are the best recorded for the current design, 88.68 MHz on seed 1
+against 77.62 for R26, but no timing-driven route of any floorplan has finished, so the
+array clock has no routed figure on the current design.
