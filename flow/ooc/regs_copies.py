@@ -10,8 +10,9 @@ import sys
 
 # Each group lists output ports whose bits must come from distinct flops.
 GROUPS = {
-    "power-on reset": ["por_n", "capture_por_n", "engine_por_n", "net_por_n"],
-    "array reset": ["array_rst_n", "ddc_array_rst_n", "engine_array_rst_n", "net_array_rst_n"],
+    "power-on reset": ["por_n", "capture_por_n", "engine_por_n", "net_por_n", "transient_por_n"],
+    "array reset": ["array_rst_n", "ddc_array_rst_n", "engine_array_rst_n", "net_array_rst_n",
+                    "transient_array_rst_n"],
     "slot strobe": ["capture_slot_strobe"],
     "running": ["capture_running", "frame_phase_valid"],
 }
@@ -54,7 +55,7 @@ def check(path, top="bfc_regs"):
 # In a flattened design the outputs of bfc_regs take other net names, so the
 # kept flops are counted by the source file of their process instead.
 FLAT_COUNTS = {
-    "bfc_reset_control.sv": 12,
+    "bfc_reset_control.sv": 14,
     "bfc_timing.sv": 11,
 }
 

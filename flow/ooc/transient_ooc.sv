@@ -95,6 +95,16 @@ module transient_ooc (
 
   assign record_valid = spacing == 4'd15;
 
+  // trigger pin synchronizer, as in bfc_top
+  logic trigger_sample;
+
+  bfc_sync_bit u_trigger_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (trigger_in),
+    .q     (trigger_sample)
+  );
+
   // ---------------------------------------------------------------- unit
   logic               init_done;
   logic               request_valid;
@@ -129,7 +139,7 @@ module transient_ooc (
     .start_strobe     (noise[25] & noise[24] & noise[23]),
     .start_count      ({noise, noise}),
     .pin_count        (count + 64'd8),
-    .trigger_pin      (trigger_in),
+    .trigger_level    (trigger_sample),
     .trigger_write    (noise[22] & noise[21] & noise[20]),
     .abort_write      (noise[19] & noise[18] & noise[17]),
     .blocks_before    (noise[12:0]),

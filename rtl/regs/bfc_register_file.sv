@@ -91,6 +91,20 @@ module bfc_register_file
   input  logic [1:0][3:0]                     link_status,
   input  logic [1:0]                          receive_clock_present,
 
+  // ---------------------------------------------------------------- transient ring
+  output logic                                transient_trigger,
+  output logic                                transient_abort,
+  output logic [12:0]                         transient_before,
+  output logic [12:0]                         transient_after,
+  output logic [4:0]                          transient_clear,
+  input  logic                                transient_open,
+  input  logic                                transient_clearing,
+  input  logic                                transient_drop_flag,
+  input  logic [31:0]                         transient_dropped,
+  input  logic [31:0]                         transient_omitted,
+  input  logic [31:0]                         transient_ignored,
+  input  logic [1:0][31:0]                    transient_packets_dropped,
+
   // ---------------------------------------------------------------- PHY management
   output logic [1:0]                          mdio_start_read,
   output logic [1:0]                          mdio_start_write,
@@ -129,6 +143,13 @@ module bfc_register_file
   localparam logic [15:0] ADDRESS_DUMPS_SENT       = 16'h039;
   localparam logic [15:0] ADDRESS_DUMPS_DROPPED    = 16'h03A;
   localparam logic [15:0] ADDRESS_CONVERTER        = 16'h040;
+  localparam logic [15:0] ADDRESS_TRANSIENT_CONTROL = 16'h060;
+  localparam logic [15:0] ADDRESS_TRANSIENT_WINDOW  = 16'h061;
+  localparam logic [15:0] ADDRESS_TRANSIENT_STATUS  = 16'h062;
+  localparam logic [15:0] ADDRESS_TRANSIENT_DROPPED = 16'h063;
+  localparam logic [15:0] ADDRESS_TRANSIENT_OMITTED = 16'h064;
+  localparam logic [15:0] ADDRESS_TRIGGERS_IGNORED  = 16'h065;
+  localparam logic [15:0] ADDRESS_TRANSIENT_PACKETS = 16'h066;
   localparam logic [15:0] ADDRESS_NET              = 16'h080;
   localparam logic [15:0] ADDRESS_WEIGHT           = 16'h400;
 
@@ -163,6 +184,7 @@ module bfc_register_file
   localparam int          INT_LENGTH_RESET         = 125_000;
   localparam int          INT_LENGTH_MAX           = 1_250_000;
   localparam int          REQUANT_SHIFT_RESET      = 16;
+  localparam int          WINDOW_LIMIT             = 4096;
 
   // ---------------------------------------------------------------- status inputs
   // Status and events from the other units are registered where they
@@ -181,6 +203,11 @@ module bfc_register_file
   logic [1:0][3:0]                        link_status_in;
   logic                                   active_bank_in;
   logic                                   swap_pending_in;
+  logic [2:0]                             transient_status_in;
+  logic [31:0]                            transient_dropped_in;
+  logic [31:0]                            transient_omitted_in;
+  logic [31:0]                            transient_ignored_in;
+  logic [1:0][31:0]                       transient_packets_in;
   logic [CONVERTERS-1:0]                  loss_in;
   logic [BEAMS-1:0]                       saturation_in;
   logic [1:0][1:0]                        frame_dropped_in;
@@ -202,6 +229,11 @@ module bfc_register_file
     link_status_in   <= link_status;
     active_bank_in   <= active_bank;
     swap_pending_in  <= swap_pending;
+    transient_status_in  <= {transient_drop_flag, transient_clearing, transient_open};
+    transient_dropped_in <= transient_dropped;
+    transient_omitted_in <= transient_omitted;
+    transient_ignored_in <= transient_ignored;
+    transient_packets_in <= transient_packets_dropped;
   end
 
   always_ff @(posedge clk)
@@ -275,6 +307,8 @@ module bfc_register_file
   logic        hit_requant;
   logic        hit_dump_control;
   logic        hit_dump_ports;
+  logic        hit_ring_control;
+  logic        hit_ring_window;
   logic        hit_weight;
   logic [1:0]  hit_net_port;
   logic [4:0]  hit_net_field;
@@ -289,6 +323,7 @@ module bfc_register_file
   logic                  clear_dumps_dropped;
   logic [CONVERTERS-1:0] clear_losses;
   logic [1:0]            clear_frames_dropped;
+  logic [4:0]            clear_transient;
 
   always_ff @(posedge clk)
     if (!rst_n) begin
@@ -302,6 +337,8 @@ module bfc_register_file
       hit_requant          <= 1'b0;
       hit_dump_control     <= 1'b0;
       hit_dump_ports       <= 1'b0;
+      hit_ring_control     <= 1'b0;
+      hit_ring_window      <= 1'b0;
       hit_weight           <= 1'b0;
       hit_net_port         <= '0;
       hit_net_field        <= '0;
@@ -315,6 +352,7 @@ module bfc_register_file
       clear_dumps_dropped  <= 1'b0;
       clear_losses         <= '0;
       clear_frames_dropped <= '0;
+      clear_transient      <= '0;
     end else begin
       hit_control      <= write_to(ADDRESS_CONTROL);
       hit_time_load_lo <= write_to(ADDRESS_TIME_LOAD_LO);
@@ -325,6 +363,8 @@ module bfc_register_file
       hit_requant      <= write_access && in_requant;
       hit_dump_control <= write_to(ADDRESS_DUMP_CONTROL);
       hit_dump_ports   <= write_to(ADDRESS_NET + 16'(NET_DUMP_PORTS));
+      hit_ring_control <= write_to(ADDRESS_TRANSIENT_CONTROL);
+      hit_ring_window  <= write_to(ADDRESS_TRANSIENT_WINDOW);
       hit_weight       <= write_access && in_weight;
       hit_net_port[0]  <= write_access && in_net && !port;
       hit_net_port[1]  <= write_access && in_net &&  port;
@@ -347,12 +387,26 @@ module bfc_register_file
         clear_losses[n] <= write_to(ADDRESS_CONVERTER + 16'(8 * n) + 16'(CONVERTER_LOSSES));
       for (int p = 0; p < 2; p++)
         clear_frames_dropped[p] <= write_to(ADDRESS_NET + 16'(32 * p) + 16'(NET_FRAMES_DROPPED));
+      clear_transient[0]   <= write_to(ADDRESS_TRANSIENT_DROPPED);
+      clear_transient[1]   <= write_to(ADDRESS_TRANSIENT_OMITTED);
+      clear_transient[2]   <= write_to(ADDRESS_TRIGGERS_IGNORED);
+      for (int p = 0; p < 2; p++)
+        clear_transient[3 + p] <= write_to(ADDRESS_TRANSIENT_PACKETS + 16'(p));
     end
+
+  assign transient_clear = clear_transient;
 
   // ---------------------------------------------------------------- configuration registers
   logic [31:0] time_load_lo, time_load_hi;
   logic [31:0] swap_at_lo, swap_at_hi;
   logic [15:0] dump_port_source, dump_port_destination;
+  logic [12:0] window_before, window_after;
+
+  // The window is cut to half the ring as it is written, so the register
+  // reads back the sizes in use.
+  assign window_before = write_data[12:0] > 13'(WINDOW_LIMIT) ? 13'(WINDOW_LIMIT) : write_data[12:0];
+  assign window_after  = write_data[28:16] > 13'(WINDOW_LIMIT) - window_before
+                       ? 13'(WINDOW_LIMIT) - window_before : write_data[28:16];
 
   assign time_load   = {time_load_hi, time_load_lo};
   assign swap_sample = {swap_at_hi, swap_at_lo};
@@ -379,10 +433,16 @@ module bfc_register_file
       dump_enable           <= 1'b1;
       dump_port_source      <= '0;
       dump_port_destination <= '0;
+      transient_trigger     <= 1'b0;
+      transient_abort       <= 1'b0;
+      transient_before      <= '0;
+      transient_after       <= '0;
     end else begin
-      pps_arm      <= 1'b0;
-      pps_acquire  <= 1'b0;
-      swap_request <= 1'b0;
+      pps_arm           <= 1'b0;
+      pps_acquire       <= 1'b0;
+      swap_request      <= 1'b0;
+      transient_trigger <= hit_ring_control && write_data[0];
+      transient_abort   <= hit_ring_control && write_data[1];
 
       if (hit_control) begin
         array_reset   <= write_data[0];
@@ -410,6 +470,10 @@ module bfc_register_file
       if (hit_dump_ports) begin
         dump_port_source      <= write_data[31:16];
         dump_port_destination <= write_data[15:0];
+      end
+      if (hit_ring_window) begin
+        transient_before <= window_before;
+        transient_after  <= window_after;
       end
     end
 
@@ -728,6 +792,14 @@ module bfc_register_file
     page[slot(ADDRESS_DUMP_CONTROL, 0)]    = {31'b0, dump_enable};
     page[slot(ADDRESS_DUMPS_SENT, 0)]      = dumps_sent_count;
     page[slot(ADDRESS_DUMPS_DROPPED, 0)]   = dumps_dropped_count;
+
+    page[slot(ADDRESS_TRANSIENT_WINDOW, 0)]  = {3'b0, transient_after, 3'b0, transient_before};
+    page[slot(ADDRESS_TRANSIENT_STATUS, 0)]  = {29'b0, transient_status_in};
+    page[slot(ADDRESS_TRANSIENT_DROPPED, 0)] = transient_dropped_in;
+    page[slot(ADDRESS_TRANSIENT_OMITTED, 0)] = transient_omitted_in;
+    page[slot(ADDRESS_TRIGGERS_IGNORED, 0)]  = transient_ignored_in;
+    for (int p = 0; p < 2; p++)
+      page[slot(ADDRESS_TRANSIENT_PACKETS, p)] = transient_packets_in[p];
 
     for (int n = 0; n < CONVERTERS; n++) begin
       page[slot(ADDRESS_CONVERTER, 8*n + int'(CONVERTER_STATUS))]    = converter_status_word[n];

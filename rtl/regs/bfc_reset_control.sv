@@ -25,10 +25,12 @@ module bfc_reset_control
   output logic [CONVERTERS:0]   capture_por_n,
   output logic                  engine_por_n,
   output logic                  net_por_n,
+  output logic                  transient_por_n,
   output logic                  array_rst_n,
   output logic                  ddc_array_rst_n,
   output logic                  engine_array_rst_n,
   output logic                  net_array_rst_n,
+  output logic                  transient_array_rst_n,
   output logic [CONVERTERS-1:0] capture_rst_n,
   output logic [CONVERTERS-1:0] capture_array_rst_n,
   output logic                  tx_rst_n,
@@ -63,13 +65,15 @@ module bfc_reset_control
   (* keep *)
   always_ff @(posedge clk or negedge lock_rst_n)
     if (!lock_rst_n) begin
-      por_n        <= 1'b0;
-      engine_por_n <= 1'b0;
-      net_por_n    <= 1'b0;
+      por_n           <= 1'b0;
+      engine_por_n    <= 1'b0;
+      net_por_n       <= 1'b0;
+      transient_por_n <= 1'b0;
     end else if (startup_done) begin
-      por_n        <= 1'b1;
-      engine_por_n <= 1'b1;
-      net_por_n    <= 1'b1;
+      por_n           <= 1'b1;
+      engine_por_n    <= 1'b1;
+      net_por_n       <= 1'b1;
+      transient_por_n <= 1'b1;
     end
 
   // A vector assigned in one process is merged to a single flop, so each
@@ -117,15 +121,17 @@ module bfc_reset_control
   (* keep *)
   always_ff @(posedge clk or posedge request[0])
     if (request[0]) begin
-      array_rst_n         <= 1'b0;
-      ddc_array_rst_n     <= 1'b0;
-      engine_array_rst_n  <= 1'b0;
-      net_array_rst_n     <= 1'b0;
+      array_rst_n           <= 1'b0;
+      ddc_array_rst_n       <= 1'b0;
+      engine_array_rst_n    <= 1'b0;
+      net_array_rst_n       <= 1'b0;
+      transient_array_rst_n <= 1'b0;
     end else begin
-      array_rst_n         <= array_first;
-      ddc_array_rst_n     <= array_first;
-      engine_array_rst_n  <= array_first;
-      net_array_rst_n     <= array_first;
+      array_rst_n           <= array_first;
+      ddc_array_rst_n       <= array_first;
+      engine_array_rst_n    <= array_first;
+      net_array_rst_n       <= array_first;
+      transient_array_rst_n <= array_first;
     end
 
   assign capture_array_rst_n = array_side_rst_n[CONVERTERS:1];

@@ -16,7 +16,7 @@ module bfc_transient #(
   input  logic [63:0]        pin_count,
 
   // control
-  input  logic               trigger_pin,
+  input  logic               trigger_level,
   input  logic               trigger_write,
   input  logic               abort_write,
   input  logic [12:0]        blocks_before,
@@ -106,7 +106,6 @@ module bfc_transient #(
     end
 
   // ==================================================================== trigger
-  logic   pin_level;
   logic   pin_before;
   logic   trigger;
   logic   trigger_taken;
@@ -116,21 +115,16 @@ module bfc_transient #(
   logic [12:0] before_limited;
   logic [12:0] after_limited;
 
-  bfc_sync_bit u_trigger_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (trigger_pin),
-    .q     (pin_level)
-  );
-
+  // The pin arrives through the synchronizer at the pin cell, so only its
+  // rising edge is taken here.
   always_ff @(posedge clk)
     if (!rst_n)
       pin_before <= 1'b1;
     else
-      pin_before <= pin_level;
+      pin_before <= trigger_level;
 
   assign stop          = array_reset || restart;
-  assign trigger       = (pin_level && !pin_before) || trigger_write;
+  assign trigger       = (trigger_level && !pin_before) || trigger_write;
   assign trigger_taken = trigger && running && !window_open && !clearing && !stop
                          && !reset_release && !abort_write;
   assign abort_taken   = abort_write && window_open && !stop;

@@ -10,6 +10,7 @@ import pytest
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 BUILD = ROOT / "build" / "regs2" / "tests"
 TESTBENCH = ROOT / "rtl" / "regs" / "tb"
+HERE = ROOT / "tests" / "regs"
 LINT_CONFIG = ROOT / "tests" / "regs" / "lint.vlt"
 
 
@@ -22,6 +23,11 @@ VERILATOR_PARAMETERS = {
     "tb_bfc_timing": ("-GREAD_PHASE=0", "-GPIN_LATENCY_SLOTS=4", "-GCYCLES_PER_SECOND=4000",
                       "-GCOUNT_PER_SECOND=1000", "-GRESTARTS=200"),
 }
+
+
+def bench_file(top):
+    local = HERE / f"{top}.sv"
+    return local if local.exists() else TESTBENCH / f"{top}.sv"
 
 
 def design_sources(rtl=ROOT / "rtl"):
@@ -48,7 +54,7 @@ def icarus_build(top, work, rtl=ROOT / "rtl"):
     work.mkdir(parents=True, exist_ok=True)
     image = work / f"{top}.vvp"
     code, text = run([tool("iverilog"), "-g2012", "-o", image, "-s", top,
-                      *design_sources(rtl), TESTBENCH / f"{top}.sv"], work)
+                      *design_sources(rtl), bench_file(top)], work)
     assert code == 0, text
     return image
 
@@ -64,7 +70,7 @@ def verilator_build(top, work, rtl=ROOT / "rtl"):
     code, text = run([tool("verilator"), "--binary", "--timing", "-j", "3",
                       "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", top,
                       *VERILATOR_PARAMETERS.get(top, ()),
-                      "-Mdir", work / "obj", *design_sources(rtl), TESTBENCH / f"{top}.sv"], work)
+                      "-Mdir", work / "obj", *design_sources(rtl), bench_file(top)], work)
     assert code == 0, text
     return work / "obj" / f"V{top}"
 
@@ -113,7 +119,8 @@ def test_replicated_outputs_keep_their_flops():
 # ---------------------------------------------------------------- testbenches
 # tb_bfc_regs takes about 90 s in Icarus against 40 s in Verilator, so
 # Icarus only compiles it to keep the suite within five minutes.
-@pytest.mark.parametrize("top", ["tb_bfc_timing", "tb_bfc_timing_boards", "tb_bfc_register_file"])
+@pytest.mark.parametrize("top", ["tb_bfc_timing", "tb_bfc_timing_boards", "tb_bfc_register_file",
+                                 "tb_transient_registers"])
 def test_icarus(top):
     text = icarus(top, BUILD / "icarus")
     assert passed(top, text), text[-3000:]
@@ -123,7 +130,8 @@ def test_icarus_compiles_register_block():
     icarus_build("tb_bfc_regs", BUILD / "icarus")
 
 
-@pytest.mark.parametrize("top", ["tb_bfc_timing", "tb_bfc_timing_boards", "tb_bfc_register_file", "tb_bfc_regs"])
+@pytest.mark.parametrize("top", ["tb_bfc_timing", "tb_bfc_timing_boards", "tb_bfc_register_file", "tb_bfc_regs",
+                                 "tb_transient_registers"])
 def test_verilator(top):
     text = verilator(top, BUILD / "verilator" / top)
     assert passed(top, text), text[-3000:]
@@ -203,6 +211,15 @@ FAULTS = [
      "latch_sample_hi <= read_access && address == ADDRESS_SAMPLE_COUNT_LO;",
      "latch_sample_hi <= read_access && address == ADDRESS_SAMPLE_COUNT_HI;",
      "tb_bfc_register_file", icarus),
+    ("transient_window_uncut", "regs/bfc_register_file.sv",
+     "transient_before <= window_before;",
+     "transient_before <= write_data[12:0];", "tb_transient_registers", icarus),
+    ("transient_clear_shifted", "regs/bfc_register_file.sv",
+     "clear_transient[1]   <= write_to(ADDRESS_TRANSIENT_OMITTED);",
+     "clear_transient[1]   <= write_to(ADDRESS_TRIGGERS_IGNORED);", "tb_transient_registers", icarus),
+    ("transient_abort_from_trigger_bit", "regs/bfc_register_file.sv",
+     "transient_abort   <= hit_ring_control && write_data[1];",
+     "transient_abort   <= hit_ring_control && write_data[0];", "tb_transient_registers", icarus),
     ("reset_assert_synchronous", "common/bfc_reset_sync.sv",
      "always_ff @(posedge clk or negedge async_rst_n)",
      "always_ff @(posedge clk)", "tb_bfc_regs", verilator),

@@ -155,7 +155,7 @@ module tb_transient;
     .start_strobe     (start_strobe),
     .start_count      (start_count),
     .pin_count        (pin_count),
-    .trigger_pin      (trigger_pin),
+    .trigger_level    (trigger_pin),
     .trigger_write    (trigger_write),
     .abort_write      (abort_write),
     .blocks_before    (blocks_before),

@@ -50,8 +50,8 @@ module tb_bfc_regs;
 
   logic        por_n, array_rst_n, tx_rst_n, tx_array_rst_n;
   logic [4:0]  capture_por_n;
-  logic        engine_por_n, net_por_n;
-  logic        ddc_array_rst_n, engine_array_rst_n, net_array_rst_n;
+  logic        engine_por_n, net_por_n, transient_por_n;
+  logic        ddc_array_rst_n, engine_array_rst_n, net_array_rst_n, transient_array_rst_n;
   logic [4:0]  capture_slot_strobe, capture_running;
   logic [1:0]  mdc, mdio_out, mdio_oe, mdio_in;
   logic        rx_a_rst_n, rx_a_array_rst_n, rx_b_rst_n, rx_b_array_rst_n;
@@ -104,6 +104,20 @@ module tb_bfc_regs;
   logic [1:0][31:0]  rx_frames = '0;
   logic [1:0][3:0]   link_status = '0;
 
+  // transient ring registers, checked by their own testbench
+  logic              transient_trigger;
+  logic              transient_abort;
+  logic [12:0]       transient_before;
+  logic [12:0]       transient_after;
+  logic [4:0]        transient_clear;
+  logic              transient_open      = 1'b0;
+  logic              transient_clearing  = 1'b0;
+  logic              transient_drop_flag = 1'b0;
+  logic [31:0]       transient_dropped   = '0;
+  logic [31:0]       transient_omitted   = '0;
+  logic [31:0]       transient_ignored   = '0;
+  logic [1:0][31:0]  transient_packets_dropped = '0;
+
   bfc_regs #(
     .STARTUP_CYCLES     (STARTUP_CYCLES),
     .GATE_CYCLES        (GATE_CYCLES),
@@ -116,8 +130,9 @@ module tb_bfc_regs;
 
   // Every copy of a reset or strobe equals its source at all times.
   always @(negedge clk)
-    if ({capture_por_n, engine_por_n, net_por_n} !== {7{por_n}}
-        || {ddc_array_rst_n, engine_array_rst_n, net_array_rst_n} !== {3{array_rst_n}}
+    if ({capture_por_n, engine_por_n, net_por_n, transient_por_n} !== {8{por_n}}
+        || {ddc_array_rst_n, engine_array_rst_n, net_array_rst_n, transient_array_rst_n}
+           !== {4{array_rst_n}}
         || (por_n === 1'b1 && (capture_slot_strobe !== {5{slot_strobe}} || capture_running !== {5{running}})))
       fail("a reset or strobe copy differs from its source");
 
