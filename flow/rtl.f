@@ -27,6 +27,7 @@ rtl/engine/bfc_engine_array.sv
 rtl/net/bfc_requant.sv
 rtl/net/bfc_beam_packetizer.sv
 rtl/net/bfc_dump_packetizer.sv
+rtl/net/bfc_transient_buffer.sv
 rtl/net/bfc_udp_framer.sv
 rtl/net/bfc_tx_fifo.sv
 rtl/net/bfc_mac_tx.sv

@@ -12,7 +12,8 @@ yosys -q -l "$out/yosys.log" -p "
   read_slang rtl/bfc_pkg.sv rtl/common/bfc_sync_bit.sv rtl/common/bfc_reset_sync.sv \
              rtl/common/bfc_gray_counter_sync.sv flow/ooc/net_io_stub.sv \
              rtl/net/bfc_requant.sv rtl/net/bfc_beam_packetizer.sv \
-             rtl/net/bfc_dump_packetizer.sv rtl/net/bfc_udp_framer.sv \
+             rtl/net/bfc_dump_packetizer.sv rtl/net/bfc_transient_buffer.sv \
+             rtl/net/bfc_udp_framer.sv \
              rtl/net/bfc_tx_fifo.sv rtl/net/bfc_mac_tx.sv rtl/net/bfc_frame_losses.sv \
              rtl/net/bfc_rgmii_tx.sv rtl/net/bfc_rgmii_rx_status.sv rtl/net/bfc_net.sv \
              --top bfc_net

@@ -16,12 +16,13 @@ GROUPS = {
     "array reset": ["dump_rst_n", "requant_rst_n", "packet_rst_n", "framer_rst_n"],
     "transmit reset": ["fifo_rst_n", "loss_tx_rst_n", "fifo_reset_source_n",
                        "mac_reset_source_n"],
-    "power-on reset": ["loss_por_n", "por_source_n"],
+    "power-on reset": ["loss_por_n", "por_source_n", "transient_por_n"],
     "beam strobe": ["g_port[0].beam_strobe_held", "g_port[1].beam_strobe_held"],
     "beam count": ["g_port[0].beam_count_held", "g_port[1].beam_count_held"],
     "station ID": ["dump_station_id", "g_port[0].station_id_held",
                    "g_port[1].station_id_held"],
-    "payload offset": ["g_port[0].framer.beam_offset", "g_port[0].framer.dump_offset"],
+    "payload offset": ["g_port[0].framer.beam_offset", "g_port[0].framer.dump_offset",
+                       "g_port[0].framer.transient_offset"],
 }
 
 

@@ -11,6 +11,7 @@ module bfc_frame_losses #(
   input  logic        framer_dropped,
   input  logic [1:0]  beams_lost,
   input  logic        dump_lost,
+  input  logic        transient_lost,
   input  logic        committed,
   input  logic [7:0]  sent_count,
   input  logic [7:0]  link_lost_count,
@@ -28,24 +29,27 @@ module bfc_frame_losses #(
   logic       committed_held;
   logic [1:0] beams_lost_held;
   logic       dump_lost_held;
+  logic       transient_lost_held;
 
   always_ff @(posedge clk) begin
     if (!por_n) begin
-      sent_seen       <= '0;
-      link_lost_seen  <= '0;
-      sent_step       <= '0;
-      link_lost_step  <= '0;
-      committed_held  <= 1'b0;
-      beams_lost_held <= '0;
-      dump_lost_held  <= 1'b0;
+      sent_seen           <= '0;
+      link_lost_seen      <= '0;
+      sent_step           <= '0;
+      link_lost_step      <= '0;
+      committed_held      <= 1'b0;
+      beams_lost_held     <= '0;
+      dump_lost_held      <= 1'b0;
+      transient_lost_held <= 1'b0;
     end else begin
-      sent_seen       <= sent_count;
-      link_lost_seen  <= link_lost_count;
-      sent_step       <= 2'(sent_count - sent_seen);
-      link_lost_step  <= 2'(link_lost_count - link_lost_seen);
-      committed_held  <= committed;
-      beams_lost_held <= beams_lost;
-      dump_lost_held  <= dump_lost;
+      sent_seen           <= sent_count;
+      link_lost_seen      <= link_lost_count;
+      sent_step           <= 2'(sent_count - sent_seen);
+      link_lost_step      <= 2'(link_lost_count - link_lost_seen);
+      committed_held      <= committed;
+      beams_lost_held     <= beams_lost;
+      dump_lost_held      <= dump_lost;
+      transient_lost_held <= transient_lost;
     end
   end
 
@@ -88,7 +92,8 @@ module bfc_frame_losses #(
     end else begin
       in_fifo    <= flush ? 6'd0 : in_fifo_next;
       flushed    <= flush ? in_fifo_next : 6'd0;
-      new_losses <= 3'(beams_lost_held) + 3'(dump_lost_held) + 3'(link_lost_step);
+      new_losses <= 3'(beams_lost_held) + 3'(dump_lost_held) + 3'(transient_lost_held) +
+                    3'(link_lost_step);
     end
   end
 

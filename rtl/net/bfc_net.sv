@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// bfc_net.sv  beam and dump output over two RGMII ports
+// bfc_net.sv  beam, dump and transient output over two RGMII ports
 // ----------------------------------------------------------------------------
 module bfc_net
   import bfc_pkg::*;
@@ -48,6 +48,28 @@ module bfc_net
   input  logic [1:0][31:0]                      dst_ip,
   input  logic [1:0][31:0]                      beam_ports,
   input  logic [31:0]                           dump_ports,
+  input  logic [1:0][15:0]                      transient_source_port,
+  input  logic [1:0][15:0]                      transient_destination_port,
+
+  // records to the transient unit
+  output logic                                  record_valid,
+  output wire  [127:0]                          record_data,
+  output logic [61:0]                           record_count,
+  output logic [CONVERTERS-1:0]                 record_mask,
+  output logic                                  record_bank,
+
+  // transient frames, A = 0 and B = 1
+  output wire  [1:0]                            transient_able,
+  output wire  [1:0]                            transient_free,
+  input  logic [1:0]                            transient_start,
+  input  logic [COUNT_WIDTH-1:0]                transient_count,
+  input  logic [CONVERTERS-1:0]                 transient_mask,
+  input  logic                                  transient_bank,
+  input  logic [1:0]                            transient_valid,
+  input  logic [1:0][31:0]                      transient_data,
+  input  logic [1:0]                            transient_last,
+  output wire  [1:0]                            transient_ready,
+  input  logic [1:0]                            transient_dropped,
 
   // status
   output wire  [BEAMS-1:0]                      saturation_pulse,
@@ -86,6 +108,7 @@ module bfc_net
   logic [1:0] fifo_rst_n;
   logic [1:0] loss_tx_rst_n;
   logic [1:0] loss_por_n;
+  logic [1:0] transient_por_n;
   logic [1:0] fifo_reset_source_n;
   logic [1:0] mac_reset_source_n;
   logic [1:0] por_source_n;
@@ -103,6 +126,7 @@ module bfc_net
       fifo_rst_n[n]          <= tx_rst_n;
       loss_tx_rst_n[n]       <= tx_rst_n;
       loss_por_n[n]          <= por_n;
+      transient_por_n[n]     <= por_n;
       fifo_reset_source_n[n] <= tx_rst_n;
       mac_reset_source_n[n]  <= tx_rst_n;
       por_source_n[n]        <= por_n;
@@ -233,6 +257,23 @@ module bfc_net
     logic                                framer_dump_pace;
     logic                                framer_dropped;
     logic                                dump_lost;
+    logic                                transient_start_held;
+    logic [COUNT_WIDTH-1:0]              transient_count_held;
+    logic [CONVERTERS-1:0]               transient_mask_held;
+    logic                                transient_bank_held;
+    logic                                transient_valid_held;
+    logic [31:0]                         transient_data_held;
+    logic                                transient_last_held;
+    logic                                transient_dropped_held;
+    logic [31:0]                         transient_ports_held;
+    logic                                transient_request;
+    logic                                transient_release;
+    logic [12:0]                         transient_offset;
+    logic [15:0]                         transient_payload;
+    logic                                buffer_free;
+    logic                                buffer_filling;
+    logic                                able;
+    logic [3:0][2*QUANT_WIDTH-1:0]       record_part;
 
     // beam sums and settings on arrival
     // Each port takes its own copy of the beam word and of its settings.
@@ -256,6 +297,20 @@ module bfc_net
       dump_ports_held  <= dump_ports;
     end
 
+    // transient readout on arrival
+    (* keep *)
+    always_ff @(posedge clk) begin
+      transient_start_held   <= transient_start[p];
+      transient_count_held   <= transient_count;
+      transient_mask_held    <= transient_mask;
+      transient_bank_held    <= transient_bank;
+      transient_valid_held   <= transient_valid[p];
+      transient_data_held    <= transient_data[p];
+      transient_last_held    <= transient_last[p];
+      transient_dropped_held <= transient_dropped[p];
+      transient_ports_held   <= {transient_source_port[p], transient_destination_port[p]};
+    end
+
     // requantizer
     bfc_requant requant (
       .clk              (clk),
@@ -277,6 +332,27 @@ module bfc_net
       .saturation_pulse (saturation_pulse[4*p +: 4])
     );
 
+    // records, port A carries the labels
+    always_ff @(posedge clk)
+      record_part <= quant_data;
+
+    assign record_data[64*p +: 64] = record_part;
+
+    if (p == 0) begin : g_record
+      always_ff @(posedge clk) begin
+        if (!requant_rst_n[0])
+          record_valid <= 1'b0;
+        else
+          record_valid <= quant_strobe;
+      end
+
+      always_ff @(posedge clk) begin
+        record_count <= quant_count[COUNT_WIDTH-1:2];
+        record_mask  <= quant_mask;
+        record_bank  <= quant_bank;
+      end
+    end
+
     // beam packets
     bfc_beam_packetizer #(.FIRST_BEAM(8'(4 * p))) beam_packetizer (
       .clk            (clk),
@@ -295,35 +371,67 @@ module bfc_net
       .frames_lost    (beams_lost)
     );
 
+    // transient frames
+    bfc_transient_buffer #(.FIRST_BEAM(8'(4 * p))) transient_buffer (
+      .clk            (clk),
+      .rst_n          (transient_por_n[p]),
+      .frame_start    (transient_start_held),
+      .frame_count    (transient_count_held),
+      .frame_mask     (transient_mask_held),
+      .frame_bank     (transient_bank_held),
+      .word_valid     (transient_valid_held),
+      .word_data      (transient_data_held),
+      .word_last      (transient_last_held),
+      .station_id     (station_id_held),
+      .buffer_free    (buffer_free),
+      .buffer_filling (buffer_filling),
+      .frame_request  (transient_request),
+      .frame_release  (transient_release),
+      .payload_offset (transient_offset),
+      .payload_data   (transient_payload)
+    );
+
+    always_ff @(posedge clk)
+      able <= enable_held && link_ready && fifo_alive;
+
+    assign transient_able[p]  = able;
+    assign transient_free[p]  = buffer_free;
+    assign transient_ready[p] = buffer_filling;
+
     // framing
     bfc_udp_framer #(.FIFO_WORDS(FIFO_DEPTH / 2), .FREE_WIDTH(FREE_WIDTH)) framer (
-      .clk            (clk),
-      .rst_n          (framer_rst_n[p]),
-      .port_enable    (enable_held),
-      .link_ready     (link_ready),
-      .src_mac        (src_mac_held),
-      .dst_mac        (dst_mac_held),
-      .src_ip         (src_ip_held),
-      .dst_ip         (dst_ip_held),
-      .beam_ports     (beam_ports_held),
-      .dump_ports     (dump_ports_held),
-      .beam_request   (beam_request),
-      .beam_release   (beam_release),
-      .dump_request   (framer_dump_request),
-      .dump_release   (framer_dump_release),
-      .frame_sent     (framer_frame_sent),
-      .dump_pace      (framer_dump_pace),
-      .beam_offset    (beam_offset),
-      .dump_offset    (framer_dump_offset),
-      .beam_payload   (beam_payload),
-      .dump_payload   (dump_payload),
-      .fifo_write     (fifo_write),
-      .fifo_first     (fifo_first),
-      .fifo_last      (fifo_last),
-      .fifo_data      (fifo_data),
-      .fifo_alive     (fifo_alive),
-      .fifo_free      (fifo_free),
-      .frame_dropped  (framer_dropped)
+      .clk               (clk),
+      .rst_n             (framer_rst_n[p]),
+      .port_enable       (enable_held),
+      .link_ready        (link_ready),
+      .src_mac           (src_mac_held),
+      .dst_mac           (dst_mac_held),
+      .src_ip            (src_ip_held),
+      .dst_ip            (dst_ip_held),
+      .beam_ports        (beam_ports_held),
+      .dump_ports        (dump_ports_held),
+      .transient_ports   (transient_ports_held),
+      .beam_request      (beam_request),
+      .beam_release      (beam_release),
+      .dump_request      (framer_dump_request),
+      .dump_release      (framer_dump_release),
+      .transient_request (transient_request),
+      .transient_release (transient_release),
+      .frame_sent        (framer_frame_sent),
+      .dump_pace         (framer_dump_pace),
+      .beam_offset       (beam_offset),
+      .dump_offset       (framer_dump_offset),
+      .transient_offset  (transient_offset),
+      .beam_payload      (beam_payload),
+      .dump_payload      (dump_payload),
+      .transient_payload (transient_payload),
+      .fifo_write        (fifo_write),
+      .fifo_first        (fifo_first),
+      .fifo_last         (fifo_last),
+      .fifo_data         (fifo_data),
+      .fifo_alive        (fifo_alive),
+      .fifo_free         (fifo_free),
+      .frame_dropped     (framer_dropped)
     );
 
     if (p == 0) begin : g_dump_port
@@ -439,6 +547,7 @@ module bfc_net
       .framer_dropped  (framer_dropped),
       .beams_lost      (beams_lost),
       .dump_lost       (dump_lost),
+      .transient_lost  (transient_dropped_held),
       .committed       (fifo_commit),
       .sent_count      (sent_total[7:0]),
       .link_lost_count (link_lost_count),

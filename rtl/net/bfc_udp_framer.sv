@@ -16,18 +16,23 @@ module bfc_udp_framer #(
   input  logic [31:0]           dst_ip,
   input  logic [31:0]           beam_ports,
   input  logic [31:0]           dump_ports,
+  input  logic [31:0]           transient_ports,
 
   input  logic                  beam_request,
   output logic                  beam_release,
   input  logic                  dump_request,
   output logic                  dump_release,
+  input  logic                  transient_request,
+  output logic                  transient_release,
   output logic                  frame_sent,
   output logic                  dump_pace,
 
   output logic [12:0]           beam_offset,
   output logic [12:0]           dump_offset,
+  output logic [12:0]           transient_offset,
   input  logic [15:0]           beam_payload,
   input  logic [15:0]           dump_payload,
+  input  logic [15:0]           transient_payload,
 
   output logic                  fifo_write,
   output logic                  fifo_first,
@@ -50,10 +55,12 @@ module bfc_udp_framer #(
   localparam int BEAM_FRAME_WORDS   = BEAM_FRAME_BYTES / 2;
   localparam int DUMP_FRAME_WORDS   = DUMP_FRAME_BYTES / 2;
 
-  // A dump frame leaves room for a beam frame behind it, so dumps never make
-  // a beam frame drop. A FIFO too small for both never holds a beam frame.
-  localparam int BEAM_RESERVE = FIFO_WORDS >= DUMP_FRAME_WORDS + BEAM_FRAME_WORDS ?
-                                BEAM_FRAME_WORDS : 0;
+  // Dump and transient frames leave room for a beam frame behind them, so
+  // they never make a beam frame drop. A FIFO too small for both never holds
+  // a beam frame. A transient frame has the beam frame's size.
+  localparam int BEAM_RESERVE      = FIFO_WORDS >= DUMP_FRAME_WORDS + BEAM_FRAME_WORDS ?
+                                     BEAM_FRAME_WORDS : 0;
+  localparam int TRANSIENT_RESERVE = FIFO_WORDS >= 2 * BEAM_FRAME_WORDS ? BEAM_FRAME_WORDS : 0;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -66,17 +73,20 @@ module bfc_udp_framer #(
   state_t      state;
   logic [1:0]  step;
   logic        dump_frame;
+  logic        transient_frame;
   logic [11:0] index;
   logic [11:0] last_index;
   logic        port_ok;
   logic        beam_fits;
   logic        dump_fits;
+  logic        transient_fits;
   logic        write_held;
   logic        final_offered;
 
   assign port_ok   = port_enable && link_ready && fifo_alive;
   assign beam_fits = fifo_free >= FREE_WIDTH'(BEAM_FRAME_WORDS);
   assign dump_fits = fifo_free >= FREE_WIDTH'(DUMP_FRAME_WORDS + BEAM_RESERVE);
+  assign transient_fits = fifo_free >= FREE_WIDTH'(BEAM_FRAME_WORDS + TRANSIENT_RESERVE);
   assign dump_pace = !port_ok || dump_fits;
 
   // The FIFO takes a word offered while fifo_alive is high. The write is
@@ -86,29 +96,35 @@ module bfc_udp_framer #(
   assign final_offered = fifo_write && fifo_last;
 
   // ------------------------------------------------------------------ frame sequence
-  // Beam frames win every frame boundary. A beam frame that cannot go whole is
-  // dropped at once. A dump frame waits for room, because its stream is paced
-  // by that room, and is dropped only when the port itself is unavailable.
-  // A frame counts as sent in the cycle its last word commits in the FIFO.
+  // Beam frames win every frame boundary, then dump frames, then transient
+  // frames. A beam frame that cannot go whole is dropped at once. A dump
+  // frame waits for room, because its stream is paced by that room, and a
+  // transient frame waits in its buffer. Both are dropped only when the port
+  // itself is unavailable. A frame counts as sent in the cycle its last word
+  // commits in the FIFO.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state         <= IDLE;
-      step          <= '0;
-      dump_frame    <= 1'b0;
-      beam_release  <= 1'b0;
-      dump_release  <= 1'b0;
-      frame_sent    <= 1'b0;
-      frame_dropped <= 1'b0;
+      state             <= IDLE;
+      step              <= '0;
+      dump_frame        <= 1'b0;
+      transient_frame   <= 1'b0;
+      beam_release      <= 1'b0;
+      dump_release      <= 1'b0;
+      transient_release <= 1'b0;
+      frame_sent        <= 1'b0;
+      frame_dropped     <= 1'b0;
     end else begin
-      beam_release  <= 1'b0;
-      dump_release  <= 1'b0;
-      frame_sent    <= 1'b0;
-      frame_dropped <= 1'b0;
+      beam_release      <= 1'b0;
+      dump_release      <= 1'b0;
+      transient_release <= 1'b0;
+      frame_sent        <= 1'b0;
+      frame_dropped     <= 1'b0;
 
       case (state)
         IDLE: begin
           if (beam_request) begin
-            dump_frame <= 1'b0;
+            dump_frame      <= 1'b0;
+            transient_frame <= 1'b0;
             if (port_ok && beam_fits) begin
               state <= SETUP;
               step  <= '0;
@@ -118,12 +134,24 @@ module bfc_udp_framer #(
               frame_dropped <= 1'b1;
             end
           end else if (dump_request) begin
-            dump_frame <= 1'b1;
+            dump_frame      <= 1'b1;
+            transient_frame <= 1'b0;
             if (!port_ok) begin
               state         <= DONE;
               dump_release  <= 1'b1;
               frame_dropped <= 1'b1;
             end else if (dump_fits) begin
+              state <= SETUP;
+              step  <= '0;
+            end
+          end else if (transient_request) begin
+            dump_frame      <= 1'b0;
+            transient_frame <= 1'b1;
+            if (!port_ok) begin
+              state             <= DONE;
+              transient_release <= 1'b1;
+              frame_dropped     <= 1'b1;
+            end else if (transient_fits) begin
               state <= SETUP;
               step  <= '0;
             end
@@ -139,10 +167,11 @@ module bfc_udp_framer #(
         SEND, FLUSH: begin
           if (!fifo_alive || final_offered) begin
             state         <= DONE;
-            beam_release  <= !dump_frame;
-            dump_release  <= dump_frame;
-            frame_sent    <= fifo_alive;
-            frame_dropped <= !fifo_alive;
+            beam_release      <= !dump_frame && !transient_frame;
+            dump_release      <= dump_frame;
+            transient_release <= transient_frame;
+            frame_sent        <= fifo_alive;
+            frame_dropped     <= !fifo_alive;
           end else if (state == SEND && index == last_index) begin
             state <= FLUSH;
           end
@@ -183,7 +212,7 @@ module bfc_udp_framer #(
           frame_dst_mac <= dst_mac;
           frame_src_ip  <= src_ip;
           frame_dst_ip  <= dst_ip;
-          frame_ports   <= dump_frame ? dump_ports : beam_ports;
+          frame_ports   <= dump_frame ? dump_ports : transient_frame ? transient_ports : beam_ports;
           ip_length     <= 16'(dump_frame ? DUMP_FRAME_BYTES - 14 : BEAM_FRAME_BYTES - 14);
           udp_length    <= 16'(dump_frame ? DUMP_PAYLOAD_BYTES + 8 : BEAM_PAYLOAD_BYTES + 8);
           last_index    <= 12'(dump_frame ? DUMP_FRAME_WORDS - 1 : BEAM_FRAME_WORDS - 1);
@@ -221,6 +250,10 @@ module bfc_udp_framer #(
   (* keep *)
   always_ff @(posedge clk)
     dump_offset <= state != SEND ? 13'(-HEADER_BYTES) : dump_offset + 13'd2;
+
+  (* keep *)
+  always_ff @(posedge clk)
+    transient_offset <= state != SEND ? 13'(-HEADER_BYTES) : transient_offset + 13'd2;
 
   // ------------------------------------------------------------------ write pipeline
   // The stages match the payload sources' read latency. Header pairs take
@@ -269,8 +302,12 @@ module bfc_udp_framer #(
     fifo_last  <= pipe_end[LAST_STAGE];
     if (pipe_header[LAST_STAGE])
       fifo_data <= pipe_pair[LAST_STAGE-1];
+    else if (dump_frame)
+      fifo_data <= dump_payload;
+    else if (transient_frame)
+      fifo_data <= transient_payload;
     else
-      fifo_data <= dump_frame ? dump_payload : beam_payload;
+      fifo_data <= beam_payload;
   end
 
 endmodule

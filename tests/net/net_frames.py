@@ -17,6 +17,7 @@ BEAM_FRAME_BYTES = HEADER_BYTES + BEAM_PAYLOAD_BYTES + 4
 DUMP_FRAME_BYTES = HEADER_BYTES + DUMP_PAYLOAD_BYTES + 4
 TYPE_BEAM = 0x01
 TYPE_DUMP = 0x02
+TYPE_TRANSIENT = 0x03
 FORMAT_VERSION = 0x01
 QUANT_LIMIT = 127
 
@@ -85,11 +86,11 @@ def decode_frame(raw):
         raise FrameError(f"format version {version}")
     if mask & 0xF0:
         raise FrameError(f"mask byte {mask:#x}")
-    if kind == TYPE_BEAM and len(payload) != BEAM_PAYLOAD_BYTES:
+    if kind in (TYPE_BEAM, TYPE_TRANSIENT) and len(payload) != BEAM_PAYLOAD_BYTES:
         raise FrameError("beam payload length")
     if kind == TYPE_DUMP and len(payload) != DUMP_PAYLOAD_BYTES:
         raise FrameError("dump payload length")
-    if kind not in (TYPE_BEAM, TYPE_DUMP):
+    if kind not in (TYPE_BEAM, TYPE_DUMP, TYPE_TRANSIENT):
         raise FrameError(f"header type {kind}")
 
     return {
@@ -118,6 +119,21 @@ def beam_payload(samples, first_beam):
         for j in range(BEAMS_PER_PACKET):
             data += struct.pack(">bb", re[first_beam + j], im[first_beam + j])
     return bytes(data)
+
+
+def transient_words(records, port):
+    """The 1,024 words of port p's transient frame from 512 records of eight
+    beams, records[r][k] = (I, Q). A record is 128 bits with beam k in bits
+    16k+15..16k and I in the upper byte, SDRAM word j holds its bits
+    32j+31..32j, and word 2r+j of the frame is SDRAM word 2p+j of record r."""
+    words = []
+    for record in records:
+        value = 0
+        for k, (i, q) in enumerate(record):
+            value |= ((int(i) & 0xFF) << 8 | (int(q) & 0xFF)) << (16 * k)
+        for j in range(2):
+            words.append((value >> (32 * (2 * port + j))) & 0xFFFFFFFF)
+    return words
 
 
 def dump_payload(info, words, packet):

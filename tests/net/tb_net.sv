@@ -9,6 +9,8 @@ module tb_net;
 
   localparam int MAX_SAMPLES   = 16384;
   localparam int MAX_DUMPS     = 4;
+  localparam int MAX_TRANSIENT = 64;
+  localparam int FRAME_WORDS   = 1024;
   localparam int DUMP_WORDS    = BASELINES;
   localparam int DRAIN_CYCLES  = 40000;
   localparam int SAMPLE_BITS   = 64 + 8 + 2 * BEAMS * 40;
@@ -102,6 +104,26 @@ module tb_net;
   logic [1:0][31:0]                     dst_ip;
   logic [1:0][31:0]                     beam_ports;
   logic [31:0]                          dump_ports;
+  logic [1:0][15:0]                     transient_source_port;
+  logic [1:0][15:0]                     transient_destination_port;
+
+  logic                                 record_valid;
+  logic [127:0]                         record_data;
+  logic [61:0]                          record_count;
+  logic [CONVERTERS-1:0]                record_mask;
+  logic                                 record_bank;
+
+  logic [1:0]                           transient_able;
+  logic [1:0]                           transient_free;
+  logic [1:0]                           transient_start   = '0;
+  logic [COUNT_WIDTH-1:0]               transient_count   = '0;
+  logic [CONVERTERS-1:0]                transient_mask    = '0;
+  logic                                 transient_bank    = 1'b0;
+  logic [1:0]                           transient_valid   = '0;
+  logic [1:0][31:0]                     transient_data    = '0;
+  logic [1:0]                           transient_last    = '0;
+  logic [1:0]                           transient_ready;
+  logic [1:0]                           transient_dropped = '0;
 
   logic [BEAMS-1:0]                     saturation_pulse;
   logic [1:0][1:0]                      frame_dropped;
@@ -152,6 +174,24 @@ module tb_net;
     .dst_ip               (dst_ip),
     .beam_ports           (beam_ports),
     .dump_ports           (dump_ports),
+    .transient_source_port      (transient_source_port),
+    .transient_destination_port (transient_destination_port),
+    .record_valid         (record_valid),
+    .record_data          (record_data),
+    .record_count         (record_count),
+    .record_mask          (record_mask),
+    .record_bank          (record_bank),
+    .transient_able       (transient_able),
+    .transient_free       (transient_free),
+    .transient_start      (transient_start),
+    .transient_count      (transient_count),
+    .transient_mask       (transient_mask),
+    .transient_bank       (transient_bank),
+    .transient_valid      (transient_valid),
+    .transient_data       (transient_data),
+    .transient_last       (transient_last),
+    .transient_ready      (transient_ready),
+    .transient_dropped    (transient_dropped),
     .saturation_pulse     (saturation_pulse),
     .frame_dropped        (frame_dropped),
     .dump_sent            (dump_sent),
@@ -207,13 +247,17 @@ module tb_net;
       logic [31:0] source_ip;
       logic [31:0] destination_ip;
       logic [31:0] ports;
-      if ($fscanf(fd, "%h %h %h %h %h\n", source_mac, destination_mac, source_ip, destination_ip, ports) != 5)
+      logic [31:0] other_ports;
+      if ($fscanf(fd, "%h %h %h %h %h %h\n", source_mac, destination_mac, source_ip, destination_ip, ports,
+                  other_ports) != 6)
         $fatal(1, "tb_net: config.txt port line unparsed");
       src_mac[p]    = source_mac;
       dst_mac[p]    = destination_mac;
       src_ip[p]     = source_ip;
       dst_ip[p]     = destination_ip;
       beam_ports[p] = ports;
+      transient_source_port[p]      = other_ports[31:16];
+      transient_destination_port[p] = other_ports[15:0];
     end
     for (int k = 0; k < BEAMS; k++) begin
       int value;
@@ -228,9 +272,12 @@ module tb_net;
   // In-band status is driven between frames and a short frame now and then,
   // with data changing a quarter period after each RXC edge (PHY receive delay).
   // Frames that start while the receiver is in reset are sent but not counted.
+  // No frame starts once rx_stop is set, so the final counts can settle.
   logic link_up [2];
   int   rx_sent [2];
   int   rx_counted [2];
+  logic rx_busy [2];
+  logic rx_stop = 1'b0;
 
   initial begin
     link_up[0] = 1'b1;
@@ -243,7 +290,9 @@ module tb_net;
     int         sent    = 0;
     int         counted = 0;
     logic       counted_start;
+    logic       busy    = 1'b0;
 
+    assign rx_busy[p]    = busy;
     assign rx_ctl[p]     = control;
     assign rxd[p]        = data;
     assign rx_sent[p]    = sent;
@@ -264,7 +313,8 @@ module tb_net;
         control = 1'b0;
         data    = status;
         gap = gap - 1;
-        if (gap == 0 && link_up[p]) begin
+        if (gap == 0 && link_up[p] && !rx_stop) begin
+          busy          = 1'b1;
           counted_start = rx_rst_n[p];
           for (int n = 0; n < 72; n++) begin
             @(negedge rxc[p]);
@@ -279,6 +329,7 @@ module tb_net;
           sent = sent + 1;
           if (counted_start)
             counted = counted + 1;
+          busy = 1'b0;
           gap  = 2000 + 700 * p;
         end else if (gap == 0) begin
           gap = 2000;
@@ -452,6 +503,154 @@ module tb_net;
     $fwrite(out, "EVENT dump %0d done %0.1f\n", number, $realtime);
   endtask
 
+  // ==================================================================== transient readout
+  // Stands in for the transient unit. Each port takes its frames in plan
+  // order, each no earlier than its beam sample and only once free, seen two
+  // registers late, has been seen. Outputs change at the falling edge, as
+  // from a register at the source. The header bus is shared by both ports,
+  // so a start waits a cycle while the other port starts, and it carries
+  // its complement outside a start.
+  int                     transient_total;
+  int                     plan_port     [0:MAX_TRANSIENT-1];
+  int                     plan_earliest [0:MAX_TRANSIENT-1];
+  int                     plan_spacing  [0:MAX_TRANSIENT-1];
+  logic [63:0]            plan_count    [0:MAX_TRANSIENT-1];
+  logic [3:0]             plan_mask     [0:MAX_TRANSIENT-1];
+  logic                   plan_bank     [0:MAX_TRANSIENT-1];
+  logic [31:0]            plan_words    [0:MAX_TRANSIENT*FRAME_WORDS-1];
+  int                     sample_index = -1;
+  int                     drops_pending [2];
+  int                     link_watch    [2];
+  logic [1:0]             free_line [2];
+  logic                   transient_finished = 1'b0;
+
+  initial begin
+    int fd;
+    transient_total = 0;
+    fd = $fopen({stim, "/transient.txt"}, "r");
+    if (fd == 0)
+      $fatal(1, "tb_net: cannot open transient.txt");
+    if ($fscanf(fd, "%d\n", transient_total) != 1 || transient_total > MAX_TRANSIENT)
+      $fatal(1, "tb_net: transient.txt count unparsed");
+    for (int f = 0; f < transient_total; f++) begin
+      int          port;
+      int          earliest;
+      int          spacing;
+      logic [63:0] count;
+      int          mask;
+      int          bank;
+      if ($fscanf(fd, "%d %d %d %h %d %d\n", port, earliest, spacing, count, mask, bank) != 6)
+        $fatal(1, "tb_net: transient.txt line %0d unparsed", f);
+      plan_port[f]     = port;
+      plan_earliest[f] = earliest;
+      plan_spacing[f]  = spacing;
+      plan_count[f]    = count;
+      plan_mask[f]     = 4'(mask);
+      plan_bank[f]     = 1'(bank);
+    end
+    $fclose(fd);
+    if (transient_total > 0)
+      $readmemh({stim, "/transient.hex"}, plan_words, 0, transient_total * FRAME_WORDS - 1);
+    drops_pending = '{0, 0};
+    link_watch    = '{-1, -1};
+  end
+
+  always @(posedge clk) begin
+    free_line[0] <= {free_line[0][0], transient_free[0]};
+    free_line[1] <= {free_line[1][0], transient_free[1]};
+  end
+
+  initial begin
+    int   next  [2];
+    int   frame [2];
+    int   word  [2];
+    int   pause [2];
+    logic busy  [2];
+    logic dropped_before [2];
+
+    next  = '{0, 0};
+    frame = '{-1, -1};
+    word  = '{0, 0};
+    pause = '{0, 0};
+    busy  = '{1'b0, 1'b0};
+    dropped_before = '{1'b0, 1'b0};
+    wait (por_n);
+    forever begin
+      logic header_taken;
+      @(negedge clk);
+      header_taken      = 1'b0;
+      transient_start   = '0;
+      transient_valid   = '0;
+      transient_last    = '0;
+      transient_dropped = '0;
+      transient_data    = '1;
+      for (int p = 0; p < 2; p++) begin
+        while (next[p] < transient_total && plan_port[next[p]] != p)
+          next[p]++;
+        if (!busy[p]) begin
+          if (next[p] < transient_total && sample_index >= plan_earliest[next[p]] &&
+              free_line[p][1] && !header_taken) begin
+            frame[p]           = next[p];
+            next[p]++;
+            busy[p]            = 1'b1;
+            word[p]            = 0;
+            pause[p]           = 1;
+            header_taken       = 1'b1;
+            transient_start[p] = 1'b1;
+            transient_count    = plan_count[frame[p]];
+            transient_mask     = plan_mask[frame[p]];
+            transient_bank     = plan_bank[frame[p]];
+            $fwrite(out, "TRANSIENT start %0d %0d %0.1f\n", p, frame[p], $realtime);
+          end
+        end else if (pause[p] > 0) begin
+          pause[p]--;
+        end else begin
+          if (!transient_ready[p])
+            $fwrite(out, "TRANSIENT not_ready %0d %0d %0d %0.1f\n", p, frame[p], word[p], $realtime);
+          transient_valid[p] = 1'b1;
+          transient_data[p]  = plan_words[frame[p] * FRAME_WORDS + word[p]];
+          transient_last[p]  = word[p] == FRAME_WORDS - 1;
+          if (word[p] == link_watch[p]) begin
+            link_up[p]    = 1'b0;
+            link_watch[p] = -1;
+            $fwrite(out, "EVENT link_dropped_in_transient %0d %0d %0d %0.1f\n", p, frame[p], word[p], $realtime);
+          end
+          word[p]++;
+          pause[p] = plan_spacing[frame[p]] - 1;
+          if (word[p] == FRAME_WORDS) begin
+            busy[p] = 1'b0;
+            $fwrite(out, "TRANSIENT filled %0d %0d %0.1f\n", p, frame[p], $realtime);
+          end
+        end
+        if (drops_pending[p] > 0 && !dropped_before[p]) begin
+          transient_dropped[p] = 1'b1;
+          drops_pending[p]--;
+          $fwrite(out, "TRANSIENT dropped %0d -1 %0.1f\n", p, $realtime);
+        end
+        dropped_before[p] = transient_dropped[p];
+      end
+      if (!header_taken) begin
+        transient_count = ~transient_count;
+        transient_mask  = ~transient_mask;
+        transient_bank  = ~transient_bank;
+      end
+      transient_finished = next[0] >= transient_total && next[1] >= transient_total &&
+                           !busy[0] && !busy[1] && drops_pending[0] == 0 && drops_pending[1] == 0;
+    end
+  end
+
+  // ==================================================================== records
+  // With +records every record is written out for comparison with the
+  // requantized beams.
+  logic records_wanted;
+
+  initial records_wanted = $test$plusargs("records");
+
+  always @(posedge clk) begin
+    if (records_wanted && por_n && record_valid)
+      $fwrite(out, "RECORD %016x %0d %0d %032x\n", record_count, record_mask, record_bank, record_data);
+  end
+
   // ==================================================================== scenario events
   task automatic wait_mid_frame(input int p, input int bytes);
     wait (in_frame[p] && frame_bytes[p] > bytes);
@@ -509,6 +708,10 @@ module tb_net;
     end
     else if (action == "dump")
       fork play_dump(a); join_none
+    else if (action == "transient_drop")
+      drops_pending[a] = drops_pending[a] + b;
+    else if (action == "link_in_transient")
+      link_watch[a] = b;
     else if (action == "link_busy")
       fork drop_link_mid_frame(a, b); join_none
     else if (action == "txreset_busy")
@@ -569,7 +772,8 @@ module tb_net;
         beam_re[k] = word[2 * BEAMS * 40 - 3 - 40 * k -: BEAM_WIDTH];
         beam_im[k] = word[BEAMS * 40 - 3 - 40 * k -: BEAM_WIDTH];
       end
-      beam_strobe = 1'b1;
+      beam_strobe  = 1'b1;
+      sample_index = i;
       @(negedge clk);
       beam_strobe = 1'b0;
       beam_re     = '1;
@@ -577,9 +781,14 @@ module tb_net;
       repeat (15) @(negedge clk);
     end
 
+    sample_index = sample_total;
+    wait (transient_finished);
     repeat (DRAIN_CYCLES) @(negedge clk);
     wait (!in_frame[0] && !in_frame[1]);
     repeat (100) @(negedge clk);
+    rx_stop = 1'b1;
+    wait (!rx_busy[0] && !rx_busy[1]);
+    repeat (200) @(negedge clk);
 
     for (int p = 0; p < 2; p++) begin
       $fwrite(out, "COUNT dropped %0d %0d\n", p, dropped_count[p]);
@@ -589,6 +798,8 @@ module tb_net;
       $fwrite(out, "COUNT rx_sent %0d %0d\n", p, rx_sent[p]);
       $fwrite(out, "COUNT rx_counted %0d %0d\n", p, rx_counted[p]);
       $fwrite(out, "COUNT link_status %0d %0d\n", p, link_status[p]);
+      $fwrite(out, "COUNT transient_free %0d %0d\n", p, transient_free[p]);
+      $fwrite(out, "COUNT transient_able %0d %0d\n", p, transient_able[p]);
     end
     for (int k = 0; k < BEAMS; k++)
       $fwrite(out, "COUNT saturations %0d %0d\n", k, saturation_count[k]);

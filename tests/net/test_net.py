@@ -1,6 +1,7 @@
 # ----------------------------------------------------------------------------
 # test_net.py  network unit testbench runs and their checks
 # ----------------------------------------------------------------------------
+import fcntl
 import hashlib
 import os
 import pathlib
@@ -36,10 +37,11 @@ STATION_ID = 0x5A3C
 DUMP_PORTS = 0xB000B001
 PORTS = (
     {"src_mac": 0x02424643000A, "dst_mac": 0x02000000010A, "src_ip": 0x0A010002,
-     "dst_ip": 0x0A010001, "ports": 0xC000C001},
+     "dst_ip": 0x0A010001, "ports": 0xC000C001, "transient_ports": 0xD000D001},
     {"src_mac": 0x02424643000B, "dst_mac": 0x02000000010B, "src_ip": 0x0A020002,
-     "dst_ip": 0x0A020001, "ports": 0xC004C005},
+     "dst_ip": 0x0A020001, "ports": 0xC004C005, "transient_ports": 0xD006D007},
 )
+MAX_TRANSIENT = 64
 SIM_TIMEOUT = 900
 
 
@@ -57,13 +59,19 @@ def build(depth, latency):
     stamp = target / "command.txt"
     sources = "".join(p.read_text() for p in RTL + BENCH)
     key = " ".join(command) + "\n" + hashlib.sha256(sources.encode()).hexdigest()
-    if binary.exists() and stamp.exists() and stamp.read_text() == key:
-        return binary
     target.mkdir(parents=True, exist_ok=True)
-    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
-    if result.returncode != 0:
-        pytest.fail(f"verilator failed:\n{result.stdout[-4000:]}\n{result.stderr[-4000:]}")
-    stamp.write_text(key)
+    # Workers of pytest -n share the build folder, so one builds while the
+    # others wait on the lock.
+    with open(target.parent / f"{target.name}.lock", "w") as lock:
+        fcntl.flock(lock, fcntl.LOCK_EX)
+        if binary.exists() and stamp.exists() and stamp.read_text() == key:
+            return binary
+        if stamp.exists():
+            stamp.unlink()
+        result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+        if result.returncode != 0:
+            pytest.fail(f"verilator failed:\n{result.stdout[-4000:]}\n{result.stderr[-4000:]}")
+        stamp.write_text(key)
     return binary
 
 
@@ -91,6 +99,7 @@ class Scenario:
         self.dumps = []
         self.dumps_enabled = 1
         self.dump_enabled_at = {}
+        self.transients = []
 
     def segment(self, base, length):
         """Samples b = base .. base+length-1, appended after any earlier ones.
@@ -118,6 +127,20 @@ class Scenario:
         if pick < 0.12 and shift > 0:
             return int(np.clip((2 * int(self.rng.integers(-140, 140)) + 1) << (shift - 1), low, high))
         return int(np.clip(int(self.rng.normal() * 40.0 * (1 << shift)), low, high))
+
+    def transient(self, port, earliest, spacing=3):
+        """A transient frame for port p, started by the stand-in readout at
+        beam sample `earliest` or once the port's buffer is free, with a word
+        every `spacing` cycles. Its 512 records carry all eight beams."""
+        records = self.rng.integers(-128, 128, size=(nf.PACKET_SAMPLES, BEAMS, 2))
+        block = int(self.rng.integers(0, 1 << 51))
+        frame = {"port": port, "earliest": earliest, "spacing": spacing,
+                 "count": 2048 * block, "mask": int(self.rng.integers(0, 16)),
+                 "bank": int(self.rng.integers(0, 2)), "records": records,
+                 "words": nf.transient_words(records, port)}
+        self.transients.append(frame)
+        assert len(self.transients) <= MAX_TRANSIENT
+        return len(self.transients) - 1
 
     def event(self, sample, action, a=0, b=0):
         self.events.append((sample, action, a, b))
@@ -168,8 +191,17 @@ class Scenario:
             handle.write(f"{len(self.samples)} {STATION_ID:04x} {self.dumps_enabled:b} 11 {DUMP_PORTS:08x}\n")
             for port in PORTS:
                 handle.write(f"{port['src_mac']:012x} {port['dst_mac']:012x} {port['src_ip']:08x} "
-                             f"{port['dst_ip']:08x} {port['ports']:08x}\n")
+                             f"{port['dst_ip']:08x} {port['ports']:08x} "
+                             f"{port['transient_ports']:08x}\n")
             handle.write(" ".join(str(s) for s in SHIFTS) + "\n")
+        with open(directory / "transient.txt", "w") as handle:
+            handle.write(f"{len(self.transients)}\n")
+            for frame in self.transients:
+                handle.write(f"{frame['port']} {frame['earliest']} {frame['spacing']} "
+                             f"{frame['count']:016x} {frame['mask']} {frame['bank']}\n")
+        with open(directory / "transient.hex", "w") as handle:
+            for frame in self.transients:
+                handle.write("".join(f"{word:08x}\n" for word in frame["words"]))
         with open(directory / "events.txt", "w") as handle:
             for sample, action, a, b in sorted(self.events, key=lambda e: e[0]):
                 handle.write(f"{sample} {action} {a} {b}\n")
@@ -199,7 +231,7 @@ class Scenario:
         return quant_re, quant_im, [int(t) for t in totals]
 
 
-def run(binaries, scenario, depth=10240, tx_ppm=100, latency=0, single_offers=False):
+def run(binaries, scenario, depth=10240, tx_ppm=100, latency=0, single_offers=False, records=False):
     binary = binary_for(binaries, depth, latency)
     directory = BUILD / "cases" / scenario.name
     scenario.write(directory)
@@ -209,6 +241,8 @@ def run(binaries, scenario, depth=10240, tx_ppm=100, latency=0, single_offers=Fa
     arguments = [f"+stim={directory}", f"+out={out}", f"+tx_ppm={tx_ppm}"]
     if single_offers:
         arguments.append("+single_offers")
+    if records:
+        arguments.append("+records")
     result = subprocess.run([str(binary)] + arguments,
                             cwd=directory, capture_output=True, text=True, timeout=SIM_TIMEOUT)
     log = result.stdout + result.stderr
@@ -219,7 +253,8 @@ def run(binaries, scenario, depth=10240, tx_ppm=100, latency=0, single_offers=Fa
 
 
 def parse(text):
-    record = {"frames": [], "ends": [], "counts": {}, "events": [], "timing": []}
+    record = {"frames": [], "ends": [], "counts": {}, "events": [], "timing": [],
+              "transient": [], "records": []}
     ended = False
     for line in text.splitlines():
         words = line.split()
@@ -234,6 +269,11 @@ def parse(text):
             record["counts"][(words[1], int(words[2]))] = int(words[3])
         elif words[0] == "EVENT":
             record["events"].append(words[1:])
+        elif words[0] == "TRANSIENT":
+            record["transient"].append((words[1], int(words[2]), int(words[3]), float(words[-1])))
+        elif words[0] == "RECORD":
+            record["records"].append((int(words[1], 16), int(words[2]), int(words[3]),
+                                      int(words[4], 16)))
         elif words[0] == "TIMING":
             record["timing"].append(line)
         elif words[0] == "END":
@@ -273,6 +313,7 @@ def check(scenario, record, truncated_allowed=(0, 0), identification_restarts=Fa
     for port in (0, 1):
         settings = PORTS[port]
         received_beams, received_dumps, truncated, link_lost = [], [], 0, 0
+        received_transients = []
         identifications = []
         for frame_port, _time, error_flag, raw, link_kept in record["frames"]:
             if frame_port != port:
@@ -293,6 +334,10 @@ def check(scenario, record, truncated_allowed=(0, 0), identification_restarts=Fa
                 check_beam(scenario, blocks, port, fields)
                 expected = model_beam_frame(scenario, blocks, quant_re, quant_im, port, fields)
                 received_beams.append(fields["count"])
+            elif fields["kind"] == nf.TYPE_TRANSIENT:
+                assert (fields["src_port"] << 16 | fields["dst_port"]) == settings["transient_ports"]
+                received_transients.append(check_transient(scenario, port, fields))
+                expected = model_transient_frame(scenario, received_transients[-1], port, fields)
             else:
                 assert port == 0, "dump frame on port B"
                 assert (fields["src_port"] << 16 | fields["dst_port"]) == DUMP_PORTS
@@ -303,6 +348,8 @@ def check(scenario, record, truncated_allowed=(0, 0), identification_restarts=Fa
                 link_lost += 1
                 if fields["kind"] == nf.TYPE_BEAM:
                     received_beams.pop()
+                elif fields["kind"] == nf.TYPE_TRANSIENT:
+                    received_transients.pop()
                 else:
                     received_dumps.pop()
 
@@ -335,10 +382,25 @@ def check(scenario, record, truncated_allowed=(0, 0), identification_restarts=Fa
                 assert staged == len(dump_offered), f"{staged} dump packets staged"
             offered += staged
             seen += len(received_dumps)
+
+        # transient frames: every planned frame filled once, in plan order,
+        # with every word taken while the buffer was filling
+        planned = [n for n, frame in enumerate(scenario.transients) if frame["port"] == port]
+        filled = [n for kind, p, n, _t in record["transient"] if kind == "filled" and p == port]
+        pulses = len([n for kind, p, n, _t in record["transient"] if kind == "dropped" and p == port])
+        assert filled == planned, f"port {port}: transient frames filled {filled}, planned {planned}"
+        assert not [t for t in record["transient"] if t[0] == "not_ready" and t[1] == port], \
+            f"port {port}: a transient word came while transient_ready was low"
+        assert received_transients == sorted(set(received_transients)), \
+            f"port {port}: transient frames {received_transients}"
+        assert record["counts"][("transient_free", port)] == 1
+        offered += len(filled) + pulses
+        seen += len(received_transients)
+
         dropped = record["counts"][("dropped", port)]
         assert offered == seen + dropped, \
             f"port {port}: offered {offered}, received {seen}, dropped {dropped}"
-        good = len(received_beams) + (len(received_dumps) if port == 0 else 0)
+        good = len(received_beams) + len(received_transients) + (len(received_dumps) if port == 0 else 0)
         assert record["counts"][("frames_sent", port)] == good
         counted = record["counts"][("rx_counted", port)]
         if port in rx_reset_ports:
@@ -352,6 +414,7 @@ def check(scenario, record, truncated_allowed=(0, 0), identification_restarts=Fa
         summary[port] = {"offered": offered, "seen": seen, "dropped": dropped,
                          "lost": record["counts"][("lost", port)], "link_lost": link_lost,
                          "truncated": truncated, "beams": received_beams,
+                         "transients": received_transients, "transient_pulses": pulses,
                          "dumps": received_dumps if port == 0 else []}
 
     for k in range(BEAMS):
@@ -418,6 +481,42 @@ def check_beam(scenario, blocks, port, fields):
         offset = next(i for i in range(len(expected)) if got[i] != expected[i])
         raise AssertionError(f"port {port} packet {count:#x}: payload byte {offset} "
                              f"is {got[offset]:#04x}, expected {expected[offset]:#04x}")
+
+
+def check_transient(scenario, port, fields):
+    """A transient frame against the plan frame of its count: the beam layout
+    with header type 0x03, beams 4p to 4p + 3 of the block's records."""
+    matches = [n for n, frame in enumerate(scenario.transients)
+               if frame["port"] == port and frame["count"] == fields["count"]]
+    assert len(matches) == 1, f"port {port}: transient count {fields['count']:#x} matches no frame"
+    frame = scenario.transients[matches[0]]
+    assert fields["field10"] == 4 * port and fields["field11"] == 4
+    assert fields["mask"] == frame["mask"], f"mask {fields['mask']:#x} expected {frame['mask']:#x}"
+    assert fields["flags"] == frame["bank"]
+    samples = [([int(v) for v in record[:, 0]], [int(v) for v in record[:, 1]])
+               for record in frame["records"]]
+    expected = nf.beam_payload(samples, 4 * port)
+    got = fields["payload"][16:]
+    if got != expected:
+        offset = next(i for i in range(len(expected)) if got[i] != expected[i])
+        raise AssertionError(f"port {port} transient frame {matches[0]}: payload byte {offset} "
+                             f"is {got[offset]:#04x}, expected {expected[offset]:#04x}")
+    return matches[0]
+
+
+def model_transient_frame(scenario, number, port, fields):
+    """The model's transient frame for this plan frame, with the
+    identification seen."""
+    frame = scenario.transients[number]
+    beams = slice(4 * port, 4 * port + 4)
+    packet = model_packets.BeamPacket(count=frame["count"], first_beam=4 * port, mask=frame["mask"],
+                                      bank=frame["bank"], station_id=STATION_ID,
+                                      quant_re=frame["records"][:, beams, 0],
+                                      quant_im=frame["records"][:, beams, 1],
+                                      kind=model_packets.TYPE_TRANSIENT)
+    ports = PORTS[port]["transient_ports"]
+    return model_packets.build_frame(model_packets.build_beam_payload(packet), model_port(port),
+                                     (ports >> 16, ports & 0xFFFF), fields["identification"])
 
 
 def check_dump(scenario, fields):
@@ -629,6 +728,116 @@ def test_no_room(binaries):
     assert record["counts"][("dumps_sent", 0)] == 1
 
 
+def check_records(scenario, record, quant_re, quant_im):
+    """One record per beam sample, in order: count b, mask, bank, and beam k
+    of the requantized sample in bits 16k + 15 to 16k with I in the upper
+    byte."""
+    assert len(record["records"]) == len(scenario.samples)
+    for index, (count, mask, bank, data) in enumerate(record["records"]):
+        sample_count, sample_mask, sample_bank, _re, _im = scenario.samples[index]
+        expected = 0
+        for k in range(BEAMS):
+            expected |= ((int(quant_re[index, k]) & 0xFF) << 8 | (int(quant_im[index, k]) & 0xFF)) << (16 * k)
+        assert (count, mask, bank) == (sample_count // 4, sample_mask, sample_bank), f"record {index}"
+        assert data == expected, f"record {index}: {data:032x} expected {expected:032x}"
+
+
+def test_transient_frames(binaries):
+    """One transient frame on each port at once, then one on each port with
+    a word every 8 cycles, beside beam traffic: each is sent bit-exact with
+    the TRANSIENT_PORTS UDP ports. The records follow the requantized beams."""
+    scenario = base_scenario("transient_frames", 81, blocks=6)
+    scenario.transient(0, 100)
+    scenario.transient(1, 100)
+    scenario.transient(0, 1500, spacing=8)
+    scenario.transient(1, 1600, spacing=8)
+    record = run(binaries, scenario, records=True)
+    summary = check(scenario, record)
+    assert summary[0]["transients"] == [0, 2] and summary[1]["transients"] == [1, 3]
+    assert summary[0]["dropped"] == 0 and summary[1]["dropped"] == 0
+    quant_re, quant_im, _totals = scenario.quantized()
+    check_records(scenario, record, quant_re, quant_im)
+
+
+def test_transient_at_load(binaries):
+    """The load of the specification's link budget: beams on both ports,
+    transient readout at the beam rate on both (a word every 8 cycles, one
+    frame per 512 samples) and two dumps on port A. Nothing is dropped."""
+    scenario = base_scenario("transient_load", 83)
+    for number in range(13):
+        for port in (0, 1):
+            scenario.transient(port, 200 + 512 * number, spacing=8)
+    scenario.dump(1000)
+    scenario.dump(4000, partial=True)
+    record = run(binaries, scenario)
+    summary = check(scenario, record, dump_frames_expected=6)
+    for port in (0, 1):
+        assert summary[port]["dropped"] == 0
+        assert len(summary[port]["transients"]) == 13
+    assert record["counts"][("dumps_sent", 0)] == 2
+
+
+def test_transient_saturated(binaries):
+    """Transient frames as fast as the buffers free (a word every 3 cycles)
+    beside beams and four dumps on port A at 240-frame integrations, offered
+    for single cycles: the transient frames wait for FIFO room behind beam
+    and dump frames, every dump is read out before the next one starts, and
+    no frame is dropped."""
+    scenario = base_scenario("transient_saturated", 85, blocks=16)
+    for number in range(28):
+        for port in (0, 1):
+            scenario.transient(port, 0)
+    for number in range(4):
+        scenario.dump(1000 + 1200 * number)
+    record = run(binaries, scenario, single_offers=True)
+    summary = check(scenario, record, dump_frames_expected=12)
+    for port in (0, 1):
+        assert summary[port]["dropped"] == 0
+        assert len(summary[port]["transients"]) == 28
+    assert record["counts"][("dumps_sent", 0)] == 4
+    starts = [float(e[-1]) for e in record["events"] if e[0] == "dump" and e[2] != "done"]
+    done = [float(e[-1]) for e in record["events"] if e[0] == "dump" and e[2] == "done"]
+    for number in range(3):
+        assert done[number] < starts[number + 1], f"dump {number} still read at the next dump"
+
+
+def test_transient_link_down(binaries):
+    """Port A loses its link while a transient frame is filled: every word is
+    still taken, the frame is dropped and counted, and the next frame goes
+    once the link is back. Port B's readout drops three packets of its own,
+    counted in its FRAMES_DROPPED."""
+    scenario = base_scenario("transient_link", 87, blocks=8)
+    scenario.transient(0, 600)
+    scenario.event(600, "link_in_transient", 0, 300)
+    scenario.event(1400, "link", 0, 1)
+    scenario.transient(0, 2000)
+    scenario.transient(1, 600)
+    scenario.event(900, "transient_drop", 1, 3)
+    record = run(binaries, scenario)
+    summary = check(scenario, record)
+    assert summary[0]["transients"] == [1]
+    assert summary[1]["transients"] == [2]
+    assert summary[1]["transient_pulses"] == 3 and summary[1]["dropped"] == 3
+    assert any(e[0] == "link_dropped_in_transient" for e in record["events"])
+    # beam frames are dropped while the link is down, the transient frame too
+    assert summary[0]["dropped"] >= 1 + 1
+
+
+def test_transient_array_reset(binaries):
+    """An array reset while port A's transient frame is filled and port B's
+    waits to be sent: the buffers are not reset, both frames go out after
+    the release, and nothing else of them is counted."""
+    scenario = Scenario("transient_array_reset", 89)
+    scenario.segment(3 * 6_250_000 + 440, 24 + 512 * 3 + 40)
+    scenario.transient(1, 24 + 512 * 3 + 30)
+    scenario.transient(0, 24 + 512 * 3 + 39, spacing=6)
+    scenario.event(24 + 512 * 3 + 40, "arrayreset", 400, 0)
+    scenario.segment(4 * 6_250_000 + 416, 32 + 512 * 3 + 60)
+    record = run(binaries, scenario)
+    summary = check(scenario, record, identification_restarts=True)
+    assert summary[0]["transients"] == [1] and summary[1]["transients"] == [0]
+
+
 def test_icarus_four_state(binaries):
     """A short run under Icarus, four-state: no unknown value reaches the pins,
     the status outputs or the frames, and the frames pass the same checks."""
@@ -680,6 +889,25 @@ def test_checker_rejects_bad_frames():
     assert nf.requantize(128, 0) == (127, True)
 
 
+def test_checker_rejects_bad_transient():
+    """The transient frame check fails on a word whose two beams leave in the
+    wrong order, on a wrong converter mask and on a wrong weight bank."""
+    scenario = Scenario("checker_transient", 93)
+    number = scenario.transient(1, 0)
+    frame = scenario.transients[number]
+    raw = model_transient_frame(scenario, number, 1, {"identification": 9})
+    fields = nf.decode_frame(bytes(nf.PREAMBLE) + raw)
+    assert check_transient(scenario, 1, fields) == number
+    swapped = bytearray(fields["payload"])
+    swapped[36:38], swapped[38:40] = swapped[38:40], swapped[36:38]
+    with pytest.raises(AssertionError, match="payload byte 20 "):
+        check_transient(scenario, 1, dict(fields, payload=bytes(swapped)))
+    with pytest.raises(AssertionError, match="mask"):
+        check_transient(scenario, 1, dict(fields, mask=frame["mask"] ^ 1))
+    with pytest.raises(AssertionError):
+        check_transient(scenario, 1, dict(fields, flags=frame["bank"] ^ 1))
+
+
 def build_frame(checksum_error=False):
     import struct
     import zlib
@@ -694,3 +922,4 @@ def build_frame(checksum_error=False):
     frame = (bytes(6) + bytes(6) + struct.pack(">H", 0x0800) + bytes(ip)
              + struct.pack(">HHHH", 1, 2, 8 + len(payload), 0) + bytes(payload))
     return frame + zlib.crc32(frame).to_bytes(4, "little")
+

@@ -1,0 +1,155 @@
+// ----------------------------------------------------------------------------
+// bfc_transient_buffer.sv  one whole transient frame for a port
+// ----------------------------------------------------------------------------
+module bfc_transient_buffer
+  import bfc_pkg::*;
+#(
+  parameter logic [7:0] FIRST_BEAM = 8'd0
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  input  logic                   frame_start,
+  input  logic [COUNT_WIDTH-1:0] frame_count,
+  input  logic [CONVERTERS-1:0]  frame_mask,
+  input  logic                   frame_bank,
+  input  logic                   word_valid,
+  input  logic [31:0]            word_data,
+  input  logic                   word_last,
+  input  logic [15:0]            station_id,
+
+  output logic                   buffer_free,
+  output logic                   buffer_filling,
+
+  output logic                   frame_request,
+  input  logic                   frame_release,
+  input  logic [12:0]            payload_offset,
+  output logic [15:0]            payload_data
+);
+
+  localparam int FRAME_WORDS  = 2 * PACKET_SAMPLES;
+  localparam int ADDRESS_BITS = $clog2(FRAME_WORDS);
+
+  // ------------------------------------------------------------------ fill state
+  // The buffer is empty, filling or full. A start is taken only while empty
+  // and words only while filling, and the framer's release empties it. The
+  // first word may come with the start.
+  logic                    filling;
+  logic                    full;
+  logic                    take_start;
+  logic                    take_word;
+  logic [ADDRESS_BITS-1:0] address;
+  logic [ADDRESS_BITS-1:0] word_address;
+  logic                    filling_next;
+  logic                    full_next;
+
+  assign take_start   = frame_start && !filling && !full;
+  assign take_word    = word_valid && (filling || take_start);
+  assign word_address = take_start ? '0 : address;
+
+  always_comb begin
+    filling_next = filling;
+    full_next    = full;
+    if (take_start)
+      filling_next = 1'b1;
+    if (take_word && word_last) begin
+      filling_next = 1'b0;
+      full_next    = 1'b1;
+    end
+    if (frame_release)
+      full_next = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      filling        <= 1'b0;
+      full           <= 1'b0;
+      address        <= '0;
+      buffer_free    <= 1'b0;
+      buffer_filling <= 1'b0;
+    end else begin
+      filling        <= filling_next;
+      full           <= full_next;
+      buffer_free    <= !filling_next && !full_next;
+      buffer_filling <= filling_next;
+      if (take_word)
+        address <= word_address + 1'b1;
+    end
+  end
+
+  assign frame_request = full;
+
+  // ------------------------------------------------------------------ header fields
+  logic [COUNT_WIDTH-1:0] header_count;
+  logic [CONVERTERS-1:0]  header_mask;
+  logic                   header_bank;
+
+  always_ff @(posedge clk) begin
+    if (take_start) begin
+      header_count <= frame_count;
+      header_mask  <= frame_mask;
+      header_bank  <= frame_bank;
+    end
+  end
+
+  // ------------------------------------------------------------------ frame store
+  logic [31:0]             store [0:FRAME_WORDS-1];
+  logic [31:0]             store_q;
+  logic [31:0]             store_held;
+  logic [ADDRESS_BITS-1:0] read_word;
+
+  always_ff @(posedge clk) begin
+    if (take_word)
+      store[word_address] <= word_data;
+  end
+
+  assign read_word = ADDRESS_BITS'(payload_offset[12:2] - 11'd4);
+
+  // The block RAM output is registered once more before the pair select.
+  always_ff @(posedge clk) begin
+    store_q    <= store[read_word];
+    store_held <= store_q;
+  end
+
+  // ------------------------------------------------------------------ payload pairs
+  // Bits 15:0 of a word hold the lower beam of its pair and leave first.
+  logic [127:0] header;
+  logic [12:0]  offset_read;
+  logic [12:0]  offset_held;
+
+  assign header = {header_count, 8'h03, 8'h01, FIRST_BEAM, 8'd4,
+                   4'd0, header_mask, 7'd0, header_bank, station_id};
+
+  always_ff @(posedge clk) begin
+    offset_read <= payload_offset;
+    offset_held <= offset_read;
+    if (offset_held < 13'd16)
+      payload_data <= header[127 - 16*offset_held[3:1] -: 16];
+    else if (offset_held[1])
+      payload_data <= store_held[31:16];
+    else
+      payload_data <= store_held[15:0];
+  end
+
+`ifndef SYNTHESIS
+  // The checks wait for the first reset, because the registered reset
+  // starts random before it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    if (reset_seen && rst_n && frame_start && !take_start)
+      $error("bfc_transient_buffer: frame start while the buffer is not empty");
+    if (reset_seen && rst_n && word_valid && !take_word)
+      $error("bfc_transient_buffer: word outside a frame");
+    if (reset_seen && rst_n && take_word && word_last != (word_address == ADDRESS_BITS'(FRAME_WORDS - 1)))
+      $error("bfc_transient_buffer: last mark not on word %0d", FRAME_WORDS - 1);
+    if (reset_seen && rst_n && frame_release && !full)
+      $error("bfc_transient_buffer: release of a buffer that is not full");
+  end
+`endif
+
+endmodule
