@@ -196,8 +196,8 @@ The pins behave as below in this release.
    * - ``trigger_in``
      - a rising edge is a trigger. The pin passes a two-stage synchronizer
        on the array clock, so it must stay high and low for at least two
-       array cycles. No effect until the transient unit is connected in the
-       top level.
+       array cycles. The trigger takes the count at the converter pins in
+       the third array cycle after the first edge that samples it.
    * - ``eth_*_txc``
      - 125 MHz from ``clk_tx90`` through an output DDR cell, running through
        a transmit reset
@@ -224,8 +224,8 @@ The pins behave as below in this release.
    * - ``sdram_dq``
      - driven only for the 256 words of a write burst, changed 5.25 ns
        after a ``clk`` rising edge, and sampled 5.25 ns after a ``clk``
-       rising edge by the input registers. With the request port idle in
-       this release DQ is never driven.
+       rising edge by the input registers. Record bursts are written while
+       the data path runs, and read bursts follow a trigger.
    * - ``adc_spi_*``
      - driven by the converter SPI sequencer at power-on and during
        realignment with 24-bit write frames (*hualpen-bfc Station
@@ -479,7 +479,8 @@ registers are given for converter n = 0 to 3 and port p = 0 (A) or 1 (B).
      - RW
      - 0
      - [12:0] P, blocks before the trigger block, [28:16] Q, blocks from
-       the trigger block on. P is cut to 4,096 and Q to 4,096 - P.
+       the trigger block on. P is cut to 4,096 and Q to 4,096 - P as they
+       are written, and the register reads back the cut sizes.
    * - 0x062
      - TRANSIENT_STATUS
      - RO
@@ -557,7 +558,7 @@ registers are given for converter n = 0 to 3 and port p = 0 (A) or 1 (B).
      - TRANSIENT_PORTS[p]
      - RW
      - 0
-     - as BEAM_PORTS, transient frames, unused until the transient unit
+     - as BEAM_PORTS, transient frames
    * - 0x08A + 32p
      - FRAMES_SENT[p]
      - RO
@@ -867,8 +868,11 @@ design's events, and events against each other.
    * - Transient readout while a port cannot take frames
      - that port's packet of each block is dropped and counted in
        FRAMES_DROPPED and TRANSIENT_PACKETS_DROPPED, and the readout goes
-       on. Whether a port can take frames is decided once per block. The readout waits only for
-       FIFO room on a port that can take frames.
+       on. Whether a port can take frames is decided once per block, and
+       the readout waits only until the transient buffer of each port that
+       can take frames is free. A port that stops taking frames after the
+       readout has started its frame drops that frame and counts it in
+       FRAMES_DROPPED only.
    * - LO read of a 64-bit register while its value changes
      - LO and the latched HI are taken in the same cycle and belong together
    * - MDIO_CONTROL start while a management frame is in progress
@@ -900,10 +904,14 @@ Specification*, section 13.
      - STATUS.running = 0, SAMPLE_COUNT holds. No beam or dump frames.
        Beam blocks and a staged dump packet that wait for their port are
        dropped and counted in FRAMES_DROPPED, frames already in a transmit
-       FIFO are sent. Weight writes and swap requests are taken as when
-       running. Registers, PPS_COUNT, the PPS lock and the weights are kept.
+       FIFO are sent. A transient frame in progress is finished, and the
+       window closes (TRANSIENT_STATUS.window_open = 0). Weight writes and
+       swap requests are taken as when running. Registers, PPS_COUNT, the
+       PPS lock, the weights and the transient counters are kept.
      - the data path waits for the next expected PPS cycle, and the first
-       beam frame is the first whole packet after it
+       beam frame is the first whole packet after it.
+       TRANSIENT_STATUS.clearing = 1 for 8,192 array cycles, and a trigger
+       in that time is ignored and counted in TRIGGERS_IGNORED
    * - Capture n
      - CONV_STATUS[n].aligned = 0, lost = 1 if it was aligned, CONV_LOSSES
        + 1 at assertion. Converter n's elements are zero and its mask bit set

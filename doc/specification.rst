@@ -58,13 +58,12 @@ or model of them exists in this release.
        PHY management (MDIO)
      - ``rtl/regs/``
      - this release
-   * - SDRAM controller, with its request port idle
+   * - SDRAM controller
      - ``rtl/sdram/``
      - this release
    * - Transient writer, trigger, metadata table and readout
      - ``rtl/transient/``
-     - this release as a unit with its own testbench, not yet connected at
-       the top level
+     - this release
    * - Murphi model of the ring protocol (``make model``)
      - ``model/murphi/``
      - this release
@@ -1127,11 +1126,11 @@ top-level testbench runs at this length.
 9 Transient Ring
 ================
 
-The transient unit (writer, trigger logic, metadata table and readout) is
-built and tested alone with the SDRAM controller and the device model
-(sections 9.8 and 9.9). It is not yet connected in the top level, where the
-SDRAM controller of section 10.3 runs with its request port idle, so the
-SDRAM is initialised and refreshed but holds no records.
+The transient unit (writer, trigger logic, metadata table and readout)
+records every beam sample of the running data path into the SDRAM through
+the controller of section 10.3 and sends the blocks of a triggered window to
+both network ports. It is tested alone with the controller and the device
+model (section 9.9) and in the top-level testbench on the SDRAM pins.
 
 9.1 Ring addressing
 -------------------
@@ -1208,7 +1207,8 @@ writer has written them (section 9.3, rule 2).
 ----------------------------------------
 
 A trigger comes from the register bus or the trigger pin (two-stage
-synchronizer and rising-edge detect on the array clock). It takes the count
+synchronizer at the pin in ``bfc_top``, rising-edge detect in the transient
+unit, both on the array clock). It takes the count
 c_T that labels the samples at the converter pins in the cycle in which it is
 detected (section 2.1), and its block is m_T = (c_T div 4) div 512. Its
 window is P blocks before m_T and Q blocks from m_T on, with P + Q at most
@@ -1727,6 +1727,15 @@ unit's inputs from the data path are given below.
    * - ``pin_count``
      - 64
      - count c at the converter pins, which gives m_T
+   * - ``trigger_level``
+     - 1
+     - trigger pin after its synchronizer, taken on its rising edge
+   * - ``trigger_write``, ``abort_write``
+     - 1, 1
+     - TRANSIENT_CONTROL bits 0 and 1, one cycle each
+   * - ``blocks_before``, ``blocks_after``
+     - 13, 13
+     - P and Q of TRANSIENT_WINDOW
    * - ``array_reset``
      - 1
      - array reset, a level on the array clock
@@ -1829,6 +1838,49 @@ which the model does not cover.
 The counters and status bits of the unit are listed in the interface
 document, register map. The unit out of context is reported in
 ``runs/ooc_transient.md``.
+
+In ``bfc_core`` the unit is connected as below. Each signal leaves its
+source from a register and passes one more register on arrival, the rule for
+every signal between units. The timing signals and the records take one
+arrival register each, so their order is kept. The SDRAM request port is
+wired directly, because the controller and the unit form one unit, and the
+controller keeps its power-on reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Unit input
+     - Source
+   * - ``record_*``
+     - the network unit's record outputs, the requantizer outputs registered
+       once there (one record every 16 cycles)
+   * - ``running``, ``start_strobe``
+     - the timing unit
+   * - ``pin_count``, ``start_count``
+     - ``slot_count`` plus the pin latency of three slots, registered. The
+       start strobe comes with the first count read, c0 - 3, so the value in
+       its cycle is c0, which gives m0 (section 9.3, rule 6).
+   * - ``trigger_level``
+     - the synchronizer of ``trigger_in`` in ``bfc_top``
+   * - ``trigger_write``, ``abort_write``, ``blocks_before``,
+       ``blocks_after``, ``counter_clear``
+     - the register file (TRANSIENT_CONTROL, TRANSIENT_WINDOW and the
+       clearing writes of the counters)
+   * - ``port_able``, ``port_free``, ``payload_ready``
+     - the network unit's ``transient_able``, ``transient_free`` and
+       ``transient_ready``
+   * - ``rst_n``, ``array_reset``
+     - the unit's own copies of the power-on and array resets
+
+The unit's frame and payload outputs go to the network unit's
+``transient_start``, ``transient_count``, ``transient_mask``,
+``transient_bank``, ``transient_valid``, ``transient_data``,
+``transient_last`` and ``transient_dropped``, and its status and counters to
+the register file, which registers them on arrival. A value read over SPI is
+one cycle older in the register file than in the unit, and a clearing write
+reaches the counter two cycles after the register file decodes it. A trigger or an abort
+written over SPI acts three cycles after the register file decodes it.
 
 9.9 Unit testbench
 ------------------
@@ -2766,14 +2818,18 @@ reset does alone is as follows.
      - timing (running, c, slot grid), downconverters, tile, snapshot,
        engines, accumulators (by the first-snapshot rule of section 6.1),
        collector, requantizers, packetizers, open integration, unsent dump,
-       transient writer and readout, metadata valid bits
+       transient writer and readout, open window, metadata valid bits (by
+       the clearing pass at release)
      - registers, pps_count, flywheel and ``ref_phase``, weights, weight
        write path, active bank, pending swap, capture and alignment,
-       transmitters, receivers, SDRAM refresh
-     - no beam, dump or transient frames. Weight writes and swap requests
-       are taken as when running (section 5.5). Frames already in a
-       transmit FIFO are sent. At release the data path waits for the next
-       expected PPS cycle (section 2.4).
+       transmitters, receivers, SDRAM controller and its refresh, SDRAM
+       contents, transient counters
+     - no beam or dump frames, and no transient frame after the one in
+       progress, which is finished (section 9.3, rule 5). Weight writes and
+       swap requests are taken as when running (section 5.5). Frames already
+       in a transmit FIFO are sent. At release the data path waits for the
+       next expected PPS cycle (section 2.4), and the clearing pass runs for
+       8,192 cycles, in which a trigger is ignored and counted.
    * - Capture n, CONTROL[4+n]
      - converter n's capture, delays, bitslip and mailbox
      - the other converters
@@ -2796,6 +2852,14 @@ reset does alone is as follows.
      - a request already launched
      - a frame cut short has no effect. The first rising SCK edge after
        ``spi_cs_n`` falls is bit 1 of a new frame.
+
+A transmit or receive reset makes a port unable to take frames, so the
+transient readout drops that port's packet of each block it decides on and
+counts it in TRANSIENT_PACKETS_DROPPED as well as FRAMES_DROPPED, and goes on
+with the other port. A transient frame that the readout started before the
+port became unable is still taken word by word, then dropped by the port
+and counted in FRAMES_DROPPED only. The transient unit and the SDRAM
+controller take no part in the capture, transmit, receive and SPI resets.
 
 14 Resources
 ============
@@ -2843,7 +2907,7 @@ LUTs, 208 DP16KD and 156 MULT18X18D.
      - 4,000
      - 12
      - 0
-   * - SDRAM controller and transient DMA (DMA not yet connected)
+   * - SDRAM controller and transient DMA
      - 1
      - 2,700
      - 8

@@ -69,6 +69,10 @@ module bfc_core
   inout  wire  [31:0]             sdram_dq
 );
 
+  // The capture pipeline puts every arrival 30 to 60 ns before the end of
+  // slot cycle 3, which fixes the read phase and the pin latency.
+  localparam int PIN_LATENCY_SLOTS = 3;
+
   // ---------------------------------------------------------------- resets and timing
   logic                                   por_n;
   logic [CONVERTERS:0]                    capture_por_n;
@@ -78,6 +82,8 @@ module bfc_core
   logic                                   ddc_array_rst_n;
   logic                                   engine_array_rst_n;
   logic                                   net_array_rst_n;
+  logic                                   transient_por_n;
+  logic                                   transient_array_rst_n;
   logic [CONVERTERS-1:0]                  capture_rst_n;
   logic [CONVERTERS-1:0]                  capture_array_rst_n;
   logic                                   tx_rst_n;
@@ -272,6 +278,23 @@ module bfc_core
   logic [1:0][31:0]                       rx_frames;
   logic [1:0][3:0]                        link_status;
 
+  logic                                   record_valid;
+  logic [127:0]                           record_data;
+  logic [61:0]                            record_count;
+  logic [CONVERTERS-1:0]                  record_mask;
+  logic                                   record_bank;
+  logic [1:0]                             transient_able;
+  logic [1:0]                             transient_free;
+  logic [1:0]                             transient_start;
+  logic [63:0]                            transient_count;
+  logic [CONVERTERS-1:0]                  transient_mask;
+  logic                                   transient_bank;
+  logic [1:0]                             transient_valid;
+  logic [1:0][31:0]                       transient_data;
+  logic [1:0]                             transient_last;
+  logic [1:0]                             transient_ready;
+  logic [1:0]                             transient_dropped;
+
   bfc_net u_net (
     .clk                  (clk),
     .rst_n                (net_array_rst_n),
@@ -311,22 +334,22 @@ module bfc_core
     .dump_ports           ({dump_source_port, dump_destination_port}),
     .transient_source_port      (transient_source_port),
     .transient_destination_port (transient_destination_port),
-    .record_valid         (),
-    .record_data          (),
-    .record_count         (),
-    .record_mask          (),
-    .record_bank          (),
-    .transient_able       (),
-    .transient_free       (),
-    .transient_start      (2'b00),
-    .transient_count      (64'd0),
-    .transient_mask       (4'd0),
-    .transient_bank       (1'b0),
-    .transient_valid      (2'b00),
-    .transient_data       (64'd0),
-    .transient_last       (2'b00),
-    .transient_ready      (),
-    .transient_dropped    (2'b00),
+    .record_valid         (record_valid),
+    .record_data          (record_data),
+    .record_count         (record_count),
+    .record_mask          (record_mask),
+    .record_bank          (record_bank),
+    .transient_able       (transient_able),
+    .transient_free       (transient_free),
+    .transient_start      (transient_start),
+    .transient_count      (transient_count),
+    .transient_mask       (transient_mask),
+    .transient_bank       (transient_bank),
+    .transient_valid      (transient_valid),
+    .transient_data       (transient_data),
+    .transient_last       (transient_last),
+    .transient_ready      (transient_ready),
+    .transient_dropped    (transient_dropped),
     .saturation_pulse     (saturation_pulse),
     .frame_dropped        (frame_dropped),
     .dump_sent            (dump_sent),
@@ -348,11 +371,9 @@ module bfc_core
   );
 
   // ---------------------------------------------------------------- registers and timing
-  // The capture pipeline puts every arrival 30 to 60 ns before the end of
-  // slot cycle 3, which fixes the read phase and the pin latency.
   bfc_regs #(
     .READ_PHASE        (3),
-    .PIN_LATENCY_SLOTS (3),
+    .PIN_LATENCY_SLOTS (PIN_LATENCY_SLOTS),
     .STARTUP_CYCLES    (STARTUP_CYCLES),
     .CYCLES_PER_SECOND (CYCLES_PER_SECOND),
     .COUNT_PER_SECOND  (COUNT_PER_SECOND)
@@ -374,12 +395,12 @@ module bfc_core
     .capture_por_n              (capture_por_n),
     .engine_por_n               (engine_por_n),
     .net_por_n                  (net_por_n),
-    .transient_por_n            (),
+    .transient_por_n            (transient_por_n),
     .array_rst_n                (array_rst_n),
     .ddc_array_rst_n            (ddc_array_rst_n),
     .engine_array_rst_n         (engine_array_rst_n),
     .net_array_rst_n            (net_array_rst_n),
-    .transient_array_rst_n      (),
+    .transient_array_rst_n      (transient_array_rst_n),
     .capture_rst_n              (capture_rst_n),
     .capture_array_rst_n        (capture_array_rst_n),
     .tx_rst_n                   (tx_rst_n),
@@ -439,40 +460,157 @@ module bfc_core
     .frame_dropped              (frame_dropped),
     .rx_frames                  (rx_frames),
     .link_status                (link_status),
-    .transient_trigger          (),
-    .transient_abort            (),
-    .transient_before           (),
-    .transient_after            (),
-    .transient_clear            (),
-    .transient_open             (1'b0),
-    .transient_clearing         (1'b0),
-    .transient_drop_flag        (1'b0),
-    .transient_dropped          ('0),
-    .transient_omitted          ('0),
-    .transient_ignored          ('0),
-    .transient_packets_dropped  ('0),
+    .transient_trigger          (ring_trigger),
+    .transient_abort            (ring_abort),
+    .transient_before           (ring_before),
+    .transient_after            (ring_after),
+    .transient_clear            (ring_clear),
+    .transient_open             (ring_open),
+    .transient_clearing         (ring_clearing),
+    .transient_drop_flag        (ring_drop_flag),
+    .transient_dropped          (ring_dropped),
+    .transient_omitted          (ring_omitted),
+    .transient_ignored          (ring_ignored),
+    .transient_packets_dropped  (ring_packets_dropped),
     .mdc                        ({eth_b_mdc, eth_a_mdc}),
     .mdio_out                   ({eth_b_mdio_out, eth_a_mdio_out}),
     .mdio_oe                    ({eth_b_mdio_oe, eth_a_mdio_oe}),
     .mdio_in                    ({eth_b_mdio_in, eth_a_mdio_in})
   );
 
+  // ---------------------------------------------------------------- transient ring
+  logic                                   ring_trigger;
+  logic                                   ring_abort;
+  logic [12:0]                            ring_before;
+  logic [12:0]                            ring_after;
+  logic [4:0]                             ring_clear;
+  logic                                   ring_open;
+  logic                                   ring_clearing;
+  logic                                   ring_drop_flag;
+  logic [31:0]                            ring_dropped;
+  logic [31:0]                            ring_omitted;
+  logic [31:0]                            ring_ignored;
+  logic [1:0][31:0]                       ring_packets_dropped;
+
+  // Every input from another unit arrives in a register of its own. The
+  // timing signals and the records each take one register, so their order
+  // is kept. The count at the pins leads the count read by the pin latency.
+  logic                                   arrival_array_reset;
+  logic                                   arrival_running;
+  logic                                   arrival_start;
+  logic [COUNT_WIDTH-1:0]                 arrival_pin_count;
+  logic                                   arrival_trigger_level;
+  logic                                   arrival_trigger;
+  logic                                   arrival_abort;
+  logic [12:0]                            arrival_before;
+  logic [12:0]                            arrival_after;
+  logic [4:0]                             arrival_clear;
+  logic                                   arrival_record_valid;
+  logic [127:0]                           arrival_record_data;
+  logic [61:0]                            arrival_record_count;
+  logic [CONVERTERS-1:0]                  arrival_record_mask;
+  logic                                   arrival_record_bank;
+  logic [1:0]                             arrival_able;
+  logic [1:0]                             arrival_free;
+  logic [1:0]                             arrival_ready;
+
+  always_ff @(posedge clk) begin
+    arrival_array_reset   <= !transient_array_rst_n;
+    arrival_running       <= running;
+    arrival_start         <= start_strobe;
+    arrival_pin_count     <= slot_count + COUNT_WIDTH'(PIN_LATENCY_SLOTS);
+    arrival_trigger_level <= trigger_sample;
+    arrival_trigger       <= ring_trigger;
+    arrival_abort         <= ring_abort;
+    arrival_before        <= ring_before;
+    arrival_after         <= ring_after;
+    arrival_clear         <= ring_clear;
+    arrival_record_valid  <= record_valid;
+    arrival_record_data   <= record_data;
+    arrival_record_count  <= record_count;
+    arrival_record_mask   <= record_mask;
+    arrival_record_bank   <= record_bank;
+    arrival_able          <= transient_able;
+    arrival_free          <= transient_free;
+    arrival_ready         <= transient_ready;
+  end
+
+  logic                                   sdram_init_done;
+  logic                                   sdram_request_valid;
+  logic                                   sdram_request_ready;
+  logic                                   sdram_request_write;
+  logic [15:0]                            sdram_request_burst;
+  logic                                   sdram_write_fetch;
+  logic [31:0]                            sdram_write_data;
+  logic                                   sdram_read_valid;
+  logic [31:0]                            sdram_read_data;
+
+  // The start strobe comes with the first count read of the run, so the
+  // count at the pins in that cycle is c0.
+  bfc_transient u_transient (
+    .clk              (clk),
+    .rst_n            (transient_por_n),
+    .array_reset      (arrival_array_reset),
+    .running          (arrival_running),
+    .start_strobe     (arrival_start),
+    .start_count      (arrival_pin_count),
+    .pin_count        (arrival_pin_count),
+    .trigger_level    (arrival_trigger_level),
+    .trigger_write    (arrival_trigger),
+    .abort_write      (arrival_abort),
+    .blocks_before    (arrival_before),
+    .blocks_after     (arrival_after),
+    .record_valid     (arrival_record_valid),
+    .record_data      (arrival_record_data),
+    .record_count     (arrival_record_count),
+    .record_mask      (arrival_record_mask),
+    .record_bank      (arrival_record_bank),
+    .init_done        (sdram_init_done),
+    .request_valid    (sdram_request_valid),
+    .request_ready    (sdram_request_ready),
+    .request_write    (sdram_request_write),
+    .request_burst    (sdram_request_burst),
+    .write_fetch      (sdram_write_fetch),
+    .write_data       (sdram_write_data),
+    .read_valid       (sdram_read_valid),
+    .read_data        (sdram_read_data),
+    .port_able        (arrival_able),
+    .port_free        (arrival_free),
+    .frame_start      (transient_start),
+    .frame_count      (transient_count),
+    .frame_mask       (transient_mask),
+    .frame_bank       (transient_bank),
+    .payload_valid    (transient_valid),
+    .payload_data     (transient_data),
+    .payload_last     (transient_last),
+    .payload_ready    (arrival_ready),
+    .packet_dropped   (transient_dropped),
+    .window_open      (ring_open),
+    .clearing         (ring_clearing),
+    .drop_flag        (ring_drop_flag),
+    .counter_clear    (arrival_clear),
+    .blocks_dropped   (ring_dropped),
+    .blocks_omitted   (ring_omitted),
+    .triggers_ignored (ring_ignored),
+    .packets_dropped  (ring_packets_dropped)
+  );
+
   // ---------------------------------------------------------------- SDRAM
-  // The transient unit is not built, so the request port is idle and the
-  // controller only initialises and refreshes the SDRAM, from power-on.
+  // The controller is reset by power-on only and keeps refreshing through
+  // an array reset.
   bfc_sdram u_sdram (
     .clk               (clk),
     .clk_sdram_capture (clk_sdram_capture),
     .rst_n             (por_n),
-    .init_done         (),
-    .request_valid     (1'b0),
-    .request_ready     (),
-    .request_write     (1'b0),
-    .request_burst     (16'd0),
-    .write_fetch       (),
-    .write_data        (32'd0),
-    .read_valid        (),
-    .read_data         (),
+    .init_done         (sdram_init_done),
+    .request_valid     (sdram_request_valid),
+    .request_ready     (sdram_request_ready),
+    .request_write     (sdram_request_write),
+    .request_burst     (sdram_request_burst),
+    .write_fetch       (sdram_write_fetch),
+    .write_data        (sdram_write_data),
+    .read_valid        (sdram_read_valid),
+    .read_data         (sdram_read_data),
     .read_last         (),
     .sdram_clk         (sdram_clk),
     .sdram_cke         (sdram_cke),

@@ -37,13 +37,17 @@ CLEARING_PS   = 8_192 * 10_000
 # ---------------------------------------------------------------- timing bounds (ps)
 # A block is complete once its last record has been written to the SDRAM,
 # within COMPLETE_LATE of its newest sample reaching the pins. The readout
-# sends a block in no less than FRAME_MIN (one byte per array cycle into the
-# FIFO) and starts the next one within SERVICE_MAX, which allows for a beam
-# frame of the port in between. Events closer than MARGIN to a bound are
-# refused, because either outcome would then be correct.
+# sends a block in no less than FRAME_MIN (1,024 words per port at one word
+# per three array cycles) and starts the next one within SERVICE_MAX, which
+# allows for a beam frame of the port in between. A port's buffer holds a
+# frame for up to NET_HOLD after the readout's decision, and a port that
+# stops taking frames within it drops the frame itself, uncounted by the
+# readout. Events closer than MARGIN to a bound are refused, because either
+# outcome would then be correct.
 COMPLETE_LATE = 10_000_000
-FRAME_MIN     = 40_000_000
+FRAME_MIN     = 30_000_000
 SERVICE_MAX   = 90_000_000
+NET_HOLD      = 90_000_000
 DECIDE_LATE   = 3_000_000
 MARGIN        = 3_000_000
 PORT_SETTLE   = 5_000_000
@@ -270,9 +274,11 @@ def unable_intervals(case):
 
 
 def port_decision(spans, risky, early, late):
-    """send, drop or either for a decision taken between early and late."""
+    """send, drop or either for a decision taken between early and late. A
+    send needs the port able from the decision until the buffer has left."""
     inside = any(low + MARGIN <= early and late <= high - MARGIN for low, high in spans)
-    outside = all(late + MARGIN <= low or high + MARGIN <= early for low, high in spans + risky)
+    outside = all(late + NET_HOLD + MARGIN <= low or high + MARGIN <= early
+                  for low, high in spans + risky)
     return "drop" if inside else "send" if outside else "either"
 
 
@@ -537,6 +543,7 @@ def transient_faults(expectation, observed, case, reads_at_ps, lost_in_resets=(0
     omitted = 0
     taken = 0
     dropped = [0, 0]
+    uncertain = [0, 0]
     for number, window in enumerate(expectation.windows):
         name = f"window {number} (trigger block {window.trigger_block})"
         limit = len(window.items) if window.end == "done" else window.processed[1]
@@ -577,6 +584,8 @@ def transient_faults(expectation, observed, case, reads_at_ps, lost_in_resets=(0
                 else:
                     if item.ports[port] == "send":
                         faults.append(f"{name}: block {item.block} missing on port {port}")
+                    if item.ports[port] == "either":
+                        uncertain[port] += 1
                     dropped[port] += 1
         if window.end == "abort":
             omitted += len(window.items) - handled
@@ -590,9 +599,11 @@ def transient_faults(expectation, observed, case, reads_at_ps, lost_in_resets=(0
     want = {TRANSIENT_OMITTED: (omitted, omitted), TRIGGERS_IGNORED: (expectation.ignored,) * 2,
             TRANSIENT_DROPPED: (0, 0), TRANSIENT_STATUS: (0, 0),
             TRANSIENT_WINDOW: (expectation.window_register,) * 2}
+    # A missing frame that the readout may have started is dropped by its
+    # port and counts in FRAMES_DROPPED only.
     for port in range(2):
-        want[TRANSIENT_PACKETS_DROPPED + port] = (dropped[port] - lost_in_resets[port],
-                                                  dropped[port])
+        want[TRANSIENT_PACKETS_DROPPED + port] = (
+            max(0, dropped[port] - lost_in_resets[port] - uncertain[port]), dropped[port])
     names = {TRANSIENT_WINDOW: "TRANSIENT_WINDOW", TRANSIENT_OMITTED: "TRANSIENT_OMITTED", TRIGGERS_IGNORED: "TRIGGERS_IGNORED",
              TRANSIENT_DROPPED: "TRANSIENT_DROPPED", TRANSIENT_STATUS: "TRANSIENT_STATUS",
              TRANSIENT_PACKETS_DROPPED: "TRANSIENT_PACKETS_DROPPED[0]",
@@ -632,9 +643,10 @@ def read_checks_faults(events, checks):
 
 
 def frames_dropped_bounds(case, port, result, transient_dropped):
-    """FRAMES_DROPPED of a port: its transient packets dropped, beam frames
-    missing in its windows, frames lost on the wire while the link was down
-    and the frames an array reset or a transmit reset may take."""
+    """FRAMES_DROPPED of a port: its missing transient frames, dropped by
+    the readout or by the port, beam frames missing in its windows, frames
+    lost on the wire while the link was down and the frames an array reset
+    or a transmit reset may take."""
     resets = len(array_resets(case)) * (2 if port == 0 else 1)
     resets += sum(3 for event in case.get("events", []) if event.get("reset") == "tx")
     low = transient_dropped + result.missing_required + result.missing_in_windows

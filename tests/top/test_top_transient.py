@@ -113,8 +113,7 @@ def run_transient(name, case):
 
     expect = dict(case.get("expect", {}))
     expect["frames_dropped"] = [
-        frames_dropped_bounds(case, number, ports[number],
-                              registers.get(TRANSIENT_PACKETS_DROPPED + number, 0))
+        frames_dropped_bounds(case, number, ports[number], result.packets_dropped[number])
         for number in range(2)]
     faults += register_faults(registers, dict(case, expect=expect), model_run, ports)
     return Outcome(built, expectation, observed, registers, ports, result, faults)
@@ -244,15 +243,6 @@ def test_refuses_trigger_at_block_edge():
 
 
 # ---------------------------------------------------------------- scenarios
-# The transient unit, its registers and the network's transient frame path
-# are not connected at the top level yet (README, known issue 12), so each
-# scenario fails on its first transient check. A crash of the run is not
-# taken as this failure.
-unconnected = pytest.mark.xfail(strict=True, raises=AssertionError,
-                                reason="transient unit not connected at the top level")
-
-
-@unconnected
 def test_readout_with_port_b_link_down():
     case = transient_case("link_down")
     outcome = run_transient("transient_link_down", case)
@@ -260,11 +250,12 @@ def test_readout_with_port_b_link_down():
     dropped = outcome.registers.get(net_register(1, FRAMES_DROPPED), 0)
     port = outcome.ports[1]
     packets_dropped = outcome.registers.get(TRANSIENT_PACKETS_DROPPED + 1, 0)
+    transient_missing = outcome.transient.packets_dropped[1]
     missing = port.missing_in_windows + port.missing_required
-    if dropped != missing + port.window_frames + packets_dropped:
+    if dropped != missing + port.window_frames + transient_missing:
         faults.append(f"FRAMES_DROPPED[1] is {dropped}: {missing} beam frames missing, "
                       f"{port.window_frames} on the wire while the link was down, "
-                      f"{packets_dropped} transient packets dropped")
+                      f"{transient_missing} transient packets missing")
     if not packets_dropped or not outcome.transient.sent[1]:
         faults.append("port B neither dropped nor took a transient packet")
     if outcome.ports[0].missing_required or outcome.registers.get(TRANSIENT_PACKETS_DROPPED, 0):
@@ -276,7 +267,6 @@ def test_readout_with_port_b_link_down():
 # only a ring pass (0.671 s) after writing it, and the readout waits only for
 # FIFO room of a port that can take frames, which the wire always drains.
 # The scenario checks the invalid blocks that a short run can offer.
-@unconnected
 def test_invalid_blocks_omitted_and_counted():
     case = transient_case("before_start")
     outcome = run_transient("transient_before_start", case)
@@ -286,7 +276,6 @@ def test_invalid_blocks_omitted_and_counted():
     assert faults == []
 
 
-@unconnected
 def test_stored_mask_and_bank_in_headers():
     case = transient_case("mask_bank")
     outcome = run_transient("transient_mask_bank", case)
@@ -298,7 +287,6 @@ def test_stored_mask_and_bank_in_headers():
     assert faults == []
 
 
-@unconnected
 @pytest.mark.parametrize("name", ["reset_readout", "restart_readout"])
 def test_array_reset_and_restart_during_readout(name):
     case = transient_case(name)
@@ -313,7 +301,6 @@ def test_array_reset_and_restart_during_readout(name):
     assert faults == []
 
 
-@unconnected
 def test_ignored_triggers():
     case = transient_case("ignored")
     outcome = run_transient("transient_ignored", case)
@@ -323,7 +310,6 @@ def test_ignored_triggers():
     assert faults == []
 
 
-@unconnected
 def test_host_abort():
     case = transient_case("abort")
     outcome = run_transient("transient_abort", case)
@@ -333,7 +319,13 @@ def test_host_abort():
     assert faults == []
 
 
-@unconnected
+# At INT_LENGTH 160 beam frames and dumps take 96% of port A's wire
+# (specification 8.1), and transient frames are sent only after both, so the
+# backlog cannot leave port A within the run. The readout waits for both
+# ports, so port B stalls with it. A crash of the run is not taken as this
+# failure.
+@pytest.mark.xfail(strict=True, raises=AssertionError,
+                   reason="beams and dumps of 160 frames leave port A no room for transient frames")
 def test_beams_dumps_and_readout_at_load():
     case = transient_case("load")
     outcome = run_transient("transient_load", case)
@@ -347,7 +339,6 @@ def test_beams_dumps_and_readout_at_load():
     assert faults == []
 
 
-@unconnected
 @pytest.mark.parametrize("reset", RESETS)
 def test_reset_alone_with_transient_traffic(reset):
     case = transient_case("reset_busy", reset)
