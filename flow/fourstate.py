@@ -127,7 +127,8 @@ def compile_image(objects, files, extra_roots=()):
 def design_files(replace=None):
     result = subprocess.run(["make", "-s", "-f", "tb/Makefile", "sources"], cwd=ROOT,
                             capture_output=True, text=True, check=True)
-    files = result.stdout.split()
+    # Icarus does not parse the SDRAM model, so the SDRAM pins stay open
+    files = [name for name in result.stdout.split() if not name.endswith("/bfc_sdram_model.sv")]
     if replace:
         original, copy = replace
         files = [str(copy) if Path(name) == ROOT / original else name for name in files]

@@ -79,14 +79,13 @@ module bfc_sdram #(
     logic        drive;
   } pins_t;
 
-  localparam pins_t IDLE = '{cke: 1'b0, command: 4'b1111, bank: 2'b00, address: 13'd0,
-                            mask: 1'b1, drive: 1'b0};
+  // {cke, command, bank, address, mask, drive}
+  localparam pins_t IDLE = {1'b0, 4'b1111, 2'b00, 13'd0, 1'b1, 1'b0};
 
   pins_t                   scheduled;
   pins_t [COMMAND_DELAY:1] delayed;
 
-  assign scheduled = '{cke: cke, command: command, bank: bank, address: address, mask: mask,
-                       drive: write_fetch};
+  assign scheduled = {cke, command, bank, address, mask, write_fetch};
 
   always_ff @(posedge clk)
     if (!rst_n)

@@ -192,7 +192,7 @@ module bfc_sdram_controller #(
       current_bank   <= '0;
       since_column   <= '1;
       bank_open      <= '0;
-      bank_settle    <= '{default: '0};
+      for (int b = 0; b < 4; b++) bank_settle[b] <= '0;
       refresh_settle <= '0;
       refresh_timer  <= '0;
     end else begin

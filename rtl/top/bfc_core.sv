@@ -371,6 +371,19 @@ module bfc_core
   );
 
   // ---------------------------------------------------------------- registers and timing
+  logic                                   ring_trigger;
+  logic                                   ring_abort;
+  logic [12:0]                            ring_before;
+  logic [12:0]                            ring_after;
+  logic [4:0]                             ring_clear;
+  logic                                   ring_open;
+  logic                                   ring_clearing;
+  logic                                   ring_drop_flag;
+  logic [31:0]                            ring_dropped;
+  logic [31:0]                            ring_omitted;
+  logic [31:0]                            ring_ignored;
+  logic [1:0][31:0]                       ring_packets_dropped;
+
   bfc_regs #(
     .READ_PHASE        (3),
     .PIN_LATENCY_SLOTS (PIN_LATENCY_SLOTS),
@@ -479,19 +492,6 @@ module bfc_core
   );
 
   // ---------------------------------------------------------------- transient ring
-  logic                                   ring_trigger;
-  logic                                   ring_abort;
-  logic [12:0]                            ring_before;
-  logic [12:0]                            ring_after;
-  logic [4:0]                             ring_clear;
-  logic                                   ring_open;
-  logic                                   ring_clearing;
-  logic                                   ring_drop_flag;
-  logic [31:0]                            ring_dropped;
-  logic [31:0]                            ring_omitted;
-  logic [31:0]                            ring_ignored;
-  logic [1:0][31:0]                       ring_packets_dropped;
-
   // Every input from another unit arrives in a register of its own. The
   // timing signals and the records each take one register, so their order
   // is kept. The count at the pins leads the count read by the pin latency.

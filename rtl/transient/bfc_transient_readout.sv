@@ -127,7 +127,7 @@ module bfc_transient_readout #(
             window_next      <= open_first;
             window_remaining <= open_blocks;
             abort_pending    <= 1'b0;
-            state            <= open_blocks == 13'd0 || abort ? ABORT : WAIT;
+            state            <= state_t'(open_blocks == 13'd0 || abort ? ABORT : WAIT);
           end
 
         // A block below the restart block is omitted at once. Any other
@@ -136,7 +136,7 @@ module bfc_transient_readout #(
           if (abort)
             state <= ABORT;
           else if (tests_ready && (below_restart || is_complete))
-            state <= below_restart ? CHECK : READ;
+            state <= state_t'(below_restart ? CHECK : READ);
 
         // two cycles to the entry and one to its test
         READ:
@@ -150,7 +150,7 @@ module bfc_transient_readout #(
             state <= ABORT;
           else if (below_restart || !entry_good) begin
             block_omitted <= 1'b1;
-            state         <= last_block ? IDLE : WAIT;
+            state         <= state_t'(last_block ? IDLE : WAIT);
           end else begin
             frame_count <= 64'(window_next) << 11;
             frame_mask  <= entry_data[4:1];
@@ -166,7 +166,7 @@ module bfc_transient_readout #(
             packet_dropped <= ~port_able;
             sending        <= port_able;
             if (port_able == 2'b00) begin
-              state <= last_block ? IDLE : WAIT;
+              state <= state_t'(last_block ? IDLE : WAIT);
             end else begin
               frame_start  <= port_able;
               frame_active <= 1'b1;
@@ -184,9 +184,9 @@ module bfc_transient_readout #(
             if (stopping)
               state <= IDLE;
             else if (abort_pending || abort)
-              state <= last_block ? IDLE : ABORT;
+              state <= state_t'(last_block ? IDLE : ABORT);
             else
-              state <= last_block ? IDLE : WAIT;
+              state <= state_t'(last_block ? IDLE : WAIT);
           end
         end
 

@@ -194,7 +194,8 @@ module bfc_transient_writer #(
       block_bank    <= 1'b0;
       generation    <= 1'b0;
       array_reset_before <= 1'b0;
-      half_state    <= '{HALF_FREE, HALF_FREE};
+      half_state[0] <= HALF_FREE;
+      half_state[1] <= HALF_FREE;
       fill_half     <= 1'b0;
       request_half  <= 1'b0;
       fetch_half    <= 1'b0;
@@ -242,13 +243,14 @@ module bfc_transient_writer #(
       // burst gathered
       if (gather_write && burst_end) begin
         half_state[fill_half] <= HALF_WAITING;
-        half_info[fill_half]  <= '{last:       held_index[8:6] == 3'd7,
-                                   whole:      (decide ? held_index == 9'd0 : block_whole),
-                                   generation: generation,
-                                   mask:       (decide ? 4'd0 : block_mask) | held_mask,
-                                   bank:       decide ? held_bank : block_bank,
-                                   burst:      burst_address,
-                                   block:      held_block};
+        // fields in declaration order, which Icarus needs
+        half_info[fill_half]  <= {held_index[8:6] == 3'd7,
+                                  decide ? held_index == 9'd0 : block_whole,
+                                  generation,
+                                  (decide ? 4'd0 : block_mask) | held_mask,
+                                  decide ? held_bank : block_bank,
+                                  burst_address,
+                                  held_block};
         fill_half <= !fill_half;
       end
 
@@ -270,8 +272,15 @@ module bfc_transient_writer #(
         clear_pending <= 1'b0;
     end
 
+  // Icarus takes no field of an array element, so each element in use is
+  // named first.
+  burst_info_t request_info;
+  burst_info_t fetch_info;
+
+  assign request_info  = half_info[request_half];
+  assign fetch_info    = half_info[fetch_half];
   assign request_valid = half_state[request_half] == HALF_WAITING;
-  assign request_burst = half_info[request_half].burst;
+  assign request_burst = request_info.burst;
 
   // ==================================================================== burst buffer
   // Two bursts of 256 words. Record words are written one per cycle in the
@@ -328,11 +337,11 @@ module bfc_transient_writer #(
     if (!rst_n) begin
       complete_pending <= 1'b0;
     end else begin
-      complete_pending <= write_fetch && fetch_index == 8'd255 && half_info[fetch_half].last
-                          && half_info[fetch_half].generation == generation
+      complete_pending <= write_fetch && fetch_index == 8'd255 && fetch_info.last
+                          && fetch_info.generation == generation
                           && !restart && !array_reset;
       if (write_fetch && fetch_index == 8'd255)
-        complete_info <= half_info[fetch_half];
+        complete_info <= fetch_info;
     end
 
   assign complete_write    = complete_pending && complete_info.whole && !clearing;

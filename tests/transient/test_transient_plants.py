@@ -28,15 +28,15 @@ FAULTS = {
           "      entry_clear   <= release_block && state != ABORT;")],
         ["model:abort_after_held_readout", "scenario:host_abort"]),
     "readout_waits_for_valid": (
-        [(READOUT, "            block_omitted <= 1'b1;\n            state         <= last_block ? IDLE : WAIT;",
+        [(READOUT, "            block_omitted <= 1'b1;\n            state         <= state_t'(last_block ? IDLE : WAIT);",
           "            state         <= WAIT;"),
          (READOUT, "                      (state == CHECK && !abort && (below_restart || !entry_good))",
           "                      (1'b0)")],
         ["model:window_below_restart_block", "scenario:blocks_below_start"]),
     "restart_rules_removed": (
-        [(WRITER, "      complete_pending <= write_fetch && fetch_index == 8'd255 && half_info[fetch_half].last\n"
-                  "                          && half_info[fetch_half].generation == generation",
-          "      complete_pending <= write_fetch && fetch_index == 8'd255 && half_info[fetch_half].last"),
+        [(WRITER, "      complete_pending <= write_fetch && fetch_index == 8'd255 && fetch_info.last\n"
+                  "                          && fetch_info.generation == generation",
+          "      complete_pending <= write_fetch && fetch_index == 8'd255 && fetch_info.last"),
          (WRITER, "  assign complete_write    = complete_pending && complete_info.whole && !clearing;",
           "  assign complete_write    = complete_pending && complete_info.whole;"),
          (TOP, "    .a_write   (clearing || writer_entry_write),\n"
@@ -54,16 +54,16 @@ FAULTS = {
     "abort_only_in_frame": (
         [(READOUT, "        WAIT:\n          if (abort)\n            state <= ABORT;\n          else if",
           "        WAIT:\n          if (1'b0)\n            state <= ABORT;\n          else if"),
-         (READOUT, "            state            <= open_blocks == 13'd0 || abort ? ABORT : WAIT;",
-          "            state            <= open_blocks == 13'd0 ? ABORT : WAIT;")],
+         (READOUT, "            state            <= state_t'(open_blocks == 13'd0 || abort ? ABORT : WAIT);",
+          "            state            <= state_t'(open_blocks == 13'd0 ? ABORT : WAIT);")],
         ["model:abort_with_trigger_block_in_writer"]),
     "port_down_waited_for": (
         [(READOUT, "          else if ((port_free | ~port_able) == 2'b11) begin",
           "          else if (port_free == 2'b11) begin")],
         ["scenario:port_cannot_take_frames"]),
     "mask_of_last_record": (
-        [(WRITER, "                                   mask:       (decide ? 4'd0 : block_mask) | held_mask,",
-          "                                   mask:       held_mask,")],
+        [(WRITER, "                                  (decide ? 4'd0 : block_mask) | held_mask,",
+          "                                  held_mask,")],
         ["scenario:mask_and_bank_in_window"]),
     "stop_ignored": (
         [(READOUT, "      if (stop) begin\n        window_open <= 1'b0;",
