@@ -2,51 +2,63 @@
 
 ## 1 Unit and constraints
 
-The run places and routes the whole network unit `bfc_net` of commit 1aca942
+The run places and routes the whole network unit `bfc_net` of commit d8a8feb
 on the LFE5U-85F-8BG756: both ports with their requantizers, beam
-packetizers, framers, transmit FIFOs, MACs, loss counters and receive
-status, and the dump packetizer of port A. Out of context the ports have no
-pads, so `flow/ooc/net_io_stub.sv` replaces the ODDRX1F and IDDRX1F cells
-with one fabric register per pin. The clocks are set a third above their
-rates in `flow/ooc/net.sdc`: 133.33 MHz for `clk`, 166.67 MHz for `clk_tx`
-and for both receive clocks.
+packetizers, transient frame buffers, framers, transmit FIFOs, MACs, loss
+counters and receive status, the dump packetizer of port A, and the record
+and transient port registers towards the transient unit. Out of context the
+ports have no pads, so `flow/ooc/net_io_stub.sv` replaces the ODDRX1F and
+IDDRX1F cells with one fabric register per pin. The clocks are set a third
+above their rates in `flow/ooc/net.sdc`: 133.33 MHz for `clk`, 166.67 MHz for
+`clk_tx` and for both receive clocks.
 
-The run is `sh flow/ooc/net.sh SEED` (Yosys 0.69 with read_slang and
-`synth_ecp5 -nowidelut`, nextpnr-ecp5 `--out-of-context`), which also runs
-`flow/ooc/net_replicas.py` on the synthesized netlist, `flow/check_timing.py`
-and `flow/check_hold.py`.
+The run is `nice make ooc UNIT=net`, which runs `sh flow/ooc/net.sh 1` (Yosys
+0.69 with read_slang and `synth_ecp5 -nowidelut`, nextpnr-ecp5
+`--out-of-context`), `flow/ooc/net_replicas.py` on the synthesized netlist,
+`flow/check_timing.py` and `flow/check_hold.py`. Every check passed.
 
 ## 2 Results
 
-Seeds 1 and 2 gave the figures below. Hold slack is the worst same-clock
+Seed 1 of d8a8feb gave the figures below, beside seeds 1 and 2 of 1aca942,
+the unit before the transient frame path. Hold slack is the worst same-clock
 slack from `check_hold.py` with its 0.30 ns skew margin.
 
-| Seed | clk (MHz) | clk_tx (MHz) | eth_a_rxc, eth_b_rxc (MHz) | Hold slack (ns) | Verdict |
+| Commit, seed | clk (MHz) | clk_tx (MHz) | eth_a_rxc, eth_b_rxc (MHz) | Hold slack (ns) | Verdict |
 |---|---|---|---|---|---|
-| 1 | 149.63 | 175.62 | 252.59, 254.97 | 0.059 | met |
-| 2 | 160.05 | 190.84 | 248.69, 253.87 | 0.017 | met |
+| d8a8feb, 1 | 150.90 | 189.79 | 254.97, 247.40 | 0.059 | met |
+| 1aca942, 1 | 149.63 | 175.62 | 252.59, 254.97 | 0.059 | met |
+| 1aca942, 2 | 160.05 | 190.84 | 248.69, 253.87 | 0.017 | met |
 
-The hold figure of seed 2 is a FIFO block RAM address pin on `clk_tx`, all
-other clocks of both seeds have 0.059 ns or more. The longest routed
-crossings are 2.23 ns from `clk` to `clk_tx` (seed 2) and 2.07 ns from a
-receive clock to `clk` (seed 1), well inside the 6.0 ns period of the faster
-clock of each pair.
+`check_timing.py` printed the following for d8a8feb.
 
-The design uses the resources below (seed 1, nextpnr utilisation and Yosys
-cell counts).
+```
+clock                                      target     fmax    slack
+clk                                        133.33   150.90    0.873  met
+clk_tx                                     166.67   189.79    0.731  met
+eth_a_rxc                                  166.67   254.97    2.078  met
+eth_b_rxc                                  166.67   247.40    1.958  met
+```
 
-| Resource | Used |
-|---|---|
-| TRELLIS_COMB (LUT4 4,804, CCU2C 487, DPR16X4 41) | 6,366 |
-| TRELLIS_FF | 8,572 |
-| DP16KD | 20 |
-| TRELLIS_RAMW | 41 |
+The longest routed crossing of d8a8feb is 2.33 ns from `clk` to `clk_tx` (the
+power-on reset into its synchronizer), well inside the 6.0 ns period of the
+faster clock.
 
-The 20 block RAMs are the two payload double buffers (8), the dump staging
-store (2) and the two FIFO frame stores (10). The flip-flops grew from 5,370
-for the unit before this change, mainly by the arrival registers of the beam
-words (2 x 304 bits), the settings of each port and the dump stream with its
-labels. The 41 LUT RAM cells are the dump intake queue.
+The design uses the resources below (nextpnr utilisation and Yosys cell
+counts).
+
+| Resource | d8a8feb | 1aca942 |
+|---|---|---|
+| TRELLIS_COMB | 6,972 (LUT4 5,270, CCU2C 537, DPR16X4 41) | 6,366 (LUT4 4,804, CCU2C 487, DPR16X4 41) |
+| TRELLIS_FF | 9,391 | 8,572 |
+| DP16KD | 24 | 20 |
+| TRELLIS_RAMW | 41 | 41 |
+
+The 24 block RAMs are the two payload double buffers (8), the two transient
+frame buffers (4, 1,024 x 32 each), the dump staging store (2) and the two
+FIFO frame stores (10). The 819 new flip-flops are the arrival registers of
+the transient word, header, drop pulse and UDP ports of each port (2 x 137
+bits), the record register (196 bits), and the header fields and read
+pipeline of the two buffers. The 41 LUT RAM cells are the dump intake queue.
 
 ## 3 Replicated registers
 
@@ -56,36 +68,40 @@ bit comes from the Q pin of a TRELLIS_FF, and that no two names share a bit,
 which is what opt_merge leaves when it merges two flip-flops. The groups are
 the array reset copies of the dump packetizer and of each port's
 requantizer, packetizer and framer, the transmit reset copies of each FIFO,
-MAC synchronizer and loss counter, the power-on copies, the beam strobe and
-count of each port, the three station ID copies and the two payload
-offsets of port A's framer. Both seeds printed the following.
+MAC synchronizer and loss counter, the power-on copies (now with those of the
+transient buffers), the beam strobe and count of each port, the three
+station ID copies and the three payload offsets of port A's framer. The run
+printed the following.
 
 ```
 array reset      4 names, 7 separate flip-flops
 transmit reset   4 names, 8 separate flip-flops
-power-on reset   2 names, 4 separate flip-flops
+power-on reset   3 names, 6 separate flip-flops
 beam strobe      2 names, 2 separate flip-flops
 beam count       2 names, 128 separate flip-flops
 station ID       3 names, 48 separate flip-flops
-payload offset   2 names, 24 separate flip-flops
+payload offset   3 names, 36 separate flip-flops
 net_replicas: PASS
 ```
 
-On the first netlist of this change the check failed: the dump
-packetizer's station ID copy had no keep attribute, and opt_merge had folded
-it into the copy of port B (16 shared bits). The copies are now written in
-processes marked `(* keep *)`.
+On the first netlist of the arrival-register change the check failed: the
+dump packetizer's station ID copy had no keep attribute, and opt_merge had
+folded it into the copy of port B (16 shared bits). The copies are now
+written in processes marked `(* keep *)`.
 
 ## 4 Worst paths
 
-| Seed | Clock | Path | Delay (ns) | Routing (ns) |
+| Commit, seed | Clock | Path | Delay (ns) | Routing (ns) |
 |---|---|---|---|---|
-| 1 | clk | port A framer's word index through the header word select into `word_held` | 6.68 | 4.43 |
-| 2 | clk | the same path | 6.25 | 4.23 |
-| 1 | clk_tx | FIFO bank read into its holding register | 5.69 | 1.43 |
-| 2 | clk_tx | FIFO bank read into its holding register | 5.24 | 0.98 |
+| d8a8feb, 1 | clk | port B framer's word index through the header word select into `word_held` | 6.63 | 4.55 |
+| 1aca942, 1 | clk | port A framer's word index through the header word select into `word_held` | 6.68 | 4.43 |
+| 1aca942, 2 | clk | the same path | 6.25 | 4.23 |
+| d8a8feb, 1 | clk_tx | FIFO bank read into its holding register | 5.27 | 1.01 |
+| 1aca942, 1 | clk_tx | FIFO bank read into its holding register | 5.69 | 1.43 |
+| 1aca942, 2 | clk_tx | FIFO bank read into its holding register | 5.24 | 0.98 |
 
-Of the transmit clock path, 4.26 ns is the DP16KD clock-to-output time.
+The transient path added no path to the top of either list. Of the transmit
+clock path, 4.26 ns is the DP16KD clock-to-output time.
 
 ## 5 Earlier runs
 
@@ -98,18 +114,20 @@ queue, through the restart and take decision and the queue count adder,
 into `dump_ready` (8.16 ns, 5.50 ns of routing). `dump_ready` now leaves the
 word taken in the same cycle out of its count (commit 1aca942).
 
-The first run of this change (seed 1) missed both clocks: `clk` 111.69 MHz
-and `clk_tx` 152.00 MHz. On `clk` the loss counter summed the sent and lost
-steps, the FIFO balance and the pending losses in one cycle (8.95 ns through
-four carry chains). It now registers its inputs and spreads the sums over
-three stages. On `clk_tx` the MAC's CRC took its byte through the FIFO's word
-buffer select and the new high or low byte select (6.58 ns). The FIFO now
-hands the MAC a registered byte.
+The first run of the arrival-register change (seed 1) missed both clocks:
+`clk` 111.69 MHz and `clk_tx` 152.00 MHz. On `clk` the loss counter summed
+the sent and lost steps, the FIFO balance and the pending losses in one
+cycle (8.95 ns through four carry chains). It now registers its inputs and
+spreads the sums over three stages. On `clk_tx` the MAC's CRC took its byte
+through the FIFO's word buffer select and the new high or low byte select
+(6.58 ns). The FIFO now hands the MAC a registered byte.
 
 ## 6 Not checked
 
-The RGMII output and input cells and their pin timing are replaced by stand-ins
-and belong to the interface budget. The asynchronous reset paths into
-`clk_tx` and the receive clocks are not timed by nextpnr. Only seeds 1 and 2
-were run. At full size the unit has not been placed since this change, so
-the paths listed in R21 are gone only by construction here.
+The RGMII output and input cells and their pin timing are replaced by
+stand-ins and belong to the interface budget. The asynchronous reset paths
+into `clk_tx` and the receive clocks are not timed by nextpnr. Only seed 1
+of d8a8feb was run. The routes between the network and the transient unit
+are not part of this run, because the transient unit is placed in another
+run (`runs/ooc_transient.md`). At full size the unit has not been placed
+since the arrival-register change.
