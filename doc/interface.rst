@@ -716,7 +716,9 @@ is not part of this interface. A port takes frames only while it is enabled
 and its link is up (STATUS.link_a or link_b). Each port sends 12,207 beam
 frames per second, and at the shortest normal integration (0.1 s) port A
 adds three dump frames ten times per second. Every dump leaves during full
-beam traffic down to integrations of 160 frames (128 us).
+beam traffic down to integrations of 160 frames (128 us). Transient frames
+leave on both ports behind beam and dump frames, and while they do, dumps
+are specified down to integrations of 240 frames (192 us).
 
 Every frame offered to a port is counted once, in FRAMES_SENT when it left
 whole on the pins while the link was up, and in FRAMES_DROPPED otherwise.
@@ -741,6 +743,11 @@ FRAMES_DROPPED counts the frames below.
    * - sent on the pins while the link was down at any time from its
        preamble to its FCS
      - a few cycles after its FCS
+   * - transient frame whose buffer is full while the port cannot take it
+     - when the frame is dropped, at the next frame boundary
+   * - transient packet that the readout dropped because the port could
+       not take frames
+     - a few cycles after the readout drops it
 
 A reset written through CONTROL lasts at least one SPI frame, so a read of
 FRAMES_DROPPED in the first cycle after the reset ends includes the frames

@@ -942,11 +942,45 @@ pair count of (n, n) is below the snapshots taken.
 
 A transient packet has the beam layout of section 7.2 with header type 0x03
 and its own UDP ports (TRANSIENT_PORTS). It carries one 512-record block of
-the ring, beams 0 to 3 on port A and beams 4 to 7 on port B. The count, the
-converter mask and the weight bank come from the block and its metadata
-entry (section 9.4). Flag bit 2 is reserved for a block with missing
-records. Under the readout rules of section 9.3 such a block is not sent,
-so the bit is zero in all transient packets of this format version.
+the ring, beams 0 to 3 on port A and beams 4 to 7 on port B. The count is
+c = 2,048 m of the block's first record, and the converter mask and the
+weight bank come from the block's metadata entry (section 9.4). Flag bit 2
+is reserved for a block with missing records. Under the readout rules of
+section 9.3 such a block is not sent, so the bit is zero in all transient
+packets of this format version.
+
+The payload is formed from the records as the ring stores them. A record
+holds beam k in bits 16k + 15 to 16k with I in the upper byte, and its SDRAM
+word j holds bits 32j + 31 to 32j. The readout hands port p words 2p and
+2p + 1 of every record in order, 1,024 words, so word 2r + j of the frame is
+SDRAM word 2p + j of record r. It carries beams 2j and 2j + 1 of the packet
+for sample r, and its bytes take the payload offsets below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Payload offset
+     - Word bits
+     - Field
+   * - 16 + 8r + 4j
+     - 15:8
+     - I of sample r, beam 2j
+   * - 17 + 8r + 4j
+     - 7:0
+     - Q of sample r, beam 2j
+   * - 18 + 8r + 4j
+     - 31:24
+     - I of sample r, beam 2j + 1
+   * - 19 + 8r + 4j
+     - 23:16
+     - Q of sample r, beam 2j + 1
+
+This is the order of section 7.2, so a receiver treats beam and transient
+packets alike. The network unit keeps the 1,024 words of a frame in the
+port's transient buffer and writes the frame only once its last word is in
+(section 9.8), so the payload does not depend on the rate at which the
+readout delivers the words.
 
 7.5 Ethernet, IPv4 and UDP framing
 ----------------------------------
@@ -1080,9 +1114,12 @@ array cycle, 1.6 Gb/s, and the MAC reads one byte in every ``clk_tx`` cycle,
 1 Gb/s, so the wire sets the rate of a port and the writer only has to stay
 ahead of it. Every frame has an even length, so the FIFO stores 18-bit words
 (two bytes and a last-word mark) in five 1,024 x 18 block RAMs, 10,240 B per
-port. The time that each frame holds the writer and the wire is given
-below. The writer figure includes four set-up cycles and the five-cycle
-write pipeline.
+port. The writer takes three kinds of frame, each from its own source: beam
+frames from the packetizer's double buffer, dump frames from the dump
+packetizer's staged packet (port A only), and transient frames from the
+port's transient buffer (section 9.8). The time that each frame holds the
+writer and the wire is given below. The writer figure includes four set-up
+cycles and the five-cycle write pipeline.
 
 .. list-table::
    :header-rows: 1
@@ -1098,6 +1135,11 @@ write pipeline.
      - 20.9
      - 33.4
      - 40.8%
+   * - Transient at the beam rate, every 81.92 us
+     - 2,077
+     - 20.9
+     - 33.4
+     - 40.8%
    * - Three dump frames
      - 3 x 1,461
      - 3 x 14.7
@@ -1109,11 +1151,35 @@ write pipeline.
      - 
      - 55.2%
 
-A dump frame is taken only while the FIFO has room for it and for a beam
-frame after it (2,922 + 4,154 = 7,076 B of 10,240 B). A beam block that
-becomes ready while a dump frame is written waits in the other half of its
-double buffer for at most 14.7 us, and then always finds room, so dump
-traffic never makes a beam frame drop.
+At each frame boundary the writer takes a waiting beam frame first, then a
+dump frame, then a transient frame, under the conditions below. A port can
+take frames while it is enabled, its link is up and its transmitter is out
+of reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Frame
+     - Taken when the FIFO has room for
+     - Otherwise
+   * - Beam
+     - the frame, 4,154 B
+     - dropped and counted at once
+   * - Dump
+     - the frame and a beam frame after it, 2,922 + 4,154 = 7,076 B
+     - waits, or is dropped and counted when the port cannot take frames
+   * - Transient
+     - the frame and a beam frame after it, 2 x 4,154 = 8,308 B
+     - waits in its buffer, or is dropped and counted when the port cannot
+       take frames
+
+A beam block that becomes ready while a dump or transient frame is written
+waits in the other half of its double buffer for at most 20.9 us, and then
+always finds room, so dump and transient traffic never make a beam frame
+drop. Beam frames and transient readout at the beam rate hold the writer
+for 41.7 us of every 81.92 us (51%) and the wire of each port for 66.8 us
+(81.6%), which is the load of section 8.
 
 Beam frames leave 59.2% of the wire of port A free, so the three frames of a
 dump need at least 70.7 / 0.592 = 119.4 us of port A, 149.3 frames of
@@ -1123,6 +1189,15 @@ which every dump leaves during full beam traffic is 160 frames (128 us),
 which keeps 7% of margin for the dump reader's staging time of 3.5 to
 4.1 us per packet and the framer's set-up. The dump-traffic scenario of the
 top-level testbench runs at this length.
+
+Dump frames go ahead of transient frames, so while a dump leaves, the
+transient readout slows down rather than the dump. A dump packet can still
+find a transient frame in the writer that was taken while the packet was
+staged, and that frame on the wire ahead of it, so the 160-frame figure does
+not hold during transient readout and was not tested there. With transient
+frames as fast as the buffers free, each dump of 240-frame integrations
+(192 us) was read out in 93 to 125 us, before the next integration ended
+(``tests/net``, ``test_transient_saturated``).
 
 9 Transient Ring
 ================
@@ -1240,22 +1315,24 @@ been released, or until an array reset, a restart or an abort ends it (rules
    the restart block of rule 6, and sends the block as two packets, one per
    port, or omits it and counts it.
 
-   It streams at up to the beam rate. It waits only while a port that can
-   take frames (enabled, link up, transmitter out of reset) has no room in
-   its FIFO for a whole frame or its frame writer is busy, because transient
-   data cannot be recalculated. While a port cannot take frames, the block's
-   packet for that port is dropped and counted in the port's FRAMES_DROPPED,
-   and the readout goes on. The array and the writer do not wait on the
-   readout.
+   It streams at up to the beam rate. It waits only while the transient
+   buffer of a port that can take frames (enabled, link up, transmitter out
+   of reset) is not free, because transient data cannot be recalculated. A
+   buffer holds one whole frame and is free again once the port's frame
+   writer has read the frame out or dropped it (section 9.8). While a port
+   cannot take frames, the block's packet for that port is dropped and
+   counted in the port's FRAMES_DROPPED, and the readout goes on. The array
+   and the writer do not wait on the readout.
 
-   The beam rate needs a FIFO write side of two bytes per array cycle on
-   each port. A beam frame and a transient frame put 2 x 4,154 bytes into a
-   port's FIFO in every packet period of 8,192 cycles, 101.4% of one byte per
-   cycle, and with nine beams 4,154 + 5,178 = 9,332 bytes, 113.9%. The
-   network unit of this release writes one byte per cycle and takes about
-   4,160 cycles for a four-beam frame, so beside the beam frames of a port
-   the readout would reach about 97% of the beam rate and fall short of the
-   100 MB/s of readout counted in section 9.2.
+   The beam rate needs each port's frame writer to pass a beam frame and a
+   transient frame in every packet period of 8,192 cycles. The writer
+   writes two bytes per cycle and is held 2,086 cycles by a four-beam frame
+   (section 8.1), so the two frames take 4,172 cycles, 50.9% of the period,
+   and with nine beams 2,086 + 2,598 = 4,684 cycles, 57.2%. The wire is the
+   tighter bound, 66.8 us of the 81.92 us (81.6%, and 91.6% with nine
+   beams), so the readout reaches the 100 MB/s counted in section 9.2. The
+   readout fills a buffer in at least 3,072 cycles, one word in three,
+   which also fits in the period.
 
 3. After a block's packets have been taken or dropped on both ports, or the
    block was omitted, the readout clears the block's valid bit and releases
@@ -1737,51 +1814,118 @@ block RAM. The records of a block go to bursts 8 (m mod 8,192) to
 8 (m mod 8,192) + 7.
 
 The port interface to the network is given below, once per port (A = 0,
-B = 1). The header fields are shared by both ports and are valid with
-``frame_start``.
+B = 1), with the name of each signal at the network unit (``bfc_net``). The
+header fields are shared by both ports and are valid with ``frame_start``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 10 60
+   :widths: 26 24 8 42
 
-   * - Signal
+   * - Transient unit
+     - Network unit
      - Bits
      - Meaning
    * - ``port_able`` (in)
+     - ``transient_able``
      - 1
      - the port can take frames (enabled, link up, transmitter out of
        reset)
    * - ``port_free`` (in)
+     - ``transient_free``
      - 1
-     - the port has FIFO room for a whole transient frame and its frame
-       writer is idle, so it takes a ``frame_start`` in this cycle
+     - the port's transient buffer is empty and takes a ``frame_start`` in
+       this cycle
    * - ``frame_start`` (out)
+     - ``transient_start``
      - 1
      - one cycle, the start of a frame, only while ``port_free`` is 1
    * - ``frame_count``, ``frame_mask``, ``frame_bank`` (out)
+     - ``transient_count``, ``transient_mask``, ``transient_bank``
      - 64, 4, 1
      - c = 2,048 m of the block's first record, and the converter mask and
        weight bank of its entry
-   * - ``payload_valid``, ``payload_ready``
-     - 1, 1
-     - word handshake, 1,024 words per frame
+   * - ``payload_valid`` (out)
+     - ``transient_valid``
+     - 1
+     - one payload word, 1,024 per frame, at most one in three cycles
    * - ``payload_data`` (out)
+     - ``transient_data``
      - 32
      - word 2r + j of the frame is SDRAM word 2p + j of record r, so port A
-       carries beams 0 to 3 and port B beams 4 to 7
+       carries beams 0 to 3 and port B beams 4 to 7 (section 7.4)
    * - ``payload_last`` (out)
+     - ``transient_last``
      - 1
      - with word 1,023
+   * - ``payload_ready`` (in)
+     - ``transient_ready``
+     - 1
+     - 1 while the buffer fills. It is never low during a frame, and the
+       readout does not wait on it.
    * - ``packet_dropped`` (out)
+     - ``transient_dropped``
      - 1
      - one cycle for each packet dropped because the port could not take
-       frames, to be counted in the port's FRAMES_DROPPED
+       frames, counted in the port's FRAMES_DROPPED
+   * - ``record_*`` (in)
+     - ``record_*``
+     - 
+     - the records of the table above, from the requantizer outputs of both
+       ports, registered once in the network unit
+
+Every signal of the interface is registered in the unit that drives it and
+again on arrival, so each crosses between the units in one register to
+register path. The UDP ports of transient frames come from TRANSIENT_PORTS.
 
 The readout waits until every port that can take frames is free, then
 starts the frame on those ports and drops the packet of each other port.
 Whether a port can take frames is decided once per block, at that point. A
-port that loses its link during a frame must still take the frame's words,
-and drops them itself.
+port that loses its link during a frame still takes the frame's words, and
+drops the frame itself.
+
+Each port of the network unit holds one whole frame in its transient
+buffer, 1,024 words of 32 bits in two DP16KD, with the header fields. A
+start taken while the buffer is empty latches the header and makes the
+buffer fill. The buffer takes every word that arrives while it fills and
+never stalls the readout, so the readout sets its own word rate. The word
+with ``payload_last`` makes the buffer full. The frame writer then sends the
+frame under the rules of section 8.1, or drops and counts it when the port
+cannot take frames at that boundary. Either way the buffer is free again
+once the writer has read it out. The cycles below are counted at the ports
+of the network unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Event
+     - Effect
+   * - ``transient_start`` in cycle t
+     - ``transient_free`` low and ``transient_ready`` high from t + 2
+   * - ``transient_valid`` in cycle t
+     - the word is written in t + 1
+   * - ``transient_last`` in cycle t
+     - the buffer is full and ``transient_ready`` low from t + 2. The
+       writer can take the frame at its next frame boundary.
+   * - writer ends or drops the frame in cycle t
+     - ``transient_free`` high from t + 2
+   * - ``transient_dropped`` in cycle t
+     - a loss pulse of the port a few cycles later, counted in
+       FRAMES_DROPPED as the losses of section 12.4
+
+Only a start can make a buffer busy, so a ``port_free`` that is one or two
+registers old can show a free buffer as busy but never a busy one as free,
+except in the cycles right after a start. The unit never starts twice on
+one port within a frame, and a frame takes at least 3,072 cycles of words,
+so those cycles are never used.
+
+The buffers and their fill state are reset only by the power-on reset,
+because the readout finishes its frame in progress through an array reset.
+A frame being filled at an array reset keeps filling, and a full buffer
+waits while the frame writer is held in reset and is sent after the
+release. A frame that the array reset cuts in the writer has not been
+released, so it is written again whole. During a transmit reset the port
+cannot take frames, and a full buffer is dropped and counted.
 
 The RTL decides the points below, which sections 9.3 and 9.4 leave open or
 which the model does not cover.
@@ -2699,8 +2843,10 @@ at 1,000 Mb/s full duplex by the in-band RGMII status, its receive clock is
 present, its transmitter is out of reset and its FIFO has room for the whole
 frame. The decision is made once per frame at its first byte. A beam frame
 that cannot be taken is dropped whole at the packetizer and counted in
-FRAMES_DROPPED. A dump frame waits for room but is dropped and counted when
-the port is unavailable. The array never waits on a port.
+FRAMES_DROPPED. A dump frame or a full transient buffer waits for room but
+is dropped and counted when the port is unavailable. A transient frame that
+the link loses while its buffer fills still takes every word and is dropped
+when the buffer is full (section 9.8). The array never waits on a port.
 
 A frame already taken is sent whole on the RGMII pins even if the link drops
 while it waits in the FIFO or while it is sent, and only a transmitter reset
@@ -2728,6 +2874,8 @@ FRAMES_DROPPED. The losses are as follows.
      - in the first cycle of the reset
    * - Frame sent while the link was down
      - when its FCS leaves, after the count crosses into the array clock
+   * - Transient packet that the readout dropped (``packet_dropped``)
+     - a few cycles after its pulse
 
 Losses other than the framer's reach the register file as a second drop
 pulse of the port, one per cycle, so those of a reset are all counted within
@@ -2975,7 +3123,7 @@ script).
 The PHY banks are on the top edge, but the plan puts the network in the lower
 region. The upper region already holds the 27,000 cells of half 0 at two thirds of
 its sites, and its block RAM row is taken by half 0 and the capture columns,
-so neither the network's 11,000 cells nor its 20 block RAMs fit there. Only
+so neither the network's 11,000 cells nor its 24 block RAMs fit there. Only
 the RGMII in-band status and the transmit pin registers, which connect to
 the pins and not to the block RAMs, would sit beside the PHY banks. The network's
 array-side inputs and the transmit path to the pins are registered at both
