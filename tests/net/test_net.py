@@ -839,10 +839,13 @@ def test_transient_array_reset(binaries):
 
 
 def test_icarus_four_state(binaries):
-    """A short run under Icarus, four-state: no unknown value reaches the pins,
-    the status outputs or the frames, and the frames pass the same checks."""
+    """A short run under Icarus, four-state, with a transient frame on each
+    port: no unknown value reaches the pins, the status outputs or the
+    frames, and the frames pass the same checks."""
     scenario = base_scenario("icarus", 71, blocks=3)
     scenario.dump(300)
+    scenario.transient(0, 200)
+    scenario.transient(1, 400)
     directory = BUILD / "cases" / scenario.name
     scenario.write(directory)
     timescale = BUILD / "icarus_timescale.sv"
@@ -867,7 +870,8 @@ def test_icarus_four_state(binaries):
                                    "lost", "dump_staged", "timing_errors")), \
         "unknown value in the testbench output"
     summary = check(scenario, parse(text), dump_frames_expected=3)
-    assert summary[0]["dropped"] == 0 and summary[1]["seen"] == 3
+    assert summary[0]["dropped"] == 0 and len(summary[1]["beams"]) == 3
+    assert summary[0]["transients"] == [0] and summary[1]["transients"] == [1]
 
 
 def test_checker_rejects_bad_frames():
