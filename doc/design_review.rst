@@ -452,9 +452,9 @@ landed test says "not yet covered".
        frozen, the writer dropped those blocks on every pass, and later
        triggers were ignored until an array reset.
      - minor
-     - The readout waits only for FIFO room on a port that can take frames.
-       Packets for a port that cannot are dropped and counted, and a host
-       abort bit ends the window and releases its blocks.
+     - The readout waits only for the transient buffer of a port that can
+       take frames. Packets for a port that cannot are dropped and counted,
+       and a host abort bit ends the window and releases its blocks.
      - Not yet covered. The transient unit is not built.
    * - DR-27
      - Swap requests and weight writes were refused during an array reset.
@@ -478,14 +478,15 @@ landed test says "not yet covered".
        beam rate and cannot give the specification's 800 Mb/s of readout.
        Beam frames win every frame boundary, so none is lost.
      - minor
-     - The readout needs a FIFO write side of two bytes per array cycle on
-       each port (specification section 9.3). The network unit is not
-       changed yet. Until it is, the readout is held to about 97% of the
-       beam rate, which still reads a half-ring window before the writer
-       returns.
-     - Not yet covered. The transient unit is not built. The strict expected
-       failure ``test_dump_during_full_beam_traffic`` shows the same write
-       limit for dumps.
+     - The frame writer writes two bytes per array cycle, and each port
+       holds a whole transient frame in a buffer of its own that the
+       readout fills at its own pace (specification sections 8.1 and 9.8).
+       A beam frame and a transient frame hold the writer 4,172 cycles of
+       the 8,192, and the wire (81.6%) is the bound.
+     - ``tests/net``: ``test_transient_at_load``, beams, transient readout
+       at the beam rate on both ports and two dumps with no frame dropped,
+       and ``test_transient_saturated``. Not yet covered at the top level,
+       where the transient unit is not connected.
    * - DR-29
      - Completion of a block was tied neither to its table write nor to the
        SDRAM. A readout that takes a block after the trigger as complete at

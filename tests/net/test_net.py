@@ -823,6 +823,23 @@ def test_transient_link_down(binaries):
     assert summary[0]["dropped"] >= 1 + 1
 
 
+def test_transient_tx_reset(binaries):
+    """A transmit reset while port B's transient frame is filled: the frame
+    is full while the port cannot take frames, so it is dropped and counted,
+    and the next one goes after the release."""
+    scenario = base_scenario("transient_tx_reset", 95, blocks=6)
+    scenario.transient(1, 600)
+    scenario.event(650, "txreset", 1, 0)
+    scenario.event(900, "txreset", 0, 0)
+    scenario.transient(1, 1500)
+    record = run(binaries, scenario)
+    summary = check(scenario, record, truncated_allowed=(1, 1))
+    assert summary[1]["transients"] == [1]
+    filled = [t for kind, p, n, t in record["transient"] if kind == "filled" and n == 0]
+    released = [float(e[-1]) for e in record["events"] if e[0] == "txreset" and e[1] == "0"]
+    assert filled and released and filled[0] < released[0], "frame 0 not full inside the reset"
+
+
 def test_transient_array_reset(binaries):
     """An array reset while port A's transient frame is filled and port B's
     waits to be sent: the buffers are not reset, both frames go out after
