@@ -288,6 +288,13 @@ module bfc_transient_writer #(
   // cycles apart.
   logic [31:0] buffer [512];
   logic [1:0]  word_phase;
+
+  // The first burst of a run also carries the slots before its first
+  // record. They start at zero, as the block RAM does after configuration,
+  // so no unknown word reaches the DQ pins in simulation.
+  initial
+    for (int i = 0; i < 512; i++) buffer[i] = '0;
+
   logic        word_write;
   logic [8:0]  word_address;
   logic [31:0] word_data;
