@@ -322,8 +322,9 @@ def test_host_abort():
 # At INT_LENGTH 160 beam frames and dumps take 96% of port A's wire
 # (specification 8.1), and transient frames are sent only after both, so the
 # backlog cannot leave port A within the run. The readout waits for both
-# ports, so port B stalls with it. A crash of the run is not taken as this
-# failure.
+# ports, so port B stalls with it. With transient frames the interface
+# document specifies dumps only down to 240 frames. A crash of the run is not
+# taken as this failure.
 @pytest.mark.xfail(strict=True, raises=AssertionError,
                    reason="beams and dumps of 160 frames leave port A no room for transient frames")
 def test_beams_dumps_and_readout_at_load():

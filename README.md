@@ -45,7 +45,7 @@ their commit; the test counts come from the commit that carries this README.
 | Bit-exact model, 218 unit tests pass, 2 listed misses | met | `make model-test` |
 | Schedule tables for eight and nine beams, proved by enumeration | met | `make schedule-check` |
 | DDC image rejection at least 67 dB, DC leakage at most 0.001 | met: 95.9 dB bit-exact, leakage 0 | model, `tests/model` |
-| Top-level testbench, beams and dumps bit-exact on the real pins | met: 17 of 17 scenario runs, dump traffic at 160-frame integrations included; the 13 transient scenario runs are strict expected failures (known issue 12) | `make tb` |
+| Top-level testbench, beams and dumps bit-exact on the real pins | met: 17 of 17 scenario runs, dump traffic at 160-frame integrations included, and 12 of 13 transient scenario runs with the SDRAM device model on the pins; the transient run at 160-frame integrations is a strict expected failure (known issue 12) | `make tb` |
 | Pin plan: 180 pins on their banks, two converters per bank | met | `make constraints-check` |
 | Units out of context at a third above their clocks (133 MHz on the array clock) | met: engine array 143.72 and 153.12 MHz, tile with collector and dump reader 173.16 (183.35 before the first-output change), downconverters 204.79 to 214.32, network 149.63 and 160.05 (`clk_tx` 175.62 and 190.84), registers 147.7 and 165.5, capture 155.45 and 155.59, SDRAM controller 189.61 and 193.01, transient unit 142.21 | `runs/ooc_*.md` |
 | Array clock at 100 MHz on the real pins | not met. The current design has no routed timing-driven run: R26 seed 2 and R28 seed 4 were estimated at 77.62 and 73.72 MHz after placement (R21: 64.28 MHz estimated, 70.74 routed) and no route converged on seeds 1 to 4 (R26, R28); best routed figure 78.51 MHz (R14, commit 6af1862) | `runs/full_size_pnr.md` |
@@ -55,15 +55,15 @@ their commit; the test counts come from the commit that carries this README.
 | Logic regions of the floorplan (specification 14.1) | not met: the regions are in the floorplan script and the specification but not applied, because they cost a third more wire and router2 diverged (R22, R26) | `flow/floorplan.py` |
 | Planted bugs caught by CI | met: 9 of 9 (downconverter, engine array, network, transient unit, constraints, flow) | `make mutants` |
 | 90% line coverage of the RTL by the top-level testbench | met: 96.1% (commit b67fe14) | `make coverage` |
-| Four-state run, no unknown control output after reset | met to 450 us (commit 48416b2) | `make fourstate` |
+| Four-state run, no unknown control output after reset | met to 450 us with the transient unit connected and the SDRAM pins open, 572 signals (commit d6bd745, `runs/testbench_release_checks.md` section 2.1) | `make fourstate` |
 | Netlist smoke test | not run to a result | `make netlist-smoke` |
 | PHY management (clause 22 MDIO) and STATUS link bits | met in unit tests | `tests/regs` |
 | SDRAM device model, 40 self-tests | met | `tests/sdram_model` |
 | SDRAM controller against the device model | met: 8 tests, 97.0% data cycles with refresh | `tests/sdram` |
 | Murphi model of the transient ring, 4 blocks of 2 records | met: no error, 6,935,010 states, 157 s (commit 814bfed) | `make model` |
 | Planted protocol errors caught by the ring model | met: 7 of 7 | `make model-plants` |
-| Transient unit with the SDRAM controller and device model | met alone: 19 runs and 13 planted faults; not connected at the top level | `tests/transient` |
-| Full-length Verilator run at the stated rates | met for beams and covariance on the RTL of 39cb13f: 408.008 Mb/s of beams per port, a 0.1 s integration at full-scale input equal to the model, largest sum 2^47.2, 82.5 min; SDRAM rates not measured (unit not connected) | `make full-length`, `runs/full_length.md` |
+| Transient unit with the SDRAM controller and device model | met alone: 19 runs and 13 planted faults; connected at the top level, see the top-level testbench row | `tests/transient`, `make tb` |
+| Full-length Verilator run at the stated rates | met for beams and covariance on the RTL of 39cb13f: 408.008 Mb/s of beams per port, a 0.1 s integration at full-scale input equal to the model, largest sum 2^47.2, 82.5 min; SDRAM rates not measured (no full-length run with the transient unit connected) | `make full-length`, `runs/full_length.md` |
 | Ninth beam, ARP | not built | |
 
 ## 4 Known issues
@@ -128,30 +128,35 @@ their commit; the test counts come from the commit that carries this README.
     when the collector takes each half sum, so it does not reject the generator's
     "half sum taken too early" fault; those two cases are strict expected failures.
     The generator's own check does reject it (`make schedule-check`).
-12. The transient unit is not connected at the top level: the trigger pin, its
-    registers (0x060 to 0x067), the network's transient packet path and the dropped
-    frame pulse are not wired, and the SDRAM controller's request port is idle, so
-    `make tb` sees only SDRAM power-up and refresh. The eight top-level transient
-    scenarios of `tests/top/test_top_transient.py` (expectation from the model's beam
-    records and the ring rules, tb/README.md section 5.1) are strict expected
-    failures for that reason; their readout timing bounds are assumptions, and no
-    short run can make the writer drop a block (that takes a ring pass, 0.671 s).
-    No full-length rate run or full-size run with the unit exists. Within the unit: its
-    freeze test works on slots and can drop more blocks than rule 1 needs and sees a
-    release three cycles late; records must come at least eight cycles apart (checked
-    by the testbench only); whether a port can take frames is decided once per block;
-    the ring model's cases are replayed with one model record as half a block; a stale
-    three-bit tag, a count jump without a restart and a pin trigger in the cycle of a
-    reset release are not tested; some restart rules pass every test alone. Found
-    while planning the connection: `bfc_top` synchronizes `trigger_in` and the unit
-    synchronizes its `trigger_pin` again, so the unit needs a synchronized input; the
-    UDP framer writes one pair every cycle of a frame and cannot wait for the
-    readout's words (at most one per three cycles), so a transient frame kind that
-    pauses in its data region is needed; registering the payload handshake at both
-    ends needs a per-word pulse and credit, and `port_free` two registers old needs a
-    queued frame start; registers 0x060 to 0x067 are not decoded by the register
-    file. Specification 9.3 rule 2 still assumes a frame writer of one byte per cycle
-    (about 4,160 cycles a frame), while section 8.1 and the framer write two.
+12. The transient unit is connected at the top level, with its registers (0x060
+    to 0x067), the trigger pin, the SDRAM request port and the network's records
+    and transient ports. Of the 13 top-level transient scenario runs of
+    `tests/top/test_top_transient.py`, 12 pass bit-exact against the model's beam
+    records. The load case is a strict expected failure: at INT_LENGTH 160 beam
+    frames and dumps take 96% of port A (specification 8.1), transient frames go
+    only after both, and the readout waits for both ports, so the six-block
+    backlog leaves neither port within the run. The interface document now
+    specifies dumps beside transient frames only down to 240 frames, so the case
+    asks for more than the specification; a load case at 240 frames has not been
+    written. The expectation's readout bounds are assumptions (a block takes at
+    least 30 us, the next starts within 90 us,
+    a port holds a frame up to 90 us after the readout's decision), and a port
+    that stops taking frames within that hold may or may not have the frame, so
+    such frames are checked only through FRAMES_DROPPED. No short run can make
+    the writer drop a block (that takes a ring pass, 0.671 s), and no full-length
+    rate run or full-size run with the unit exists. The reset scenarios cover
+    the array, one capture, transmit and both receive resets during readout;
+    the SPI reset and a power-on reset during SDRAM traffic are not run at the
+    top level. Within the unit: its freeze test works on slots and can drop more
+    blocks than rule 1 needs and sees a release three cycles late; records must
+    come at least eight cycles apart (checked by the testbench only); whether a
+    port can take frames is decided once per block; the ring model's cases are
+    replayed with one model record as half a block; a stale three-bit tag, a
+    count jump without a restart and a pin trigger in the cycle of a reset
+    release are not tested; some restart rules pass every test alone. The
+    window sizes are cut twice, in the register file as written and again in
+    the unit. The SDRAM controller still shares the power-on reset flop of the
+    register block rather than a copy of its own.
 13. After a start from a stopped data path the capture unit joins over 17 reads, so
     samples c0 - 3 to c0 + 13 are invalid. The specification now states it; the
     testbench's model of it was not compared line by line with the new text.
@@ -207,7 +212,8 @@ their commit; the test counts come from the commit that carries this README.
     I/O cell has one clock for all its registers; the margins on assumed figures are
     0.95 ns of DQ setup at the SDRAM and 1.15 ns of read setup. No output delay is
     checked on the routed command and DQ pins. The device model builds only in
-    Verilator, so the four-state Icarus run does not see the SDRAM pins, and a
+    Verilator, so the four-state Icarus run has the SDRAM pins open: it issues
+    no trigger and makes no read burst, which would return unknown words. A
     power-on reset during traffic is tested only against a stand-in.
 22. The netlist smoke test has no result: the Verilator build of the 96,000-cell
     netlist was estimated at over 1.5 hours and stopped. The four-state run ends

@@ -83,6 +83,38 @@ although `engine_valid` was 0 throughout in the VCD. Icarus prints 753 `sorry`
 messages while compiling the design, for unique case and constant selects in
 `always_comb`. The design's own assertions are not judged by this check.
 
+### 2.1 With the SDRAM controller and the transient unit
+
+After the SDRAM controller joined the design, Icarus no longer compiled it: named
+and default assignment patterns in `bfc_sdram`, `bfc_sdram_controller` and
+`bfc_transient_writer`, a field of an array element in the writer, enum values
+from a conditional without a cast in the readout, and a default pattern for the
+writer's half states (the last one crashed the code generator). `fourstate.py`
+also passed the SDRAM model, which Icarus does not parse, to its build. Those
+forms were rewritten and the model left out, so the SDRAM pins are open in this
+run.
+
+The first run of the connected design then failed on one signal:
+
+    572 judged, 1 faults
+    bfc_tb_top.dut.sdram_dq: x at 360.225 us, its reset ended at 42.385 us
+
+The first write burst after the start carries the burst buffer's slots ahead of
+the run's first record, which were never written. The device starts its block
+RAMs from their configured contents, so the buffer now starts at zero in
+simulation and synthesis alike (one DP16KD, as before). The run then passed.
+
+| Run | Simulated | Time | Signals judged | Faults |
+|---|---|---|---|---|
+| 0ce3816 | 450 us | 334 s | 572 | 1, `sdram_dq` |
+| d6bd745, burst buffer cleared | 450 us | 279 s | 572 | 0 |
+| the same, `--plant` | 40 us | 16 s | 483 | `tx_en` of both MACs and both RGMII transmitters |
+
+The run issues no trigger, so it makes no SDRAM read burst, and with the pins open
+a read would return unknown words. The data path ran for about 92 us and the writer
+wrote bursts from 360 us on. The run times were taken on a machine shared with
+other jobs.
+
 ## 3 Netlist Smoke Test
 
 The netlist smoke test has not been run to the end, so the netlist's result is

@@ -13,6 +13,7 @@ The models are listed below.
 | `bfc_spi_master` | station SPI | mode 0 at 25 MHz, write, read and cut frames, chip select gap set per run |
 | `bfc_rgmii_monitor` (2) | `eth_*_txc`, `eth_*_tx_ctl`, `eth_*_txd`, `phy_*_reset_n` | samples both TXC edges, strips preamble and SFD, writes each frame with its FCS, gap and error flags. Like a PHY in reset it takes nothing while `phy_*_reset_n` is low. |
 | `bfc_rgmii_source` (2) | `eth_*_rxc`, `eth_*_rx_ctl`, `eth_*_rxd` | RXC with centred data, in-band link status between frames, counted frames on request, RXC stop |
+| `bfc_sdram_model` | `sdram_*` | 512 Mbit x32 SDR SDRAM with the timing and board budget of the specification, section 10.3 (section 6). Verilator builds only. |
 
 The PHY reset gate matters only at power-on. The simulator starts every flop at a random value and the clocks start with the PLL lock, so the transmit pins can show a byte before the power-on reset reaches them, where the device starts every flop from its configured value.
 
@@ -91,11 +92,11 @@ Each scenario file in `tests/cases/top` overrides the station settings. The resu
 | `test_reset_alone_in_traffic` | reset, one run per reset, start without an arm | 1.00 ms | pass |
 | `test_weight_swap_at_packet_edge` | weight_swap | 1.10 ms | pass |
 | `test_weight_write_refused_while_swap_pending` | weight_refused | 1.05 ms | pass |
-| `test_dump_during_full_beam_traffic` | dump_traffic, INT_LENGTH 200 | 1.40 ms | expected failure, port A frame writer |
+| `test_dump_during_full_beam_traffic` | dump_traffic, INT_LENGTH 200 | 1.40 ms | pass |
 
 Every scenario runs on the short second and start-up of section 4.1, with a few beam packets per port and INT_LENGTH 8 unless the table says otherwise. With INT_LENGTH 8 a dump is replaced every 6.4 us, so mostly the first packet of a dump leaves. These frames are compared with the model but not required, and only the scenarios with 200 or 400 snapshots require whole dumps. The channel tile takes no snapshot in the first two samples of a stream, because a snapshot needs the period before it known, so the expected dump frames are integrated from the third sample of each epoch on (`tb_expect.py`). phase_sweep_reset makes every restart follow an array reset, while phase_sweep arms its restarts at E2 and E4 with the data path running.
 
-The expected failure is strict and names its cause in `test_top_scenarios.py`. In the dump-traffic case the dump reader stages each packet of 176 baselines in 3.5 to 4.1 us, but port A's frame writer takes one byte per array cycle, 41.6 us for a beam frame and 29.3 us for a dump frame. Beam frames and the three frames of each dump of 200 snapshots need 105.7% of its time, so the dumps fall further behind until one is replaced before its third packet (DUMPS_DROPPED 2).
+The dump-traffic case passes since the framer writes two bytes per array cycle (specification 8.1). Before that, port A's frame writer took one byte per cycle, and beam frames and the three frames of each dump of 200 snapshots needed 105.7% of its time.
 
 ### 5.1 Transient ring
 
@@ -116,17 +117,18 @@ The readout timing is not specified to the cycle, so the expectation carries bou
 | Bound | Value |
 |---|---|
 | block complete after its newest sample at the pins | 0 to 10 us |
-| next block taken after a sent block | 40 to 90 us (one byte per cycle, and a beam frame between) |
+| next block taken after a sent block | 30 to 90 us (1,024 words at one word per three cycles, and a beam frame between) |
+| a port holds a frame after the readout's decision | up to 90 us (filling its buffer and waiting behind beam and dump frames) |
 | decision after the block is ready | up to 3 us |
 | port able again after link up or a receive or transmit reset | 5 us |
 
-Where a window is cut, the frames show how many blocks it took, and that number must lie within the bounds. The counters then follow from it: TRANSIENT_OMITTED, TRIGGERS_IGNORED, TRANSIENT_PACKETS_DROPPED of each port (less up to three frames lost in a transmit reset), TRANSIENT_DROPPED and TRANSIENT_STATUS at zero after the last window, and FRAMES_DROPPED between the port's dropped transient packets plus its missing beam frames and that figure plus the frames that a reset or the dead link may take. The transient registers are read just before the final reads, which must end while the converters still send.
+A port that stops taking frames while it holds a frame drops that frame itself, and only FRAMES_DROPPED counts it, so a port that becomes unable within the hold after a decision may or may not show the block. Where a window is cut, the frames show how many blocks it took, and that number must lie within the bounds. The counters then follow from it: TRANSIENT_OMITTED, TRIGGERS_IGNORED, TRANSIENT_PACKETS_DROPPED of each port (less up to three frames lost in a transmit reset and the missing frames whose port decision could go either way), TRANSIENT_DROPPED and TRANSIENT_STATUS at zero after the last window, and FRAMES_DROPPED between the port's missing transient frames plus its missing beam frames and that figure plus the frames that a reset or the dead link may take. The transient registers are read just before the final reads, which must end while the converters still send.
 
 `test_transient_case_prepares` runs every case through the plan and the expectation without the design, feeds the comparison with the frames and counters of a design that does exactly what the expectation says, and checks that a wrong ignored-trigger count, mask or bank planted in the expectation is reported. Each scenario repeats the three plants against its own run once the run has matched. `test_port_comparison_hands_over_transient_frames` writes such frames into a capture file and checks that `compare_port` passes them to the transient comparison instead of reporting them, which it did on their UDP ports before this check was written.
 
-The writer drops a block only when it returns to a frozen block a ring pass (0.671 s) after writing it, or in the other cases of the specification, section 9.8, which need the controller to hold a burst. The readout waits only for FIFO room on a port that can take frames, and the wire always drains the FIFO. No short top-level run can therefore make the writer drop blocks, and TRANSIENT_DROPPED is expected at zero in every scenario. The unit testbench covers the drops (`readout_held_off`, `buffer_overflow`). The scenario `before_start` instead shows invalid blocks omitted and counted and never sent under another count.
+The writer drops a block only when it returns to a frozen block a ring pass (0.671 s) after writing it, or in the other cases of the specification, section 9.8, which need the controller to hold a burst. The readout waits only for the transient buffer of a port that can take frames, and the framer always empties it. No short top-level run can therefore make the writer drop blocks, and TRANSIENT_DROPPED is expected at zero in every scenario. The unit testbench covers the drops (`readout_held_off`, `buffer_overflow`). The scenario `before_start` instead shows invalid blocks omitted and counted and never sent under another count.
 
-The scenarios are below. They were run on the design of this commit, in which the transient unit is not connected at the top level, so every one of them fails on its first transient check (a missing transient frame or a TRANSIENT_STATUS read of zero). They have not been run on a design with the unit connected. The 13 runs took 1 min 42 s with six workers, the longest 44 s. `make tb` then took 3 min 46 s for 83 passes and 13 strict expected failures, against 2 min 51 s for the same command without `test_top_transient.py`, so the scenarios add under a minute to CI and need no marker to run outside it. Each scenario is a strict expected failure (`raises=AssertionError`) while the unit is not connected, and must lose that mark once it passes.
+The scenarios are below. The 13 runs took 1 min 43 s with six workers on the RTL of commit 90942fc, and 12 of them pass bit-exact. The load case is a strict expected failure (`raises=AssertionError`) with its cause in the test: at INT_LENGTH 160 beam frames and dumps take 96% of port A's wire (specification 8.1), transient frames are sent only after both, and the readout waits for both ports, so port A sent one block and port B two of the window's six before the final reads, and TRANSIENT_STATUS still showed the window open. `make tb` took 3 min 34 s for 98 passes and that expected failure on the RTL of commit 90942fc, a fresh Verilator build included, against 3 min 35 s for 86 passes and 13 expected failures on commit 8909ad5, before the unit was connected (both with six workers on a machine shared with other jobs).
 
 | Test | Case | Simulated |
 |---|---|---|
@@ -144,6 +146,8 @@ The scenarios are below. They were run on the design of this commit, in which th
 `bfc_sdram_model` stands for the board's 512 Mbit x32 SDR SDRAM. Its ports carry the names of the design's `sdram_*` pins, so `bfc_sdram_model sdram (.*);` connects it, as in `bfc_tb_top`, where any broken rule stops the top-level run. It stores written words in an associative array and returns reads at the CAS latency, burst length and burst type of the mode register, full page and single-location writes included. Its timing figures are parameters with the assumed values of the specification, section 10.3, and `POWER_UP_NS` shortens the power-up wait for simulation (the self-test uses 2,000 ns).
 
 The device edge is `sdram_clk` at the FPGA pins delayed by `CLOCK_DELAY_MAX_NS`, and commands, DQM and DQ are taken there after `OUTPUT_DELAY_MAX_NS`. Setup and hold are checked at the pins for every pair of delays in the budget, which forbids a change from 3.8 ns before to 3.1 ns after each rising edge of `sdram_clk`. Read data is valid at the pins only from 14.1 to 18.1 ns after the launching array edge and carries the complement of the word for the rest of its drive time, so a capture outside the eye reads wrong data.
+
+In the top-level runs the model takes the writer's record bursts while the data path runs and serves the readout's read bursts after a trigger, for example 26,624 words written and 10,240 read in the abort scenario, and every run ends with no broken rule. Icarus does not parse the model, so an Icarus build of `bfc_tb_top` leaves the SDRAM pins open. The design then still drives the commands and the DQ bus of its write bursts, and DQ floats otherwise, so a read burst would return unknown words. The four-state run issues no trigger and makes no read burst.
 
 Each broken rule is reported by `$error` with a message that starts `sdram TAG:` and is counted in `error_count`, which a testbench can read in a final block. Under Verilator the first `$error` stops the run unless `+verilator+error+limit+N` is given. The model's final block prints `INSTANCE: N errors, R reads, W writes`. The tags are listed below.
 
@@ -210,4 +214,4 @@ The run fails on any fault of the list below.
 
 The model runs after the simulation, because it and the simulator together would need more than the six cores that the run may take. The checker's test builds captures from the model for a short cut of the same case and plants a changed beam byte, a changed dump sum, a missing beam frame, a beam spacing 0.2 us too long and a sum at the accumulator limit, and each must be reported.
 
-The SDRAM is not part of this run: the transient unit is not connected at the top level, so the controller's request port is idle and no SDRAM rate can be measured.
+The SDRAM is not part of this run, which was made before the transient unit was connected at the top level, so no SDRAM rate has been measured.
