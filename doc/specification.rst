@@ -2021,10 +2021,10 @@ The unit's frame and payload outputs go to the network unit's
 ``transient_start``, ``transient_count``, ``transient_mask``,
 ``transient_bank``, ``transient_valid``, ``transient_data``,
 ``transient_last`` and ``transient_dropped``, and its status and counters to
-the register file, which registers them on arrival. A value read over SPI is
-one cycle older in the register file than in the unit, and a clearing write
-reaches the counter two cycles after the register file decodes it. A trigger or an abort
-written over SPI acts three cycles after the register file decodes it.
+the register file, which registers them on arrival. A counter or status bit
+read over SPI is one cycle older in the register file than in the unit, a
+clearing write reaches its counter two cycles after the register file
+decodes it, and a trigger or an abort acts three cycles after it.
 
 9.9 Unit testbench
 ------------------

@@ -152,7 +152,7 @@ def check(outcome, case):
 
 # ---------------------------------------------------------------- checks without the design
 CASE_NAMES = ["link_down", "before_start", "mask_bank", "reset_readout", "restart_readout",
-              "ignored", "abort", "load"]
+              "ignored", "abort", "load", "load_240"]
 
 
 def synthetic_observation(expectation, case):
@@ -328,8 +328,19 @@ def test_host_abort():
 @pytest.mark.xfail(strict=True, raises=AssertionError,
                    reason="beams and dumps of 160 frames leave port A no room for transient frames")
 def test_beams_dumps_and_readout_at_load():
-    case = transient_case("load")
-    outcome = run_transient("transient_load", case)
+    assert load_faults("load") == []
+
+
+# At 240 frames, the shortest integration that the interface document gives
+# beside transient frames, beams and dumps leave 22% of port A's wire, so a
+# window of four blocks is read out within the run.
+def test_beams_dumps_and_readout_at_240_frames():
+    assert load_faults("load_240") == []
+
+
+def load_faults(name):
+    case = transient_case(name)
+    outcome = run_transient(f"transient_{name}", case)
     faults = check(outcome, case)
     if outcome.registers.get(DUMPS_DROPPED, 0):
         faults.append(f"DUMPS_DROPPED is {outcome.registers[DUMPS_DROPPED]}")
@@ -337,7 +348,7 @@ def test_beams_dumps_and_readout_at_load():
         faults.append("no whole dump left port A")
     if outcome.registers.get(net_register(0, FRAMES_DROPPED), 0):
         faults.append("port A dropped frames")
-    assert faults == []
+    return faults
 
 
 @pytest.mark.parametrize("reset", RESETS)

@@ -45,9 +45,9 @@ their commit; the test counts come from the commit that carries this README.
 | Bit-exact model, 218 unit tests pass, 2 listed misses | met | `make model-test` |
 | Schedule tables for eight and nine beams, proved by enumeration | met | `make schedule-check` |
 | DDC image rejection at least 67 dB, DC leakage at most 0.001 | met: 95.9 dB bit-exact, leakage 0 | model, `tests/model` |
-| Top-level testbench, beams and dumps bit-exact on the real pins | met: 17 of 17 scenario runs, dump traffic at 160-frame integrations included, and 12 of 13 transient scenario runs with the SDRAM device model on the pins; the transient run at 160-frame integrations is a strict expected failure (known issue 12) | `make tb` |
+| Top-level testbench, beams and dumps bit-exact on the real pins | met: 17 of 17 scenario runs, dump traffic at 160-frame integrations included, and 13 of 14 transient scenario runs with the SDRAM device model on the pins; the transient run at 160-frame integrations is a strict expected failure (known issue 12) | `make tb` |
 | Pin plan: 180 pins on their banks, two converters per bank | met | `make constraints-check` |
-| Units out of context at a third above their clocks (133 MHz on the array clock) | met: engine array 143.72 and 153.12 MHz, tile with collector and dump reader 173.16 (183.35 before the first-output change), downconverters 204.79 to 214.32, network 149.63 and 160.05 (`clk_tx` 175.62 and 190.84), registers 147.7 and 165.5, capture 155.45 and 155.59, SDRAM controller 189.61 and 193.01, transient unit 142.21 | `runs/ooc_*.md` |
+| Units out of context at a third above their clocks (133 MHz on the array clock) | met: engine array 143.72 and 153.12 MHz, tile with collector and dump reader 173.16 (183.35 before the first-output change), downconverters 204.79 to 214.32, network 149.63 and 160.05 (`clk_tx` 175.62 and 190.84), registers 147.7 and 165.5, capture 155.45 and 155.59, SDRAM controller 189.61 and 193.01, transient unit 150.31 (841783a, 142.21 before the connection) | `runs/ooc_*.md` |
 | Array clock at 100 MHz on the real pins | not met. The current design has no routed timing-driven run: R26 seed 2 and R28 seed 4 were estimated at 77.62 and 73.72 MHz after placement (R21: 64.28 MHz estimated, 70.74 routed) and no route converged on seeds 1 to 4 (R26, R28); best routed figure 78.51 MHz (R14, commit 6af1862) | `runs/full_size_pnr.md` |
 | Other clocks at their targets on the real pins | met in R21 (commit 94a4c6b); not routed on the current design, whose R26 placement estimates `clk_tx` at 96.00 MHz and two geared clocks under 75 MHz | `runs/full_size_pnr.md` |
 | Same-clock hold (0.3 ns assumed skew), crossing bounds | met on R21, R13, R14 and R16; not run on the current design | `runs/full_size_pnr.md` |
@@ -130,16 +130,16 @@ their commit; the test counts come from the commit that carries this README.
     The generator's own check does reject it (`make schedule-check`).
 12. The transient unit is connected at the top level, with its registers (0x060
     to 0x067), the trigger pin, the SDRAM request port and the network's records
-    and transient ports. Of the 13 top-level transient scenario runs of
-    `tests/top/test_top_transient.py`, 12 pass bit-exact against the model's beam
+    and transient ports. Of the 14 top-level transient scenario runs of
+    `tests/top/test_top_transient.py`, 13 pass bit-exact against the model's beam
     records. The load case is a strict expected failure: at INT_LENGTH 160 beam
     frames and dumps take 96% of port A (specification 8.1), transient frames go
     only after both, and the readout waits for both ports, so the six-block
     backlog leaves neither port within the run. The interface document now
     specifies dumps beside transient frames only down to 240 frames, so the case
-    asks for more than the specification; a load case at 240 frames has not been
-    written. The expectation's readout bounds are assumptions (a block takes at
-    least 30 us, the next starts within 90 us,
+    asks for more than the specification; the case at 240 frames with a window
+    of four blocks passes. The expectation's readout bounds are assumptions (a
+    block takes at least 30 us, the next starts within 90 us with dumps off,
     a port holds a frame up to 90 us after the readout's decision), and a port
     that stops taking frames within that hold may or may not have the frame, so
     such frames are checked only through FRAMES_DROPPED. No short run can make

@@ -55,10 +55,32 @@ collision order. The table now carries `no_rw_check`, which is safe because the
 two ports never meet on one entry in a cycle (specification 9.4, asserted by
 the unit testbench), and it maps to four DP16KD.
 
+### 2.1 After the connection at the top level
+
+The unit now takes the trigger after the synchronizer of `bfc_top`, which the
+stimulus reproduces, and a few assignments of the writer and the readout were
+rewritten so that Icarus compiles them, with the burst buffer starting at zero.
+The same script and seed on the working tree of commit 841783a gave the figures
+below. Every check passed again.
+
+| Item | 710aec8 | 841783a |
+|---|---|---|
+| `clk` fmax, target 133.33 MHz | 142.21 MHz | 150.31 MHz, slack 0.847 ns |
+| Read word, capture to `clk` | 0.60 to 1.38 ns | 0.69 to 1.38 ns |
+| Write word, `clk` to capture | 0.72 to 2.08 ns | 0.72 to 1.97 ns |
+| Same-clock hold slack at 0.30 ns skew | 0.059 ns | 0.059 ns |
+| DP16KD | 7 | 7 |
+| LUT4, CCU2C, PFUMX, L6MUX21 | 1,415, 477, 145, 5 | 1,433, 477, 146, 8 |
+| TRELLIS_FF | 2,428 | 2,431 |
+
+The unit's logic is unchanged apart from the buffer's start value, so the higher fmax
+is placement variation of one seed.
+
 ## 3 Not Run
 
-Only seed 1 was run. The unit is not in the top level, so it has had no
-full-size place and route, and the paths from the timing unit, the engine
-array's records and the network ports are not timed. The stimulus drives the
+Only seed 1 was run. The unit is in the top level now but has had no full-size
+place and route, so the paths from the timing unit, the network's records and
+ports and the register file, each through its arrival register in
+`bfc_core`, are not timed. The stimulus drives the
 window sizes from a shift register, while in the design they come from a
 register that holds still.

@@ -122,13 +122,13 @@ The readout timing is not specified to the cycle, so the expectation carries bou
 | decision after the block is ready | up to 3 us |
 | port able again after link up or a receive or transmit reset | 5 us |
 
-A port that stops taking frames while it holds a frame drops that frame itself, and only FRAMES_DROPPED counts it, so a port that becomes unable within the hold after a decision may or may not show the block. Where a window is cut, the frames show how many blocks it took, and that number must lie within the bounds. The counters then follow from it: TRANSIENT_OMITTED, TRIGGERS_IGNORED, TRANSIENT_PACKETS_DROPPED of each port (less up to three frames lost in a transmit reset and the missing frames whose port decision could go either way), TRANSIENT_DROPPED and TRANSIENT_STATUS at zero after the last window, and FRAMES_DROPPED between the port's missing transient frames plus its missing beam frames and that figure plus the frames that a reset or the dead link may take. The transient registers are read just before the final reads, which must end while the converters still send.
+The service bound holds only with dumps off. In the load cases port A sends its transient frames behind beam frames and dumps, 176 to 212 us apart at 240 frames, and because no event follows their trigger only the window's close before the final reads depends on it. A port that stops taking frames while it holds a frame drops that frame itself, and only FRAMES_DROPPED counts it, so a port that becomes unable within the hold after a decision may or may not show the block. Where a window is cut, the frames show how many blocks it took, and that number must lie within the bounds. The counters then follow from it: TRANSIENT_OMITTED, TRIGGERS_IGNORED, TRANSIENT_PACKETS_DROPPED of each port (less up to three frames lost in a transmit reset and the missing frames whose port decision could go either way), TRANSIENT_DROPPED and TRANSIENT_STATUS at zero after the last window, and FRAMES_DROPPED between the port's missing transient frames plus its missing beam frames and that figure plus the frames that a reset or the dead link may take. The transient registers are read just before the final reads, which must end while the converters still send.
 
 `test_transient_case_prepares` runs every case through the plan and the expectation without the design, feeds the comparison with the frames and counters of a design that does exactly what the expectation says, and checks that a wrong ignored-trigger count, mask or bank planted in the expectation is reported. Each scenario repeats the three plants against its own run once the run has matched. `test_port_comparison_hands_over_transient_frames` writes such frames into a capture file and checks that `compare_port` passes them to the transient comparison instead of reporting them, which it did on their UDP ports before this check was written.
 
 The writer drops a block only when it returns to a frozen block a ring pass (0.671 s) after writing it, or in the other cases of the specification, section 9.8, which need the controller to hold a burst. The readout waits only for the transient buffer of a port that can take frames, and the framer always empties it. No short top-level run can therefore make the writer drop blocks, and TRANSIENT_DROPPED is expected at zero in every scenario. The unit testbench covers the drops (`readout_held_off`, `buffer_overflow`). The scenario `before_start` instead shows invalid blocks omitted and counted and never sent under another count.
 
-The scenarios are below. The 13 runs took 1 min 43 s with six workers on the RTL of commit 90942fc, and 12 of them pass bit-exact. The load case is a strict expected failure (`raises=AssertionError`) with its cause in the test: at INT_LENGTH 160 beam frames and dumps take 96% of port A's wire (specification 8.1), transient frames are sent only after both, and the readout waits for both ports, so port A sent one block and port B two of the window's six before the final reads, and TRANSIENT_STATUS still showed the window open. `make tb` took 3 min 34 s for 98 passes and that expected failure on the RTL of commit 90942fc, a fresh Verilator build included, against 3 min 35 s for 86 passes and 13 expected failures on commit 8909ad5, before the unit was connected (both with six workers on a machine shared with other jobs).
+The scenarios are below. The 14 runs took 1 min 39 s with six workers on the RTL of commit 841783a, the longest 41 s, and 13 of them pass bit-exact. The load case is a strict expected failure (`raises=AssertionError`) with its cause in the test: at INT_LENGTH 160 beam frames and dumps take 96% of port A's wire (specification 8.1), transient frames are sent only after both, and the readout waits for both ports, so port A sent one block and port B two of the window's six before the final reads, and TRANSIENT_STATUS still showed the window open. The interface document specifies dumps beside transient frames down to 240 frames, and the case at that length passes. `make tb` took 3 min 35 s for 100 passes and that expected failure on the same RTL, a fresh Verilator build included, against 3 min 35 s for 86 passes and 13 expected failures on commit 8909ad5, before the unit was connected (both with six workers on a machine shared with other jobs).
 
 | Test | Case | Simulated |
 |---|---|---|
@@ -139,6 +139,7 @@ The scenarios are below. The 13 runs took 1 min 43 s with six workers on the RTL
 | `test_ignored_triggers` | ignored, four ignored triggers and two windows | 1.28 ms |
 | `test_host_abort` | abort, a second window over the aborted blocks | 1.43 ms |
 | `test_beams_dumps_and_readout_at_load` | load, INT_LENGTH 160 and a window of P 3, Q 3 | 1.40 ms |
+| `test_beams_dumps_and_readout_at_240_frames` | load_240, INT_LENGTH 240 and a window of P 3, Q 1 | 1.60 ms |
 | `test_reset_alone_with_transient_traffic` | reset_busy over the five cases of reset, window P 3, Q 2 | 1.13 ms each |
 
 ## 6 SDRAM Model
