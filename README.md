@@ -93,7 +93,10 @@ their commit; the test counts come from the commit that carries this README.
 3. With every inter-unit signal registered the design had 66,099 flip-flops (78%),
    and the static placer's strict legalisation did not end in 45 minutes (R24). The
    engine's tile-word delay went back to a LUT RAM ring (58,655 flip-flops, 70%),
-   which costs routing (runs/full_size_pnr.md, R13 to R17).
+   which costs routing (runs/full_size_pnr.md, R13 to R17). With the transient
+   unit and the network's transient buffers connected, `make synth` of commit
+   560c6a8 gives 61,841 flip-flops (74%), 32,523 LUT4, 104 DP16KD and 104
+   MULT18X18D, and no placement of that netlist has been tried.
 4. CI no longer places, routes and packs the design, so CI shows that the whole
    design synthesizes, not that it routes or packs. On the current design router2
    without timing-driven placement stalled at about 1,550 overused wires after 190
