@@ -485,8 +485,10 @@ landed test says "not yet covered".
        the 8,192, and the wire (81.6%) is the bound.
      - ``tests/net``: ``test_transient_at_load``, beams, transient readout
        at the beam rate on both ports and two dumps with no frame dropped,
-       and ``test_transient_saturated``. Not yet covered at the top level,
-       where the transient unit is not connected.
+       and ``test_transient_saturated``. At the top level,
+       ``test_beams_dumps_and_readout_at_240_frames`` reads a four-block
+       window out beside beams and dumps of 240 frames with no frame
+       dropped.
    * - DR-29
      - Completion of a block was tied neither to its table write nor to the
        SDRAM. A readout that takes a block after the trigger as complete at
