@@ -675,9 +675,13 @@ Each engine owns one tile of three DP16KD in 512 x 36 pseudo-dual-port mode,
      - of 512 (68 with nine beams)
 
 The read port reads weights in beam cycles and accumulators or the dump bank
-in covariance and idle cycles. Accumulation is a read-modify-write through
-the registered RAM output and a two-stage adder with a registered carry
-between 27-bit halves. Each accumulator word is touched once per frame, so
+in covariance and idle cycles. Accumulation is a read-modify-write. The word
+read for a covariance slot waits for its product in a LUT RAM ring that turns
+over 15 entries and is read four entries behind, through the RAM's read port
+straight into one 54-bit adder per part. The sum is registered and written
+back at stage 7. The first snapshot of an integration reads the sixteenth
+entry instead, which is never written and holds zero from configuration, so
+its sum is the bare product. Each accumulator word is touched once per frame, so
 the read-modify-write latency of a few cycles cannot meet a second access to
 the same word. Weight writes from the register bus use free write-port
 slots, at least one per frame.

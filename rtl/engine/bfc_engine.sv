@@ -398,29 +398,37 @@ module bfc_engine
   end
 
   // ---------------------------------------------------------------- covariance read-modify-write
-  // The tile word read for slot s waits for its product in a 16-entry LUT
-  // RAM ring written every cycle from delay_1 and read three entries
-  // behind, so that only the word at stage 6 sits in flip-flops; the first
-  // snapshot of an integration clears it on the way (bare product). The
-  // sum is one 54-bit add per part, registered at stage 7.
+  // The tile word read for slot s waits for its product in a LUT RAM ring
+  // written every cycle from delay_1 and read four entries behind through
+  // the RAM's own read port, straight into the adder, so that no copy of
+  // the word sits in flip-flops. The ring turns over entries 0 to 14 only.
+  // Entry 15 is never written and holds zero from configuration, so the
+  // first snapshot of an integration reads it instead of its word (bare
+  // product) without a gate on the 108 data bits. The sum is one 54-bit
+  // add per part, registered at stage 7.
+  localparam int RING_ENTRIES = 15;
+
   logic [TILE_WIDTH-1:0] delay_ring [16];
   logic [3:0]            ring_write;
   logic [3:0]            ring_read;
-  logic [TILE_WIDTH-1:0] delay_5;
+  logic [3:0]            ring_behind;
+  logic [TILE_WIDTH-1:0] ring_word;
 
-  // ring_read trails ring_write by three entries from the second cycle
-  // after power-up on, whatever the counters held before.
+  initial delay_ring[RING_ENTRIES] = '0;
+
+  // ring_read trails ring_write by four entries from the second cycle
+  // after power-up on, whatever the counters held before; a counter that
+  // starts at 15 steps to 0 without writing.
+  assign ring_behind = ring_write >= 4'd3 ? ring_write - 4'd3 : ring_write + 4'(RING_ENTRIES - 3);
+
   always_ff @(posedge clk) begin
-    delay_ring[ring_write] <= delay_1;
-    ring_write             <= ring_write + 4'd1;
-    ring_read              <= ring_write - 4'd2;
+    if (ring_write != 4'(RING_ENTRIES))
+      delay_ring[ring_write] <= delay_1;
+    ring_write <= ring_write >= 4'(RING_ENTRIES - 1) ? 4'd0 : ring_write + 4'd1;
+    ring_read  <= stage_5.first ? 4'(RING_ENTRIES) : ring_behind;
   end
 
-  always_ff @(posedge clk)
-    if (stage_5.first)
-      delay_5 <= '0;
-    else
-      delay_5 <= delay_ring[ring_read];
+  assign ring_word = delay_ring[ring_read];
 
   logic signed [PRODUCT_WIDTH-1:0]     term_re_q;
   logic signed [PRODUCT_WIDTH-1:0]     term_im_q;
@@ -430,8 +438,8 @@ module bfc_engine
   always_ff @(posedge clk) begin
     term_re_q <= term_re;
     term_im_q <= term_im;
-    sum_re    <= delay_5[0 +: ACCUMULATOR_WIDTH] + ACCUMULATOR_WIDTH'(term_re_q);
-    sum_im    <= delay_5[ACCUMULATOR_WIDTH +: ACCUMULATOR_WIDTH] + ACCUMULATOR_WIDTH'(term_im_q);
+    sum_re    <= ring_word[0 +: ACCUMULATOR_WIDTH] + ACCUMULATOR_WIDTH'(term_re_q);
+    sum_im    <= ring_word[ACCUMULATOR_WIDTH +: ACCUMULATOR_WIDTH] + ACCUMULATOR_WIDTH'(term_im_q);
   end
 
   // ---------------------------------------------------------------- tile writes
