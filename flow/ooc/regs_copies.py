@@ -10,7 +10,8 @@ import sys
 
 # Each group lists output ports whose bits must come from distinct flops.
 GROUPS = {
-    "power-on reset": ["por_n", "capture_por_n", "engine_por_n", "net_por_n", "transient_por_n"],
+    "power-on reset": ["por_n", "capture_por_n", "engine_por_n", "net_por_n", "transient_por_n",
+                       "sdram_por_n"],
     "array reset": ["array_rst_n", "ddc_array_rst_n", "engine_array_rst_n", "net_array_rst_n",
                     "transient_array_rst_n"],
     "slot strobe": ["capture_slot_strobe"],
@@ -55,7 +56,7 @@ def check(path, top="bfc_regs"):
 # In a flattened design the outputs of bfc_regs take other net names, so the
 # kept flops are counted by the source file of their process instead.
 FLAT_COUNTS = {
-    "bfc_reset_control.sv": 14,
+    "bfc_reset_control.sv": 15,
     "bfc_timing.sv": 11,
 }
 

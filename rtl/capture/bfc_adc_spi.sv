@@ -101,6 +101,21 @@ module bfc_adc_spi
     end
   end
 
+  // The choice of the next job is registered, because the search over the
+  // converters is too long a path for the array clock. It is acted on from
+  // the second idle cycle only, when it reflects what the last job left.
+  logic                      need_any_q;
+  logic [CONVERTER_BITS-1:0] need_first_q;
+  logic                      need_mode_q;
+  logic                      idle_q;
+
+  always_ff @(posedge clk) begin
+    need_any_q   <= need_any;
+    need_first_q <= need_first;
+    need_mode_q  <= request[need_first];
+    idle_q       <= rst_n && state == IDLE;
+  end
+
   // A converter of unknown mode reports neither, so alignment waits until a
   // mode has been written and, for the test pattern, has settled.
   assign pattern_on  = known & mode;
@@ -139,11 +154,11 @@ module bfc_adc_spi
         state       <= IDLE;
       end else case (state)
         IDLE:
-          if (need_any) begin
-            target      <= need_first;
-            target_mode <= request[need_first];
+          if (need_any_q && idle_q) begin
+            target      <= need_first_q;
+            target_mode <= need_mode_q;
             write_index <= '0;
-            shift       <= write_frame(request[need_first], 2'd0);
+            shift       <= write_frame(need_mode_q, 2'd0);
             bit_index   <= '0;
             timer       <= '0;
             state       <= FRAME;

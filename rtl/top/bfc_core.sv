@@ -83,6 +83,7 @@ module bfc_core
   logic                                   engine_array_rst_n;
   logic                                   net_array_rst_n;
   logic                                   transient_por_n;
+  logic                                   sdram_por_n;
   logic                                   transient_array_rst_n;
   logic [CONVERTERS-1:0]                  capture_rst_n;
   logic [CONVERTERS-1:0]                  capture_array_rst_n;
@@ -409,6 +410,7 @@ module bfc_core
     .engine_por_n               (engine_por_n),
     .net_por_n                  (net_por_n),
     .transient_por_n            (transient_por_n),
+    .sdram_por_n                (sdram_por_n),
     .array_rst_n                (array_rst_n),
     .ddc_array_rst_n            (ddc_array_rst_n),
     .engine_array_rst_n         (engine_array_rst_n),
@@ -601,7 +603,7 @@ module bfc_core
   bfc_sdram u_sdram (
     .clk               (clk),
     .clk_sdram_capture (clk_sdram_capture),
-    .rst_n             (por_n),
+    .rst_n             (sdram_por_n),
     .init_done         (sdram_init_done),
     .request_valid     (sdram_request_valid),
     .request_ready     (sdram_request_ready),

@@ -50,7 +50,7 @@ module tb_bfc_regs;
 
   logic        por_n, array_rst_n, tx_rst_n, tx_array_rst_n;
   logic [4:0]  capture_por_n;
-  logic        engine_por_n, net_por_n, transient_por_n;
+  logic        engine_por_n, net_por_n, transient_por_n, sdram_por_n;
   logic        ddc_array_rst_n, engine_array_rst_n, net_array_rst_n, transient_array_rst_n;
   logic [4:0]  capture_slot_strobe, capture_running;
   logic [1:0]  mdc, mdio_out, mdio_oe, mdio_in;
@@ -130,7 +130,7 @@ module tb_bfc_regs;
 
   // Every copy of a reset or strobe equals its source at all times.
   always @(negedge clk)
-    if ({capture_por_n, engine_por_n, net_por_n, transient_por_n} !== {8{por_n}}
+    if ({capture_por_n, engine_por_n, net_por_n, transient_por_n, sdram_por_n} !== {9{por_n}}
         || {ddc_array_rst_n, engine_array_rst_n, net_array_rst_n, transient_array_rst_n}
            !== {4{array_rst_n}}
         || (por_n === 1'b1 && (capture_slot_strobe !== {5{slot_strobe}} || capture_running !== {5{running}})))

@@ -244,7 +244,26 @@ copy check failed on the first run of this change, because the strobe copy that 
 restarts had been removed and the check still required 14 copies. With the list at 13
 every group passed.
 
-## 9 Not Run or Not Checked
+## 9 Ring Read into the Adder
+
+The covariance word used to leave the LUT RAM ring through a 108-bit register
+(`delay_5`) whose synchronous clear gave the first snapshot its bare product. Commit
+1c36dd2 feeds the ring's read port straight into the adder and clears by reading a
+sixteenth entry that is never written and holds zero from configuration, so the ring
+turns over 15 entries. This removes 2,592 flip-flops from the whole design and adds
+no LUT (a gate on the data bits would have cost 2,530 LUT4, seen in a first synthesis
+of the change). The runs below are `flow/ooc/engine.sh engine 1 heap` and
+`flow/ooc/engine_array.sh 1`.
+
+| Run | Fmax | Slack at 133 MHz | COMB | FF | Worst path |
+|---|---|---|---|---|---|
+| one engine, heap, seed 1 | 182.65 MHz | 2.044 ns | 1,251 | 1,056 | row register through the snapshot store read |
+| engine array, static, seed 1 | 136.07 MHz | 0.170 ns | 33,386 | 32,882 | dump reader group flags into available, 7.35 ns, as before the change |
+
+The array's worst path is the dump reader's, as in the run of adb817c on the same seed
+(143.72 MHz); the ring path is not among the worst. Seed 2 was not run.
+
+## 10 Not Run or Not Checked
 
 Nothing of section 7 was placed and routed at full size, so the array clock on the real
 pins is not known for these commits. The copy check covers the groups listed, not every
