@@ -220,9 +220,9 @@ landed test says "not yet covered".
        packet at a time.
      - ``tests/net``: a dump during full beam traffic with no frame dropped.
        ``tests/engine``: a packet of 176 baselines staged within 4.5 us after
-       a pause. At the top level ``test_dump_during_full_beam_traffic`` is a
-       strict expected failure, because port A's frame writer takes one byte
-       per array cycle and cannot carry beams and a dump every 200 frames.
+       a pause. At the top level ``test_dump_during_full_beam_traffic``
+       passes at 160-frame integrations since the frame writer takes two
+       bytes per array cycle.
    * - DR-9
      - With nine beams port B carried five beams (508 Mb/s) and their
        transient readout (508 Mb/s).

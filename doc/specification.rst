@@ -3097,13 +3097,12 @@ The hard blocks are bound to sites before placement (``flow/floorplan.py``,
 run by nextpnr with ``--pre-place``), and the fabric logic follows them.
 Engine p of a half takes three neighbouring sites of its rows, starting at
 site first + count x p / 12, so each chain runs in order across the die.
-The downconverters take the top multiplier row, next to the capture logic
-that feeds them, and the engine halves the middle and bottom rows over their
-whole width. With half 0 in the top row beside the capture columns, the top
-third of the die held most of the router's overuse. The 16 downconverter
-elements of each side are spread over half their row (element i = 8
-(converter mod 2) + lane), because on consecutive sites they made the corner
-beside the capture logic the most congested part of the die.
+Both halves span their whole rows. Half 0 kept clear of the capture columns
+crowded its engines into the top third of the die, which then held most of
+the router's overuse. The 16 downconverter elements of each side are spread
+over half the middle row (element i = 8 (converter mod 2) + lane), because on
+consecutive sites they made the corner beside the capture logic the most
+congested part of the die.
 
 .. list-table::
    :header-rows: 1
@@ -3114,19 +3113,19 @@ beside the capture logic the most congested part of the die.
      - Block RAM row
      - Sites (first, count)
    * - Engines of half 0
-     - 2 (Y34)
-     - 2 (Y46)
+     - 1 (Y10)
+     - 1 (Y22)
      - 0, 52
    * - Engines of half 1
      - 3 (Y58)
      - 3 (Y70)
      - 0, 52
    * - Downconverters 0 and 1
-     - 1 (Y10)
+     - 2 (Y34)
      - none
      - 0 to 24, element i at 26 i / 16
    * - Downconverters 2 and 3
-     - 1 (Y10)
+     - 2 (Y34)
      - none
      - 26 to 50, element i at 26 + 26 i / 16
    * - Network and transient unit block RAMs
@@ -3135,7 +3134,7 @@ beside the capture logic the most congested part of the die.
      - consecutive, centred, in name order
    * - Other block RAMs (dump reader)
      - none
-     - 1 (Y22)
+     - 2 (Y46)
      - consecutive, centred, in name order
 
 The static placer spreads logic that has no hard block of its own evenly over
@@ -3161,12 +3160,12 @@ the distance between units costs a register stage and not the clock period.
    * - upper
      - X13 to X113
      - Y1 to Y31
-     - downconverters
+     - engines of half 0
    * - centre
      - X13 to X113
      - Y32 to Y56
-     - engines of half 0, channel tile, collector, dump reader and the
-       engine array's input and control registers
+     - downconverters, channel tile, collector, dump reader and the engine
+       array's input and control registers
    * - lower
      - X1 to X125
      - Y57 to Y94
@@ -3193,11 +3192,12 @@ script).
    :alt: Floorplan regions of the LFE5U-85F
 
 The PHY banks are on the top edge, but the network is placed in the lower
-region with its block RAMs in the bottom row. With the network's block RAMs in
-the top row instead, beside the downconverters and the capture logic, the
-route without timing-driven placement had 6,594 overused wires at iteration
-75 where the floorplan above routed (R30), because the network's 11,000 cells
-then compete with the capture corners for the top third of the die. The
+region with its block RAMs in the bottom row. The top block RAM row holds
+half 0, and with the network's block RAMs in the top row of a floorplan that
+had moved half 0 down, the route without timing-driven placement had 6,594
+overused wires at iteration 75 where the same floorplan without that move
+routed (R30), because the network's 11,000 cells then compete with the
+capture corners for the top third of the die. The
 RGMII in-band status and the transmit pin registers connect to the pins and
 not to the block RAMs, so they can sit beside the PHY banks. The network's
 array-side inputs and the transmit path to the pins are registered at both

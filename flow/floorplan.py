@@ -11,22 +11,20 @@ ENGINE_BLOCKS    = 3
 DDC_LANES        = 8
 
 # Rows are counted from the top of the die and sites from its left edge.
-# The downconverters take the top multiplier row, next to the capture logic
-# that feeds them, and the two engine halves the middle and bottom rows, each
-# over its whole row. With half 0 in the top row, kept clear of the capture
-# columns, the top third of the die held most of the router's overuse
-# (runs/full_size_pnr.md, R30).
-HALF_DSP_ROW   = {0: 1, 1: 2}
-HALF_EBR_ROW   = {0: 1, 1: 2}
+# Both halves spread over their whole rows. Half 0 kept clear of the capture
+# columns (sites 8 to 43) crowded its engines into the top third of the die,
+# which held most of the router's overuse (runs/full_size_pnr.md, R30).
+HALF_DSP_ROW   = {0: 0, 1: 2}
+HALF_EBR_ROW   = {0: 0, 1: 2}
 HALF_SITES     = {0: (0, 52), 1: (0, 52)}
-DDC_DSP_ROW    = 0
+DDC_DSP_ROW    = 1
 
 # The static placer can leave block RAMs overlapping for thousands of
 # iterations when some of them are free, so every other block RAM is bound
 # too: the network's and the transient unit's in the fourth row beside
-# their logic, the rest in the first row, each group on consecutive sites,
+# their logic, the rest in the second row, each group on consecutive sites,
 # centred, in name order.
-OTHER_EBR_ROW   = 0
+OTHER_EBR_ROW   = 1
 NETWORK_EBR_ROW = 3
 
 ENGINE_MULT = re.compile(r"(^|\.)half\[(\d)\]\.engine\[(\d+)\]\.mac\.multiplier_([123])\.mult$")
@@ -65,7 +63,7 @@ def engine_site(rows, row, half, position, block):
 
 
 # Converters 0 and 1 enter on the left bank, 2 and 3 on the right, so their
-# elements take the two halves of the top multiplier row. Sixteen elements
+# elements take the two halves of the middle multiplier row. Sixteen elements
 # on consecutive sites left the capture corner the most congested part of the
 # die (runs/full_size_pnr.md, section 10), so each side's elements are spread
 # evenly over its half.
@@ -151,11 +149,11 @@ REGIONS = [
                                         "u_core.u_net.g_port[1].rx_status.",
                                         "u_core.u_net.g_port[0].rgmii_tx.",
                                         "u_core.u_net.g_port[1].rgmii_tx.")),
-    ("upper",         13,  1, 113, 31, ("u_core.u_ddc.",)),
+    ("upper",         13,  1, 113, 31, ("u_core.u_engines.half[0].",)),
     ("lower",         1,  57, 125, 94, ("u_core.u_engines.half[1].", "u_core.u_net.",
                                         "u_core.u_regs.", "u_core.u_sdram.",
                                         "u_core.u_transient.")),
-    ("centre",        13, 32, 113, 56, ("u_core.u_engines.",)),
+    ("centre",        13, 32, 113, 56, ("u_core.u_ddc.", "u_core.u_engines.")),
 ]
 REGION_TYPES = ("TRELLIS_FF",)
 

@@ -15,9 +15,9 @@ station controller reaches the registers over SPI.
 `requirements.txt` and runs this command. It lints the RTL, checks the pin plan, the
 constraints and the flow settings, runs the model and schedule checks, the unit
 testbenches and the top-level testbench, runs the planted-bug checks, and
-synthesizes, places, routes and packs the whole design. The CI route (`make
-pack-ci`) has no timing-driven placement and lets timing fail, so it shows that the
-design fits and packs, not that it meets timing (known issue 4). The timing-driven full-size runs are `make release` (four seeds, every
+synthesizes the whole design. It does not place, route and pack the design: with
+the transient unit connected, the CI route (`make pack-ci`) does not converge
+within the CI time (known issue 4). The timing-driven full-size runs are `make release` (four seeds, every
 release check, coverage, netlist smoke test and four-state run) or `make pnr SEED=n`,
 and the Murphi model is `make model`, all run outside CI.
 
@@ -37,7 +37,7 @@ and the Murphi model is `make model`, all run outside CI.
 
 ## 3 Status
 
-The full-size figures come from the netlist of commit 0a85af7 with the floorplans of run R30 (`runs/full_size_pnr.md` section 11); floorplan B is the one of this README's commit. Earlier commits are compared there. The other figures name
+The full-size routed figures come from the netlist of commit 0a85af7, before the transient unit was connected, with floorplan A of run R30, which is the floorplan of this README's commit (`runs/full_size_pnr.md` section 11). The design with the transient unit has not been routed (section 12 there). Earlier commits are compared there. The other figures name
 their commit; the test counts come from the commit that carries this README.
 
 | Item | State | Source |
@@ -47,11 +47,11 @@ their commit; the test counts come from the commit that carries this README.
 | DDC image rejection at least 67 dB, DC leakage at most 0.001 | met: 95.9 dB bit-exact, leakage 0 | model, `tests/model` |
 | Top-level testbench, beams and dumps bit-exact on the real pins | met: 17 of 17 scenario runs, dump traffic at 160-frame integrations included, and 13 of 14 transient scenario runs with the SDRAM device model on the pins; the transient run at 160-frame integrations is a strict expected failure (known issue 12) | `make tb` |
 | Pin plan: 180 pins on their banks, two converters per bank | met | `make constraints-check` |
-| Units out of context at a third above their clocks (133 MHz on the array clock) | met: engine array 143.72 and 153.12 MHz, tile with collector and dump reader 173.16 (183.35 before the first-output change), downconverters 204.79 to 214.32, network 149.63 and 160.05 (`clk_tx` 175.62 and 190.84), registers 147.7 and 165.5, capture 155.45 and 155.59, SDRAM controller 189.61 and 193.01, transient unit 150.31 (841783a, 142.21 before the connection) | `runs/ooc_*.md` |
-| Array clock at 100 MHz on the real pins | not met. No timing-driven route of the current design has finished: R30 estimated 88.68, 79.18 and 86.30 MHz after placement with floorplan A (seeds 1 to 3) and 78.03, 75.47 and 82.33 MHz with the committed floorplan B; best routed figure 78.51 MHz (R14, commit 6af1862) | `runs/full_size_pnr.md` |
-| Other clocks at their targets on the real pins | met in R21 (commit 94a4c6b); no timing-driven route of the current design. The CI route of R30 B seed 1 (no timing-driven placement) meets the geared and SPI clocks and misses `clk_tx` (99.63 MHz) and `eth_a_rxc` (108.47 MHz) | `runs/full_size_pnr.md` |
-| Same-clock hold (0.3 ns assumed skew), crossing bounds | met on R21, R13, R14 and R16. On the CI route of R30 B seed 1, hold met (0.059 ns slack) and nine crossings out of the array clock over their bounds (12 to 15 ns against 8 and 10 ns) | `runs/full_size_pnr.md` |
-| Bitstream packs | met: CI route of R30 B seed 1, and `make pack-ci` in CI; no timing-driven route of the current design has finished | `runs/full_size_pnr.md` |
+| Units out of context at a third above their clocks (133 MHz on the array clock) | met: engine array 143.72 and 153.12 MHz (adb817c; 136.07 on seed 1 after the ring change of 1c36dd2), tile with collector and dump reader 173.16 (183.35 before the first-output change), downconverters 204.79 to 214.32, network 150.90 (`clk_tx` 189.79) with the transient buffers (d8a8feb, seed 1), registers 147.7 and 165.5, capture 155.45 and 155.59, SDRAM controller 189.61 and 193.01, transient unit 150.31 (841783a, 142.21 before the connection) | `runs/ooc_*.md` |
+| Array clock at 100 MHz on the real pins | not met: 91.10 MHz (R30 A seed 2) and 86.52 MHz (seed 1), timing-driven routes of the netlist of 0a85af7; the design with the transient unit has no route | `runs/full_size_pnr.md` |
+| Other clocks at their targets on the real pins | met on R30 A seeds 1 and 2 (`clk_tx` 133.90 and 127.86 MHz, geared clocks 92.84 MHz and above) | `runs/full_size_pnr.md` |
+| Same-clock hold (0.3 ns assumed skew), crossing bounds | crossings met on R30 A seeds 1 and 2, the SDRAM capture crossing not present in that netlist; hold not met: 16 and 8 LUT RAM write-address pins at -0.037 ns, which tolerate 0.263 ns of skew | `runs/full_size_pnr.md` |
+| Bitstream packs | met on R30 A seeds 1 and 2 and on the CI route of R30 B; not in CI and not for the design with the transient unit | `runs/full_size_pnr.md` |
 | Logic regions of the floorplan (specification 14.1) | not met: the regions are in the floorplan script and the specification but not applied, because they cost a third more wire and router2 diverged (R22, R26) | `flow/floorplan.py` |
 | Planted bugs caught by CI | met: 9 of 9 (downconverter, engine array, network, transient unit, constraints, flow) | `make mutants` |
 | 90% line coverage of the RTL by the top-level testbench | met: 96.1% (commit b67fe14) | `make coverage` |
@@ -68,21 +68,23 @@ their commit; the test counts come from the commit that carries this README.
 
 ## 4 Known issues
 
-1. The array clock misses 100 MHz at full size, and the current design has no routed
-   timing-driven figure. Three attempts of different kinds have missed it. Every
-   inter-unit signal was registered at its source and near its sinks (each unit at a
-   third above its clock out of context), which removed the worst paths of R21 but
-   grew the design to 66,099 flip-flops (R24, not legalised). The tile word went back
-   to a LUT RAM ring (58,655 flip-flops, 70%), placed at 77.62 MHz estimated (R26),
-   and router2 with `--router2-alt-weights` stalled (R28). The floorplan was then
-   rebuilt from the router heatmaps: downconverters spread (R29), then half 0 over its
-   whole row (floorplan A, estimates 88.68, 79.18 and 86.30 MHz) and the downconverters
-   and half 0 swapping rows (floorplan B, committed, 78.03, 75.47 and 82.33 MHz). The
-   timing-driven routes of A stood at 445 to 630 overused wires after about 1,000
-   iterations and those of B above 5,000 (R30, `runs/full_size_pnr.md` section 11).
-   What limits the clock is routing congestion at 70% of the flip-flops with the
-   static placer's even spread, not the logic depth of any unit. Best routed figure:
-   78.51 MHz (R14, commit 6af1862). `make release` (four seeds) was not run.
+1. The array clock misses 100 MHz at full size. Three attempts of different kinds
+   have missed it. Every inter-unit signal was registered at its source and near its
+   sinks (each unit at a third above its clock out of context), which removed the
+   worst paths of R21 but grew the design to 66,099 flip-flops (R24, not legalised).
+   The tile word went back to a LUT RAM ring (58,655 flip-flops, 70%), and router2
+   stalled (R26, R28). The floorplan was then rebuilt from the router heatmaps
+   (R29, R30): with both engine halves over their whole rows (floorplan A) the
+   timing-driven routes of seeds 1 and 2 finished after about two hours of routing
+   each, at 86.52 and 91.10 MHz with every other clock met (R30, netlist of 0a85af7,
+   before the transient unit). The failing endpoints at 100 MHz are long nets from
+   one flop or short searches, not the engine datapath: the register unit's power-on
+   reset into the SDRAM controller and into the register file, the converter SPI job
+   search, the dump reader's group flags and a beam packetizer offset path. The first
+   two were fixed at their cause after the run (own reset copy, registered job
+   choice); the others are not, and none of the fixes has been routed. The design with
+   the transient unit has no route (known issue 4). `make release` (four seeds) was
+   not run, and seed 3 of R30 A stopped at 293 overused wires.
 2. The floorplan's logic regions (specification 14.1) made routing worse on the
    netlists tried, so they are not applied. The placement-only tries P1 to P7 showed why regions
    are hard to use with nextpnr-ecp5: a region bounds only the cells assigned to it,
@@ -92,15 +94,18 @@ their commit; the test counts come from the commit that carries this README.
    and the static placer's strict legalisation did not end in 45 minutes (R24). The
    engine's tile-word delay went back to a LUT RAM ring (58,655 flip-flops, 70%),
    which costs routing (runs/full_size_pnr.md, R13 to R17). With the transient
-   unit and the network's transient buffers connected, `make synth` of commit
-   560c6a8 gives 61,841 flip-flops (74%), 32,523 LUT4, 104 DP16KD and 104
-   MULT18X18D.
-4. CI places, routes and packs without timing-driven placement and with timing
-   allowed to fail, bounded at 45 minutes (`make pack-ci`). With floorplan B it routed
-   on seeds 1 and 2 in 955 and 1,192 router2 iterations, 18 minutes in all (R30), but
-   with the floorplans before it, it stalled for hours, so a change of the netlist can
-   make CI fail on the route alone. The timing-driven routes do not converge (known
-   issue 1).
+   unit and the network's transient buffers connected the design had 61,841
+   flip-flops (74%); the covariance word now goes from the ring straight into the
+   adder, and `make synth` of this README's commit gives 59,255 flip-flops (71%),
+   32,580 LUT4, 7,435 CCU2C, 1,611 TRELLIS_DPR16X4, 104 DP16KD and 104 MULT18X18D.
+4. CI does not place, route and pack the design, so it shows that the whole design
+   synthesizes, not that it routes or packs. Before the transient unit was connected
+   the CI route (`make pack-ci`, no timing-driven placement, bounded at 45 minutes)
+   converged with floorplan B on seeds 1 and 2 in 18 minutes, and a clean clone of
+   commit 004b720 passed `.ci/run` with it in 18 minutes. With the transient unit it
+   stood at 835 to 3,659 overused wires after 35 minutes on floorplan B, with or
+   without the engine ring change, and at 4,485 on floorplan A (R31, R32,
+   `runs/full_size_pnr.md` section 12). `make pack-ci` stays for use outside CI.
 5. nextpnr-ecp5 gives every sink of a global clock net a route delay of zero
    (`flow/clock_arrival.py` writes the range after every route), so no clock skew can
    be taken from the routed clock nets. `flow/check_hold.py` charges an assumed 0.3 ns
@@ -227,3 +232,21 @@ their commit; the test counts come from the commit that carries this README.
 24. The tests/engine and tests/ddc harnesses share run folders between tests of one
     file, so they must be run with `--dist loadfile` (as `make unit-tests` does);
     tests/ddc now uses a folder per process.
+25. The network's transient path: each port's buffer takes a word in every cycle that
+    `transient_valid` is high and ignores its own ready, so a word held by the readout
+    while the registered ready is still low would be written twice; the SDRAM read
+    latency keeps the first word of a frame later than that, which no test forces.
+    A start on a busy buffer, a word outside a frame, a last mark off word 1,023 and a
+    release of a buffer that is not full are simulation errors only, with no flag or
+    counter, and a missing last mark would hold that port's readout for good. The
+    buffers are reset by power-on only while the framer follows the array reset, so a
+    frame cut by an array reset is sent again whole with a new identification (not
+    tested). Beside transient readout, dumps are specified down to 240-frame
+    integrations (the 160-frame figure holds without readout); a trial showed one dump
+    taking 140.7 us to leave during readout. The per-port buffer and the third frame
+    kind change the architecture and have had no independent review.
+26. The engine ring's first-snapshot clear relies on entry 15 of each ring holding
+    zero from configuration and never being written; a configuration that did not
+    load the LUT RAM contents would break it. The converter SPI sequencer now starts a
+    job from the second idle cycle, one cycle later than before. Both were tested in
+    the unit and top-level testbenches only, and neither has been routed at full size.

@@ -56,10 +56,14 @@ netlist, placer and seed share one placement.
 | R30 | 8909ad5 | | router2 | 1, 2 | post-place estimate 65.12 and 62.54 MHz; 2,375 and 1,683 overused at iterations 390 and 615, stopped |
 | R30 | 8909ad5 | router1, CI route | router1, not timing-driven | 1 | about 230 arcs routed a minute of 289,872 (some 20 hours), stopped |
 | R30 A | 8909ad5 + floorplan | half 0 over its whole row | router2, not timing-driven | 1 | **routed** in 2,085 iterations, router 33 min |
-| R30 A | 8909ad5 + floorplan | | router2 | 1, 2, 3 | post-place estimate 88.68, 79.18 and 86.30 MHz; see section 11 |
+| R30 A | 8909ad5 + floorplan | | router2 | 1, 2, 3 | **seeds 1 and 2 routed** in 3,583 and 3,565 iterations (router 140 and 121 min): `clk` 86.52 and 91.10 MHz, every other clock met; seed 3 at 293 overused (iteration 2,596), stopped; section 11 |
 | R30 B | 8909ad5 + floorplan | downconverters in the top row, half 0 in the middle row over its whole width | router2, not timing-driven | 1, 2 | **routed** in 955 and 1,192 iterations, router 12.8 and 9.7 min, 18 min in all; seed 1 packs |
 | R30 B | 8909ad5 + floorplan | | router2 | 1, 2, 3 | post-place estimate 78.03, 75.47 and 82.33 MHz; seed 1 stopped at 5,292 overused (iteration 102); see section 11 |
 | R30 C | 8909ad5 + floorplan | as B, network block RAMs in the top row | router2, not timing-driven | 1 | 6,594 overused at iteration 75, stopped |
+| R31 | 5f67801 | transient unit connected (61,720 flip-flops, 73%), floorplan B | router2, not timing-driven | 1, 2 | 3,071 and 3,659 overused at iterations 417 and 290, stopped |
+| R31 | 5f67801 | as above, floorplan A | router2, not timing-driven | 1 | 4,485 overused at iteration 195, stopped |
+| R31 | 5f67801 | as above, HeAP placer, `--placer-heap-beta 0.8` | HeAP | 1 | no legal site for a requantizer flip-flop after the first analytic iteration |
+| R32 | 1c36dd2 | engine ring read into the adder (59,128 flip-flops, 70%), floorplan B | router2, not timing-driven | 1, 2, 3 | 1,809, 835 and 2,352 overused at iterations 449, 518 and 292 after 35 min, stopped; section 12 |
 
 The T runs used a netlist synthesized while the engine array was still being changed,
 so only their routing behaviour is kept. Runs that were stopped wrote no placement.
@@ -344,18 +348,65 @@ Three floorplans were tried side by side from the same netlist:
 | B | as A, and the downconverters and half 0 swap rows (downconverters Y10, half 0 Y34 and Y46) | routed, 955 and 1,192 iterations (seeds 1 and 2), 18 min in all | 78.03, 75.47, 82.33 |
 | C | as B, network block RAMs in the top row beside the PHY banks | 6,594 overused at iteration 75 | not run |
 
-Floorplan B is committed, because it is the only one whose route without timing-driven
-placement ends within the CI time on two seeds, and CI now places, routes and packs the
-design again (`make pack-ci`, bounded at 45 minutes). Its seed 1 route packs to a
-bitstream, and its same-clock hold check passes with 0.059 ns of slack after the assumed
-0.30 ns of skew. Being a route without timing-driven placement, it misses `clk` (64.28
-MHz), `clk_tx` (99.63) and `eth_a_rxc` (108.47), and nine clock crossings out of the
-array clock exceed their bounds (12 to 15 ns against 8 and 10 ns, reset synchronizers
-and toggle handshakes), so it shows that the design fits, not that it meets timing.
+Floorplan B was committed first, because it was the only one whose route without
+timing-driven placement ended within the CI time on two seeds. Its seed 1 route packs to
+a bitstream and its same-clock hold check passes with 0.059 ns of slack after the
+assumed 0.30 ns of skew, but being a route without timing-driven placement it misses
+`clk` (64.28 MHz), `clk_tx` (99.63) and `eth_a_rxc` (108.47), and nine crossings out
+of the array clock exceed their bounds.
 
-The timing-driven routes converge worse than the CI routes on every floorplan. With
-floorplan A they fell to 445 to 630 overused wires after about 1,000 iterations (80 min);
-with floorplan B they stood above 5,000 after 50 to 100 iterations. The placement
-estimates of A are the best recorded for the current design, 88.68 MHz on seed 1
-against 77.62 for R26, but no timing-driven route of any floorplan has finished, so the
-array clock has no routed figure on the current design.
+The timing-driven routes of floorplan B stood above 5,000 overused wires after 50 to
+100 iterations. Those of floorplan A came down slowly, and seeds 1 and 2 finished after
+about 2.3 and 2.0 hours of routing. They are the first timing-driven routes of the
+current design and the best figures of the array clock so far:
+
+| Clock | Target (MHz) | R30 A seed 1 | R30 A seed 2 |
+|---|---|---|---|
+| `clk` (array) | 100 | 86.52 | **91.10** |
+| `clk_tx` | 125 | 133.90 | 127.86 |
+| `eth_a_rxc`, `eth_b_rxc` | 125 | 210.17, 209.07 | 230.84, 191.98 |
+| `geared_clock[0]` to `[3]` | 75 | 108.24, 113.80, 109.85, 94.62 | 100.10, 113.34, 92.84, 95.89 |
+| `spi_sck` | 25 | 122.28 | 125.88 |
+
+Every crossing of both routes is within its bound (`flow/check_crossings.py`), except
+that the SDRAM capture crossing has no path, because the transient unit was not yet
+connected in this netlist and the read path was idle. The same-clock hold check fails 16
+(seed 1) and 8 (seed 2) endpoints by 0.037 ns after the assumed 0.30 ns of skew, all
+write address pins (WAD) of the engines' snapshot-store LUT RAM; they tolerate 0.263 ns
+of skew. Both bitstreams pack. Floorplan A is therefore the committed floorplan, and the
+picture `full_size_r30_placement.png` is the placement of seed 2.
+
+`flow/report_setup.py` gives the failing endpoints at 100 MHz by start and end unit:
+
+| Run | Group | Endpoints | Worst slack (ns) | Worst path |
+|---|---|---|---|---|
+| seed 2 | engine array | 6 | -0.977 | dump reader `consume` through the group flags into `available`, 9.68 of 10.98 ns routing |
+| seed 2 | capture | 66 | -0.871 | converter SPI `known` through the job search into the shift register enable, six LUTs |
+| seed 2 | registers to SDRAM | 20 | -0.588 | register unit's `por_n` flop, 9.42 ns net into the SDRAM controller |
+| seed 2 | registers | 2 | -0.050 | register file block address into the block word |
+| seed 1 | registers | 46 | -1.558 | register unit's `por_n` flop through one LUT, 9.40 ns net into the register file's reset pins |
+| seed 1 | network | 2 | -0.253 | beam packetizer `offset_held` through five LUTs into `payload_data` |
+
+Every group is a long net from one flop or a search over a small table, not the engine
+datapath. After the run the SDRAM controller took its own power-on reset copy and the
+converter SPI sequencer registers its choice of the next job (commit af328ad); the
+register file's reset fanout, the dump reader's group flags and the packetizer's
+offset path are the next fixes. None of these changes has been routed at full size.
+
+## 12 Transient Unit Connected (R31, R32)
+
+With the transient unit, the network's transient buffers and their arrival registers
+connected (commit 5f67801), synthesis gives 61,841 flip-flops and 32,523 LUT4 against
+58,675 and 30,712, and 104 block RAMs against 93. The CI route of floorplan B, which
+had converged in 955 and 1,192 iterations, stood at 3,071 and 3,659 overused wires after
+417 and 290 iterations (R31), and floorplan A did no better (4,485 at iteration 195). The
+HeAP placer found no legal site for a requantizer flip-flop.
+
+The engine's covariance word then went from the LUT RAM ring straight into the adder
+(commit 1c36dd2, `runs/ooc_engine.md` section 9), which removed 2,592 flip-flops without
+adding LUTs. The CI routes of that netlist (R32, floorplan B) came down faster than
+R31's but stood at 835 to 2,352 overused wires after 35 minutes, where the same
+floorplan had routed in 18 minutes before the transient unit. So CI ends at synthesis
+again (`make pack-ci` stays for use outside CI), and the design with the transient unit
+has no route. The commits after R32 (the reset copy, the SPI job register and the
+return to floorplan A) were not placed.
