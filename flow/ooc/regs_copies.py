@@ -11,7 +11,7 @@ import sys
 # Each group lists output ports whose bits must come from distinct flops.
 GROUPS = {
     "power-on reset": ["por_n", "capture_por_n", "engine_por_n", "net_por_n", "transient_por_n",
-                       "sdram_por_n"],
+                       "sdram_por_n", "register_por_n"],
     "array reset": ["array_rst_n", "ddc_array_rst_n", "engine_array_rst_n", "net_array_rst_n",
                     "transient_array_rst_n"],
     "slot strobe": ["capture_slot_strobe"],
@@ -36,9 +36,11 @@ def check(path, top="bfc_regs"):
     for group, ports in GROUPS.items():
         seen = {}
         for port in ports:
-            bits = module["ports"].get(port, {}).get("bits")
+            # Outputs are ports; a copy kept inside bfc_regs is a named net.
+            bits = (module["ports"].get(port, {}).get("bits")
+                    or module.get("netnames", {}).get(port, {}).get("bits"))
             if bits is None:
-                problems.append(f"{group}: port {port} missing")
+                problems.append(f"{group}: port or net {port} missing")
                 continue
             for index, bit in enumerate(bits):
                 label = f"{port}[{index}]"
@@ -56,7 +58,7 @@ def check(path, top="bfc_regs"):
 # In a flattened design the outputs of bfc_regs take other net names, so the
 # kept flops are counted by the source file of their process instead.
 FLAT_COUNTS = {
-    "bfc_reset_control.sv": 15,
+    "bfc_reset_control.sv": 16,
     "bfc_timing.sv": 11,
 }
 

@@ -135,6 +135,8 @@ module bfc_regs
 );
 
   // ---------------------------------------------------------------- resets
+  (* keep *)
+  logic                  register_por_n;
   logic                  pll_locked;
   logic                  array_reset;
   logic [CONVERTERS-1:0] capture_reset;
@@ -161,6 +163,7 @@ module bfc_regs
     .net_por_n           (net_por_n),
     .transient_por_n     (transient_por_n),
     .sdram_por_n         (sdram_por_n),
+    .register_por_n      (register_por_n),
     .array_rst_n         (array_rst_n),
     .ddc_array_rst_n     (ddc_array_rst_n),
     .engine_array_rst_n  (engine_array_rst_n),
@@ -314,9 +317,11 @@ module bfc_regs
   end
 
   // ---------------------------------------------------------------- register file
+  // The register file resets some 3,000 flops over a wide area, so it takes a
+  // power-on reset copy of its own.
   bfc_register_file #(.WEIGHT_WAIT_CYCLES(WEIGHT_WAIT_CYCLES)) register_file (
     .clk                        (clk),
-    .rst_n                      (por_n),
+    .rst_n                      (register_por_n),
     .bus_request                (bus_request),
     .bus_write                  (bus_write),
     .bus_address                (bus_address),

@@ -27,6 +27,7 @@ module bfc_reset_control
   output logic                  net_por_n,
   output logic                  transient_por_n,
   output logic                  sdram_por_n,
+  output logic                  register_por_n,
   output logic                  array_rst_n,
   output logic                  ddc_array_rst_n,
   output logic                  engine_array_rst_n,
@@ -71,12 +72,14 @@ module bfc_reset_control
       net_por_n       <= 1'b0;
       transient_por_n <= 1'b0;
       sdram_por_n     <= 1'b0;
+      register_por_n  <= 1'b0;
     end else if (startup_done) begin
       por_n           <= 1'b1;
       engine_por_n    <= 1'b1;
       net_por_n       <= 1'b1;
       transient_por_n <= 1'b1;
       sdram_por_n     <= 1'b1;
+      register_por_n  <= 1'b1;
     end
 
   // A vector assigned in one process is merged to a single flop, so each

@@ -81,8 +81,9 @@ their commit; the test counts come from the commit that carries this README.
    one flop or short searches, not the engine datapath: the register unit's power-on
    reset into the SDRAM controller and into the register file, the converter SPI job
    search, the dump reader's group flags and a beam packetizer offset path. The first
-   two were fixed at their cause after the run (own reset copy, registered job
-   choice); the others are not, and none of the fixes has been routed. The design with
+   three were fixed at their cause after the run (own reset copies for the SDRAM
+   controller and the register file, registered job choice); the others are not, and
+   none of the fixes has been routed. The design with
    the transient unit has no route (known issue 4). `make release` (four seeds) was
    not run, and seed 3 of R30 A stopped at 293 overused wires.
 2. The floorplan's logic regions (specification 14.1) made routing worse on the
@@ -96,8 +97,8 @@ their commit; the test counts come from the commit that carries this README.
    which costs routing (runs/full_size_pnr.md, R13 to R17). With the transient
    unit and the network's transient buffers connected the design had 61,841
    flip-flops (74%); the covariance word now goes from the ring straight into the
-   adder, and `make synth` of this README's commit gives 59,255 flip-flops (71%),
-   32,580 LUT4, 7,435 CCU2C, 1,611 TRELLIS_DPR16X4, 104 DP16KD and 104 MULT18X18D.
+   adder, and `make synth` of this README's commit gives 59,256 flip-flops (71%),
+   32,605 LUT4, 7,434 CCU2C, 1,611 TRELLIS_DPR16X4, 104 DP16KD and 104 MULT18X18D.
 4. CI does not place, route and pack the design, so it shows that the whole design
    synthesizes, not that it routes or packs. Before the transient unit was connected
    the CI route (`make pack-ci`, no timing-driven placement, bounded at 45 minutes)

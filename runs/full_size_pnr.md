@@ -388,10 +388,11 @@ picture `full_size_r30_placement.png` is the placement of seed 2.
 | seed 1 | network | 2 | -0.253 | beam packetizer `offset_held` through five LUTs into `payload_data` |
 
 Every group is a long net from one flop or a search over a small table, not the engine
-datapath. After the run the SDRAM controller took its own power-on reset copy and the
-converter SPI sequencer registers its choice of the next job (commit af328ad); the
-register file's reset fanout, the dump reader's group flags and the packetizer's
-offset path are the next fixes. None of these changes has been routed at full size.
+datapath. After the run the SDRAM controller took its own power-on reset copy, the
+converter SPI sequencer registers its choice of the next job (commit af328ad), and the
+register file took a power-on reset copy of its own; the dump reader's group flags and
+the packetizer's offset path are the next fixes. None of these changes has been routed
+at full size.
 
 ## 12 Transient Unit Connected (R31, R32)
 
