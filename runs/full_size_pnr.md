@@ -63,7 +63,7 @@ netlist, placer and seed share one placement.
 | R31 | 5f67801 | transient unit connected (61,720 flip-flops, 73%), floorplan B | router2, not timing-driven | 1, 2 | 3,071 and 3,659 overused at iterations 417 and 290, stopped |
 | R31 | 5f67801 | as above, floorplan A | router2, not timing-driven | 1 | 4,485 overused at iteration 195, stopped |
 | R31 | 5f67801 | as above, HeAP placer, `--placer-heap-beta 0.8` | HeAP | 1 | no legal site for a requantizer flip-flop after the first analytic iteration |
-| R32 | 1c36dd2 | engine ring read into the adder (59,128 flip-flops, 70%), floorplan B | router2, not timing-driven | 1, 2, 3 | 1,809, 835 and 2,352 overused at iterations 449, 518 and 292 after 35 min, stopped; section 12 |
+| R32 | 1c36dd2 | engine ring read into the adder (59,128 flip-flops, 70%), floorplan B | router2, not timing-driven | 1, 2, 3 | 1,809, 835 and 2,352 overused at iterations 449, 518 and 292 after 35 min; seeds 1 and 3 stopped, seed 2 left running stood at 1,158 at iteration 894 (75 min), stopped; section 12 |
 
 The T runs used a netlist synthesized while the engine array was still being changed,
 so only their routing behaviour is kept. Runs that were stopped wrote no placement.
