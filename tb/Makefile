@@ -16,6 +16,7 @@ TB_FILES  := $(TB)/bfc_adc_bfm.sv \
              $(TB)/bfc_spi_master.sv \
              $(TB)/bfc_rgmii_monitor.sv \
              $(TB)/bfc_rgmii_source.sv \
+             $(TB)/bfc_mdio_phy.sv \
              $(TB)/bfc_tb_top.sv
 
 # Icarus does not parse the SDRAM model, so only Verilator builds take it.

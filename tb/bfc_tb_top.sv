@@ -186,6 +186,28 @@ module bfc_tb_top #(
     .rxd    (eth_b_rxd)
   );
 
+  // ---------------------------------------------------------------- PHY management
+  // Each PHY reports the link state of its in-band status source
+  bfc_mdio_phy #(.NAME("a"), .PHY_ADDRESS(5'd1)) management_a (
+    .phy_reset_n      (phy_a_reset_n),
+    .mdc              (eth_a_mdc),
+    .mdio             (eth_a_mdio),
+    .link_up          (phy_a.link_up),
+    .link_speed       (phy_a.speed),
+    .link_full_duplex (phy_a.full_duplex),
+    .log_file         (log_file)
+  );
+
+  bfc_mdio_phy #(.NAME("b"), .PHY_ADDRESS(5'd3)) management_b (
+    .phy_reset_n      (phy_b_reset_n),
+    .mdc              (eth_b_mdc),
+    .mdio             (eth_b_mdio),
+    .link_up          (phy_b.link_up),
+    .link_speed       (phy_b.speed),
+    .link_full_duplex (phy_b.full_duplex),
+    .log_file         (log_file)
+  );
+
   // ---------------------------------------------------------------- scenario script
 
   // $realtime is read into a variable before scaling, because Verilator
