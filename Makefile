@@ -52,7 +52,7 @@ schedule-check:
 
 unit-tests:
 	$(PYTEST) -n 5 --dist loadfile tests/ddc tests/net tests/regs tests/engine tests/capture \
-	    tests/sdram_model tests/sdram tests/transient
+	    tests/sdram_model tests/sdram tests/transient tests/mdio_phy
 
 tb:
 	$(PYTEST) -n 6 tests/top
