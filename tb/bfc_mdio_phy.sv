@@ -46,12 +46,12 @@ module bfc_mdio_phy #(
   localparam int PREAMBLE_MIN = 32;
 
   // ---------------------------------------------------------------- registers
-  localparam logic [15:0] BMCR_RESET  = 16'h1140;
-  localparam logic [15:0] BMSR_BASE   = 16'h7909;
-  localparam logic [15:0] ANAR_RESET  = 16'h01E1;
+  localparam logic [15:0] BMCR_RESET   = 16'h1140;
+  localparam logic [15:0] BMSR_BASE    = 16'h7909;
+  localparam logic [15:0] ANAR_RESET   = 16'h01E1;
   localparam logic [15:0] ANNPTR_RESET = 16'h2001;
-  localparam logic [15:0] GBCR_RESET  = 16'h0300;
-  localparam logic [15:0] ESR_VALUE   = 16'h3000;
+  localparam logic [15:0] GBCR_RESET   = 16'h0300;
+  localparam logic [15:0] ESR_VALUE    = 16'h3000;
 
   logic [15:0] register_file [32];
   logic        link_latched;

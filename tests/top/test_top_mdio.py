@@ -242,8 +242,18 @@ def plan_scenario():
     planner.step({0: ("write", 1, ANAR, 0x0DE1), 1: ("write", 3, BMSR, 0x0000)}, second_start)
     planner.read(port_register(0, MDIO_CONTROL), CONTROL_IGNORED,
                  what="MDIO_CONTROL[0] after the frame")
-    planner.step({0: ("read", 1, ANAR, 0), 1: ("read", 3, BMSR, 0)})
+    planner.read(port_register(0, MDIO_READ_DATA), 0x1140, what="MDIO_READ_DATA[0] after a write")
+
+    # The address of the next frame is written while busy, and a write of
+    # 3 starts nothing
+    def next_address():
+        script.write(port_register(0, MDIO_ADDRESS), 3 | PHYID1 << 8)
+        planner.addresses[0] = 3 | PHYID1 << 8
+
+    planner.step({0: ("read", 1, ANAR, 0), 1: ("read", 3, BMSR, 0)}, next_address)
     planner.read(port_register(0, MDIO_CONTROL), 0, what="MDIO_CONTROL[0] after a taken start")
+    script.write(port_register(1, MDIO_CONTROL), START_READ | START_WRITE)
+    planner.read(port_register(1, MDIO_CONTROL), 0, what="MDIO_CONTROL[1] after a write of 3")
 
     # Each PHY answers at its own address only
     planner.step({0: ("read", 3, PHYID1, 0), 1: ("read", 1, PHYID1, 0)})

@@ -45,7 +45,7 @@ their commit; the test counts come from the commit that carries this README.
 | Bit-exact model, 218 unit tests pass, 2 listed misses | met | `make model-test` |
 | Schedule tables for eight and nine beams, proved by enumeration | met | `make schedule-check` |
 | DDC image rejection at least 67 dB, DC leakage at most 0.001 | met: 95.9 dB bit-exact, leakage 0 | model, `tests/model` |
-| Top-level testbench, beams and dumps bit-exact on the real pins | met: 17 of 17 scenario runs, dump traffic at 160-frame integrations included, and 13 of 14 transient scenario runs with the SDRAM device model on the pins; the transient run at 160-frame integrations is a strict expected failure (known issue 12) | `make tb` |
+| Top-level testbench, beams and dumps bit-exact on the real pins | met: 17 of 17 scenario runs, dump traffic at 160-frame integrations included, the PHY management run, and 13 of 14 transient scenario runs with the SDRAM device model on the pins; the transient run at 160-frame integrations is a strict expected failure (known issue 12) | `make tb` |
 | Pin plan: 180 pins on their banks, two converters per bank | met | `make constraints-check` |
 | Units out of context at a third above their clocks (133 MHz on the array clock) | met: engine array 143.72 and 153.12 MHz (adb817c; 136.07 on seed 1 after the ring change of 1c36dd2), tile with collector and dump reader 173.16 (183.35 before the first-output change), downconverters 204.79 to 214.32, network 150.90 (`clk_tx` 189.79) with the transient buffers (d8a8feb, seed 1), registers 147.7 and 165.5, capture 155.45 and 155.59, SDRAM controller 189.61 and 193.01, transient unit 150.31 (841783a, 142.21 before the connection) | `runs/ooc_*.md` |
 | Array clock at 100 MHz on the real pins | not met: 91.10 MHz (R30 A seed 2) and 86.52 MHz (seed 1), timing-driven routes of the netlist of 0a85af7; the design with the transient unit has no route | `runs/full_size_pnr.md` |
@@ -57,7 +57,7 @@ their commit; the test counts come from the commit that carries this README.
 | 90% line coverage of the RTL by the top-level testbench | met: 96.1% (commit b67fe14) | `make coverage` |
 | Four-state run, no unknown control output after reset | met to 450 us with the transient unit connected and the SDRAM pins open, 572 signals (commit d6bd745, `runs/testbench_release_checks.md` section 2.1) | `make fourstate` |
 | Netlist smoke test | not run to a result | `make netlist-smoke` |
-| PHY management (clause 22 MDIO) and STATUS link bits | met in unit tests | `tests/regs` |
+| PHY management (clause 22 MDIO) and STATUS link bits | met: unit tests, the PHY model's self-test (23 runs) and the top-level management scenario on the pins against that model (known issue 15) | `tests/regs`, `tests/mdio_phy`, `make tb` |
 | SDRAM device model, 40 self-tests | met | `tests/sdram_model` |
 | SDRAM controller against the device model | met: 8 tests, 97.0% data cycles with refresh | `tests/sdram` |
 | Murphi model of the transient ring, 4 blocks of 2 records | met: no error, 6,935,010 states, 157 s (commit 814bfed) | `make model` |
@@ -174,9 +174,19 @@ their commit; the test counts come from the commit that carries this README.
     is checked in `tests/net`). `DUMP_READY_LATENCY` of the network must match the
     engine array's registered handshake, and a mismatch shows only as the
     packetizer's index error in simulation.
-15. The top-level testbench has no PHY management model, so MDIO and the STATUS link
-    bits are tested only by `tb_bfc_register_file`. MDC runs at its 2.5 MHz limit and
-    the read margin assumes board delays under 20 ns each way.
+15. The top-level PHY management run (`tests/top/test_top_mdio.py`) reads link, speed
+    and duplex of both PHYs through the MDIO registers, writes a PHY register and reads
+    it back, and checks the STATUS link bits through link changes, against a clause 22
+    PHY model on the pins (`tb/README.md`, section 9). The interface document names no
+    PHY part or address strap, so the model's addresses (1 and 3) and identifier are
+    assumptions. The model leaves out clause 45, preamble suppression, the
+    autonegotiation process and its timing, the wait after a PHY reset and vendor
+    registers, and checks the pin timing only at the worst case of the budget (board
+    delays up to 20 ns each way). MDC runs at its 2.5 MHz limit, and read data valid
+    340 ns after the rising edge leaves the station's 380 ns sample point 40 ns. No
+    top-level run cuts a frame with the power-on reset or starts one in the first cycle
+    after it. `tb_bfc_register_file` covers the start in the first cycle, and no test
+    cuts a frame with the power-on reset.
 16. A review of the transient ring covered DR-14, DR-15, DR-17, DR-20, DR-25 and DR-26
     and gave DR-28 to DR-32. DR-18, DR-19 and DR-21 to DR-24, and the fixes of DR-28 to
     DR-32, have had no independent review. The pipelining of this release changed

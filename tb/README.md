@@ -14,6 +14,7 @@ The models are listed below.
 | `bfc_rgmii_monitor` (2) | `eth_*_txc`, `eth_*_tx_ctl`, `eth_*_txd`, `phy_*_reset_n` | samples both TXC edges, strips preamble and SFD, writes each frame with its FCS, gap and error flags. Like a PHY in reset it takes nothing while `phy_*_reset_n` is low. |
 | `bfc_rgmii_source` (2) | `eth_*_rxc`, `eth_*_rx_ctl`, `eth_*_rxd` | RXC with centred data, in-band link status between frames, counted frames on request, RXC stop |
 | `bfc_sdram_model` | `sdram_*` | 512 Mbit x32 SDR SDRAM with the timing and board budget of the specification, section 10.3 (section 6). Verilator builds only. |
+| `bfc_mdio_phy` (2) | `eth_*_mdc`, `eth_*_mdio`, `phy_*_reset_n` | clause 22 management side of a gigabit PHY at its own address, with the link state of the port's in-band status, checking every frame on the pins (section 9) |
 
 The PHY reset gate matters only at power-on. The simulator starts every flop at a random value and the clocks start with the PLL lock, so the transmit pins can show a byte before the power-on reset reaches them, where the device starts every flop from its configured value.
 
@@ -142,6 +143,25 @@ The scenarios are below. The 14 runs took 1 min 39 s with six workers on the RTL
 | `test_beams_dumps_and_readout_at_240_frames` | load_240, INT_LENGTH 240 and a window of P 3, Q 1 | 1.60 ms |
 | `test_reset_alone_with_transient_traffic` | reset_busy over the five cases of reset, window P 3, Q 2 | 1.13 ms each |
 
+### 5.2 PHY management
+
+`test_phy_management_and_link_status` in `test_top_mdio.py` runs the design without converter stimulus or PPS, since the management masters and the link status do not depend on the data path. Port A's link is up at 1,000 Mb/s full duplex and port B's at 100 Mb/s full duplex. The host writes MDIO_ADDRESS, MDIO_WRITE_DATA and MDIO_CONTROL of both ports, so their frames run at the same time, polls busy every microsecond and reads MDIO_READ_DATA. The steps are listed below.
+
+| Step | Checked |
+|---|---|
+| STATUS and LINK_STATUS after the power-on reset | link_a 1, link_b 0 (100 Mb/s), LINK_STATUS 0xD and 0xB |
+| basic status twice, advertisement, partner ability, 1000BASE-T control and status on both PHYs | link latched low from the PHY reset, then up; the registers resolve to 1,000 Mb/s full duplex on A and 100 Mb/s full duplex on B |
+| identifier, basic control, extended status | reset values |
+| write of the advertisement (A) and of basic status (B), then both read back | 0x0DE1 taken, basic status unchanged |
+| a start while busy, a write of 3 | MDIO_CONTROL reads 3 (busy, ignored), then 2, then 0 after the next start; a write of 3 starts no frame |
+| MDIO_READ_DATA after a write frame, MDIO_ADDRESS written while busy | the last read value kept; the frame in progress keeps its address |
+| each port reads the other PHY's address | 0xFFFF, the PHY does not answer |
+| soft reset of PHY A, a vendor register written on B, B down, then up at 1,000 Mb/s | reset values back on A, STATUS link_b 0 then 1, B's link status latched low once, 1000BASE-T status 0x3800 |
+
+The expected values come from the interface document (register fields and section 4.4) and from the IEEE 802.3 register definitions of section 9 below, not from the RTL. Every register read of the run and every frame that the PHY models logged are compared with them, and the run fails on any model error. `test_mdio_expectation_resolves_the_link_state` checks the expectation without the design, and that a changed data bit, a frame missing at PHY B and a model error are reported.
+
+The run makes 34 management frames and 75 register reads in 825 us simulated, in 8.3 s. Run once with PHY A strapped to address 2 (`+mdio_a_address=2`), it reported 15 faults, every read of PHY A returning 0xFFFF. `make tb` took 3 min 25 s for 102 passes and the expected failure, against 3 min 32 s for 100 passes on commit 3822a5a, both with six workers, the top-level build cached and the loopback builds fresh, on a machine shared with other jobs.
+
 ## 6 SDRAM Model
 
 `bfc_sdram_model` stands for the board's 512 Mbit x32 SDR SDRAM. Its ports carry the names of the design's `sdram_*` pins, so `bfc_sdram_model sdram (.*);` connects it, as in `bfc_tb_top`, where any broken rule stops the top-level run. It stores written words in an associative array and returns reads at the CAS latency, burst length and burst type of the mode register, full page and single-location writes included. Its timing figures are parameters with the assumed values of the specification, section 10.3, and `POWER_UP_NS` shortens the power-up wait for simulation (the self-test uses 2,000 ns).
@@ -216,3 +236,48 @@ The run fails on any fault of the list below.
 The model runs after the simulation, because it and the simulator together would need more than the six cores that the run may take. The checker's test builds captures from the model for a short cut of the same case and plants a changed beam byte, a changed dump sum, a missing beam frame, a beam spacing 0.2 us too long and a sum at the accumulator limit, and each must be reported.
 
 The SDRAM is not part of this run, which was made before the transient unit was connected at the top level, so no SDRAM rate has been measured.
+
+## 9 PHY Management Model
+
+`bfc_mdio_phy` stands for the management side of a 10/100/1000BASE-T PHY. `bfc_tb_top` places one on each port's `eth_*_mdc` and `eth_*_mdio` pins, behind the board pull-up, and takes its link, speed and duplex from the in-band status source of the same port, which the script's `link` command sets. The model parses every clause 22 frame on the pins, answers reads at its own address only and takes writes at that address. It starts in reset, and while `phy_*_reset_n` is low it ignores the pins and returns every register to its reset value.
+
+The interface document names neither the PHY part nor its address strap, so the settings below are the model's own.
+
+| Setting | Port A | Port B |
+|---|---|---|
+| PHY address, plusargs `mdio_a_address`, `mdio_b_address` | 1 | 3 |
+| Identifier, registers 2 and 3 | 0x0BFC, 0xC011 | 0x0BFC, 0xC011 |
+
+The registers are listed below. The partner's abilities follow the link state, so the highest mode that both ends advertise is the speed and duplex of the in-band status.
+
+| Register | Name | Reset | Behaviour |
+|---|---|---|---|
+| 0 | basic control | 0x1140 | read and write. Bit 15 restores every reset value, and bits 15 and 9 read 0 |
+| 1 | basic status | 0x7909 | read only. Bit 5 (autonegotiation complete) follows the link and bit 2 (link) latches low until read. Bit 6 is clear because the model needs the whole preamble |
+| 2, 3 | identifier | 0x0BFC, 0xC011 | read only |
+| 4 | advertisement | 0x01E1 | read and write |
+| 5 | partner ability | 0x0000 | read only. 0xC001 at 1,000 Mb/s, otherwise 0x4001 with the partner's 10 or 100 Mb/s mode bit, 0 while the link is down |
+| 6 | expansion | 0x0004 | read only, bit 0 set while the link is up |
+| 7 | next page transmit | 0x2001 | read and write |
+| 9 | 1000BASE-T control | 0x0300 | read and write |
+| 10 | 1000BASE-T status | 0x0000 | read only. 0x3800 at 1,000 Mb/s full duplex, 0x3400 at half duplex, otherwise 0 |
+| 15 | extended status | 0x3000 | read only |
+| 8, 11, 12 | | 0x0000 | read only |
+| 13, 14, 16 to 31 | | 0x0000 | read and write, no function |
+
+Every figure is taken at the FPGA pins. With the PHY's 10 ns setup and hold and a board delay of up to 20 ns each way on MDC and MDIO (specification, section 10.4), station data must be stable from 30 ns before to 30 ns after each rising MDC edge. After each rising edge of a read the model releases MDIO for 150 ns, drives the complement of its next bit until 340 ns (the PHY's 300 ns output delay and both board delays) and then the bit until the next rising edge, so a station that takes read data early reads wrong bits. The release shows a station that drives MDIO low and the complement one that drives it high, because Verilator resolves two drivers on a net as their OR and has no unknown value.
+
+Each broken rule below writes `error mdio P: TEXT` into the event log, which fails the run's script check, and calls `$error`, which stops a Verilator run. Each frame is logged as `mdio P read|write PHY REGISTER DATA` in hexadecimal, with 0xFFFF for a read that no PHY answered. The final block prints `INSTANCE: N errors, R reads, W writes`.
+
+| Rule | Fails on |
+|---|---|
+| preamble | a frame after fewer than 32 ones |
+| start, operation | start bits 00, operation 00 or 11 |
+| turnaround | a write whose turnaround is not 10, or a read whose first turnaround bit is low at its rising edge |
+| MDC | a period below 400 ns, high or low for less than 160 ns |
+| setup and hold | station data changing within 30 ns of a rising MDC edge in a frame |
+| read data | MDIO driven by the station from the edge that closes the first turnaround bit of a read to its last data edge, at any PHY address |
+
+`tests/mdio_phy` (in `make unit-tests`) drives the model from a station bench whose frame timing is set by plusargs. Frames at the edges of the budget pass (data 30 ns either side of the edge, read data taken from 341 to 399 ns, MDC high or low for 160 ns), a station that takes read data at 10, 149 or 339 ns reads wrong bits, and each of 14 faults stops the run with its own message.
+
+The model leaves out clause 45 frames, preamble suppression, the autonegotiation process and its timing (the partner's abilities change with the link state at once), the page-received bit, the time a PHY needs after its reset before it answers, power-down and isolate, and every vendor register. It checks the timing at the worst case of the budget only, with no random board delays. The stand-in leaves the MDIO pins idle, and no Icarus run makes a management frame, although Icarus builds take the model.
