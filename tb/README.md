@@ -160,7 +160,7 @@ The scenarios are below. The 14 runs took 1 min 39 s with six workers on the RTL
 
 The expected values come from the interface document (register fields and section 4.4) and from the IEEE 802.3 register definitions of section 9 below, not from the RTL. Every register read of the run and every frame that the PHY models logged are compared with them, and the run fails on any model error. `test_mdio_expectation_resolves_the_link_state` checks the expectation without the design, and that a changed data bit, a frame missing at PHY B and a model error are reported.
 
-The run makes 34 management frames and 75 register reads in 825 us simulated, in 8.3 s. Run once with PHY A strapped to address 2 (`+mdio_a_address=2`), it reported 15 faults, every read of PHY A returning 0xFFFF. `make tb` took 3 min 15 s for 102 passes and the expected failure, against 3 min 9 s for 100 passes and the expected failure on commit 3822a5a, both with six workers and every build cached, on a machine shared with other jobs. With the loopback builds fresh the two took 3 min 25 s and 3 min 32 s, and with every build fresh the branch took 4 min 11 s.
+The run makes 34 management frames and 75 register reads in 825 us simulated, in 8.3 s. Run once with PHY A strapped to address 2 (`+mdio_a_address=2`), it reported 16 faults, every read of PHY A returning 0xFFFF, and with PHY B at address 1 it reported 16 as well. `make tb` took 3 min 15 s for 102 passes and the expected failure, against 3 min 9 s for 100 passes and the expected failure on commit 3822a5a, both with six workers and every build cached, on a machine shared with other jobs. With the loopback builds fresh the two took 3 min 25 s and 3 min 32 s, and with every build fresh the branch took 4 min 11 s.
 
 ## 6 SDRAM Model
 
