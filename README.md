@@ -261,3 +261,12 @@ their commit; the test counts come from the commit that carries this README.
     load the LUT RAM contents would break it. The converter SPI sequencer now starts a
     job from the second idle cycle, one cycle later than before. Both were tested in
     the unit and top-level testbenches only, and neither has been routed at full size.
+27. Every top-level run uses Verilator seed 1 for the random start values of the
+    flops. With seeds 2 to 4 the runs stop within 1.81 us, before the power-on reset
+    has settled everything: the SDRAM model reports a command with CKE low (seeds 2
+    and 4), and the transient buffer's assertion "release of a buffer that is not
+    full" fires on port B (seed 3). The alignment flags in STATUS of converters that
+    never receive a clock are not reset in simulation, so they read at random. The
+    station releases MDIO half way through the first turnaround bit of a read; the
+    model accepts it, but clause 22 read strictly wants the line released for the
+    whole bit.
