@@ -106,7 +106,10 @@ their commit; the test counts come from the commit that carries this README.
    commit 004b720 passed `.ci/run` with it in 18 minutes. With the transient unit it
    stood at 835 to 3,659 overused wires after 35 minutes on floorplan B, with or
    without the engine ring change, and at 4,485 on floorplan A (R31, R32,
-   `runs/full_size_pnr.md` section 12). `make pack-ci` stays for use outside CI.
+   `runs/full_size_pnr.md` section 12), and the timing-driven routes of R33 stood at
+   4,798 to 5,999 after up to 187 iterations. `make pack-ci` stays for use outside CI.
+   Without the route, `.ci/run` passed in 5.2 minutes in a clean clone of commit
+   05a0125 with an empty HOME.
 5. nextpnr-ecp5 gives every sink of a global clock net a route delay of zero
    (`flow/clock_arrival.py` writes the range after every route), so no clock skew can
    be taken from the routed clock nets. `flow/check_hold.py` charges an assumed 0.3 ns

@@ -64,6 +64,8 @@ netlist, placer and seed share one placement.
 | R31 | 5f67801 | as above, floorplan A | router2, not timing-driven | 1 | 4,485 overused at iteration 195, stopped |
 | R31 | 5f67801 | as above, HeAP placer, `--placer-heap-beta 0.8` | HeAP | 1 | no legal site for a requantizer flip-flop after the first analytic iteration |
 | R32 | 1c36dd2 | engine ring read into the adder (59,128 flip-flops, 70%), floorplan B | router2, not timing-driven | 1, 2, 3 | 1,809, 835 and 2,352 overused at iterations 449, 518 and 292 after 35 min; seeds 1 and 3 stopped, seed 2 left running stood at 1,158 at iteration 894 (75 min), stopped; section 12 |
+| R33 | cba4106 | transient unit connected, ring change, reset copies and SPI job register (59,135 flip-flops, 70%; 60,010 LUT4 sites, 71%), floorplan A | router2 | 1, 2, 3 | post-place estimate 76.74, 72.92 and 74.61 MHz; 4,798, 5,999 and 5,534 overused at iterations 187, 145 and 164 after 38 min, stopped at the end of the session |
+| R33 | cba4106 | as above, CI route | router2, not timing-driven | 1 | 2,023 overused at iteration 336 after 38 min, stopped at the end of the session |
 
 The T runs used a netlist synthesized while the engine array was still being changed,
 so only their routing behaviour is kept. Runs that were stopped wrote no placement.
@@ -409,5 +411,15 @@ adding LUTs. The CI routes of that netlist (R32, floorplan B) came down faster t
 R31's but stood at 835 to 2,352 overused wires after 35 minutes, where the same
 floorplan had routed in 18 minutes before the transient unit. So CI ends at synthesis
 again (`make pack-ci` stays for use outside CI), and the design with the transient unit
-has no route. The commits after R32 (the reset copy, the SPI job register and the
-return to floorplan A) were not placed.
+has no route.
+
+R33 placed the design of commit cba4106 (transient unit, ring change, reset copies and
+the SPI job register) with floorplan A. The timing-driven placements were estimated at
+76.74, 72.92 and 74.61 MHz on seeds 1 to 3, against 88.68, 79.18 and 86.30 for R30 A
+without the unit, and their routes stood at 4,798 to 5,999 overused wires after
+145 to 187 iterations, where R30 A's seed 1 had come down to 1,475 at iteration 160.
+The CI route stood at 2,023 at iteration 336. The runs were stopped at the end of the
+session, so the design with the transient unit has no routed figure. The transient
+unit and the network's buffers add 11 block RAMs and about 3,000 LUTs and 3,000
+flip-flops, mostly at the bottom of the die beside the network and half 1, and that
+is where the next floorplan change and size reduction have to be found.
