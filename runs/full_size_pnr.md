@@ -420,6 +420,6 @@ without the unit, and their routes stood at 4,798 to 5,999 overused wires after
 145 to 187 iterations, where R30 A's seed 1 had come down to 1,475 at iteration 160.
 The CI route stood at 2,023 at iteration 336. The runs were stopped at the end of the
 session, so the design with the transient unit has no routed figure. The transient
-unit and the network's buffers add 11 block RAMs and about 3,000 LUTs and 3,000
-flip-flops, mostly at the bottom of the die beside the network and half 1, and that
-is where the next floorplan change and size reduction have to be found.
+unit and the network's buffers add 11 block RAMs, bound to the bottom row with the
+network's, and about 3,000 LUTs and 3,000 flip-flops. Where their logic was placed
+was not read, because a stopped run writes no placement.
