@@ -1,0 +1,453 @@
+# ----------------------------------------------------------------------------
+# test_transient_buffer_review.py  cases of the transient buffer design review
+# ----------------------------------------------------------------------------
+import hashlib
+import pathlib
+import subprocess
+
+import pytest
+
+import test_net as net
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+BUILD = ROOT / "build" / "net_review"
+PACKET_PERIOD_NS = 8192 * 10.0
+DUMP_SAMPLES_240 = 240 * 5
+
+
+@pytest.fixture(scope="module")
+def binaries():
+    return {}
+
+
+def port_frames(record, port):
+    """Frames of one port on the pins as (start in us, kind)."""
+    frames = []
+    for frame_port, start, _error, raw, _link in record["frames"]:
+        if frame_port == port:
+            frames.append((start / 1000.0, net.nf.decode_frame(raw)["kind"]))
+    return frames
+
+
+# ==================================================================== network unit
+def test_array_reset_cuts_transient_write(binaries):
+    """An array reset while port A's framer writes a transient frame into the
+    FIFO: the buffer keeps the frame, which is written again whole after the
+    release, and it is counted once."""
+    scenario = net.Scenario("review_array_cut", 97)
+    scenario.segment(3 * 6_250_000 + 440, 850)
+    scenario.transient(0, 556)
+    scenario.event(850, "arrayreset", 20, 0)
+    scenario.segment(4 * 6_250_000 + 416, 32 + 512 * 2 + 60)
+    record = net.run(binaries, scenario)
+    writing = [e for e in record["events"] if e[0] == "array_reset_writing"]
+    assert writing and writing[0][1:3] == ["1", "0"], writing
+    filled = [t for kind, p, _n, t in record["transient"] if kind == "filled" and p == 0]
+    assert filled and filled[0] < float(writing[0][-1]), "frame not full before the reset"
+    summary = net.check(scenario, record, identification_restarts=True)
+    assert summary[0]["transients"] == [0]
+    assert summary[0]["dropped"] == 0 and summary[1]["dropped"] == 0
+
+
+def test_tx_reset_cuts_transient_write(binaries):
+    """A transmit reset while port A's framer writes a transient frame: the
+    frame is dropped and counted once, the buffer is free again, and the next
+    frame goes after the release."""
+    scenario = net.base_scenario("review_tx_cut", 97, blocks=4)
+    scenario.transient(0, 556)
+    scenario.transient(0, 1200)
+    scenario.event(850, "txreset", 1, 0)
+    scenario.event(852, "txreset", 0, 0)
+    record = net.run(binaries, scenario)
+    summary = net.check(scenario, record, truncated_allowed=(1, 1))
+    assert summary[0]["transients"] == [1]
+    assert record["counts"][("transient_free", 0)] == 1
+
+
+def beam_rate_run(binaries, name, spacing):
+    """Transient frames on both ports as fast as the buffers free, a word
+    every `spacing` cycles, beside beam frames and without dumps. Returns per
+    port the transient frames sent between the second and the last beam
+    frame and the packet periods in that span."""
+    scenario = net.base_scenario(name, 99, blocks=10)
+    for _number in range(14):
+        for port in (0, 1):
+            scenario.transient(port, 0, spacing=spacing)
+    record = net.run(binaries, scenario)
+    summary = net.check(scenario, record)
+    rates = []
+    for port in (0, 1):
+        assert summary[port]["dropped"] == 0
+        beams = [t for t, kind in port_frames(record, port) if kind == net.nf.TYPE_BEAM]
+        transients = [t for t, kind in port_frames(record, port)
+                      if kind == net.nf.TYPE_TRANSIENT and beams[1] < t < beams[-1]]
+        rates.append((len(transients), round((beams[-1] - beams[1]) / (PACKET_PERIOD_NS / 1000.0))))
+    return rates
+
+
+def test_readout_keeps_beam_rate_beside_beams(binaries):
+    """A word every three cycles, the readout's own rate: each port sends a
+    transient frame in every packet period, the beam rate of the link
+    budget."""
+    for sent, periods in beam_rate_run(binaries, "review_beam_rate", 3):
+        assert sent >= periods, f"{sent} transient frames in {periods} packet periods"
+
+
+def test_beam_rate_check_rejects_slower_words(binaries):
+    """A word every eight cycles fills a buffer in one packet period, and
+    the buffer is free again only after the frame writer has read it, so the
+    rate check above must fail."""
+    for sent, periods in beam_rate_run(binaries, "review_beam_rate_slow", 8):
+        assert sent < periods, f"{sent} transient frames in {periods} packet periods"
+
+
+@pytest.mark.xfail(strict=True, reason="beside dumps of 240-frame integrations port A sends "
+                   "one transient frame per integration, 43% of the beam rate, and the "
+                   "readout waits for port A")
+def test_readout_rate_beside_shortest_dumps(binaries):
+    """Transient frames as fast as the buffers free beside beams and dumps of
+    240-frame integrations, the shortest the interface document allows beside
+    transient frames. A window of half the ring is read before the writer
+    returns to it only at more than half the beam rate."""
+    scenario = net.base_scenario("review_dump_rate", 85, blocks=16)
+    for _number in range(28):
+        for port in (0, 1):
+            scenario.transient(port, 0)
+    for number in range(4):
+        scenario.dump(1000 + DUMP_SAMPLES_240 * number)
+    record = net.run(binaries, scenario, single_offers=True)
+    net.check(scenario, record, dump_frames_expected=12)
+    starts = [float(e[-1]) / 1000.0 for e in record["events"] if e[0] == "dump" and e[2] != "done"]
+    transients = [t for t, kind in port_frames(record, 0)
+                  if kind == net.nf.TYPE_TRANSIENT and starts[0] <= t < starts[-1]]
+    beam_frames = (starts[-1] - starts[0]) / (PACKET_PERIOD_NS / 1000.0)
+    assert len(transients) > 0.5 * beam_frames, \
+        f"{len(transients)} transient frames against {beam_frames:.1f} beam frames"
+
+
+# ==================================================================== readout and buffers
+# The readout of the transient unit with the network unit's two buffers, each
+# signal registered once at its source and once on arrival as in bfc_core. A
+# stand-in SDRAM returns each burst eight cycles after its request, and a
+# stand-in frame writer releases a full buffer after a set number of cycles.
+BENCH = r"""
+module tb_transient_review;
+  import bfc_pkg::*;
+
+  logic clk = 1'b0;
+  always #5 clk = ~clk;
+
+  logic                rst_n       = 1'b0;
+  logic                stop        = 1'b0;
+  logic                open        = 1'b0;
+  logic signed [54:0]  open_first  = '0;
+  logic [12:0]         open_blocks = '0;
+  logic                window_open;
+  logic signed [54:0]  window_next;
+  logic [12:0]         window_remaining;
+  logic                frame_active;
+  logic [12:0]         frame_slot;
+  logic                entry_read;
+  logic                entry_clear;
+  logic [12:0]         entry_address;
+  logic [8:0]          entry_data;
+  logic                request_valid;
+  logic [15:0]         request_burst;
+  logic                read_valid  = 1'b0;
+  logic [31:0]         read_data   = '0;
+  logic [1:0]          able_arrival;
+  logic [1:0]          free_arrival;
+  logic [1:0]          ready_arrival;
+  logic [1:0]          frame_start;
+  logic [63:0]         frame_count;
+  logic [3:0]          frame_mask;
+  logic                frame_bank;
+  logic [1:0]          payload_valid;
+  logic [1:0][31:0]    payload_data;
+  logic [1:0]          payload_last;
+  logic                block_sent;
+  logic                block_omitted;
+  logic [1:0]          packet_dropped;
+  int                  hold [2];
+
+  bfc_transient_readout #(.RING_BLOCKS(8), .TAG_BITS(3)) readout (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .stop             (stop),
+    .abort            (1'b0),
+    .open             (open),
+    .open_first       (open_first),
+    .open_blocks      (open_blocks),
+    .restart_block    (55'sd0),
+    .complete_block   (55'sd100000),
+    .window_open      (window_open),
+    .window_next      (window_next),
+    .window_remaining (window_remaining),
+    .frame_active     (frame_active),
+    .frame_slot       (frame_slot),
+    .entry_read       (entry_read),
+    .entry_clear      (entry_clear),
+    .entry_address    (entry_address),
+    .entry_data       (entry_data),
+    .request_valid    (request_valid),
+    .request_grant    (request_valid),
+    .request_burst    (request_burst),
+    .read_valid       (read_valid),
+    .read_data        (read_data),
+    .port_able        (able_arrival),
+    .port_free        (free_arrival),
+    .frame_start      (frame_start),
+    .frame_count      (frame_count),
+    .frame_mask       (frame_mask),
+    .frame_bank       (frame_bank),
+    .payload_valid    (payload_valid),
+    .payload_data     (payload_data),
+    .payload_last     (payload_last),
+    .payload_ready    (ready_arrival),
+    .block_sent       (block_sent),
+    .block_omitted    (block_omitted),
+    .packet_dropped   (packet_dropped)
+  );
+
+  // every entry valid with the tag of its block
+  assign entry_data = {1'b1, 3'(window_next >>> 3), 4'b0101, 1'b1};
+
+  // SDRAM stand-in
+  int pending    = 0;
+  int wait_count = 0;
+  int words_left = 0;
+
+  always @(posedge clk) begin
+    read_valid <= 1'b0;
+    if (words_left > 0) begin
+      read_valid <= 1'b1;
+      read_data  <= read_data + 1;
+      words_left = words_left - 1;
+    end else if (pending > 0) begin
+      if (wait_count == 8) begin
+        pending    = pending - 1;
+        wait_count = 0;
+        words_left = 256;
+      end else
+        wait_count = wait_count + 1;
+    end
+    if (request_valid)
+      pending = pending + 1;
+  end
+
+  // network side, one buffer per port
+  for (genvar p = 0; p < 2; p++) begin : port
+    logic        start_held;
+    logic        valid_held;
+    logic        last_held;
+    logic [31:0] data_held;
+    logic [63:0] count_held;
+    logic [3:0]  mask_held;
+    logic        bank_held;
+    logic        buffer_free;
+    logic        buffer_filling;
+    logic        frame_request;
+    logic        frame_release = 1'b0;
+    logic [15:0] payload;
+    logic        free_q;
+    logic        ready_q;
+    int          held = 0;
+
+    always_ff @(posedge clk) begin
+      start_held <= frame_start[p];
+      valid_held <= payload_valid[p];
+      last_held  <= payload_last[p];
+      data_held  <= payload_data[p];
+      count_held <= frame_count;
+      mask_held  <= frame_mask;
+      bank_held  <= frame_bank;
+      free_q     <= buffer_free;
+      ready_q    <= buffer_filling;
+    end
+
+    bfc_transient_buffer #(.FIRST_BEAM(8'(4 * p))) buffer (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .frame_start    (start_held),
+      .frame_count    (count_held),
+      .frame_mask     (mask_held),
+      .frame_bank     (bank_held),
+      .word_valid     (valid_held),
+      .word_data      (data_held),
+      .word_last      (last_held),
+      .station_id     (16'h5A3C),
+      .buffer_free    (buffer_free),
+      .buffer_filling (buffer_filling),
+      .frame_request  (frame_request),
+      .frame_release  (frame_release),
+      .payload_offset (13'd0),
+      .payload_data   (payload)
+    );
+
+    // frame writer stand-in
+    always @(posedge clk) begin
+      frame_release <= 1'b0;
+      if (frame_request && !frame_release) begin
+        held = held + 1;
+        if (held >= hold[p]) begin
+          frame_release <= 1'b1;
+          held = 0;
+        end
+      end
+    end
+  end
+
+  assign able_arrival  = 2'b11;
+  assign free_arrival  = {port[1].free_q, port[0].free_q};
+  assign ready_arrival = {port[1].ready_q, port[0].ready_q};
+
+  // stop (array reset or armed restart) at a chosen frame start
+  int stop_mode;
+  int stop_at;
+  int stop_length;
+  int starts    = 0;
+  int stop_left = 0;
+  logic stop_done = 1'b0;
+  logic open_before = 1'b0;
+
+  always @(negedge clk) begin
+    if (stop_left > 0) begin
+      stop_left--;
+      if (stop_left == 0)
+        stop = 1'b0;
+    end else if (!stop_done && starts == stop_at &&
+                 ((stop_mode == 0 && readout.state == 3'd4 && (free_arrival | ~able_arrival) == 2'b11) ||
+                  (stop_mode == 1 && frame_start != 2'b00))) begin
+      stop      = 1'b1;
+      stop_left = stop_length;
+      stop_done = 1'b1;
+      $display("RESULT stop_at_ns %0t", $time);
+    end
+    if (frame_start != 2'b00)
+      starts++;
+    if (open_before && !window_open)
+      $display("RESULT held_at_close %0d", {port[1].frame_request, port[0].frame_request});
+    open_before = window_open;
+  end
+
+  task automatic open_window(input int first, input int blocks);
+    @(negedge clk);
+    open_first  = 55'(first);
+    open_blocks = 13'(blocks);
+    open        = 1'b1;
+    @(negedge clk);
+    open        = 1'b0;
+    @(negedge clk);
+  endtask
+
+  initial begin
+    if (!$value$plusargs("stop_mode=%d", stop_mode))
+      stop_mode = -1;
+    if (!$value$plusargs("stop_at=%d", stop_at))
+      stop_at = 1;
+    if (!$value$plusargs("stop_length=%d", stop_length))
+      stop_length = 1;
+    if (!$value$plusargs("hold_a=%d", hold[0]))
+      hold[0] = 100;
+    if (!$value$plusargs("hold_b=%d", hold[1]))
+      hold[1] = 100;
+
+    repeat (5) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (5) @(negedge clk);
+
+    open_window(16, 4);
+    wait (!window_open);
+    wait (readout.state == 3'd0 && !frame_active);
+    repeat (500) @(negedge clk);
+    $display("RESULT free_after %0d", {port[1].buffer_free, port[0].buffer_free});
+    $display("RESULT filling_after %0d", {port[1].buffer_filling, port[0].buffer_filling});
+
+    open_window(40, 2);
+    fork
+      wait (!window_open);
+      repeat (40000) @(negedge clk);
+    join_any
+    $display("RESULT second_window_closed %0d", !window_open);
+    $display("RESULT END");
+    $finish;
+  end
+endmodule
+"""
+
+
+def build_bench():
+    sources = [ROOT / "rtl" / "bfc_pkg.sv", ROOT / "rtl" / "net" / "bfc_transient_buffer.sv",
+               ROOT / "rtl" / "transient" / "bfc_transient_readout.sv"]
+    target = BUILD / "obj"
+    bench = BUILD / "tb_transient_review.sv"
+    binary = target / "Vtb_transient_review"
+    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-O2", "-j", "2",
+               "--top-module", "tb_transient_review", "-Mdir", str(target)] \
+        + [str(p) for p in sources] + [str(bench)]
+    key = " ".join(command) + "\n" + hashlib.sha256(
+        ("".join(p.read_text() for p in sources) + BENCH).encode()).hexdigest()
+    stamp = target / "command.txt"
+    if binary.exists() and stamp.exists() and stamp.read_text() == key:
+        return binary
+    target.mkdir(parents=True, exist_ok=True)
+    bench.write_text(BENCH)
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    if result.returncode != 0:
+        pytest.fail(f"verilator failed:\n{result.stdout[-4000:]}\n{result.stderr[-4000:]}")
+    stamp.write_text(key)
+    return binary
+
+
+@pytest.fixture(scope="module")
+def bench():
+    return build_bench()
+
+
+def run_bench(binary, *arguments):
+    result = subprocess.run([str(binary)] + list(arguments), cwd=BUILD, capture_output=True,
+                            text=True, timeout=300)
+    log = result.stdout + result.stderr
+    if result.returncode != 0 or "%Error" in log or "RESULT END" not in log:
+        pytest.fail(f"bench failed ({result.returncode}):\n{log[-3000:]}")
+    results = {}
+    for line in log.splitlines():
+        words = line.split()
+        if len(words) == 3 and words[0] == "RESULT":
+            results.setdefault(words[1], int(words[2]))
+    return results
+
+
+@pytest.mark.parametrize("stop_length", [1, 20])
+def test_stop_after_frame_start(bench, stop_length):
+    """A restart (one cycle) or an array reset (20 cycles) in the first cycle
+    after a frame start: the frame in progress is finished, both buffers are
+    free again, and a later window is sent whole."""
+    results = run_bench(bench, "+stop_mode=1", "+stop_at=1", f"+stop_length={stop_length}")
+    assert "stop_at_ns" in results
+    assert results["free_after"] == 0b11 and results["filling_after"] == 0
+    assert results["second_window_closed"] == 1
+
+
+@pytest.mark.xfail(strict=True, reason="the readout in PORTS still pulses frame_start when stop "
+                   "comes in that cycle, and goes idle; the buffers then fill for good and the "
+                   "next window waits on them until a power-on reset")
+@pytest.mark.parametrize("stop_length", [1, 20])
+def test_stop_in_frame_start_cycle(bench, stop_length):
+    """The same with the stop in the cycle in which the readout decides to
+    start the frame: no frame is in progress, so none may begin, and the
+    buffers and a later window must behave as above."""
+    results = run_bench(bench, "+stop_mode=0", "+stop_at=1", f"+stop_length={stop_length}")
+    assert "stop_at_ns" in results
+    assert results["free_after"] == 0b11 and results["filling_after"] == 0
+    assert results["second_window_closed"] == 1
+
+
+@pytest.mark.xfail(strict=True, reason="the readout releases a block and closes the window once "
+                   "the words are in the buffers, while port A still holds the last frame")
+def test_window_open_until_last_frame_sent(bench):
+    """Port A's frame writer holds each full buffer for 20,000 cycles: the
+    window is open until its last block has been sent, so no buffer may still
+    hold a frame of it when window_open first falls."""
+    results = run_bench(bench, "+hold_a=20000")
+    assert results["held_at_close"] == 0
