@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 import hashlib
 import pathlib
+import shutil
 import subprocess
 
 import pytest
@@ -99,6 +100,47 @@ def test_beam_rate_check_rejects_slower_words(binaries):
     rate check above must fail."""
     for sent, periods in beam_rate_run(binaries, "review_beam_rate_slow", 8):
         assert sent < periods, f"{sent} transient frames in {periods} packet periods"
+
+
+def dump_beside_readout(binaries, name, phase):
+    """One dump beside beams and transient frames as fast as the buffers
+    free. Returns the time in ns from the dump's start to its last word."""
+    scenario = net.base_scenario(name, 85, blocks=8)
+    for _number in range(16):
+        for port in (0, 1):
+            scenario.transient(port, 0)
+    scenario.dump(1000 + phase)
+    record = net.run(binaries, scenario, single_offers=True)
+    summary = net.check(scenario, record, dump_frames_expected=3)
+    assert summary[0]["dropped"] == 0 and summary[1]["dropped"] == 0
+    times = {e[2]: float(e[-1]) for e in record["events"] if e[0] == "dump"}
+    return times["done"] - times["0"]
+
+
+@pytest.mark.parametrize("phase", range(0, 512, 64))
+def test_dump_leaves_beside_saturated_readout(binaries, phase):
+    """The dump at eight phases of the packet grid is read out within one
+    240-frame integration (192 us), and no frame is dropped."""
+    took = dump_beside_readout(binaries, f"review_dump_phase_{phase}", phase)
+    assert took < DUMP_SAMPLES_240 * 160.0, f"dump read out in {took / 1000.0:.1f} us"
+
+
+def test_dump_check_rejects_transient_first(binaries, monkeypatch):
+    """A copy of the network unit whose frame writer takes a waiting
+    transient frame ahead of a dump frame: the same dump then takes longer
+    than one 240-frame integration."""
+    copy = BUILD / "rtl_net_transient_first"
+    shutil.rmtree(copy, ignore_errors=True)
+    shutil.copytree(ROOT / "rtl" / "net", copy)
+    framer = copy / "bfc_udp_framer.sv"
+    text = framer.read_text()
+    assert text.count("end else if (dump_request) begin") == 1
+    framer.write_text(text.replace("end else if (dump_request) begin",
+                                   "end else if (dump_request && !transient_request) begin"))
+    monkeypatch.setattr(net, "RTL_NET", copy)
+    monkeypatch.setattr(net, "RTL", [ROOT / "rtl" / "bfc_pkg.sv"] + net.COMMON + sorted(copy.glob("*.sv")))
+    took = dump_beside_readout({}, "review_dump_transient_first", 0)
+    assert took >= DUMP_SAMPLES_240 * 160.0, f"dump read out in {took / 1000.0:.1f} us"
 
 
 @pytest.mark.xfail(strict=True, reason="beside dumps of 240-frame integrations port A sends "
