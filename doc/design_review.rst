@@ -33,6 +33,24 @@ behaviour beyond its write rate were not examined. DR-20, DR-25, DR-26 and
 DR-28 to DR-32 concern the SDRAM and transient units, which are not built,
 and are fixed as rules only.
 
+The network unit's per-port transient buffer and its third frame kind
+(type 0x03, taken after beam and dump frames with FIFO room kept for a beam
+frame) changed the architecture after that review and were reviewed
+independently against the requirements. That review read the
+specification's sections 7.4, 8, 9 (rules 1 to 7 of section 9.3 and section
+9.8 in full), 12.4 and 13, the interface document's transient registers,
+data output section and outcome tables, and the RTL of ``bfc_net``,
+``bfc_transient_buffer``, ``bfc_udp_framer``, ``bfc_tx_fifo``,
+``bfc_frame_losses`` and ``bfc_transient_readout`` with the readout's
+connection in ``bfc_core``. It did not read the transient writer, the
+metadata table, the rest of ``bfc_transient``, the SDRAM controller, the ring
+model, or the beam and dump packetizers beyond their frame handshakes, and
+it ran no top-level scenario, no full-size run and no nine-beam case. Its
+cases were run in ``tests/net``, whose own runs and those of
+``test_transient_buffer_review.py`` all pass or fail as strict expected
+failures (34 passed, 4 expected failures). It gave findings DR-33 to DR-36,
+and the cases of section 1.2 held.
+
 1.1 Transient cases that hold
 -----------------------------
 
@@ -105,13 +123,71 @@ An array reset in the middle of a write burst leaves part of a block with
 undefined records. That block's entry was cleared at its record 0 and the
 pass clears it again, so the block is never sent.
 
+1.2 Network transient cases that hold
+-------------------------------------
+
+With port B's link down during a window, the readout takes port_able (port
+enabled, link up and FIFO alive, registered at the source and on arrival)
+once per block, drops port B's packet and counts it in
+TRANSIENT_PACKETS_DROPPED and FRAMES_DROPPED, and waits only for port A's
+buffer. A frame already started on port B still takes every word and is
+dropped by port B's frame writer at its next frame boundary, counted in
+FRAMES_DROPPED only. The MAC drains its FIFO whether the link is up or not,
+so a port that can take frames always frees its buffer in the end
+(``test_transient_link_down`` in ``tests/net``, ``port_cannot_take_frames``
+in ``tests/transient``).
+
+The FIFO room rule was worked at its worst interleaving. Every dump and
+transient decision keeps a beam frame of room behind the frame (1,461 +
+2,077 and 2,077 + 2,077 words of the 5,120), and the free count is taken
+from committed words against a read pointer that can only be late, so it
+never shows more room than there is. A non-beam frame holds the writer for
+at most 2,086 cycles and beam frames come 8,192 cycles apart, so at most one
+beam frame waits behind it. A transient frame taken at 966 words and the
+beam frame written after it fill exactly 5,120 words, and the beam frame
+fits. No frame was dropped in any run below.
+
+At full beam load with dumps of 0.1 s integrations each dump takes 70.7 us
+of port A in 0.1 s, and the readout loses about one packet period per dump
+(DR-35), four in a window of 0.336 s against its slack of 4,095 blocks.
+Beside a readout as fast as the buffers free, one dump at eight phases of
+the packet grid was read out in 45.6 to 107.5 us
+(``test_dump_leaves_beside_saturated_readout``), and in at most 116.0 us
+over 240 runs of the same bench with 32 dump phases, three word spacings
+and five start phases (a sweep that is not committed), against the 192 us
+of a 240-frame integration. The same check fails at 434.4 us when the frame
+writer takes transient frames ahead of dumps
+(``test_dump_check_rejects_transient_first``). This bounds the dump in the
+runs only, and no worst-case derivation of the 240-frame figure exists.
+
+An array reset while port A's frame writer writes a transient frame into
+its FIFO resets the writer and gates its FIFO writes, so the open frame is
+discarded at the next first word. The buffer, reset only by power-on, keeps
+the frame, which is written again whole after the release with an IPv4
+identification that restarts from zero, and it is counted once
+(``test_array_reset_cuts_transient_write``). A transmit reset during the
+same write ends the frame when the FIFO reports itself dead, frees the
+buffer and counts the frame once in FRAMES_DROPPED
+(``test_tx_reset_cuts_transient_write``), and one during the fill drops the
+full buffer at the next frame boundary (``test_transient_tx_reset``). A
+receive reset makes the link read down. A transient frame that is being
+written is then finished and sent, and the MAC counts it in FRAMES_DROPPED
+because the link read down, and one that fills is dropped at the frame
+boundary. The receive reset case was read in the RTL and not run.
+
+A restart or an array reset in the first cycle after a frame start lets the
+frame in progress finish, and both buffers are free afterwards
+(``test_stop_after_frame_start``). A stop one cycle earlier does not hold
+(DR-33).
+
 2 Findings
 ==========
 
 The table below keeps each finding with its failing case, its severity, the
 fix or the reason for none, and the test or run that covers it. A serious
-finding gives wrong data, breaks coherence between boards or makes the
-design unbuildable, and a minor one costs margin or format. A row without a
+finding gives wrong data, breaks coherence between boards, stops a function
+until a power-on reset or makes the design unbuildable, and a minor one
+costs margin or format. A row without a
 landed test says "not yet covered".
 
 .. list-table::
@@ -548,3 +624,89 @@ landed test says "not yet covered".
        and m_T are frozen when complete like every later block of the window
        (specification section 9.3).
      - Not yet covered. The transient unit is not built.
+   * - DR-33
+     - An array reset or an armed restart reaches the readout in the cycle
+       in which it leaves PORTS to start a frame. The PORTS branch sets
+       ``frame_start`` (and ``packet_dropped`` for a port that cannot take
+       frames), and the stop branch sends the readout to IDLE, because no
+       frame was in progress. The network buffers take the start and wait
+       for words that never come, and being reset only by power-on they
+       never become free. The next window waits in PORTS for those ports
+       until an abort, and so does every later window, so transient readout
+       is lost until a power-on reset. The chance is one in a packet period
+       (8,192 cycles) per stop during readout. A stop in a CHECK cycle that
+       omits a block also counts that block in TRANSIENT_OMITTED, against
+       the interface outcome that the other blocks are neither sent nor
+       counted.
+     - serious
+     - Proposed, in the RTL: the PORTS and CHECK actions of
+       ``bfc_transient_readout`` are taken only without ``stop``, so a stop
+       in that cycle starts no frame and counts nothing. Not fixed.
+     - ``test_stop_in_frame_start_cycle`` (strict expected failure, for a
+       one-cycle restart and a 20-cycle array reset: both buffers still
+       filling 500 cycles later and the next window not closed after
+       40,000 cycles), against ``test_stop_after_frame_start``, which passes
+       with the stop one cycle later.
+   * - DR-34
+     - Beside dumps of 240-frame integrations, the shortest that the
+       interface document allows beside transient frames, port A's wire
+       carries beams (78.3 us in 192 us) and the dump (70.7 us) ahead of
+       transient frames, which leaves 43.0 us, 1.3 frames, against the 2.3
+       of the beam rate. The run gives 3 transient frames on port A against
+       7.0 beam frames, one per integration or 43% of the beam rate, and
+       the readout waits for port A, so port B's readout follows. A
+       pre-trigger window of half the ring needs more than half the beam
+       rate. At 43% the writer reaches the slot of window block k before its
+       release for k above about 3,090 and drops about 1,000 blocks of new
+       records (counted and flagged), while the window is sent whole.
+       Section 9.3 gives the pre-trigger argument at the beam rate only, and
+       sections 5 of the interface document and 8.1 of the specification
+       give the 240-frame figure without the readout rate. The required
+       integrations of 0.1 s and longer do not meet the case.
+     - minor
+     - Open. The specification should give the readout rate beside dumps
+       and the dump length beside readout at which a half-ring window is
+       still read before the writer returns, from a run that shows it.
+     - ``test_readout_rate_beside_shortest_dumps`` (strict expected failure:
+       3 transient frames against 7.0 beam frames).
+   * - DR-35
+     - Beside beam frames the readout is held to exactly the beam rate and
+       has no margin. A transient frame fits only once the FIFO holds at
+       most 966 words, which is 17.8 us after a beam frame commits, and the
+       one-frame buffer is refilled only after the frame writer has read it,
+       in 30.7 us at a word every three cycles. Each port therefore sends
+       one transient frame per packet period (8 in 8 periods), and time lost
+       to a dump or a held port is never made up. DR-28 names the wire
+       (81.6%) as the bound, and it cites ``test_transient_at_load`` as
+       readout at the beam rate, but that test offers a word every eight
+       cycles, which fills a buffer in a whole packet period. Its frames
+       start 102.8 to 176.3 us apart, and at that spacing 6 transient frames
+       leave in 8 periods.
+     - minor
+     - Proposed: DR-28 and section 9.3, rule 2, give the refill after the
+       frame writer's read as the bound, and ``test_transient_at_load``
+       offers a word every three cycles. A second frame buffer per port
+       (two more DP16KD each) would let the fill overlap the write and give
+       the readout a margin. Not changed.
+     - ``test_readout_keeps_beam_rate_beside_beams`` (8 frames in 8 periods
+       on each port) and ``test_beam_rate_check_rejects_slower_words``
+       (6 in 8 at a word every eight cycles).
+   * - DR-36
+     - The readout releases a block, and with the last one closes the
+       window, once both ports have taken its 1,024 words into their
+       buffers. Both buffers then still hold the last frame, which the frame
+       writer reads out no earlier than 20.9 us later, and more than 100 us
+       later behind beam and dump frames. TRANSIENT_STATUS.window_open reads
+       0 while frames of the
+       window are still to leave, against the interface outcome that a
+       window is open until its last block has been sent or omitted. A host
+       that disables a port or resets the transmitter on seeing the window
+       closed loses those frames, counted in FRAMES_DROPPED only. The early
+       release itself is safe, because each buffer holds its own copy.
+     - minor
+     - Proposed: the interface document and section 9.3, rule 3, state
+       that a block is taken when its words are in both buffers and that the
+       window's last frames can leave after window_open falls. Otherwise
+       TRANSIENT_STATUS would need the buffers' busy state. Open.
+     - ``test_window_open_until_last_frame_sent`` (strict expected failure:
+       both buffers hold a frame when the window closes).
