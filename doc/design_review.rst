@@ -145,7 +145,11 @@ never shows more room than there is. A non-beam frame holds the writer for
 at most 2,086 cycles and beam frames come 8,192 cycles apart, so at most one
 beam frame waits behind it. A transient frame taken at 966 words and the
 beam frame written after it fill exactly 5,120 words, and the beam frame
-fits. No frame was dropped in any run below.
+fits. No frame was dropped in any run below. With nine beams the largest
+pair on either port is a five-beam frame and a four-beam frame, 2,589 +
+2,077 = 4,666 words, so the FIFO keeps the rule, but the frame writer takes
+a transient frame to be the size of the port's beam frame, which then no
+longer holds, and the nine-beam release must size the two apart.
 
 At full beam load with dumps of 0.1 s integrations each dump takes 70.7 us
 of port A in 0.1 s, and the readout loses about one packet period per dump
@@ -175,8 +179,12 @@ written is then finished and sent, and the MAC counts it in FRAMES_DROPPED
 because the link read down, and one that fills is dropped at the frame
 boundary. The receive reset case was read in the RTL and not run.
 
-A restart or an array reset in the first cycle after a frame start lets the
-frame in progress finish, and both buffers are free afterwards
+An array reset while a buffer fills lets the readout finish the frame, and
+the buffer keeps filling, waits while the frame writer is in reset and is
+sent after the release (``test_transient_array_reset`` in ``tests/net``,
+``array_reset_during_readout`` in ``tests/transient``). A restart or an
+array reset in the first cycle after a frame start lets the frame in
+progress finish, and both buffers are free afterwards
 (``test_stop_after_frame_start``). A stop one cycle earlier does not hold
 (DR-33).
 
