@@ -46,9 +46,9 @@ connection in ``bfc_core``. It did not read the transient writer, the
 metadata table, the rest of ``bfc_transient``, the SDRAM controller, the ring
 model, or the beam and dump packetizers beyond their frame handshakes, and
 it ran no top-level scenario, no full-size run and no nine-beam case. Its
-cases were run in ``tests/net``, whose own runs and those of
-``test_transient_buffer_review.py`` all pass or fail as strict expected
-failures (34 passed, 4 expected failures). It gave findings DR-33 to DR-36,
+cases were run in ``tests/net``, and ``pytest -n 4 --dist loadfile
+tests/net`` gives 34 passes and the 4 strict expected failures of
+``test_transient_buffer_review.py``. It gave findings DR-33 to DR-36,
 and the cases of section 1.2 held.
 
 1.1 Transient cases that hold
@@ -153,7 +153,8 @@ longer holds, and the nine-beam release must size the two apart.
 
 At full beam load with dumps of 0.1 s integrations each dump takes 70.7 us
 of port A in 0.1 s, and the readout loses about one packet period per dump
-(DR-35), four in a window of 0.336 s against its slack of 4,095 blocks.
+(DR-35), three or four in a window of 0.336 s against its slack of 4,095
+blocks.
 Beside a readout as fast as the buffers free, one dump at eight phases of
 the packet grid was read out in 45.6 to 107.5 us
 (``test_dump_leaves_beside_saturated_readout``), and in at most 116.0 us
@@ -175,9 +176,9 @@ buffer and counts the frame once in FRAMES_DROPPED
 (``test_tx_reset_cuts_transient_write``), and one during the fill drops the
 full buffer at the next frame boundary (``test_transient_tx_reset``). A
 receive reset makes the link read down. A transient frame that is being
-written is then finished and sent, and the MAC counts it in FRAMES_DROPPED
-because the link read down, and one that fills is dropped at the frame
-boundary. The receive reset case was read in the RTL and not run.
+written is then finished and sent, and the MAC counts it in FRAMES_DROPPED.
+One that fills is dropped at the frame boundary. The receive reset case was
+read in the RTL and not run.
 
 An array reset while a buffer fills lets the readout finish the frame, and
 the buffer keeps filling, waits while the frame writer is in reset and is
@@ -195,8 +196,8 @@ The table below keeps each finding with its failing case, its severity, the
 fix or the reason for none, and the test or run that covers it. A serious
 finding gives wrong data, breaks coherence between boards, stops a function
 until a power-on reset or makes the design unbuildable, and a minor one
-costs margin or format. A row without a
-landed test says "not yet covered".
+costs margin or format. A row without a landed test says "not yet
+covered".
 
 .. list-table::
    :header-rows: 1
@@ -660,7 +661,7 @@ landed test says "not yet covered".
        interface document allows beside transient frames, port A's wire
        carries beams (78.3 us in 192 us) and the dump (70.7 us) ahead of
        transient frames, which leaves 43.0 us, 1.3 frames, against the 2.3
-       of the beam rate. The run gives 3 transient frames on port A against
+       frames of the beam rate. The run gives 3 transient frames on port A against
        7.0 beam frames, one per integration or 43% of the beam rate, and
        the readout waits for port A, so port B's readout follows. A
        pre-trigger window of half the ring needs more than half the beam
@@ -668,8 +669,8 @@ landed test says "not yet covered".
        release for k above about 3,090 and drops about 1,000 blocks of new
        records (counted and flagged), while the window is sent whole.
        Section 9.3 gives the pre-trigger argument at the beam rate only, and
-       sections 5 of the interface document and 8.1 of the specification
-       give the 240-frame figure without the readout rate. The required
+       section 5 of the interface document and section 8.1 of the
+       specification give the 240-frame figure without the readout rate. The required
        integrations of 0.1 s and longer do not meet the case.
      - minor
      - Open. The specification should give the readout rate beside dumps
@@ -687,8 +688,8 @@ landed test says "not yet covered".
        to a dump or a held port is never made up. DR-28 names the wire
        (81.6%) as the bound, and it cites ``test_transient_at_load`` as
        readout at the beam rate, but that test offers a word every eight
-       cycles, which fills a buffer in a whole packet period. Its frames
-       start 102.8 to 176.3 us apart, and at that spacing 6 transient frames
+       cycles, which fills a buffer in a whole packet period. In its run the
+       frames start 102.8 to 176.3 us apart, and at that spacing 6 transient frames
        leave in 8 periods.
      - minor
      - Proposed: DR-28 and section 9.3, rule 2, give the refill after the
@@ -705,8 +706,7 @@ landed test says "not yet covered".
        buffers. Both buffers then still hold the last frame, which the frame
        writer reads out no earlier than 20.9 us later, and more than 100 us
        later behind beam and dump frames. TRANSIENT_STATUS.window_open reads
-       0 while frames of the
-       window are still to leave, against the interface outcome that a
+       0 while frames of the window are still to leave, against the interface outcome that a
        window is open until its last block has been sent or omitted. A host
        that disables a port or resets the transmitter on seeing the window
        closed loses those frames, counted in FRAMES_DROPPED only. The early
