@@ -188,38 +188,51 @@ module bfc_dump_reader
 
   // ---------------------------------------------------------------- group returns
   // The engines of a group never return in the same cycle, so their words,
-  // zero unless valid, are merged with OR gates into one register per group.
-  logic [DUMP_GROUPS-1:0]                       group_valid;
-  logic [DUMP_GROUPS-1:0][DUMP_SLOT_WIDTH-1:0]  group_slot;
-  logic [DUMP_GROUPS-1:0][TILE_WIDTH-1:0]       group_word;
+  // zero unless valid, are merged with OR gates. Two engines of a group that
+  // are neighbours in the chain share one register, which the placer puts
+  // between them, so only half as many words cross the die to the rings. A
+  // group takes the OR of its two pair registers without a further register.
+  localparam int GROUP_SIZE = ENGINES / DUMP_GROUPS;
+
+  function automatic int member(input int g, input int k);
+    int n;
+    n = 0;
+    for (int e = 0; e < ENGINES; e++)
+      if (dump_group(BEAM_COUNT, e) == g) begin
+        if (n == k)
+          return e;
+        n++;
+      end
+    return 0;
+  endfunction
+
+  logic [DUMP_GROUPS-1:0][1:0]                       pair_valid;
+  logic [DUMP_GROUPS-1:0][1:0][DUMP_SLOT_WIDTH-1:0]  pair_slot;
+  logic [DUMP_GROUPS-1:0][1:0][TILE_WIDTH-1:0]       pair_word;
+  logic [DUMP_GROUPS-1:0]                            group_valid;
+  logic [DUMP_GROUPS-1:0][DUMP_SLOT_WIDTH-1:0]       group_slot;
+  logic [DUMP_GROUPS-1:0][TILE_WIDTH-1:0]            group_word;
 
   for (genvar g = 0; g < DUMP_GROUPS; g++) begin : merge
-    logic                       valid_any;
-    logic [DUMP_SLOT_WIDTH-1:0] slot_any;
-    logic [TILE_WIDTH-1:0]      word_any;
+    for (genvar p = 0; p < 2; p++) begin : pair
+      localparam int FIRST  = member(g, 2*p);
+      localparam int SECOND = member(g, 2*p + 1);
 
-    always_comb begin
-      valid_any = 1'b0;
-      slot_any  = '0;
-      word_any  = '0;
-      for (int e = 0; e < ENGINES; e++)
-        if (dump_group(BEAM_COUNT, e) == g) begin
-          valid_any = valid_any | engine_valid[e];
-          slot_any  = slot_any | engine_slot[e];
-          word_any  = word_any | engine_word[e];
-        end
+      always_ff @(posedge clk)
+        if (!rst_n)
+          pair_valid[g][p] <= 1'b0;
+        else
+          pair_valid[g][p] <= engine_valid[FIRST] | engine_valid[SECOND];
+
+      always_ff @(posedge clk) begin
+        pair_slot[g][p] <= engine_slot[FIRST] | engine_slot[SECOND];
+        pair_word[g][p] <= engine_word[FIRST] | engine_word[SECOND];
+      end
     end
 
-    always_ff @(posedge clk)
-      if (!rst_n)
-        group_valid[g] <= 1'b0;
-      else
-        group_valid[g] <= valid_any;
-
-    always_ff @(posedge clk) begin
-      group_slot[g] <= slot_any;
-      group_word[g] <= word_any;
-    end
+    assign group_valid[g] = pair_valid[g][0] | pair_valid[g][1];
+    assign group_slot[g]  = pair_slot[g][0] | pair_slot[g][1];
+    assign group_word[g]  = pair_word[g][0] | pair_word[g][1];
   end
 
   // ---------------------------------------------------------------- stream order
@@ -378,16 +391,28 @@ module bfc_dump_reader
     assert (DELAY < 2 * frame_cycles(BEAM_COUNT) && DELAY < 256)
       else $fatal(1, "dump delay needs more than two completion timers");
 
+  initial
+    for (int g = 0; g < DUMP_GROUPS; g++) begin
+      int size;
+      size = 0;
+      for (int e = 0; e < ENGINES; e++)
+        size += int'(dump_group(BEAM_COUNT, e) == g);
+      assert (size == 4 && GROUP_SIZE == 4)
+        else $fatal(1, "dump group %0d does not have four engines for two pairs", g);
+    end
+
+  // Counted in a loop, because Icarus misreads a function that returns the
+  // group's members as a vector.
   always_ff @(posedge clk)
     if (rst_n)
-      for (int g = 0; g < DUMP_GROUPS; g++)
-        assert ($countones(engine_valid & group_members(g)) <= 1)
+      for (int g = 0; g < DUMP_GROUPS; g++) begin
+        int returns;
+        returns = 0;
+        for (int e = 0; e < ENGINES; e++)
+          returns += int'(engine_valid[e] && dump_group(BEAM_COUNT, e) == g);
+        assert (returns <= 1)
           else $error("dump group %0d: two engines returned in one cycle", g);
-
-  function automatic logic [ENGINES-1:0] group_members(input int g);
-    for (int e = 0; e < ENGINES; e++)
-      group_members[e] = dump_group(BEAM_COUNT, e) == g;
-  endfunction
+      end
 `endif
 
 endmodule

@@ -151,7 +151,8 @@ def simulate(case, directory, binary):
     if result.returncode != 0:
         raise RuntimeError("simulation failed, see %s/simulation.log" % directory)
     text = result.stdout.decode(errors="replace")
-    if "%Error" in text or "Assertion failed" in text:
+    # Verilator prints %Error and Icarus ERROR: for a failed immediate assertion
+    if "%Error" in text or "Assertion failed" in text or "ERROR:" in text:
         raise RuntimeError("simulation reported an error, see %s/simulation.log" % directory)
     with open(os.path.join(directory, "output.txt")) as handle:
         return handle.read().splitlines()
