@@ -145,9 +145,13 @@ module bfc_transient_readout #(
           else if (read_wait == 2'd2)
             state <= CHECK;
 
+        // A stop in the same cycle takes no action here, so that no block is
+        // counted and no port starts a frame that is never sent.
         CHECK:
           if (abort)
             state <= ABORT;
+          else if (stop)
+            ;
           else if (below_restart || !entry_good) begin
             block_omitted <= 1'b1;
             state         <= state_t'(last_block ? IDLE : WAIT);
@@ -162,7 +166,7 @@ module bfc_transient_readout #(
         PORTS:
           if (abort)
             state <= ABORT;
-          else if ((port_free | ~port_able) == 2'b11) begin
+          else if (!stop && (port_free | ~port_able) == 2'b11) begin
             packet_dropped <= ~port_able;
             sending        <= port_able;
             if (port_able == 2'b00) begin
@@ -195,7 +199,7 @@ module bfc_transient_readout #(
         ABORT:
           if (window_remaining == 13'd0)
             state <= IDLE;
-          else
+          else if (!stop)
             block_omitted <= 1'b1;
 
         default:

@@ -471,9 +471,6 @@ def test_stop_after_frame_start(bench, stop_length):
     assert results["second_window_closed"] == 1
 
 
-@pytest.mark.xfail(strict=True, reason="the readout in PORTS still pulses frame_start when stop "
-                   "comes in that cycle, and goes idle; the buffers then fill for good and the "
-                   "next window waits on them until a power-on reset")
 @pytest.mark.parametrize("stop_length", [1, 20])
 def test_stop_in_frame_start_cycle(bench, stop_length):
     """The same with the stop in the cycle in which the readout decides to

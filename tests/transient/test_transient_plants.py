@@ -58,8 +58,8 @@ FAULTS = {
           "            state            <= state_t'(open_blocks == 13'd0 ? ABORT : WAIT);")],
         ["model:abort_with_trigger_block_in_writer"]),
     "port_down_waited_for": (
-        [(READOUT, "          else if ((port_free | ~port_able) == 2'b11) begin",
-          "          else if (port_free == 2'b11) begin")],
+        [(READOUT, "          else if (!stop && (port_free | ~port_able) == 2'b11) begin",
+          "          else if (!stop && port_free == 2'b11) begin")],
         ["scenario:port_cannot_take_frames"]),
     "mask_of_last_record": (
         [(WRITER, "                                  (decide ? 4'd0 : block_mask) | held_mask,",
