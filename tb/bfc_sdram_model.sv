@@ -111,6 +111,11 @@ module bfc_sdram_model #(
       $fatal(1, "sdram model: the read data timing leaves no eye at the FPGA pins");
   end
 
+  // A clock that stops is taken as the loss of the board clock when the run
+  // allows it (+sdram_restart), and the model then needs a new power-up.
+  initial
+    restart_allowed = $test$plusargs("sdram_restart");
+
   // ==================================================================== device-side copies
   // Each change is forked with its own copy of the value, which gives a
   // transport delay. Verilator evaluates the right-hand side of a delayed
@@ -237,6 +242,8 @@ module bfc_sdram_model #(
   int          last_activate_bank  = -1;
 
   // power-up and initialisation
+  logic        restart_allowed   = 1'b0;
+  int          restart_count     = 0;
   logic        clock_started     = 1'b0;
   real         clock_start_time  = 0.0;
   real         last_edge_time    = 0.0;
@@ -355,6 +362,8 @@ module bfc_sdram_model #(
     if (!clock_started) begin
       clock_started    = 1'b1;
       clock_start_time = now;
+    end else if (restart_allowed && now - last_edge_time > CLOCK_PERIOD_NS + CLOCK_TOLERANCE_NS) begin
+      restart_after_stop(now);
     end else if (now - last_edge_time > CLOCK_PERIOD_NS + CLOCK_TOLERANCE_NS ||
                  now - last_edge_time < CLOCK_PERIOD_NS - CLOCK_TOLERANCE_NS) begin
       violation("clock", $sformatf("sdram_clk period %s, needs %s within %s",
@@ -512,6 +521,31 @@ module bfc_sdram_model #(
                   refresh_owed, REFRESH_POSTPONE_MAX, time_text(REFRESH_INTERVAL_NS)));
     end
   end
+
+  // ==================================================================== restart
+  // After a clock stop the device state is unknown: the power-up wait counts
+  // from this edge, the whole initialisation must follow before any access,
+  // the refresh schedule starts again at the first command and every stored
+  // word is taken as lost. Open rows are taken as closed, because the
+  // PRECHARGE ALL that the power-up needs comes before any other command.
+  task automatic restart_after_stop(real now);
+    restart_count++;
+    $display("%m: clock stopped for %s, new power-up from %s", time_text(now - last_edge_time),
+             time_text(now));
+    clock_start_time = now;
+    first_command    = 1'b1;
+    precharged_all   = 1'b0;
+    init_refreshes   = 0;
+    mode_loaded      = 1'b0;
+    refresh_started  = 1'b0;
+    refresh_owed     = 0;
+    read_burst       = 1'b0;
+    write_burst      = 1'b0;
+    read_pipe        = '{default: '0};
+    bank_active      = '{default: 1'b0};
+    written.delete();
+    memory.delete();
+  endtask
 
   // ==================================================================== commands
   task automatic do_active(logic [1:0] bank, logic [12:0] row);

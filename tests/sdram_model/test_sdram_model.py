@@ -78,7 +78,7 @@ class Outcome:
                         f"{output[-4000:]}")
 
 
-def run(script, name, capture_ps=6100, parameters=None):
+def run(script, name, capture_ps=6100, parameters=None, plusargs=()):
     binary = build(parameters or {})
     folder = BUILD / "runs" / os.environ.get("PYTEST_XDIST_WORKER", "main") / name
     folder.mkdir(parents=True, exist_ok=True)
@@ -87,7 +87,7 @@ def run(script, name, capture_ps=6100, parameters=None):
     try:
         result = subprocess.run([str(binary), f"+commands={commands}", f"+capture_ps={capture_ps}",
                                  "+verilator+error+limit+1000", "+verilator+seed+7",
-                                 "+verilator+rand+reset+2"],
+                                 "+verilator+rand+reset+2", *plusargs],
                                 cwd=folder, capture_output=True, text=True, timeout=RUN_LIMIT)
     except subprocess.TimeoutExpired:
         pytest.fail(f"{name} ran over {RUN_LIMIT} s")
@@ -490,3 +490,54 @@ def test_power_up_sequence_passes():
     script.nop(12)
     outcome = run(script, "power_up_legal")
     assert outcome.rules == [], outcome.output[-4000:]
+
+
+# ==================================================================== clock stop and new power-up
+# With +sdram_restart a clock that stops is the loss of the board clock, and
+# the model then wants a whole power-up again and holds no earlier word.
+WORDS = [0x5A000000 + i for i in range(8)]
+
+
+def restart_case(name):
+    script = started()
+    script.command("active", ba=0, a=3)
+    script.nop(RCD - 1)
+    script.write(0, 3, 0, WORDS)
+    script.nop(8)
+    script.at(script.now - 1).period_ps = 2_000_000
+    if name == "command_in_wait":
+        script.power_up(wait_cycles=150)
+        script.initialise()
+    elif name == "no_initialise":
+        script.power_up()
+    else:
+        script.power_up()
+        script.initialise()
+    script.command("active", ba=0, a=3)
+    script.nop(RCD - 1)
+    if name == "old_word":
+        script.command("read", ba=0, a=0)
+    else:
+        script.write(0, 3, 0, WORDS[::-1])
+        script.nop(8)
+        script.read(0, 3, 0)
+    script.nop(12)
+    return script
+
+
+def test_restart_after_clock_stop_passes():
+    outcome = run(restart_case("legal"), "restart_legal", plusargs=["+sdram_restart"])
+    assert outcome.rules == [] and outcome.mismatches == 0, outcome.output[-4000:]
+    assert outcome.output.count("new power-up from") == 1, outcome.output[-4000:]
+
+
+@pytest.mark.parametrize("name, plusargs, rules", [
+    ("legal", [], {"clock", "CKE"}),
+    ("no_initialise", ["+sdram_restart"], {"power-up"}),
+    ("command_in_wait", ["+sdram_restart"], {"power-up"}),
+    ("old_word", ["+sdram_restart"], {"unwritten"}),
+])
+def test_restart_rule_fails(name, plusargs, rules):
+    outcome = run(restart_case(name), f"restart_{name}_{len(plusargs)}", plusargs=plusargs)
+    assert outcome.errors > 0, outcome.output[-4000:]
+    assert set(outcome.rules) == rules, outcome.output[-4000:]
