@@ -63,11 +63,22 @@ module bfc_ref_bfm (
   end
 
   // ---------------------------------------------------------------- reference
+  // Rising edges inside an outage are left out, as when the station
+  // reference is lost, and the PLL then drops lock.
+  real outage_from = 0.0;
+  real outage_to   = 0.0;
+
+  task automatic stop_reference(input real duration);
+    outage_from = $realtime;
+    outage_to   = $realtime + duration;
+  endtask
+
   initial begin
     #0;
     for (longint k = 0; ; k++) begin
       wait_until(start_time + real'(k) * period);
-      ref_clk = 1;
+      if ($realtime < outage_from || $realtime >= outage_to)
+        ref_clk = 1;
       wait_until(start_time + (real'(k) + 0.5) * period);
       ref_clk = 0;
     end

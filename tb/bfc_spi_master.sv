@@ -95,6 +95,54 @@ module bfc_spi_master (
     deselect();
   endtask
 
+  // A write whose performing SCK fall is left to the caller: SCK stays high
+  // after bit 56 until finish_write, so the access lands at a chosen instant.
+  task automatic start_write(input logic [15:0] address, input logic [31:0] value);
+    logic [7:0] unused;
+    select();
+    shift_byte(COMMAND_WRITE, unused);
+    shift_byte(address[15:8], unused);
+    shift_byte(address[7:0], unused);
+    for (int k = 3; k >= 1; k--)
+      shift_byte(value[8*k +: 8], unused);
+    for (int b = 7; b >= 0; b--) begin
+      mosi = value[b];
+      #(half_period);
+      sck = 1;
+      if (b > 0) begin
+        #(half_period);
+        sck = 0;
+      end
+    end
+  endtask
+
+  task automatic finish_write;
+    sck = 0;
+    deselect();
+  endtask
+
+  // A cut frame whose chip select rise is left to the caller
+  task automatic start_abort(input logic [15:0] address, input logic [31:0] value,
+                             input int bits);
+    logic [55:0] frame;
+    logic [7:0]  unused;
+    int          remaining;
+    frame = {COMMAND_WRITE, address, value};
+    remaining = bits;
+    select();
+    for (int k = 6; k >= 0 && remaining > 0; k--) begin
+      shift_bits(frame[8*k +: 8], (remaining > 8) ? 8 : remaining, unused);
+      remaining -= 8;
+    end
+    #(half_period);
+  endtask
+
+  task automatic finish_abort;
+    cs_n = 1;
+    mosi = 0;
+    last_deselect = $realtime;
+  endtask
+
   // Write frame cut short after a number of bits: the slave must discard it
   task automatic abort_write(input logic [15:0] address, input logic [31:0] value,
                              input int bits);

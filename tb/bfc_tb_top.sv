@@ -127,6 +127,115 @@ module bfc_tb_top #(
   bfc_sdram_model sdram (.*);
 `endif
 
+  // ---------------------------------------------------------------- SDRAM bursts at the pins
+  // A burst runs from its READ or WRITE to the BURST TERMINATE or PRECHARGE
+  // that ends it, counted in SDRAM clock cycles from its column command.
+  localparam int BURST_NONE  = 0;
+  localparam int BURST_READ  = 1;
+  localparam int BURST_WRITE = 2;
+
+  int burst_kind  = BURST_NONE;
+  int burst_cycle = 0;
+
+  // Every AUTO REFRESH must follow the one before within 770 cycles
+  // (specification, section 10.3), and a longer gap is logged.
+  localparam int REFRESH_LIMIT = 770;
+
+  longint sdram_edge   = 0;
+  longint refresh_edge = -1;
+
+  always @(posedge sdram_clk) begin
+    sdram_edge++;
+    if (burst_kind != BURST_NONE)
+      burst_cycle++;
+    if (!sdram_cke) begin
+      burst_kind   = BURST_NONE;
+      refresh_edge = -1;
+    end else if (!sdram_cs_n && {sdram_ras_n, sdram_cas_n, sdram_we_n} == 3'b001) begin
+      if (refresh_edge >= 0 && sdram_edge - refresh_edge > REFRESH_LIMIT)
+        $fwrite(log_file, "%0d refresh_gap %0d\n", now_ps(), sdram_edge - refresh_edge);
+      refresh_edge = sdram_edge;
+    end else if (!sdram_cs_n)
+      case ({sdram_ras_n, sdram_cas_n, sdram_we_n})
+        3'b101: begin
+          burst_kind  = BURST_READ;
+          burst_cycle = 0;
+        end
+        3'b100: begin
+          burst_kind  = BURST_WRITE;
+          burst_cycle = 0;
+        end
+        3'b110, 3'b010:
+          burst_kind = BURST_NONE;
+        default: ;
+      endcase
+  end
+
+  function automatic string burst_name(input int kind);
+    return kind == BURST_READ ? "read" : kind == BURST_WRITE ? "write" : "none";
+  endfunction
+
+`ifndef BFC_DUT_FIXED
+  // ---------------------------------------------------------------- reset probes
+  // The resets and the trigger as the units take them, logged at each change
+  // together with the burst on the SDRAM pins. Only the RTL has these nets.
+  localparam int PROBES = 12;
+
+  function automatic string probe_name(input int index);
+    case (index)
+      0:       return "por";
+      1:       return "init_done";
+      2:       return "array_reset";
+      3:       return "capture1";
+      4:       return "tx";
+      5:       return "rx_a";
+      6:       return "rx_b";
+      7:       return "trigger";
+      8:       return "capture1_own";
+      9:       return "tx_own";
+      10:      return "rx_a_own";
+      default: return "rx_b_own";
+    endcase
+  endfunction
+
+  logic [PROBES-1:0] probe_now;
+  logic [PROBES-1:0] probe_before = '0;
+  int                reset_pin_faults = 0;
+
+  assign probe_now = {dut.u_core.rx_b_rst_n, dut.u_core.rx_a_rst_n, dut.u_core.tx_rst_n,
+                      dut.u_core.capture_rst_n[1], dut.u_core.arrival_trigger_level,
+                      dut.u_core.rx_b_array_rst_n, dut.u_core.rx_a_array_rst_n,
+                      dut.u_core.tx_array_rst_n, dut.u_core.capture_array_rst_n[1],
+                      dut.u_core.arrival_array_reset, dut.u_core.sdram_init_done,
+                      dut.u_core.sdram_por_n};
+
+  // Sampled mid-cycle, so a value is the one the units take at the next edge
+  always @(negedge dut.u_core.clk or negedge dut.u_core.sdram_por_n) begin
+    for (int i = 0; i < PROBES; i++)
+      if (probe_now[i] !== probe_before[i])
+        $fwrite(log_file, "%0d probe %s %0d %s %0d\n", now_ps(), probe_name(i), probe_now[i],
+                burst_name(burst_kind), burst_cycle);
+    probe_before = probe_now;
+  end
+
+  // Every SDRAM clock edge of a power-on reset after the first must see CKE
+  // low and the device deselected (interface, pin behaviour). The first one
+  // starts from the configured values, which the simulator draws at random.
+  logic powered = 1'b0;
+
+  always @(posedge dut.u_core.sdram_por_n)
+    powered = 1'b1;
+
+  always @(posedge sdram_clk)
+    if (!dut.u_core.sdram_por_n && powered &&
+        !(!sdram_cke && sdram_cs_n && sdram_ras_n && sdram_cas_n && sdram_we_n &&
+          sdram_dqm == 4'hf) && reset_pin_faults < 4) begin
+      reset_pin_faults++;
+      $fwrite(log_file, "%0d reset_pins cke %0d command %b dqm %h\n", now_ps(), sdram_cke,
+              {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n}, sdram_dqm);
+    end
+`endif
+
   // ---------------------------------------------------------------- board pull-ups
   pullup (adc_spi_sdio);
   pullup (eth_a_mdio);
@@ -223,6 +332,51 @@ module bfc_tb_top #(
       #(real'(target - now_ps()) / 1.0e3);
   endtask
 
+  // Held actions wait for a burst of the given kind on the SDRAM pins whose
+  // cycle lies in the given range, then act 2 ns after that SDRAM clock edge.
+  // The kind por instead waits for the release of the power-on reset, so the
+  // action lands in the first array cycle after it.
+  localparam int HOLD_POWER_ON = 3;
+
+  int hold_kind = BURST_WRITE;
+  int hold_from = 96;
+  int hold_to   = 160;
+
+`ifndef BFC_DUT_FIXED
+  wire power_on_n = dut.u_core.por_n;
+`else
+  wire power_on_n = 1'b1;
+`endif
+
+  task automatic wait_for_burst;
+    if (hold_kind == HOLD_POWER_ON) begin
+      if (power_on_n)
+        $fwrite(log_file, "%0d error power-on reset not asserted at a held action\n", now_ps());
+      @(posedge power_on_n);
+      #2;
+      return;
+    end
+    begin
+      longint give_up = now_ps() + 100_000_000;
+      forever begin
+        @(posedge sdram_clk);
+        #1;
+        if (burst_kind == hold_kind && burst_cycle >= hold_from && burst_cycle <= hold_to)
+          break;
+        if (now_ps() > give_up) begin
+          $fwrite(log_file, "%0d error no %s burst for a held action within 100 us\n", now_ps(),
+                  burst_name(hold_kind));
+          break;
+        end
+      end
+    end
+    #1;
+  endtask
+
+  function automatic string held_burst();
+    return $sformatf("%s %0d", burst_name(burst_kind), burst_cycle);
+  endfunction
+
   task automatic run_script(input int file);
     string       command;
     string       text;
@@ -305,6 +459,40 @@ module bfc_tb_top #(
           phy_a.queue_frames(level, size);
         else
           phy_b.queue_frames(level, size);
+      end else if (command == "hold") begin
+        count = $fscanf(file, "%s %d %d", text, hold_from, hold_to);
+        hold_kind = text == "read" ? BURST_READ : text == "por" ? HOLD_POWER_ON : BURST_WRITE;
+      end else if (command == "hwrite") begin
+        count = $fscanf(file, "%h %h", address, value);
+        $fwrite(log_file, "%0d write %04x %08x\n", now_ps(), address, value);
+        spi.start_write(address, value);
+        wait_for_burst();
+        time_ps = now_ps();
+        text = held_burst();
+        spi.finish_write();
+        $fwrite(log_file, "%0d held write %04x %08x %s\n", time_ps, address, value, text);
+      end else if (command == "habort") begin
+        count = $fscanf(file, "%h %h %d", address, value, bits);
+        $fwrite(log_file, "%0d abort %04x %08x %0d\n", now_ps(), address, value, bits);
+        spi.start_abort(address, value, bits);
+        wait_for_burst();
+        spi.finish_abort();
+        $fwrite(log_file, "%0d held abort %04x %08x %s\n", now_ps(), address, value,
+                held_burst());
+      end else if (command == "hrefstop") begin
+        count = $fscanf(file, "%d", time_ps);
+        wait_for_burst();
+        reference.stop_reference(real'(time_ps - now_ps()) / 1.0e3);
+        $fwrite(log_file, "%0d held refstop %0d %s\n", now_ps(), time_ps, held_burst());
+      end else if (command == "pulse") begin
+        count = $fscanf(file, "%d %d", level, time_ps);
+        repeat (level) @(posedge sdram_clk);
+        if (level > 0)
+          #2;
+        trigger_in = 1'b1;
+        $fwrite(log_file, "%0d pulse %s\n", now_ps(), held_burst());
+        wait_until_ps(now_ps() + time_ps);
+        trigger_in = 1'b0;
       end else if (command == "trigger") begin
         count = $fscanf(file, "%d", level);
         $fwrite(log_file, "%0d trigger %0d\n", now_ps(), level);
