@@ -8,8 +8,7 @@ import pytest
 
 import tb_harness
 from tb_expect import (compare_port, expected_frames, final_registers, measured_validity,
-                       register_faults)
-from tb_expect import planned_validity
+                       planned_validity, register_faults)
 from tb_harness import (Event, PpsSchedule, Script, check_script_finished, run_directory,
                         simulate)
 from tb_station import (ARRAY_PS, PPS_WIDTH_NS, REF_PERIOD_PS, REF_START_PS, SECOND_PS,
@@ -56,9 +55,9 @@ def reset_case(reset):
 
 
 def held_lines(lines, case, pulse_cycles=None):
-    """The script with each reset frame held until the burst of the case:
-    the asserting CONTROL write or the cut frame until a read burst, the
-    releasing write until a write burst, followed by the trigger pulse."""
+    """The script with the asserting CONTROL write or the cut frame, and the
+    releasing write, each held until the burst that the case names, and the
+    trigger pulse after the release."""
     reset = case["reset_name"]
     assert_hold = "hold {} {} {}".format(*case["hold"]["assert"])
     release_hold = "hold {} {} {}".format(*case["hold"]["release"])
