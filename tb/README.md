@@ -9,7 +9,7 @@ The models are listed below.
 | Model | Pins | Behaviour |
 |---|---|---|
 | `bfc_adc_bfm` (4) | `adc_dco`, `adc_fco`, `adc_data`, converter SPI | 12-bit words MSB first at 300 Mb/s DDR, DCO edges in the centre of each bit, FCO six ones and six zeros. Own start phase and frame period (ppm), skew per lane, frames with the bit clock stopped, the frame pattern broken or the data slipped by one bit. Three-wire SPI slave with test mode (0x00D), user patterns (0x019 to 0x01C) and transfer (0x0FF). |
-| `bfc_ref_bfm` | `ref_clk_10m`, `pps_in` | 10 MHz reference, PPS edges at a signed offset from a numbered reference edge |
+| `bfc_ref_bfm` | `ref_clk_10m`, `pps_in` | 10 MHz reference, PPS edges at a signed offset from a numbered reference edge, and an outage on request in which the reference has no edges, so the PLL model drops lock |
 | `bfc_spi_master` | station SPI | mode 0 at 25 MHz, write, read and cut frames, chip select gap set per run |
 | `bfc_rgmii_monitor` (2) | `eth_*_txc`, `eth_*_tx_ctl`, `eth_*_txd`, `phy_*_reset_n` | samples both TXC edges, strips preamble and SFD, writes each frame with its FCS, gap and error flags. Like a PHY in reset it takes nothing while `phy_*_reset_n` is low. |
 | `bfc_rgmii_source` (2) | `eth_*_rxc`, `eth_*_rx_ctl`, `eth_*_rxd` | RXC with centred data, in-band link status between frames, counted frames on request, RXC stop |
@@ -44,6 +44,12 @@ The script is read line by line. Times are in ps, addresses and data in hexadeci
 | `spi H G` | SCK half period H and chip select gap G |
 | `link P U S D`, `rxclock P R`, `rxframes P N L` | in-band status, RXC running, N frames of L bytes on port P |
 | `trigger L`, `mark W`, `finish` | trigger pin level, log mark, end of run |
+| `hold K F T` | the next held action waits until a burst of kind K (`read` or `write`) on the SDRAM pins is in cycle F to T after its column command, or with K `por` until the power-on reset is released, and then acts 2 ns after that array clock edge |
+| `hwrite A D`, `habort A D N` | a write whose performing SCK fall, or a cut frame whose chip select rise, is held as `hold` sets, logged `held` with the burst at that instant |
+| `hrefstop T` | held as `hold` sets, then no reference edge until time T |
+| `pulse N W` | trigger pin high for W from the Nth SDRAM clock edge on |
+
+A held action gives up after 100 us without its burst and logs an error. With the RTL as the design under test the log also carries a `probe` line at each change of the power-on reset, the controller's `init_done`, the transient unit's array reset and trigger inputs, the array-side copies of the capture 1, transmit and receive resets and their own-domain resets, each with the burst on the SDRAM pins. Two pin checks write their own lines: `refresh_gap` for an AUTO REFRESH more than 770 cycles after the one before (specification, section 10.3), and `reset_pins` for an SDRAM clock edge of a power-on reset after the first at which CKE is high, a command is issued or DQM is low (interface, section 2.6). The power-on reset at configuration is left out, because the simulator draws the configured values of the pin registers at random.
 
 ## 4 Station Timing
 
@@ -142,6 +148,8 @@ The scenarios are below. The 14 runs took 1 min 39 s with six workers on the RTL
 | `test_beams_dumps_and_readout_at_load` | load, INT_LENGTH 160 and a window of P 3, Q 3 | 1.40 ms |
 | `test_beams_dumps_and_readout_at_240_frames` | load_240, INT_LENGTH 240 and a window of P 3, Q 1 | 1.60 ms |
 | `test_reset_alone_with_transient_traffic` | reset_busy over the five cases of reset, window P 3, Q 2 | 1.13 ms each |
+| `test_reset_alone_during_sdram_bursts` | sdram_resets, array, capture 1, transmit, receive A and B and SPI resets inside SDRAM bursts (section 5.3), window P 3, Q 2 | 1.13 ms each |
+| `test_power_on_reset_during_sdram_bursts` | sdram_power_on, reference outage inside a read burst and a second start (section 5.3) | 1.61 ms |
 
 ### 5.2 PHY management
 
@@ -161,6 +169,29 @@ The scenarios are below. The 14 runs took 1 min 39 s with six workers on the RTL
 The expected values come from the interface document (register fields and section 4.4) and from the IEEE 802.3 register definitions of section 9 below, not from the RTL. Every register read of the run and every frame that the PHY models logged are compared with them, and the run fails on any model error. `test_mdio_expectation_resolves_the_link_state` checks the expectation without the design, and that a changed data bit, a frame missing at PHY B and a model error are reported.
 
 The run makes 34 management frames and 75 register reads in 825 us simulated, in 8.3 s. Run once with PHY A strapped to address 2 (`+mdio_a_address=2`), it reported 16 faults, every read of PHY A returning 0xFFFF, and with PHY B at address 1 it reported 16 as well. `make tb` took 3 min 15 s for 102 passes and the expected failure, against 3 min 9 s for 100 passes and the expected failure on commit 3822a5a, both with six workers and every build cached, on a machine shared with other jobs. With the loopback builds fresh the two took 3 min 25 s and 3 min 32 s, and with every build fresh the branch took 4 min 11 s.
+
+### 5.3 Resets during SDRAM bursts
+
+`test_top_sdram_resets.py` asserts each reset of the specification's reset table alone while the writer writes record bursts and the readout reads the window of a trigger at 560 us (P 3, Q 2), and places an access in the first cycle after the release. The instants are taken from the SDRAM pins with the held actions of section 3, and the expectation is then built from the instants that the run logged, with the rules of section 5.1. The runs are listed below.
+
+| Reset | Asserted | Released | Access after the release |
+|---|---|---|---|
+| array | CONTROL write, read burst cycle 96 to 160 | after 1 us, in a read burst of the frame that the readout finishes | trigger pulse in the first array cycle, ignored and counted, TRANSIENT_STATUS clearing, a weight write and BANK |
+| capture 1 | as above | after 10 us, write burst cycle 96 to 160 | trigger pulse in the first array cycle, ignored and counted because the window is open, CONV_STATUS and CONV_LOSSES of converter 1 |
+| transmit | as above | as above | trigger pulse as above, FRAMES_SENT of both ports |
+| receive A, receive B | as above | as above | trigger pulse as above, LINK_STATUS reads down and RX_FRAMES 0 |
+| SPI | an abort write cut after 40 bits, chip select rising in read burst cycle 96 to 160 | chip select falls one SCK period later | the next frame, whose first rising SCK edge is bit 1, reads the window still open |
+| power-on | reference outage from read burst cycle 96 to 160 until two seconds after the first reference edge | start-up counter | a write whose last bit arrives in the first array cycle, then the reset values |
+
+The probes check that each reset reaches its unit inside the burst of its kind and that the trigger reaches the transient unit in the cycle in which the unit's copy of the reset is first seen released. The trigger pulse starts 4 SDRAM clock edges after the releasing frame for the array reset and 3 for the others, and a pulse at 0 edges was reported 4 and 3 cycles early. Each run also checks the frames of both ports, the transient frames and counters, the follow-up reads, and no `refresh_gap` line, so refresh continues at its rate through every reset.
+
+In the power-on run the reference stops inside a read burst. The PLL model keeps the clocks for the rest of the reference period and drops lock 200 ns after the last edge, which asserts the power-on reset with the SDRAM clock stopped. The reference returns on edge 6,528, two short seconds after the first edge, so the PLL locks, the power-on reset ends and the station repeats the first start of the run exactly 652.8 us later, counts, weights, swap and window included. The run passes `+sdram_restart`, and the SDRAM model must see one new power-up (section 6). During the reset a read of ID returns 0 and a write of STATION_ID has no effect. After it, TRANSIENT_WINDOW is written in the first array cycle and read back, the registers read their reset values, `init_done` rises again after the power-up sequence, and the frames and the window of the second start are compared with the model as in any other run. The beam frames and transient frames captured before the outage are compared with the first start.
+
+The six runs of `test_reset_alone_during_sdram_bursts` pass. The power-on run is a strict expected failure (`raises=AssertionError`), and any other fault fails it outright. The first SDRAM clock edge after the PLL locks again sees the NOP left on the pins with CKE high and DQM low inside the reset, because the pin registers change only on clock edges and the clock stopped with the reference. After the release TRANSIENT_STATUS reads 2, the clearing pass of the array reset that the power-on reset held, where the interface document gives the reset value 0. Everything else in the run matches.
+
+With every build cached, `python3 -m pytest -n 4 tests/top` took 7 min 24 s for 116 passes and the two expected failures, against 5 min 37 s for 102 passes and one expected failure on commit 484c34b, run one after the other on a machine shared with other jobs. The seven new runs took 296 s of test time (the power-on run 56 s, the others 35 to 43 s). The runs common to both took 10% longer in wall time but only 1.5% more simulator CPU time, because the load average rose from about 22 to 33 during the second measurement. Spread over four workers the new runs account for about 74 s of the 107 s, and the rest is the load. With the pin check `refresh_gap` planted at 520 cycles instead of 770 in a copy of the testbench, the array reset run reported gaps of 524 to 692 cycles.
+
+`test_burst_checks_report_misplaced_resets` and `test_power_on_checks_report_faults` feed the log checks made-up logs without the design. A reset outside a burst, a release in the wrong kind of burst, a trigger one cycle late, a late refresh, a reference stop outside a read burst, a missing second `init_done`, a model without a new power-up and a held write one cycle late are each reported.
 
 ## 6 SDRAM Model
 
@@ -187,9 +218,11 @@ Each broken rule is reported by `$error` with a message that starts `sdram TAG:`
 | `mode` | a reserved mode register code, an interleaved full page, LOAD MODE REGISTER during a burst |
 | `unsupported` | READ or WRITE with auto precharge |
 
-A READ or WRITE goes to the row that is open in its bank, so an access meant for another row shows only as wrong data or as a read of an unwritten word. Auto precharge, power-down, self refresh and clock suspend are not modelled. The data windows are checked on the whole DQ bus, so a change on a masked lane near a write edge also fails `tDS` or `tDH`.
+A READ or WRITE goes to the row that is open in its bank, so an access meant for another row shows only as wrong data or as a read of an unwritten word. Auto precharge, power-down, self refresh and clock suspend are not modelled.
 
-The self-test in `tests/sdram_model` drives the pins from a cycle script written by `sdram_script.py`, with its own reference memory for the expected reads. It runs a legal sequence that covers every burst mode, CAS latencies 2 and 3, interrupted bursts, masked beats and eight postponed refreshes, the same sequence captured at seven phases across and outside the eye, and one sequence per rule that must fail with exactly the tags listed for it. It builds the model with Verilator twice, the second time with a longer tRC, because tRC equals tRAS plus tRP in the assumed part and cannot be broken alone at 10 ns cycles. It runs under `make unit-tests`.
+A run that passes `+sdram_restart` takes a clock period longer than `CLOCK_PERIOD_NS` plus `CLOCK_TOLERANCE_NS` as the loss of the board clock instead of failing `clock`. The device state is then unknown, so from the first edge after the stop the model wants a whole power-up again under the `power-up` rule (the wait, PRECHARGE ALL first, the refreshes and the mode register before any access), starts the refresh schedule again at the first command, takes every bank as idle and every stored word as lost, and prints `clock stopped for T, new power-up from T`. Bursts in flight end at the stop. Only the top-level power-on run passes the plusarg. The data windows are checked on the whole DQ bus, so a change on a masked lane near a write edge also fails `tDS` or `tDH`.
+
+The self-test in `tests/sdram_model` drives the pins from a cycle script written by `sdram_script.py`, with its own reference memory for the expected reads. It runs a legal sequence that covers every burst mode, CAS latencies 2 and 3, interrupted bursts, masked beats and eight postponed refreshes, the same sequence captured at seven phases across and outside the eye, and one sequence per rule that must fail with exactly the tags listed for it. It builds the model with Verilator twice, the second time with a longer tRC, because tRC equals tRAS plus tRP in the assumed part and cannot be broken alone at 10 ns cycles. Five runs stop the clock for 2 us after a write: the legal restart passes with `+sdram_restart` and one new power-up, the same script fails `clock` and `CKE` without the plusarg, and an access after the wait without initialisation, a command inside the new wait and a read of a word written before the stop fail `power-up`, `power-up` and `unwritten`. It runs under `make unit-tests`.
 
 ## 7 Release Checks
 
