@@ -177,8 +177,8 @@ The run makes 34 management frames and 75 register reads in 825 us simulated, in
 | Reset | Asserted | Released | Access after the release |
 |---|---|---|---|
 | array | CONTROL write, read burst cycle 96 to 160 | after 1 us, in a read burst of the frame that the readout finishes | trigger pulse in the first array cycle, ignored and counted, TRANSIENT_STATUS clearing, a weight write and BANK |
-| capture 1 | as above | after 10 us, write burst cycle 96 to 160 | trigger pulse in the first array cycle, ignored and counted because the window is open, CONV_STATUS and CONV_LOSSES of converter 1 |
-| transmit | as above | as above | trigger pulse as above, FRAMES_SENT of both ports |
+| capture 1 | as above | after 10 us, write burst cycle 96 to 160 | trigger pulse in the first array cycle, ignored and counted because the window is open, CONV_STATUS and CONV_LOSSES of converter 1, TRANSIENT_STATUS with the window open |
+| transmit | as above | as above | trigger pulse as above, TRANSIENT_STATUS with the window open, FRAMES_SENT of both ports read |
 | receive A, receive B | as above | as above | trigger pulse as above, LINK_STATUS reads down and RX_FRAMES 0 |
 | SPI | an abort write cut after 40 bits, chip select rising in read burst cycle 96 to 160 | chip select falls one SCK period later | the next frame, whose first rising SCK edge is bit 1, reads the window still open |
 | power-on | reference outage from read burst cycle 96 to 160 until two seconds after the first reference edge | start-up counter | a write whose last bit arrives in the first array cycle, then the reset values |
