@@ -225,8 +225,8 @@ module bfc_dump_reader
   // ---------------------------------------------------------------- stream order
   // select is the group of baseline number and ahead that of the next one.
   // A word is taken only while the output register is empty, so takes are
-  // at least two cycles apart, and available, registered from the cycle
-  // before, is then never stale; it may only see an arrival a cycle late.
+  // at least two cycles apart, and available is then never stale. It may
+  // see an arrival up to two cycles late.
   logic [9:0]  number;
   logic [2:0]  select;
   logic [2:0]  ahead;
@@ -271,9 +271,10 @@ module bfc_dump_reader
   // DUMP_WINDOW; a flag per entry marks a word that has arrived and was not
   // yet taken.  head counts the group's words taken in this dump.  A take
   // reaches the group a cycle later through consume, so that the central
-  // take signal drives no group logic; front then looks one entry past head.
+  // take signal drives no group logic.
   logic [DUMP_GROUPS-1:0][TILE_WIDTH-1:0]  ring_word;
-  logic [DUMP_GROUPS-1:0]                  front;
+  logic [DUMP_GROUPS-1:0]                  group_here;
+  logic [DUMP_GROUPS-1:0]                  group_after;
   logic [DUMP_GROUPS-1:0]                  consume;
   logic [TILE_WIDTH-1:0]                   chosen;
 
@@ -291,10 +292,11 @@ module bfc_dump_reader
       if (group_valid[g])
         ring[group_slot[g]] <= group_word[g];
 
-    assign slot         = head[DUMP_SLOT_WIDTH-1:0];
-    assign next_slot    = slot + DUMP_SLOT_WIDTH'(consume[g]);
-    assign ring_word[g] = ring[slot];
-    assign front[g]     = consume[g] ? after : here;
+    assign slot           = head[DUMP_SLOT_WIDTH-1:0];
+    assign next_slot      = slot + DUMP_SLOT_WIDTH'(consume[g]);
+    assign ring_word[g]   = ring[slot];
+    assign group_here[g]  = here;
+    assign group_after[g] = after;
 
     // here and after hold the flags of the next entry to take and of the one
     // behind it, a cycle late, so an arrival counts one cycle later.
@@ -327,6 +329,23 @@ module bfc_dump_reader
 `endif
   end
 
+  // ---------------------------------------------------------------- flag copies
+  // available reads copies of the group flags held beside it, because the
+  // route from the groups through the select into available is too long at
+  // full size. The copies are a cycle old, so after a take from the group
+  // still selected the entry behind it is read from after_copy for two
+  // cycles (repeated, repeated_last), until here_copy has caught up. Takes
+  // are at least two cycles apart, so only one take falls in that window.
+  logic [DUMP_GROUPS-1:0] here_copy;
+  logic [DUMP_GROUPS-1:0] after_copy;
+  logic                   repeated;
+  logic                   repeated_last;
+
+  always_ff @(posedge clk) begin
+    here_copy  <= group_here;
+    after_copy <= group_after;
+  end
+
   // ---------------------------------------------------------------- output register
   assign take       = state == READ && available && (!holding || accepted);
   assign last_taken = accepted && last_word;
@@ -334,12 +353,17 @@ module bfc_dump_reader
 
   always_ff @(posedge clk)
     if (!rst_n || state != READ) begin
-      number    <= '0;
-      select    <= BEAM_COUNT == 8 ? DUMP_ORDER_B8[2:0] : DUMP_ORDER_B9[2:0];
-      available <= 1'b0;
-      consume   <= '0;
+      number        <= '0;
+      select        <= BEAM_COUNT == 8 ? DUMP_ORDER_B8[2:0] : DUMP_ORDER_B9[2:0];
+      available     <= 1'b0;
+      consume       <= '0;
+      repeated      <= 1'b0;
+      repeated_last <= 1'b0;
     end else begin
-      available <= front[select] && number != 10'(BASELINES);
+      available     <= (repeated || repeated_last ? after_copy[select] : here_copy[select]) &&
+                       number != 10'(BASELINES);
+      repeated      <= take && ahead == select;
+      repeated_last <= repeated;
       for (int g = 0; g < DUMP_GROUPS; g++)
         consume[g] <= take && select == 3'(g);
       if (take) begin
@@ -377,6 +401,16 @@ module bfc_dump_reader
   initial
     assert (DELAY < 2 * frame_cycles(BEAM_COUNT) && DELAY < 256)
       else $fatal(1, "dump delay needs more than two completion timers");
+
+  logic take_last;
+
+  always_ff @(posedge clk)
+    take_last <= rst_n && take;
+
+  always_ff @(posedge clk)
+    if (rst_n)
+      assert (!(take && take_last))
+        else $error("dump reader: takes in consecutive cycles");
 
   always_ff @(posedge clk)
     if (rst_n)

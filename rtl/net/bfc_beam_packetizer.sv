@@ -160,7 +160,6 @@ module bfc_beam_packetizer
   // ------------------------------------------------------------------ payload store
   logic [WORD_BITS-1:0]   payload_store [0:2*PACKET_SAMPLES-1];
   logic [WORD_BITS-1:0]   store_q;
-  logic [WORD_BITS-1:0]   store_held;
   logic [SAMPLE_BITS-1:0] read_word;
 
   always_ff @(posedge clk) begin
@@ -170,28 +169,30 @@ module bfc_beam_packetizer
 
   assign read_word = SAMPLE_BITS'(payload_offset[12:3] - 10'd2);
 
-  // The block RAM output is registered once more before the pair select.
-  always_ff @(posedge clk) begin
-    store_q    <= payload_store[{read_buffer, read_word}];
-    store_held <= store_q;
-  end
+  always_ff @(posedge clk)
+    store_q <= payload_store[{read_buffer, read_word}];
 
   // ------------------------------------------------------------------ payload pairs
-  logic [127:0] header;
-  logic [12:0]  offset_read;
-  logic [12:0]  offset_held;
+  // The header half or the block RAM word is chosen into word_held a cycle
+  // ahead, so the output stage selects only a pair of it. The block RAM
+  // output passes one LUT on its way to word_held.
+  logic [127:0]         header;
+  logic [12:0]          offset_read;
+  logic [WORD_BITS-1:0] header_half;
+  logic [WORD_BITS-1:0] word_held;
+  logic [1:0]           pair_held;
 
   assign header = {block_count[read_buffer], 8'h01, 8'h01, FIRST_BEAM, 8'd4,
                    4'd0, block_mask[read_buffer], 7'd0, block_bank[read_buffer],
                    station_id};
 
+  assign header_half = offset_read[3] ? header[63:0] : header[127:64];
+
   always_ff @(posedge clk) begin
-    offset_read <= payload_offset;
-    offset_held <= offset_read;
-    if (offset_held < 13'd16)
-      payload_data <= header[127 - 16*offset_held[3:1] -: 16];
-    else
-      payload_data <= store_held[WORD_BITS - 1 - 16*offset_held[2:1] -: 16];
+    offset_read  <= payload_offset;
+    pair_held    <= offset_read[2:1];
+    word_held    <= offset_read < 13'd16 ? header_half : store_q;
+    payload_data <= word_held[WORD_BITS - 1 - 16*pair_held -: 16];
   end
 
 `ifndef SYNTHESIS
