@@ -283,7 +283,7 @@ module bfc_dump_reader
     logic [6:0]                 head;
     logic [DUMP_WINDOW-1:0]     filled;
     logic [DUMP_SLOT_WIDTH-1:0] slot;
-    logic [DUMP_SLOT_WIDTH-1:0] next_slot;
+    logic [2:0]                 slot_flags;
     logic                       here;
     logic                       after;
     logic                       open;
@@ -293,13 +293,16 @@ module bfc_dump_reader
         ring[group_slot[g]] <= group_word[g];
 
     assign slot           = head[DUMP_SLOT_WIDTH-1:0];
-    assign next_slot      = slot + DUMP_SLOT_WIDTH'(consume[g]);
+    assign slot_flags     = {filled[slot + DUMP_SLOT_WIDTH'(2)], filled[slot + DUMP_SLOT_WIDTH'(1)],
+                             filled[slot]};
     assign ring_word[g]   = ring[slot];
     assign group_here[g]  = here;
     assign group_after[g] = after;
 
     // here and after hold the flags of the next entry to take and of the one
-    // behind it, a cycle late, so an arrival counts one cycle later.
+    // behind it, a cycle late, so an arrival counts one cycle later. The
+    // flags are looked up from head alone and consume only picks between
+    // them, so it passes a single LUT on its way from the take logic.
     always_ff @(posedge clk)
       if (!group_reading[g]) begin
         head   <= '0;
@@ -307,8 +310,8 @@ module bfc_dump_reader
         here   <= 1'b0;
         after  <= 1'b0;
       end else begin
-        here  <= filled[next_slot];
-        after <= filled[next_slot + DUMP_SLOT_WIDTH'(1)];
+        here  <= consume[g] ? slot_flags[1] : slot_flags[0];
+        after <= consume[g] ? slot_flags[2] : slot_flags[1];
         if (consume[g]) begin
           head         <= head + 7'd1;
           filled[slot] <= 1'b0;
