@@ -223,28 +223,31 @@ module bfc_dump_reader
   end
 
   // ---------------------------------------------------------------- stream order
-  // select is the group of baseline number and ahead that of the next one.
-  // A word is taken only while the output register is empty, so takes are
-  // at least two cycles apart, and available is then never stale. It may
-  // see an arrival up to two cycles late.
+  // select is the group of baseline number and ahead that of the next one,
+  // and ahead_same tells whether the two are equal. A word is taken only
+  // while the output register is empty, so takes are at least two cycles
+  // apart, and available is then never stale. It may see an arrival up to
+  // two cycles late.
+  localparam logic [3*BASELINES-1:0] ORDER = BEAM_COUNT == 8 ? DUMP_ORDER_B8 : DUMP_ORDER_B9;
+  localparam logic [4*BASELINES-1:0] STEPS = order_steps(ORDER);
+
   logic [9:0]  number;
   logic [2:0]  select;
   logic [2:0]  ahead;
+  logic        ahead_same;
   logic        available;
   logic        last_word;
   logic [9:0]  following;
 
   assign following = number == 10'(BASELINES - 1) ? '0 : number + 10'd1;
 
-  generate
-    if (BEAM_COUNT == 8) begin : order8
-      always_ff @(posedge clk)
-        ahead <= DUMP_ORDER_B8[3*following +: 3];
-    end else begin : order9
-      always_ff @(posedge clk)
-        ahead <= DUMP_ORDER_B9[3*following +: 3];
-    end
-  endgenerate
+  always_ff @(posedge clk)
+    {ahead_same, ahead} <= STEPS[4*following +: 4];
+
+  function automatic logic [4*BASELINES-1:0] order_steps(input logic [3*BASELINES-1:0] order);
+    for (int n = 0; n < BASELINES; n++)
+      order_steps[4*n +: 4] = {n > 0 && order[3*n +: 3] == order[3*(n-1) +: 3], order[3*n +: 3]};
+  endfunction
 
   // ---------------------------------------------------------------- group state copies
   // Each group follows the read state and bank through registers of its
@@ -337,17 +340,24 @@ module bfc_dump_reader
   // route from the groups through the select into available is too long at
   // full size. The copies are a cycle old, so after a take from the group
   // still selected the entry behind it is read from after_copy for two
-  // cycles (repeated, repeated_last), until here_copy has caught up. Takes
-  // are at least two cycles apart, so only one take falls in that window.
+  // cycles (use_after), until here_copy has caught up. Takes are at least
+  // two cycles apart, so only one take falls in that window. A one-hot copy
+  // of select keeps the choice to one LUT per group.
   logic [DUMP_GROUPS-1:0] here_copy;
   logic [DUMP_GROUPS-1:0] after_copy;
+  logic [DUMP_GROUPS-1:0] selected;
+  logic [DUMP_GROUPS-1:0] group_ready;
   logic                   repeated;
-  logic                   repeated_last;
+  logic                   use_after;
 
   always_ff @(posedge clk) begin
     here_copy  <= group_here;
     after_copy <= group_after;
   end
+
+  always_comb
+    for (int g = 0; g < DUMP_GROUPS; g++)
+      group_ready[g] = selected[g] && (use_after ? after_copy[g] : here_copy[g]);
 
   // ---------------------------------------------------------------- output register
   assign take       = state == READ && available && (!holding || accepted);
@@ -356,22 +366,23 @@ module bfc_dump_reader
 
   always_ff @(posedge clk)
     if (!rst_n || state != READ) begin
-      number        <= '0;
-      select        <= BEAM_COUNT == 8 ? DUMP_ORDER_B8[2:0] : DUMP_ORDER_B9[2:0];
-      available     <= 1'b0;
-      consume       <= '0;
-      repeated      <= 1'b0;
-      repeated_last <= 1'b0;
+      number    <= '0;
+      select    <= ORDER[2:0];
+      selected  <= DUMP_GROUPS'(1) << ORDER[2:0];
+      available <= 1'b0;
+      consume   <= '0;
+      repeated  <= 1'b0;
+      use_after <= 1'b0;
     end else begin
-      available     <= (repeated || repeated_last ? after_copy[select] : here_copy[select]) &&
-                       number != 10'(BASELINES);
-      repeated      <= take && ahead == select;
-      repeated_last <= repeated;
+      available <= group_ready != '0 && number != 10'(BASELINES);
+      repeated  <= take && ahead_same;
+      use_after <= (take && ahead_same) || repeated;
       for (int g = 0; g < DUMP_GROUPS; g++)
         consume[g] <= take && select == 3'(g);
       if (take) begin
-        number <= number + 10'd1;
-        select <= ahead;
+        number   <= number + 10'd1;
+        select   <= ahead;
+        selected <= DUMP_GROUPS'(1) << ahead;
       end
     end
 

@@ -174,24 +174,27 @@ module bfc_beam_packetizer
 
   // ------------------------------------------------------------------ payload pairs
   // The header half or the block RAM word is chosen into word_held a cycle
-  // ahead, so the output stage selects only a pair of it. The block RAM
-  // output passes one LUT on its way to word_held.
-  logic [127:0]         header;
-  logic [12:0]          offset_read;
-  logic [WORD_BITS-1:0] header_half;
-  logic [WORD_BITS-1:0] word_held;
-  logic [1:0]           pair_held;
+  // ahead, so the output stage selects only a pair of it. header_half and
+  // in_header are kept as nets, so that the block RAM output passes one LUT
+  // on its way to word_held; left free, synthesis put it through two.
+  logic [127:0]                    header;
+  logic [12:0]                     offset_read;
+  (* keep *) logic [WORD_BITS-1:0] header_half;
+  (* keep *) logic                 in_header;
+  logic [WORD_BITS-1:0]            word_held;
+  logic [1:0]                      pair_held;
 
   assign header = {block_count[read_buffer], 8'h01, 8'h01, FIRST_BEAM, 8'd4,
                    4'd0, block_mask[read_buffer], 7'd0, block_bank[read_buffer],
                    station_id};
 
   assign header_half = offset_read[3] ? header[63:0] : header[127:64];
+  assign in_header   = offset_read < 13'd16;
 
   always_ff @(posedge clk) begin
     offset_read  <= payload_offset;
     pair_held    <= offset_read[2:1];
-    word_held    <= offset_read < 13'd16 ? header_half : store_q;
+    word_held    <= in_header ? header_half : store_q;
     payload_data <= word_held[WORD_BITS - 1 - 16*pair_held -: 16];
   end
 
