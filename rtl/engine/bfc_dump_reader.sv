@@ -236,28 +236,31 @@ module bfc_dump_reader
   end
 
   // ---------------------------------------------------------------- stream order
-  // select is the group of baseline number and ahead that of the next one.
-  // A word is taken only while the output register is empty, so takes are
-  // at least two cycles apart, and available, registered from the cycle
-  // before, is then never stale; it may only see an arrival a cycle late.
+  // select is the group of baseline number and ahead that of the next one,
+  // and ahead_same tells whether the two are equal. A word is taken only
+  // while the output register is empty, so takes are at least two cycles
+  // apart, and available is then never stale. It may see an arrival up to
+  // two cycles late.
+  localparam logic [3*BASELINES-1:0] ORDER = BEAM_COUNT == 8 ? DUMP_ORDER_B8 : DUMP_ORDER_B9;
+  localparam logic [4*BASELINES-1:0] STEPS = order_steps(ORDER);
+
   logic [9:0]  number;
   logic [2:0]  select;
   logic [2:0]  ahead;
+  logic        ahead_same;
   logic        available;
   logic        last_word;
   logic [9:0]  following;
 
   assign following = number == 10'(BASELINES - 1) ? '0 : number + 10'd1;
 
-  generate
-    if (BEAM_COUNT == 8) begin : order8
-      always_ff @(posedge clk)
-        ahead <= DUMP_ORDER_B8[3*following +: 3];
-    end else begin : order9
-      always_ff @(posedge clk)
-        ahead <= DUMP_ORDER_B9[3*following +: 3];
-    end
-  endgenerate
+  always_ff @(posedge clk)
+    {ahead_same, ahead} <= STEPS[4*following +: 4];
+
+  function automatic logic [4*BASELINES-1:0] order_steps(input logic [3*BASELINES-1:0] order);
+    for (int n = 0; n < BASELINES; n++)
+      order_steps[4*n +: 4] = {n > 0 && order[3*n +: 3] == order[3*(n-1) +: 3], order[3*n +: 3]};
+  endfunction
 
   // ---------------------------------------------------------------- group state copies
   // Each group follows the read state and bank through registers of its
@@ -284,9 +287,10 @@ module bfc_dump_reader
   // DUMP_WINDOW; a flag per entry marks a word that has arrived and was not
   // yet taken.  head counts the group's words taken in this dump.  A take
   // reaches the group a cycle later through consume, so that the central
-  // take signal drives no group logic; front then looks one entry past head.
+  // take signal drives no group logic.
   logic [DUMP_GROUPS-1:0][TILE_WIDTH-1:0]  ring_word;
-  logic [DUMP_GROUPS-1:0]                  front;
+  logic [DUMP_GROUPS-1:0]                  group_here;
+  logic [DUMP_GROUPS-1:0]                  group_after;
   logic [DUMP_GROUPS-1:0]                  consume;
   logic [TILE_WIDTH-1:0]                   chosen;
 
@@ -295,7 +299,7 @@ module bfc_dump_reader
     logic [6:0]                 head;
     logic [DUMP_WINDOW-1:0]     filled;
     logic [DUMP_SLOT_WIDTH-1:0] slot;
-    logic [DUMP_SLOT_WIDTH-1:0] next_slot;
+    logic [2:0]                 slot_flags;
     logic                       here;
     logic                       after;
     logic                       open;
@@ -304,13 +308,17 @@ module bfc_dump_reader
       if (group_valid[g])
         ring[group_slot[g]] <= group_word[g];
 
-    assign slot         = head[DUMP_SLOT_WIDTH-1:0];
-    assign next_slot    = slot + DUMP_SLOT_WIDTH'(consume[g]);
-    assign ring_word[g] = ring[slot];
-    assign front[g]     = consume[g] ? after : here;
+    assign slot           = head[DUMP_SLOT_WIDTH-1:0];
+    assign slot_flags     = {filled[slot + DUMP_SLOT_WIDTH'(2)], filled[slot + DUMP_SLOT_WIDTH'(1)],
+                             filled[slot]};
+    assign ring_word[g]   = ring[slot];
+    assign group_here[g]  = here;
+    assign group_after[g] = after;
 
     // here and after hold the flags of the next entry to take and of the one
-    // behind it, a cycle late, so an arrival counts one cycle later.
+    // behind it, a cycle late, so an arrival counts one cycle later. The
+    // flags are looked up from head alone and consume only picks between
+    // them, so it passes a single LUT on its way from the take logic.
     always_ff @(posedge clk)
       if (!group_reading[g]) begin
         head   <= '0;
@@ -318,8 +326,8 @@ module bfc_dump_reader
         here   <= 1'b0;
         after  <= 1'b0;
       end else begin
-        here  <= filled[next_slot];
-        after <= filled[next_slot + DUMP_SLOT_WIDTH'(1)];
+        here  <= consume[g] ? slot_flags[1] : slot_flags[0];
+        after <= consume[g] ? slot_flags[2] : slot_flags[1];
         if (consume[g]) begin
           head         <= head + 7'd1;
           filled[slot] <= 1'b0;
@@ -340,6 +348,30 @@ module bfc_dump_reader
 `endif
   end
 
+  // ---------------------------------------------------------------- flag copies
+  // available reads copies of the group flags held beside it, because the
+  // route from the groups through the select into available is too long at
+  // full size. The copies are a cycle old, so after a take from the group
+  // still selected the entry behind it is read from after_copy for two
+  // cycles (use_after), until here_copy has caught up. Takes are at least
+  // two cycles apart, so only one take falls in that window. A one-hot copy
+  // of select keeps the choice to one LUT per group.
+  logic [DUMP_GROUPS-1:0] here_copy;
+  logic [DUMP_GROUPS-1:0] after_copy;
+  logic [DUMP_GROUPS-1:0] selected;
+  logic [DUMP_GROUPS-1:0] group_ready;
+  logic                   repeated;
+  logic                   use_after;
+
+  always_ff @(posedge clk) begin
+    here_copy  <= group_here;
+    after_copy <= group_after;
+  end
+
+  always_comb
+    for (int g = 0; g < DUMP_GROUPS; g++)
+      group_ready[g] = selected[g] && (use_after ? after_copy[g] : here_copy[g]);
+
   // ---------------------------------------------------------------- output register
   assign take       = state == READ && available && (!holding || accepted);
   assign last_taken = accepted && last_word;
@@ -348,16 +380,22 @@ module bfc_dump_reader
   always_ff @(posedge clk)
     if (!rst_n || state != READ) begin
       number    <= '0;
-      select    <= BEAM_COUNT == 8 ? DUMP_ORDER_B8[2:0] : DUMP_ORDER_B9[2:0];
+      select    <= ORDER[2:0];
+      selected  <= DUMP_GROUPS'(1) << ORDER[2:0];
       available <= 1'b0;
       consume   <= '0;
+      repeated  <= 1'b0;
+      use_after <= 1'b0;
     end else begin
-      available <= front[select] && number != 10'(BASELINES);
+      available <= group_ready != '0 && number != 10'(BASELINES);
+      repeated  <= take && ahead_same;
+      use_after <= (take && ahead_same) || repeated;
       for (int g = 0; g < DUMP_GROUPS; g++)
         consume[g] <= take && select == 3'(g);
       if (take) begin
-        number <= number + 10'd1;
-        select <= ahead;
+        number   <= number + 10'd1;
+        select   <= ahead;
+        selected <= DUMP_GROUPS'(1) << ahead;
       end
     end
 
@@ -400,6 +438,16 @@ module bfc_dump_reader
       assert (size == 4 && GROUP_SIZE == 4)
         else $fatal(1, "dump group %0d does not have four engines for two pairs", g);
     end
+
+  logic take_last;
+
+  always_ff @(posedge clk)
+    take_last <= rst_n && take;
+
+  always_ff @(posedge clk)
+    if (rst_n)
+      assert (!(take && take_last))
+        else $error("dump reader: takes in consecutive cycles");
 
   // Counted in a loop, because Icarus misreads a function that returns the
   // group's members as a vector.
