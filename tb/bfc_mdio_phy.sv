@@ -40,8 +40,12 @@ module bfc_mdio_phy #(
   // The PHY lets go of MDIO for the first part of each read bit and drives
   // the complement of the bit for the rest of its invalid time. The release
   // shows a station that drives low, the complement one that drives high,
-  // and either one a station that samples too early.
+  // and either one a station that samples too early. The first turnaround
+  // bit of a read is probed the same way from the end of the hold of the
+  // last register address bit, and the probe ends PROBE_END before the
+  // rising edge that takes the turnaround bit.
   localparam real RELEASE_TIME = 150.0;
+  localparam real PROBE_END    = 50.0;
 
   localparam int PREAMBLE_MIN = 32;
 
@@ -198,11 +202,19 @@ module bfc_mdio_phy #(
   end
 
   // Outside its own drive the line must show the pull-up during a read
+  logic turnaround_phase;
+
+  initial turnaround_phase = 0;
+
   task automatic check_line();
-    logic expected;
+    logic  expected;
+    string phase;
     expected = drive_enable ? drive_value : 1'b1;
-    if (read_phase && !in_reset && mdio !== expected)
-      fail($sformatf("MDIO driven by the station during read data (line %b, PHY %s)",
+    phase = "during read data";
+    if (turnaround_phase)
+      phase = "in the first turnaround bit of a read";
+    if ((read_phase || turnaround_phase) && !in_reset && mdio !== expected)
+      fail($sformatf("MDIO driven by the station %s (line %b, PHY %s)", phase,
                      mdio, drive_enable ? (drive_value ? "drives 1" : "drives 0") : "released"));
   endtask
 
@@ -248,7 +260,36 @@ module bfc_mdio_phy #(
     drive_sequence++;
     drive_enable = 0;
     read_phase = 0;
+    turnaround_phase = 0;
   endtask
+
+  // First turnaround bit: released, then driven low up to PROBE_END before
+  // the next rising edge, then released again
+  event turnaround_start;
+
+  always begin
+    int sequence_number;
+    @(turnaround_start);
+    sequence_number = drive_sequence;
+    #(STABLE_AFTER + SLACK);
+    if (sequence_number == drive_sequence && !in_reset) begin
+      turnaround_phase = 1;
+      check_line();
+      #(RELEASE_TIME - STABLE_AFTER - SLACK);
+      if (sequence_number == drive_sequence && !in_reset) begin
+        drive_value = 0;
+        drive_enable = 1;
+        #(SLACK);
+        check_line();
+        #(MDC_PERIOD_MIN - RELEASE_TIME - PROBE_END - SLACK);
+        if (sequence_number == drive_sequence && !in_reset) begin
+          drive_enable = 0;
+          #(SLACK);
+          check_line();
+        end
+      end
+    end
+  end
 
   always @(posedge in_reset)
     release_line();
@@ -339,12 +380,15 @@ module bfc_mdio_phy #(
             frame_data = read_register(frame_register);
           if (answering && frame_register == 5'd1)
             link_latched = link_up;
+          if (operation == 2'b10)
+            -> turnaround_start;
         end
 
         if (operation == 2'b10) begin
           if (position == 14) begin
             if (sample !== 1'b1)
               fail("bad turnaround, MDIO low in the first turnaround bit of a read");
+            turnaround_phase = 0;
             read_phase = 1;
             drive_next(answering, 1'b0);
           end else if (position >= 15 && position <= 30) begin

@@ -29,6 +29,11 @@ module bfc_mdio_master #(
   localparam int TURNAROUND_BIT = 46;
   localparam int DATA_BIT       = 48;
 
+  // In a read the station lets go of MDIO this many cycles after the rising
+  // edge that takes the last register address bit, which is the PHY's hold
+  // of 10 ns plus 20 ns of board delay between MDC and MDIO.
+  localparam int RELEASE_CYCLES = 3;
+
   if (CLOCK_DIVIDE % 2 != 0 || CLOCK_DIVIDE < 8) begin : divide_check
     $error("CLOCK_DIVIDE must be even and at least 8");
   end
@@ -45,10 +50,12 @@ module bfc_mdio_master #(
 
   // ---------------------------------------------------------------- frame
   // MDIO changes with the falling MDC edge that opens each bit and the PHY
-  // takes it on the rising edge half a bit later. Read data is sampled at
-  // the rising edge that closes the bit in which the PHY drives it, which
-  // is 380 ns after the PHY's own rising edge once the synchronizer is
-  // counted (clause 22 allows the PHY 300 ns).
+  // takes it on the rising edge half a bit later. A read releases MDIO
+  // right after the hold of the last register address bit, so the line is
+  // free for the whole first turnaround bit. Read data is sampled at the
+  // rising edge that closes the bit in which the PHY drives it, which is
+  // 380 ns after the PHY's own rising edge once the synchronizer is counted
+  // (clause 22 allows the PHY 300 ns).
   logic [FRAME_BITS-1:0]  frame;
   logic [5:0]             bit_index;
   logic [TIMER_WIDTH-1:0] timer;
@@ -95,6 +102,12 @@ module bfc_mdio_master #(
         if (timer == TIMER_WIDTH'(HALF)) begin
           mdc <= 1'b1;
           if (reading && bit_index >= 6'(DATA_BIT)) read_shift <= {read_shift[14:0], mdio_sampled};
+        end
+
+        if (reading && bit_index == 6'(TURNAROUND_BIT - 1)
+            && timer == TIMER_WIDTH'(HALF + RELEASE_CYCLES)) begin
+          mdio_oe  <= 1'b0;
+          mdio_out <= 1'b0;
         end
 
         if (timer == TIMER_WIDTH'(CLOCK_DIVIDE - 1)) begin

@@ -9,7 +9,8 @@ module tb_mdio_phy;
   // Times in ns. change is where station data changes against the rising
   // edge that takes it, release where the station lets go of MDIO after the
   // last register address edge of a read, sample where read data is taken
-  // after the edge that precedes its own. reads_only leaves out the write.
+  // after the edge that precedes its own. reads_only leaves out the write,
+  // and first and second are the register addresses of the two reads.
   int period;
   int high;
   int change;
@@ -21,6 +22,8 @@ module tb_mdio_phy;
   int drive_read;
   int sample_at;
   int reads_only;
+  int first;
+  int second;
 
   initial begin
     period = 400;
@@ -30,10 +33,12 @@ module tb_mdio_phy;
     start_bits = 1;
     operation = -1;
     turnaround = 2;
-    release_at = 200;
+    release_at = 30;
     drive_read = -1;
     sample_at = 380;
     reads_only = 0;
+    first = 16;
+    second = 2;
     void'($value$plusargs("period=%d", period));
     void'($value$plusargs("high=%d", high));
     void'($value$plusargs("change=%d", change));
@@ -45,6 +50,8 @@ module tb_mdio_phy;
     void'($value$plusargs("drive_read=%d", drive_read));
     void'($value$plusargs("sample=%d", sample_at));
     void'($value$plusargs("reads_only=%d", reads_only));
+    void'($value$plusargs("first=%d", first));
+    void'($value$plusargs("second=%d", second));
   end
 
   // ---------------------------------------------------------------- pins
@@ -158,10 +165,10 @@ module tb_mdio_phy;
     phy_reset_n = 1;
     if (!reads_only)
       run_frame(0, 5'h10, 16'hA55A, value);
-    run_frame(1, 5'h10, 16'h0000, value);
-    $display("tb: read 10 %04x", value);
-    run_frame(1, 5'h02, 16'h0000, value);
-    $display("tb: read 02 %04x", value);
+    run_frame(1, 5'(first), 16'h0000, value);
+    $display("tb: read %02x %04x", 5'(first), value);
+    run_frame(1, 5'(second), 16'h0000, value);
+    $display("tb: read %02x %04x", 5'(second), value);
     #1000;
     $finish;
   end
