@@ -31,21 +31,26 @@ module bfc_transient_buffer
   localparam int ADDRESS_BITS = $clog2(FRAME_WORDS);
 
   // ------------------------------------------------------------------ fill state
-  // The buffer is empty, filling or full. A start is taken only while empty
-  // and words only while filling, and the framer's release empties it. The
-  // first word may come with the start.
+  // The buffer is empty, filling or full. A start is taken only while empty,
+  // and the framer's release empties it. buffer_filling is the ready of the
+  // word handshake.
   logic                    filling;
   logic                    full;
   logic                    take_start;
   logic                    take_word;
   logic [ADDRESS_BITS-1:0] address;
-  logic [ADDRESS_BITS-1:0] word_address;
   logic                    filling_next;
   logic                    full_next;
 
-  assign take_start   = frame_start && !filling && !full;
-  assign take_word    = word_valid && (filling || take_start);
-  assign word_address = take_start ? '0 : address;
+  // The readout sees ready one register late and counts a word as passed
+  // when it is offered while that copy is high. The word arrives here one
+  // register late too, so it is taken against the ready of two cycles
+  // before, the value the readout saw with it.
+  logic ready_sent;
+  logic ready_seen;
+
+  assign take_start = frame_start && !filling && !full;
+  assign take_word  = word_valid && ready_seen;
 
   always_comb begin
     filling_next = filling;
@@ -67,13 +72,19 @@ module bfc_transient_buffer
       address        <= '0;
       buffer_free    <= 1'b0;
       buffer_filling <= 1'b0;
+      ready_sent     <= 1'b0;
+      ready_seen     <= 1'b0;
     end else begin
       filling        <= filling_next;
       full           <= full_next;
       buffer_free    <= !filling_next && !full_next;
       buffer_filling <= filling_next;
-      if (take_word)
-        address <= word_address + 1'b1;
+      ready_sent     <= buffer_filling;
+      ready_seen     <= ready_sent;
+      if (take_start)
+        address <= '0;
+      else if (take_word)
+        address <= address + 1'b1;
     end
   end
 
@@ -100,7 +111,7 @@ module bfc_transient_buffer
 
   always_ff @(posedge clk) begin
     if (take_word)
-      store[word_address] <= word_data;
+      store[address] <= word_data;
   end
 
   assign read_word = ADDRESS_BITS'(payload_offset[12:2] - 11'd4);
@@ -143,9 +154,9 @@ module bfc_transient_buffer
       reset_seen <= 1'b1;
     if (reset_seen && rst_n && frame_start && !take_start)
       $error("bfc_transient_buffer: frame start while the buffer is not empty");
-    if (reset_seen && rst_n && word_valid && !take_word)
+    if (reset_seen && rst_n && take_word && !filling)
       $error("bfc_transient_buffer: word outside a frame");
-    if (reset_seen && rst_n && take_word && word_last != (word_address == ADDRESS_BITS'(FRAME_WORDS - 1)))
+    if (reset_seen && rst_n && take_word && word_last != (address == ADDRESS_BITS'(FRAME_WORDS - 1)))
       $error("bfc_transient_buffer: last mark not on word %0d", FRAME_WORDS - 1);
     if (reset_seen && rst_n && frame_release && !full)
       $error("bfc_transient_buffer: release of a buffer that is not full");

@@ -509,11 +509,14 @@ module tb_net;
   // registers late, has been seen. Outputs change at the falling edge, as
   // from a register at the source. The header bus is shared by both ports,
   // so a start waits a cycle while the other port starts, and it carries
-  // its complement outside a start.
+  // its complement outside a start. Ready is seen one register late, as
+  // through the arrival register of the core, and a word passes in a cycle
+  // in which it is offered while that ready is high. Otherwise it is held.
   int                     transient_total;
   int                     plan_port     [0:MAX_TRANSIENT-1];
   int                     plan_earliest [0:MAX_TRANSIENT-1];
   int                     plan_spacing  [0:MAX_TRANSIENT-1];
+  int                     plan_first    [0:MAX_TRANSIENT-1];
   logic [63:0]            plan_count    [0:MAX_TRANSIENT-1];
   logic [3:0]             plan_mask     [0:MAX_TRANSIENT-1];
   logic                   plan_bank     [0:MAX_TRANSIENT-1];
@@ -522,6 +525,7 @@ module tb_net;
   int                     drops_pending [2];
   int                     link_watch    [2];
   logic [1:0]             free_line [2];
+  logic [1:0]             accept_line [2];
   logic                   transient_finished = 1'b0;
 
   initial begin
@@ -536,14 +540,17 @@ module tb_net;
       int          port;
       int          earliest;
       int          spacing;
+      int          first;
       logic [63:0] count;
       int          mask;
       int          bank;
-      if ($fscanf(fd, "%d %d %d %h %d %d\n", port, earliest, spacing, count, mask, bank) != 6)
+      if ($fscanf(fd, "%d %d %d %d %h %d %d\n", port, earliest, spacing, first, count, mask,
+                  bank) != 7)
         $fatal(1, "tb_net: transient.txt line %0d unparsed", f);
       plan_port[f]     = port;
       plan_earliest[f] = earliest;
       plan_spacing[f]  = spacing;
+      plan_first[f]    = first;
       plan_count[f]    = count;
       plan_mask[f]     = 4'(mask);
       plan_bank[f]     = 1'(bank);
@@ -556,8 +563,10 @@ module tb_net;
   end
 
   always @(posedge clk) begin
-    free_line[0] <= {free_line[0][0], transient_free[0]};
-    free_line[1] <= {free_line[1][0], transient_free[1]};
+    free_line[0]  <= {free_line[0][0], transient_free[0]};
+    free_line[1]  <= {free_line[1][0], transient_free[1]};
+    accept_line[0] <= {accept_line[0][0], transient_ready[0]};
+    accept_line[1] <= {accept_line[1][0], transient_ready[1]};
   end
 
   initial begin
@@ -566,6 +575,7 @@ module tb_net;
     int   word  [2];
     int   pause [2];
     logic busy  [2];
+    logic offered [2];
     logic dropped_before [2];
 
     next  = '{0, 0};
@@ -573,6 +583,7 @@ module tb_net;
     word  = '{0, 0};
     pause = '{0, 0};
     busy  = '{1'b0, 1'b0};
+    offered = '{1'b0, 1'b0};
     dropped_before = '{1'b0, 1'b0};
     wait (por_n);
     forever begin
@@ -587,6 +598,18 @@ module tb_net;
       for (int p = 0; p < 2; p++) begin
         while (next[p] < transient_total && plan_port[next[p]] != p)
           next[p]++;
+        // word offered in the cycle before
+        if (offered[p] && accept_line[p][1]) begin
+          offered[p] = 1'b0;
+          word[p]++;
+          if (word[p] == FRAME_WORDS) begin
+            busy[p] = 1'b0;
+            $fwrite(out, "TRANSIENT filled %0d %0d %0.1f\n", p, frame[p], $realtime);
+          end
+        end else if (offered[p]) begin
+          $fwrite(out, "TRANSIENT held %0d %0d %0d %0.1f\n", p, frame[p], word[p], $realtime);
+        end
+
         if (!busy[p]) begin
           if (next[p] < transient_total && sample_index >= plan_earliest[next[p]] &&
               free_line[p][1] && !header_taken) begin
@@ -594,7 +617,7 @@ module tb_net;
             next[p]++;
             busy[p]            = 1'b1;
             word[p]            = 0;
-            pause[p]           = 1;
+            pause[p]           = plan_first[frame[p]];
             header_taken       = 1'b1;
             transient_start[p] = 1'b1;
             transient_count    = plan_count[frame[p]];
@@ -602,25 +625,22 @@ module tb_net;
             transient_bank     = plan_bank[frame[p]];
             $fwrite(out, "TRANSIENT start %0d %0d %0.1f\n", p, frame[p], $realtime);
           end
-        end else if (pause[p] > 0) begin
+        end else if (!offered[p] && pause[p] > 0) begin
           pause[p]--;
-        end else begin
-          if (!transient_ready[p])
-            $fwrite(out, "TRANSIENT not_ready %0d %0d %0d %0.1f\n", p, frame[p], word[p], $realtime);
-          transient_valid[p] = 1'b1;
-          transient_data[p]  = plan_words[frame[p] * FRAME_WORDS + word[p]];
-          transient_last[p]  = word[p] == FRAME_WORDS - 1;
+        end else if (!offered[p]) begin
+          offered[p] = 1'b1;
+          pause[p]   = plan_spacing[frame[p]] - 1;
           if (word[p] == link_watch[p]) begin
             link_up[p]    = 1'b0;
             link_watch[p] = -1;
             $fwrite(out, "EVENT link_dropped_in_transient %0d %0d %0d %0.1f\n", p, frame[p], word[p], $realtime);
           end
-          word[p]++;
-          pause[p] = plan_spacing[frame[p]] - 1;
-          if (word[p] == FRAME_WORDS) begin
-            busy[p] = 1'b0;
-            $fwrite(out, "TRANSIENT filled %0d %0d %0.1f\n", p, frame[p], $realtime);
-          end
+        end
+
+        if (offered[p]) begin
+          transient_valid[p] = 1'b1;
+          transient_data[p]  = plan_words[frame[p] * FRAME_WORDS + word[p]];
+          transient_last[p]  = word[p] == FRAME_WORDS - 1;
         end
         if (drops_pending[p] > 0 && !dropped_before[p]) begin
           transient_dropped[p] = 1'b1;

@@ -128,13 +128,14 @@ class Scenario:
             return int(np.clip((2 * int(self.rng.integers(-140, 140)) + 1) << (shift - 1), low, high))
         return int(np.clip(int(self.rng.normal() * 40.0 * (1 << shift)), low, high))
 
-    def transient(self, port, earliest, spacing=3):
+    def transient(self, port, earliest, spacing=3, first=1):
         """A transient frame for port p, started by the stand-in readout at
-        beam sample `earliest` or once the port's buffer is free, with a word
+        beam sample `earliest` or once the port's buffer is free, with its
+        first word offered `first` idle cycles after the start and a word
         every `spacing` cycles. Its 512 records carry all eight beams."""
         records = self.rng.integers(-128, 128, size=(nf.PACKET_SAMPLES, BEAMS, 2))
         block = int(self.rng.integers(0, 1 << 51))
-        frame = {"port": port, "earliest": earliest, "spacing": spacing,
+        frame = {"port": port, "earliest": earliest, "spacing": spacing, "first": first,
                  "count": 2048 * block, "mask": int(self.rng.integers(0, 16)),
                  "bank": int(self.rng.integers(0, 2)), "records": records,
                  "words": nf.transient_words(records, port)}
@@ -198,7 +199,8 @@ class Scenario:
             handle.write(f"{len(self.transients)}\n")
             for frame in self.transients:
                 handle.write(f"{frame['port']} {frame['earliest']} {frame['spacing']} "
-                             f"{frame['count']:016x} {frame['mask']} {frame['bank']}\n")
+                             f"{frame['first']} {frame['count']:016x} {frame['mask']} "
+                             f"{frame['bank']}\n")
         with open(directory / "transient.hex", "w") as handle:
             for frame in self.transients:
                 handle.write("".join(f"{word:08x}\n" for word in frame["words"]))
@@ -383,14 +385,13 @@ def check(scenario, record, truncated_allowed=(0, 0), identification_restarts=Fa
             offered += staged
             seen += len(received_dumps)
 
-        # transient frames: every planned frame filled once, in plan order,
-        # with every word taken while the buffer was filling
+        # transient frames: every planned frame filled once, in plan order.
+        # A word held while ready was low must be written once, which the
+        # bit-exact frame check shows.
         planned = [n for n, frame in enumerate(scenario.transients) if frame["port"] == port]
         filled = [n for kind, p, n, _t in record["transient"] if kind == "filled" and p == port]
         pulses = len([n for kind, p, n, _t in record["transient"] if kind == "dropped" and p == port])
         assert filled == planned, f"port {port}: transient frames filled {filled}, planned {planned}"
-        assert not [t for t in record["transient"] if t[0] == "not_ready" and t[1] == port], \
-            f"port {port}: a transient word came while transient_ready was low"
         assert received_transients == sorted(set(received_transients)), \
             f"port {port}: transient frames {received_transients}"
         assert record["counts"][("transient_free", port)] == 1
@@ -411,7 +412,8 @@ def check(scenario, record, truncated_allowed=(0, 0), identification_restarts=Fa
             assert record["counts"][("rx_frames", port)] == counted
         assert record["counts"][("rx_sent", port)] > 0
         assert record["counts"][("link_status", port)] == 0b1101
-        summary[port] = {"offered": offered, "seen": seen, "dropped": dropped,
+        held = len([t for t in record["transient"] if t[0] == "held" and t[1] == port])
+        summary[port] = {"offered": offered, "seen": seen, "dropped": dropped, "held": held,
                          "lost": record["counts"][("lost", port)], "link_lost": link_lost,
                          "truncated": truncated, "beams": received_beams,
                          "transients": received_transients, "transient_pulses": pulses,
@@ -757,6 +759,22 @@ def test_transient_frames(binaries):
     assert summary[0]["dropped"] == 0 and summary[1]["dropped"] == 0
     quant_re, quant_im, _totals = scenario.quantized()
     check_records(scenario, record, quant_re, quant_im)
+
+
+def test_transient_word_held_until_ready(binaries):
+    """A readout that offers the first word in the cycle after the start
+    holds it while the ready it sees is still low, for two cycles, and the
+    buffer must write it once. The second frame on each port starts on a
+    buffer that has just been read out."""
+    scenario = base_scenario("transient_held", 83, blocks=6)
+    for port in range(2):
+        scenario.transient(port, 100, first=0)
+        scenario.transient(port, 100, spacing=4, first=0)
+    record = run(binaries, scenario)
+    summary = check(scenario, record)
+    assert summary[0]["transients"] == [0, 1] and summary[1]["transients"] == [2, 3]
+    assert summary[0]["held"] == 4 and summary[1]["held"] == 4
+    assert summary[0]["dropped"] == 0 and summary[1]["dropped"] == 0
 
 
 def test_transient_at_load(binaries):
