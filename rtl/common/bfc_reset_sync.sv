@@ -9,7 +9,11 @@ module bfc_reset_sync #(
   output logic rst_n
 );
 
-  logic [STAGES-1:0] chain;
+  // The chain starts asserted, its configuration value, because a reset
+  // input that is low from the start gives the simulator no edge to act on.
+  // verilator lint_off PROCASSINIT
+  logic [STAGES-1:0] chain = '0;
+  // verilator lint_on PROCASSINIT
 
   always_ff @(posedge clk or negedge async_rst_n)
     if (!async_rst_n) chain <= '0;

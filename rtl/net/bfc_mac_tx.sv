@@ -11,11 +11,16 @@ module bfc_mac_tx (
   input  logic       read_last,
   output logic       read_pop,
 
-  output logic [7:0] tx_data,
-  output logic       tx_en,
-  output logic       tx_er,
-  output logic       frame_sent,
-  output logic       frame_lost
+  // The outputs and the state start at their reset values, as configuration
+  // leaves them. clk_tx starts only at PLL lock, and the pin registers take
+  // these values at its first edge, before the reset has acted in simulation.
+  // verilator lint_off PROCASSINIT
+  output logic [7:0] tx_data    = '0,
+  output logic       tx_en      = 1'b0,
+  output logic       tx_er      = 1'b0,
+  output logic       frame_sent = 1'b0,
+  output logic       frame_lost = 1'b0
+  // verilator lint_on PROCASSINIT
 );
 
   localparam int PREAMBLE_BYTES = 7;
@@ -38,7 +43,9 @@ module bfc_mac_tx (
     return value;
   endfunction
 
-  state_t      state;
+  // verilator lint_off PROCASSINIT
+  state_t      state = IDLE;
+  // verilator lint_on PROCASSINIT
   logic [3:0]  count;
   logic [31:0] crc;
   logic        link_lost;

@@ -100,18 +100,22 @@ module bfc_net
 
   // ------------------------------------------------------------------ resets on arrival
   // Every reset arrives in registers of its own for each block that uses
-  // it, kept apart in synthesis so that no one net spans both ports.
-  logic       dump_rst_n;
-  logic [1:0] requant_rst_n;
-  logic [1:0] packet_rst_n;
-  logic [1:0] framer_rst_n;
-  logic [1:0] fifo_rst_n;
-  logic [1:0] loss_tx_rst_n;
-  logic [1:0] loss_por_n;
-  logic [1:0] transient_por_n;
-  logic [1:0] fifo_reset_source_n;
-  logic [1:0] mac_reset_source_n;
-  logic [1:0] por_source_n;
+  // it, kept apart in synthesis so that no one net spans both ports. The
+  // copies start asserted, as configuration leaves them, so that no block
+  // acts on its start values in the cycles before the resets arrive.
+  // verilator lint_off PROCASSINIT
+  logic       dump_rst_n          = 1'b0;
+  logic [1:0] requant_rst_n       = '0;
+  logic [1:0] packet_rst_n        = '0;
+  logic [1:0] framer_rst_n        = '0;
+  logic [1:0] fifo_rst_n          = '0;
+  logic [1:0] loss_tx_rst_n       = '0;
+  logic [1:0] loss_por_n          = '0;
+  logic [1:0] transient_por_n     = '0;
+  logic [1:0] fifo_reset_source_n = '0;
+  logic [1:0] mac_reset_source_n  = '0;
+  logic [1:0] por_source_n        = '0;
+  // verilator lint_on PROCASSINIT
 
   (* keep *)
   always_ff @(posedge clk)

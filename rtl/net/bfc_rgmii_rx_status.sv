@@ -18,8 +18,10 @@ module bfc_rgmii_rx_status (
   localparam int CLOCK_TIMEOUT = 1024;
 
   // ------------------------------------------------------------------ receive clock resets
-  logic rx_reset_source_n;
-  logic por_source_n;
+  // verilator lint_off PROCASSINIT
+  logic rx_reset_source_n = 1'b0;
+  logic por_source_n      = 1'b0;
+  // verilator lint_on PROCASSINIT
   logic rxc_rst_n;
   logic rxc_por_n;
 

@@ -215,8 +215,11 @@ module bfc_register_file
   logic                                   dump_dropped_in;
   logic                                   swap_refused_in;
 
+  // A converter whose clock is absent reads not aligned. Its alignment flag
+  // sits in the stopped clock domain and keeps whatever value it last had,
+  // or its start value if the clock never ran.
   always_ff @(posedge clk) begin
-    aligned_in       <= converter_aligned;
+    aligned_in       <= converter_aligned & converter_clock_present;
     lost_in          <= converter_lost;
     in_window_in     <= converter_in_window;
     arrival_phase_in <= converter_arrival_phase;

@@ -21,18 +21,20 @@ module bfc_reset_control
   input  logic                  rxc_b,
 
   output logic                  pll_locked,
-  output logic                  por_n,
-  output logic [CONVERTERS:0]   capture_por_n,
-  output logic                  engine_por_n,
-  output logic                  net_por_n,
-  output logic                  transient_por_n,
-  output logic                  sdram_por_n,
-  output logic                  register_por_n,
-  output logic                  array_rst_n,
-  output logic                  ddc_array_rst_n,
-  output logic                  engine_array_rst_n,
-  output logic                  net_array_rst_n,
-  output logic                  transient_array_rst_n,
+  // verilator lint_off PROCASSINIT
+  output logic                  por_n                 = 1'b0,
+  output logic [CONVERTERS:0]   capture_por_n         = '0,
+  output logic                  engine_por_n          = 1'b0,
+  output logic                  net_por_n             = 1'b0,
+  output logic                  transient_por_n       = 1'b0,
+  output logic                  sdram_por_n           = 1'b0,
+  output logic                  register_por_n        = 1'b0,
+  output logic                  array_rst_n           = 1'b0,
+  output logic                  ddc_array_rst_n       = 1'b0,
+  output logic                  engine_array_rst_n    = 1'b0,
+  output logic                  net_array_rst_n       = 1'b0,
+  output logic                  transient_array_rst_n = 1'b0,
+  // verilator lint_on PROCASSINIT
   output logic [CONVERTERS-1:0] capture_rst_n,
   output logic [CONVERTERS-1:0] capture_array_rst_n,
   output logic                  tx_rst_n,
@@ -48,8 +50,15 @@ module bfc_reset_control
   // edge, because the PLL output is not trusted while unlocked. Every unit
   // that takes the power-on reset has its own flop, and the keep attribute
   // stops synthesis from merging the copies back into one net.
+  //
+  // Every flop of the reset tree starts at its reset value, which is also
+  // the value configuration gives it, so every reset is asserted from
+  // configuration on. LOCK is low from the start and makes no edge, so
+  // without these values a simulation could leave the resets released.
   logic                              lock_rst_n;
-  logic [$clog2(STARTUP_CYCLES)-1:0] startup;
+  // verilator lint_off PROCASSINIT
+  logic [$clog2(STARTUP_CYCLES)-1:0] startup = '0;
+  // verilator lint_on PROCASSINIT
   logic                              startup_done;
 
   bfc_reset_sync lock_reset (
@@ -98,7 +107,9 @@ module bfc_reset_control
   // cannot glitch.
   localparam int REQUESTS = CONVERTERS + 4;
 
-  logic [REQUESTS-1:0] request;
+  // verilator lint_off PROCASSINIT
+  logic [REQUESTS-1:0] request = '1;
+  // verilator lint_on PROCASSINIT
 
   always_ff @(posedge clk or negedge lock_rst_n)
     if (!lock_rst_n) request <= '1;
@@ -118,7 +129,9 @@ module bfc_reset_control
 
   // The array reset has a second stage per consuming unit, so each copy is
   // released on the same edge as a plain two-stage synchronizer.
-  logic array_first;
+  // verilator lint_off PROCASSINIT
+  logic array_first = 1'b0;
+  // verilator lint_on PROCASSINIT
 
   always_ff @(posedge clk or posedge request[0])
     if (request[0]) array_first <= 1'b0;

@@ -82,8 +82,12 @@ module bfc_sdram #(
   // {cke, command, bank, address, mask, drive}
   localparam pins_t IDLE = {1'b0, 4'b1111, 2'b00, 13'd0, 1'b1, 1'b0};
 
+  // The line and the bus release start idle, their configuration values,
+  // so the pins are legal before the power-on reset reaches them.
   pins_t                   scheduled;
-  pins_t [COMMAND_DELAY:1] delayed;
+  // verilator lint_off PROCASSINIT
+  pins_t [COMMAND_DELAY:1] delayed = {COMMAND_DELAY{IDLE}};
+  // verilator lint_on PROCASSINIT
 
   assign scheduled = {cke, command, bank, address, mask, write_fetch};
 
@@ -96,7 +100,9 @@ module bfc_sdram #(
   // ---------------------------------------------------------------- write word and bus release
   // One release flop per pin keeps each enable register's source local.
   logic [31:0] write_word;
-  logic [31:0] release_bus;
+  // verilator lint_off PROCASSINIT
+  logic [31:0] release_bus = '1;
+  // verilator lint_on PROCASSINIT
 
   always_ff @(posedge clk) begin
     write_word  <= write_data;

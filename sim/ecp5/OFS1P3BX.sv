@@ -12,6 +12,9 @@ module OFS1P3BX #(
   output logic Q
 );
 
+  // Configuration leaves the register set, as the global set/reset does.
+  initial Q = 1'b1;
+
   always @(posedge SCLK or posedge PD) begin
     if (PD)      Q <= 1'b1;
     else if (SP) Q <= D;

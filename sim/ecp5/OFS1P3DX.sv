@@ -12,6 +12,9 @@ module OFS1P3DX #(
   output logic Q
 );
 
+  // Configuration leaves the register clear, as the global set/reset does.
+  initial Q = 1'b0;
+
   always @(posedge SCLK or posedge CD) begin
     if (CD)      Q <= 1'b0;
     else if (SP) Q <= D;

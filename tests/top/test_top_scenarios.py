@@ -46,14 +46,15 @@ def prepare(case):
     return built, scenes, planned
 
 
-def run_scenario(name, case):
+def run_scenario(name, case, seed=1):
     """Stimulus and the planned model run first (they need no design), then
-    the build, the run and the comparison."""
+    the build, the run with the given seed for the random start values and
+    the comparison."""
     built, scenes, _ = prepare(case)
     directory = run_directory(name)
     plusargs = write_stimulus(directory, built, scenes)
     binary = tb_harness.build("top")
-    run = simulate(binary, directory, plusargs, timeout=SIMULATION_TIMEOUT)
+    run = simulate(binary, directory, plusargs, timeout=SIMULATION_TIMEOUT, seed=seed)
 
     events = run.log()
     faults = check_script_finished(events)

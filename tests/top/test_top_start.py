@@ -1,0 +1,144 @@
+# ----------------------------------------------------------------------------
+# test_top_start.py  start-up from random flop values
+# ----------------------------------------------------------------------------
+import re
+
+import pytest
+
+import tb_harness
+from tb_harness import Script, check_script_finished, parse_capture, run_directory, simulate
+from tb_station import (CONV_LOSSES, CONV_STATUS, FRAMES_DROPPED, FRAMES_SENT, ID, STATUS,
+                        STATUS_ALIGNED, STATUS_PLL_LOCK, STATUS_RUNNING, conv_register,
+                        net_register)
+from tb_transient_expect import (TRANSIENT_DROPPED, TRANSIENT_OMITTED,
+                                 TRANSIENT_PACKETS_DROPPED, TRANSIENT_STATUS, TRIGGERS_IGNORED)
+from test_top_scenarios import case_variant, run_scenario
+
+SIMULATION_TIMEOUT = 600
+US = 1_000_000
+ID_VALUE = 0x42464331
+STATUS_LINKS = 0x3 << 8
+CONV_ALIGNED = 1 << 0
+CONV_CLOCK_PRESENT = 1 << 2
+SEEDS = [1, 2, 3, 4]
+
+# The SDRAM controller waits 20,100 cycles after the power-on reset, which
+# ends 21.9 us after power-on, and then runs its power-up sequence. A round
+# of reads takes about 55 us, and the second one ends with refreshes under
+# way and the transient unit's clearing pass over.
+READ_TIMES_US = (30, 240)
+STOP_US = 320
+
+SDRAM_SUMMARY = re.compile(r"bfc_tb_top\.sdram: (\d+) errors, (\d+) reads, (\d+) writes")
+
+
+def start_reads(first):
+    """(address, expected value, mask, what) of one round of reads. The
+    converters have no clock, so none may read aligned or present. The
+    first round comes during the clearing pass."""
+    reads = [(ID, ID_VALUE, 0xFFFFFFFF, "ID"),
+             (STATUS, STATUS_PLL_LOCK | STATUS_LINKS,
+              STATUS_PLL_LOCK | STATUS_RUNNING | STATUS_ALIGNED | STATUS_LINKS, "STATUS")]
+    for converter in range(4):
+        reads.append((conv_register(converter, CONV_STATUS), 0, CONV_ALIGNED | CONV_CLOCK_PRESENT,
+                      f"CONV_STATUS[{converter}]"))
+        reads.append((conv_register(converter, CONV_LOSSES), 0, 0xFFFFFFFF,
+                      f"CONV_LOSSES[{converter}]"))
+    for port in range(2):
+        for offset, name in ((FRAMES_SENT, "FRAMES_SENT"), (FRAMES_DROPPED, "FRAMES_DROPPED")):
+            reads.append((net_register(port, offset), 0, 0xFFFFFFFF, f"{name}[{port}]"))
+    for address, name in ((TRANSIENT_DROPPED, "TRANSIENT_DROPPED"),
+                          (TRANSIENT_OMITTED, "TRANSIENT_OMITTED"),
+                          (TRIGGERS_IGNORED, "TRIGGERS_IGNORED"),
+                          (TRANSIENT_PACKETS_DROPPED, "TRANSIENT_PACKETS_DROPPED")):
+        reads.append((address, 0, 0xFFFFFFFF, name))
+    reads.append((TRANSIENT_STATUS, 0, 0x5 if first else 0x7, "TRANSIENT_STATUS"))
+    return reads
+
+
+def plan():
+    script = Script()
+    script.link(0, True, 2, 1)
+    script.link(1, True, 2, 1)
+    script.at(3 * US)
+    script.poll(STATUS, STATUS_PLL_LOCK, STATUS_PLL_LOCK, 2 * US, 40 * US)
+    planned = []
+    for time_us in READ_TIMES_US:
+        script.at(time_us * US)
+        for address, value, mask, what in start_reads(time_us == READ_TIMES_US[0]):
+            script.read(address)
+            planned.append((address, value, mask, f"{what} at {time_us} us"))
+    script.finish()
+    return script, planned
+
+
+def start_faults(planned, events, captures, output):
+    faults = check_script_finished(events)
+    logged = [event for event in events if event.kind == "read"]
+    if len(logged) != len(planned):
+        faults.append(f"{len(logged)} reads logged, {len(planned)} planned")
+    for event, (address, value, mask, what) in zip(logged, planned):
+        found = int(event.fields[1], 16)
+        if int(event.fields[0], 16) != address:
+            faults.append(f"{event.time_ps} ps: read of {event.fields[0]}, planned {address:#05x}")
+        elif found & mask != value & mask:
+            faults.append(f"{what} read {found:#010x}, expected {value:#010x} under mask {mask:#x}")
+    for letter, frames in zip("ab", captures):
+        if frames:
+            faults.append(f"port {letter}: {len(frames)} frames sent with the data path stopped")
+    summary = SDRAM_SUMMARY.search(output)
+    if not summary:
+        faults.append("no SDRAM model summary")
+    elif summary.group(1) != "0":
+        faults.append(f"SDRAM model: {summary.group(1)} errors")
+    return faults
+
+
+# ---------------------------------------------------------------- tests
+def test_start_checks_reject_bad_runs():
+    """Without the design: a clean log passes, and a converter read as
+    aligned, a frame on a pin, an SDRAM error and a missing summary fail."""
+    _, planned = plan()
+    events = [tb_harness.Event(n, "read", [f"{address:04x}", f"{value & 0xFFFFFFFF:08x}"])
+              for n, (address, value, _, _) in enumerate(planned)]
+    events.append(tb_harness.Event(10**9, "finish", []))
+    summary = "bfc_tb_top.sdram: 0 errors, 0 reads, 0 writes"
+    assert start_faults(planned, events, [[], []], summary) == []
+
+    index = next(n for n, item in enumerate(planned) if item[3].startswith("CONV_STATUS[3]"))
+    aligned = list(events)
+    aligned[index] = tb_harness.Event(index, "read", [aligned[index].fields[0], "00000001"])
+    assert any("CONV_STATUS[3]" in fault for fault in start_faults(planned, aligned, [[], []], summary))
+
+    frame = tb_harness.CapturedFrame(0, 12, 7, 0, b"\x00" * 64)
+    assert any("port b" in fault for fault in start_faults(planned, events, [[], [frame]], summary))
+    assert any("SDRAM model: 2 errors" in fault
+               for fault in start_faults(planned, events, [[], []], summary.replace("0 errors", "2 errors")))
+    assert any("no SDRAM model summary" in fault for fault in start_faults(planned, events, [[], []], ""))
+
+
+@pytest.mark.parametrize("seed", SEEDS)
+def test_start_from_random_values(seed):
+    """Power-up, the power-on reset and the SDRAM power-up sequence with
+    Verilator's random start values of the given seed: no model or design
+    check fires, every register reads its reset value, no converter reads
+    aligned without a clock, and no frame leaves either port."""
+    script, planned = plan()
+    directory = run_directory(f"start_seed_{seed}")
+    script.save(directory / "script.txt")
+    binary = tb_harness.build("top")
+    run = simulate(binary, directory, {"script": "script.txt", "log": "events.txt",
+                                       "eth_a": "eth_a.txt", "eth_b": "eth_b.txt",
+                                       "stop_ns": STOP_US * 1000},
+                   timeout=SIMULATION_TIMEOUT, seed=seed)
+    captures = [parse_capture(run.path(f"eth_{letter}.txt")) for letter in "ab"]
+    assert start_faults(planned, run.log(), captures, run.output) == []
+
+
+def test_basic_traffic_from_seed_2():
+    """The basic scenario of beams and dumps, bit-exact against the model,
+    with the start values of seed 2."""
+    outcome = run_scenario("basic_seed_2", case_variant("basic"), seed=2)
+    assert outcome.faults == []
+    assert all(port.beam_frames >= 4 for port in outcome.ports)
+    assert outcome.ports[0].dump_frames > 0
