@@ -222,10 +222,11 @@ The pins behave as below in this release.
        section 10.3), through array resets too. DQM stays low after the
        power-up sequence.
    * - ``sdram_dq``
-     - driven only for the 256 words of a write burst, changed 5.25 ns
-       after a ``clk`` rising edge, and sampled 5.25 ns after a ``clk``
-       rising edge by the input registers. Record bursts are written while
-       the data path runs, and read bursts follow a trigger.
+     - released from configuration on, driven only for the 256 words of a
+       write burst, changed 5.25 ns after a ``clk`` rising edge, and
+       sampled 5.25 ns after a ``clk`` rising edge by the input registers.
+       Record bursts are written while the data path runs, and read bursts
+       follow a trigger.
    * - ``adc_spi_*``
      - driven by the converter SPI sequencer at power-on and during
        realignment with 24-bit write frames (*hualpen-bfc Station
@@ -646,7 +647,8 @@ The fields below need more than their name.
    * - STATUS.pps_error
      - PPS_ERRORS is not zero
    * - STATUS.converter_aligned[n], CONV_STATUS[n].aligned
-     - converter n's samples are valid and used
+     - converter n's samples are valid and used. 0 while its clock is
+       absent (CONV_STATUS[n].clock present = 0).
    * - STATUS.link_a, link_b
      - the port can take frames: LINK_STATUS[p] reads link up, 1,000 Mb/s
        and full duplex (0xD), and the clock monitor counts the port's
@@ -661,7 +663,7 @@ The fields below need more than their name.
        was seen in the array domain
    * - CONV_STATUS.bitslip, frame lane delay
      - word alignment and DELAYF tap of the frame lane from the last
-       alignment
+       alignment, not defined before the converter's first alignment
    * - SAMPLE_COUNT
      - c of the latest converter sample read at the read phase. It holds its
        last value while STATUS.running is 0.
@@ -682,11 +684,12 @@ MDC runs at the array clock divided by 40 (2.5 MHz) during a frame. A frame
 is 64 MDC periods (25.6 us): 32 preamble ones, start 01, the operation (10
 read, 01 write), the PHY address, the register address, the turnaround and
 16 data bits, most significant bit first. MDIO changes 200 ns before each
-rising MDC edge and holds for 200 ns after it. In a read, MDIO is released
-for both turnaround bits and the data, and each data bit is taken 380 ns
-after the rising MDC edge that precedes it, so the PHY may take up to 380 ns
-to drive it (clause 22 allows 300 ns). A PHY that does not answer reads
-0xFFFF through the pull-up.
+rising MDC edge and holds for 200 ns after it. In a read, the last register
+address bit is held for 30 ns after its rising MDC edge, and MDIO is then
+released for both turnaround bits and the data. Each data bit is taken
+380 ns after the rising MDC edge that precedes it, so the PHY may take up to
+380 ns to drive it (clause 22 allows 300 ns). A PHY that does not answer
+reads 0xFFFF through the pull-up.
 
 A management access is made in the order below.
 

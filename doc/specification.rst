@@ -1860,7 +1860,8 @@ header fields are shared by both ports and are valid with ``frame_start``.
    * - ``payload_valid`` (out)
      - ``transient_valid``
      - 1
-     - one payload word, 1,024 per frame, at most one in three cycles
+     - one payload word, 1,024 per frame, at most one in three cycles. A
+       word is held until it passes.
    * - ``payload_data`` (out)
      - ``transient_data``
      - 32
@@ -1873,8 +1874,9 @@ header fields are shared by both ports and are valid with ``frame_start``.
    * - ``payload_ready`` (in)
      - ``transient_ready``
      - 1
-     - 1 while the buffer fills. It is never low during a frame, and the
-       readout does not wait on it.
+     - 1 while the buffer fills. A word passes in a cycle in which
+       ``payload_valid`` and ``payload_ready`` are both high at the
+       transient unit.
    * - ``packet_dropped`` (out)
      - ``transient_dropped``
      - 1
@@ -1899,13 +1901,22 @@ drops the frame itself.
 Each port of the network unit holds one whole frame in its transient
 buffer, 1,024 words of 32 bits in two DP16KD, with the header fields. A
 start taken while the buffer is empty latches the header and makes the
-buffer fill. The buffer takes every word that arrives while it fills and
-never stalls the readout, so the readout sets its own word rate. The word
-with ``payload_last`` makes the buffer full. The frame writer then sends the
-frame under the rules of section 8.1, or drops and counts it when the port
-cannot take frames at that boundary. Either way the buffer is free again
-once the writer has read it out. The cycles below are counted at the ports
-of the network unit.
+buffer fill. The word with ``payload_last`` makes the buffer full. The
+frame writer then sends the frame under the rules of section 8.1, or drops
+and counts it when the port cannot take frames at that boundary. Either way
+the buffer is free again once the writer has read it out.
+
+The payload words pass with a valid and ready handshake that is made at the
+transient unit. ``payload_ready`` there is ``transient_ready`` one arrival
+register late. The readout holds a word until it has offered it in a cycle
+with ``payload_ready`` high, and the buffer writes exactly the words offered
+in such cycles. Because the word reaches the buffer one arrival register
+late as well, the buffer tests it against its own ready of two cycles
+before, which is the copy that the readout saw with it. Ready is low only
+before the start has been taken and after the last word, so a frame's first
+word can be held for a few cycles and no later word is held. The readout
+therefore still sets the word rate. The cycles below are counted at the
+ports of the network unit.
 
 .. list-table::
    :header-rows: 1
@@ -1915,8 +1926,9 @@ of the network unit.
      - Effect
    * - ``transient_start`` in cycle t
      - ``transient_free`` low and ``transient_ready`` high from t + 2
-   * - ``transient_valid`` in cycle t
-     - the word is written in t + 1
+   * - ``transient_valid`` in cycle t, ``transient_ready`` in t - 1
+     - the word is written in t + 1. A word with ``transient_ready`` low
+       in t - 1 is not taken and is offered again.
    * - ``transient_last`` in cycle t
      - the buffer is full and ``transient_ready`` low from t + 2. The
        writer can take the frame at its next frame boundary.
@@ -2664,10 +2676,13 @@ that depends on them.
        request toggle
    * - PHY management
      - MDC 2.5 MHz, MDIO set up and held 200 ns around each rising MDC edge
-       against 10 ns needed (IEEE 802.3 clause 22). Read data is taken
-       380 ns after the rising edge, against at most 300 ns for the PHY to
-       drive it, less the board delay of MDC and MDIO (assumed under 20 ns
-       each way).
+       against 10 ns needed (IEEE 802.3 clause 22). In a read, the last
+       register address bit is held only 30 ns after its rising edge, the
+       10 ns hold plus 20 ns of board delay between MDC and MDIO, with no
+       margin, so the line is free for the whole first turnaround bit. Read
+       data is taken 380 ns after the rising edge, against at most 300 ns
+       for the PHY to drive it, less the board delay of MDC and MDIO
+       (assumed under 20 ns each way).
 
 11 Sample Timing
 ================
@@ -3012,6 +3027,63 @@ with the other port. A transient frame that the readout started before the
 port became unable is still taken word by word, then dropped by the port
 and counted in FRAMES_DROPPED only. The transient unit and the SDRAM
 controller take no part in the capture, transmit, receive and SPI resets.
+
+13.1 Start values
+-----------------
+
+Configuration leaves every flip-flop of the device, in the fabric and in the
+I/O cells, at the value of its set/reset type (REGSET), which the global
+set/reset loads at the end of configuration. The design assumes this for
+every flip-flop, whether or not its GSR input is enabled, and it has not been
+confirmed on a board. The design places no GSR primitive and has no global
+reset after configuration. Yosys sets REGSET from the set or reset value of
+a flip-flop that has one and from its initial value otherwise, so an initial
+value written in the RTL becomes a configuration value. A flip-flop with
+neither is configured to 0, and the design does not rely on that value.
+
+The flip-flops below declare their start values, each equal to their reset
+value, because they act or drive a pin before their reset can reach them.
+PLL LOCK is low from configuration and the array and transmit clocks run only
+from lock, so an asynchronous reset that is asserted from the start has no
+edge that a simulator could act on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Flip-flops
+     - Start value
+     - Effect
+   * - reset synchronizers, start-up counter, power-on reset copies, reset
+       requests and array reset copies (``bfc_reset_control``)
+     - asserted
+     - every reset is asserted from configuration until the power-on reset
+       ends
+   * - reset copies in the network unit and its receive status, and in the
+       engine array
+     - asserted
+     - no block acts in the cycles before its reset copy follows the source
+   * - SDRAM command line and DQ release (``bfc_sdram``), command pin
+       registers (``bfc_sdram_io``)
+     - CKE low, COMMAND INHIBIT, DQM high, DQ released
+     - the SDRAM pins are idle from configuration until the power-up
+       sequence of section 10.3
+   * - state and outputs of the transmit MAC
+     - idle
+     - the RGMII output registers take them at the first ``clk_tx`` edge,
+       which comes before the reset has acted in simulation
+
+Every other flip-flop may hold any value until its reset. Each unit is held
+in reset from configuration until the power-on reset ends, so it does not act
+on those values. The exception is the downconverter array, whose reset
+arrival registers declare no start value, so it can act on its start values
+in the first two array cycles, before the asserted reset reaches it. A
+converter whose clock never runs keeps its alignment flag at its start value,
+so the register file reports a converter as aligned only while its clock is
+present.
+
+The top-level testbench starts every flip-flop without a start value at a
+random value, and the start-up scenario runs on four seeds of it.
 
 14 Resources
 ============

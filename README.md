@@ -45,7 +45,7 @@ their commit; the test counts come from the commit that carries this README.
 | Bit-exact model, 218 unit tests pass, 2 listed misses | met | `make model-test` |
 | Schedule tables for eight and nine beams, proved by enumeration | met | `make schedule-check` |
 | DDC image rejection at least 67 dB, DC leakage at most 0.001 | met: 95.9 dB bit-exact, leakage 0 | model, `tests/model` |
-| Top-level testbench, beams and dumps bit-exact on the real pins | met: 17 of 17 scenario runs, dump traffic at 160-frame integrations included, the PHY management run, and 13 of 14 transient scenario runs with the SDRAM device model on the pins; the transient run at 160-frame integrations is a strict expected failure (known issue 12) | `make tb` |
+| Top-level testbench, beams and dumps bit-exact on the real pins | met: 17 of 17 scenario runs, dump traffic at 160-frame integrations included, the PHY management run, the start-up run on Verilator seeds 1 to 4 and the basic run on seed 2, and 13 of 14 transient scenario runs with the SDRAM device model on the pins; the transient run at 160-frame integrations is a strict expected failure (known issue 12) | `make tb` |
 | Pin plan: 180 pins on their banks, two converters per bank | met | `make constraints-check` |
 | Units out of context at a third above their clocks (133 MHz on the array clock) | met: engine array 143.72 and 153.12 MHz (adb817c; 136.07 on seed 1 after the ring change of 1c36dd2), tile with collector and dump reader 173.16 (183.35 before the first-output change), downconverters 204.79 to 214.32, network 150.90 (`clk_tx` 189.79) with the transient buffers (d8a8feb, seed 1), registers 147.7 and 165.5, capture 155.45 and 155.59, SDRAM controller 189.61 and 193.01, transient unit 150.31 (841783a, 142.21 before the connection) | `runs/ooc_*.md` |
 | Array clock at 100 MHz on the real pins | not met: 91.10 MHz (R30 A seed 2) and 86.52 MHz (seed 1), timing-driven routes of the netlist of 0a85af7; the design with the transient unit has no route | `runs/full_size_pnr.md` |
@@ -57,7 +57,7 @@ their commit; the test counts come from the commit that carries this README.
 | 90% line coverage of the RTL by the top-level testbench | met: 96.1% (commit b67fe14) | `make coverage` |
 | Four-state run, no unknown control output after reset | met to 450 us with the transient unit connected and the SDRAM pins open, 572 signals (commit d6bd745, `runs/testbench_release_checks.md` section 2.1) | `make fourstate` |
 | Netlist smoke test | not run to a result | `make netlist-smoke` |
-| PHY management (clause 22 MDIO) and STATUS link bits | met: unit tests, the PHY model's self-test (23 runs) and the top-level management scenario on the pins against that model (known issue 15) | `tests/regs`, `tests/mdio_phy`, `make tb` |
+| PHY management (clause 22 MDIO) and STATUS link bits | met: unit tests, the PHY model's self-test (26 runs) and the top-level management scenario on the pins against that model (known issue 15) | `tests/regs`, `tests/mdio_phy`, `make tb` |
 | SDRAM device model, 40 self-tests | met | `tests/sdram_model` |
 | SDRAM controller against the device model | met: 8 tests, 97.0% data cycles with refresh | `tests/sdram` |
 | Murphi model of the transient ring, 4 blocks of 2 records | met: no error, 6,935,010 states, 157 s (commit 814bfed) | `make model` |
@@ -246,30 +246,21 @@ their commit; the test counts come from the commit that carries this README.
 24. The tests/engine and tests/ddc harnesses share run folders between tests of one
     file, so they must be run with `--dist loadfile` (as `make unit-tests` does);
     tests/ddc now uses a folder per process.
-25. The network's transient path: each port's buffer takes a word in every cycle that
-    `transient_valid` is high and ignores its own ready, so a word held by the readout
-    while the registered ready is still low would be written twice; the SDRAM read
-    latency keeps the first word of a frame later than that, which no test forces.
-    A start on a busy buffer, a word outside a frame, a last mark off word 1,023 and a
-    release of a buffer that is not full are simulation errors only, with no flag or
-    counter, and a missing last mark would hold that port's readout for good. The
-    buffers are reset by power-on only while the framer follows the array reset, so a
-    frame cut by an array reset is sent again whole with a new identification (not
-    tested). Beside transient readout, dumps are specified down to 240-frame
-    integrations (the 160-frame figure holds without readout); a trial showed one dump
-    taking 140.7 us to leave during readout. The per-port buffer and the third frame
-    kind change the architecture and have had no independent review.
+25. The network's transient path: a start on a busy buffer, a word outside a frame,
+    a last mark off word 1,023 and a release of a buffer that is not full are
+    simulation errors only, with no flag or counter, and a missing last mark would
+    hold that port's readout for good. The buffers are reset by power-on only while
+    the framer follows the array reset, so a frame cut by an array reset is sent
+    again whole with a new identification (not tested). Beside transient readout,
+    dumps are specified down to 240-frame integrations (the 160-frame figure holds
+    without readout); a trial showed one dump taking 140.7 us to leave during
+    readout. The per-port buffer and the third frame kind change the architecture
+    and have had no independent review.
 26. The engine ring's first-snapshot clear relies on entry 15 of each ring holding
     zero from configuration and never being written; a configuration that did not
     load the LUT RAM contents would break it. The converter SPI sequencer now starts a
     job from the second idle cycle, one cycle later than before. Both were tested in
     the unit and top-level testbenches only, and neither has been routed at full size.
-27. Every top-level run uses Verilator seed 1 for the random start values of the
-    flops. With seeds 2 to 4 the runs stop within 1.81 us, before the power-on reset
-    has settled everything: the SDRAM model reports a command with CKE low (seeds 2
-    and 4), and the transient buffer's assertion "release of a buffer that is not
-    full" fires on port B (seed 3). The alignment flags in STATUS of converters that
-    never receive a clock are not reset in simulation, so they read at random. The
-    station releases MDIO half way through the first turnaround bit of a read; the
-    model accepts it, but clause 22 read strictly wants the line released for the
-    whole bit.
+27. The top-level runs use Verilator seed 1 for the random start values of the
+    flops, except the start-up scenario (seeds 1 to 4) and one run of the basic
+    scenario (seed 2).

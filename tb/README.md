@@ -16,7 +16,7 @@ The models are listed below.
 | `bfc_sdram_model` | `sdram_*` | 512 Mbit x32 SDR SDRAM with the timing and board budget of the specification, section 10.3 (section 6). Verilator builds only. |
 | `bfc_mdio_phy` (2) | `eth_*_mdc`, `eth_*_mdio`, `phy_*_reset_n` | clause 22 management side of a gigabit PHY at its own address, with the link state of the port's in-band status, checking every frame on the pins (section 9) |
 
-The PHY reset gate matters only at power-on. The simulator starts every flop at a random value and the clocks start with the PLL lock, so the transmit pins can show a byte before the power-on reset reaches them, where the device starts every flop from its configured value.
+The simulator starts every flop that declares no start value at a random value (`--x-initial unique`), from the seed that each run gives. The device instead starts every flop at its configuration value, and the design declares the start values that it relies on (specification, section 13.1), so the reset tree is asserted and the SDRAM and RGMII pins are idle from the start of a run as well. The PHY reset gate of the RGMII monitor matters only at power-on.
 
 ## 2 Runs
 
@@ -29,7 +29,7 @@ The pytest driver in `tests/top` builds the Verilator model once per source cont
 | `make -f tb/Makefile loopback OBJ=DIR` | Verilator build of the stand-in |
 | `make -f tb/Makefile icarus DUT=NAME DUT_FILES="..." OBJ=DIR` | Icarus build of any design |
 
-A run takes plusargs that name its files: `adc0` to `adc3` (converter stimulus), `pps` (reference and PPS schedule), `script` (timed host actions), `log` (event log), `eth_a` and `eth_b` (captured frames) and `stop_ns` (time limit, after which the log ends in `timeout`). Under pytest-xdist each run folder carries the worker name.
+A run takes plusargs that name its files: `adc0` to `adc3` (converter stimulus), `pps` (reference and PPS schedule), `script` (timed host actions), `log` (event log), `eth_a` and `eth_b` (captured frames) and `stop_ns` (time limit, after which the log ends in `timeout`). Under pytest-xdist each run folder carries the worker name. `simulate` in `tb_harness.py` passes `+verilator+seed+N +verilator+rand+reset+2` with N = 1 unless a test gives another seed, and the command of each run is kept in its folder as `command.txt`.
 
 ## 3 Script
 
@@ -162,6 +162,22 @@ The expected values come from the interface document (register fields and sectio
 
 The run makes 34 management frames and 75 register reads in 825 us simulated, in 8.3 s. Run once with PHY A strapped to address 2 (`+mdio_a_address=2`), it reported 16 faults, every read of PHY A returning 0xFFFF, and with PHY B at address 1 it reported 16 as well. `make tb` took 3 min 15 s for 102 passes and the expected failure, against 3 min 9 s for 100 passes and the expected failure on commit 3822a5a, both with six workers and every build cached, on a machine shared with other jobs. With the loopback builds fresh the two took 3 min 25 s and 3 min 32 s, and with every build fresh the branch took 4 min 11 s.
 
+### 5.3 Start from random values
+
+`test_top_start.py` runs the design from power-on without converter stimulus or PPS, with both links up, on Verilator seeds 1 to 4. The host polls PLL lock and reads two rounds of registers, at 30 us (in the transient unit's clearing pass) and at 240 us, after the SDRAM power-up sequence. The run ends at 320 us. It passes when no design or model check fires (the SDRAM model checks every command from the first clock edge), every read shows its reset value, STATUS shows PLL lock and both links with no converter aligned, each CONV_STATUS shows its converter neither aligned nor clocked, and neither port sends a frame. `test_basic_traffic_from_seed_2` runs the basic scenario of section 5 on seed 2. `test_start_checks_reject_bad_runs` feeds the comparison a converter read as aligned, a frame on port B, an SDRAM model error and a run without the model's summary, and each must be reported.
+
+The results below are from the commit that adds the scenario. Before its fixes every run on seeds 2 to 4 stopped within 1.81 us of power-on, about 11 array cycles after PLL lock, and once the SDRAM and reset faults were fixed the unclocked converters read aligned at random (STATUS 0x3C1, 0x3F1 and 0x3D1 on seeds 1, 3 and 4).
+
+| Test | Seed | Before | After |
+|---|---|---|---|
+| `test_start_from_random_values` | 1 | STATUS.converter_aligned 0xC | pass |
+| `test_start_from_random_values` | 2 | SDRAM model `CKE`: READ with CKE low at the previous edge (1,806.6 ns) | pass |
+| `test_start_from_random_values` | 3 | transient buffer of port B: release of a buffer that is not full (1,810 ns) | pass |
+| `test_start_from_random_values` | 4 | SDRAM model `CKE`: BURST TERMINATE with CKE low at the previous edge (1,806.6 ns) | pass |
+| `test_basic_traffic_from_seed_2` | 2 | as seed 2 above | pass, frames and event log equal to those of seed 1 |
+
+The faults before are those of the basic scenario's stimulus run to 30 us on the RTL before the fixes. Seeds 5 to 16 of the same run after the fixes all pass, and the basic scenario gave the same frames on both ports and the same event log on seeds 1 to 4. Seed 7 failed once in between on the MAC's check that its FIFO ran dry inside a frame, at the first `clk_tx` edge, because the MAC's asynchronous reset had not yet acted there, which the MAC's start values fixed.
+
 ## 6 SDRAM Model
 
 `bfc_sdram_model` stands for the board's 512 Mbit x32 SDR SDRAM. Its ports carry the names of the design's `sdram_*` pins, so `bfc_sdram_model sdram (.*);` connects it, as in `bfc_tb_top`, where any broken rule stops the top-level run. It stores written words in an associative array and returns reads at the CAS latency, burst length and burst type of the mode register, full page and single-location writes included. Its timing figures are parameters with the assumed values of the specification, section 10.3, and `POWER_UP_NS` shortens the power-up wait for simulation (the self-test uses 2,000 ns).
@@ -267,17 +283,19 @@ The registers are listed below. The partner's abilities follow the link state, s
 
 Every figure is taken at the FPGA pins. With the PHY's 10 ns setup and hold and a board delay of up to 20 ns each way on MDC and MDIO (specification, section 10.4), station data must be stable from 30 ns before to 30 ns after each rising MDC edge. After each rising edge of a read the model releases MDIO for 150 ns, drives the complement of its next bit until 340 ns (the PHY's 300 ns output delay and both board delays) and then the bit until the next rising edge, so a station that takes read data early reads wrong bits. The release shows a station that drives MDIO low and the complement one that drives it high, because Verilator resolves two drivers on a net as their OR and has no unknown value.
 
+The first turnaround bit of a read is probed the same way. Its hold ends 30 ns after the rising edge that takes the last register address bit, and from then on the station must not drive MDIO. The model checks the line released up to 150 ns after that edge, drives it low until 50 ns before the next rising edge and releases it again, so a station still driving either level in any part of the bit is reported. The design's master releases MDIO exactly at the end of the hold.
+
 Each broken rule below writes `error mdio P: TEXT` into the event log, which fails the run's script check, and calls `$error`, which stops a Verilator run. Each frame is logged as `mdio P read|write PHY REGISTER DATA` in hexadecimal, with 0xFFFF for a read that no PHY answered. The final block prints `INSTANCE: N errors, R reads, W writes`.
 
 | Rule | Fails on |
 |---|---|
 | preamble | a frame after fewer than 32 ones |
 | start, operation | start bits 00, operation 00 or 11 |
-| turnaround | a write whose turnaround is not 10, or a read whose first turnaround bit is low at its rising edge |
+| turnaround | a write whose turnaround is not 10, a read whose first turnaround bit is low at its rising edge, or MDIO driven by the station in a read from the end of the hold of the last register address bit to the edge that closes the first turnaround bit, at any PHY address |
 | MDC | a period below 400 ns, high or low for less than 160 ns |
 | setup and hold | station data changing within 30 ns of a rising MDC edge in a frame |
 | read data | MDIO driven by the station from the edge that closes the first turnaround bit of a read to its last data edge, at any PHY address |
 
-`tests/mdio_phy` (in `make unit-tests`) drives the model from a station bench whose frame timing is set by plusargs. Frames at the edges of the budget pass (data 30 ns either side of the edge, read data taken from 341 to 399 ns, MDC high or low for 160 ns), a station that takes read data at 10, 149 or 339 ns reads wrong bits, and each of 14 faults stops the run with its own message.
+`tests/mdio_phy` (in `make unit-tests`) drives the model from a station bench whose frame timing is set by plusargs. Frames at the edges of the budget pass (data 30 ns either side of the edge, read data taken from 341 to 399 ns, MDC high or low for 160 ns, the release 30 ns after the last register address edge), a station that takes read data at 10, 149 or 339 ns reads wrong bits, and each of 17 faults stops the run with its own message. Three of them release MDIO late in a read: 31 ns and 200 ns after the last register address edge with that bit low, and 200 ns with it high (register 3), which is what the station did before its release was moved. With the old master the top-level management run stopped at its first read with `MDIO driven by the station in the first turnaround bit of a read (line 1, PHY drives 0)`.
 
 The model leaves out clause 45 frames, preamble suppression, the autonegotiation process and its timing (the partner's abilities change with the link state at once), the page-received bit, the time a PHY needs after its reset before it answers, power-down and isolate, and every vendor register. It checks the timing at the worst case of the budget only, with no random board delays. The stand-in leaves the MDIO pins idle, and no Icarus run makes a management frame, although Icarus builds take the model.
