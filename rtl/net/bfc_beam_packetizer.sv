@@ -160,6 +160,7 @@ module bfc_beam_packetizer
   // ------------------------------------------------------------------ payload store
   logic [WORD_BITS-1:0]   payload_store [0:2*PACKET_SAMPLES-1];
   logic [WORD_BITS-1:0]   store_q;
+  logic [WORD_BITS-1:0]   store_held;
   logic [SAMPLE_BITS-1:0] read_word;
 
   always_ff @(posedge clk) begin
@@ -169,33 +170,32 @@ module bfc_beam_packetizer
 
   assign read_word = SAMPLE_BITS'(payload_offset[12:3] - 10'd2);
 
-  always_ff @(posedge clk)
-    store_q <= payload_store[{read_buffer, read_word}];
+  // The block RAM output is registered once more before the pair select.
+  always_ff @(posedge clk) begin
+    store_q    <= payload_store[{read_buffer, read_word}];
+    store_held <= store_q;
+  end
 
   // ------------------------------------------------------------------ payload pairs
-  // The header half or the block RAM word is chosen into word_held a cycle
-  // ahead, so the output stage selects only a pair of it. header_half and
-  // in_header are kept as nets, so that the block RAM output passes one LUT
-  // on its way to word_held; left free, synthesis put it through two.
-  logic [127:0]                    header;
-  logic [12:0]                     offset_read;
-  (* keep *) logic [WORD_BITS-1:0] header_half;
-  (* keep *) logic                 in_header;
-  logic [WORD_BITS-1:0]            word_held;
-  logic [1:0]                      pair_held;
+  // The header pair and the header test are formed a cycle ahead, so the
+  // output stage is only the pair select of store_held and the header
+  // override, all from registers beside it.
+  logic [127:0] header;
+  logic [12:0]  offset_read;
+  logic [15:0]  header_pair;
+  logic         in_header;
+  logic [1:0]   pair_held;
 
   assign header = {block_count[read_buffer], 8'h01, 8'h01, FIRST_BEAM, 8'd4,
                    4'd0, block_mask[read_buffer], 7'd0, block_bank[read_buffer],
                    station_id};
 
-  assign header_half = offset_read[3] ? header[63:0] : header[127:64];
-  assign in_header   = offset_read < 13'd16;
-
   always_ff @(posedge clk) begin
     offset_read  <= payload_offset;
     pair_held    <= offset_read[2:1];
-    word_held    <= in_header ? header_half : store_q;
-    payload_data <= word_held[WORD_BITS - 1 - 16*pair_held -: 16];
+    in_header    <= offset_read < 13'd16;
+    header_pair  <= header[127 - 16*offset_read[3:1] -: 16];
+    payload_data <= in_header ? header_pair : store_held[WORD_BITS - 1 - 16*pair_held -: 16];
   end
 
 `ifndef SYNTHESIS
