@@ -47,7 +47,7 @@ their commit; the test counts come from the commit that carries this README.
 | DDC image rejection at least 67 dB, DC leakage at most 0.001 | met: 95.9 dB bit-exact, leakage 0 | model, `tests/model` |
 | Top-level testbench, beams and dumps bit-exact on the real pins | met: 17 of 17 scenario runs, dump traffic at 160-frame integrations included, the PHY management run, and 13 of 14 transient scenario runs with the SDRAM device model on the pins; the transient run at 160-frame integrations is a strict expected failure (known issue 12) | `make tb` |
 | Pin plan: 180 pins on their banks, two converters per bank | met | `make constraints-check` |
-| Units out of context at a third above their clocks (133 MHz on the array clock) | met: engine array 143.72 and 153.12 MHz (adb817c; 136.07 on seed 1 after the ring change of 1c36dd2), tile with collector and dump reader 173.16 (183.35 before the first-output change), downconverters 204.79 to 214.32, network 150.90 (`clk_tx` 189.79) with the transient buffers (d8a8feb, seed 1), registers 147.7 and 165.5, capture 155.45 and 155.59, SDRAM controller 189.61 and 193.01, transient unit 150.31 (841783a, 142.21 before the connection) | `runs/ooc_*.md` |
+| Units out of context at a third above their clocks (133 MHz on the array clock) | met: engine array 151.86 and 142.84 MHz on seeds 1 and 2 (cf3681c, dump reader flag copies; 136.07 and 128.40 before, so seed 2 was not met without them), tile with collector and dump reader 173.16 (183.35 before the first-output change), downconverters 204.79 to 214.32, network 151.52 and 147.78 (`clk_tx` 185.91 and 167.11) on seeds 1 and 2 (ed11612, packetizer header pair a cycle ahead; 150.90 and 189.79 on seed 1 before), registers 147.7 and 165.5, capture 155.45 and 155.59, SDRAM controller 189.61 and 193.01, transient unit 150.31 (841783a, 142.21 before the connection) | `runs/ooc_*.md` |
 | Array clock at 100 MHz on the real pins | not met: 91.10 MHz (R30 A seed 2) and 86.52 MHz (seed 1), timing-driven routes of the netlist of 0a85af7; the design with the transient unit has no route | `runs/full_size_pnr.md` |
 | Other clocks at their targets on the real pins | met on R30 A seeds 1 and 2 (`clk_tx` 133.90 and 127.86 MHz, geared clocks 92.84 MHz and above) | `runs/full_size_pnr.md` |
 | Same-clock hold (0.3 ns assumed skew), crossing bounds | crossings met on R30 A seeds 1 and 2, the SDRAM capture crossing not present in that netlist; hold not met: 16 and 8 LUT RAM write-address pins at -0.037 ns, which tolerate 0.263 ns of skew | `runs/full_size_pnr.md` |
@@ -80,10 +80,11 @@ their commit; the test counts come from the commit that carries this README.
    before the transient unit). The failing endpoints at 100 MHz are long nets from
    one flop or short searches, not the engine datapath: the register unit's power-on
    reset into the SDRAM controller and into the register file, the converter SPI job
-   search, the dump reader's group flags and a beam packetizer offset path. The first
-   three were fixed at their cause after the run (own reset copies for the SDRAM
-   controller and the register file, registered job choice); the others are not, and
-   none of the fixes has been routed. The design with
+   search, the dump reader's group flags and a beam packetizer offset path. All five
+   were fixed at their cause after the run (own reset copies for the SDRAM
+   controller and the register file, registered job choice, the reader's flags read
+   from copies beside its take logic, the packetizer's header pair formed a cycle
+   ahead), and none of the fixes has been routed. The design with
    the transient unit has no route (known issue 4). `make release` (four seeds) was
    not run, and seed 3 of R30 A stopped at 293 overused wires.
 2. The floorplan's logic regions (specification 14.1) made routing worse on the
@@ -209,8 +210,12 @@ their commit; the test counts come from the commit that carries this README.
     a restart; `weight_ready` stays low for 48 cycles after each accepted weight write
     and the register bus must drop `weight_valid` the cycle after it. The reset copies
     rely on their start value. Some broadcasts inside the array are still used
-    unregistered (the reader's group flags, the engines' dump words into the OR tree,
-    the chain into the collector).
+    unregistered (the engines' dump words into the OR tree, the chain into the
+    collector, the channel tile's `fresh` into the reset of the 200 pair counts, which
+    is the worst path of the array on seed 2 out of context and makes the design
+    before the reader fix miss 133 MHz on that seed). The dump reader sees a word
+    that it waits for one cycle later than before its flag copies, which the
+    specification does not bound.
 19. At an armed restart while running the channel tile takes the first downconverter
     output after the timing unit's start strobe as the start of a run. The marker that
     finds it relies on the fixed two-read capture hold line and the 23-cycle

@@ -392,9 +392,10 @@ picture `full_size_r30_placement.png` is the placement of seed 2.
 Every group is a long net from one flop or a search over a small table, not the engine
 datapath. After the run the SDRAM controller took its own power-on reset copy, the
 converter SPI sequencer registers its choice of the next job (commit af328ad), and the
-register file took a power-on reset copy of its own; the dump reader's group flags and
-the packetizer's offset path are the next fixes. None of these changes has been routed
-at full size.
+register file took a power-on reset copy of its own. The dump reader then read its
+group flags from copies beside its take logic, and the beam packetizer formed its header
+pair a cycle ahead (commits cf3681c and ed11612, `runs/ooc_engine.md` section 10 and
+`runs/ooc_net.md` section 6). None of these changes has been routed at full size.
 
 ## 12 Transient Unit Connected (R31, R32)
 

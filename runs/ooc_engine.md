@@ -263,11 +263,79 @@ of the change). The runs below are `flow/ooc/engine.sh engine 1 heap` and
 The array's worst path is the dump reader's, as in the run of adb817c on the same seed
 (143.72 MHz); the ring path is not among the worst. Seed 2 was not run.
 
-## 10 Not Run or Not Checked
+## 10 Dump Reader Flags
 
-Nothing of section 7 was placed and routed at full size, so the array clock on the real
-pins is not known for these commits. The copy check covers the groups listed, not every
-register of the array.
+The timing-driven route R30 A seed 2 (`runs/full_size_pnr.md` section 11) missed 100 MHz
+by 0.977 ns from the dump reader's `consume` through the group flags into `available`,
+with 9.68 ns of its 10.98 ns in routing, and the same endpoint was the worst of the array
+on seed 1 out of context (section 9). Each group's `here` and `after` flags were chosen
+by that group's `consume` and then by the binary `select` in five LUT levels. The placer
+spread those LUTs over the groups, so the path crossed the array twice.
+
+The reader now holds a copy of both flags of every group beside its take logic (12
+flip-flops) and a one-hot copy of `select` (6 flip-flops), so `available` is one LUT per
+group and an OR from registers that sit next to it. The copies are a cycle old. After a
+take from the group that stays selected, `available` reads the copy of `after` for two
+cycles (`use_after`), and the dump order memory gives with each next group a bit that
+says whether it repeats the current one. Takes are at least two cycles apart, which a
+new simulation assertion checks, so only one take falls in that window. Inside each
+group, `consume` now picks between flags looked up from `head` alone instead of feeding
+the slot adder and the 16-entry select. The dump protocol and every word are unchanged.
+A word that the reader waits for is seen one cycle later. The rate case of
+`tests/engine` reads a dump out in 1,255 cycles against 1,254 before (limit 1,400), and
+its largest packet span stays at 410 cycles (limit 450).
+
+The fix took three commits. The runs below are `nice flow/ooc/engine_array.sh SEED`,
+two seeds side by side. Arrival is the latest data arrival at the D input of
+`available` and of the group flags, taken from the detailed net timing of nextpnr's
+report.
+
+| Commit | Seed | Fmax | Slack at 133 MHz | `available` | Group flags | Place and route | Worst path |
+|---|---|---|---|---|---|---|---|
+| 484c34b | 1 | 136.07 MHz | 0.170 ns | 7.35 ns | 7.13 ns | 673 s | group flags into `available`, 7.35 ns (6.05 ns routing) |
+| 484c34b | 2 | 128.40 MHz | -0.269 ns | 7.39 ns | 6.51 ns | 422 s | channel tile `counting` through `fresh` into the reset of the pair counts, 7.79 ns (6.75 ns routing) |
+| 9f4388d | 1 | 150.20 MHz | 0.861 ns | 5.35 ns | 6.61 ns | 917 s | dump order block RAM (`ahead`) into `repeated`, 6.66 ns (4.10 ns of it the block RAM) |
+| 9f4388d | 2 | 144.32 MHz | 0.590 ns | 4.90 ns | 6.51 ns | 506 s | channel tile element index through the collector decode into the frame flags enable, 6.93 ns (5.63 ns routing) |
+| cc35f37 | 1 | 132.17 MHz | -0.047 ns | 7.57 ns | 5.54 ns | 755 s | `select` through six LUTs of the binary flag select into `available`, 7.57 ns (6.09 ns routing) |
+| cc35f37 | 2 | 146.86 MHz | 0.710 ns | 6.15 ns | 5.88 ns | 752 s | `end_q` into the enable of the dump information, 6.81 ns (6.23 ns routing) |
+| cf3681c | 1 | 151.86 MHz | 0.934 ns | 3.95 ns | 5.78 ns | 553 s | group read state copy through `open` into an engine's window register, 6.59 ns (5.83 ns routing) |
+| cf3681c | 2 | 142.84 MHz | 0.518 ns | 3.99 ns | 5.78 ns | 497 s | channel tile `fresh` into the reset of the pair counts, 7.00 ns (6.14 ns routing) |
+
+Commit 9f4388d added the copies with the binary select, and cc35f37 the look-up inside
+the groups. On cc35f37 seed 1 the placer put the select mux beside the copies, half way
+to the groups (rows 32 to 36 against row 67 for `select` and `available`), and the run
+missed by 0.047 ns. Commit cf3681c brought in the one-hot select and the same-group bit,
+which also takes the compare out of the block RAM path of `repeated`. The array RTL of
+ed11612 is that of cf3681c. `flow/check_timing.py` printed the following for cf3681c.
+
+```
+seed 1:  clk    133.00   151.86    0.934  met
+seed 2:  clk    133.00   142.84    0.518  met
+```
+
+Seed 2 of the unchanged design misses 133 MHz on a channel tile path, not on the reader.
+That path, `fresh` into the synchronous reset of the 200 `pair_valid` flip-flops, is
+the worst of cf3681c seed 2 as well, with 0.518 ns of slack, and is likely to be the next
+long net of the array at full size.
+
+Yosys `stat` (`synth_ecp5 -nowidelut`) of the reader alone and of the array gives the
+cost below.
+
+| Netlist | LUT4 before | LUT4 after | TRELLIS_FF before | TRELLIS_FF after |
+|---|---|---|---|---|
+| `bfc_dump_reader` alone | 2,015 | 2,067 | 1,991 | 2,011 |
+| engine array (`utilization.txt`, seed 1) | 15,730 | 15,805 | 32,882 | 32,902 |
+
+nextpnr packs the array of cf3681c into 33,461 TRELLIS_COMB against 33,386. Of the 75
+LUTs, about 50 come from the look-up of three flags per group (47 in the reader alone).
+
+## 11 Not Run or Not Checked
+
+Nothing of sections 7 to 10 was placed and routed at full size, so the array clock on the
+real pins is not known for these commits. The copy check covers the groups listed, not
+every register of the array. The flag copies of section 10 are not in it, because each
+holds its flag a cycle later than the flag itself and cannot be merged with it. Seed 3
+of section 10 was not run.
 
 The routed design was not simulated and no bitstream was packed. nextpnr's timing model
 is the only evidence for the DP16KD and MULT18X18D register modes; their behaviour on

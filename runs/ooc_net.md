@@ -122,12 +122,83 @@ spreads the sums over three stages. On `clk_tx` the MAC's CRC took its byte
 through the FIFO's word buffer select and the new high or low byte select
 (6.58 ns). The FIFO now hands the MAC a registered byte.
 
-## 6 Not checked
+## 6 Beam packetizer pair select
+
+The timing-driven route R30 A seed 1 (`runs/full_size_pnr.md` section 11) missed
+100 MHz by 0.253 ns from port A's beam packetizer `offset_held` through five
+LUTs into `payload_data`, 8.96 ns of its 10.25 ns in routing. The 13-bit
+offset chose between an eight-word header select and a four-pair select of
+the block RAM word in the cycle that loaded `payload_data`, and it fanned out
+to all 16 output bits of both selects.
+
+The header test and the header pair are now formed from `offset_read` a cycle
+ahead, into `in_header` and `header_pair`, and `offset_held` is cut to the two
+pair bits (`pair_held`). `payload_data` is then the pair select of
+`store_held` and the header override, from registers beside it. The block RAM
+output still goes straight into `store_held`. The payload latency stays three
+cycles and every byte is unchanged (`tests/net`, `tests/top`).
+
+A first form (commit 9f4388d) chose the header half or the block RAM word
+into a 64-bit register behind the block RAM instead, which saved 10
+flip-flops per packetizer. It put two LUTs after the block RAM's 4.26 ns clock
+to output, and still one after `keep` was put on the header nets (commit
+cf3681c). That path became the worst of `clk` at 6.79 to 7.00 ns in all four
+runs. Commit ed11612
+keeps the register behind the block RAM and costs 7 flip-flops per packetizer.
+
+The runs below are `nice sh flow/ooc/net.sh SEED`, two seeds side by side.
+Arrival is the latest data arrival at the D input of `payload_data`,
+propagated from the SDF by the method of `flow/report_setup.py`.
+
+| Commit, seed | clk (MHz) | clk_tx (MHz) | eth_a_rxc, eth_b_rxc (MHz) | Hold slack (ns) | `payload_data` (ns) | Verdict |
+|---|---|---|---|---|---|---|
+| 484c34b, 1 | 150.90 | 189.79 | 254.97, 247.40 | 0.059 | 5.84 | met |
+| 9f4388d, 1 | 147.32 | 173.43 | 270.42, 258.20 | 0.059 | 3.24 | met |
+| 9f4388d, 2 | 143.45 | 180.15 | 247.89, 265.53 | 0.059 | 2.90 | met |
+| cf3681c, 1 | 142.96 | 189.04 | 266.24, 263.57 | 0.059 | 3.13 | met |
+| cf3681c, 2 | 146.97 | 180.93 | 255.69, 270.71 | 0.059 | 3.29 | met |
+| ed11612, 1 | 151.52 | 185.91 | 256.61, 275.56 | 0.059 | 3.19 | met |
+| ed11612, 2 | 147.78 | 167.11 | 265.82, 249.38 | 0.059 | 2.88 | met |
+
+The network RTL of 484c34b is that of d8a8feb, and its rerun gave the figures
+of section 2 exactly. `check_timing.py` printed the following for ed11612.
+
+```
+seed 1:  clk      133.33   151.52    0.900  met
+         clk_tx   166.67   185.91    0.621  met
+seed 2:  clk      133.33   147.78    0.733  met
+         clk_tx   166.67   167.11    0.016  met
+```
+
+The worst paths of ed11612 are below. The packetizer is no longer among them.
+Seed 2 of `clk_tx` meets by 0.016 ns on the FIFO bank read, which this change
+does not touch. The block RAM's 4.26 ns clock to output leaves 1.74 ns for one
+net at 166.67 MHz there.
+
+| Seed | Clock | Path | Delay (ns) | Routing (ns) |
+|---|---|---|---|---|
+| 1 | clk | port A framer's word index through the header word select into `word_held` | 6.60 | 4.34 |
+| 2 | clk | port B transient buffer's block RAM through one LUT into its holding register | 6.77 | 2.32 |
+| 1 | clk_tx | FIFO bank read into its holding register | 5.38 | 1.12 |
+| 2 | clk_tx | FIFO bank read into its holding register | 5.98 | 1.72 |
+
+Yosys `stat` (`synth_ecp5 -nowidelut`) of one packetizer alone and of the
+unit gives the cost below.
+
+| Netlist | LUT4 before | LUT4 after | TRELLIS_FF before | TRELLIS_FF after |
+|---|---|---|---|---|
+| `bfc_beam_packetizer` alone | 314 | 301 | 543 | 550 |
+| `bfc_net` (`utilization.txt`, seed 1) | 5,270 | 5,266 | 9,391 | 9,405 |
+
+nextpnr packs the unit into 6,968 TRELLIS_COMB against 6,972. The replica
+check passed on every run.
+
+## 7 Not checked
 
 The RGMII output and input cells and their pin timing are replaced by
 stand-ins and belong to the interface budget. The asynchronous reset paths
 into `clk_tx` and the receive clocks are not timed by nextpnr. Only seed 1
-of d8a8feb was run. The routes between the network and the transient unit
-are not part of this run, because the transient unit is placed in another
-run (`runs/ooc_transient.md`). At full size the unit has not been placed
+of d8a8feb was run, and seeds 1 and 2 of the commits of section 6. The routes
+between the network and the transient unit are not part of this run, because
+the transient unit is placed in another run (`runs/ooc_transient.md`). At full size the unit has not been placed
 since the arrival-register change.
