@@ -286,7 +286,7 @@ A word that the reader waits for is seen one cycle later. The rate case of
 its largest packet span stays at 410 cycles (limit 450).
 
 The fix took three commits. The runs below are `nice flow/ooc/engine_array.sh SEED`,
-two seeds side by side. Arrival is the latest data arrival at the D input of
+two seeds side by side (seed 3 of cf3681c alone, seed 3 of 484c34b not run). Arrival is the latest data arrival at the D input of
 `available` and of the group flags, taken from the detailed net timing of nextpnr's
 report.
 
@@ -300,6 +300,7 @@ report.
 | cc35f37 | 2 | 146.86 MHz | 0.710 ns | 6.15 ns | 5.88 ns | 752 s | `end_q` into the enable of the dump information, 6.81 ns (6.23 ns routing) |
 | cf3681c | 1 | 151.86 MHz | 0.934 ns | 3.95 ns | 5.78 ns | 553 s | group read state copy through `open` into an engine's window register, 6.59 ns (5.83 ns routing) |
 | cf3681c | 2 | 142.84 MHz | 0.518 ns | 3.99 ns | 5.78 ns | 497 s | channel tile `fresh` into the reset of the pair counts, 7.00 ns (6.14 ns routing) |
+| cf3681c | 3 | 146.48 MHz | 0.692 ns | 5.27 ns | 5.92 ns | 469 s | an engine's bus register into the fixed-register adder input of the next engine, 6.83 ns (5.71 ns routing) |
 
 Commit 9f4388d added the copies with the binary select, and cc35f37 the look-up inside
 the groups. On cc35f37 seed 1 the placer put the select mux beside the copies, half way
@@ -311,6 +312,7 @@ ed11612 is that of cf3681c. `flow/check_timing.py` printed the following for cf3
 ```
 seed 1:  clk    133.00   151.86    0.934  met
 seed 2:  clk    133.00   142.84    0.518  met
+seed 3:  clk    133.00   146.48    0.692  met
 ```
 
 Seed 2 of the unchanged design misses 133 MHz on a channel tile path, not on the reader.
@@ -334,8 +336,9 @@ LUTs, about 50 come from the look-up of three flags per group (47 in the reader 
 Nothing of sections 7 to 10 was placed and routed at full size, so the array clock on the
 real pins is not known for these commits. The copy check covers the groups listed, not
 every register of the array. The flag copies of section 10 are not in it, because each
-holds its flag a cycle later than the flag itself and cannot be merged with it. Seed 3
-of section 10 was not run.
+holds its flag a cycle later than the flag itself and cannot be merged with it. The
+arrival times of section 10 were read from the reports with a short script that is not
+kept in the tree.
 
 The routed design was not simulated and no bitstream was packed. nextpnr's timing model
 is the only evidence for the DP16KD and MULT18X18D register modes; their behaviour on

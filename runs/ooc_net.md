@@ -159,6 +159,7 @@ propagated from the SDF by the method of `flow/report_setup.py`.
 | cf3681c, 2 | 146.97 | 180.93 | 255.69, 270.71 | 0.059 | 3.29 | met |
 | ed11612, 1 | 151.52 | 185.91 | 256.61, 275.56 | 0.059 | 3.19 | met |
 | ed11612, 2 | 147.78 | 167.11 | 265.82, 249.38 | 0.059 | 2.88 | met |
+| ed11612, 3 | 159.36 | 168.66 | 270.34, 285.39 | 0.017 | 3.23 | met |
 
 The network RTL of 484c34b is that of d8a8feb, and its rerun gave the figures
 of section 2 exactly. `check_timing.py` printed the following for ed11612.
@@ -170,7 +171,8 @@ seed 2:  clk      133.33   147.78    0.733  met
          clk_tx   166.67   167.11    0.016  met
 ```
 
-The worst paths of ed11612 are below. The packetizer is no longer among them.
+The worst paths of ed11612 are below. On seed 3 the worst of `clk` starts at the
+packetizer's block RAM, which was not read further.
 Seed 2 of `clk_tx` meets by 0.016 ns on the FIFO bank read, which this change
 does not touch. The block RAM's 4.26 ns clock to output leaves 1.74 ns for one
 net at 166.67 MHz there.
@@ -181,6 +183,8 @@ net at 166.67 MHz there.
 | 2 | clk | port B transient buffer's block RAM through one LUT into its holding register | 6.77 | 2.32 |
 | 1 | clk_tx | FIFO bank read into its holding register | 5.38 | 1.12 |
 | 2 | clk_tx | FIFO bank read into its holding register | 5.98 | 1.72 |
+| 3 | clk | port B packetizer's block RAM through one LUT into a register | 6.27 | 1.83 |
+| 3 | clk_tx | port A MAC transmit enable into the sent-frame counter | 5.92 | 4.63 |
 
 Yosys `stat` (`synth_ecp5 -nowidelut`) of one packetizer alone and of the
 unit gives the cost below.
@@ -198,7 +202,10 @@ check passed on every run.
 The RGMII output and input cells and their pin timing are replaced by
 stand-ins and belong to the interface budget. The asynchronous reset paths
 into `clk_tx` and the receive clocks are not timed by nextpnr. Only seed 1
-of d8a8feb was run, and seeds 1 and 2 of the commits of section 6. The routes
+of d8a8feb was run, seeds 1 and 2 of the commits of section 6 and seed 3 of
+ed11612 alone. The
+arrival times of section 6 were propagated with a short script built on
+`flow/report_setup.py` that is not kept in the tree. The routes
 between the network and the transient unit are not part of this run, because
 the transient unit is placed in another run (`runs/ooc_transient.md`). At full size the unit has not been placed
 since the arrival-register change.
