@@ -176,6 +176,8 @@ The results below are from the commit that adds the scenario. Before its fixes e
 | `test_start_from_random_values` | 4 | SDRAM model `CKE`: BURST TERMINATE with CKE low at the previous edge (1,806.6 ns) | pass |
 | `test_basic_traffic_from_seed_2` | 2 | as seed 2 above | pass, frames and event log equal to those of seed 1 |
 
+With four workers and every build cached, `python3 -m pytest -q -n 4 tests/top` took 5 min 11 s twice for 108 passes and the expected failure on commit 0323686, against 4 min 57 s and 5 min 5 s for 102 passes and the expected failure on commit 484c34b, run alternately on a machine shared with other jobs (load average 20 to 24).
+
 The faults before are those of the basic scenario's stimulus run to 30 us on the RTL before the fixes. Seeds 5 to 16 of the same run after the fixes all pass, and the basic scenario gave the same frames on both ports and the same event log on seeds 1 to 4. Seed 7 failed once in between on the MAC's check that its FIFO ran dry inside a frame, at the first `clk_tx` edge, because the MAC's asynchronous reset had not yet acted there, which the MAC's start values fixed.
 
 ## 6 SDRAM Model
