@@ -16,7 +16,7 @@ PYTEST   := $(PYTHON) -m pytest -q -p no:cacheprovider
 
 .PHONY: ci lint constraints-check model-test schedule-check ddc-test unit-tests tb mutants \
         synth pnr pnr-ci pack pack-ci release release-checks ooc model model-plants clean \
-        coverage netlist-smoke fourstate full-length
+        coverage netlist-smoke fourstate full-length full-length-short
 
 # ----------------------------------------------------------------------------
 # continuous integration
@@ -89,6 +89,11 @@ THREADS  ?= 6
 full-length:
 	$(PYTEST) tests/full_length
 	$(PYTHON) tests/full_length/full_length.py --threads $(THREADS)
+
+# The same case cut to about 5 ms, with every check
+full-length-short:
+	$(PYTEST) tests/full_length
+	$(PYTHON) tests/full_length/full_length.py --short --threads $(THREADS)
 
 # ----------------------------------------------------------------------------
 # implementation

@@ -19,8 +19,9 @@ TB_FILES  := $(TB)/bfc_adc_bfm.sv \
              $(TB)/bfc_mdio_phy.sv \
              $(TB)/bfc_tb_top.sv
 
-# Icarus does not parse the SDRAM model, so only Verilator builds take it.
-SDRAM_MODEL := $(TB)/bfc_sdram_model.sv
+# Icarus does not parse the SDRAM model, so only Verilator builds take it
+# and its burst monitor.
+SDRAM_MODEL := $(TB)/bfc_sdram_model.sv $(TB)/bfc_sdram_monitor.sv
 
 LOOPBACK_FILES := $(TB)/check/bfc_adc_deserializer.sv \
                   $(TB)/check/bfc_spi_echo.sv \

@@ -125,6 +125,9 @@ module bfc_tb_top #(
   // pins unchecked.
 `ifdef VERILATOR
   bfc_sdram_model sdram (.*);
+
+  // Burst log for rate figures, written only with +sdram_log=FILE
+  bfc_sdram_monitor sdram_monitor (.*);
 `endif
 
   // ---------------------------------------------------------------- board pull-ups

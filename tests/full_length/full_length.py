@@ -35,6 +35,7 @@ tb_harness.TOP_PARAMETERS.update(PARAMETERS)
 
 import tb_expect  # noqa: E402
 import tb_station  # noqa: E402
+import tb_transient_expect as transient  # noqa: E402
 from tb_harness import SimulationError, check_script_finished, parse_capture  # noqa: E402
 
 CASE = ROOT / "tests" / "cases" / "full_length" / "full_length.json"
@@ -49,12 +50,31 @@ BEAM_PAYLOAD_MBPS     = 800.0
 RATE_TOLERANCE        = 1e-3
 ACCUMULATOR_BITS      = 54
 
+# Records of eight beams (16 B) are written at the beam sample rate, and the
+# readout reads a window back at the same rate (specification 9.2). A burst
+# is 256 words of 32 bits, and a block of 512 records takes eight bursts.
+SDRAM_WRITE_MBPS      = 6_250_000 * 128 / 1e6
+SDRAM_READ_MBPS       = 6_250_000 * 128 / 1e6
+SDRAM_SHARE_LIMIT     = 0.70
+SDRAM_CYCLE_PS        = 10_000
+BURST_WORDS           = 256
+BLOCK_BURSTS          = 8
+RING_BURSTS           = 65_536
+CLOSE_MARGIN_PS       = 20_000_000
+
 
 # ---------------------------------------------------------------- case
-def load_case(path=CASE):
+def load_case(path=CASE, short=False):
+    """The station settings with the case on top, or with its short cut
+    of a few milliseconds on top of that."""
     station = json.loads((tb_station.CASES / "station.json").read_text())
     case = dict(station)
     case.update(json.loads(Path(path).read_text()))
+    cut = case.pop("short_cut")
+    if short:
+        case.update(cut)
+    case["ports"] = [dict(port, transient_ports=ports)
+                     for port, ports in zip(case["ports"], case.pop("transient_ports"))]
     return case
 
 
@@ -126,6 +146,7 @@ def build(threads):
 @dataclass
 class PortFigures:
     beam_frames: int = 0
+    beam_samples: int = 0
     first_count: int = 0
     last_count: int = 0
     beam_gaps: int = 0
@@ -135,12 +156,14 @@ class PortFigures:
 
 
 def port_figures(capture_path, port_number, window_ps):
-    """Rates from the frames captured on the pins. A beam frame must follow
-    its predecessor by exactly 2,048 counts, and the wire rate is taken over
-    the beam frames that start inside the window."""
+    """Rates from the frames captured on the pins. A beam frame must carry
+    the port's four beams and follow its predecessor by exactly 2,048
+    counts, a frame must leave in every packet period of the window, and
+    the wire rate is taken over the beam frames that start inside it."""
     from bfc_model import packets
     figures = PortFigures()
     low, high = window_ps
+    periods = int((high - low) * 1e-12 * 6_250_000 / 512)
     beams = []
     wire_bits = 0
     for frame in parse_capture(capture_path):
@@ -154,7 +177,13 @@ def port_figures(capture_path, port_number, window_ps):
             continue
         if header.kind == packets.TYPE_BEAM:
             beams.append((frame.start_ps, header.count, len(frame.data)))
+            if (header.index, header.size) != (4 * port_number, 4):
+                figures.faults.append(f"beam frame of count {header.count} carries beams "
+                                      f"{header.index} to {header.index + header.size - 1}")
     figures.beam_frames = len(beams)
+    figures.beam_samples = 512 * len(beams)
+    if len(beams) < periods - 1:
+        figures.faults.append(f"{len(beams)} beam frames in {periods} packet periods")
     if len(beams) < 2:
         figures.faults.append(f"{len(beams)} beam frames in the measurement window")
         return figures
@@ -210,22 +239,197 @@ def integration_faults(capture_path, model_run, first_count, int_length):
     return faults, largest
 
 
+# ---------------------------------------------------------------- SDRAM bursts
+@dataclass
+class Burst:
+    time_ps: int
+    kind: str
+    number: int
+    beats: int
+    words: int
+
+
+@dataclass
+class SdramFigures:
+    blocks: int = 0
+    interval_ps: tuple = (0, 0)
+    written_words: int = 0
+    read_words: int = 0
+    write_mbps: float = 0.0
+    read_mbps: float = 0.0
+    data_share: float = 0.0
+    totals: tuple = (0, 0)
+    refreshes: int = 0
+    faults: list = field(default_factory=list)
+
+
+def parse_bursts(path):
+    """Bursts and refreshes of the pin monitor's log. Burst n sits in bank
+    n[2:1], row n[15:3] and columns from 256 n[0] (specification 10.3)."""
+    path = Path(path)
+    if not path.exists():
+        raise SimulationError(f"SDRAM burst log {path} was not written")
+    bursts, refreshes = [], 0
+    for number, line in enumerate(path.read_text().splitlines()):
+        words = line.split()
+        try:
+            if words[1] == "F":
+                refreshes += 1
+            elif words[1] in ("W", "R"):
+                at, bank, row, column, beats, count = (int(word) for word in
+                                                       [words[0]] + words[2:7])
+                burst = (row << 3) | (bank << 1) | (column // BURST_WORDS)
+                if column % BURST_WORDS:
+                    burst = -1
+                bursts.append(Burst(at, words[1], burst, beats, count))
+        except (ValueError, IndexError) as error:
+            raise SimulationError(f"{path}:{number + 1}: unparsed line {line!r}") from error
+    return bursts, refreshes
+
+
+def model_totals(simulator_output):
+    """Words read and written as the device model counted them."""
+    for line in Path(simulator_output).read_text().splitlines():
+        words = line.replace(",", "").split()
+        if len(words) >= 7 and words[0].endswith(".sdram:") and words[2] == "errors":
+            return int(words[3]), int(words[5])
+    return None
+
+
+def sdram_figures(log_path, blocks, totals=None):
+    """Write and read rates while a window is read out. The interval runs
+    from the first READ of the window's first block to the first READ of
+    its last block, so it holds the reads of every block but the last. The
+    write rate is taken from the first to the last WRITE inside it, over
+    the words of every write burst but the last. blocks are the window's
+    blocks in the order in which they are sent."""
+    figures = SdramFigures()
+    try:
+        bursts, figures.refreshes = parse_bursts(log_path)
+    except SimulationError as error:
+        figures.faults.append(str(error))
+        return figures
+    writes = [burst for burst in bursts if burst.kind == "W"]
+    reads = [burst for burst in bursts if burst.kind == "R"]
+
+    # whole bursts at their place, the last write may be cut by the end
+    for burst in writes[:-1] + reads:
+        if burst.number < 0 or burst.beats != BURST_WORDS or burst.words != BURST_WORDS:
+            figures.faults.append(f"{burst.kind} burst at {burst.time_ps} ps: {burst.beats} beats, "
+                                  f"{burst.words} words, burst {burst.number}")
+    figures.totals = (sum(burst.words for burst in reads), sum(burst.words for burst in writes))
+    if totals is None:
+        figures.faults.append("the device model reported no read and write totals")
+    elif tuple(totals) != figures.totals:
+        figures.faults.append(f"the pins show {figures.totals[0]} words read and "
+                              f"{figures.totals[1]} written, the device model {totals[0]} and "
+                              f"{totals[1]}")
+
+    # reads: eight bursts of each block's slot, in window order
+    wanted = [BLOCK_BURSTS * (block % (RING_BURSTS // BLOCK_BURSTS)) + step
+              for block in blocks for step in range(BLOCK_BURSTS)]
+    got = [burst.number for burst in reads]
+    if got != wanted:
+        first = next((index for index, (a, b) in enumerate(zip(got, wanted)) if a != b),
+                     min(len(got), len(wanted)))
+        figures.faults.append(f"{len(got)} read bursts against {len(wanted)} for the window, "
+                              f"first difference at burst {first}")
+    figures.blocks = min(len(got), len(wanted)) // BLOCK_BURSTS
+    if figures.blocks < 2:
+        figures.faults.append(f"{figures.blocks} blocks read, no read rate")
+        return figures
+    low = reads[0].time_ps
+    high = reads[BLOCK_BURSTS * (figures.blocks - 1)].time_ps
+    figures.interval_ps = (low, high)
+    span_s = (high - low) * 1e-12
+
+    inside = [burst for burst in writes if low <= burst.time_ps < high]
+    steps = np.diff([burst.number for burst in inside]) % RING_BURSTS
+    if np.any(steps != 1):
+        figures.faults.append(f"{int((steps != 1).sum())} breaks in the write bursts "
+                              f"while the window is read")
+    if len(inside) < 2:
+        figures.faults.append(f"{len(inside)} write bursts while the window is read")
+        return figures
+    figures.written_words = sum(burst.words for burst in inside[:-1])
+    figures.read_words = sum(burst.words for burst in reads[:BLOCK_BURSTS * (figures.blocks - 1)])
+    figures.write_mbps = figures.written_words * 32 / \
+        ((inside[-1].time_ps - inside[0].time_ps) * 1e-12) / 1e6
+    figures.read_mbps = figures.read_words * 32 / span_s / 1e6
+    figures.data_share = (figures.write_mbps + figures.read_mbps) * 1e6 / 32 / \
+        (1e12 / SDRAM_CYCLE_PS)
+    if abs(figures.write_mbps - SDRAM_WRITE_MBPS) > RATE_TOLERANCE * SDRAM_WRITE_MBPS:
+        figures.faults.append(f"SDRAM write rate {figures.write_mbps:.2f} Mb/s against "
+                              f"{SDRAM_WRITE_MBPS:.2f} Mb/s")
+    if figures.read_mbps < (1 - RATE_TOLERANCE) * SDRAM_READ_MBPS:
+        figures.faults.append(f"SDRAM read rate {figures.read_mbps:.2f} Mb/s, below "
+                              f"{SDRAM_READ_MBPS:.2f} Mb/s")
+    if figures.data_share > SDRAM_SHARE_LIMIT:
+        figures.faults.append(f"SDRAM data cycles {100 * figures.data_share:.1f}%, above "
+                              f"{100 * SDRAM_SHARE_LIMIT:.0f}%")
+    return figures
+
+
+# ---------------------------------------------------------------- transient window
+def transient_plan(built, scenes):
+    """Blocks and window of the trigger from the model, as the top-level
+    transient scenarios form them. The window must close before the
+    transient registers are read, at the expectation's slowest readout."""
+    blocks = transient.record_blocks(built, scenes, tb_expect.planned_validity(built))
+    expectation = transient.expect_transient(built, blocks)
+    if len(expectation.windows) != 1:
+        raise ValueError(f"{len(expectation.windows)} windows planned, one wanted")
+    window = expectation.windows[0]
+    if any(item.state != "send" or item.ports != ("send", "send") for item in window.items):
+        raise ValueError("a block of the window would not be sent on both ports")
+    closing = transient.close_times(window)[1]
+    if closing + CLOSE_MARGIN_PS > transient.transient_reads_ps(built):
+        raise ValueError(f"the window may still be open at the final reads ({closing} ps)")
+    return expectation
+
+
+def sent_blocks(expectation):
+    return [item.block for window in expectation.windows for item in window.items
+            if item.state == "send"]
+
+
+def transient_port_mbps(frames):
+    """Wire rate of a port's transient frames from the first to the last."""
+    if len(frames) < 2:
+        return 0.0
+    span_s = (frames[-1][0].start_ps - frames[0][0].start_ps) * 1e-12
+    return (len(frames) - 1) * BEAM_FRAME_WIRE_BYTES * 8 / span_s / 1e6
+
+
 # ---------------------------------------------------------------- check
-def check(directory, built, model_run, window_ps, integration_first):
+def check(directory, built, model_run, window_ps, integration_first, expectation):
     """Every fault of the run: script, registers, frames against the model,
-    rates and the whole integration."""
+    transient frames against the records, rates and the whole integration."""
     directory = Path(directory)
     events = tb_harness.parse_log(directory / "events.txt")
     faults = check_script_finished(events)
     registers = tb_expect.final_registers(events, built.reads_at_ps)
+    registers.update(transient.transient_registers(events))
     if tb_expect.measured_validity(registers) != tb_expect.planned_validity(built):
         faults.append("a converter was lost during the run")
+
+    handed = ([], [])
     ports = [tb_expect.compare_port(directory / f"eth_{letter}.txt", model_run.frames[number],
-                                    number, built.case, built.reads_at_ps)
+                                    number, built.case, built.reads_at_ps, handed[number])
              for number, letter in enumerate("ab")]
     for letter, port in zip("ab", ports):
         faults += [f"port {letter}: {fault}" for fault in port.faults]
-    faults += tb_expect.register_faults(registers, built.case, model_run, ports)
+    observed = transient.Observed(tuple([(parsed, header) for _, parsed, header in handed[port]]
+                                        for port in range(2)), registers)
+    outcome = transient.transient_faults(expectation, observed, built.case, built.reads_at_ps)
+    faults += outcome.faults
+    expect = dict(built.case.get("expect", {}))
+    expect["frames_dropped"] = [
+        transient.frames_dropped_bounds(built.case, number, ports[number],
+                                        outcome.packets_dropped[number])
+        for number in range(2)]
+    faults += tb_expect.register_faults(registers, dict(built.case, expect=expect), model_run,
+                                        ports)
 
     figures = [port_figures(directory / f"eth_{letter}.txt", number, window_ps)
                for number, letter in enumerate("ab")]
@@ -240,13 +444,28 @@ def check(directory, built, model_run, window_ps, integration_first):
     integration, largest = integration_faults(directory / "eth_a.txt", model_run,
                                               integration_first, built.case["int_length"])
     faults += integration
+
+    blocks = sent_blocks(expectation)
+    if sorted(outcome.sent[0]) != sorted(blocks) or sorted(outcome.sent[1]) != sorted(blocks):
+        faults.append(f"transient blocks sent {len(outcome.sent[0])} and {len(outcome.sent[1])}, "
+                      f"the window has {len(blocks)}")
+    sdram = sdram_figures(directory / "sdram.txt", blocks,
+                          model_totals(directory / "simulator.txt"))
+    faults += [f"SDRAM: {fault}" for fault in sdram.faults]
     return faults, {"ports": figures, "payload_mbps": payload_mbps, "largest": largest,
-                    "registers": registers}
+                    "registers": registers, "sdram": sdram, "transient": outcome,
+                    "transient_mbps": [transient_port_mbps(handed[port]) for port in range(2)]}
 
 
 # ---------------------------------------------------------------- run
 def prepare(case):
+    """Plan and script with the transient actions in place, and the scene."""
+    case = transient.with_actions(case)
     built = tb_station.plan(case)
+    transient.expand_script(built, case)
+    late = transient.action_delays(built)
+    if late:
+        raise ValueError("; ".join(late))
     scenes = render_scenes(case, built.frames, built.epochs)
     return built, scenes
 
@@ -258,21 +477,29 @@ def main(argv=None):
                         help="cut the run short, for a speed measurement (no check)")
     parser.add_argument("--check-only", action="store_true",
                         help="check the frames of an earlier run in the folder")
-    parser.add_argument("--folder", type=Path, default=BUILD / "run")
-    parser.add_argument("--summary", type=Path, default=BUILD / "summary.json")
+    parser.add_argument("--short", action="store_true",
+                        help="the case's short cut, a few milliseconds, with every check")
+    parser.add_argument("--folder", type=Path)
+    parser.add_argument("--summary", type=Path)
     arguments = parser.parse_args(argv)
+    name = "short" if arguments.short else "run"
+    arguments.folder = arguments.folder or BUILD / name
+    arguments.summary = arguments.summary or BUILD / f"{name}_summary.json"
 
     started = time.time()
-    case = set_duration(load_case(), arguments.duration_us)
+    case = set_duration(load_case(short=arguments.short), arguments.duration_us)
     built, scenes = prepare(case)
     epoch = built.epochs[0]
+    expectation = None if arguments.duration_us is not None else transient_plan(built, scenes)
     arguments.folder.mkdir(parents=True, exist_ok=True)
     if arguments.check_only:
         plusargs = {}
     else:
         plusargs = tb_station.write_stimulus(arguments.folder, built, scenes)
+        plusargs["sdram_log"] = "sdram.txt"
     prepared = time.time()
-    print(f"stimulus for {case['duration_us']} us written in {prepared - started:.0f} s", flush=True)
+    print(f"plan, window and stimulus for {case['duration_us']} us ready in "
+          f"{prepared - started:.0f} s", flush=True)
 
     binary = None if arguments.check_only else build(arguments.threads)
     built_at = time.time()
@@ -304,8 +531,22 @@ def main(argv=None):
     first, end = integration_bounds(case)
     window_ps = (epoch.start_ps + (first - epoch.count) * tb_station.SLOT_PS,
                  epoch.start_ps + (end - epoch.count) * tb_station.SLOT_PS)
-    faults, figures = check(arguments.folder, built, model_run, window_ps, first)
+    faults, figures = check(arguments.folder, built, model_run, window_ps, first, expectation)
+    sdram = figures["sdram"]
+    window = expectation.windows[0]
     summary.update({
+        "trigger": {"time_ps": window.trigger_ps, "block": window.trigger_block,
+                    "before": window.before, "after": window.after,
+                    "blocks_sent": [len(sent) for sent in figures["transient"].sent]},
+        "transient_mbps": [round(value, 3) for value in figures["transient_mbps"]],
+        "sdram": {"interval_ps": list(sdram.interval_ps), "blocks_read": sdram.blocks,
+                  "written_words": sdram.written_words, "read_words": sdram.read_words,
+                  "write_mbps": round(sdram.write_mbps, 3), "read_mbps": round(sdram.read_mbps, 3),
+                  "data_share": round(sdram.data_share, 5), "refreshes": sdram.refreshes,
+                  "run_totals_read_written": list(sdram.totals)},
+        "transient_registers": {f"{address:#05x}": value for address, value
+                                in sorted(figures["registers"].items())
+                                if address in transient.TRANSIENT_READS},
         "integration_counts": [first, end],
         "window_ps": window_ps,
         "beam_mbps": [round(port.beam_mbps, 3) for port in figures["ports"]],

@@ -8,6 +8,7 @@ import full_length
 import tb_expect
 import tb_station
 from bfc_model import packets
+from tb_harness import parse_capture
 
 FRAME_SPACING_PS = 81_920_000
 INT_LENGTH       = 8
@@ -64,7 +65,11 @@ def write_ports(folder, built, model_run, change=None, spacing_ps=FRAME_SPACING_
     return paths
 
 
-def faults_of(paths, built, model_run, window_ps=(0, 10 ** 15)):
+def faults_of(paths, built, model_run, window_ps=None):
+    """Port faults over the span of the capture's frames."""
+    if window_ps is None:
+        starts = [frame.start_ps for frame in parse_capture(paths[0])]
+        window_ps = (min(starts), max(starts) + 1)
     faults = []
     for number, path in enumerate(paths):
         faults += tb_expect.compare_port(path, model_run.frames[number], number, built.case,
@@ -155,3 +160,136 @@ def test_wrapped_sum_fails(short_run, tmp_path):
 
 def test_rate_target_is_the_link_budget():
     assert np.isclose(full_length.BEAM_PORT_MBPS, 408.0, atol=0.05)
+
+
+# ---------------------------------------------------------------- SDRAM bursts
+BLOCK_PS      = 81_920_000
+WRITE_PS      = 10_240_000
+READ_SPACE_PS = 2_600_000
+FIRST_WRITE   = 293_000
+WINDOW        = list(range(8_190, 8_196))
+
+
+def burst_line(time_ps, kind, number, words=256):
+    bank, row, column = (number >> 1) & 3, number >> 3, (number & 1) * 256
+    return [time_ps, kind, bank, row, column, words, words]
+
+
+def sdram_lines(blocks=WINDOW, start_ps=1_000_000_000):
+    """Monitor lines of a design that writes a burst every 10.24 us and
+    reads each window block's eight bursts in one block period, with a
+    refresh every 7.7 us."""
+    lines = []
+    for step in range(len(blocks) * 8 + 24):
+        lines.append(burst_line(start_ps + step * WRITE_PS, "W", (FIRST_WRITE + step) % 65_536))
+    for index, block in enumerate(blocks):
+        for step in range(8):
+            lines.append(burst_line(start_ps + 5_000_000 + index * BLOCK_PS + step * READ_SPACE_PS,
+                                    "R", (8 * block + step) % 65_536))
+    for step in range(int(len(blocks) * BLOCK_PS / 7_700_000)):
+        lines.append([start_ps + 3_000_000 + step * 7_700_000, "F"])
+    return lines
+
+
+def save_sdram(path, lines):
+    with open(path, "w") as handle:
+        for line in sorted(lines, key=lambda line: line[0]):
+            handle.write(" ".join(str(word) for word in line) + "\n")
+    return path
+
+
+def totals_of(lines):
+    return (sum(line[6] for line in lines if line[1] == "R"),
+            sum(line[6] for line in lines if line[1] == "W"))
+
+
+def test_sdram_log_passes(tmp_path):
+    lines = sdram_lines()
+    figures = full_length.sdram_figures(save_sdram(tmp_path / "sdram.txt", lines), WINDOW,
+                                        totals_of(lines))
+    assert figures.faults == []
+    assert figures.blocks == len(WINDOW) and figures.refreshes > 0
+    assert np.isclose(figures.write_mbps, 800.0, rtol=1e-3)
+    assert np.isclose(figures.read_mbps, 800.0, rtol=1e-3)
+    assert np.isclose(figures.data_share, 0.5, rtol=1e-2)
+
+
+def test_missing_write_burst_fails(tmp_path):
+    lines = sdram_lines()
+    totals = totals_of(lines)
+    writes = [line for line in lines if line[1] == "W"]
+    lines.remove(writes[len(writes) // 2])
+    figures = full_length.sdram_figures(save_sdram(tmp_path / "sdram.txt", lines), WINDOW, totals)
+    assert any("breaks in the write bursts" in fault for fault in figures.faults)
+    assert any("device model" in fault for fault in figures.faults)
+
+
+def test_missing_read_burst_fails(tmp_path):
+    lines = sdram_lines()
+    reads = [line for line in lines if line[1] == "R"]
+    lines.remove(reads[13])
+    figures = full_length.sdram_figures(save_sdram(tmp_path / "sdram.txt", lines), WINDOW,
+                                        totals_of(lines))
+    assert any("read bursts against" in fault for fault in figures.faults)
+
+
+def test_short_burst_fails(tmp_path):
+    lines = sdram_lines()
+    reads = [line for line in lines if line[1] == "R"]
+    reads[3][6] = 255
+    figures = full_length.sdram_figures(save_sdram(tmp_path / "sdram.txt", lines), WINDOW,
+                                        totals_of(lines))
+    assert any("255 words" in fault for fault in figures.faults)
+
+
+@pytest.mark.parametrize("stretch", [1.002, 0.998])
+def test_rates_off_fail(tmp_path, stretch):
+    """Every time stretched or shrunk by 0.2%: the write rate is off both
+    ways, the read rate only when it is low."""
+    lines = [[int(line[0] * stretch)] + line[1:] for line in sdram_lines()]
+    faults = full_length.sdram_figures(save_sdram(tmp_path / "sdram.txt", lines), WINDOW,
+                                       totals_of(lines)).faults
+    assert any("write rate" in fault for fault in faults)
+    assert any("read rate" in fault for fault in faults) == (stretch > 1)
+
+
+def test_missing_figures_fail(tmp_path):
+    lines = sdram_lines()
+    path = save_sdram(tmp_path / "sdram.txt", lines)
+    assert any("not written" in fault for fault in
+               full_length.sdram_figures(tmp_path / "none.txt", WINDOW, totals_of(lines)).faults)
+    assert any("no read and write totals" in fault for fault in
+               full_length.sdram_figures(path, WINDOW, None).faults)
+    no_reads = save_sdram(tmp_path / "writes.txt", [line for line in lines if line[1] != "R"])
+    faults = full_length.sdram_figures(no_reads, WINDOW, totals_of(lines)).faults
+    assert any("no read rate" in fault for fault in faults)
+
+
+def test_model_totals_from_simulator_output(tmp_path):
+    output = tmp_path / "simulator.txt"
+    output.write_text("- V e r i l a t i o n\nbfc_tb_top.sdram: 0 errors, 10240 reads, "
+                      "26624 writes\n")
+    assert full_length.model_totals(output) == (10_240, 26_624)
+    output.write_text("bfc_tb_top.management_a: 0 errors, 3 reads, 1 writes\n")
+    assert full_length.model_totals(output) is None
+
+
+def test_wrong_beams_in_frame_fail(short_run, tmp_path):
+    built, model_run = short_run
+
+    def change(lines):
+        beam = next(line for line in lines if line[4][42 + 8] == packets.TYPE_BEAM)
+        beam[4] = refit(beam[4], 42 + 10, 0x04)
+
+    paths = write_ports(tmp_path, built, model_run, change)
+    assert any("carries beams 4 to 7" in fault for fault in faults_of(paths, built, model_run))
+
+
+def test_frames_missing_at_window_end_fail(short_run, tmp_path):
+    """Beam frames that stop three packet periods before the end of the
+    window leave samples without beams."""
+    built, model_run = short_run
+    paths = write_ports(tmp_path, built, model_run)
+    starts = [frame.start_ps for frame in parse_capture(paths[0])]
+    window_ps = (min(starts), max(starts) + 3 * FRAME_SPACING_PS)
+    assert any("packet periods" in fault for fault in faults_of(paths, built, model_run, window_ps))
