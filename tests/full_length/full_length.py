@@ -51,8 +51,8 @@ RATE_TOLERANCE        = 1e-3
 ACCUMULATOR_BITS      = 54
 
 # Records of eight beams (16 B) are written at the beam sample rate, and the
-# readout reads a window back at the same rate (specification 9.2). A burst
-# is 256 words of 32 bits, and a block of 512 records takes eight bursts.
+# readout reads a window back at the same rate. A burst is 256 words of 32
+# bits, and a block of 512 records takes eight bursts.
 SDRAM_WRITE_MBPS      = 6_250_000 * 128 / 1e6
 SDRAM_READ_MBPS       = 6_250_000 * 128 / 1e6
 SDRAM_SHARE_LIMIT     = 0.70
@@ -265,7 +265,7 @@ class SdramFigures:
 
 def parse_bursts(path):
     """Bursts and refreshes of the pin monitor's log. Burst n sits in bank
-    n[2:1], row n[15:3] and columns from 256 n[0] (specification 10.3)."""
+    n[2:1], row n[15:3] and columns from 256 n[0]."""
     path = Path(path)
     if not path.exists():
         raise SimulationError(f"SDRAM burst log {path} was not written")
@@ -313,10 +313,13 @@ def sdram_figures(log_path, blocks, totals=None):
     reads = [burst for burst in bursts if burst.kind == "R"]
 
     # whole bursts at their place, the last write may be cut by the end
-    for burst in writes[:-1] + reads:
-        if burst.number < 0 or burst.beats != BURST_WORDS or burst.words != BURST_WORDS:
-            figures.faults.append(f"{burst.kind} burst at {burst.time_ps} ps: {burst.beats} beats, "
-                                  f"{burst.words} words, burst {burst.number}")
+    broken = [burst for burst in writes[:-1] + reads if burst.number < 0 or
+              burst.beats != BURST_WORDS or burst.words != BURST_WORDS]
+    for burst in broken[:5]:
+        figures.faults.append(f"{burst.kind} burst at {burst.time_ps} ps: {burst.beats} beats, "
+                              f"{burst.words} words, burst {burst.number}")
+    if len(broken) > 5:
+        figures.faults.append(f"{len(broken)} broken bursts in all")
     figures.totals = (sum(burst.words for burst in reads), sum(burst.words for burst in writes))
     if totals is None:
         figures.faults.append("the device model reported no read and write totals")

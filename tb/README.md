@@ -14,6 +14,7 @@ The models are listed below.
 | `bfc_rgmii_monitor` (2) | `eth_*_txc`, `eth_*_tx_ctl`, `eth_*_txd`, `phy_*_reset_n` | samples both TXC edges, strips preamble and SFD, writes each frame with its FCS, gap and error flags. Like a PHY in reset it takes nothing while `phy_*_reset_n` is low. |
 | `bfc_rgmii_source` (2) | `eth_*_rxc`, `eth_*_rx_ctl`, `eth_*_rxd` | RXC with centred data, in-band link status between frames, counted frames on request, RXC stop |
 | `bfc_sdram_model` | `sdram_*` | 512 Mbit x32 SDR SDRAM with the timing and board budget of the specification, section 10.3 (section 6). Verilator builds only. |
+| `bfc_sdram_monitor` | `sdram_*` except DQ | one log line per read or write burst and per refresh, with `+sdram_log=FILE` only (section 6.1). Verilator builds only. |
 | `bfc_mdio_phy` (2) | `eth_*_mdc`, `eth_*_mdio`, `phy_*_reset_n` | clause 22 management side of a gigabit PHY at its own address, with the link state of the port's in-band status, checking every frame on the pins (section 9) |
 
 The PHY reset gate matters only at power-on. The simulator starts every flop at a random value and the clocks start with the PLL lock, so the transmit pins can show a byte before the power-on reset reaches them, where the device starts every flop from its configured value.
@@ -191,6 +192,19 @@ A READ or WRITE goes to the row that is open in its bank, so an access meant for
 
 The self-test in `tests/sdram_model` drives the pins from a cycle script written by `sdram_script.py`, with its own reference memory for the expected reads. It runs a legal sequence that covers every burst mode, CAS latencies 2 and 3, interrupted bursts, masked beats and eight postponed refreshes, the same sequence captured at seven phases across and outside the eye, and one sequence per rule that must fail with exactly the tags listed for it. It builds the model with Verilator twice, the second time with a longer tRC, because tRC equals tRAS plus tRP in the assumed part and cannot be broken alone at 10 ns cycles. It runs under `make unit-tests`.
 
+### 6.1 Burst monitor
+
+`bfc_sdram_monitor` sits on the same pins as the model and gives the rate figures of the full-length run from the pins rather than from the controller. It samples the command pins and DQM at each rising edge of `sdram_clk` at the FPGA pins, which the model's setup and hold checks keep still, and follows the mode register, the open row of each bank and every burst by the rules of the model. A WRITE takes a word at its own edge, READ, WRITE and BURST TERMINATE end a write burst without one, and a PRECHARGE of the bank takes one and ends it. A read word counts when DQM at the edge after its fetch leaves a lane open. The log lines are listed below, with times in ps at the column command.
+
+| Line | Meaning |
+|---|---|
+| `T W BANK ROW COLUMN BEATS WORDS` | write burst, beats taken and words with a lane unmasked |
+| `T R BANK ROW COLUMN BEATS WORDS` | read burst, beats fetched and words with a lane unmasked |
+| `T F` | AUTO REFRESH |
+| `T M CODE` | LOAD MODE REGISTER with its address bits |
+
+A burst cut by the end of the run is written by the final block with the words it has, so the sums of the log equal the read and write counts that the model prints. `tests/full_length/test_sdram_monitor.py` runs the model's legal pin sequence of `tests/sdram_model` with the monitor beside it and requires the same sums, and the full-length checker compares them again for its own run.
+
 ## 7 Release Checks
 
 Three checks of the testbench run outside CI, from `make release` or alone. Each fails when its tool, run or report is missing, and the figures of the last run are in `runs/testbench_release_checks.md`.
@@ -209,7 +223,7 @@ In the four-state run every port of `bfc_top` and every module below it is read 
 
 ## 8 Full-Length Run
 
-`make full-length` runs the whole design over one covariance integration of 0.1 s, outside CI and outside `make release`. It first runs `tests/full_length`, the checker's own test, and then `tests/full_length/full_length.py`, which plans the scenario `tests/cases/full_length/full_length.json` with the station timeline of section 4, writes the stimulus, builds `bfc_top` with Verilator on `THREADS` threads (6 by default) in `build/full_length/`, runs it and checks what the design sent on its pins. The figures and faults are written to `build/full_length/summary.json`, and the last run is recorded in `runs/full_length.md`.
+`make full-length` runs the whole design over one covariance integration of 0.1 s, outside CI and outside `make release`. It first runs `tests/full_length`, the checker's own test, and then `tests/full_length/full_length.py`, which plans the scenario `tests/cases/full_length/full_length.json` with the station timeline of section 4, writes the stimulus, builds `bfc_top` with Verilator on `THREADS` threads (6 by default) in `build/full_length/`, runs it and checks what the design sent on its pins and what the SDRAM pins carried. The figures and faults are written to `build/full_length/run_summary.json`, and the runs are recorded in `runs/full_length.md`. `make full-length-short` runs the case's short cut instead (section 8.2).
 
 The build uses the device values of every parameter but the second, as listed below. The first start of the data path comes at the first expected PPS cycle, one second after the acquisition edge, so a second of 10^8 cycles would put ten times the integration ahead of the first sample.
 
@@ -223,6 +237,14 @@ The build uses the device values of every parameter but the second, as listed be
 
 The PPS acquisition edge is placed at reference edge 17,500 (1.75 ms), after the power-on reset and the converters' clock rate gate, and the converters are aligned at 1.95 ms. The data path starts at 2.08 ms with c0 = 74,998,000, so a partial integration of 100 frames ends 80 us later and integration 30 (c = 75,000,000 to 77,499,999, INT_LENGTH 125,000) follows in full. The scene is one tone 0.5 MHz above fs/4 from the direction of beam 0 at 2,000 codes on every element, with the reference element gains of 0.80 to 1.20, so 13 of the 32 elements clip at the converter limits. The run ends 620 us after the integration, once its dump has left and the final registers are read, at 102.78 ms (10,277,652 array cycles).
 
+### 8.1 Transient window
+
+The host sets TRANSIENT_PORTS at 3.0 ms, writes TRANSIENT_WINDOW with P = 100 and Q = 860 at 3.01 ms and triggers through TRANSIENT_CONTROL at 12.0 ms, the action list of section 5.1. The trigger block is 36,741, so the window holds blocks 36,641 to 37,600 (c = 75,040,768 to 77,008,895), all written after the weight swap of block 36,628 and inside integration 30. The readout sends one block per packet period on each port (section 5.1), so the window's 100 earlier blocks keep it 100 periods behind the writer, and the last block leaves at about 90.7 ms. The plan uses the readout bounds of section 5.1, under which the window closes by 101.3 ms, and is refused if it could still be open 20 us before the transient registers are read. A whole window of 4,096 blocks (0.336 s) could not be read back within a run of one 0.1 s integration.
+
+The SDRAM rates are taken while the window is read out, because the specification's bandwidth budget (section 9.2) counts the record writes and the readout at the beam rate at the same time, 100 MB/s each. The interval runs from the first READ of the window's first block to the first READ of its last block, which holds the reads of 959 blocks. The read rate is their words over the interval. The write rate is taken from the first to the last WRITE in the interval over the words of every write burst but the last, so that neither end counts a part of a burst period.
+
+### 8.2 Checks
+
 The run fails on any fault of the list below.
 
 | Check | Source |
@@ -232,10 +254,14 @@ The run fails on any fault of the list below.
 | Beam frames inside the integration window follow each other by exactly 2,048 counts, the same counts on both ports | capture start times and headers |
 | Beam wire rate per port within 0.1% of 408.0 Mb/s (4,178 B per 81.92 us) | capture start times |
 | The whole integration's three dump packets present, INT_LENGTH and snapshots 125,000, not partial, every sum below 2^53 | dump packets on port A |
+| Eight beams on every sample: beams 0 to 3 on port A and 4 to 7 on port B in every beam frame, and a beam frame in every packet period of the integration window but one | beam headers and capture start times |
+| Every block of the window sent once on each port, in order, equal to the model's records, and the transient registers at the end (`transient_faults` of `tb_transient_expect.py`) | transient frames on both ports, registers 0x061 to 0x067 |
+| SDRAM written within 0.1% of 800 Mb/s and read at no less than 800 Mb/s less 0.1% over the interval of section 8.1, data cycles at most 70% | burst monitor |
+| Every burst of 256 words at a burst boundary, the write bursts in the interval at consecutive burst numbers, the read bursts exactly the eight bursts of each window block in order, and the log's word sums equal to the device model's counts | burst monitor and the model's final line |
 
-The model runs after the simulation, because it and the simulator together would need more than the six cores that the run may take. The checker's test builds captures from the model for a short cut of the same case and plants a changed beam byte, a changed dump sum, a missing beam frame, a beam spacing 0.2 us too long and a sum at the accumulator limit, and each must be reported.
+The transient expectation is formed from the model before the simulation, so that a window that the plan refuses costs no run. The rest of the model runs after the simulation, because it and the simulator together would need more than the six cores that the run may take. The checker's test builds captures from the model for a short cut of the same case and plants a changed beam byte, a changed dump sum, a missing beam frame, a beam spacing 0.2 us too long, a sum at the accumulator limit, beams 4 to 7 on port A and beam frames that stop before the window ends. On a monitor log of a window of six blocks it plants a missing write burst, a missing read burst, a burst of 255 words, all times 0.2% longer and shorter, and a missing log, model count or read. Each must be reported.
 
-The SDRAM is not part of this run, which was made before the transient unit was connected at the top level, so no SDRAM rate has been measured.
+The short cut (`--short`, 5.26 ms) keeps the case but takes integrations of 2,000 frames and a window of P = 4 and Q = 8 with a trigger at 3.1 ms, and runs every check. Its rate checks fail by design, because a window of 12 blocks read beside a dump is too short for the 0.1% bounds (runs/full_length.md).
 
 ## 9 PHY Management Model
 
