@@ -63,7 +63,7 @@ their commit; the test counts come from the commit that carries this README.
 | Murphi model of the transient ring, 4 blocks of 2 records | met: no error, 6,935,010 states, 157 s (commit 814bfed) | `make model` |
 | Planted protocol errors caught by the ring model | met: 7 of 7 | `make model-plants` |
 | Transient unit with the SDRAM controller and device model | met alone: 19 runs and 13 planted faults; connected at the top level, see the top-level testbench row | `tests/transient`, `make tb` |
-| Full-length Verilator run at the stated rates | met for beams and covariance on the RTL of 39cb13f: 408.008 Mb/s of beams per port, a 0.1 s integration at full-scale input equal to the model, largest sum 2^47.2, 82.5 min; SDRAM rates not measured (no full-length run with the transient unit connected) | `make full-length`, `runs/full_length.md` |
+| Full-length Verilator run at the stated rates | met on commit 5496532 (RTL of 484c34b): 408.008 Mb/s of beams per port, a 0.1 s integration at full-scale input equal to the model, largest sum 2^47.2, and while a trigger window of 960 blocks is read back bit-exact on both ports, 800.03 Mb/s written and 800.46 Mb/s read at the SDRAM pins (50.0% of the data cycles); 120.8 min | `make full-length`, `runs/full_length.md` |
 | Ninth beam, ARP | not built | |
 
 ## 4 Known issues
@@ -121,8 +121,9 @@ their commit; the test counts come from the commit that carries this README.
    reference pin and the array clock edges is not checked by any run.
 7. The simulations use a short start-up (2,000 cycles), a short second (32,640
    cycles), a short converter clock gate (2,000 cycles) and a short SPI settle time
-   (200 cycles). The full-length run used the device values of all but the second,
-   on the RTL of 39cb13f; the device second was never simulated at the top level.
+   (200 cycles). The full-length runs used the device values of all but the second,
+   on the RTL of 39cb13f and of 484c34b; the device second was never simulated at the
+   top level.
 8. Units against the plan's LUT estimates: register block 3,797 LUT4 and 4,618
    flip-flops (plan 1,500 LUTs), capture 4,205 LUT4 (3,200), network 6,366 LUT cells
    and 8,572 flip-flops (7,000). The growth in flip-flops comes from the arrival
@@ -152,8 +153,13 @@ their commit; the test counts come from the commit that carries this README.
     a port holds a frame up to 90 us after the readout's decision), and a port
     that stops taking frames within that hold may or may not have the frame, so
     such frames are checked only through FRAMES_DROPPED. No short run can make
-    the writer drop a block (that takes a ring pass, 0.671 s), and no full-length
-    rate run or full-size run with the unit exists. The reset scenarios cover
+    the writer drop a block (that takes a ring pass, 0.671 s), and no full-size run
+    with the unit exists. The full-length run reads back one window of 960 blocks
+    (P 100, Q 860) at the rates of the specification, but no window of the largest
+    size, because a window of P earlier blocks ends P block periods after its last
+    block is complete and half a ring takes 0.336 s. It shows the controller
+    refreshing every 5.3 us on average rather than every 7.8 us, about 1.9% of the
+    cycles against the 0.9% of the bandwidth budget. The reset scenarios cover
     the array, one capture, transmit and both receive resets during readout;
     the SPI reset and a power-on reset during SDRAM traffic are not run at the
     top level. Within the unit: its freeze test works on slots and can drop more

@@ -203,7 +203,7 @@ The self-test in `tests/sdram_model` drives the pins from a cycle script written
 | `T F` | AUTO REFRESH |
 | `T M CODE` | LOAD MODE REGISTER with its address bits |
 
-A burst cut by the end of the run is written by the final block with the words it has, so the sums of the log equal the read and write counts that the model prints. `tests/full_length/test_sdram_monitor.py` runs the model's legal pin sequence of `tests/sdram_model` with the monitor beside it and requires the same sums, and the full-length checker compares them again for its own run.
+A burst cut by the end of the run is written by the final block with the words it has, so the sums of the log equal the read and write counts that the model prints. `tests/full_length/test_sdram_monitor.py` runs the model's legal pin sequence of `tests/sdram_model` with the monitor beside it and requires the same sums, and the full-length checker compares them again for its own run. With the monitor in place, `python3 -m pytest -n 4 tests/top` on commit afe595f gave 102 passes and the one expected failure in 5 min 35 s, a fresh Verilator build included, on a machine shared with other jobs.
 
 ## 7 Release Checks
 
@@ -261,7 +261,7 @@ The run fails on any fault of the list below.
 
 The transient expectation is formed from the model before the simulation, so that a window that the plan refuses costs no run. The rest of the model runs after the simulation, because it and the simulator together would need more than the six cores that the run may take. The checker's test builds captures from the model for a short cut of the same case and plants a changed beam byte, a changed dump sum, a missing beam frame, a beam spacing 0.2 us too long, a sum at the accumulator limit, beams 4 to 7 on port A and beam frames that stop before the window ends. On a monitor log of a window of six blocks it plants a missing write burst, a missing read burst, a burst of 255 words, all times 0.2% longer and shorter, and a missing log, model count or read. Each must be reported.
 
-The short cut (`--short`, 5.26 ms) keeps the case but takes integrations of 2,000 frames and a window of P = 4 and Q = 8 with a trigger at 3.1 ms, and runs every check. Its rate checks fail by design, because a window of 12 blocks read beside a dump is too short for the 0.1% bounds (runs/full_length.md).
+The short cut (`--short`, 5.26 ms) keeps the case but takes integrations of 2,000 frames and a window of P = 4 and Q = 8 with a trigger at 3.1 ms, and runs every check. Its two SDRAM rate checks fail, because a window of 12 blocks read beside a dump is too short for the 0.1% bounds of the whole run, so the short cut shows that the run works but gives no rate figure (runs/full_length.md, section 1.3).
 
 ## 9 PHY Management Model
 
