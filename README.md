@@ -202,7 +202,16 @@ their commit; the test counts come from the commit that carries this README.
     and gave DR-28 to DR-32. DR-18, DR-19 and DR-21 to DR-24, and the fixes of DR-28 to
     DR-32, have had no independent review. The pipelining of this release changed
     two handshakes (engine `dump_ready` and `weight_ready` registered) and the port
-    write side, which were not reviewed as architecture changes.
+    write side, which were not reviewed as architecture changes. A review of the
+    network's per-port transient buffer and third frame kind gave DR-33 to DR-36
+    (`tests/net/test_transient_buffer_review.py`). DR-33, a stop in the cycle in
+    which the readout starts a frame, which left both buffers waiting until a
+    power-on reset, is fixed. DR-34 (beside 240-frame dumps port A sends one
+    transient frame per integration, and a half-ring window then drops new blocks),
+    DR-35 (beside beam frames the readout runs at exactly the beam rate, with no
+    margin) and DR-36 (`window_open` falls while the buffers still hold the last
+    frame) are open; DR-34 and DR-36 are strict expected failures. That review read
+    the network side and the readout, not the writer, the table or the controller.
 17. Of four downconverter faults that wider planted-bug trials left uncaught,
     `tests/ddc/test_ddc_faults.py` now catches a tap listed twice and a most-negative
     check one bit short; the in-phase load qualified by stage 2 and the span
@@ -262,11 +271,13 @@ their commit; the test counts come from the commit that carries this README.
     simulation errors only, with no flag or counter, and a missing last mark would
     hold that port's readout for good. The buffers are reset by power-on only while
     the framer follows the array reset, so a frame cut by an array reset is sent
-    again whole with a new identification (not tested). Beside transient readout,
+    again whole with a new identification (tested in the review bench of known
+    issue 16). The buffer handshake relies on exactly one arrival register on each
+    side, in `bfc_core` and `bfc_net`, and no top-level run forces a held word,
+    because the SDRAM read latency keeps the first word late. Beside transient readout,
     dumps are specified down to 240-frame integrations (the 160-frame figure holds
     without readout); a trial showed one dump taking 140.7 us to leave during
-    readout. The per-port buffer and the third frame kind change the architecture
-    and have had no independent review.
+    readout; the 240-frame figure rests on runs, not on a derivation.
 26. The engine ring's first-snapshot clear relies on entry 15 of each ring holding
     zero from configuration and never being written; a configuration that did not
     load the LUT RAM contents would break it. The converter SPI sequencer now starts a
@@ -274,4 +285,20 @@ their commit; the test counts come from the commit that carries this README.
     the unit and top-level testbenches only, and neither has been routed at full size.
 27. The top-level runs use Verilator seed 1 for the random start values of the
     flops, except the start-up scenario (seeds 1 to 4) and one run of the basic
-    scenario (seed 2).
+    scenario (seed 2). The start values rest on the assumption that configuration
+    leaves every flip-flop at its set or reset value (specification 13.1), which was
+    not confirmed on a board. The downconverter array's reset arrival registers and
+    the capture unit have no declared start values, so the downconverters can act on
+    random state for their first two cycles, and a converter whose clock stops after
+    alignment keeps a stale alignment flag inside the capture unit (the register file
+    reads it as 0 while the clock is absent). CONV_STATUS bitslip and frame delay are
+    undefined until the first alignment. The MDIO release in a read has no margin
+    against the assumed 20 ns board delay, and the PHY model's turnaround probe
+    drives the line low, which a real PHY would not do.
+28. The two array-clock fixes after R30 (dump reader flag copies, beam packetizer
+    header pair) were timed out of context only (`runs/ooc_engine.md` section 10,
+    `runs/ooc_net.md` section 6). The dump reader relies on takes at least two
+    cycles apart, held by a simulation assertion only, and its flag copies are not
+    covered by the replica check. Out of context `clk_tx` meets 167 MHz by 0.016 and
+    0.071 ns on seeds 2 and 3, limited by the FIFO block RAM's output delay, and the
+    results of one design swing from 128 to 152 MHz between seeds.

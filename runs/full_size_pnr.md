@@ -424,3 +424,62 @@ session, so the design with the transient unit has no routed figure. The transie
 unit and the network's buffers add 11 block RAMs, bound to the bottom row with the
 network's, and about 3,000 LUTs and 3,000 flip-flops. Where their logic was placed
 was not read, because a stopped run writes no placement.
+
+## 13 Dump Return Pairs and the Capture Corners (R34 to R38)
+
+R34 read where the transient unit's additions had gone. It placed the netlist of
+commit 484c34b (RTL of cba4106, floorplan A) without timing-driven placement and routed
+it with `--router2-heatmap`. Its overuse matched R33's CI route iteration for iteration,
+because the netlist, seed and mode were the same. The placer reported 60,010
+TRELLIS_COMB (71%) against 56,969 (68%) for R30 A and a placed wire length of 580,970
+against 548,802. The router's heatmap, summed over iterations 60 to 100, held 280,350
+overused wire-iterations against 113,878 for R30 A over the same iterations, spread over
+the same rows (both engine halves) rather than in a new place. The largest class was
+the dump return from the engines to the dump reader:
+
+| Net class | Share of the overuse |
+|---|---|
+| engine `delay_1` (the dump word and the engine's own operands) | 13.4% |
+| `engine_valid` | 2.3% |
+| dump reader `merge[].word_any` | 1.3% |
+| dump reader `group_word` | 0.9% |
+
+Each group's four engines sent their 108-bit words to one OR gate and register
+somewhere between the two halves. The fix (commit 272f112) merges each two neighbouring
+engines of a group in a register of its own, which the placer puts between them, and
+the ring takes the OR of the two pair registers with no further register, so the
+return latency is unchanged. It costs 678 flip-flops. Placed wire length barely moved
+(577,952), but the CI route of the same seed (R36 A) came down much faster:
+
+| Iteration | R33 CI route (before) | R36 A CI route (pairs) | R30 A CI route (no transient unit) |
+|---|---|---|---|
+| 20 | 7,190 | 5,054 | 3,879 |
+| 50 | 3,989 | 2,850 | 1,757 |
+| 100 | 3,101 | 1,691 | 1,113 |
+| 200 | 2,581 | 1,582 | 524 |
+
+R36 A stood at 722 at iteration 702 and was stopped. The timing-driven routes of the
+pairs netlist (R35, seeds 1 to 3) were placed at 619,503 to 625,493 of wire against
+633,083 to 643,083 for R33 and stood at 1,958 to 3,258 overused wires after 500 to 690
+iterations, where R30 A had been at 700 to 900. They were stopped.
+
+Three floorplan changes were tried as CI routes on the pairs netlist:
+
+| Floorplan | Change from A | Placed wire | Overused at iteration 20 / 50 / 100 |
+|---|---|---|---|
+| D | half 1's block RAMs in the row above its multipliers | 608,836 | 6,427 / 3,655 / 3,054 |
+| G | half 0's block RAMs in the second row | 692,215 | stopped while placing |
+| A' | half 0 on sites 3 to 48 only | 600,024 | 6,354 / not run |
+| B | downconverters in the top row, half 0 in the middle (as R30 B) | 604,542 | 4,807 / 2,545 / 1,552 |
+
+B's CI route stood at 315 at iteration 1,468, but its timing-driven placements on the
+next netlist (R37 B, seeds 1 and 2) came to 697,563 and 681,102 of wire and stood
+above 10,000 overused wires after about 50 iterations, as in R30, and were stopped.
+
+The heatmap of R36 A, iterations 120 to 200, then put the overuse in the two top
+corners, most of it at X104 to X127, Y0 to Y31. The converter data pins enter at Y17
+to Y44 on both edges, in the same rows as half 0, and the placer had spread the
+capture logic of converter 2 over X30 to X126 (mean X101). The capture alignment nets
+(`data_history`, `lane_word`, `mailbox_entry`, `aligned_history`, `delay_move`,
+`nibble`, `lane_select`, `matched`, `held_word`) together held 17% of the overuse, and
+the engine `delay_1` words 6.6%.
