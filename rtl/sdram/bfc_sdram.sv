@@ -115,6 +115,7 @@ module bfc_sdram #(
   bfc_sdram_io u_io (
     .clk               (clk),
     .clk_sdram_capture (clk_sdram_capture),
+    .rst_n             (rst_n),
     .cke               (delayed[COMMAND_DELAY].cke),
     .command           (delayed[COMMAND_DELAY].command),
     .bank              (delayed[COMMAND_DELAY].bank),

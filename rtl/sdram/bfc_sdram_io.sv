@@ -4,6 +4,7 @@
 module bfc_sdram_io (
   input  logic        clk,
   input  logic        clk_sdram_capture,
+  input  logic        rst_n,
 
   input  logic        cke,
   input  logic [3:0]  command,
@@ -48,16 +49,30 @@ module bfc_sdram_io (
   (* syn_useioff *) logic [3:0]  mask_q    = 4'b1111;
   /* verilator lint_on PROCASSINIT */
 
-  always_ff @(negedge clk)
-    cke_q <= cke;
+  // CKE, the command lines and DQM are cleared or preset by the power-on
+  // reset without a clock edge, because loss of PLL lock stops clk with the
+  // pins mid-burst. The local copy releases one cycle after rst_n and can be
+  // placed near the pins, so the half-cycle path into the cells stays short.
+  /* verilator lint_off PROCASSINIT */
+  logic pin_rst_n = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) pin_rst_n <= 1'b0;
+    else        pin_rst_n <= 1'b1;
+
+  always_ff @(negedge clk or negedge pin_rst_n)
+    if (!pin_rst_n) cke_q <= 1'b0;
+    else            cke_q <= cke;
 
   // Every pin's flop is kept apart, or synthesis merges flops of equal input
   // (the masks always, address bits while the request port is idle) into one
   // that no output cell can take.
   for (genvar i = 0; i < 4; i++) begin : g_command
     (* keep *)
-    always_ff @(negedge clk)
-      command_q[i] <= command[i];
+    always_ff @(negedge clk or negedge pin_rst_n)
+      if (!pin_rst_n) command_q[i] <= 1'b1;
+      else            command_q[i] <= command[i];
   end
 
   for (genvar i = 0; i < 2; i++) begin : g_bank
@@ -74,8 +89,9 @@ module bfc_sdram_io (
 
   for (genvar i = 0; i < 4; i++) begin : g_mask
     (* keep *)
-    always_ff @(negedge clk)
-      mask_q[i] <= mask;
+    always_ff @(negedge clk or negedge pin_rst_n)
+      if (!pin_rst_n) mask_q[i] <= 1'b1;
+      else            mask_q[i] <= mask;
   end
 
   assign sdram_cke   = cke_q;

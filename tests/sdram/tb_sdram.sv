@@ -20,15 +20,23 @@ module tb_sdram;
   // ==================================================================== clocks
   // clk_sdram_capture trails clk by the capture phase.
 
-  logic clk         = 1'b0;
-  logic clk_capture = 1'b0;
+  // clock_run stops both clocks, as a PLL that loses its reference. It is
+  // changed only after a falling edge of clk, where both clocks are low.
+  logic clk_free     = 1'b0;
+  logic capture_free = 1'b0;
+  logic clock_run    = 1'b1;
+  logic clk;
+  logic clk_capture;
 
-  initial forever #5 clk = !clk;
+  initial forever #5 clk_free = !clk_free;
 
   initial begin
     #(CAPTURE_PHASE);
-    forever #5 clk_capture = !clk_capture;
+    forever #5 capture_free = !capture_free;
   end
+
+  assign clk         = clk_free && clock_run;
+  assign clk_capture = capture_free && clock_run;
 
   longint cycle = 0;
 
@@ -489,6 +497,50 @@ module tb_sdram;
     drain();
   endtask
 
+  // The PLL drops lock inside a write burst and stops the clocks, and the
+  // power-on reset follows without a clock edge. CKE, the command lines and
+  // DQM must take their reset state at once and keep it on every edge of
+  // the reset after the clocks return.
+  function automatic void check_reset_pins(input string when);
+    if (sdram_cke !== 1'b0 || pin_command !== 4'b1111 || sdram_dqm !== 4'hF)
+      problem($sformatf("%s: CKE %b, command %b, DQM %h in the power-on reset", when,
+                        sdram_cke, pin_command, sdram_dqm));
+  endfunction
+
+  task automatic scenario_reset_without_clock();
+    power_up();
+    request(1'b1, burst_of(9, 0, 0));
+    request(1'b1, burst_of(9, 1, 0));
+    repeat (100) @(negedge clk);
+    if (!write_fetch)
+      problem("no write burst running when the clocks stop");
+    clock_run = 1'b0;
+    #200;
+    por_n = 1'b0;
+    #1;
+    check_reset_pins("clocks stopped");
+    #1000;
+    check_reset_pins("clocks stopped, 1 us later");
+    @(negedge clk_free);
+    clock_run = 1'b1;
+    repeat (40) begin
+      @(posedge sdram_clk);
+      check_reset_pins("clocks running again");
+    end
+    @(negedge clk);
+    write_queue.delete();
+    write_pass_queue.delete();
+    write_index   = 0;
+    last_refresh  = -1;
+    refresh_count = 0;
+    power_up();
+    if (refresh_count != 8)
+      problem($sformatf("%0d refreshes in the second power-up sequence, expected 8", refresh_count));
+    request(1'b1, burst_of(9, 0, 0));
+    request(1'b0, burst_of(9, 0, 0));
+    drain();
+  endtask
+
   // ==================================================================== run
   initial begin
     string scenario;
@@ -496,12 +548,13 @@ module tb_sdram;
       $fatal(1, "tb_sdram: +scenario=NAME is required");
     repeat (10) @(negedge clk);
     case (scenario)
-      "power_up":          scenario_power_up();
-      "banks_rows":        scenario_banks_rows();
-      "back_to_back":      scenario_back_to_back();
-      "refresh_collision": scenario_refresh_collision();
-      "power_on_reset":    scenario_power_on_reset();
-      default:             $fatal(1, "tb_sdram: unknown scenario %s", scenario);
+      "power_up":            scenario_power_up();
+      "banks_rows":          scenario_banks_rows();
+      "back_to_back":        scenario_back_to_back();
+      "refresh_collision":   scenario_refresh_collision();
+      "power_on_reset":      scenario_power_on_reset();
+      "reset_without_clock": scenario_reset_without_clock();
+      default:               $fatal(1, "tb_sdram: unknown scenario %s", scenario);
     endcase
     $display("tb_sdram: %s: %0d words written, %0d read, %0d refreshes, longest refresh gap %0d cycles",
              scenario, words_written, words_read, refresh_count, refresh_gap_max);

@@ -19,7 +19,7 @@ SOURCES = ([ROOT / "sim" / "ecp5" / f"{name}.sv" for name in PRIMITIVES]
               ROOT / "tests" / "sdram" / "tb_sdram.sv"])
 
 # Every scenario runs against the checking model of tb/, except the power-on
-# reset in mid-traffic: the model allows one power-up only.
+# resets in mid-traffic: the model allows one power-up only.
 SCENARIOS = ("power_up", "banks_rows", "back_to_back", "refresh_collision")
 TIME_LIMIT = 600
 
@@ -78,10 +78,11 @@ def test_scenario(bench, scenario):
     assert "ERROR" not in output and "%Error" not in output, output
 
 
-def test_power_on_reset(standin_bench):
-    code, output = run(standin_bench, "power_on_reset")
+@pytest.mark.parametrize("scenario", ["power_on_reset", "reset_without_clock"])
+def test_power_on_reset(standin_bench, scenario):
+    code, output = run(standin_bench, scenario)
     assert code == 0, output
-    assert "tb_sdram: PASS power_on_reset" in output.splitlines(), output
+    assert f"tb_sdram: PASS {scenario}" in output.splitlines(), output
     assert "ERROR" not in output, output
 
 

@@ -528,19 +528,14 @@ def test_reset_alone_during_sdram_bursts(reset):
     assert check(outcome, case) == []
 
 
-# The power-on reset is asserted at once when the PLL drops lock, but the
-# SDRAM command and CKE registers change only on clock edges, and the clock
-# stopped with the reference. The first SDRAM clock edge after the PLL locks
-# again takes the NOP left on the pins with CKE high and DQM low, inside the
-# reset. After the release the array reset that the power-on reset held is
-# released too, and its clearing pass shows in TRANSIENT_STATUS, where the
-# interface document gives the reset value 0.
+# After the power-on reset the array reset that it held is released too, and
+# its clearing pass shows in TRANSIENT_STATUS, where the interface document
+# gives the reset value 0.
 STATUS_AFTER_POWER_ON = "read of 0062 around the power-on reset"
 
 
 @pytest.mark.xfail(strict=True, raises=AssertionError,
-                   reason="SDRAM pins leave the power-on reset state only on clock edges, and "
-                          "TRANSIENT_STATUS reads the clearing pass after the power-on reset")
+                   reason="TRANSIENT_STATUS reads the clearing pass after the power-on reset")
 def test_power_on_reset_during_sdram_bursts():
     case = power_on_case()
     outcome, pins = run_power_on("sdram_reset_power_on", case)
