@@ -211,22 +211,31 @@ The pins behave as below in this release.
      - low during the power-on reset, high afterwards
    * - ``sdram_clk``
      - 100 MHz from ``clk`` through an output DDR cell, high in the first
-       half of each ``clk`` cycle, running through every reset
+       half of each ``clk`` cycle. It runs through every reset except a
+       power-on reset caused by a loss of PLL lock, in which it follows the
+       PLL output and can stop at either level or run off frequency until
+       the PLL locks again.
    * - ``sdram_cke``, ``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n``,
        ``sdram_we_n``, ``sdram_ba``, ``sdram_a``, ``sdram_dqm``
      - changed on the falling edge of ``clk`` by the output registers of
        their I/O cells. From configuration to the end of the power-on
-       reset CKE is low, CS_n, RAS_n, CAS_n, WE_n and DQM are high. Then
-       the power-up sequence, bursts and a refresh at most 7.7 us after the
-       one before follow (*hualpen-bfc Station Beamformer Specification*,
-       section 10.3), through array resets too. DQM stays low after the
-       power-up sequence.
+       reset CKE is low, CS_n, RAS_n, CAS_n, WE_n and DQM are high. A
+       power-on reset caused by a loss of PLL lock sets these values as it
+       is asserted, without an edge of ``sdram_clk``, so every SDRAM clock
+       edge of the reset sees them. BA and A keep their last value in the
+       reset. After the reset the power-up sequence, bursts and a refresh
+       at most 7.7 us after the one before follow (*hualpen-bfc Station
+       Beamformer Specification*, section 10.3), through array resets too.
+       DQM stays low after the power-up sequence. The SDRAM contents are
+       not kept through a power-on reset.
    * - ``sdram_dq``
      - released from configuration on, driven only for the 256 words of a
        write burst, changed 5.25 ns after a ``clk`` rising edge, and
        sampled 5.25 ns after a ``clk`` rising edge by the input registers.
        Record bursts are written while the data path runs, and read bursts
-       follow a trigger.
+       follow a trigger. After a loss of PLL lock inside a write burst DQ
+       stays driven until 5.25 ns after the second rising edge of ``clk``
+       once the clock returns.
    * - ``adc_spi_*``
      - driven by the converter SPI sequencer at power-on and during
        realignment with 24-bit write frames (*hualpen-bfc Station
@@ -486,8 +495,9 @@ registers are given for converter n = 0 to 3 and port p = 0 (A) or 1 (B).
      - TRANSIENT_STATUS
      - RO
      - 0
-     - [0] window open, [1] clearing pass, [2] a block was dropped since
-       the last trigger that opened a window
+     - [0] window open, [1] clearing pass (after every array reset,
+       armed restart and power-on reset, section 6.2), [2] a block was
+       dropped since the last trigger that opened a window
    * - 0x063
      - TRANSIENT_DROPPED
      - RO, WC
@@ -855,9 +865,9 @@ design's events, and events against each other.
    * - Capture reset during a realignment
      - the realignment stops and starts again after release
    * - Trigger while a window is open, while the data path is stopped,
-       during the clearing pass of 8,192 cycles after an array reset release
-       or an armed restart, or in the cycle of an abort, a restart or an
-       array reset release
+       during the clearing pass of 8,192 cycles after an array reset
+       release, a power-on reset or an armed restart, or in the cycle of an
+       abort, a restart or an array reset release
      - ignored and counted in TRIGGERS_IGNORED
    * - Trigger taken
      - the window holds the P blocks before and the Q blocks from the block
@@ -909,7 +919,12 @@ Specification*, section 13.
      - registers hold their reset values. A request whose last bit arrived
        during the reset is dropped. One completed after release is served,
        including a management start in the first cycle, which begins its
-       frame at once.
+       frame at once. The clearing pass of the array reset follows every
+       power-on reset, because the metadata table of the transient ring
+       keeps its contents through the reset: TRANSIENT_STATUS.clearing = 1
+       for 8,192 array cycles from at most 8 array cycles after the
+       release, and a trigger in that time is ignored and counted in
+       TRIGGERS_IGNORED.
    * - Array
      - STATUS.running = 0, SAMPLE_COUNT holds. No beam or dump frames.
        Beam blocks and a staged dump packet that wait for their port are

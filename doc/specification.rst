@@ -1348,8 +1348,9 @@ been released, or until an array reset, a restart or an abort ends it (rules
 
 5. An array reset ends the window, stops the writer and clears all valid
    bits of the metadata table in a pass of 8,192 cycles that starts at the
-   reset release. An armed restart while running ends the window and starts
-   the same pass at the restart. The readout then stops after the frame in
+   reset release. The power-on reset holds the array reset, so the same
+   pass follows every power-on reset (section 13). An armed restart while
+   running ends the window and starts the same pass at the restart. The readout then stops after the frame in
    progress and makes no further access to the table. A block takes 512
    records of 16 cycles, and its last record reaches the writer at least
    8,176 + 23 cycles after the restart, so the first block that can become
@@ -2414,24 +2415,67 @@ SDRAM sees an inhibit until the power-up sequence starts.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 36 30
+   :widths: 30 30 20 20
 
    * - Pins
      - Cell
      - Clock
+     - Power-on reset
    * - ``sdram_clk``
      - output DDR cell (ODDRX1F), high in the first half of each cycle
      - ``clk``
-   * - ``sdram_cke``, ``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n``,
-       ``sdram_we_n``, ``sdram_ba``, ``sdram_a``, ``sdram_dqm``
+     - none
+   * - ``sdram_cke``
+     - output register with asynchronous clear
+     - falling edge of ``clk``
+     - low
+   * - ``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n``, ``sdram_we_n``,
+       ``sdram_dqm``
+     - output register with asynchronous preset
+     - falling edge of ``clk``
+     - high
+   * - ``sdram_ba``, ``sdram_a``
      - output register
      - falling edge of ``clk``
+     - none, last value kept
    * - ``sdram_dq`` out and enable
      - output and tristate registers
      - ``clk_sdram_capture``
+     - none
    * - ``sdram_dq`` in
      - input register, then a fabric register on ``clk``
      - ``clk_sdram_capture``
+     - none
+
+The power-on reset that follows a loss of PLL lock is asserted while ``clk``
+may be stopped, and a pin register that changed only on clock edges would
+keep the command of the interrupted burst with CKE high and DQM low. The
+first SDRAM clock edge after the PLL locks again would then take it inside
+the reset. The CKE, command and DQM registers are therefore cleared or
+preset by the controller's power-on reset without a clock edge, and they
+hold CKE low and the device deselected until the reset ends. BA and A are
+ignored while CS_n is high and need no reset.
+
+Every step of that reset is asynchronous in assertion. PLL LOCK clears the
+lock synchronizer of ``bfc_reset_control`` (``bfc_reset_sync``), whose
+output clears the controller's power-on reset copy (``sdram_por_n``). That
+copy clears a second copy in ``bfc_sdram_io``, which drives the set/reset
+input of the nine pin registers. The second copy is released one ``clk``
+cycle after ``sdram_por_n`` and can be placed near the pins, because its
+release must reach the falling-edge registers within half a cycle. The
+controller's own registers still take ``sdram_por_n`` synchronously, so
+they reach their reset state on the first edges after the clock returns.
+Their first command after the release passes the command register and the
+delay line of three, so it reaches the pin registers four cycles after the
+release, three after the pin registers leave their reset.
+
+The DQ output and enable registers take no reset. After a loss of lock
+inside a write burst the FPGA keeps driving DQ until the synchronous reset
+of the controller has reached the bus release at the second rising edge of
+``clk`` after the clock returns, and the enable register has taken it
+5.25 ns later. The SDRAM does not drive DQ at that
+time, because CKE is low and it has been sent no READ, so the bus has no
+contention.
 
 An ECP5 I/O cell has one clock for its input, output and tristate registers,
 and nextpnr-ecp5 stops with "IOLOGIC ... has conflicting clocks" when they
@@ -2976,11 +3020,16 @@ reset does alone is as follows.
      - Keeps
      - While asserted, and at release
    * - Power-on
-     - everything, registers to their reset values
+     - everything, registers to their reset values, metadata valid bits (by
+       the clearing pass at release)
      - nothing
-     - SPI frames have no effect and reads return 0. At release the
+     - SPI frames have no effect and reads return 0. CKE is low and the
+       SDRAM deselected from the assertion on, without a clock edge
+       (section 10.3). At release the SDRAM power-up sequence runs, the
        converters align, the first PPS edge is the acquisition edge, and the
        data path starts at the expected cycle one second later (section 2.4).
+       The array reset copies are released within four cycles of the
+       power-on reset, and the clearing pass of 8,192 cycles follows.
    * - Array, CONTROL[0]
      - timing (running, c, slot grid), downconverters, tile, snapshot,
        engines, accumulators (by the first-snapshot rule of section 6.1),
@@ -3028,6 +3077,20 @@ port became unable is still taken word by word, then dropped by the port
 and counted in FRAMES_DROPPED only. The transient unit and the SDRAM
 controller take no part in the capture, transmit, receive and SPI resets.
 
+The power-on reset holds every array reset copy asserted, and the release
+of the copies within four cycles of it starts the clearing pass of section 9.3,
+rule 5, so TRANSIENT_STATUS.clearing is 1 for 8,192 cycles after every
+power-on reset, as after an array reset. The pass is kept, and the interface
+document states it, rather than a reset value of 0 being kept by the RTL.
+The metadata table is block RAM, which no reset clears. After configuration
+it holds zeros, but after a loss of PLL lock it still holds the valid bits
+and tags of the blocks written before the reset, while the SDRAM contents
+behind them are lost with the new power-up. A station restarted with the
+same counts would find those entries valid with matching tags, and its
+first window would send words that the SDRAM no longer holds. Hiding the
+pass behind a reset value of 0 would leave the host unable to tell why a
+trigger in that time is ignored.
+
 13.1 Start values
 -----------------
 
@@ -3064,10 +3127,12 @@ edge that a simulator could act on.
      - asserted
      - no block acts in the cycles before its reset copy follows the source
    * - SDRAM command line and DQ release (``bfc_sdram``), command pin
-       registers (``bfc_sdram_io``)
-     - CKE low, COMMAND INHIBIT, DQM high, DQ released
+       registers and their reset copy (``bfc_sdram_io``)
+     - CKE low, COMMAND INHIBIT, DQM high, DQ released, reset asserted
      - the SDRAM pins are idle from configuration until the power-up
-       sequence of section 10.3
+       sequence of section 10.3. The CKE, command and DQM registers take
+       the same values again from the power-on reset, without a clock
+       edge.
    * - state and outputs of the transmit MAC
      - idle
      - the RGMII output registers take them at the first ``clk_tx`` edge,

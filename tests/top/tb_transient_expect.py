@@ -34,6 +34,23 @@ RING_BLOCKS   = 8_192
 WINDOW_LIMIT  = 4_096
 CLEARING_PS   = 8_192 * 10_000
 
+# The clearing pass follows every power-on reset, from at most 8 array
+# cycles after the release (interface, resets at the interface)
+CLEARING_START_PS = 8 * 10_000
+
+
+def status_after_power_on(value, read_ps, release_ps):
+    """TRANSIENT_STATUS values that a read ending at read_ps may return
+    after a power-on reset released at release_ps. A read is taken somewhere
+    in its frame, so a frame that meets either end of the clearing pass may
+    see either value."""
+    frame_start = read_ps - SPI_WRITE_PS
+    if frame_start >= release_ps + CLEARING_START_PS and read_ps <= release_ps + CLEARING_PS:
+        return {value | STATUS_CLEARING}
+    if frame_start >= release_ps + CLEARING_START_PS + CLEARING_PS:
+        return {value}
+    return {value, value | STATUS_CLEARING}
+
 # ---------------------------------------------------------------- timing bounds (ps)
 # A block is complete once its last record has been written to the SDRAM,
 # within COMPLETE_LATE of its newest sample reaching the pins. The readout

@@ -14,10 +14,10 @@ from tb_harness import (Event, PpsSchedule, Script, check_script_finished, run_d
 from tb_station import (ARRAY_PS, PPS_WIDTH_NS, REF_PERIOD_PS, REF_START_PS, SECOND_PS,
                         SPI_WRITE_PS, Epoch, converter_frames, load_case, plan, pps_edges,
                         read_faults, render_scenes, us, write_stimulus)
-from tb_transient_expect import (BLOCK_RECORDS, Observed, action_delays, expand_script,
-                                 expect_transient, frames_dropped_bounds, read_checks_faults,
-                                 record_blocks, transient_faults, transient_registers,
-                                 with_actions)
+from tb_transient_expect import (BLOCK_RECORDS, TRANSIENT_STATUS, Observed, action_delays,
+                                 expand_script, expect_transient, frames_dropped_bounds,
+                                 read_checks_faults, record_blocks, status_after_power_on,
+                                 transient_faults, transient_registers, with_actions)
 from test_top_transient import (SIMULATION_TIMEOUT, TRANSIENT_PORTS, Outcome, check,
                                 planted_misses, prepare)
 
@@ -379,16 +379,22 @@ def power_on_log_faults(events, output, case, offset):
 def power_on_read_faults(events, case, offset):
     """Reads during the reset return 0, a write during it has no effect, and
     after the release the registers hold their reset values, with the write
-    of the first cycle taken."""
+    of the first cycle taken and TRANSIENT_STATUS showing the clearing pass."""
     faults = []
     start = offset + us(case["during_reset"]["at_us"])
+    released = [event.time_ps for event in probe_events(events, "por")
+                if event.fields[1] == "1" and event.time_ps >= start]
     found = [event for event in events if event.kind == "read" and event.time_ps >= start]
     want = [(address, "00000000") for address in case["during_reset"]["reads"]]
     want += [tuple(pair) for pair in case["reset_values"]]
     for (address, value), event in zip(want, found):
-        if event.fields[0] != address or event.fields[1] != value:
+        allowed = {value}
+        if int(address, 16) == TRANSIENT_STATUS and released and event.time_ps > released[0]:
+            allowed = {f"{item:08x}" for item in
+                       status_after_power_on(int(value, 16), event.time_ps, released[0])}
+        if event.fields[0] != address or event.fields[1] not in allowed:
             faults.append(f"read of {address} around the power-on reset gave "
-                          f"{' '.join(event.fields)}, expected {value}")
+                          f"{' '.join(event.fields)}, expected {' or '.join(sorted(allowed))}")
     if len(found) < len(want):
         faults.append("reads around the power-on reset missing")
     return faults
@@ -520,6 +526,29 @@ def test_power_on_checks_report_faults():
     assert power_on_log_faults(log(write_ps=674_712_000), output, case, 0)
 
 
+def test_power_on_status_follows_the_clearing_pass():
+    """After the power-on reset TRANSIENT_STATUS must show the clearing pass
+    while it surely runs and the reset value once it has surely ended, and
+    either value in a frame that meets one of its ends."""
+    case = dict(power_on_case(), reset_values=[["0062", "00000000"]])
+    start = us(case["during_reset"]["at_us"])
+    release = start + us(12)
+
+    def log(read_after_us, value):
+        return [Event(start + us(1), "read", ["0000", "00000000"]),
+                Event(release, "probe", ["por", "1", "none", "0"]),
+                Event(release + us(read_after_us), "read", ["0062", value])]
+
+    assert power_on_read_faults(log(18, "00000002"), case, 0) == []
+    assert power_on_read_faults(log(18, "00000000"), case, 0)
+    assert power_on_read_faults(log(18, "00000003"), case, 0)
+    assert power_on_read_faults(log(90, "00000000"), case, 0) == []
+    assert power_on_read_faults(log(90, "00000002"), case, 0)
+    assert power_on_read_faults(log(82, "00000000"), case, 0) == []
+    assert power_on_read_faults(log(82, "00000002"), case, 0) == []
+    assert power_on_read_faults(log(1, "00000000"), case, 0) == []
+
+
 # ---------------------------------------------------------------- scenarios
 @pytest.mark.parametrize("reset", RESETS)
 def test_reset_alone_during_sdram_bursts(reset):
@@ -528,20 +557,9 @@ def test_reset_alone_during_sdram_bursts(reset):
     assert check(outcome, case) == []
 
 
-# After the power-on reset the array reset that it held is released too, and
-# its clearing pass shows in TRANSIENT_STATUS, where the interface document
-# gives the reset value 0.
-STATUS_AFTER_POWER_ON = "read of 0062 around the power-on reset"
-
-
-@pytest.mark.xfail(strict=True, raises=AssertionError,
-                   reason="TRANSIENT_STATUS reads the clearing pass after the power-on reset")
 def test_power_on_reset_during_sdram_bursts():
     case = power_on_case()
     outcome, pins = run_power_on("sdram_reset_power_on", case)
-    known = [fault for fault in outcome.faults if fault.startswith(STATUS_AFTER_POWER_ON)]
-    other = [fault for fault in outcome.faults if fault not in known]
-    other += [f"planted {name} not caught" for name in planted_misses(outcome, case)]
-    if other:
-        pytest.fail("\n".join(other))
-    assert known + pins == []
+    faults = outcome.faults + pins
+    faults += [f"planted {name} not caught" for name in planted_misses(outcome, case)]
+    assert faults == [], "\n".join(faults)

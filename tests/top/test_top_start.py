@@ -11,7 +11,8 @@ from tb_station import (CONV_LOSSES, CONV_STATUS, FRAMES_DROPPED, FRAMES_SENT, I
                         STATUS_ALIGNED, STATUS_PLL_LOCK, STATUS_RUNNING, conv_register,
                         net_register)
 from tb_transient_expect import (TRANSIENT_DROPPED, TRANSIENT_OMITTED,
-                                 TRANSIENT_PACKETS_DROPPED, TRANSIENT_STATUS, TRIGGERS_IGNORED)
+                                 TRANSIENT_PACKETS_DROPPED, TRANSIENT_STATUS, TRIGGERS_IGNORED,
+                                 status_after_power_on)
 from test_top_scenarios import case_variant, run_scenario
 
 SIMULATION_TIMEOUT = 600
@@ -35,7 +36,8 @@ SDRAM_SUMMARY = re.compile(r"bfc_tb_top\.sdram: (\d+) errors, (\d+) reads, (\d+)
 def start_reads(first):
     """(address, expected value, mask, what) of one round of reads. The
     converters have no clock, so none may read aligned or present. The
-    first round comes during the clearing pass."""
+    first round comes during the clearing pass that follows the power-on
+    reset."""
     reads = [(ID, ID_VALUE, 0xFFFFFFFF, "ID"),
              (STATUS, STATUS_PLL_LOCK | STATUS_LINKS,
               STATUS_PLL_LOCK | STATUS_RUNNING | STATUS_ALIGNED | STATUS_LINKS, "STATUS")]
@@ -52,7 +54,7 @@ def start_reads(first):
                           (TRIGGERS_IGNORED, "TRIGGERS_IGNORED"),
                           (TRANSIENT_PACKETS_DROPPED, "TRANSIENT_PACKETS_DROPPED")):
         reads.append((address, 0, 0xFFFFFFFF, name))
-    reads.append((TRANSIENT_STATUS, 0, 0x5 if first else 0x7, "TRANSIENT_STATUS"))
+    reads.append((TRANSIENT_STATUS, 0, 0x7, "TRANSIENT_STATUS"))
     return reads
 
 
@@ -77,12 +79,21 @@ def start_faults(planned, events, captures, output):
     logged = [event for event in events if event.kind == "read"]
     if len(logged) != len(planned):
         faults.append(f"{len(logged)} reads logged, {len(planned)} planned")
+    released = [event.time_ps for event in events
+                if event.kind == "probe" and event.fields[:2] == ["por", "1"]]
+    if not released:
+        faults.append("no release of the power-on reset logged")
     for event, (address, value, mask, what) in zip(logged, planned):
         found = int(event.fields[1], 16)
+        allowed = {value & mask}
+        if address == TRANSIENT_STATUS and released:
+            allowed = status_after_power_on(value, event.time_ps, released[0])
         if int(event.fields[0], 16) != address:
             faults.append(f"{event.time_ps} ps: read of {event.fields[0]}, planned {address:#05x}")
-        elif found & mask != value & mask:
-            faults.append(f"{what} read {found:#010x}, expected {value:#010x} under mask {mask:#x}")
+        elif found & mask not in allowed:
+            faults.append(f"{what} read {found:#010x}, expected "
+                          f"{' or '.join(f'{item:#010x}' for item in sorted(allowed))} "
+                          f"under mask {mask:#x}")
     for letter, frames in zip("ab", captures):
         if frames:
             faults.append(f"port {letter}: {len(frames)} frames sent with the data path stopped")
@@ -99,15 +110,28 @@ def test_start_checks_reject_bad_runs():
     """Without the design: a clean log passes, and a converter read as
     aligned, a frame on a pin, an SDRAM error and a missing summary fail."""
     _, planned = plan()
-    events = [tb_harness.Event(n, "read", [f"{address:04x}", f"{value & 0xFFFFFFFF:08x}"])
-              for n, (address, value, _, _) in enumerate(planned)]
-    events.append(tb_harness.Event(10**9, "finish", []))
+    release = tb_harness.Event(21_815_000, "probe", ["por", "1", "none", "0"])
+    reads = [tb_harness.Event((30 + 2 * n) * US, "read", [f"{address:04x}", f"{value:08x}"])
+             for n, (address, value, _, _) in enumerate(planned)]
+    status = next(n for n, item in enumerate(planned) if item[0] == TRANSIENT_STATUS)
+    reads[status] = tb_harness.Event(reads[status].time_ps, "read", [f"{TRANSIENT_STATUS:04x}",
+                                                                     "00000002"])
+    events = [release] + reads + [tb_harness.Event(10**9, "finish", [])]
     summary = "bfc_tb_top.sdram: 0 errors, 0 reads, 0 writes"
     assert start_faults(planned, events, [[], []], summary) == []
 
+    # the clearing pass after the power-on reset, from the interface document
+    cleared = list(events)
+    cleared[status + 1] = tb_harness.Event(reads[status].time_ps, "read",
+                                           [f"{TRANSIENT_STATUS:04x}", "00000000"])
+    assert any("TRANSIENT_STATUS at 30 us" in fault
+               for fault in start_faults(planned, cleared, [[], []], summary))
+    assert any("no release" in fault for fault in start_faults(planned, reads, [[], []], summary))
+
     index = next(n for n, item in enumerate(planned) if item[3].startswith("CONV_STATUS[3]"))
     aligned = list(events)
-    aligned[index] = tb_harness.Event(index, "read", [aligned[index].fields[0], "00000001"])
+    aligned[index + 1] = tb_harness.Event(reads[index].time_ps, "read",
+                                          [reads[index].fields[0], "00000001"])
     assert any("CONV_STATUS[3]" in fault for fault in start_faults(planned, aligned, [[], []], summary))
 
     frame = tb_harness.CapturedFrame(0, 12, 7, 0, b"\x00" * 64)

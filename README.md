@@ -59,7 +59,7 @@ their commit; the test counts come from the commit that carries this README.
 | Netlist smoke test | not run to a result | `make netlist-smoke` |
 | PHY management (clause 22 MDIO) and STATUS link bits | met: unit tests, the PHY model's self-test (26 runs) and the top-level management scenario on the pins against that model (known issue 15) | `tests/regs`, `tests/mdio_phy`, `make tb` |
 | SDRAM device model, 40 self-tests | met | `tests/sdram_model` |
-| SDRAM controller against the device model | met: 8 tests, 97.0% data cycles with refresh | `tests/sdram` |
+| SDRAM controller against the device model | met: 9 tests, 97.0% data cycles with refresh; the two power-on resets in mid-traffic, one with the clock stopped, run against a stand-in | `tests/sdram` |
 | Murphi model of the transient ring, 4 blocks of 2 records | met: no error, 6,935,010 states, 157 s (commit 814bfed) | `make model` |
 | Planted protocol errors caught by the ring model | met: 7 of 7 | `make model-plants` |
 | Transient unit with the SDRAM controller and device model | met alone: 19 runs and 13 planted faults; connected at the top level, see the top-level testbench row | `tests/transient`, `make tb` |
@@ -154,9 +154,10 @@ their commit; the test counts come from the commit that carries this README.
     such frames are checked only through FRAMES_DROPPED. No short run can make
     the writer drop a block (that takes a ring pass, 0.671 s), and no full-length
     rate run or full-size run with the unit exists. The reset scenarios cover
-    the array, one capture, transmit and both receive resets during readout;
-    the SPI reset and a power-on reset during SDRAM traffic are not run at the
-    top level. Within the unit: its freeze test works on slots and can drop more
+    the array, one capture, transmit and both receive resets during readout,
+    and `tests/top/test_top_sdram_resets.py` runs each reset, the SPI reset
+    and a power-on reset from loss of PLL lock among them, inside SDRAM
+    bursts. Within the unit: its freeze test works on slots and can drop more
     blocks than rule 1 needs and sees a release three cycles late; records must
     come at least eight cycles apart (checked by the testbench only); whether a
     port can take frames is decided once per block; the ring model's cases are
@@ -232,8 +233,12 @@ their commit; the test counts come from the commit that carries this README.
     0.95 ns of DQ setup at the SDRAM and 1.15 ns of read setup. No output delay is
     checked on the routed command and DQ pins. The device model builds only in
     Verilator, so the four-state Icarus run has the SDRAM pins open: it issues
-    no trigger and makes no read burst, which would return unknown words. A
-    power-on reset during traffic is tested only against a stand-in.
+    no trigger and makes no read burst, which would return unknown words. The
+    power-on reset from loss of PLL lock is run at the top level against the
+    device model with the clock stopped for two seconds. The device model
+    takes any clock stop as a loss of its contents, and the release of the
+    pin registers' asynchronous reset (half a `clk` cycle to the falling
+    edge) is not checked on a routed design.
 22. The netlist smoke test has no result: the Verilator build of the 96,000-cell
     netlist was estimated at over 1.5 hours and stopped. The four-state run ends
     before the first Ethernet frame, and under Icarus the power-on reset needs the PLL

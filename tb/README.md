@@ -181,21 +181,21 @@ The run makes 34 management frames and 75 register reads in 825 us simulated, in
 | transmit | as above | as above | trigger pulse as above, TRANSIENT_STATUS with the window open, FRAMES_SENT of both ports read |
 | receive A, receive B | as above | as above | trigger pulse as above, LINK_STATUS reads down and RX_FRAMES 0 |
 | SPI | an abort write cut after 40 bits, chip select rising in read burst cycle 96 to 160 | chip select falls one SCK period later | the next frame, whose first rising SCK edge is bit 1, reads the window still open |
-| power-on | reference outage from read burst cycle 96 to 160 until two seconds after the first reference edge | start-up counter | a write whose last bit arrives in the first array cycle, then the reset values |
+| power-on | reference outage from read burst cycle 96 to 160 until two seconds after the first reference edge | start-up counter | a write whose last bit arrives in the first array cycle, then the reset values, TRANSIENT_STATUS with the clearing pass |
 
 The probes check that each reset reaches its unit inside the burst of its kind and that the trigger reaches the transient unit in the cycle in which the unit's copy of the reset is first seen released. The trigger pulse starts 4 SDRAM clock edges after the releasing frame for the array reset and 3 for the others, and a pulse at 0 edges was reported 4 and 3 cycles early. Each run also checks the frames of both ports, the transient frames and counters, the follow-up reads, and no `refresh_gap` line, so refresh continues at its rate through every reset.
 
 In the power-on run the reference stops inside a read burst. The PLL model keeps the clocks for the rest of the reference period and drops lock 200 ns after the last edge, which asserts the power-on reset with the SDRAM clock stopped. The reference returns on edge 6,528, two short seconds after the first edge, so the PLL locks, the power-on reset ends and the station repeats the first start of the run exactly 652.8 us later, counts, weights, swap and window included. The run passes `+sdram_restart`, and the SDRAM model must see one new power-up (section 6). During the reset a read of ID returns 0 and a write of STATION_ID has no effect. After it, TRANSIENT_WINDOW is written in the first array cycle and read back, the registers read their reset values, `init_done` rises again after the power-up sequence, and the frames and the window of the second start are compared with the model as in any other run. The beam frames and transient frames captured before the outage are compared with the first start.
 
-The six runs of `test_reset_alone_during_sdram_bursts` pass. The power-on run is a strict expected failure (`raises=AssertionError`), and any other fault fails it outright. The first SDRAM clock edge after the PLL locks again sees the NOP left on the pins with CKE high and DQM low inside the reset, because the pin registers change only on clock edges and the clock stopped with the reference. After the release TRANSIENT_STATUS reads 2, the clearing pass of the array reset that the power-on reset held, where the interface document gives the reset value 0. Everything else in the run matches.
+The six runs of `test_reset_alone_during_sdram_bursts` and the power-on run pass. The power-on run was a strict expected failure on two counts. The first SDRAM clock edge after the PLL locked again took the NOP left on the pins inside the reset (`654700000 reset_pins cke 1 command 0111 dqm 0`), because the pin registers changed only on clock edges and the clock had stopped with the reference. The CKE, command and DQM registers now take the power-on reset asynchronously (specification, section 10.3). After the release TRANSIENT_STATUS read 2, the clearing pass of the array reset that the power-on reset holds, where the expectation had the reset value 0. The interface document now gives that pass after every power-on reset (section 6.2 there), and the expectation follows it: a read whose frame lies within the 8,192 cycles that start at most 8 cycles after the release must show the clearing bit, a read that starts after the pass has surely ended must not, and a frame that meets either end may show either value. The start-up runs of section 5.4 check their TRANSIENT_STATUS reads in the same way.
 
 With every build cached, `python3 -m pytest -n 4 tests/top` took 7 min 24 s for 116 passes and the two expected failures, against 5 min 37 s for 102 passes and one expected failure on commit 484c34b, run one after the other on a machine shared with other jobs. The seven new runs took 296 s of test time (the power-on run 56 s, the others 35 to 43 s). The runs common to both took 10% longer in wall time but only 1.5% more simulator CPU time, because the load average rose from about 22 to 33 during the second measurement. Spread over four workers the new runs account for about 74 s of the 107 s, and the rest is the load. With the pin check `refresh_gap` planted at 520 cycles instead of 770 in a copy of the testbench, the array reset run reported gaps of 524 to 692 cycles.
 
-`test_burst_checks_report_misplaced_resets` and `test_power_on_checks_report_faults` feed the log checks made-up logs without the design. A reset outside a burst, a release in the wrong kind of burst, a trigger one cycle late, a late refresh, a reference stop outside a read burst, a missing second `init_done`, a model without a new power-up and a held write one cycle late are each reported.
+`test_burst_checks_report_misplaced_resets` and `test_power_on_checks_report_faults` feed the log checks made-up logs without the design. A reset outside a burst, a release in the wrong kind of burst, a trigger one cycle late, a late refresh, a reference stop outside a read burst, a missing second `init_done`, a model without a new power-up and a held write one cycle late are each reported. `test_power_on_status_follows_the_clearing_pass` checks that a TRANSIENT_STATUS read of 0 or 3 inside the clearing pass and of 2 after it are reported.
 
 ### 5.4 Start from random values
 
-`test_top_start.py` runs the design from power-on without converter stimulus or PPS, with both links up, on Verilator seeds 1 to 4. The host polls PLL lock and reads two rounds of registers, at 30 us (in the transient unit's clearing pass) and at 240 us, after the SDRAM power-up sequence. The run ends at 320 us. It passes when no design or model check fires (the SDRAM model checks every command from the first clock edge), every read shows its reset value, STATUS shows PLL lock and both links with no converter aligned, each CONV_STATUS shows its converter neither aligned nor clocked, and neither port sends a frame. `test_basic_traffic_from_seed_2` runs the basic scenario of section 5 on seed 2. `test_start_checks_reject_bad_runs` feeds the comparison a converter read as aligned, a frame on port B, an SDRAM model error and a run without the model's summary, and each must be reported.
+`test_top_start.py` runs the design from power-on without converter stimulus or PPS, with both links up, on Verilator seeds 1 to 4. The host polls PLL lock and reads two rounds of registers, at 30 us (in the transient unit's clearing pass) and at 240 us, after the SDRAM power-up sequence. The run ends at 320 us. It passes when no design or model check fires (the SDRAM model checks every command from the first clock edge), every read shows its reset value, with the clearing bit of TRANSIENT_STATUS set in the first round because the clearing pass follows the power-on reset (section 5.3), STATUS shows PLL lock and both links with no converter aligned, each CONV_STATUS shows its converter neither aligned nor clocked, and neither port sends a frame. `test_basic_traffic_from_seed_2` runs the basic scenario of section 5 on seed 2. `test_start_checks_reject_bad_runs` feeds the comparison a converter read as aligned, TRANSIENT_STATUS read as 0 in the clearing pass, a log without the release of the power-on reset, a frame on port B, an SDRAM model error and a run without the model's summary, and each must be reported.
 
 The results below are from the commit that adds the scenario. Before its fixes every run on seeds 2 to 4 stopped within 1.81 us of power-on, about 11 array cycles after PLL lock, and once the SDRAM and reset faults were fixed the unclocked converters read aligned at random (STATUS 0x3C1, 0x3F1 and 0x3D1 on seeds 1, 3 and 4).
 
