@@ -40,14 +40,14 @@ CLEARING_START_PS = 8 * 10_000
 
 
 def status_after_power_on(value, read_ps, release_ps):
-    """TRANSIENT_STATUS values that a read ending at read_ps may return
-    after a power-on reset released at release_ps. A read is taken somewhere
-    in its frame, so a frame that meets either end of the clearing pass may
-    see either value."""
-    frame_start = read_ps - SPI_WRITE_PS
-    if frame_start >= release_ps + CLEARING_START_PS and read_ps <= release_ps + CLEARING_PS:
+    """TRANSIENT_STATUS values that a read whose frame starts at read_ps may
+    return after a power-on reset released at release_ps. A read is taken
+    somewhere in its frame, so a frame that meets either end of the clearing
+    pass may see either value."""
+    frame_end = read_ps + SPI_READ_PS
+    if read_ps >= release_ps + CLEARING_START_PS and frame_end <= release_ps + CLEARING_PS:
         return {value | STATUS_CLEARING}
-    if frame_start >= release_ps + CLEARING_START_PS + CLEARING_PS:
+    if read_ps >= release_ps + CLEARING_START_PS + CLEARING_PS:
         return {value}
     return {value, value | STATUS_CLEARING}
 

@@ -544,9 +544,10 @@ def test_power_on_status_follows_the_clearing_pass():
     assert power_on_read_faults(log(18, "00000003"), case, 0)
     assert power_on_read_faults(log(90, "00000000"), case, 0) == []
     assert power_on_read_faults(log(90, "00000002"), case, 0)
-    assert power_on_read_faults(log(82, "00000000"), case, 0) == []
-    assert power_on_read_faults(log(82, "00000002"), case, 0) == []
-    assert power_on_read_faults(log(1, "00000000"), case, 0) == []
+    assert power_on_read_faults(log(81, "00000000"), case, 0) == []
+    assert power_on_read_faults(log(81, "00000002"), case, 0) == []
+    assert power_on_read_faults(log(0.05, "00000000"), case, 0) == []
+    assert power_on_read_faults(log(0.05, "00000002"), case, 0) == []
 
 
 # ---------------------------------------------------------------- scenarios

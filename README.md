@@ -47,7 +47,7 @@ their commit; the test counts come from the commit that carries this README.
 | DDC image rejection at least 67 dB, DC leakage at most 0.001 | met: 95.9 dB bit-exact, leakage 0 | model, `tests/model` |
 | Top-level testbench, beams and dumps bit-exact on the real pins | met: 17 of 17 scenario runs, dump traffic at 160-frame integrations included, the PHY management run, the start-up run on Verilator seeds 1 to 4 and the basic run on seed 2, and 13 of 14 transient scenario runs with the SDRAM device model on the pins; the transient run at 160-frame integrations is a strict expected failure (known issue 12) | `make tb` |
 | Pin plan: 180 pins on their banks, two converters per bank | met | `make constraints-check` |
-| Units out of context at a third above their clocks (133 MHz on the array clock) | met: engine array 143.72 and 153.12 MHz (adb817c; 136.07 on seed 1 after the ring change of 1c36dd2), tile with collector and dump reader 173.16 (183.35 before the first-output change), downconverters 204.79 to 214.32, network 150.90 (`clk_tx` 189.79) with the transient buffers (d8a8feb, seed 1), registers 147.7 and 165.5, capture 155.45 and 155.59, SDRAM controller 189.61 and 193.01, transient unit 150.31 (841783a, 142.21 before the connection) | `runs/ooc_*.md` |
+| Units out of context at a third above their clocks (133 MHz on the array clock) | met: engine array 143.72 and 153.12 MHz (adb817c; 136.07 on seed 1 after the ring change of 1c36dd2), tile with collector and dump reader 173.16 (183.35 before the first-output change), downconverters 204.79 to 214.32, network 150.90 (`clk_tx` 189.79) with the transient buffers (d8a8feb, seed 1), registers 147.7 and 165.5, capture 155.45 and 155.59, SDRAM controller 179.21 and 169.64 with the pin registers' power-on reset (139.78 and 133.64 on c74bf9c, 189.61 and 193.01 on 5c26bcb), transient unit 150.31 (841783a, 142.21 before the connection) | `runs/ooc_*.md` |
 | Array clock at 100 MHz on the real pins | not met: 91.10 MHz (R30 A seed 2) and 86.52 MHz (seed 1), timing-driven routes of the netlist of 0a85af7; the design with the transient unit has no route | `runs/full_size_pnr.md` |
 | Other clocks at their targets on the real pins | met on R30 A seeds 1 and 2 (`clk_tx` 133.90 and 127.86 MHz, geared clocks 92.84 MHz and above) | `runs/full_size_pnr.md` |
 | Same-clock hold (0.3 ns assumed skew), crossing bounds | crossings met on R30 A seeds 1 and 2, the SDRAM capture crossing not present in that netlist; hold not met: 16 and 8 LUT RAM write-address pins at -0.037 ns, which tolerate 0.263 ns of skew | `runs/full_size_pnr.md` |
@@ -165,8 +165,7 @@ their commit; the test counts come from the commit that carries this README.
     count jump without a restart and a pin trigger in the cycle of a reset
     release are not tested; some restart rules pass every test alone. The
     window sizes are cut twice, in the register file as written and again in
-    the unit. The SDRAM controller still shares the power-on reset flop of the
-    register block rather than a copy of its own.
+    the unit.
 13. After a start from a stopped data path the capture unit joins over 17 reads, so
     samples c0 - 3 to c0 + 13 are invalid. The specification now states it; the
     testbench's model of it was not compared line by line with the new text.

@@ -73,3 +73,41 @@ known yet. All board and device figures behind the limits are assumed, the skew
 of 0.5 ns between the two clock networks is assumed and not taken from the
 device, and nextpnr reports no output delay, so the command and DQ budgets at the
 SDRAM are not checked on routed delays.
+
+## 5 Power-On Reset at the Pin Registers
+
+The top-level power-on run stopped the reference inside a read burst, and the
+first SDRAM clock edge after the PLL locked again took the command left on the
+pins inside the reset:
+
+    654700000 reset_pins cke 1 command 0111 dqm 0
+
+The CKE, command and DQM registers changed only on falling edges of `clk`, which
+had stopped with the PLL. They now take a local copy of the controller's power-on
+reset as an asynchronous clear (CKE) or preset (CS_n, RAS_n, CAS_n, WE_n, DQM),
+specification 10.3. `SEED=1 sh flow/ooc/sdram.sh` and `SEED=2 sh flow/ooc/sdram.sh`
+were run on the branch that makes the change and, for comparison, on a copy of its
+parent commit c74bf9c, with the tools of section 1.
+
+| Seed | `clk` fmax before (c74bf9c) | `clk` fmax after | Crossings | Same-clock hold |
+|---|---|---|---|---|
+| 1 | 139.78 MHz | 179.21 MHz | met | met |
+| 2 | 133.64 MHz | 169.64 MHz | met | met |
+
+The critical paths before and after run through the scheduler's command choice
+into the command and address registers, not through the new reset, so the
+difference is placement. nextpnr still packs 57 I/O logic cells. The nine
+registers of CKE, CS_n, RAS_n, CAS_n, WE_n and DQM show `SRMODE ASYNC`,
+`OUTREG.REGSET RESET` for CKE and `SET` for the others, `CLKOMUX INV`, and their
+`LSR` input driven by one LUT (INITVAL 0x00FF, an inverter) from the reset copy,
+with `LSRMUX LSR`. On seed 1 the copy reaches the LUT in 0.12 to 0.17 ns and the
+LUT reaches the nine cells in 0.57 to 1.41 ns (SDF minimum and maximum).
+
+The nextpnr-ecp5 packer moves the set/reset net of a register marked
+`syn_useioff` into the I/O cell without its `LSRMUX` setting, so an active-low
+reset would be taken with the wrong polarity if synthesis folded its inverter
+into the flip-flop. Yosys 0.69 maps the active-low clear to a LUT
+inverter and `LSRMUX LSR`, as the configuration above shows. nextpnr's report
+lists no path into the `LSR` input of the I/O cells, so whether it times the
+half-cycle release from the reset copy is not known, and the routed delays above
+are the only check of it.

@@ -189,7 +189,7 @@ In the power-on run the reference stops inside a read burst. The PLL model keeps
 
 The six runs of `test_reset_alone_during_sdram_bursts` and the power-on run pass. The power-on run was a strict expected failure on two counts. The first SDRAM clock edge after the PLL locked again took the NOP left on the pins inside the reset (`654700000 reset_pins cke 1 command 0111 dqm 0`), because the pin registers changed only on clock edges and the clock had stopped with the reference. The CKE, command and DQM registers now take the power-on reset asynchronously (specification, section 10.3). After the release TRANSIENT_STATUS read 2, the clearing pass of the array reset that the power-on reset holds, where the expectation had the reset value 0. The interface document now gives that pass after every power-on reset (section 6.2 there), and the expectation follows it: a read whose frame lies within the 8,192 cycles that start at most 8 cycles after the release must show the clearing bit, a read that starts after the pass has surely ended must not, and a frame that meets either end may show either value. The start-up runs of section 5.4 check their TRANSIENT_STATUS reads in the same way.
 
-With every build cached, `python3 -m pytest -n 4 tests/top` took 7 min 24 s for 116 passes and the two expected failures, against 5 min 37 s for 102 passes and one expected failure on commit 484c34b, run one after the other on a machine shared with other jobs. The seven new runs took 296 s of test time (the power-on run 56 s, the others 35 to 43 s). The runs common to both took 10% longer in wall time but only 1.5% more simulator CPU time, because the load average rose from about 22 to 33 during the second measurement. Spread over four workers the new runs account for about 74 s of the 107 s, and the rest is the load. With the pin check `refresh_gap` planted at 520 cycles instead of 770 in a copy of the testbench, the array reset run reported gaps of 524 to 692 cycles.
+On the branch that removes the expected failure of the power-on run, `python3 -m pytest -n 4 tests/top` took 6 min 15 s for 124 passes and the expected failure of the load case of section 5.1, with every build cached, and the power-on run took 46 s of test time. With every build cached, `python3 -m pytest -n 4 tests/top` took 7 min 24 s for 116 passes and the two expected failures, against 5 min 37 s for 102 passes and one expected failure on commit 484c34b, run one after the other on a machine shared with other jobs. The seven new runs took 296 s of test time (the power-on run 56 s, the others 35 to 43 s). The runs common to both took 10% longer in wall time but only 1.5% more simulator CPU time, because the load average rose from about 22 to 33 during the second measurement. Spread over four workers the new runs account for about 74 s of the 107 s, and the rest is the load. With the pin check `refresh_gap` planted at 520 cycles instead of 770 in a copy of the testbench, the array reset run reported gaps of 524 to 692 cycles.
 
 `test_burst_checks_report_misplaced_resets` and `test_power_on_checks_report_faults` feed the log checks made-up logs without the design. A reset outside a burst, a release in the wrong kind of burst, a trigger one cycle late, a late refresh, a reference stop outside a read burst, a missing second `init_done`, a model without a new power-up and a held write one cycle late are each reported. `test_power_on_status_follows_the_clearing_pass` checks that a TRANSIENT_STATUS read of 0 or 3 inside the clearing pass and of 2 after it are reported.
 
