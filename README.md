@@ -97,8 +97,9 @@ their commit; the test counts come from the commit that carries this README.
    which costs routing (runs/full_size_pnr.md, R13 to R17). With the transient
    unit and the network's transient buffers connected the design had 61,841
    flip-flops (74%); the covariance word now goes from the ring straight into the
-   adder, and `make synth` of this README's commit gives 59,256 flip-flops (71%),
-   32,605 LUT4, 7,434 CCU2C, 1,611 TRELLIS_DPR16X4, 104 DP16KD and 104 MULT18X18D.
+   adder, and `make synth` of commit ea3e634 gives 59,935 flip-flops (72%),
+   32,737 LUT4, 7,434 CCU2C, 1,611 TRELLIS_DPR16X4, 104 DP16KD and 104 MULT18X18D
+   (59,934 flip-flops and 32,808 LUT4 on its parent c74bf9c).
 4. CI does not place, route and pack the design, so it shows that the whole design
    synthesizes, not that it routes or packs. Before the transient unit was connected
    the CI route (`make pack-ci`, no timing-driven placement, bounded at 45 minutes)
