@@ -47,7 +47,7 @@ their commit; the test counts come from the commit that carries this README.
 | DDC image rejection at least 67 dB, DC leakage at most 0.001 | met: 95.9 dB bit-exact, leakage 0 | model, `tests/model` |
 | Top-level testbench, beams and dumps bit-exact on the real pins | met: 17 of 17 scenario runs, dump traffic at 160-frame integrations included, the PHY management run, the start-up run on Verilator seeds 1 to 4 and the basic run on seed 2, and 13 of 14 transient scenario runs with the SDRAM device model on the pins; the transient run at 160-frame integrations is a strict expected failure (known issue 12) | `make tb` |
 | Pin plan: 180 pins on their banks, two converters per bank | met | `make constraints-check` |
-| Units out of context at a third above their clocks (133 MHz on the array clock) | met: engine array 151.86 and 142.84 MHz on seeds 1 and 2 (cf3681c, dump reader flag copies; 136.07 and 128.40 before, so seed 2 was not met without them), tile with collector and dump reader 173.16 (183.35 before the first-output change), downconverters 204.79 to 214.32, network 151.52 and 147.78 (`clk_tx` 185.91 and 167.11) on seeds 1 and 2 (ed11612, packetizer header pair a cycle ahead; 150.90 and 189.79 on seed 1 before), registers 147.7 and 165.5, capture 155.45 and 155.59, SDRAM controller 189.61 and 193.01, transient unit 150.31 (841783a, 142.21 before the connection) | `runs/ooc_*.md` |
+| Units out of context at a third above their clocks (133 MHz on the array clock) | met: engine array 151.86 and 142.84 MHz on seeds 1 and 2 (cf3681c, dump reader flag copies; 136.07 and 128.40 before, so seed 2 was not met without them), tile with collector and dump reader 173.16 (183.35 before the first-output change), downconverters 204.79 to 214.32, network 151.52 and 147.78 (`clk_tx` 185.91 and 167.11) on seeds 1 and 2 (ed11612, packetizer header pair a cycle ahead; 150.90 and 189.79 on seed 1 before), registers 147.7 and 165.5, capture 155.45 and 155.59, SDRAM controller 179.21 and 169.64 with the pin registers' power-on reset (139.78 and 133.64 on c74bf9c, 189.61 and 193.01 on 5c26bcb), transient unit 150.31 (841783a, 142.21 before the connection) | `runs/ooc_*.md` |
 | Array clock at 100 MHz on the real pins | not met: 91.10 MHz (R30 A seed 2) and 86.52 MHz (seed 1), timing-driven routes of the netlist of 0a85af7; the design with the transient unit has no route | `runs/full_size_pnr.md` |
 | Other clocks at their targets on the real pins | met on R30 A seeds 1 and 2 (`clk_tx` 133.90 and 127.86 MHz, geared clocks 92.84 MHz and above) | `runs/full_size_pnr.md` |
 | Same-clock hold (0.3 ns assumed skew), crossing bounds | crossings met on R30 A seeds 1 and 2, the SDRAM capture crossing not present in that netlist; hold not met: 16 and 8 LUT RAM write-address pins at -0.037 ns, which tolerate 0.263 ns of skew | `runs/full_size_pnr.md` |
@@ -59,7 +59,7 @@ their commit; the test counts come from the commit that carries this README.
 | Netlist smoke test | not run to a result | `make netlist-smoke` |
 | PHY management (clause 22 MDIO) and STATUS link bits | met: unit tests, the PHY model's self-test (26 runs) and the top-level management scenario on the pins against that model (known issue 15) | `tests/regs`, `tests/mdio_phy`, `make tb` |
 | SDRAM device model, 40 self-tests | met | `tests/sdram_model` |
-| SDRAM controller against the device model | met: 8 tests, 97.0% data cycles with refresh | `tests/sdram` |
+| SDRAM controller against the device model | met: 9 tests, 97.0% data cycles with refresh; the two power-on resets in mid-traffic, one with the clock stopped, run against a stand-in | `tests/sdram` |
 | Murphi model of the transient ring, 4 blocks of 2 records | met: no error, 6,935,010 states, 157 s (commit 814bfed) | `make model` |
 | Planted protocol errors caught by the ring model | met: 7 of 7 | `make model-plants` |
 | Transient unit with the SDRAM controller and device model | met alone: 19 runs and 13 planted faults; connected at the top level, see the top-level testbench row | `tests/transient`, `make tb` |
@@ -98,8 +98,9 @@ their commit; the test counts come from the commit that carries this README.
    which costs routing (runs/full_size_pnr.md, R13 to R17). With the transient
    unit and the network's transient buffers connected the design had 61,841
    flip-flops (74%); the covariance word now goes from the ring straight into the
-   adder, and `make synth` of this README's commit gives 59,256 flip-flops (71%),
-   32,605 LUT4, 7,434 CCU2C, 1,611 TRELLIS_DPR16X4, 104 DP16KD and 104 MULT18X18D.
+   adder, and `make synth` of commit ea3e634 gives 59,935 flip-flops (72%),
+   32,737 LUT4, 7,434 CCU2C, 1,611 TRELLIS_DPR16X4, 104 DP16KD and 104 MULT18X18D
+   (59,934 flip-flops and 32,808 LUT4 on its parent c74bf9c).
 4. CI does not place, route and pack the design, so it shows that the whole design
    synthesizes, not that it routes or packs. Before the transient unit was connected
    the CI route (`make pack-ci`, no timing-driven placement, bounded at 45 minutes)
@@ -161,9 +162,10 @@ their commit; the test counts come from the commit that carries this README.
     block is complete and half a ring takes 0.336 s. It shows the controller
     refreshing every 5.3 us on average rather than every 7.8 us, about 1.9% of the
     cycles against the 0.9% of the bandwidth budget. The reset scenarios cover
-    the array, one capture, transmit and both receive resets during readout;
-    the SPI reset and a power-on reset during SDRAM traffic are not run at the
-    top level. Within the unit: its freeze test works on slots and can drop more
+    the array, one capture, transmit and both receive resets during readout,
+    and `tests/top/test_top_sdram_resets.py` runs each reset, the SPI reset
+    and a power-on reset from loss of PLL lock among them, inside SDRAM
+    bursts. Within the unit: its freeze test works on slots and can drop more
     blocks than rule 1 needs and sees a release three cycles late; records must
     come at least eight cycles apart (checked by the testbench only); whether a
     port can take frames is decided once per block; the ring model's cases are
@@ -171,8 +173,7 @@ their commit; the test counts come from the commit that carries this README.
     count jump without a restart and a pin trigger in the cycle of a reset
     release are not tested; some restart rules pass every test alone. The
     window sizes are cut twice, in the register file as written and again in
-    the unit. The SDRAM controller still shares the power-on reset flop of the
-    register block rather than a copy of its own.
+    the unit.
 13. After a start from a stopped data path the capture unit joins over 17 reads, so
     samples c0 - 3 to c0 + 13 are invalid. The specification now states it; the
     testbench's model of it was not compared line by line with the new text.
@@ -252,8 +253,12 @@ their commit; the test counts come from the commit that carries this README.
     0.95 ns of DQ setup at the SDRAM and 1.15 ns of read setup. No output delay is
     checked on the routed command and DQ pins. The device model builds only in
     Verilator, so the four-state Icarus run has the SDRAM pins open: it issues
-    no trigger and makes no read burst, which would return unknown words. A
-    power-on reset during traffic is tested only against a stand-in.
+    no trigger and makes no read burst, which would return unknown words. The
+    power-on reset from loss of PLL lock is run at the top level against the
+    device model with the clock stopped for two seconds. The device model
+    takes any clock stop as a loss of its contents, and the release of the
+    pin registers' asynchronous reset (half a `clk` cycle to the falling
+    edge) is not checked on a routed design.
 22. The netlist smoke test has no result: the Verilator build of the 96,000-cell
     netlist was estimated at over 1.5 hours and stopped. The four-state run ends
     before the first Ethernet frame, and under Icarus the power-on reset needs the PLL
