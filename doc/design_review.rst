@@ -567,9 +567,16 @@ covered".
        holds a whole transient frame in a buffer of its own that the
        readout fills at its own pace (specification sections 8.1 and 9.8).
        A beam frame and a transient frame hold the writer 4,172 cycles of
-       the 8,192, and the wire (81.6%) is the bound.
-     - ``tests/net``: ``test_transient_at_load``, beams, transient readout
-       at the beam rate on both ports and two dumps with no frame dropped,
+       the 8,192 and the wire 81.6% of the period, and neither is the
+       bound. The bound is the FIFO room rule, which takes a transient
+       frame only while the FIFO holds at most 966 words, together with the
+       refill of the single buffer after the frame writer has read it. Beside
+       beam frames they allow exactly one transient frame per packet period
+       (DR-35, specification section 9.3, rule 2).
+     - ``tests/net``: ``test_readout_keeps_beam_rate_beside_beams``, one
+       transient frame per packet period on each port at a word every
+       three cycles, ``test_transient_at_load``, beams, transient frames
+       at a word every eight cycles and two dumps with no frame dropped,
        and ``test_transient_saturated``. At the top level,
        ``test_beams_dumps_and_readout_at_240_frames`` reads a four-block
        window out beside beams and dumps of 240 frames with no frame
@@ -692,11 +699,19 @@ covered".
        frames start 102.8 to 176.3 us apart, and at that spacing 6 transient frames
        leave in 8 periods.
      - minor
-     - Proposed: DR-28 and section 9.3, rule 2, give the refill after the
-       frame writer's read as the bound, and ``test_transient_at_load``
-       offers a word every three cycles. A second frame buffer per port
-       (two more DP16KD each) would let the fill overlap the write and give
-       the readout a margin. Not changed.
+     - Documents corrected. DR-28 now names the FIFO room rule and the
+       refill of the single buffer as the bound and cites the test at a
+       word every three cycles. Section 9.3, rule 2, states that beside
+       beam frames the readout runs at exactly the beam rate with no
+       margin and that time lost to a dump or a held port is not made up,
+       and the end of section 9.3 says that such time comes off the
+       writer's lead. Section 9.2 gives the refresh share that the
+       full-length run measured (one refresh each 5.28 us, 1.9% of the
+       cycles) beside the 0.9% of one refresh each 7.8 us, and the budget
+       closes at 53.8% with eight beams and 60.3% with nine. The RTL is
+       not changed. A second frame buffer per port (two more DP16KD each)
+       would let the fill overlap the write and give the readout a margin.
+       ``test_transient_at_load`` still offers a word every eight cycles.
      - ``test_readout_keeps_beam_rate_beside_beams`` (8 frames in 8 periods
        on each port) and ``test_beam_rate_check_rejects_slower_words``
        (6 in 8 at a word every eight cycles).

@@ -1216,7 +1216,8 @@ model (section 9.9) and in the top-level testbench on the SDRAM pins.
 
 The SDRAM has 512 Mbit in 4 banks of 8,192 rows of 512 columns of 32 bits,
 64 MiB. It runs at 100 MHz from the array clock with CAS latency 3, bursts of
-256 words within a row and a refresh each 7.8 us. Its contents are used as
+256 words within a row and at least one refresh each 7.8 us. Its contents
+are used as
 below.
 
 .. list-table::
@@ -1270,9 +1271,34 @@ allows 70% of it, 280 MB/s. The streams below use it.
 
 A 256-word burst carries 64 records (10.24 us of samples) and occupies 256
 data cycles plus at most 10 cycles of activate, precharge and read latency
-(assumed from a typical 100 MHz SDR SDRAM), 3.9% overhead. Refresh of 8,192
-rows in 64 ms takes one refresh each 7.8 us of about 70 ns (assumed), 0.9%.
-With both overheads eight beams need 52.9% of the cycles.
+(assumed from a typical 100 MHz SDR SDRAM), 3.9% overhead. The device needs
+8,192 refreshes in 64 ms, one each 7.8 us, but the controller refreshes as
+soon as 508 cycles have passed since the last one (section 10.3). In the
+full-length run with a transient window (commit 5496532, *Full-Length Run*,
+section 1) it refreshed every 5.28 us on average while the window was read,
+so refresh took about 1.9% of the cycles at 10 cycles each, not the 0.9% of
+one 70 ns refresh each 7.8 us. At the controller's bound of one refresh in
+508 cycles it takes 1.97%. The budget still closes, as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Share of bus cycles
+     - Eight beams
+     - Nine beams
+   * - Data, with burst overhead (266 of 256 cycles)
+     - 51.95%
+     - 58.45%
+   * - Refresh, measured (one each 5.28 us)
+     - 1.89%
+     - 1.89% (not measured)
+   * - Total
+     - 53.84% (limit 70%)
+     - 60.34% (limit 70%)
+   * - Total with refresh at its bound (1.97%)
+     - 53.92%
+     - 60.42%
 
 The controller serves the writer first. A write burst waits at most for the
 read burst in progress (266 cycles) and one refresh (9 cycles with its
@@ -1329,14 +1355,21 @@ been released, or until an array reset, a restart or an abort ends it (rules
    and the writer do not wait on the readout.
 
    The beam rate needs each port's frame writer to pass a beam frame and a
-   transient frame in every packet period of 8,192 cycles. The writer
-   writes two bytes per cycle and is held 2,086 cycles by a four-beam frame
-   (section 8.1), so the two frames take 4,172 cycles, 50.9% of the period,
-   and with nine beams 2,086 + 2,598 = 4,684 cycles, 57.2%. The wire is the
-   tighter bound, 66.8 us of the 81.92 us (81.6%, and 91.6% with nine
-   beams), so the readout reaches the 100 MB/s counted in section 9.2. The
-   readout fills a buffer in at least 3,072 cycles, one word in three,
-   which also fits in the period.
+   transient frame in every packet period of 8,192 cycles. The writer and the
+   wire both have room for that (4,172 cycles of the writer, 50.9% of the
+   period, and 66.8 us of the wire, 81.6%, section 8.1), and with nine beams
+   57.2% and 91.6%, but neither is the bound. A transient frame is taken only
+   when the FIFO holds at most 966 of its 5,120 words (room for it and a beam
+   frame, section 8.1), which is 17.8 us after a beam frame has been
+   committed, and the port's single buffer is filled again only after the
+   frame writer has read it out, in at least 3,072 cycles (30.7 us, one word
+   in three). Beside beam frames each port therefore sends exactly one
+   transient frame per packet period, the 100 MB/s counted in section 9.2,
+   with no margin (``tests/net``,
+   ``test_readout_keeps_beam_rate_beside_beams``, 8 frames in 8 packet periods
+   on each port). Time that the readout loses, to a dump on port A or to a
+   port that holds its buffer, is not made up, and the window ends that much
+   later.
 
 3. After a block's packets have been taken or dropped on both ports, or the
    block was omitted, the readout clears the block's valid bit and releases
@@ -1379,7 +1412,9 @@ A pre-trigger window of 0.336 s read from the trigger at the beam rate stays
 ahead of the writer's next pass, because its first block is read at the
 trigger and the writer returns to it 0.336 s later. Readout that is held off
 by full FIFOs lets the writer reach frozen blocks, and those records are
-dropped while all other records keep their address.
+dropped while all other records keep their address. Because the readout has
+no margin beside beam frames (rule 2), every packet period that it loses to
+a dump or a held port comes off the writer's lead of 4,095 blocks for good.
 
 9.4 Block metadata table
 ------------------------
@@ -2399,7 +2434,7 @@ and a refresh adds at most 10 cycles at most once in 508 cycles. The
 sustained share of data cycles with refresh is therefore at least
 256/262 x (1 - 10/508) = 95.8%. The record writes and the readout of eight
 beams, 50.0% of the raw 400 MB/s, then take at most 52.2% of the bus cycles.
-This is within the 52.9% estimated in section 9.2 and the 70% limit, and
+This is within the 53.84% estimated in section 9.2 and the 70% limit, and
 nine beams take at most 58.8%.
 
 Every command is chosen from registers of bank state and timers that are
