@@ -727,9 +727,20 @@ covered".
        closed loses those frames, counted in FRAMES_DROPPED only. The early
        release itself is safe, because each buffer holds its own copy.
      - minor
-     - Proposed: the interface document and section 9.3, rule 3, state
-       that a block is taken when its words are in both buffers and that the
-       window's last frames can leave after window_open falls. Otherwise
-       TRANSIENT_STATUS would need the buffers' busy state. Open.
-     - ``test_window_open_until_last_frame_sent`` (strict expected failure:
-       both buffers hold a frame when the window closes).
+     - window_open is kept as it is. TRANSIENT_STATUS bit 3 (buffered)
+       reads 1 while the transient buffer of either port holds a frame that
+       its frame writer has not read out or dropped. The network unit
+       registers it from both buffers, and it passes one arrival register
+       in ``bfc_core`` and the register file's own. The interface document
+       and section 9.3, rule 3, state that a block counts as taken once its
+       words are in the buffers, that window_open can fall while they hold
+       its frames, and that every frame of the window has left once
+       window_open and buffered both read 0.
+     - ``tests/net``: ``test_window_frames_left_when_status_clear`` (port A
+       holds each frame 20,000 cycles, window_open falls with both buffers
+       full, buffered is 1 in every cycle in which a buffer holds a frame
+       and 0 after), ``test_frames_left_check_rejects_fill_only_bit`` (the
+       same check fails on a buffer whose busy state leaves out the full
+       frame), and the bit against the buffers' free flags in every run of
+       ``tb_net``. ``tests/regs``: TRANSIENT_STATUS with all 16 values of
+       its four bits, and a planted fault that drops bit 3.

@@ -497,7 +497,9 @@ registers are given for converter n = 0 to 3 and port p = 0 (A) or 1 (B).
      - 0
      - [0] window open, [1] clearing pass (after every array reset,
        armed restart and power-on reset, section 6.2), [2] a block was
-       dropped since the last trigger that opened a window
+       dropped since the last trigger that opened a window, [3] buffered,
+       a transient frame waits in the transient buffer of port A or B until
+       that port's frame writer has read it out or dropped it
    * - 0x063
      - TRANSIENT_DROPPED
      - RO, WC
@@ -871,9 +873,14 @@ design's events, and events against each other.
      - ignored and counted in TRIGGERS_IGNORED
    * - Trigger taken
      - the window holds the P blocks before and the Q blocks from the block
-       of the count at the converter pins in the trigger's cycle. It is
-       open until its last block has been sent or omitted. Blocks leave in
-       order at up to the beam rate, one transient packet per port each.
+       of the count at the converter pins in the trigger's cycle. Blocks
+       leave in order at up to the beam rate, one transient packet per port
+       each. TRANSIENT_STATUS.window_open reads 1 until the last block has
+       been omitted or its words are in the transient buffer of every port
+       that takes it, so it can fall while that block's frames still wait
+       there. Every frame of the window has left the buffers, into the
+       transmit FIFO or dropped and counted, once a read shows window_open
+       and buffered both 0.
    * - TRANSIENT_CONTROL.abort while a window is open
      - the frame in progress is finished, every unsent block of the window
        is counted in TRANSIENT_OMITTED, and the window closes. With no

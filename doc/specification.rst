@@ -1374,6 +1374,13 @@ been released, or until an array reset, a restart or an abort ends it (rules
 3. After a block's packets have been taken or dropped on both ports, or the
    block was omitted, the readout clears the block's valid bit and releases
    the block in the same cycle. The writer writes it again on its next pass.
+   A packet counts as taken once its 1,024 words are in the port's transient
+   buffer, which holds its own copy, so the window can close while the
+   buffers still hold its last frames. The frame writer reads them out no
+   earlier than 20.9 us later, and more than 100 us later behind beam and
+   dump frames. TRANSIENT_STATUS.buffered reads 1 while either buffer holds
+   a frame (section 9.8), and the window's frames have all left the buffers
+   once it and window_open both read 0.
 
 4. A trigger while a window is open, while the data path is stopped, while a
    clearing pass of rule 5 runs, or in the same cycle as an abort, a restart
@@ -1973,6 +1980,9 @@ ports of the network unit.
    * - ``transient_dropped`` in cycle t
      - a loss pulse of the port a few cycles later, counted in
        FRAMES_DROPPED as the losses of section 12.4
+   * - ``transient_free`` of both ports in cycle t
+     - ``transient_buffered`` in t + 1 is 1 unless both are high, except
+       in the power-on reset
 
 Only a start can make a buffer busy, so a ``port_free`` that is one or two
 registers old can show a free buffer as busy but never a busy one as free,
@@ -1987,6 +1997,13 @@ waits while the frame writer is held in reset and is sent after the
 release. A frame that the array reset cuts in the writer has not been
 released, so it is written again whole. During a transmit reset the port
 cannot take frames, and a full buffer is dropped and counted.
+
+``transient_buffered`` is a single output of the network unit for both
+ports. It is 0 during the power-on reset, where ``transient_free`` is also
+low, and otherwise 1 while either buffer fills or holds a frame. In
+``bfc_core`` it takes one arrival register and goes to the register file,
+which registers it on arrival like every status bit, as
+TRANSIENT_STATUS.buffered (section 9.3, rule 3).
 
 The RTL decides the points below, which sections 9.3 and 9.4 leave open or
 which the model does not cover.

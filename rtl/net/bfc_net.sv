@@ -70,6 +70,7 @@ module bfc_net
   input  logic [1:0]                            transient_last,
   output wire  [1:0]                            transient_ready,
   input  logic [1:0]                            transient_dropped,
+  output logic                                  transient_buffered,
 
   // status
   output wire  [BEAMS-1:0]                      saturation_pulse,
@@ -200,6 +201,8 @@ module bfc_net
   );
 
   // ------------------------------------------------------------------ two ports
+  wire [1:0] transient_busy;
+
   for (genvar p = 0; p < 2; p++) begin : g_port
     logic                                beam_strobe_held;
     logic                                beam_first_held;
@@ -276,6 +279,7 @@ module bfc_net
     logic [15:0]                         transient_payload;
     logic                                buffer_free;
     logic                                buffer_filling;
+    logic                                buffer_busy;
     logic                                able;
     logic [3:0][2*QUANT_WIDTH-1:0]       record_part;
 
@@ -389,6 +393,7 @@ module bfc_net
       .station_id     (station_id_held),
       .buffer_free    (buffer_free),
       .buffer_filling (buffer_filling),
+      .buffer_busy    (buffer_busy),
       .frame_request  (transient_request),
       .frame_release  (transient_release),
       .payload_offset (transient_offset),
@@ -401,6 +406,7 @@ module bfc_net
     assign transient_able[p]  = able;
     assign transient_free[p]  = buffer_free;
     assign transient_ready[p] = buffer_filling;
+    assign transient_busy[p]  = buffer_busy;
 
     // framing
     bfc_udp_framer #(.FIFO_WORDS(FIFO_DEPTH / 2), .FREE_WIDTH(FREE_WIDTH)) framer (
@@ -576,5 +582,11 @@ module bfc_net
     assign link_status[p] = status;
     assign rx_frames[p]   = received;
   end
+
+  // ------------------------------------------------------------------ transient frames held
+  // A port's buffer holds a frame from its start until its frame writer has
+  // read the frame out or dropped it.
+  always_ff @(posedge clk)
+    transient_buffered <= |transient_busy;
 
 endmodule

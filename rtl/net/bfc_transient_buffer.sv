@@ -20,6 +20,7 @@ module bfc_transient_buffer
 
   output logic                   buffer_free,
   output logic                   buffer_filling,
+  output logic                   buffer_busy,
 
   output logic                   frame_request,
   input  logic                   frame_release,
@@ -33,7 +34,8 @@ module bfc_transient_buffer
   // ------------------------------------------------------------------ fill state
   // The buffer is empty, filling or full. A start is taken only while empty,
   // and the framer's release empties it. buffer_filling is the ready of the
-  // word handshake.
+  // word handshake. buffer_busy is the inverse of buffer_free outside the
+  // reset, where it reads 0 so that the status bit built from it does too.
   logic                    filling;
   logic                    full;
   logic                    take_start;
@@ -72,6 +74,7 @@ module bfc_transient_buffer
       address        <= '0;
       buffer_free    <= 1'b0;
       buffer_filling <= 1'b0;
+      buffer_busy    <= 1'b0;
       ready_sent     <= 1'b0;
       ready_seen     <= 1'b0;
     end else begin
@@ -79,6 +82,7 @@ module bfc_transient_buffer
       full           <= full_next;
       buffer_free    <= !filling_next && !full_next;
       buffer_filling <= filling_next;
+      buffer_busy    <= filling_next || full_next;
       ready_sent     <= buffer_filling;
       ready_seen     <= ready_sent;
       if (take_start)

@@ -100,6 +100,7 @@ module bfc_register_file
   input  logic                                transient_open,
   input  logic                                transient_clearing,
   input  logic                                transient_drop_flag,
+  input  logic                                transient_buffered,
   input  logic [31:0]                         transient_dropped,
   input  logic [31:0]                         transient_omitted,
   input  logic [31:0]                         transient_ignored,
@@ -203,7 +204,7 @@ module bfc_register_file
   logic [1:0][3:0]                        link_status_in;
   logic                                   active_bank_in;
   logic                                   swap_pending_in;
-  logic [2:0]                             transient_status_in;
+  logic [3:0]                             transient_status_in;
   logic [31:0]                            transient_dropped_in;
   logic [31:0]                            transient_omitted_in;
   logic [31:0]                            transient_ignored_in;
@@ -232,7 +233,8 @@ module bfc_register_file
     link_status_in   <= link_status;
     active_bank_in   <= active_bank;
     swap_pending_in  <= swap_pending;
-    transient_status_in  <= {transient_drop_flag, transient_clearing, transient_open};
+    transient_status_in  <= {transient_buffered, transient_drop_flag, transient_clearing,
+                             transient_open};
     transient_dropped_in <= transient_dropped;
     transient_omitted_in <= transient_omitted;
     transient_ignored_in <= transient_ignored;
@@ -797,7 +799,7 @@ module bfc_register_file
     page[slot(ADDRESS_DUMPS_DROPPED, 0)]   = dumps_dropped_count;
 
     page[slot(ADDRESS_TRANSIENT_WINDOW, 0)]  = {3'b0, transient_after, 3'b0, transient_before};
-    page[slot(ADDRESS_TRANSIENT_STATUS, 0)]  = {29'b0, transient_status_in};
+    page[slot(ADDRESS_TRANSIENT_STATUS, 0)]  = {28'b0, transient_status_in};
     page[slot(ADDRESS_TRANSIENT_DROPPED, 0)] = transient_dropped_in;
     page[slot(ADDRESS_TRANSIENT_OMITTED, 0)] = transient_omitted_in;
     page[slot(ADDRESS_TRIGGERS_IGNORED, 0)]  = transient_ignored_in;

@@ -295,6 +295,7 @@ module bfc_core
   logic [1:0]                             transient_last;
   logic [1:0]                             transient_ready;
   logic [1:0]                             transient_dropped;
+  logic                                   transient_buffered;
 
   bfc_net u_net (
     .clk                  (clk),
@@ -351,6 +352,7 @@ module bfc_core
     .transient_last       (transient_last),
     .transient_ready      (transient_ready),
     .transient_dropped    (transient_dropped),
+    .transient_buffered   (transient_buffered),
     .saturation_pulse     (saturation_pulse),
     .frame_dropped        (frame_dropped),
     .dump_sent            (dump_sent),
@@ -384,6 +386,12 @@ module bfc_core
   logic [31:0]                            ring_omitted;
   logic [31:0]                            ring_ignored;
   logic [1:0][31:0]                       ring_packets_dropped;
+  logic                                   arrival_buffered;
+
+  // The buffers sit with the network unit, so their status bit takes an
+  // arrival register of its own before the register file.
+  always_ff @(posedge clk)
+    arrival_buffered <= transient_buffered;
 
   bfc_regs #(
     .READ_PHASE        (3),
@@ -483,6 +491,7 @@ module bfc_core
     .transient_open             (ring_open),
     .transient_clearing         (ring_clearing),
     .transient_drop_flag        (ring_drop_flag),
+    .transient_buffered         (arrival_buffered),
     .transient_dropped          (ring_dropped),
     .transient_omitted          (ring_omitted),
     .transient_ignored          (ring_ignored),

@@ -124,6 +124,7 @@ module tb_net;
   logic [1:0]                           transient_last    = '0;
   logic [1:0]                           transient_ready;
   logic [1:0]                           transient_dropped = '0;
+  logic                                 transient_buffered;
 
   logic [BEAMS-1:0]                     saturation_pulse;
   logic [1:0][1:0]                      frame_dropped;
@@ -192,6 +193,7 @@ module tb_net;
     .transient_last       (transient_last),
     .transient_ready      (transient_ready),
     .transient_dropped    (transient_dropped),
+    .transient_buffered   (transient_buffered),
     .saturation_pulse     (saturation_pulse),
     .frame_dropped        (frame_dropped),
     .dump_sent            (dump_sent),
@@ -562,6 +564,21 @@ module tb_net;
     link_watch    = '{-1, -1};
   end
 
+  // The buffered bit leaves one register after the buffers' free flags,
+  // from the first cycle in which both buffers have shown free.
+  int   buffered_mismatch = 0;
+  int   buffered_high     = 0;
+  logic free_seen         = 1'b0;
+
+  always @(posedge clk) begin
+    if (free_seen && transient_buffered !== !(free_line[0][0] && free_line[1][0]))
+      buffered_mismatch++;
+    if (free_seen && transient_buffered)
+      buffered_high++;
+    if (por_n && transient_free == 2'b11)
+      free_seen <= 1'b1;
+  end
+
   always @(posedge clk) begin
     free_line[0]  <= {free_line[0][0], transient_free[0]};
     free_line[1]  <= {free_line[1][0], transient_free[1]};
@@ -826,6 +843,8 @@ module tb_net;
     $fwrite(out, "COUNT dumps_sent 0 %0d\n", dumps_sent_count);
     $fwrite(out, "COUNT dump_staged 0 %0d\n", dump_staged_count);
     $fwrite(out, "COUNT timing_errors 0 %0d\n", timing_errors[0] + timing_errors[1]);
+    $fwrite(out, "COUNT buffered_mismatch 0 %0d\n", buffered_mismatch);
+    $fwrite(out, "COUNT buffered_high 0 %0d\n", buffered_high);
     $fwrite(out, "END %0.1f\n", $realtime);
     $fclose(out);
     $finish;

@@ -298,6 +298,8 @@ def check(scenario, record, truncated_allowed=(0, 0), identification_restarts=Fa
     quant_re, quant_im, saturations = scenario.quantized()
     assert record["timing"] == [], record["timing"][:5]
     assert record["counts"][("timing_errors", 0)] == 0
+    assert record["counts"][("buffered_mismatch", 0)] == 0, \
+        "transient_buffered does not follow the buffers"
 
     dump_offered = set()
     for number, (_words, _info) in enumerate(scenario.dumps):
@@ -793,6 +795,7 @@ def test_transient_at_load(binaries):
         assert summary[port]["dropped"] == 0
         assert len(summary[port]["transients"]) == 13
     assert record["counts"][("dumps_sent", 0)] == 2
+    assert record["counts"][("buffered_high", 0)] > 0
 
 
 def test_transient_saturated(binaries):

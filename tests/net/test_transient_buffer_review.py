@@ -288,6 +288,7 @@ module tb_transient_review;
     logic        bank_held;
     logic        buffer_free;
     logic        buffer_filling;
+    logic        buffer_busy;
     logic        frame_request;
     logic        frame_release = 1'b0;
     logic [15:0] payload;
@@ -320,6 +321,7 @@ module tb_transient_review;
       .station_id     (16'h5A3C),
       .buffer_free    (buffer_free),
       .buffer_filling (buffer_filling),
+      .buffer_busy    (buffer_busy),
       .frame_request  (frame_request),
       .frame_release  (frame_release),
       .payload_offset (13'd0),
@@ -342,6 +344,41 @@ module tb_transient_review;
   assign able_arrival  = 2'b11;
   assign free_arrival  = {port[1].free_q, port[0].free_q};
   assign ready_arrival = {port[1].ready_q, port[0].ready_q};
+
+  // TRANSIENT_STATUS as the host sees it: the buffered bit leaves the
+  // network unit from a register and takes one arrival register in the
+  // core, and the register file registers both bits on arrival.
+  logic buffered_net    = 1'b0;
+  logic buffered_core   = 1'b0;
+  logic status_open     = 1'b0;
+  logic status_buffered = 1'b0;
+
+  always_ff @(posedge clk) begin
+    buffered_net    <= port[0].buffer_busy || port[1].buffer_busy;
+    buffered_core   <= buffered_net;
+    status_open     <= window_open;
+    status_buffered <= buffered_core;
+  end
+
+  // A frame is held from the start that the buffer takes until its frame
+  // writer releases it. The bit may follow the buffers four cycles late.
+  logic [1:0] held;
+  logic [4:0] held_line = '0;
+  int         unreported = 0;
+  int         stale      = 0;
+
+  assign held = {port[1].buffer.filling || port[1].buffer.full,
+                 port[0].buffer.filling || port[0].buffer.full};
+
+  always @(negedge clk) begin
+    held_line = {held_line[3:0], held != 2'b00};
+    if (rst_n && held != 2'b00 && !status_open && !status_buffered)
+      unreported++;
+    if (rst_n && held_line == 5'b11111 && !status_buffered)
+      unreported++;
+    if (rst_n && held_line == 5'b00000 && status_buffered)
+      stale++;
+  end
 
   // stop (array reset or armed restart) at a chosen frame start
   int stop_mode;
@@ -367,8 +404,10 @@ module tb_transient_review;
     end
     if (frame_start != 2'b00)
       starts++;
-    if (open_before && !window_open)
+    if (open_before && !window_open) begin
       $display("RESULT held_at_close %0d", {port[1].frame_request, port[0].frame_request});
+      $display("RESULT buffered_at_close %0d", status_buffered);
+    end
     open_before = window_open;
   end
 
@@ -411,6 +450,17 @@ module tb_transient_review;
       repeat (40000) @(negedge clk);
     join_any
     $display("RESULT second_window_closed %0d", !window_open);
+    fork
+      begin
+        wait (!window_open);
+        wait (held == 2'b00);
+      end
+      repeat (100000) @(negedge clk);
+    join_any
+    repeat (10) @(negedge clk);
+    $display("RESULT buffered_after %0d", status_buffered);
+    $display("RESULT unreported_cycles %0d", unreported);
+    $display("RESULT stale_cycles %0d", stale);
     $display("RESULT END");
     $finish;
   end
@@ -418,10 +468,11 @@ endmodule
 """
 
 
-def build_bench():
-    sources = [ROOT / "rtl" / "bfc_pkg.sv", ROOT / "rtl" / "net" / "bfc_transient_buffer.sv",
+def build_bench(buffer=None, name="obj"):
+    buffer = buffer or ROOT / "rtl" / "net" / "bfc_transient_buffer.sv"
+    sources = [ROOT / "rtl" / "bfc_pkg.sv", buffer,
                ROOT / "rtl" / "transient" / "bfc_transient_readout.sv"]
-    target = BUILD / "obj"
+    target = BUILD / name
     bench = BUILD / "tb_transient_review.sv"
     binary = target / "Vtb_transient_review"
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-O2", "-j", "2",
@@ -482,11 +533,36 @@ def test_stop_in_frame_start_cycle(bench, stop_length):
     assert results["second_window_closed"] == 1
 
 
-@pytest.mark.xfail(strict=True, reason="the readout releases a block and closes the window once "
-                   "the words are in the buffers, while port A still holds the last frame")
-def test_window_open_until_last_frame_sent(bench):
-    """Port A's frame writer holds each full buffer for 20,000 cycles: the
-    window is open until its last block has been sent, so no buffer may still
-    hold a frame of it when window_open first falls."""
-    results = run_bench(bench, "+hold_a=20000")
-    assert results["held_at_close"] == 0
+def check_frames_left(results):
+    assert results["held_at_close"] != 0, "no buffer held a frame when the window closed"
+    assert results["buffered_at_close"] == 1
+    assert results["unreported_cycles"] == 0, \
+        f"{results['unreported_cycles']} cycles with a frame held and the buffered bit 0"
+    assert results["stale_cycles"] == 0, \
+        f"{results['stale_cycles']} cycles with the buffers free and the buffered bit 1"
+    assert results["buffered_after"] == 0
+
+
+def test_window_frames_left_when_status_clear(bench):
+    """Port A's frame writer holds each full buffer for 20,000 cycles.
+    window_open falls once the last block's words are in both buffers, while
+    port A still holds the frame. TRANSIENT_STATUS.buffered must read 1 in
+    every cycle in which a buffer holds a frame, so that the host sees the
+    window's frames all gone only when both bits read 0, and 0 once the
+    buffers are free."""
+    check_frames_left(run_bench(bench, "+hold_a=20000"))
+
+
+def test_frames_left_check_rejects_fill_only_bit(tmp_path):
+    """A copy of the buffer whose busy output follows the fill alone: the
+    bit drops while a full frame waits for its frame writer, and the check
+    above must fail."""
+    buffer = ROOT / "rtl" / "net" / "bfc_transient_buffer.sv"
+    text = buffer.read_text()
+    original = "buffer_busy    <= filling_next || full_next;"
+    assert text.count(original) == 1
+    copy = tmp_path / "bfc_transient_buffer.sv"
+    copy.write_text(text.replace(original, "buffer_busy    <= filling_next;"))
+    results = run_bench(build_bench(buffer=copy, name="obj_fill_only"), "+hold_a=20000")
+    with pytest.raises(AssertionError):
+        check_frames_left(results)

@@ -23,6 +23,7 @@ module tb_transient_registers;
   logic             transient_open      = 1'b0;
   logic             transient_clearing  = 1'b0;
   logic             transient_drop_flag = 1'b0;
+  logic             transient_buffered  = 1'b0;
   logic [4:0]       event_pulse         = '0;
   logic [4:0][31:0] counter;
   logic [1:0][15:0] transient_source_port;
@@ -110,6 +111,7 @@ module tb_transient_registers;
     .transient_open             (transient_open),
     .transient_clearing         (transient_clearing),
     .transient_drop_flag        (transient_drop_flag),
+    .transient_buffered         (transient_buffered),
     .transient_dropped          (counter[0]),
     .transient_omitted          (counter[1]),
     .transient_ignored          (counter[2]),
@@ -265,12 +267,13 @@ module tb_transient_registers;
       fail($sformatf("control writes gave %0d trigger and %0d abort pulses, %0d together, expected 2, 2 and 1",
                      triggers, aborts, both));
 
-    // TRANSIENT_STATUS: [0] window open, [1] clearing pass, [2] drop flag
-    for (int bits = 0; bits < 8; bits++) begin
-      {transient_drop_flag, transient_clearing, transient_open} = 3'(bits);
-      expect_read($sformatf("TRANSIENT_STATUS with %03b", bits), 16'h062, 32'(bits));
+    // TRANSIENT_STATUS: [0] window open, [1] clearing pass, [2] drop flag,
+    // [3] a frame in a port's transient buffer
+    for (int bits = 0; bits < 16; bits++) begin
+      {transient_buffered, transient_drop_flag, transient_clearing, transient_open} = 4'(bits);
+      expect_read($sformatf("TRANSIENT_STATUS with %04b", bits), 16'h062, 32'(bits));
     end
-    {transient_drop_flag, transient_clearing, transient_open} = 3'b000;
+    {transient_buffered, transient_drop_flag, transient_clearing, transient_open} = 4'b0000;
 
     // counters: each counts its own events, a write clears only itself
     for (int i = 0; i < 5; i++) events(i, 3 + i);

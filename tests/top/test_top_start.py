@@ -54,7 +54,7 @@ def start_reads(first):
                           (TRIGGERS_IGNORED, "TRIGGERS_IGNORED"),
                           (TRANSIENT_PACKETS_DROPPED, "TRANSIENT_PACKETS_DROPPED")):
         reads.append((address, 0, 0xFFFFFFFF, name))
-    reads.append((TRANSIENT_STATUS, 0, 0x7, "TRANSIENT_STATUS"))
+    reads.append((TRANSIENT_STATUS, 0, 0xF, "TRANSIENT_STATUS"))
     return reads
 
 

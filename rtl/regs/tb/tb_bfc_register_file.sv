@@ -126,6 +126,7 @@ module tb_bfc_register_file;
     .transient_open             (1'b0),
     .transient_clearing         (1'b0),
     .transient_drop_flag        (1'b0),
+    .transient_buffered         (1'b0),
     .transient_dropped          ('0),
     .transient_omitted          ('0),
     .transient_ignored          ('0),

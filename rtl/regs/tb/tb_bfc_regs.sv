@@ -113,6 +113,7 @@ module tb_bfc_regs;
   logic              transient_open      = 1'b0;
   logic              transient_clearing  = 1'b0;
   logic              transient_drop_flag = 1'b0;
+  logic              transient_buffered  = 1'b0;
   logic [31:0]       transient_dropped   = '0;
   logic [31:0]       transient_omitted   = '0;
   logic [31:0]       transient_ignored   = '0;
