@@ -161,7 +161,9 @@ their commit; the test counts come from the commit that carries this README.
     size, because a window of P earlier blocks ends P block periods after its last
     block is complete and half a ring takes 0.336 s. It shows the controller
     refreshing every 5.3 us on average rather than every 7.8 us, about 1.9% of the
-    cycles against the 0.9% of the bandwidth budget. The reset scenarios cover
+    cycles, which the bandwidth budget of specification 9.2 now counts (53.84% of the
+    bus cycles with eight beams, 60.34% with nine, where the refresh share was not
+    measured). The reset scenarios cover
     the array, one capture, transmit and both receive resets during readout,
     and `tests/top/test_top_sdram_resets.py` runs each reset, the SPI reset
     and a power-on reset from loss of PLL lock among them, inside SDRAM
@@ -208,11 +210,17 @@ their commit; the test counts come from the commit that carries this README.
     (`tests/net/test_transient_buffer_review.py`). DR-33, a stop in the cycle in
     which the readout starts a frame, which left both buffers waiting until a
     power-on reset, is fixed. DR-34 (beside 240-frame dumps port A sends one
-    transient frame per integration, and a half-ring window then drops new blocks),
-    DR-35 (beside beam frames the readout runs at exactly the beam rate, with no
-    margin) and DR-36 (`window_open` falls while the buffers still hold the last
-    frame) are open; DR-34 and DR-36 are strict expected failures. That review read
-    the network side and the readout, not the writer, the table or the controller.
+    transient frame per integration, and a half-ring window then drops new blocks)
+    is open and a strict expected failure. DR-35 (beside beam frames the readout
+    runs at exactly the beam rate, with no margin, and time lost to a dump is not
+    made up) is stated in specification 9.3, and the RTL is unchanged. For DR-36
+    (`window_open` falls while the buffers still hold the last frame)
+    TRANSIENT_STATUS bit 3 reads 1 while either port's transient buffer holds a
+    frame, and a window's frames have left the buffers once both bits read 0. A
+    frame that has left its buffer can still wait in the transmit FIFO behind beam
+    and dump frames, and a transmit reset then drops it, counted in FRAMES_DROPPED
+    only. That review read the network side and the readout, not the writer, the
+    table or the controller.
 17. Of four downconverter faults that wider planted-bug trials left uncaught,
     `tests/ddc/test_ddc_faults.py` now catches a tap listed twice and a most-negative
     check one bit short; the in-phase load qualified by stage 2 and the span
