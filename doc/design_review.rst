@@ -47,9 +47,10 @@ metadata table, the rest of ``bfc_transient``, the SDRAM controller, the ring
 model, or the beam and dump packetizers beyond their frame handshakes, and
 it ran no top-level scenario, no full-size run and no nine-beam case. Its
 cases were run in ``tests/net``, and ``pytest -n 4 --dist loadfile
-tests/net`` gives 34 passes and the 4 strict expected failures of
-``test_transient_buffer_review.py``. It gave findings DR-33 to DR-36,
-and the cases of section 1.2 held.
+tests/net`` gave 34 passes and 4 strict expected failures of
+``test_transient_buffer_review.py`` on the RTL it read. It gave findings
+DR-33 to DR-36, and the cases of section 1.2 held. After the fixes of DR-33
+and DR-36 the only strict expected failure of that file is DR-34's.
 
 1.1 Transient cases that hold
 -----------------------------
@@ -657,12 +658,14 @@ covered".
      - serious
      - Proposed, in the RTL: the PORTS and CHECK actions of
        ``bfc_transient_readout`` are taken only without ``stop``, so a stop
-       in that cycle starts no frame and counts nothing. Not fixed.
-     - ``test_stop_in_frame_start_cycle`` (strict expected failure, for a
-       one-cycle restart and a 20-cycle array reset: both buffers still
-       filling 500 cycles later and the next window not closed after
-       40,000 cycles), against ``test_stop_after_frame_start``, which passes
-       with the stop one cycle later.
+       in that cycle starts no frame and counts nothing. Fixed so in the
+       RTL, together with the abort walk, which counts no block in the cycle
+       of a stop either.
+     - ``test_stop_in_frame_start_cycle``, for a one-cycle restart and a
+       20-cycle array reset (before the fix both buffers were still filling
+       500 cycles later and the next window was not closed after 40,000
+       cycles), beside ``test_stop_after_frame_start`` with the stop one
+       cycle later. The CHECK-cycle count has no test.
    * - DR-34
      - Beside dumps of 240-frame integrations, the shortest that the
        interface document allows beside transient frames, port A's wire
