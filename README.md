@@ -37,7 +37,7 @@ and the Murphi model is `make model`, all run outside CI.
 
 ## 3 Status
 
-The full-size routed figures come from the netlist of commit 0a85af7, before the transient unit was connected, with floorplan A of run R30, which is the floorplan of this README's commit (`runs/full_size_pnr.md` section 11). The design with the transient unit has not been routed (section 12 there). Earlier commits are compared there. The other figures name
+The full-size routed figures come from the netlist of commit 0a85af7, before the transient unit was connected, with floorplan A of run R30, which is the floorplan of this README's commit (`runs/full_size_pnr.md` section 11). The design with the transient unit has not been routed: the timing-driven routes of commit c74bf9c on four seeds (R37) stood at 963 to 1,510 overused wires at best after about two hours of routing and were stopped (section 13 there). Earlier commits are compared there. The other figures name
 their commit; the test counts come from the commit that carries this README.
 
 | Item | State | Source |
@@ -45,10 +45,10 @@ their commit; the test counts come from the commit that carries this README.
 | Bit-exact model, 218 unit tests pass, 2 listed misses | met | `make model-test` |
 | Schedule tables for eight and nine beams, proved by enumeration | met | `make schedule-check` |
 | DDC image rejection at least 67 dB, DC leakage at most 0.001 | met: 95.9 dB bit-exact, leakage 0 | model, `tests/model` |
-| Top-level testbench, beams and dumps bit-exact on the real pins | met: 17 of 17 scenario runs, dump traffic at 160-frame integrations included, the PHY management run, the start-up run on Verilator seeds 1 to 4 and the basic run on seed 2, and 13 of 14 transient scenario runs with the SDRAM device model on the pins; the transient run at 160-frame integrations is a strict expected failure (known issue 12) | `make tb` |
+| Top-level testbench, beams and dumps bit-exact on the real pins | met: 17 of 17 scenario runs, dump traffic at 160-frame integrations included, the PHY management run, the start-up run on Verilator seeds 1 to 4 and the basic run on seed 2, and 13 of 14 transient scenario runs with the SDRAM device model on the pins; the transient run at 160-frame integrations is a strict expected failure (known issue 12), and each reset of the reset table alone inside SDRAM bursts, the power-on reset from loss of PLL lock included (seven runs) | `make tb` |
 | Pin plan: 180 pins on their banks, two converters per bank | met | `make constraints-check` |
 | Units out of context at a third above their clocks (133 MHz on the array clock) | met: engine array 151.86 and 142.84 MHz on seeds 1 and 2 (cf3681c, dump reader flag copies; 136.07 and 128.40 before, so seed 2 was not met without them), tile with collector and dump reader 173.16 (183.35 before the first-output change), downconverters 204.79 to 214.32, network 151.52 and 147.78 (`clk_tx` 185.91 and 167.11) on seeds 1 and 2 (ed11612, packetizer header pair a cycle ahead; 150.90 and 189.79 on seed 1 before), registers 147.7 and 165.5, capture 155.45 and 155.59, SDRAM controller 179.21 and 169.64 with the pin registers' power-on reset (139.78 and 133.64 on c74bf9c, 189.61 and 193.01 on 5c26bcb), transient unit 150.31 (841783a, 142.21 before the connection) | `runs/ooc_*.md` |
-| Array clock at 100 MHz on the real pins | not met: 91.10 MHz (R30 A seed 2) and 86.52 MHz (seed 1), timing-driven routes of the netlist of 0a85af7; the design with the transient unit has no route | `runs/full_size_pnr.md` |
+| Array clock at 100 MHz on the real pins | not met: 91.10 MHz (R30 A seed 2) and 86.52 MHz (seed 1), timing-driven routes of the netlist of 0a85af7; the design with the transient unit has no route (R37, c74bf9c: post-place estimates 76.85 to 83.54 MHz, routes not converged) | `runs/full_size_pnr.md` |
 | Other clocks at their targets on the real pins | met on R30 A seeds 1 and 2 (`clk_tx` 133.90 and 127.86 MHz, geared clocks 92.84 MHz and above) | `runs/full_size_pnr.md` |
 | Same-clock hold (0.3 ns assumed skew), crossing bounds | crossings met on R30 A seeds 1 and 2, the SDRAM capture crossing not present in that netlist; hold not met: 16 and 8 LUT RAM write-address pins at -0.037 ns, which tolerate 0.263 ns of skew | `runs/full_size_pnr.md` |
 | Bitstream packs | met on R30 A seeds 1 and 2 and on the CI route of R30 B; not in CI and not for the design with the transient unit | `runs/full_size_pnr.md` |
@@ -58,7 +58,7 @@ their commit; the test counts come from the commit that carries this README.
 | Four-state run, no unknown control output after reset | met to 450 us with the transient unit connected and the SDRAM pins open, 572 signals (commit d6bd745, `runs/testbench_release_checks.md` section 2.1) | `make fourstate` |
 | Netlist smoke test | not run to a result | `make netlist-smoke` |
 | PHY management (clause 22 MDIO) and STATUS link bits | met: unit tests, the PHY model's self-test (26 runs) and the top-level management scenario on the pins against that model (known issue 15) | `tests/regs`, `tests/mdio_phy`, `make tb` |
-| SDRAM device model, 40 self-tests | met | `tests/sdram_model` |
+| SDRAM device model, 45 self-tests | met | `tests/sdram_model` |
 | SDRAM controller against the device model | met: 9 tests, 97.0% data cycles with refresh; the two power-on resets in mid-traffic, one with the clock stopped, run against a stand-in | `tests/sdram` |
 | Murphi model of the transient ring, 4 blocks of 2 records | met: no error, 6,935,010 states, 157 s (commit 814bfed) | `make model` |
 | Planted protocol errors caught by the ring model | met: 7 of 7 | `make model-plants` |
@@ -84,14 +84,23 @@ their commit; the test counts come from the commit that carries this README.
    were fixed at their cause after the run (own reset copies for the SDRAM
    controller and the register file, registered job choice, the reader's flags read
    from copies beside its take logic, the packetizer's header pair formed a cycle
-   ahead), and none of the fixes has been routed. The design with
-   the transient unit has no route (known issue 4). `make release` (four seeds) was
-   not run, and seed 3 of R30 A stopped at 293 overused wires.
+   ahead), and none of the fixes has been routed to the end. The design with
+   the transient unit has no route. Its additions (3,000 LUTs, 71% of the LUT sites
+   against 68%) pushed router2 past the point where it converged. Merging the dump
+   return of each two engines in a register between them halved the early overuse
+   (R35, R36), and the four seeds of commit c74bf9c (R37) then stood at 963 to 1,510
+   overused wires at best after about two hours of routing, where R30 A had been at
+   about 400. The overuse now sits in the two top corners, where the converter pins
+   enter in half 0's rows and the capture alignment logic holds 17% of it; binding
+   the capture logic to the pin columns (R38) left the static placer's strict
+   legalisation unfinished. `make release` (four seeds) was not run, and seed 3 of
+   R30 A stopped at 293 overused wires (`runs/full_size_pnr.md` section 13).
 2. The floorplan's logic regions (specification 14.1) made routing worse on the
    netlists tried, so they are not applied. The placement-only tries P1 to P7 showed why regions
    are hard to use with nextpnr-ecp5: a region bounds only the cells assigned to it,
    and a LUT paired with a flip-flop of another region can never be legalised, so
-   only flip-flops are assigned.
+   only flip-flops are assigned. A region for the capture logic alone, beside its pins
+   (R38), left the static placer's strict legalisation unfinished after 28 minutes.
 3. With every inter-unit signal registered the design had 66,099 flip-flops (78%),
    and the static placer's strict legalisation did not end in 45 minutes (R24). The
    engine's tile-word delay went back to a LUT RAM ring (58,655 flip-flops, 70%),
@@ -109,9 +118,11 @@ their commit; the test counts come from the commit that carries this README.
    stood at 835 to 3,659 overused wires after 35 minutes on floorplan B, with or
    without the engine ring change, and at 4,485 on floorplan A (R31, R32,
    `runs/full_size_pnr.md` section 12), and the timing-driven routes of R33 stood at
-   4,798 to 5,999 after up to 187 iterations. `make pack-ci` stays for use outside CI.
-   Without the route, `.ci/run` passed in 5.2 minutes in a clean clone of commit
-   05a0125 with an empty HOME.
+   4,798 to 5,999 after up to 187 iterations. With the dump return pairs the CI route
+   of floorplan A stood at 722 after 702 iterations (R36) and that of commit c74bf9c
+   at 861 at best (R37), and floorplan B's at 315 after 1,468 iterations, none within
+   the CI time. `make pack-ci` stays for use outside CI. Without the route, `.ci/run`
+   passed in about 6 minutes in a clean clone of commit fc7ec3c with an empty HOME.
 5. nextpnr-ecp5 gives every sink of a global clock net a route delay of zero
    (`flow/clock_arrival.py` writes the range after every route), so no clock skew can
    be taken from the routed clock nets. `flow/check_hold.py` charges an assumed 0.3 ns
@@ -315,3 +326,26 @@ their commit; the test counts come from the commit that carries this README.
     covered by the replica check. Out of context `clk_tx` meets 167 MHz by 0.016 and
     0.071 ns on seeds 2 and 3, limited by the FIFO block RAM's output delay, and the
     results of one design swing from 128 to 152 MHz between seeds.
+29. Transient and SDRAM checks and their limits. The reset runs inside SDRAM bursts
+    place the first-cycle access as a trigger pulse only (a register access cannot
+    land there, because the release is itself an SPI frame), the trigger is ignored
+    in every control-reset case, the pulse offsets are calibrated values, the probes
+    rely on `bfc_core` net names, the capture reset is tried on converter 1 only and
+    the power-on run covers one instant with stopped clocks (a PLL running off
+    frequency is not modelled). The SDRAM pin registers take the power-on reset
+    asynchronously, but nextpnr reports no path into their reset inputs, so the
+    half-cycle release is not timed, and its packer moves an I/O register's reset net
+    without its polarity setting, which is correct today only because Yosys keeps the
+    inverter in a LUT. DQ stays driven through a lock loss in a write burst. The
+    clearing pass's start bound after a power-on reset (8 cycles) is not read by a
+    test. TRANSIENT_STATUS `buffered` covers the transient buffers only, not the
+    transmit FIFO, and both ports together, and no top-level run reads it as 1. One
+    transient frame per packet period beside beam frames is measured, not derived.
+    The full-length run's SDRAM monitor samples the pins without board delay, shares
+    the device model's burst rules and counts words from commands and DQM, not data
+    values; its read-rate check is a floor only; the readout takes its first blocks
+    faster than the beam rate and then holds the beam rate, so a backlog is never
+    caught up; the first incomplete block after a start is written but never
+    checked. Specification 9.2 and 10.3 give 9 and 10 cycles per refresh and 266 and
+    262 cycles per burst, and design review section 1.1 still cites DR-28's 97%.
+    `tests/net/test_transient_buffer_review.py` must be run with `--dist loadfile`.

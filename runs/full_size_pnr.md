@@ -66,6 +66,13 @@ netlist, placer and seed share one placement.
 | R32 | 1c36dd2 | engine ring read into the adder (59,128 flip-flops, 70%), floorplan B | router2, not timing-driven | 1, 2, 3 | 1,809, 835 and 2,352 overused at iterations 449, 518 and 292 after 35 min; seeds 1 and 3 stopped, seed 2 left running stood at 1,158 at iteration 894 (75 min), stopped; section 12 |
 | R33 | cba4106 | transient unit connected, ring change, reset copies and SPI job register (59,135 flip-flops, 70%; 60,010 LUT4 sites, 71%), floorplan A | router2 | 1, 2, 3 | post-place estimate 76.74, 72.92 and 74.61 MHz; 4,798, 5,999 and 5,534 overused at iterations 187, 145 and 164 after 38 min, stopped at the end of the session |
 | R33 | cba4106 | as above, CI route | router2, not timing-driven | 1 | 2,023 overused at iteration 336 after 38 min, stopped at the end of the session |
+| R34 | 484c34b | none (RTL of cba4106), placement only and CI route with heatmap | router2, not timing-driven | 1 | placement 60,010 LUT4 sites (71%), wire 580,970; route as R33's CI route, stopped at iteration 300; section 13 |
+| R35 | 272f112 | dump return merged in pair registers (59,934 flip-flops) | router2 | 1, 2, 3 | post-place estimate 67.24, 66.98 and 72.36 MHz; 1,989, 2,012 and 3,078 overused at iterations 693, 623 and 287, stopped |
+| R36 | 272f112 + floorplans | CI routes of floorplans A, D, G, A' and B | router2, not timing-driven | 1 | A 722 at iteration 702, D 1,472 at 1,632, B 315 at 1,468, G and A' stopped early; section 13 |
+| R37 | c74bf9c | reader flag copies, packetizer first form, start values, buffer handshake, readout stop fix (59,934 flip-flops), floorplan A | router2 | 1 to 4 | post-place estimate 81.51, 76.85, 83.27 and 83.54 MHz; best 963, 1,510, 1,137 and 1,460 overused, 1,433, 2,285, 2,107 and 1,954 at iterations 1,234, 904, 885 and 877 after about two hours of routing, stopped |
+| R37 | c74bf9c | as above, CI route | router2, not timing-driven | 1 | best 861, 984 at iteration 938, stopped |
+| R37 B | c74bf9c + floorplan B | | router2 | 1, 2 | wire 697,563 and 681,102, above 10,000 overused after about 50 iterations, stopped |
+| R38 | c74bf9c + capture regions | converter capture logic bound to X0 to X17 and X109 to X126, rows Y10 to Y52 | router2 and CI route | 1, 2 | strict legalisation of 71,656 cells not ended after 28 min, stopped |
 
 The T runs used a netlist synthesized while the engine array was still being changed,
 so only their routing behaviour is kept. Runs that were stopped wrote no placement.
@@ -483,3 +490,33 @@ capture logic of converter 2 over X30 to X126 (mean X101). The capture alignment
 (`data_history`, `lane_word`, `mailbox_entry`, `aligned_history`, `delay_move`,
 `nibble`, `lane_select`, `matched`, `held_word`) together held 17% of the overuse, and
 the engine `delay_1` words 6.6%.
+
+R37 took the netlist of commit c74bf9c, which adds the dump reader's flag copies and
+the first form of the packetizer fix (section 11's two open paths), the start values,
+the transient buffer handshake and the readout's stop fix to the pairs, and ran the
+four release seeds on floorplan A side by side. The timing-driven placements were
+estimated at 76.85 to 83.54 MHz on the array clock, against 72.92 to 76.74 for R33
+and 79.18 to 88.68 for R30 A. Their routes came down to 963 to 1,510 overused wires and
+then wandered, where R30 A seed 1 had stood at 359 at iteration 1,000:
+
+| Iteration | R37 seed 1 | R37 seed 2 | R37 seed 3 | R37 seed 4 | R30 A seed 1 |
+|---|---|---|---|---|---|
+| 300 | 2,035 | 2,089 | 2,334 | 2,222 | 840 |
+| 500 | 1,756 | 2,589 | 2,078 | 2,067 | 881 |
+| 700 | 1,392 | 1,929 | 1,783 | 1,495 | 679 |
+| 1,100 | 1,593 | not reached | not reached | not reached | 478 |
+
+They were stopped after about two hours of routing, so the design with the transient
+unit still has no routed figure. The placement picture `full_size_r37_placement.png`
+is that of seed 1, from a placement-only run of the same netlist, seed and options.
+
+R38 then tried the one region that the heatmap pointed at: only the capture logic of
+each bank's two converters, bound to the 18 columns beside its pins and the rows of
+the converter pins. The static placer's strict legalisation of 71,656 cells did not
+end in 28 minutes, as with the regions of R22 and R26, and the runs were stopped.
+
+What was not run: no route of commit ed11612 (the packetizer's final form) or later,
+no hold or crossing check and no bitstream of the design with the transient unit,
+and no heatmap of a timing-driven route. The next steps that the heatmaps support are
+to take the capture logic's width out of the top corners (its alignment histories and
+lane select are 17% of the overuse) and to move the top-level figures off R30.
