@@ -42,7 +42,7 @@ their commit; the test counts come from the commit that carries this README.
 
 | Item | State | Source |
 |---|---|---|
-| Bit-exact model, 218 unit tests pass, 2 listed misses | met | `make model-test` |
+| Bit-exact model, 219 unit tests pass, 2 listed misses | met | `make model-test` |
 | Schedule tables for eight and nine beams, proved by enumeration | met | `make schedule-check` |
 | DDC image rejection at least 67 dB, DC leakage at most 0.001 | met: 95.9 dB bit-exact, leakage 0 | model, `tests/model` |
 | Top-level testbench, beams and dumps bit-exact on the real pins | met: 17 of 17 scenario runs, dump traffic at 160-frame integrations included, the PHY management run, the start-up run on Verilator seeds 1 to 4 and the basic run on seed 2, and 13 of 14 transient scenario runs with the SDRAM device model on the pins; the transient run at 160-frame integrations is a strict expected failure (known issue 12), and each reset of the reset table alone inside SDRAM bursts, the power-on reset from loss of PLL lock included (seven runs) | `make tb` |
@@ -59,7 +59,7 @@ their commit; the test counts come from the commit that carries this README.
 | Netlist smoke test | not run to a result | `make netlist-smoke` |
 | PHY management (clause 22 MDIO) and STATUS link bits | met: unit tests, the PHY model's self-test (26 runs) and the top-level management scenario on the pins against that model (known issue 15) | `tests/regs`, `tests/mdio_phy`, `make tb` |
 | SDRAM device model, 45 self-tests | met | `tests/sdram_model` |
-| SDRAM controller against the device model | met: 9 tests, 97.0% data cycles with refresh; the two power-on resets in mid-traffic, one with the clock stopped, run against a stand-in | `tests/sdram` |
+| SDRAM controller against the device model | met: 9 tests, 97.0% data cycles with refresh; the two power-on resets in mid-traffic, one with the clock stopped, run against a stand-in here and against the device model at the top level (`tests/top/test_top_sdram_resets.py`) | `tests/sdram`, `make tb` |
 | Murphi model of the transient ring, 4 blocks of 2 records | met: no error, 6,935,010 states, 157 s (commit 814bfed) | `make model` |
 | Planted protocol errors caught by the ring model | met: 7 of 7 | `make model-plants` |
 | Transient unit with the SDRAM controller and device model | met alone: 19 runs and 13 planted faults; connected at the top level, see the top-level testbench row | `tests/transient`, `make tb` |
