@@ -32,7 +32,11 @@ module bfc_capture_align
 );
 
   localparam int TIMER_WIDTH = 16;
-  localparam int WORDS_WIDTH = $clog2(CHECK_WORDS + 2);
+  localparam int WORDS_WIDTH = $clog2(CHECK_WORDS + 3);
+  localparam int CHECK_BITS  = LANE_OFFSET_LO + LANE_OFFSETS + WORD_BITS - 1;
+  // Emits skipped after each change of the checked lane, until the check
+  // history holds CHECK_BITS bits of the new lane.
+  localparam int CHECK_SKIP  = 2;
   localparam int LANE_BITS   = $clog2(CAPTURE_LANES);
 
   // ---------------------------------------------------------------- reset and handshake
@@ -196,19 +200,24 @@ module bfc_capture_align
   // ---------------------------------------------------------------- lane check
   // One data lane at a time is compared with the test pattern at the five
   // ends within two bits of the frame word's end. The pattern has no rotation
-  // equal to itself, so a clean lane matches at exactly one.
-  logic [HISTORY_BITS-1:0]           checked_history;
-  logic [DATA_LANES-1:0][HISTORY_BITS-1:0] data_history;
+  // equal to itself, so a clean lane matches at exactly one. The checked
+  // lane's nibbles enter a history of their own, so only four bits pass the
+  // lane multiplexer. The history holds the new lane after six nibbles, and
+  // the first CHECK_SKIP emits after each change of lane are not checked.
+  logic [CHECK_BITS-1:0]             checked_history;
+  logic [3:0]                        checked_nibble;
   logic [LANE_OFFSETS-1:0]           match;
   logic [LANE_OFFSETS-1:0]           matched;
   logic [LANE_OFFSETS-1:0]           near_frame;
   logic [2:0]                        match_offset;
   logic [DATA_LANES-1:0][2:0]        lane_select;
 
-  assign near_frame = LANE_OFFSETS'(5'b11111) << frame_select;
+  assign near_frame     = LANE_OFFSETS'(5'b11111) << frame_select;
+  assign checked_nibble = nibble[lane_index[2:0]];
 
-  assign data_history    = history[DATA_LANES-1:0];
-  assign checked_history = data_history[lane_index[2:0]];
+  always_ff @(posedge geared_clock)
+    checked_history <= {checked_history[CHECK_BITS-5:0],
+                        checked_nibble[0], checked_nibble[1], checked_nibble[2], checked_nibble[3]};
 
   for (genvar o = 0; o < LANE_OFFSETS; o++) begin : g_offset
     assign match[o] = checked_history[LANE_OFFSET_LO + o +: WORD_BITS] == TEST_PATTERN;
@@ -413,7 +422,7 @@ module bfc_capture_align
             if (!frame_ok) begin
               state <= RETRY;
               timer <= '0;
-            end else if (words == WORDS_WIDTH'(CHECK_WORDS)) begin
+            end else if (words == WORDS_WIDTH'(CHECK_WORDS + CHECK_SKIP)) begin
               words      <= '0;
               matched    <= near_frame;
               lane_index <= lane_index + 1'b1;
@@ -426,8 +435,8 @@ module bfc_capture_align
                 state <= WORD_CHECK;
               end
             end else begin
-              matched <= matched & match;
-              words   <= words + 1'b1;
+              if (words >= WORDS_WIDTH'(CHECK_SKIP)) matched <= matched & match;
+              words <= words + 1'b1;
             end
           end
 

@@ -337,15 +337,15 @@ module bfc_capture_port
 
   // ---------------------------------------------------------------- hold line
   // Samples wait two slots before they leave, so a loss found at a read also
-  // withdraws the sample read one slot earlier.
-  logic [DATA_LANES-1:0][WORD_BITS-1:0] held_word [2];
+  // withdraws the sample read one slot earlier. The words move at the read
+  // strobe: the word read one slot earlier passes from read_word to
+  // held_word as the new one is read, and leaves at the next strobe. Their
+  // valid flags move a cycle later, with the verdict.
+  logic [DATA_LANES-1:0][WORD_BITS-1:0] held_word;
   logic [1:0]                           held_valid;
 
   always_ff @(posedge clk)
-    if (read_pending) begin
-      held_word[0] <= read_word;
-      held_word[1] <= held_word[0];
-    end
+    if (slot_strobe) held_word <= read_word;
 
   always_ff @(posedge clk)
     if (!rst_n || !slot_running) begin
@@ -365,7 +365,7 @@ module bfc_capture_port
 
   always_ff @(posedge clk)
     if (slot_strobe) begin
-      if (held_valid[1]) sample_word <= held_word[1];
+      if (held_valid[1]) sample_word <= held_word;
       else               sample_word <= '0;
     end
 

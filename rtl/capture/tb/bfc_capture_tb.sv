@@ -459,7 +459,11 @@ module bfc_capture_tb;
     slot_running <= 1'b1;
 
     if (scenario == "capture_reset") begin
+      // The reset goes to a converter that has joined: no earlier than
+      // 130 us and after 100 valid samples of converter 3, so a change of
+      // the alignment time does not move the reset before the join.
       wait_ns(130_000.0 - $realtime);
+      while (checked[3] < 100) @(posedge clk);
       for (int m = 0; m < CONVERTERS; m++) checked_before[m] = checked[m];
       @(posedge clk) capture_rst_n[3] <= 1'b0;
       wait_ns(1_000.0);
