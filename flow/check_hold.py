@@ -84,6 +84,9 @@ def parse_sdf(path):
     return edges, launches, checks
 
 
+OPEN_PORT_CELLS = {"DP16KD", "TRELLIS_SLICE", "MULT18X18D", "TRELLIS_FF", "TRELLIS_RAMW"}
+
+
 def clock_nets(path):
     with open(path) as handle:
         design = json.load(handle)
@@ -95,6 +98,11 @@ def clock_nets(path):
                 names[bit] = name
     clocks, unconnected = {}, set()
     for name, cell in top["cells"].items():
+        # A design written from a reloaded placement leaves open ports out
+        # of a cell's connections; an open clock pin is unconnected either way.
+        for port in ("CLKA", "CLKB", "CLK", "WCK"):
+            if port not in cell.get("connections", {}) and cell.get("type") in OPEN_PORT_CELLS:
+                unconnected.add((name, port))
         for port, bits in cell.get("connections", {}).items():
             if not CLOCK_PIN.match(port):
                 continue
