@@ -407,42 +407,28 @@ module bfc_engine
   // product) without a gate on the 108 data bits. The sum is one 54-bit
   // add per part, registered at stage 7.
   localparam int RING_ENTRIES = 15;
-  // The ring is built as three parts of nine LUT RAMs, each with its own
-  // write counter and read address, kept apart in synthesis. One pair of
-  // addresses drove all 27 LUT RAMs, 108 read LUT inputs a bit, and its nets
-  // were among the most congested of the full-size routes
-  // (runs/full_size_pnr.md, R39).
-  localparam int RING_PARTS = 3;
-  localparam int PART_WIDTH = TILE_WIDTH / RING_PARTS;
 
+  logic [TILE_WIDTH-1:0] delay_ring [16];
+  logic [3:0]            ring_write;
+  logic [3:0]            ring_read;
+  logic [3:0]            ring_behind;
   logic [TILE_WIDTH-1:0] ring_word;
 
-  for (genvar p = 0; p < RING_PARTS; p++) begin : ring
-    logic [PART_WIDTH-1:0] delay_ring [16];
-    logic [3:0]            ring_write;
-    logic [3:0]            ring_read;
-    logic [3:0]            ring_behind;
+  initial delay_ring[RING_ENTRIES] = '0;
 
-    initial delay_ring[RING_ENTRIES] = '0;
+  // ring_read trails ring_write by four entries from the second cycle
+  // after power-up on, whatever the counters held before; a counter that
+  // starts at 15 steps to 0 without writing.
+  assign ring_behind = ring_write >= 4'd3 ? ring_write - 4'd3 : ring_write + 4'(RING_ENTRIES - 3);
 
-    // ring_read trails ring_write by four entries from the second cycle
-    // after power-up on, whatever the counters held before; a counter that
-    // starts at 15 steps to 0 without writing. Each part keeps this on its
-    // own, so the parts need not start alike.
-    assign ring_behind = ring_write >= 4'd3 ? ring_write - 4'd3 : ring_write + 4'(RING_ENTRIES - 3);
-
-    always_ff @(posedge clk)
-      if (ring_write != 4'(RING_ENTRIES))
-        delay_ring[ring_write] <= delay_1[p*PART_WIDTH +: PART_WIDTH];
-
-    (* keep *)
-    always_ff @(posedge clk) begin
-      ring_write <= ring_write >= 4'(RING_ENTRIES - 1) ? 4'd0 : ring_write + 4'd1;
-      ring_read  <= stage_5.first ? 4'(RING_ENTRIES) : ring_behind;
-    end
-
-    assign ring_word[p*PART_WIDTH +: PART_WIDTH] = delay_ring[ring_read];
+  always_ff @(posedge clk) begin
+    if (ring_write != 4'(RING_ENTRIES))
+      delay_ring[ring_write] <= delay_1;
+    ring_write <= ring_write >= 4'(RING_ENTRIES - 1) ? 4'd0 : ring_write + 4'd1;
+    ring_read  <= stage_5.first ? 4'(RING_ENTRIES) : ring_behind;
   end
+
+  assign ring_word = delay_ring[ring_read];
 
   logic signed [PRODUCT_WIDTH-1:0]     term_re_q;
   logic signed [PRODUCT_WIDTH-1:0]     term_im_q;
