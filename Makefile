@@ -127,7 +127,7 @@ pack: pnr
 pnr-ci: synth
 	$(STAGE) pnr-ci --in $(SYNTH)/bfc_top.json constraints/bfc_top.lpf flow/pnr.sh flow/floorplan.py flow/clock_arrival.py \
 	    --out build/pnr/ci/bfc_top.config -- \
-	    env PNR_EXTRA="--no-tmdriv --timing-allow-fail --router2-alt-weights" PNR_TIMEOUT=45m sh flow/pnr.sh 1 $(SYNTH)/bfc_top.json build/pnr/ci
+	    env PNR_EXTRA="--no-tmdriv --timing-allow-fail" PNR_TIMEOUT=45m sh flow/pnr.sh 1 $(SYNTH)/bfc_top.json build/pnr/ci
 
 pack-ci: pnr-ci
 	ecppack --compress build/pnr/ci/bfc_top.config build/pnr/ci/bfc_top.bit

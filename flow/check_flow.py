@@ -22,6 +22,8 @@ SPEED = "8"
 LPF = "constraints/bfc_top.lpf"
 
 # Options that let a failing or unconstrained design through, or skip a step.
+# The placement call may skip the route and the route call the packing and
+# placement, and nothing else.
 FORBIDDEN = {"--timing-allow-fail", "--lpf-allow-unconstrained", "--ignore-loops",
              "--ignore-rel-clk", "--freq", "--out-of-context", "--pack-only", "--no-pack",
              "--no-place", "--no-route", "--allow-fabric-eclk"}
@@ -32,12 +34,15 @@ SWITCHES = DEVICE_FLAGS | {"--quiet", "--verbose", "--debug", "--Werror", "--tim
                            "--out-of-context", "--pack-only", "--no-pack", "--no-place",
                            "--no-route", "--allow-fabric-eclk", "--no-tmdriv", "--sdf-cvc",
                            "--detailed-timing-report", "--no-promote-globals",
-                           "--disable-router-lutperm", "--parallel-refine", "--tmg-ripup"}
+                           "--disable-router-lutperm", "--parallel-refine", "--tmg-ripup",
+                           "--router2-alt-weights"}
 
 STUB = """#!/usr/bin/env python3
 import json, os, sys
 arguments = sys.argv[1:]
-json.dump(arguments, open(os.environ["FLOW_CHECK_ARGV"], "w"))
+record = os.environ["FLOW_CHECK_ARGV"]
+calls = json.load(open(record)) if os.path.exists(record) else []
+json.dump(calls + [arguments], open(record, "w"))
 for option in ("--report", "--write", "--textcfg", "--log", "--sdf"):
     index = arguments.index(option) + 1 if option in arguments else len(arguments)
     if index < len(arguments):
@@ -130,24 +135,37 @@ def check_pnr(work, report):
     if not record.exists():
         report.fail("pnr.sh did not run nextpnr-ecp5")
         return
-    options, device = parse_arguments(json.loads(record.read_text()), report)
-
-    if device != [DEVICE]:
-        report.fail(f"pnr.sh: device options {device}, required [{DEVICE}]")
-    required = {"--package": PACKAGE, "--speed": SPEED, "--lpf": LPF, "--json": str(netlist),
-                "--seed": "7", "--report": str(out / "report.json"),
-                "--textcfg": str(out / "bfc_top.config"), "--log": str(out / "nextpnr.log"),
-                "--pre-place": "flow/floorplan.py"}
-    for option, value in required.items():
-        if option not in options:
-            report.fail(f"pnr.sh: nextpnr-ecp5 has no {option} (required {value})")
-        elif options[option] != value:
-            report.fail(f"pnr.sh: nextpnr-ecp5 {option} {options[option]}, required {value}")
-    for option in sorted(FORBIDDEN & set(options)):
-        report.fail(f"pnr.sh: nextpnr-ecp5 is given {option}")
-    for option in ("--report", "--textcfg", "--log"):
-        if option in options and not Path(options[option]).exists():
-            report.fail(f"pnr.sh: {options[option]} was not written")
+    calls = json.loads(record.read_text())
+    if len(calls) != 2:
+        report.fail(f"pnr.sh ran nextpnr-ecp5 {len(calls)} times, required 2 (place, then route)")
+        return
+    placed = str(out / "placed.json")
+    common = {"--package": PACKAGE, "--speed": SPEED, "--lpf": LPF, "--seed": "7"}
+    steps = (
+        ("placement", {**common, "--json": str(netlist), "--pre-place": "flow/floorplan.py",
+                       "--write": placed, "--log": str(out / "place.log")},
+         {"--no-route"}),
+        ("route", {**common, "--json": placed, "--pre-route": "flow/route_clocks.py",
+                   "--report": str(out / "report.json"), "--textcfg": str(out / "bfc_top.config"),
+                   "--log": str(out / "nextpnr.log")},
+         {"--no-pack", "--no-place"}),
+    )
+    for (step, required, skips), arguments in zip(steps, calls):
+        options, device = parse_arguments(arguments, report)
+        if device != [DEVICE]:
+            report.fail(f"pnr.sh {step}: device options {device}, required [{DEVICE}]")
+        for option, value in required.items():
+            if option not in options:
+                report.fail(f"pnr.sh {step}: nextpnr-ecp5 has no {option} (required {value})")
+            elif options[option] != value:
+                report.fail(f"pnr.sh {step}: nextpnr-ecp5 {option} {options[option]}, required {value}")
+        for option in sorted(skips - set(options)):
+            report.fail(f"pnr.sh {step}: nextpnr-ecp5 has no {option}")
+        for option in sorted((FORBIDDEN - skips) & set(options)):
+            report.fail(f"pnr.sh {step}: nextpnr-ecp5 is given {option}")
+        for option in ("--report", "--textcfg", "--log", "--write"):
+            if option in options and not Path(options[option]).exists():
+                report.fail(f"pnr.sh {step}: {options[option]} was not written")
 
     again = run(["sh", "flow/pnr.sh", "7", str(netlist), str(out)], env=env)
     if again.returncode != 0:

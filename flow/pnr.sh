@@ -2,29 +2,46 @@
 # ----------------------------------------------------------------------------
 # pnr.sh  full-size place and route on the LFE5U-85F-8BG756
 # ----------------------------------------------------------------------------
+# usage: flow/pnr.sh SEED NETLIST OUT
+# Two nextpnr calls: the placement is written to OUT/placed.json, so that it
+# can be routed again without placing, and then routed. PNR_EXTRA goes to
+# both calls, PNR_TIMEOUT bounds each call, so a route that stalls instead of
+# converging fails like any other.
 set -eu
 seed=$1
 netlist=$2
 out=$3
 mkdir -p "$out"
+rm -f "$out/placed.json" "$out/routed.json"
 
-# place and route
-# PNR_TIMEOUT bounds a route that stalls instead of converging; the run
-# then fails like any other.
 status=0
-export CLOCK_ARRIVAL="$out/clock_arrival.txt"
 ${PNR_TIMEOUT:+timeout $PNR_TIMEOUT} nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --json "$netlist" --lpf constraints/bfc_top.lpf \
-    --placer static --router router2 --pre-place flow/floorplan.py \
-    --post-route flow/clock_arrival.py \
+    --placer static --pre-place flow/floorplan.py \
     --seed "$seed" ${PNR_EXTRA:-} \
-    --report "$out/report.json" --write "$out/routed.json" --sdf "$out/bfc_top.sdf" \
-    --textcfg "$out/bfc_top.config" \
-    --log "$out/nextpnr.log" --quiet || status=$?
+    --no-route --write "$out/placed.json" \
+    --log "$out/place.log" --quiet || status=$?
 
-# placement picture, also for a run that missed timing
-if [ -s "$out/routed.json" ]; then
-    python3 flow/placement_png.py "$out/routed.json" "$out/placement.png" \
-        --legend "$out/placement.txt" || echo "pnr.sh: no placement picture drawn" >&2
+# The reloaded placement has lost the clock constraints that packing copied
+# onto the global clock nets; flow/route_clocks.py sets them again.
+if [ "$status" -eq 0 ]; then
+    export CLOCK_ARRIVAL="$out/clock_arrival.txt"
+    ${PNR_TIMEOUT:+timeout $PNR_TIMEOUT} nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
+        --json "$out/placed.json" --lpf constraints/bfc_top.lpf --no-pack --no-place \
+        --router router2 --router2-alt-weights \
+        --pre-route flow/route_clocks.py --post-route flow/clock_arrival.py \
+        --seed "$seed" ${PNR_EXTRA:-} \
+        --report "$out/report.json" --write "$out/routed.json" --sdf "$out/bfc_top.sdf" \
+        --textcfg "$out/bfc_top.config" \
+        --log "$out/nextpnr.log" --quiet || status=$?
 fi
+
+# placement picture, also for a run that missed timing or was not routed
+for design in "$out/routed.json" "$out/placed.json"; do
+    if [ -s "$design" ]; then
+        python3 flow/placement_png.py "$design" "$out/placement.png" \
+            --legend "$out/placement.txt" || echo "pnr.sh: no placement picture drawn" >&2
+        break
+    fi
+done
 exit $status

@@ -118,6 +118,32 @@ Out of context the capture unit has no long route to the timing unit, so these r
 show that the copies and the enable register cost no timing inside the unit, not the
 gain at full size, which was not run.
 
+### 2.2 Narrow lane check and one-word hold line (commit 6402148)
+
+The full-size routes of the design with the transient unit stalled in the two top
+corners, where the converter pins enter, and the capture alignment nets held a large
+share of the overuse there (`runs/full_size_pnr.md` sections 13 and 14). The lane check
+multiplexed eight 24-bit lane histories into its comparators; the checked lane's
+nibbles now enter a 21-bit history of their own through a four-bit multiplexer, and
+the first two emits after each change of lane are not checked, so the data lanes keep
+16 history bits. The port's hold line moves its words at the read strobe, which takes
+one 96-bit register per converter out with the same latency and valid flags. The runs
+were `sh flow/ooc/capture.sh` (seed 1) and `SEED=2 sh flow/ooc/capture.sh`.
+
+| Seed | clk (target 133.3 MHz) | Geared clocks 0..3 (target 100 MHz) | Verdict |
+|---|---|---|---|
+| 1 | 145.35 MHz, slack 0.620 ns | 137.46, 143.70, 143.93, 136.52 MHz | met |
+| 2 | 173.13 MHz, slack 1.724 ns | 131.73, 144.59, 141.54, 142.03 MHz | met |
+
+The whole stub design took 5,149 TRELLIS_COMB and 5,484 TRELLIS_FF, against 5,660 and
+5,939 before. On seed 1 the worst path of clk is a slot strobe copy that the placer
+stretched from converter 0's port to converter 3's held-valid logic (5.22 ns, 4.83 ns
+of it one net). In the whole design's synthesis the change takes 460 flip-flops and
+400 LUT4 out (59,514 TRELLIS_FF and 32,260 LUT4 against 59,974 and 32,660 for commit
+464775a). The capture testbench passes; its `capture_reset` scenario now resets
+converter 3 after it has joined, because the alignment takes 0.64 us longer and the
+fixed reset time of 130 us had fallen before the join.
+
 ## 3 Changes That the Runs Forced
 
 The first full runs missed 133.3 MHz on the array clock. The stub's own observation
