@@ -107,7 +107,7 @@ synth:
 
 # Release place and route: timing-driven, no allow-fail option, every check.
 pnr: synth
-	$(STAGE) pnr-seed$(SEED) --in $(SYNTH)/bfc_top.json constraints/bfc_top.lpf flow/pnr.sh flow/floorplan.py flow/clock_arrival.py \
+	$(STAGE) pnr-seed$(SEED) --in $(SYNTH)/bfc_top.json constraints/bfc_top.lpf flow/pnr.sh flow/floorplan.py flow/clock_arrival.py flow/route_clocks.py flow/clocks.tsv \
 	    --out $(PNR)/report.json -- sh flow/pnr.sh $(SEED) $(SYNTH)/bfc_top.json $(PNR)
 	$(MAKE) release-checks PNR=$(PNR)
 
@@ -125,7 +125,7 @@ pack: pnr
 # CI shows that the whole design places, routes and packs. It lets timing
 # fail, because timing is judged only by the release runs above.
 pnr-ci: synth
-	$(STAGE) pnr-ci --in $(SYNTH)/bfc_top.json constraints/bfc_top.lpf flow/pnr.sh flow/floorplan.py flow/clock_arrival.py \
+	$(STAGE) pnr-ci --in $(SYNTH)/bfc_top.json constraints/bfc_top.lpf flow/pnr.sh flow/floorplan.py flow/clock_arrival.py flow/route_clocks.py flow/clocks.tsv \
 	    --out build/pnr/ci/bfc_top.config -- \
 	    env PNR_EXTRA="--no-tmdriv --timing-allow-fail" PNR_TIMEOUT=45m sh flow/pnr.sh 1 $(SYNTH)/bfc_top.json build/pnr/ci
 

@@ -73,6 +73,10 @@ netlist, placer and seed share one placement.
 | R37 | c74bf9c | as above, CI route | router2, not timing-driven | 1 | best 861, 984 at iteration 938, stopped |
 | R37 B | c74bf9c + floorplan B | | router2 | 1, 2 | wire 697,563 and 681,102, above 10,000 overused after about 50 iterations, stopped |
 | R38 | c74bf9c + capture regions | converter capture logic bound to X0 to X17 and X109 to X126, rows Y10 to Y52 | router2 and CI route | 1, 2 | strict legalisation of 71,656 cells not ended after 28 min, stopped |
+| R39 | 464775a | route of ed11612 and later fixes, placement and route as two nextpnr calls | router2 | 1 to 4 | floorplan A; the route calls had lost the clock constraints (section 14); 1,361 to 1,995 overused at iterations 252 to 320, stopped |
+| R39 B | 464775a + floorplan B | placement without timing (CI placement), routed twice | router2, not timing-driven, and router2 | 1, 2 | **seed 2 routed** as CI route in 1,002 iterations (router 10.7 min) and as timing-driven route in 1,546 iterations (router 14.7 min): `clk` 65.81 MHz; seed 1 at 394 and 517 overused, stopped; section 14 |
+| R40 | e678174 | capture change (6402148) and engine ring in three parts | router2 | 1 to 4 | static placer's strict legalisation not ended after 25 (seeds 3, 4) and 35 min (seeds 1, 2), stopped |
+| R40 ring | 464775a + e678174 | engine ring in three parts alone | router2 | 1 | 8,982 and 5,754 overused at iterations 20 and 50, stopped; ring change reverted |
 
 The T runs used a netlist synthesized while the engine array was still being changed,
 so only their routing behaviour is kept. Runs that were stopped wrote no placement.
@@ -520,3 +524,88 @@ no hold or crossing check and no bitstream of the design with the transient unit
 and no heatmap of a timing-driven route. The next steps that the heatmaps support are
 to take the capture logic's width out of the top corners (its alignment histories and
 lane select are 17% of the overuse) and to move the top-level figures off R30.
+
+## 14 Written Placements, Floorplan B Routed, the Narrow Capture (R39 to R41)
+
+### 14.1 Placement and route as two calls
+
+From R39 on, the placement was written out by one nextpnr call (`--no-route --write`)
+and routed by a second (`--no-pack --no-place`), so that one placement can be routed
+with other router options. The second call reads the LPF again, but packing had copied
+its clock constraints onto the global clock nets (`$glbnet$clk` and the others), and a
+reloaded placement has lost those copies: nextpnr then times every clock at its default
+of 12 MHz. The four route calls of R39 A (netlist of commit 464775a, the first route of
+ed11612 and the later fixes, floorplan A) were made so, and routed without any timing
+weight. They stood at 1,361 to 1,995 overused wires at iterations 252 to 320 (R37,
+timing-driven: 2,035 to 2,334 at iteration 300) and at 1,884 and 1,305 at iterations
+409 and 449 (seeds 3 and 4), and were stopped; they serve only the heatmap below.
+From R39 B's second route on, a pre-route script set the constraints again, and from
+commit 252105c `flow/pnr.sh` makes both calls itself, with `flow/route_clocks.py`
+setting each global clock net's constraint from `flow/clocks.tsv`.
+`flow/check_timing.py` had passed R39 B's 12 MHz report; it now fails a clock
+constrained below its required frequency (`flow/report_clocks.txt`).
+
+### 14.2 Where the overuse sat (R39 A, seed 1)
+
+The placement of R39 A seed 1 was routed again with `--router2-heatmap` (no timing
+weight, as above). Over iterations 120 to 180 the overused wire-iterations were spread
+as below; the capture alignment of the converters was 14% of the whole.
+
+| Net class | Share |
+|---|---|
+| engine `delay_1` | 5.7% |
+| capture `data_history` (the lane check multiplexer's inputs) | 4.0% |
+| dump reader `pair_word` | 3.1% |
+| engine ring read address (`ring_behind`) | 3.0% |
+| engine `tile_q` | 2.7% |
+| engine LUT RAM ring | 2.2% |
+| capture `lane_word` | 2.1% |
+| engine `term_re`, `term_im` | 4.1% |
+| dump reader group `head` | 2.1% |
+| capture `mailbox_entry` | 1.7% |
+
+By place, X96 to X127, Y0 to Y31 (the top right corner) held 22% of the total, the rest
+of half 0's rows (Y8 to Y31) most of the remainder, and half 1's rows (Y64 to Y87) at
+X32 to X88 the next. The placement put 9,859 cells in that corner: 5,433 of the engines,
+2,696 of the capture alignment of converters 2 and 3 (nearly all of it), 583 of their
+capture ports and 236 of the downconverters.
+
+### 14.3 Floorplan B placed without timing (R39 B)
+
+The same netlist was placed on floorplan B (downconverters in the top multiplier row,
+half 0 in the middle rows) without timing-driven placement, as the CI route places.
+Seed 2's CI route converged in 1,002 iterations (10.7 min of router), the first routed
+design with the transient unit. Its placement was then routed again timing-driven with
+the constraints set again, and converged in 1,546 iterations (14.7 min). Seed 1 stood at
+394 (CI route, iteration 1,369) and 517 overused wires (timing-driven, iteration 963)
+and was stopped.
+
+| Clock | Target | R39 B seed 2, CI route | R39 B seed 2, timing-driven route |
+|---|---|---|---|
+| `clk` (array) | 100 | 66.45 | 65.81 |
+| `clk_tx` | 125 | 87.82 | 73.78 |
+| `geared_clock[0]` | 75 | 66.22 | 64.33 |
+| `geared_clock[1]` | 75 | 79.94 | 76.49 |
+| `geared_clock[2]` | 75 | 73.04 | 76.05 |
+| `geared_clock[3]` | 75 | 77.89 | 81.67 |
+| `eth_a_rxc` | 125 | 115.13 | 121.39 |
+| `eth_b_rxc` | 125 | 123.29 | 123.50 |
+| `spi_sck` | 25 | 78.98 | 76.72 |
+
+Utilization (placement log): 60,063 TRELLIS_COMB (71%), 59,853 TRELLIS_FF (71%),
+1,611 TRELLIS_RAMW, 104 DP16KD, 104 MULT18X18D, 140 TRELLIS_IO, 73 IOLOGIC and 43
+SIOLOGIC, 11 DCCA, 1 EHXPLLL, 4 CLKDIVF, 4 ECLKSYNCB. On the timing-driven route
+`flow/check_crossings.py` found every listed crossing within its bound, and
+`flow/check_hold.py` failed 16 of 277,006 hold checks on `clk`, all LUT RAM write
+addresses of engine snapshot stores, by up to 0.042 ns after the assumed 0.3 ns skew
+(they tolerate 0.258 ns), as in R30. `ecppack --compress` packed both routes (1.60 MB,
+not committed). The picture `full_size_r39_placement.png` is this placement: the
+downconverters fill the top band, the capture logic lies in a band across the die
+below them, away from its pins at the sides.
+
+A placement made without timing leaves long nets on every clock. The array clock's
+1,306 failing endpoints fall in nine unit groups; the worst is the register file's
+window compare (15.20 ns with 12.39 ns of routing, one net of 8.46 ns), then a network
+link-loss counter reset (12.07 ns, 11.49 ns of routing) and a PHY reset into the reset
+control (a 4.98 ns net). Floorplan B therefore routes, but only with a placement that
+ignores timing, and R37 B showed that its timing-driven placement cannot be routed.
