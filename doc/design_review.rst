@@ -83,9 +83,11 @@ m_T + 4,096 + k, so the readout has 4,095 blocks (0.335 s) in hand. Past
 that, the writer drops each frozen block whole and counts it, the window's
 records keep their addresses and entries and are sent, and the new blocks
 at those indexes are lost. The release clears their entries, so a later
-window omits them. At the 97% of the beam rate left by the present frame
-writer (DR-28) the slack at the last block is still 3,960 blocks, and with
-nine beams a ring of 7,281 blocks leaves 3,184 blocks.
+window omits them. With the frame writer of the DR-28 fix the readout keeps
+exactly the beam rate beside eight beams (DR-35), so the slack at the last
+block stays at those 4,095 blocks less the readout's start; beside dumps
+the rate falls (DR-34). The nine-beam case (a ring of 7,281 blocks) was
+not worked again after the fix.
 
 With port B's link down during a 100-block window, each block's port B
 packet is dropped at its first byte and counted in port B's FRAMES_DROPPED,
@@ -111,10 +113,11 @@ before E_k, while a new burst to the same region lands at least
 1,047 + 1,024r cycles after E_k, so the frame carries no new record.
 
 For the SDRAM with refresh at the worst phase, every 1,024 cycles hold one
-write burst (266 cycles), one read burst (266) and at most 1.32 refreshes of
-9 cycles, 544 cycles or 53%. With the writer served first a write burst
-waits at most 275 cycles, and a refresh is held back by at most one burst
-(2.66 us), which the 64 ms refresh period allows. The read budget of section
+write burst (at most 262 cycles with the controller of specification
+section 10.3), one read burst (262) and at most 1.32 refreshes of at most 10
+cycles, 537 cycles or 52.5%. With the writer served first a write burst
+waits at most 272 cycles, and a refresh is held back by at most one burst
+(2.62 us), which the 64 ms refresh period allows. The read budget of section
 10.3 was recomputed (valid from 14.1 ns, held to 18.1 ns, phi = 6.1 ns), and
 so was the command and write budget (2.7 ns of setup and of hold against 1.5
 and 0.8 ns). Whether the I/O output registers can be clocked on the falling

@@ -1269,9 +1269,10 @@ allows 70% of it, 280 MB/s. The streams below use it.
      - 225.0
      - 56.3% (limit 70%)
 
-A 256-word burst carries 64 records (10.24 us of samples) and occupies 256
-data cycles plus at most 10 cycles of activate, precharge and read latency
-(assumed from a typical 100 MHz SDR SDRAM), 3.9% overhead. The device needs
+A 256-word burst carries 64 records (10.24 us of samples) and occupies at
+most 262 cycles from its column command to the next, 256 data cycles and 6
+of read latency, precharge and turnaround (section 10.3, with device timing
+assumed from a typical 100 MHz SDR SDRAM), 2.3% overhead. The device needs
 8,192 refreshes in 64 ms, one each 7.8 us, but the controller refreshes as
 soon as 508 cycles have passed since the last one (section 10.3). In the
 full-length run with a transient window (commit 5496532, *Full-Length Run*,
@@ -1287,22 +1288,22 @@ one 70 ns refresh each 7.8 us. At the controller's bound of one refresh in
    * - Share of bus cycles
      - Eight beams
      - Nine beams
-   * - Data, with burst overhead (266 of 256 cycles)
-     - 51.95%
-     - 58.45%
+   * - Data, with burst overhead (262 of 256 cycles)
+     - 51.17%
+     - 57.57%
    * - Refresh, measured (one each 5.28 us)
      - 1.89%
      - 1.89% (not measured)
    * - Total
-     - 53.84% (limit 70%)
-     - 60.34% (limit 70%)
+     - 53.06% (limit 70%)
+     - 59.46% (limit 70%)
    * - Total with refresh at its bound (1.97%)
-     - 53.92%
-     - 60.42%
+     - 53.14%
+     - 59.54%
 
 The controller serves the writer first. A write burst waits at most for the
-read burst in progress (266 cycles) and one refresh (9 cycles with its
-precharge, assumed), 275 cycles, while the next 64 records take 1,024 cycles
+read burst in progress (262 cycles) and one refresh (at most 10 cycles,
+section 10.3), 272 cycles, while the next 64 records take 1,024 cycles
 to arrive, so a writer buffer of two bursts (2 KiB) never overflows. The
 readout takes the cycles that are left. A readout served first could read a
 block's eight bursts back to back and reach records 448 to 511 before the
@@ -1588,7 +1589,7 @@ Timing that an interleaving model cannot see enters as the guards below.
    its last record reaches the writer at least 8,199 cycles after the
    restart (section 9.3, rule 5).
 2. A burst handed to the controller before a restart is written before the
-   clearing pass ends, because a write burst waits at most 275 cycles
+   clearing pass ends, because a write burst waits at most 272 cycles
    (section 9.2).
 3. The frame in progress at a restart ends before the clearing pass ends,
    because a frame takes about 4,160 cycles (section 9.3, rule 2).
@@ -2451,8 +2452,8 @@ and a refresh adds at most 10 cycles at most once in 508 cycles. The
 sustained share of data cycles with refresh is therefore at least
 256/262 x (1 - 10/508) = 95.8%. The record writes and the readout of eight
 beams, 50.0% of the raw 400 MB/s, then take at most 52.2% of the bus cycles.
-This is within the 53.84% estimated in section 9.2 and the 70% limit, and
-nine beams take at most 58.8%.
+This is within the 53.14% of section 9.2 with refresh at its bound and the
+70% limit, and nine beams take at most 58.8%.
 
 Every command is chosen from registers of bank state and timers that are
 updated in the cycle that chooses it, and no choice depends on a command

@@ -454,7 +454,7 @@ end;
 -- ============================================================================
 -- clearing pass
 -- ============================================================================
--- A burst handed over before the restart is written within 275 cycles, and
+-- A burst handed over before the restart is written within 272 cycles, and
 -- the frame in progress ends within about 4,160, both inside the pass of
 -- 8,192 cycles.
 rule "ClearingStep"

@@ -172,8 +172,8 @@ their commit; the test counts come from the commit that carries this README.
     size, because a window of P earlier blocks ends P block periods after its last
     block is complete and half a ring takes 0.336 s. It shows the controller
     refreshing every 5.3 us on average rather than every 7.8 us, about 1.9% of the
-    cycles, which the bandwidth budget of specification 9.2 now counts (53.84% of the
-    bus cycles with eight beams, 60.34% with nine, where the refresh share was not
+    cycles, which the bandwidth budget of specification 9.2 now counts (53.06% of the
+    bus cycles with eight beams, 59.46% with nine, where the refresh share was not
     measured). The reset scenarios cover
     the array, one capture, transmit and both receive resets during readout,
     and `tests/top/test_top_sdram_resets.py` runs each reset, the SPI reset
@@ -346,6 +346,8 @@ their commit; the test counts come from the commit that carries this README.
     values; its read-rate check is a floor only; the readout takes its first blocks
     faster than the beam rate and then holds the beam rate, so a backlog is never
     caught up; the first incomplete block after a start is written but never
-    checked. Specification 9.2 and 10.3 give 9 and 10 cycles per refresh and 266 and
-    262 cycles per burst, and design review section 1.1 still cites DR-28's 97%.
+    checked. Specification 9.2 now takes its burst (262 cycles) and refresh (10
+    cycles) figures from the controller of section 10.3, and design review section
+    1.1 no longer cites the readout rate of before the DR-28 fix; the nine-beam
+    slack of that case was not worked again.
     `tests/net/test_transient_buffer_review.py` must be run with `--dist loadfile`.

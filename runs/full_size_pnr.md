@@ -609,3 +609,21 @@ window compare (15.20 ns with 12.39 ns of routing, one net of 8.46 ns), then a n
 link-loss counter reset (12.07 ns, 11.49 ns of routing) and a PHY reset into the reset
 control (a 4.98 ns net). Floorplan B therefore routes, but only with a placement that
 ignores timing, and R37 B showed that its timing-driven placement cannot be routed.
+
+### 14.4 Narrow capture and a split engine ring (R40)
+
+Two changes were aimed at the corner classes of section 14.2. The capture lane check
+now takes the checked lane's nibbles through a four-bit multiplexer into a history of
+its own, and the port's hold line keeps one word instead of two (commit 6402148,
+`runs/capture_pnr.md` section 2.2): 460 flip-flops and 400 LUT4 fewer. The engine's
+covariance ring was split into three parts of nine LUT RAMs, each with its own write
+counter and read address kept apart (commit e678174), so that no address bit drives
+108 read LUT inputs; out of context the array met 133 MHz with it (139.88 and
+151.10 MHz on seeds 1 and 2). With both changes (59,898 flip-flops, 32,725 LUT4) the
+static placer's strict legalisation of the timing-driven placement had not ended after
+25 minutes on seeds 3 and 4 and 35 minutes on seeds 1 and 2, where R39's ended within
+two minutes, and the runs were stopped. Each change alone was then placed on seed 1 and
+legalised normally. The ring change alone (on 464775a, 60,358 flip-flops, 33,157 LUT4:
+497 LUT4 more than without it) routed worse than the capture change alone, 8,982 and
+5,754 overused wires at iterations 20 and 50 against 7,281 and 3,504, and was
+reverted (commit 59927df), so the netlist from then on is that of the capture change.
