@@ -686,11 +686,17 @@ covered".
        specification give the 240-frame figure without the readout rate. The required
        integrations of 0.1 s and longer do not meet the case.
      - minor
-     - Open. The specification should give the readout rate beside dumps
-       and the dump length beside readout at which a half-ring window is
-       still read before the writer returns, from a run that shows it.
+     - Documented, RTL unchanged. Specification section 9.3 gives the
+       readout rate beside dumps from runs at 240 and 320 frames (43% and
+       64% of the beam rate), the rule that a window is
+       read before the writer returns when the rate exceeds about
+       (P + Q) / (8,192 + Q), and 320-frame integrations as the shortest
+       beside which a half-ring window is read in time; section 8.1 and
+       section 5 of the interface document refer to it.
      - ``test_readout_rate_beside_shortest_dumps`` (strict expected failure:
-       3 transient frames against 7.0 beam frames).
+       3 transient frames against 7.0 beam frames, the 240-frame case the
+       rule excludes) and ``test_readout_rate_beside_320_frame_dumps``
+       (passes, 6 against 9.4).
    * - DR-35
      - Beside beam frames the readout is held to exactly the beam rate and
        has no margin. A transient frame fits only once the FIFO holds at

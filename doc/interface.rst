@@ -734,7 +734,12 @@ frames per second, and at the shortest normal integration (0.1 s) port A
 adds three dump frames ten times per second. Every dump leaves during full
 beam traffic down to integrations of 160 frames (128 us). Transient frames
 leave on both ports behind beam and dump frames, and while they do, dumps
-are specified down to integrations of 240 frames (192 us).
+are specified down to integrations of 240 frames (192 us). Beside such dumps
+transient frames leave at less than the beam rate (43% at 240 frames, 64% at
+320 frames), so a trigger window of half the ring is read whole before new
+data overwrites its blocks only beside integrations of 320 frames (256 us)
+or longer; the *hualpen-bfc Station Beamformer Specification*, section 9.3,
+gives the rule.
 
 Every frame offered to a port is counted once, in FRAMES_SENT when it left
 whole on the pins while the link was up, and in FRAMES_DROPPED otherwise.

@@ -1200,7 +1200,9 @@ staged, and that frame on the wire ahead of it, so the 160-frame figure does
 not hold during transient readout and was not tested there. With transient
 frames as fast as the buffers free, each dump of 240-frame integrations
 (192 us) was read out in 93 to 125 us, before the next integration ended
-(``tests/net``, ``test_transient_saturated``).
+(``tests/net``, ``test_transient_saturated``). Beside such dumps the
+readout runs below the beam rate; section 9.3 gives its rate and the
+integrations beside which a half-ring window is read in time.
 
 9 Transient Ring
 ================
@@ -1423,6 +1425,25 @@ by full FIFOs lets the writer reach frozen blocks, and those records are
 dropped while all other records keep their address. Because the readout has
 no margin beside beam frames (rule 2), every packet period that it loses to
 a dump or a held port comes off the writer's lead of 4,095 blocks for good.
+
+Beside dumps the readout runs slower. Port A carries its beam frames and the
+dump ahead of transient frames, and the readout waits for both ports, so it
+follows port A. With transient frames offered as fast as the buffers free,
+port A sent 3 transient frames against 7.0 beam frames over three
+integrations of 240 frames (43% of the beam rate) and 6 against 9.4 at 320
+frames (64%) (``tests/net``, ``test_transient_buffer_review.py``); longer
+integrations leave dumps a smaller share of the wire. Block k of
+a window (k = 0 for its first block) is read about k / r packet periods
+after the trigger at a readout rate r of the beam rate, and the writer
+returns to its slot 8,192 - P + k periods after the trigger, so a window is
+read whole before the writer returns when r exceeds about
+(P + Q) / (8,192 + Q), which is one half for a pre-trigger window of half
+the ring. Beside dumps of 320-frame integrations (256 us) and longer, such a
+window is read in time; between 240 and 320 frames the runs do not decide.
+Beside 240-frame integrations the writer reaches the last blocks of a
+half-ring window before their release (from block k of about 3,090 on) and drops the new records of those blocks, counted and
+flagged by rule 1, while the window itself is sent whole; a window of P + Q
+at most about 3,500 blocks is still read in time at 240 frames.
 
 9.4 Block metadata table
 ------------------------

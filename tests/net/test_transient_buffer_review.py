@@ -143,6 +143,33 @@ def test_dump_check_rejects_transient_first(binaries, monkeypatch):
     assert took >= DUMP_SAMPLES_240 * 160.0, f"dump read out in {took / 1000.0:.1f} us"
 
 
+def dump_rate(binaries, name, frames):
+    """Transient frames of port A against beam frames between the first and
+    the last of four dumps of `frames`-frame integrations, with transient
+    frames offered as fast as the buffers free."""
+    scenario = net.base_scenario(name, 85, blocks=16)
+    for _number in range(28 if frames == 240 else 32):
+        for port in (0, 1):
+            scenario.transient(port, 0)
+    for number in range(4):
+        scenario.dump(1000 + frames * 5 * number)
+    record = net.run(binaries, scenario, single_offers=True)
+    net.check(scenario, record, dump_frames_expected=12)
+    starts = [float(e[-1]) / 1000.0 for e in record["events"] if e[0] == "dump" and e[2] != "done"]
+    transients = [t for t, kind in port_frames(record, 0)
+                  if kind == net.nf.TYPE_TRANSIENT and starts[0] <= t < starts[-1]]
+    return len(transients), (starts[-1] - starts[0]) / (PACKET_PERIOD_NS / 1000.0)
+
+
+def test_readout_rate_beside_320_frame_dumps(binaries):
+    """Beside dumps of 320-frame integrations (256 us) port A sends transient
+    frames at more than half the beam rate, so a window of half the ring is
+    read before the writer returns to it (specification section 9.3)."""
+    transients, beam_frames = dump_rate(binaries, "review_dump_rate_320", 320)
+    assert transients > 0.5 * beam_frames, \
+        f"{transients} transient frames against {beam_frames:.1f} beam frames"
+
+
 @pytest.mark.xfail(strict=True, reason="beside dumps of 240-frame integrations port A sends "
                    "one transient frame per integration, 43% of the beam rate, and the "
                    "readout waits for port A")

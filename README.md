@@ -221,8 +221,12 @@ their commit; the test counts come from the commit that carries this README.
     (`tests/net/test_transient_buffer_review.py`). DR-33, a stop in the cycle in
     which the readout starts a frame, which left both buffers waiting until a
     power-on reset, is fixed. DR-34 (beside 240-frame dumps port A sends one
-    transient frame per integration, and a half-ring window then drops new blocks)
-    is open and a strict expected failure. DR-35 (beside beam frames the readout
+    transient frame per integration, 43% of the beam rate, and a half-ring window
+    then drops new blocks) is documented: specification 9.3 gives the readout rate
+    beside dumps and the rule for a window to be read in time, which holds beside
+    320-frame integrations and longer (64%, `test_readout_rate_beside_320_frame_dumps`);
+    the 240-frame case stays a strict expected failure, and between 240 and 320
+    frames the runs do not decide. DR-35 (beside beam frames the readout
     runs at exactly the beam rate, with no margin, and time lost to a dump is not
     made up) is stated in specification 9.3, and the RTL is unchanged. For DR-36
     (`window_open` falls while the buffers still hold the last frame)
