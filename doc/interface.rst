@@ -737,8 +737,8 @@ leave on both ports behind beam and dump frames, and while they do, dumps
 are specified down to integrations of 240 frames (192 us). Beside such dumps
 transient frames leave at less than the beam rate (43% at 240 frames, 64% at
 320 frames), so a trigger window of half the ring is read whole before new
-data overwrites its blocks only beside integrations of 320 frames (256 us)
-or longer; the *hualpen-bfc Station Beamformer Specification*, section 9.3,
+data overwrites its blocks beside integrations of 320 frames (256 us) or
+longer, and not beside 240-frame integrations; the *hualpen-bfc Station Beamformer Specification*, section 9.3,
 gives the rule.
 
 Every frame offered to a port is counted once, in FRAMES_SENT when it left
