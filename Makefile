@@ -41,7 +41,7 @@ constraints-check:
 	$(PYTHON) flow/pinplan/check_pinplan.py
 	$(PYTHON) flow/check_constraints.py
 	$(PYTHON) flow/check_flow.py
-	$(PYTEST) flow/pinplan flow/test_check_crossings.py flow/test_check_timing.py
+	$(PYTEST) flow/pinplan flow/test_check_crossings.py flow/test_check_timing.py flow/test_route_clocks.py
 
 model-test:
 	$(PYTEST) tests/model
