@@ -140,7 +140,10 @@ def check_pnr(work, report):
         report.fail(f"pnr.sh ran nextpnr-ecp5 {len(calls)} times, required 2 (place, then route)")
         return
     placed = str(out / "placed.json")
-    common = {"--package": PACKAGE, "--speed": SPEED, "--lpf": LPF, "--seed": "7"}
+    # The written placement keeps the first call's router, which wins over the
+    # second call's option, so both must name the same one.
+    common = {"--package": PACKAGE, "--speed": SPEED, "--lpf": LPF, "--seed": "7",
+              "--router": "router1"}
     steps = (
         ("placement", {**common, "--json": str(netlist), "--pre-place": "flow/floorplan.py",
                        "--write": placed, "--log": str(out / "place.log")},

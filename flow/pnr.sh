@@ -6,7 +6,11 @@
 # Two nextpnr calls: the placement is written to OUT/placed.json, so that it
 # can be routed again without placing, and then routed. PNR_EXTRA goes to
 # both calls, PNR_TIMEOUT bounds each call, so a route that stalls instead of
-# converging fails like any other.
+# converging fails like any other. The written placement carries the router
+# setting of the first call, which wins over the second call's option, so both
+# name the router. Router1 (timing-driven rip-up) routes the design with the
+# transient unit in about 12 minutes where router2 did not converge in hours
+# (runs/full_size_pnr.md, R41).
 set -eu
 seed=$1
 netlist=$2
@@ -17,7 +21,7 @@ rm -f "$out/placed.json" "$out/routed.json"
 status=0
 ${PNR_TIMEOUT:+timeout $PNR_TIMEOUT} nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --json "$netlist" --lpf constraints/bfc_top.lpf \
-    --placer static --pre-place flow/floorplan.py \
+    --placer static --router router1 --pre-place flow/floorplan.py \
     --seed "$seed" ${PNR_EXTRA:-} \
     --no-route --write "$out/placed.json" \
     --log "$out/place.log" --quiet || status=$?
@@ -28,7 +32,7 @@ if [ "$status" -eq 0 ]; then
     export CLOCK_ARRIVAL="$out/clock_arrival.txt"
     ${PNR_TIMEOUT:+timeout $PNR_TIMEOUT} nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
         --json "$out/placed.json" --lpf constraints/bfc_top.lpf --no-pack --no-place \
-        --router router2 --router2-alt-weights \
+        --router router1 \
         --pre-route flow/route_clocks.py --post-route flow/clock_arrival.py \
         --seed "$seed" ${PNR_EXTRA:-} \
         --report "$out/report.json" --write "$out/routed.json" --sdf "$out/bfc_top.sdf" \
