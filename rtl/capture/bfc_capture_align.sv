@@ -284,6 +284,22 @@ module bfc_capture_align
     endcase
   endfunction
 
+  // A lane's select and capture cycle are written in the cycle after its
+  // check ends, from registers taken in every cycle, so the check's verdict
+  // does not reach their enables, which sit with the lane registers (the
+  // longest geared-clock path of R41 seed 8). Nothing reads them before the
+  // word check, at least six cycles after the last lane.
+  logic       lane_commit;
+  logic [2:0] commit_lane;
+  logic [2:0] commit_offset;
+  logic [1:0] commit_phase;
+
+  always_ff @(posedge geared_clock) begin
+    commit_lane   <= lane_index[2:0];
+    commit_offset <= match_offset;
+    commit_phase  <= capture_cycle(emit_phase, match_offset);
+  end
+
   always_ff @(posedge geared_clock) begin
     if (!rst_n) begin
       state           <= START;
@@ -294,6 +310,7 @@ module bfc_capture_align
       lane_index      <= '0;
       matched         <= '0;
       lane_select     <= '0;
+      lane_commit     <= 1'b0;
       pattern_request <= 1'b0;
       emit_phase      <= '0;
       frame_select    <= '0;
@@ -301,7 +318,12 @@ module bfc_capture_align
       write_phase     <= 2'd1;
       capture_phase   <= '0;
     end else begin
-      timer <= timer + 1'b1;
+      timer       <= timer + 1'b1;
+      lane_commit <= 1'b0;
+      if (lane_commit) begin
+        lane_select[commit_lane]   <= commit_offset;
+        capture_phase[commit_lane] <= commit_phase;
+      end
 
       case (state)
         START:
@@ -426,8 +448,7 @@ module bfc_capture_align
               words      <= '0;
               matched    <= near_frame;
               lane_index <= lane_index + 1'b1;
-              lane_select[lane_index[2:0]]   <= match_offset;
-              capture_phase[lane_index[2:0]] <= capture_cycle(emit_phase, match_offset);
+              lane_commit <= 1'b1;
               if (matched == 0) begin
                 state <= RETRY;
                 timer <= '0;
@@ -441,17 +462,18 @@ module bfc_capture_align
           end
 
         // every word as it goes to the mailbox, once the last lane select has
-        // passed through the lane history
+        // been written (a cycle after the check) and passed through the lane
+        // history: the first three writes are not checked
         WORD_CHECK:
           if (emit && !frame_ok) begin
             state <= RETRY;
             timer <= '0;
           end else if (write) begin
             words <= words + 1'b1;
-            if (words >= WORDS_WIDTH'(2) && !words_match) begin
+            if (words >= WORDS_WIDTH'(3) && !words_match) begin
               state <= RETRY;
               timer <= '0;
-            end else if (words == WORDS_WIDTH'(CHECK_WORDS + 1)) begin
+            end else if (words == WORDS_WIDTH'(CHECK_WORDS + 2)) begin
               state <= PATTERN_OFF;
               timer <= '0;
             end

@@ -264,6 +264,7 @@ module bfc_tx_fifo #(
   logic [$clog2(BUFFER)-1:0] buffer_write;
   logic [$clog2(BUFFER)-1:0] buffer_read;
   logic [$clog2(BUFFER):0]   buffer_count;
+  logic [$clog2(BUFFER):0]   occupancy;
   logic [16:0]  head;
   logic         low_byte;
   logic         pop;
@@ -275,7 +276,10 @@ module bfc_tx_fifo #(
   assign load_byte  = !read_valid || pop;
   assign word_ready = buffer_count != '0;
   assign pop_word   = load_byte && word_ready && low_byte;
-  assign fetch      = fetching && int'(buffer_count) + int'(fetched) + int'(staged) < BUFFER;
+  // occupancy counts the words fetched and not yet popped, which is
+  // buffer_count + fetched + staged, so the fetch needs no adder (the
+  // worst clk_tx path of R42 seeds 3, 4 and 6 ran through that sum).
+  assign fetch      = fetching && occupancy < ($clog2(BUFFER) + 1)'(BUFFER);
   assign fetch_last = fetch_remaining == length_t'(1);
 
   always_ff @(posedge clk_tx or negedge tx_rst_n) begin
@@ -331,6 +335,7 @@ module bfc_tx_fifo #(
       buffer_write <= '0;
       buffer_read  <= '0;
       buffer_count <= '0;
+      occupancy    <= '0;
       low_byte     <= 1'b0;
       read_valid   <= 1'b0;
     end else begin
@@ -348,6 +353,7 @@ module bfc_tx_fifo #(
       if (pop_word)
         buffer_read <= buffer_read + 1'b1;
       buffer_count <= buffer_count + staged - pop_word;
+      occupancy    <= occupancy + fetch - pop_word;
     end
   end
 
@@ -381,6 +387,8 @@ module bfc_tx_fifo #(
       reset_seen <= 1'b1;
     if (reset_seen && tx_rst_n && staged && staged_data[16] != staged_last)
       $error("bfc_tx_fifo: frame length and last-byte mark disagree");
+    if (reset_seen && tx_rst_n && int'(occupancy) != int'(buffer_count) + int'(fetched) + int'(staged))
+      $error("bfc_tx_fifo: occupancy differs from the words in flight");
   end
 `endif
 

@@ -235,8 +235,14 @@ module bfc_timing
   logic [COUNT_WIDTH-1:0]      restart_count;
   logic [INT_LENGTH_WIDTH-1:0] restart_length;
 
+  logic [COUNT_WIDTH-1:0]      next_after_acquisition;
+  logic [COUNT_WIDTH-1:0]      next_after_state;
+
   assign pps_armed = armed_pending || armed_latched;
   assign pps_count = acquisition ? pps_next_previous : pps_count_state;
+
+  assign next_after_acquisition = pps_next_previous + COUNT_WIDTH'(COUNT_PER_SECOND);
+  assign next_after_state       = pps_count_state + COUNT_WIDTH'(COUNT_PER_SECOND);
 
   always_comb
     if (!rst_n || pps_acquire) armed_latched_next = 1'b0;
@@ -253,7 +259,10 @@ module bfc_timing
       restart_count     <= '0;
       restart_length    <= int_length;
     end else begin
-      pps_next          <= pps_count + COUNT_WIDTH'(COUNT_PER_SECOND);
+      // Both sums are formed from registers and the acquisition edge only
+      // picks one, so the edge does not enter the 64-bit carry chain (the
+      // worst array-clock path of R41 seeds 7 and 8).
+      pps_next          <= acquisition ? next_after_acquisition : next_after_state;
       pps_next_previous <= pps_next;
 
       if (before_expected) pps_count_state <= restart_count;

@@ -176,6 +176,22 @@ module bfc_transient_writer #(
   assign gather_write  = at_decision && keep_now && !fill_busy;
   assign burst_address = 16'({held_count[SLOT_BITS+8:6]});
 
+  // The burst's information as it stands in every cycle, taken over with
+  // the half in the cycle after its last record; fields in declaration
+  // order, which Icarus needs.
+  logic        burst_gathered;
+  burst_info_t gathered_info;
+  logic        fetch_done;
+
+  always_ff @(posedge clk)
+    gathered_info <= {held_index[8:6] == 3'd7,
+                      decide ? held_index == 9'd0 : block_whole,
+                      generation,
+                      (decide ? 4'd0 : block_mask) | held_mask,
+                      decide ? held_bank : block_bank,
+                      burst_address,
+                      held_block};
+
   // clears at record 0 wait behind a completing entry
   logic        entry_write_clear;
   logic        complete_write;
@@ -200,9 +216,10 @@ module bfc_transient_writer #(
       request_half  <= 1'b0;
       fetch_half    <= 1'b0;
       fetch_index   <= '0;
-      clear_pending <= 1'b0;
       block_dropped <= 1'b0;
       dropped_end   <= 1'b0;
+      burst_gathered <= 1'b0;
+      fetch_done     <= 1'b0;
     end else begin
       block_dropped <= 1'b0;
       dropped_end   <= 1'b0;
@@ -218,10 +235,6 @@ module bfc_transient_writer #(
         block_whole <= held_index == 9'd0;
         block_mask  <= '0;
         block_bank  <= held_bank;
-        if (keep_now && !clearing) begin
-          clear_pending <= 1'b1;
-          clear_slot    <= slot_of(held_block);
-        end
         if (!keep_now)
           block_dropped <= 1'b1;
       end
@@ -240,18 +253,15 @@ module bfc_transient_writer #(
         end
       end
 
-      // burst gathered
-      if (gather_write && burst_end) begin
+      // burst gathered: the half is handed over in the cycle after the last
+      // record's decision, from registers, so the decision's fan-out does
+      // not reach the half state (the worst array-clock path of R41 seed 7).
+      // The next decision comes at least eight cycles later.
+      burst_gathered <= gather_write && burst_end;
+      if (burst_gathered) begin
         half_state[fill_half] <= HALF_WAITING;
-        // fields in declaration order, which Icarus needs
-        half_info[fill_half]  <= {held_index[8:6] == 3'd7,
-                                  decide ? held_index == 9'd0 : block_whole,
-                                  generation,
-                                  (decide ? 4'd0 : block_mask) | held_mask,
-                                  decide ? held_bank : block_bank,
-                                  burst_address,
-                                  held_block};
-        fill_half <= !fill_half;
+        half_info[fill_half]  <= gathered_info;
+        fill_half             <= !fill_half;
       end
 
       // request and fetch
@@ -260,17 +270,46 @@ module bfc_transient_writer #(
         request_half             <= !request_half;
       end
 
-      if (write_fetch) begin
+      // A fetched half is freed in the cycle after its last fetch, from a
+      // register, so the controller's fetch strobe does not reach the half
+      // state through the index compare (the worst path of the unit out of
+      // context). The controller's next write burst fetches its first word
+      // at least two cycles after the last one (specification 10.3), which
+      // the check at the end of this module holds.
+      fetch_done <= write_fetch && fetch_index == 8'd255;
+      if (write_fetch)
         fetch_index <= fetch_index + 1'b1;
-        if (fetch_index == 8'd255) begin
-          half_state[fetch_half] <= HALF_FREE;
-          fetch_half             <= !fetch_half;
-        end
+      if (fetch_done) begin
+        half_state[fetch_half] <= HALF_FREE;
+        fetch_half             <= !fetch_half;
       end
-
-      if (entry_write_clear)
-        clear_pending <= 1'b0;
     end
+
+  // A kept block's entry is cleared through a request register: the
+  // decision sits with the record path and the clear with the table write,
+  // so the request crosses between them registered at both ends, and the
+  // pending flag, its clear and the table write stay together (the longest
+  // array-clock paths of R42 seeds 3 and 5 ran from a pending flag placed at
+  // the decision to the table write and back).
+  logic        clear_request;
+  logic [12:0] clear_request_slot;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      clear_request <= 1'b0;
+      clear_pending <= 1'b0;
+    end else begin
+      clear_request <= decide && keep_now && !clearing;
+      if (clear_request) begin
+        clear_pending <= 1'b1;
+        clear_slot    <= clear_request_slot;
+      end else if (entry_write_clear) begin
+        clear_pending <= 1'b0;
+      end
+    end
+
+  always_ff @(posedge clk)
+    clear_request_slot <= slot_of(held_block);
 
   // Icarus takes no field of an array element, so each element in use is
   // named first.
@@ -390,5 +429,13 @@ module bfc_transient_writer #(
         complete_block <= held_block - 55'sd1;
       end
     end
+
+`ifndef SYNTHESIS
+  // ---------------------------------------------------------------- checks
+  always_ff @(posedge clk)
+    if (rst_n)
+      assert (!(fetch_done && write_fetch))
+        else $error("transient writer: a fetch in the cycle after the last fetch of a burst");
+`endif
 
 endmodule

@@ -62,8 +62,8 @@ FAULTS = {
           "          else if (!stop && port_free == 2'b11) begin")],
         ["scenario:port_cannot_take_frames"]),
     "mask_of_last_record": (
-        [(WRITER, "                                  (decide ? 4'd0 : block_mask) | held_mask,",
-          "                                  held_mask,")],
+        [(WRITER, "                      (decide ? 4'd0 : block_mask) | held_mask,",
+          "                      held_mask,")],
         ["scenario:mask_and_bank_in_window"]),
     "stop_ignored": (
         [(READOUT, "      if (stop) begin\n        window_open <= 1'b0;",
