@@ -627,3 +627,61 @@ legalised normally. The ring change alone (on 464775a, 60,358 flip-flops, 33,157
 497 LUT4 more than without it) routed worse than the capture change alone, 8,982 and
 5,754 overused wires at iterations 20 and 50 against 7,281 and 3,504, and was
 reverted (commit 59927df), so the netlist from then on is that of the capture change.
+
+### 14.5 The narrow capture routed, and router1 (R41)
+
+The netlist of the capture change alone (RTL of commit 59927df: 59,514 flip-flops,
+32,260 LUT4) was placed timing-driven on floorplan A on seeds 1 to 6 and routed with
+router2 and the constraints set again. The early overuse fell well below R37's, but the
+routes then wandered as before and none converged:
+
+| Iteration | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| 100 | 1,959 | 2,425 | 1,750 | 1,780 |
+| 300 | 608 | 1,574 | 913 | 1,054 |
+| last | 286 at 2,587 | 949 at 863 | 968 at 1,778 | 453 at 1,870 |
+
+Seeds 5 and 6 stood at 386 and 667 overused wires at iterations 1,615 and 1,262. The six
+routes were stopped after about 95 minutes. Seeds 7 and 8 were run meanwhile with
+`flow/pnr.sh` of commit 252105c. Its placement call named no router, and the written
+placement carries the placement call's router setting (the default, router1), which
+wins over the route call's `--router router2`. Router1, nextpnr's timing-driven rip-up
+router, then routed both seeds to the end in 729 and 696 s, with the array clock at
+93.25 and 95.57 MHz. Router1 had failed on the first full designs (T1, R6: thousands
+of arcs unrouted after 90 minutes), before the hard blocks were bound. From commit
+dbff57d on, `flow/pnr.sh` names router1 in both calls and
+`flow/check_flow.py` requires it.
+
+### 14.6 Six seeds with router1 (R42)
+
+`sh flow/pnr.sh SEED` (commit dbff57d) of the same netlist on seeds 1 to 6, side by side, each placed in
+about 12 minutes and routed in 549 to 657 s. Frequencies in MHz from the route logs:
+
+| Clock | Target | R41 7 | R41 8 | R42 1 | R42 2 | R42 3 | R42 4 | R42 5 | R42 6 |
+|---|---|---|---|---|---|---|---|---|---|
+| `clk` (array) | 100 | 93.25 | 95.57 | 97.12 | **99.79** | 75.02 | 90.61 | 70.30 | 98.84 |
+| `clk_tx` | 125 | 123.58 | 135.06 | 128.57 | 127.67 | 120.71 | 120.18 | 127.67 | 123.09 |
+| `geared_clock[0]` | 75 | 99.49 | 93.12 | 92.28 | 91.36 | 102.83 | 89.80 | 85.48 | 93.08 |
+| `geared_clock[1]` | 75 | 91.88 | 91.63 | 100.43 | 101.13 | 108.39 | 107.61 | 102.35 | 112.42 |
+| `geared_clock[2]` | 75 | 89.41 | 74.87 | 83.86 | 95.66 | 88.79 | 71.53 | 93.62 | 92.75 |
+| `geared_clock[3]` | 75 | 93.34 | 89.58 | 111.15 | 112.76 | 110.22 | 113.62 | 108.10 | 111.48 |
+| `eth_a_rxc` | 125 | 198.61 | 231.70 | 225.17 | 243.61 | 230.04 | 231.21 | 217.91 | 234.47 |
+| `eth_b_rxc` | 125 | 199.96 | 213.58 | 210.39 | 155.18 | 203.05 | 209.03 | 216.45 | 215.38 |
+| `spi_sck` | 25 | 147.36 | 154.32 | 154.32 | 145.39 | 136.28 | 133.30 | 156.45 | 134.44 |
+
+The failing paths, read with `flow/report_setup.py` on every seed, came from five
+causes, each fixed in commit 00d5aae:
+
+| Path | Seeds | Worst slack | Cause | Fix |
+|---|---|---|---|---|
+| timing unit `pps_used_previous` through the acquisition edge into the 64-bit `pps_next` adder | R42 1, 2, 3, 4; R41 7, 8 | -1.036 ns | the edge chose the adder's operand, so a 3.4 to 3.8 ns net and the carry chain were in series | both sums formed from registers, the edge picks one |
+| transient writer `clear_pending` to the table write and back into its own reset | R42 3, 5 | -4.224 ns | the flag was set at the decision, which the placer put with the record path, and cleared by the table write at the other end (two nets of 6.4 ns) | registered clear request from the decision; the flag lives with the table write |
+| transient writer decision through `gather_write` into the half state | R42 6; R41 7 | -0.549 ns | the decision's wide fan-out fed the half state's enable | half handed over a cycle later from registers |
+| capture alignment frame check into the enables of `lane_select` and `capture_phase` | R42 4; R41 8 | -0.648 ns | the verdict reached enables that sit at the lane registers (a 5.3 ns net) | written a cycle later from registers; the word check skips one write more |
+| transmit FIFO fetch: `buffer_count + fetched + staged < 4` into the fetch enables | R42 3, 4, 6; R41 7 | -0.321 ns | a three-term sum ahead of a wide enable | an occupancy register equal to the sum (simulation check) |
+
+The unit out of context also showed the writer's half state freed through the
+controller's fetch strobe and index compare (129.74 MHz against 133.33 with the change
+above); the half is now freed a cycle after its last fetch (137.48 MHz on seed 1).
+Seed 3's network FIFO write side (`accept` into the synchronous reset of
+`write_commit`, -0.189 ns) was left as it is.
