@@ -21,13 +21,13 @@ PYTEST   := $(PYTHON) -m pytest -q -p no:cacheprovider
 # ----------------------------------------------------------------------------
 # continuous integration
 # ----------------------------------------------------------------------------
-# CI synthesizes the whole design. Its place, route and pack without
-# timing-driven placement (pack-ci) stay outside CI while router2 does not
-# converge within the CI time on the design with the transient unit
-# connected (runs R31 and R32 of runs/full_size_pnr.md).
+# CI synthesizes, places, routes and packs the whole design (pack-ci: no
+# timing-driven placement, timing judged only by the release runs), beside
+# the checks and testbenches. With router1 the route takes about 11 minutes
+# (runs/full_size_pnr.md, section 14).
 ci:
 	$(MAKE) -j$(JOBS) --output-sync=target lint constraints-check model-test schedule-check \
-	    unit-tests tb mutants synth
+	    unit-tests tb mutants synth pack-ci
 
 # ----------------------------------------------------------------------------
 # checks

@@ -15,9 +15,9 @@ station controller reaches the registers over SPI.
 `requirements.txt` and runs this command. It lints the RTL, checks the pin plan, the
 constraints and the flow settings, runs the model and schedule checks, the unit
 testbenches and the top-level testbench, runs the planted-bug checks, and
-synthesizes the whole design. It does not place, route and pack the design: with
-the transient unit connected, the CI route (`make pack-ci`) does not converge
-within the CI time (known issue 4). The timing-driven full-size runs are `make release` (four seeds, every
+synthesizes, places, routes and packs the whole design (`make pack-ci`: placement
+without timing, router1, timing not judged). The timing-driven full-size runs are
+`make release` (four seeds, every
 release check, coverage, netlist smoke test and four-state run) or `make pnr SEED=n`,
 and the Murphi model is `make model`, all run outside CI.
 
@@ -37,8 +37,13 @@ and the Murphi model is `make model`, all run outside CI.
 
 ## 3 Status
 
-The full-size routed figures come from the netlist of commit 0a85af7, before the transient unit was connected, with floorplan A of run R30, which is the floorplan of this README's commit (`runs/full_size_pnr.md` section 11). The design with the transient unit has not been routed: the timing-driven routes of commit c74bf9c on four seeds (R37) stood at 963 to 1,510 overused wires at best after about two hours of routing and were stopped (section 13 there). Earlier commits are compared there. The other figures name
-their commit; the test counts come from the commit that carries this README.
+The full-size figures come from the netlist of commit 00d5aae (`make synth`), placed
+and routed by `flow/pnr.sh` of commit dbff57d with floorplan A and router1 on seeds 1
+to 6 (run R44, `runs/full_size_pnr.md` section 14); `flow/pnr.sh` and the checks are
+unchanged since, and the committed seed is 2. Seeds 2 and 3 were rerun with `make pnr`
+from a clean clone of commit b9665d6 and gave the same figures (section 14). Earlier
+commits are compared there. The other figures name their commit; the test counts come
+from the commit that carries this README.
 
 | Item | State | Source |
 |---|---|---|
@@ -47,11 +52,11 @@ their commit; the test counts come from the commit that carries this README.
 | DDC image rejection at least 67 dB, DC leakage at most 0.001 | met: 95.9 dB bit-exact, leakage 0 | model, `tests/model` |
 | Top-level testbench, beams and dumps bit-exact on the real pins | met: 17 of 17 scenario runs, dump traffic at 160-frame integrations included, the PHY management run, the start-up run on Verilator seeds 1 to 4 and the basic run on seed 2, and 13 of 14 transient scenario runs with the SDRAM device model on the pins; the transient run at 160-frame integrations is a strict expected failure (known issue 12), and each reset of the reset table alone inside SDRAM bursts, the power-on reset from loss of PLL lock included (seven runs) | `make tb` |
 | Pin plan: 180 pins on their banks, two converters per bank | met | `make constraints-check` |
-| Units out of context at a third above their clocks (133 MHz on the array clock) | met: engine array 151.86 and 142.84 MHz on seeds 1 and 2 (cf3681c, dump reader flag copies; 136.07 and 128.40 before, so seed 2 was not met without them), tile with collector and dump reader 173.16 (183.35 before the first-output change), downconverters 204.79 to 214.32, network 151.52 and 147.78 (`clk_tx` 185.91 and 167.11) on seeds 1 and 2 (ed11612, packetizer header pair a cycle ahead; 150.90 and 189.79 on seed 1 before), registers 147.7 and 165.5, capture 155.45 and 155.59, SDRAM controller 179.21 and 169.64 with the pin registers' power-on reset (139.78 and 133.64 on c74bf9c, 189.61 and 193.01 on 5c26bcb), transient unit 150.31 (841783a, 142.21 before the connection) | `runs/ooc_*.md` |
-| Array clock at 100 MHz on the real pins | not met: 91.10 MHz (R30 A seed 2) and 86.52 MHz (seed 1), timing-driven routes of the netlist of 0a85af7; the design with the transient unit has no route (R37, c74bf9c: post-place estimates 76.85 to 83.54 MHz, routes not converged) | `runs/full_size_pnr.md` |
-| Other clocks at their targets on the real pins | met on R30 A seeds 1 and 2 (`clk_tx` 133.90 and 127.86 MHz, geared clocks 92.84 MHz and above) | `runs/full_size_pnr.md` |
-| Same-clock hold (0.3 ns assumed skew), crossing bounds | crossings met on R30 A seeds 1 and 2, the SDRAM capture crossing not present in that netlist; hold not met: 16 and 8 LUT RAM write-address pins at -0.037 ns, which tolerate 0.263 ns of skew | `runs/full_size_pnr.md` |
-| Bitstream packs | met on R30 A seeds 1 and 2 and on the CI route of R30 B; not in CI and not for the design with the transient unit | `runs/full_size_pnr.md` |
+| Units out of context at a third above their clocks (133 MHz on the array clock) | met: engine array 151.86 and 142.84 MHz on seeds 1 and 2 (cf3681c, dump reader flag copies; the array RTL is unchanged since), tile with collector and dump reader 173.16, downconverters 204.79 to 214.32, network 152.16 (`clk_tx` 189.39) on seed 1 of 00d5aae (151.52 and 147.78 on ed11612), registers 147.7 and 146.2 (00d5aae), capture 145.35 and 173.13 (6402148) and 165.04 on seed 1 of 00d5aae, SDRAM controller 179.21 and 169.64, transient unit 137.48 and 147.25 on seeds 1 and 2 of 00d5aae (129.74 before its half was freed a cycle after the last fetch) | `runs/ooc_*.md`, `runs/full_size_pnr.md` section 14 |
+| Array clock at 100 MHz on the real pins | met on seeds 2 to 6 of R44 (commit 00d5aae): 100.84 (the committed seed, 0.08 ns of slack), 109.83, 100.51, 113.80 and 108.97 MHz; seed 1 at 92.31 MHz (an SDRAM controller command path into the address register reset) | `runs/full_size_pnr.md` section 14 |
+| Other clocks at their targets on the real pins | met on all six seeds of R44 (`clk_tx` 164.93 MHz and above, geared clocks 75.94 MHz and above against 75.01, receive clocks 184.57 MHz and above, `spi_sck` 125.75 MHz and above) | `runs/full_size_pnr.md` section 14 |
+| Same-clock hold (0.3 ns assumed skew), crossing bounds | crossings met on all six seeds of R44, the SDRAM capture crossing included; hold met on seeds 1, 2 and 3, not met on seeds 4, 5 and 6 (24, 8 and 8 LUT RAM write-address pins at -0.042 to -0.037 ns, which tolerate 0.258 ns of skew; known issue 5) | `runs/full_size_pnr.md` section 14 |
+| Bitstream packs | met: all six seeds of R44 (1.59 MB each, not committed) and the CI route in CI | `runs/full_size_pnr.md`, `make pack-ci` |
 | Logic regions of the floorplan (specification 14.1) | not met: the regions are in the floorplan script and the specification but not applied, because they cost a third more wire and router2 diverged (R22, R26) | `flow/floorplan.py` |
 | Planted bugs caught by CI | met: 9 of 9 (downconverter, engine array, network, transient unit, constraints, flow) | `make mutants` |
 | 90% line coverage of the RTL by the top-level testbench | met: 96.1% (commit b67fe14) | `make coverage` |
@@ -68,33 +73,22 @@ their commit; the test counts come from the commit that carries this README.
 
 ## 4 Known issues
 
-1. The array clock misses 100 MHz at full size. Three attempts of different kinds
-   have missed it. Every inter-unit signal was registered at its source and near its
-   sinks (each unit at a third above its clock out of context), which removed the
-   worst paths of R21 but grew the design to 66,099 flip-flops (R24, not legalised).
-   The tile word went back to a LUT RAM ring (58,655 flip-flops, 70%), and router2
-   stalled (R26, R28). The floorplan was then rebuilt from the router heatmaps
-   (R29, R30): with both engine halves over their whole rows (floorplan A) the
-   timing-driven routes of seeds 1 and 2 finished after about two hours of routing
-   each, at 86.52 and 91.10 MHz with every other clock met (R30, netlist of 0a85af7,
-   before the transient unit). The failing endpoints at 100 MHz are long nets from
-   one flop or short searches, not the engine datapath: the register unit's power-on
-   reset into the SDRAM controller and into the register file, the converter SPI job
-   search, the dump reader's group flags and a beam packetizer offset path. All five
-   were fixed at their cause after the run (own reset copies for the SDRAM
-   controller and the register file, registered job choice, the reader's flags read
-   from copies beside its take logic, the packetizer's header pair formed a cycle
-   ahead), and none of the fixes has been routed to the end. The design with
-   the transient unit has no route. Its additions (3,000 LUTs, 71% of the LUT sites
-   against 68%) pushed router2 past the point where it converged. Merging the dump
-   return of each two engines in a register between them halved the early overuse
-   (R35, R36), and the four seeds of commit c74bf9c (R37) then stood at 963 to 1,510
-   overused wires at best after about two hours of routing, where R30 A had been at
-   about 400. The overuse now sits in the two top corners, where the converter pins
-   enter in half 0's rows and the capture alignment logic holds 17% of it; binding
-   the capture logic to the pin columns (R38) left the static placer's strict
-   legalisation unfinished. `make release` (four seeds) was not run, and seed 3 of
-   R30 A stopped at 293 overused wires (`runs/full_size_pnr.md` section 13).
+1. The array clock meets 100 MHz on five of six seeds of commit 00d5aae (R44: 100.84,
+   109.83, 100.51, 113.80 and 108.97 MHz on seeds 2 to 6), and the committed seed 2 has
+   0.08 ns of slack. Seed 1 misses by 0.833 ns on an SDRAM controller command path
+   (`pending_write` through the refresh and activate choice into the synchronous reset
+   of the address register, a 3.70 ns net), which was not changed. The route that got
+   there was router1: router2 did not converge on the design with the transient unit
+   (R35 to R41, up to 2,600 iterations), and router1 ran only because a written
+   placement keeps the placement call's router setting (R41). The paths that router1's
+   first routes showed (R41, R42: the PPS acquisition edge into a 64-bit adder, the
+   transient writer's clear and half hand-over, the capture lane-select enables, the
+   transmit FIFO fetch) were fixed at their cause in commit 00d5aae, each traced to
+   one failing path; the slack left is small on seeds 2 and 4 (0.08 and 0.05 ns), so
+   a change of the netlist can move the array clock either way. `make release` (four
+   seeds with coverage, netlist smoke test and four-state run) was not run as one
+   command: its place-and-route part was run seed by seed with the same scripts, and
+   the netlist smoke test has no result (known issue 22).
 2. The floorplan's logic regions (specification 14.1) made routing worse on the
    netlists tried, so they are not applied. The placement-only tries P1 to P7 showed why regions
    are hard to use with nextpnr-ecp5: a region bounds only the cells assigned to it,
@@ -107,27 +101,23 @@ their commit; the test counts come from the commit that carries this README.
    which costs routing (runs/full_size_pnr.md, R13 to R17). With the transient
    unit and the network's transient buffers connected the design had 61,841
    flip-flops (74%); the covariance word now goes from the ring straight into the
-   adder, and `make synth` of commit ea3e634 gives 59,935 flip-flops (72%),
-   32,737 LUT4, 7,434 CCU2C, 1,611 TRELLIS_DPR16X4, 104 DP16KD and 104 MULT18X18D
-   (59,934 flip-flops and 32,808 LUT4 on its parent c74bf9c).
-4. CI does not place, route and pack the design, so it shows that the whole design
-   synthesizes, not that it routes or packs. Before the transient unit was connected
-   the CI route (`make pack-ci`, no timing-driven placement, bounded at 45 minutes)
-   converged with floorplan B on seeds 1 and 2 in 18 minutes, and a clean clone of
-   commit 004b720 passed `.ci/run` with it in 18 minutes. With the transient unit it
-   stood at 835 to 3,659 overused wires after 35 minutes on floorplan B, with or
-   without the engine ring change, and at 4,485 on floorplan A (R31, R32,
-   `runs/full_size_pnr.md` section 12), and the timing-driven routes of R33 stood at
-   4,798 to 5,999 after up to 187 iterations. With the dump return pairs the CI route
-   of floorplan A stood at 722 after 702 iterations (R36) and that of commit c74bf9c
-   at 861 at best (R37), and floorplan B's at 315 after 1,468 iterations, none within
-   the CI time. `make pack-ci` stays for use outside CI. Without the route, `.ci/run`
-   passed in about 6 minutes in a clean clone of commit fc7ec3c with an empty HOME.
+   adder, and `make synth` of commit 00d5aae gives 59,619 flip-flops (71%),
+   32,354 LUT4, 7,462 CCU2C, 1,611 TRELLIS_DPR16X4, 104 DP16KD and 104 MULT18X18D
+   (59,935 flip-flops and 32,737 LUT4 on ea3e634, before the narrow capture check).
+4. CI places, routes and packs the design with `make pack-ci` (placement without
+   timing, router1, bounded at 45 minutes per call). On a loaded machine it took 16.4
+   minutes beside the other release runs; its array clock was 98.84 MHz, which CI does
+   not judge. Router2 had not converged within the CI time on the design with the
+   transient unit (R31 to R37), which is why CI had stopped at synthesis before.
 5. nextpnr-ecp5 gives every sink of a global clock net a route delay of zero
    (`flow/clock_arrival.py` writes the range after every route), so no clock skew can
    be taken from the routed clock nets. `flow/check_hold.py` charges an assumed 0.3 ns
    and reports the skew each clock tolerates; the SDRAM crossing limits assume 0.5 ns
-   between two global networks.
+   between two global networks. On R44 every hold check passes on seeds 1 to 3, and
+   on seeds 4 to 6 the write-address pins of 8 to 24 engine snapshot-store LUT RAMs
+   fail by up to 0.042 ns under that assumption (they tolerate 0.258 ns). Whether a
+   seed passes depends only on where the router puts those short nets; no fix was
+   tried.
 6. The PPS window test is weak in zero-delay simulation: offsets from -80 to +20 ns
    behave alike, so the 3 and 12 ns cases prove the reference-phase logic, not the
    pin timing. The 2.0 ns margin that the reference-phase rule needs between the
@@ -324,8 +314,8 @@ their commit; the test counts come from the commit that carries this README.
     against the assumed 20 ns board delay, and the PHY model's turnaround probe
     drives the line low, which a real PHY would not do.
 28. The two array-clock fixes after R30 (dump reader flag copies, beam packetizer
-    header pair) were timed out of context only (`runs/ooc_engine.md` section 10,
-    `runs/ooc_net.md` section 6). The dump reader relies on takes at least two
+    header pair, `runs/ooc_engine.md` section 10, `runs/ooc_net.md` section 6) are
+    in the routed netlists of R42 and R44, where neither path failed. The dump reader relies on takes at least two
     cycles apart, held by a simulation assertion only, and its flag copies are not
     covered by the replica check. Out of context `clk_tx` meets 167 MHz by 0.016 and
     0.071 ns on seeds 2 and 3, limited by the FIFO block RAM's output delay, and the
@@ -355,3 +345,19 @@ their commit; the test counts come from the commit that carries this README.
     1.1 no longer cites the readout rate of before the DR-28 fix; the nine-beam
     slack of that case was not worked again.
     `tests/net/test_transient_buffer_review.py` must be run with `--dist loadfile`.
+30. The fixes of commit 00d5aae rest on schedule facts held by simulation checks
+    only: the transient writer frees a fetched half a cycle after its last fetch,
+    which needs the controller's next write fetch at least two cycles later; the
+    transmit FIFO's occupancy register must equal the words in flight; the capture
+    word check now skips three writes, one more than before, so alignment takes one
+    sample period longer, and a lane's select is written a cycle after its check.
+    Alignment now takes about 0.64 us longer than before the narrow lane check of
+    6402148, and the capture testbench's `capture_reset` scenario resets converter 3
+    after 100 valid samples instead of at a fixed 130 us, because the longer
+    alignment had moved the join past the fixed time. On R42 seed 3 the network
+    FIFO's write commit (`accept` into its synchronous reset, -0.189 ns) failed once
+    and was left as it is; it met on every seed of R44. `flow/pnr.sh` routes a
+    written placement, whose clock constraints `flow/route_clocks.py` sets again from
+    `flow/clocks.tsv`, so a clock added to the LPF must be added to that table too
+    (the route stops on an unknown global clock net). No routed netlist was
+    simulated.

@@ -77,6 +77,10 @@ netlist, placer and seed share one placement.
 | R39 B | 464775a + floorplan B | placement without timing (CI placement), routed twice | router2, not timing-driven, and router2 | 1, 2 | **seed 2 routed** as CI route in 1,002 iterations (router 10.7 min) and as timing-driven route in 1,546 iterations (router 14.7 min): `clk` 65.81 MHz; seed 1 at 394 and 517 overused, stopped; section 14 |
 | R40 | e678174 | capture change (6402148) and engine ring in three parts | router2 | 1 to 4 | static placer's strict legalisation not ended after 25 (seeds 3, 4) and 35 min (seeds 1, 2), stopped |
 | R40 ring | 464775a + e678174 | engine ring in three parts alone | router2 | 1 | 8,982 and 5,754 overused at iterations 20 and 50, stopped; ring change reverted |
+| R41 | 59927df | capture change alone (59,514 flip-flops) | router2, and router1 on seeds 7, 8 | 1 to 8 | router2: best 286 to 968 overused after 863 to 2,587 iterations, stopped; router1 (seeds 7, 8): **routed** in 729 and 696 s, `clk` 93.25 and 95.57 MHz; section 14.5 |
+| R42 | 59927df | `flow/pnr.sh` of dbff57d, router1 named | router1 | 1 to 6 | **all routed** in 549 to 657 s: `clk` 97.12, 99.79, 75.02, 90.61, 70.30, 98.84 MHz; section 14.6 |
+| R43 | 00d5aae without the last two fixes | | router1 | 1 to 6 | stopped while placing when those fixes came |
+| R44 | 00d5aae | the five path fixes of section 14.6 (59,619 flip-flops) | router1 | 1 to 6 | **all routed** in 586 to 680 s: `clk` 92.31, **100.84**, **109.83**, **100.51**, **113.80**, **108.97** MHz; every other clock met on every seed; hold met on seeds 1 to 3; section 14.7 |
 
 The T runs used a netlist synthesized while the engine array was still being changed,
 so only their routing behaviour is kept. Runs that were stopped wrote no placement.
@@ -685,3 +689,53 @@ controller's fetch strobe and index compare (129.74 MHz against 133.33 with the 
 above); the half is now freed a cycle after its last fetch (137.48 MHz on seed 1).
 Seed 3's network FIFO write side (`accept` into the synchronous reset of
 `write_commit`, -0.189 ns) was left as it is.
+
+### 14.7 Every clock met (R44)
+
+The netlist of commit 00d5aae (`make synth`: 59,619 flip-flops, 32,354 LUT4, 7,462
+CCU2C) was placed and routed by `sh flow/pnr.sh SEED` on seeds 1 to 6, side by side,
+and judged by `make release-checks PNR=...` (seed 1's crossing and hold checks by the
+two scripts after its timing check failed). The placement of seed 2 took 59,819
+TRELLIS_COMB (71%), 59,498 TRELLIS_FF (71%), 1,611 TRELLIS_RAMW, 104 DP16KD, 104
+MULT18X18D, 140 TRELLIS_IO and 11 DCCA. Frequencies in MHz:
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seed 5 | Seed 6 |
+|---|---|---|---|---|---|---|---|
+| post-place estimate of `clk` | | 77.45 | 69.34 | 76.05 | 71.46 | 80.65 | 79.42 |
+| `clk` (array) | 100 | 92.31 | **100.84** | **109.83** | **100.51** | **113.80** | **108.97** |
+| `clk_tx` | 125 | 183.96 | 179.24 | 175.59 | 164.93 | 170.56 | 166.64 |
+| `geared_clock[0]` | 75 | 97.41 | 90.98 | 96.75 | 101.45 | 93.89 | 101.01 |
+| `geared_clock[1]` | 75 | 94.20 | 112.97 | 106.32 | 108.27 | 95.21 | 111.62 |
+| `geared_clock[2]` | 75 | 75.94 | 94.87 | 81.67 | 87.57 | 84.39 | 87.58 |
+| `geared_clock[3]` | 75 | 113.53 | 85.26 | 124.10 | 103.21 | 121.85 | 107.62 |
+| `eth_a_rxc` | 125 | 234.58 | 228.57 | 213.86 | 232.50 | 225.17 | 211.42 |
+| `eth_b_rxc` | 125 | 207.56 | 217.25 | 206.57 | 220.56 | 215.89 | 184.57 |
+| `spi_sck` | 25 | 152.49 | 128.40 | 151.29 | 138.97 | 125.75 | 157.63 |
+| router1 time, s | | 680 | 610 | 674 | 661 | 586 | 626 |
+| crossings | | met | met | met | met | met | met |
+| hold (0.3 ns assumed skew) | | met | met | met | 24 fail, -0.042 ns | 8 fail, -0.037 ns | 8 fail, -0.042 ns |
+
+Seeds 2 and 3 pass every check of `make release-checks`, seeds 4 to 6 every check
+but hold, and seed 1 every check but the array clock. Seed 1's two failing endpoints
+are in the SDRAM controller: `pending_write` through the refresh and activate choice
+into the synchronous reset of an address register (10.55 ns, a 3.70 ns net into the
+reset), left as it is. The hold failures are the write-address pins of engine
+snapshot-store LUT RAMs, which tolerate 0.258 ns of skew (known issue 5 of the
+README). `ecppack --compress` packed all six (1.59 MB each, not committed). The
+committed seed is 2 from this run on. The picture `full_size_r44_placement.png` is
+seed 2: the engine halves fill the top and bottom thirds, the downconverters and the
+capture logic the band of the middle multiplier row, the register unit the centre,
+the network the lower left and the transient unit and SDRAM controller the lower
+right beside their pins.
+
+The units changed by commit 00d5aae were timed out of context (targets a third above
+their clocks): the register block at 147.7 and 146.2 MHz on seeds 1 and 2
+(`flow/ooc/regs.sh`), the capture unit at 165.04 MHz on seed 1 with its geared clocks
+at 138.08 MHz and above, the network at 152.16 MHz (`clk_tx` 189.39) on seed 1, and
+the transient unit at 137.48 and 147.25 MHz on seeds 1 and 2 (before the fetched half
+was freed a cycle late, 129.74 MHz, the one miss, which that change fixed).
+
+The CI route of the same netlist (`make pack-ci`: placement without timing, router1,
+seed 1) routed and packed in 16.4 minutes on the loaded machine, router 681 s, with
+the array clock at 98.84 MHz, which CI does not judge.
+
