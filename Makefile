@@ -2,7 +2,7 @@
 # Makefile  station beamformer build, test and release flow
 # ----------------------------------------------------------------------------
 PYTHON   ?= python3
-SEED     ?= 2
+SEED     ?= 3
 SEEDS    ?= 1 2 3 4
 JOBS     ?= 8
 export PYTHONPATH := $(CURDIR)/model

@@ -40,10 +40,12 @@ and the Murphi model is `make model`, all run outside CI.
 The full-size figures come from the netlist of commit 00d5aae (`make synth`), placed
 and routed by `flow/pnr.sh` of commit dbff57d with floorplan A and router1 on seeds 1
 to 6 (run R44, `runs/full_size_pnr.md` section 14); `flow/pnr.sh` and the checks are
-unchanged since, and the committed seed is 2. Seeds 2 and 3 were rerun with `make pnr`
-from a clean clone of commit b9665d6 and gave the same figures (section 14). Earlier
-commits are compared there. The other figures name their commit; the test counts come
-from the commit that carries this README.
+unchanged since. Seeds 2 and 3 were rerun with `make pnr` from a clean clone of commit
+b9665d6: the placements were identical, but router1 gave another route, and the array
+clock moved from 100.84 to 99.36 MHz on seed 2 and from 109.83 to 110.67 MHz on seed 3.
+The committed seed is therefore 3, which met every clock, crossing and hold check in
+both runs. Earlier commits are compared there. The other figures name their commit;
+the test counts come from the commit that carries this README.
 
 | Item | State | Source |
 |---|---|---|
@@ -53,9 +55,9 @@ from the commit that carries this README.
 | Top-level testbench, beams and dumps bit-exact on the real pins | met: 17 of 17 scenario runs, dump traffic at 160-frame integrations included, the PHY management run, the start-up run on Verilator seeds 1 to 4 and the basic run on seed 2, and 13 of 14 transient scenario runs with the SDRAM device model on the pins; the transient run at 160-frame integrations is a strict expected failure (known issue 12), and each reset of the reset table alone inside SDRAM bursts, the power-on reset from loss of PLL lock included (seven runs) | `make tb` |
 | Pin plan: 180 pins on their banks, two converters per bank | met | `make constraints-check` |
 | Units out of context at a third above their clocks (133 MHz on the array clock) | met: engine array 151.86 and 142.84 MHz on seeds 1 and 2 (cf3681c, dump reader flag copies; the array RTL is unchanged since), tile with collector and dump reader 173.16, downconverters 204.79 to 214.32, network 152.16 (`clk_tx` 189.39) on seed 1 of 00d5aae (151.52 and 147.78 on ed11612), registers 147.7 and 146.2 (00d5aae), capture 145.35 and 173.13 (6402148) and 165.04 on seed 1 of 00d5aae, SDRAM controller 179.21 and 169.64, transient unit 137.48 and 147.25 on seeds 1 and 2 of 00d5aae (129.74 before its half was freed a cycle after the last fetch) | `runs/ooc_*.md`, `runs/full_size_pnr.md` section 14 |
-| Array clock at 100 MHz on the real pins | met on seeds 2 to 6 of R44 (commit 00d5aae): 100.84 (the committed seed, 0.08 ns of slack), 109.83, 100.51, 113.80 and 108.97 MHz; seed 1 at 92.31 MHz (an SDRAM controller command path into the address register reset) | `runs/full_size_pnr.md` section 14 |
+| Array clock at 100 MHz on the real pins | met on seeds 2 to 6 of R44 (commit 00d5aae): 100.84, 109.83 (the committed seed 3; 110.67 in its clean-clone rerun), 100.51, 113.80 and 108.97 MHz; seed 1 at 92.31 MHz (an SDRAM controller command path into the address register reset), and seed 2's clean-clone rerun at 99.36 MHz (the PPS edge into the PPS error counter) | `runs/full_size_pnr.md` section 14 |
 | Other clocks at their targets on the real pins | met on all six seeds of R44 (`clk_tx` 164.93 MHz and above, geared clocks 75.94 MHz and above against 75.01, receive clocks 184.57 MHz and above, `spi_sck` 125.75 MHz and above) | `runs/full_size_pnr.md` section 14 |
-| Same-clock hold (0.3 ns assumed skew), crossing bounds | crossings met on all six seeds of R44, the SDRAM capture crossing included; hold met on seeds 1, 2 and 3, not met on seeds 4, 5 and 6 (24, 8 and 8 LUT RAM write-address pins at -0.042 to -0.037 ns, which tolerate 0.258 ns of skew; known issue 5) | `runs/full_size_pnr.md` section 14 |
+| Same-clock hold (0.3 ns assumed skew), crossing bounds | crossings met on all six seeds of R44 and on the clean-clone reruns of seeds 2 and 3, the SDRAM capture crossing included; hold met on seeds 1, 2 and 3 and on both reruns, not met on seeds 4, 5 and 6 (24, 8 and 8 LUT RAM write-address pins at -0.042 to -0.037 ns, which tolerate 0.258 ns of skew; known issue 5) | `runs/full_size_pnr.md` section 14 |
 | Bitstream packs | met: all six seeds of R44 (1.59 MB each, not committed) and the CI route in CI | `runs/full_size_pnr.md`, `make pack-ci` |
 | Logic regions of the floorplan (specification 14.1) | not met: the regions are in the floorplan script and the specification but not applied, because they cost a third more wire and router2 diverged (R22, R26) | `flow/floorplan.py` |
 | Planted bugs caught by CI | met: 9 of 9 (downconverter, engine array, network, transient unit, constraints, flow) | `make mutants` |
@@ -74,8 +76,12 @@ from the commit that carries this README.
 ## 4 Known issues
 
 1. The array clock meets 100 MHz on five of six seeds of commit 00d5aae (R44: 100.84,
-   109.83, 100.51, 113.80 and 108.97 MHz on seeds 2 to 6), and the committed seed 2 has
-   0.08 ns of slack. Seed 1 misses by 0.833 ns on an SDRAM controller command path
+   109.83, 100.51, 113.80 and 108.97 MHz on seeds 2 to 6), and on the committed seed 3
+   in both of its runs (109.83 and 110.67 MHz). Router1 does not give the same route
+   twice from the same placement: seed 2 met at 100.84 MHz in R44 and missed at
+   99.36 MHz in its clean-clone rerun (the PPS edge, a 3.91 ns net, into the enable of
+   the PPS error counter, -0.064 ns), so a seed's result is a sample, not a fixed
+   figure. Seed 1 misses by 0.833 ns on an SDRAM controller command path
    (`pending_write` through the refresh and activate choice into the synchronous reset
    of the address register, a 3.70 ns net), which was not changed. The route that got
    there was router1: router2 did not converge on the design with the transient unit
@@ -85,7 +91,8 @@ from the commit that carries this README.
    transient writer's clear and half hand-over, the capture lane-select enables, the
    transmit FIFO fetch) were fixed at their cause in commit 00d5aae, each traced to
    one failing path; the slack left is small on seeds 2 and 4 (0.08 and 0.05 ns), so
-   a change of the netlist can move the array clock either way. `make release` (four
+   a change of the netlist, or another route of the same placement, can move the
+   array clock either way. `make release` (four
    seeds with coverage, netlist smoke test and four-state run) was not run as one
    command: its place-and-route part was run seed by seed with the same scripts, and
    the netlist smoke test has no result (known issue 22).
@@ -107,7 +114,8 @@ from the commit that carries this README.
 4. CI places, routes and packs the design with `make pack-ci` (placement without
    timing, router1, bounded at 45 minutes per call). On a loaded machine it took 16.4
    minutes beside the other release runs; its array clock was 98.84 MHz, which CI does
-   not judge. Router2 had not converged within the CI time on the design with the
+   not judge. `.ci/run` in a clean clone of commit 04ecd00 with an empty HOME passed in
+   20.3 minutes while two release routes ran beside it. Router2 had not converged within the CI time on the design with the
    transient unit (R31 to R37), which is why CI had stopped at synthesis before.
 5. nextpnr-ecp5 gives every sink of a global clock net a route delay of zero
    (`flow/clock_arrival.py` writes the range after every route), so no clock skew can

@@ -80,7 +80,7 @@ netlist, placer and seed share one placement.
 | R41 | 59927df | capture change alone (59,514 flip-flops) | router2, and router1 on seeds 7, 8 | 1 to 8 | router2: best 286 to 968 overused after 863 to 2,587 iterations, stopped; router1 (seeds 7, 8): **routed** in 729 and 696 s, `clk` 93.25 and 95.57 MHz; section 14.5 |
 | R42 | 59927df | `flow/pnr.sh` of dbff57d, router1 named | router1 | 1 to 6 | **all routed** in 549 to 657 s: `clk` 97.12, 99.79, 75.02, 90.61, 70.30, 98.84 MHz; section 14.6 |
 | R43 | 00d5aae without the last two fixes | | router1 | 1 to 6 | stopped while placing when those fixes came |
-| R44 | 00d5aae | the five path fixes of section 14.6 (59,619 flip-flops) | router1 | 1 to 6 | **all routed** in 586 to 680 s: `clk` 92.31, **100.84**, **109.83**, **100.51**, **113.80**, **108.97** MHz; every other clock met on every seed; hold met on seeds 1 to 3; section 14.7 |
+| R44 | 00d5aae | the five path fixes of section 14.6 (59,619 flip-flops); seeds 2 and 3 rerun from a clean clone | router1 | 1 to 6 | **all routed** in 586 to 680 s: `clk` 92.31, **100.84**, **109.83**, **100.51**, **113.80**, **108.97** MHz; every other clock met on every seed; hold met on seeds 1 to 3; reruns: seed 2 99.36, seed 3 110.67 MHz; section 14.7 |
 
 The T runs used a netlist synthesized while the engine array was still being changed,
 so only their routing behaviour is kept. Runs that were stopped wrote no placement.
@@ -721,8 +721,16 @@ are in the SDRAM controller: `pending_write` through the refresh and activate ch
 into the synchronous reset of an address register (10.55 ns, a 3.70 ns net into the
 reset), left as it is. The hold failures are the write-address pins of engine
 snapshot-store LUT RAMs, which tolerate 0.258 ns of skew (known issue 5 of the
-README). `ecppack --compress` packed all six (1.59 MB each, not committed). The
-committed seed is 2 from this run on. The picture `full_size_r44_placement.png` is
+README). `ecppack --compress` packed all six (1.59 MB each, not committed).
+
+Seeds 2 and 3 were then run again with `make pnr SEED=2` and `SEED=3` (which run
+`make release-checks`) from a clean clone of commit b9665d6. `make synth` gave the same
+netlist byte for byte and nextpnr the same placement cell for cell, but router1 routed
+it differently: seed 2's array clock came to 99.36 MHz (two endpoints at -0.064 ns, the
+PPS edge through a 3.91 ns net into the enable of the PPS error counter), and seed 3's
+to 110.67 MHz, with every other clock, crossing and hold check met on both. Router1
+therefore gives a sample of its routes, not one route per placement. The committed
+seed is 3, which met every check in both runs. The picture `full_size_r44_placement.png` is
 seed 2: the engine halves fill the top and bottom thirds, the downconverters and the
 capture logic the band of the middle multiplier row, the register unit the centre,
 the network the lower left and the transient unit and SDRAM controller the lower
