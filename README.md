@@ -164,8 +164,9 @@ the test counts come from the commit that carries this README.
     a port holds a frame up to 90 us after the readout's decision), and a port
     that stops taking frames within that hold may or may not have the frame, so
     such frames are checked only through FRAMES_DROPPED. No short run can make
-    the writer drop a block (that takes a ring pass, 0.671 s), and no full-size run
-    with the unit exists. The full-length run reads back one window of 960 blocks
+    the writer drop a block (that takes a ring pass, 0.671 s); the unit is routed at
+    full size from R39 on (runs/full_size_pnr.md section 14), but no routed netlist
+    was simulated. The full-length run reads back one window of 960 blocks
     (P 100, Q 860) at the rates of the specification, but no window of the largest
     size, because a window of P earlier blocks ends P block periods after its last
     block is complete and half a ring takes 0.336 s. It shows the controller
@@ -263,9 +264,8 @@ the test counts come from the commit that carries this README.
 20. The channel tile now forms the first output of every run (top-level scenario
     `first_output`, engine test `restart_on_packet`), which raised the beam latency
     from 40 to 54 cycles and lowered the tile unit out of context from 183.35 to
-    173.16 MHz. This change came after every full-size run: R28 and R29 and the
-    full-length run used the RTL of 39cb13f, and no full-size run of the new tile
-    exists. At a restart whose count jumps by other than a multiple of four the
+    173.16 MHz. The full-length run used the RTL of 39cb13f, before this change;
+    the new tile is in the routed netlists of R39 to R44. At a restart whose count jumps by other than a multiple of four the
     engine array drops the one or two outputs of the old run still in flight, and a
     packet that would end with them is not sent. Known issue 18's first-period
     statement was not re-checked against the new tile.
@@ -308,7 +308,8 @@ the test counts come from the commit that carries this README.
     zero from configuration and never being written; a configuration that did not
     load the LUT RAM contents would break it. The converter SPI sequencer now starts a
     job from the second idle cycle, one cycle later than before. Both were tested in
-    the unit and top-level testbenches only, and neither has been routed at full size.
+    the unit and top-level testbenches only; both are in the routed netlists of R39 to
+    R44, which were not simulated.
 27. The top-level runs use Verilator seed 1 for the random start values of the
     flops, except the start-up scenario (seeds 1 to 4) and one run of the basic
     scenario (seed 2). The start values rest on the assumption that configuration
