@@ -114,8 +114,9 @@ the test counts come from the commit that carries this README.
 4. CI places, routes and packs the design with `make pack-ci` (placement without
    timing, router1, bounded at 45 minutes per call). On a loaded machine it took 16.4
    minutes beside the other release runs; its array clock was 98.84 MHz, which CI does
-   not judge. `.ci/run` in a clean clone of commit 04ecd00 with an empty HOME passed in
-   20.3 minutes while two release routes ran beside it. Router2 had not converged within the CI time on the design with the
+   not judge. `.ci/run` in a clean clone with an empty HOME passed in 20.3 minutes on commit
+   04ecd00, while two release routes ran beside it, and in 21.1 minutes on ef783cd
+   alone, so it sits at the twenty-minute aim and not below it. Router2 had not converged within the CI time on the design with the
    transient unit (R31 to R37), which is why CI had stopped at synthesis before.
 5. nextpnr-ecp5 gives every sink of a global clock net a route delay of zero
    (`flow/clock_arrival.py` writes the range after every route), so no clock skew can
