@@ -193,11 +193,18 @@ module bfc_engine
   logic [31:0] store_own   [16];
   logic [31:0] store_other [16];
   logic [31:0] store_word;
+  logic [3:0]  store_address;
+
+  // Each address bit is XORed with cycle[4], which is 0 in every write cycle,
+  // so the address written is cycle[3:0]. The LUT this makes lies between the
+  // bus register and the LUT RAM write address, whose hold time a direct route
+  // from a register in the next slice does not meet.
+  assign store_address = bus_q.cycle[3:0] ^ {4{bus_q.cycle[4]}};
 
   always_ff @(posedge clk)
     if (bus_q.cycle[6:4] == 3'd0) begin
-      store_own[bus_q.cycle[3:0]]   <= {bus_q.beam_re, bus_q.beam_im};
-      store_other[bus_q.cycle[3:0]] <= {bus_q.slot_re, bus_q.slot_im};
+      store_own[store_address]   <= {bus_q.beam_re, bus_q.beam_im};
+      store_other[store_address] <= {bus_q.slot_re, bus_q.slot_im};
     end
 
   assign store_word = row_now.store_bank ? store_other[row_now.store_entry]

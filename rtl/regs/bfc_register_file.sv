@@ -204,6 +204,8 @@ module bfc_register_file
   logic [1:0][3:0]                        link_status_in;
   logic                                   active_bank_in;
   logic                                   swap_pending_in;
+  logic                                   pps_locked_in;
+  logic                                   pps_missing_in;
   logic [3:0]                             transient_status_in;
   logic [31:0]                            transient_dropped_in;
   logic [31:0]                            transient_omitted_in;
@@ -233,6 +235,8 @@ module bfc_register_file
     link_status_in   <= link_status;
     active_bank_in   <= active_bank;
     swap_pending_in  <= swap_pending;
+    pps_locked_in    <= pps_locked;
+    pps_missing_in   <= pps_missing;
     transient_status_in  <= {transient_buffered, transient_drop_flag, transient_clearing,
                              transient_open};
     transient_dropped_in <= transient_dropped;
@@ -601,11 +605,19 @@ module bfc_register_file
   logic [CONVERTERS-1:0][31:0] converter_loss_count;
   logic [1:0][31:0]            frames_dropped_count;
 
+  // PPS error pulses are registered first, because pulse 0 comes from the
+  // PPS edge through logic, and the counter's enable is its adder's carry.
+  logic [1:0] pps_error_late;
+
+  always_ff @(posedge clk)
+    if (!rst_n) pps_error_late <= '0;
+    else        pps_error_late <= pps_error_pulse;
+
   bfc_event_counter #(.EVENTS(2)) pps_errors_counter (
     .clk         (clk),
     .rst_n       (rst_n),
     .clear       (clear_pps_errors),
-    .event_pulse (pps_error_pulse),
+    .event_pulse (pps_error_late),
     .count       (pps_errors_count)
   );
 
@@ -768,7 +780,7 @@ module bfc_register_file
     page[slot(ADDRESS_VERSION, 0)]         = VERSION_VALUE;
     page[slot(ADDRESS_CONTROL, 0)]         = {21'b0, rx_reset_b, rx_reset_a, tx_reset, capture_reset,
                                               3'b0, array_reset};
-    page[slot(ADDRESS_STATUS, 0)]          = {17'b0, pps_locked, pps_errors_count != '0, pps_missing,
+    page[slot(ADDRESS_STATUS, 0)]          = {17'b0, pps_locked_in, pps_errors_count != '0, pps_missing_in,
                                               active_bank_in, swap_pending_in,
                                               link_ready[1], link_ready[0], aligned_in,
                                               1'b0, pps_armed, running, pll_lock};

@@ -125,11 +125,21 @@ module bfc_timing
     pps_clear_late  <= !rst_n || !ref_acquired;
   end
 
-  assign pps_edge = pps_use_late && pps_sample_late && !pps_used_previous;
+  logic pps_used_previous_next;
 
-  always_ff @(posedge clk)
-    if (pps_clear_late)    pps_used_previous <= 1'b1;
-    else if (pps_use_late) pps_used_previous <= pps_sample_late;
+  always_comb
+    if (pps_clear_late)    pps_used_previous_next = 1'b1;
+    else if (pps_use_late) pps_used_previous_next = pps_sample_late;
+    else                   pps_used_previous_next = pps_used_previous;
+
+  // pps_edge is formed a cycle ahead from the inputs of the three registers
+  // above and kept in a register of its own. It is equal in every cycle to
+  // pps_use_late && pps_sample_late && !pps_used_previous, and no longer
+  // puts the pin-side registers in series with the flywheel and status logic.
+  always_ff @(posedge clk) begin
+    pps_used_previous <= pps_used_previous_next;
+    pps_edge          <= rst_n && pps_use && pps_sample && !pps_used_previous_next;
+  end
 
   // ---------------------------------------------------------------- flywheel
   // second_phase is 0 in every expected cycle. The flags ahead of it are
@@ -492,6 +502,13 @@ module bfc_timing
       $fatal(1, "FAIL timing: strobe copy differs from the slot grid");
     if (!datapath_rst_n) copies_reset <= 1'b1;
   end
+`endif
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (rst_n)
+      assert (pps_edge == (pps_use_late && pps_sample_late && !pps_used_previous))
+        else $error("registered pps_edge differs from its sources");
 `endif
 
 endmodule

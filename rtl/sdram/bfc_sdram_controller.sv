@@ -143,7 +143,8 @@ module bfc_sdram_controller #(
   logic       issue_refresh;
   logic       issue_column;
   logic       issue_activate;
-  logic [8:0] column_gap;
+  logic       column_gap_met;
+  logic       activate_gap_met;
 
   assign refresh_wanted = refresh_timer >= 10'(REFRESH_START);
 
@@ -154,10 +155,39 @@ module bfc_sdram_controller #(
         banks_settled = 1'b0;
   end
 
-  always_comb
-    if (current_write)                      column_gap = 9'(GAP_WRITE_ANY);
-    else if (pending_write)                 column_gap = 9'(GAP_READ_WRITE);
-    else                                    column_gap = 9'(GAP_READ_READ);
+  // ---------------------------------------------------------------- gap flags
+  // Each flag is since_column >= its gap, kept in a register of its own, so
+  // the command choice sees one flag per gap instead of a nine-bit compare
+  // behind the write selection. since_column counts up by one from 1 after a
+  // column command and stops at all ones, so a flag is set in the cycle after
+  // since_column equals its gap less one.
+  localparam int GAPS = 6;
+
+  function automatic logic [8:0] gap_value(input int g);
+    case (g)
+      0:       gap_value = 9'(GAP_WRITE_ANY);
+      1:       gap_value = 9'(GAP_READ_WRITE);
+      2:       gap_value = 9'(GAP_READ_READ);
+      3:       gap_value = 9'(GAP_WRITE_ANY - T_RCD);
+      4:       gap_value = 9'(GAP_READ_WRITE - T_RCD);
+      default: gap_value = 9'(GAP_READ_READ - T_RCD);
+    endcase
+  endfunction
+
+  logic [GAPS-1:0] gap_met;
+
+  always_comb begin
+    if (current_write) begin
+      column_gap_met   = gap_met[0];
+      activate_gap_met = gap_met[3];
+    end else if (pending_write) begin
+      column_gap_met   = gap_met[1];
+      activate_gap_met = gap_met[4];
+    end else begin
+      column_gap_met   = gap_met[2];
+      activate_gap_met = gap_met[5];
+    end
+  end
 
   // ---------------------------------------------------------------- command choice
   // One command per cycle, in this order: the terminate and precharge of the
@@ -169,12 +199,12 @@ module bfc_sdram_controller #(
     issue_refresh   = init_done && !issue_terminate && !issue_close && refresh_wanted &&
                       !current_open && !pending_open && banks_settled;
     issue_column    = init_done && !issue_terminate && !issue_close && pending_open &&
-                      pending_age == 0 && since_column >= column_gap;
+                      pending_age == 0 && column_gap_met;
     issue_activate  = init_done && !issue_terminate && !issue_close && !issue_refresh &&
                       !issue_column && pending_valid && !pending_open && !refresh_wanted &&
                       refresh_settle == 0 && !bank_open[pending_bank] &&
                       bank_settle[pending_bank] == 0 &&
-                      since_column >= column_gap - 9'(T_RCD);
+                      activate_gap_met;
   end
 
   // ---------------------------------------------------------------- scheduler state
@@ -191,6 +221,7 @@ module bfc_sdram_controller #(
       current_write  <= 1'b0;
       current_bank   <= '0;
       since_column   <= '1;
+      gap_met        <= '1;
       bank_open      <= '0;
       for (int b = 0; b < 4; b++) bank_settle[b] <= '0;
       refresh_settle <= '0;
@@ -198,6 +229,9 @@ module bfc_sdram_controller #(
     end else begin
       if (since_column != '1)
         since_column <= since_column + 1'b1;
+      for (int g = 0; g < GAPS; g++)
+        if (since_column == gap_value(g) - 9'd1)
+          gap_met[g] <= 1'b1;
       if (pending_age != 0)
         pending_age <= pending_age - 1'b1;
       if (refresh_settle != 0)
@@ -240,6 +274,7 @@ module bfc_sdram_controller #(
         current_write <= pending_write;
         current_bank  <= pending_bank;
         since_column  <= 9'd1;
+        gap_met       <= '0;
       end
     end
 
@@ -308,5 +343,13 @@ module bfc_sdram_controller #(
         read_expect <= issue_column ? !pending_write : !data_write;
       end
     end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (rst_n)
+      for (int g = 0; g < GAPS; g++)
+        assert (gap_met[g] == (since_column >= gap_value(g)))
+          else $error("gap flag %0d differs from since_column %0d", g, since_column);
+`endif
 
 endmodule
