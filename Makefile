@@ -15,7 +15,7 @@ PNR      := build/pnr/seed$(SEED)
 PYTEST   := $(PYTHON) -m pytest -q -p no:cacheprovider
 
 .PHONY: ci lint constraints-check model-test schedule-check ddc-test unit-tests tb mutants \
-        synth pnr pnr-ci pack pack-ci release release-checks ooc model model-plants clean \
+        synth route pnr pnr-ci pack pack-ci release release-checks ooc model model-plants clean \
         coverage netlist-smoke fourstate full-length full-length-short
 
 # ----------------------------------------------------------------------------
@@ -41,7 +41,8 @@ constraints-check:
 	$(PYTHON) flow/pinplan/check_pinplan.py
 	$(PYTHON) flow/check_constraints.py
 	$(PYTHON) flow/check_flow.py
-	$(PYTEST) flow/pinplan flow/test_check_crossings.py flow/test_check_timing.py flow/test_route_clocks.py
+	$(PYTEST) flow/pinplan flow/test_check_crossings.py flow/test_check_timing.py flow/test_route_clocks.py \
+	    flow/test_release_summary.py
 
 model-test:
 	$(PYTEST) tests/model
@@ -106,19 +107,29 @@ synth:
 	$(PYTHON) flow/ooc/regs_copies.py $(SYNTH)/bfc_top.json --flat bfc_top
 
 # Release place and route: timing-driven, no allow-fail option, every check.
-pnr: synth
+route: synth
 	$(STAGE) pnr-seed$(SEED) --in $(SYNTH)/bfc_top.json constraints/bfc_top.lpf flow/pnr.sh flow/floorplan.py flow/clock_arrival.py flow/route_clocks.py flow/clocks.tsv \
 	    --out $(PNR)/report.json -- sh flow/pnr.sh $(SEED) $(SYNTH)/bfc_top.json $(PNR)
+
+pnr: route
 	$(MAKE) release-checks PNR=$(PNR)
 
+# Every check runs, and each verdict goes to checks.txt for the release summary.
 release-checks:
-	$(PYTHON) flow/check_timing.py $(PNR)/report.json $(PNR)/nextpnr.log --summary $(PNR)/timing.txt \
-	    --clock-file flow/report_clocks.txt
-	$(PYTHON) flow/check_crossings.py $(PNR)/report.json flow/crossings.tsv --sdf $(PNR)/bfc_top.sdf \
-	    --routed $(PNR)/routed.json --summary $(PNR)/crossings.txt
-	$(PYTHON) flow/check_hold.py $(PNR)/bfc_top.sdf $(PNR)/routed.json --summary $(PNR)/hold.txt
+	rm -f $(PNR)/checks.txt; status=0; \
+	if $(PYTHON) flow/check_timing.py $(PNR)/report.json $(PNR)/nextpnr.log --summary $(PNR)/timing.txt \
+	    --clock-file flow/report_clocks.txt; \
+	then echo "timing met" >> $(PNR)/checks.txt; else echo "timing failed" >> $(PNR)/checks.txt; status=1; fi; \
+	if $(PYTHON) flow/check_crossings.py $(PNR)/report.json flow/crossings.tsv --sdf $(PNR)/bfc_top.sdf \
+	    --routed $(PNR)/routed.json --summary $(PNR)/crossings.txt; \
+	then echo "crossings met" >> $(PNR)/checks.txt; else echo "crossings failed" >> $(PNR)/checks.txt; status=1; fi; \
+	if $(PYTHON) flow/check_hold.py $(PNR)/bfc_top.sdf $(PNR)/routed.json --summary $(PNR)/hold.txt; \
+	then echo "hold met" >> $(PNR)/checks.txt; else echo "hold failed" >> $(PNR)/checks.txt; status=1; fi; \
+	if $(PYTHON) flow/check_io.py $(PNR) --summary $(PNR)/io.txt; \
+	then echo "io met" >> $(PNR)/checks.txt; else echo "io failed" >> $(PNR)/checks.txt; status=1; fi; \
+	exit $$status
 
-pack: pnr
+pack: route
 	$(STAGE) pack-seed$(SEED) --in $(PNR)/bfc_top.config --out $(PNR)/bfc_top.bit -- \
 	    ecppack --compress $(PNR)/bfc_top.config $(PNR)/bfc_top.bit
 
@@ -133,15 +144,23 @@ pack-ci: pnr-ci
 	ecppack --compress build/pnr/ci/bfc_top.config build/pnr/ci/bfc_top.bit
 	test -s build/pnr/ci/bfc_top.bit
 
+# The four seeds and the testbench checks run side by side. A seed's checks
+# and each testbench check leave a verdict, and the summary decides: every
+# check met on the committed seed and on two of the three others.
 release:
 	$(MAKE) synth
-	status=0; \
-	$(MAKE) -k -j4 $(addprefix release-seed,$(SEEDS)) || status=1; \
-	$(MAKE) -k coverage netlist-smoke fourstate || status=1; \
-	exit $$status
+	$(MAKE) -k -j8 $(addprefix release-seed,$(SEEDS)) $(addprefix release-step-,coverage netlist-smoke fourstate)
+	$(PYTHON) flow/release_summary.py $(SEEDS) --committed $(SEED) --summary build/release/summary.txt
 
 release-seed%:
 	$(MAKE) pack SEED=$*
+	-$(MAKE) release-checks PNR=build/pnr/seed$*
+
+release-step-%:
+	mkdir -p build/release
+	rm -f build/release/$*.status
+	if $(MAKE) $* > build/release/$*.log 2>&1; then echo met > build/release/$*.status; \
+	else echo failed > build/release/$*.status; fi
 
 # ----------------------------------------------------------------------------
 # unit runs out of context

@@ -1,0 +1,68 @@
+# ----------------------------------------------------------------------------
+# test_release_summary.py  release verdict on made-up seed results
+# ----------------------------------------------------------------------------
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+SCRIPT = Path(__file__).resolve().parent / "release_summary.py"
+TIMING = ("clock target fmax slack\n"
+          "$glbnet$clk 100.00 109.83 0.895 met\n"
+          "$glbnet$clk_tx 125.00 175.59 2.305 met\n")
+
+
+def make_release(root, failing=(), broken=None, steps=("coverage", "netlist-smoke", "fourstate")):
+    for seed in (1, 2, 3, 4):
+        folder = root / "pnr" / f"seed{seed}"
+        folder.mkdir(parents=True)
+        lines = []
+        for check in ("timing", "crossings", "hold", "io"):
+            lines.append(f"{check} {'failed' if (seed, check) in failing else 'met'}")
+        if broken == seed:
+            lines[2] = "hold maybe"
+        (folder / "checks.txt").write_text("\n".join(lines) + "\n")
+        (folder / "timing.txt").write_text(TIMING)
+        (folder / "bfc_top.bit").write_bytes(bytes([seed]) * 64)
+    (root / "release").mkdir()
+    for step in steps:
+        (root / "release" / f"{step}.status").write_text("met\n")
+
+
+def run(root):
+    return subprocess.run([sys.executable, str(SCRIPT), "1", "2", "3", "4", "--committed", "3",
+                           "--pnr", str(root / "pnr"), "--steps", str(root / "release"),
+                           "--summary", str(root / "summary.txt")],
+                          capture_output=True, text=True)
+
+
+def test_passes_when_every_seed_meets(tmp_path):
+    make_release(tmp_path)
+    result = run(tmp_path)
+    assert result.returncode == 0, result.stdout
+    assert "release: PASS" in result.stdout
+
+
+def test_passes_with_one_other_seed_failing(tmp_path):
+    make_release(tmp_path, failing={(1, "timing")})
+    assert run(tmp_path).returncode == 0
+
+
+@pytest.mark.parametrize("case", [
+    {"failing": {(3, "hold")}},
+    {"failing": {(1, "timing"), (2, "io")}},
+    {"broken": 4},
+    {"steps": ("coverage", "fourstate")},
+])
+def test_fails(tmp_path, case):
+    make_release(tmp_path, **case)
+    result = run(tmp_path)
+    assert result.returncode == 1, result.stdout
+    assert "release: FAIL" in result.stdout
+
+
+def test_fails_without_bitstream(tmp_path):
+    make_release(tmp_path)
+    (tmp_path / "pnr" / "seed3" / "bfc_top.bit").unlink()
+    assert run(tmp_path).returncode == 1
