@@ -697,7 +697,7 @@ is 64 MDC periods (25.6 us): 32 preamble ones, start 01, the operation (10
 read, 01 write), the PHY address, the register address, the turnaround and
 16 data bits, most significant bit first. MDIO changes 200 ns before each
 rising MDC edge and holds for 200 ns after it. In a read, the last register
-address bit is held for 30 ns after its rising MDC edge, and MDIO is then
+address bit is held for 40 ns after its rising MDC edge, and MDIO is then
 released for both turnaround bits and the data. Each data bit is taken
 380 ns after the rising MDC edge that precedes it, so the PHY may take up to
 380 ns to drive it (clause 22 allows 300 ns). A PHY that does not answer

@@ -191,7 +191,14 @@ every status output (pps_count, pps_locked, pps_missing, PPS_PERIOD and the
 PPS error pulse) is taken from the next-state logic of its register. Counts,
 expected cycles, latch points, restarts and every status bit therefore
 change in the same cycles as with an edge detected in the edge cycle, which
-the timing unit testbench checks cycle by cycle.
+the timing unit testbench checks cycle by cycle. The edge itself is formed a
+cycle ahead from the inputs of those registers and held in a register of its
+own, so the pin-side registers are not in series with the flywheel.
+
+The register file registers pps_locked, pps_missing and both PPS error pulses
+once more, so STATUS and PPS_ERRORS show them one array cycle after the
+timing unit's outputs change. That cycle is far below the resolution of an
+SPI read.
 
 The array edge that first sees the reference high lies 0, 10 or 20 ns after
 the reference edge at the pin, depending on the routed delay to

@@ -192,6 +192,26 @@ if APPLY_REGIONS:
             raise FloorplanError("floorplan: region %s holds no flip-flop of the whole design" % region)
 
 
+# ---------------------------------------------------------------- pin-side registers
+# The SDRAM command, CKE and DQM pin registers take an asynchronous reset that
+# must be released within half a clk cycle. nextpnr does not time that path,
+# so nothing pulls its source register towards the pins, which lie between
+# X114/Y95 and X126/Y74. That register is kept in a region beside them.
+PIN_REGIONS = [
+    ("sdram_pin_reset", 116, 84, 124, 92, "u_core.u_sdram.u_io.pin_reset"),
+]
+
+for region, x0, y0, x1, y1, prefix in PIN_REGIONS:
+    members = [name for name in owner if name.startswith(prefix)]
+    if not members and not bound["downconverter multiplier"]:
+        continue
+    if len(members) != 1:
+        raise FloorplanError("floorplan: region %s matches %d flip-flops" % (region, len(members)))
+    ctx.createRectangularRegion(region, x0, y0, x1, y1)
+    ctx.constrainCellToRegion(members[0], region)
+    bound[region] = 1
+
+
 # ---------------------------------------------------------------- check
 # Every multiplier and block RAM must be bound; the engine array run out of
 # context has no downconverter, so only the engine counts are fixed.

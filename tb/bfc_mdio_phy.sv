@@ -41,10 +41,12 @@ module bfc_mdio_phy #(
   // the complement of the bit for the rest of its invalid time. The release
   // shows a station that drives low, the complement one that drives high,
   // and either one a station that samples too early. The first turnaround
-  // bit of a read is probed the same way from the end of the hold of the
-  // last register address bit, and the probe ends PROBE_END before the
-  // rising edge that takes the turnaround bit.
+  // bit of a read is probed the same way from STATION_LETGO after the edge
+  // that takes the last register address bit (the hold and board delay, and
+  // the station's one cycle of margin), and the probe ends PROBE_END before
+  // the rising edge that takes the turnaround bit.
   localparam real RELEASE_TIME = 150.0;
+  localparam real STATION_LETGO = STABLE_AFTER + 10.0;
   localparam real PROBE_END    = 50.0;
 
   localparam int PREAMBLE_MIN = 32;
@@ -271,11 +273,11 @@ module bfc_mdio_phy #(
     int sequence_number;
     @(turnaround_start);
     sequence_number = drive_sequence;
-    #(STABLE_AFTER + SLACK);
+    #(STATION_LETGO + SLACK);
     if (sequence_number == drive_sequence && !in_reset) begin
       turnaround_phase = 1;
       check_line();
-      #(RELEASE_TIME - STABLE_AFTER - SLACK);
+      #(RELEASE_TIME - STATION_LETGO - SLACK);
       if (sequence_number == drive_sequence && !in_reset) begin
         drive_value = 0;
         drive_enable = 1;

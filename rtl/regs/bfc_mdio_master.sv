@@ -30,9 +30,10 @@ module bfc_mdio_master #(
   localparam int DATA_BIT       = 48;
 
   // In a read the station lets go of MDIO this many cycles after the rising
-  // edge that takes the last register address bit, which is the PHY's hold
-  // of 10 ns plus 20 ns of board delay between MDC and MDIO.
-  localparam int RELEASE_CYCLES = 3;
+  // edge that takes the last register address bit. The PHY's hold of 10 ns
+  // and 20 ns of board delay between MDC and MDIO take three cycles, and the
+  // fourth covers a routed MDIO enable path faster than the MDC path.
+  localparam int RELEASE_CYCLES = 4;
 
   if (CLOCK_DIVIDE % 2 != 0 || CLOCK_DIVIDE < 8) begin : divide_check
     $error("CLOCK_DIVIDE must be even and at least 8");

@@ -51,28 +51,30 @@ module bfc_sdram_io (
 
   // CKE, the command lines and DQM are cleared or preset by the power-on
   // reset without a clock edge, because loss of PLL lock stops clk with the
-  // pins mid-burst. The local copy releases one cycle after rst_n and can be
-  // placed near the pins, so the half-cycle path into the cells stays short.
+  // pins mid-burst. The local copy releases one cycle after rst_n and is
+  // placed beside the pins by the floorplan, so the half-cycle path into the
+  // cells stays short. It is active high, so no inverter lies in that path
+  // and the I/O cells take its polarity as it is.
   /* verilator lint_off PROCASSINIT */
-  logic pin_rst_n = 1'b0;
+  logic pin_reset = 1'b1;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) pin_rst_n <= 1'b0;
-    else        pin_rst_n <= 1'b1;
+    if (!rst_n) pin_reset <= 1'b1;
+    else        pin_reset <= 1'b0;
 
-  always_ff @(negedge clk or negedge pin_rst_n)
-    if (!pin_rst_n) cke_q <= 1'b0;
-    else            cke_q <= cke;
+  always_ff @(negedge clk or posedge pin_reset)
+    if (pin_reset) cke_q <= 1'b0;
+    else           cke_q <= cke;
 
   // Every pin's flop is kept apart, or synthesis merges flops of equal input
   // (the masks always, address bits while the request port is idle) into one
   // that no output cell can take.
   for (genvar i = 0; i < 4; i++) begin : g_command
     (* keep *)
-    always_ff @(negedge clk or negedge pin_rst_n)
-      if (!pin_rst_n) command_q[i] <= 1'b1;
-      else            command_q[i] <= command[i];
+    always_ff @(negedge clk or posedge pin_reset)
+      if (pin_reset) command_q[i] <= 1'b1;
+      else           command_q[i] <= command[i];
   end
 
   for (genvar i = 0; i < 2; i++) begin : g_bank
@@ -89,9 +91,9 @@ module bfc_sdram_io (
 
   for (genvar i = 0; i < 4; i++) begin : g_mask
     (* keep *)
-    always_ff @(negedge clk or negedge pin_rst_n)
-      if (!pin_rst_n) mask_q[i] <= 1'b1;
-      else            mask_q[i] <= mask;
+    always_ff @(negedge clk or posedge pin_reset)
+      if (pin_reset) mask_q[i] <= 1'b1;
+      else           mask_q[i] <= mask;
   end
 
   assign sdram_cke   = cke_q;
