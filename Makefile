@@ -41,7 +41,8 @@ constraints-check:
 	$(PYTHON) flow/pinplan/check_pinplan.py
 	$(PYTHON) flow/check_constraints.py
 	$(PYTHON) flow/check_flow.py
-	$(PYTEST) flow/pinplan flow/test_check_crossings.py flow/test_check_timing.py flow/test_route_clocks.py
+	$(PYTEST) flow/pinplan flow/test_check_crossings.py flow/test_check_timing.py flow/test_route_clocks.py \
+	    flow/test_check_io.py
 
 model-test:
 	$(PYTEST) tests/model
@@ -117,6 +118,7 @@ release-checks:
 	$(PYTHON) flow/check_crossings.py $(PNR)/report.json flow/crossings.tsv --sdf $(PNR)/bfc_top.sdf \
 	    --routed $(PNR)/routed.json --summary $(PNR)/crossings.txt
 	$(PYTHON) flow/check_hold.py $(PNR)/bfc_top.sdf $(PNR)/routed.json --summary $(PNR)/hold.txt
+	$(PYTHON) flow/check_io.py $(PNR) flow/io_budget.tsv --summary $(PNR)/io.txt
 
 pack: pnr
 	$(STAGE) pack-seed$(SEED) --in $(PNR)/bfc_top.config --out $(PNR)/bfc_top.bit -- \
