@@ -117,6 +117,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("sdf")
     parser.add_argument("routed")
+    # Assumed skew of one global network, no data-sheet figure (specification 10.2)
     parser.add_argument("--skew", type=float, default=0.3)
     parser.add_argument("--summary")
     args = parser.parse_args()

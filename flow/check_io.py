@@ -20,7 +20,9 @@ and reset inputs and at the data input of an I/O logic cell. An "out" row
 ends at the pad's I input unless a port is named (T for the output enable,
 or an I/O logic port such as TXDATA0 or LSR). A relative pin, or an SDF node
 reached from the same pin, turns the row into a difference: the range is
-(min - other max, max - other min), with the other delay taken the same way.
+(min - other max, max - other min). A relative pin written +NAME adds its
+delay instead. The other delay is taken the same way as the row's, or from
+the pad when its port is named (O into the design, I or T out of it).
 
 A missing pin, cell or SDF entry, an unparsed table line and a delay outside
 its bound all fail.
@@ -309,6 +311,9 @@ def node_of(netlist, pin, check):
 
 
 def delay_of(netlist, timing, pin, check):
+    port = pin.partition("/")[2]
+    if port:
+        check = "in" if port == "O" else "out"
     node = node_of(netlist, pin, check)
     return timing.forward(node) if check == "in" else timing.backward(node)
 
@@ -341,13 +346,16 @@ def run_row(row, netlist, timing):
             (shortest, near), (longest, far) = delay_of(netlist, timing, pin, row["check"])
             relative = row["relative"]
             if relative:
-                other = relative
+                other = relative.lstrip("+")
                 if "/" in other and other.partition("/")[0] not in netlist["pads"]:
                     # An SDF node reached from the same pin, such as a PLL input.
                     (other_short, _), (other_long, _) = timing.forward(node_of(netlist, pin, "in"), stop=other)
                 else:
                     (other_short, _), (other_long, _) = delay_of(netlist, timing, other, row["check"])
-                shortest, longest = shortest - other_long, longest - other_short
+                if relative.startswith("+"):
+                    shortest, longest = shortest + other_short, longest + other_long
+                else:
+                    shortest, longest = shortest - other_long, longest - other_short
         except BudgetError as error:
             problems.append(f"{pin}: {error}")
             continue
