@@ -2332,10 +2332,10 @@ tightest of their bounds.
      - place-and-route condition of section 10.4
    * - Trigger pin
      - pin to ``clk``
-     - two-stage synchronizer and edge detect in the transient unit, not
-       yet connected at the top level
+     - two-stage synchronizer in ``bfc_top`` and edge detect in the
+       transient unit
      - two flops
-     - none, no source clock
+     - pin to first flop, interface budget (section 10.4)
    * - PHY management data
      - ``eth_*_mdio`` pin to ``clk``
      - read data driven by the PHY after a rising MDC edge made from ``clk``,
@@ -2353,6 +2353,20 @@ that it is stable when the SCK domain takes it. No data path crosses between
 cells with constant data. The IDDRX2F cells move data from ``adc_eclk[n]`` to
 ``adc_sclk[n]`` inside the primitive, which ECLKSYNCB and CLKDIVF keep
 aligned.
+
+nextpnr-ecp5 gives every sink of a global clock network a route delay of
+zero, so no clock skew can be taken from a routed design, and no skew
+figure of the ECP5 and ECP5-5G Family Data Sheet is cited here yet. The two
+skew figures of the timing checks are therefore assumed. Within one global
+network 0.3 ns is assumed, a round planning figure of the order of the
+primary clock skew of an FPGA of this size. ``flow/check_hold.py`` charges
+it to every same-clock hold check and reports the skew that each clock
+tolerates, so a confirmed figure can be judged without a new run. Between
+two global networks fed by the same PLL 0.5 ns is assumed, which is the
+0.3 ns of one network and 0.2 ns for the phase offset between two PLL
+outputs. The SDRAM crossing limits of section 10.3 and the RGMII transmit
+budget of section 10.4 use it. Both figures must be confirmed against the
+device data sheet before the design is deployed.
 
 10.3 SDRAM controller and timing
 --------------------------------
@@ -2747,60 +2761,541 @@ write data may be taken no earlier than the second edge after it.
 10.4 External interface budgets
 -------------------------------
 
-Each external interface has the budget below. Figures marked "assumed" are
-not from a data sheet or a board and must be replaced before the release
-that depends on them.
+Every term of an external interface budget has one of three sources. A
+routed figure is a delay of a named place-and-route run, read from its SDF
+and routed netlist by ``flow/check_io.py`` against the bounds of
+``flow/io_budget.tsv``, and ``make release-checks`` runs that check after
+the hold check. The routed figures of this section come from run R44, the
+six seeds of the netlist of commit 00d5aae. A figure of a published
+standard is cited by title and clause. Every other board, part or device
+figure is assumed, is marked so, and is listed with what must be confirmed
+before deployment at the end of this section. No figure of the ECP5 and
+ECP5-5G Family Data Sheet is cited yet, so the pad buffer delays, the I/O
+register set-up and hold times, the PLL phase offset and the clock network
+insertion delay and skew of the device are all assumed.
+
+nextpnr-ecp5 models the routes and cells of the fabric and of the I/O logic,
+but not the pad buffers, and it gives every sink of a global clock network a
+route delay of zero. A routed input delay therefore runs from the O output
+of the pad cell to the data, enable or reset input of each register it
+reaches, or to the input of the pin's I/O logic. A routed output delay runs
+from the clock of each register that reaches the pin, clock to output
+included, to the I or T input of the pad cell or to an input of the I/O
+logic. Where a difference of two routed delays is bounded, the shortest of
+one is taken against the longest of the other. For every register that the
+budget places in an I/O cell, the check also reads the routed netlist for
+the cell, its mode and its clock, and it fails if the register has been
+moved into the fabric.
+
+The routed checks are given below with their range over the six seeds of
+R44. A range outside its bound is a finding, and the bound is not changed
+for it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 22 36 14 16 12
 
    * - Interface
-     - Budget
+     - Routed figure
+     - Bound (ns)
+     - R44, seeds 1 to 6 (ns)
+     - Result
+   * - Converter lanes and frame
+     - IDDRX2F with its DELAYF in the I/O logic of each of the 36 pins, on
+       ``adc_eclk[n]`` and ``adc_sclk[n]``
+     - cell
+     - every pin
+     - met
+   * - Converter lanes and frame
+     - pad to I/O logic
+     - at most 0.50
+     - 0.050
+     - met
+   * - Reference
+     - pad to ``ref_sample`` less pad to the EHXPLLL input
+     - 2.00 to 8.00
+     - 3.682 to 5.612
+     - met
    * - PPS
-     - PPS changes 3 to 12 ns after a reference edge (assumed) and is used
-       only from the array edge 20 to 40 ns after that reference edge
-       (section 2.3). With a phase uncertainty of ``clk`` against the
-       reference pin of 2.0 ns (assumed), the setup slack is at least
-       20 - 12 - 2.0 = 6.0 ns. The used sample of the reference period
-       before is taken at least 63 ns before the earliest change, which
-       leaves a hold slack of 61 ns. Both exceed the input register's setup
-       and hold (1.5 ns together, assumed).
-   * - Reference phase
-     - the array edge that first sees the reference high at ``ref_sample``
-       must be the same on every board and after every power-on. The routed
-       delay from pin AD1 to ``ref_sample``, together with the phase of
-       ``clk`` against the pin, must keep the reference transition at least
-       2.0 ns (assumed) from every ``clk`` edge. That AD1 can drive the
-       EHXPLLL and the fabric together, and this delay, are to be confirmed
-       by the place-and-route of the whole design. nextpnr does not report
-       the phase of ``clk`` against the pin, so that term stays assumed.
-   * - Converter LVDS
-     - 300 Mb/s DDR, 3.33 ns unit interval. Each lane and the frame lane are
-       centred in their eye by the delay scan, so the margin is the eye
-       width less one DELAYF step and the drift between realignments.
-   * - RGMII transmit
-     - TXC from ``clk_tx90`` puts the data edges 2.0 ns from the clock edges.
-       Less an output skew of 0.5 ns (assumed) this leaves 1.5 ns setup and
-       hold at the PHY against 1.0 ns needed (assumed).
-   * - RGMII receive
-     - the PHYs add the RXC delay (assumed, strapped), and the inputs carry
-       only in-band status and frame starts
-   * - SDRAM
-     - section 10.3, all terms assumed
+     - input register in the I/O cell on ``clk``
+     - cell
+     - present
+     - met
+   * - PPS
+     - pad to I/O logic
+     - at most 0.50
+     - 0.050
+     - met
+   * - Trigger
+     - pad to the first synchronizer flop
+     - at most 10.00
+     - 3.342 to 5.142
+     - met
    * - Station SPI
-     - mode 0, SCK up to 25 MHz, read data needed 8 SCK periods (320 ns)
-       after the last address bit and ready 8 array cycles (80 ns) after the
-       request toggle
-   * - PHY management
-     - MDC 2.5 MHz, MDIO set up and held 200 ns around each rising MDC edge
-       against 10 ns needed (IEEE 802.3 clause 22). In a read, the last
-       register address bit is held only 30 ns after its rising edge, the
-       10 ns hold plus 20 ns of board delay between MDC and MDIO, with no
-       margin, so the line is free for the whole first turnaround bit. Read
-       data is taken 380 ns after the rising edge, against at most 300 ns
-       for the PHY to drive it, less the board delay of MDC and MDIO
-       (assumed under 20 ns each way).
+     - ``spi_mosi`` and ``spi_cs_n`` pads to every register
+     - at most 10.80
+     - 2.423 to 4.912
+     - met
+   * - Station SPI
+     - ``spi_miso``, clock to pad
+     - at most 6.00
+     - 3.611 to 4.275
+     - met
+   * - RGMII transmit
+     - ODDRX1F in the I/O cell, on ``clk_tx`` for TXD and TX_CTL and on
+       ``clk_tx90`` for TXC
+     - cell
+     - all 12 pins
+     - met
+   * - RGMII receive
+     - IDDRX1F in the I/O cell on the port's RXC
+     - cell
+     - all 10 pins
+     - met
+   * - RGMII receive
+     - pad to I/O logic
+     - at most 0.50
+     - 0.050
+     - met
+   * - MDIO read data
+     - MDC clock to pad plus MDIO pad to synchronizer
+     - at most 30.00
+     - 5.179 to 8.031
+     - met
+   * - MDIO write data
+     - MDIO data less MDC, both clock to pad
+     - -170.00 to 170.00
+     - -1.339 to 0.837
+     - met
+   * - MDIO release
+     - MDIO enable less MDC, both clock to pad
+     - at least 0.00
+     - -0.909 to 0.349
+     - not met, one port on every seed
+   * - SDRAM command, address and DQM
+     - falling-edge output register with its clear or preset in the I/O
+       cell on ``clk``
+     - cell
+     - all 24 pins
+     - met
+   * - SDRAM command, address and DQM
+     - last fabric register to the I/O register input
+     - at most 4.60
+     - 0.719 to 2.252
+     - met
+   * - SDRAM pin reset release
+     - second reset copy to the reset input of the nine pin registers
+     - at most 4.60
+     - 3.295 to 5.366 (worst pin of each seed)
+     - not met on seeds 1, 3 and 6
+   * - SDRAM clock
+     - ODDRX1F in the I/O cell on ``clk``
+     - cell
+     - present
+     - met
+   * - SDRAM DQ
+     - output, tristate and input registers in the I/O cell on
+       ``clk_sdram_capture``
+     - cell
+     - all 32 pins
+     - met
+
+The figures that differ between seeds are given below, per seed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 10 10 10 10 10
+
+   * - Routed figure (ns)
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+     - Seed 5
+     - Seed 6
+   * - Reference phase, shortest
+     - 4.159
+     - 4.736
+     - 4.655
+     - 3.682
+     - 4.200
+     - 4.987
+   * - Reference phase, longest
+     - 4.687
+     - 5.302
+     - 5.166
+     - 4.074
+     - 4.691
+     - 5.612
+   * - Trigger, longest
+     - 4.126
+     - 3.792
+     - 4.548
+     - 5.142
+     - 3.623
+     - 3.953
+   * - MOSI and chip select, longest
+     - 4.080
+     - 3.923
+     - 4.469
+     - 4.510
+     - 4.453
+     - 4.912
+   * - MISO, longest
+     - 4.159
+     - 4.124
+     - 4.071
+     - 4.136
+     - 4.275
+     - 4.162
+   * - MDIO read data plus MDC, longest
+     - 7.146
+     - 8.031
+     - 7.543
+     - 7.541
+     - 7.887
+     - 7.619
+   * - MDIO release less MDC, port A
+     - 0.242
+     - 0.136
+     - 0.269
+     - 0.349
+     - 0.049
+     - -0.189
+   * - MDIO release less MDC, port B
+     - -0.078
+     - -0.909
+     - -0.049
+     - -0.579
+     - -0.495
+     - 0.090
+   * - SDRAM command path into the I/O cell, longest
+     - 1.793
+     - 2.182
+     - 2.252
+     - 2.220
+     - 2.163
+     - 2.187
+   * - SDRAM pin reset release, longest
+     - 4.989
+     - 3.888
+     - 5.366
+     - 3.295
+     - 4.458
+     - 5.023
+
+The budget of each interface is given below. Routed terms name R44, and
+terms marked "assumed" are listed again at the end of this section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 16 22
+
+   * - Interface
+     - Term
+     - Value (ns)
+     - Source
+   * - Converter lanes
+     - unit interval at 300 Mb/s
+     - 3.333
+     - section 2
+   * - Converter lanes
+     - converter data to DCO uncertainty, both edges together
+     - 0.60
+     - assumed
+   * - Converter lanes
+     - IDDRX2F set-up plus hold window
+     - 0.40
+     - assumed
+   * - Converter lanes
+     - DELAYF step, the centring error of the eye scan
+     - 0.025
+     - assumed
+   * - Converter lanes
+     - drift between realignments
+     - 0.20
+     - assumed
+   * - Converter lanes
+     - pad to I/O logic, equal on every lane
+     - 0.050
+     - routed, R44
+   * - Reference
+     - reference transition at ``ref_sample`` after the ``clk`` edge
+       aligned with the reference at the EHXPLLL input
+     - 3.682 to 5.612
+     - routed, R44
+   * - Reference
+     - clearance needed from each ``clk`` edge, for the PLL static phase
+       offset, the clock network difference between the PLL feedback and
+       ``ref_sample``, the input buffer difference between the PLL input
+       and the fabric path, and the set-up and hold of ``ref_sample``
+     - 2.0
+     - assumed
+   * - PPS
+     - PPS change after the reference edge at the pins
+     - 3 to 12
+     - assumed
+   * - PPS
+     - ``clk`` at the PPS register against the reference at the pin
+     - within 2.0
+     - assumed
+   * - PPS
+     - I/O register set-up plus hold at the pin
+     - 1.5
+     - assumed
+   * - PPS
+     - pad to I/O logic
+     - 0.050
+     - routed, R44
+   * - Trigger
+     - pad to the first synchronizer flop
+     - 3.342 to 5.142
+     - routed, R44
+   * - Station SPI
+     - half an SCK period at 25 MHz
+     - 20.0
+     - section 10.1
+   * - Station SPI
+     - station controller MOSI and chip select valid after the falling
+       SCK edge
+     - 8.0
+     - assumed
+   * - Station SPI
+     - board skew between SCK and the other lines
+     - 1.0
+     - assumed
+   * - Station SPI
+     - fabric register set-up
+     - 0.2
+     - assumed
+   * - Station SPI
+     - SCK pad to the clock of a fabric register
+     - 0 to 5.0
+     - assumed
+   * - Station SPI
+     - MISO output buffer
+     - 3.0
+     - assumed
+   * - Station SPI
+     - station controller MISO set-up
+     - 5.0
+     - assumed
+   * - Station SPI
+     - MOSI and chip select pads to registers, MISO clock to pad
+     - 4.912 and 4.275 at most
+     - routed, R44
+   * - RGMII transmit
+     - TXC edge after a data edge, 90 degrees of 125 MHz
+     - 2.0
+     - section 10.1
+   * - RGMII transmit
+     - skew between the ``clk_tx`` and ``clk_tx90`` networks and the
+       output buffers of one bank
+     - 0.5
+     - assumed
+   * - RGMII transmit
+     - board mismatch between TXC and TXD
+     - 0.1
+     - assumed
+   * - RGMII transmit
+     - PHY set-up and hold at TXC, each
+     - 1.0
+     - assumed
+   * - RGMII receive
+     - RXC delay added by the PHY, strapped
+     - 2.0
+     - assumed
+   * - RGMII receive
+     - IDDRX1F set-up and hold against RXC through its PCLK pin
+     - within the PHY's output window
+     - assumed
+   * - RGMII receive
+     - pad to I/O logic
+     - 0.050
+     - routed, R44
+   * - MDIO
+     - MDIO set-up and hold needed at the PHY, each
+     - 10
+     - IEEE 802.3, clause 22.3.4
+   * - MDIO
+     - PHY read data valid after the rising MDC edge
+     - 0 to 300
+     - IEEE 802.3, clause 22.3.4
+   * - MDIO
+     - board delay of MDC and of MDIO, each way
+     - up to 20
+     - assumed
+   * - MDIO
+     - MDC and MDIO clock to pad, MDIO pad to synchronizer
+     - see the tables above
+     - routed, R44
+   * - SDRAM
+     - board and device terms of section 10.3
+     - section 10.3
+     - assumed
+   * - SDRAM
+     - command path into the falling-edge I/O register, longest
+     - 2.252
+     - routed, R44
+   * - SDRAM
+     - reset release into the falling-edge I/O registers, longest
+     - 5.366
+     - routed, R44
+   * - SDRAM
+     - skew within the ``clk`` network
+     - 0.3
+     - assumed
+   * - SDRAM
+     - set-up and reset recovery of the I/O register
+     - 0.1
+     - routed, R44 (cell model of the SDF)
+   * - SDRAM
+     - DQ write word, bus release and read word
+     - crossing bounds of section 10.3
+     - routed, ``flow/check_crossings.py``
+
+Converter lanes. Each lane and the frame lane are centred in their eye by
+the delay scan (section 12.3), so a fixed skew between a lane and its DCO,
+on the board or in the device, moves the centre and costs no margin. The
+margin is the unit interval less the converter's data uncertainty, the
+IDDRX2F window, one DELAYF step and the drift, 3.333 - 0.60 - 0.40 - 0.025 -
+0.20 = 2.108 ns, or 1.05 ns on each side of the sampling point. nextpnr
+gives no delay for the edge clock network, so the routed check covers the
+cells and the lane wires only.
+
+Reference and PPS. On every seed of R44 pin AD1 drives the EHXPLLL input
+(0.25 ns) and ``ref_sample`` together. With ``CLKOP`` fed back through the
+``clk`` network, the PLL places the ``clk`` edges at the registers at the reference edge at its
+input, within the terms of the 2.0 ns clearance. On R44 the reference
+transition reaches ``ref_sample`` 3.682 to 5.612 ns after that ``clk``
+edge, at least 3.68 ns from either edge, which is 1.68 ns more than the
+clearance. The array edge that first sees the reference high is therefore
+the one 10 ns after the reference edge on every seed, and the used PPS
+sample (section 2.3) is taken 30 ns after the reference edge. A PPS that
+changes 12 ns after the reference edge leaves 30 - 12 - 2.0 = 16.0 ns of
+set-up, and the used sample of the period before, 70 ns ahead of the
+reference edge, leaves 70 + 3 - 2.0 = 71.0 ns of hold. Both exceed the 1.5 ns
+that the I/O register needs.
+
+Trigger. The trigger pin is asynchronous and must stay high and low for at
+least two array cycles (``doc/interface.rst``, section 2.6). The route in front
+of the synchronizer only delays the first sampling edge, and the bound of
+one ``clk`` cycle keeps the count that a trigger takes within one array
+cycle of the count at the pin edge.
+
+Station SPI. The station controller changes MOSI on the falling SCK edge
+and the slave takes it on the next rising edge, half a period later.
+Taking the SCK insertion delay at its shortest, MOSI and chip select must
+reach their registers within 20.0 - 8.0 - 1.0 - 0.2 = 10.8 ns. Their hold
+is the rest of the period less the insertion delay at its longest, more
+than 10 ns. MISO is launched on the falling SCK edge and taken by the
+controller on the next rising edge, so its clock-to-pad delay must stay
+within 20.0 - 5.0 - 3.0 - 1.0 - 5.0 = 6.0 ns. Read data is needed eight SCK
+periods (320 ns) after the last address bit and is ready eight array
+cycles (80 ns) after the request toggle.
+
+RGMII. TXC from ``clk_tx90`` puts the data edges 2.0 ns from the clock
+edges. Less 0.5 ns of network and output skew and 0.1 ns of board mismatch,
+1.4 ns of set-up and of hold remain at the PHY against 1.0 ns needed. Every
+transmit pin is driven from its own ODDRX1F, so no fabric route lies in the
+output path. The PHYs add the RXC delay, and the receive inputs carry only
+in-band status and frame starts.
+
+MDIO. MDC runs at 2.5 MHz from ``clk``, and the master drives MDIO 200 ns
+around each rising MDC edge against the 10 ns needed. Less 20 ns of board
+skew, 170 ns remain on each side for the difference of the two routed
+output delays. In a read the master releases MDIO three array cycles after
+the rising MDC edge of the last address bit. At the PHY this holds the bit
+for 30 ns plus the routed enable delay less the routed MDC delay, less up
+to 20 ns of board skew, against the 10 ns needed, so the enable must not
+be faster than MDC. Read data is taken 380 ns after the rising edge, and
+the PHY's 300 ns, 20 ns of board delay each way and one synchronizer cycle
+leave 30 ns for the routed MDC output and MDIO input delays together.
+
+SDRAM. The command, address and DQM registers run on the falling edge of
+``clk``, and their data and the release of their power-on reset come from
+rising-edge registers, so both must arrive within half a cycle less 0.3 ns
+of skew within the ``clk`` network (section 10.2) and 0.1 ns of set-up or
+recovery of the I/O register, 4.6 ns. The nextpnr report of R44 has no
+path that ends on a falling edge of ``clk``, so nextpnr times the data path
+as a rising-edge one, against a whole cycle, and it reports no path into
+the reset input. The check therefore bounds both from the SDF. The DQ registers sit in the I/O cells on
+``clk_sdram_capture``, and their transfers to and from ``clk`` are the two
+SDRAM crossings of section 10.3.
+
+Two routed figures break their bounds on R44. The release of the SDRAM pin
+registers' power-on reset takes up to 4.989, 5.366 and 5.023 ns on seeds 1,
+3 and 6 against 4.6 ns, and seeds 3 and 6 exceed the bare half cycle. The
+path runs from the second reset copy (``pin_rst_n`` of ``bfc_sdram_io``)
+through the inverter LUT to the reset inputs of the nine pin registers, and
+its longest leg is the net from the copy to the inverter, up to 2.9 ns on
+seed 1, because the copy is not placed near the pins. It lies at X75/Y67,
+X57/Y69 and X65/Y72 on seeds 1, 3 and 6, and at X105/Y63 and X117/Y67 on
+seeds 2 and 4, which meet the bound, while the nine pin registers lie
+within X114 to X126 and Y74 to Y95. The margin exists only if the placer
+puts the copy near the pins, which nothing in the flow requests. The MDIO release is faster than MDC on one port on every
+seed, by up to 0.909 ns (port B, seed 2), so the PHY sees less than its
+10 ns of hold when the board skew reaches 20 ns. Releasing one array cycle
+later would leave 10 ns of margin. Neither was changed, and the release
+checks fail on every seed of R44 until they are.
+
+The assumed figures of the budgets above are listed below with what must
+be confirmed before the design is deployed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 42
+
+   * - Assumed figure
+     - Value
+     - To be confirmed against
+   * - Converter data to DCO uncertainty, both edges
+     - 0.60 ns
+     - converter data sheet, at 300 Mb/s
+   * - IDDRX2F set-up plus hold window, DELAYF step
+     - 0.40 ns, 0.025 ns
+     - device data sheet, for speed grade 8
+   * - Lane drift between realignments
+     - 0.20 ns
+     - converter and device data sheets over temperature, or a board
+       measurement of the eye scan
+   * - Reference clearance from the ``clk`` edges
+     - 2.0 ns
+     - device data sheet (PLL static phase offset, clock network
+       insertion, register set-up and hold)
+   * - PPS change after the reference edge
+     - 3 to 12 ns
+     - station timing source specification and board routing
+   * - ``clk`` against the reference pin, PPS register set-up plus hold
+     - 2.0 ns, 1.5 ns
+     - device data sheet
+   * - Station controller MOSI and chip select valid, MISO set-up
+     - 8.0 ns, 5.0 ns
+     - station controller data sheet at 25 MHz
+   * - SPI board skew, fabric register set-up
+     - 1.0 ns, 0.2 ns
+     - board layout, device data sheet
+   * - SCK pad to fabric register clock, MISO output buffer
+     - 0 to 5.0 ns, 3.0 ns
+     - device data sheet (primary clock insertion, LVCMOS33 output buffer)
+   * - Network and output skew of the RGMII transmit pins, board mismatch
+     - 0.5 ns, 0.1 ns
+     - device data sheet, board layout
+   * - PHY set-up and hold at TXC, RXC delay added by the PHY
+     - 1.0 ns, 2.0 ns
+     - PHY data sheet and its strapping
+   * - IDDRX1F set-up and hold against RXC
+     - inside the PHY's output window
+     - device and PHY data sheets
+   * - MDC and MDIO board delay, each way
+     - up to 20 ns
+     - board layout
+   * - Skew within one global network, and between two fed by one PLL
+     - 0.3 ns, 0.5 ns
+     - device data sheet (section 10.2)
+   * - SDRAM board and device terms
+     - section 10.3
+     - SDRAM data sheet and board layout
 
 11 Sample Timing
 ================
