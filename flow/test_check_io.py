@@ -187,6 +187,15 @@ def test_missing_run_file_fails(tmp_path):
     assert "routed.json does not exist" in output, output
 
 
+def test_sum_and_difference_of_two_pins(tmp_path):
+    extra = ["trigger and MISO\tin\ttrigger_in\t..8.00\t+spi_miso/I\tsum of two routes",
+             "MISO against trigger\tout\tspi_miso\t0.00..\ttrigger_in/O\tdifference of two routes"]
+    code, output = check(make_run(tmp_path / "run"), table(tmp_path / "b.tsv", extra=extra))
+    assert code != 0, output
+    assert "5.900    7.500" in output, output
+    assert "spi_miso: -0.100 ns is below 0.000 ns" in output, output
+
+
 def test_project_table_covers_the_pins():
     sys.path.insert(0, str(ROOT / "flow"))
     import check_io
