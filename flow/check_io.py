@@ -195,6 +195,20 @@ def cell_value(netlist, cell_name, name):
 
 
 # ---------------------------------------------------------------- routed delays
+SDF_STATEMENTS = {"(DELAYFILE", "(SDFVERSION", "(DESIGN", "(VENDOR", "(PROGRAM", "(DIVIDER", "(TIMESCALE",
+                  "(CELL", "(CELLTYPE", "(INSTANCE", "(DELAY", "(ABSOLUTE", "(INTERCONNECT", "(IOPATH",
+                  "(TIMINGCHECK", "(SETUPHOLD", "(HOLD", ")"}
+
+
+def check_statements(path):
+    """check_hold's parser passes over statements it does not know, so they fail here."""
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split(None, 1)
+            if words and words[0] not in SDF_STATEMENTS:
+                fail(f"{path}:{number}: unparsed line: {line.strip()[:120]}")
+
+
 def parse_corners(path):
     """Fast and slow delays of one SDF, both read by check_hold's parser."""
     fast = check_hold.parse_sdf(path)
@@ -385,6 +399,7 @@ def main():
         if not (run / name).is_file():
             fail(f"{run / name} does not exist")
     netlist = load_routed(run / "routed.json")
+    check_statements(run / "bfc_top.sdf")
     timing = Timing(str(run / "bfc_top.sdf"))
 
     lines, problems = [], []

@@ -173,6 +173,13 @@ def test_unparsed_sdf_line_fails(tmp_path):
     assert "unparsed line" in output, output
 
 
+def test_unknown_sdf_statement_fails(tmp_path):
+    extra = INTERCONNECTS + [r"(INCREMENT trigger_in\$tr_io/O trigger_meta/M (100:100:100))"]
+    code, output = check(make_run(tmp_path / "run", sdf=sdf_text(interconnects=extra)), table(tmp_path / "b.tsv"))
+    assert code != 0, output
+    assert "unparsed line: (INCREMENT" in output, output
+
+
 def test_unparsed_table_line_fails(tmp_path):
     code, output = check(make_run(tmp_path / "run"), table(tmp_path / "b.tsv", extra=["PPS\tin\tpps_in\t0.5"]))
     assert code != 0, output
