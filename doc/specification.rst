@@ -3165,22 +3165,22 @@ cells and the lane wires only.
 
 Reference and PPS. On every seed of R44 pin AD1 drives the EHXPLLL input
 (0.25 ns) and ``ref_sample`` together. With ``CLKOP`` fed back through the
-``clk`` network, the PLL places the ``clk`` edges at the registers at the reference edge at its
-input, within the terms of the 2.0 ns clearance. On R44 the reference
-transition reaches ``ref_sample`` 3.682 to 5.612 ns after that ``clk``
-edge, at least 3.68 ns from either edge, which is 1.68 ns more than the
-clearance. The array edge that first sees the reference high is therefore
-the one 10 ns after the reference edge on every seed, and the used PPS
-sample (section 2.3) is taken 30 ns after the reference edge. A PPS that
+``clk`` network, the PLL places the ``clk`` edges at the registers at the
+reference edge at its input, within the terms of the 2.0 ns clearance. On
+R44 the reference transition reaches ``ref_sample`` 3.682 to 5.612 ns after
+that ``clk`` edge, at least 3.68 ns from either edge, which is 1.68 ns more
+than the clearance. The array edge that first sees the reference high is
+therefore the one 10 ns after the reference edge on every seed, and the used
+PPS sample (section 2.3) is taken 30 ns after the reference edge. A PPS that
 changes 12 ns after the reference edge leaves 30 - 12 - 2.0 = 16.0 ns of
 set-up, and the used sample of the period before, 70 ns ahead of the
-reference edge, leaves 70 + 3 - 2.0 = 71.0 ns of hold. Both exceed the 1.5 ns
-that the I/O register needs.
+reference edge, leaves 70 + 3 - 2.0 = 71.0 ns of hold. Both exceed the 1.5
+ns that the I/O register needs.
 
 Trigger. The trigger pin is asynchronous and must stay high and low for at
-least two array cycles (``doc/interface.rst``, section 2.6). The route in front
-of the synchronizer only delays the first sampling edge, and the bound of
-one ``clk`` cycle keeps the count that a trigger takes within one array
+least two array cycles (``doc/interface.rst``, section 2.6). The route in
+front of the synchronizer only delays the first sampling edge, and the bound
+of one ``clk`` cycle keeps the count that a trigger takes within one array
 cycle of the count at the pin edge.
 
 Station SPI. The station controller changes MOSI on the falling SCK edge
@@ -3216,12 +3216,12 @@ SDRAM. The command, address and DQM registers run on the falling edge of
 ``clk``, and their data and the release of their power-on reset come from
 rising-edge registers, so both must arrive within half a cycle less 0.3 ns
 of skew within the ``clk`` network (section 10.2) and 0.1 ns of set-up or
-recovery of the I/O register, 4.6 ns. The nextpnr report of R44 has no
-path that ends on a falling edge of ``clk``, so nextpnr times the data path
-as a rising-edge one, against a whole cycle, and it reports no path into
-the reset input. The check therefore bounds both from the SDF. The DQ registers sit in the I/O cells on
-``clk_sdram_capture``, and their transfers to and from ``clk`` are the two
-SDRAM crossings of section 10.3.
+recovery of the I/O register, 4.6 ns. The nextpnr report of R44 has no path
+that ends on a falling edge of ``clk``, so nextpnr times the data path as a
+rising-edge one, against a whole cycle, and it reports no path into the
+reset input. The check therefore bounds both from the SDF. The DQ registers
+sit in the I/O cells on ``clk_sdram_capture``, and their transfers to and
+from ``clk`` are the two SDRAM crossings of section 10.3.
 
 Two routed figures break their bounds on R44. The release of the SDRAM pin
 registers' power-on reset takes up to 4.989, 5.366 and 5.023 ns on seeds 1,
@@ -3231,13 +3231,14 @@ through the inverter LUT to the reset inputs of the nine pin registers, and
 its longest leg is the net from the copy to the inverter, up to 2.9 ns on
 seed 1, because the copy is not placed near the pins. It lies at X75/Y67,
 X57/Y69 and X65/Y72 on seeds 1, 3 and 6, and at X105/Y63 and X117/Y67 on
-seeds 2 and 4, which meet the bound, while the nine pin registers lie
-within X114 to X126 and Y74 to Y95. The margin exists only if the placer
-puts the copy near the pins, which nothing in the flow requests. The MDIO release is faster than MDC on one port on every
-seed, by up to 0.909 ns (port B, seed 2), so the PHY sees less than its
-10 ns of hold when the board skew reaches 20 ns. Releasing one array cycle
-later would leave 10 ns of margin. Neither was changed, and the release
-checks fail on every seed of R44 until they are.
+seeds 2 and 4, which meet the bound, while the nine pin registers lie within
+X114 to X126 and Y74 to Y95. The margin exists only if the placer puts the
+copy near the pins, which nothing in the flow requests. The MDIO release is
+faster than MDC on one port on every seed, by up to 0.909 ns (port B, seed
+2), so the PHY sees less than its 10 ns of hold when the board skew reaches
+20 ns. Releasing one array cycle later would leave 10 ns of margin. Neither
+was changed, and the release checks fail on every seed of R44 until they
+are.
 
 The assumed figures of the budgets above are listed below with what must
 be confirmed before the design is deployed.
