@@ -2873,8 +2873,8 @@ for it.
      - -0.909 to 0.349
      - not met, one port on every seed
    * - SDRAM command, address and DQM
-     - falling-edge output register with its clear or preset in the I/O
-       cell on ``clk``
+     - falling-edge output register in the I/O cell on ``clk``, with the
+       clear or preset of section 10.3 on CKE, command and DQM
      - cell
      - all 24 pins
      - met
