@@ -42,7 +42,7 @@ constraints-check:
 	$(PYTHON) flow/check_constraints.py
 	$(PYTHON) flow/check_flow.py
 	$(PYTEST) flow/pinplan flow/test_check_crossings.py flow/test_check_timing.py flow/test_route_clocks.py \
-	    flow/test_release_summary.py
+	    flow/test_release_summary.py flow/test_check_io.py
 
 model-test:
 	$(PYTEST) tests/model
@@ -125,7 +125,7 @@ release-checks:
 	then echo "crossings met" >> $(PNR)/checks.txt; else echo "crossings failed" >> $(PNR)/checks.txt; status=1; fi; \
 	if $(PYTHON) flow/check_hold.py $(PNR)/bfc_top.sdf $(PNR)/routed.json --summary $(PNR)/hold.txt; \
 	then echo "hold met" >> $(PNR)/checks.txt; else echo "hold failed" >> $(PNR)/checks.txt; status=1; fi; \
-	if $(PYTHON) flow/check_io.py $(PNR) --summary $(PNR)/io.txt; \
+	if $(PYTHON) flow/check_io.py $(PNR) flow/io_budget.tsv --summary $(PNR)/io.txt; \
 	then echo "io met" >> $(PNR)/checks.txt; else echo "io failed" >> $(PNR)/checks.txt; status=1; fi; \
 	exit $$status
 
