@@ -3211,11 +3211,11 @@ in-band status and frame starts.
 MDIO. MDC runs at 2.5 MHz from ``clk``, and the master drives MDIO 200 ns
 around each rising MDC edge against the 10 ns needed. Less 20 ns of board
 skew, 170 ns remain on each side for the difference of the two routed
-output delays. In a read the master releases MDIO three array cycles after
+output delays. In a read the master releases MDIO four array cycles after
 the rising MDC edge of the last address bit. At the PHY this holds the bit
-for 30 ns plus the routed enable delay less the routed MDC delay, less up
-to 20 ns of board skew, against the 10 ns needed, so the enable must not
-be faster than MDC. Read data is taken 380 ns after the rising edge, and
+for 40 ns plus the routed enable delay less the routed MDC delay, less up
+to 20 ns of board skew, against the 10 ns needed, so the enable may be up
+to 10 ns faster than MDC. Read data is taken 380 ns after the rising edge, and
 the PHY's 300 ns, 20 ns of board delay each way and one synchronizer cycle
 leave 30 ns for the routed MDC output and MDIO input delays together.
 
@@ -3230,22 +3230,17 @@ reset input. The check therefore bounds both from the SDF. The DQ registers
 sit in the I/O cells on ``clk_sdram_capture``, and their transfers to and
 from ``clk`` are the two SDRAM crossings of section 10.3.
 
-Two routed figures break their bounds on R44. The release of the SDRAM pin
-registers' power-on reset takes up to 4.989, 5.366 and 5.023 ns on seeds 1,
-3 and 6 against 4.6 ns, and seeds 3 and 6 exceed the bare half cycle. The
-path runs from the second reset copy (``pin_rst_n`` of ``bfc_sdram_io``)
-through the inverter LUT to the reset inputs of the nine pin registers, and
-its longest leg is the net from the copy to the inverter, up to 2.9 ns on
-seed 1, because the copy is not placed near the pins. It lies at X75/Y67,
-X57/Y69 and X65/Y72 on seeds 1, 3 and 6, and at X105/Y63 and X117/Y67 on
-seeds 2 and 4, which meet the bound, while the nine pin registers lie within
-X114 to X126 and Y74 to Y95. The margin exists only if the placer puts the
-copy near the pins, which nothing in the flow requests. The MDIO release is
+Two routed figures broke their bounds on R44. The release of the SDRAM pin
+registers' power-on reset took up to 4.989, 5.366 and 5.023 ns on seeds 1,
+3 and 6 against 4.6 ns. Its source register, then active low behind an
+inverter LUT, was placed up to 60 tiles from the pins (X57/Y69 on seed 3),
+because nextpnr does not time the path and nothing else pulled it there.
+The source is now an active-high register (``pin_reset`` of
+``bfc_sdram_io``) that drives the reset inputs directly, and the floorplan
+keeps it in a region beside the pins (section 14.1). The MDIO enable was
 faster than MDC on one port on every seed, by up to 0.909 ns (port B, seed
-2), so the PHY sees less than its 10 ns of hold when the board skew reaches
-20 ns. Releasing one array cycle later would leave 10 ns of margin. Neither
-was changed, and the release checks fail on every seed of R44 until they
-are.
+2), against the three-cycle release of that time, which had no margin. The
+master now releases MDIO a cycle later, as stated above.
 
 The assumed figures of the budgets above are listed below with what must
 be confirmed before the design is deployed.
