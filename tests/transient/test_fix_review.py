@@ -1,0 +1,63 @@
+# ----------------------------------------------------------------------------
+# test_fix_review.py  trigger block, ring wrap and abort at their edges
+# ----------------------------------------------------------------------------
+import pytest
+
+from test_transient import build, check_clean, record, run
+
+
+@pytest.fixture(scope="module")
+def bench():
+    return build(8, 3)
+
+
+# The pin count leads the writer by two records, so after record 1,533 the
+# pins are at record 0 of block 3 while the writer is still in block 2.
+@pytest.mark.parametrize("first, expected", [(2, [2, 3]), (3, [3])])
+def test_trigger_at_record_0_of_its_block(bench, first, expected):
+    outcome = run(bench, f"review_trigger_block_{first}", [
+        "start 0",
+        f"records {record(3) - 2}",
+        f"trigger {first} 3 3",
+        "settle 400000",
+    ])
+    check_clean(outcome)
+    assert outcome.triggers[0][1] == 3
+    assert outcome.sent_blocks() == expected
+    assert outcome.omitted == [] and outcome.dropped == []
+    assert outcome.state == (0, 0, 0)
+
+
+# Blocks 6 and 7 hold the last two entries of the ring with tag 0, blocks 8
+# and 9 its first two with tag 1, and block 9 is still in the writer.
+def test_window_across_the_last_entry(bench):
+    outcome = run(bench, "review_last_entry", [
+        "start 0",
+        f"records {record(9, 100)}",
+        "trigger 6 9 9",
+        "settle 400000",
+    ])
+    check_clean(outcome)
+    assert outcome.sent_blocks() == [6, 7, 8, 9]
+    assert outcome.omitted == [] and outcome.dropped == []
+
+
+# An abort in the cycle after the trigger acts on its window: nothing is
+# sent, all four blocks are counted as omitted, and the window closes.
+def test_abort_in_the_cycle_after_the_trigger(bench):
+    outcome = run(bench, "review_abort_after_trigger", [
+        "start 0",
+        f"records {record(4, 100)}",
+        "trigger 1 4 4",
+        "abort",
+        "settle 400000",
+        f"records {record(5, 100)}",
+        "trigger 4 5 5",
+        "settle 400000",
+    ])
+    check_clean(outcome)
+    assert len(outcome.triggers) == 2
+    assert sorted(outcome.omitted) == [1, 2, 3, 4]
+    assert outcome.counters["omitted"] == 4 and outcome.counters["ignored"] == 0
+    assert outcome.sent_blocks() == [4, 5]
+    assert outcome.state == (0, 0, 0)
