@@ -61,3 +61,21 @@ def test_abort_in_the_cycle_after_the_trigger(bench):
     assert outcome.counters["omitted"] == 4 and outcome.counters["ignored"] == 0
     assert outcome.sent_blocks() == [4, 5]
     assert outcome.state == (0, 0, 0)
+
+
+# A restart that falls on record 0 of block 40 makes block 40 whole and
+# sendable, while one at record 200 leaves it omitted (restart_during_readout).
+def test_restart_on_record_0_of_its_block(bench):
+    outcome = run(bench, "review_restart_on_record_0", [
+        "start 0",
+        f"records {record(2, 100)}",
+        f"restart {4 * record(40)}",
+        "clearing_done",
+        f"records {record(41, 100)}",
+        "trigger 39 41 41",
+        "settle 400000",
+    ])
+    check_clean(outcome)
+    assert outcome.sent_blocks() == [40, 41]
+    assert outcome.omitted == [39]
+    assert outcome.dropped == []
