@@ -25,13 +25,14 @@ fixes of DR-14, DR-15, DR-17, DR-20, DR-25 and DR-26. DR-27 was taken only
 as far as the weight bank of a transient block. That review gave findings
 DR-28 to DR-32, and the cases of section 1.1 held. The fixes of DR-18,
 DR-19 and DR-21 to DR-24 (reference phase, PPS flywheel, converter
-realignment and restart divider) have had no independent review, and nor
-have the fixes of DR-28 to DR-32. The Murphi models of specification
+realignment and restart divider) and of DR-28 to DR-32 were reviewed
+independently later, together with the handshakes that the pipelining
+changed (section 1.3). The Murphi models of specification
 section 9.6, the SDRAM controller's command sequences
 (initialization, mode register, bus turnaround) and the network unit's
 behaviour beyond its write rate were not examined. DR-20, DR-25, DR-26 and
-DR-28 to DR-32 concern the SDRAM and transient units, which are not built,
-and are fixed as rules only.
+DR-28 to DR-32 concern the SDRAM and transient units, which were not built
+at that review, and were fixed as rules.
 
 The network unit's per-port transient buffer and its third frame kind
 (type 0x03, taken after beam and dump frames with FIFO room kept for a beam
@@ -192,6 +193,145 @@ array reset in the first cycle after a frame start lets the frame in
 progress finish, and both buffers are free afterwards
 (``test_stop_after_frame_start``). A stop one cycle earlier does not hold
 (DR-33).
+
+1.3 Later fixes and pipelined handshakes
+----------------------------------------
+
+The fixes of DR-18, DR-19, DR-21 to DR-24 and DR-28 to DR-32, and the three
+handshakes that the pipelining changed (``dump_ready`` and ``weight_ready``
+registered, and the port write side between the transient unit and the
+network unit), were reviewed independently against the requirements. The
+review read the specification's sections 2.2 to 2.4, 5.5, 6.3, 9.1 to 9.4,
+9.8, the controller of section 10.3, 12.3 and 13, the interface document's
+sections 5 and 6, and the RTL of ``bfc_timing``, ``bfc_capture_port``, the
+sequence and mailbox of ``bfc_capture_align``, ``bfc_adc_spi``, the four
+modules of ``rtl/transient``, ``bfc_sdram_controller``, the weight path and
+bank swap of ``bfc_channel_tile``, ``bfc_dump_reader``, the intake of
+``bfc_dump_packetizer``, the weight handshake of ``bfc_register_file``, the
+port side of ``bfc_net``, ``bfc_transient_buffer`` and the arrival registers
+of ``bfc_core``. It did not read ``bfc_sdram``, ``bfc_sdram_io`` and the I/O
+registers of DR-20, the budgets of sections 10.3 and 10.4 beyond the PPS and
+reference rows, the Murphi models, the engines and the schedule beyond their
+dump and weight ports, or the frame writer of the network unit. It ran no
+top-level scenario, no full-size run and no nine-beam case, so the
+place-and-route condition of DR-18 (section 10.4) was not checked. It gave
+finding DR-37. The cases that hold are given in the table below, each with
+the test that reaches it. The new tests are in
+``tests/transient/test_fix_review.py``,
+``tests/engine/test_handshake_review.py`` and
+``tests/capture/test_realign_review.py``, and they passed with the runs of
+``tests/capture``, the timing testbenches of ``tests/regs``, the scenarios of
+``tests/transient`` and the readout tests of
+``test_transient_buffer_review.py`` on the same RTL, except the strict
+expected failure of DR-37.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60 28
+
+   * - Fix
+     - Case worked
+     - Reached by
+   * - DR-18
+     - ``ref_sample`` first high in cycle R gives ``ref_phase`` 1 in R + 1,
+       and PPS is used only in R + 2 + 10k, 20 to 40 ns after the reference
+       edge. A rise at another phase counts an error and leaves
+       ``ref_phase``. After a re-acquisition no PPS sample is used before the
+       next rise, and a PPS that is already high is not an edge.
+     - ``tb_bfc_timing`` (cycle-level model), ``tb_bfc_timing_boards``
+       (PPS at 3 and 12 ns)
+   * - DR-19
+     - The acquisition edge, seen a cycle late, starts ``second_phase`` at 2,
+       so every E_k falls on reference phase 2. A missing edge in E_k loads
+       the count latched at L_k and counts one error. An armed E_k during an
+       array reset sets pps_count to TIME_LOAD and uses the arm, and the
+       board starts at E_(k+1) with TIME_LOAD + 25,000,000 like the others.
+       A release in E_k - 1 starts in E_k, and a release in E_k waits a
+       second.
+     - ``tb_bfc_timing``
+   * - DR-21
+     - Two lost pattern writes fail every lane check. The failure returns
+       through the edge clock start to a new 1 ms gate and new test-mode
+       writes. A clock absent for the wait limit in any later step does the
+       same.
+     - ``tests/capture``: ``lane_retry``, ``clock_return``
+   * - DR-22
+     - The guard runs 280 cycles from the chip select rise of the transfer.
+       The 64th sample after it is at the pins 2,560 ns later and read at
+       most 170 ns after that (simulated), inside the guard, and 16 good
+       reads follow. Converter 1 of the nominal run with seed 1 has its
+       first valid sample 3,336.6 ns after test mode off.
+     - ``tests/capture``, and ``tail_beyond_guard`` fails
+   * - DR-23
+     - The 12 rotations of 0xB54 were computed and are distinct, so a slip
+       of 1 to 11 bits reads another word.
+     - ``tests/capture``
+   * - DR-24
+     - The divider ends 93 cycles after L_k at the latest, 907 cycles
+       before E_k. INT_LENGTH 0 is refused by the register file, so the
+       divisor is never zero.
+     - ``tb_bfc_timing``
+   * - DR-28
+     - One transient frame per packet period on each port beside beam
+       frames, as in DR-35.
+     - ``test_readout_keeps_beam_rate_beside_beams``
+   * - DR-29
+     - The entry is written one cycle after the last fetch of a block's last
+       burst, ``complete_block`` moves a cycle later and the readout's test
+       is registered, so the entry is read two cycles after its write. The
+       read request comes after that fetch, and the controller issues its
+       column at least 258 cycles after the write column, after the
+       terminate and the precharge, so the last record is in the SDRAM.
+     - ``window_bit_exact`` and the table port check of ``tb_transient``,
+       ``test_trigger_at_record_0_of_its_block``
+   * - DR-30
+     - An abort in the cycle after the trigger acts on its window. An abort
+       in CHECK or PORTS goes to the walk before any release or frame start.
+       A block whose entry the writer sets while the walk passes it leaves
+       without a clear and stays valid, which names complete records.
+     - ``host_abort``, ``test_abort_in_the_cycle_after_the_trigger``
+   * - DR-31
+     - window_open is the readout's flag or the registered trigger, so a
+       trigger in the cycle of the last release is ignored and one in the
+       next cycle is taken. A trigger with an abort, a restart or a release
+       in one cycle is ignored and counted.
+     - ``ignored_triggers``
+   * - DR-32
+     - With the pins at record 0 of block 3 and the writer in record 509 of
+       block 2, P = 1 and Q = 1 send blocks 2 and 3, and P = 0 and Q = 1
+       send block 3. A restart on record 0 of block 40 makes that block
+       whole.
+     - ``test_trigger_at_record_0_of_its_block`` (both cases),
+       ``test_restart_on_record_0_of_its_block``
+   * - ``dump_ready``
+     - The reader and the packetizer both judge a word by ``dump_valid`` and
+       ``dump_ready`` of the same cycle, each through one register. A ready
+       that falls in the cycle after an offer refuses that offer on both
+       sides, and the word is offered again two cycles later. The queue
+       keeps room for four words in flight against at most two. An array
+       reset abandons the dump on both sides, and the packetizer discards
+       words until a first word.
+     - ``test_stalled_dump_and_weights`` (ready low in half the cycles,
+       with an array reset or packet pauses), and
+       ``test_stalled_run_rejects_reader_without_ready``
+   * - ``weight_ready``
+     - The register bus raises ``weight_valid`` in h + 1, sees ready in
+       h + 1 and lowers valid in h + 2, and the tile takes the write in
+       h + 2. Ready falls only after a take, so a ready seen high is still
+       high in the taking cycle, and the second cycle of valid meets ready
+       low. Both sides are reset by power-on only. The wait limit of 64
+       cycles is never reached, because ready is low for about 48 cycles
+       after a take and writes are a SPI frame apart.
+     - ``tests/regs``, ``test_stalled_dump_and_weights``
+   * - Port write side
+     - A start at the network unit in cycle t gives ready from t + 2. A word
+       offered by the readout in s passes when ``transient_ready`` was high
+       in s - 1 (one arrival register in ``bfc_core``), and the buffer takes
+       it in s + 1 against the same ready, two of its own registers late.
+       Ready falls two cycles after the last word, and no word follows it.
+       A free flag can be stale only within three cycles of a start.
+     - ``tests/net`` (first word held four times on each port),
+       ``test_stop_after_frame_start``
 
 2 Findings
 ==========
@@ -600,7 +740,10 @@ covered".
        takes the writer and the clearing pass, port B the readout, and a
        release counts for the writer from the next cycle (specification
        sections 9.2 to 9.4).
-     - Not yet covered. The transient unit is not built.
+     - ``tests/transient``: ``window_bit_exact``, the check in every run
+       that the two table ports never meet on one entry in a cycle, and
+       ``test_trigger_at_record_0_of_its_block`` (the readout waits for a
+       block still in the writer).
    * - DR-30
      - A host abort cleared the valid bits of every unsent block, written or
        not, and closed the window at once. With P = 4,000, Q = 96 and an
@@ -616,7 +759,8 @@ covered".
        clear, and the window stays open until the last clear. A write of 1
        acts once and has no effect with no window open (specification
        section 9.3, rule 7).
-     - Not yet covered. The transient unit is not built.
+     - ``tests/transient``: ``host_abort`` and
+       ``test_abort_in_the_cycle_after_the_trigger``.
    * - DR-31
      - Triggers were ignored only while a window was frozen, but a block is
        frozen only once it is complete. With P = 0 a second trigger 100
@@ -631,7 +775,7 @@ covered".
        trigger while a window is open, or in the same cycle as an abort, a
        restart or an array reset release, is ignored and counted
        (specification section 9.3, rule 4).
-     - Not yet covered. The transient unit is not built.
+     - ``tests/transient``: ``ignored_triggers``.
    * - DR-32
      - The block of a trigger was not defined. A record reaches the writer
        at least 23 cycles after its count is at the pins, so a trigger whose
@@ -643,7 +787,8 @@ covered".
        detection, its block is m_T = (c_T div 4) div 512, and blocks m_T - 1
        and m_T are frozen when complete like every later block of the window
        (specification section 9.3).
-     - Not yet covered. The transient unit is not built.
+     - ``tests/transient``: ``test_trigger_at_record_0_of_its_block``, and
+       every trigger of the bench is checked against the block of its case.
    * - DR-33
      - An array reset or an armed restart reaches the readout in the cycle
        in which it leaves PORTS to start a frame. The PORTS branch sets
@@ -756,3 +901,28 @@ covered".
        frame), and the bit against the buffers' free flags in every run of
        ``tb_net``. ``tests/regs``: TRANSIENT_STATUS with all 16 values of
        its four bits, and a planted fault that drops bit 3.
+   * - DR-37
+     - Step 5 of the realignment writes test mode off, and nothing after it
+       looks at the data lanes. The guard of step 6 and the 16 reads of
+       step 7 test only the frame lane, the arrival window and the lock.
+       When the converter does not apply the off-write, the case that DR-21
+       fixed for the on-write (for example a frame sent while its sample
+       clock is absent), it keeps sending 0xB54 on every lane, and the
+       converter joins with that word as its samples, with no loss, no
+       flag and no mask bit, until the host forces a realignment. In the
+       capture bench with the frame 0x00D = 0x00 of converter 1 dropped
+       once, all 2,536 valid samples of converter 1 in 200 us read 0xB54 on
+       all eight lanes.
+     - serious
+     - Proposed, RTL not changed. After the guard of step 6 the converter
+       joins only after a run of 16 words in which not every data lane
+       reads 0xB54, and a run with all eight lanes at 0xB54 returns to step
+       1, which repeats the test-mode writes. A converter input at rest
+       reads near code 0, far from 0xB54 (-1,196), so antenna data does not
+       meet the rule. The check fits on the array side beside the reads of
+       step 7, or in a state of the alignment after test mode off.
+     - ``tests/capture/test_realign_review.py``:
+       ``test_lost_pattern_off_write_keeps_converter_out`` (strict expected
+       failure, 2,536 of 2,536 valid samples are the pattern word) beside
+       ``test_converter_data_after_realignment`` (the same bench without
+       the loss passes with no pattern sample).
