@@ -319,9 +319,12 @@ expected failure of DR-37.
        h + 1 and lowers valid in h + 2, and the tile takes the write in
        h + 2. Ready falls only after a take, so a ready seen high is still
        high in the taking cycle, and the second cycle of valid meets ready
-       low. Both sides are reset by power-on only. The wait limit of 64
-       cycles is never reached, because ready is low for about 48 cycles
-       after a take and writes are a SPI frame apart.
+       low. Both sides are reset by power-on only. A request whose toggle
+       reaches the register bus in the first cycle R after the power-on
+       release raises ``weight_valid`` in R + 3, and the tile leaves its
+       reset in R + 2, one cycle ahead. The wait limit of 64 cycles is
+       never reached, because ready is low for about 48 cycles after a take
+       and writes are a SPI frame apart.
      - ``tests/regs``, ``test_stalled_dump_and_weights``
    * - Port write side
      - A start at the network unit in cycle t gives ready from t + 2. A word
