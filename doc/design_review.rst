@@ -215,7 +215,7 @@ reference rows, the Murphi models, the engines and the schedule beyond their
 dump and weight ports, or the frame writer of the network unit. It ran no
 top-level scenario, no full-size run and no nine-beam case, so the
 place-and-route condition of DR-18 (section 10.4) was not checked. It gave
-finding DR-37. The cases that hold are given in the table below, each with
+findings DR-37 and DR-38. The cases that hold are given in the table below, each with
 the test that reaches it. The new tests are in
 ``tests/transient/test_fix_review.py``,
 ``tests/engine/test_handshake_review.py`` and
@@ -223,7 +223,7 @@ the test that reaches it. The new tests are in
 ``tests/capture``, the timing testbenches of ``tests/regs``, the scenarios of
 ``tests/transient`` and the readout tests of
 ``test_transient_buffer_review.py`` on the same RTL, except the strict
-expected failure of DR-37.
+expected failures of DR-37 and DR-38.
 
 .. list-table::
    :header-rows: 1
@@ -282,6 +282,8 @@ expected failure of DR-37.
        read request comes after that fetch, and the controller issues its
        column at least 258 cycles after the write column, after the
        terminate and the precharge, so the last record is in the SDRAM.
+       In the first cycles after a start that follows an array reset the
+       rule does not hold (DR-38).
      - ``window_bit_exact`` and the table port check of ``tb_transient``,
        ``test_trigger_at_record_0_of_its_block``
    * - DR-30
@@ -929,3 +931,27 @@ covered".
        failure, 2,536 of 2,536 valid samples are the pattern word) beside
        ``test_converter_data_after_realignment`` (the same bench without
        the loss passes with no pattern sample).
+   * - DR-38
+     - The writer keeps ``complete_block`` from the pass before an array
+       reset until the first record of the new pass reaches it. When the
+       data path starts with a count below the old one (an armed TIME_LOAD
+       below the count before the reset), a trigger in those first cycles
+       finds every window block up to the old ``complete_block`` complete.
+       The readout reads their entries, which the clearing pass has
+       cleared, and omits and counts the blocks, which the writer then
+       writes. In the unit bench, with the count moved back from block 10
+       to block 3, a trigger two cycles after the start omits blocks 3 and
+       4, and the same trigger 200 cycles after the start sends both. The
+       exposure lasts until the first record reaches the writer (24 cycles
+       in the unit bench, longer in the design, where the record passes the
+       downconverter, the engines and the requantizer).
+     - minor
+     - Proposed, RTL not changed. ``complete_block`` is set to m0 - 1 at
+       every start strobe, where the unit latches m0, so that no block of
+       the new pass counts as complete before the writer completes it. An
+       armed restart while running leaves the same stale value, but its
+       clearing pass ignores triggers until the first record is in.
+     - ``tests/transient/test_fix_review.py``:
+       ``test_trigger_in_first_cycles_after_start`` (strict expected
+       failure, blocks 3 and 4 omitted) beside
+       ``test_trigger_after_start_with_first_record_in`` (passes).

@@ -79,3 +79,39 @@ def test_restart_on_record_0_of_its_block(bench):
     assert outcome.sent_blocks() == [40, 41]
     assert outcome.omitted == [39]
     assert outcome.dropped == []
+
+
+# After an array reset the data path starts with the count moved back from
+# block 10 to block 3. complete_block keeps block 9 from before the reset
+# until the first record of the new pass reaches the writer, 24 cycles after
+# the start here. A trigger 200 cycles after the start sends blocks 3 and 4.
+def start_after_reset_script(wait):
+    return [
+        "start 0",
+        f"records {record(10, 100)}",
+        "array_reset 100 0",
+        "cycles 5",
+        "clearing_done",
+        "cycles 1000",
+        f"start {4 * record(3)}",
+        f"cycles {wait}",
+        "trigger 3 4 3",
+        "settle 400000",
+    ]
+
+
+def test_trigger_after_start_with_first_record_in(bench):
+    outcome = run(bench, "review_start_after_reset_late", start_after_reset_script(200))
+    check_clean(outcome)
+    assert outcome.sent_blocks() == [3, 4]
+    assert outcome.omitted == []
+
+
+@pytest.mark.xfail(strict=True, reason="DR-38: a trigger before the first record of the new pass "
+                   "reaches the writer takes the stale complete_block, and blocks 3 and 4 are "
+                   "omitted before they are written")
+def test_trigger_in_first_cycles_after_start(bench):
+    outcome = run(bench, "review_start_after_reset_early", start_after_reset_script(1))
+    check_clean(outcome)
+    assert outcome.omitted == [], f"blocks {outcome.omitted} omitted"
+    assert outcome.sent_blocks() == [3, 4]
