@@ -317,7 +317,7 @@ expected failures of DR-37 and DR-38.
        with an array reset or packet pauses), and
        ``test_stalled_run_rejects_reader_without_ready``
    * - ``weight_ready``
-     - The register bus raises ``weight_valid`` in h + 1, sees ready in
+     - The register file raises ``weight_valid`` in h + 1, sees ready in
        h + 1 and lowers valid in h + 2, and the tile takes the write in
        h + 2. Ready falls only after a take, so a ready seen high is still
        high in the taking cycle, and the second cycle of valid meets ready
@@ -326,7 +326,7 @@ expected failures of DR-37 and DR-38.
        release raises ``weight_valid`` in R + 3, and the tile leaves its
        reset in R + 2, one cycle ahead. The wait limit of 64 cycles is
        never reached, because ready is low for about 48 cycles after a take
-       and writes are a SPI frame apart.
+       and writes are an SPI frame apart.
      - ``tests/regs``, ``test_stalled_dump_and_weights``
    * - Port write side
      - A start at the network unit in cycle t gives ready from t + 2. A word
