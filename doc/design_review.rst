@@ -437,7 +437,9 @@ covered".
      - The record of beam sample b is always at b mod 4,194,304. A blocked
        writer drops whole frozen blocks and counts them, and the readout
        releases each block once it has been sent.
-     - Not yet covered. The transient unit and its Murphi model are not built.
+     - ``tests/transient``: ``readout_held_off``, ``ring_wrap_full_size``;
+       ``make tb``: ``test_invalid_blocks_omitted_and_counted``; ``make model``
+       (Murphi ring model).
    * - DR-7
      - A covariance dump frame of 264 baselines was 4,318 B against the
        largest frame of 4,158 B given to the back end.
@@ -525,7 +527,9 @@ covered".
        per 512-record block. The readout omits invalid or stale blocks and
        counts them, clears a block's valid bit when it releases it, and an
        array reset clears the table.
-     - Not yet covered. The transient unit and its Murphi model are not built.
+     - ``tests/transient``: ``readout_held_off``, ``blocks_below_start``;
+       ``make tb``: ``test_invalid_blocks_omitted_and_counted``;
+       ``make model`` and ``make model-plants``.
    * - DR-15
      - Transient packets need a converter mask and a weight bank, but the
        ring stored only beam samples, so a block read out later could not
@@ -533,7 +537,8 @@ covered".
      - serious
      - The metadata table keeps the OR of the converter masks and the
        weight bank of each block, and transient headers take both from it.
-     - Not yet covered. The transient unit is not built.
+     - ``tests/transient``: ``mask_and_bank_in_window``; ``make tb``:
+       ``test_stored_mask_and_bank_in_headers``.
    * - DR-16
      - Data lanes cannot be eye-scanned or checked on antenna data, which
        has no known pattern. Alignment by eye scan and lane check on live
@@ -565,7 +570,8 @@ covered".
        the longest from the timing report against MIN..MAX bounds, and
        ``flow/test_check_crossings.py`` fails it at phases of 9.0 and
        0.25 ns. Met out of context at 133 MHz on two seeds
-       (``runs/ooc_sdram.md``). Not yet run at full size.
+       (``runs/ooc_sdram.md``), and at full size on every seed of R44
+       (``runs/full_size_pnr.md``, section 14.7).
    * - DR-18
      - PPS was still sampled at every array edge. It changes 3 to 12 ns
        after a reference edge (assumed), so the edge 10 ns after the
@@ -679,7 +685,9 @@ covered".
      - Each restart latches its absolute block number m0, the readout omits
        and counts window blocks below m0, every restart starts the clearing
        pass, and triggers are ignored and counted until it ends.
-     - Not yet covered. The transient unit is not built.
+     - ``tests/transient``: ``blocks_below_start``, ``restart_during_readout``,
+       ``ignored_triggers``; ``make tb``:
+       ``test_array_reset_and_restart_during_readout``, ``test_ignored_triggers``.
    * - DR-26
      - The transient readout waited while a port could not take a frame.
        With port B's link down it waited for good, the window stayed
@@ -689,7 +697,8 @@ covered".
      - The readout waits only for the transient buffer of a port that can
        take frames. Packets for a port that cannot are dropped and counted,
        and a host abort bit ends the window and releases its blocks.
-     - Not yet covered. The transient unit is not built.
+     - ``tests/transient``: ``port_cannot_take_frames``, ``host_abort``;
+       ``make tb``: ``test_readout_with_port_b_link_down``, ``test_host_abort``.
    * - DR-27
      - Swap requests and weight writes were refused during an array reset.
        A host that sends the same weights and SWAP_AT to all boards while

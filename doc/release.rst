@@ -1,0 +1,173 @@
+=========================================
+hualpen-bfc Station Beamformer Release 1.0
+=========================================
+
+1 Image
+=======
+
+Release 1.0 is the production image of the station beamformer for one
+LFE5U-85F-8BG756 on the station board. It is built from the commit named in
+section 3 by the commands of section 2, and the bitstream of the released
+seed is identified by its SHA-256. The bitstream itself is not kept in the
+repository, so it is rebuilt from that commit and checked against the
+checksum.
+
+2 Building the Image
+====================
+
+2.1 Tools
+---------
+
+The image and its checks were built with the tools below. Other versions can
+place and route differently, so a different checksum is expected from them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Tool
+     - Version
+   * - Yosys (with read_slang)
+     - 0.69+post
+   * - nextpnr-ecp5
+     - nextpnr-0.11.1
+   * - ecppack (Project Trellis)
+     - as installed beside nextpnr-ecp5
+   * - Verilator
+     - 5.046
+   * - Icarus Verilog
+     - 13.0
+   * - Python
+     - 3.11.7 with NumPy 2.4.6, pytest 9.2.0 and pytest-xdist
+   * - GNU Make
+     - 4.4.1
+
+2.2 Commands
+------------
+
+The commands below run from a clean checkout. ``make ci`` is the check of
+every landing. ``make release`` synthesizes the design, places, routes and
+packs it on four seeds side by side, runs every timing, crossing, hold and
+interface-budget check on each, and runs the coverage, netlist and
+four-state checks of the testbench beside them. Its verdict is written to
+``build/release/summary.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 46 22
+
+   * - Command
+     - Result
+     - Run time
+   * - ``make ci``
+     - lint, pin plan, model, unit and top-level testbenches, planted bugs,
+       synthesis, placement, route and pack without timing
+     - RELEASE_CI_TIME
+   * - ``make release``
+     - the release image and every release check
+     - RELEASE_TIME
+   * - ``make pnr SEED=3``
+     - the released seed alone, with its checks
+     - about 25 minutes
+   * - ``make pack SEED=3``
+     - the released bitstream, ``build/pnr/seed3/bfc_top.bit``
+     - about 25 minutes
+
+The bitstream is produced by ``ecppack --compress`` from the routed
+configuration of ``flow/pnr.sh``. Router1, the router of the flow, does not
+give the same route twice from one placement (section 4), so a rebuild can
+differ from the released bitstream while meeting the same checks.
+
+3 Released Figures
+==================
+
+RELEASE_FIGURES
+
+4 Known Limits of the Flow
+==========================
+
+nextpnr-ecp5 gives no clock skew, models no pad buffers and gives the global
+clock networks zero delay. The hold and crossing checks therefore add
+assumed skews (section 6), and the interface budgets of the specification
+(section 10.4) carry assumed figures for the pad and board terms. The
+asynchronous reset release of the SDRAM pin registers is not timed by
+nextpnr and is bounded from the SDF by ``flow/check_io.py``. Router1 gives
+another route from the same placement on a rerun, so a seed's figures are a
+sample, and the release requires every check on the committed seed and on
+two of the three other seeds.
+
+5 Start-up Sequence
+===================
+
+The station controller brings a board into operation in the order below,
+over the station SPI with the registers of the interface document (section
+4). Every step after the first can be repeated at any time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 66
+
+   * - Step
+     - Action
+     - Registers and conditions
+   * - 1
+     - power-on and configuration
+     - The power-on reset holds the design until the PLL locks. Read ID
+       (0x42464331) and VERSION.
+   * - 2
+     - PLL lock
+     - Poll STATUS.pll_lock until it reads 1. A later loss of lock resets
+       the whole design again.
+   * - 3
+     - converter set-up and alignment
+     - The capture unit sets each converter's test pattern over the
+       converter SPI, aligns its lanes and frame, and returns it to normal
+       data by itself, at power-on and after every loss. Poll
+       STATUS.converter_aligned until all four bits read 1, and read
+       CONV_STATUS[n] for a converter that does not align.
+   * - 4
+     - PHY set-up
+     - Read each PHY through MDIO_ADDRESS, MDIO_CONTROL and MDIO_READ_DATA
+       (PHY addresses of the board), and wait for LINK_STATUS[p] to show a
+       1,000 Mb/s full-duplex link.
+   * - 5
+     - PPS acquisition
+     - Wait for STATUS.pps_locked. The first PPS edge after power-on is
+       the acquisition edge and starts no data path.
+   * - 6
+     - configuration
+     - Write INT_LENGTH, STATION_ID, REQUANT_SHIFT[k], DUMP_CONTROL and,
+       for each port, the MAC and IP addresses, BEAM_PORTS, DUMP_PORTS and
+       TRANSIENT_PORTS.
+   * - 7
+     - time load and start
+     - Write TIME_LOAD_LO and TIME_LOAD_HI, then CONTROL.pps_arm, on every
+       board before the latch point of the same expected PPS cycle
+       (1,000 cycles before it). The data path starts at that PPS edge
+       with the loaded count, and STATUS.running reads 1.
+   * - 8
+     - weights
+     - Write the 256 WEIGHT[k][e] words into the shadow bank, then
+       SWAP_AT_LO and SWAP_AT_HI with a beam sample number that is a
+       multiple of 512 and lies ahead. BANK.swap_pending reads 1 until the
+       swap. A weight write while a swap is pending is refused and counted
+       in WEIGHT_REFUSED.
+   * - 9
+     - port enables
+     - Set NET_CONTROL[p].enable for each port. Beam frames, and on port A
+       the covariance dumps, are sent from the next packet.
+   * - 10
+     - trigger and readout
+     - Write TRANSIENT_WINDOW, then TRANSIENT_CONTROL.trigger, or use the
+       trigger pin. TRANSIENT_STATUS bit 0 reads 1 while the window is
+       read out, and the window's frames have left the transient buffers
+       once bits 0 and 3 both read 0. TRANSIENT_OMITTED and
+       TRANSIENT_DROPPED count the blocks that could not be sent.
+
+6 Figures to Be Confirmed on the Board
+======================================
+
+The figures below are assumed in the specification and the checks. Each must
+be confirmed by the board owner before deployment.
+
+RELEASE_ASSUMED
