@@ -42,6 +42,8 @@ module bfc_transient_writer #(
 
   typedef logic signed [54:0] block_t;
 
+  localparam block_t NO_BLOCK = {1'b1, 54'd0};
+
   function automatic logic [12:0] slot_of(input block_t block);
     return 13'(block[SLOT_BITS-1:0]);
   endfunction
@@ -247,7 +249,7 @@ module bfc_transient_writer #(
         end
         if (keep_now && !overflow)
           block_mask <= (decide ? 4'd0 : block_mask) | held_mask;
-        if (!(keep_now && !overflow) && held_index == 9'd511) begin
+        if (!(keep_now && !overflow) && held_index == 9'd511 && !restart && !array_reset) begin
           dropped_end   <= 1'b1;
           dropped_block <= held_block;
         end
@@ -427,6 +429,14 @@ module bfc_transient_writer #(
       if (decide && held_first) begin
         complete_step <= 1'b0;
         complete_block <= held_block - 55'sd1;
+      end
+
+      // An array reset or a restart moves complete_block below every block
+      // until the first record of the new pass. The old value would let a
+      // trigger in those cycles take blocks that are still to be written.
+      if (restart || array_reset) begin
+        complete_step  <= 1'b0;
+        complete_block <= NO_BLOCK;
       end
     end
 

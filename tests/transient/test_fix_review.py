@@ -82,9 +82,10 @@ def test_restart_on_record_0_of_its_block(bench):
 
 
 # After an array reset the data path starts with the count moved back from
-# block 10 to block 3. complete_block keeps block 9 from before the reset
-# until the first record of the new pass reaches the writer, 24 cycles after
-# the start here. A trigger 200 cycles after the start sends blocks 3 and 4.
+# block 10 to block 3. The first record of the new pass reaches the writer
+# 24 cycles after the start here. Until then complete_block must not name
+# block 9 from before the reset, or a trigger two cycles after the start
+# omits blocks 3 and 4 before they are written.
 def start_after_reset_script(wait):
     return [
         "start 0",
@@ -107,9 +108,6 @@ def test_trigger_after_start_with_first_record_in(bench):
     assert outcome.omitted == []
 
 
-@pytest.mark.xfail(strict=True, reason="DR-38: a trigger before the first record of the new pass "
-                   "reaches the writer takes the stale complete_block, and blocks 3 and 4 are "
-                   "omitted before they are written")
 def test_trigger_in_first_cycles_after_start(bench):
     outcome = run(bench, "review_start_after_reset_early", start_after_reset_script(1))
     check_clean(outcome)
