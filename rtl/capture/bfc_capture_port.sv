@@ -112,6 +112,7 @@ module bfc_capture_port
   logic [RATE_WIDTH-1:0]  rate;
   logic                   failed_sampled;
   logic                   loss;
+  logic                   pattern_held;
   logic                   restart;
 
   bfc_sync_bit u_failed_sync (
@@ -123,7 +124,7 @@ module bfc_capture_port
 
   always_ff @(posedge clk)
     if (!converter_rst_n) restart <= 1'b0;
-    else                  restart <= loss || failed_sampled
+    else                  restart <= loss || failed_sampled || pattern_held
                                      || (!clock_present && start_timer == START_WIDTH'(CLOCK_WAIT_CYCLES));
 
   always_ff @(posedge clk)
@@ -293,7 +294,8 @@ module bfc_capture_port
 
   assign good     = read_window && read_locked && read_clock && read_started;
   assign loss     = read_pending && joined && !good;
-  assign join_now = read_pending && !joined && good && good_run == JOIN_WIDTH'(REJOIN_SLOTS);
+  assign join_now = read_pending && !joined && good && good_run == JOIN_WIDTH'(REJOIN_SLOTS)
+                    && !pattern_held;
 
   always_ff @(posedge clk)
     if (!rst_n || !slot_running) begin
@@ -305,6 +307,33 @@ module bfc_capture_port
       if (!good)                                      good_run <= '0;
       else if (good_run != JOIN_WIDTH'(REJOIN_SLOTS)) good_run <= good_run + 1'b1;
     end
+
+  // ---------------------------------------------------------------- pattern after test mode off
+  // A converter that missed the test-mode-off write still sends 0xB54 on
+  // every lane after the guard, with good arrivals and frame words. A run of
+  // REJOIN_SLOTS such reads before the join holds the join back and restarts
+  // the converter, so test mode is written again. The run is counted one
+  // read behind good_run, from registers, and ends a read before the join.
+  logic                  verdict_late;
+  logic                  good_late;
+  logic                  word_is_pattern;
+  logic [JOIN_WIDTH-1:0] pattern_run;
+
+  always_ff @(posedge clk) begin
+    verdict_late    <= read_pending && !joined;
+    good_late       <= good;
+    word_is_pattern <= read_word == {DATA_LANES{TEST_PATTERN}};
+  end
+
+  always_ff @(posedge clk)
+    if (!rst_n || !slot_running || !guard_done)
+      pattern_run <= '0;
+    else if (verdict_late) begin
+      if (!good_late || !word_is_pattern)                pattern_run <= '0;
+      else if (pattern_run != JOIN_WIDTH'(REJOIN_SLOTS)) pattern_run <= pattern_run + 1'b1;
+    end
+
+  assign pattern_held = pattern_run == JOIN_WIDTH'(REJOIN_SLOTS);
 
   // The counts are latched a cycle after the verdict, from the count line,
   // which holds still until the next read. The loss pulse leaves with them.

@@ -58,12 +58,12 @@ def test_converter_data_after_realignment():
 
 
 # The off-frame (0x00D = 0x00) is dropped once, as a converter without its
-# sample clock drops a transfer. Nothing after step 5 looks at the data
-# lanes, so converter 1 joins and every one of its valid samples is the
-# pattern word 0xB54 on all eight lanes, with no loss and no flag.
-@pytest.mark.xfail(strict=True, reason="DR-37: a lost test-mode-off write leaves the test pattern "
-                   "in the samples of a joined converter")
+# sample clock drops a transfer. Converter 1 then sends 0xB54 on all eight
+# lanes after the guard. The run of pattern reads must send it back to the
+# clock gate and new test-mode writes, so it joins later with its own data
+# and no valid sample is the pattern word.
 def test_lost_pattern_off_write_keeps_converter_out():
     output, lost, valid, pattern = run(1)
     assert lost == 1, "the off-frame was not dropped"
     assert pattern == 0, f"{pattern} of {valid} valid samples of converter 1 are the test pattern"
+    assert valid > 0, "converter 1 did not join after the second test-mode-off write"
