@@ -919,18 +919,24 @@ covered".
        once, all 2,536 valid samples of converter 1 in 200 us read 0xB54 on
        all eight lanes.
      - serious
-     - Proposed, RTL not changed. After the guard of step 6 the converter
-       joins only after a run of 16 words in which not every data lane
-       reads 0xB54, and a run with all eight lanes at 0xB54 returns to step
-       1, which repeats the test-mode writes. A converter input at rest
-       reads near code 0, far from 0xB54 (-1,196), so antenna data does not
-       meet the rule. The check fits on the array side beside the reads of
-       step 7, or in a state of the alignment after test mode off.
+     - Fixed in ``bfc_capture_port``. After the guard of step 6, a run of
+       16 reads before the join with all eight data lanes at 0xB54 holds
+       the join back and returns the converter to step 1 like a failed
+       alignment, which repeats the test-mode writes. The run is counted
+       on the reads of step 7, one read behind the count of good reads,
+       and is complete before the read that would join, so the good case
+       joins as before (first valid sample 3,336.6 ns after test mode off
+       for converter 1 of the nominal run with seed 1, unchanged). A
+       converter input at rest reads near code 0, far from 0xB54 (-1,196),
+       so antenna data does not meet the rule. Section 12.3 states the
+       rule.
      - ``tests/capture/test_realign_review.py``:
-       ``test_lost_pattern_off_write_keeps_converter_out`` (strict expected
-       failure, 2,536 of 2,536 valid samples are the pattern word) beside
-       ``test_converter_data_after_realignment`` (the same bench without
-       the loss passes with no pattern sample).
+       ``test_lost_pattern_off_write_keeps_converter_out`` (passes: the
+       converter joins after the second test-mode-off write and none of
+       its 68 valid samples up to 200 us is the pattern word, where before
+       the fix 2,536 of 2,536 were) beside
+       ``test_converter_data_after_realignment`` (2,536 valid samples, no
+       pattern sample), and ``tests/capture`` (15 passed).
    * - DR-38
      - The writer keeps ``complete_block`` from the pass before an array
        reset until the first record of the new pass reaches it. When the
@@ -946,12 +952,15 @@ covered".
        in the unit bench, longer in the design, where the record passes the
        downconverter, the engines and the requantizer).
      - minor
-     - Proposed, RTL not changed. ``complete_block`` is set to m0 - 1 at
-       every start strobe, where the unit latches m0, so that no block of
-       the new pass counts as complete before the writer completes it. An
-       armed restart while running leaves the same stale value, but its
-       clearing pass ignores triggers until the first record is in.
+     - Fixed in ``bfc_transient_writer``. An array reset or a restart sets
+       ``complete_block`` below every block and drops a completion still
+       on its way, and the first record of the new pass sets it to the
+       block before its own, m0 - 1. No block of the new pass counts as
+       complete before the writer completes it, and a trigger before the
+       first record waits for it. The writer needs neither the start
+       strobe nor m0 for this. Section 9.8, point 6, states the rule.
      - ``tests/transient/test_fix_review.py``:
-       ``test_trigger_in_first_cycles_after_start`` (strict expected
-       failure, blocks 3 and 4 omitted) beside
-       ``test_trigger_after_start_with_first_record_in`` (passes).
+       ``test_trigger_in_first_cycles_after_start`` (passes: blocks 3 and
+       4 sent, none omitted, where before the fix both were omitted) beside
+       ``test_trigger_after_start_with_first_record_in`` (passes), and
+       ``tests/transient`` (46 passed).

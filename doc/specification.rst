@@ -2059,7 +2059,13 @@ which the model does not cover.
 6. At an array reset the readout finishes the frame in progress, as at an
    armed restart, and makes no further table access. Write bursts already
    gathered are still written, and bursts of an earlier pass neither write
-   an entry nor count as complete.
+   an entry nor count as complete. An array reset or a restart also sets
+   ``complete_block`` below every block, and the first record of the new
+   pass sets it to the block before its own. A trigger taken before that
+   record (only after an array reset, because the clearing pass of a
+   restart ignores triggers for longer) finds no block complete, and the
+   readout waits for the record. An abort in that time clears no entry,
+   and the table stays as the clearing pass left it.
 7. A window counts as open from the cycle after its trigger. An abort in
    that cycle acts on it.
 8. P is cut to 4,096 and Q to 4,096 - P. The cut sizes are registered in
@@ -2959,7 +2965,8 @@ turns on the common bus.
      - 
    * - 7
      - wait for 16 consecutive reads whose arrival is inside the window,
-       then mark the converter valid from the next such read
+       then mark the converter valid from the next such read, unless all
+       eight data lanes read 0xB54 in each of the 16
      - 
 
 Any failure in steps 2 to 4 (no eye, no word boundary, a check error)
@@ -2969,6 +2976,23 @@ reset itself, is made again. It waits for the clock because the converter
 needs its sample clock to apply a transfer (assumed). The guard of step 6
 covers the converter's output pipeline, which can still deliver pattern
 words for some samples after the transfer (assumed fewer than 64).
+
+A converter that did not apply the test-mode-off write of step 5 keeps
+sending 0xB54 on every data lane, with a good frame lane and good arrivals.
+Step 7 therefore also counts its reads in which all eight data lanes read
+0xB54. A run of 16 such reads holds the converter invalid and returns it to
+step 1 like a failure of steps 2 to 4, which writes test mode on and off
+again. The run is counted on the reads that step 7 makes anyway, one read
+behind the count of good reads, and is complete before the read that would
+mark the converter valid. A converter that applied the write therefore
+becomes valid exactly as without the check. A converter input at rest reads
+near code 0, far from 0xB54 (-1,196), so sampled data does not meet the
+rule. In the capture testbench (nominal scenario, seed 1) converter 1 has
+its first valid sample 3,336.6 ns after test mode off with the check, as
+without it. With its test-mode-off frame lost once, test mode is written
+again, the first valid sample comes 3,336.6 ns after the second
+test-mode-off write, and none of the 68 valid samples up to 200 us is the
+pattern word (``tests/capture/test_realign_review.py``).
 
 The pattern word 0xB54 (1011 0101 0100) has 12 distinct rotations. In
 single-word mode every word on a lane is the same, so a lane that is s bits
