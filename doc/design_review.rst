@@ -222,8 +222,8 @@ the test that reaches it. The new tests are in
 ``tests/capture/test_realign_review.py``, and they passed with the runs of
 ``tests/capture``, the timing testbenches of ``tests/regs``, the scenarios of
 ``tests/transient`` and the readout tests of
-``test_transient_buffer_review.py`` on the same RTL, except the strict
-expected failures of DR-37 and DR-38.
+``test_transient_buffer_review.py`` on the same RTL, where DR-37 and DR-38
+were strict expected failures. Both are fixed since, and their tests pass.
 
 .. list-table::
    :header-rows: 1
@@ -283,7 +283,7 @@ expected failures of DR-37 and DR-38.
        column at least 258 cycles after the write column, after the
        terminate and the precharge, so the last record is in the SDRAM.
        In the first cycles after a start that follows an array reset the
-       rule does not hold (DR-38).
+       rule did not hold (DR-38, fixed since).
      - ``window_bit_exact`` and the table port check of ``tb_transient``,
        ``test_trigger_at_record_0_of_its_block``
    * - DR-30
