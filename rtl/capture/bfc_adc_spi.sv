@@ -117,9 +117,16 @@ module bfc_adc_spi
   end
 
   // A converter of unknown mode reports neither, so alignment waits until a
-  // mode has been written and, for the test pattern, has settled.
-  assign pattern_on  = known & mode;
-  assign pattern_off = known & ~mode;
+  // mode has been written and, for the test pattern, has settled. Both flags
+  // leave registers, because each is synchronized into a geared clock domain.
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      pattern_on  <= '0;
+      pattern_off <= '0;
+    end else begin
+      pattern_on  <= known & mode;
+      pattern_off <= known & ~mode;
+    end
 
   assign last_write = target_mode ? write_index == 2'd3 : write_index == 2'd1;
 

@@ -159,6 +159,7 @@ module bfc_dump_packetizer
   logic                   accept;
 
   logic                   taken;
+  logic                   taken_copy;
   logic                   restart;
 
   assign accept = take;
@@ -166,7 +167,24 @@ module bfc_dump_packetizer
   // A first word after words of the same dump were taken means that the
   // engine array replaced the dump. The rest of it is abandoned and the new
   // one is started from WAIT_FIRST, while a packet already staged is sent.
-  assign restart = head_valid && head_first && taken;
+  assign restart = head_valid && head_first && taken_copy;
+
+  // A copy of taken feeds the restart test alone, so the placer can keep it
+  // beside the queue head, away from the loads of taken. Both are kept, or
+  // synthesis merges them.
+  (* keep *)
+  always_ff @(posedge clk)
+    if (!rst_n)                                taken <= 1'b0;
+    else if (restart && state != WAIT_FIRST)   taken <= 1'b0;
+    else if (state == WAIT_FIRST)              taken <= 1'b0;
+    else if (accept)                           taken <= 1'b1;
+
+  (* keep *)
+  always_ff @(posedge clk)
+    if (!rst_n)                                taken_copy <= 1'b0;
+    else if (restart && state != WAIT_FIRST)   taken_copy <= 1'b0;
+    else if (state == WAIT_FIRST)              taken_copy <= 1'b0;
+    else if (accept)                           taken_copy <= 1'b1;
 
   always_comb begin
     case (state)
@@ -214,14 +232,9 @@ module bfc_dump_packetizer
       packet   <= '0;
       baseline <= '0;
       drained  <= '0;
-      taken    <= 1'b0;
     end else if (restart && state != WAIT_FIRST) begin
       state    <= WAIT_FIRST;
-      taken    <= 1'b0;
     end else begin
-      if (state == WAIT_FIRST) taken <= 1'b0;
-      else if (accept)         taken <= 1'b1;
-
       case (state)
         WAIT_FIRST: begin
           if (!staged && head_valid && head_first) begin
@@ -358,6 +371,10 @@ module bfc_dump_packetizer
   end
 
 `ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (rst_n)
+      assert (taken_copy == taken) else $error("dump packetizer: taken copy differs");
+
   // The checks wait for the first reset, because the registered reset
   // starts random before it.
   logic reset_seen;

@@ -299,11 +299,20 @@ module bfc_transient #(
     .count       (blocks_omitted)
   );
 
+  // The ignored pulse is registered first, because it comes from the
+  // trigger and run state through logic, and the counter's enable is its
+  // adder's carry.
+  logic trigger_ignored;
+
+  always_ff @(posedge clk)
+    if (!rst_n) trigger_ignored <= 1'b0;
+    else        trigger_ignored <= trigger && !trigger_taken;
+
   bfc_event_counter u_ignored (
     .clk         (clk),
     .rst_n       (rst_n),
     .clear       (counter_clear[2]),
-    .event_pulse (trigger && !trigger_taken),
+    .event_pulse (trigger_ignored),
     .count       (triggers_ignored)
   );
 

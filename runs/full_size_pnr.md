@@ -81,6 +81,8 @@ netlist, placer and seed share one placement.
 | R42 | 59927df | `flow/pnr.sh` of dbff57d, router1 named | router1 | 1 to 6 | **all routed** in 549 to 657 s: `clk` 97.12, 99.79, 75.02, 90.61, 70.30, 98.84 MHz; section 14.6 |
 | R43 | 00d5aae without the last two fixes | | router1 | 1 to 6 | stopped while placing when those fixes came |
 | R44 | 00d5aae | the five path fixes of section 14.6 (59,619 flip-flops); seeds 2 and 3 rerun from a clean clone | router1 | 1 to 6 | **all routed** in 586 to 680 s: `clk` 92.31, **100.84**, **109.83**, **100.51**, **113.80**, **108.97** MHz; every other clock met on every seed; hold met on seeds 1 to 3; reruns: seed 2 99.36, seed 3 110.67 MHz; section 14.7 |
+| R45 | e30302c | SDRAM gap flags, registered PPS edge and status, snapshot-store write address through a LUT | router1 | 1 to 4 | stopped while placing when the pin fixes of R46 came (the same netlist with two more changes) |
+| R46 | 354aec1 | the R45 changes, SDRAM pin reset active high in a region beside the pins, MDIO released a cycle later (59,630 flip-flops, 32,383 LUT4) | router1 | 1 to 4 | **all routed** in 594 to 673 s, `clk` **101.55**, **102.36**, **100.52**, **102.47** MHz; every clock, crossing, hold and interface check met on all four; section 15 |
 
 The T runs used a netlist synthesized while the engine array was still being changed,
 so only their routing behaviour is kept. Runs that were stopped wrote no placement.
@@ -747,3 +749,73 @@ The CI route of the same netlist (`make pack-ci`: placement without timing, rout
 seed 1) routed and packed in 16.4 minutes on the loaded machine, router 681 s, with
 the array clock at 98.84 MHz, which CI does not judge.
 
+
+## 15 Margins, Hold and Interface Budgets (R45, R46)
+
+### 15.1 Fixes at the cause
+
+Every path that failed on a seed of R44 or on its reruns was read with
+`flow/report_setup.py` and fixed where it starts. Seed 1's path ran from the SDRAM
+controller's `pending_write` through the choice of gap and a nine-bit compare of
+`since_column`, then the activate choice, into the synchronous reset of the address
+register (10.55 ns, a 3.70 ns net into the reset). Each of the six gaps now has a flag
+register set a cycle ahead (`gap_met`), so the command choice sees one flag per gap;
+a simulation assertion checks every flag against the compare. The PPS edge into the
+PPS error counter's enable (seed 2's rerun, 3.91 ns net) and the same edge through
+`pps_locked` into the register file's read word (the thinnest path of seeds 2 and 4,
+9.92 and 9.95 ns) both started at `pps_used_previous`, which sits near the pin. The
+edge is now formed a cycle ahead into a register of its own (equal in every cycle,
+also asserted), and the register file takes `pps_locked`, `pps_missing` and the error
+pulses through input registers.
+
+The hold failures of seeds 4 to 6 were write addresses of engine snapshot-store LUT
+RAMs, driven straight from `bus_q.cycle` in the next slice: the WAD hold of
+TRELLIS_RAMW is 0.229 to 0.278 ns and the shortest route gave 0.258 ns after the
+assumed skew. The write address now passes a LUT (each bit XORed with `cycle[4]`,
+which is 0 in every write cycle), which adds at least 0.153 ns. The netlist shows all
+1,376 store WAD pins driven by a LUT4.
+
+The interface check of `flow/check_io.py`, first run on the R44 routes, failed on two
+paths on every seed. The release of the SDRAM pin registers' asynchronous reset took
+up to 5.37 ns against 4.60 ns, because its source register lay up to 60 tiles from
+the pins behind an inverter. The source is now an active-high register that drives the
+reset inputs directly, held by `flow/floorplan.py` in a region of X116 to X124, Y84 to
+Y92. The MDIO enable was up to 0.909 ns faster than MDC against a release with no
+margin, and the master now releases a cycle later (40 ns).
+
+### 15.2 Four seeds (R46)
+
+R45 (commit e30302c) was stopped while placing, when the pin fixes came. R46 is the
+netlist of commit 354aec1 (59,630 flip-flops, 32,383 LUT4, 7,455 CCU2C), placed and
+routed by `sh flow/pnr.sh SEED` on seeds 1 to 4 side by side and judged by
+`make release-checks`, which now also runs the interface check. Frequencies in MHz:
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| post-place estimate of `clk` | | 80.76 | 84.67 | 75.47 | 79.07 |
+| `clk` (array) | 100 | **101.55** | **102.36** | **100.52** | **102.47** |
+| `clk_tx` | 125 | 150.35 | 167.36 | 163.11 | 156.47 |
+| `geared_clock[0]` | 75 | 106.27 | 96.22 | 104.64 | 115.47 |
+| `geared_clock[1]` | 75 | 98.38 | 96.15 | 106.78 | 114.69 |
+| `geared_clock[2]` | 75 | 91.96 | 87.63 | 89.60 | 88.35 |
+| `geared_clock[3]` | 75 | 114.38 | 115.93 | 113.70 | 96.13 |
+| `eth_a_rxc` | 125 | 202.96 | 225.07 | 203.13 | 203.54 |
+| `eth_b_rxc` | 125 | 155.40 | 168.10 | 221.88 | 207.94 |
+| `spi_sck` | 25 | 150.88 | 142.65 | 126.94 | 138.81 |
+| router1 time, s | | 607 | 673 | 594 | 663 |
+| crossings, hold, interfaces | | met | met | met | met |
+
+Every hold check has 0.059 ns or more after the assumed skew on every clock. The SDRAM
+pin reset release now takes 1.64 to 1.84 ns against 4.60 ns, and the MDIO release
+less MDC lies between -0.634 and 0.376 ns against -10 ns. The picture
+`full_size_r46_placement.png` is seed 3.
+
+The array clock met on every seed, but by 0.05 to 0.24 ns. Read at 106 MHz, the
+thinnest paths were of three kinds: the dump packetizer's `taken` through the restart
+test into its own reset (9.56 and 9.66 ns, two nets of 4 ns, seeds 1 and 3), the
+trigger through the ignored-trigger test into its counter's carry enable (9.69 and
+9.82 ns, seeds 1 and 3), and the converter SPI sequencer's job search, which took
+`known & mode` from a LUT shared with the `pattern_on` outputs beside converter 3's
+aligner (9.77 ns, seeds 2 and 4). The next commit gives `restart` a copy of `taken`
+of its own, registers the ignored-trigger pulse, and registers `pattern_on` and
+`pattern_off`, which also takes the logic out of the path into their synchronizers.
