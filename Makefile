@@ -16,7 +16,7 @@ PYTEST   := $(PYTHON) -m pytest -q -p no:cacheprovider
 
 .PHONY: ci lint constraints-check model-test schedule-check ddc-test unit-tests tb mutants \
         synth pnr pnr-ci pack pack-ci release release-checks ooc model model-plants clean \
-        coverage netlist-smoke fourstate full-length full-length-short
+        coverage netlist-smoke fourstate align-faults full-length full-length-short
 
 # ----------------------------------------------------------------------------
 # continuous integration
@@ -79,6 +79,10 @@ fourstate:
 	$(PYTHON) flow/fourstate.py
 	$(PYTHON) flow/fourstate.py --plant --stop-us 40
 
+# Converter training faults beyond the one run of make tb
+align-faults:
+	$(PYTEST) -n 3 --dist loadfile tests/top/test_top_align_faults.py tests/top/release_align_faults.py
+
 # ----------------------------------------------------------------------------
 # full-length run
 # ----------------------------------------------------------------------------
@@ -137,7 +141,7 @@ release:
 	$(MAKE) synth
 	status=0; \
 	$(MAKE) -k -j4 $(addprefix release-seed,$(SEEDS)) || status=1; \
-	$(MAKE) -k coverage netlist-smoke fourstate || status=1; \
+	$(MAKE) -k coverage netlist-smoke fourstate align-faults || status=1; \
 	exit $$status
 
 release-seed%:

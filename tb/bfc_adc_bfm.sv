@@ -22,10 +22,15 @@ module bfc_adc_bfm #(
   localparam logic [BITS-1:0] FRAME_PATTERN  = 12'b1111_1100_0000;
   localparam logic [BITS-1:0] BROKEN_PATTERN = 12'b1010_1010_1010;
 
-  // Frame flags in the stimulus file
+  // Frame flags in the stimulus file. The lane faults act on the lanes of
+  // the mask in bits 15:8, on sampled data and on the test pattern alike.
   localparam int FLAG_CLOCK_STOP   = 0;
   localparam int FLAG_FRAME_BROKEN = 1;
   localparam int FLAG_BIT_SLIP     = 2;
+  localparam int FLAG_LANE_STUCK   = 3;
+  localparam int FLAG_BIT_ERROR    = 4;
+  localparam int LANE_MASK_LOW     = 8;
+  localparam int ERROR_BIT         = 5;
 
   // ---------------------------------------------------------------- stimulus
   int     file;
@@ -38,7 +43,7 @@ module bfc_adc_bfm #(
   real    frame_time;
 
   logic [BITS-1:0] ring_word  [RING][LANES];
-  logic [3:0]      ring_flags [RING];
+  logic [15:0]     ring_flags [RING];
   longint          frames_loaded;
   bit              stimulus_ended;
 
@@ -176,7 +181,7 @@ module bfc_adc_bfm #(
     end
     for (int l = 0; l < LANES; l++)
       ring_word[n % RING][l] = word[l];
-    ring_flags[n % RING] = flags[3:0];
+    ring_flags[n % RING] = flags[15:0];
     frames_loaded = n + 1;
   endtask
 
@@ -225,7 +230,8 @@ module bfc_adc_bfm #(
   // slipped frame carries the LSB of the frame before
   for (genvar l = 0; l < LANES; l++) begin : lane
     initial begin : drive
-      logic [3:0] flags;
+      logic [15:0] flags;
+      logic        faulty;
       longint     source_frame;
       int         source_bit;
       #0;
@@ -244,6 +250,13 @@ module bfc_adc_bfm #(
                 source_bit   = (i == 0) ? BITS - 1 : i - 1;
               end
               data[l] = (source_frame < 0) ? 1'b0 : ring_word[source_frame % RING][l][BITS-1-source_bit];
+
+              // lane faults
+              faulty = flags[LANE_MASK_LOW + l];
+              if (faulty && flags[FLAG_LANE_STUCK])
+                data[l] = 1'b0;
+              else if (faulty && flags[FLAG_BIT_ERROR] && i == ERROR_BIT)
+                data[l] = !data[l];
             end
           end
         end
@@ -253,7 +266,7 @@ module bfc_adc_bfm #(
 
   // ---------------------------------------------------------------- frame clock
   initial begin : frame_clock
-    logic [3:0] flags;
+    logic [15:0] flags;
     #0;
     if (enabled) begin
       for (longint n = 0; ; n++) begin
@@ -273,7 +286,7 @@ module bfc_adc_bfm #(
   // DCO rises in the centre of every even bit and falls in the centre of
   // every odd bit, so both edges sit in the middle of the data eye
   initial begin : clock
-    logic [3:0] flags;
+    logic [15:0] flags;
     #0;
     if (enabled) begin
       for (longint n = 0; ; n++) begin

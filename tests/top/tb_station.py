@@ -7,9 +7,9 @@ from pathlib import Path
 
 import numpy as np
 
-from tb_harness import (FLAG_BIT_SLIP, FLAG_CLOCK_STOP, FLAG_FRAME_BROKEN, ROOT,
-                        TOP_PARAMETERS, ConverterStream, FeatureMissing, PpsSchedule,
-                        Script, period_for_ppm)
+from tb_harness import (FLAG_BIT_ERROR, FLAG_BIT_SLIP, FLAG_CLOCK_STOP, FLAG_FRAME_BROKEN,
+                        FLAG_LANE_STUCK, LANE_MASK_SHIFT, ROOT, TOP_PARAMETERS,
+                        ConverterStream, FeatureMissing, PpsSchedule, Script, period_for_ppm)
 
 CASES = ROOT / "tests" / "cases" / "top"
 
@@ -50,7 +50,11 @@ SPI_WRITE_PS = 2_320_000
 SPI_READ_PS  = 2_640_000
 
 FAULT_FLAGS = {"clock_stop": FLAG_CLOCK_STOP, "frame_broken": FLAG_FRAME_BROKEN,
-               "bit_slip": FLAG_BIT_SLIP}
+               "bit_slip": FLAG_BIT_SLIP, "lane_stuck": FLAG_LANE_STUCK,
+               "bit_errors": FLAG_BIT_ERROR}
+
+# Lane faults name their data lanes, and bit errors fall on every n-th frame
+LANE_FAULTS = {"lane_stuck", "bit_errors"}
 
 # ---------------------------------------------------------------- registers
 ID             = 0x000
@@ -263,7 +267,17 @@ def converter_frames(case, converter, epoch_list):
     flags = np.zeros(total, dtype=np.int64)
     for fault in setting.get("faults", []):
         inside = (times_ps >= us(fault["from_us"])) & (times_ps < us(fault["to_us"]))
-        flags[inside] |= FAULT_FLAGS[fault["kind"]]
+        if fault["kind"] not in LANE_FAULTS:
+            flags[inside] |= FAULT_FLAGS[fault["kind"]]
+            continue
+        mask = sum(1 << lane for lane in fault["lanes"])
+        if not 0 < mask < 256:
+            raise ValueError(f"lane fault on lanes {fault['lanes']}")
+        every = int(fault.get("every", 1))
+        inside &= np.arange(total) % every == 0
+        if np.any(flags[inside] >> LANE_MASK_SHIFT):
+            raise ValueError("two lane faults on one frame")
+        flags[inside] |= FAULT_FLAGS[fault["kind"]] | (mask << LANE_MASK_SHIFT)
     return ConverterFrames(times_ps=times_ps, epoch=index, labels=counts[index] + slots,
                            deviation_ps=offset - slots * SLOT_PS, flags=flags,
                            period_fs=period_fs, start_ps=start_fs // 1000)
@@ -534,6 +548,8 @@ def event_script(script, event, at):
         script.write(int(event["write"][0], 16), int(event["write"][1], 16))
     elif "mark" in event:
         script.mark(event["mark"])
+    elif "read" in event:
+        return follow_up(script, [["read"] + event["read"]], at)
     else:
         raise ValueError(f"unknown scenario event {event}")
     return []

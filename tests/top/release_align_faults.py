@@ -1,0 +1,27 @@
+# ----------------------------------------------------------------------------
+# release_align_faults.py  longer converter training fault runs
+# ----------------------------------------------------------------------------
+# Named outside the test_*.py pattern so that make tb does not collect it.
+# make align-faults runs it by name.
+import pytest
+
+from test_top_align_faults import alignment_fields_kept, run_align_case
+
+
+def test_scan_errors_retried_until_the_eye_opens():
+    assert run_align_case("scan_errors") == []
+
+
+def test_frame_pattern_locks_after_it_returns():
+    assert run_align_case("frame_unlocked") == []
+
+
+def test_dead_lane_keeps_the_converter_out():
+    assert run_align_case("lane_dead") == []
+
+
+@pytest.mark.xfail(strict=True, raises=AssertionError,
+                   reason="CONV_STATUS bitslip and frame lane delay read 0 once a realignment "
+                          "has failed, not the values of the last alignment")
+def test_dead_lane_keeps_the_fields_of_the_last_alignment():
+    assert alignment_fields_kept("lane_dead", 500) == []
