@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# line_coverage.py  RTL line coverage of the top-level scenarios
+# line_coverage.py  RTL line coverage of the top-level runs
 # ----------------------------------------------------------------------------
 import argparse
+import json
 import os
 import re
 import shutil
@@ -13,23 +14,49 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
 BUILD = ROOT / "build" / "coverage"
-SCENARIOS = "tests/top/test_top_scenarios.py"
+# Every top-level file that simulates bfc_top. Each must give coverage data.
+RUNS = [
+    "tests/top/test_top_scenarios.py",
+    "tests/top/test_top_transient.py",
+    "tests/top/test_top_sdram_resets.py",
+    "tests/top/test_top_align_faults.py",
+    "tests/top/release_align_faults.py",
+    "tests/top/test_top_start.py",
+    "tests/top/test_top_mdio.py",
+]
+MANIFEST = "manifest"
 
 
 # ---------------------------------------------------------------- pytest plugin
 # Loaded into every pytest worker with -p line_coverage. The coverage build
 # gets its own build folder, so it never replaces the cached build of make tb.
+# A simulation that writes no coverage data fails its test, and every run
+# is listed with its test in the worker's manifest.
 def pytest_configure(config):
     sys.path.insert(0, str(ROOT / "tests" / "top"))
     import tb_harness
 
     plain = tb_harness.make_variables
+    simulate = tb_harness.simulate
 
     def with_coverage(kind):
         return plain(kind) + (["COVERAGE=1"] if kind == "top" else [])
 
+    def simulate_with_data(product, directory, *arguments, **options):
+        run = simulate(product, directory, *arguments, **options)
+        data = Path(directory) / "coverage.dat"
+        if Path(product).parent.name.startswith("top_") and not data.is_file():
+            raise tb_harness.SimulationError(f"no coverage data written in {directory}")
+        worker = os.environ.get("PYTEST_XDIST_WORKER", "main")
+        entry = {"test": os.environ.get("PYTEST_CURRENT_TEST", "").split(" ")[0],
+                 "data": str(data) if data.is_file() else None}
+        with open(BUILD / "tb" / f"{MANIFEST}_{worker}.jsonl", "a") as handle:
+            handle.write(json.dumps(entry) + "\n")
+        return run
+
     tb_harness.BUILD = BUILD / "tb"
     tb_harness.make_variables = with_coverage
+    tb_harness.simulate = simulate_with_data
 
 
 # ---------------------------------------------------------------- coverage data
@@ -138,14 +165,28 @@ def run_scenarios(workers):
     runs = BUILD / "tb" / "runs"
     if runs.exists():
         shutil.rmtree(runs)
+    for old in (BUILD / "tb").glob(f"{MANIFEST}_*.jsonl"):
+        old.unlink()
+    (BUILD / "tb").mkdir(parents=True, exist_ok=True)
     environment = dict(os.environ)
     environment["PYTHONPATH"] = os.pathsep.join(
         [str(ROOT / "flow"), str(ROOT / "model"), environment.get("PYTHONPATH", "")])
     command = [sys.executable, "-m", "pytest", "-q", "-p", "no:cacheprovider", "-p", "line_coverage",
-               "-n", str(workers), SCENARIOS]
+               "-n", str(workers), *RUNS]
     result = subprocess.run(command, cwd=ROOT, env=environment)
+
+    entries = []
+    for manifest in sorted((BUILD / "tb").glob(f"{MANIFEST}_*.jsonl")):
+        entries += [json.loads(line) for line in manifest.read_text().splitlines() if line]
+    problems = [f"{entry['test']}: no coverage data" for entry in entries if not entry["data"]]
+    for name in RUNS:
+        if not any(Path(entry["test"].split("::")[0]).name == Path(name).name for entry in entries):
+            problems.append(f"{name}: no simulation ran")
     data = sorted(runs.glob("*/coverage.dat"))
-    return result.returncode, data
+    if len(data) != len(entries):
+        problems.append(f"{len(entries)} simulations but {len(data)} coverage files")
+    print(f"{len(entries)} simulations in {len(RUNS)} files, {len(data)} coverage files")
+    return result.returncode, data, problems
 
 
 def merge(data, merged):
@@ -163,7 +204,7 @@ def merge(data, merged):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--minimum", type=float, default=90.0)
-    parser.add_argument("--workers", type=int, default=2)
+    parser.add_argument("--workers", type=int, default=3)
     parser.add_argument("--report-only", metavar="DAT", type=Path,
                         help="report from an existing coverage file without running")
     arguments = parser.parse_args()
@@ -173,14 +214,16 @@ def main():
     if arguments.report_only:
         return report(arguments.report_only, arguments.minimum, output)
 
-    status, data = run_scenarios(arguments.workers)
+    status, data, problems = run_scenarios(arguments.workers)
     merged = BUILD / "merged.dat"
     merge(data, merged)
-    print(f"{len(data)} scenario runs merged into {merged.relative_to(ROOT)}")
+    print(f"{len(data)} runs merged into {merged.relative_to(ROOT)}")
     failed = report(merged, arguments.minimum, output)
+    for problem in problems:
+        print(f"coverage run: {problem}")
     if status:
-        print(f"the scenario tests failed under the coverage build (pytest status {status})")
-    return 1 if status or failed else 0
+        print(f"the top-level tests failed under the coverage build (pytest status {status})")
+    return 1 if status or failed or problems else 0
 
 
 if __name__ == "__main__":
