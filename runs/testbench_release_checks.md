@@ -7,6 +7,9 @@ judges are described in `tb/README.md`, section 7.
 
 ## 1 Line Coverage
 
+This section holds the figure of commit b67fe14, before the SDRAM controller and the
+transient unit. Section 4 gives the figure of the release RTL.
+
 `make coverage` (commit b67fe14) ran the 32 tests of `test_top_scenarios.py` with two
 workers in 14 min 30 s, a fresh coverage build included. The 17 scenario runs gave 16
 passes and the listed expected failure of the dump-traffic scenario, and all 17 runs
@@ -145,3 +148,162 @@ run (RTL, 1,550 us) with one bit of byte 20 of port A's first frame inverted. It
 reported a bad FCS and a missing beam frame on port A, and the same captures without
 the flip gave no fault. The `--invert` wrapper (one output bit of the netlist's top
 level inverted) needs a second netlist build and was not run.
+
+## 4 Line Coverage of the Release RTL
+
+`make coverage` was run on the RTL of commit 00d5aae, the RTL of the release netlist,
+with the testbench of commit 6d860cf. It ran every top-level file that simulates
+`bfc_top`, listed below, with three workers.
+
+| File | Runs |
+|---|---|
+| `test_top_scenarios.py` | 17 scenario runs, the five reset runs among them |
+| `test_top_transient.py` | 14 transient scenario runs, the five reset runs during readout among them |
+| `test_top_sdram_resets.py` | 7 reset runs inside SDRAM bursts, the power-on reset from loss of PLL lock among them |
+| `test_top_start.py` | 5 start-up runs (Verilator seeds 1 to 4, the basic run on seed 2) |
+| `test_top_mdio.py` | 1 PHY management run |
+| `test_top_align_faults.py`, `release_align_faults.py` | 4 converter training fault runs (section 5) |
+
+Every run wrote its coverage data, and 96 tests passed with the two listed expected
+failures (the transient run at 160-frame integrations and the alignment field check of
+section 5). The load-balanced workers ran the dead-lane case twice, once for each of
+its two tests, so 50 runs were merged. The merged line coverage over `rtl/` is 97.1%
+(3,629 of 3,736 lines), against 90% required. The run took 11 min 1 s from an empty
+`build/` folder, the Verilator build included, on a machine shared with other jobs.
+
+The check was seen to fail three ways. The same merged data judged with
+`--minimum 99` gave exit status 1 and listed the 14 files under 99%. A simulation
+that wrote no coverage data failed its test with `no coverage data written`, and a
+listed file that ran no simulation gave `no simulation ran` and exit status 1.
+
+The files under 100% are listed below. The other 33 files with line points are at
+100%, and 9 files have none (packages, and modules of continuous assignments and
+instances only).
+
+| File | Hit | Lines | Cover |
+|---|---|---|---|
+| `rtl/regs/bfc_event_counter.sv` | 9 | 11 | 81.8% |
+| `rtl/engine/bfc_dump_reader.sv` | 150 | 170 | 88.2% |
+| `rtl/ddc/bfc_ddc_sequencer.sv` | 88 | 99 | 88.9% |
+| `rtl/capture/bfc_capture_align.sv` | 217 | 243 | 89.3% |
+| `rtl/transient/bfc_transient_readout.sv` | 144 | 156 | 92.3% |
+| `rtl/capture/bfc_adc_spi.sv` | 93 | 100 | 93.0% |
+| `rtl/transient/bfc_transient_writer.sv` | 168 | 176 | 95.5% |
+| `rtl/net/bfc_requant.sv` | 96 | 99 | 97.0% |
+| `rtl/transient/bfc_transient.sv` | 41 | 42 | 97.6% |
+| `rtl/regs/bfc_timing.sv` | 204 | 209 | 97.6% |
+| `rtl/regs/bfc_register_file.sv` | 361 | 366 | 98.6% |
+| `rtl/net/bfc_dump_packetizer.sv` | 139 | 141 | 98.6% |
+| `rtl/net/bfc_mac_tx.sv` | 69 | 70 | 98.6% |
+| `rtl/net/bfc_tx_fifo.sv` | 160 | 162 | 98.8% |
+| `rtl/capture/bfc_capture_port.sv` | 161 | 162 | 99.4% |
+| `rtl/engine/bfc_channel_tile.sv` | 325 | 326 | 99.7% |
+
+### 4.1 Lines not reached
+
+Each of the 107 lines is traced below to its cause. The class is one of: unreachable
+by design, not counted by the tool, a fault that no model makes, a run too short, or
+a test missing.
+
+| File | Lines | Cause | Class |
+|---|---|---|---|
+| `bfc_capture_align.sv` | 277-283 | case items of `capture_cycle` that end in `return`. The function runs every cycle (16,042,298 calls), but Verilator never counts its `return` lines | tool |
+| `bfc_capture_align.sv` | 342, 491-492 | time-outs of the sequencer handshake (65,535 geared cycles for pattern on or off). The sequencer always answers within its turn on the SPI bus | design |
+| `bfc_capture_align.sv` | 428-430, 444-446, 468-470, 485-487 | frame lane error after the word boundary was found, in the frame confirm, lane check, word check or pattern-off steps. The faults of section 5 break the frame lane from before the scan, so the boundary search fails first | fault |
+| `bfc_capture_align.sv` | 473-475 | a data lane that passed its lane check and fails the word check. No model breaks a lane for only those 16 words | fault |
+| `bfc_capture_align.sv` | 507 | `default` of a case over every state | design |
+| `bfc_adc_spi.sv` | 149-154 | a job cut because its converter's enable fell during the frame (a loss or capture reset inside a 2.4 us SPI write) | test |
+| `bfc_adc_spi.sv` | 212 | `default` of a case over every state | design |
+| `bfc_ddc_sequencer.sv` | 51-54, 56 | `return` lines of `tap_of_step` (14,400 calls counted on its first line) | tool |
+| `bfc_ddc_sequencer.sv` | 67-71, 73 | `kind_of_step`, evaluated at elaboration only | design |
+| `bfc_dump_reader.sv` | 93-94 | an abandoned integration end while the reader's end timer runs (a restart within the timer after an integration end) | test |
+| `bfc_dump_reader.sv` | 164-168 | a drop by an integration end while a dump is read, with no completed integration in the same cycle. Traced from the code only | test |
+| `bfc_dump_reader.sv` | 184 | `default` of a unique case | design |
+| `bfc_dump_reader.sv` | 197-204, 206, 260-262 | `member` and `order_steps`, evaluated at elaboration only | design |
+| `bfc_event_counter.sv` | 35-36 | a write-to-clear of an event counter. No run clears a counter | test |
+| `bfc_requant.sv` | 155-157 | a shifted value of exactly -128, limited to -127. No scene gives it | test |
+| `bfc_dump_packetizer.sv` | 241 | a whole dump of 528 baselines drained while port A cannot take it | test |
+| `bfc_dump_packetizer.sv` | 270 | `default` of a case over every state | design |
+| `bfc_tx_fifo.sv` | 202-203 | every length slot in use. With the frame lengths of the design the data space fills first, which was not proven. Traced from the code only | test |
+| `bfc_mac_tx.sv` | 126 | `default` of a case over every state | design |
+| `bfc_capture_port.sv` | 170 | `default` of a case over every state | design |
+| `bfc_channel_tile.sv` | 244 | the six-period branch of the nine-beam schedule, not built with eight beams | design |
+| `bfc_register_file.sv` | 585-589 | time-out of a weight write. The engine array answers within 48 cycles | design |
+| `bfc_timing.sv` | 83-84, 271-272 | CONTROL.pps_acquire. No run writes it | test |
+| `bfc_timing.sv` | 97 | a reference rise at the wrong phase. The reference model has outages, not phase errors | fault |
+| `bfc_transient_writer.sv` | 239, 244-246, 251-252, 420-421 | the writer drops a block (overflow or a full ring). That takes a ring pass of 0.671 s, which no top-level run makes | run |
+| `bfc_transient.sv` | 284 | the drop flag set by a dropped block, as above | run |
+| `bfc_transient_readout.sv` | 136-137, 143-144, 151-153 | an abort while the readout waits for a block, reads its table entry or checks it, and a stop in the check cycle. The host aborts of the transient scenarios fall in other states | test |
+| `bfc_transient_readout.sv` | 184, 190-191 | an abort while a frame streams with the window open, and the pending abort at its end | test |
+| `bfc_transient_readout.sv` | 205-206 | `default` of a case over every state | design |
+
+By class, 12 lines are not counted by the tool, 35 are unreachable by design (18 in
+functions evaluated at elaboration, 8 `default` branches, 8 time-outs and the
+nine-beam branch), 16 need a fault that no model makes, 9 need a run longer than a
+ring pass, and 35 need a test that is missing. Against the figure of section 1, the
+alignment fault runs reached the scan, boundary search and lane check retries of
+`bfc_capture_align.sv` (84.5% to 89.3%), and the management, SDRAM and transient runs
+brought `bfc_mdio_master.sv` and the SDRAM controller to 100%.
+
+## 5 Converter Training Faults
+
+The converter model can break its training pattern. A stimulus frame carries flags for
+a stuck-low data lane and for an inverted bit (bit 5 of the word) on the lanes of a
+mask, and these act on the test pattern as on sampled data. With the bit clock stop
+and the broken frame pattern that the model already had, four cases in
+`tests/cases/top/align` break one converter in mid-run. In each case the converter
+first loses its bit clock for 5 us at 500.3 us, or has its frame pattern broken, and
+the host does nothing but read CONV_STATUS of that converter at 450 us and during the
+fault, and the final registers.
+
+The expectation is written from specification sections 12.1 to 12.3 and the interface
+document's CONV_STATUS, CONV_LOSSES, CONV_DROP and CONV_REJOIN rows. Every run is
+compared bit-exact with the model, with the converter's span taken from CONV_DROP and
+CONV_REJOIN. On top of that, `realignment_faults` of `test_top_align_faults.py` checks
+the items below.
+
+| Check | Rule |
+|---|---|
+| one loss event, CONV_DROP at most 64 samples before the first corrupt sample | 12.1 |
+| the test-mode selection (0x00D = 0x08, transfer) repeated at least once per expected failed attempt, the first one a whole clock gate after the loss | 12.3 steps 1 to 4 |
+| one restore of normal data, after the last selection, and CONV_REJOIN after the last corrupt sample | 12.3 step 5 |
+| the first valid sample at the pins at least 2.56 us after the restore transfer | 12.3 step 6 |
+| CONV_STATUS lost = 1, aligned = 0 during the fault, aligned = 1, lost = 0 after the rejoin | interface, CONV_STATUS |
+| the converter's mask bit set in every beam packet inside the loss and clear from 128 samples after the rejoin, and no other converter's bit | 12.2 |
+
+The check was seen to fail on four bad inputs made from the bad-lane plan: a drop
+1,000 samples early, a run with one selection only, a restore 1 us before the rejoin
+sample and the mask bit left set after the rejoin. The cases and results of the runs
+in the coverage build of section 4 are below. The same four runs passed in the plain
+build with `make align-faults` and `make tb`.
+
+| Case | Fault | Test-mode selections, restore (us) | CONV_DROP, CONV_REJOIN | Result |
+|---|---|---|---|---|
+| `bad_lane` (`make tb`) | converter 2, lane 6 stuck low from 500.3 to 730 us | 549.10, 742.04, restore 910.68 | 75,005,384, 75,015,793 | pass |
+| `scan_errors` | converter 3, lane 1 bit error in every seventh word from 505.3 to 720 us | 549.10, 722.09, restore 890.72 | 75,005,384, 75,015,294 | pass |
+| `frame_unlocked` | converter 0, frame pattern broken from 500.3 to 760 us | 528.64, 716.46, restore 885.07 | 75,005,386, 75,015,153 | pass |
+| `lane_dead` | converter 1, lane 3 stuck low to the end | 549.10, 739.76, 930.44, 1121.12, no restore | 75,005,384, reads 0 | pass |
+| `lane_dead`, alignment fields | the same run | | | strict expected failure |
+
+Successive selections were 173 to 193 us apart, most of it the delay scan. The
+merged coverage shows one retry from the centring step (an eye under 16 taps, the bit
+errors), one from the time-out of the boundary search (the broken frame pattern,
+which passes the scan) and nine from the lane check (the stuck lanes: one attempt of
+`bad_lane` and four of each `lane_dead` run). The converter rejoined without the host
+in the three cases whose fault ends, and the other converters ran on bit-exact
+throughout.
+
+The interface document gives CONV_STATUS bitslip and frame lane delay as the values
+of the last alignment. After a failed attempt the RTL reads 0 in both fields (the
+dead-lane converter read 0x00400B2D before the loss and 0x0000002E at the end,
+and the bad-lane converter 0x00400B2D before and 0x00000006 during its fault), so the fields do not hold the
+last alignment through a realignment. The test stays a strict expected failure
+until the RTL or the interface document is changed. CONV_REJOIN of a converter that
+has not rejoined reads 0, which the interface document leaves open and the check
+accepts.
+
+The runs leave out bit errors on the frame lane, a lane that fails only in the word
+check, a fault inside the 2.4 us of a converter SPI write, and a fault shorter than
+one attempt, so the lines of section 4.1 marked as fault or test stay unreached.
+`make tb` runs the bad-lane case (about 45 s of simulation), and `make align-faults`,
+which `make release` runs, runs the other three and the field check.
