@@ -26,8 +26,19 @@ RESET_WORDS = {"rst", "por"}
 COUNTS = {"end_pair_valid", "dump_info_pair_valid"}
 
 # A register without reset on the transmit enable of port A. The planted
-# copy drops the reset branch of one enable flop, so tx_en stays unknown.
+# copy drops the reset branch and the start value of one enable flop, so
+# tx_en stays unknown.
 PLANT_FILE = "rtl/net/bfc_mac_tx.sv"
+
+# Icarus does not parse the SDRAM model, so a plain responder stands on the
+# SDRAM pins, and a transient window is triggered so that a read burst runs.
+RESPONDER = "tb/bfc_sdram_responder.sv"
+TRANSIENT_ACTIONS = [
+    {"at_us": 270, "do": "ports"},
+    {"at_us": 276, "do": "window", "window": [1, 1]},
+    {"at_us": 480, "do": "trigger"},
+]
+TRANSIENT_PORTS = ([16387, 16387], [16388, 16388])
 
 
 # ---------------------------------------------------------------- design scan
@@ -116,7 +127,8 @@ def compile_image(objects, files, extra_roots=()):
     image = objects / "bfc_tb_top.vvp"
     parameters = [f"-Pbfc_tb_top.{name}={value}" for name, value in tb_harness.TOP_PARAMETERS.items()]
     roots = ["-s", "bfc_tb_top"] + [word for root in extra_roots for word in ("-s", root)]
-    command = ["iverilog", "-g2012", *roots, "-DBFC_DUT=bfc_top", *parameters, "-o", str(image), *files]
+    command = ["iverilog", "-g2012", *roots, "-DBFC_DUT=bfc_top", "-DBFC_SDRAM_RESPONDER", *parameters,
+               "-o", str(image), *files]
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     (objects / "iverilog.txt").write_text(result.stdout + result.stderr)
     if result.returncode != 0 or not image.exists():
@@ -127,8 +139,9 @@ def compile_image(objects, files, extra_roots=()):
 def design_files(replace=None):
     result = subprocess.run(["make", "-s", "-f", "tb/Makefile", "sources"], cwd=ROOT,
                             capture_output=True, text=True, check=True)
-    # Icarus does not parse the SDRAM model, so the SDRAM pins stay open
-    files = [name for name in result.stdout.split() if not name.endswith("/bfc_sdram_model.sv")]
+    files = [name for name in result.stdout.split()
+             if not name.endswith(("/bfc_sdram_model.sv", "/bfc_sdram_monitor.sv"))]
+    files.insert(0, str(ROOT / RESPONDER))
     if replace:
         original, copy = replace
         files = [str(copy) if Path(name) == ROOT / original else name for name in files]
@@ -276,27 +289,55 @@ def free_windows(groups, end):
 
 # ---------------------------------------------------------------- planted fault
 def plant(copy):
-    """bfc_mac_tx with the reset taken off its transmit enable register."""
+    """bfc_mac_tx with the reset and the start value taken off its transmit
+    enable register. The start value alone would hide the missing reset."""
     text = (ROOT / PLANT_FILE).read_text()
-    pattern = re.compile(r"^(\s*)tx_en\s*<=\s*1'b0;\s*$", re.MULTILINE)
-    if len(pattern.findall(text)) < 1:
-        raise SystemExit(f"fourstate: no reset of tx_en found in {PLANT_FILE}")
+    reset = re.compile(r"^(\s*)tx_en\s*<=\s*1'b0;\s*$", re.MULTILINE)
+    start = re.compile(r"(output\s+logic\s+tx_en\s*)=\s*1'b0")
+    if not reset.search(text) or not start.search(text):
+        raise SystemExit(f"fourstate: no reset or start value of tx_en found in {PLANT_FILE}")
+    text = reset.sub(r"\1// reset removed", text, count=1)
     copy.parent.mkdir(parents=True, exist_ok=True)
-    copy.write_text(pattern.sub(r"\1// reset removed", text, count=1))
+    copy.write_text(start.sub(r"\1", text, count=1))
 
 
 # ---------------------------------------------------------------- run
 def stimulus(directory):
     import test_top_scenarios as scenarios
+    import test_top_transient as transient
     from tb_station import write_stimulus
 
-    built, scenes, _ = scenarios.prepare(scenarios.case_variant("basic"))
+    # Sparse weights keep the SPI script short enough for an early trigger
+    case = scenarios.case_variant("basic")
+    case["weight_sets"] = [{"kind": "sparse", "amplitude": 32767}]
+    case["transient"] = TRANSIENT_ACTIONS
+    case["ports"] = [dict(port, transient_ports=ports)
+                     for port, ports in zip(case["ports"], TRANSIENT_PORTS)]
+    _, built, scenes, _ = transient.prepare(case)
     return write_stimulus(directory, built, scenes)
+
+
+def responder_faults(output):
+    """The responder's closing line: a read burst must have run, and no word
+    that it drove may hold an unknown bit."""
+    match = re.search(r"bfc_sdram_responder: (\d+) read bursts, (\d+) write bursts, "
+                      r"(\d+) words read, (\d+) unknown", output)
+    if not match:
+        return ["no closing line of the SDRAM responder"]
+    reads, writes, words, unknown = (int(value) for value in match.groups())
+    print(f"SDRAM responder: {reads} read bursts, {writes} write bursts, {words} words read, "
+          f"{unknown} unknown")
+    faults = []
+    if not reads or not words:
+        faults.append("no read burst reached the SDRAM pins")
+    if unknown:
+        faults.append(f"{unknown} words read from the SDRAM responder held unknown bits")
+    return faults
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--stop-us", type=int, default=450)
+    parser.add_argument("--stop-us", type=int, default=600)
     parser.add_argument("--analyse", action="store_true",
                         help="judge the VCD of the last run again without simulating")
     parser.add_argument("--plant", action="store_true",
@@ -306,7 +347,10 @@ def main():
     work = BUILD / ("planted" if arguments.plant else "run")
     if arguments.analyse:
         stop_us = int((work / "stop_us.txt").read_text())
-        return judge(work, scan_image(work / "scan" / "bfc_tb_top.vvp"), stop_us, arguments.plant)
+        status = judge(work, scan_image(work / "scan" / "bfc_tb_top.vvp"), stop_us, arguments.plant)
+        if arguments.plant:
+            return status
+        return 1 if responder_faults((work / "simulator.txt").read_text()) or status else 0
     if work.exists():
         shutil.rmtree(work)
     work.mkdir(parents=True)
@@ -339,7 +383,13 @@ def main():
         raise SystemExit(f"fourstate: vvp exit code {result.returncode}, see {work / 'simulator.txt'}")
     print(f"{arguments.stop_us} us simulated in {elapsed:.0f} s")
     (work / "stop_us.txt").write_text(f"{arguments.stop_us}\n")
-    return judge(work, scopes, arguments.stop_us, arguments.plant)
+    status = judge(work, scopes, arguments.stop_us, arguments.plant)
+    if arguments.plant:
+        return status
+    faults = responder_faults(result.stdout + result.stderr)
+    for fault in faults:
+        print(f"fourstate: {fault}")
+    return 1 if faults or status else 0
 
 
 def judge(work, scopes, stop_us, planted):

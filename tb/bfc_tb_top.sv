@@ -122,12 +122,14 @@ module bfc_tb_top #(
 
   // ---------------------------------------------------------------- SDRAM
   // Icarus does not parse the model, so its four-state runs leave the SDRAM
-  // pins unchecked.
+  // pins unchecked. They can put a plain responder there instead.
 `ifdef VERILATOR
   bfc_sdram_model sdram (.*);
 
   // Burst log for rate figures, written only with +sdram_log=FILE
   bfc_sdram_monitor sdram_monitor (.*);
+`elsif BFC_SDRAM_RESPONDER
+  bfc_sdram_responder sdram (.*);
 `endif
 
   // ---------------------------------------------------------------- SDRAM bursts at the pins

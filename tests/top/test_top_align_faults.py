@@ -1,8 +1,6 @@
 # ----------------------------------------------------------------------------
 # test_top_align_faults.py  converter training faults and realignment
 # ----------------------------------------------------------------------------
-from pathlib import Path
-
 import numpy as np
 import pytest
 
