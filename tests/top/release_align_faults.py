@@ -21,7 +21,7 @@ def test_dead_lane_keeps_the_converter_out():
 
 
 @pytest.mark.xfail(strict=True, raises=AssertionError,
-                   reason="CONV_STATUS bitslip and frame lane delay read 0 once a realignment "
-                          "has failed, not the values of the last alignment")
+                   reason="CONV_STATUS bitslip and frame lane delay read 0 during a "
+                          "realignment, not the values of the last alignment")
 def test_dead_lane_keeps_the_fields_of_the_last_alignment():
     assert alignment_fields_kept("lane_dead", 500) == []

@@ -118,6 +118,61 @@ a read would return unknown words. The data path ran for about 92 us and the wri
 wrote bursts from 360 us on. The run times were taken on a machine shared with
 other jobs.
 
+### 2.2 With an SDRAM responder on the pins
+
+Icarus still does not parse the SDRAM device model, so the run now puts
+`bfc_sdram_responder` on the SDRAM pins (Icarus builds with `BFC_SDRAM_RESPONDER`
+only). It samples the pins just after each rising SDRAM clock edge, keeps the words
+written (rows folded onto 20 address bits), returns a word never written as its own
+index, and drives each word read from the edge after its launch edge, so that the
+capture phase takes it as it takes the device's word behind the board delays. It
+checks no timing. The stimulus is the basic scenario with sparse weights, so that the
+SPI script reaches the trigger in time, and a transient window of one block before and
+one from the trigger block, triggered through TRANSIENT_CONTROL at 480 us. The run is
+600 us long and now fails unless the responder reports a read burst and no driven
+word with an unknown bit.
+
+The first two responders were wrong, and the check showed it:
+
+    576 judged, 1 faults
+    bfc_tb_top.dut.eth_b_txd: z at 539.040 us, its reset ended at 42.385 us
+
+The first one ended a read burst at any command, so an activate of another bank cut
+two bursts one word short. The second took the commands 5.45 ns after the rising edge,
+like a device behind the board clock delay, but the controller changes its commands
+on the falling edge, so the responder took every command one cycle early and drove
+each word one cycle before the capture phase looked for it. The last word of every
+burst was then captured from a floating bus, and port B, which carries the last word
+of each record, sent Z for one nibble time every 512 bytes of its first transient
+frame. Both faults were in the responder, not in the design.
+
+The planted copy no longer failed once `bfc_mac_tx` declared start values (commit
+0323686, after d6bd745): with `tx_en` starting at 0, a register without its reset
+branch never reads X. The planted copy now drops the start value as well.
+
+The runs are listed below, all on the RTL of commit 00d5aae from an empty
+`build/fourstate` folder. The first four ran on the working tree before commit
+1f938b9.
+
+| Run | Simulated | Time | Signals judged | Faults | Read bursts, words |
+|---|---|---|---|---|---|
+| responder ends a burst at any command | 600 us | 5 min 34 s | 576 | 1, `eth_b_txd` | 16, 4,094 |
+| burst ends only at a column command, terminate or precharge | 600 us | 6 min 22 s | 576 | 1, `eth_b_txd` | 16, 4,096 |
+| commands sampled after the rising edge | 600 us | 386 s simulated | 576 | 0 | 16, 4,096 |
+| the same, `--plant` removing the reset branch only | 40 us | 16 s simulated | 484 | no `tx_en` fault, self-test failed | |
+| 1f938b9 | 600 us | 341 s simulated | 576 | 0 | 16, 4,096 |
+| 1f938b9, `--plant` removing the reset branch and the start value | 40 us | 16 s simulated | 484 | `tx_en` of both MACs and both RGMII transmitters at 21.864 and 21.840 us | |
+
+`make fourstate` on commit 1f938b9 ran both commands to a pass in 6 min 5 s, the two
+Icarus builds included, after the coverage run of section 4 had emptied `build/`.
+
+The data path started at 357.5 us, the first beam frames left both ports at 463.0 us,
+and the first transient frames at 534.4 us, so the transmit pins were judged with
+traffic this time. The 16 read bursts are the eight of each of the two window blocks.
+The responder does not check the data of the read bursts against the writes, and the
+run does not compare any frame with the model. The 251 reset ports are 32 more than
+in the runs of section 2, for the SDRAM controller and the transient unit.
+
 ## 3 Netlist Smoke Test
 
 The netlist smoke test has not been run to the end, so the netlist's result is
@@ -151,9 +206,9 @@ level inverted) needs a second netlist build and was not run.
 
 ## 4 Line Coverage of the Release RTL
 
-`make coverage` was run on the RTL of commit 00d5aae, the RTL of the release netlist,
-with the testbench of commit 6d860cf. It ran every top-level file that simulates
-`bfc_top`, listed below, with three workers.
+`make coverage` was run on commit 1f938b9, whose RTL is that of commit 00d5aae, the
+RTL of the release netlist. It ran every top-level file that simulates `bfc_top`,
+listed below, with three workers.
 
 | File | Runs |
 |---|---|
@@ -168,8 +223,10 @@ Every run wrote its coverage data, and 96 tests passed with the two listed expec
 failures (the transient run at 160-frame integrations and the alignment field check of
 section 5). The load-balanced workers ran the dead-lane case twice, once for each of
 its two tests, so 50 runs were merged. The merged line coverage over `rtl/` is 97.1%
-(3,629 of 3,736 lines), against 90% required. The run took 11 min 1 s from an empty
+(3,629 of 3,736 lines), against 90% required. The run took 10 min 6 s from an empty
 `build/` folder, the Verilator build included, on a machine shared with other jobs.
+An earlier run with the testbench of commit 6d860cf, before the SDRAM responder was
+added to the Icarus builds, took 11 min 1 s and gave the same report line for line.
 
 The check was seen to fail three ways. The same merged data judged with
 `--minimum 99` gave exit status 1 and listed the 14 files under 99%. A simulation
@@ -253,8 +310,8 @@ mask, and these act on the test pattern as on sampled data. With the bit clock s
 and the broken frame pattern that the model already had, four cases in
 `tests/cases/top/align` break one converter in mid-run. In each case the converter
 first loses its bit clock for 5 us at 500.3 us, or has its frame pattern broken, and
-the host does nothing but read CONV_STATUS of that converter at 450 us and during the
-fault, and the final registers.
+the host does nothing but read CONV_STATUS of that converter at 450 us and, in three
+cases, during the fault, and the final registers.
 
 The expectation is written from specification sections 12.1 to 12.3 and the interface
 document's CONV_STATUS, CONV_LOSSES, CONV_DROP and CONV_REJOIN rows. Every run is
@@ -274,8 +331,10 @@ the items below.
 The check was seen to fail on four bad inputs made from the bad-lane plan: a drop
 1,000 samples early, a run with one selection only, a restore 1 us before the rejoin
 sample and the mask bit left set after the rejoin. The cases and results of the runs
-in the coverage build of section 4 are below. The same four runs passed in the plain
-build with `make align-faults` and `make tb`.
+in the coverage build of section 4 are below. The same runs passed in the plain build
+with `make align-faults`, and the bad-lane run with the other top-level tests
+(`python3 -m pytest -n 2 tests/top`: 130 passed and the listed expected failure, in
+13 min 31 s with two workers on the shared machine).
 
 | Case | Fault | Test-mode selections, restore (us) | CONV_DROP, CONV_REJOIN | Result |
 |---|---|---|---|---|
@@ -294,11 +353,11 @@ in the three cases whose fault ends, and the other converters ran on bit-exact
 throughout.
 
 The interface document gives CONV_STATUS bitslip and frame lane delay as the values
-of the last alignment. After a failed attempt the RTL reads 0 in both fields (the
-dead-lane converter read 0x00400B2D before the loss and 0x0000002E at the end,
-and the bad-lane converter 0x00400B2D before and 0x00000006 during its fault), so the fields do not hold the
-last alignment through a realignment. The test stays a strict expected failure
-until the RTL or the interface document is changed. CONV_REJOIN of a converter that
+of the last alignment. During a realignment the RTL reads 0 in both fields, so they
+do not hold the last alignment. The dead-lane converter read 0x00400B2D before the
+loss and 0x0000002E at the end, and the bad-lane converter 0x00400B2D before and
+0x00000006 during its fault. The test stays a strict expected failure until the RTL
+or the interface document is changed. CONV_REJOIN of a converter that
 has not rejoined reads 0, which the interface document leaves open and the check
 accepts.
 
