@@ -130,7 +130,9 @@ checks no timing. The stimulus is the basic scenario with sparse weights, so tha
 SPI script reaches the trigger in time, and a transient window of one block before and
 one from the trigger block, triggered through TRANSIENT_CONTROL at 480 us. The run is
 600 us long and now fails unless the responder reports a read burst and no driven
-word with an unknown bit.
+word with an unknown bit. That check was seen to fail on a closing line with no read
+burst, on one with three unknown words and on a missing line, given to
+`responder_faults` alone, without a run.
 
 The first two responders were wrong, and the check showed it:
 
