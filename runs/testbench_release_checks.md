@@ -235,9 +235,10 @@ The check was seen to fail three ways. The same merged data judged with
 that wrote no coverage data failed its test with `no coverage data written`, and a
 listed file that ran no simulation gave `no simulation ran` and exit status 1.
 
-The files under 100% are listed below. The other 33 files with line points are at
-100%, and 9 files have none (packages, and modules of continuous assignments and
-instances only).
+The files under 100% are listed below. The other 30 files with line points are at
+100%. Ten files have none: packages, modules of continuous assignments and instances
+only, and `rtl/regs/bfc_clock_detect.sv`, which only the register block's unit
+testbench instantiates.
 
 | File | Hit | Lines | Cover |
 |---|---|---|---|
