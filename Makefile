@@ -16,7 +16,7 @@ PYTEST   := $(PYTHON) -m pytest -q -p no:cacheprovider
 
 .PHONY: ci lint constraints-check model-test schedule-check ddc-test unit-tests tb mutants \
         synth route pnr pnr-ci pack pack-ci release release-checks ooc model model-plants clean \
-        coverage netlist-smoke fourstate full-length full-length-short
+        coverage netlist-smoke fourstate align-faults full-length full-length-short
 
 # ----------------------------------------------------------------------------
 # continuous integration
@@ -79,6 +79,10 @@ netlist-smoke:
 fourstate:
 	$(PYTHON) flow/fourstate.py
 	$(PYTHON) flow/fourstate.py --plant --stop-us 40
+
+# Converter training faults beyond the one run of make tb
+align-faults:
+	$(PYTEST) -n 3 --dist loadfile tests/top/test_top_align_faults.py tests/top/release_align_faults.py
 
 # ----------------------------------------------------------------------------
 # full-length run
@@ -149,7 +153,8 @@ pack-ci: pnr-ci
 # check met on the committed seed and on two of the three others.
 release:
 	$(MAKE) synth
-	$(MAKE) -k -j8 $(addprefix release-seed,$(SEEDS)) $(addprefix release-step-,coverage netlist-smoke fourstate)
+	$(MAKE) -k -j8 $(addprefix release-seed,$(SEEDS)) \
+	    $(addprefix release-step-,coverage netlist-smoke fourstate align-faults)
 	$(PYTHON) flow/release_summary.py $(SEEDS) --committed $(SEED) --summary build/release/summary.txt
 
 release-seed%:

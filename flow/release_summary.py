@@ -8,7 +8,7 @@ import sys
 from pathlib import Path
 
 PNR_CHECKS = ("timing", "crossings", "hold", "io")
-STEPS = ("coverage", "netlist-smoke", "fourstate")
+STEPS = ("coverage", "netlist-smoke", "fourstate", "align-faults")
 OTHER_SEEDS_NEEDED = 2
 
 

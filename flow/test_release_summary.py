@@ -13,7 +13,7 @@ TIMING = ("clock target fmax slack\n"
           "$glbnet$clk_tx 125.00 175.59 2.305 met\n")
 
 
-def make_release(root, failing=(), broken=None, steps=("coverage", "netlist-smoke", "fourstate")):
+def make_release(root, failing=(), broken=None, steps=("coverage", "netlist-smoke", "fourstate", "align-faults")):
     for seed in (1, 2, 3, 4):
         folder = root / "pnr" / f"seed{seed}"
         folder.mkdir(parents=True)
