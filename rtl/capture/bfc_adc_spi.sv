@@ -28,20 +28,31 @@ module bfc_adc_spi
   localparam int CONVERTER_BITS = $clog2(CONVERTERS);
 
   // ---------------------------------------------------------------- requests
-  // The enables come from the four ports on both sides of the die and are
-  // registered here before the job selection uses them.
+  // The enables and requests come from the four ports on both sides of the
+  // die. Each passes one register more than it needs here, so the net that
+  // crosses the die ends in a register and the job selection starts beside
+  // the sequencer.
+  logic [CONVERTERS-1:0] request_synced;
   logic [CONVERTERS-1:0] request;
+  logic [CONVERTERS-1:0] enable_taken;
   logic [CONVERTERS-1:0] enabled;
 
   always_ff @(posedge clk)
-    if (!rst_n) enabled <= '0;
-    else        enabled <= enable;
+    if (!rst_n) begin
+      enable_taken <= '0;
+      enabled      <= '0;
+      request      <= '0;
+    end else begin
+      enable_taken <= enable;
+      enabled      <= enable_taken;
+      request      <= request_synced;
+    end
 
   bfc_sync_bit #(.WIDTH(CONVERTERS)) u_request_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (pattern_request),
-    .q     (request)
+    .q     (request_synced)
   );
 
   // ---------------------------------------------------------------- write lists
@@ -117,16 +128,10 @@ module bfc_adc_spi
   end
 
   // A converter of unknown mode reports neither, so alignment waits until a
-  // mode has been written and, for the test pattern, has settled. Both flags
-  // leave registers, because each is synchronized into a geared clock domain.
-  always_ff @(posedge clk)
-    if (!rst_n) begin
-      pattern_on  <= '0;
-      pattern_off <= '0;
-    end else begin
-      pattern_on  <= known & mode;
-      pattern_off <= known & ~mode;
-    end
+  // mode has been written and, for the test pattern, has settled. The flags
+  // equal known & mode and known & ~mode in every cycle, but are registers
+  // written beside known and mode: each is synchronized into a geared clock
+  // domain, and logic shared with the job search would pull it there.
 
   assign last_write = target_mode ? write_index == 2'd3 : write_index == 2'd1;
 
@@ -136,6 +141,8 @@ module bfc_adc_spi
       state               <= IDLE;
       mode                <= '0;
       known               <= '0;
+      pattern_on          <= '0;
+      pattern_off         <= '0;
       next_turn           <= '0;
       target              <= '0;
       target_mode         <= 1'b0;
@@ -151,6 +158,8 @@ module bfc_adc_spi
     end else begin
       timer               <= timer + 1'b1;
       known               <= known & enabled;
+      pattern_on          <= pattern_on & enabled;
+      pattern_off         <= pattern_off & enabled;
       pattern_off_written <= '0;
 
       if (state != IDLE && !enabled[target]) begin
@@ -210,8 +219,10 @@ module bfc_adc_spi
         // After test mode off the array side holds the converter invalid.
         SETTLE:
           if (!target_mode || timer == ($bits(timer))'(SETTLE_CYCLES - 1)) begin
-            mode[target]  <= target_mode;
-            known[target] <= 1'b1;
+            mode[target]        <= target_mode;
+            known[target]       <= 1'b1;
+            pattern_on[target]  <= target_mode;
+            pattern_off[target] <= !target_mode;
             next_turn     <= target + 1'b1;
             state         <= IDLE;
           end
@@ -219,5 +230,12 @@ module bfc_adc_spi
         default: state <= IDLE;
       endcase
     end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (rst_n)
+      assert (pattern_on == (known & mode) && pattern_off == (known & ~mode))
+        else $error("pattern flags differ from known and mode");
+`endif
 
 endmodule
