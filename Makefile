@@ -72,8 +72,8 @@ coverage:
 	$(PYTHON) flow/line_coverage.py --minimum 90
 
 netlist-smoke:
-	$(PYTHON) flow/netlist_smoke.py --duration-us 800
-	$(PYTHON) flow/netlist_smoke.py --duration-us 800 --replay-flipped
+	$(PYTHON) flow/netlist_smoke.py
+	$(PYTHON) flow/netlist_smoke.py --flip --duration-us 800
 
 fourstate:
 	$(PYTHON) flow/fourstate.py

@@ -22,13 +22,15 @@ import tb_harness  # noqa: E402
 NETLIST_TB = ROOT / "tb" / "netlist"
 PROJECT_MODELS_REPLACED = {"DP16KD"}
 
-# Less C++ optimization than the testbench build, because the netlist
-# module compiles to several hundred MB of C++ (runs/testbench_release_checks.md)
+# The netlist module compiles to about 290 MB of C++, so the model code is
+# compiled without optimization (runs/testbench_release_checks.md, section 3).
+# Undefined INITVAL bits of the LUT RAMs are taken as 0 (--x-assign 0), as
+# nextpnr writes them into the configuration.
 JOBS = 4
 VERILATOR_FLAGS = ["--binary", "--timing", "--top-module", "bfc_tb_top", "-Wno-fatal", "-Wno-lint",
                    "-Wno-style", "-Wno-ZERODLY", "-Wwarn-PINMISSING", "-Werror-PINMISSING",
-                   "--x-initial", "unique", "+define+BFC_DUT=bfc_netlist_top", "+define+BFC_DUT_FIXED",
-                   "+define+NO_INCLUDES", "-j", str(JOBS)]
+                   "--x-assign", "0", "--x-initial", "unique", "+define+BFC_DUT=bfc_netlist_top",
+                   "+define+BFC_DUT_FIXED", "+define+NO_INCLUDES", "-j", str(JOBS)]
 CXX_OPTIMIZATION = ["OPT_FAST=-O0", "OPT_SLOW=-O0", "OPT_GLOBAL=-O1"]
 
 
@@ -84,13 +86,16 @@ def prepare(netlist, simulated):
     """The copy that is simulated leaves out the MULT18X18D C pins, which the
     project's model does not have, after a check that each is tied to a
     constant, which the multiplier ignores. The DP16KD model ignores the chip
-    selects, so every one must be tied low, as CSDECODE 0b000 selects then."""
+    selects, so every one must be tied low, as CSDECODE 0b000 selects then.
+    TRELLIS_IO cells become bfc_netlist_io (tb/netlist/bfc_netlist_io.sv)."""
     kept, removed, cell = [], 0, None
     for line in netlist.read_text().splitlines():
         stripped = line.strip()
         words = stripped.split()
         if words and words[0] in ("MULT18X18D", "DP16KD"):
             cell = words[0]
+        if words and words[0] == "TRELLIS_IO":
+            line = line.replace("TRELLIS_IO", "bfc_netlist_io", 1)
         pin = re.fullmatch(r"\.(\w+)\((.*)\),?", stripped)
         if cell == "MULT18X18D" and pin and re.fullmatch(r"C\d+", pin[1]):
             if pin[2] not in ("1'h0", "1'h1"):
@@ -116,7 +121,7 @@ def design_files(netlist, share):
     testbench = subprocess.run(["make", "-s", "-f", "tb/Makefile", "sources", "DUT_FILES="], cwd=ROOT,
                                capture_output=True, text=True, check=True).stdout.split()
     return ([ROOT / "tb" / "netlist.vlt", share.parent / "simcells.v", NETLIST_TB / "cells.v",
-             NETLIST_TB / "DP16KD.sv"] + models
+             NETLIST_TB / "DP16KD.sv", NETLIST_TB / "bfc_netlist_io.sv"] + models
             + [netlist, NETLIST_TB / "bfc_netlist_top.sv"] + [Path(name) for name in testbench])
 
 
