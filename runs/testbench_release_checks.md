@@ -145,3 +145,92 @@ run (RTL, 1,550 us) with one bit of byte 20 of port A's first frame inverted. It
 reported a bad FCS and a missing beam frame on port A, and the same captures without
 the flip gave no fault. The `--invert` wrapper (one output bit of the netlist's top
 level inverted) needs a second netlist build and was not run.
+
+### 3.1 Run to a Result
+
+`make netlist-smoke` was run from an empty `build/netlist` on commit b625d49 of this
+branch, whose RTL is that of commit 00d5aae, with Verilator 5.046, Yosys 0.69 and
+GCC 12.4, on a machine shared with other jobs. The whole basic scenario (1,550 us)
+ran on the synthesized netlist, and every beam frame, dump frame and register read
+matched the model. It took 22 min 34 s, and at most four cores were used.
+
+| Stage | Result |
+|---|---|
+| Synthesis with the testbench parameters | 175.4 s, 1,632 MB peak, 101,115 cells (32,198 LUT4, 59,551 TRELLIS_FF, 7,405 CCU2C, 1,611 TRELLIS_DPR16X4, 104 DP16KD, 104 MULT18X18D), 52.8 MB of Verilog |
+| DP16KD model check | 200,000 cycles, 0 errors, 4 s |
+| Verilator front end | 194 s (elaboration 11.8 s), 4.8 GB, 219 C++ files in 289 MB |
+| C++ compile, model code at `-O0`, four jobs | 118 s |
+| Basic scenario, 1,550 us | 539 s (2.87 us/s), 13 beam frames on each port, 9 dump frames in 3 complete dumps, 0 faults |
+| Planted pin fault, 800 us | 300 s, reported (below) |
+
+The build had stopped before because the generated C++ was compiled at `-Os`. The
+netlist build now passes `OPT_FAST=-O0 OPT_SLOW=-O0` to the generated makefile and
+compiles with four jobs, and the slower simulation that this gives still runs the
+scenario in nine minutes. Hierarchical synthesis and Icarus were not needed and were
+not tried.
+
+| Build of the whole-design netlist | Before | Now |
+|---|---|---|
+| C++ optimization, jobs | `-Os`, 3 | `-O0`, 4 |
+| C++ compile | 18 of 156 files in 10.5 min, stopped | 219 files in 118 s |
+| Whole build | over 1.5 hours estimated | 325 s |
+
+Three other faults stood in the way. Yosys 0.69 has no simulation model of DP16KD,
+only a black box, and the project's model covers only the 512 x 36 mode of the tile
+RAM. The netlist also holds 22 block RAMs at 18 bits read before write, four at
+9 bits and the dump reader's 4-bit ROM with its contents in INITVAL.
+`tb/netlist/DP16KD.sv` models every width with INITVAL. Before each build it is run
+against four memories that Yosys maps into the same modes
+(`tb/netlist/dp16kd_memories.sv`). With the nibbles of the 4-bit mode swapped, that
+check reported 58,643 errors in 200,000 cycles. Yosys's TRELLIS_IO model compares T
+with z, which Verilator refuses (`Unsupported: tristate in top-level IO: 'T'`), so
+the 32 SDRAM data pads are renamed to `bfc_netlist_io` in the simulated copy. The
+Diamond register and buffer wrappers in Yosys's `cells_ff.vh` and `cells_io.vh` have
+the names of the project's primitive models, so `tb/netlist/cells.v` includes only
+`common_sim.vh` and `ccu2c_sim.vh` with `NO_INCLUDES` defined.
+
+Every start value comes from the netlist. The 59,551 flip-flops start at their
+REGSET value through the Yosys model (523 SET, 59,028 RESET), and the LUT RAMs and the
+ROM start from INITVAL. Of the 1,611 LUT RAMs, 963 have no defined contents, and 648
+have only some entries defined, such as entry 15 of the engine rings (known issue 26).
+Undefined bits are built as 0 (`--x-assign 0`), because nextpnr writes every LUT RAM
+of the routed netlist of R44 seed 3 with INITVAL 0. The build with Verilator's
+default `--x-assign fast` gave the same captures.
+
+The captures of the netlist run (`eth_a.txt`, `eth_b.txt`) are byte-identical to
+those of `test_basic_beams_and_dumps` on the RTL of the same commit with the same
+seed, and the event logs are identical apart from the probe lines of the RTL. The RTL
+run took 41 s, so the netlist runs about 13 times slower.
+
+The scenario cut to 800 us, as the target ran it before, cannot end its script,
+because the weight writes go on to about 963 us and the final reads follow them, so
+the first command now runs the whole scenario. The self-test runs the same image
+to 800 us with bit 0 of port A's TXD inverted for one TXC half period, 5 us after the
+start of the first frame of the run before (`tb/netlist/bfc_netlist_top.sv`,
+`+flip_ns`). It passes only when port A's frame 0 is reported. The run reported:
+
+    port a: frame 0: bad FCS
+    port a: missing frame of kind 1, count 75001856, index 0
+
+The other faults of the 800 us run (script not finished, no final reads) come from
+the cut, and the same cut run without the flip reported no frame fault.
+`--replay-flipped` is kept, but it no longer runs in the target.
+
+### 3.2 Routed Netlist
+
+The routed netlist of R44 seed 3 (`routed.json`, written by nextpnr) was read back
+with `read_json` and written with `write_verilog -noattr` in 8.5 s (69 MB of
+Verilog, 121,416 cells). It was not simulated, for the reasons below.
+
+| Reason | Detail |
+|---|---|
+| Device parameters | `make synth` builds the device second and start-up, so the first data path start comes more than one second of simulated time after power-on. At 2.9 us/s that is about four days. |
+| No models | IOLOGIC (73), SIOLOGIC (43), TRELLIS_RAMW (1,611) and TRELLIS_ECLKBUF (4) are defined nowhere in the Yosys data folder, and DCCA (11) is a black box only |
+| Parameters the models lack | every TRELLIS_FF has `SD` (M or DI input), the Yosys model always takes DI; TRELLIS_IO has `DATAMUX_*` and `TRIMUX_TSREG`; DP16KD has input inverter settings such as `CEAMUX` and `ADA0MUX` |
+| No ports | the module `top` has no ports, and the pins are nets at the TRELLIS_IO cells |
+
+`verilator --lint-only` of the routed Verilog with the cell models stopped with
+68,219 errors, all of them parameters or pins that the models lack (59,498 `SD`,
+6,444 `WCKMUX` of the LUT RAM slices, 101 IOLOGIC pins, the rest DP16KD and
+TRELLIS_IO settings). A routed netlist with the testbench parameters would need its
+own full-size place and route, which was not run.
