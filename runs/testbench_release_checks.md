@@ -231,6 +231,7 @@ Verilog, 121,416 cells). It was not simulated, for the reasons below.
 
 `verilator --lint-only` of the routed Verilog with the cell models stopped with
 68,219 errors, all of them parameters or pins that the models lack (59,498 `SD`,
-6,444 `WCKMUX` of the LUT RAM slices, 101 IOLOGIC pins, the rest DP16KD and
-TRELLIS_IO settings). A routed netlist with the testbench parameters would need its
+6,444 `WCKMUX` of the LUT RAM slices, 101 TRELLIS_IO pins from the I/O logic
+(`IOLDO`, `IOLTO`), the rest DP16KD and TRELLIS_IO settings). It stops before it
+looks for the modules that have no model. A routed netlist with the testbench parameters would need its
 own full-size place and route, which was not run.
