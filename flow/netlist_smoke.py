@@ -22,8 +22,8 @@ import tb_harness  # noqa: E402
 NETLIST_TB = ROOT / "tb" / "netlist"
 PROJECT_MODELS_REPLACED = {"DP16KD"}
 
-# The netlist module compiles to about 290 MB of C++, so the model code is
-# compiled without optimization (runs/testbench_release_checks.md, section 3).
+# The netlist compiles to about 290 MB of C++, so the model code is compiled
+# without optimization, which builds in minutes instead of hours.
 # Undefined INITVAL bits of the LUT RAMs are taken as 0 (--x-assign 0), as
 # nextpnr writes them into the configuration.
 JOBS = 4
