@@ -163,6 +163,10 @@ matched the model. It took 22 min 34 s, and at most four cores were used.
 | Basic scenario, 1,550 us | 539 s (2.87 us/s), 13 beam frames on each port, 9 dump frames in 3 complete dumps, 0 faults |
 | Planted pin fault, 800 us | 300 s, reported (below) |
 
+The target was run again on commit 973bc49, whose script differs only in a comment,
+with the synthesized netlist kept. The build took 340 s, the scenario 517 s and the
+planted fault run 277 s, 19 min 7 s in all, with the same results and captures.
+
 The build had stopped before because the generated C++ was compiled at `-Os`. The
 netlist build now passes `OPT_FAST=-O0 OPT_SLOW=-O0` to the generated makefile and
 compiles with four jobs, and the slower simulation that this gives still runs the
