@@ -179,7 +179,7 @@ not tried.
 | C++ compile | 18 of 156 files in 10.5 min, stopped | 219 files in 118 s |
 | Whole build | over 1.5 hours estimated | 325 s |
 
-Three other faults stood in the way. Yosys 0.69 has no simulation model of DP16KD,
+Three other problems stood in the way. Yosys 0.69 has no simulation model of DP16KD,
 only a black box, and the project's model covers only the 512 x 36 mode of the tile
 RAM. The netlist also holds 22 block RAMs at 18 bits read before write, four at
 9 bits and the dump reader's 4-bit ROM with its contents in INITVAL.
@@ -193,9 +193,10 @@ Diamond register and buffer wrappers in Yosys's `cells_ff.vh` and `cells_io.vh` 
 the names of the project's primitive models, so `tb/netlist/cells.v` includes only
 `common_sim.vh` and `ccu2c_sim.vh` with `NO_INCLUDES` defined.
 
-Every start value comes from the netlist. The 59,551 flip-flops start at their
-REGSET value through the Yosys model (523 SET, 59,028 RESET), and the LUT RAMs and the
-ROM start from INITVAL. Of the 1,611 LUT RAMs, 963 have no defined contents, and 648
+The start values of the fabric come from the netlist. The 59,551 flip-flops start
+at their REGSET value through the Yosys model (523 SET, 59,028 RESET), and the LUT
+RAMs and block RAMs start from INITVAL. The primitives that keep the project's models
+(known issue 9) start as those models do. Of the 1,611 LUT RAMs, 963 have no defined contents, and 648
 have only some entries defined, such as entry 15 of the engine rings (known issue 26).
 Undefined bits are built as 0 (`--x-assign 0`), because nextpnr writes every LUT RAM
 of the routed netlist of R44 seed 3 with INITVAL 0. The build with Verilator's
@@ -203,8 +204,9 @@ default `--x-assign fast` gave the same captures.
 
 The captures of the netlist run (`eth_a.txt`, `eth_b.txt`) are byte-identical to
 those of `test_basic_beams_and_dumps` on the RTL of the same commit with the same
-seed, and the event logs are identical apart from the probe lines of the RTL. The RTL
-run took 41 s, so the netlist runs about 13 times slower.
+seed, and the event logs are identical apart from the probe lines of the RTL. That
+RTL run was made on this branch beside the netlist runs and took 41 s, so the netlist
+runs about 13 times slower.
 
 The scenario cut to 800 us, as the target ran it before, cannot end its script,
 because the weight writes go on to about 963 us and the final reads follow them, so
@@ -217,7 +219,9 @@ start of the first frame of the run before (`tb/netlist/bfc_netlist_top.sv`,
     port a: missing frame of kind 1, count 75001856, index 0
 
 The other faults of the 800 us run (script not finished, no final reads) come from
-the cut, and the same cut run without the flip reported no frame fault.
+the cut. The same cut run without the flip reported no frame fault. It was made on
+the build with Verilator's default `--x-assign`, whose whole-scenario captures are
+the same.
 `--replay-flipped` is kept, but it no longer runs in the target.
 
 ### 3.2 Routed Netlist
@@ -237,5 +241,5 @@ Verilog, 121,416 cells). It was not simulated, for the reasons below.
 68,219 errors, all of them parameters or pins that the models lack (59,498 `SD`,
 6,444 `WCKMUX` of the LUT RAM slices, 101 TRELLIS_IO pins from the I/O logic
 (`IOLDO`, `IOLTO`), the rest DP16KD and TRELLIS_IO settings). It stops before it
-looks for the modules that have no model. A routed netlist with the testbench parameters would need its
-own full-size place and route, which was not run.
+looks for the modules that have no model. A routed netlist with the testbench
+parameters would need its own full-size place and route, which was not run.
