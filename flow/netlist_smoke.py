@@ -82,7 +82,7 @@ def synthesize(netlist):
     subprocess.run(command, cwd=ROOT, check=True)
 
 
-def prepare(netlist, simulated):
+def drop_cascade_pins(netlist, simulated):
     """The copy that is simulated leaves out the MULT18X18D C pins, which the
     project's model does not have, after a check that each is tied to a
     constant, which the multiplier ignores. The DP16KD model ignores the chip
@@ -131,7 +131,7 @@ def build_netlist(netlist, share, objects):
     command = (["verilator"] + VERILATOR_FLAGS + [f"+incdir+{share}", "--Mdir", str(objects),
                "-MAKEFLAGS", " ".join(CXX_OPTIMIZATION), "-o", "Vbfc_tb_top"] + [str(path) for path in files])
     record = objects / "command.txt"
-    newest = max(path.stat().st_mtime for path in files + [Path(__file__)])
+    newest = max(path.stat().st_mtime for path in files)
     if product.exists() and record.exists() and record.read_text() == " ".join(command) \
             and product.stat().st_mtime > newest:
         return product
@@ -156,6 +156,40 @@ def flip_pin(flip_ns):
     def simulate(product, directory, plusargs, **options):
         return tb_harness.simulate(product, directory, {**plusargs, "flip_ns": flip_ns}, **options)
     return simulate
+
+
+def invert_output(netlist, port, bit, planted):
+    """A copy of the netlist whose top level drives one output bit
+    inverted, through a wrapper so the netlist itself is untouched."""
+    text = netlist.read_text()
+    lines = text.splitlines()
+    start = next(n for n, line in enumerate(lines) if line.startswith("module bfc_top("))
+    end = next(n for n in range(start, len(lines)) if lines[n].rstrip().endswith(");"))
+    header = "\n".join(lines[start:end + 1])
+    declarations = []
+    for line in lines[end + 1:]:
+        words = line.replace(";", " ").split()
+        if words and words[0] in ("input", "output", "inout"):
+            width = words[1] if words[1].startswith("[") else ""
+            declarations.append((words[0], width, words[-1]))
+        elif words and words[0] == "endmodule":
+            break
+    target = [item for item in declarations if item[0] == "output" and item[2] == port]
+    if not target:
+        raise SystemExit(f"netlist smoke: no output {port} in the netlist")
+    width = target[0][1]
+
+    wrapper = [header]
+    wrapper += [f"  {direction} {size} {name};" for direction, size, name in declarations]
+    wrapper.append(f"  wire {width} {port}_inner;")
+    wrapper.append("  bfc_top_planted inner (" + ", ".join(
+        f".{name}({port}_inner)" if name == port else f".{name}({name})"
+        for _, _, name in declarations) + ");")
+    wrapper.append(f"  assign {port} = {port}_inner ^ (1 << {bit});")
+    wrapper.append("endmodule")
+    text = text.replace("module bfc_top(", "module bfc_top_planted(", 1) + "\n" + "\n".join(wrapper) + "\n"
+    if not planted.exists() or planted.read_text() != text:
+        planted.write_text(text)
 
 
 def replay_flipped(source):
@@ -227,6 +261,8 @@ def main():
     parser.add_argument("--duration-us", type=int, default=0,
                         help="shorter run than the basic scenario's own")
     parser.add_argument("--timeout", type=int, default=4 * 3600)
+    parser.add_argument("--invert", metavar="PORT[BIT]",
+                        help="build and run a copy with one output bit inverted, which must fail")
     parser.add_argument("--flip", action="store_true",
                         help="run again with one bit inverted on port A's pins 5 us into the first "
                              "frame of the last run, which must fail")
@@ -253,9 +289,16 @@ def main():
         return 0
     share = yosys_share()
     check_block_ram_model(share)
+    objects = BUILD / "obj"
+    if arguments.invert:
+        port, _, bit = arguments.invert.rstrip("]").partition("[")
+        planted = BUILD / "planted" / "bfc_top_netlist.v"
+        planted.parent.mkdir(parents=True, exist_ok=True)
+        invert_output(netlist, port, int(bit or 0), planted)
+        netlist, objects = planted, BUILD / "obj_planted"
     simulated = netlist.with_name("bfc_top_sim.v")
-    print(f"{prepare(netlist, simulated)} constant MULT18X18D C pins left out of {simulated.name}")
-    product = build_netlist(simulated, share, BUILD / "obj")
+    print(f"{drop_cascade_pins(netlist, simulated)} constant MULT18X18D C pins left out of {simulated.name}")
+    product = build_netlist(simulated, share, objects)
     if arguments.step == "build":
         return 0
 
@@ -269,7 +312,7 @@ def main():
         return 0 if frame else 1
 
     faults = run_basic(product, arguments.duration_us, arguments.timeout)
-    report(faults, "")
+    report(faults, f" (planted inversion of {arguments.invert})" if arguments.invert else "")
     return 1 if faults else 0
 
 
