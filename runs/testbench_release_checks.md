@@ -166,6 +166,8 @@ matched the model. It took 22 min 34 s, and at most four cores were used.
 The target was run again on commit 973bc49, whose script differs only in a comment,
 with the synthesized netlist kept. The build took 340 s, the scenario 517 s and the
 planted fault run 277 s, 19 min 7 s in all, with the same results and captures.
+On commit 45e1ef4, with the netlist and the build kept, the scenario took 507 s and
+the planted fault run 265 s, 13 min 6 s in all, again with the same results.
 
 The build had stopped before because the generated C++ was compiled at `-Os`. The
 netlist build now passes `OPT_FAST=-O0 OPT_SLOW=-O0` to the generated makefile and
@@ -222,7 +224,8 @@ The other faults of the 800 us run (script not finished, no final reads) come fr
 the cut. The same cut run without the flip reported no frame fault. It was made on
 the build with Verilator's default `--x-assign`, whose whole-scenario captures are
 the same.
-`--replay-flipped` is kept, but it no longer runs in the target.
+`--replay-flipped` and `--invert` are kept, but neither runs in the target. The
+`--invert` copy needs a second netlist build and was not run.
 
 ### 3.2 Routed Netlist
 
