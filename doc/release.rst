@@ -170,4 +170,42 @@ over the station SPI with the registers of the interface document (section
 The figures below are assumed in the specification and the checks. Each must
 be confirmed by the board owner before deployment.
 
-RELEASE_ASSUMED
+The timing figures are given once, with their values, in the table at the
+end of section 10.4 of the specification, and the SDRAM terms in section 10.3.
+The items below are the groups that the board owner must confirm, each with
+the place where its figures are given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 30 34
+
+   * - Item
+     - Figures
+     - Given in
+   * - Board delays: converter lanes, reference and PPS, station SPI,
+       RGMII, MDC and MDIO, SDRAM traces
+     - up to 20 ns each way on MDC and MDIO, the rest as listed
+     - specification 10.3 and 10.4
+   * - Clock skew within one global network and between two networks fed
+       by the PLL
+     - 0.3 ns and 0.5 ns, round planning figures, since nextpnr gives no
+       skew and no data-sheet figure is cited
+     - specification 10.2
+   * - Converter register map: user pattern registers, test mode, transfer,
+       and that a transfer needs the sample clock
+     - 0x019, 0x01A, 0x00D, 0x0FF
+     - specification 12.3
+   * - Converter output pipeline after the test-mode-off transfer
+     - fewer than 64 samples
+     - specification 12.3
+   * - PHY addresses, identifier and strap delays (RXC delay added by the
+       PHY)
+     - addresses 1 and 3 in the testbench, 2.0 ns RXC delay
+     - interface document 4.4, specification 10.4
+   * - SDRAM part timing (tAC, tOH, tHZ, set-up) and the capture phase
+     - as listed
+     - specification 10.3
+   * - Start values after configuration: every flip-flop at its set or
+       reset value, LUT RAM contents loaded
+     - not confirmed on a board
+     - specification 13.1

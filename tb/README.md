@@ -258,19 +258,20 @@ A burst cut by the end of the run is written by the final block with the words i
 
 ## 7 Release Checks
 
-Three checks of the testbench run outside CI, from `make release` or alone. Each fails when its tool, run or report is missing, and the figures of the last run are in `runs/testbench_release_checks.md`.
+Four checks of the testbench run outside CI, from `make release` or alone. Each fails when its tool, run or report is missing, and the figures of the last run are in `runs/testbench_release_checks.md`.
 
 | Command | Run | Fails on |
 |---|---|---|
-| `make coverage` | every scenario of `test_top_scenarios.py`, built with `--coverage-line` in `build/coverage/tb`, runs merged by `verilator_coverage` | RTL line coverage below 90% over `rtl/`, or a failing scenario |
-| `make netlist-smoke` | the basic scenario cut to 800 us on the whole-design netlist, compared bit-exact with the model, then that run's captures replayed with one bit of port A inverted | any frame or register fault, fewer than four beam frames per port, no dump frame, or a replay that passes |
-| `make fourstate` | Icarus from power-on to 450 us, 92 us after the data path starts, then a planted fault run to 40 us | an output pin, or a valid, ready, strobe, enable or reset port of any unit, at X or Z while the resets of its unit are released |
+| `make coverage` | every top-level run (scenarios, transient, SDRAM resets, start-up, management, alignment faults), built with `--coverage-line` in `build/coverage/tb`, merged by `verilator_coverage` | RTL line coverage below 90% over `rtl/`, a failing run, or a run without coverage data |
+| `make netlist-smoke` | the whole basic scenario on the whole-design netlist, compared bit-exact with the model, then an 800 us run with one bit of port A's transmit pins inverted | any frame or register fault in the first run, or no fault reported on port A's first frame in the second |
+| `make fourstate` | Icarus from power-on to 600 us with the SDRAM responder on the pins and a transient window read back, then a planted fault run to 40 us | an output pin, or a valid, ready, strobe, enable or reset port of any unit, at X or Z while the resets of its unit are released, or unknown read data |
+| `make align-faults` | the converter training fault cases of `tests/cases/top/align` | a retry, loss count, zeroed element or rejoin that differs from the specification |
 
-The coverage build adds `COVERAGE=1` to the make variables of the harness, so it has its own cache key and folder and never replaces the build of `make tb`. A line is counted when a Verilator line or branch point spans it, so continuous assignments and instances are not counted. A listed file with procedural code but no points is named in the report, because its module is not instantiated under `bfc_top`. The report is `build/coverage/line_coverage.txt` and the annotated sources are in `build/coverage/annotated/`.
+The coverage build adds `COVERAGE=1` to the make variables of the harness, so it has its own cache key and folder and never replaces the build of `make tb`. A line is counted when a Verilator line or branch point spans it, so continuous assignments and instances are not counted. The report is `build/coverage/line_coverage.txt` and the annotated sources are in `build/coverage/annotated/`.
 
-The netlist is synthesized by `flow/netlist_synth.sh` with the flow's `synth_ecp5 -nowidelut` and the short second and start-up of section 4.1, because the device values need a whole second before any traffic. It is simulated with Yosys's `cells_sim.v` and `simcells.v`, read from `yosys-config --datdir`, and with the models of `sim/ecp5/` for the primitives that Yosys has only as black boxes. The Yosys models replace the project's `DP16KD`, `IFS1P3DX`, `OFS1P3BX` and `OFS1P3DX`. The project's `MULT18X18D` has no C inputs, so they are removed from the simulated copy after a check that each is tied to a constant. `tb/netlist.vlt` waives the pins that Yosys leaves out of cell instances. `flow/netlist_smoke.py --invert 'PORT[BIT]'` builds and runs a copy whose top level drives one output bit inverted, which takes a second netlist build.
+The netlist is synthesized by `flow/netlist_synth.sh` with the flow's `synth_ecp5 -nowidelut` and the short second and start-up of section 4.1, because the device values need a whole second before any traffic. It is simulated with Yosys's ECP5 models read in place from `yosys-config --datdir`, with the block RAM model of `tb/netlist/` (every width, INITVAL), a pad model for the SDRAM data pins, and the models of `sim/ecp5/` for the primitives that Yosys has only as black boxes. Flip-flops start at their REGSET value and LUT RAMs and block RAMs at their INITVAL, so the start values are those of the netlist. The generated C++ is compiled at `-O0`, which builds in about 5 minutes.
 
-In the four-state run every port of `bfc_top` and every module below it is read from the compiled Icarus image, and only the ECP5 primitives are left out. A port whose name holds the word `rst` or `por` is a reset of its module, active low when it ends in `_n`. A signal is judged whenever every reset of its module is released, the output pins once every reset in the design is released, and a module without a reset input takes the resets of its nearest parent that has one. A bidirectional pin may float, so only X fails there. The ports `end_pair_valid` and `dump_info_pair_valid` are left out because they carry per-pair counts that are read only with a dump. The PLL model drives LOCK low in the same time step in which the processes start, so Icarus can miss the edge that the reset synchronizers need, and the whole design would then leave reset without being reset. The run makes LOCK unknown at 1 ps and low at 2 ps to give that edge. `flow/fourstate.py --plant` removes the reset of `tx_en` in `bfc_mac_tx` and passes only when that port is reported.
+In the four-state run every port of `bfc_top` and every module below it is read from the compiled Icarus image, and only the ECP5 primitives are left out. A port whose name holds the word `rst` or `por` is a reset of its module, active low when it ends in `_n`. A signal is judged whenever every reset of its module is released, the output pins once every reset in the design is released, and a module without a reset input takes the resets of its nearest parent that has one. A bidirectional pin may float, so only X fails there. The ports `end_pair_valid` and `dump_info_pair_valid` are left out because they carry per-pair counts that are read only with a dump. The PLL model drives LOCK low in the same time step in which the processes start, so the run makes LOCK unknown at 1 ps and low at 2 ps to give the reset synchronizers their edge. `tb/bfc_sdram_responder.sv` answers the SDRAM commands in Icarus builds only and checks no timing. `flow/fourstate.py --plant` removes the reset and the start value of `tx_en` in `bfc_mac_tx` and passes only when that port is reported.
 
 ## 8 Full-Length Run
 
