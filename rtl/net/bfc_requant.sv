@@ -119,9 +119,24 @@ module bfc_requant
   logic                   biased_valid;
   logic                   shifted_valid;
 
+  // The fit test of the next stage is formed here from the unshifted value.
+  // The shifted value fits in eight bits when the biased bits from 7 + shift
+  // upwards all equal the sign, so the test leaves a register and only the
+  // -128 check and the limit choice remain in front of limited.
+  logic [WIDE-1:0] top_equal;
+  logic            shifted_fits;
+
+  always_comb begin
+    top_equal[WIDE-1] = 1'b1;
+    for (int k = WIDE - 2; k >= 0; k--)
+      top_equal[k] = top_equal[k + 1] && biased[k] == biased[WIDE-1];
+  end
+
   always_ff @(posedge clk) begin
     shifted       <= biased >>> biased_shift;
     shifted_phase <= biased_phase;
+    shifted_fits  <= QUANT_WIDTH - 1 + int'(biased_shift) >= WIDE - 1
+                  || top_equal[QUANT_WIDTH - 1 + int'(biased_shift)];
   end
 
   always_ff @(posedge clk) begin
@@ -145,7 +160,7 @@ module bfc_requant
   logic [2:0]             limited_phase;
   logic                   limited_valid;
 
-  assign fits = &shifted[WIDE-1:QUANT_WIDTH-1] || !(|shifted[WIDE-1:QUANT_WIDTH-1]);
+  assign fits = shifted_fits;
 
   always_ff @(posedge clk) begin
     limited_phase <= shifted_phase;
@@ -212,6 +227,11 @@ module bfc_requant
   end
 
 `ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    assert (!shifted_valid || $isunknown(shifted)
+            || fits == (&shifted[WIDE-1:QUANT_WIDTH-1] || !(|shifted[WIDE-1:QUANT_WIDTH-1])))
+      else $error("requant: registered fit test differs from the shifted value");
+
   // The labels are held from the strobe until the collected sample leaves, so
   // a strobe must not arrive inside that window.
   // The check waits for the first reset, because the registered reset
