@@ -95,6 +95,16 @@ full-length-short:
 	$(PYTEST) tests/full_length
 	$(PYTHON) tests/full_length/full_length.py --short --threads $(THREADS)
 
+# Both links down over a readout, then a later window (runs/full_length.md,
+# section 3): the checker's tests, the unit cases on the design's ring of
+# 8,192 blocks and the whole design over the case's cut of 8.5 ms.
+# RING_DROP_PASS=1 keeps the links down over a whole ring pass instead.
+.PHONY: ring-drop
+ring-drop:
+	$(PYTEST) tests/full_length/test_ring_drop_check.py
+	RING_DROP_BLOCKS=8192 $(PYTEST) -n 2 tests/transient/test_ring_drop.py -k "not planted"
+	$(PYTHON) tests/full_length/ring_drop.py $(if $(RING_DROP_PASS),,--short) --threads $(THREADS)
+
 # ----------------------------------------------------------------------------
 # implementation
 # ----------------------------------------------------------------------------

@@ -2,6 +2,7 @@
 # test_ring_drop.py  held-off readout over ring passes, later triggers
 # ----------------------------------------------------------------------------
 import functools
+import os
 import re
 
 import pytest
@@ -12,24 +13,34 @@ import test_transient_plants as plants
 from test_transient import record
 
 # A ring of 16 blocks laps in 131,072 cycles, so two passes fit a short run
-# and a window of four blocks is a quarter of the ring.
-RING_BLOCKS = 16
+# and a window of four blocks is a quarter of the ring. RING_DROP_BLOCKS=8192
+# runs the same cases on the design's ring over one pass, about 67 million
+# cycles each, outside CI (make ring-drop).
+RING_BLOCKS = int(os.environ.get("RING_DROP_BLOCKS", "16"))
 TAG_BITS    = 3
+LAPS        = 2 if RING_BLOCKS <= 64 else 1
+TIME_LIMIT  = max(bench.TIME_LIMIT, RING_BLOCKS * 8192 * LAPS // 50_000)
 
-# ==================================================================== window A
+# ==================================================================== windows
 # The trigger falls in block 2 and opens blocks 0 to 3. The ports are held
-# from before it until record 16 of block 36, more than two ring passes,
-# and let go while the writer is in slots 4 to 7, so that every decision at
-# a window slot is at least one block away from a release.
+# from before it until record 16 of the block four past the last lap, and
+# let go while the writer is in slots 4 to 7, so that every decision at a
+# window slot is at least one block away from a release. Window B reaches
+# back over the last lap, and window C is new.
+LAP         = LAPS * RING_BLOCKS
 HOLD_START  = record(2, 100)
-HOLD_END    = record(36, 16)
+HOLD_END    = record(LAP + 4, 16)
 WINDOW_A    = (0, 3, 2)
-# window B reaches back over the second lap, window C is new
-WINDOW_B    = (32, 39, 40)
-AT_B        = record(40, 100)
-WINDOW_C    = (44, 47, 46)
-AT_C        = record(46, 100)
+WINDOW_B    = (LAP, LAP + 7, LAP + 8)
+AT_B        = record(LAP + 8, 100)
+WINDOW_C    = (LAP + 12, LAP + 15, LAP + 14)
+AT_C        = record(LAP + 14, 100)
 SETTLE      = 400_000
+
+
+@pytest.fixture(autouse=True)
+def time_limit(monkeypatch):
+    monkeypatch.setattr(bench, "TIME_LIMIT", TIME_LIMIT)
 
 
 def trigger(window):
@@ -78,9 +89,9 @@ def check_triggers(outcome, windows):
 # ==================================================================== cases
 def test_held_ports_drop_and_omit():
     """Both ports can take frames but their buffers stay busy. The writer
-    drops the blocks that meet window A's slots on both laps, window A is
+    drops the blocks that meet window A's slots on every lap, window A is
     then sent whole from the frozen slots, window B omits and counts the
-    dropped blocks of the second lap and sends the rest, and window C is
+    dropped blocks of the last lap and sends the rest, and window C is
     sent whole."""
     binary = bench.build(RING_BLOCKS, TAG_BITS)
     outcome = bench.run(binary, "held_ports_drop_and_omit", hold_script(["room"]))
@@ -88,7 +99,7 @@ def test_held_ports_drop_and_omit():
     check_triggers(outcome, [WINDOW_A, WINDOW_B, WINDOW_C])
 
     dropped = frozen_slot_blocks(WINDOW_A, HOLD_START, HOLD_END)
-    assert dropped == [16, 17, 18, 19, 32, 33, 34, 35]
+    assert dropped == [lap * RING_BLOCKS + slot for lap in range(1, LAPS + 1) for slot in range(4)]
     assert sorted(outcome.dropped) == dropped
 
     invalid = [block for block in span(WINDOW_B) if block in dropped]
