@@ -115,6 +115,25 @@ def sdram_faults(path, sent, totals):
 
 
 # ---------------------------------------------------------------- check
+def frames_while_down(events, capture_path, port):
+    """Frames on the port's pins at any time from preamble to FCS while the
+    link was down, from the link changes that the bench logged. The script
+    can make a change later than the case asks, when the SPI bus is busy."""
+    spans, down = [], None
+    for event in events:
+        if event.kind == "link" and int(event.fields[0]) == port:
+            if event.fields[1] == "0" and down is None:
+                down = event.time_ps
+            elif event.fields[1] == "1" and down is not None:
+                spans.append((down, event.time_ps))
+                down = None
+    if down is not None:
+        spans.append((down, 2 ** 62))
+    return sum(1 for frame in tb_harness.parse_capture(capture_path)
+               if any(frame.start_ps < high and
+                      frame.start_ps + (8 + len(frame.data)) * 8000 > low for low, high in spans))
+
+
 def check(directory, built, model_run, expectation):
     """Every fault of the run: script, beam frames against the model, the
     transient frames and counters against the windows, the exact balance of
@@ -153,12 +172,13 @@ def check(directory, built, model_run, expectation):
         if counted != held:
             faults.append(f"TRANSIENT_PACKETS_DROPPED[{number}] is {counted}, expected {held}")
         port = ports[number]
-        lost = port.missing_in_windows + port.missing_required + port.window_frames + held
+        missing = port.missing_in_windows + port.missing_required
+        on_wire = frames_while_down(events, directory / f"eth_{letter}.txt", number)
         dropped = registers.get(net_register(number, FRAMES_DROPPED))
-        if dropped != lost:
-            faults.append(f"FRAMES_DROPPED[{number}] is {dropped}: {port.missing_in_windows + port.missing_required} "
-                          f"beam frames missing, {port.window_frames} on the wire while the "
-                          f"link was down, {held} transient packets dropped")
+        if dropped != missing + on_wire + held:
+            faults.append(f"FRAMES_DROPPED[{number}] is {dropped}: {missing} beam frames "
+                          f"missing, {on_wire} on the wire while the link was down, {held} "
+                          "transient packets dropped")
 
     sent = window_blocks(expectation, "send")
     for number in range(2):
@@ -235,7 +255,7 @@ def main(argv=None):
                                 if address in transient.TRANSIENT_READS},
         "frames_dropped": [registers.get(net_register(port, FRAMES_DROPPED)) for port in range(2)],
         "beam_frames_missing_in_windows": [port.missing_in_windows for port in ports],
-        "frames_on_wire_while_down": [port.window_frames for port in ports],
+        "frames_touching_link_windows": [port.window_frames for port in ports],
         "sent_blocks": window_blocks(expectation, "send"),
         "omitted_blocks": window_blocks(expectation, "omit"),
         "dropped_packets_blocks": [item.block for item in expectation.windows[0].items],

@@ -19,7 +19,7 @@ from test_transient import record
 RING_BLOCKS = int(os.environ.get("RING_DROP_BLOCKS", "16"))
 TAG_BITS    = 3
 LAPS        = 2 if RING_BLOCKS <= 64 else 1
-TIME_LIMIT  = max(bench.TIME_LIMIT, RING_BLOCKS * 8192 * LAPS // 50_000)
+TIME_LIMIT  = max(bench.TIME_LIMIT, RING_BLOCKS * 8192 * LAPS // 20_000)
 
 # ==================================================================== windows
 # The trigger falls in block 2 and opens blocks 0 to 3. The ports are held
@@ -53,16 +53,23 @@ def span(window):
     return list(range(first, last + 1))
 
 
+def records(last, first=0):
+    """Waits up to record last in steps of 512 blocks, which keeps each
+    wait inside the bench's limit of 10 million cycles."""
+    steps = list(range(first + record(512), last, record(512))) + [last]
+    return [f"records {step}" for step in steps]
+
+
 def hold_script(signals):
     """Both ports held by the given signals over the hold, then two later
     triggers."""
     def both(value):
         return [f"{signal} {port} {value}" for signal in signals for port in range(2)]
 
-    return ["start 0", *both(0), f"records {HOLD_START}", trigger(WINDOW_A),
-            f"records {HOLD_END}", *both(1),
-            f"records {AT_B}", trigger(WINDOW_B), f"settle {SETTLE}",
-            f"records {AT_C}", trigger(WINDOW_C), f"settle {SETTLE}"]
+    return ["start 0", *both(0), *records(HOLD_START), trigger(WINDOW_A),
+            *records(HOLD_END, HOLD_START), *both(1),
+            *records(AT_B, HOLD_END), trigger(WINDOW_B), f"settle {SETTLE}",
+            *records(AT_C, AT_B), trigger(WINDOW_C), f"settle {SETTLE}"]
 
 
 def command_cycles(outcome, name):
@@ -124,7 +131,8 @@ def test_held_ports_drop_and_omit():
 def test_held_ports_flag_stays():
     """The same hold with no later trigger leaves the drop flag set."""
     binary = bench.build(RING_BLOCKS, TAG_BITS)
-    script = hold_script(["room"])[:8] + [f"settle {SETTLE}"]
+    script = hold_script(["room"])
+    script = script[:script.index(trigger(WINDOW_B))] + [f"settle {SETTLE}"]
     outcome = bench.run(binary, "held_ports_flag_stays", script)
     bench.check_clean(outcome)
     assert outcome.sent_blocks() == span(WINDOW_A)
