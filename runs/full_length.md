@@ -165,3 +165,105 @@ the specification allows, would take about 13 hours at this speed. The run has o
 scene and no fault, reset or link change, and the transient readout and the ninth
 beam are not part of it. The speed was measured with six threads only, and no
 single-threaded build was compared.
+
+## 3 Links Down over a Readout (Ring Drop)
+
+`make ring-drop` runs the whole design with both links down from before a trigger
+until after its window has been handled, then a later trigger, and checks at the pins
+what the readout sent, dropped and omitted. The case is
+`tests/cases/full_length/ring_drop.json`, run by `tests/full_length/ring_drop.py` with the
+build, parameters and scene of the full-length run. The same target first runs the
+checker's tests and the unit cases of `tests/transient/test_ring_drop.py` on the
+design's ring of 8,192 blocks.
+
+A port that cannot take frames does not hold the readout (specification, section 9.3,
+rule 2). Each block's packet for that port is dropped and counted, and the readout goes
+on as soon as the block is complete. Links that stay down for a ring pass therefore
+make the writer drop nothing. The writer drops blocks only when a port that can take
+frames keeps its transient buffer busy, and on the pins only beam and dump traffic does
+that (section 9.3, beside 240-frame dumps from block k of about 3,090 of a half-ring
+window, at least 0.93 s after the start). That case was tested in the unit testbench
+only (section 3.3).
+
+### 3.1 Setting and Run
+
+The case with the links down for a whole ring pass (0.671 s, 677 ms in all,
+67.7 million array cycles) would take 9 to 22 hours at the speeds of this file. Its
+plan was stopped by the kernel at 39.7 GB after 145 s, because the scene, the stimulus
+lists and the model hold every sample of the run at once, so the script now refuses a
+plan that cannot fit the free memory, and that case was not run. The run below is the
+case's short cut (`ring_drop.py --short`), the shortest setting that still reads a
+later window over the blocks of the first and across the ring's wrap. The data path
+starts at c = 83,824,880 through TIME_LOAD, 30 blocks below the fifth wrap of the ring
+(block 40,960), so the later window reads slots 8,182 to 8,191 with tag 4 and slots 0
+to 13 with tag 5. The settings are given below.
+
+| Item | Setting |
+|---|---|
+| Links of ports A and B | down at 2,500 us (taken at 2,689.64 us, see 3.4), up at 5,000 us |
+| Window A | P = 4, Q = 8, trigger at 3.102 ms in block 40,942, blocks 40,938 to 40,949 |
+| Window B | P = 32, Q = 4, trigger at 5.402 ms in block 40,970, blocks 40,938 to 40,973 |
+| Dumps | off |
+| Run length | 8.5 ms, 850,000 array cycles |
+
+The simulation was started from commit f5900b4 (the RTL of 00d5aae) with
+`nice -n 10 python3 tests/full_length/ring_drop.py --short --threads 6`, on a build with
+`--threads 6 -O3`. The 850,000 cycles took 1,010 s (842 cycles/s) at a load average of
+15 to 18. Its first check reported one fault, described in 3.4. The captures were
+checked again with `ring_drop.py --short --check-only` of commit 35d07b8, which passed
+with no fault.
+
+### 3.2 Figures
+
+The figures below come from the pins and the final register reads of this run.
+
+| Figure | Expected | Measured |
+|---|---|---|
+| Window A, packets | dropped on both ports | none sent, TRANSIENT_PACKETS_DROPPED 12 and 12 |
+| Window B, blocks of window A | omitted, entries cleared at their release | 12 omitted, TRANSIENT_OMITTED 12 |
+| Window B, other blocks | sent whole on both ports, in order | 24 blocks (40,950 to 40,973) on each port, equal to the model's records, counts on block edges |
+| Writer | no block dropped | TRANSIENT_DROPPED 0, STATUS 0, 627 write bursts of 256 words without a break from burst 65,296 through the wrap to burst 386 |
+| SDRAM reads | eight bursts of each sent block | 192 bursts in window order, none for window A |
+| Words at the pins | equal to the device model | 49,152 read and 160,512 written |
+| FRAMES_DROPPED | beam frames missing, frames on the pins while the link was down and the dropped packets | 41 and 41 (28 + 1 + 12 on each port) |
+| Beam frames outside the link-down time | equal to the model | none missing or different |
+| TRIGGERS_IGNORED, TRANSIENT_WINDOW | 0, 0x00040020 | 0, 0x00040020 |
+
+The checker was seen to fail on two planted captures of this run. With the sixth
+transient frame of port B removed it reported block 40,955 missing on port 1 and the
+identification gap, and with one beam value of the eleventh transient frame of port A
+changed and its FCS made good it reported `block 40960 port 0: 1 beam values differ`.
+
+### 3.3 Unit Testbench
+
+`tests/transient/test_ring_drop.py` holds the readout off at the unit's port side, with
+both ports able and their buffers busy, from before a trigger that opens blocks 0 to 3.
+The writer must drop the blocks that begin in the window's slots after they are frozen
+(rule 1), the window is then sent whole from its frozen slots, a later window over the
+last lap omits and counts the dropped blocks and sends the rest, and a third window is
+sent whole. Every word is compared with the record of its count, and the case with both
+ports unable is run beside it. The results are given below.
+
+| Run | Ring | Held | Dropped and omitted | Time |
+|---|---|---|---|---|
+| CI, commit 35d07b8 | 16 blocks | two laps, blocks 2 to 36 | 16 to 19 and 32 to 35 dropped, 32 to 35 omitted | 7 tests in 6 s |
+| `RING_DROP_BLOCKS=8192`, commit 35d07b8 | 8,192 blocks | one lap, blocks 2 to 8,196 | 8,192 to 8,195 dropped and omitted | 348, 342 and 300 s per case, 648 s on two workers |
+
+Both rings passed every check, the drop flag read 1 after the held window and 0 after
+the next trigger, and the case with both ports unable dropped 4 packets per port and no
+block. On the ring of 16 blocks, each planted fault of the file (frozen slots written, a
+port that cannot take frames waited for, drops and omissions not counted) made its case
+fail. The planted faults were not run on the ring of 8,192 blocks.
+
+### 3.4 Faults Found and Not Covered
+
+The first check counted the frames on the pins while the link was down from the case's
+time, 2,500 us, and found 41 in FRAMES_DROPPED against 43. The script made the link
+change at 2,689.64 us, when the SPI bus was free, and two beam frames left whole before
+it. The checker now takes the change from the testbench's log, and the counts balance
+exactly. No fault of the design was found.
+
+The readout reads no SDRAM for a block whose packets are dropped on both ports, which
+the specification leaves open and the checker expects. No writer drop was seen on the
+pins, and the ring-pass case, dumps beside the readout, aborts, resets and the pin
+trigger were not run at the top level.
