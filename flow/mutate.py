@@ -42,14 +42,25 @@ NET_SOURCES = ("sim/ecp5/ODDRX1F.sv sim/ecp5/IDDRX1F.sv rtl/bfc_pkg.sv rtl/commo
 TRANSIENT_SOURCES = ("rtl/common/bfc_sync_bit.sv rtl/regs/bfc_event_counter.sv "
                      "rtl/transient/bfc_transient_table.sv rtl/transient/bfc_transient_writer.sv "
                      "rtl/transient/bfc_transient_readout.sv rtl/transient/bfc_transient.sv")
+CAPTURE_SOURCES = ("sim/ecp5/ECLKSYNCB.sv sim/ecp5/CLKDIVF.sv sim/ecp5/DELAYF.sv sim/ecp5/IDDRX2F.sv "
+                   "rtl/bfc_pkg.sv rtl/capture/bfc_capture_pkg.sv rtl/common/bfc_sync_bit.sv "
+                   "rtl/common/bfc_reset_sync.sv rtl/common/bfc_gray_counter_sync.sv "
+                   "rtl/capture/bfc_capture_io.sv rtl/capture/bfc_capture_align.sv "
+                   "rtl/capture/bfc_capture_port.sv rtl/capture/bfc_adc_spi.sv "
+                   "rtl/capture/bfc_capture_array.sv")
+REGS_SOURCES = ("rtl/bfc_pkg.sv rtl/common/bfc_sync_bit.sv rtl/common/bfc_reset_sync.sv "
+                "rtl/common/bfc_gray_counter_sync.sv rtl/regs/*.sv")
+SDRAM_SOURCES = ("sim/ecp5/ODDRX1F.sv sim/ecp5/OFS1P3DX.sv sim/ecp5/OFS1P3BX.sv sim/ecp5/IFS1P3DX.sv "
+                 "sim/ecp5/BB.sv rtl/sdram/*.sv")
 LINT = "verilator --lint-only -Wno-fatal -Wno-lint -Wno-style"
 LPF_CHECK = "python3 flow/pinplan/check_pinplan.py && python3 flow/check_constraints.py"
 FLOW_CHECK = "python3 flow/check_flow.py"
 
-# Unit checks are cut to about three minutes each. The network check is the
-# Icarus run, because every other run of tests/net needs a Verilator build,
-# which is long and large in memory. Icarus cannot parse the transient writer,
-# so its screen is the Verilator lint alone.
+# Unit checks are cut to about three minutes each, and those of the capture,
+# register and SDRAM units to under a minute. The network check is the Icarus
+# run, because every other run of tests/net needs a Verilator build, which is
+# long and large in memory. Icarus cannot parse the transient writer, so its
+# screen is the Verilator lint alone.
 CHECKS = [
     ("rtl/ddc/*.sv", "python3 -m pytest -q tests/ddc",
      [f"{LINT} --top-module bfc_ddc_array {DDC_SOURCES}",
@@ -63,6 +74,16 @@ CHECKS = [
       f"iverilog -g2012 -s bfc_net -o /dev/null {NET_SOURCES}"]),
     ("rtl/transient/*.sv", "python3 -m pytest -q tests/transient/test_transient.py",
      [f"{LINT} --top-module bfc_transient {TRANSIENT_SOURCES}"]),
+    ("rtl/capture/*.sv", "python3 -m pytest -q tests/capture -k capture_testbench",
+     [f"{LINT} --top-module bfc_capture_array {CAPTURE_SOURCES}",
+      f"iverilog -g2012 -s bfc_capture_array -o /dev/null {CAPTURE_SOURCES}"]),
+    ("rtl/regs/*.sv",
+     "python3 -m pytest -q tests/regs -k '(test_icarus and not compiles) or (test_verilator and tb_bfc_regs)'",
+     [f"{LINT} --top-module bfc_regs {REGS_SOURCES}",
+      f"iverilog -g2012 -s bfc_regs -o /dev/null {REGS_SOURCES}"]),
+    ("rtl/sdram/*.sv", "python3 -m pytest -q tests/sdram -k 'not bench_rejects'",
+     [f"{LINT} --top-module bfc_sdram {SDRAM_SOURCES}",
+      f"iverilog -g2012 -s bfc_sdram -o /dev/null {SDRAM_SOURCES}"]),
     ("constraints/*.lpf", LPF_CHECK, []),
     ("flow/pnr.sh", FLOW_CHECK, []),
     ("flow/synth.tcl", FLOW_CHECK, []),

@@ -96,6 +96,7 @@ def test_flow_option_value_and_removal(tmp_path):
 
 # ---------------------------------------------------------------- checks and screens
 UNITS = {"ddc": "bfc_ddc_array", "engine": "bfc_engine_array", "net": "bfc_net",
+         "capture": "bfc_capture_array", "regs": "bfc_regs", "sdram": "bfc_sdram",
          "transient": "bfc_transient"}
 
 
