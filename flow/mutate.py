@@ -685,9 +685,23 @@ def copy_tree(destination, files):
 
 
 # ---------------------------------------------------------------- commands
-def run_command(command, cwd, timeout, log):
+# A pytest check loads mutate_outcomes.py, which writes one record per failed
+# test. The plugin is copied to a folder of its own to keep the rest of flow/
+# off the path of the check.
+PLUGIN = Path(__file__).resolve().with_name("mutate_outcomes.py")
+
+
+def run_command(command, cwd, timeout, log, outcomes=None):
     env = dict(os.environ, PYTHONPATH=str(cwd / "model"), PYTHONDONTWRITEBYTECODE="1")
     env.pop("MAKEFLAGS", None)
+    if outcomes is not None:
+        plugin = WORK / "plugin"
+        plugin.mkdir(parents=True, exist_ok=True)
+        shutil.copy(PLUGIN, plugin / PLUGIN.name)
+        env["PYTHONPATH"] += os.pathsep + str(plugin)
+        env["PYTEST_ADDOPTS"] = (env.get("PYTEST_ADDOPTS", "") + " -p mutate_outcomes").strip()
+        env["MUTATE_OUTCOMES"] = str(outcomes)
+        Path(outcomes).unlink(missing_ok=True)
     started = time.monotonic()
     with open(log, "w") as handle:
         handle.write(f"$ {command}\n")
@@ -703,17 +717,40 @@ def run_command(command, cwd, timeout, log):
     return code, time.monotonic() - started, Path(log).read_text(errors="replace")
 
 
-def judge(command, code, output):
-    """caught, survived, timeout or crash for a check run on a fault."""
+def read_outcomes(path):
+    if not Path(path).is_file():
+        return []
+    return [json.loads(line) for line in Path(path).read_text().splitlines() if line.strip()]
+
+
+# A test that fails inside a build step of its own, or with the output of a
+# compiler that gave up, tested nothing. Helpers are matched by name, so any
+# function called build or build_... or ..._build counts as a build step.
+BUILD_STEP = re.compile(r"^(build|build_\w+|\w+_build)$")
+BUILD_OUTPUT = re.compile(r"build failed|verilator failed|%Error: Exiting due to|"
+                          r"error\(s\) during elaboration|I give up|syntax error")
+
+
+def build_failure(failure):
+    return (any(BUILD_STEP.match(name) for name in failure.get("functions", []))
+            or bool(BUILD_OUTPUT.search(failure.get("message", ""))))
+
+
+def judge(command, code, output, failures=()):
+    """caught, build failure, survived, timeout or crash for a check run on a fault.
+
+    failures holds the records of mutate_outcomes.py for a pytest check."""
     if code is None:
         return "timeout"
     if code == 0:
         return "survived"
     if "pytest" in command:
         summary = output.strip().splitlines()[-1] if output.strip() else ""
-        if code == 1 and re.search(r"\b\d+ failed\b", summary):
+        if code != 1 or not re.search(r"\b\d+ failed\b", summary) or not failures:
+            return "crash"
+        if any(failure.get("when", "call") == "call" and not build_failure(failure) for failure in failures):
             return "caught"
-        return "crash"
+        return "build failure"
     if 1 <= code <= 125 and "Traceback (most recent call last)" not in output:
         return "caught"
     return "crash"
@@ -878,18 +915,18 @@ def command_run(args):
     files = tree_files()
     WORK.mkdir(parents=True, exist_ok=True)
 
-    baseline = WORK / "baseline"
-    copy_tree(baseline / "tree", files)
-    baseline_results = {}
-    for command in sorted({row["check"] for row in selected}):
+    # Each check also runs on an unchanged copy of its own. These runs share
+    # the pool with the faults, so that the slowest check sets the pace.
+    commands = sorted({row["check"] for row in selected})
+
+    def unchanged(number):
+        command = commands[number]
+        directory = WORK / "baseline" / str(number)
+        copy_tree(directory / "tree", files)
         screens = sorted({s for row in selected if row["check"] == command for s in check_for(row["file"])[1]})
-        number = len(baseline_results)
-        built = screen(baseline / "tree", screens, baseline / f"screen{number}.log")
-        code, seconds, output = run_command(command, baseline / "tree", args.timeout,
-                                            baseline / f"check{number}.log")
-        passed = built and code == 0
-        baseline_results[command] = passed
-        print(f"baseline  {'pass' if passed else 'FAIL':8s} {seconds:6.1f} s  {command}")
+        built = screen(directory / "tree", screens, directory / "screen.log")
+        code, seconds, _ = run_command(command, directory / "tree", args.timeout, directory / "check.log")
+        return command, built and code == 0, seconds
 
     def one(row):
         directory = WORK / row["id"]
@@ -901,12 +938,23 @@ def command_run(args):
         screens = check_for(row["file"])[1]
         if not screen(directory / "tree", screens, directory / "screen.log"):
             return row, "no build", 0.0, f"{row['file']}:{number}"
+        outcomes = directory / "outcomes.jsonl"
         code, seconds, output = run_command(row["check"], directory / "tree", args.timeout,
-                                            directory / "check.log")
-        return row, judge(row["check"], code, output), seconds, f"{row['file']}:{number}"
+                                            directory / "check.log", outcomes)
+        result = judge(row["check"], code, output, read_outcomes(outcomes))
+        return row, result, seconds, f"{row['file']}:{number}"
 
+    if (WORK / "baseline").exists():
+        shutil.rmtree(WORK / "baseline")
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        results = list(pool.map(one, selected))
+        baselines = [pool.submit(unchanged, number) for number in range(len(commands))]
+        faults = [pool.submit(one, row) for row in selected]
+        baseline_results = {}
+        for future in baselines:
+            command, passed, seconds = future.result()
+            baseline_results[command] = passed
+            print(f"baseline  {'pass' if passed else 'FAIL':8s} {seconds:6.1f} s  {command}", flush=True)
+        results = [future.result() for future in faults]
 
     print()
     print(f"{'id':6s} {'result':14s} {'time':>7s}  {'operator':20s} where")

@@ -1,6 +1,7 @@
 # ----------------------------------------------------------------------------
 # test_mutate.py  operators, anchors and table rules of flow/mutate.py
 # ----------------------------------------------------------------------------
+import re
 import shutil
 import subprocess
 import sys
@@ -154,18 +155,62 @@ def test_missing_anchor_is_an_error(tmp_path):
 
 
 # ---------------------------------------------------------------- results
-@pytest.mark.parametrize("command, code, output, result", [
-    ("python3 -m pytest -q t", 1, "2 failed, 3 passed in 1.0s", "caught"),
-    ("python3 -m pytest -q t", 1, "1 error in 1.0s", "crash"),
-    ("python3 -m pytest -q t", 2, "Interrupted", "crash"),
-    ("python3 -m pytest -q t", 0, "5 passed in 1.0s", "survived"),
-    ("python3 check.py", 1, "check: FAIL: x", "caught"),
-    ("python3 check.py", 1, "Traceback (most recent call last):", "crash"),
-    ("python3 check.py", None, "", "timeout"),
-    ("python3 check.py", 127, "command not found", "crash"),
+ASSERTION = {"functions": ["test_scenario"], "message": "tb_sdram: FAIL power_up"}
+BUILD_STEP = {"functions": ["test_icarus", "icarus", "icarus_build"], "message": "assert 1 == 0"}
+BUILD_OUTPUT = {"functions": ["test_capture_testbench"],
+                "message": "capture tb: build failed, see build/capture/tb/build.log"}
+ELABORATION = {"functions": ["test_icarus_four_state"],
+               "message": "rtl/net/bfc_net.sv:40: error: Unknown module type\n1 error(s) during elaboration."}
+
+
+@pytest.mark.parametrize("command, code, output, failures, result", [
+    ("python3 -m pytest -q t", 1, "2 failed, 3 passed in 1.0s", [ASSERTION, BUILD_STEP], "caught"),
+    ("python3 -m pytest -q t", 1, "1 failed, 3 passed in 1.0s", [BUILD_STEP], "build failure"),
+    ("python3 -m pytest -q t", 1, "1 failed, 3 passed in 1.0s", [BUILD_OUTPUT], "build failure"),
+    ("python3 -m pytest -q t", 1, "1 failed in 1.0s", [ELABORATION], "build failure"),
+    ("python3 -m pytest -q t", 1, "1 failed in 1.0s", [], "crash"),
+    ("python3 -m pytest -q t", 1, "1 error in 1.0s", [BUILD_STEP], "crash"),
+    ("python3 -m pytest -q t", 2, "Interrupted", [], "crash"),
+    ("python3 -m pytest -q t", 0, "5 passed in 1.0s", [], "survived"),
+    ("python3 check.py", 1, "check: FAIL: x", [], "caught"),
+    ("python3 check.py", 1, "Traceback (most recent call last):", [], "crash"),
+    ("python3 check.py", None, "", [], "timeout"),
+    ("python3 check.py", 127, "command not found", [], "crash"),
 ])
-def test_judge(command, code, output, result):
-    assert mutate.judge(command, code, output) == result
+def test_judge(command, code, output, failures, result):
+    assert mutate.judge(command, code, output, failures) == result
+
+
+PROBE = """
+from pathlib import Path
+
+
+def build():
+    assert ANCHOR in Path("flow/pnr.sh").read_text(), "fault planted"
+
+
+def test_probe():
+    if STAGE == "build":
+        build()
+    assert ANCHOR in Path("flow/pnr.sh").read_text(), "fault planted"
+"""
+
+
+@pytest.mark.parametrize("stage, result, code", [("build", "build failure", 1), ("check", "caught", 0)])
+def test_run_tells_a_build_failure_from_a_caught_fault(tmp_path, stage, result, code):
+    # A probe check fails inside a function named build, or at a plain
+    # assertion, when the planted line is present in its copy.
+    planted = next(r for r in mutate.read_table(mutate.TABLE) if r["file"] == "flow/pnr.sh")
+    probe = tmp_path / "test_probe.py"
+    probe.write_text(f"ANCHOR = {planted['anchor']!r}\nSTAGE = {stage!r}\n" + PROBE)
+    check = f"python3 -m pytest -q -p no:cacheprovider {probe}"
+    table = tmp_path / "mutants.tsv"
+    mutate.append_rows([dict(planted, id="M001", check=check)], "probe", table)
+    run = subprocess.run([sys.executable, str(ROOT / "flow" / "mutate.py"), "--table", str(table),
+                          "--work", str(tmp_path / "work"), "run"],
+                         capture_output=True, text=True, cwd=ROOT)
+    assert run.returncode == code, run.stdout + run.stderr
+    assert re.search(rf"^M001\s+{result}\s", run.stdout, re.MULTILINE), run.stdout
 
 
 # ---------------------------------------------------------------- table
