@@ -916,7 +916,8 @@ def command_run(args):
     WORK.mkdir(parents=True, exist_ok=True)
 
     # Each check also runs on an unchanged copy of its own. These runs share
-    # the pool with the faults, so that the slowest check sets the pace.
+    # the pool with the faults and are queued after them, because a fault
+    # that stalls a testbench runs until a time-out and should start early.
     commands = sorted({row["check"] for row in selected})
 
     def unchanged(number):
@@ -947,8 +948,8 @@ def command_run(args):
     if (WORK / "baseline").exists():
         shutil.rmtree(WORK / "baseline")
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        baselines = [pool.submit(unchanged, number) for number in range(len(commands))]
         faults = [pool.submit(one, row) for row in selected]
+        baselines = [pool.submit(unchanged, number) for number in range(len(commands))]
         baseline_results = {}
         for future in baselines:
             command, passed, seconds = future.result()
