@@ -69,10 +69,15 @@ as the top.
 | `rtl/engine/*.sv` | `tests/engine` with `-k '(bit_exact and not nine_beams) or dump_readout or unannounced'` | Verilator and Icarus, `bfc_engine_array` |
 | `rtl/net/*.sv` | `tests/net` with `-k icarus_four_state` | Verilator and Icarus, `bfc_net` |
 | `rtl/transient/*.sv` | `python3 -m pytest -q tests/transient/test_transient.py` | Verilator, `bfc_transient` |
+| `rtl/capture/*.sv` | `tests/capture` with `-k capture_testbench` | Verilator and Icarus, `bfc_capture_array` |
+| `rtl/regs/*.sv` | `tests/regs` with `-k '(test_icarus and not compiles) or (test_verilator and tb_bfc_regs)'` | Verilator and Icarus, `bfc_regs` |
+| `rtl/sdram/*.sv` | `tests/sdram` with `-k 'not bench_rejects'` | Verilator and Icarus, `bfc_sdram` |
 | `constraints/bfc_top.lpf` | `flow/pinplan/check_pinplan.py`, then `flow/check_constraints.py` | none |
 | `flow/pnr.sh`, `flow/synth.tcl` | `flow/check_flow.py` | none |
 
-The unit checks are cut down so that each runs in about three minutes or less.
+The unit checks are cut down so that each runs in about three minutes or less,
+and those of the capture, register and SDRAM units in under a minute on an
+unchanged copy.
 The engine check builds the eight-beam testbench once and runs five of its six
 bit-exact cases, both dump readout cases and the two unannounced-jump checks.
 It leaves out the nine-beam case, which needs a second Verilator build, and the
@@ -85,6 +90,16 @@ transient check runs the ring model's cases and every scenario of the unit
 testbench but not the planted faults of `test_transient_plants.py`. Icarus
 cannot parse the transient writer, so the transient screen is the Verilator
 lint alone.
+
+The capture check is the whole capture testbench (twelve scenarios). The
+register check runs every Icarus testbench of `tests/regs`, which covers the
+register file, the timing unit, the MDIO master, the converter count words
+and the management frame length, and the Verilator run of the register block
+behind the SPI slave and the register bus. It leaves out the lint, the Yosys
+runs, the planted faults of `test_regs.py` and the other Verilator runs. The
+SDRAM check runs the scenarios on the checking model and the stand-in, the
+efficiency test and the power-up pin test, but not the two rejected benches,
+which need two more Verilator builds.
 
 `flow/check_constraints.py` requires a FREQUENCY constraint at or above the
 rate of every clock in `flow/clocks.tsv`. A clock that nextpnr derives through
@@ -113,13 +128,25 @@ The commands below are run from the repository root.
 `run` copies every file of `git ls-files`, the untracked files that are not
 ignored and the files listed in `flow/rtl.f` and `flow/sim.f` to
 `build/mutants/<id>/tree`, plants the fault, runs the check with a time-out of
-240 s and keeps its output in `build/mutants/<id>/check.log`. A fault counts as
-caught only when the check exits with a failure. For pytest that means exit
-code 1 with failed tests, and for other checks exit codes 1 to 125 without a
-Python traceback. A time-out, a crash or a fault that does not build counts as
-not caught. `run` exits with 1 when any open row is not caught or when a check
-fails on the unchanged copy. Two runs at the same time must be given separate
-folders with `--work`, because each run replaces its copies.
+240 s and keeps its output in `build/mutants/<id>/check.log`. Each check also
+runs on an unchanged copy of its own in `build/mutants/baseline/<n>`. All of
+these runs share one pool of `--jobs` workers, the faults queued first.
+
+A fault counts as caught only when the check fails at a test assertion. A
+pytest check is run with the plugin `flow/mutate_outcomes.py`, which writes
+one record per failed test to `build/mutants/<id>/outcomes.jsonl`. The run
+must end with exit code 1 and failed tests, and at least one failure must lie
+outside a build step. A failure counts as a build step when it was raised
+inside a function named `build`, `build_...` or `..._build`, or when its
+message holds a build failure or compiler output (`build failed`, `verilator
+failed`, `%Error: Exiting due to`, `error(s) during elaboration`, `I give up`,
+`syntax error`). Setup errors never count as a catch. A check that fails only
+in build steps is reported as `build failure`. Other checks count as caught
+with exit codes 1 to 125 and no Python traceback. A time-out, a crash, a build
+failure or a fault that fails its screen counts as not caught. `run` exits
+with 1 when any open row is not caught or when a check fails on the unchanged
+copy. Two runs at the same time must be given separate folders with `--work`,
+because each run replaces its copies.
 
 ## 5 Rules
 
@@ -131,27 +158,51 @@ drawn in its place. A fault that is not caught keeps its row and status
 
 ## 6 Results
 
-The results below come from `make mutants` on commit 91af73a, run on a
-machine shared with other jobs. Every open row was caught, each by failed
-assertions of its check and not by a failed build.
+The results below come from `make mutants --jobs 3` on commit 576063f, run on
+a machine shared with other jobs. Every open row was caught, each by failed
+assertions of its check and not by a failed build. The check time is that of
+the planted copy.
 
 | Id | File | Operator | Caught by | Check time |
 |---|---|---|---|---|
-| M001 | `rtl/ddc/bfc_ddc_sequencer.sv` | and_or_swap | `tests/ddc` | 124.9 s |
-| M002 | `rtl/ddc/bfc_ddc_sequencer.sv` | relational_flip | `tests/ddc` | 138.2 s |
-| M003 | `rtl/ddc/bfc_ddc_sequencer.sv` | arithmetic_swap | `tests/ddc` | 129.7 s |
-| M004 | `constraints/bfc_top.lpf` | locate_moved | pin plan check | 0.2 s |
-| M005 | `constraints/bfc_top.lpf` | io_type_changed | pin plan check | 0.2 s |
-| M006 | `flow/pnr.sh` | option_removed | flow check | 3.2 s |
-| M007 | `rtl/engine/bfc_channel_tile.sv` | literal_inverted | seven engine cases, dump frame counts off by one | 122.1 s |
-| M008 | `rtl/net/bfc_dump_packetizer.sv` | arithmetic_swap | Icarus run, no dump frame sent | 45.3 s |
-| M009 | `rtl/transient/bfc_transient.sv` | literal_inverted | two scenarios, drop flag left set | 96.5 s |
+| M001 | `rtl/ddc/bfc_ddc_sequencer.sv` | and_or_swap | `tests/ddc` | 36.7 s |
+| M002 | `rtl/ddc/bfc_ddc_sequencer.sv` | relational_flip | `tests/ddc` | 40.4 s |
+| M003 | `rtl/ddc/bfc_ddc_sequencer.sv` | arithmetic_swap | `tests/ddc` | 40.5 s |
+| M004 | `constraints/bfc_top.lpf` | locate_moved | pin plan check | 0.1 s |
+| M005 | `constraints/bfc_top.lpf` | io_type_changed | pin plan check | 0.1 s |
+| M006 | `flow/pnr.sh` | option_removed | flow check | 0.9 s |
+| M007 | `rtl/engine/bfc_channel_tile.sv` | literal_inverted | engine cases, dump frame counts off by one | 43.3 s |
+| M008 | `rtl/net/bfc_dump_packetizer.sv` | arithmetic_swap | Icarus run, no dump frame sent | 17.8 s |
+| M009 | `rtl/transient/bfc_transient.sv` | literal_inverted | two scenarios, drop flag left set | 34.0 s |
+| M010 | `rtl/capture/bfc_capture_port.sv` | negation_removed | eight capture scenarios, invalid converter not zeroed | 191.2 s |
+| M011 | `rtl/regs/bfc_register_file.sv` | relational_flip | `tb_converter_counts`, CONV_REJOIN torn across a carry | 22.1 s |
+| M012 | `rtl/regs/bfc_timing.sv` | negation_added | both timing benches and the register block, PPS never locks | 44.4 s |
+| M013 | `rtl/sdram/bfc_sdram_controller.sv` | literal_inverted | `test_power_up_pins`, CKE raised with an inhibit | 16.4 s |
+| M014 | `rtl/regs/bfc_mdio_master.sv` | literal_inverted | `tb_mdio_frame`, busy for 2,561 cycles | 22.0 s |
+| M015 | `rtl/engine/bfc_collector.sv` | relational_flip | four bit-exact engine cases | 41.6 s |
+| M016 | `rtl/regs/bfc_mdio_master.sv` | literal_inverted | `tb_mdio_frame`, read data 0xFFFF after reset | 21.8 s |
 
-Each check is run once on the unchanged copy and once per row, one at a
-time. The whole target took 19 min 17 s on commit 91af73a, against 8 min 56 s
-for the six earlier rows on commit d41ce2a. The unchanged-copy runs took
-132.7 s (downconverter), 141.1 s (engine), 55.3 s (network) and 109.1 s
-(transient).
+The unchanged-copy runs took 40.4 s (capture), 37.8 s (downconverter),
+40.3 s (engine), 17.4 s (network), 22.1 s (register), 16.7 s (SDRAM) and
+33.2 s (transient). The whole target took 294 s. The run of rows M001 to M009
+alone with the script of commit 26e93ee, whose unchanged-copy runs were serial,
+took 208 s on the same machine. Row M010 sets the pace. One capture scenario
+stalls under that fault and runs into the 180 s time-out of the capture run
+script.
+
+Rows M011, M013, M014 and M016 survived their first run, because no test
+covered the behaviour. `tests/regs/test_host_reads.py` now reads CONV_DROP and
+CONV_REJOIN as the interface prescribes (HI, LO and HI, repeated while HI
+changes) across a carry into HI, times a management frame against busy
+(64 MDC periods) and cuts one with the power-on reset.
+`tests/sdram/test_sdram_power_up.py` follows the SDRAM pins from reset to the
+mode register. Each passes on the unchanged design.
+
+`test_mutate.py` runs `run` on a probe check that fails inside a function
+named `build`. Before the plugin was added, `run` counted that fault as caught.
+
+On commit 91af73a the target, with the first nine rows and serial
+unchanged-copy runs, took 19 min 17 s on a more heavily loaded machine.
 
 A separate draw of four network faults (seed 105, in a table outside the
 repository) was run on commit 91af73a. Three were caught, and one was not.
