@@ -36,6 +36,10 @@ MODE_CHAIN = 1
 MODE_ZERO = 2
 BANK_OWN = 0
 
+# engine p registers the bus p + 1 cycles after stage 0 of the channel tile
+BUS_SKEW = 1
+PROOF_FRAMES = 4
+
 BASELINE_PAIRS = [(i, j) for i in range(ELEMENTS) for j in range(i, ELEMENTS)]
 
 
@@ -141,6 +145,8 @@ def prove(tables):
                 faults.append("half %d beam %d: collector reads engine %s"
                               % (half, beam, collector.get((half, beam))))
 
+    faults += prove_collector(tables)
+
     # covariance: every baseline once per frame, operands in store and fixed registers
     taken = {}
     for engine in tables["engines"]:
@@ -239,6 +245,89 @@ def prove(tables):
     return faults
 
 
+def prove_collector(tables):
+    """Beam products followed cycle by cycle through the accumulators and
+    chain registers of each half, into the collector's half-sum registers
+    and its sum. Cycles count from stage 0 of the channel tile, which holds
+    schedule cycle g mod frame in cycle g."""
+    faults = []
+    beams = tables["beams"]
+    frame = tables["frame"]
+    pipe = tables["pipeline"]
+    sum_time = tables["collector_time"]
+    source = {(half, beam): position for half, beam, position in tables["collector"]}
+    horizon = PROOF_FRAMES * frame
+
+    # chain register follows the accumulator by one cycle
+    if pipe["chain"] != pipe["accumulate"] + 1:
+        faults.append("chain register at stage %d, accumulator at stage %d"
+                      % (pipe["chain"], pipe["accumulate"]))
+    if sum_time % PERIOD == 0:
+        faults.append("collector sum at a period start (cycle %d)" % sum_time)
+
+    # Labels shift when stage 0 holds element 0, and the sum takes the last
+    # of collector_time // 16 label stages.
+    def label_period(cycle):
+        return (cycle - 1) // PERIOD - sum_time // PERIOD
+
+    for half in range(2):
+        engines = sorted((e for e in tables["engines"] if e["half"] == half),
+                         key=lambda e: e["position"])
+        rows = {e["position"]: engine_rows(tables, e) for e in engines}
+        accumulator = {e["position"]: None for e in engines}
+        chain = {e["position"]: None for e in engines}
+        captured = {beam: None for beam in range(beams)}
+        capture_phase = {beam: (PERIOD + pipe["chain"] + BUS_SKEW + source[(half, beam)]) % PERIOD
+                         for beam in range(beams) if (half, beam) in source}
+        for beam in range(beams):
+            if beam not in capture_phase:
+                faults.append("half %d beam %d: no collector source" % (half, beam))
+        sums = {}
+
+        for cycle in range(horizon + sum_time + PERIOD):
+            # sum register loads from the half sums held in this cycle
+            if cycle % PERIOD == sum_time % PERIOD and cycle >= sum_time:
+                sums[label_period(cycle)] = dict(captured)
+
+            # loads at the end of this cycle
+            loads = {}
+            for engine in engines:
+                position = engine["position"]
+                slot = cycle - position - BUS_SKEW - pipe["accumulate"]
+                if slot < 0 or slot >= horizon:
+                    continue
+                row = rows[position][slot % frame]
+                if row["kind"] != KIND_BEAM:
+                    continue
+                if row["mode"] == MODE_ZERO:
+                    base = frozenset()
+                elif row["mode"] == MODE_CHAIN:
+                    base = chain.get(position - 1) if position else None
+                else:
+                    base = accumulator[position]
+                token = (slot // PERIOD, row["beam"], half * HALF_ELEMENTS + slot % PERIOD)
+                if base is None or token in base:
+                    loads[position] = None
+                else:
+                    loads[position] = base | {token}
+            for beam, phase in capture_phase.items():
+                if cycle % PERIOD == phase:
+                    captured[beam] = chain[source[(half, beam)]]
+            chain = dict(accumulator)
+            accumulator.update(loads)
+
+        for period in range(horizon // PERIOD):
+            held = sums.get(period)
+            for beam in range(beams):
+                want = frozenset((period, beam, half * HALF_ELEMENTS + u) for u in range(PERIOD))
+                got = held.get(beam) if held else None
+                if got != want:
+                    periods = sorted({token[0] for token in got}) if got else []
+                    faults.append("half %d beam %d: sum of period %d holds %d products of periods %s"
+                                  % (half, beam, period, len(got or ()), periods))
+    return faults
+
+
 # ---------------------------------------------------------------- planted faults
 def move_beam_operand(tables):
     """One beam product moved a cycle later, onto the next element's bus cycle."""
@@ -274,8 +363,16 @@ def move_covariance_operand(tables):
     raise AssertionError("no slot where a covariance operand is missing")
 
 
+def early_collector_sum(tables):
+    """Collector sum one cycle before the last half sum reaches its register."""
+    bad = copy.deepcopy(tables)
+    bad["collector_time"] -= 1
+    return bad
+
+
 PLANTED = {"beam operand off its bus cycle": move_beam_operand,
-           "covariance operand off its store cycle": move_covariance_operand}
+           "covariance operand off its store cycle": move_covariance_operand,
+           "collector sum a cycle early": early_collector_sum}
 
 
 def sandbox_with(tables, beams, name):
@@ -326,6 +423,11 @@ def test_every_pair_once_per_period_every_baseline_once_per_frame_operands_and_p
     assert prove(load_tables(beams)) == []
 
 
+@pytest.mark.parametrize("beams", (8, 9))
+def test_collector_sums_hold_whole_periods(beams):
+    assert prove_collector(load_tables(beams)) == []
+
+
 @pytest.mark.parametrize("fault", sorted(PLANTED))
 @pytest.mark.parametrize("beams", (8, 9))
 def test_independent_proof_rejects_moved_operand(beams, fault):
@@ -350,15 +452,7 @@ def test_generator_check_rejects_moved_operand(beams, fault):
     assert proof_lines, result.stdout
 
 
-# The independent proof does not model when the collector takes each half sum,
-# so it cannot see the generator's collector fault. That miss is listed.
-COLLECTOR_MISS = pytest.mark.xfail(
-    strict=True, reason="the independent proof does not model the collector's half-sum timing")
-
-
-@pytest.mark.parametrize("fault", [
-    pytest.param(fault, marks=COLLECTOR_MISS) if fault == "half sum taken too early" else fault
-    for fault in schedule.FAULTS])
+@pytest.mark.parametrize("fault", schedule.FAULTS)
 @pytest.mark.parametrize("beams", (8, 9))
 def test_independent_proof_rejects_every_generator_self_test_fault(beams, fault):
     layout = schedule.layout_from_tables(load_tables(beams))
