@@ -99,22 +99,38 @@ module bfc_ddc_array_tb;
   // hexadecimal except the first three fields. The lead cycles come before
   // the reset, the idle slots after it. A sample occupies one 4-cycle slot.
   // Inputs change on the falling edge, clear of the DUT's sampling edge.
-  integer      lead_cycles;
-  integer      reset_cycles;
-  integer      idle_slots;
-  logic [63:0] line_count;
-  logic [3:0]  line_valid;
-  logic [11:0] line_sample;
-  integer      fields;
+  integer                                lead_cycles;
+  integer                                reset_cycles;
+  integer                                idle_slots;
+  logic [63:0]                           line_count;
+  logic [3:0]                            line_valid;
+  logic [ELEMENTS-1:0][SAMPLE_WIDTH-1:0] line_samples;
+  logic [11:0]                           line_sample;
+  integer                                fields;
+  bit                                    hold_between;
+
+  // Count, valid flags and samples are random in every cycle without a
+  // strobe, because the array may read them only with sample_strobe.
+  // +hold_between keeps the last strobe's values instead.
+  task automatic next_cycle();
+    if (!hold_between) begin
+      sample_count    = {$urandom, $urandom};
+      converter_valid = 4'($urandom);
+      for (int e = 0; e < ELEMENTS; e++)
+        element_sample[e] = 12'($urandom);
+    end
+    @(negedge clk);
+  endtask
 
   initial begin
+    hold_between = $test$plusargs("hold_between");
     stimulus = $fopen(stimulus_name, "r");
     if (stimulus == 0) begin
       $display("bfc_ddc_array_tb: cannot read %s", stimulus_name);
       $fatal(1);
     end
 
-    repeat (4) @(negedge clk);
+    repeat (4) next_cycle();
     rst_n = 1'b1;
 
     forever begin
@@ -128,26 +144,27 @@ module bfc_ddc_array_tb;
           $display("bfc_ddc_array_tb: short stimulus line");
           $fatal(1);
         end
-        element_sample[e] = line_sample;
+        line_samples[e] = line_sample;
       end
 
-      repeat (lead_cycles) @(negedge clk);
+      repeat (lead_cycles) next_cycle();
       if (reset_cycles > 0) begin
         rst_n = 1'b0;
-        repeat (reset_cycles) @(negedge clk);
+        repeat (reset_cycles) next_cycle();
         rst_n = 1'b1;
       end
-      repeat (4 * idle_slots) @(negedge clk);
+      repeat (4 * idle_slots) next_cycle();
 
       sample_strobe   = 1'b1;
       sample_count    = line_count;
       converter_valid = line_valid;
+      element_sample  = line_samples;
       @(negedge clk);
       sample_strobe   = 1'b0;
-      repeat (3) @(negedge clk);
+      repeat (3) next_cycle();
     end
 
-    repeat (64) @(negedge clk);
+    repeat (64) next_cycle();
     $fdisplay(response, "E %0d", cycle);
     $fclose(stimulus);
     $fclose(response);

@@ -161,7 +161,7 @@ class Response:
     finished: bool
 
 
-def simulate(product, simulator, stimulus, name, timeout=900):
+def simulate(product, simulator, stimulus, name, timeout=900, options=()):
     # one folder per process, because parallel workers can run one scene twice
     directory = BUILD / "runs" / f"{name}_{os.getpid()}"
     if directory.exists():
@@ -169,6 +169,7 @@ def simulate(product, simulator, stimulus, name, timeout=900):
     directory.mkdir(parents=True)
     stimulus.write(directory / "stimulus.txt")
     plusargs = [f"+stimulus={directory / 'stimulus.txt'}", f"+response={directory / 'response.txt'}"]
+    plusargs += [f"+{option}" for option in options]
     if simulator == "verilator":
         command = [str(product), "+verilator+seed+7", "+verilator+rand+reset+2"] + plusargs
     else:

@@ -311,6 +311,43 @@ def test_reset_restarts_every_run(verilator_bench):
     assert not faults, "\n".join(faults)
 
 
+# ---------------------------------------------------------------- inputs between strobes
+SPAN = bench.ROOT / "rtl" / "ddc" / "bfc_ddc_span.sv"
+
+# span trackers that take the count or the valid flags from a cycle other
+# than the strobe's
+SPAN_PLANTS = {
+    "count": ("    if (accepted)\n      expected_count <= sample_count + 1'b1;\n",
+              "    expected_count <= sample_count + 1'b1;\n"),
+    "valid": ("!check_valid[n]                ?",
+              "!converter_valid[n]            ?"),
+}
+
+
+@pytest.mark.parametrize("plant", sorted(SPAN_PLANTS))
+def test_span_tracker_reads_inputs_with_their_strobe(plant):
+    """A planted span tracker that reads the count (or the valid flags) in a
+    cycle without its strobe matches the model while the inputs are held
+    between strobes, and fails once they change there."""
+    original, planted = SPAN_PLANTS[plant]
+    source = SPAN.read_text()
+    assert source.count(original) == 1, f"{plant}: anchor not found in {SPAN.name}"
+    directory = bench.BUILD / f"plant_span_{plant}"
+    directory.mkdir(parents=True, exist_ok=True)
+    (directory / SPAN.name).write_text(source.replace(original, planted))
+    product = bench.build("verilator", tag=f"plant_span_{plant}",
+                          replace={SPAN.name: directory / SPAN.name})
+
+    stimulus = reset_scene()
+    held = bench.simulate(product, "verilator", stimulus, f"plant_span_{plant}_held",
+                          options=("hold_between",))
+    assert not bench.compare(stimulus, held)
+
+    changed = bench.simulate(product, "verilator", stimulus, f"plant_span_{plant}_changed")
+    faults = bench.compare(stimulus, changed)
+    assert any("ddc_valid" in fault for fault in faults), "\n".join(faults)
+
+
 # ---------------------------------------------------------------- coefficient package
 FUNCTION = re.compile(r"function automatic [^\n]*? (\w+)\(input logic \[\d+:0\] index\);\n"
                       r"    case \(index\)\n(.*?)    endcase", re.S)
