@@ -14,7 +14,7 @@ SYNTH    := build/synth
 PNR      := build/pnr/seed$(SEED)
 PYTEST   := $(PYTHON) -m pytest -q -p no:cacheprovider
 
-.PHONY: ci lint constraints-check model-test schedule-check ddc-test unit-tests tb mutants \
+.PHONY: ci lint constraints-check model-test schedule-check ddc-test unit-tests tb timing-second mutants \
         synth pnr pnr-ci pack pack-ci release release-checks ooc model model-plants clean \
         coverage netlist-smoke fourstate full-length full-length-short
 
@@ -56,6 +56,11 @@ unit-tests:
 
 tb:
 	$(PYTEST) -n 6 tests/top
+
+# Ten seconds of the station timing unit at 100,000,000 cycles per second,
+# run outside CI.
+timing-second:
+	$(PYTEST) -s tests/regs/timing_second.py
 
 mutants:
 	$(PYTEST) tests/mutants
