@@ -83,6 +83,8 @@ netlist, placer and seed share one placement.
 | R44 | 00d5aae | the five path fixes of section 14.6 (59,619 flip-flops); seeds 2 and 3 rerun from a clean clone | router1 | 1 to 6 | **all routed** in 586 to 680 s: `clk` 92.31, **100.84**, **109.83**, **100.51**, **113.80**, **108.97** MHz; every other clock met on every seed; hold met on seeds 1 to 3; reruns: seed 2 99.36, seed 3 110.67 MHz; section 14.7 |
 | R45 | e30302c | SDRAM gap flags, registered PPS edge and status, snapshot-store write address through a LUT | router1 | 1 to 4 | stopped while placing when the pin fixes of R46 came (the same netlist with two more changes) |
 | R46 | 354aec1 | the R45 changes, SDRAM pin reset active high in a region beside the pins, MDIO released a cycle later (59,630 flip-flops, 32,383 LUT4) | router1 | 1 to 4 | **all routed** in 594 to 673 s, `clk` **101.55**, **102.36**, **100.52**, **102.47** MHz; every clock, crossing, hold and interface check met on all four; section 15 |
+| R47 | 2006aa0 | the DR-37 and DR-38 fixes, a copy of `taken`, the ignored-trigger pulse and `pattern_on` registered | router1 | 1 to 4 | **all missed** `clk`: 99.49, 98.19, 91.99, 95.52 MHz (converter SPI sequencer on seeds 1, 2 and 4, requantizer fit test on seed 3); section 15.3 |
+| R48 | fe83085 | sequencer pattern flags written beside `known` and `mode`, enables and requests registered once more | router1 | 1 to 4 | `clk` **110.04**, 82.21, **106.13**, **110.74** MHz; seeds 1, 3 and 4 meet every check, seed 2 misses on the requantizer fit test; section 15.3 |
 
 The T runs used a netlist synthesized while the engine array was still being changed,
 so only their routing behaviour is kept. Runs that were stopped wrote no placement.
@@ -819,3 +821,46 @@ trigger through the ignored-trigger test into its counter's carry enable (9.69 a
 aligner (9.77 ns, seeds 2 and 4). The next commit gives `restart` a copy of `taken`
 of its own, registers the ignored-trigger pulse, and registers `pattern_on` and
 `pattern_off`, which also takes the logic out of the path into their synchronizers.
+
+### 15.3 The fixes of the review and the sequencer (R47, R48)
+
+R47 is the netlist of commit 2006aa0, with the fixes of DR-37 and DR-38 and the three
+thin-path fixes above. Every seed missed the array clock: 99.49, 98.19, 91.99 and
+95.52 MHz. On seeds 1, 2 and 4 the failing paths were in the converter SPI sequencer.
+Registering `pattern_on` had not removed the shared logic: synthesis still formed the
+register's input `known & mode` in a LUT that the job search also used, and that LUT
+followed the register to the aligner of converter 2 or 3 (a 3.43 to 3.56 ns net back
+to the search, -0.05 and -0.47 ns). On seed 2 the sequencer's `enabled` register sat
+across the die from the selection logic (3.51 and 2.88 ns nets, -0.18 ns). Commit
+fe83085 writes the two flags in the same statements as `known` and `mode` (equal to
+`known & mode` in every cycle, asserted in simulation), so no logic is shared, and
+passes the enables and requests through one more register beside the sequencer.
+
+On seed 3 of R47 the failing path was the requantizer's fit test: the 32-bit
+all-equal test of `shifted` through five LUT levels into the synchronous reset of
+`limited`, with a 6.14 ns net into that reset (-0.87 ns).
+
+R48 is the netlist of commit fe83085. Frequencies in MHz:
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| post-place estimate of `clk` | | 84.37 | 64.13 | 77.07 | 84.37 |
+| `clk` (array) | 100 | **110.04** | 82.21 | **106.13** | **110.74** |
+| `clk_tx` | 125 | 170.85 | 169.35 | 178.19 | 171.56 |
+| `geared_clock[0]` | 75 | 118.39 | 105.86 | 111.19 | 111.76 |
+| `geared_clock[1]` | 75 | 102.66 | 114.89 | 110.85 | 99.30 |
+| `geared_clock[2]` | 75 | 94.45 | 81.08 | 85.58 | 89.22 |
+| `geared_clock[3]` | 75 | 90.83 | 105.41 | 111.40 | 104.19 |
+| `eth_a_rxc` | 125 | 217.16 | 211.28 | 227.89 | 220.60 |
+| `eth_b_rxc` | 125 | 216.54 | 206.61 | 185.77 | 208.86 |
+| `spi_sck` | 25 | 148.32 | 147.45 | 136.57 | 131.58 |
+| crossings, hold, interfaces | | met | met | met | met |
+
+The sequencer paths are gone. Seed 2 missed on the requantizer fit test again, now
+through a 6.73 ns net into the reset of `limited` (11.88 ns). The same path on two
+placements is a cause, not a route sample, so commit 82e97ad forms the fit
+test a stage early: the shifted value fits in eight bits when the biased bits at and
+above 7 + shift all equal the sign, which is registered beside `shifted`, and only
+the -128 check and the limit choice remain in front of `limited`. A simulation
+assertion compares it with the old test on every valid value. The picture
+`full_size_r48_placement.png` is seed 3.
