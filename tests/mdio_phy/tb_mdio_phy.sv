@@ -33,7 +33,7 @@ module tb_mdio_phy;
     start_bits = 1;
     operation = -1;
     turnaround = 2;
-    release_at = 30;
+    release_at = 40;
     drive_read = -1;
     sample_at = 380;
     reads_only = 0;

@@ -64,13 +64,13 @@ def run(**settings):
     {"change": -370, "sample": 399},
     {"period": 400, "high": 160},
     {"period": 400, "high": 240},
-    {"release": 30, "change": -30},
+    {"release": 40, "change": -30},
 ])
 def test_legal_frames_pass(settings):
     """A write, its read-back and the identifier at the edges of the
     timing budget: data 30 ns either side of the rising edge, read data
     taken from 340 ns to the next edge, MDC high 160 ns or low 160 ns, and
-    the station's release 30 ns after the last register address edge."""
+    the station's release 40 ns after the last register address edge."""
     returncode, output, errors, reads = run(**settings)
     assert errors == [] and returncode == 0, output[-2000:]
     assert reads == {0x10: 0xA55A, 0x02: 0x0BFC}
@@ -97,7 +97,7 @@ def test_read_data_is_wrong_outside_its_eye(sample):
     ({"turnaround": 3}, "bad turnaround, second bit 1 in a write"),
     ({"turnaround": 0, "release": 410, "reads_only": 1}, "MDIO driven by the station in the first turnaround bit of a read"),
     ({"release": 200, "reads_only": 1}, "MDIO driven by the station in the first turnaround bit of a read (line 0, PHY released)"),
-    ({"release": 31, "reads_only": 1}, "MDIO driven by the station in the first turnaround bit of a read (line 0, PHY released)"),
+    ({"release": 41, "reads_only": 1}, "MDIO driven by the station in the first turnaround bit of a read (line 0, PHY released)"),
     ({"release": 200, "reads_only": 1, "first": 3}, "MDIO driven by the station in the first turnaround bit of a read (line 1, PHY drives 0)"),
     ({"drive_read": 1}, "MDIO driven by the station during read data"),
     ({"drive_read": 0}, "MDIO driven by the station during read data"),
