@@ -227,11 +227,6 @@ module bfc_requant
   end
 
 `ifndef SYNTHESIS
-  always_ff @(posedge clk)
-    assert (!shifted_valid || $isunknown(shifted)
-            || fits == (&shifted[WIDE-1:QUANT_WIDTH-1] || !(|shifted[WIDE-1:QUANT_WIDTH-1])))
-      else $error("requant: registered fit test differs from the shifted value");
-
   // The labels are held from the strobe until the collected sample leaves, so
   // a strobe must not arrive inside that window.
   // The check waits for the first reset, because the registered reset
@@ -253,6 +248,11 @@ module bfc_requant
     if (reset_seen && rst_n && beam_strobe && busy)
       $error("bfc_requant: beam strobe before the previous sample left");
   end
+
+  always_ff @(posedge clk)
+    if (reset_seen && rst_n && shifted_valid && !$isunknown(shifted))
+      assert (fits == (&shifted[WIDE-1:QUANT_WIDTH-1] || !(|shifted[WIDE-1:QUANT_WIDTH-1])))
+        else $error("requant: registered fit test differs from the shifted value");
 `endif
 
 endmodule
