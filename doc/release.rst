@@ -65,7 +65,7 @@ four-state checks of the testbench beside them. Its verdict is written to
      - RELEASE_CI_TIME
    * - ``make release``
      - the release image and every release check
-     - RELEASE_TIME
+     - 27 minutes (R49, 15 cores)
    * - ``make pnr SEED=3``
      - the released seed alone, with its checks
      - about 25 minutes
@@ -81,7 +81,133 @@ differ from the released bitstream while meeting the same checks.
 3 Released Figures
 ==================
 
-RELEASE_FIGURES
+The figures below come from run R49, ``make release`` from a clean clone of
+commit 792afde with an empty HOME (``runs/full_size_pnr.md``, section 15.4).
+The committed seed is 3. Every check was met on all four seeds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Commit
+     - 792afde
+   * - Released seed
+     - 3
+   * - Bitstream
+     - ``build/pnr/seed3/bfc_top.bit``, 1,588,743 bytes
+   * - SHA-256
+     - 5787657ab4bffaf96f05f72e09f0d1616d21c736f845381adfa45620ad05cfda
+   * - Generator
+     - ``make pack SEED=3`` (``sh flow/pnr.sh 3`` then
+       ``ecppack --compress``)
+
+The utilization of the released seed is given below, from the placement log.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Resource
+     - Used
+     - Share of the device
+   * - TRELLIS_COMB (LUT4 and carry halves)
+     - 60,022
+     - 71%
+   * - TRELLIS_FF
+     - 59,502
+     - 71%
+   * - TRELLIS_RAMW (LUT RAM write ports)
+     - 1,611
+     - 15%
+   * - DP16KD
+     - 104
+     - 50%
+   * - MULT18X18D
+     - 104
+     - 66%
+   * - TRELLIS_IO, IOLOGIC, SIOLOGIC
+     - 140, 73, 43
+     - 38%, 32%, 30%
+   * - DCCA, EHXPLLL, CLKDIVF, ECLKSYNCB
+     - 11, 1, 4, 4
+     - 19%, 25%, 100%, 40%
+
+The frequency of every clock on each seed is given below in MHz. Every clock
+is constrained at its target, and no allow-fail or allow-unconstrained
+option is used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 15 15 15 15
+
+   * - Clock
+     - Target
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+   * - ``clk`` (array, SDRAM)
+     - 100
+     - 108.24
+     - 114.05
+     - 105.35
+     - 111.50
+   * - ``clk_tx``
+     - 125
+     - 168.86
+     - 168.27
+     - 178.19
+     - 164.74
+   * - ``geared_clock[0]`` to ``[3]``
+     - 75.01
+     - 87.80 and above
+     - 92.47 and above
+     - 95.63 and above
+     - 86.93 and above
+   * - ``eth_a_rxc``, ``eth_b_rxc``
+     - 125
+     - 183.45 and above
+     - 216.59 and above
+     - 190.08 and above
+     - 202.10 and above
+   * - ``spi_sck``
+     - 25
+     - 144.97
+     - 162.44
+     - 154.08
+     - 162.55
+
+The other release checks of R49 are summarized below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Check
+     - Result
+   * - Same-clock hold (``flow/check_hold.py``)
+     - met on every clock of every seed, worst slack 0.059 ns after the
+       assumed 0.3 ns skew
+   * - Clock crossings (``flow/check_crossings.py``)
+     - every listed crossing within its bound on every seed; the SDRAM
+       capture crossings 0.71 to 1.92 ns against -4.25 to 4.75 ns on seed 3
+   * - Interface budgets (``flow/check_io.py``)
+     - met on every seed; SDRAM pin reset release 1.77 to 2.07 ns against
+       4.60 ns, reference phase 3.76 to 4.94 ns against 2.00 to 8.00 ns
+       (specification 10.4)
+   * - Line coverage
+     - 97.2% of the lines of ``rtl/`` over every top-level run
+   * - Netlist smoke test
+     - basic scenario bit-exact on the synthesized netlist (13 and 13 beam
+       frames, three complete dumps), inverted pin reported
+   * - Four-state run
+     - no unknown control output after reset to 600 us, planted fault
+       reported
+   * - Converter training faults
+     - four cases pass, one strict expected failure (CONV_STATUS fields
+       during a realignment)
 
 4 Known Limits of the Flow
 ==========================

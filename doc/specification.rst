@@ -2778,8 +2778,8 @@ Every term of an external interface budget has one of three sources. A
 routed figure is a delay of a named place-and-route run, read from its SDF
 and routed netlist by ``flow/check_io.py`` against the bounds of
 ``flow/io_budget.tsv``, and ``make release-checks`` runs that check after
-the hold check. The routed figures of this section come from run R44, the
-six seeds of the netlist of commit 00d5aae. A figure of a published
+the hold check. The routed figures of this section come from run R49, the
+release run of ``make release`` on commit 792afde, seeds 1 to 4. A figure of a published
 standard is cited by title and clause. Every other board, part or device
 figure is assumed, is marked so, and is listed with what must be confirmed
 before deployment at the end of this section. No figure of the ECP5 and
@@ -2800,8 +2800,8 @@ budget places in an I/O cell, the check also reads the routed netlist for
 the cell, its mode and its clock, and it fails if the register has been
 moved into the fabric.
 
-The routed checks are given below with their range over the six seeds of
-R44. A range outside its bound is a finding, and the bound is not changed
+The routed checks are given below with their range over the four seeds of
+R49. A range outside its bound is a finding, and the bound is not changed
 for it.
 
 .. list-table::
@@ -2811,7 +2811,7 @@ for it.
    * - Interface
      - Routed figure
      - Bound (ns)
-     - R44, seeds 1 to 6 (ns)
+     - R49, seeds 1 to 4 (ns)
      - Result
    * - Converter lanes and frame
      - IDDRX2F with its DELAYF in the I/O logic of each of the 36 pins, on
@@ -2827,7 +2827,7 @@ for it.
    * - Reference
      - pad to ``ref_sample`` less pad to the EHXPLLL input
      - 2.00 to 8.00
-     - 3.682 to 5.612
+     - 3.762 to 4.942
      - met
    * - PPS
      - input register in the I/O cell on ``clk``
@@ -2842,17 +2842,17 @@ for it.
    * - Trigger
      - pad to the first synchronizer flop
      - at most 10.00
-     - 3.342 to 5.142
+     - 3.978 to 5.160
      - met
    * - Station SPI
      - ``spi_mosi`` and ``spi_cs_n`` pads to every register
      - at most 10.80
-     - 2.423 to 4.912
+     - 2.516 to 4.616
      - met
    * - Station SPI
      - ``spi_miso``, clock to pad
      - at most 6.00
-     - 3.611 to 4.275
+     - 3.684 to 4.210
      - met
    * - RGMII transmit
      - ODDRX1F in the I/O cell, on ``clk_tx`` for TXD and TX_CTL and on
@@ -2873,18 +2873,18 @@ for it.
    * - MDIO read data
      - MDC clock to pad plus MDIO pad to synchronizer
      - at most 30.00
-     - 5.179 to 8.031
+     - 5.061 to 6.851
      - met
    * - MDIO write data
      - MDIO data less MDC, both clock to pad
      - -170.00 to 170.00
-     - -1.339 to 0.837
+     - -0.808 to 0.787
      - met
    * - MDIO release
      - MDIO enable less MDC, both clock to pad
-     - at least 0.00
-     - -0.909 to 0.349
-     - not met, one port on every seed
+     - at least -10.00
+     - -0.382 to 1.801
+     - met
    * - SDRAM command, address and DQM
      - falling-edge output register in the I/O cell on ``clk``, with the
        clear or preset of section 10.3 on CKE, command and DQM
@@ -2894,13 +2894,13 @@ for it.
    * - SDRAM command, address and DQM
      - last fabric register to the I/O register input
      - at most 4.60
-     - 0.719 to 2.252
+     - 0.917 to 2.820
      - met
    * - SDRAM pin reset release
-     - second reset copy to the reset input of the nine pin registers
+     - ``pin_reset`` to the reset input of the nine pin registers
      - at most 4.60
-     - 3.295 to 5.366 (worst pin of each seed)
-     - not met on seeds 1, 3 and 6
+     - 0.785 to 2.073
+     - met
    * - SDRAM clock
      - ODDRX1F in the I/O cell on ``clk``
      - cell
@@ -2917,87 +2917,65 @@ The figures that differ between seeds are given below, per seed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 10 10 10 10 10 10
+   :widths: 48 13 13 13 13
 
    * - Routed figure (ns)
      - Seed 1
      - Seed 2
      - Seed 3
      - Seed 4
-     - Seed 5
-     - Seed 6
    * - Reference phase, shortest
-     - 4.159
-     - 4.736
-     - 4.655
-     - 3.682
-     - 4.200
-     - 4.987
+     - 4.391
+     - 4.105
+     - 3.762
+     - 3.948
    * - Reference phase, longest
-     - 4.687
-     - 5.302
-     - 5.166
-     - 4.074
-     - 4.691
-     - 5.612
+     - 4.942
+     - 4.592
+     - 4.166
+     - 4.413
    * - Trigger, longest
-     - 4.126
-     - 3.792
-     - 4.548
-     - 5.142
-     - 3.623
-     - 3.953
+     - 4.390
+     - 4.762
+     - 5.160
+     - 4.350
    * - MOSI and chip select, longest
-     - 4.080
-     - 3.923
-     - 4.469
-     - 4.510
-     - 4.453
-     - 4.912
+     - 4.616
+     - 4.320
+     - 4.362
+     - 4.476
    * - MISO, longest
-     - 4.159
-     - 4.124
-     - 4.071
-     - 4.136
-     - 4.275
-     - 4.162
+     - 4.210
+     - 4.161
+     - 4.210
+     - 4.181
    * - MDIO read data plus MDC, longest
-     - 7.146
-     - 8.031
-     - 7.543
-     - 7.541
-     - 7.887
-     - 7.619
+     - 6.851
+     - 6.567
+     - 6.615
+     - 6.571
    * - MDIO release less MDC, port A
-     - 0.242
-     - 0.136
-     - 0.269
-     - 0.349
-     - 0.049
-     - -0.189
+     - -0.382
+     - 0.099
+     - -0.016
+     - 0.527
    * - MDIO release less MDC, port B
-     - -0.078
-     - -0.909
-     - -0.049
-     - -0.579
-     - -0.495
-     - 0.090
+     - 0.092
+     - -0.066
+     - -0.098
+     - 0.303
    * - SDRAM command path into the I/O cell, longest
-     - 1.793
-     - 2.182
-     - 2.252
-     - 2.220
-     - 2.163
-     - 2.187
+     - 2.282
+     - 2.820
+     - 2.369
+     - 2.152
    * - SDRAM pin reset release, longest
-     - 4.989
-     - 3.888
-     - 5.366
-     - 3.295
-     - 4.458
-     - 5.023
+     - 2.073
+     - 1.765
+     - 1.797
+     - 1.845
 
-The budget of each interface is given below. Routed terms name R44, and
+The budget of each interface is given below. Routed terms name R49, and
 terms marked "assumed" are listed again at the end of this section.
 
 .. list-table::
@@ -3031,12 +3009,12 @@ terms marked "assumed" are listed again at the end of this section.
    * - Converter lanes
      - pad to I/O logic, equal on every lane
      - 0.050
-     - routed, R44
+     - routed, R49
    * - Reference
      - reference transition at ``ref_sample`` after the ``clk`` edge
        aligned with the reference at the EHXPLLL input
      - 3.682 to 5.612
-     - routed, R44
+     - routed, R49
    * - Reference
      - clearance needed from each ``clk`` edge, for the PLL static phase
        offset, the clock network difference between the PLL feedback and
@@ -3059,11 +3037,11 @@ terms marked "assumed" are listed again at the end of this section.
    * - PPS
      - pad to I/O logic
      - 0.050
-     - routed, R44
+     - routed, R49
    * - Trigger
      - pad to the first synchronizer flop
      - 3.342 to 5.142
-     - routed, R44
+     - routed, R49
    * - Station SPI
      - half an SCK period at 25 MHz
      - 20.0
@@ -3096,7 +3074,7 @@ terms marked "assumed" are listed again at the end of this section.
    * - Station SPI
      - MOSI and chip select pads to registers, MISO clock to pad
      - 4.912 and 4.275 at most
-     - routed, R44
+     - routed, R49
    * - RGMII transmit
      - TXC edge after a data edge, 90 degrees of 125 MHz
      - 2.0
@@ -3125,7 +3103,7 @@ terms marked "assumed" are listed again at the end of this section.
    * - RGMII receive
      - pad to I/O logic
      - 0.050
-     - routed, R44
+     - routed, R49
    * - MDIO
      - MDIO set-up and hold needed at the PHY, each
      - 10
@@ -3141,7 +3119,7 @@ terms marked "assumed" are listed again at the end of this section.
    * - MDIO
      - MDC and MDIO clock to pad, MDIO pad to synchronizer
      - see the tables above
-     - routed, R44
+     - routed, R49
    * - SDRAM
      - board and device terms of section 10.3
      - section 10.3
@@ -3149,11 +3127,11 @@ terms marked "assumed" are listed again at the end of this section.
    * - SDRAM
      - command path into the falling-edge I/O register, longest
      - 2.252
-     - routed, R44
+     - routed, R49
    * - SDRAM
      - reset release into the falling-edge I/O registers, longest
      - 5.366
-     - routed, R44
+     - routed, R49
    * - SDRAM
      - skew within the ``clk`` network
      - 0.3
@@ -3161,7 +3139,7 @@ terms marked "assumed" are listed again at the end of this section.
    * - SDRAM
      - set-up and reset recovery of the I/O register
      - 0.1
-     - routed, R44 (cell model of the SDF)
+     - routed, R49 (cell model of the SDF)
    * - SDRAM
      - DQ write word, bus release and read word
      - crossing bounds of section 10.3
@@ -3176,12 +3154,12 @@ IDDRX2F window, one DELAYF step and the drift, 3.333 - 0.60 - 0.40 - 0.025 -
 gives no delay for the edge clock network, so the routed check covers the
 cells and the lane wires only.
 
-Reference and PPS. On every seed of R44 pin AD1 drives the EHXPLLL input
+Reference and PPS. On every seed of R49 pin AD1 drives the EHXPLLL input
 (0.25 ns) and ``ref_sample`` together. With ``CLKOP`` fed back through the
 ``clk`` network, the PLL places the ``clk`` edges at the registers at the
 reference edge at its input, within the terms of the 2.0 ns clearance. On
-R44 the reference transition reaches ``ref_sample`` 3.682 to 5.612 ns after
-that ``clk`` edge, at least 3.68 ns from either edge, which is 1.68 ns more
+R49 the reference transition reaches ``ref_sample`` 3.762 to 4.942 ns after
+that ``clk`` edge, at least 3.76 ns from either edge, which is 1.76 ns more
 than the clearance. The array edge that first sees the reference high is
 therefore the one 10 ns after the reference edge on every seed, and the used
 PPS sample (section 2.3) is taken 30 ns after the reference edge. A PPS that
@@ -3229,7 +3207,7 @@ SDRAM. The command, address and DQM registers run on the falling edge of
 ``clk``, and their data and the release of their power-on reset come from
 rising-edge registers, so both must arrive within half a cycle less 0.3 ns
 of skew within the ``clk`` network (section 10.2) and 0.1 ns of set-up or
-recovery of the I/O register, 4.6 ns. The nextpnr report of R44 has no path
+recovery of the I/O register, 4.6 ns. The nextpnr reports of R44 have no path
 that ends on a falling edge of ``clk``, so nextpnr times the data path as a
 rising-edge one, against a whole cycle, and it reports no path into the
 reset input. The check therefore bounds both from the SDF. The DQ registers
@@ -3939,6 +3917,22 @@ beside banks 3 and 4, with their block RAMs in the bottom row, and the
 register unit in the lower region, which is the least filled. The register
 read path is registered in every unit, so its distance to the units it reads
 costs latency and not timing.
+
+Release 1.0 applies the binding of every multiplier and block RAM given in the
+first table, and one region of its own: the active-high register that
+releases the SDRAM pin registers' asynchronous reset is kept in X116 to X124,
+Y84 to Y92, beside the command and DQM pins, because nextpnr does not time
+that release and nothing else pulls the register there (section 10.4). The
+unit regions of the second table are not applied. The picture below is the
+placement of the released seed (``doc/release_placement.png``, drawn by
+``flow/placement_png.py`` from the routed design of the release run). The
+engine halves fill the top and bottom thirds of the die, the downconverters
+and the capture logic the band of the middle multiplier row, and the
+transient unit and the SDRAM controller lie in the lower right beside their
+pins.
+
+.. image:: release_placement.png
+   :alt: Placement of the released seed
 
 15 Reconciled Figures
 =====================

@@ -17,9 +17,12 @@ constraints and the flow settings, runs the model and schedule checks, the unit
 testbenches and the top-level testbench, runs the planted-bug checks, and
 synthesizes, places, routes and packs the whole design (`make pack-ci`: placement
 without timing, router1, timing not judged). The timing-driven full-size runs are
-`make release` (four seeds, every
-release check, coverage, netlist smoke test and four-state run) or `make pnr SEED=n`,
-and the Murphi model is `make model`, all run outside CI.
+`make release` (four seeds with every timing, crossing, hold and interface check,
+beside the coverage, netlist smoke, four-state and alignment-fault checks, judged by
+`flow/release_summary.py`) or `make pnr SEED=n`. The Murphi model (`make model`), the
+full-length runs (`make full-length`, `make ring-drop`) and the device-second run of the
+timing unit (`make timing-second`) also run outside CI. How to build the release image
+is in `doc/release.rst`.
 
 ## 2 Layout
 
@@ -37,65 +40,56 @@ and the Murphi model is `make model`, all run outside CI.
 
 ## 3 Status
 
-The full-size figures come from the netlist of commit 00d5aae (`make synth`), placed
-and routed by `flow/pnr.sh` of commit dbff57d with floorplan A and router1 on seeds 1
-to 6 (run R44, `runs/full_size_pnr.md` section 14); `flow/pnr.sh` and the checks are
-unchanged since. Seeds 2 and 3 were rerun with `make pnr` from a clean clone of commit
-b9665d6: the placements were identical, but router1 gave another route, and the array
-clock moved from 100.84 to 99.36 MHz on seed 2 and from 109.83 to 110.67 MHz on seed 3.
-The committed seed is therefore 3, which met every clock, crossing and hold check in
-both runs. Earlier commits are compared there. The other figures name their commit;
-the test counts come from the commit that carries this README.
+This is release 1.0. Its figures come from run R49: `make release` from a clean clone of
+commit 792afde with an empty HOME, which synthesized the design, placed, routed and
+packed it on seeds 1 to 4 side by side with every release check, and passed in 26 min
+40 s (`runs/full_size_pnr.md` section 15.4, `doc/release.rst`). The committed seed is 3.
+Its bitstream (not committed) has the SHA-256
+5787657ab4bffaf96f05f72e09f0d1616d21c736f845381adfa45620ad05cfda. Commits after
+792afde change documents and tests only; the test counts come from the commit that
+carries this README.
 
 | Item | State | Source |
 |---|---|---|
-| Bit-exact model, 219 unit tests pass, 2 listed misses | met | `make model-test` |
-| Schedule tables for eight and nine beams, proved by enumeration | met | `make schedule-check` |
+| Bit-exact model, 227 unit tests pass | met | `make model-test` |
+| Schedule tables for eight and nine beams, proved by enumeration and by an independent proof that follows the collector's half sums | met | `make schedule-check`, `tests/model` |
 | DDC image rejection at least 67 dB, DC leakage at most 0.001 | met: 95.9 dB bit-exact, leakage 0 | model, `tests/model` |
-| Top-level testbench, beams and dumps bit-exact on the real pins | met: 17 of 17 scenario runs, dump traffic at 160-frame integrations included, the PHY management run, the start-up run on Verilator seeds 1 to 4 and the basic run on seed 2, and 13 of 14 transient scenario runs with the SDRAM device model on the pins; the transient run at 160-frame integrations is a strict expected failure (known issue 12), and each reset of the reset table alone inside SDRAM bursts, the power-on reset from loss of PLL lock included (seven runs) | `make tb` |
+| Top-level testbench, beams and dumps bit-exact on the real pins | met: the scenario, transient, SDRAM reset, start-up, management and alignment-fault runs of `make tb`; the transient run at 160-frame integrations is a strict expected failure (known issue 12) | `make tb` |
 | Pin plan: 180 pins on their banks, two converters per bank | met | `make constraints-check` |
-| Units out of context at a third above their clocks (133 MHz on the array clock) | met: engine array 151.86 and 142.84 MHz on seeds 1 and 2 (cf3681c, dump reader flag copies; the array RTL is unchanged since), tile with collector and dump reader 173.16, downconverters 204.79 to 214.32, network 152.16 (`clk_tx` 189.39) on seed 1 of 00d5aae (151.52 and 147.78 on ed11612), registers 147.7 and 146.2 (00d5aae), capture 145.35 and 173.13 (6402148) and 165.04 on seed 1 of 00d5aae, SDRAM controller 179.21 and 169.64, transient unit 137.48 and 147.25 on seeds 1 and 2 of 00d5aae (129.74 before its half was freed a cycle after the last fetch) | `runs/ooc_*.md`, `runs/full_size_pnr.md` section 14 |
-| Array clock at 100 MHz on the real pins | met on seeds 2 to 6 of R44 (commit 00d5aae): 100.84, 109.83 (the committed seed 3; 110.67 in its clean-clone rerun), 100.51, 113.80 and 108.97 MHz; seed 1 at 92.31 MHz (an SDRAM controller command path into the address register reset), and seed 2's clean-clone rerun at 99.36 MHz (the PPS edge into the PPS error counter) | `runs/full_size_pnr.md` section 14 |
-| Other clocks at their targets on the real pins | met on all six seeds of R44 (`clk_tx` 164.93 MHz and above, geared clocks 75.94 MHz and above against 75.01, receive clocks 184.57 MHz and above, `spi_sck` 125.75 MHz and above) | `runs/full_size_pnr.md` section 14 |
-| Same-clock hold (0.3 ns assumed skew), crossing bounds | crossings met on all six seeds of R44 and on the clean-clone reruns of seeds 2 and 3, the SDRAM capture crossing included; hold met on seeds 1, 2 and 3 and on both reruns, not met on seeds 4, 5 and 6 (24, 8 and 8 LUT RAM write-address pins at -0.042 to -0.037 ns, which tolerate 0.258 ns of skew; known issue 5) | `runs/full_size_pnr.md` section 14 |
-| Bitstream packs | met: all six seeds of R44 (1.59 MB each, not committed) and the CI route in CI | `runs/full_size_pnr.md`, `make pack-ci` |
-| Logic regions of the floorplan (specification 14.1) | not met: the regions are in the floorplan script and the specification but not applied, because they cost a third more wire and router2 diverged (R22, R26) | `flow/floorplan.py` |
-| Planted bugs caught by CI | met: 9 of 9 (downconverter, engine array, network, transient unit, constraints, flow) | `make mutants` |
-| 90% line coverage of the RTL by the top-level testbench | met: 96.1% (commit b67fe14) | `make coverage` |
-| Four-state run, no unknown control output after reset | met to 450 us with the transient unit connected and the SDRAM pins open, 572 signals (commit d6bd745, `runs/testbench_release_checks.md` section 2.1) | `make fourstate` |
-| Netlist smoke test | not run to a result | `make netlist-smoke` |
-| PHY management (clause 22 MDIO) and STATUS link bits | met: unit tests, the PHY model's self-test (26 runs) and the top-level management scenario on the pins against that model (known issue 15) | `tests/regs`, `tests/mdio_phy`, `make tb` |
-| SDRAM device model, 45 self-tests | met | `tests/sdram_model` |
-| SDRAM controller against the device model | met: 9 tests, 97.0% data cycles with refresh; the two power-on resets in mid-traffic, one with the clock stopped, run against a stand-in here and against the device model at the top level (`tests/top/test_top_sdram_resets.py`) | `tests/sdram`, `make tb` |
+| Array clock at 100 MHz on the real pins | met on all four seeds of R49: 108.24, 114.05, 105.35 (committed seed 3) and 111.50 MHz | `make release` |
+| Other clocks at their targets on the real pins | met on all four seeds of R49 (`clk_tx` 164.74 MHz and above, geared clocks 86.93 and above against 75.01, receive clocks 183.45 and above, `spi_sck` 144.97 and above) | `make release` |
+| Same-clock hold (0.3 ns assumed skew), crossing bounds | met on all four seeds of R49, worst hold slack 0.059 ns | `make release` |
+| External interface budgets on routed delays (specification 10.4) | met on all four seeds of R49, every register the budget puts in an I/O cell found there | `flow/check_io.py`, `make release` |
+| Bitstream packs | met: all four seeds of R49 (1.59 MB each, not committed) and the CI route in CI | `make release`, `make pack-ci` |
+| Logic regions of the floorplan (specification 14.1) | not met: the unit regions are not applied, because they cost a third more wire and router2 diverged (R22, R26); one region holds the SDRAM pin reset register | `flow/floorplan.py` |
+| Planted bugs caught by CI | met: 16 of 16 (downconverter, engine array and collector, network, transient unit, capture, register unit with SPI and timing, SDRAM controller, MDIO, constraints, flow) | `make mutants` |
+| 90% line coverage of the RTL by the top-level testbench | met: 97.2% over `rtl/`, every top-level run merged (R49) | `make coverage` |
+| Four-state run, no unknown control output after reset | met to 600 us with an SDRAM responder on the pins and a transient window read back (R49) | `make fourstate` |
+| Netlist smoke test | met: basic scenario bit-exact on the synthesized netlist, 13 and 13 beam frames and three dumps, inverted pin reported (R49) | `make netlist-smoke` |
+| Converter training faults at the top level | met: bad lane, bit errors in the scan, frame that locks late, dead lane; one strict expected failure (known issue 27) | `make align-faults` |
+| PHY management (clause 22 MDIO) and STATUS link bits | met: unit tests, the PHY model's self-test (26 runs) and the top-level management scenario (known issue 15) | `tests/regs`, `tests/mdio_phy`, `make tb` |
+| SDRAM device model, 45 self-tests; controller against it | met: 97.0% data cycles with refresh | `tests/sdram_model`, `tests/sdram` |
 | Murphi model of the transient ring, 4 blocks of 2 records | met: no error, 6,935,010 states, 157 s (commit 814bfed) | `make model` |
 | Planted protocol errors caught by the ring model | met: 7 of 7 | `make model-plants` |
-| Transient unit with the SDRAM controller and device model | met alone: 19 runs and 13 planted faults; connected at the top level, see the top-level testbench row | `tests/transient`, `make tb` |
-| Full-length Verilator run at the stated rates | met on commit 5496532 (RTL of 484c34b): 408.008 Mb/s of beams per port, a 0.1 s integration at full-scale input equal to the model, largest sum 2^47.2, and while a trigger window of 960 blocks is read back bit-exact on both ports, 800.03 Mb/s written and 800.46 Mb/s read at the SDRAM pins (50.0% of the data cycles); 120.8 min | `make full-length`, `runs/full_length.md` |
+| Transient unit, dropped blocks and a later trigger | met in the unit on a 16-block ring in CI and on the 8,192-block ring, and on the whole design over 8.5 ms with dead links; no writer drop seen on the pins (known issue 12) | `tests/transient`, `make ring-drop` |
+| Station timing unit at the device second | met: ten seconds of 100,000,000 cycles, PPS at both window edges, missing and extra (325 s) | `make timing-second` |
+| Full-length Verilator run at the stated rates | met on commit 5496532 (RTL of 484c34b): 408.008 Mb/s of beams per port, a 0.1 s integration equal to the model, and 800.03 Mb/s written and 800.46 Mb/s read at the SDRAM pins while a 960-block window is read back; 120.8 min. Not rerun on the release RTL | `make full-length`, `runs/full_length.md` |
 | Ninth beam, ARP | not built | |
 
 ## 4 Known issues
 
-1. The array clock meets 100 MHz on five of six seeds of commit 00d5aae (R44: 100.84,
-   109.83, 100.51, 113.80 and 108.97 MHz on seeds 2 to 6), and on the committed seed 3
-   in both of its runs (109.83 and 110.67 MHz). Router1 does not give the same route
-   twice from the same placement: seed 2 met at 100.84 MHz in R44 and missed at
-   99.36 MHz in its clean-clone rerun (the PPS edge, a 3.91 ns net, into the enable of
-   the PPS error counter, -0.064 ns), so a seed's result is a sample, not a fixed
-   figure. Seed 1 misses by 0.833 ns on an SDRAM controller command path
-   (`pending_write` through the refresh and activate choice into the synchronous reset
-   of the address register, a 3.70 ns net), which was not changed. The route that got
-   there was router1: router2 did not converge on the design with the transient unit
-   (R35 to R41, up to 2,600 iterations), and router1 ran only because a written
-   placement keeps the placement call's router setting (R41). The paths that router1's
-   first routes showed (R41, R42: the PPS acquisition edge into a 64-bit adder, the
-   transient writer's clear and half hand-over, the capture lane-select enables, the
-   transmit FIFO fetch) were fixed at their cause in commit 00d5aae, each traced to
-   one failing path; the slack left is small on seeds 2 and 4 (0.08 and 0.05 ns), so
-   a change of the netlist, or another route of the same placement, can move the
-   array clock either way. `make release` (four
-   seeds with coverage, netlist smoke test and four-state run) was not run as one
-   command: its place-and-route part was run seed by seed with the same scripts, and
-   the netlist smoke test has no result (known issue 22).
+1. Release 1.0 met every check on all four seeds of R49, with the array clock at 105.35
+   to 114.05 MHz. Router1 does not give the same route twice from the same placement
+   (R44: seed 2 met at 100.84 MHz and missed at 99.36 MHz in a rerun), so each figure
+   is one sample of its seed, and a netlist change moves the placement: R47, with the
+   fixes of DR-37 and DR-38, missed on all four seeds, and R48 on one. Each miss of
+   R44 and R46 to R48 was read and fixed where it starts (SDRAM gap flags, the PPS
+   edge and status, the snapshot-store write address, the dump packetizer's `taken`,
+   the ignored-trigger pulse, the converter SPI sequencer, the requantizer fit test;
+   `runs/full_size_pnr.md` section 15). The post-place estimate of the array clock is
+   75 to 81 MHz, and router1's timing-driven route makes up the rest. Router2 did not
+   converge on the design with the transient unit (R35 to R41); router1 runs because
+   `flow/pnr.sh` names it in both of its calls.
 2. The floorplan's logic regions (specification 14.1) made routing worse on the
    netlists tried, so they are not applied. The placement-only tries P1 to P7 showed why regions
    are hard to use with nextpnr-ecp5: a region bounds only the cells assigned to it,
@@ -104,13 +98,10 @@ the test counts come from the commit that carries this README.
    (R38), left the static placer's strict legalisation unfinished after 28 minutes.
 3. With every inter-unit signal registered the design had 66,099 flip-flops (78%),
    and the static placer's strict legalisation did not end in 45 minutes (R24). The
-   engine's tile-word delay went back to a LUT RAM ring (58,655 flip-flops, 70%),
-   which costs routing (runs/full_size_pnr.md, R13 to R17). With the transient
-   unit and the network's transient buffers connected the design had 61,841
-   flip-flops (74%); the covariance word now goes from the ring straight into the
-   adder, and `make synth` of commit 00d5aae gives 59,619 flip-flops (71%),
-   32,354 LUT4, 7,462 CCU2C, 1,611 TRELLIS_DPR16X4, 104 DP16KD and 104 MULT18X18D
-   (59,935 flip-flops and 32,737 LUT4 on ea3e634, before the narrow capture check).
+   engine's tile-word delay went back to a LUT RAM ring, which costs routing
+   (runs/full_size_pnr.md, R13 to R17). `make synth` of commit 792afde gives 59,623
+   flip-flops (71%), 32,521 LUT4, 7,472 CCU2C, 1,611 TRELLIS_DPR16X4, 104 DP16KD and
+   104 MULT18X18D.
 4. CI places, routes and packs the design with `make pack-ci` (placement without
    timing, router1, bounded at 45 minutes per call). On a loaded machine it took 16.4
    minutes beside the other release runs; its array clock was 98.84 MHz, which CI does
@@ -120,22 +111,26 @@ the test counts come from the commit that carries this README.
    transient unit (R31 to R37), which is why CI had stopped at synthesis before.
 5. nextpnr-ecp5 gives every sink of a global clock net a route delay of zero
    (`flow/clock_arrival.py` writes the range after every route), so no clock skew can
-   be taken from the routed clock nets. `flow/check_hold.py` charges an assumed 0.3 ns
-   and reports the skew each clock tolerates; the SDRAM crossing limits assume 0.5 ns
-   between two global networks. On R44 every hold check passes on seeds 1 to 3, and
-   on seeds 4 to 6 the write-address pins of 8 to 24 engine snapshot-store LUT RAMs
-   fail by up to 0.042 ns under that assumption (they tolerate 0.258 ns). Whether a
-   seed passes depends only on where the router puts those short nets; no fix was
-   tried.
+   be taken from the routed clock nets, and no data-sheet figure for it is cited. The
+   0.3 ns within one global network (`flow/check_hold.py`) and 0.5 ns between two
+   (the SDRAM crossing limits) are assumed round planning figures, marked so in
+   specification 10.2, and must be confirmed. The hold failures of R44 seeds 4 to 6
+   (snapshot-store LUT RAM write addresses, -0.042 ns) were removed at their cause: the
+   write address now passes a LUT, and every hold check of R46 and R48 has 0.059 ns
+   or more after the assumed skew.
 6. The PPS window test is weak in zero-delay simulation: offsets from -80 to +20 ns
    behave alike, so the 3 and 12 ns cases prove the reference-phase logic, not the
-   pin timing. The 2.0 ns margin that the reference-phase rule needs between the
-   reference pin and the array clock edges is not checked by any run.
-7. The simulations use a short start-up (2,000 cycles), a short second (32,640
-   cycles), a short converter clock gate (2,000 cycles) and a short SPI settle time
-   (200 cycles). The full-length runs used the device values of all but the second,
-   on the RTL of 39cb13f and of 484c34b; the device second was never simulated at the
-   top level.
+   pin timing. The 2.0 ns reference-phase margin is now checked on the routed delay
+   from the reference pin to `ref_sample` less the delay to the PLL input
+   (`flow/check_io.py`), but the phase of `clk` against the pin, which nextpnr does not
+   report, stays assumed.
+7. The top-level simulations use a short start-up (2,000 cycles), a short second
+   (32,640 cycles), a short converter clock gate (2,000 cycles) and a short SPI settle
+   time (200 cycles). The full-length runs used the device values of all but the
+   second. The station timing unit alone ran ten device seconds of 100,000,000 cycles
+   with PPS at both edges of its window, just outside it, missing and extra
+   (`make timing-second`, 325 s, `runs/timing_second.md`); that bench checks the unit's
+   ports only, not the registers, and runs no arm, re-acquisition or array reset.
 8. Units against the plan's LUT estimates: register block 3,797 LUT4 and 4,618
    flip-flops (plan 1,500 LUTs), capture 4,205 LUT4 (3,200), network 6,366 LUT cells
    and 8,572 flip-flops (7,000). The growth in flip-flops comes from the arrival
@@ -146,10 +141,12 @@ the test counts come from the commit that carries this README.
    transmit clock in simulation.
 10. The converter SPI register map and test pattern are assumptions for a typical
     octal 12-bit converter (specification, converter SPI table).
-11. The independent schedule proof of `tests/model/test_schedule.py` does not model
-    when the collector takes each half sum, so it does not reject the generator's
-    "half sum taken too early" fault; those two cases are strict expected failures.
-    The generator's own check does reject it (`make schedule-check`).
+11. The independent schedule proof of `tests/model/test_schedule.py` now follows
+    every beam product into the collector's half-sum registers and rejects the
+    generator's "half sum taken too early" fault and a sum a cycle early. It takes the
+    capture-phase formula from the RTL (specification 5 does not state when the
+    collector takes its half sums), allows a collector time one cycle beyond the RTL's
+    elaboration check, and covers steady state only.
 12. The transient unit is connected at the top level, with its registers (0x060
     to 0x067), the trigger pin, the SDRAM request port and the network's records
     and transient ports. Of the 14 top-level transient scenario runs of
@@ -164,10 +161,18 @@ the test counts come from the commit that carries this README.
     block takes at least 30 us, the next starts within 90 us with dumps off,
     a port holds a frame up to 90 us after the readout's decision), and a port
     that stops taking frames within that hold may or may not have the frame, so
-    such frames are checked only through FRAMES_DROPPED. No short run can make
-    the writer drop a block (that takes a ring pass, 0.671 s); the unit is routed at
-    full size from R39 on (runs/full_size_pnr.md section 14), but no routed netlist
-    was simulated. The full-length run reads back one window of 960 blocks
+    such frames are checked only through FRAMES_DROPPED. Dead links never hold the
+    readout (specification 9.3 rule 2), so the writer drops blocks only when a port
+    that can take frames keeps its buffer busy, which on the pins takes beam and dump
+    load over about 0.93 s. `tests/transient/test_ring_drop.py` holds the readout off
+    over two passes of a 16-block ring: the dropped blocks are omitted and counted and
+    later windows are sent whole (the same cases on the 8,192-block ring run only
+    under `make ring-drop`, 300 to 348 s each). `make ring-drop` also runs the whole
+    design for 8.5 ms with both links down over a window across the ring wrap (every
+    check passed, 1,010 s, `runs/full_length.md` section 3); the ring-pass case at the
+    top level needs about 40 GB for its plan and 9 to 22 hours, and is refused. No
+    writer drop has been seen on the pins, and the scripted link changes can land up
+    to about 190 us late. The full-length run reads back one window of 960 blocks
     (P 100, Q 860) at the rates of the specification, but no window of the largest
     size, because a window of P earlier blocks ends P block periods after its last
     block is complete and half a ring takes 0.336 s. It shows the controller
@@ -213,10 +218,15 @@ the test counts come from the commit that carries this README.
     after it. `tb_bfc_register_file` covers the start in the first cycle, and no test
     cuts a frame with the power-on reset.
 16. A review of the transient ring covered DR-14, DR-15, DR-17, DR-20, DR-25 and DR-26
-    and gave DR-28 to DR-32. DR-18, DR-19 and DR-21 to DR-24, and the fixes of DR-28 to
-    DR-32, have had no independent review. The pipelining of this release changed
-    two handshakes (engine `dump_ready` and `weight_ready` registered) and the port
-    write side, which were not reviewed as architecture changes. A review of the
+    and gave DR-28 to DR-32. A later review (design review section 1.3) worked cases
+    through the fixes of DR-18, DR-19, DR-21 to DR-24 and DR-28 to DR-32 and the three
+    pipelined handshakes (engine `dump_ready` and `weight_ready` registered, the port
+    write side), which held, and gave DR-37 (a lost test-mode-off write let a
+    converter join with the test pattern as data) and DR-38 (a trigger in the first
+    cycles after an array reset omitted new blocks), both fixed with their tests. That
+    review did not read `bfc_sdram`, `bfc_sdram_io`, the Murphi models or the frame
+    writer, and ran no top-level or nine-beam case. After joining, the data lanes are
+    still not watched, and a restart of the alignment is not counted anywhere. A review of the
     network's per-port transient buffer and third frame kind gave DR-33 to DR-36
     (`tests/net/test_transient_buffer_review.py`). DR-33, a stop in the cycle in
     which the readout starts a frame, which left both buffers waiting until a
@@ -241,8 +251,11 @@ the test counts come from the commit that carries this README.
     check one bit short; the in-phase load qualified by stage 2 and the span
     tracker's previous-count flag were shown equivalent by k-induction in scratch
     copies (not committed), and the flag has since been removed. The unit testbench
-    holds `sample_count` between strobes, so a span tracker that reads the count
-    without its strobe passes every unit test.
+    now drives a random count, valid flags and samples in every cycle without a
+    strobe, and two planted span trackers that read their inputs outside the strobe
+    are caught. The real capture unit changes its count only on slot strobes, so the
+    bench goes beyond what the design sees, and a sample read a cycle late is not
+    planted.
 18. The engine array needs its input strobes consecutive and 16 cycles apart (held by a
     simulation assertion only); the first period after a start gives no beam output and
     covariance starts at the third sample; a swap never lands on the first strobe after
@@ -272,20 +285,29 @@ the test counts come from the commit that carries this README.
     statement was not re-checked against the new tile.
 21. The SDRAM DQ output registers run on the capture clock (5.25 ns), because one ECP5
     I/O cell has one clock for all its registers; the margins on assumed figures are
-    0.95 ns of DQ setup at the SDRAM and 1.15 ns of read setup. No output delay is
-    checked on the routed command and DQ pins. The device model builds only in
-    Verilator, so the four-state Icarus run has the SDRAM pins open: it issues
-    no trigger and makes no read burst, which would return unknown words. The
-    power-on reset from loss of PLL lock is run at the top level against the
-    device model with the clock stopped for two seconds. The device model
-    takes any clock stop as a loss of its contents, and the release of the
-    pin registers' asynchronous reset (half a `clk` cycle to the falling
-    edge) is not checked on a routed design.
-22. The netlist smoke test has no result: the Verilator build of the 96,000-cell
-    netlist was estimated at over 1.5 hours and stopped. The four-state run ends
-    before the first Ethernet frame, and under Icarus the power-on reset needs the PLL
-    lock made unknown at 1 ps; the dump reader's per-pair counts stay unknown until the
-    first integration ends.
+    0.95 ns of DQ setup at the SDRAM and 1.15 ns of read setup. The routed command,
+    address and DQM paths and the release of the pin registers' asynchronous reset
+    are now bounded from the SDF by `flow/check_io.py` (half a `clk` cycle less skew
+    and recovery, 4.60 ns); the DQ transfers are covered only by the crossing check.
+    The device model builds only in Verilator, so the four-state Icarus run uses a
+    plain responder (`tb/bfc_sdram_responder.sv`) that checks no timing and does not
+    compare read data with what was written. The device model takes any clock stop as
+    a loss of its contents.
+22. The netlist smoke test runs the whole basic scenario on the synthesized netlist
+    (testbench parameters, so a variant of the production netlist) and compares it
+    bit-exact with the model; the Verilator build takes about 5 minutes with the
+    generated C++ at -O0. It uses the project's own DP16KD model in every width,
+    checked only against Yosys's own memory mapping, a pad model without the
+    high-impedance test, zero delay, and undefined LUT RAM contents taken as 0 (what
+    nextpnr writes). Only the basic scenario with Verilator seed 1 runs, so the 9-bit
+    block RAM mode of the transient table is covered only by the model check. The
+    routed netlist was read back (121,416 cells) but not simulated: nextpnr's
+    IOLOGIC, SIOLOGIC, TRELLIS_RAMW and TRELLIS_ECLKBUF cells have no simulation
+    model, Yosys's models lack settings that nextpnr uses (the flip-flop input select
+    among them), and a routed netlist with the testbench parameters would need a
+    full-size run of its own. Under Icarus the power-on reset needs the PLL lock made
+    unknown at 1 ps; the dump reader's per-pair counts stay unknown until the first
+    integration ends.
 23. The ring model leaves out counters and the ignored-trigger rule, models a block's
     two packets as one frame, allows one restart and one abort per run, and takes four
     timing facts as guards that only the unit testbench checks. It runs in 2.5 to 3
@@ -307,10 +329,10 @@ the test counts come from the commit that carries this README.
     readout; the 240-frame figure rests on runs, not on a derivation.
 26. The engine ring's first-snapshot clear relies on entry 15 of each ring holding
     zero from configuration and never being written; a configuration that did not
-    load the LUT RAM contents would break it. The converter SPI sequencer now starts a
-    job from the second idle cycle, one cycle later than before. Both were tested in
-    the unit and top-level testbenches only; both are in the routed netlists of R39 to
-    R44, which were not simulated.
+    load the LUT RAM contents would break it. The netlist smoke test takes that zero
+    from the netlist's INITVAL and the flip-flop start values from their REGSET, so the
+    synthesized netlist works from the contents that configuration loads; no routed
+    netlist was simulated.
 27. The top-level runs use Verilator seed 1 for the random start values of the
     flops, except the start-up scenario (seeds 1 to 4) and one run of the basic
     scenario (seed 2). The start values rest on the assumption that configuration
@@ -320,9 +342,12 @@ the test counts come from the commit that carries this README.
     random state for their first two cycles, and a converter whose clock stops after
     alignment keeps a stale alignment flag inside the capture unit (the register file
     reads it as 0 while the clock is absent). CONV_STATUS bitslip and frame delay are
-    undefined until the first alignment. The MDIO release in a read has no margin
-    against the assumed 20 ns board delay, and the PHY model's turnaround probe
-    drives the line low, which a real PHY would not do.
+    undefined until the first alignment, and read 0 during a realignment where the
+    interface document gives the values of the last alignment (the strict expected
+    failure of `make align-faults`). The MDIO master now releases the line 40 ns
+    after the last address edge, 10 ns more than the assumed hold and board delay,
+    and the PHY model's turnaround probe drives the line low, which a real PHY would
+    not do.
 28. The two array-clock fixes after R30 (dump reader flag copies, beam packetizer
     header pair, `runs/ooc_engine.md` section 10, `runs/ooc_net.md` section 6) are
     in the routed netlists of R42 and R44, where neither path failed. The dump reader relies on takes at least two
@@ -337,10 +362,10 @@ the test counts come from the commit that carries this README.
     rely on `bfc_core` net names, the capture reset is tried on converter 1 only and
     the power-on run covers one instant with stopped clocks (a PLL running off
     frequency is not modelled). The SDRAM pin registers take the power-on reset
-    asynchronously, but nextpnr reports no path into their reset inputs, so the
-    half-cycle release is not timed, and its packer moves an I/O register's reset net
-    without its polarity setting, which is correct today only because Yosys keeps the
-    inverter in a LUT. DQ stays driven through a lock loss in a write burst. The
+    asynchronously from an active-high register kept beside the pins, so no inverter
+    lies in the path and the I/O cells need no polarity of their own; nextpnr reports
+    no path into their reset inputs, so `flow/check_io.py` bounds the release from
+    the SDF. DQ stays driven through a lock loss in a write burst. The
     clearing pass's start bound after a power-on reset (8 cycles) is not read by a
     test. TRANSIENT_STATUS `buffered` covers the transient buffers only, not the
     transmit FIFO, and both ports together, and no top-level run reads it as 1. One
@@ -371,3 +396,31 @@ the test counts come from the commit that carries this README.
     `flow/clocks.tsv`, so a clock added to the LPF must be added to that table too
     (the route stops on an unknown global clock net). No routed netlist was
     simulated.
+31. Release 1.0 rests on schedule facts held by simulation assertions only: the
+    SDRAM controller's gap flags equal the compare of `since_column`, the registered
+    PPS edge equals its sources, the sequencer's pattern flags equal `known & mode`,
+    the dump packetizer's `taken` copy equals `taken`, and the requantizer's early fit
+    test equals the test of the shifted value. STATUS and PPS_ERRORS show the PPS
+    state one cycle after the timing unit, and TRIGGERS_IGNORED counts a cycle late.
+32. The four-state self-test had stopped failing from commit 0323686, because the
+    declared start value of `tx_en` hid the removed reset; its planted copy now
+    removes both. Line coverage (97.1%, 50 runs, `runs/testbench_release_checks.md`
+    section 4) does not count continuous assignments, Verilator never counts `return`
+    lines in functions, and 35 missed lines need a test that is missing. The
+    alignment fault cases were sized from one probe run; bit errors on the frame lane,
+    a lane failing only in the word check, a fault during a converter SPI write and
+    a fault shorter than one attempt are not tested.
+33. The planted-bug draw over the capture, register, timing, SDRAM, MDIO and
+    collector logic (M010 to M016) is caught, four rows only after new tests that pin
+    behaviour the documents state loosely: the interface document says CONV_DROP and
+    CONV_REJOIN are not latched, but the register file latches their HI word on a LO
+    read; it gives no delay from the MDIO_CONTROL write to the first MDIO bit, and the
+    test takes busy as exactly 2,560 cycles; specification 10.3 gives INIT_CYCLES of
+    NOP with CKE high, the RTL gives one more. Row M010 costs the capture script's
+    180 s time-out, so `make mutants` takes about 294 s. The rule that tells a build
+    failure from a catch goes by function names and message text.
+34. The requirements exclude committed bitstreams, so the released bitstream is
+    identified by its SHA-256, commit, seed and generator command
+    (`doc/release.rst`) and rebuilt with `make pack SEED=3`; router1 gives another
+    route of the same placement on a rerun, so a rebuild can have another checksum.
+

@@ -85,6 +85,7 @@ netlist, placer and seed share one placement.
 | R46 | 354aec1 | the R45 changes, SDRAM pin reset active high in a region beside the pins, MDIO released a cycle later (59,630 flip-flops, 32,383 LUT4) | router1 | 1 to 4 | **all routed** in 594 to 673 s, `clk` **101.55**, **102.36**, **100.52**, **102.47** MHz; every clock, crossing, hold and interface check met on all four; section 15 |
 | R47 | 2006aa0 | the DR-37 and DR-38 fixes, a copy of `taken`, the ignored-trigger pulse and `pattern_on` registered | router1 | 1 to 4 | **all missed** `clk`: 99.49, 98.19, 91.99, 95.52 MHz (converter SPI sequencer on seeds 1, 2 and 4, requantizer fit test on seed 3); section 15.3 |
 | R48 | fe83085 | sequencer pattern flags written beside `known` and `mode`, enables and requests registered once more | router1 | 1 to 4 | `clk` **110.04**, 82.21, **106.13**, **110.74** MHz; seeds 1, 3 and 4 meet every check, seed 2 misses on the requantizer fit test; section 15.3 |
+| R49 | 792afde | the requantizer fit test a stage early; `make release` from a clean clone (59,623 flip-flops, 32,521 LUT4) | router1 | 1 to 4 | **release 1.0**: `clk` **108.24**, **114.05**, **105.35**, **111.50** MHz; every clock, crossing, hold and interface check met on all four, coverage, netlist smoke, four-state and alignment faults met; section 15.4 |
 
 The T runs used a netlist synthesized while the engine array was still being changed,
 so only their routing behaviour is kept. Runs that were stopped wrote no placement.
@@ -864,3 +865,54 @@ above 7 + shift all equal the sign, which is registered beside `shifted`, and on
 the -128 check and the limit choice remain in front of `limited`. A simulation
 assertion compares it with the old test on every valid value. The picture
 `full_size_r48_placement.png` is seed 3.
+
+### 15.4 Release run (R49)
+
+`make release` ran from a clean clone of commit 792afde with an empty HOME, in 26 min
+40 s: synthesis (59,623 flip-flops, 32,521 LUT4, 7,472 CCU2C, 1,611 TRELLIS_DPR16X4,
+104 DP16KD, 104 MULT18X18D), then the four seeds side by side with the coverage,
+netlist smoke, four-state and alignment-fault checks. A first start on commit f76abe9
+was stopped when its top-level runs failed on the new requantizer assertion, which
+fired in the first cycles after power-on before any reset (the registered stages start
+random); commit 792afde makes that check wait for the first reset, as the unit's other
+check does, which changes no synthesized logic. The summary
+(`build/release/summary.txt`) reads:
+
+```
+seed     timing  crossings       hold         io  bitstream sha256
+   1        met        met        met        met  524bb11644923492b2e0ee477bca498b2c09200f37e6a184af5f7fd9cde7b8ed
+   2        met        met        met        met  4a84b507218d3ef479c49988a26f9bee22fabca4a1cc3484350f20fc2f86e5d4
+   3        met        met        met        met  5787657ab4bffaf96f05f72e09f0d1616d21c736f845381adfa45620ad05cfda
+   4        met        met        met        met  11a16798b3a8532da40403d1f31fcac77f702b53c892c6db43ec67344c9d1dd6
+committed seed 3: met; other seeds meeting every check: 3 of 3 (at least 2 needed)
+release: PASS
+```
+
+Frequencies in MHz:
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| post-place estimate of `clk` | | 77.89 | 81.06 | 75.80 | 80.33 |
+| `clk` (array) | 100 | **108.24** | **114.05** | **105.35** | **111.50** |
+| `clk_tx` | 125 | 168.86 | 168.27 | 178.19 | 164.74 |
+| `geared_clock[0]` | 75 | 117.40 | 109.94 | 106.39 | 104.68 |
+| `geared_clock[1]` | 75 | 103.82 | 102.95 | 98.92 | 116.28 |
+| `geared_clock[2]` | 75 | 87.80 | 92.47 | 95.63 | 86.93 |
+| `geared_clock[3]` | 75 | 111.78 | 109.43 | 117.74 | 111.82 |
+| `eth_a_rxc` | 125 | 222.87 | 239.98 | 226.76 | 221.34 |
+| `eth_b_rxc` | 125 | 183.45 | 216.59 | 190.08 | 202.10 |
+| `spi_sck` | 25 | 144.97 | 162.44 | 154.08 | 162.55 |
+| router1 time, s | | 677 | 632 | 655 | 713 |
+
+Every hold check has 0.059 ns or more after the assumed skew, every crossing is
+within its bound, and every interface figure of `flow/check_io.py` within its budget
+(SDRAM pin reset release 1.77 to 2.07 ns against 4.60, MDIO release less MDC -0.38
+ns and above against -10). Line coverage is 97.2% over `rtl/`, the netlist smoke
+test gave 13 and 13 beam frames and three complete dumps bit-exact in 555 s and
+rejected its inverted pin, and the four-state run and the alignment-fault runs
+passed (one strict expected failure, the CONV_STATUS fields during realignment).
+The placement of seed 3 took 60,022 TRELLIS_COMB (71%), 59,502 TRELLIS_FF (71%),
+1,611 TRELLIS_RAMW, 104 DP16KD, 104 MULT18X18D, 140 TRELLIS_IO, 73 IOLOGIC, 43
+SIOLOGIC and 11 DCCA. The picture `full_size_r49_placement.png` is seed 3. Router1
+gives another route of the same placement on a rerun, so these figures are one
+sample of each seed; the four bitstreams (1.59 MB) are not committed.
