@@ -62,7 +62,7 @@ four-state checks of the testbench beside them. Its verdict is written to
    * - ``make ci``
      - lint, pin plan, model, unit and top-level testbenches, planted bugs,
        synthesis, placement, route and pack without timing
-     - RELEASE_CI_TIME
+     - 18 minutes (commit dcc68ec, 15 cores)
    * - ``make release``
      - the release image and every release check
      - 27 minutes (R49, 15 cores)

@@ -103,12 +103,12 @@ carries this README.
    flip-flops (71%), 32,521 LUT4, 7,472 CCU2C, 1,611 TRELLIS_DPR16X4, 104 DP16KD and
    104 MULT18X18D.
 4. CI places, routes and packs the design with `make pack-ci` (placement without
-   timing, router1, bounded at 45 minutes per call). On a loaded machine it took 16.4
-   minutes beside the other release runs; its array clock was 98.84 MHz, which CI does
-   not judge. `.ci/run` in a clean clone with an empty HOME passed in 20.3 minutes on commit
-   04ecd00, while two release routes ran beside it, and in 21.1 minutes on ef783cd
-   alone, so it sits at the twenty-minute aim and not below it. Router2 had not converged within the CI time on the design with the
-   transient unit (R31 to R37), which is why CI had stopped at synthesis before.
+   timing, router1, bounded at 45 minutes per call); CI does not judge its timing.
+   `.ci/run` in a clean clone with an empty HOME passed in 18.3 minutes on commit
+   dcc68ec, with the machine otherwise idle, so it sits just below the twenty-minute
+   aim; the planted-bug run alone takes about five minutes of it. Router2 had not
+   converged within the CI time on the design with the transient unit (R31 to R37),
+   which is why CI had stopped at synthesis before.
 5. nextpnr-ecp5 gives every sink of a global clock net a route delay of zero
    (`flow/clock_arrival.py` writes the range after every route), so no clock skew can
    be taken from the routed clock nets, and no data-sheet figure for it is cited. The
