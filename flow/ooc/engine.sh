@@ -2,19 +2,20 @@
 # ----------------------------------------------------------------------------
 # engine.sh  out-of-context runs of the engine side
 # ----------------------------------------------------------------------------
-# usage: flow/ooc/engine.sh [engine|array|tile] [seed] [heap|static]
+# usage: [BEAMS=8|9] flow/ooc/engine.sh [engine|array|tile] [seed] [heap|static]
 set -eu
 unit=${1:-engine}
 seed=${2:-1}
 placer=${3:-heap}
-out=build/engine/ooc/$unit/${placer}_seed$seed
+beams=${BEAMS:-9}
+out=build/engine/ooc/$unit/b${beams}_${placer}_seed$seed
 mkdir -p "$out"
 
 sources=$(tr '\n' ' ' < flow/ooc/engine.f)
 case "$unit" in
-    engine) top=bfc_engine;       parameters="-G BEAM_COUNT=8 -G HALF=1 -G POSITION=4" ;;
-    array)  top=bfc_engine_array; parameters="-G BEAM_COUNT=8" ;;
-    tile)   top=engine_tile_ooc;  parameters="-G BEAM_COUNT=8"
+    engine) top=bfc_engine;       parameters="-G BEAM_COUNT=$beams -G HALF=1 -G POSITION=4" ;;
+    array)  top=bfc_engine_array; parameters="-G BEAM_COUNT=$beams" ;;
+    tile)   top=engine_tile_ooc;  parameters="-G BEAM_COUNT=$beams"
             sources="$sources flow/ooc/engine_tile_ooc.sv" ;;
     *)      echo "engine.sh: unknown unit $unit" >&2; exit 2 ;;
 esac

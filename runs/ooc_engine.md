@@ -344,3 +344,21 @@ The routed design was not simulated and no bitstream was packed. nextpnr's timin
 is the only evidence for the DP16KD and MULT18X18D register modes; their behaviour on
 silicon was not checked. These runs report setup only, not hold. The nine-beam
 configuration was simulated but not placed and routed.
+
+## 12 Nine-Beam Array
+
+The engine array was placed and routed out of context with `BEAM_COUNT` 9, the
+production configuration of the nine-beam image, on the netlist of branch commit 8bf77b1
+(`BEAMS=9 flow/ooc/engine.sh array SEED static`, 133 MHz target). `flow/ooc/engine.sh`
+now takes the beam count from `BEAMS`, 9 unless set.
+
+| Seed | clk | Slack | Worst path |
+|---|---|---|---|
+| 1 | 155.06 MHz | 1.070 ns | |
+| 2 | 137.12 MHz | 0.226 ns | `reader_reset` through the channel tile's `end_abandon` into the dump reader's timer reset, 7.29 ns (6.05 ns routing) |
+
+Yosys `stat` of the nine-beam array (seed 1 netlist) gives 15,740 LUT4, 4,641 CCU2C,
+1,154 TRELLIS_DPR16X4, 33,831 TRELLIS_FF, 73 DP16KD and 72 MULT18X18D. Synthesis took
+95 s and place and route 578 to 595 s. Every copy group of `check_copies.py` is intact.
+Both seeds meet the third of margin; the array was not yet placed at full size with nine
+beams in this run.
