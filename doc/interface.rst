@@ -674,8 +674,12 @@ The fields below need more than their name.
      - cycle of the four-cycle slot in which the converter's latest sample
        was seen in the array domain
    * - CONV_STATUS.bitslip, frame lane delay
-     - word alignment and DELAYF tap of the frame lane from the last
-       alignment, not defined before the converter's first alignment
+     - word alignment and DELAYF tap of the frame lane from the
+       converter's last completed alignment. Both change only when the
+       lanes lock, together with the rise of CONV_STATUS.aligned, and keep
+       their values through a loss, a capture or array reset and a
+       realignment until it locks the lanes again. 0 until the first
+       alignment after the power-on reset.
    * - SAMPLE_COUNT
      - c of the latest converter sample read at the read phase. It holds its
        last value while STATUS.running is 0.

@@ -83,6 +83,7 @@ module bfc_capture_align
   logic [WORDS_WIDTH-1:0] words;
   logic [LANE_BITS-1:0]   lane_index;
   logic [1:0]             frame_select;
+  logic [TAP_WIDTH-1:0]   frame_centre;
   logic                   frame_ok;
   logic                   measure_start;
   logic                   scan_move;
@@ -314,7 +315,7 @@ module bfc_capture_align
       pattern_request <= 1'b0;
       emit_phase      <= '0;
       frame_select    <= '0;
-      frame_delay     <= '0;
+      frame_centre    <= '0;
       write_phase     <= 2'd1;
       capture_phase   <= '0;
     end else begin
@@ -388,7 +389,7 @@ module bfc_capture_align
           target <= centre_of;
           tap    <= '0;
           timer  <= '0;
-          if (lane_index == LANE_BITS'(FRAME_LANE)) frame_delay <= centre_of;
+          if (lane_index == LANE_BITS'(FRAME_LANE)) frame_centre <= centre_of;
           if (eye_open) state <= CENTRE_MOVE;
           else          state <= RETRY;
         end
@@ -536,11 +537,19 @@ module bfc_capture_align
     if (!rst_n) begin
       aligned <= 1'b0;
       failed  <= 1'b0;
-      bitslip <= '0;
     end else begin
       aligned <= state == LOCKED;
       failed  <= state == RETRY;
-      bitslip <= {emit_phase, frame_select};
+    end
+
+  // Bitslip and frame delay are taken in the first locked cycle and keep the
+  // last alignment through a loss and a realignment. They take no reset,
+  // because the port copies them until its synchronized aligned flag falls,
+  // two array cycles after a reset has cleared aligned.
+  always_ff @(posedge geared_clock)
+    if (rst_n && state == LOCKED && !aligned) begin
+      bitslip     <= {emit_phase, frame_select};
+      frame_delay <= frame_centre;
     end
 
 endmodule

@@ -408,8 +408,9 @@ module bfc_capture_port
     .q     (aligned_sampled)
   );
 
-  // Bitslip and delay change only while the lanes are unlocked, so they are
-  // sampled only while the synchronized locked flag is high.
+  // Bitslip and delay change only with the rise of the locked flag, two
+  // array edges before aligned_sampled follows it, so they are copied only
+  // while aligned_sampled is high.
   always_ff @(posedge clk)
     if (!rst_n) begin
       aligned       <= 1'b0;

@@ -3,7 +3,6 @@
 # ----------------------------------------------------------------------------
 # Named outside the test_*.py pattern so that make tb does not collect it.
 # make align-faults runs it by name.
-import pytest
 
 from test_top_align_faults import alignment_fields_kept, run_align_case
 
@@ -20,8 +19,9 @@ def test_dead_lane_keeps_the_converter_out():
     assert run_align_case("lane_dead") == []
 
 
-@pytest.mark.xfail(strict=True, raises=AssertionError,
-                   reason="CONV_STATUS bitslip and frame lane delay read 0 during a "
-                          "realignment, not the values of the last alignment")
 def test_dead_lane_keeps_the_fields_of_the_last_alignment():
     assert alignment_fields_kept("lane_dead", 500) == []
+
+
+def test_bad_lane_keeps_the_fields_until_it_realigns():
+    assert alignment_fields_kept("bad_lane", 500) == []

@@ -220,18 +220,22 @@ def run_align_case(name):
 
 
 def alignment_fields_kept(name, loss_us):
-    """CONV_STATUS bitslip and frame lane delay read after the loss of a
-    converter that never realigns, against the values of its last
-    alignment, read before the loss."""
+    """CONV_STATUS bitslip and frame lane delay read from the loss until the
+    restore of normal data, against the values of the last alignment, read
+    before the loss. The lanes lock again only after the restore write, so
+    a converter that never realigns keeps them to the end."""
     case = align_case(name)
+    converter = fault_converter(case)
     outcome = align_outcome(name)
-    address = conv_register(fault_converter(case), CONV_STATUS)
+    address = conv_register(converter, CONV_STATUS)
+    _, restores = converter_selections(outcome.events, converter, loss_us * 1_000_000)
+    relock_ps = restores[-1] if restores else float("inf")
     values = [(event.time_ps, int(event.fields[1], 16)) for event in outcome.events
               if event.kind == "read" and int(event.fields[0], 16) == address]
     before = [value for at, value in values if at < loss_us * 1_000_000]
-    after = [value for at, value in values if at >= loss_us * 1_000_000]
+    after = [value for at, value in values if loss_us * 1_000_000 <= at < relock_ps]
     if not before or not after:
-        raise ValueError("no CONV_STATUS read before and after the loss")
+        raise ValueError("no CONV_STATUS read before the loss and before the restore after it")
     fields = 0x7F0F00
     return [f"CONV_STATUS {value:#010x} after the loss, {before[-1]:#010x} before it"
             for value in after if value & fields != before[-1] & fields]

@@ -361,6 +361,34 @@ module bfc_capture_tb;
     end
   end
 
+  // ---------------------------------------------------------------- alignment fields
+  // Bitslip and frame delay read 0 until the first lock and then hold the
+  // last alignment's values, so they may change only in the cycle in which
+  // aligned rises.
+  for (genvar g = 0; g < CONVERTERS; g++) begin : g_fields
+    logic [10:0] fields_before;
+    logic        aligned_before;
+    bit          locked_once = 0;
+
+    always @(posedge clk)
+      if (rst_n) begin
+        if ({converter_bitslip[g], converter_frame_delay[g]} != fields_before
+            && !(converter_aligned[g] && !aligned_before))
+          fail($sformatf("converter %0d bitslip and frame delay changed from %03h to %03h with aligned %0d",
+                         g, fields_before, {converter_bitslip[g], converter_frame_delay[g]},
+                         converter_aligned[g]));
+        if (!locked_once && !converter_aligned[g] && {converter_bitslip[g], converter_frame_delay[g]} != 0)
+          fail($sformatf("converter %0d bitslip and frame delay read %03h before the first lock",
+                         g, {converter_bitslip[g], converter_frame_delay[g]}));
+        if (converter_aligned[g]) locked_once = 1;
+        fields_before  <= {converter_bitslip[g], converter_frame_delay[g]};
+        aligned_before <= converter_aligned[g];
+      end else begin
+        fields_before  <= '0;
+        aligned_before <= 1'b0;
+      end
+  end
+
   // ---------------------------------------------------------------- capture resets
   // Each converter leaves reset in a random cycle, so its geared clock starts
   // in a random phase against the words.
