@@ -2429,9 +2429,13 @@ The ports to the transient unit are given below. All are on ``clk``.
      - the 256 words of a read burst in order on consecutive cycles,
        ``read_last`` with word 255
 
-After the power-on reset the controller drives CKE high with NOP for
-``INIT_CYCLES`` cycles (20,100, or 201 us, shortened in simulation) and then
-issues the sequence below before it raises ``init_done``.
+After the power-on reset the controller raises CKE with NOP and holds both
+for ``INIT_CYCLES`` + 1 SDRAM clock edges (20,101, or 201.01 us, shortened in
+simulation), counted from the first edge that takes CKE high to the edge
+before PRECHARGE ALL. The edge beyond ``INIT_CYCLES`` is the cycle in which
+the wait timer reads zero, and ``tests/sdram/test_sdram_power_up.py`` checks
+the count exactly. The controller then issues the sequence below before it
+raises ``init_done``.
 
 .. list-table::
    :header-rows: 1

@@ -110,7 +110,8 @@ module tb_sdram_power_up;
       if (cke_at[k] === 1'b1) first_high = k;
     if (first_high < 0) fail("CKE never rises");
 
-    // CKE rises with the first NOP and stays high with NOP for the wait
+    // CKE rises with the first NOP and stays high with NOP for the wait,
+    // which the specification gives as INIT_CYCLES + 1 edges
     precharge = -1;
     for (int k = first_high; k < EDGES && precharge < 0; k++) begin
       if (cke_at[k] !== 1'b1) fail($sformatf("CKE low at edge %0d after rising", k));
@@ -119,9 +120,9 @@ module tb_sdram_power_up;
         fail($sformatf("command %b at edge %0d before PRECHARGE ALL, expected NOP", command_at[k], k));
     end
     if (precharge < 0) fail("no PRECHARGE ALL");
-    else if (precharge - first_high < INIT_CYCLES)
-      fail($sformatf("%0d edges with CKE high before PRECHARGE ALL, expected at least %0d",
-                     precharge - first_high, INIT_CYCLES));
+    else if (precharge - first_high != INIT_CYCLES + 1)
+      fail($sformatf("%0d edges with CKE high and NOP before PRECHARGE ALL, expected %0d",
+                     precharge - first_high, INIT_CYCLES + 1));
     else if (a10_at[precharge] !== 1'b1)
       fail("PRECHARGE without A10, not all banks");
 

@@ -28,7 +28,7 @@ def build():
 
 def test_power_up_pins():
     """CKE low and the device deselected in the power-on reset, then CKE
-    high with NOP for at least INIT_CYCLES edges, PRECHARGE ALL, eight AUTO
+    high with NOP for exactly INIT_CYCLES + 1 edges, PRECHARGE ALL, eight AUTO
     REFRESH and LOAD MODE REGISTER 0x037 at the spacing that the
     specification gives in section 10.3."""
     image = build()
