@@ -9,12 +9,13 @@ The station beamformer digitizes 32 antenna elements on one LFE5U-85F-8BG756
 (ECP5, CABGA756, speed grade 8). Four octal 12-bit converters at 25 MSps feed
 the device over 40 LVDS pairs. Each element is mixed to complex baseband at
 fs/4 by commutation and filtered and decimated by four to 6.25 MSps. One array
-of 24 complex multiply-accumulate engines forms eight beams on each beam
-sample and the 528-baseline covariance matrix on one snapshot in five. Beams
-are requantized to 8+8 bits and sent four per RGMII gigabit port as UDP.
-Covariance dumps leave on port A. A 32-bit SDR SDRAM holds a 0.671 s ring of
-all beams for triggered transient readout. The station controller reaches
-the register file over SPI.
+of 24 complex multiply-accumulate engines forms nine beams on each beam
+sample and the 528-baseline covariance matrix on one snapshot in six. Beam 8
+is the interference reference. Beams are requantized to 8+8 bits and sent as
+UDP over two RGMII gigabit ports, beams 0 to 3 on port A and beams 4 to 8 on
+port B. Covariance dumps leave on port A. A 32-bit SDR SDRAM holds a 0.596 s
+ring of all nine beams for triggered transient readout, which leaves on both
+ports. The station controller reaches the register file over SPI.
 
 The downconverter and the three-multiplier complex product follow
 *Beamforming for Radar Systems on COTS Heterogeneous Computing Platforms*,
@@ -25,15 +26,16 @@ found in the plan and their fixes in the *hualpen-bfc Design Review*.
 
 The figures in this document are derived by arithmetic from the formats and
 rates given here or from the assumed board figures, which are marked
-"assumed". No figure here comes from a synthesis, place-and-route or
-simulation run. Measured figures are kept with their runs under ``runs/``.
+"assumed". A figure taken from a synthesis, place-and-route or simulation
+run names that run, and the runs themselves are kept under ``runs/``.
 
 1.1 Release content
 -------------------
 
-The units below make up the design. Units marked "not built" have their rules
-in this specification so that the built units leave room for them, but no RTL
-or model of them exists in this release.
+This is release 2.0, the nine-beam image on the pins and clocks of release
+1.0. The units below make up the design. Units marked "not built" have their
+rules in this specification so that the built units leave room for them, but
+no RTL or model of them exists in this release.
 
 .. list-table::
    :header-rows: 1
@@ -48,10 +50,11 @@ or model of them exists in this release.
    * - fs/4 downconverter, 32 elements, zero spans
      - ``rtl/ddc/``
      - this release
-   * - Channel tile, snapshot, engines, engine array, collector, dump reader
+   * - Channel tile, snapshot, engines, engine array, collector, dump reader,
+       nine beams
      - ``rtl/engine/``
      - this release
-   * - Requantizer, beam and dump packetizers, FIFOs, MAC and RGMII
+   * - Nine requantizers, beam and dump packetizers, FIFOs, MAC and RGMII
      - ``rtl/net/``
      - this release
    * - SPI slave, register file, station timing, clock monitors, resets,
@@ -61,18 +64,56 @@ or model of them exists in this release.
    * - SDRAM controller
      - ``rtl/sdram/``
      - this release
-   * - Transient writer, trigger, metadata table and readout
+   * - Transient writer of 144-bit records, trigger, metadata table and
+       readout
      - ``rtl/transient/``
      - this release
    * - Murphi model of the ring protocol (``make model``)
      - ``model/murphi/``
      - this release
-   * - Ninth beam
-     - none
-     - not built (later release)
    * - ARP replies on the receive path
      - none
      - not built
+
+The sizes shared by the units are set once in ``rtl/bfc_pkg.sv`` and
+``model/bfc_model/constants.py`` and are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Constant
+     - Value
+     - Meaning
+   * - BEAMS
+     - 9
+     - beams formed, beam 8 the interference reference
+   * - FRAME_PERIODS
+     - 6
+     - sample periods per schedule frame (96 cycles, 24 slots)
+   * - PORT_A_BEAMS, PORT_B_BEAMS
+     - 4, 5
+     - beams 0 to 3 on port A, beams 4 to 8 on port B
+   * - RECORD_BITS
+     - 144
+     - one ring record, 16 bits per beam
+   * - BLOCK_RECORDS, BLOCK_WORDS, BLOCK_BURSTS
+     - 512, 2,304, 9
+     - records, 32-bit SDRAM words and 256-word bursts per block
+   * - RING_BLOCKS
+     - 7,281
+     - blocks in the transient ring
+   * - FORMAT_VERSION
+     - 0x02
+     - byte 9 of every packet
+   * - INT_LENGTH_MAX
+     - 1,041,667
+     - longest integration in frames, 1 s
+
+The engine array keeps its beam count as a parameter, BEAM_COUNT, of 8 or 9,
+and its unit tests build both. Every other unit is built for nine beams only,
+and the eight-beam top level of release 1.0 is not kept. Eight-beam figures
+below explain that parameter or the history of a rule.
 
 2 Timing Grid and Counts
 ========================
@@ -101,8 +142,9 @@ relations below hold on all boards.
      - b = c / 4, one sample period of 16 array cycles
    * - Frame number
      - f
-     - 800 ns
-     - f = b div 5 (b div 6 with nine beams), snapshot of frame f at b = 5f
+     - 960 ns, 24 slots
+     - f = b div 6, snapshot of frame f at b = 6f, slot in the frame
+       c mod 24
    * - Beam packet
      - 
      - 512 beam samples, 81.92 us
@@ -112,13 +154,19 @@ relations below hold on all boards.
      - 
      - at a b with b mod 512 = 0
    * - Integration
-     - 
+     - m
      - INT_LENGTH frames
-     - starts at a frame with f mod INT_LENGTH = 0
+     - frames m x INT_LENGTH to (m + 1) x INT_LENGTH - 1, starts at
+       c = 24 x m x INT_LENGTH
+   * - Ring block
+     - 
+     - 512 records of 18 B
+     - block number b div 512, slot (b div 512) mod 7,281, epoch tag
+       ((b div 512) div 7,281) mod 8
    * - Ring record address
      - 
-     - 16 B record
-     - b mod 4,194,304
+     - 18 B record
+     - b mod 3,727,872
 
 A converter sample is labelled with the slot in which it was at the converter
 pins. The capture-to-read-phase latency is a constant number of slots, and
@@ -126,17 +174,22 @@ the timing unit subtracts it. Downconverter output b is computed from the
 converter samples with c = 4b - k, k = 0 to 30, so each downconverter output,
 beam sample and snapshot carries the b of its newest input.
 
+Because 6,250,000 is not a multiple of 6, frames do not line up with each
+PPS, and the slot in the frame of the count at a PPS edge moves by
+25,000,000 mod 24 = 16 every second. Frames and integrations are therefore
+counted from the absolute count, never from a PPS edge.
+
 2.2 Count rules
 ---------------
 
 The rules below are fixed. Each is given with its reason.
 
 1. The count c runs at 25 MSps, and the beam-rate quantities are taken from
-   b = c / 4. The transient ring is addressed by b mod 4,194,304 and weight
-   swaps are given as b, a multiple of 512. A ring addressed by
-   c mod 4,194,304 would fill one record in four and hold 0.168 s, and a swap
-   given as a count c that is a multiple of 512 would fall on a multiple of
-   128 in b, inside a packet, so one packet could carry two weight banks.
+   b = c / 4. The transient ring is addressed by b mod 3,727,872 and weight
+   swaps are given as b, a multiple of 512. A ring addressed by c would fill
+   one record in four and hold a quarter of its length, and a swap given as
+   a count c that is a multiple of 512 would fall on a multiple of 128 in b,
+   inside a packet, so one packet could carry two weight banks.
 
 2. pps_count is kept outside the array reset and is advanced by 25,000,000 at
    each expected PPS cycle (section 2.4), also while the data path is stopped.
@@ -150,14 +203,16 @@ The rules below are fixed. Each is given with its reason.
    have its packet edges 64n mod 2,048 slots away from the other board's, and
    the back end could not add their packets sample by sample.
 
-3. The frame phase c mod 20 and the integration phase f mod INT_LENGTH of a
-   restart are computed during the second before the restart edge, from the
-   restart count that the flywheel already holds (section 2.4). They are
-   ready at the edge in whatever slot of a frame it falls. The first
-   snapshot after any restart writes the bare product, because the
-   accumulator words still hold sums from before the restart. The first
-   integration after a restart is always treated as partial, and its dump
-   carries the partial flag.
+3. The frame phase c mod 24, the integration phase f mod INT_LENGTH and the
+   ring slot and epoch of a restart are computed during the second before
+   the restart edge, from the restart count that the flywheel already holds
+   (section 2.4). They are ready at the edge in whatever slot of a frame it
+   falls. The divisors follow from the frame's slot count (24) and the ring's
+   block count (7,281), and none is a power of two, so every reduction is a
+   division. The first snapshot after any restart writes the bare product,
+   because the accumulator words still hold sums from before the restart.
+   The first integration after a restart is always treated as partial, and
+   its dump carries the partial flag.
 
 2.3 Reference phase and PPS sampling
 ------------------------------------
@@ -231,9 +286,53 @@ array cycles between the last two PPS edges seen, on time or not.
 The timing unit acts in each expected cycle whether or not the edge came. It
 takes its inputs at the latch point L_k = E_k - 1,000 cycles: the armed flag,
 TIME_LOAD and INT_LENGTH. From them it forms the restart count c0 (TIME_LOAD
-when armed, otherwise pps_count + 25,000,000) and starts a divider for
-c0 mod 20 and (c0 div 20) mod INT_LENGTH, which must finish before E_k. An
-arm, a TIME_LOAD write or an INT_LENGTH write after L_k applies from
+when armed, otherwise pps_count + 25,000,000) and starts the restart
+divider, which must finish before E_k. The divider forms the values below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Value
+     - Formed as
+     - Used by
+   * - slot in the frame
+     - c0 mod 24
+     - slot grid, schedule frame
+   * - frame in the integration
+     - (c0 div 24) mod INT_LENGTH
+     - integration grid, dump label
+   * - restart block
+     - m0 = c0 div 2,048
+     - transient unit (restart_block, section 9.3, rule 6)
+   * - ring slot of m0
+     - ring_slot0 = m0 mod 7,281
+     - transient writer and readout
+   * - ring epoch of m0
+     - ring_epoch0 = (m0 div 7,281) mod 8
+     - transient writer and readout
+
+The slot and the frame come from one reduction of c0 modulo
+24 x INT_LENGTH, so the divisor follows from the frame's slot count and never
+from a fixed 20. The timing unit applies the divider to the label of the
+first sample read, c0 less the pin latency of section 2.1, so that its slot
+grid carries the slot of each label, and count c0 itself then sits in slot
+c0 mod 24. The ring values leave the timing unit as ``ring_slot0[12:0]`` and
+``ring_epoch0[2:0]``, held from the start strobe of their start until the
+next start, and the transient unit latches them with
+restart_block = start_count[63:11] at its start (section 9.8).
+
+The case below must hold. Board A runs from count 0 with INT_LENGTH 104,167
+(0.1 s). Board B rejoins after an array reset at c0 = 25,000,000 with the
+same INT_LENGTH. Its count c0 lies in slot 16 (c0 mod 24) of frame
+1,041,666, which is frame 104,163 of integration 9, the frame that board A
+has reached at that count. Its restart block is 12,207, at ring slot 4,926 in
+epoch 1. A divider that reduced c0 modulo 20 x INT_LENGTH and split the
+remainder by 24 would give slot 12 and frame 86,802, one sample period and
+17,361 frames (16.7 ms) away from board A under the same dump labels
+(*hualpen-bfc Design Review*, DR-40).
+
+An arm, a TIME_LOAD write or an INT_LENGTH write after L_k applies from
 E_(k+1). The actions in E_k are as follows.
 
 .. list-table::
@@ -339,7 +438,7 @@ The formats below hold at the unit boundaries. Ranges are inclusive.
      - exact, no rounding
    * - Covariance accumulator
      - 54+54 signed
-     - exact, no wrap at full scale for 1,250,000 snapshots
+     - exact, no wrap at full scale for 1,041,667 snapshots
    * - Covariance dump word
      - 64+64 signed
      - accumulator sign-extended
@@ -379,20 +478,22 @@ cover at most 12 elements and use the same 38-bit format.
 
 A covariance product re = xr_i xr_j + xi_i xi_j, or im = xi_i xr_j -
 xr_i xi_j, is at most 2 x 32,767^2 = 2,147,352,578 in magnitude. The longest
-integration is 1,250,000 snapshots (1 s at one snapshot in five), so a sum is
-at most 1,250,000 x 2,147,352,578 = 2,684,190,722,500,000, below
-2^52 = 4,503,599,627,370,496. The exact worst case therefore fits 53 bits.
-The operand-width bound (33-bit product term plus 21 bits for 1,250,000
-terms) gives 54 bits, which the accumulator keeps. A 54-bit accumulator holds
-4,194,560 full-scale snapshots before it could wrap, 3.36 times the longest
-integration. With nine beams the snapshot rate falls to one in six, so the
-same INT_LENGTH is 1.2 s and the bound is unchanged.
+integration is INT_LENGTH_MAX = 1,041,667 snapshots (1,041,667 frames of
+0.96 us, 1 s at one snapshot in six), so a sum is at most
+1,041,667 x 2,147,352,578 = 2,236,826,317,867,526, below
+2^51 = 2,251,799,813,685,248. The exact worst case therefore fits 52 bits.
+The operand-width bound (33-bit product term plus 20 bits for 1,041,667
+terms) gives 53 bits, and the accumulator keeps 54. A 54-bit accumulator
+holds 4,194,560 full-scale snapshots before it could wrap, 4.03 times the
+longest integration. The engine array built with BEAM_COUNT 8 takes one
+snapshot in five and up to 1,250,000 snapshots in 1 s, which needs 53 bits
+and fits the same accumulator.
 
 3.4 Requantizer
 ---------------
 
 Each beam component v (38 bits) is requantized with the shift s of its beam
-(REQUANT_SHIFT, reset value 16). For s = 0 the result is v. For s >= 1 it is
+(REQUANT_SHIFT[k], k = 0 to 8, reset value 16). For s = 0 the result is v. For s >= 1 it is
 sign(v) x floor((abs(v) + 2^(s-1)) / 2^s), which rounds ties away from zero.
 The result is then limited to -127 to 127, so the code -128 does not appear. A
 beam sample counts once in SATURATIONS[k] when its I part, its Q part or both
@@ -547,8 +648,8 @@ sample_strobe of sample 4b, and s = 0 to 15 is the step.
 5.1 Work per frame
 ------------------
 
-The engine array runs a fixed schedule frame of five sample periods (80
-cycles) on 24 engines, 1,920 engine cycles per frame. The work divides as
+The engine array runs a fixed schedule frame of six sample periods (96
+cycles) on 24 engines, 2,304 engine cycles per frame. The work divides as
 follows.
 
 .. list-table::
@@ -559,17 +660,17 @@ follows.
      - Engine cycles
      - Derivation
    * - Beams
-     - 1,280
-     - 5 periods x 8 beams x 32 elements
+     - 1,728
+     - 6 periods x 9 beams x 32 elements
    * - Covariance of one snapshot
      - 528
      - 32 x 33 / 2 baselines, 22 per engine
    * - Idle
-     - 112
-     - 5.8% of 1,920, 3 or 8 per engine
+     - 48
+     - 2.1% of 2,304, 2 per engine
    * - Total
-     - 1,920
-     - 24 engines x 80 cycles
+     - 2,304
+     - 24 engines x 96 cycles
 
 One complex product takes one engine cycle on three multipliers, so the 24
 engines use 72 MULT18X18D.
@@ -578,11 +679,11 @@ engines use 72 MULT18X18D.
 ------------------
 
 The engines form two groups of 12, one for each 16-element half of the
-array (elements 0 to 15 and 16 to 31). Within a half, the 128 (beam, element)
-pairs of a sample period are listed in beam-major order and cut into 12 runs,
-eight of 11 pairs and four of 10, one run per engine. A run is shorter than
-16, so it does not need an element twice, and it spans at most two beams, so
-an engine produces one or two beam-tagged partial sums per sample period.
+array (elements 0 to 15 and 16 to 31). Within a half, the 144 (beam, element)
+pairs of a sample period are listed in beam-major order and cut into 12 runs
+of 12 pairs, one run per engine. A run is shorter than 16, so it does not
+need an element twice, and it spans at most two beams, so an engine produces
+one or two beam-tagged partial sums per sample period.
 
 Operands reach the engines on three pipelined 32-bit broadcast buses from
 the channel tile. Each of the two beam buses streams the 16 elements of its
@@ -601,8 +702,7 @@ once for each engine, the channel tile, the collector and the dump reader.
 The channel tile registers the downconverter outputs, the start strobe, the
 integration settings, the weight write and the swap request. A sample stays
 in the arrival registers, which the downconverter output holds for 16
-cycles, for 14 cycles (HOLD) while b mod 5 (mod 6 with nine beams) is found
-from its own count. Its sample register then loads from the arrival
+cycles, for 14 cycles (HOLD) while b mod 6 is found from its own count. Its sample register then loads from the arrival
 registers on copies of the delayed strobe, one per four elements, and its
 control runs from a second register stage with a strobe copy for each group
 of control registers. The tile therefore streams a sample exactly 16 array
@@ -645,12 +745,12 @@ each out-of-context netlist for them.
 5.3 Covariance work and idle blocks
 -----------------------------------
 
-An engine spends 10 or 11 cycles of each sample period on its run. Its
-remaining 5 or 6 cycles fall in one block, because its run takes consecutive
-elements of the cyclic stream. Over a frame that is 30 or 25 free cycles, of
-which 22 compute baselines and 8 or 3 stay idle. Each engine computes its 22
-baselines in runs that hold one element of the pair fixed. Idle cycles carry
-dump-bank reads (section 6.3) and need no multiplier.
+An engine spends 12 cycles of each sample period on its run. Its remaining
+4 cycles fall in one block, because its run takes consecutive elements of the
+cyclic stream. Over a frame that is 24 free cycles, of which 22 compute
+baselines and 2 stay idle. Each engine computes its 22 baselines in runs that
+hold one element of the pair fixed. Idle cycles carry dump-bank reads
+(section 6.3) and need no multiplier.
 
 5.4 Tile memory
 ---------------
@@ -666,10 +766,10 @@ Each engine owns one tile of three DP16KD in 512 x 36 pseudo-dual-port mode,
      - Words
      - Word content
    * - Weights, bank 0
-     - 10 or 11
+     - 12
      - hr, hr - hi, hr + hi (16 + 17 + 17 bits)
    * - Weights, bank 1
-     - 10 or 11
+     - 12
      - as bank 0
    * - Accumulators
      - 22
@@ -678,8 +778,8 @@ Each engine owns one tile of three DP16KD in 512 x 36 pseudo-dual-port mode,
      - 22
      - re and im of the last finished integration
    * - Total
-     - at most 66
-     - of 512 (68 with nine beams)
+     - 68
+     - of 512 (at most 66 with BEAM_COUNT 8, 10 or 11 words per bank)
 
 The read port reads weights in beam cycles and accumulators or the dump bank
 in covariance and idle cycles. Accumulation is a read-modify-write. The word
@@ -731,44 +831,43 @@ tile port is used twice in one cycle. The RTL reads the table as a
 generated ROM and the model uses the same table. ``make schedule-check`` is
 the target that runs the proofs.
 
-5.7 Nine beams
---------------
+5.7 Beam count parameter
+------------------------
 
-The ninth beam, an interference reference, uses the same array, buses and
-pins. Its schedule differs as follows.
+The engine array takes its beam count as the parameter BEAM_COUNT. The
+production build uses 9. The unit tests of the array also build 8, the beam
+count of release 1.0, which differs as below. The schedule generator builds
+and proves a table for each (section 5.6), and the production ROM holds the
+nine-beam table ``rtl/gen/bfc_schedule_b9.json``.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
-     - Eight beams
-     - Nine beams
+     - BEAM_COUNT 9 (production)
+     - BEAM_COUNT 8
    * - Pairs per half per period
-     - 128
      - 144
+     - 128
    * - Runs
-     - 8 of 11, 4 of 10
      - 12 of 12
+     - 8 of 11, 4 of 10
    * - Free cycles per engine per period
-     - 5 or 6
      - 4
+     - 5 or 6
    * - Frame
-     - 5 periods, 80 cycles
-     - 6 periods, 96 cycles
+     - 6 periods, 96 cycles, 24 slots
+     - 5 periods, 80 cycles, 20 slots
    * - Engine cycles per frame
-     - 1,280 + 528 + 112 = 1,920
      - 1,728 + 528 + 48 = 2,304
+     - 1,280 + 528 + 112 = 1,920
    * - Idle cycles per engine per frame
-     - 3 or 8
      - 2
+     - 3 or 8
    * - Snapshot rate
-     - one in five, 1,250,000/s
      - one in six, 1,041,666.7/s
-
-Because 6,250,000 is not a multiple of 6, nine-beam frames do not line up
-with each PPS. Integrations are counted in frames from f = b div 6, which is
-still an absolute number, so boards stay aligned.
+     - one in five, 1,250,000/s
 
 6 Covariance Integration and Dumps
 ==================================
@@ -799,11 +898,12 @@ product over the valid snapshots.
 -------------------------
 
 Integration m covers frames m x INT_LENGTH to (m + 1) x INT_LENGTH - 1, and
-its dump is labelled with c of its first snapshot, 20 x m x INT_LENGTH for a
-full integration. INT_LENGTH is 1 to 1,250,000 (0.8 us to 1 s), and a new
-value is applied at the first restart whose latch point follows the write
-(section 2.4). Lengths down to a few snapshots serve
-the testbench, where an integration of 0.1 s (10^7 cycles) is too long.
+its dump is labelled with c of its first snapshot, 24 x m x INT_LENGTH for a
+full integration. INT_LENGTH is 1 to 1,041,667 frames (0.96 us to 1 s),
+104,167 frames being 0.1 s, and a new value is applied at the first restart
+whose latch point follows the write (section 2.4). Lengths down to a few
+snapshots serve the testbench, where an integration of 0.1 s (10^7 cycles)
+is too long.
 
 6.3 Dump protocol
 -----------------
@@ -822,13 +922,18 @@ frame, so the stream is paced by port A's free transmit space. Beam frames
 go first at each frame boundary of port A. With DUMP_CONTROL cleared the
 stream is read and discarded.
 
-Reading the dump bank uses the idle cycles of the engines, 3 to 8 per engine
-per frame. An engine with three idle cycles needs eight frames (6.4 us) for
-its 22 baselines. On the wire the three dump frames take 3 x 2,946 B at
-1 Gb/s, 70.7 us, and beam frames leave 59% of port A free, so a dump needs at
-least 120 us of port A. A dump therefore leaves well within the shortest
-normal integration (0.1 s), but integrations of fewer than about 150 frames
-end before the previous dump can have left.
+Reading the dump bank uses the idle cycles of the engines, two per engine
+per frame. An engine therefore needs 11 frames (10.56 us) for its 22
+baselines, and no dump is read in less. Stepping the reader's rule below
+over the dump phases of the nine-beam schedule table, with the stream never
+held, stages the three packets in about 6.1, 5.5 and 6.1 us (17.6 us in
+all), where the eight-beam table gives 3.5 to 3.9 us per packet. That step
+model is not committed, and the nine-beam staging times are not measured. On the wire the three dump frames take
+3 x 2,946 B at 1 Gb/s, 70.7 us, and port A's beam frames (four beams) leave
+59.2% of its wire free, so a dump needs at least 119.4 us of port A, 124.4
+frames of 0.96 us. A dump therefore leaves well within the shortest normal
+integration (0.1 s), but integrations of fewer than about 125 frames end
+before the previous dump can have left (section 8.1).
 
 The engines are read in six groups of four whose idle cycles never fall in
 the same array cycle, a property the schedule generator proves. Each engine
@@ -866,12 +971,13 @@ headers and payloads are big-endian.
    * - 8
      - header type, 0x01 beam, 0x02 covariance dump, 0x03 transient
    * - 9
-     - format version, 0x01
+     - format version, 0x02
    * - 10
-     - beam and transient, first beam index (0 or 4). Dump, packet index 0 to 2
+     - beam and transient, first beam index (0 on port A, 4 on port B).
+       Dump, packet index 0 to 2
    * - 11
-     - beam and transient, beams in the packet (4). Dump, baselines in the
-       packet (176)
+     - beam and transient, beams in the packet (4 or 5, section 7.2 and
+       7.4). Dump, baselines in the packet (176)
    * - 12
      - bits 3:0, converter mask. A bit is set when its converter was zeroed
        in at least one sample of the packet (dump, in at least one snapshot
@@ -886,10 +992,12 @@ headers and payloads are big-endian.
 7.2 Beam packet
 ---------------
 
-A beam packet carries beam samples b = 512q to 512q + 511 of four beams.
-Port A carries beams 0 to 3 and port B beams 4 to 7, so beam j of a packet
-on port p is beam 4p + j. The first sample's count is c = 2,048q. The UDP
-payload is laid out as below, with s = 0 to 511 and j = 0 to 3.
+A beam packet carries beam samples b = 512q to 512q + 511 of the beams of
+its port. Port A carries beams 0 to 3 (byte 10 = 0, byte 11 = 4) and port B
+beams 4 to 8 (byte 10 = 4, byte 11 = 5), so beam j of a packet is beam
+byte10 + j. The first sample's count is c = 2,048q. With N beams in the
+packet, the UDP payload is laid out as below, with s = 0 to 511 and j = 0 to
+N - 1.
 
 .. list-table::
    :header-rows: 1
@@ -901,16 +1009,16 @@ payload is laid out as below, with s = 0 to 511 and j = 0 to 3.
    * - 0
      - 16
      - common header, type 0x01
-   * - 16 + 8s + 2j
+   * - 16 + 2Ns + 2j
      - 1
      - I of sample s, beam j (int8)
-   * - 17 + 8s + 2j
+   * - 17 + 2Ns + 2j
      - 1
      - Q of sample s, beam j (int8)
 
-The payload is 4,112 bytes. A packet is sent only when all 512 samples were
-formed without a gap, so after a restart the first packet is the first whole
-one.
+The payload is 16 + 1,024 N bytes, 4,112 on port A and 5,136 on port B. A
+packet is sent only when all 512 samples were formed without a gap, so after
+a restart the first packet is the first whole one.
 
 7.3 Dump packet
 ---------------
@@ -944,27 +1052,58 @@ A dump is three packets, p = 0 to 2, with baselines n = 176p to
      - 8
      - im of baseline n = 176p + i
 
-The payload is 2,880 bytes. The converter mask of a dump sets bit n when the
-pair count of (n, n) is below the snapshots taken.
+The payload is 2,880 bytes with nine beams as with eight, and only the
+version byte differs from format version 1. The converter mask of a dump
+sets bit n when the pair count of (n, n) is below the snapshots taken.
 
 7.4 Transient packet
 --------------------
 
 A transient packet has the beam layout of section 7.2 with header type 0x03
 and its own UDP ports (TRANSIENT_PORTS). It carries one 512-record block of
-the ring, beams 0 to 3 on port A and beams 4 to 7 on port B. The count is
-c = 2,048 m of the block's first record, and the converter mask and the
-weight bank come from the block's metadata entry (section 9.4). Flag bit 2
-is reserved for a block with missing records. Under the readout rules of
-section 9.3 such a block is not sent, so the bit is zero in all transient
-packets of this format version.
+the ring. The beams are split between the ports so that each port carries
+one four-beam and one five-beam stream in all (section 8).
 
-The payload is formed from the records as the ring stores them. A record
-holds beam k in bits 16k + 15 to 16k with I in the upper byte, and its SDRAM
-word j holds bits 32j + 31 to 32j. The readout hands port p words 2p and
-2p + 1 of every record in order, 1,024 words, so word 2r + j of the frame is
-SDRAM word 2p + j of record r. It carries beams 2j and 2j + 1 of the packet
-for sample r, and its bytes take the payload offsets below.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 12 12 16 18
+
+   * - Port
+     - Beams, in payload order
+     - Byte 10
+     - Byte 11
+     - Payload
+     - Payload words
+   * - A
+     - 0, 1, 2, 3, 8
+     - 0
+     - 5
+     - 5,136 B
+     - 1,280
+   * - B
+     - 4, 5, 6, 7
+     - 4
+     - 4
+     - 4,112 B
+     - 1,024
+
+In format version 2 the fifth beam of a five-beam transient packet is beam 8,
+which bytes 10 and 11 alone cannot express, so a receiver takes the beam
+list from the version, the type and byte 11. The count is c = 2,048 m of the
+block's first record, and the converter mask and the weight bank come from
+the block's metadata entry (section 9.4). Flag bit 2 is reserved for a block
+with missing records. Under the readout rules of section 9.3 such a block is
+not sent, so the bit is zero in all transient packets of this format
+version.
+
+The payload is formed from the records as the ring stores them. Within a
+block, halfword 9r + k holds beam k of record r as {I, Q}, I in the upper
+byte (section 9.1). The readout takes the block's halfwords in order, passes
+beams 0, 1, 2, 3 and 8 to port A and beams 4 to 7 to port B, and packs each
+port's halfwords into 32-bit payload words, so word w of a port's frame is
+{halfword 2w + 1, halfword 2w} of that port's sequence. Halfword h of the
+sequence, counted from 0, holds beam j of sample r with h = N r + j for the
+N beams of the port, and its bytes take the payload offsets below.
 
 .. list-table::
    :header-rows: 1
@@ -973,24 +1112,24 @@ for sample r, and its bytes take the payload offsets below.
    * - Payload offset
      - Word bits
      - Field
-   * - 16 + 8r + 4j
+   * - 16 + 4w
      - 15:8
-     - I of sample r, beam 2j
-   * - 17 + 8r + 4j
+     - I of halfword 2w
+   * - 17 + 4w
      - 7:0
-     - Q of sample r, beam 2j
-   * - 18 + 8r + 4j
+     - Q of halfword 2w
+   * - 18 + 4w
      - 31:24
-     - I of sample r, beam 2j + 1
-   * - 19 + 8r + 4j
+     - I of halfword 2w + 1
+   * - 19 + 4w
      - 23:16
-     - Q of sample r, beam 2j + 1
+     - Q of halfword 2w + 1
 
-This is the order of section 7.2, so a receiver treats beam and transient
-packets alike. The network unit keeps the 1,024 words of a frame in the
-port's transient buffer and writes the frame only once its last word is in
-(section 9.8), so the payload does not depend on the rate at which the
-readout delivers the words.
+Halfword h lands at offset 16 + 2h, which is 16 + 2Nr + 2j, the order of
+section 7.2, so a receiver treats beam and transient packets alike. The
+network unit keeps the words of a frame in the port's transient buffer and
+writes the frame only once its last word is in (section 9.8), so the payload
+does not depend on the rate at which the readout delivers the words.
 
 7.5 Ethernet, IPv4 and UDP framing
 ----------------------------------
@@ -1033,7 +1172,8 @@ below. Header fields are held for the whole frame.
    * - Inter-frame gap
      - at least 12 bytes
 
-The frame sizes follow from the payloads.
+The frame sizes follow from the payload of each frame kind and port, and
+every length field is formed from them. None is a fixed four-beam constant.
 
 .. list-table::
    :header-rows: 1
@@ -1044,77 +1184,68 @@ The frame sizes follow from the payloads.
      - UDP length
      - IPv4 length
      - Frame with FCS
-   * - Beam, transient (4 beams)
+   * - Beam on port A, transient on port B (4 beams)
      - 4,112
      - 4,120
      - 4,140
      - 4,158
-   * - Covariance dump
-     - 2,880
-     - 2,888
-     - 2,908
-     - 2,926
-   * - Beam, transient (5 beams)
+   * - Beam on port B, transient on port A (5 beams)
      - 5,136
      - 5,144
      - 5,164
      - 5,182
+   * - Covariance dump, port A
+     - 2,880
+     - 2,888
+     - 2,908
+     - 2,926
 
-Beam frames are jumbo frames. 4,158 B is the largest frame with eight beams
-and 5,182 B with nine, so the back end must accept frames of that size.
-
-7.6 Nine-beam layout
---------------------
-
-With nine beams, port A carries beam packets of beams 0 to 3 and port B of
-beams 4 to 8 (byte 10 = 4, byte 11 = 5, sample s of beam j at offset
-16 + 10s + 2j). Transient readout of beams 0 to 3 and 8 goes to port A and of
-beams 4 to 7 to port B, so both ports carry one four-beam and one five-beam
-stream. A five-beam transient packet on port A lists beams 0, 1, 2, 3 and 8
-in that order, which byte 10 cannot express, so the nine-beam release raises
-the format version.
+Beam and transient frames are jumbo frames. 5,182 B is the largest frame
+that the design sends, so the back end must accept frames of that size on
+both ports.
 
 8 Link Budgets
 ==============
 
-Each port carries 6,250,000 / 512 = 12,207 beam packets per second. On the
-wire a beam frame takes 4,178 B (4,096 B payload, 16 B beam header, 42 B of
-Ethernet, IPv4 and UDP headers, 4 B FCS, 8 B preamble and 12 B gap), which
-is 408.0 Mb/s. The load per port is as follows.
+Each port carries 6,250,000 / 512 = 12,207.03 beam packets per second. On
+the wire a frame takes its frame with FCS plus 8 B of preamble and 12 B of
+gap: 4,178 B for a four-beam frame (4,096 B of samples, 16 B beam header,
+42 B of Ethernet, IPv4 and UDP headers, 4 B FCS and 20 B), which is
+408.0 Mb/s, and 5,202 B for a five-beam frame, 508.0 Mb/s. A dump frame takes
+2,946 B. The load per port is as follows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 46 18 18 18
 
    * - Stream
      - Port A (Mb/s)
      - Port B (Mb/s)
-     - Wire bytes per frame
+     - Beams on the port
    * - Beams
      - 408.0
-     - 408.0
-     - 4,178
+     - 508.0
+     - 0 to 3, 4 to 8
    * - Transient readout at the beam rate
+     - 508.0
      - 408.0
-     - 408.0
-     - 4,178
+     - 0 to 3 and 8, 4 to 7
    * - Covariance dumps, 0.1 s integrations
      - 0.7
      - 0
-     - 2,946
+     - 
    * - Total
-     - 816.7
-     - 816.0
+     - 916.7
+     - 916.0
      - 
    * - Free of 1,000 Mb/s
-     - 18%
-     - 18%
+     - 8.3%
+     - 8.4%
      - 
 
-With nine beams, port A carries 408.0 + 508.0 + 0.7 = 916.7 Mb/s and port B
-508.0 + 408.0 = 916.0 Mb/s (5,202 B per five-beam frame on the wire), which
-leaves 8% of each link free. Beam frames do not wait, so a port without room
-for a whole frame drops it and counts it.
+Each port therefore carries one four-beam and one five-beam stream. Beam
+frames do not wait, so a port without room for a whole frame drops it and
+counts it.
 
 8.1 Frame writer
 ----------------
@@ -1123,93 +1254,132 @@ The framer of each port writes two bytes into its transmit FIFO in every
 array cycle, 1.6 Gb/s, and the MAC reads one byte in every ``clk_tx`` cycle,
 1 Gb/s, so the wire sets the rate of a port and the writer only has to stay
 ahead of it. Every frame has an even length, so the FIFO stores 18-bit words
-(two bytes and a last-word mark) in five 1,024 x 18 block RAMs, 10,240 B per
-port. The writer takes three kinds of frame, each from its own source: beam
-frames from the packetizer's double buffer, dump frames from the dump
-packetizer's staged packet (port A only), and transient frames from the
-port's transient buffer (section 9.8). The time that each frame holds the
-writer and the wire is given below. The writer figure includes four set-up
-cycles and the five-cycle write pipeline.
+(two bytes and a last-word mark) in six 1,024 x 18 block RAMs, 6,144 words or
+12,288 B per port. The FIFO holds a frame without its FCS, and a frame
+leaves only once it is whole. The writer takes three kinds of frame, each
+from its own source: beam frames from the packetizer's double buffer, dump
+frames from the dump packetizer's staged packet (port A only), and transient
+frames from the port's transient buffer (section 9.8). The framer takes the
+payload length and every length field from the frame kind and the port's
+beam count. The time that each frame holds the writer and the wire is given
+below. The writer figure includes four set-up cycles and the five-cycle
+write pipeline.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 32 16 16 18 18
 
    * - Frame
      - FIFO words
      - Writer (us)
      - Wire (us)
      - Wire share
-   * - Beam, every 81.92 us
+   * - Four beams (port A beam, port B transient), every 81.92 us
      - 2,077
      - 20.9
      - 33.4
      - 40.8%
-   * - Transient at the beam rate, every 81.92 us
-     - 2,077
-     - 20.9
-     - 33.4
-     - 40.8%
+   * - Five beams (port B beam, port A transient), every 81.92 us
+     - 2,589
+     - 26.0
+     - 41.6
+     - 50.8%
    * - Three dump frames
      - 3 x 1,461
      - 3 x 14.7
      - 70.7
      - 
-   * - Dumps at 160 frames (128 us)
+   * - Dumps at 160 frames (153.6 us)
      - 
      - 
      - 
-     - 55.2%
+     - 46.0%
 
 At each frame boundary the writer takes a waiting beam frame first, then a
 dump frame, then a transient frame, under the conditions below. A port can
 take frames while it is enabled, its link is up and its transmitter is out
-of reset.
+of reset. The take thresholds are given as the most words that the FIFO may
+hold for the frame to be taken.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 44 40
+   :widths: 14 30 14 14 28
 
    * - Frame
      - Taken when the FIFO has room for
+     - Port A, words held at most
+     - Port B, words held at most
      - Otherwise
    * - Beam
-     - the frame, 4,154 B
+     - the frame (A 2,077, B 2,589 words)
+     - 4,067
+     - 3,555
      - dropped and counted at once
    * - Dump
-     - the frame and a beam frame after it, 2,922 + 4,154 = 7,076 B
+     - the frame and a beam frame of the port after it,
+       1,461 + 2,077 = 3,538 words
+     - 2,606
+     - 
      - waits, or is dropped and counted when the port cannot take frames
    * - Transient
-     - the frame and a beam frame after it, 2 x 4,154 = 8,308 B
+     - the frame and a beam frame of the port after it, A 2,589 + 2,077,
+       B 2,077 + 2,589 = 4,666 words
+     - 1,478
+     - 1,478
      - waits in its buffer, or is dropped and counted when the port cannot
        take frames
 
 A beam block that becomes ready while a dump or transient frame is written
-waits in the other half of its double buffer for at most 20.9 us, and then
-always finds room, so dump and transient traffic never make a beam frame
-drop. Beam frames and transient readout at the beam rate hold the writer
-for 41.7 us of every 81.92 us (51%) and the wire of each port for 66.8 us
-(81.6%), which is the load of section 8.
+waits in the other half of its double buffer, for at most 26.0 us on port A
+and 20.9 us on port B, and then always finds room, because the frame in the
+writer was taken with room for it and a beam frame of the port. Dump and
+transient traffic therefore never make a beam frame drop. Beam frames and
+transient readout at the beam rate hold the writer for 46.8 us of every
+81.92 us (57.2%) and the wire of each port for 75.0 us (91.6%), which is the
+load of section 8.
+
+The FIFO size is set by the transient threshold. A frame is committed whole,
+so while a transient frame is written the wire sends only what the FIFO held
+when the frame was taken. At 1,478 words that lasts 23.6 us, and port A's
+five-beam transient frame takes 26.0 us to write, so the wire can idle for
+2.3 us before it, and a packet period with one beam and one transient frame
+needs 77.4 us of the 81.92 us. On port B the four-beam transient frame is
+written in 20.9 us, before the FIFO runs dry. Five RAMs (5,120 words) would
+leave a threshold of 454 words, 7.3 us of wire, so each transient frame
+would leave the wire idle for at least 18.7 us, a period would need 93.8 us
+on port A and 88.6 us on port B, and the readout would fall to at most
+about 80% of the beam rate, 75% when the rules are stepped cycle by cycle
+(*hualpen-bfc Design Review*, DR-39).
 
 Beam frames leave 59.2% of the wire of port A free, so the three frames of a
-dump need at least 70.7 / 0.592 = 119.4 us of port A, 149.3 frames of
-0.8 us. An integration shorter than that ends before the previous dump has
-left, and the dump is replaced (section 6.3). The shortest integration for
-which every dump leaves during full beam traffic is 160 frames (128 us),
-which keeps 7% of margin for the dump reader's staging time of 3.5 to
-4.1 us per packet and the framer's set-up. The dump-traffic scenario of the
-top-level testbench runs at this length.
+dump need at least 70.7 / 0.592 = 119.4 us of port A, 124.4 frames of
+0.96 us. The dump frame's threshold of 2,606 words is above the 2,077 words
+that a beam frame leaves in the FIFO, so beside beam frames a staged dump
+packet never waits for room, only for a beam frame in the writer. The first
+packet is staged about 6.1 us after the integration ends (section 6.3) and
+can then wait 20.9 us for a beam frame in the writer, so every dump has left
+within about 146.4 us, 152.5 frames. The shortest integration for which
+every dump leaves during full beam traffic is 160 frames (153.6 us), which
+keeps 5% of margin. An integration shorter than 125 frames ends before the
+previous dump has left, and the dump is replaced (section 6.3). The
+dump-traffic scenario of the top-level testbench runs at this length.
 
 Dump frames go ahead of transient frames, so while a dump leaves, the
 transient readout slows down rather than the dump. A dump packet can still
 find a transient frame in the writer that was taken while the packet was
 staged, and that frame on the wire ahead of it, so the 160-frame figure does
-not hold during transient readout and was not tested there. With transient
+not hold during transient readout. In the eight-beam runs, with transient
 frames as fast as the buffers free, each dump of 240-frame integrations
-(192 us) was read out in 93 to 125 us, before the next integration ended
-(``tests/net``, ``test_transient_saturated``). Beside such dumps the
-readout runs below the beam rate; section 9.3 gives its rate and the
-integrations beside which a half-ring window is read in time.
+(192 us) was read out in 93 to 125 us (``tests/net``,
+``test_transient_saturated``), and the longest seen was 140.7 us. At nine
+beams a transient frame holds port A's writer 5.1 us and its wire 8.2 us
+longer, so each of the three packets can wait about 13.3 us longer, and the
+longest dump is estimated at about 181 us, within the 230.4 us of a
+240-frame integration. Dumps beside transient readout are therefore
+specified down to 240 frames at nine beams as well. This figure rests on the
+eight-beam runs and that estimate, and is to be measured by the release run.
+Beside such dumps the readout runs below the beam rate, and section 9.3
+gives the integrations beside which a half-ring window is read in time.
 
 9 Transient Ring
 ================
@@ -1226,31 +1396,48 @@ model (section 9.9) and in the top-level testbench on the SDRAM pins.
 The SDRAM has 512 Mbit in 4 banks of 8,192 rows of 512 columns of 32 bits,
 64 MiB. It runs at 100 MHz from the array clock with CAS latency 3, bursts of
 256 words within a row and at least one refresh each 7.8 us. Its contents
-are used as
-below.
+are used as below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 36 64
 
    * - Figure
      - Value
    * - Record
-     - one beam sample of eight beams, 8 x (8+8) bits = 16 B
-   * - Record address
-     - b mod 4,194,304
-   * - Ring length
-     - 4,194,304 records = 64 MiB, 0.671 s at 6,250,000 records/s
+     - one beam sample of nine beams, 9 x (8+8) bits = 18 B (144 bits)
    * - Block
-     - 512 records (8 KiB, four rows), one transient packet per port
+     - 512 records, 9,216 B, 2,304 SDRAM words, 9 bursts of 256 words,
+       one transient packet per port
    * - Blocks in the ring
-     - 8,192
+     - 7,281, the whole blocks in 64 MiB (67,108,864 div 9,216)
+   * - Ring length
+     - 3,727,872 records, 67,101,696 B, 0.596 s at 6,250,000 records/s
+   * - Record address
+     - b mod 3,727,872
+   * - Block slot and epoch tag of block m = b div 512
+     - slot m mod 7,281, tag (m div 7,281) mod 8
    * - Largest trigger window
-     - half the ring, 4,096 blocks, 0.336 s
+     - P + Q at most 3,640 blocks, floor(7,281 / 2), 0.298 s
+
+The 64 MiB would hold 67,108,864 / 112,500,000 = 0.597 s of records, and
+the ring keeps the 0.596 s of whole blocks. The last 7,168 B of the SDRAM
+are not used. The ring length is not a power of two, so no slot or epoch is
+taken from bits of a count. The writer and the readout keep them in counters
+that start at each start from the restart block of section 2.4.
+
+Block slot s occupies SDRAM words 2,304 s to 2,304 s + 2,303, which are
+bursts q = 9 s + i, i = 0 to 8, at word address 256 q. The burst number is
+the controller's ``request_burst[15:0]`` and reaches 9 x 7,280 + 8 = 65,528.
+Within a block the records are packed as 16-bit halfwords: halfword 9r + k
+holds beam k of record r (r = 0 to 511, k = 0 to 8) as {I, Q}, I in the
+upper byte, and block word w holds {halfword 2w + 1, halfword 2w}. A record
+therefore starts in the middle of a word when r is odd, and every burst
+holds 512 halfwords, 56.9 records.
 
 Because the address follows from b, each record sits at the address of its
 count whatever the writer dropped before, and the count of a record read
-back is known from its address and its epoch.
+back is known from its slot and its epoch.
 
 9.2 SDRAM bandwidth
 -------------------
@@ -1265,58 +1452,51 @@ allows 70% of it, 280 MB/s. The streams below use it.
    * - Stream
      - MB/s
      - Share of raw
-   * - Record writes, eight beams
-     - 100.0
-     - 25.0%
+   * - Record writes, 18 B at 6.25 MHz
+     - 112.5
+     - 28.1%
    * - Readout at the beam rate
-     - 100.0
-     - 25.0%
-   * - Total, eight beams
-     - 200.0
-     - 50.0% (limit 70%)
-   * - Total, nine beams (18 B records)
+     - 112.5
+     - 28.1%
+   * - Total
      - 225.0
      - 56.3% (limit 70%)
 
-A 256-word burst carries 64 records (10.24 us of samples) and occupies at
-most 262 cycles from its column command to the next, 256 data cycles and 6
-of read latency, precharge and turnaround (section 10.3, with device timing
-assumed from a typical 100 MHz SDR SDRAM), 2.3% overhead. The device needs
-8,192 refreshes in 64 ms, one each 7.8 us, but the controller refreshes as
-soon as 508 cycles have passed since the last one (section 10.3). In the
-full-length run with a transient window (commit 5496532, *Full-Length Run*,
-section 1) it refreshed every 5.28 us on average while the window was read,
-so refresh took about 1.9% of the cycles at 10 cycles each, not the 0.9% of
-one 70 ns refresh each 7.8 us. At the controller's bound of one refresh in
-508 cycles it takes 1.97%. The budget still closes, as below.
+A block takes 9 bursts, 2,304 words, every 8,192 cycles in each direction.
+A 256-word burst occupies at most 262 cycles from its column command to the
+next, 256 data cycles and 6 of read latency, precharge and turnaround
+(section 10.3, with device timing assumed from a typical 100 MHz SDR SDRAM),
+2.3% overhead. The device needs 8,192 refreshes in 64 ms, one each 7.8 us,
+but the controller refreshes as soon as 508 cycles have passed since the
+last one (section 10.3). In the eight-beam full-length run with a transient
+window (commit 5496532, *Full-Length Run*, section 1) it refreshed every
+5.28 us on average while the window was read, so refresh took about 1.9% of
+the cycles at 10 cycles each, not the 0.9% of one 70 ns refresh each 7.8 us.
+At the controller's bound of one refresh in 508 cycles it takes 1.97%. The
+budget closes as below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 20 35
+   :widths: 55 45
 
    * - Share of bus cycles
-     - Eight beams
      - Nine beams
-   * - Data, with burst overhead (262 of 256 cycles)
-     - 51.17%
+   * - Data, with burst overhead (2 x 9 x 262 of 8,192 cycles)
      - 57.57%
-   * - Refresh, measured (one each 5.28 us)
-     - 1.89%
-     - 1.89% (not measured)
+   * - Refresh, as measured at eight beams (one each 5.28 us)
+     - 1.89% (nine beams to be measured by the release run)
    * - Total
-     - 53.06% (limit 70%)
      - 59.46% (limit 70%)
    * - Total with refresh at its bound (1.97%)
-     - 53.14%
      - 59.54%
 
 The controller serves the writer first. A write burst waits at most for the
 read burst in progress (262 cycles) and one refresh (at most 10 cycles,
-section 10.3), 272 cycles, while the next 64 records take 1,024 cycles
-to arrive, so a writer buffer of two bursts (2 KiB) never overflows. The
-readout takes the cycles that are left. A readout served first could read a
-block's eight bursts back to back and reach records 448 to 511 before the
-writer has written them (section 9.3, rule 2).
+section 10.3), 272 cycles, while the next 256 words (56.9 records) take
+910 cycles to arrive, so a writer buffer of two bursts (2 KiB) never
+overflows. The readout takes the cycles that are left. A readout served
+first could read a block's nine bursts back to back and reach its last
+records before the writer has written them (section 9.3, rule 2).
 
 9.3 Trigger, freeze, readout and release
 ----------------------------------------
@@ -1327,7 +1507,7 @@ unit, both on the array clock). It takes the count
 c_T that labels the samples at the converter pins in the cycle in which it is
 detected (section 2.1), and its block is m_T = (c_T div 4) div 512. Its
 window is P blocks before m_T and Q blocks from m_T on, with P + Q at most
-4,096. A record reaches the writer at least 23 cycles after its count is at
+3,640, half the ring. A record reaches the writer at least 23 cycles after its count is at
 the pins (section 4.3), so block m_T, and block m_T - 1 when the trigger falls
 in the first records of m_T, can still be in the writer at the trigger. Such
 a block is frozen when it is complete, as every later block of the window is.
@@ -1336,7 +1516,7 @@ A window is open from the cycle after its trigger until its last block has
 been released, or until an array reset, a restart or an abort ends it (rules
 5 and 7). The rules are as follows.
 
-1. The writer writes each record at b mod 4,194,304 while the data path
+1. The writer writes each record at b mod 3,727,872 while the data path
    runs. It decides at record 0 of each block whether the block is frozen,
    and then writes or drops the whole block. A block of a window is frozen
    from the time its records of the window's pass are complete until the
@@ -1366,29 +1546,34 @@ been released, or until an array reset, a restart or an abort ends it (rules
 
    The beam rate needs each port's frame writer to pass a beam frame and a
    transient frame in every packet period of 8,192 cycles. The writer and the
-   wire both have room for that (4,172 cycles of the writer, 50.9% of the
-   period, and 66.8 us of the wire, 81.6%, section 8.1), and with nine beams
-   57.2% and 91.6%, but neither is the bound. A transient frame is taken only
-   when the FIFO holds at most 966 of its 5,120 words (room for it and a beam
-   frame, section 8.1), which is 17.8 us after a beam frame has been
-   committed, and the port's single buffer is filled again only after the
-   frame writer has read it out, in at least 3,072 cycles (30.7 us, one word
-   in three). Beside beam frames each port therefore sends exactly one
-   transient frame per packet period, the 100 MB/s counted in section 9.2,
-   with no margin (``tests/net``,
-   ``test_readout_keeps_beam_rate_beside_beams``, 8 frames in 8 packet periods
-   on each port). Time that the readout loses, to a dump on port A or to a
-   port that holds its buffer, is not made up, and the window ends that much
-   later.
+   wire both have room for that (4,684 cycles of the writer, 57.2% of the
+   period, and 75.0 us of the wire, 91.6%, section 8.1), but neither is the
+   bound. A transient frame is taken only when the FIFO holds at most 1,478
+   of its 6,144 words (room for it and a beam frame of the port, section
+   8.1), and a port's single buffer is filled again only after the frame
+   writer has read it out, in at least 3,840 cycles on port A (1,280 words,
+   one word in three) and 3,072 cycles on port B (1,024 words). The readout
+   starts a block only when both buffers are free, so it follows the slower
+   port. Stepping these rules over 200 packet periods beside beam frames
+   gives exactly one transient frame per packet period on each port, the
+   112.5 MB/s of section 9.2, with no margin, and 1.1 per period when a
+   buffer is refilled at once. That step model is not committed, and the
+   figure is to be confirmed by the step model of ``tests/net`` and the
+   readout rate of the release's full-length run. With the transmit FIFO of
+   release 1.0 (5,120 words) the same rules give 3 transient frames in 4
+   periods on port A (DR-39). Time that the readout loses, to a dump on port
+   A or to a port that holds its buffer, is not made up, and the window ends
+   that much later.
 
 3. After a block's packets have been taken or dropped on both ports, or the
    block was omitted, the readout clears the block's valid bit and releases
    the block in the same cycle. The writer writes it again on its next pass.
-   A packet counts as taken once its 1,024 words are in the port's transient
-   buffer, which holds its own copy, so the window can close while the
-   buffers still hold its last frames. The frame writer reads them out no
-   earlier than 20.9 us later, and more than 100 us later behind beam and
-   dump frames. TRANSIENT_STATUS.buffered reads 1 while either buffer holds
+   A packet counts as taken once all its words (1,280 on port A, 1,024 on
+   port B) are in the port's transient buffer, which holds its own copy, so
+   the window can close while the buffers still hold its last frames. The
+   frame writer reads them out no earlier than 20.9 us later on port B and
+   26.0 us later on port A, and more than 100 us later behind beam and dump
+   frames. TRANSIENT_STATUS.buffered reads 1 while either buffer holds
    a frame (section 9.8), and the window's frames have all left the buffers
    once it and window_open both read 0.
 
@@ -1409,8 +1594,10 @@ been released, or until an array reset, a restart or an abort ends it (rules
    keeps refreshing through an array reset.
 
 6. At each restart the transient unit latches the absolute block number
-   m0 = b0 div 512 of the restart, with b0 = c0 div 4. The readout omits and
-   counts every window block m < m0. Such a block holds records from before
+   m0 = b0 div 512 of the restart, with b0 = c0 div 4 (m0 = c0 div 2,048),
+   and the ring slot and epoch of m0 from the timing unit's divider
+   (section 2.4). Its slot and epoch counters advance from them. The
+   readout omits and counts every window block m < m0. Such a block holds records from before
    the restart, which after a count jump can carry a valid entry and a
    matching epoch tag. Block m0 becomes valid only when the restart falls on
    its record 0.
@@ -1425,39 +1612,50 @@ been released, or until an array reset, a restart or an abort ends it (rules
    are not frozen and the writer writes their entries itself. The window
    stays open until the last clear.
 
-A pre-trigger window of 0.336 s read from the trigger at the beam rate stays
-ahead of the writer's next pass, because its first block is read at the
-trigger and the writer returns to it 0.336 s later. Readout that is held off
-by full FIFOs lets the writer reach frozen blocks, and those records are
-dropped while all other records keep their address. Because the readout has
-no margin beside beam frames (rule 2), every packet period that it loses to
-a dump or a held port comes off the writer's lead of 4,095 blocks for good.
+A pre-trigger window of half the ring (P = 3,640, 0.298 s) read from the
+trigger at the beam rate stays ahead of the writer's next pass, because its
+first block is read at the trigger and the writer returns to it 3,641 blocks
+later. Readout that is held off by full FIFOs lets the writer reach frozen
+blocks, and those records are dropped while all other records keep their
+address. Because the readout has no margin beside beam frames (rule 2),
+every packet period that it loses to a dump or a held port comes off the
+writer's lead of 3,640 blocks for good.
 
 Beside dumps the readout runs slower. Port A carries its beam frames and the
 dump ahead of transient frames, and the readout waits for both ports, so it
-follows port A. With transient frames offered as fast as the buffers free,
-port A sent 3 transient frames against 7.0 beam frames over three
-integrations of 240 frames (43% of the beam rate) and 6 against 9.4 at 320
-frames (64%) (``tests/net``, ``test_transient_buffer_review.py``); longer
-integrations leave dumps a smaller share of the wire. Block k of
-a window (k = 0 for its first block) is read about k / r packet periods
-after the trigger at a readout rate r of the beam rate, and the writer
-returns to its slot 8,192 - P + k periods after the trigger, so a window is
-read whole before the writer returns when r exceeds about
-(P + Q) / (8,192 + Q), which is one half for a pre-trigger window of half
-the ring. Beside dumps of 320-frame integrations (256 us) and longer, such a
-window is read in time; between 240 and 320 frames the runs do not decide.
-Beside 240-frame integrations the writer reaches the last blocks of a
-half-ring window before their release (from block k of about 3,090 on) and drops the new records of those blocks, counted and
-flagged by rule 1, while the window itself is sent whole; a window of P + Q
-at most about 3,500 blocks is still read in time at 240 frames.
+follows port A. Block k of a window (k = 0 for its first block) is read
+about k / r packet periods after the trigger at a readout rate r of the beam
+rate, and the writer returns to its slot 7,281 - P + k periods after the
+trigger, so a window is read whole before the writer returns when r exceeds
+about (P + Q) / (7,281 + Q), which is one half for a pre-trigger window of
+half the ring.
+
+The rate beside dumps comes from runs. In the eight-beam runs, with
+transient frames offered as fast as the buffers free, port A sent 3
+transient frames against 7.0 beam frames over three integrations of 240
+frames (43% of the beam rate) and 6 against 9.4 at 320 frames (64%)
+(``tests/net``, ``test_transient_buffer_review.py``), so a half-ring window
+was read in time beside 320-frame integrations and not beside 240-frame
+ones. At nine beams these rates are to be measured by the release run. By
+the wire shares alone, a 320-frame integration (307.2 us) leaves port A
+36.2% of its wire for transient frames against the 50.8% that the beam
+rate needs, 71% of the beam rate, and the eight-beam runs reached 83% of
+the same estimate (64% against 77.4%), which would give about 59%, above the
+half that a
+half-ring window needs. Beside dumps of 320-frame integrations and longer a
+half-ring window is therefore specified to be read in time at nine beams,
+an estimate that the release run must confirm. Beside shorter integrations
+the writer can reach the last blocks of a half-ring window before their
+release and drop the new records of those blocks, counted and flagged by
+rule 1, while the window itself is sent whole.
 
 9.4 Block metadata table
 ------------------------
 
-A block-RAM table of 8,192 entries, one per block, is written together with
-the records. An entry is 9 bits, so the table fills four DP16KD in
-2,048 x 9 mode.
+A block-RAM table of 7,281 entries, one per block slot, is written together
+with the records. An entry is 9 bits, so the table fills four DP16KD in
+2,048 x 9 mode, whose 8,192 addresses leave 911 unused. Entry s belongs to
+slot s.
 
 .. list-table::
    :header-rows: 1
@@ -1476,7 +1674,7 @@ the records. An entry is 9 bits, so the table fills four DP16KD in
        rules 3, 5 and 7).
    * - 7:5
      - epoch tag
-     - (b div 4,194,304) mod 8 of the block, written with valid
+     - ((b div 512) div 7,281) mod 8 of the block, written with valid
    * - 4:1
      - converter mask
      - OR of the converter masks of the block's 512 records
@@ -1485,10 +1683,10 @@ the records. An entry is 9 bits, so the table fills four DP16KD in
      - bank of the block's records (constant within a block, section 5.5)
 
 The readout sends block m (b = 512m to 512m + 511) only when its entry is
-valid, its tag equals (m div 8,192) mod 8 and m is not below the restart block
+valid, its tag equals (m div 7,281) mod 8 and m is not below the restart block
 m0 (section 9.3, rule 6). Otherwise the block is invalid or stale and is
 omitted and counted. The tag tells the readout that a block still holds
-samples one or more ring passes (0.671 s) older. A three-bit tag would alias
+samples one or more ring passes (0.596 s) older. A three-bit tag would alias
 after eight passes, but the clear at release and the clearing pass after each
 restart leave no valid block that is older than one pass outside an open
 window; a window whose readout is held off keeps its own entries valid for
@@ -1505,14 +1703,26 @@ it sees a release only from the next cycle, and the readout reads an entry
 only from the cycle after the write that completes the block (section 9.3,
 rules 1 and 2).
 
-9.5 Nine beams
---------------
+9.5 Slot and epoch counters
+---------------------------
 
-Nine beams make 18 B records and 112.5 MB/s. The 64 MiB of the board then
-hold 67,108,864 / 112,500,000 = 0.597 s. In whole blocks of 9,216 B the ring
-is 7,281 blocks, 3,727,872 records or 0.596 s, and its address is
-b mod 3,727,872 with the epoch b div 3,727,872, kept by counters because the
-length is not a power of two. The table then has 7,281 entries.
+A ring of 7,281 blocks has no slot or epoch in the bits of a count, so the
+writer and the readout each keep the slot and epoch of the block they work
+on in a pair of counters. The slot counts 0 to 7,280 and then returns to 0
+while the epoch counts up by one modulo 8. At each start the transient unit
+latches restart_block = start_count[63:11] and the timing unit's
+``ring_slot0`` and ``ring_epoch0`` (section 2.4), and the writer's counters
+start from them. Every later block steps them once. The slot and tag of any
+block m at or after m0 follow from the latched pair and the distance m - m0
+by counting, never by dividing the count, and window blocks below m0 are
+omitted without a table access (section 9.3, rule 6). In the case of section 2.4
+(c0 = 25,000,000) the writer starts at block 12,207, slot 4,926, epoch 1,
+and block 14,562 is the first of epoch 2 at slot 0.
+
+A count jump at a restart never steps the counters, because every restart
+seeds them again from the divider. A counter that stepped from the old pass
+would put the records of the new count at the slot of the old one, against
+rule 1 of section 9.3 (*hualpen-bfc Design Review*, DR-40).
 
 9.6 Model checking
 ------------------
@@ -1538,7 +1748,7 @@ sizes are compared with the design's below.
      - Design
    * - Blocks in the ring
      - 4
-     - 8,192
+     - 7,281
    * - Records per block
      - 2
      - 512
@@ -1547,7 +1757,7 @@ sizes are compared with the design's below.
      - 3 bits
    * - Largest window
      - 2 blocks, half the ring
-     - 4,096 blocks
+     - 3,640 blocks
    * - Counts covered
      - records 0 to 23, three ring passes
      - 64-bit count
@@ -1630,9 +1840,12 @@ block's two packets are one frame that is either taken by at least one port
 or dropped on both, and a port's link does not change during a frame. A
 release, a window end and an abort act in one event, as in one cycle in the
 design. Same-cycle accesses to the two table ports (section 9.4) are not
-modelled, because every event is atomic. Nine beams, windows of more than
-two blocks, and more than one restart and one abort per run are not
-checked.
+modelled, because every event is atomic. The record width, the ring's
+block count, windows of more than two blocks, and more than one restart and
+one abort per run are not checked. The model takes a block's slot as the
+block number modulo its ring, which the design forms with the counters of
+section 9.5, and the counters and their seeding at a restart are not
+modelled.
 
 The run below is ``make model`` on commit 814bfed, whose model is the one
 described here. Runs of the model of commit dafc939, the same but for the
@@ -1846,7 +2059,8 @@ counts are record counts b.
 ------------------
 
 The transient unit (``rtl/transient``) runs on the array clock. Its writer
-takes the records, gathers them into a burst buffer and writes whole bursts,
+takes the 144-bit records of nine beams, packs them into halfwords, gathers
+them into a burst buffer and writes whole bursts,
 the metadata table holds the entries of section 9.4, and the readout sends
 the window's blocks to both network ports. The trigger logic, the clearing
 pass, the restart block m0 and the counters sit in ``bfc_transient``. The
@@ -1865,8 +2079,9 @@ unit's inputs from the data path are given below.
      - one record, at least eight cycles after the one before (16 at the
        beam rate)
    * - ``record_data``
-     - 128
-     - beam k in bits 16k + 15 to 16k, I in the upper byte
+     - 144
+     - beam k in bits 16k + 15 to 16k as {I, Q}, I in the upper byte,
+       k = 0 to 8
    * - ``record_count``
      - 62
      - record count b
@@ -1876,7 +2091,12 @@ unit's inputs from the data path are given below.
    * - ``running``, ``start_strobe``, ``start_count``
      - 1, 1, 64
      - data path state. A start strobe while running is an armed restart.
-       m0 is latched at every start strobe.
+       m0 = start_count[63:11] is latched at every start strobe.
+   * - ``ring_slot0``, ``ring_epoch0``
+     - 13, 3
+     - slot and epoch of m0 from the timing unit's divider (section 2.4),
+       held from the start strobe of their start until the next start and
+       latched with m0
    * - ``pin_count``
      - 64
      - count c at the converter pins, which gives m_T
@@ -1893,10 +2113,15 @@ unit's inputs from the data path are given below.
      - 1
      - array reset, a level on the array clock
 
-A record is stored as words 0 to 3 of its four SDRAM words, word j holding
-bits 32j + 31 to 32j. The burst buffer holds two bursts of 256 words in one
-block RAM. The records of a block go to bursts 8 (m mod 8,192) to
-8 (m mod 8,192) + 7.
+The writer stores the records of a block as the halfwords of section 9.1,
+halfword 9r + k holding bits 16k + 15 to 16k of record r, and block word w
+holding halfwords 2w and 2w + 1 in its bits 15:0 and 31:16. The burst buffer
+holds two bursts of 256 words in one block RAM. The records of the block in
+slot s go to bursts 9s to 9s + 8, and a burst ends inside a record whenever
+its last halfword is not that of beam 8. The readout reads the nine bursts
+of a block in order, splits each word into its two halfwords, passes beams
+0, 1, 2, 3 and 8 to port A and beams 4 to 7 to port B, and packs each
+port's halfwords into 32-bit payload words in order (section 7.4).
 
 The port interface to the network is given below, once per port (A = 0,
 B = 1), with the name of each signal at the network unit (``bfc_net``). The
@@ -1932,17 +2157,18 @@ header fields are shared by both ports and are valid with ``frame_start``.
    * - ``payload_valid`` (out)
      - ``transient_valid``
      - 1
-     - one payload word, 1,024 per frame, at most one in three cycles. A
-       word is held until it passes.
+     - one payload word, 1,280 per frame on port A and 1,024 on port B, at
+       most one in three cycles. A word is held until it passes.
    * - ``payload_data`` (out)
      - ``transient_data``
      - 32
-     - word 2r + j of the frame is SDRAM word 2p + j of record r, so port A
-       carries beams 0 to 3 and port B beams 4 to 7 (section 7.4)
+     - word w is {halfword 2w + 1, halfword 2w} of the port's halfword
+       sequence, beams 0, 1, 2, 3 and 8 of each record on port A and beams
+       4 to 7 on port B (section 7.4)
    * - ``payload_last`` (out)
      - ``transient_last``
      - 1
-     - with word 1,023
+     - with the last word, 1,279 on port A and 1,023 on port B
    * - ``payload_ready`` (in)
      - ``transient_ready``
      - 1
@@ -1970,8 +2196,9 @@ Whether a port can take frames is decided once per block, at that point. A
 port that loses its link during a frame still takes the frame's words, and
 drops the frame itself.
 
-Each port of the network unit holds one whole frame in its transient
-buffer, 1,024 words of 32 bits in two DP16KD, with the header fields. A
+Each port of the network unit holds one whole frame of its port in its
+transient buffer, with the header fields: 1,280 words of 32 bits in three
+DP16KD on port A and 1,024 words in two DP16KD on port B. A
 start taken while the buffer is empty latches the header and makes the
 buffer fill. The word with ``payload_last`` makes the buffer full. The
 frame writer then sends the frame under the rules of section 8.1, or drops
@@ -2016,8 +2243,8 @@ ports of the network unit.
 Only a start can make a buffer busy, so a ``port_free`` that is one or two
 registers old can show a free buffer as busy but never a busy one as free,
 except in the cycles right after a start. The unit never starts twice on
-one port within a frame, and a frame takes at least 3,072 cycles of words,
-so those cycles are never used.
+one port within a frame, and a frame takes at least 3,072 cycles of words
+(port B, 3,840 on port A), so those cycles are never used.
 
 The buffers and their fill state are reset only by the power-on reset,
 because the readout finishes its frame in progress through an array reset.
@@ -2049,7 +2276,7 @@ which the model does not cover.
    state three cycles old. A release therefore counts from the third cycle
    after it, later than rule 1 requires, which can only drop more. A
    trigger freezes nothing within these cycles, because the writer is then
-   within one block of m_T and no window block below m_T - 4,096 exists.
+   within one block of m_T and no window block below m_T - 3,640 exists.
    The readout's clear of a released entry reaches the table in the cycle
    after the release, before any writer access that the release allows.
 4. When a burst begins and the buffer half it needs is still waiting for
@@ -2075,7 +2302,7 @@ which the model does not cover.
    and the table stays as the clearing pass left it.
 7. A window counts as open from the cycle after its trigger. An abort in
    that cycle acts on it.
-8. P is cut to 4,096 and Q to 4,096 - P. The cut sizes are registered in
+8. P is cut to 3,640 and Q to 3,640 - P. The cut sizes are registered in
    two steps, so a new TRANSIENT_WINDOW applies to triggers from the third
    cycle after it changes. A trigger with P + Q = 0 opens a window that
    closes in the next cycle with nothing sent or counted.
@@ -2103,7 +2330,7 @@ controller keeps its power-on reset.
    * - ``record_*``
      - the network unit's record outputs, the requantizer outputs registered
        once there (one record every 16 cycles)
-   * - ``running``, ``start_strobe``
+   * - ``running``, ``start_strobe``, ``ring_slot0``, ``ring_epoch0``
      - the timing unit
    * - ``pin_count``, ``start_count``
      - ``slot_count`` plus the pin latency of three slots, registered. The
@@ -2135,7 +2362,7 @@ decodes it, and a trigger or an abort acts three cycles after it.
 
 ``tests/transient`` runs the unit with the SDRAM controller of section 10.3
 and the SDRAM device model in Verilator, with a power-up of 200 cycles. The
-bench writes one record every 16 cycles whose 128 bits depend on its count
+bench writes one record every 16 cycles whose 144 bits depend on its count
 and on the start that produced it, and the count at the pins leads the
 writer by two records. Its ports take a payload word one cycle in four. It
 checks every payload word, the header of every frame against the block's
@@ -2176,8 +2403,9 @@ three-bit tag unless noted.
      - the controller holds a write burst until both buffer halves are
        full, and the rest of the block is dropped, counted and later omitted
    * - ``ring_wrap_full_size``
-     - the design's ring of 8,192 blocks and three-bit tag, with the window
-       of blocks 65,534 to 65,538 across an epoch change
+     - the design's ring of 7,281 blocks and three-bit tag, with a window
+       across a ring wrap and an epoch change (block 58,248 = 8 x 7,281 is
+       slot 0 with tag 0)
 
 Every case of ``tests/cases/transient_ring.json`` is replayed on a ring of 4
 blocks with a one-bit tag. A model record stands for half a block, 256
