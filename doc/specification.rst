@@ -928,10 +928,10 @@ baselines, and no dump is read in less. Stepping the reader's rule below
 over the dump phases of the nine-beam schedule table, with the stream never
 held, stages the three packets in about 6.1, 5.5 and 6.1 us (17.6 us in
 all), where the eight-beam table gives 3.5 to 3.9 us per packet. That step
-model is not committed, and the nine-beam staging times are not measured. On the wire the three dump frames take
-3 x 2,946 B at 1 Gb/s, 70.7 us, and port A's beam frames (four beams) leave
-59.2% of its wire free, so a dump needs at least 119.4 us of port A, 124.4
-frames of 0.96 us. A dump therefore leaves well within the shortest normal
+model is not committed, and the nine-beam staging times are not measured.
+On the wire the three dump frames take 3 x 2,946 B at 1 Gb/s, 70.7 us, and
+port A's beam frames (four beams) leave 59.2% of its wire free, so a dump
+needs at least 119.4 us of port A, 124.4 frames of 0.96 us. A dump therefore leaves well within the shortest normal
 integration (0.1 s), but integrations of fewer than about 125 frames end
 before the previous dump can have left (section 8.1).
 
@@ -3955,7 +3955,7 @@ random value, and the start-up scenario runs on four seeds of it.
 14 Resources
 ============
 
-The budget below is the plan for the eight-beam release. The figures are
+The budget below is the plan's, written for eight beams. The figures are
 planning estimates, not targets to pad or cut to. The device has 83,640
 LUTs, 208 DP16KD and 156 MULT18X18D.
 
@@ -4020,7 +4020,50 @@ LUTs, 208 DP16KD and 156 MULT18X18D.
      - 67%
 
 An engine may need 900 to 950 LUTs rather than 800, which costs margin only.
-The ninth beam adds one RAM for port B's 10,240 B payload buffer.
+
+The ninth beam uses the same engines, multipliers and tile RAMs, and adds
+the block RAMs below, each derived from the size of its store.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 15 15
+
+   * - Store
+     - Size at nine beams
+     - DP16KD at eight beams
+     - DP16KD at nine beams
+   * - Transmit FIFO, each port
+     - 6,144 x 18 bits
+     - 5
+     - 6
+   * - Beam payload double buffer, port B
+     - 2 x 512 x 80 bits, 81,920 bits
+     - at least 4 (64-bit words)
+     - at least 5
+   * - Transient buffer, port A
+     - 1,280 x 32 bits
+     - 2
+     - 3
+   * - Transient buffer, port B
+     - 1,024 x 32 bits
+     - 2
+     - 2
+   * - Metadata table
+     - 7,281 x 9 bits
+     - 4
+     - 4
+   * - Transient burst buffer
+     - 512 x 32 bits
+     - 1
+     - 1
+
+The ninth beam therefore costs at least four DP16KD, two for the FIFOs and
+one each for port B's payload buffer and port A's transient buffer.
+``make synth`` of release 1.0 (commit 792afde) gives 104 DP16KD, 104
+MULT18X18D, 32,521 LUT4, 7,472 CCU2C, 1,611 TRELLIS_DPR16X4 and 59,623
+flip-flops, so release 2.0 needs at least 108 DP16KD of the 208. The
+synthesized and routed figures of release 2.0 (cells, block RAMs, clock
+rates and slack) are to be measured by the release run.
 
 The design uses 180 of the 365 user pins of the package: 80 LVDS pins (40
 pairs), 57 SDRAM pins, 28 Ethernet pins and 15 pins for the reference, PPS,
@@ -4175,17 +4218,30 @@ recorded below.
    * - Figures
      - Arithmetic and outcome
    * - Ring of 0.67 s of all beams in 64 MB, and nine beams
-     - 64 MiB at 100 MB/s holds 0.671 s, so the 0.67 s figure holds for the
-       eight beams of this release. At nine beams 64 MiB at 112.5 MB/s holds
-       0.597 s, and 0.596 s in whole blocks. The board memory is fixed, so
-       the nine-beam ring holds 0.596 s.
+     - 64 MiB at 100 MB/s holds 0.671 s, so the 0.67 s figure holds for
+       eight beams. At nine beams 64 MiB at 112.5 MB/s holds 0.597 s, and
+       0.596 s in whole blocks (7,281 blocks of 9,216 B). The board memory is
+       fixed, so the nine-beam ring holds 0.596 s.
+   * - 800 Mb/s written plus 800 Mb/s read, 2.24 Gb/s usable
+     - Nine beams write 112.5 MB/s (900 Mb/s) and read as much at the beam
+       rate, 1.8 Gb/s or 56.3% of the raw 3.2 Gb/s, within the 70%
+       (section 9.2).
    * - SDRAM on the bottom of the board, and 57 SDRAM pins
      - The bottom edge of the package has only bank 4 (24 pins) besides the
        configuration bank 8, so the 21 address, command and clock pins use
        bank 4 and the 36 data and mask pins the lower part of bank 3, both at
        3.3 V.
    * - Beam sum of 38 bits and accumulator of 54 bits
-     - The exact worst cases need 37 and 53 bits (sections 3.2 and 3.3). The
-       formats keep 38 and 54 bits, one bit of margin each.
-   * - About 410 Mb/s per port with headers
-     - 12,207 frames/s of 4,178 B on the wire are 408.0 Mb/s.
+     - The exact worst cases need 37 and 52 bits at nine beams (53 bits
+       with BEAM_COUNT 8), sections 3.2 and 3.3. The formats keep 38 and 54
+       bits.
+   * - Four beams per port at about 410 Mb/s with headers, and nine beams
+     - 12,207 frames/s of 4,178 B on the wire are 408.0 Mb/s. The ninth beam
+       goes to port B, whose beam frames carry five beams, 5,202 B on the
+       wire and 508.0 Mb/s. Its transient readout goes to port A, so each
+       port carries 916 to 917 Mb/s at full load (section 8).
+   * - Covariance on at least one sample in five, and one in six with nine
+       beams
+     - The nine-beam schedule takes one snapshot in six (section 5.1), as
+       the requirement for the ninth beam states. An integration of 0.1 s
+       is 104,167 frames and 1 s is 1,041,667 frames of 0.96 us.
