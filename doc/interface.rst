@@ -9,10 +9,10 @@ The station beamformer connects to four octal converters over LVDS, to two
 gigabit PHYs over RGMII, to a 32-bit SDR SDRAM, and to the station timing
 and control system through a 10 MHz reference, PPS, a trigger input and an
 SPI slave. The station controller sets and reads the design through 32-bit
-registers reached over SPI. Beams, covariance dumps and, in a later release,
-transient records leave as UDP frames. The frame and packet formats are
-given in the *hualpen-bfc Station Beamformer Specification*, section 7, and
-are not repeated here.
+registers reached over SPI. Nine beams, covariance dumps and transient
+records leave as UDP frames of format version 2. The frame and packet
+layouts are given in the *hualpen-bfc Station Beamformer Specification*,
+section 7, and section 5 below lists what each port carries.
 
 This document gives what is seen at the pins and registers, and the outcome
 wherever two requests can meet on one address or resource. Pins are those of
@@ -334,8 +334,15 @@ latched, and the host reads HI, LO and HI again, repeating when HI changed.
 4.2 Register map
 ----------------
 
-The register map is as below. The addresses of per-converter and per-port
-registers are given for converter n = 0 to 3 and port p = 0 (A) or 1 (B).
+The register map is as below. The addresses of per-converter, per-port and
+per-beam registers are given for converter n = 0 to 3, port p = 0 (A) or
+1 (B) and beam k = 0 to 8. Each array of registers lies in an address block
+of its own, and the register file checks at elaboration that no two blocks
+overlap. The blocks of REQUANT_SHIFT (0x0C0 to 0x0CF) and SATURATIONS (0x0D0
+to 0x0DF) have room for sixteen beams. Addresses 0x028 to 0x037, which held
+these arrays for eight beams in version 1.0, are unmapped, so they read 0
+and ignore writes, and 0x0C9 to 0x0CF and 0x0D9 to 0x0DF are unmapped as
+well.
 
 .. list-table::
    :header-rows: 1
@@ -354,7 +361,7 @@ registers are given for converter n = 0 to 3 and port p = 0 (A) or 1 (B).
    * - 0x001
      - VERSION
      - RO
-     - 0x00010000
+     - 0x00020000
      - [31:16] major, [15:0] minor
    * - 0x002
      - CONTROL
@@ -405,8 +412,9 @@ registers are given for converter n = 0 to 3 and port p = 0 (A) or 1 (B).
    * - 0x020
      - INT_LENGTH
      - RW
-     - 125000
-     - [20:0] snapshots per integration, 1 to 1,250,000
+     - 104167
+     - [20:0] frames per integration, one snapshot each, 1 to 1,041,667
+       (0.96 us to 1 s, 104,167 for 0.1 s)
    * - 0x021, 0x022
      - SWAP_AT_LO, HI
      - RW
@@ -432,16 +440,6 @@ registers are given for converter n = 0 to 3 and port p = 0 (A) or 1 (B).
      - RW
      - 0
      - [15:0] station ID, bytes 14-15 of each packet header
-   * - 0x028-0x02F
-     - REQUANT_SHIFT[0-7]
-     - RW
-     - 16
-     - [4:0] shift of beam k
-   * - 0x030-0x037
-     - SATURATIONS[0-7]
-     - RO, WC
-     - 0
-     - beam samples of beam k with I or Q saturated
    * - 0x038
      - DUMP_CONTROL
      - RW
@@ -489,7 +487,7 @@ registers are given for converter n = 0 to 3 and port p = 0 (A) or 1 (B).
      - RW
      - 0
      - [12:0] P, blocks before the trigger block, [28:16] Q, blocks from
-       the trigger block on. P is cut to 4,096 and Q to 4,096 - P as they
+       the trigger block on. P is cut to 3,640 and Q to 3,640 - P as they
        are written, and the register reads back the cut sizes.
    * - 0x062
      - TRANSIENT_STATUS
@@ -614,12 +612,22 @@ registers are given for converter n = 0 to 3 and port p = 0 (A) or 1 (B).
      - RO
      - 0
      - [15:0] data of the last management read
+   * - 0x0C0 + k
+     - REQUANT_SHIFT[k]
+     - RW
+     - 16
+     - [4:0] shift of beam k, k = 0 to 8
+   * - 0x0D0 + k
+     - SATURATIONS[k]
+     - RO, WC
+     - 0
+     - beam samples of beam k, k = 0 to 8, with I or Q saturated
    * - 0x400 + 32k + e
      - WEIGHT[k][e]
      - WO
      - 
-     - [31:16] hr, [15:0] hi of beam k = 0 to 7, element e = 0 to 31, into
-       the shadow bank (k = 8 with nine beams)
+     - [31:16] hr, [15:0] hi of beam k = 0 to 8, element e = 0 to 31, into
+       the shadow bank
 
 4.3 Field details
 -----------------
@@ -724,22 +732,74 @@ a receive or transmit reset.
 5 Data Output
 =============
 
-Port A carries beam frames of beams 0 to 3 and the covariance dumps. Port B
-carries beam frames of beams 4 to 7. Each frame carries its count in bytes 0
-to 7 of the UDP payload, and receivers use that count. The delay from a
-sample at the converter pins to the frame that carries it is constant but
-is not part of this interface. A port takes frames only while it is enabled
-and its link is up (STATUS.link_a or link_b). Each port sends 12,207 beam
-frames per second, and at the shortest normal integration (0.1 s) port A
-adds three dump frames ten times per second. Every dump leaves during full
-beam traffic down to integrations of 160 frames (128 us). Transient frames
-leave on both ports behind beam and dump frames, and while they do, dumps
-are specified down to integrations of 240 frames (192 us). Beside such dumps
-transient frames leave at less than the beam rate (43% at 240 frames, 64% at
-320 frames), so a trigger window of half the ring is read whole before new
-data overwrites its blocks beside integrations of 320 frames (256 us) or
-longer, and not beside 240-frame integrations; the *hualpen-bfc Station Beamformer Specification*, section 9.3,
-gives the rule.
+Each port sends the frames below, all with format version 0x02 in byte 9
+of the UDP payload. Bytes 10 and 11 give the first beam and the beam count,
+and a five-beam transient frame lists beams 0, 1, 2, 3 and 8 in that order.
+Frame sizes include the FCS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 20 10 10 15 15
+
+   * - Port
+     - Frame (type)
+     - Beams, in payload order
+     - Byte 10
+     - Byte 11
+     - UDP payload
+     - Frame
+   * - A
+     - beam (0x01)
+     - 0, 1, 2, 3
+     - 0
+     - 4
+     - 4,112 B
+     - 4,158 B
+   * - A
+     - dump (0x02)
+     - 
+     - 0 to 2
+     - 176
+     - 2,880 B
+     - 2,926 B
+   * - A
+     - transient (0x03)
+     - 0, 1, 2, 3, 8
+     - 0
+     - 5
+     - 5,136 B
+     - 5,182 B
+   * - B
+     - beam (0x01)
+     - 4, 5, 6, 7, 8
+     - 4
+     - 5
+     - 5,136 B
+     - 5,182 B
+   * - B
+     - transient (0x03)
+     - 4, 5, 6, 7
+     - 4
+     - 4
+     - 4,112 B
+     - 4,158 B
+
+The receiver must accept frames of 5,182 B on both ports. Each frame
+carries its count in bytes 0 to 7 of the UDP payload, and receivers use that
+count. The delay from a sample at the converter pins to the frame that
+carries it is constant but is not part of this interface. A port takes
+frames only while it is enabled and its link is up (STATUS.link_a or
+link_b). Each port sends 12,207 beam frames per second, and at the shortest
+normal integration (0.1 s, INT_LENGTH 104,167) port A adds three dump
+frames ten times per second. Every dump leaves during full beam traffic
+down to integrations of 160 frames (153.6 us). Transient frames leave on
+both ports behind beam and dump frames, and while they do, dumps are
+specified down to integrations of 240 frames (230.4 us). Beside dumps
+transient frames leave at less than the beam rate. A trigger window of half
+the ring is read whole before new data overwrites its blocks beside
+integrations of 320 frames (307.2 us) or longer. The *hualpen-bfc Station
+Beamformer Specification*, sections 8.1 and 9.3, gives the rule and says
+which of these figures are still to be measured.
 
 Every frame offered to a port is counted once, in FRAMES_SENT when it left
 whole on the pins while the link was up, and in FRAMES_DROPPED otherwise.
@@ -828,7 +888,7 @@ design's events, and events against each other.
    * - INT_LENGTH written while running
      - reads back at once, applied at the first restart whose latch point
        (1,000 array cycles before its expected PPS cycle) follows the
-       write. A value of 0 or above 1,250,000 is ignored and the register
+       write. A value of 0 or above 1,041,667 is ignored and the register
        keeps its value.
    * - CONTROL.pps_arm or TIME_LOAD written after the latch point of an
        expected cycle
