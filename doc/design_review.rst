@@ -53,6 +53,16 @@ tests/net`` gave 34 passes and 4 strict expected failures of
 DR-33 to DR-36, and the cases of section 1.2 held. After the fixes of DR-33
 and DR-36 the only strict expected failure of that file is DR-34's.
 
+Release 2.0 makes nine beams the production image, which changes the
+architecture, so it had the same review. The nine-beam sections of the
+specification, the interface document's register map and the frame writer
+rules were reviewed independently against the requirements before the
+nine-beam work, with the figures worked by hand and by stepping the frame
+writer's rules. That review gave findings DR-39 to DR-42. Their failing
+cases were worked again from the specification's formats when they were
+entered here, and the figures of the table are the checked ones. The cases
+of section 1.4 held.
+
 1.1 Transient cases that hold
 -----------------------------
 
@@ -154,7 +164,9 @@ fits. No frame was dropped in any run below. With nine beams the largest
 pair on either port is a five-beam frame and a four-beam frame, 2,589 +
 2,077 = 4,666 words, so the FIFO keeps the rule, but the frame writer takes
 a transient frame to be the size of the port's beam frame, which then no
-longer holds, and the nine-beam release must size the two apart.
+longer holds, and the nine-beam release must size the two apart (DR-42).
+In a FIFO of 5,120 words that pair also leaves a take threshold of 454
+words, too low to keep the wire busy (DR-39).
 
 At full beam load with dumps of 0.1 s integrations each dump takes 70.7 us
 of port A in 0.1 s, and the readout loses about one packet period per dump
@@ -338,6 +350,34 @@ were strict expected failures. Both are fixed since, and their tests pass.
      - ``tests/net`` (first word held four times on each port),
        ``test_stop_after_frame_start``
 
+1.4 Nine-beam cases that hold
+-----------------------------
+
+The engine budget of a six-period frame is 1,728 beam, 528 covariance and 48
+idle engine cycles, 2,304 in all, and a tile holds 68 of its 512 words. The
+longest integration of 1,041,667 snapshots needs 52 bits, below the 54-bit
+accumulator. The wire frame of five beams is 5,202 B, 508.0 Mb/s, so port A
+carries 408.0 + 508.0 + 0.7 = 916.7 Mb/s and port B 916.0 Mb/s. Records of
+18 B take 112.5 MB/s each way, and the SDRAM share with refresh as measured
+at eight beams is 59.46% against 70%. The ring of 7,281 blocks of 9,216 B
+fills 67,101,696 B of the 67,108,864 and holds 0.596 s, and its largest burst
+number, 9 x 7,280 + 8 = 65,528, fits the 16-bit burst request.
+
+A window across a ring wrap and an epoch change was worked with
+m_T = 58,249 (slot 1, tag 0), P = 3 and Q = 2. Blocks 58,246 and 58,247 sit at
+slots 7,279 and 7,280 with tag 7, and blocks 58,248 to 58,250 at slots 0 to
+2 with tag 0, since 58,248 = 8 x 7,281. The headers carry c = 2,048m, from
+119,287,808 to 119,296,000. A ring sliced from bits of the block number
+would have put block 58,248 at slot 58,248 mod 8,192 = 896.
+
+A restart without an arm at c0 = N x 25,000,000 falls on record 16N mod 512
+of its block as before, and its block is m0 = 12,207N. For N = 1 to 3 the
+ring slots are 4,926, 2,571 and 216 with epochs 1, 3 and 5, the values that
+the timing unit's divider hands to the transient unit (specification section
+2.4). A readout held off with P = 3,640 and Q = 0 has the writer reach the
+slot of window block k at block m_T + 3,641 + k, so the readout has 3,640
+blocks (0.298 s) in hand.
+
 2 Findings
 ==========
 
@@ -465,14 +505,16 @@ covered".
      - minor
      - The fifth beam's readout goes to port A, 917 Mb/s on port A and
        916 Mb/s on port B.
-     - Not yet covered. Rate run of the nine-beam release (not built).
+     - Not yet covered. The readout rate of the full-length run of release
+       2.0, which also covers DR-39.
    * - DR-10
      - Nine beams shrink the 64 MB ring below 0.67 s, to 0.597 s at
        112.5 MB/s.
      - minor
      - None possible on the board. Its 64 MB stands and the specification
-       records the arithmetic (sections 9.5 and 15).
-     - No test applies. Specification of the nine-beam release.
+       records the arithmetic (sections 9.1 and 15).
+     - No test applies. Specification sections 9.1 and 15 give the ring of
+       7,281 blocks, 0.596 s.
    * - DR-11
      - Lesser points. A swap at a count that is not a multiple of 512 mixed
        banks in one packet. Six-period frames do not divide 6,250,000. The
@@ -973,3 +1015,111 @@ covered".
        4 sent, none omitted, where before the fix both were omitted) beside
        ``test_trigger_after_start_with_first_record_in`` (passes), and
        ``tests/transient`` (46 passed).
+   * - DR-39
+     - A transient frame is taken only when the transmit FIFO has room for
+       it and a beam frame of its port, and a frame leaves only once it is
+       whole. With the FIFOs of release 1.0 (five RAMs, 5,120 words,
+       10,240 B), port A's five-beam transient frame (2,589 words) beside
+       its four-beam beam frame (2,077 words) may be taken only while the
+       FIFO holds at most 454 words, which the wire sends in 7.3 us, and
+       the frame takes 2,598 cycles (26.0 us) to write. Each transient frame
+       therefore leaves port A's wire idle for at least 18.7 us, and a
+       packet period with one beam frame (33.4 us on the wire) and one
+       transient frame (41.6 us) needs 93.8 us of the 81.92 us. Port B, whose
+       four-beam transient frame is written in 20.9 us beside its five-beam
+       beam frame, needs 88.6 us. The readout waits for both ports, so it
+       runs at most at about 80% of the beam rate. Stepping the rules over
+       200 packet periods gives 3 transient frames in 4 periods on port A
+       (75%) and 4 in 5 on port B, so port A carries about 789 Mb/s instead
+       of 916.7 Mb/s, and the readout rate of the requirements is not met.
+     - minor
+     - Each port's FIFO has six 1,024 x 18 RAMs, 6,144 words or 12,288 B.
+       A transient frame is then taken with up to 1,478 words in the FIFO
+       on either port (4,666 words of frames), which the wire sends in
+       23.6 us, so port A's wire idles at most 2.3 us before its 26.0 us
+       frame and port B's not at all, and a period needs 77.4 us. Stepped
+       over 200 periods beside beam frames the readout keeps exactly one
+       transient frame per period on each port with the buffers refilled at
+       a word every three cycles (1.1 with an instant refill), the refill
+       bound of DR-35. Specification section 8.1 states the take thresholds
+       of each frame kind on each port (beam 4,067 and 3,555 words, dump
+       2,606, transient 1,478) and section 9.3, rule 2, the rate. The fix
+       costs two DP16KD.
+     - Not yet covered. ``tests/net``: a step model of the frame writer's
+       rules over 200 packet periods on both ports, with both FIFO sizes,
+       and the readout rate on both ports in the full-length run of
+       release 2.0.
+   * - DR-40
+     - The restart divider reduced the restart count modulo
+       20 x INT_LENGTH, a fixed 20 from the eight-beam frame, and split the
+       remainder by the frame's slot count. Board A runs from count 0 with
+       INT_LENGTH 104,167 (0.1 s) and board B rejoins after an array reset
+       at c0 = 25,000,000. Board B must put c0 in slot c0 mod 24 = 16 of
+       frame c0 div 24 = 1,041,666, frame 104,163 of its integration. The
+       divider gives 25,000,000 mod 2,083,340 = 2,083,260, so slot 12 and
+       frame 86,802. Board B's snapshots then sit one sample period (four
+       slots) from board A's, and its integrations end 17,361 frames
+       (16.7 ms) from A's under the same dump labels. The ring of 7,281
+       blocks needs the same division after a jump: restart block 12,207
+       is slot 4,926 in epoch 1, where the bits of the block number give
+       slot 12,207 mod 8,192 = 4,015.
+     - serious
+     - The frame's slot count (24) and the ring's block count come from the
+       package. The divider reduces the count modulo 24 x INT_LENGTH and
+       forms c0 mod 24, (c0 div 24) mod INT_LENGTH, and from
+       m0 = c0 div 2,048 the ring slot m0 mod 7,281 and epoch
+       (m0 div 7,281) mod 8, all before the expected cycle. The timing unit
+       holds ``ring_slot0`` and ``ring_epoch0`` for the transient unit,
+       which seeds its slot and epoch counters from them at each start.
+       Specification sections 2.1, 2.2, 2.4, 6.2 and 9.5 state c mod 24,
+       the labels 24 x m x INT_LENGTH and this case.
+     - Not yet covered. ``tests/regs``: the divider at unit level with this
+       case. ``tests/top``: two boards, board B restarted at
+       c0 = 25,000,000, with equal snapshots, integration ends and dump
+       labels.
+   * - DR-41
+     - The register map has no room for beam 8. REQUANT_SHIFT[0-7] sits at
+       0x028 to 0x02F, SATURATIONS[0-7] at 0x030 to 0x037 and DUMP_CONTROL
+       at 0x038. With nine beams the shift decode covers 0x028 to 0x02F
+       only, so beam 8's shift is never decoded and stays at 16. Beam 8's
+       shift and SATURATIONS[8] fall on 0x030 and 0x038: a read of 0x030
+       returns beam 8's shift instead of SATURATIONS[0], a write to 0x030
+       meant for beam 8 clears SATURATIONS[0], a read of 0x038 returns
+       DUMP_CONTROL, and every write of DUMP_CONTROL clears SATURATIONS[8],
+       which no read can see.
+     - serious
+     - REQUANT_SHIFT[0-8] moves to 0x0C0 to 0x0C8 (block 0x0C0 to 0x0CF) and
+       SATURATIONS[0-8] to 0x0D0 to 0x0D8 (block 0x0D0 to 0x0DF). 0x028 to
+       0x037 are unmapped, and DUMP_CONTROL, DUMPS_SENT and DUMPS_DROPPED
+       stay at 0x038 to 0x03A. The register file checks at elaboration that
+       no two address blocks overlap, and VERSION reads 0x00020000
+       (interface document section 4.2).
+     - Not yet covered. ``tests/regs``: every beam's shift written and read
+       back over SPI and every beam's saturation count raised and cleared,
+       with the elaboration check failing on a map with overlapping
+       blocks.
+   * - DR-42
+     - Frame and buffer sizes assumed four beams. The UDP framer fixed the
+       payload at 4,112 B and took a transient frame to be a beam frame of
+       that size, the transient reserve was two four-beam frames
+       (2 x 2,077 words), each port's transient buffer held 1,024 words and
+       the records to the transient unit were 128 bits. Port B's five-beam
+       beam frame (5,178 B in the FIFO) would leave with UDP length 4,120
+       and IPv4 length 4,140 and be cut after 4,154 B, inside sample 409 of
+       512. Port A's five-beam transient frame (1,280 words) would run past
+       its buffer onto the frame's first 256 words, and beam 8 had no bits
+       in a record.
+     - serious
+     - Frame words per port and kind follow from the beam counts of the
+       package: beam frames of 2,077 words on port A and 2,589 on port B,
+       transient frames of 2,589 on port A and 2,077 on port B, dump frames
+       of 1,461. Every length field comes from the frame's payload (4,112,
+       5,136 or 2,880 B), and the reserve behind a dump or transient frame
+       is the port's own beam frame. Port A's transient buffer holds 1,280
+       words in three DP16KD, and records are 144 bits (specification
+       sections 7.2, 7.4, 7.5, 8.1 and 9.8).
+     - Not yet covered. ``tests/top``: every frame of the nine-beam
+       scenarios checked for its IPv4 total and UDP lengths against its kind
+       and port and for its contents against the model, with transient
+       readout on both ports. ``tests/net``: the lengths of each frame kind
+       on each port.
