@@ -314,12 +314,13 @@ divider, which must finish before E_k. The divider forms the values below.
 
 The slot and the frame come from one reduction of c0 modulo
 24 x INT_LENGTH, so the divisor follows from the frame's slot count and never
-from a fixed 20. The timing unit applies the divider to the label of the
+from a fixed 20. The timing unit applies that reduction to the label of the
 first sample read, c0 less the pin latency of section 2.1, so that its slot
 grid carries the slot of each label, and count c0 itself then sits in slot
-c0 mod 24. The ring values leave the timing unit as ``ring_slot0[12:0]`` and
-``ring_epoch0[2:0]``, held from the start strobe of their start until the
-next start, and the transient unit latches them with
+c0 mod 24. The ring values are formed from c0 itself, the count whose block
+the transient unit latches as m0. They leave the timing unit as
+``ring_slot0[12:0]`` and ``ring_epoch0[2:0]``, held from the start strobe of
+their start until the next start, and the transient unit latches them with
 restart_block = start_count[63:11] at its start (section 9.8).
 
 The case below must hold. Board A runs from count 0 with INT_LENGTH 104,167
@@ -493,12 +494,12 @@ and fits the same accumulator.
 ---------------
 
 Each beam component v (38 bits) is requantized with the shift s of its beam
-(REQUANT_SHIFT[k], k = 0 to 8, reset value 16). For s = 0 the result is v. For s >= 1 it is
-sign(v) x floor((abs(v) + 2^(s-1)) / 2^s), which rounds ties away from zero.
-The result is then limited to -127 to 127, so the code -128 does not appear. A
-beam sample counts once in SATURATIONS[k] when its I part, its Q part or both
-were limited. The model gives the rms level and the saturation rate for the
-supported gains and shifts.
+(REQUANT_SHIFT[k], k = 0 to 8, reset value 16). For s = 0 the result is v. For
+s >= 1 it is sign(v) x floor((abs(v) + 2^(s-1)) / 2^s), which rounds ties away
+from zero. The result is then limited to -127 to 127, so the code -128 does
+not appear. A beam sample counts once in SATURATIONS[k] when its I part, its Q
+part or both were limited. The model gives the rms level and the saturation
+rate for the supported gains and shifts.
 
 4 Downconverter
 ===============
@@ -698,16 +699,16 @@ registered at each engine, and the schedule absorbs the skew.
 Every signal that enters the engine array from another unit is registered
 where it arrives, and no input reaches logic before that register. The array
 reset and the power-on reset pass one arrival register and are then copied
-once for each engine, the channel tile, the collector and the dump reader.
-The channel tile registers the downconverter outputs, the start strobe, the
-integration settings, the weight write and the swap request. A sample stays
-in the arrival registers, which the downconverter output holds for 16
-cycles, for 14 cycles (HOLD) while b mod 6 is found from its own count. Its sample register then loads from the arrival
-registers on copies of the delayed strobe, one per four elements, and its
-control runs from a second register stage with a strobe copy for each group
-of control registers. The tile therefore streams a sample exactly 16 array
-cycles after its inputs, and the element pick reads the sample register
-only.
+once for each engine, the channel tile, the collector and the dump reader. The
+channel tile registers the downconverter outputs, the start strobe, the
+integration settings, the weight write and the swap request. A sample stays in
+the arrival registers, which the downconverter output holds for 16 cycles, for
+14 cycles (HOLD) while b mod 6 is found from its own count. Its sample
+register then loads from the arrival registers on copies of the delayed
+strobe, one per four elements, and its control runs from a second register
+stage with a strobe copy for each group of control registers. The tile
+therefore streams a sample exactly 16 array cycles after its inputs, and the
+element pick reads the sample register only.
 
 Every downconverter output is streamed, the first of a run included. The
 engines fetch their schedule rows four cycles ahead from the cycle count on
@@ -911,29 +912,29 @@ is too long.
 The engine array presents the dump bank as an ordered stream of the 528
 baselines, n = 0 to 527, with a valid and ready handshake. The first word
 carries the integration's first count, the snapshots taken, INT_LENGTH, the
-ten pair counts and the partial flag. dump_ready is registered where it
-enters the array, so the reader learns of a take one cycle late. dump_valid
-is therefore high for single cycles. A word is taken in a cycle in which
+ten pair counts and the partial flag. dump_ready is registered where it enters
+the array, so the reader learns of a take one cycle late. dump_valid is
+therefore high for single cycles. A word is taken in a cycle in which
 dump_valid and dump_ready are both high, and a word that was not taken is
-offered again two cycles after its last offer. The stream carries at most
-one word in two cycles, which is also the packetizer's rate. The dump packetizer stages one packet
-of 176 baselines at a time, and only when port A has room for the whole
-frame, so the stream is paced by port A's free transmit space. Beam frames
-go first at each frame boundary of port A. With DUMP_CONTROL cleared the
-stream is read and discarded.
+offered again two cycles after its last offer. The stream carries at most one
+word in two cycles, which is also the packetizer's rate. The dump packetizer
+stages one packet of 176 baselines at a time, and only when port A has room
+for the whole frame, so the stream is paced by port A's free transmit space.
+Beam frames go first at each frame boundary of port A. With DUMP_CONTROL
+cleared the stream is read and discarded.
 
-Reading the dump bank uses the idle cycles of the engines, two per engine
-per frame. An engine therefore needs 11 frames (10.56 us) for its 22
-baselines, and no dump is read in less. Stepping the reader's rule below
-over the dump phases of the nine-beam schedule table, with the stream never
-held, stages the three packets in about 6.1, 5.5 and 6.1 us (17.6 us in
-all), where the eight-beam table gives 3.5 to 3.9 us per packet. That step
-model is not committed, and the nine-beam staging times are not measured.
-On the wire the three dump frames take 3 x 2,946 B at 1 Gb/s, 70.7 us, and
-port A's beam frames (four beams) leave 59.2% of its wire free, so a dump
-needs at least 119.4 us of port A, 124.4 frames of 0.96 us. A dump therefore leaves well within the shortest normal
-integration (0.1 s), but integrations of fewer than about 125 frames end
-before the previous dump can have left (section 8.1).
+Reading the dump bank uses the idle cycles of the engines, two per engine per
+frame. An engine therefore needs 11 frames (10.56 us) for its 22 baselines,
+and no dump is read in less. Stepping the reader's rule below over the dump
+phases of the nine-beam schedule table, with the stream never held, stages the
+three packets in about 6.1, 5.5 and 6.1 us (17.6 us in all), where the
+eight-beam table gives 3.5 to 3.9 us per packet. That step model is not
+committed, and the nine-beam staging times are not measured. On the wire the
+three dump frames take 3 x 2,946 B at 1 Gb/s, 70.7 us, and port A's beam
+frames (four beams) leave 59.2% of its wire free, so a dump needs at least
+119.4 us of port A, 124.4 frames of 0.96 us. A dump therefore leaves well
+within the shortest normal integration (0.1 s), but integrations of fewer than
+about 125 frames end before the previous dump can have left (section 8.1).
 
 The engines are read in six groups of four whose idle cycles never fall in
 the same array cycle, a property the schedule generator proves. Each engine
@@ -1503,14 +1504,14 @@ records before the writer has written them (section 9.3, rule 2).
 
 A trigger comes from the register bus or the trigger pin (two-stage
 synchronizer at the pin in ``bfc_top``, rising-edge detect in the transient
-unit, both on the array clock). It takes the count
-c_T that labels the samples at the converter pins in the cycle in which it is
-detected (section 2.1), and its block is m_T = (c_T div 4) div 512. Its
-window is P blocks before m_T and Q blocks from m_T on, with P + Q at most
-3,640, half the ring. A record reaches the writer at least 23 cycles after its count is at
-the pins (section 4.3), so block m_T, and block m_T - 1 when the trigger falls
-in the first records of m_T, can still be in the writer at the trigger. Such
-a block is frozen when it is complete, as every later block of the window is.
+unit, both on the array clock). It takes the count c_T that labels the samples
+at the converter pins in the cycle in which it is detected (section 2.1), and
+its block is m_T = (c_T div 4) div 512. Its window is P blocks before m_T and
+Q blocks from m_T on, with P + Q at most 3,640, half the ring. A record
+reaches the writer at least 23 cycles after its count is at the pins (section
+4.3), so block m_T, and block m_T - 1 when the trigger falls in the first
+records of m_T, can still be in the writer at the trigger. Such a block is
+frozen when it is complete, as every later block of the window is.
 
 A window is open from the cycle after its trigger until its last block has
 been released, or until an array reset, a restart or an abort ends it (rules
@@ -1583,24 +1584,24 @@ been released, or until an array reset, a restart or an abort ends it (rules
 
 5. An array reset ends the window, stops the writer and clears all valid
    bits of the metadata table in a pass of 8,192 cycles that starts at the
-   reset release. The power-on reset holds the array reset, so the same
-   pass follows every power-on reset (section 13). An armed restart while
-   running ends the window and starts the same pass at the restart. The readout then stops after the frame in
-   progress and makes no further access to the table. A block takes 512
-   records of 16 cycles, and its last record reaches the writer at least
-   8,176 + 23 cycles after the restart, so the first block that can become
-   valid is complete after the pass has ended, and the pass never clears an
-   entry of the new pass. The SDRAM controller is reset only by power-on and
-   keeps refreshing through an array reset.
+   reset release. The power-on reset holds the array reset, so the same pass
+   follows every power-on reset (section 13). An armed restart while running
+   ends the window and starts the same pass at the restart. The readout then
+   stops after the frame in progress and makes no further access to the table.
+   A block takes 512 records of 16 cycles, and its last record reaches the
+   writer at least 8,176 + 23 cycles after the restart, so the first block
+   that can become valid is complete after the pass has ended, and the pass
+   never clears an entry of the new pass. The SDRAM controller is reset only
+   by power-on and keeps refreshing through an array reset.
 
 6. At each restart the transient unit latches the absolute block number
-   m0 = b0 div 512 of the restart, with b0 = c0 div 4 (m0 = c0 div 2,048),
-   and the ring slot and epoch of m0 from the timing unit's divider
-   (section 2.4). Its slot and epoch counters advance from them. The
-   readout omits and counts every window block m < m0. Such a block holds records from before
-   the restart, which after a count jump can carry a valid entry and a
-   matching epoch tag. Block m0 becomes valid only when the restart falls on
-   its record 0.
+   m0 = b0 div 512 of the restart, with b0 = c0 div 4 (m0 = c0 div 2,048), and
+   the ring slot and epoch of m0 from the timing unit's divider (section 2.4).
+   Its slot and epoch counters advance from them. The readout omits and counts
+   every window block m < m0. Such a block holds records from before the
+   restart, which after a count jump can carry a valid entry and a matching
+   epoch tag. Block m0 becomes valid only when the restart falls on its record
+   0.
 
 7. A host abort bit, in a transient control register whose address is fixed
    with the transient unit, ends the window. A write of 1 acts once, in the
@@ -1690,8 +1691,8 @@ samples one or more ring passes (0.596 s) older. A three-bit tag would alias
 after eight passes, but the clear at release and the clearing pass after each
 restart leave no valid block that is older than one pass outside an open
 window; a window whose readout is held off keeps its own entries valid for
-longer, and their tags are checked against the window's own blocks. The transient header
-takes its converter mask and weight bank from the entry.
+longer, and their tags are checked against the window's own blocks. The
+transient header takes its converter mask and weight bank from the entry.
 
 Each DP16KD of the table has two ports. Port A carries the writer's entry
 writes and the clearing pass, and port B the readout's entry reads and its
@@ -1984,14 +1985,15 @@ blocks of that slot that it reaches before the frame ends, and counts them
 as dropped.
 
 Two variants of the model of commit dafc939 were run with
-``model/murphi/check.sh`` to see what each restart rule contributes. With ``RESTART_BLOCK_CHECK=false`` the
-readout does not omit blocks below m0, and the model finds no error
-(6,935,010 states), so with the clearing pass of rule 5 and the table rule
-of section 9.4 the check of rule 6 never changes an outcome in the model. It
-is kept, because it does not rest on the timing guards above. With
-``CLEARING_AT_RESTART=false`` an armed restart starts no pass, and the model
-fails at once because a trigger finds the readout still sending its frame,
-so the pass also keeps triggers away from a stopping readout.
+``model/murphi/check.sh`` to see what each restart rule contributes. With
+``RESTART_BLOCK_CHECK=false`` the readout does not omit blocks below m0, and
+the model finds no error (6,935,010 states), so with the clearing pass of rule
+5 and the table rule of section 9.4 the check of rule 6 never changes an
+outcome in the model. It is kept, because it does not rest on the timing
+guards above. With ``CLEARING_AT_RESTART=false`` an armed restart starts no
+pass, and the model fails at once because a trigger finds the readout still
+sending its frame, so the pass also keeps triggers away from a stopping
+readout.
 
 Section 9.4 argues that the clears leave no valid block older than one
 pass. That holds only outside an open window. In the case
