@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 import numpy as np
 
-from .constants import (BEAM_WIDTH, BEAMS, DDC_LIMIT, ELEMENTS, WEIGHT_MAX,
+from .constants import (BEAM_COUNTS, BEAM_WIDTH, DDC_LIMIT, ELEMENTS, WEIGHT_MAX,
                         WEIGHT_MIN, signed_range, signed_width)
 
 
@@ -31,7 +31,7 @@ def complex_product(sample_re, sample_im, tile_word):
 def beam_sums(sample_re, sample_im, weight_re, weight_im):
     """B[b, k] = sum over e of x[b, e] * w[k, e], weight not conjugated.
 
-    sample arrays are (B, 32); weights are (8, 32) or (B, 8, 32)."""
+    sample arrays are (B, 32); weights are (K, 32) or (B, K, 32)."""
     xr = np.asarray(sample_re, dtype=np.int64)[:, None, :]
     xi = np.asarray(sample_im, dtype=np.int64)[:, None, :]
     tile_word = weight_tile_word(weight_re, weight_im)
@@ -74,10 +74,12 @@ def bank_schedule(beam_sample, swap_at, first_bank=0):
 
 
 def form_beams(sample_re, sample_im, weight_re, weight_im, bank):
-    """weight_re, weight_im are (2, 8, 32) banks; bank is the active bank per sample."""
+    """weight_re, weight_im are (2, K, 32) banks for K = 8 or 9 beams; bank
+    is the active bank per sample."""
     weight_re = np.asarray(weight_re, dtype=np.int64)
     weight_im = np.asarray(weight_im, dtype=np.int64)
-    if weight_re.shape != (2, BEAMS, ELEMENTS) or weight_im.shape != (2, BEAMS, ELEMENTS):
-        raise ValueError("weights must be (2, %d, %d)" % (BEAMS, ELEMENTS))
+    if weight_re.ndim != 3 or weight_re.shape[0] != 2 or weight_re.shape[1] not in BEAM_COUNTS \
+            or weight_re.shape[2] != ELEMENTS or weight_im.shape != weight_re.shape:
+        raise ValueError("weights must be (2, K, %d) with K in %s" % (ELEMENTS, BEAM_COUNTS))
     bank = np.asarray(bank, dtype=np.int64)
     return beam_sums(sample_re, sample_im, weight_re[bank], weight_im[bank])

@@ -5,9 +5,10 @@ from dataclasses import dataclass
 
 import numpy as np
 
-from .constants import (ACCUMULATOR_WIDTH, CONVERTER_PAIRS, CONVERTERS,
+from .constants import (ACCUMULATOR_WIDTH, BEAMS, CONVERTER_PAIRS, CONVERTERS,
                         DDC_LIMIT, DECIMATION, ELEMENTS, FRAME_PERIODS,
-                        INT_LENGTH_MAX, signed_range, signed_width)
+                        INT_LENGTH_MAX, frame_periods, int_length_max,
+                        signed_range, signed_width)
 
 BASELINE_PAIRS = tuple((i, j) for i in range(ELEMENTS) for j in range(i, ELEMENTS))
 BASELINE_ROWS = np.array([pair[0] for pair in BASELINE_PAIRS])
@@ -73,29 +74,37 @@ class Dump:
     converter_mask: int
     re: np.ndarray
     im: np.ndarray
+    frame_periods: int = FRAME_PERIODS
 
     @property
     def last_beam_sample(self):
-        return self.last_frame * FRAME_PERIODS
+        return self.last_frame * self.frame_periods
 
 
-def frame_of(beam_sample):
-    return np.asarray(beam_sample) // FRAME_PERIODS
+def frame_of(beam_sample, beams=BEAMS):
+    return np.asarray(beam_sample) // frame_periods(beams)
 
 
-def integrate(beam_sample, sample_re, sample_im, converter_valid, int_length):
-    """Integrate the snapshots b = 5f of one run that starts at a restart.
+def dump_count(integration, int_length, beams=BEAMS):
+    """Count label c of a full integration, 24 m INT_LENGTH with nine beams."""
+    return integration * int_length * frame_periods(beams) * DECIMATION
+
+
+def integrate(beam_sample, sample_re, sample_im, converter_valid, int_length, beams=BEAMS):
+    """Integrate the snapshots b = 6f (b = 5f with eight beams) of one run
+    that starts at a restart.
 
     Arrays are the downconverter outputs of the run (elements of zeroed
     converters already zero) and ddc_valid per converter. Integrations are
     aligned to f mod int_length == 0, and the first one of the run is flagged
     partial. Returns the dumps of every integration that ended within the run
     and the number of snapshots of the unfinished one."""
-    if not 1 <= int_length <= INT_LENGTH_MAX:
-        raise ValueError("INT_LENGTH %d outside 1..%d" % (int_length, INT_LENGTH_MAX))
+    periods = frame_periods(beams)
+    if not 1 <= int_length <= int_length_max(beams):
+        raise ValueError("INT_LENGTH %d outside 1..%d" % (int_length, int_length_max(beams)))
     beam_sample = np.asarray(beam_sample, dtype=np.int64)
-    snapshot = beam_sample % FRAME_PERIODS == 0
-    frames = beam_sample[snapshot] // FRAME_PERIODS
+    snapshot = beam_sample % periods == 0
+    frames = beam_sample[snapshot] // periods
     xr = np.asarray(sample_re, dtype=np.int64)[snapshot]
     xi = np.asarray(sample_im, dtype=np.int64)[snapshot]
     valid = np.asarray(converter_valid, dtype=bool)[snapshot]
@@ -124,8 +133,8 @@ def integrate(beam_sample, sample_re, sample_im, converter_valid, int_length):
         first_frame = int(group_frames[0])
         dumps.append(Dump(integration=int(number), first_frame=first_frame,
                           last_frame=last_frame,
-                          first_count=first_frame * FRAME_PERIODS * DECIMATION,
+                          first_count=first_frame * periods * DECIMATION,
                           frames=int(member.sum()), int_length=int_length,
                           pair_valid=pair_valid, partial=bool(number == integration[0]),
-                          converter_mask=mask, re=re, im=im))
+                          converter_mask=mask, re=re, im=im, frame_periods=periods))
     return dumps, unfinished

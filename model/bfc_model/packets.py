@@ -1,24 +1,28 @@
 # ----------------------------------------------------------------------------
-# packets.py  beam and dump payloads, Ethernet/IPv4/UDP framing
+# packets.py  beam, dump and transient payloads, UDP framing
 # ----------------------------------------------------------------------------
 from dataclasses import dataclass, field
 
 import numpy as np
 
-from .constants import BASELINES, CONVERTER_PAIRS, PACKET_SAMPLES
+from .constants import (BASELINES, BEAMS, CONVERTER_PAIRS, DECIMATION, FORMAT_VERSION,
+                        PACKET_SAMPLES, PORT_A_BEAMS)
 
 # ---------------------------------------------------------------- header fields
 HEADER_BYTES = 16
 TYPE_BEAM = 0x01
 TYPE_DUMP = 0x02
 TYPE_TRANSIENT = 0x03
-FORMAT_VERSION = 0x01
 FLAG_BANK = 0x01
 FLAG_PARTIAL = 0x02
 FLAG_INCOMPLETE = 0x04
 
-BEAMS_PER_PACKET = 4
-BEAM_PAYLOAD_BYTES = HEADER_BYTES + PACKET_SAMPLES * BEAMS_PER_PACKET * 2
+# ---------------------------------------------------------------- port layout
+PORTS = 2
+BEAM_PORT_BEAMS = (tuple(range(PORT_A_BEAMS)), tuple(range(PORT_A_BEAMS, BEAMS)))
+TRANSIENT_PORT_BEAMS = (BEAM_PORT_BEAMS[0] + (BEAMS - 1,), BEAM_PORT_BEAMS[1][:-1])
+FIRST_BEAM = (0, PORT_A_BEAMS)
+
 DUMP_PACKETS = 3
 DUMP_BASELINES = BASELINES // DUMP_PACKETS
 DUMP_INFO_BYTES = 8 + 4 * len(CONVERTER_PAIRS)
@@ -43,6 +47,12 @@ class PacketError(ValueError):
 
 def frame_bytes(payload_bytes):
     return ETHERNET_HEADER_BYTES + IPV4_HEADER_BYTES + UDP_HEADER_BYTES + payload_bytes + FCS_BYTES
+
+
+def length_fields(payload_bytes):
+    """UDP length and IPv4 total length of a payload."""
+    udp_length = UDP_HEADER_BYTES + payload_bytes
+    return udp_length, IPV4_HEADER_BYTES + udp_length
 
 
 # ---------------------------------------------------------------- crc32
@@ -106,6 +116,35 @@ def parse_header(payload):
 
 
 # ---------------------------------------------------------------- beam payload
+def port_beams(kind, port):
+    """Beams of a beam or transient packet of a port, in payload order."""
+    if kind == TYPE_BEAM:
+        return BEAM_PORT_BEAMS[port]
+    if kind == TYPE_TRANSIENT:
+        return TRANSIENT_PORT_BEAMS[port]
+    raise PacketError("header type 0x%02x has no beams" % kind)
+
+
+def packet_port(kind, first_beam, beam_count):
+    """Port of a beam or transient packet from header bytes 10 and 11."""
+    for port in range(PORTS):
+        if first_beam == FIRST_BEAM[port] and beam_count == len(port_beams(kind, port)):
+            return port
+    raise PacketError("beam fields %d, %d in header type 0x%02x" % (first_beam, beam_count, kind))
+
+
+def beam_payload_bytes(beam_count):
+    return HEADER_BYTES + PACKET_SAMPLES * beam_count * 2
+
+
+def payload_bytes(kind, port):
+    """UDP payload of a frame kind on a port: 4,112 B for four beams,
+    5,136 B for five, 2,880 B for a dump."""
+    if kind == TYPE_DUMP:
+        return DUMP_PAYLOAD_BYTES
+    return beam_payload_bytes(len(port_beams(kind, port)))
+
+
 @dataclass
 class BeamPacket:
     count: int
@@ -118,15 +157,41 @@ class BeamPacket:
     kind: int = TYPE_BEAM
     incomplete: bool = False
 
+    @property
+    def port(self):
+        return packet_port(self.kind, self.first_beam, np.shape(self.quant_re)[1])
+
+    @property
+    def beams(self):
+        return port_beams(self.kind, self.port)
+
+
+def port_packet(kind, port, count, mask, bank, station_id, quant_re, quant_im):
+    """Packet of one port from (512, 9) requantized beams of all beams."""
+    columns = list(port_beams(kind, port))
+    return BeamPacket(count=count, first_beam=FIRST_BEAM[port], mask=mask, bank=bank,
+                      station_id=station_id, quant_re=np.asarray(quant_re)[:, columns],
+                      quant_im=np.asarray(quant_im)[:, columns], kind=kind)
+
+
+def transient_packets(block, mask, bank, station_id, quant_re, quant_im):
+    """Port A and port B transient packets of ring block m (count 2,048 m)
+    from its 512 records as (512, 9) requantized beams."""
+    count = block * PACKET_SAMPLES * DECIMATION
+    return tuple(port_packet(TYPE_TRANSIENT, port, count, mask, bank, station_id,
+                             quant_re, quant_im) for port in range(PORTS))
+
 
 def build_beam_payload(packet):
     quant_re = np.asarray(packet.quant_re, dtype=np.int64)
     quant_im = np.asarray(packet.quant_im, dtype=np.int64)
-    if quant_re.shape != (PACKET_SAMPLES, BEAMS_PER_PACKET) or quant_im.shape != quant_re.shape:
-        raise PacketError("beam packet needs (512, 4) samples")
+    if quant_re.ndim != 2 or quant_re.shape[0] != PACKET_SAMPLES or quant_im.shape != quant_re.shape:
+        raise PacketError("beam packet needs (512, beams) samples")
+    beam_count = quant_re.shape[1]
+    packet_port(packet.kind, packet.first_beam, beam_count)
     flags = (FLAG_BANK if packet.bank else 0) | (FLAG_INCOMPLETE if packet.incomplete else 0)
     header = Header(count=packet.count, kind=packet.kind, index=packet.first_beam,
-                    size=BEAMS_PER_PACKET, mask=packet.mask, flags=flags,
+                    size=beam_count, mask=packet.mask, flags=flags,
                     station_id=packet.station_id)
     body = np.stack([quant_re, quant_im], axis=2).astype(np.int8).tobytes()
     return build_header(header) + body
@@ -136,12 +201,11 @@ def parse_beam_payload(payload):
     header = parse_header(payload)
     if header.kind not in (TYPE_BEAM, TYPE_TRANSIENT):
         raise PacketError("header type 0x%02x is not a beam packet" % header.kind)
-    if len(payload) != BEAM_PAYLOAD_BYTES:
-        raise PacketError("beam payload of %d bytes" % len(payload))
-    if header.size != BEAMS_PER_PACKET or header.index % BEAMS_PER_PACKET:
-        raise PacketError("beam fields %d, %d" % (header.index, header.size))
+    packet_port(header.kind, header.index, header.size)
+    if len(payload) != beam_payload_bytes(header.size):
+        raise PacketError("beam payload of %d bytes for %d beams" % (len(payload), header.size))
     body = np.frombuffer(payload[HEADER_BYTES:], dtype=np.int8).reshape(
-        PACKET_SAMPLES, BEAMS_PER_PACKET, 2).astype(np.int64)
+        PACKET_SAMPLES, header.size, 2).astype(np.int64)
     return BeamPacket(count=header.count, first_beam=header.index, mask=header.mask,
                       bank=header.flags & FLAG_BANK, station_id=header.station_id,
                       quant_re=body[:, :, 0], quant_im=body[:, :, 1], kind=header.kind,
@@ -237,8 +301,7 @@ class PortConfig:
 def build_frame(payload, port, udp_ports, identification):
     """Ethernet II frame from destination MAC to FCS, without preamble."""
     payload = bytes(payload)
-    udp_length = UDP_HEADER_BYTES + len(payload)
-    total_length = IPV4_HEADER_BYTES + udp_length
+    udp_length, total_length = length_fields(len(payload))
     ip_header = bytearray(
         bytes([0x45, 0x00]) + total_length.to_bytes(2, "big") +
         (identification & 0xFFFF).to_bytes(2, "big") + IPV4_FLAGS_DF.to_bytes(2, "big") +

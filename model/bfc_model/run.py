@@ -16,7 +16,9 @@ SCENES = ("tones", "noise", "dropout")
 
 # ---------------------------------------------------------------- reference scenes
 BEAM_DIRECTIONS = ((30.0, 60.0), (200.0, 40.0), (120.0, 75.0), (0.0, 90.0),
-                   (300.0, 50.0), (90.0, 30.0), (30.0, 60.0), (200.0, 40.0))
+                   (300.0, 50.0), (90.0, 30.0), (30.0, 60.0), (200.0, 40.0),
+                   (250.0, 20.0))
+REQUANT_SHIFT_BASE = 0x0C0
 
 
 def element_errors(seed):
@@ -73,7 +75,7 @@ def write_weights(path, config):
 def register_writes(config):
     writes = [(0x020, config.int_length), (0x026, config.station_id),
               (0x038, int(config.dumps_enabled))]
-    writes += [(0x028 + beam, shift) for beam, shift in enumerate(config.shifts)]
+    writes += [(REQUANT_SHIFT_BASE + beam, shift) for beam, shift in enumerate(config.shifts)]
     for number, port in enumerate(config.ports):
         base = 0x080 + 32 * number
         writes += [(base + 1, port.src_mac >> 32), (base + 2, port.src_mac & 0xFFFFFFFF),

@@ -6,10 +6,8 @@ from dataclasses import dataclass, field
 import numpy as np
 
 from . import beams, covariance, ddc, packets, requant
-from .constants import (BEAMS, CONVERTERS, DECIMATION,
+from .constants import (BEAMS, BLOCK_RECORDS, CONVERTERS, DECIMATION, ELEMENTS,
                         INT_LENGTH_RESET, PACKET_SAMPLES, REQUANT_SHIFT_RESET)
-
-BEAMS_PER_PORT = packets.BEAMS_PER_PACKET
 
 
 @dataclass
@@ -75,6 +73,9 @@ def run_station(element_samples, converter_valid, config, continued=0):
     converter_valid (N, 4). The run starts at a restart. The first
     `continued` samples come before a restart that keeps the count: the
     downconverter runs over them, and the outputs start after them."""
+    weight_shape = np.shape(config.weight_re)
+    if weight_shape != (2, BEAMS, ELEMENTS) or len(config.shifts) != BEAMS:
+        raise ValueError("a station run needs (2, %d, 32) weights and %d shifts" % (BEAMS, BEAMS))
     output = ddc.downconvert_array(element_samples, config.first_count, converter_valid)
     if continued:
         keep = output.beam_sample * DECIMATION >= config.first_count + continued
@@ -93,13 +94,11 @@ def run_station(element_samples, converter_valid, config, continued=0):
     beam_packets = []
     for start in packet_blocks(beam_sample):
         rows = slice(start - int(beam_sample[0]), start - int(beam_sample[0]) + PACKET_SAMPLES)
-        for first_beam in range(0, BEAMS, BEAMS_PER_PORT):
-            columns = slice(first_beam, first_beam + BEAMS_PER_PORT)
-            beam_packets.append(packets.BeamPacket(
-                count=start * DECIMATION, first_beam=first_beam,
-                mask=int(np.bitwise_or.reduce(mask[rows])), bank=int(bank[rows][0]),
-                station_id=config.station_id,
-                quant_re=quant_re[rows, columns], quant_im=quant_im[rows, columns]))
+        for port in range(packets.PORTS):
+            beam_packets.append(packets.port_packet(
+                packets.TYPE_BEAM, port, start * DECIMATION,
+                int(np.bitwise_or.reduce(mask[rows])), int(bank[rows][0]), config.station_id,
+                quant_re[rows], quant_im[rows]))
 
     frames, dropped = expected_frames(beam_packets, dumps, config)
     return StationResult(ddc=output, beam_sample=beam_sample, beam_re=beam_re, beam_im=beam_im,
@@ -109,6 +108,22 @@ def run_station(element_samples, converter_valid, config, continued=0):
                          frames=frames, dropped=dropped)
 
 
+def transient_block(result, block, station_id):
+    """Port A and port B transient packets of ring block m, formed from the
+    run's records, or None when the run did not form all 512 records. The
+    mask and bank come from the records as the block's metadata holds them."""
+    first = block * BLOCK_RECORDS - int(result.beam_sample[0]) if result.beam_sample.size else -1
+    if first < 0 or first + BLOCK_RECORDS > result.beam_sample.size:
+        return None
+    rows = slice(first, first + BLOCK_RECORDS)
+    bank = result.beam_bank[rows]
+    if np.any(bank != bank[0]):
+        raise ValueError("block %d holds two weight banks" % block)
+    return packets.transient_packets(block, int(np.bitwise_or.reduce(result.beam_mask[rows])),
+                                     int(bank[0]), station_id, result.quant_re[rows],
+                                     result.quant_im[rows])
+
+
 def expected_frames(beam_packets, dumps, config):
     """Frames per port in nominal order: each item goes out when its last
     sample is ready, beam frames ahead of dump frames ready at the same
@@ -116,10 +131,9 @@ def expected_frames(beam_packets, dumps, config):
     of port A (see check_port_frames)."""
     queues = ([], [])
     for packet in beam_packets:
-        port = packet.first_beam // BEAMS_PER_PORT
         payload = packets.build_beam_payload(packet)
         ready = packet.count // DECIMATION + PACKET_SAMPLES - 1
-        queues[port].append((ready, 0, packets.TYPE_BEAM, packet.count, packet.first_beam, payload))
+        queues[packet.port].append((ready, 0, packets.TYPE_BEAM, packet.count, packet.first_beam, payload))
     if config.dumps_enabled:
         for dump in dumps:
             for packet in packets.dump_packets(dump, config.station_id):

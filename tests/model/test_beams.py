@@ -101,3 +101,19 @@ def test_beam_sum_of_32_full_scale_products_fits_38_bits():
 def test_beam_sum_beyond_38_bits_is_refused():
     with pytest.raises(OverflowError):
         beams.beam_sums(*worst_case_operands(4 * ELEMENTS))
+
+
+@pytest.mark.parametrize("beam_count", (8, 9))
+def test_form_beams_takes_the_active_bank_for_eight_or_nine_beams(generator, beam_count):
+    xr, xi = generator.integers(-SAMPLE_LIMIT, SAMPLE_LIMIT + 1, (2, 40, ELEMENTS))
+    hr, hi = generator.integers(WEIGHT_LOW, WEIGHT_HIGH + 1, (2, 2, beam_count, ELEMENTS))
+    bank = np.repeat([0, 1], 20)
+    beam_re, beam_im = beams.form_beams(xr, xi, hr, hi, bank)
+    assert beam_re.shape == (40, beam_count)
+    for number in (0, 1):
+        rows = bank == number
+        assert np.array_equal(beam_re[rows], xr[rows] @ hr[number].T - xi[rows] @ hi[number].T)
+        assert np.array_equal(beam_im[rows], xr[rows] @ hi[number].T + xi[rows] @ hr[number].T)
+
+    with pytest.raises(ValueError):
+        beams.form_beams(xr, xi, hr[:, :7], hi[:, :7], bank)

@@ -8,10 +8,10 @@ from bfc_model import beams, ddc, packets, station
 
 SLOTS_PER_SECOND = 25_000_000
 PACKET_SAMPLES = 512
-FRAME_PERIODS = 5
+FRAME_PERIODS = 6
 ELEMENTS = 32
 CONVERTERS = 4
-BEAM_COUNT = 8
+BEAM_COUNT = 9
 
 
 def configuration(generator, first_count, **settings):
@@ -82,19 +82,21 @@ def test_restart_at_pps_starts_first_packet_at_next_multiple_of_512(generator, s
 
 
 def test_integrations_align_to_frame_multiples_and_first_is_partial(generator):
-    int_length = 3
+    int_length = 4
     first_count = SLOTS_PER_SECOND
-    first_frame = first_count // 4 // FRAME_PERIODS
-    assert first_frame % int_length == 2
-    total = 4 * FRAME_PERIODS * (3 * int_length + 1) + 20
+    first_sample = first_count // 4
+    assert first_sample % FRAME_PERIODS == 4
+    first_frame = -(-first_sample // FRAME_PERIODS)
+    assert first_frame % int_length == 3
+    total = 4 * FRAME_PERIODS * (first_frame + 3 * int_length + 1) - first_count + 20
     result = run(generator, first_count, total, int_length=int_length)
 
     dumps = result.dumps
-    assert len(dumps) == 4
+    assert len(dumps) == 4 and result.unfinished_snapshots == 1
     assert dumps[0].partial and not any(dump.partial for dump in dumps[1:])
     assert (dumps[0].first_frame, dumps[0].last_frame, dumps[0].frames) == \
         (first_frame, first_frame, 1)
-    assert dumps[0].first_count == first_count
+    assert dumps[0].first_count == 4 * FRAME_PERIODS * first_frame == 25_000_008
     for number, dump in enumerate(dumps[1:]):
         start = first_frame + 1 + int_length * number
         assert start % int_length == 0
@@ -102,6 +104,26 @@ def test_integrations_align_to_frame_multiples_and_first_is_partial(generator):
             (start, start + int_length - 1, int_length)
         assert dump.first_count == 4 * FRAME_PERIODS * start
         assert dump.int_length == int_length
+
+
+def test_port_b_beam_packets_carry_five_beams(generator):
+    result = run(generator, 4 * 8 * PACKET_SAMPLES, 2048 + 40)
+    port_a, port_b = result.beam_packets
+    assert (port_a.first_beam, port_a.quant_re.shape, port_a.port) == (0, (PACKET_SAMPLES, 4), 0)
+    assert (port_b.first_beam, port_b.quant_re.shape, port_b.port) == (4, (PACKET_SAMPLES, 5), 1)
+    rows = slice(int(port_a.count // 4 - result.beam_sample[0]), None)
+    assert np.array_equal(port_b.quant_re[:, 4], result.quant_re[rows][:PACKET_SAMPLES, 8])
+    assert [len(frames) for frames in result.frames] == [1, 1]
+    assert len(result.frames[1][0].frame) == 5182 and len(result.frames[0][0].frame) == 4158
+
+
+def test_nine_shifts_and_weights_are_required(generator):
+    weight_re, weight_im = generator.integers(-32768, 32768, (2, 2, 8, ELEMENTS))
+    samples = generator.integers(-2048, 2048, (100, ELEMENTS))
+    valid = np.ones((100, CONVERTERS), dtype=bool)
+    config = station.RunConfig(first_count=0, weight_re=weight_re, weight_im=weight_im)
+    with pytest.raises(ValueError):
+        station.run_station(samples, valid, config)
 
 
 # ---------------------------------------------------------------- weight bank swaps

@@ -9,10 +9,10 @@ from bfc_model import ddc, station
 CONVERTERS = 4
 LANES = 8
 ELEMENTS = 32
-BEAM_COUNT = 8
+BEAM_COUNT = 9
 SPAN = 31
 PACKET_SAMPLES = 512
-FRAME_PERIODS = 5
+FRAME_PERIODS = 6
 CONVERTER_PAIRS = ((0, 0), (0, 1), (0, 2), (0, 3), (1, 1), (1, 2), (1, 3), (2, 2), (2, 3), (3, 3))
 
 
