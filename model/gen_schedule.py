@@ -5,11 +5,12 @@
 import argparse
 import json
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from bfc_model import schedule  # noqa: E402
+from bfc_model import constants, schedule  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 GEN = os.path.join(ROOT, "rtl", "gen")
@@ -116,7 +117,7 @@ def sv_rom(layouts):
     width = schedule.ROW_WIDTH
     lines = [banner("bfc_schedule_rom.sv", "per-engine schedule rows")]
     lines.append("module bfc_schedule_rom #(")
-    lines.append("  parameter int BEAMS  = 8,")
+    lines.append("  parameter int BEAMS  = bfc_pkg::BEAMS,")
     lines.append("  parameter int ENGINE = 0")
     lines.append(") (")
     lines.append("  input  logic [6:0]                      cycle,")
@@ -154,7 +155,7 @@ def sv_rom(layouts):
 def sv_dump_rom(layouts):
     lines = [banner("bfc_dump_rom.sv", "per-engine dump word order")]
     lines.append("module bfc_dump_rom #(")
-    lines.append("  parameter int BEAMS  = 8,")
+    lines.append("  parameter int BEAMS  = bfc_pkg::BEAMS,")
     lines.append("  parameter int ENGINE = 0")
     lines.append(") (")
     lines.append("  input  logic [4:0] word,")
@@ -223,6 +224,63 @@ def outputs(layouts):
     return files
 
 
+# ---------------------------------------------------------------- production beam count
+PACKAGE = os.path.join("rtl", "bfc_pkg.sv")
+ARRAY = os.path.join("rtl", "engine", "bfc_engine_array.sv")
+CORE = os.path.join("rtl", "top", "bfc_core.sv")
+
+
+def read_source(root, name, errors):
+    path = os.path.join(root, name)
+    if not os.path.exists(path):
+        errors.append("%s is missing" % name)
+        return ""
+    with open(path) as handle:
+        return re.sub(r"//[^\n]*", "", handle.read())
+
+
+def production_errors(root, layouts):
+    """The package's beam count picks a proved table whose frame matches,
+    the engine array defaults to it, the top level keeps that default and
+    the model uses the same beam count and frame."""
+    errors = []
+    package = read_source(root, PACKAGE, errors)
+    values = {}
+    for name in ("BEAMS", "FRAME_PERIODS", "PERIOD_CYCLES"):
+        found = re.findall(r"localparam\s+int\s+%s\s*=\s*(\d+)\s*;" % name, package)
+        if len(found) != 1:
+            errors.append("%s: no single value of %s" % (PACKAGE, name))
+            continue
+        values[name] = int(found[0])
+    if len(values) == 3:
+        beams = values["BEAMS"]
+        frame = values["FRAME_PERIODS"] * values["PERIOD_CYCLES"]
+        tables = {layout.beams: layout for layout in layouts}
+        if beams not in tables:
+            errors.append("%s: BEAMS = %d has no schedule table" % (PACKAGE, beams))
+        elif tables[beams].frame != frame:
+            errors.append("%s: frame of %d cycles, table for %d beams has %d"
+                          % (PACKAGE, frame, beams, tables[beams].frame))
+        if (constants.BEAMS, constants.FRAME_PERIODS) != (beams, values["FRAME_PERIODS"]):
+            errors.append("model constants give %d beams and %d periods, %s gives %d and %d"
+                          % (constants.BEAMS, constants.FRAME_PERIODS, PACKAGE, beams,
+                             values["FRAME_PERIODS"]))
+
+    array = read_source(root, ARRAY, errors)
+    if array and not re.search(r"parameter\s+int\s+BEAM_COUNT\s*=\s*BEAMS\b", array):
+        errors.append("%s: BEAM_COUNT does not default to BEAMS" % ARRAY)
+    core = read_source(root, CORE, errors)
+    instances = re.findall(r"\bbfc_engine_array\b\s*(#\s*\((?:[^()]|\([^()]*\))*\))?\s*\w+\s*\(",
+                           core)
+    if core and len(instances) != 1:
+        errors.append("%s: %d engine array instances, expected one" % (CORE, len(instances)))
+    for override in instances:
+        setting = re.search(r"\.BEAM_COUNT\s*\(\s*([^)]*?)\s*\)", override)
+        if setting and setting.group(1) != "BEAMS":
+            errors.append("%s: engine array built with BEAM_COUNT %s" % (CORE, setting.group(1)))
+    return errors
+
+
 # ---------------------------------------------------------------- commands
 def load_committed():
     layouts = []
@@ -259,6 +317,13 @@ def command_check():
             errors.append("committed JSON differs from the generator's tables")
         report(layout, errors)
         failed |= bool(errors)
+    production = production_errors(ROOT, layouts)
+    for text in production:
+        print("  VIOLATION " + text)
+    if not production:
+        print("production build: %d beams, %d-cycle frame, engine array and model agree"
+              % (constants.BEAMS, constants.FRAME_PERIODS * schedule.PERIOD))
+    failed |= bool(production)
     for path, text in outputs(layouts).items():
         if not os.path.exists(path):
             print("  VIOLATION %s is missing" % os.path.relpath(path, ROOT))

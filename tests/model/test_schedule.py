@@ -370,6 +370,8 @@ def early_collector_sum(tables):
     return bad
 
 
+PRODUCTION_SOURCES = ("rtl/bfc_pkg.sv", "rtl/engine/bfc_engine_array.sv", "rtl/top/bfc_core.sv")
+
 PLANTED = {"beam operand off its bus cycle": move_beam_operand,
            "covariance operand off its store cycle": move_covariance_operand,
            "collector sum a cycle early": early_collector_sum}
@@ -385,6 +387,9 @@ def sandbox_with(tables, beams, name):
     shutil.copytree(ROOT / "model" / "bfc_model", sandbox / "model" / "bfc_model",
                     ignore=shutil.ignore_patterns("__pycache__"))
     shutil.copytree(ROOT / "rtl" / "gen", sandbox / "rtl" / "gen")
+    for name in PRODUCTION_SOURCES:
+        (sandbox / name).parent.mkdir(parents=True, exist_ok=True)
+        shutil.copy(ROOT / name, sandbox / name)
     (sandbox / "rtl" / "gen" / TABLES[beams].name).write_text(json.dumps(tables, indent=1) + "\n")
     return sandbox
 
@@ -457,3 +462,40 @@ def test_generator_check_rejects_moved_operand(beams, fault):
 def test_independent_proof_rejects_every_generator_self_test_fault(beams, fault):
     layout = schedule.layout_from_tables(load_tables(beams))
     assert prove(schedule.layout_tables(schedule.corrupt(layout, fault)))
+
+
+# ---------------------------------------------------------------- production beam count
+def test_production_build_uses_the_nine_beam_tables():
+    result = run_generator(GENERATOR, "--check")
+    assert "production build: 9 beams, 96-cycle frame, engine array and model agree" in \
+        result.stdout
+    package = (ROOT / "rtl" / "bfc_pkg.sv").read_text()
+    assert "localparam int BEAMS             = 9;" in package
+    assert "localparam int FRAME_PERIODS     = 6;" in package
+    for name in ("bfc_schedule_rom.sv", "bfc_dump_rom.sv"):
+        assert "parameter int BEAMS  = bfc_pkg::BEAMS," in (ROOT / "rtl" / "gen" / name).read_text()
+
+
+@pytest.mark.parametrize("name, old, new, message", (
+    ("rtl/bfc_pkg.sv", "BEAMS             = 9;", "BEAMS             = 8;", "frame of 96 cycles"),
+    ("rtl/bfc_pkg.sv", "FRAME_PERIODS     = 6;", "FRAME_PERIODS     = 5;", "frame of 80 cycles"),
+    ("rtl/bfc_pkg.sv", "BEAMS             = 9;", "BEAMS             = 7;", "no schedule table"),
+    ("rtl/engine/bfc_engine_array.sv", "BEAM_COUNT = BEAMS", "BEAM_COUNT = 8",
+     "does not default to BEAMS"),
+    ("rtl/top/bfc_core.sv", "bfc_engine_array u_engines (",
+     "bfc_engine_array #(\n    .BEAM_COUNT (8)\n  ) u_engines (", "built with BEAM_COUNT 8"),
+    ("rtl/top/bfc_core.sv", "bfc_engine_array u_engines (", "bfc_engine_arrays u_engines (",
+     "0 engine array instances")))
+def test_generator_check_rejects_a_production_build_off_the_nine_beam_tables(name, old, new,
+                                                                            message):
+    sandbox = sandbox_with(load_tables(9), 9, "production")
+    clean = run_generator(sandbox / "model" / "gen_schedule.py", "--check")
+    assert clean.returncode == 0, clean.stdout
+    source = sandbox / name
+    text = source.read_text()
+    assert text.count(old) == 1
+    source.write_text(text.replace(old, new))
+    result = run_generator(sandbox / "model" / "gen_schedule.py", "--check")
+    shutil.rmtree(sandbox)
+    assert result.returncode != 0
+    assert message in result.stdout, result.stdout
