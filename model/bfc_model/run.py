@@ -158,6 +158,25 @@ def build_config(first_count, scene_value, arguments):
                              station_id=arguments.station_id)
 
 
+def reference_run(scene_name="dropout", packets=4, first_count=3 * SLOTS_PER_SECOND,
+                  int_length=100, shift=23, weight=32767, swap_after=2, station_id=0x0B1C,
+                  seed=7):
+    """Streams, settings and model results of a reference scene that covers
+    the given number of whole beam packets per port."""
+    first_beam = -(-first_count // DECIMATION)
+    first_block = -(-first_beam // PACKET_SAMPLES) * PACKET_SAMPLES
+    last_count = (first_block + PACKET_SAMPLES * packets) * DECIMATION - 1
+    samples = last_count - first_count + 1 + DDC_TAPS
+
+    scene_value = reference_scene(scene_name, first_count, samples, seed)
+    streams = scene.render(scene_value)
+    settings = argparse.Namespace(weight=weight, swap_after=swap_after, int_length=int_length,
+                                  shift=shift, station_id=station_id)
+    config = build_config(first_count, scene_value, settings)
+    result = station.run_station(streams.element_samples, streams.converter_valid, config)
+    return streams, config, result
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="python3 -m bfc_model.run")
     parser.add_argument("--scene", choices=SCENES, default="dropout")
@@ -174,16 +193,10 @@ def main(argv=None):
     parser.add_argument("--seed", type=int, default=7)
     arguments = parser.parse_args(argv)
 
-    first_count = arguments.first_count
-    first_beam = -(-first_count // DECIMATION)
-    first_block = -(-first_beam // PACKET_SAMPLES) * PACKET_SAMPLES
-    last_count = (first_block + PACKET_SAMPLES * arguments.packets) * DECIMATION - 1
-    samples = last_count - first_count + 1 + DDC_TAPS
-
-    scene_value = reference_scene(arguments.scene, first_count, samples, arguments.seed)
-    streams = scene.render(scene_value)
-    config = build_config(first_count, scene_value, arguments)
-    result = station.run_station(streams.element_samples, streams.converter_valid, config)
+    streams, config, result = reference_run(
+        arguments.scene, arguments.packets, arguments.first_count, arguments.int_length,
+        arguments.shift, arguments.weight, arguments.swap_after, arguments.station_id,
+        arguments.seed)
     summary = write_outputs(arguments.out, streams, config, result, arguments.scene, arguments.seed)
     print(json.dumps(summary, indent=2))
 
