@@ -1123,3 +1123,32 @@ covered".
        and port and for its contents against the model, with transient
        readout on both ports. ``tests/net``: the lengths of each frame kind
        on each port.
+   * - DR-43
+     - The slot grid starts at the label of the first sample read, c0 less
+       the pin latency of three slots, and the restart divider reduced that
+       label as a 64-bit count. A board started by an armed TIME_LOAD of 0
+       (board A of specification section 2.4), INT_LENGTH 104,167, has the
+       label 2^64 - 3. Because 2^64 mod 24 = 16, the divider gives slot 13
+       and frame 100,408 of the integration, where label -3 lies in slot 21
+       of frame 104,166. Count 0 then sits in slot 16, and every count c in
+       slot (c + 16) mod 24, so the board's snapshots fall at b mod 6 = 2.
+       At c = 25,000,000 that board is in slot 8 of frame 100,405, while
+       board B, rejoined there after an array reset, is in slot 16 of frame
+       104,163. The two boards' snapshots are two sample periods apart and
+       their integrations end 3,758 frames (3.6 ms) apart. TIME_LOAD 1 and
+       2 fail the same way. A set of boards all started at 0 agrees with
+       itself, but each board that is later reset rejoins on the other
+       grid. Release 1.0 had the same fault on 20 slots (2^64 mod 20 = 16).
+     - serious
+     - Open. The divider reduces c0 itself, r = c0 mod (24 x INT_LENGTH),
+       and takes the phase of the first label as r - 3 modulo
+       24 x INT_LENGTH (r + 24 x INT_LENGTH - 3 for r below 3), so count c0
+       sits in slot c0 mod 24 and frame (c0 div 24) mod INT_LENGTH for every
+       c0. Specification section 2.4 states the rule and the case of a start
+       at 0. The RTL of ``bfc_timing`` still forms the 64-bit label
+       c0 - PIN_LATENCY_SLOTS before the reduction and must be changed.
+     - Not yet covered. ``tests/regs``: the divider at unit level with
+       c0 = 0, 1, 2, 3 and 25,000,000, each count c0 expected in slot
+       c0 mod 24 and frame (c0 div 24) mod INT_LENGTH. ``tests/top``: a board
+       started at TIME_LOAD 0 beside one restarted at c0 = 25,000,000, with
+       equal snapshots and integration ends.

@@ -312,16 +312,22 @@ divider, which must finish before E_k. The divider forms the values below.
      - ring_epoch0 = (m0 div 7,281) mod 8
      - transient writer and readout
 
-The slot and the frame come from one reduction of c0 modulo
-24 x INT_LENGTH, so the divisor follows from the frame's slot count and never
-from a fixed 20. The timing unit applies that reduction to the label of the
-first sample read, c0 less the pin latency of section 2.1, so that its slot
-grid carries the slot of each label, and count c0 itself then sits in slot
-c0 mod 24. The ring values are formed from c0 itself, the count whose block
-the transient unit latches as m0. They leave the timing unit as
-``ring_slot0[12:0]`` and ``ring_epoch0[2:0]``, held from the start strobe of
-their start until the next start, and the transient unit latches them with
-restart_block = start_count[63:11] at its start (section 9.8).
+The slot and the frame come from one reduction of c0 modulo 24 x INT_LENGTH,
+so the divisor follows from the frame's slot count and never from a fixed 20.
+The slot grid starts at the label of the first sample read, c0 less the pin
+latency of three slots (section 2.1). The divider therefore reduces c0 itself
+to r = c0 mod (24 x INT_LENGTH) and takes the phase of that label as r - 3
+modulo 24 x INT_LENGTH, which is r + 24 x INT_LENGTH - 3 when r is below 3.
+Count c0 then sits in slot c0 mod 24 and frame (c0 div 24) mod INT_LENGTH for
+every c0. The label must not be formed as the 64-bit count c0 - 3 and
+reduced, because 2^64 mod 24 = 16. For c0 = 0 to 2 that label wraps to
+2^64 - 3 to 2^64 - 1, and count c would then sit in slot (c + 16) mod 24
+(*hualpen-bfc Design Review*, DR-43). The ring values are formed from c0
+itself, the count whose block the transient unit latches as m0. They leave
+the timing unit as ``ring_slot0[12:0]`` and ``ring_epoch0[2:0]``, held from
+the start strobe of their start until the next start, and the transient unit
+latches them with restart_block = start_count[63:11] at its start (section
+9.8).
 
 The case below must hold. Board A runs from count 0 with INT_LENGTH 104,167
 (0.1 s). Board B rejoins after an array reset at c0 = 25,000,000 with the
@@ -331,7 +337,9 @@ has reached at that count. Its restart block is 12,207, at ring slot 4,926 in
 epoch 1. A divider that reduced c0 modulo 20 x INT_LENGTH and split the
 remainder by 24 would give slot 12 and frame 86,802, one sample period and
 17,361 frames (16.7 ms) away from board A under the same dump labels
-(*hualpen-bfc Design Review*, DR-40).
+(*hualpen-bfc Design Review*, DR-40). Board A itself was started by an armed
+TIME_LOAD of 0. Its first label, -3, lies in slot 21 of frame 104,166 of the
+integration before integration 0, and count 0 lies in slot 0 of frame 0.
 
 An arm, a TIME_LOAD write or an INT_LENGTH write after L_k applies from
 E_(k+1). The actions in E_k are as follows.
