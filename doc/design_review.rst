@@ -1152,3 +1152,22 @@ covered".
        c0 mod 24 and frame (c0 div 24) mod INT_LENGTH. ``tests/top``: a board
        started at TIME_LOAD 0 beside one restarted at c0 = 25,000,000, with
        equal snapshots and integration ends.
+   * - DR-44
+     - Specification section 10.3 still closed the SDRAM budget of eight
+       beams. It gave nine beams at most 58.8% of the bus cycles and called
+       that within the 53.14% of section 9.2, but section 9.2 gives 59.46%,
+       and 59.54% with refresh at its bound, and 58.8% is above 53.14%.
+       Recomputed, 2 x 9 bursts of at most 262 cycles in 8,192 cycles are
+       57.57% and a refresh of 10 cycles once in 508 cycles is 1.97%, 59.54%.
+       The section's own formula, 56.25% / (256/262 x (1 - 10/508)), gives
+       58.7%, 0.8 points low, because it charges refresh to the busy cycles
+       only. The section also said that the eight bursts of a 512-record
+       block share one row, while the block in slot 0 is bursts 0 to 8, of
+       which burst 8 lies in row 1 of bank 0. No budget fails, since both
+       figures are below 70% and every burst precharges its bank.
+     - minor
+     - Documents corrected. Section 10.3 closes the nine-beam budget at
+       59.54% as section 9.2 does, says why the divided figure is low, and
+       states that a block of nine bursts spans two rows at no cost.
+     - No test applies. The arithmetic is in specification sections 9.2 and
+       10.3.

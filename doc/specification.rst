@@ -2626,8 +2626,10 @@ The SDRAM controller (``rtl/sdram/``) runs on ``clk`` and is reset by the
 power-on reset only, so it keeps refreshing through an array reset. It serves
 the transient unit in whole bursts of 256 words within one row and keeps one
 further request waiting while a burst runs. Burst n goes to bank n[2:1],
-row n[15:3] and columns 256 n[0] to 256 n[0] + 255, so the eight bursts of a
-512-record block use the same row in all four banks. Bursts are served in the
+row n[15:3] and columns 256 n[0] to 256 n[0] + 255, so eight consecutive
+bursts share one row in all four banks. The block in ring slot s takes bursts
+9s to 9s + 8 (section 9.1) and so always spans two rows, which costs no
+cycles, because every burst precharges its bank. Bursts are served in the
 order of their requests, so a read that follows a write of the same burst
 returns the new words.
 
@@ -2734,12 +2736,13 @@ bank has been precharged for tRP. Refresh therefore wins over requests, and
 a request taken during a refresh waits until tRFC has passed.
 
 A burst occupies at most 262 cycles from column command to column command,
-and a refresh adds at most 10 cycles at most once in 508 cycles. The
-sustained share of data cycles with refresh is therefore at least
-256/262 x (1 - 10/508) = 95.8%. The record writes and the readout of eight
-beams, 50.0% of the raw 400 MB/s, then take at most 52.2% of the bus cycles.
-This is within the 53.14% of section 9.2 with refresh at its bound and the
-70% limit, and nine beams take at most 58.8%.
+and a refresh adds at most 10 cycles once in 508 cycles, whatever the load.
+The record writes and the readout of nine beams, 2 x 9 bursts in every 8,192
+cycles, therefore take at most 57.57% of the bus cycles for bursts and 1.97%
+for refresh, 59.54% in all, the bound of section 9.2 and within the 70%
+limit. The 56.25% of data cycles divided by a data share of
+256/262 x (1 - 10/508) = 95.8% gives only 58.7%, because it charges refresh
+to the busy cycles alone.
 
 Every command is chosen from registers of bank state and timers that are
 updated in the cycle that chooses it, and no choice depends on a command
