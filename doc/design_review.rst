@@ -61,7 +61,8 @@ nine-beam work, with the figures worked by hand and by stepping the frame
 writer's rules. That review gave findings DR-39 to DR-42. Their failing
 cases were worked again from the specification's formats when they were
 entered here, and the figures of the table are the checked ones. The cases
-of section 1.4 held.
+of section 1.4 held. A further independent review of the amended nine-beam
+documents gave findings DR-43 and DR-44 (section 1.4).
 
 1.1 Transient cases that hold
 -----------------------------
@@ -377,6 +378,53 @@ the timing unit's divider hands to the transient unit (specification section
 2.4). A readout held off with P = 3,640 and Q = 0 has the writer reach the
 slot of window block k at block m_T + 3,641 + k, so the readout has 3,640
 blocks (0.298 s) in hand.
+
+The amended nine-beam documents had a further independent review against the
+requirements, which gave DR-43 and DR-44 and found the cases below to hold.
+The frames with FCS are 4,158, 5,182 and 2,926 B, with UDP lengths of 4,120,
+5,144 and 2,888 and IPv4 lengths of 4,140, 5,164 and 2,908, and every payload
+offset of specification sections 7.2 to 7.4 ends on the last byte of its
+payload (5,135 for I and Q of sample 511 of beam 8 on port B, 1,280 words of
+port A's transient packet). The FIFO words of 2,077, 2,589 and 1,461, the
+writer times of 20.9, 26.0 and 14.7 us and the take thresholds of 4,067,
+3,555, 2,606 and 1,478 words follow from the 6,144-word FIFO, and 5,120 words
+leave 454.
+
+A step model of one port's frame writer was run with two bytes per array
+cycle and nine set-up and pipeline cycles per frame, the wire at one byte in
+8 ns with 24 B of preamble, FCS and gap per frame, the transient buffers
+refilled at one word in three cycles, and four beam-frame phases over 200
+packet periods. With 6,144 words it sent 199 or 200 transient frames in the
+200 periods on either port and dropped no beam frame, with 5,120 words 150
+frames on port A and 160 or 161 on port B, and with an instant refill 221 to
+222 on port A, the figures of DR-39. The same model of port A with dumps
+staged after 6.1, 5.5 and 6.1 us had every dump leave within 130.1 us beside
+beam frames at integrations of 160, 240 and 320 frames, against the 146.4 us
+of specification section 8.1. Beside transient readout at 240 frames the
+longest dump took 211.1 us over six phases, more than the estimate of about
+181 us in section 8.1 but within the 230.4 us of the integration, and the
+readout ran at 53% of the beam rate there and 68% at 320 frames. The model is
+not committed.
+
+With c0 of 3 or more the timing grid holds. 25,000,000 mod 24 = 16, the case
+of specification section 2.4 gives slot 16, frame 104,163 and restart block
+12,207 at slot 4,926 in epoch 1, 24 x 1,041,667 = 25,000,008 fits 25 bits,
+and the longest integration at full scale, 2,236,826,317,867,526, is below
+2^51 in a 54-bit accumulator that holds 4,194,560 snapshots. The ring of
+7,281 blocks ends 7,168 B below 64 MiB, a burst carries 142 or 143 payload
+words of port A and 113 or 114 of port B, and a write burst waits at most 272
+cycles against the 910 in which its next 256 words arrive. The register
+blocks 0x000 to 0x00B, 0x010 to 0x016, 0x020 to 0x026, 0x038 to 0x03A, 0x040
+to 0x05D, 0x060 to 0x067, 0x080 to 0x091, 0x0A0 to 0x0B1, 0x0C0 to 0x0C8,
+0x0D0 to 0x0D8 and 0x400 to 0x51F do not overlap, and INT_LENGTH[20:0] and
+the 13-bit window fields hold 1,041,667 and 3,640. The clearing pass of 8,192
+cycles covers the 7,281 entries and ends before the first block of the new
+pass is complete.
+
+That review did not examine the RTL beyond the restart divider of
+``bfc_timing``, which it read for DR-43, nor the Murphi model, the schedule
+tables, the dump reader's staging times, or the clock crossings and interface
+budgets of specification section 10. It ran no simulation of the design.
 
 2 Findings
 ==========
