@@ -61,7 +61,8 @@ nine-beam work, with the figures worked by hand and by stepping the frame
 writer's rules. That review gave findings DR-39 to DR-42. Their failing
 cases were worked again from the specification's formats when they were
 entered here, and the figures of the table are the checked ones. The cases
-of section 1.4 held.
+of section 1.4 held. A further independent review of the amended nine-beam
+documents gave findings DR-43 and DR-44 (section 1.4).
 
 1.1 Transient cases that hold
 -----------------------------
@@ -377,6 +378,53 @@ the timing unit's divider hands to the transient unit (specification section
 2.4). A readout held off with P = 3,640 and Q = 0 has the writer reach the
 slot of window block k at block m_T + 3,641 + k, so the readout has 3,640
 blocks (0.298 s) in hand.
+
+The amended nine-beam documents had a further independent review against the
+requirements, which gave DR-43 and DR-44 and found the cases below to hold.
+The frames with FCS are 4,158, 5,182 and 2,926 B, with UDP lengths of 4,120,
+5,144 and 2,888 and IPv4 lengths of 4,140, 5,164 and 2,908, and every payload
+offset of specification sections 7.2 to 7.4 ends on the last byte of its
+payload (5,135 for I and Q of sample 511 of beam 8 on port B, 1,280 words of
+port A's transient packet). The FIFO words of 2,077, 2,589 and 1,461, the
+writer times of 20.9, 26.0 and 14.7 us and the take thresholds of 4,067,
+3,555, 2,606 and 1,478 words follow from the 6,144-word FIFO, and 5,120 words
+leave 454.
+
+A step model of one port's frame writer was run with two bytes per array
+cycle and nine set-up and pipeline cycles per frame, the wire at one byte in
+8 ns with 24 B of preamble, FCS and gap per frame, the transient buffers
+refilled at one word in three cycles, and four beam-frame phases over 200
+packet periods. With 6,144 words it sent 199 or 200 transient frames in the
+200 periods on either port and dropped no beam frame, with 5,120 words 150
+frames on port A and 160 or 161 on port B, and with an instant refill 221 to
+222 on port A, the figures of DR-39. The same model of port A with dumps
+staged after 6.1, 5.5 and 6.1 us had every dump leave within 130.1 us beside
+beam frames at integrations of 160, 240 and 320 frames, against the 146.4 us
+of specification section 8.1. Beside transient readout at 240 frames the
+longest dump took 211.1 us over six phases, more than the estimate of about
+181 us in section 8.1 but within the 230.4 us of the integration, and the
+readout ran at 53% of the beam rate there and 68% at 320 frames. The model is
+not committed.
+
+With c0 of 3 or more the timing grid holds. 25,000,000 mod 24 = 16, the case
+of specification section 2.4 gives slot 16, frame 104,163 and restart block
+12,207 at slot 4,926 in epoch 1, 24 x 1,041,667 = 25,000,008 fits 25 bits,
+and the longest integration at full scale, 2,236,826,317,867,526, is below
+2^51 in a 54-bit accumulator that holds 4,194,560 snapshots. The ring of
+7,281 blocks ends 7,168 B below 64 MiB, a burst carries 142 or 143 payload
+words of port A and 113 or 114 of port B, and a write burst waits at most 272
+cycles against the 910 in which its next 256 words arrive. The register
+blocks 0x000 to 0x00B, 0x010 to 0x016, 0x020 to 0x026, 0x038 to 0x03A, 0x040
+to 0x05D, 0x060 to 0x067, 0x080 to 0x091, 0x0A0 to 0x0B1, 0x0C0 to 0x0C8,
+0x0D0 to 0x0D8 and 0x400 to 0x51F do not overlap, and INT_LENGTH[20:0] and
+the 13-bit window fields hold 1,041,667 and 3,640. The clearing pass of 8,192
+cycles covers the 7,281 entries and ends before the first block of the new
+pass is complete.
+
+That review did not examine the RTL beyond the restart divider of
+``bfc_timing``, which it read for DR-43, nor the Murphi model, the schedule
+tables, the dump reader's staging times, or the clock crossings and interface
+budgets of specification section 10. It ran no simulation of the design.
 
 2 Findings
 ==========
@@ -1123,3 +1171,51 @@ covered".
        and port and for its contents against the model, with transient
        readout on both ports. ``tests/net``: the lengths of each frame kind
        on each port.
+   * - DR-43
+     - The slot grid starts at the label of the first sample read, c0 less
+       the pin latency of three slots, and the restart divider reduced that
+       label as a 64-bit count. A board started by an armed TIME_LOAD of 0
+       (board A of specification section 2.4), INT_LENGTH 104,167, has the
+       label 2^64 - 3. Because 2^64 mod 24 = 16, the divider gives slot 13
+       and frame 100,408 of the integration, where label -3 lies in slot 21
+       of frame 104,166. Count 0 then sits in slot 16, and every count c in
+       slot (c + 16) mod 24, so the board's snapshots fall at b mod 6 = 2.
+       At c = 25,000,000 that board is in slot 8 of frame 100,405, while
+       board B, rejoined there after an array reset, is in slot 16 of frame
+       104,163. The two boards' snapshots are two sample periods apart and
+       their integrations end 3,758 frames (3.6 ms) apart. TIME_LOAD 1 and
+       2 fail the same way. A set of boards all started at 0 agrees with
+       itself, but each board that is later reset rejoins on the other
+       grid. Release 1.0 had the same fault on 20 slots (2^64 mod 20 = 16).
+     - serious
+     - Open. The divider reduces c0 itself, r = c0 mod (24 x INT_LENGTH),
+       and takes the phase of the first label as r - 3 modulo
+       24 x INT_LENGTH (r + 24 x INT_LENGTH - 3 for r below 3), so count c0
+       sits in slot c0 mod 24 and frame (c0 div 24) mod INT_LENGTH for every
+       c0. Specification section 2.4 states the rule and the case of a start
+       at 0. The RTL of ``bfc_timing`` still forms the 64-bit label
+       c0 - PIN_LATENCY_SLOTS before the reduction and must be changed.
+     - Not yet covered. ``tests/regs``: the divider at unit level with
+       c0 = 0, 1, 2, 3 and 25,000,000, each count c0 expected in slot
+       c0 mod 24 and frame (c0 div 24) mod INT_LENGTH. ``tests/top``: a board
+       started at TIME_LOAD 0 beside one restarted at c0 = 25,000,000, with
+       equal snapshots and integration ends.
+   * - DR-44
+     - Specification section 10.3 still closed the SDRAM budget of eight
+       beams. It gave nine beams at most 58.8% of the bus cycles and called
+       that within the 53.14% of section 9.2, but section 9.2 gives 59.46%,
+       and 59.54% with refresh at its bound, and 58.8% is above 53.14%.
+       Recomputed, 2 x 9 bursts of at most 262 cycles in 8,192 cycles are
+       57.57% and a refresh of 10 cycles once in 508 cycles is 1.97%, 59.54%.
+       The section's own formula, 56.25% / (256/262 x (1 - 10/508)), gives
+       58.7%, 0.8 points low, because it charges refresh to the busy cycles
+       only. The section also said that the eight bursts of a 512-record
+       block share one row, while the block in slot 0 is bursts 0 to 8, of
+       which burst 8 lies in row 1 of bank 0. No budget fails, since both
+       figures are below 70% and every burst precharges its bank.
+     - minor
+     - Documents corrected. Section 10.3 closes the nine-beam budget at
+       59.54% as section 9.2 does, says why the divided figure is low, and
+       states that a block of nine bursts spans two rows at no cost.
+     - No test applies. The arithmetic is in specification sections 9.2 and
+       10.3.
