@@ -2,7 +2,7 @@
 // bfc_transient.sv  transient ring, trigger, clearing pass and counters
 // ----------------------------------------------------------------------------
 module bfc_transient #(
-  parameter int RING_BLOCKS = 8192,
+  parameter int RING_BLOCKS = 7281,
   parameter int TAG_BITS    = 3
 ) (
   input  logic               clk,
@@ -13,6 +13,8 @@ module bfc_transient #(
   input  logic               running,
   input  logic               start_strobe,
   input  logic [63:0]        start_count,
+  input  logic [12:0]        ring_slot0,
+  input  logic [2:0]         ring_epoch0,
   input  logic [63:0]        pin_count,
 
   // control
@@ -24,7 +26,7 @@ module bfc_transient #(
 
   // records
   input  logic               record_valid,
-  input  logic [127:0]       record_data,
+  input  logic [143:0]       record_data,
   input  logic [61:0]        record_count,
   input  logic [3:0]         record_mask,
   input  logic               record_bank,
@@ -66,11 +68,11 @@ module bfc_transient #(
 
   typedef logic signed [54:0] block_t;
 
-  localparam int WINDOW_LIMIT = 4096;
+  localparam int WINDOW_LIMIT = 3640;
 
   // ==================================================================== restart and clearing pass
-  // An armed restart is a start strobe while running. m0 is latched at
-  // every start.
+  // An armed restart is a start strobe while running. m0, with its ring
+  // slot and epoch from the timing unit, is latched at every start.
   logic        array_reset_before;
   logic        reset_release;
   logic        restart;
@@ -139,22 +141,75 @@ module bfc_transient #(
                     ? 13'(WINDOW_LIMIT) - before_limited : blocks_after;
   end
 
-  logic        open;
-  block_t      open_first;
-  logic [12:0] open_blocks;
+  // The window's first block takes its ring slot from the writer's tracker,
+  // which is within a block of m_T, in three registered steps: the block
+  // difference, the slot sum and its wrap. The window counts as open over
+  // these steps, and an abort taken in them is handed on with the window.
+  logic               open;
+  logic               open_request;
+  logic               open_sum;
+  logic               open_abort;
+  block_t             open_first;
+  logic [12:0]        open_blocks;
+  logic [14:0]        open_difference;
+  logic [14:0]        open_position;
+  logic [12:0]        open_slot;
+  logic [2:0]         open_epoch;
+  logic [12:0]        reference_slot;
+  logic [2:0]         reference_epoch;
+  block_t             track_block;
+  logic [12:0]        track_slot;
+  logic [2:0]         track_epoch;
+  logic               opening;
+
+  assign opening = open_request || open_sum;
 
   always_ff @(posedge clk)
     if (!rst_n) begin
-      open <= 1'b0;
+      open_request <= 1'b0;
+      open_sum     <= 1'b0;
+      open         <= 1'b0;
+      open_abort   <= 1'b0;
     end else begin
-      open        <= trigger_taken;
+      open_request <= trigger_taken;
+      open_sum     <= open_request && !stop;
+      open         <= open_sum && !stop;
+      if (trigger_taken || open)
+        open_abort <= 1'b0;
+      else if (abort_taken && opening)
+        open_abort <= 1'b1;
+    end
+
+  always_ff @(posedge clk) begin
+    if (trigger_taken) begin
       open_first  <= trigger_block - block_t'(before_limited);
       open_blocks <= before_limited + after_limited;
     end
+    if (open_request) begin
+      open_difference <= 15'(open_first - track_block);
+      reference_slot  <= track_slot;
+      reference_epoch <= track_epoch;
+    end
+    if (open_sum)
+      open_position <= 15'(reference_slot) + open_difference;
+  end
+
+  always_comb begin
+    open_slot  = open_position[12:0];
+    open_epoch = reference_epoch;
+    if (open_position[14]) begin
+      open_slot  = 13'(open_position + 15'(RING_BLOCKS));
+      open_epoch = reference_epoch - 1'b1;
+    end else if (open_position >= 15'(RING_BLOCKS)) begin
+      open_slot  = 13'(open_position - 15'(RING_BLOCKS));
+      open_epoch = reference_epoch + 1'b1;
+    end
+  end
 
   // ==================================================================== writer and readout
   logic               readout_open;
   block_t             window_next;
+  logic [12:0]        window_slot;
   logic [12:0]        window_remaining;
   logic               frame_active;
   logic [12:0]        frame_slot;
@@ -184,6 +239,10 @@ module bfc_transient #(
     .array_reset      (array_reset),
     .restart          (restart),
     .clearing         (clearing),
+    .start_load       (start_strobe),
+    .start_block      (block_t'(start_count[63:11])),
+    .start_slot       (ring_slot0),
+    .start_epoch      (ring_epoch0),
     .record_valid     (record_valid && running),
     .record_data      (record_data),
     .record_count     (record_count),
@@ -191,6 +250,7 @@ module bfc_transient #(
     .record_bank      (record_bank),
     .window_open      (readout_open),
     .window_next      (window_next),
+    .window_slot      (window_slot),
     .window_remaining (window_remaining),
     .frame_active     (frame_active),
     .frame_slot       (frame_slot),
@@ -203,6 +263,9 @@ module bfc_transient #(
     .entry_write      (writer_entry_write),
     .entry_address    (writer_entry_address),
     .entry_data       (writer_entry_data),
+    .track_block      (track_block),
+    .track_slot       (track_slot),
+    .track_epoch      (track_epoch),
     .complete_block   (complete_block),
     .block_dropped    (block_dropped)
   );
@@ -214,14 +277,17 @@ module bfc_transient #(
     .clk              (clk),
     .rst_n            (rst_n),
     .stop             (stop),
-    .abort            (abort_taken),
+    .abort            (abort_taken || (open && open_abort)),
     .open             (open),
     .open_first       (open_first),
+    .open_slot        (open_slot),
+    .open_epoch       (open_epoch),
     .open_blocks      (open_blocks),
     .restart_block    (restart_block),
     .complete_block   (complete_block),
     .window_open      (readout_open),
     .window_next      (window_next),
+    .window_slot      (window_slot),
     .window_remaining (window_remaining),
     .frame_active     (frame_active),
     .frame_slot       (frame_slot),
@@ -251,7 +317,7 @@ module bfc_transient #(
 
   // The window counts as open from the trigger's cycle, so a second trigger
   // right behind it is ignored.
-  assign window_open = readout_open || open;
+  assign window_open = readout_open || opening || open;
 
   // ==================================================================== SDRAM requests
   // The writer is served first.
@@ -278,7 +344,7 @@ module bfc_transient #(
   always_ff @(posedge clk)
     if (!rst_n)
       drop_flag <= 1'b0;
-    else if (open)
+    else if (open_request)
       drop_flag <= 1'b0;
     else if (block_dropped)
       drop_flag <= 1'b1;
@@ -325,5 +391,19 @@ module bfc_transient #(
       .count       (packets_dropped[p])
     );
   end
+
+`ifndef SYNTHESIS
+  // ---------------------------------------------------------------- checks
+  // The slot sum wraps once, so the window's first block must lie within a
+  // ring length of the tracked block.
+  block_t open_distance;
+
+  assign open_distance = open_first - track_block;
+
+  always_ff @(posedge clk)
+    if (rst_n && open_request)
+      assert (open_distance >= -block_t'(RING_BLOCKS) && open_distance < block_t'(RING_BLOCKS))
+        else $error("transient: window start %0d blocks from the tracked block", open_distance);
+`endif
 
 endmodule

@@ -2,7 +2,7 @@
 // bfc_transient_readout.sv  window readout, release and abort
 // ----------------------------------------------------------------------------
 module bfc_transient_readout #(
-  parameter int RING_BLOCKS = 8192,
+  parameter int RING_BLOCKS = 7281,
   parameter int TAG_BITS    = 3
 ) (
   input  logic               clk,
@@ -12,12 +12,15 @@ module bfc_transient_readout #(
 
   input  logic               open,
   input  logic signed [54:0] open_first,
+  input  logic [12:0]        open_slot,
+  input  logic [2:0]         open_epoch,
   input  logic [12:0]        open_blocks,
   input  logic signed [54:0] restart_block,
   input  logic signed [54:0] complete_block,
 
   output logic               window_open,
   output logic signed [54:0] window_next,
+  output logic [12:0]        window_slot,
   output logic [12:0]        window_remaining,
   output logic               frame_active,
   output logic [12:0]        frame_slot,
@@ -49,9 +52,9 @@ module bfc_transient_readout #(
   output logic [1:0]         packet_dropped
 );
 
-  localparam int SLOT_BITS = $clog2(RING_BLOCKS);
-
   typedef logic signed [54:0] block_t;
+
+  localparam logic [12:0] LAST_SLOT = 13'(RING_BLOCKS - 1);
 
   typedef enum logic [2:0] {
     IDLE, WAIT, READ, CHECK, PORTS, STREAM, ABORT
@@ -66,6 +69,8 @@ module bfc_transient_readout #(
   logic [7:0]  read_index;
   logic [1:0]  port_done;
   logic [10:0] port_words [2];
+  logic [2:0]  window_epoch;
+  logic        window_slot_last;
   logic        frame_end;
   logic        release_block;
   logic        last_block;
@@ -88,7 +93,7 @@ module bfc_transient_readout #(
 
   logic [1:0]             read_wait;
 
-  assign expected_tag = TAG_BITS'(window_next >>> SLOT_BITS);
+  assign expected_tag = TAG_BITS'(window_epoch);
 
   always_ff @(posedge clk)
     entry_good <= entry_data[8] && entry_data[5 +: TAG_BITS] == expected_tag;
@@ -104,6 +109,9 @@ module bfc_transient_readout #(
       state            <= IDLE;
       window_open      <= 1'b0;
       window_next      <= '0;
+      window_slot      <= '0;
+      window_epoch     <= '0;
+      window_slot_last <= 1'b0;
       window_remaining <= '0;
       frame_active     <= 1'b0;
       frame_slot       <= '0;
@@ -125,6 +133,9 @@ module bfc_transient_readout #(
           if (open && !stop) begin
             window_open      <= 1'b1;
             window_next      <= open_first;
+            window_slot      <= open_slot;
+            window_epoch     <= open_epoch;
+            window_slot_last <= open_slot == LAST_SLOT;
             window_remaining <= open_blocks;
             abort_pending    <= 1'b0;
             state            <= state_t'(open_blocks == 13'd0 || abort ? ABORT : WAIT);
@@ -174,7 +185,7 @@ module bfc_transient_readout #(
             end else begin
               frame_start  <= port_able;
               frame_active <= 1'b1;
-              frame_slot   <= 13'(window_next[SLOT_BITS-1:0]);
+              frame_slot   <= window_slot;
               state        <= STREAM;
             end
           end
@@ -210,6 +221,14 @@ module bfc_transient_readout #(
       if (release_block) begin
         window_next      <= window_next + 55'sd1;
         window_remaining <= window_remaining - 1'b1;
+        if (window_slot_last) begin
+          window_slot      <= '0;
+          window_epoch     <= window_epoch + 1'b1;
+          window_slot_last <= LAST_SLOT == 13'd0;
+        end else begin
+          window_slot      <= window_slot + 1'b1;
+          window_slot_last <= window_slot == LAST_SLOT - 1'b1;
+        end
         if (last_block)
           window_open <= 1'b0;
       end
@@ -254,35 +273,48 @@ module bfc_transient_readout #(
       entry_clear <= 1'b0;
     else begin
       entry_clear   <= release_block && (state != ABORT || is_complete_now);
-      clear_address <= 13'(window_next[SLOT_BITS-1:0]);
+      clear_address <= window_slot;
     end
 
   assign entry_read    = state == WAIT && !abort && tests_ready && !below_restart && is_complete
                          && !stop && !entry_clear;
-  assign entry_address = entry_clear ? clear_address : 13'(window_next[SLOT_BITS-1:0]);
+  assign entry_address = entry_clear ? clear_address : window_slot;
 
   // ==================================================================== SDRAM reads
-  // A burst is requested only when every sending port has room for its half
-  // of it, because the controller does not wait for read words.
+  // The nine bursts of a block are read in order. A burst is requested only
+  // when every sending port has room for its share of it, because the
+  // controller does not wait for read words. A burst of 512 halfwords
+  // gives port A at most 285 and port B at most 228 of them.
+  localparam logic [10:0] BURST_SHARE [2] = '{11'd148, 11'd120};
+  localparam logic [10:0] LAST_WORD   [2] = '{11'd1279, 11'd1023};
+
   logic [10:0] fifo_count [2];
-  logic [2:0] bursts_in_flight;
-  logic       room;
+  logic [2:0]  bursts_in_flight;
+  logic        room;
+  logic [15:0] slot_burst;
 
   assign bursts_in_flight = 3'(bursts_requested - bursts_received);
-  assign room = (!sending[0] || fifo_count[0] + 11'(bursts_in_flight) * 11'd128 <= 11'd384)
-             && (!sending[1] || fifo_count[1] + 11'(bursts_in_flight) * 11'd128 <= 11'd384);
+  assign room = (!sending[0] || fifo_count[0] + 11'(bursts_in_flight) * BURST_SHARE[0]
+                                <= 11'd512 - BURST_SHARE[0])
+             && (!sending[1] || fifo_count[1] + 11'(bursts_in_flight) * BURST_SHARE[1]
+                                <= 11'd512 - BURST_SHARE[1]);
 
-  assign request_valid = state == STREAM && bursts_requested != 4'd8 && room;
-  assign request_burst = 16'({frame_slot[SLOT_BITS-1:0], bursts_requested[2:0]});
+  assign request_valid = state == STREAM && bursts_requested != 4'd9 && room;
+
+  always_ff @(posedge clk)
+    slot_burst <= {window_slot, 3'd0} + 16'(window_slot);
 
   always_ff @(posedge clk)
     if (!rst_n || state != STREAM) begin
       bursts_requested <= '0;
       bursts_received  <= '0;
       read_index       <= '0;
+      request_burst    <= slot_burst;
     end else begin
-      if (request_valid && request_grant)
+      if (request_valid && request_grant) begin
         bursts_requested <= bursts_requested + 1'b1;
+        request_burst    <= request_burst + 1'b1;
+      end
       if (read_valid) begin
         read_index <= read_index + 1'b1;
         if (read_index == 8'd255)
@@ -290,29 +322,60 @@ module bfc_transient_readout #(
       end
     end
 
+  // ==================================================================== halfword split
+  // Read word w of the block holds halfwords 2w and 2w + 1, and halfword h
+  // is beam h mod 9 of its record. Beams 0 to 3 and 8 go to port A, beams
+  // 4 to 7 to port B, each repacked two halfwords to a word.
+  logic [3:0]  beam_low;
+  logic        split_valid;
+  logic [31:0] split_data;
+  logic [1:0]  take_low;
+  logic [1:0]  take_high;
+
+  always_ff @(posedge clk)
+    if (!rst_n || state != STREAM) begin
+      beam_low    <= '0;
+      split_valid <= 1'b0;
+    end else begin
+      split_valid <= read_valid;
+      split_data  <= read_data;
+      take_low    <= {beam_low inside {4'd4, 4'd5, 4'd6, 4'd7},
+                      beam_low inside {4'd0, 4'd1, 4'd2, 4'd3, 4'd8}};
+      take_high   <= {beam_low inside {4'd3, 4'd4, 4'd5, 4'd6},
+                      beam_low inside {4'd7, 4'd8, 4'd0, 4'd1, 4'd2}};
+      if (read_valid)
+        beam_low <= beam_low >= 4'd7 ? beam_low - 4'd7 : beam_low + 4'd2;
+    end
+
   // ==================================================================== payload FIFOs
-  // Words 0 and 1 of a record carry beams 0 to 3 for port A, words 2 and 3
-  // beams 4 to 7 for port B.
   for (genvar p = 0; p < 2; p++) begin : port
     logic [31:0] fifo [512];
     logic [8:0]  write_pointer;
     logic [8:0]  read_pointer;
     logic        push;
+    logic [31:0] push_data;
     logic        pop;
     logic        fetching;
     logic [31:0] fifo_word;
+    logic        held_half;
+    logic [15:0] half_word;
+    logic        low;
+    logic        high;
 
-    assign push = read_valid && state == STREAM && sending[p] && read_index[1] == 1'(p);
+    assign low  = split_valid && sending[p] && take_low[p];
+    assign high = split_valid && sending[p] && take_high[p];
     assign pop  = !payload_valid[p] && !fetching && fifo_count[p] != 11'd0;
 
     always_ff @(posedge clk) begin
       if (push)
-        fifo[write_pointer] <= read_data;
+        fifo[write_pointer] <= push_data;
       fifo_word <= fifo[read_pointer];
     end
 
     always_ff @(posedge clk)
       if (!rst_n || state != STREAM) begin
+        push             <= 1'b0;
+        held_half        <= 1'b0;
         write_pointer    <= '0;
         read_pointer     <= '0;
         fifo_count[p]    <= '0;
@@ -322,6 +385,29 @@ module bfc_transient_readout #(
         port_words[p]    <= '0;
         port_done[p]     <= 1'b0;
       end else begin
+        // a halfword left over waits for the next one of its port
+        push <= 1'b0;
+        case ({high, low})
+          2'b11: begin
+            push      <= 1'b1;
+            push_data <= held_half ? {split_data[15:0], half_word} : split_data;
+            half_word <= split_data[31:16];
+          end
+          2'b01: begin
+            push      <= held_half;
+            push_data <= {split_data[15:0], half_word};
+            held_half <= !held_half;
+            half_word <= split_data[15:0];
+          end
+          2'b10: begin
+            push      <= held_half;
+            push_data <= {split_data[31:16], half_word};
+            held_half <= !held_half;
+            half_word <= split_data[31:16];
+          end
+          default: ;
+        endcase
+
         if (push)
           write_pointer <= write_pointer + 1'b1;
         fifo_count[p] <= fifo_count[p] + 11'(push) - 11'(pop);
@@ -331,17 +417,17 @@ module bfc_transient_readout #(
         if (fetching) begin
           payload_valid[p] <= 1'b1;
           payload_data[p]  <= fifo_word;
-          payload_last[p]  <= port_words[p] == 11'd1023;
+          payload_last[p]  <= port_words[p] == LAST_WORD[p];
         end else if (payload_valid[p] && payload_ready[p]) begin
           payload_valid[p] <= 1'b0;
           port_words[p]    <= port_words[p] + 1'b1;
-          if (port_words[p] == 11'd1023)
+          if (port_words[p] == LAST_WORD[p])
             port_done[p] <= 1'b1;
         end
       end
   end
 
   assign frame_end = state == STREAM && (port_done | ~sending) == 2'b11
-                  && bursts_received == 4'd8;
+                  && bursts_received == 4'd9;
 
 endmodule

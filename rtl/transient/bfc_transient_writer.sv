@@ -2,7 +2,7 @@
 // bfc_transient_writer.sv  record gathering and SDRAM burst writes
 // ----------------------------------------------------------------------------
 module bfc_transient_writer #(
-  parameter int RING_BLOCKS = 8192,
+  parameter int RING_BLOCKS = 7281,
   parameter int TAG_BITS    = 3
 ) (
   input  logic               clk,
@@ -11,14 +11,20 @@ module bfc_transient_writer #(
   input  logic               restart,
   input  logic               clearing,
 
+  input  logic               start_load,
+  input  logic signed [54:0] start_block,
+  input  logic [12:0]        start_slot,
+  input  logic [2:0]         start_epoch,
+
   input  logic               record_valid,
-  input  logic [127:0]       record_data,
+  input  logic [143:0]       record_data,
   input  logic [61:0]        record_count,
   input  logic [3:0]         record_mask,
   input  logic               record_bank,
 
   input  logic               window_open,
   input  logic signed [54:0] window_next,
+  input  logic [12:0]        window_slot,
   input  logic [12:0]        window_remaining,
   input  logic               frame_active,
   input  logic [12:0]        frame_slot,
@@ -34,29 +40,44 @@ module bfc_transient_writer #(
   output logic [12:0]        entry_address,
   output logic [8:0]         entry_data,
 
+  output logic signed [54:0] track_block,
+  output logic [12:0]        track_slot,
+  output logic [2:0]         track_epoch,
+
   output logic signed [54:0] complete_block,
   output logic               block_dropped
 );
 
-  localparam int SLOT_BITS = $clog2(RING_BLOCKS);
-
   typedef logic signed [54:0] block_t;
 
-  localparam block_t NO_BLOCK = {1'b1, 54'd0};
+  localparam block_t      NO_BLOCK  = {1'b1, 54'd0};
+  localparam logic [12:0] LAST_SLOT = 13'(RING_BLOCKS - 1);
 
-  function automatic logic [12:0] slot_of(input block_t block);
-    return 13'(block[SLOT_BITS-1:0]);
-  endfunction
+  // ==================================================================== ring position
+  // The slot and epoch of a block are kept by counters, because the ring is
+  // not a power of two long. The tracker is loaded at every start and then
+  // follows the records one block at a time.
+  logic         track_ready;
+  block_t       track_block_next;
+  logic [12:0]  track_slot_next;
+  logic [2:0]   track_epoch_next;
+  logic         input_same;
+  logic         input_next;
+
+  assign input_same = block_t'(record_count[61:9]) == track_block;
+  assign input_next = block_t'(record_count[61:9]) == track_block_next;
 
   // ==================================================================== record intake
   logic         held_valid;
-  logic [127:0] held_data;
+  logic [143:0] held_data;
   logic [61:0]  held_count;
   logic [3:0]   held_mask;
   logic         held_bank;
   logic [2:0]   phase;
   logic         fresh;
   logic [61:0]  expected_count;
+  logic         held_same;
+  logic         held_next;
 
   block_t       held_block;
   logic [8:0]   held_index;
@@ -83,6 +104,8 @@ module bfc_transient_writer #(
         held_count <= record_count;
         held_mask  <= record_mask;
         held_bank  <= record_bank;
+        held_same  <= input_same && track_ready;
+        held_next  <= input_next && track_ready;
         phase      <= '0;
       end else if (held_valid) begin
         phase <= phase + 1'b1;
@@ -102,24 +125,101 @@ module bfc_transient_writer #(
       end
     end
 
+  // A record of the tracked block or the one after it takes its slot in
+  // phase 0. Any other record (a count jump without a start) is dropped,
+  // and the tracker keeps its place until the next start.
+  logic [12:0] held_slot;
+  logic [2:0]  held_epoch;
+  logic        held_tracked;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      track_ready <= 1'b0;
+      track_block <= '0;
+      track_slot  <= '0;
+      track_epoch <= '0;
+    end else begin
+      track_ready <= !start_load;
+      if (start_load) begin
+        track_block <= start_block;
+        track_slot  <= start_slot;
+        track_epoch <= start_epoch;
+      end else if (held_valid && phase == 3'd0 && held_next) begin
+        track_block <= track_block_next;
+        track_slot  <= track_slot_next;
+        track_epoch <= track_epoch_next;
+      end
+    end
+
+  always_ff @(posedge clk) begin
+    track_block_next <= track_block + 55'sd1;
+    track_slot_next  <= track_slot == LAST_SLOT ? 13'd0 : track_slot + 1'b1;
+    track_epoch_next <= track_slot == LAST_SLOT ? track_epoch + 1'b1 : track_epoch;
+  end
+
+  always_ff @(posedge clk)
+    if (held_valid && phase == 3'd0) begin
+      held_slot    <= held_next ? track_slot_next : track_slot;
+      held_epoch   <= held_next ? track_epoch_next : track_epoch;
+      held_tracked <= held_same || held_next;
+    end
+
+  // Halfword 9r + k of the block holds beam k of record r, so record r
+  // starts at halfword 9r, in burst 9r div 512 of the block.
+  logic [12:0] record_halfword;
+  logic [8:0]  burst_offset;
+  logic [3:0]  block_burst;
+  logic        straddle;
+  logic        burst_end;
+  logic [15:0] slot_burst;
+  logic [15:0] burst_address;
+
+  always_ff @(posedge clk) begin
+    record_halfword <= {held_index, 3'd0} + 13'(held_index);
+    slot_burst      <= {held_slot, 3'd0} + 16'(held_slot);
+    burst_address   <= slot_burst + 16'(block_burst);
+  end
+
+  assign burst_offset = record_halfword[8:0];
+  assign block_burst  = record_halfword[12:9];
+
+  // the record ends its burst, or carries on into the next one
+  always_ff @(posedge clk) begin
+    burst_end <= burst_offset >= 9'd503;
+    straddle  <= burst_offset >= 9'd504;
+  end
+
   // ==================================================================== freeze decision
   // The window block sharing the record's slot is next + offset. It freezes
   // the slot only when it lies below the record's own block, because a
-  // window block that is being written now is written as usual.
+  // window block that is being written now is written as usual. The window
+  // state is copied in one cycle, so that the offset and the block it
+  // gives belong together.
   logic [12:0] offset;
+  logic [13:0] slot_difference;
+  logic [13:0] slot_wrapped;
+  block_t      offset_base;
+  logic [12:0] offset_limit;
+  logic        offset_open;
   block_t      window_block;
   logic        slot_in_window;
   logic        slot_in_frame;
   logic        frozen;
 
+  assign slot_difference = {1'b0, held_slot} - {1'b0, window_slot};
+  assign slot_wrapped    = slot_difference + 14'(RING_BLOCKS);
+
   always_ff @(posedge clk) begin
-    offset         <= 13'((slot_of(held_block) - slot_of(window_next)) & 13'(RING_BLOCKS - 1));
-    slot_in_frame  <= frame_active && frame_slot == slot_of(held_block);
-    window_block   <= window_next + block_t'(offset);
-    slot_in_window <= window_open && offset < window_remaining;
+    offset         <= slot_difference[13] ? slot_wrapped[12:0] : slot_difference[12:0];
+    offset_base    <= window_next;
+    offset_limit   <= window_remaining;
+    offset_open    <= window_open;
+    slot_in_frame  <= frame_active && frame_slot == held_slot;
+    window_block   <= offset_base + block_t'(offset);
+    slot_in_window <= offset_open && offset < offset_limit;
   end
 
-  assign frozen = (slot_in_window && window_block != held_block) || slot_in_frame;
+  assign frozen = (slot_in_window && window_block != held_block) || slot_in_frame || !held_tracked;
 
   logic frozen_late;
 
@@ -134,6 +234,8 @@ module bfc_transient_writer #(
     logic [3:0]  mask;
     logic        bank;
     logic [15:0] burst;
+    logic [12:0] slot;
+    logic [2:0]  epoch;
     block_t      block;
   } burst_info_t;
 
@@ -156,27 +258,27 @@ module bfc_transient_writer #(
   logic        keep_now;
   logic        overflow;
   logic        gather_write;
-  logic [15:0] burst_address;
 
-  // The terms of phase 3 are registered ahead of it. fill_busy can be one
-  // cycle late in seeing a half freed, which can only drop.
+  // The terms of the decision are registered a cycle ahead of it. fill_busy
+  // can be one cycle late in seeing a half freed, which can only drop. A
+  // record that runs into the next burst needs that half free as well.
   logic at_decision;
   logic decision_point;
-  logic burst_end;
+  logic gather_end;
   logic fill_busy;
 
   always_ff @(posedge clk) begin
-    at_decision    <= held_valid && phase == 3'd2 && !restart && !array_reset;
+    at_decision    <= held_valid && phase == 3'd3 && !restart && !array_reset;
     decision_point <= held_first || held_index == 9'd0;
-    burst_end      <= held_index[5:0] == 6'd63;
-    fill_busy      <= half_state[fill_half] != HALF_FREE;
+    gather_end     <= burst_end;
+    fill_busy      <= half_state[fill_half] != HALF_FREE
+                   || (straddle && half_state[!fill_half] != HALF_FREE);
   end
 
-  assign decide        = at_decision && decision_point;
-  assign keep_now      = decide ? (!frozen_late && init_done) : block_keep;
-  assign overflow      = keep_now && fill_busy;
-  assign gather_write  = at_decision && keep_now && !fill_busy;
-  assign burst_address = 16'({held_count[SLOT_BITS+8:6]});
+  assign decide       = at_decision && decision_point;
+  assign keep_now     = decide ? (!frozen_late && init_done) : block_keep;
+  assign overflow     = keep_now && fill_busy;
+  assign gather_write = at_decision && keep_now && !fill_busy;
 
   // The burst's information as it stands in every cycle, taken over with
   // the half in the cycle after its last record; fields in declaration
@@ -186,12 +288,14 @@ module bfc_transient_writer #(
   logic        fetch_done;
 
   always_ff @(posedge clk)
-    gathered_info <= {held_index[8:6] == 3'd7,
+    gathered_info <= {block_burst == 4'd8,
                       decide ? held_index == 9'd0 : block_whole,
                       generation,
                       (decide ? 4'd0 : block_mask) | held_mask,
                       decide ? held_bank : block_bank,
                       burst_address,
+                      held_slot,
+                      held_epoch,
                       held_block};
 
   // clears at record 0 wait behind a completing entry
@@ -259,7 +363,7 @@ module bfc_transient_writer #(
       // record's decision, from registers, so the decision's fan-out does
       // not reach the half state (the worst array-clock path of R41 seed 7).
       // The next decision comes at least eight cycles later.
-      burst_gathered <= gather_write && burst_end;
+      burst_gathered <= gather_write && gather_end;
       if (burst_gathered) begin
         half_state[fill_half] <= HALF_WAITING;
         half_info[fill_half]  <= gathered_info;
@@ -311,7 +415,7 @@ module bfc_transient_writer #(
     end
 
   always_ff @(posedge clk)
-    clear_request_slot <= slot_of(held_block);
+    clear_request_slot <= held_slot;
 
   // Icarus takes no field of an array element, so each element in use is
   // named first.
@@ -324,50 +428,54 @@ module bfc_transient_writer #(
   assign request_burst = request_info.burst;
 
   // ==================================================================== burst buffer
-  // Two bursts of 256 words. Record words are written one per cycle in the
-  // four cycles after the decision, and records must be at least eight
-  // cycles apart.
-  logic [31:0] buffer [512];
-  logic [1:0]  word_phase;
+  // Two bursts of 256 words, each word two halfword lanes. A record's nine
+  // halfwords are written in the five cycles after its decision, two a
+  // cycle, from halfword 512 h + 9r mod 512 of buffer half h on, running
+  // into the other half when the record ends its burst.
+  logic [15:0] buffer_low  [512];
+  logic [15:0] buffer_high [512];
 
   // The first burst of a run also carries the slots before its first
   // record. They start at zero, as the block RAM does after configuration,
   // so no unknown word reaches the DQ pins in simulation.
   initial
-    for (int i = 0; i < 512; i++) buffer[i] = '0;
+    for (int i = 0; i < 512; i++) begin
+      buffer_low[i]  = '0;
+      buffer_high[i] = '0;
+    end
 
-  logic        word_write;
-  logic [8:0]  word_address;
-  logic [31:0] word_data;
-  logic [31:0] fetch_word;
-  logic [3:0]  word_pending;
-  logic [127:0] word_record;
-  logic [6:0]  word_base;
+  logic [4:0]   word_pending;
+  logic [4:0]   low_enable;
+  logic [4:0]   high_enable;
+  logic [159:0] word_record;
+  logic [8:0]   word_address;
+  logic [31:0]  fetch_word;
 
+  // A record starting on an odd halfword is loaded one halfword up, so
+  // every write takes the two lowest halfwords and shifts by a word.
   always_ff @(posedge clk)
     if (!rst_n) begin
       word_pending <= '0;
-      word_phase   <= '0;
     end else if (gather_write) begin
-      word_pending <= 4'b1111;
-      word_phase   <= '0;
-      word_record  <= held_data;
-      word_base    <= {fill_half, held_index[5:0]};
+      word_pending <= 5'b11111;
+      low_enable   <= burst_offset[0] ? 5'b11110 : 5'b11111;
+      high_enable  <= burst_offset[0] ? 5'b11111 : 5'b01111;
+      word_record  <= burst_offset[0] ? {held_data, 16'd0} : {16'd0, held_data};
+      word_address <= {fill_half, burst_offset[8:1]};
     end else if (word_pending[0]) begin
       word_pending <= word_pending >> 1;
-      word_phase   <= word_phase + 1'b1;
+      low_enable   <= low_enable >> 1;
+      high_enable  <= high_enable >> 1;
+      word_record  <= word_record >> 32;
+      word_address <= word_address + 1'b1;
     end
 
-  // The fill half toggles on the last record of a burst before its words are
-  // written, so the half is taken from word_base, not from fill_half.
-  assign word_write   = word_pending[0];
-  assign word_address = {word_base, word_phase};
-  assign word_data    = word_record[32*word_phase +: 32];
-
   always_ff @(posedge clk) begin
-    if (word_write)
-      buffer[word_address] <= word_data;
-    fetch_word <= buffer[{fetch_half, fetch_index}];
+    if (word_pending[0] && low_enable[0])
+      buffer_low[word_address] <= word_record[15:0];
+    if (word_pending[0] && high_enable[0])
+      buffer_high[word_address] <= word_record[31:16];
+    fetch_word <= {buffer_high[{fetch_half, fetch_index}], buffer_low[{fetch_half, fetch_index}]};
   end
 
   // the controller takes the word two cycles after the fetch
@@ -405,8 +513,8 @@ module bfc_transient_writer #(
     end else begin
       entry_write <= complete_write || entry_write_clear;
       if (complete_write) begin
-        entry_address <= slot_of(complete_info.block);
-        entry_data    <= {1'b1, 3'(complete_info.block >>> SLOT_BITS) & 3'((1 << TAG_BITS) - 1),
+        entry_address <= complete_info.slot;
+        entry_data    <= {1'b1, 3'(complete_info.epoch) & 3'((1 << TAG_BITS) - 1),
                           complete_info.mask, complete_info.bank};
       end else begin
         entry_address <= clear_slot;
@@ -446,6 +554,12 @@ module bfc_transient_writer #(
     if (rst_n)
       assert (!(fetch_done && write_fetch))
         else $error("transient writer: a fetch in the cycle after the last fetch of a burst");
+
+  // the halfword writes of one record end before the next record's
+  always_ff @(posedge clk)
+    if (rst_n)
+      assert (!(gather_write && word_pending[4:1] != '0))
+        else $error("transient writer: records closer than the halfword writes allow");
 `endif
 
 endmodule

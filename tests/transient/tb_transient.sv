@@ -11,7 +11,6 @@ module tb_transient;
 
   // one record per beam sample, and the pin count leads the writer by two
   // records, more than the 23-cycle downconverter latency
-  localparam int RECORD_SPACING = 16;
   localparam int PIN_LEAD       = 2;
   localparam int RESTART_GAP    = 24;
 
@@ -113,6 +112,8 @@ module tb_transient;
   logic               running       = 1'b0;
   logic               start_strobe  = 1'b0;
   logic [63:0]        start_count   = '0;
+  logic [12:0]        ring_slot0    = '0;
+  logic [2:0]         ring_epoch0   = '0;
   logic [63:0]        pin_count;
   logic               trigger_pin   = 1'b0;
   logic               trigger_write = 1'b0;
@@ -120,7 +121,7 @@ module tb_transient;
   logic [12:0]        blocks_before = '0;
   logic [12:0]        blocks_after  = '0;
   logic               record_valid  = 1'b0;
-  logic [127:0]       record_data   = '0;
+  logic [143:0]       record_data   = '0;
   logic [61:0]        record_count  = '0;
   logic [3:0]         record_mask   = '0;
   logic               record_bank   = 1'b0;
@@ -154,6 +155,8 @@ module tb_transient;
     .running          (running),
     .start_strobe     (start_strobe),
     .start_count      (start_count),
+    .ring_slot0       (ring_slot0),
+    .ring_epoch0      (ring_epoch0),
     .pin_count        (pin_count),
     .trigger_level    (trigger_pin),
     .trigger_write    (trigger_write),
@@ -204,12 +207,41 @@ module tb_transient;
   endfunction
 
   // A record depends on its count and the pass that made it, so a record of
-  // another count, or of the same count from another pass, fails.
-  function automatic logic [127:0] pattern(input longint count, input int pass);
-    logic [31:0] low;
-    low = 32'(count);
-    return {low * 32'h9E37_79B1 ^ 32'(pass), 32'(count >> 32) ^ {8'(pass), 24'h5A3C96},
-            ~low ^ {16'(pass), 16'h0F0F}, low};
+  // another count, or of the same count from another pass, fails. Beams 0
+  // to 2 carry the count and the pass, so a record read back names itself.
+  function automatic logic [15:0] beam_word(input longint count, input int pass, input int beam);
+    logic [15:0] low;
+    logic [15:0] high;
+    low  = 16'(count);
+    high = 16'(count >> 16);
+    case (beam)
+      0:       return low;
+      1:       return high;
+      2:       return {8'(pass), 8'(count >> 32)};
+      default: return 16'(low * (16'h9E37 + 16'(2 * beam))) ^ high ^ {8'(pass), 4'(beam), 4'h5};
+    endcase
+  endfunction
+
+  function automatic logic [143:0] pattern(input longint count, input int pass);
+    logic [143:0] data;
+    for (int k = 0; k < 9; k++)
+      data[16*k +: 16] = beam_word(count, pass, k);
+    return data;
+  endfunction
+
+  // Port A carries beams 0 to 3 and 8 of each record, port B beams 4 to 7,
+  // two halfwords to a word.
+  function automatic logic [15:0] port_half(input int port, input longint block, input int pass,
+                                            input int half);
+    int per_record;
+    int beam;
+    per_record = port == 0 ? 5 : 4;
+    beam = half % per_record;
+    if (port == 0)
+      beam = beam == 4 ? 8 : beam;
+    else
+      beam = beam + 4;
+    return beam_word(512 * block + half / per_record, pass, beam);
   endfunction
 
   // ==================================================================== record source
@@ -235,9 +267,11 @@ module tb_transient;
 
   assign pin_count = 64'(4 * (next_record + PIN_LEAD));
 
+  int record_spacing = 16;
+
   always @(posedge clk) begin
     record_valid <= 1'b0;
-    if (running && cycle >= pass_start_at && cycle - last_record_at >= RECORD_SPACING) begin
+    if (running && cycle >= pass_start_at && cycle - last_record_at >= record_spacing) begin
       longint block;
       logic [3:0] mask;
       if (mask_from >= 0 && next_record >= mask_from)
@@ -261,6 +295,7 @@ module tb_transient;
         block_pass[block] = pass_number;
         block_mask[block] = building_mask;
         block_bank[block] = bank_value;
+        $display("EVENT whole %0d %0d %0d", cycle, block, pass_number);
       end
       last_record_at = cycle;
       next_record++;
@@ -271,9 +306,13 @@ module tb_transient;
   // ==================================================================== ports
   // Each port takes a payload word about one cycle in four, as a frame
   // writer of one byte per cycle does.
+  localparam int FRAME_WORDS [2] = '{1280, 1024};
+
   longint port_block  [2];
   int     port_pass   [2];
   int     port_words  [2];
+  string  port_trace  [2];
+  bit     trace_on    = 1'b0;
   logic   port_active [2] = '{1'b0, 1'b0};
   int     port_ok     [2];
   int     ready_phase = 0;
@@ -299,6 +338,7 @@ module tb_transient;
         port_block[p]  = block;
         port_words[p]  = 0;
         port_ok[p]     = 1;
+        port_trace[p]  = "";
         if (!block_pass.exists(block)) begin
           problem($sformatf("block %0d sent but never recorded whole", block));
           port_pass[p] = -1;
@@ -318,20 +358,24 @@ module tb_transient;
         logic [31:0] expected;
         if (!port_active[p])
           problem($sformatf("port %0d payload outside a frame", p));
-        count    = 512 * port_block[p] + port_words[p] / 2;
-        expected = pattern(count, port_pass[p])[32 * (2 * p + port_words[p] % 2) +: 32];
+        expected = {port_half(p, port_block[p], port_pass[p], 2 * port_words[p] + 1),
+                    port_half(p, port_block[p], port_pass[p], 2 * port_words[p])};
+        if (trace_on)
+          port_trace[p] = {port_trace[p], $sformatf(" %08h", payload_data[p])};
         if (payload_data[p] !== expected && port_ok[p] == 1) begin
           problem($sformatf("port %0d block %0d word %0d is %h, expected %h", p, port_block[p],
                             port_words[p], payload_data[p], expected));
           port_ok[p] = 0;
         end
-        if (payload_last[p] !== (port_words[p] == 1023))
+        if (payload_last[p] !== (port_words[p] == FRAME_WORDS[p] - 1))
           problem($sformatf("port %0d payload_last %b on word %0d", p, payload_last[p],
                             port_words[p]));
         port_words[p]++;
-        if (port_words[p] == 1024) begin
+        if (port_words[p] == FRAME_WORDS[p]) begin
           port_active[p] = 1'b0;
           $display("EVENT sent %0d %0d %0d %0d", cycle, p, port_block[p], port_ok[p]);
+          if (trace_on)
+            $display("PAYLOAD %0d %0d%s", p, port_block[p], port_trace[p]);
         end
       end
     end
@@ -367,6 +411,42 @@ module tb_transient;
     end
   end
 
+  // ==================================================================== SDRAM write trace
+  // Every write burst with its 256 words as the controller fetches them, two
+  // cycles after each fetch, in the order the bursts were granted.
+  int     write_queue [$];
+  int     write_words = 0;
+  string  write_trace = "";
+  logic   fetch_late  = 1'b0;
+  logic   fetch_later = 1'b0;
+
+  always @(posedge clk) begin
+    if (request_valid && request_ready && request_write) begin
+      if (request_burst >= 16'(9 * RING_BLOCKS))
+        problem($sformatf("write burst %0d outside the ring", request_burst));
+      write_queue.push_back(int'(request_burst));
+    end
+    if (request_valid && request_ready && !request_write && request_burst >= 16'(9 * RING_BLOCKS))
+      problem($sformatf("read burst %0d outside the ring", request_burst));
+    fetch_late  <= write_fetch;
+    fetch_later <= fetch_late;
+    if (fetch_later && trace_on) begin
+      write_trace = {write_trace, $sformatf(" %08h", write_data)};
+      write_words++;
+      if (write_words == 256) begin
+        $display("WRITE %0d %0d%s", cycle, write_queue.pop_front(), write_trace);
+        write_trace = "";
+        write_words = 0;
+      end
+    end else if (fetch_later) begin
+      write_words++;
+      if (write_words == 256) begin
+        void'(write_queue.pop_front());
+        write_words = 0;
+      end
+    end
+  end
+
   logic hold_seen = 1'b0;
 
   always @(posedge clk)
@@ -386,9 +466,14 @@ module tb_transient;
     repeat (n) @(negedge clk);
   endtask
 
+  // The timing unit gives the ring slot and epoch of m0 with every start.
   task automatic start_at(input longint count);
+    longint m0;
+    m0 = count >>> 11;
     $display("EVENT start %0d %0d %0d", cycle, count, running);
     start_count  = 64'(count);
+    ring_slot0   = 13'(m0 % RING_BLOCKS);
+    ring_epoch0  = 3'((m0 / RING_BLOCKS) % 8);
     start_strobe = 1'b1;
     tick();
     start_strobe = 1'b0;
@@ -484,6 +569,8 @@ module tb_transient;
   initial begin
     if (!$value$plusargs("script=%s", script))
       $fatal(1, "no +script= given");
+    trace_on = $test$plusargs("trace");
+    void'($value$plusargs("spacing=%d", record_spacing));
     file = $fopen(script, "r");
     if (file == 0)
       $fatal(1, "cannot open %s", script);

@@ -3,12 +3,12 @@
 # ----------------------------------------------------------------------------
 import pytest
 
-from test_transient import build, check_clean, record, run
+from test_transient import RING, build, check_clean, record, run
 
 
 @pytest.fixture(scope="module")
 def bench():
-    return build(8, 3)
+    return build(RING, 3)
 
 
 # The pin count leads the writer by two records, so after record 1,533 the
@@ -28,17 +28,17 @@ def test_trigger_at_record_0_of_its_block(bench, first, expected):
     assert outcome.state == (0, 0, 0)
 
 
-# Blocks 6 and 7 hold the last two entries of the ring with tag 0, blocks 8
-# and 9 its first two with tag 1, and block 9 is still in the writer.
+# Blocks 5 and 6 hold the last two entries of the ring of 7 with tag 0,
+# blocks 7 and 8 its first two with tag 1, and block 8 is still in the writer.
 def test_window_across_the_last_entry(bench):
     outcome = run(bench, "review_last_entry", [
         "start 0",
-        f"records {record(9, 100)}",
-        "trigger 6 9 9",
+        f"records {record(8, 100)}",
+        "trigger 5 8 8",
         "settle 400000",
     ])
     check_clean(outcome)
-    assert outcome.sent_blocks() == [6, 7, 8, 9]
+    assert outcome.sent_blocks() == [5, 6, 7, 8]
     assert outcome.omitted == [] and outcome.dropped == []
 
 

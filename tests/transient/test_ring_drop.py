@@ -12,11 +12,11 @@ import test_transient as bench
 import test_transient_plants as plants
 from test_transient import record
 
-# A ring of 16 blocks laps in 131,072 cycles, so two passes fit a short run
-# and a window of four blocks is a quarter of the ring. RING_DROP_BLOCKS=8192
-# runs the same cases on the design's ring over one pass, about 67 million
-# cycles each, outside CI (make ring-drop).
-RING_BLOCKS = int(os.environ.get("RING_DROP_BLOCKS", "16"))
+# A ring of 13 blocks laps in 106,496 cycles, so two passes fit a short run,
+# and its length is not a power of two, so slots and epochs wrap by count.
+# RING_DROP_BLOCKS=7281 runs the same cases on the design's ring over one
+# pass, about 60 million cycles each, outside CI (make ring-drop).
+RING_BLOCKS = int(os.environ.get("RING_DROP_BLOCKS", "13"))
 TAG_BITS    = 3
 LAPS        = 2 if RING_BLOCKS <= 64 else 1
 TIME_LIMIT  = max(bench.TIME_LIMIT, RING_BLOCKS * 8192 * LAPS // 20_000)
@@ -26,7 +26,8 @@ TIME_LIMIT  = max(bench.TIME_LIMIT, RING_BLOCKS * 8192 * LAPS // 20_000)
 # from before it until record 16 of the block four past the last lap, and
 # let go while the writer is in slots 4 to 7, so that every decision at a
 # window slot is at least one block away from a release. Window B reaches
-# back over the last lap, and window C is new.
+# back over the last lap, and window C is new and runs across the ring's
+# last slot.
 LAP         = LAPS * RING_BLOCKS
 HOLD_START  = record(2, 100)
 HOLD_END    = record(LAP + 4, 16)
@@ -176,7 +177,7 @@ TOP     = "rtl/transient/bfc_transient.sv"
 
 PLANTS = {
     "frozen_slots_written": (
-        [(WRITER, "    slot_in_window <= window_open && offset < window_remaining;",
+        [(WRITER, "    slot_in_window <= offset_open && offset < offset_limit;",
           "    slot_in_window <= 1'b0;")],
         test_held_ports_drop_and_omit),
     "port_down_waited_for": (

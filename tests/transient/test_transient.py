@@ -25,6 +25,15 @@ SOURCES = ([ROOT / "sim" / "ecp5" / f"{name}.sv" for name in PRIMITIVES]
               ROOT / "tests" / "transient" / "tb_transient.sv"])
 TIME_LIMIT = 600
 RECORDS = 512
+BURSTS = 9
+BURST_WORDS = 256
+PORT_BEAMS = ((0, 1, 2, 3, 8), (4, 5, 6, 7))
+
+# The scenarios run on a ring of 7 blocks with the design's three-bit tag,
+# so that the writer laps the ring within a short run and slots and epochs
+# wrap at a length that is not a power of two.
+RING = 7
+DESIGN_RING = 7281
 
 
 # ==================================================================== build and run
@@ -70,6 +79,9 @@ class Outcome:
         self.state = None
         self.passed = False
         self.hold_engaged = False
+        self.whole = {}
+        self.writes = []
+        self.payloads = []
         for line in output.splitlines():
             fields = line.split()
             if not fields:
@@ -98,6 +110,13 @@ class Outcome:
                     self.window_closed.append(values[0])
                 elif kind == "hold_engaged":
                     self.hold_engaged = True
+                elif kind == "whole":
+                    self.whole[values[1]] = values[2]
+            elif fields[0] == "WRITE":
+                self.writes.append((int(fields[2]), [int(word, 16) for word in fields[3:]]))
+            elif fields[0] == "PAYLOAD":
+                self.payloads.append((int(fields[1]), int(fields[2]),
+                                      [int(word, 16) for word in fields[3:]]))
             elif fields[0] == "COUNTERS":
                 self.counters = dict(zip(("dropped", "omitted", "ignored", "packets_a",
                                           "packets_b", "drop_flag"), map(int, fields[1:])))
@@ -112,13 +131,13 @@ class Outcome:
                       if all(taken.get(p) for p in ports))
 
 
-def run(binary, name, script):
+def run(binary, name, script, options=()):
     folder = binary.parent / "runs"
     folder.mkdir(exist_ok=True)
     path = folder / f"{name}.{os.getpid()}.txt"
     path.write_text("\n".join(script) + "\n")
     try:
-        result = subprocess.run([str(binary), f"+script={path}"], cwd=ROOT,
+        result = subprocess.run([str(binary), f"+script={path}", *options], cwd=ROOT,
                                 capture_output=True, text=True, timeout=TIME_LIMIT)
     except subprocess.TimeoutExpired:
         pytest.fail(f"{name} ran over {TIME_LIMIT} s")
@@ -139,6 +158,83 @@ def record(block, index=0):
     return RECORDS * block + index
 
 
+# ==================================================================== SDRAM and payload model
+# Beams 0 to 2 of a record carry its count and pass, as the bench makes
+# them, so that a block read back from the SDRAM names its own records.
+def beam_word(count, run_pass, beam):
+    low, high = count & 0xFFFF, (count >> 16) & 0xFFFF
+    if beam == 0:
+        return low
+    if beam == 1:
+        return high
+    if beam == 2:
+        return ((run_pass & 0xFF) << 8) | ((count >> 32) & 0xFF)
+    return ((low * (0x9E37 + 2 * beam)) & 0xFFFF) ^ high ^ (((run_pass & 0xFF) << 8)
+                                                            | (beam << 4) | 0x5)
+
+
+def block_halfwords(block, run_pass):
+    """Halfword 9r + k of a block is beam k of record r."""
+    return [beam_word(RECORDS * block + r, run_pass, k) for r in range(RECORDS) for k in range(9)]
+
+
+def words_of(halfwords):
+    """Word w holds halfword 2w + 1 above halfword 2w."""
+    return [halfwords[2 * w] | (halfwords[2 * w + 1] << 16) for w in range(len(halfwords) // 2)]
+
+
+def port_words(block, run_pass, port):
+    halfwords = [beam_word(RECORDS * block + r, run_pass, k)
+                 for r in range(RECORDS) for k in PORT_BEAMS[port]]
+    return words_of(halfwords)
+
+
+def burst_of(block, halfword, ring_blocks):
+    """SDRAM burst holding halfword h of a block: 9 s + h div 512."""
+    return BURSTS * (block % ring_blocks) + halfword // (2 * BURST_WORDS)
+
+
+def check_trace(outcome, ring_blocks, must_store=()):
+    """Rebuilds the SDRAM from the traced write bursts. Each time the ninth
+    burst of a slot has been written, the slot must hold one whole block of
+    that slot, record r beam k in halfword 9r + k, and every block in
+    must_store and every block sent must have been found so. The payload of
+    every sent frame must equal the block's beams of its port."""
+    memory = {}
+    stored = {}
+    assert outcome.writes, "no write burst traced"
+    for burst, words in outcome.writes:
+        assert len(words) == BURST_WORDS, f"burst {burst} has {len(words)} words"
+        assert 0 <= burst < BURSTS * ring_blocks, f"burst {burst} outside the ring"
+        slot, part = divmod(burst, BURSTS)
+        for index, word in enumerate(words):
+            memory[BURST_WORDS * burst + index] = word
+        if part != BURSTS - 1:
+            continue
+        base = BURSTS * BURST_WORDS * slot
+        if any(base + w not in memory for w in range(BURSTS * BURST_WORDS)):
+            continue
+        words = [memory[base + w] for w in range(BURSTS * BURST_WORDS)]
+        count = (words[0] & 0xFFFF) | ((words[0] >> 16) << 16) | ((words[1] & 0xFF) << 32)
+        run_pass = (words[1] >> 8) & 0xFF
+        block = count // RECORDS
+        if count % RECORDS or outcome.whole.get(block, -1) & 0xFF != run_pass:
+            continue
+        assert block % ring_blocks == slot, f"block {block} found in slot {slot}"
+        assert words == words_of(block_halfwords(block, run_pass)), \
+            f"block {block} in slot {slot} is not packed as halfword 9r + k"
+        stored[block] = run_pass
+    for block in must_store:
+        assert block in stored, f"block {block} never found whole in slot {block % ring_blocks}"
+    assert outcome.payloads, "no payload traced"
+    for port, block, words in outcome.payloads:
+        assert block in stored, f"block {block} sent but not found in the SDRAM trace"
+        assert len(words) == (1280, 1024)[port]
+        assert words == port_words(block, outcome.whole[block], port), \
+            f"port {port} payload of block {block} differs from the model"
+    return stored
+
+
 # ==================================================================== model cases
 # The model's ring has 4 blocks of 2 records and a one-bit tag. The bench
 # runs the unit with 4 blocks and a one-bit tag, and each model record stands
@@ -149,9 +245,10 @@ def case_record(count):
 
 
 def case_burst(count, ring_blocks):
-    """SDRAM burst holding the last unit record of model record count."""
+    """SDRAM burst holding the last halfword of the last unit record of
+    model record count."""
     last = case_record(count) + RECORDS // 2 - 1
-    return (last % (ring_blocks * RECORDS)) // 64
+    return burst_of(last // RECORDS, 9 * (last % RECORDS) + 8, ring_blocks)
 
 
 def case_script(case, ring_blocks):
@@ -245,21 +342,58 @@ def check_model_case(binary, name):
 
 
 # ==================================================================== scenarios
-# The scenarios run on a ring of 8 blocks with the design's three-bit tag,
-# so that the writer laps the ring within a short run.
 def check_window_bit_exact(bench):
     outcome = run(bench, "window_bit_exact", [
         "start 0",
         f"records {record(5, 100)}",
         "trigger 2 7 5",
         "settle 400000",
-    ])
+    ], ["+trace"])
     check_clean(outcome)
     assert outcome.triggers[0][1:] == [5, 3, 3]
     assert outcome.sent_blocks() == [2, 3, 4, 5, 6, 7]
     assert outcome.omitted == [] and outcome.dropped == []
     assert outcome.counters == dict(dropped=0, omitted=0, ignored=0, packets_a=0, packets_b=0,
                                     drop_flag=0)
+    # block 7 laps the ring of 7 into slot 0
+    check_trace(outcome, RING, must_store=range(0, 8))
+
+
+def check_records_eight_cycles_apart(bench):
+    # Records eight cycles apart, the least the writer takes. With both links
+    # down the window's packets are dropped and no burst is read, so every
+    # block is written whole.
+    outcome = run(bench, "records_eight_cycles_apart", [
+        "start 0",
+        "able 0 0",
+        "able 1 0",
+        f"records {record(9, 100)}",
+        "trigger 4 9 9",
+        "settle 400000",
+    ], ["+trace", "+spacing=8"])
+    check_clean(outcome)
+    assert outcome.dropped == [] and outcome.counters["dropped"] == 0
+    assert outcome.counters["packets_a"] == 6 and outcome.counters["packets_b"] == 6
+    # no frame is sent, so the payload check takes one made from the model
+    outcome.payloads = [(0, 2, port_words(2, 1, 0))]
+    check_trace(outcome, RING, must_store=range(0, 9))
+
+
+def check_window_at_fifteen_cycle_spacing(bench):
+    # Records fifteen cycles apart beside a readout at full rate. A buffer
+    # half must be free again 56 records after it was handed over, and a
+    # write can wait for a read burst, a queued read burst and a refresh
+    # (534 cycles) and then takes 258 more.
+    outcome = run(bench, "window_at_fifteen_cycle_spacing", [
+        "start 0",
+        f"records {record(5, 100)}",
+        "trigger 2 7 5",
+        "settle 400000",
+    ], ["+trace", "+spacing=15"])
+    check_clean(outcome)
+    assert outcome.sent_blocks() == [2, 3, 4, 5, 6, 7]
+    assert outcome.omitted == [] and outcome.dropped == []
+    check_trace(outcome, RING, must_store=range(0, 8))
 
 
 def check_readout_held_off(bench):
@@ -270,16 +404,16 @@ def check_readout_held_off(bench):
         "room 0 0",
         f"records {record(2, 100)}",
         "trigger 0 2 2",
-        f"records {record(10, 256)}",
+        f"records {record(9, 256)}",
         "room 0 1",
-        f"records {record(12, 256)}",
-        "trigger 8 12 12",
+        f"records {record(12, 100)}",
+        "trigger 7 12 12",
         "settle 400000",
     ])
     check_clean(outcome)
-    assert outcome.sent_blocks() == [0, 1, 2, 11, 12]
-    assert sorted(outcome.dropped) == [8, 9, 10]
-    assert sorted(outcome.omitted) == [8, 9, 10]
+    assert outcome.sent_blocks() == [0, 1, 2, 10, 11, 12]
+    assert sorted(outcome.dropped) == [7, 8, 9]
+    assert sorted(outcome.omitted) == [7, 8, 9]
     assert outcome.counters["dropped"] == 3 and outcome.counters["omitted"] == 3
     # the flag is cleared by the second trigger
     assert outcome.counters["drop_flag"] == 0
@@ -341,7 +475,8 @@ def check_mask_and_bank_in_window(bench):
 
 def check_array_reset_during_readout(bench):
     # The frame of block 1 is finished, the window ends at the reset, and the
-    # table is cleared after the release.
+    # table is cleared after the release. The new start at block 20 (slot 6,
+    # epoch 2) has its window across the wrap to block 21 (slot 0, epoch 3).
     outcome = run(bench, "array_reset_during_readout", [
         "start 0",
         f"records {record(3, 100)}",
@@ -383,6 +518,28 @@ def check_restart_during_readout(bench):
     # 39 is below m0 = 40, and 40 was not written from its record 0
     assert sorted(outcome.omitted) == [39, 40]
     assert outcome.dropped == []
+
+
+def check_restart_after_count_jump(bench):
+    # An armed restart jumps the count to block 68, ring slot 5 and epoch 1
+    # of the ring of 7, and the window 67 to 72 runs across the wrap from
+    # slot 6 to slot 0 and epoch 1 to 2. Every burst written before and after
+    # the jump sits at the address of its block's slot.
+    outcome = run(bench, "restart_after_count_jump", [
+        "start 0",
+        f"records {record(2, 100)}",
+        f"restart {4 * record(68)}",
+        "clearing_done",
+        f"records {record(71, 100)}",
+        "trigger 67 72 71",
+        "settle 400000",
+    ], ["+trace"])
+    check_clean(outcome)
+    starts = [values[1] for values in outcome.starts]
+    assert starts == [0, 4 * record(68)]
+    assert outcome.sent_blocks() == [68, 69, 70, 71, 72]
+    assert outcome.omitted == [67] and outcome.dropped == []
+    check_trace(outcome, RING, must_store=[0, 1, 68, 69, 70, 71, 72])
 
 
 def check_ignored_triggers(bench):
@@ -441,12 +598,13 @@ def check_host_abort(bench):
 
 
 def check_buffer_overflow(bench):
-    # The controller holds the first burst of block 1 for about 90 records,
-    # so both buffer halves are full when record 128 arrives. The rest of
-    # block 1 is dropped and counted, and its entry stays cleared.
+    # The controller holds the first burst of block 1 (burst 9 of slot 1)
+    # until record 150, so both buffer halves are full when record 113 runs
+    # into the third burst. The rest of block 1 is dropped and counted, and
+    # its entry stays cleared.
     outcome = run(bench, "buffer_overflow", [
         "start 0",
-        f"hold 8 {record(1, 150)}",
+        f"hold {burst_of(1, 0, RING)} {record(1, 150)}",
         f"records {record(3, 100)}",
         "trigger 0 2 3",
         "settle 400000",
@@ -458,33 +616,57 @@ def check_buffer_overflow(bench):
     assert outcome.sent_blocks() == [0, 2]
 
 
-def check_ring_wrap_full_size(binary):
-    # the design's ring and tag: blocks 65,534 and 65,535 at indexes 8,190
-    # and 8,191 with tag 7, blocks 65,536 to 65,538 at 0 to 2 with tag 0
-    outcome = run(binary, "ring_wrap_full_size", [
-        f"start {4 * record(65534)}",
-        f"records {record(65537, 100)}",
-        "trigger 65534 65538 65537",
+def check_last_burst_held_over_straddle(bench):
+    # The controller holds the last burst of block 0 until record 60 of
+    # block 1. Record 56 of block 1 ends the first burst and runs into the
+    # half that still holds it, so the rest of block 1 is dropped, and
+    # block 0 is sent as written.
+    outcome = run(bench, "last_burst_held_over_straddle", [
+        "start 0",
+        f"hold {burst_of(0, 9 * 511, RING)} {record(1, 60)}",
+        f"records {record(3, 100)}",
+        "trigger 0 2 3",
         "settle 400000",
-    ])
+    ], ["+trace"])
     check_clean(outcome)
-    assert outcome.sent_blocks() == [65534, 65535, 65536, 65537, 65538]
+    assert outcome.hold_engaged
+    assert outcome.dropped == [1] and outcome.omitted == [1]
+    assert outcome.sent_blocks() == [0, 2]
+    check_trace(outcome, RING, must_store=[0, 2])
+
+
+def check_ring_wrap_full_size(binary):
+    # the design's ring and tag: blocks 58,246 and 58,247 in slots 7,279 and
+    # 7,280 with epoch 7, blocks 58,248 to 58,250 in slots 0 to 2 with epoch 0
+    outcome = run(binary, "ring_wrap_full_size", [
+        f"start {4 * record(58246)}",
+        f"records {record(58249, 100)}",
+        "trigger 58246 58250 58249",
+        "settle 400000",
+    ], ["+trace"])
+    check_clean(outcome)
+    assert outcome.sent_blocks() == [58246, 58247, 58248, 58249, 58250]
     assert outcome.omitted == [] and outcome.dropped == []
+    check_trace(outcome, DESIGN_RING, must_store=range(58246, 58251))
 
 
-# Each scenario runs on the ring of 8 blocks, except the wrap at full size.
+# Each scenario runs on the ring of 7 blocks, except the wrap at full size.
 SCENARIOS = {
-    "window_bit_exact": (8, check_window_bit_exact),
-    "readout_held_off": (8, check_readout_held_off),
-    "blocks_below_start": (8, check_blocks_below_start),
-    "port_cannot_take_frames": (8, check_port_cannot_take_frames),
-    "mask_and_bank_in_window": (8, check_mask_and_bank_in_window),
-    "array_reset_during_readout": (8, check_array_reset_during_readout),
-    "restart_during_readout": (8, check_restart_during_readout),
-    "ignored_triggers": (8, check_ignored_triggers),
-    "host_abort": (8, check_host_abort),
-    "buffer_overflow": (8, check_buffer_overflow),
-    "ring_wrap_full_size": (8192, check_ring_wrap_full_size),
+    "window_bit_exact": (RING, check_window_bit_exact),
+    "records_eight_cycles_apart": (RING, check_records_eight_cycles_apart),
+    "window_at_fifteen_cycle_spacing": (RING, check_window_at_fifteen_cycle_spacing),
+    "readout_held_off": (RING, check_readout_held_off),
+    "blocks_below_start": (RING, check_blocks_below_start),
+    "port_cannot_take_frames": (RING, check_port_cannot_take_frames),
+    "mask_and_bank_in_window": (RING, check_mask_and_bank_in_window),
+    "array_reset_during_readout": (RING, check_array_reset_during_readout),
+    "restart_during_readout": (RING, check_restart_during_readout),
+    "restart_after_count_jump": (RING, check_restart_after_count_jump),
+    "ignored_triggers": (RING, check_ignored_triggers),
+    "host_abort": (RING, check_host_abort),
+    "buffer_overflow": (RING, check_buffer_overflow),
+    "last_burst_held_over_straddle": (RING, check_last_burst_held_over_straddle),
+    "ring_wrap_full_size": (DESIGN_RING, check_ring_wrap_full_size),
 }
 
 

@@ -16,13 +16,13 @@ TOP = "rtl/transient/bfc_transient.sv"
 # Each fault is a list of edits, and every listed run must fail on it.
 FAULTS = {
     "slot_in_readout_ignored": (
-        [(WRITER, "  assign frozen = (slot_in_window && window_block != held_block) || slot_in_frame;",
-          "  assign frozen = (slot_in_window && window_block != held_block);")],
+        [(WRITER, "  assign frozen = (slot_in_window && window_block != held_block) || slot_in_frame || !held_tracked;",
+          "  assign frozen = (slot_in_window && window_block != held_block) || !held_tracked;")],
         ["model:restart_during_frame", "model:restart_mid_block_during_frame"]),
     "complete_one_block_early": (
         [(READOUT, "    is_complete   <= window_next <= complete_block;",
           "    is_complete   <= window_next <= complete_block + 55'sd1;")],
-        ["model:last_burst_held", "scenario:window_bit_exact"]),
+        ["model:last_burst_held", "scenario:blocks_below_start"]),
     "abort_keeps_entries": (
         [(READOUT, "      entry_clear   <= release_block && (state != ABORT || is_complete_now);",
           "      entry_clear   <= release_block && state != ABORT;")],
@@ -69,20 +69,63 @@ FAULTS = {
         [(READOUT, "      if (stop) begin\n        window_open <= 1'b0;",
           "      if (1'b0) begin\n        window_open <= 1'b0;")],
         ["scenario:array_reset_during_readout", "scenario:restart_during_readout"]),
-    "tag_from_wrong_bits": (
-        [(READOUT, "  assign expected_tag = TAG_BITS'(window_next >>> SLOT_BITS);",
-          "  assign expected_tag = TAG_BITS'(window_next >>> (SLOT_BITS + 1));")],
-        ["scenario:ring_wrap_full_size"]),
+    "epoch_kept_at_wrap": (
+        [(READOUT, "          window_epoch     <= window_epoch + 1'b1;",
+          "          window_epoch     <= window_epoch;")],
+        ["scenario:ring_wrap_full_size", "scenario:restart_after_count_jump"]),
     "buffer_overrun": (
-        [(WRITER, "  assign overflow      = keep_now && fill_busy;",
-          "  assign overflow      = 1'b0;"),
-         (WRITER, "  assign gather_write  = at_decision && keep_now && !fill_busy;",
-          "  assign gather_write  = at_decision && keep_now;")],
+        [(WRITER, "  assign overflow     = keep_now && fill_busy;",
+          "  assign overflow     = 1'b0;"),
+         (WRITER, "  assign gather_write = at_decision && keep_now && !fill_busy;",
+          "  assign gather_write = at_decision && keep_now;")],
         ["scenario:buffer_overflow"]),
     "frozen_slots_written": (
-        [(WRITER, "    slot_in_window <= window_open && offset < window_remaining;",
+        [(WRITER, "    slot_in_window <= offset_open && offset < offset_limit;",
           "    slot_in_window <= 1'b0;")],
         ["scenario:readout_held_off", "model:abort_after_held_readout"]),
+    "slot_wraps_late": (
+        [(WRITER, "    track_slot_next  <= track_slot == LAST_SLOT ? 13'd0 : track_slot + 1'b1;",
+          "    track_slot_next  <= track_slot == LAST_SLOT + 1'b1 ? 13'd0 : track_slot + 1'b1;")],
+        ["scenario:window_bit_exact"]),
+    "writer_epoch_kept_at_wrap": (
+        [(WRITER, "    track_epoch_next <= track_slot == LAST_SLOT ? track_epoch + 1'b1 : track_epoch;",
+          "    track_epoch_next <= track_epoch;")],
+        ["scenario:window_bit_exact"]),
+    "tracker_never_steps": (
+        [(WRITER, "      end else if (held_valid && phase == 3'd0 && held_next) begin",
+          "      end else if (1'b0) begin")],
+        ["scenario:window_bit_exact"]),
+    "slot_bursts_by_eight": (
+        [(WRITER, "    slot_burst      <= {held_slot, 3'd0} + 16'(held_slot);",
+          "    slot_burst      <= {held_slot, 3'd0};")],
+        ["scenario:records_eight_cycles_apart"]),
+    "readout_bursts_by_eight": (
+        [(READOUT, "    slot_burst <= {window_slot, 3'd0} + 16'(window_slot);",
+          "    slot_burst <= {window_slot, 3'd0};")],
+        ["scenario:window_bit_exact"]),
+    "halfword_lanes_swapped": (
+        [(WRITER, "      buffer_low[word_address] <= word_record[15:0];",
+          "      buffer_low[word_address] <= word_record[31:16];"),
+         (WRITER, "      buffer_high[word_address] <= word_record[31:16];",
+          "      buffer_high[word_address] <= word_record[15:0];")],
+        ["scenario:records_eight_cycles_apart"]),
+    "straddle_ignored": (
+        [(WRITER, "    straddle  <= burst_offset >= 9'd504;", "    straddle  <= 1'b0;")],
+        ["scenario:last_burst_held_over_straddle"]),
+    "beam_8_to_port_b": (
+        [(READOUT, "      take_low    <= {beam_low inside {4'd4, 4'd5, 4'd6, 4'd7},\n"
+                   "                      beam_low inside {4'd0, 4'd1, 4'd2, 4'd3, 4'd8}};",
+          "      take_low    <= {beam_low inside {4'd4, 4'd5, 4'd6, 4'd7, 4'd8},\n"
+          "                      beam_low inside {4'd0, 4'd1, 4'd2, 4'd3}};")],
+        ["scenario:window_bit_exact"]),
+    "port_halfwords_reversed": (
+        [(READOUT, "            push_data <= held_half ? {split_data[15:0], half_word} : split_data;",
+          "            push_data <= held_half ? {half_word, split_data[15:0]} : split_data;")],
+        ["scenario:window_bit_exact"]),
+    "window_slot_not_wrapped": (
+        [(TOP, "      open_slot  = 13'(open_position + 15'(RING_BLOCKS));",
+          "      open_slot  = 13'(open_position);")],
+        ["scenario:restart_after_count_jump"]),
 }
 
 
