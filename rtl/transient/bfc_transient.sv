@@ -194,17 +194,15 @@ module bfc_transient #(
       open_position <= 15'(reference_slot) + open_difference;
   end
 
-  always_comb begin
-    open_slot  = open_position[12:0];
-    open_epoch = reference_epoch;
-    if (open_position[14]) begin
-      open_slot  = 13'(open_position + 15'(RING_BLOCKS));
-      open_epoch = reference_epoch - 1'b1;
-    end else if (open_position >= 15'(RING_BLOCKS)) begin
-      open_slot  = 13'(open_position - 15'(RING_BLOCKS));
-      open_epoch = reference_epoch + 1'b1;
-    end
-  end
+  logic open_below;
+  logic open_above;
+
+  assign open_below = open_position[14];
+  assign open_above = !open_below && open_position >= 15'(RING_BLOCKS);
+  assign open_slot  = open_below ? 13'(open_position + 15'(RING_BLOCKS))
+                    : open_above ? 13'(open_position - 15'(RING_BLOCKS)) : open_position[12:0];
+  assign open_epoch = open_below ? reference_epoch - 1'b1
+                    : open_above ? reference_epoch + 1'b1 : reference_epoch;
 
   // ==================================================================== writer and readout
   logic               readout_open;

@@ -284,22 +284,38 @@ module bfc_transient_readout #(
   // The nine bursts of a block are read in order. A burst is requested only
   // when every sending port has room for its share of it, because the
   // controller does not wait for read words. A burst of 512 halfwords
-  // gives port A at most 285 and port B at most 228 of them.
-  localparam logic [10:0] BURST_SHARE [2] = '{11'd148, 11'd120};
-  localparam logic [10:0] LAST_WORD   [2] = '{11'd1279, 11'd1023};
+  // gives port A at most 285 and port B at most 228 of them. The room test
+  // is registered, so the cycle after a grant requests nothing.
+  localparam logic [10:0] SHARE_A     = 11'd148;
+  localparam logic [10:0] SHARE_B     = 11'd120;
+  localparam logic [10:0] LAST_WORD_A = 11'd1279;
+  localparam logic [10:0] LAST_WORD_B = 11'd1023;
 
   logic [10:0] fifo_count [2];
   logic [2:0]  bursts_in_flight;
+  logic [10:0] reserved_a;
+  logic [10:0] reserved_b;
   logic        room;
+  logic        granted;
   logic [15:0] slot_burst;
 
   assign bursts_in_flight = 3'(bursts_requested - bursts_received);
-  assign room = (!sending[0] || fifo_count[0] + 11'(bursts_in_flight) * BURST_SHARE[0]
-                                <= 11'd512 - BURST_SHARE[0])
-             && (!sending[1] || fifo_count[1] + 11'(bursts_in_flight) * BURST_SHARE[1]
-                                <= 11'd512 - BURST_SHARE[1]);
 
-  assign request_valid = state == STREAM && bursts_requested != 4'd9 && room;
+  always_comb
+    case (bursts_in_flight)
+      3'd0:    begin reserved_a = 11'd0;       reserved_b = 11'd0;       end
+      3'd1:    begin reserved_a = SHARE_A;     reserved_b = SHARE_B;     end
+      3'd2:    begin reserved_a = 2 * SHARE_A; reserved_b = 2 * SHARE_B; end
+      default: begin reserved_a = 11'd512;     reserved_b = 11'd512;     end
+    endcase
+
+  always_ff @(posedge clk) begin
+    room    <= (!sending[0] || fifo_count[0] + reserved_a <= 11'd512 - SHARE_A)
+            && (!sending[1] || fifo_count[1] + reserved_b <= 11'd512 - SHARE_B);
+    granted <= request_valid && request_grant;
+  end
+
+  assign request_valid = state == STREAM && bursts_requested != 4'd9 && room && !granted;
 
   always_ff @(posedge clk)
     slot_burst <= {window_slot, 3'd0} + 16'(window_slot);
@@ -325,7 +341,13 @@ module bfc_transient_readout #(
   // ==================================================================== halfword split
   // Read word w of the block holds halfwords 2w and 2w + 1, and halfword h
   // is beam h mod 9 of its record. Beams 0 to 3 and 8 go to port A, beams
-  // 4 to 7 to port B, each repacked two halfwords to a word.
+  // 4 to 7 to port B, each repacked two halfwords to a word. The masks are
+  // indexed by the beam of the low halfword.
+  localparam logic [8:0] LOW_TO_A  = 9'b1_0000_1111;
+  localparam logic [8:0] LOW_TO_B  = 9'b0_1111_0000;
+  localparam logic [8:0] HIGH_TO_A = 9'b1_1000_0111;
+  localparam logic [8:0] HIGH_TO_B = 9'b0_0111_1000;
+
   logic [3:0]  beam_low;
   logic        split_valid;
   logic [31:0] split_data;
@@ -339,10 +361,8 @@ module bfc_transient_readout #(
     end else begin
       split_valid <= read_valid;
       split_data  <= read_data;
-      take_low    <= {beam_low inside {4'd4, 4'd5, 4'd6, 4'd7},
-                      beam_low inside {4'd0, 4'd1, 4'd2, 4'd3, 4'd8}};
-      take_high   <= {beam_low inside {4'd3, 4'd4, 4'd5, 4'd6},
-                      beam_low inside {4'd7, 4'd8, 4'd0, 4'd1, 4'd2}};
+      take_low    <= {LOW_TO_B[beam_low], LOW_TO_A[beam_low]};
+      take_high   <= {HIGH_TO_B[beam_low], HIGH_TO_A[beam_low]};
       if (read_valid)
         beam_low <= beam_low >= 4'd7 ? beam_low - 4'd7 : beam_low + 4'd2;
     end
@@ -361,6 +381,9 @@ module bfc_transient_readout #(
     logic [15:0] half_word;
     logic        low;
     logic        high;
+    logic [10:0] last_word;
+
+    assign last_word = p == 0 ? LAST_WORD_A : LAST_WORD_B;
 
     assign low  = split_valid && sending[p] && take_low[p];
     assign high = split_valid && sending[p] && take_high[p];
@@ -417,11 +440,11 @@ module bfc_transient_readout #(
         if (fetching) begin
           payload_valid[p] <= 1'b1;
           payload_data[p]  <= fifo_word;
-          payload_last[p]  <= port_words[p] == LAST_WORD[p];
+          payload_last[p]  <= port_words[p] == last_word;
         end else if (payload_valid[p] && payload_ready[p]) begin
           payload_valid[p] <= 1'b0;
           port_words[p]    <= port_words[p] + 1'b1;
-          if (port_words[p] == LAST_WORD[p])
+          if (port_words[p] == last_word)
             port_done[p] <= 1'b1;
         end
       end

@@ -452,18 +452,24 @@ module bfc_transient_writer #(
   logic [31:0]  fetch_word;
 
   // A record starting on an odd halfword is loaded one halfword up, so
-  // every write takes the two lowest halfwords and shifts by a word.
+  // every write takes the two lowest halfwords and shifts by a word. The
+  // record is loaded in every idle cycle, so the decision reaches only the
+  // five pending flags and not the 160 record bits.
   always_ff @(posedge clk)
-    if (!rst_n) begin
+    if (!rst_n)
       word_pending <= '0;
-    end else if (gather_write) begin
+    else if (gather_write)
       word_pending <= 5'b11111;
+    else
+      word_pending <= word_pending >> 1;
+
+  always_ff @(posedge clk)
+    if (word_pending == '0) begin
       low_enable   <= burst_offset[0] ? 5'b11110 : 5'b11111;
       high_enable  <= burst_offset[0] ? 5'b11111 : 5'b01111;
       word_record  <= burst_offset[0] ? {held_data, 16'd0} : {16'd0, held_data};
       word_address <= {fill_half, burst_offset[8:1]};
-    end else if (word_pending[0]) begin
-      word_pending <= word_pending >> 1;
+    end else begin
       low_enable   <= low_enable >> 1;
       high_enable  <= high_enable >> 1;
       word_record  <= word_record >> 32;
@@ -558,7 +564,7 @@ module bfc_transient_writer #(
   // the halfword writes of one record end before the next record's
   always_ff @(posedge clk)
     if (rst_n)
-      assert (!(gather_write && word_pending[4:1] != '0))
+      assert (!(gather_write && word_pending != '0))
         else $error("transient writer: records closer than the halfword writes allow");
 `endif
 

@@ -113,18 +113,18 @@ FAULTS = {
         [(WRITER, "    straddle  <= burst_offset >= 9'd504;", "    straddle  <= 1'b0;")],
         ["scenario:last_burst_held_over_straddle"]),
     "beam_8_to_port_b": (
-        [(READOUT, "      take_low    <= {beam_low inside {4'd4, 4'd5, 4'd6, 4'd7},\n"
-                   "                      beam_low inside {4'd0, 4'd1, 4'd2, 4'd3, 4'd8}};",
-          "      take_low    <= {beam_low inside {4'd4, 4'd5, 4'd6, 4'd7, 4'd8},\n"
-          "                      beam_low inside {4'd0, 4'd1, 4'd2, 4'd3}};")],
+        [(READOUT, "  localparam logic [8:0] LOW_TO_A  = 9'b1_0000_1111;\n"
+                   "  localparam logic [8:0] LOW_TO_B  = 9'b0_1111_0000;",
+          "  localparam logic [8:0] LOW_TO_A  = 9'b0_0000_1111;\n"
+          "  localparam logic [8:0] LOW_TO_B  = 9'b1_1111_0000;")],
         ["scenario:window_bit_exact"]),
     "port_halfwords_reversed": (
         [(READOUT, "            push_data <= held_half ? {split_data[15:0], half_word} : split_data;",
           "            push_data <= held_half ? {half_word, split_data[15:0]} : split_data;")],
         ["scenario:window_bit_exact"]),
     "window_slot_not_wrapped": (
-        [(TOP, "      open_slot  = 13'(open_position + 15'(RING_BLOCKS));",
-          "      open_slot  = 13'(open_position);")],
+        [(TOP, "  assign open_slot  = open_below ? 13'(open_position + 15'(RING_BLOCKS))",
+          "  assign open_slot  = open_below ? 13'(open_position)")],
         ["scenario:restart_after_count_jump"]),
 }
 
