@@ -257,6 +257,8 @@ module bfc_transient_readout #(
                       || (state == STREAM && frame_end)
                       || (state == ABORT && window_remaining != 13'd0));
 
+  logic abort_step;
+
   // ==================================================================== table port B
   // The abort step clears only blocks the writer has completed. Its compare
   // is made in the cycle itself, because the walk moves one block a cycle.
@@ -264,17 +266,25 @@ module bfc_transient_readout #(
   assign is_complete_now = window_next <= complete_block;
 
   // A clear reaches the table one cycle after its release, still ahead of
-  // any writer access that the release allows (decision point 3 of the
-  // writer is three cycles later).
+  // any writer access that the release allows (the writer decides from
+  // window state at least three cycles old). The abort step's clear has a
+  // register of its own, so nothing but an AND follows its compare.
   logic [12:0] clear_address;
+  logic        clear_released;
+  logic        clear_walked;
 
   always_ff @(posedge clk)
-    if (!rst_n)
-      entry_clear <= 1'b0;
-    else begin
-      entry_clear   <= release_block && (state != ABORT || is_complete_now);
-      clear_address <= window_slot;
+    if (!rst_n) begin
+      clear_released <= 1'b0;
+      clear_walked   <= 1'b0;
+    end else begin
+      clear_released <= release_block && state != ABORT;
+      clear_walked   <= abort_step && is_complete_now;
+      clear_address  <= window_slot;
     end
+
+  assign abort_step  = !stop && !stopping && state == ABORT && window_remaining != 13'd0;
+  assign entry_clear = clear_released || clear_walked;
 
   assign entry_read    = state == WAIT && !abort && tests_ready && !below_restart && is_complete
                          && !stop && !entry_clear;

@@ -24,8 +24,8 @@ FAULTS = {
           "    is_complete   <= window_next <= complete_block + 55'sd1;")],
         ["model:last_burst_held", "scenario:blocks_below_start"]),
     "abort_keeps_entries": (
-        [(READOUT, "      entry_clear   <= release_block && (state != ABORT || is_complete_now);",
-          "      entry_clear   <= release_block && state != ABORT;")],
+        [(READOUT, "      clear_walked   <= abort_step && is_complete_now;",
+          "      clear_walked   <= 1'b0;")],
         ["model:abort_after_held_readout", "scenario:host_abort"]),
     "readout_waits_for_valid": (
         [(READOUT, "            block_omitted <= 1'b1;\n            state         <= state_t'(last_block ? IDLE : WAIT);",
