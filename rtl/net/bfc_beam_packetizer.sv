@@ -4,7 +4,8 @@
 module bfc_beam_packetizer
   import bfc_pkg::*;
 #(
-  parameter logic [7:0] FIRST_BEAM = 8'd0
+  parameter logic [7:0] FIRST_BEAM = 8'd0,
+  parameter int         BEAM_COUNT = PORT_A_BEAMS
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
@@ -12,7 +13,7 @@ module bfc_beam_packetizer
   input  logic                           quant_strobe,
   input  logic                           quant_first,
   input  logic [COUNT_WIDTH-1:0]         quant_count,
-  input  logic [3:0][2*QUANT_WIDTH-1:0]  quant_data,
+  input  logic [BEAM_COUNT-1:0][2*QUANT_WIDTH-1:0] quant_data,
   input  logic [CONVERTERS-1:0]          quant_mask,
   input  logic                           quant_bank,
   input  logic [15:0]                    station_id,
@@ -26,7 +27,8 @@ module bfc_beam_packetizer
 );
 
   localparam int SAMPLE_BITS = $clog2(PACKET_SAMPLES);
-  localparam int WORD_BITS   = 4 * 2 * QUANT_WIDTH;
+  localparam int WORD_BITS   = BEAM_COUNT * 2 * QUANT_WIDTH;
+  localparam int BEAM_BITS   = $clog2(BEAM_COUNT);
 
   // ------------------------------------------------------------------ fill decisions
   // A block starts only at sample 0 of the 512 grid and must run without a
@@ -87,7 +89,8 @@ module bfc_beam_packetizer
     count_held  <= quant_count;
     mask_held   <= quant_mask;
     bank_held   <= quant_bank;
-    data_held   <= {quant_data[0], quant_data[1], quant_data[2], quant_data[3]};
+    for (int j = 0; j < BEAM_COUNT; j++)
+      data_held[WORD_BITS - 1 - 16*j -: 16] <= quant_data[j];
   end
 
   // ------------------------------------------------------------------ fill state
@@ -162,13 +165,30 @@ module bfc_beam_packetizer
   logic [WORD_BITS-1:0]   store_q;
   logic [WORD_BITS-1:0]   store_held;
   logic [SAMPLE_BITS-1:0] read_word;
+  logic [BEAM_BITS-1:0]   read_pair;
 
   always_ff @(posedge clk) begin
     if (block_start || block_continue)
       payload_store[{fill_buffer, sample_held}] <= data_held;
   end
 
-  assign read_word = SAMPLE_BITS'(payload_offset[12:3] - 10'd2);
+  // read position
+  // A sample takes 2 x BEAM_COUNT payload bytes, which is not a power of two
+  // for five beams, so the sample and the pair within it are counted beside
+  // the framer's offset rather than sliced from it. The framer steps the
+  // offset by two in every cycle of a frame, and the count restarts when
+  // the next offset is the first payload byte after the header.
+  always_ff @(posedge clk) begin
+    if (payload_offset == 13'd14) begin
+      read_word <= '0;
+      read_pair <= '0;
+    end else if (read_pair == BEAM_BITS'(BEAM_COUNT - 1)) begin
+      read_word <= read_word + 1'b1;
+      read_pair <= '0;
+    end else begin
+      read_pair <= read_pair + 1'b1;
+    end
+  end
 
   // The block RAM output is registered once more before the pair select.
   always_ff @(posedge clk) begin
@@ -180,19 +200,21 @@ module bfc_beam_packetizer
   // The header pair and the header test are formed a cycle ahead, so the
   // output stage is only the pair select of store_held and the header
   // override, all from registers beside it.
-  logic [127:0] header;
-  logic [12:0]  offset_read;
-  logic [15:0]  header_pair;
-  logic         in_header;
-  logic [1:0]   pair_held;
+  logic [127:0]         header;
+  logic [12:0]          offset_read;
+  logic [15:0]          header_pair;
+  logic                 in_header;
+  logic [BEAM_BITS-1:0] pair_read;
+  logic [BEAM_BITS-1:0] pair_held;
 
-  assign header = {block_count[read_buffer], 8'h01, 8'h01, FIRST_BEAM, 8'd4,
+  assign header = {block_count[read_buffer], 8'h01, FORMAT_VERSION, FIRST_BEAM, 8'(BEAM_COUNT),
                    4'd0, block_mask[read_buffer], 7'd0, block_bank[read_buffer],
                    station_id};
 
   always_ff @(posedge clk) begin
     offset_read  <= payload_offset;
-    pair_held    <= offset_read[2:1];
+    pair_read    <= read_pair;
+    pair_held    <= pair_read;
     in_header    <= offset_read < 13'd16;
     header_pair  <= header[127 - 16*offset_read[3:1] -: 16];
     payload_data <= in_header ? header_pair : store_held[WORD_BITS - 1 - 16*pair_held -: 16];

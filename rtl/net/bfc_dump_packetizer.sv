@@ -353,7 +353,7 @@ module bfc_dump_packetizer
   logic [12:0]      offset_read;
   logic [12:0]      offset_held;
 
-  assign header = {info_count, 8'h02, 8'h01, 6'd0, staged_packet, 8'(PACKET_BASELINES),
+  assign header = {info_count, 8'h02, FORMAT_VERSION, 6'd0, staged_packet, 8'(PACKET_BASELINES),
                    4'd0, info_mask, 6'd0, info_partial, 1'b0, station_id,
                    info_length, info_frames,
                    info_pair_valid[0], info_pair_valid[1], info_pair_valid[2], info_pair_valid[3],

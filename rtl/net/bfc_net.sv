@@ -4,7 +4,7 @@
 module bfc_net
   import bfc_pkg::*;
 #(
-  parameter int FIFO_DEPTH         = 10240,
+  parameter int FIFO_DEPTH         = 12288,
   parameter int DUMP_READY_LATENCY = 0
 ) (
   input  logic                                  clk,
@@ -53,7 +53,7 @@ module bfc_net
 
   // records to the transient unit
   output logic                                  record_valid,
-  output wire  [127:0]                          record_data,
+  output wire  [RECORD_BITS-1:0]                record_data,
   output logic [61:0]                           record_count,
   output logic [CONVERTERS-1:0]                 record_mask,
   output logic                                  record_bank,
@@ -98,6 +98,16 @@ module bfc_net
 );
 
   localparam int FREE_WIDTH = $clog2(FIFO_DEPTH / 2) + 1;
+
+  // ------------------------------------------------------------------ beams of each port
+  // Beam frames carry beams 0-3 on port A and 4-8 on port B. Transient frames
+  // carry beams 0-3 and 8 on port A and 4-7 on port B, the record halfwords
+  // as the readout splits them, so each port sends one four-beam and one
+  // five-beam stream.
+  localparam int PORT_FIRST [2]      = '{0, PORT_A_BEAMS};
+  localparam int PORT_COUNT [2]      = '{PORT_A_BEAMS, PORT_B_BEAMS};
+  localparam int TRANSIENT_COUNT [2] = '{PORT_A_BEAMS + BEAMS - 8, 8 - PORT_A_BEAMS};
+  localparam int SLOT_BEAMS          = PORT_A_BEAMS > PORT_B_BEAMS ? PORT_A_BEAMS : PORT_B_BEAMS;
 
   // ------------------------------------------------------------------ resets on arrival
   // Every reset arrives in registers of its own for each block that uses
@@ -204,14 +214,17 @@ module bfc_net
   wire [1:0] transient_busy;
 
   for (genvar p = 0; p < 2; p++) begin : g_port
+    localparam int FIRST = PORT_FIRST[p];
+    localparam int COUNT = PORT_COUNT[p];
+
     logic                                beam_strobe_held;
     logic                                beam_first_held;
     logic [COUNT_WIDTH-1:0]              beam_count_held;
-    logic [3:0][BEAM_WIDTH-1:0]          beam_re_held;
-    logic [3:0][BEAM_WIDTH-1:0]          beam_im_held;
+    logic [COUNT-1:0][BEAM_WIDTH-1:0]    beam_re_held;
+    logic [COUNT-1:0][BEAM_WIDTH-1:0]    beam_im_held;
     logic [CONVERTERS-1:0]               beam_mask_held;
     logic                                beam_bank_held;
-    logic [3:0][4:0]                     shift_held;
+    logic [COUNT-1:0][4:0]               shift_held;
     logic [15:0]                         station_id_held;
     logic                                enable_held;
     logic [47:0]                         src_mac_held;
@@ -223,7 +236,7 @@ module bfc_net
     logic                                quant_strobe;
     logic                                quant_first;
     logic [COUNT_WIDTH-1:0]              quant_count;
-    logic [3:0][2*QUANT_WIDTH-1:0]       quant_data;
+    logic [COUNT-1:0][2*QUANT_WIDTH-1:0] quant_data;
     logic [CONVERTERS-1:0]               quant_mask;
     logic                                quant_bank;
     logic                                beam_request;
@@ -281,7 +294,7 @@ module bfc_net
     logic                                buffer_filling;
     logic                                buffer_busy;
     logic                                able;
-    logic [3:0][2*QUANT_WIDTH-1:0]       record_part;
+    logic [COUNT-1:0][2*QUANT_WIDTH-1:0] record_part;
 
     // beam sums and settings on arrival
     // Each port takes its own copy of the beam word and of its settings.
@@ -290,11 +303,11 @@ module bfc_net
       beam_strobe_held <= beam_strobe;
       beam_first_held  <= beam_first;
       beam_count_held  <= beam_count;
-      beam_re_held     <= beam_re[4*p +: 4];
-      beam_im_held     <= beam_im[4*p +: 4];
+      beam_re_held     <= beam_re[FIRST +: COUNT];
+      beam_im_held     <= beam_im[FIRST +: COUNT];
       beam_mask_held   <= beam_mask;
       beam_bank_held   <= beam_bank;
-      shift_held       <= requant_shift[4*p +: 4];
+      shift_held       <= requant_shift[FIRST +: COUNT];
       station_id_held  <= station_id;
       enable_held      <= net_enable[p];
       src_mac_held     <= src_mac[p];
@@ -320,7 +333,7 @@ module bfc_net
     end
 
     // requantizer
-    bfc_requant requant (
+    bfc_requant #(.BEAM_COUNT(COUNT), .SLOT_BEAMS(SLOT_BEAMS)) requant (
       .clk              (clk),
       .rst_n            (requant_rst_n[p]),
       .beam_strobe      (beam_strobe_held),
@@ -337,14 +350,16 @@ module bfc_net
       .quant_data       (quant_data),
       .quant_mask       (quant_mask),
       .quant_bank       (quant_bank),
-      .saturation_pulse (saturation_pulse[4*p +: 4])
+      .saturation_pulse (saturation_pulse[FIRST +: COUNT])
     );
 
     // records, port A carries the labels
+    // Both requantizers run the same number of phases, so the two halves of
+    // a record leave in the same cycle.
     always_ff @(posedge clk)
       record_part <= quant_data;
 
-    assign record_data[64*p +: 64] = record_part;
+    assign record_data[16*FIRST +: 16*COUNT] = record_part;
 
     if (p == 0) begin : g_record
       always_ff @(posedge clk) begin
@@ -362,7 +377,7 @@ module bfc_net
     end
 
     // beam packets
-    bfc_beam_packetizer #(.FIRST_BEAM(8'(4 * p))) beam_packetizer (
+    bfc_beam_packetizer #(.FIRST_BEAM(8'(FIRST)), .BEAM_COUNT(COUNT)) beam_packetizer (
       .clk            (clk),
       .rst_n          (packet_rst_n[p]),
       .quant_strobe   (quant_strobe),
@@ -380,7 +395,7 @@ module bfc_net
     );
 
     // transient frames
-    bfc_transient_buffer #(.FIRST_BEAM(8'(4 * p))) transient_buffer (
+    bfc_transient_buffer #(.FIRST_BEAM(8'(FIRST)), .BEAM_COUNT(TRANSIENT_COUNT[p])) transient_buffer (
       .clk            (clk),
       .rst_n          (transient_por_n[p]),
       .frame_start    (transient_start_held),
@@ -409,7 +424,12 @@ module bfc_net
     assign transient_busy[p]  = buffer_busy;
 
     // framing
-    bfc_udp_framer #(.FIFO_WORDS(FIFO_DEPTH / 2), .FREE_WIDTH(FREE_WIDTH)) framer (
+    bfc_udp_framer #(
+      .FIFO_WORDS      (FIFO_DEPTH / 2),
+      .FREE_WIDTH      (FREE_WIDTH),
+      .BEAM_COUNT      (COUNT),
+      .TRANSIENT_COUNT (TRANSIENT_COUNT[p])
+    ) framer (
       .clk               (clk),
       .rst_n             (framer_rst_n[p]),
       .port_enable       (enable_held),

@@ -1,46 +1,53 @@
 // ----------------------------------------------------------------------------
-// bfc_requant.sv  beam sums to 8+8 bits for four beams
+// bfc_requant.sv  beam sums to 8+8 bits for one port
 // ----------------------------------------------------------------------------
 module bfc_requant
   import bfc_pkg::*;
-(
+#(
+  parameter int BEAM_COUNT = PORT_A_BEAMS,
+  parameter int SLOT_BEAMS = BEAM_COUNT
+) (
   input  logic                                clk,
   input  logic                                rst_n,
 
   input  logic                                beam_strobe,
   input  logic                                beam_first,
   input  logic [COUNT_WIDTH-1:0]              beam_count,
-  input  logic [3:0][BEAM_WIDTH-1:0]          beam_re,
-  input  logic [3:0][BEAM_WIDTH-1:0]          beam_im,
+  input  logic [BEAM_COUNT-1:0][BEAM_WIDTH-1:0] beam_re,
+  input  logic [BEAM_COUNT-1:0][BEAM_WIDTH-1:0] beam_im,
   input  logic [CONVERTERS-1:0]               beam_mask,
   input  logic                                beam_bank,
-  input  logic [3:0][4:0]                     shift,
+  input  logic [BEAM_COUNT-1:0][4:0]          shift,
 
   output logic                                quant_strobe,
   output logic                                quant_first,
   output logic [COUNT_WIDTH-1:0]              quant_count,
-  output logic [3:0][2*QUANT_WIDTH-1:0]       quant_data,
+  output logic [BEAM_COUNT-1:0][2*QUANT_WIDTH-1:0] quant_data,
   output logic [CONVERTERS-1:0]               quant_mask,
   output logic                                quant_bank,
-  output logic [3:0]                          saturation_pulse
+  output logic [BEAM_COUNT-1:0]               saturation_pulse
 );
 
-  localparam int COMPONENTS = 8;
+  localparam int COMPONENTS  = 2 * BEAM_COUNT;
+  localparam int PHASES      = 2 * SLOT_BEAMS;
+  localparam int PHASE_WIDTH = $clog2(PHASES);
   localparam int WIDE       = BEAM_WIDTH + 1;
   localparam int LIMIT      = (1 << (QUANT_WIDTH - 1)) - 1;
 
   // ------------------------------------------------------------------ capture
-  // One datapath serves the eight components in turn, the real part of beam j
-  // at phase 2j and its imaginary part at 2j+1. A sample leaves 14 cycles
-  // after its strobe, inside the 16-cycle sample period.
+  // One datapath serves the components in turn, the real part of beam j at
+  // phase 2j and its imaginary part at 2j+1. The phases run to 2 x SLOT_BEAMS,
+  // so both ports of the unit have the latency of the larger one and their
+  // samples leave in the same cycle, 15 cycles after the strobe for five
+  // beams. Phases past the port's own beams carry zero and are not collected.
   logic [COMPONENTS-1:0][BEAM_WIDTH-1:0] held;
-  logic [3:0][4:0]                       held_shift;
+  logic [BEAM_COUNT-1:0][4:0]            held_shift;
   logic                                  held_first;
   logic [COUNT_WIDTH-1:0]                held_count;
   logic [CONVERTERS-1:0]                 held_mask;
   logic                                  held_bank;
   logic                                  active;
-  logic [2:0]                            phase;
+  logic [PHASE_WIDTH-1:0]                phase;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -51,14 +58,14 @@ module bfc_requant
       phase  <= '0;
     end else if (active) begin
       phase <= phase + 1'b1;
-      if (phase == 3'(COMPONENTS - 1))
+      if (phase == PHASE_WIDTH'(PHASES - 1))
         active <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (beam_strobe) begin
-      for (int j = 0; j < 4; j++) begin
+      for (int j = 0; j < BEAM_COUNT; j++) begin
         held[2*j]     <= beam_re[j];
         held[2*j + 1] <= beam_im[j];
       end
@@ -82,13 +89,15 @@ module bfc_requant
   logic signed [WIDE-1:0] operand;
   logic [WIDE-1:0]        operand_bias;
   logic [4:0]             operand_shift;
-  logic [2:0]             operand_phase;
+  logic [PHASE_WIDTH-1:0] operand_phase;
   logic signed [WIDE-1:0] biased;
   logic [4:0]             biased_shift;
-  logic [2:0]             biased_phase;
+  logic [PHASE_WIDTH-1:0] biased_phase;
+  logic [PHASE_WIDTH-2:0] value_beam;
 
   assign value       = WIDE'(signed'(held[0]));
-  assign value_shift = held_shift[phase[2:1]];
+  assign value_beam  = phase[PHASE_WIDTH-1:1];
+  assign value_shift = int'(value_beam) < BEAM_COUNT ? held_shift[value_beam] : 5'd0;
 
   always_comb begin
     for (int i = 0; i < WIDE; i++) begin
@@ -114,7 +123,7 @@ module bfc_requant
 
   // ------------------------------------------------------------------ shift
   logic signed [WIDE-1:0] shifted;
-  logic [2:0]             shifted_phase;
+  logic [PHASE_WIDTH-1:0] shifted_phase;
   logic                   operand_valid;
   logic                   biased_valid;
   logic                   shifted_valid;
@@ -157,7 +166,7 @@ module bfc_requant
   logic                   fits;
   logic [QUANT_WIDTH-1:0] limited;
   logic                   limited_saturated;
-  logic [2:0]             limited_phase;
+  logic [PHASE_WIDTH-1:0] limited_phase;
   logic                   limited_valid;
 
   assign fits = shifted_fits;
@@ -188,9 +197,11 @@ module bfc_requant
   logic [COMPONENTS-1:0]                  saturated;
 
   always_ff @(posedge clk) begin
-    if (limited_valid) begin
-      collected[limited_phase] <= limited;
-      saturated[limited_phase] <= limited_saturated;
+    for (int c = 0; c < COMPONENTS; c++) begin
+      if (limited_valid && limited_phase == PHASE_WIDTH'(c)) begin
+        collected[c] <= limited;
+        saturated[c] <= limited_saturated;
+      end
     end
   end
 
@@ -201,7 +212,7 @@ module bfc_requant
     if (!rst_n)
       collect_done <= 1'b0;
     else
-      collect_done <= limited_valid && limited_phase == 3'(COMPONENTS - 1);
+      collect_done <= limited_valid && limited_phase == PHASE_WIDTH'(PHASES - 1);
   end
 
   always_ff @(posedge clk) begin
@@ -210,7 +221,7 @@ module bfc_requant
       saturation_pulse <= '0;
     end else begin
       quant_strobe <= collect_done;
-      for (int j = 0; j < 4; j++)
+      for (int j = 0; j < BEAM_COUNT; j++)
         saturation_pulse[j] <= collect_done && (saturated[2*j] || saturated[2*j + 1]);
     end
   end
@@ -221,12 +232,17 @@ module bfc_requant
       quant_count <= held_count;
       quant_mask  <= held_mask;
       quant_bank  <= held_bank;
-      for (int j = 0; j < 4; j++)
+      for (int j = 0; j < BEAM_COUNT; j++)
         quant_data[j] <= {collected[2*j], collected[2*j + 1]};
     end
   end
 
 `ifndef SYNTHESIS
+  initial begin
+    if (SLOT_BEAMS < BEAM_COUNT || PHASES + 5 > PERIOD_CYCLES)
+      $fatal(1, "bfc_requant: %0d phases do not fit the sample period", PHASES);
+  end
+
   // The labels are held from the strobe until the collected sample leaves, so
   // a strobe must not arrive inside that window.
   // The check waits for the first reset, because the registered reset

@@ -4,7 +4,8 @@
 module bfc_transient_buffer
   import bfc_pkg::*;
 #(
-  parameter logic [7:0] FIRST_BEAM = 8'd0
+  parameter logic [7:0] FIRST_BEAM = 8'd0,
+  parameter int         BEAM_COUNT = 4
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -28,7 +29,7 @@ module bfc_transient_buffer
   output logic [15:0]            payload_data
 );
 
-  localparam int FRAME_WORDS  = 2 * PACKET_SAMPLES;
+  localparam int FRAME_WORDS  = BEAM_COUNT * PACKET_SAMPLES / 2;
   localparam int ADDRESS_BITS = $clog2(FRAME_WORDS);
 
   // ------------------------------------------------------------------ fill state
@@ -127,12 +128,13 @@ module bfc_transient_buffer
   end
 
   // ------------------------------------------------------------------ payload pairs
-  // Bits 15:0 of a word hold the lower beam of its pair and leave first.
+  // Bits 15:0 of a word hold the earlier halfword of its pair and leave
+  // first, so the offset maps to the word without regard to the samples.
   logic [127:0] header;
   logic [12:0]  offset_read;
   logic [12:0]  offset_held;
 
-  assign header = {header_count, 8'h03, 8'h01, FIRST_BEAM, 8'd4,
+  assign header = {header_count, 8'h03, FORMAT_VERSION, FIRST_BEAM, 8'(BEAM_COUNT),
                    4'd0, header_mask, 7'd0, header_bank, station_id};
 
   always_ff @(posedge clk) begin

@@ -2,8 +2,10 @@
 // bfc_udp_framer.sv  Ethernet, IPv4 and UDP framing into a transmit FIFO
 // ----------------------------------------------------------------------------
 module bfc_udp_framer #(
-  parameter int FIFO_WORDS = 5120,
-  parameter int FREE_WIDTH = 14
+  parameter int FIFO_WORDS      = 6144,
+  parameter int FREE_WIDTH      = 14,
+  parameter int BEAM_COUNT      = 4,
+  parameter int TRANSIENT_COUNT = 4
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -46,21 +48,24 @@ module bfc_udp_framer #(
 
   // ------------------------------------------------------------------ frame sizes
   // Two bytes go to the FIFO in every cycle of a frame, so sizes are in words.
-  localparam int HEADER_BYTES       = 42;
-  localparam int BEAM_PAYLOAD_BYTES = 4112;
-  localparam int DUMP_PAYLOAD_BYTES = 2880;
-  localparam int BEAM_FRAME_BYTES   = HEADER_BYTES + BEAM_PAYLOAD_BYTES;
-  localparam int DUMP_FRAME_BYTES   = HEADER_BYTES + DUMP_PAYLOAD_BYTES;
-  localparam int HEADER_PAIRS       = HEADER_BYTES / 2;
-  localparam int BEAM_FRAME_WORDS   = BEAM_FRAME_BYTES / 2;
-  localparam int DUMP_FRAME_WORDS   = DUMP_FRAME_BYTES / 2;
+  // Beam and transient payloads hold two bytes per beam for each of the 512
+  // samples behind the 16-byte header, and the two kinds can differ in beams.
+  localparam int HEADER_BYTES            = 42;
+  localparam int BEAM_PAYLOAD_BYTES      = 16 + 2 * 512 * BEAM_COUNT;
+  localparam int TRANSIENT_PAYLOAD_BYTES = 16 + 2 * 512 * TRANSIENT_COUNT;
+  localparam int DUMP_PAYLOAD_BYTES      = 2880;
+  localparam int HEADER_PAIRS            = HEADER_BYTES / 2;
+  localparam int BEAM_FRAME_WORDS        = (HEADER_BYTES + BEAM_PAYLOAD_BYTES) / 2;
+  localparam int TRANSIENT_FRAME_WORDS   = (HEADER_BYTES + TRANSIENT_PAYLOAD_BYTES) / 2;
+  localparam int DUMP_FRAME_WORDS        = (HEADER_BYTES + DUMP_PAYLOAD_BYTES) / 2;
 
   // Dump and transient frames leave room for a beam frame behind them, so
   // they never make a beam frame drop. A FIFO too small for both never holds
-  // a beam frame. A transient frame has the beam frame's size.
+  // a beam frame.
   localparam int BEAM_RESERVE      = FIFO_WORDS >= DUMP_FRAME_WORDS + BEAM_FRAME_WORDS ?
                                      BEAM_FRAME_WORDS : 0;
-  localparam int TRANSIENT_RESERVE = FIFO_WORDS >= 2 * BEAM_FRAME_WORDS ? BEAM_FRAME_WORDS : 0;
+  localparam int TRANSIENT_RESERVE = FIFO_WORDS >= TRANSIENT_FRAME_WORDS + BEAM_FRAME_WORDS ?
+                                     BEAM_FRAME_WORDS : 0;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -86,7 +91,7 @@ module bfc_udp_framer #(
   assign port_ok   = port_enable && link_ready && fifo_alive;
   assign beam_fits = fifo_free >= FREE_WIDTH'(BEAM_FRAME_WORDS);
   assign dump_fits = fifo_free >= FREE_WIDTH'(DUMP_FRAME_WORDS + BEAM_RESERVE);
-  assign transient_fits = fifo_free >= FREE_WIDTH'(BEAM_FRAME_WORDS + TRANSIENT_RESERVE);
+  assign transient_fits = fifo_free >= FREE_WIDTH'(TRANSIENT_FRAME_WORDS + TRANSIENT_RESERVE);
   assign dump_pace = !port_ok || dump_fits;
 
   // The FIFO takes a word offered while fifo_alive is high. The write is
@@ -213,9 +218,19 @@ module bfc_udp_framer #(
           frame_src_ip  <= src_ip;
           frame_dst_ip  <= dst_ip;
           frame_ports   <= dump_frame ? dump_ports : transient_frame ? transient_ports : beam_ports;
-          ip_length     <= 16'(dump_frame ? DUMP_FRAME_BYTES - 14 : BEAM_FRAME_BYTES - 14);
-          udp_length    <= 16'(dump_frame ? DUMP_PAYLOAD_BYTES + 8 : BEAM_PAYLOAD_BYTES + 8);
-          last_index    <= 12'(dump_frame ? DUMP_FRAME_WORDS - 1 : BEAM_FRAME_WORDS - 1);
+          if (dump_frame) begin
+            ip_length  <= 16'(20 + 8 + DUMP_PAYLOAD_BYTES);
+            udp_length <= 16'(8 + DUMP_PAYLOAD_BYTES);
+            last_index <= 12'(DUMP_FRAME_WORDS - 1);
+          end else if (transient_frame) begin
+            ip_length  <= 16'(20 + 8 + TRANSIENT_PAYLOAD_BYTES);
+            udp_length <= 16'(8 + TRANSIENT_PAYLOAD_BYTES);
+            last_index <= 12'(TRANSIENT_FRAME_WORDS - 1);
+          end else begin
+            ip_length  <= 16'(20 + 8 + BEAM_PAYLOAD_BYTES);
+            udp_length <= 16'(8 + BEAM_PAYLOAD_BYTES);
+            last_index <= 12'(BEAM_FRAME_WORDS - 1);
+          end
         end
         2'd1: checksum_sum <= 20'h4500 + 20'(ip_length) + 20'(identification) + 20'h4000 + 20'h4011
                               + 20'(frame_src_ip[31:16]) + 20'(frame_src_ip[15:0])
