@@ -109,22 +109,41 @@ module bfc_transient_buffer
   end
 
   // ------------------------------------------------------------------ frame store
-  logic [31:0]             store [0:FRAME_WORDS-1];
-  logic [31:0]             store_q;
-  logic [31:0]             store_held;
-  logic [ADDRESS_BITS-1:0] read_word;
+  // One 512 x 36 block RAM per bank, each read into a fabric register before
+  // the bank select. A frame of five beams takes three banks, and a store
+  // left to synthesis put the bank select straight behind the block RAM
+  // outputs, the worst array-clock path of the unit.
+  localparam int BANK_DEPTH   = 512;
+  localparam int BANKS        = (FRAME_WORDS + BANK_DEPTH - 1) / BANK_DEPTH;
+  localparam int OFFSET_BITS  = $clog2(BANK_DEPTH);
+  localparam int BANK_BITS    = ADDRESS_BITS > OFFSET_BITS ? ADDRESS_BITS - OFFSET_BITS : 1;
 
-  always_ff @(posedge clk) begin
-    if (take_word)
-      store[address] <= word_data;
+  logic [ADDRESS_BITS-1:0]   read_word;
+  logic [BANK_BITS-1:0]      write_bank;
+  logic [BANK_BITS-1:0]      read_bank;
+  logic [BANK_BITS-1:0]      bank_read;
+  logic [BANKS-1:0][31:0]    bank_q;
+  logic [31:0]               store_held;
+
+  assign read_word  = ADDRESS_BITS'(payload_offset[12:2] - 11'd4);
+  assign write_bank = BANK_BITS'(address >> OFFSET_BITS);
+  assign read_bank  = BANK_BITS'(read_word >> OFFSET_BITS);
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic [31:0] bank_store [0:BANK_DEPTH-1];
+
+    always_ff @(posedge clk) begin
+      if (take_word && write_bank == BANK_BITS'(b))
+        bank_store[address[OFFSET_BITS-1:0]] <= word_data;
+    end
+
+    always_ff @(posedge clk)
+      bank_q[b] <= bank_store[read_word[OFFSET_BITS-1:0]];
   end
 
-  assign read_word = ADDRESS_BITS'(payload_offset[12:2] - 11'd4);
-
-  // The block RAM output is registered once more before the pair select.
   always_ff @(posedge clk) begin
-    store_q    <= store[read_word];
-    store_held <= store_q;
+    bank_read  <= read_bank;
+    store_held <= int'(bank_read) < BANKS ? bank_q[bank_read] : 32'd0;
   end
 
   // ------------------------------------------------------------------ payload pairs
