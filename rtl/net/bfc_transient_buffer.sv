@@ -110,9 +110,9 @@ module bfc_transient_buffer
 
   // ------------------------------------------------------------------ frame store
   // One 512 x 36 block RAM per bank, each read into a fabric register before
-  // the bank select. A frame of five beams takes three banks, and a store
-  // left to synthesis put the bank select straight behind the block RAM
-  // outputs, the worst array-clock path of the unit.
+  // the bank select, so the slow block RAM output drives no logic. A frame
+  // of five beams takes three banks, and a store left to synthesis put the
+  // bank select straight behind the block RAM outputs.
   localparam int BANK_DEPTH   = 512;
   localparam int BANKS        = (FRAME_WORDS + BANK_DEPTH - 1) / BANK_DEPTH;
   localparam int OFFSET_BITS  = $clog2(BANK_DEPTH);
@@ -122,7 +122,9 @@ module bfc_transient_buffer
   logic [BANK_BITS-1:0]      write_bank;
   logic [BANK_BITS-1:0]      read_bank;
   logic [BANK_BITS-1:0]      bank_read;
+  logic [BANK_BITS-1:0]      bank_select;
   logic [BANKS-1:0][31:0]    bank_q;
+  logic [BANKS-1:0][31:0]    bank_held;
   logic [31:0]               store_held;
 
   assign read_word  = ADDRESS_BITS'(payload_offset[12:2] - 11'd4);
@@ -137,14 +139,18 @@ module bfc_transient_buffer
         bank_store[address[OFFSET_BITS-1:0]] <= word_data;
     end
 
-    always_ff @(posedge clk)
-      bank_q[b] <= bank_store[read_word[OFFSET_BITS-1:0]];
+    always_ff @(posedge clk) begin
+      bank_q[b]    <= bank_store[read_word[OFFSET_BITS-1:0]];
+      bank_held[b] <= bank_q[b];
+    end
   end
 
   always_ff @(posedge clk) begin
-    bank_read  <= read_bank;
-    store_held <= int'(bank_read) < BANKS ? bank_q[bank_read] : 32'd0;
+    bank_read   <= read_bank;
+    bank_select <= bank_read;
   end
+
+  assign store_held = int'(bank_select) < BANKS ? bank_held[bank_select] : 32'd0;
 
   // ------------------------------------------------------------------ payload pairs
   // Bits 15:0 of a word hold the earlier halfword of its pair and leave
