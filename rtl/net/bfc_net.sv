@@ -104,10 +104,7 @@ module bfc_net
   // carry beams 0-3 and 8 on port A and 4-7 on port B, the record halfwords
   // as the readout splits them, so each port sends one four-beam and one
   // five-beam stream.
-  localparam int PORT_FIRST [2]      = '{0, PORT_A_BEAMS};
-  localparam int PORT_COUNT [2]      = '{PORT_A_BEAMS, PORT_B_BEAMS};
-  localparam int TRANSIENT_COUNT [2] = '{PORT_A_BEAMS + BEAMS - 8, 8 - PORT_A_BEAMS};
-  localparam int SLOT_BEAMS          = PORT_A_BEAMS > PORT_B_BEAMS ? PORT_A_BEAMS : PORT_B_BEAMS;
+  localparam int SLOT_BEAMS = PORT_A_BEAMS > PORT_B_BEAMS ? PORT_A_BEAMS : PORT_B_BEAMS;
 
   // ------------------------------------------------------------------ resets on arrival
   // Every reset arrives in registers of its own for each block that uses
@@ -214,8 +211,9 @@ module bfc_net
   wire [1:0] transient_busy;
 
   for (genvar p = 0; p < 2; p++) begin : g_port
-    localparam int FIRST = PORT_FIRST[p];
-    localparam int COUNT = PORT_COUNT[p];
+    localparam int FIRST           = p == 0 ? 0 : PORT_A_BEAMS;
+    localparam int COUNT           = p == 0 ? PORT_A_BEAMS : PORT_B_BEAMS;
+    localparam int TRANSIENT_COUNT = p == 0 ? PORT_A_BEAMS + BEAMS - 8 : 8 - PORT_A_BEAMS;
 
     logic                                beam_strobe_held;
     logic                                beam_first_held;
@@ -395,7 +393,7 @@ module bfc_net
     );
 
     // transient frames
-    bfc_transient_buffer #(.FIRST_BEAM(8'(FIRST)), .BEAM_COUNT(TRANSIENT_COUNT[p])) transient_buffer (
+    bfc_transient_buffer #(.FIRST_BEAM(8'(FIRST)), .BEAM_COUNT(TRANSIENT_COUNT)) transient_buffer (
       .clk            (clk),
       .rst_n          (transient_por_n[p]),
       .frame_start    (transient_start_held),
@@ -428,7 +426,7 @@ module bfc_net
       .FIFO_WORDS      (FIFO_DEPTH / 2),
       .FREE_WIDTH      (FREE_WIDTH),
       .BEAM_COUNT      (COUNT),
-      .TRANSIENT_COUNT (TRANSIENT_COUNT[p])
+      .TRANSIENT_COUNT (TRANSIENT_COUNT)
     ) framer (
       .clk               (clk),
       .rst_n             (framer_rst_n[p]),

@@ -9,17 +9,36 @@ ETHERTYPE_IPV4 = 0x0800
 HEADER_BYTES = 42
 APP_HEADER_BYTES = 16
 PACKET_SAMPLES = 512
-BEAMS_PER_PACKET = 4
 PACKET_BASELINES = 176
-BEAM_PAYLOAD_BYTES = APP_HEADER_BYTES + PACKET_SAMPLES * BEAMS_PER_PACKET * 2
 DUMP_PAYLOAD_BYTES = APP_HEADER_BYTES + 48 + PACKET_BASELINES * 16
-BEAM_FRAME_BYTES = HEADER_BYTES + BEAM_PAYLOAD_BYTES + 4
-DUMP_FRAME_BYTES = HEADER_BYTES + DUMP_PAYLOAD_BYTES + 4
 TYPE_BEAM = 0x01
 TYPE_DUMP = 0x02
 TYPE_TRANSIENT = 0x03
-FORMAT_VERSION = 0x01
+FORMAT_VERSION = 0x02
 QUANT_LIMIT = 127
+
+# beams of each port, A = 0 and B = 1, in payload order
+BEAM_BEAMS = ((0, 1, 2, 3), (4, 5, 6, 7, 8))
+TRANSIENT_BEAMS = ((0, 1, 2, 3, 8), (4, 5, 6, 7))
+FIRST_BEAM = (0, 4)
+
+# IPv4 total length, UDP length and frame with FCS of each frame, as the
+# specification's framing table gives them
+LENGTHS = {
+    (0, TYPE_BEAM): (4140, 4120, 4158),
+    (0, TYPE_TRANSIENT): (5164, 5144, 5182),
+    (0, TYPE_DUMP): (2908, 2888, 2926),
+    (1, TYPE_BEAM): (5164, 5144, 5182),
+    (1, TYPE_TRANSIENT): (4140, 4120, 4158),
+}
+
+
+def beam_payload_bytes(beams):
+    return APP_HEADER_BYTES + PACKET_SAMPLES * beams * 2
+
+
+FRAME_BYTES = {HEADER_BYTES + beam_payload_bytes(4) + 4, HEADER_BYTES + beam_payload_bytes(5) + 4,
+               HEADER_BYTES + DUMP_PAYLOAD_BYTES + 4}
 
 
 class FrameError(Exception):
@@ -52,7 +71,7 @@ def decode_frame(raw):
     if raw[:8] != PREAMBLE:
         raise FrameError(f"preamble/SFD {raw[:8].hex()}")
     body = raw[8:]
-    if len(body) not in (BEAM_FRAME_BYTES, DUMP_FRAME_BYTES):
+    if len(body) not in FRAME_BYTES:
         raise FrameError(f"frame of {len(body)} bytes")
     fcs = int.from_bytes(body[-4:], "little")
     if zlib.crc32(body[:-4]) != fcs:
@@ -86,8 +105,9 @@ def decode_frame(raw):
         raise FrameError(f"format version {version}")
     if mask & 0xF0:
         raise FrameError(f"mask byte {mask:#x}")
-    if kind in (TYPE_BEAM, TYPE_TRANSIENT) and len(payload) != BEAM_PAYLOAD_BYTES:
-        raise FrameError("beam payload length")
+    if kind in (TYPE_BEAM, TYPE_TRANSIENT) and (
+            field11 not in (4, 5) or len(payload) != beam_payload_bytes(field11)):
+        raise FrameError(f"beam payload of {len(payload)} bytes for {field11} beams")
     if kind == TYPE_DUMP and len(payload) != DUMP_PAYLOAD_BYTES:
         raise FrameError("dump payload length")
     if kind not in (TYPE_BEAM, TYPE_DUMP, TYPE_TRANSIENT):
@@ -109,31 +129,37 @@ def decode_frame(raw):
         "flags": flags,
         "station": station,
         "payload": payload,
+        "ip_length": total_length,
+        "udp_length": udp_length,
+        "frame_bytes": len(body),
     }
 
 
-def beam_payload(samples, first_beam):
-    """Payload bytes after the header for 512 samples of (re[8], im[8], ...)."""
+def beam_payload(samples, beams):
+    """Payload bytes after the header for 512 samples of (re[9], im[9]),
+    the listed beams of each sample in turn."""
     data = bytearray()
     for re, im in samples:
-        for j in range(BEAMS_PER_PACKET):
-            data += struct.pack(">bb", re[first_beam + j], im[first_beam + j])
+        for k in beams:
+            data += struct.pack(">bb", re[k], im[k])
     return bytes(data)
 
 
+def app_header(count, kind, field10, field11, mask, flags, station):
+    return struct.pack(">QBBBBBBH", count, kind, FORMAT_VERSION, field10, field11, mask, flags,
+                       station)
+
+
 def transient_words(records, port):
-    """The 1,024 words of port p's transient frame from 512 records of eight
-    beams, records[r][k] = (I, Q). A record is 128 bits with beam k in bits
-    16k+15..16k and I in the upper byte, SDRAM word j holds its bits
-    32j+31..32j, and word 2r+j of the frame is SDRAM word 2p+j of record r."""
-    words = []
+    """The words of port p's transient frame from 512 records of nine beams,
+    records[r][k] = (I, Q). Halfword h = {I, Q} runs over the port's beams
+    of each record in turn, and word w = {halfword 2w + 1, halfword 2w}."""
+    halfwords = []
     for record in records:
-        value = 0
-        for k, (i, q) in enumerate(record):
-            value |= ((int(i) & 0xFF) << 8 | (int(q) & 0xFF)) << (16 * k)
-        for j in range(2):
-            words.append((value >> (32 * (2 * port + j))) & 0xFFFFFFFF)
-    return words
+        for k in TRANSIENT_BEAMS[port]:
+            i, q = record[k]
+            halfwords.append((int(i) & 0xFF) << 8 | (int(q) & 0xFF))
+    return [halfwords[2 * w] | halfwords[2 * w + 1] << 16 for w in range(len(halfwords) // 2)]
 
 
 def dump_payload(info, words, packet):

@@ -4,13 +4,13 @@
 module tb_net;
   import bfc_pkg::*;
 
-  parameter int FIFO_DEPTH         = 10240;
+  parameter int FIFO_DEPTH         = 12288;
   parameter int DUMP_READY_LATENCY = 0;
 
   localparam int MAX_SAMPLES   = 16384;
   localparam int MAX_DUMPS     = 4;
   localparam int MAX_TRANSIENT = 64;
-  localparam int FRAME_WORDS   = 1024;
+  localparam int FRAME_STRIDE  = 1280;
   localparam int DUMP_WORDS    = BASELINES;
   localparam int DRAIN_CYCLES  = 40000;
   localparam int SAMPLE_BITS   = 64 + 8 + 2 * BEAMS * 40;
@@ -108,7 +108,7 @@ module tb_net;
   logic [1:0][15:0]                     transient_destination_port;
 
   logic                                 record_valid;
-  logic [127:0]                         record_data;
+  logic [RECORD_BITS-1:0]               record_data;
   logic [61:0]                          record_count;
   logic [CONVERTERS-1:0]                record_mask;
   logic                                 record_bank;
@@ -522,7 +522,8 @@ module tb_net;
   logic [63:0]            plan_count    [0:MAX_TRANSIENT-1];
   logic [3:0]             plan_mask     [0:MAX_TRANSIENT-1];
   logic                   plan_bank     [0:MAX_TRANSIENT-1];
-  logic [31:0]            plan_words    [0:MAX_TRANSIENT*FRAME_WORDS-1];
+  logic [31:0]            plan_words    [0:MAX_TRANSIENT*FRAME_STRIDE-1];
+  int                     frame_words   [2];
   int                     sample_index = -1;
   int                     drops_pending [2];
   int                     link_watch    [2];
@@ -559,7 +560,8 @@ module tb_net;
     end
     $fclose(fd);
     if (transient_total > 0)
-      $readmemh({stim, "/transient.hex"}, plan_words, 0, transient_total * FRAME_WORDS - 1);
+      $readmemh({stim, "/transient.hex"}, plan_words, 0, transient_total * FRAME_STRIDE - 1);
+    frame_words   = '{256 * (PORT_A_BEAMS + BEAMS - 8), 256 * (8 - PORT_A_BEAMS)};
     drops_pending = '{0, 0};
     link_watch    = '{-1, -1};
   end
@@ -619,7 +621,7 @@ module tb_net;
         if (offered[p] && accept_line[p][1]) begin
           offered[p] = 1'b0;
           word[p]++;
-          if (word[p] == FRAME_WORDS) begin
+          if (word[p] == frame_words[p]) begin
             busy[p] = 1'b0;
             $fwrite(out, "TRANSIENT filled %0d %0d %0.1f\n", p, frame[p], $realtime);
           end
@@ -656,8 +658,8 @@ module tb_net;
 
         if (offered[p]) begin
           transient_valid[p] = 1'b1;
-          transient_data[p]  = plan_words[frame[p] * FRAME_WORDS + word[p]];
-          transient_last[p]  = word[p] == FRAME_WORDS - 1;
+          transient_data[p]  = plan_words[frame[p] * FRAME_STRIDE + word[p]];
+          transient_last[p]  = word[p] == frame_words[p] - 1;
         end
         if (drops_pending[p] > 0 && !dropped_before[p]) begin
           transient_dropped[p] = 1'b1;
@@ -676,6 +678,44 @@ module tb_net;
     end
   end
 
+  // ==================================================================== transient take rule
+  // At every frame boundary where a transient frame is the only one waiting
+  // and the port can take frames, the queued words (the FIFO's words less
+  // its free count) are logged against the writer's choice. The largest
+  // queue at a take and the smallest at a refusal bound the threshold.
+  int take_queued_max    [2];
+  int refuse_queued_min  [2];
+  int transient_takes    [2];
+  int transient_refusals [2];
+
+  initial begin
+    take_queued_max    = '{-1, -1};
+    refuse_queued_min  = '{1 << 30, 1 << 30};
+    transient_takes    = '{0, 0};
+    transient_refusals = '{0, 0};
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_take
+    logic considered = 1'b0;
+    int   queued     = 0;
+
+    always @(posedge clk) begin
+      if (considered && dut.g_port[p].framer.state == 3'd1) begin
+        transient_takes[p]++;
+        if (queued > take_queued_max[p])
+          take_queued_max[p] = queued;
+      end else if (considered) begin
+        transient_refusals[p]++;
+        if (queued < refuse_queued_min[p])
+          refuse_queued_min[p] = queued;
+      end
+      considered <= dut.framer_rst_n[p] && dut.g_port[p].framer.state == 3'd0 &&
+                    dut.g_port[p].framer.port_ok && dut.g_port[p].transient_request &&
+                    !dut.g_port[p].beam_request && !dut.g_port[p].framer_dump_request;
+      queued     <= FIFO_DEPTH / 2 - int'(dut.g_port[p].fifo_free);
+    end
+  end
+
   // ==================================================================== records
   // With +records every record is written out for comparison with the
   // requantized beams.
@@ -685,7 +725,7 @@ module tb_net;
 
   always @(posedge clk) begin
     if (records_wanted && por_n && record_valid)
-      $fwrite(out, "RECORD %016x %0d %0d %032x\n", record_count, record_mask, record_bank, record_data);
+      $fwrite(out, "RECORD %016x %0d %0d %036x\n", record_count, record_mask, record_bank, record_data);
   end
 
   // ==================================================================== scenario events
@@ -837,6 +877,10 @@ module tb_net;
       $fwrite(out, "COUNT link_status %0d %0d\n", p, link_status[p]);
       $fwrite(out, "COUNT transient_free %0d %0d\n", p, transient_free[p]);
       $fwrite(out, "COUNT transient_able %0d %0d\n", p, transient_able[p]);
+      $fwrite(out, "COUNT take_queued_max %0d %0d\n", p, take_queued_max[p]);
+      $fwrite(out, "COUNT refuse_queued_min %0d %0d\n", p, refuse_queued_min[p]);
+      $fwrite(out, "COUNT transient_takes %0d %0d\n", p, transient_takes[p]);
+      $fwrite(out, "COUNT transient_refusals %0d %0d\n", p, transient_refusals[p]);
     end
     for (int k = 0; k < BEAMS; k++)
       $fwrite(out, "COUNT saturations %0d %0d\n", k, saturation_count[k]);

@@ -28,11 +28,11 @@ RTL = [ROOT / "rtl" / "bfc_pkg.sv"] + COMMON + sorted(RTL_NET.glob("*.sv"))
 BENCH = [ROOT / "sim" / "ecp5" / "ODDRX1F.sv", ROOT / "sim" / "ecp5" / "IDDRX1F.sv",
          ROOT / "tests" / "net" / "tb_net.sv"]
 
-BEAMS = 8
+BEAMS = 9
 BEAM_WIDTH = 38
 BASELINES = 528
 MAX_DUMPS = 4
-SHIFTS = (0, 1, 5, 16, 31, 20, 12, 8)
+SHIFTS = (0, 1, 5, 16, 31, 20, 12, 8, 24)
 STATION_ID = 0x5A3C
 DUMP_PORTS = 0xB000B001
 PORTS = (
@@ -42,6 +42,8 @@ PORTS = (
      "dst_ip": 0x0A020001, "ports": 0xC004C005, "transient_ports": 0xD006D007},
 )
 MAX_TRANSIENT = 64
+TRANSIENT_STRIDE = 1280
+FIFO_DEPTH = 12288
 SIM_TIMEOUT = 900
 
 
@@ -132,7 +134,7 @@ class Scenario:
         """A transient frame for port p, started by the stand-in readout at
         beam sample `earliest` or once the port's buffer is free, with its
         first word offered `first` idle cycles after the start and a word
-        every `spacing` cycles. Its 512 records carry all eight beams."""
+        every `spacing` cycles. Its 512 records carry all nine beams."""
         records = self.rng.integers(-128, 128, size=(nf.PACKET_SAMPLES, BEAMS, 2))
         block = int(self.rng.integers(0, 1 << 51))
         frame = {"port": port, "earliest": earliest, "spacing": spacing, "first": first,
@@ -203,7 +205,8 @@ class Scenario:
                              f"{frame['bank']}\n")
         with open(directory / "transient.hex", "w") as handle:
             for frame in self.transients:
-                handle.write("".join(f"{word:08x}\n" for word in frame["words"]))
+                words = frame["words"] + [0] * (TRANSIENT_STRIDE - len(frame["words"]))
+                handle.write("".join(f"{word:08x}\n" for word in words))
         with open(directory / "events.txt", "w") as handle:
             for sample, action, a, b in sorted(self.events, key=lambda e: e[0]):
                 handle.write(f"{sample} {action} {a} {b}\n")
@@ -233,7 +236,7 @@ class Scenario:
         return quant_re, quant_im, [int(t) for t in totals]
 
 
-def run(binaries, scenario, depth=10240, tx_ppm=100, latency=0, single_offers=False, records=False):
+def run(binaries, scenario, depth=FIFO_DEPTH, tx_ppm=100, latency=0, single_offers=False, records=False):
     binary = binary_for(binaries, depth, latency)
     directory = BUILD / "cases" / scenario.name
     scenario.write(directory)
@@ -333,6 +336,9 @@ def check(scenario, record, truncated_allowed=(0, 0), identification_restarts=Fa
             assert fields["src_ip"] == settings["src_ip"] and fields["dst_ip"] == settings["dst_ip"]
             assert fields["station"] == STATION_ID
             identifications.append(fields["identification"])
+            lengths = (fields["ip_length"], fields["udp_length"], fields["frame_bytes"])
+            assert lengths == nf.LENGTHS[(port, fields["kind"])], \
+                f"port {port}: lengths {lengths} of a frame of type {fields['kind']}"
             if fields["kind"] == nf.TYPE_BEAM:
                 assert (fields["src_port"] << 16 | fields["dst_port"]) == settings["ports"]
                 check_beam(scenario, blocks, port, fields)
@@ -435,32 +441,29 @@ def model_port(port):
 
 
 def model_beam_frame(scenario, blocks, quant_re, quant_im, port, fields):
-    """The frame the model builds for this block, with the identification seen."""
+    """The frame of this block from the model's requantized samples and the
+    model's framing, with the identification seen."""
     first, end = blocks[fields["count"]]
     mask = 0
     for sample in scenario.samples[first:end]:
         mask |= sample[1]
-    beams = slice(4 * port, 4 * port + 4)
-    packet = model_packets.BeamPacket(count=fields["count"], first_beam=4 * port, mask=mask,
-                                      bank=scenario.samples[first][2], station_id=STATION_ID,
-                                      quant_re=quant_re[first:end, beams],
-                                      quant_im=quant_im[first:end, beams])
+    beams = nf.BEAM_BEAMS[port]
+    samples = [([int(v) for v in quant_re[i]], [int(v) for v in quant_im[i]]) for i in range(first, end)]
+    payload = (nf.app_header(fields["count"], nf.TYPE_BEAM, nf.FIRST_BEAM[port], len(beams), mask,
+                             scenario.samples[first][2], STATION_ID)
+               + nf.beam_payload(samples, beams))
     ports = PORTS[port]["ports"]
-    return model_packets.build_frame(model_packets.build_beam_payload(packet), model_port(port),
-                                     (ports >> 16, ports & 0xFFFF), fields["identification"])
+    return model_packets.build_frame(payload, model_port(port), (ports >> 16, ports & 0xFFFF),
+                                     fields["identification"])
 
 
 def model_dump_frame(scenario, received, fields):
     number, index = received
     words, info = scenario.dumps[number]
-    span = slice(index * nf.PACKET_BASELINES, (index + 1) * nf.PACKET_BASELINES)
-    packet = model_packets.DumpPacket(count=info["count"], index=index, mask=nf.dump_mask(info),
-                                      partial=bool(info["partial"]), station_id=STATION_ID,
-                                      int_length=info["length"], frames=info["frames"],
-                                      pair_valid=tuple(info["pair_valid"]),
-                                      re=[w[0] for w in words[span]], im=[w[1] for w in words[span]])
-    return model_packets.build_frame(model_packets.build_dump_payload(packet), model_port(0),
-                                     (DUMP_PORTS >> 16, DUMP_PORTS & 0xFFFF),
+    payload = (nf.app_header(info["count"], nf.TYPE_DUMP, index, nf.PACKET_BASELINES,
+                             nf.dump_mask(info), info["partial"] << 1, STATION_ID)
+               + nf.dump_payload(info, words, index))
+    return model_packets.build_frame(payload, model_port(0), (DUMP_PORTS >> 16, DUMP_PORTS & 0xFFFF),
                                      fields["identification"])
 
 
@@ -472,14 +475,14 @@ def check_beam(scenario, blocks, port, fields):
     mask = 0
     for _c, sample_mask, _bank, _re, _im in samples:
         mask |= sample_mask
-    assert fields["field10"] == 4 * port and fields["field11"] == 4
+    assert fields["field10"] == nf.FIRST_BEAM[port] and fields["field11"] == len(nf.BEAM_BEAMS[port])
     assert fields["mask"] == mask, f"mask {fields['mask']:#x} expected {mask:#x}"
     assert fields["flags"] == samples[0][2]
     quantized = []
     for _c, _m, _b, re, im in samples:
         quantized.append(([nf.requantize(v, SHIFTS[k])[0] for k, v in enumerate(re)],
                           [nf.requantize(v, SHIFTS[k])[0] for k, v in enumerate(im)]))
-    expected = nf.beam_payload(quantized, 4 * port)
+    expected = nf.beam_payload(quantized, nf.BEAM_BEAMS[port])
     got = fields["payload"][16:]
     if got != expected:
         offset = next(i for i in range(len(expected)) if got[i] != expected[i])
@@ -489,17 +492,19 @@ def check_beam(scenario, blocks, port, fields):
 
 def check_transient(scenario, port, fields):
     """A transient frame against the plan frame of its count: the beam layout
-    with header type 0x03, beams 4p to 4p + 3 of the block's records."""
+    with header type 0x03, beams 0 to 3 and 8 of the block's records on port
+    A and beams 4 to 7 on port B."""
     matches = [n for n, frame in enumerate(scenario.transients)
                if frame["port"] == port and frame["count"] == fields["count"]]
     assert len(matches) == 1, f"port {port}: transient count {fields['count']:#x} matches no frame"
     frame = scenario.transients[matches[0]]
-    assert fields["field10"] == 4 * port and fields["field11"] == 4
+    beams = nf.TRANSIENT_BEAMS[port]
+    assert fields["field10"] == nf.FIRST_BEAM[port] and fields["field11"] == len(beams)
     assert fields["mask"] == frame["mask"], f"mask {fields['mask']:#x} expected {frame['mask']:#x}"
     assert fields["flags"] == frame["bank"]
     samples = [([int(v) for v in record[:, 0]], [int(v) for v in record[:, 1]])
                for record in frame["records"]]
-    expected = nf.beam_payload(samples, 4 * port)
+    expected = nf.beam_payload(samples, beams)
     got = fields["payload"][16:]
     if got != expected:
         offset = next(i for i in range(len(expected)) if got[i] != expected[i])
@@ -509,18 +514,20 @@ def check_transient(scenario, port, fields):
 
 
 def model_transient_frame(scenario, number, port, fields):
-    """The model's transient frame for this plan frame, with the
-    identification seen."""
+    """The transient frame of this plan frame, its payload halfwords taken
+    from the plan's readout words rather than from its records, with the
+    model's framing and the identification seen."""
     frame = scenario.transients[number]
-    beams = slice(4 * port, 4 * port + 4)
-    packet = model_packets.BeamPacket(count=frame["count"], first_beam=4 * port, mask=frame["mask"],
-                                      bank=frame["bank"], station_id=STATION_ID,
-                                      quant_re=frame["records"][:, beams, 0],
-                                      quant_im=frame["records"][:, beams, 1],
-                                      kind=model_packets.TYPE_TRANSIENT)
+    beams = nf.TRANSIENT_BEAMS[port]
+    body = bytearray()
+    for word in frame["words"]:
+        for halfword in (word & 0xFFFF, word >> 16):
+            body += halfword.to_bytes(2, "big")
+    payload = nf.app_header(frame["count"], nf.TYPE_TRANSIENT, nf.FIRST_BEAM[port], len(beams),
+                            frame["mask"], frame["bank"], STATION_ID) + bytes(body)
     ports = PORTS[port]["transient_ports"]
-    return model_packets.build_frame(model_packets.build_beam_payload(packet), model_port(port),
-                                     (ports >> 16, ports & 0xFFFF), fields["identification"])
+    return model_packets.build_frame(payload, model_port(port), (ports >> 16, ports & 0xFFFF),
+                                     fields["identification"])
 
 
 def check_dump(scenario, fields):
@@ -721,8 +728,9 @@ def test_rx_reset_and_disabled_dumps(binaries):
 
 
 def test_no_room(binaries):
-    """A FIFO of 4,096 bytes can never take a 4,154-byte beam frame, so every
-    beam frame is dropped for lack of room, while dump frames still pass."""
+    """A FIFO of 4,096 bytes can never take a beam frame of 4,154 or 5,178
+    bytes, so every beam frame is dropped for lack of room, while dump frames
+    still pass."""
     scenario = base_scenario("no_room", 61, blocks=6)
     scenario.dump(700)
     record = run(binaries, scenario, depth=4096)
@@ -743,7 +751,7 @@ def check_records(scenario, record, quant_re, quant_im):
         for k in range(BEAMS):
             expected |= ((int(quant_re[index, k]) & 0xFF) << 8 | (int(quant_im[index, k]) & 0xFF)) << (16 * k)
         assert (count, mask, bank) == (sample_count // 4, sample_mask, sample_bank), f"record {index}"
-        assert data == expected, f"record {index}: {data:032x} expected {expected:032x}"
+        assert data == expected, f"record {index}: {data:036x} expected {expected:036x}"
 
 
 def test_transient_frames(binaries):
@@ -781,12 +789,12 @@ def test_transient_word_held_until_ready(binaries):
 
 def test_transient_at_load(binaries):
     """The load of the specification's link budget: beams on both ports,
-    transient readout at the beam rate on both (a word every 8 cycles, one
+    transient readout at the beam rate on both (a word every 6 cycles, one
     frame per 512 samples) and two dumps on port A. Nothing is dropped."""
     scenario = base_scenario("transient_load", 83)
     for number in range(13):
         for port in (0, 1):
-            scenario.transient(port, 200 + 512 * number, spacing=8)
+            scenario.transient(port, 200 + 512 * number, spacing=6)
     scenario.dump(1000)
     scenario.dump(4000, partial=True)
     record = run(binaries, scenario)
@@ -905,7 +913,7 @@ def test_icarus_four_state(binaries):
     assert not any(set(word) & set("xXzZ") for line in lines for word in line.split()[1:]
                    if word not in ("frames_sent", "rx_frames", "rx_sent", "rx_counted",
                                    "link_status", "saturations", "dumps_sent", "dropped",
-                                   "lost", "dump_staged", "timing_errors")), \
+                                   "lost", "dump_staged", "timing_errors", "take_queued_max")), \
         "unknown value in the testbench output"
     summary = check(scenario, parse(text), dump_frames_expected=3)
     assert summary[0]["dropped"] == 0 and len(summary[1]["beams"]) == 3
