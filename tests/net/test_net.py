@@ -973,3 +973,44 @@ def build_frame(checksum_error=False):
              + struct.pack(">HHHH", 1, 2, 8 + len(payload), 0) + bytes(payload))
     return frame + zlib.crc32(frame).to_bytes(4, "little")
 
+
+
+@pytest.mark.xfail(strict=True, reason="the packet model on this branch still builds format version 1 "
+                   "payloads of four beams; the frames above take their payloads from net_frames")
+def test_model_payloads_at_format_version_2():
+    """The model's beam and transient payloads equal those of net_frames for
+    every beam and transient packet of both ports, five-beam ones included."""
+    rng = np.random.default_rng(101)
+    quant = rng.integers(-127, 128, size=(nf.PACKET_SAMPLES, BEAMS, 2))
+    samples = [([int(v) for v in sample[:, 0]], [int(v) for v in sample[:, 1]]) for sample in quant]
+    for kind, layout in ((nf.TYPE_BEAM, nf.BEAM_BEAMS), (nf.TYPE_TRANSIENT, nf.TRANSIENT_BEAMS)):
+        for port in (0, 1):
+            beams = list(layout[port])
+            packet = model_packets.BeamPacket(count=2048 * 77, first_beam=nf.FIRST_BEAM[port], mask=5,
+                                              bank=1, station_id=STATION_ID,
+                                              quant_re=quant[:, beams, 0], quant_im=quant[:, beams, 1],
+                                              kind=kind)
+            expected = (nf.app_header(2048 * 77, kind, nf.FIRST_BEAM[port], len(beams), 5, 1, STATION_ID)
+                        + nf.beam_payload(samples, beams))
+            assert model_packets.build_beam_payload(packet) == expected, (kind, port)
+
+
+def test_checker_rejects_wrong_lengths():
+    """A five-beam frame passes with port B's beam lengths and fails against
+    port A's, and one whose IPv4 total length keeps the four-beam 4,140 is
+    rejected."""
+    import struct
+    import zlib
+    payload = nf.app_header(0, nf.TYPE_BEAM, 4, 5, 0, 0, STATION_ID) + bytes(nf.beam_payload_bytes(5) - 16)
+    frame = model_packets.build_frame(payload, model_port(1), (1, 2), 3)
+    fields = nf.decode_frame(nf.PREAMBLE + frame)
+    lengths = (fields["ip_length"], fields["udp_length"], fields["frame_bytes"])
+    assert lengths == nf.LENGTHS[(1, nf.TYPE_BEAM)] == (5164, 5144, 5182)
+    assert lengths != nf.LENGTHS[(0, nf.TYPE_BEAM)]
+    bad = bytearray(frame[:-4])
+    bad[16:18] = struct.pack(">H", 4140)
+    bad[24:26] = b"\x00\x00"
+    bad[24:26] = struct.pack(">H", 0xFFFF - nf.ones_complement_sum(bytes(bad[14:34])))
+    bad = bytes(bad) + zlib.crc32(bytes(bad)).to_bytes(4, "little")
+    with pytest.raises(nf.FrameError, match="IPv4 total length 4140"):
+        nf.decode_frame(nf.PREAMBLE + bad)

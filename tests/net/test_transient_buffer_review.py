@@ -65,41 +65,72 @@ def test_tx_reset_cuts_transient_write(binaries):
     assert record["counts"][("transient_free", 0)] == 1
 
 
+TAKE_THRESHOLD = 1478
+
+
 def beam_rate_run(binaries, name, spacing):
     """Transient frames on both ports as fast as the buffers free, a word
     every `spacing` cycles, beside beam frames and without dumps. Returns per
-    port the transient frames sent between the second and the last beam
-    frame and the packet periods in that span."""
-    scenario = net.base_scenario(name, 99, blocks=10)
-    for _number in range(14):
+    port the transient frames that start on the pins within each packet
+    period between consecutive beam frames, from the third beam frame on,
+    and the checked take rule."""
+    scenario = net.base_scenario(name, 99, blocks=13)
+    for _number in range(17):
         for port in (0, 1):
             scenario.transient(port, 0, spacing=spacing)
     record = net.run(binaries, scenario)
     summary = net.check(scenario, record)
-    rates = []
+    periods = []
     for port in (0, 1):
         assert summary[port]["dropped"] == 0
+        check_take_rule(record, port)
         beams = [t for t, kind in port_frames(record, port) if kind == net.nf.TYPE_BEAM]
-        transients = [t for t, kind in port_frames(record, port)
-                      if kind == net.nf.TYPE_TRANSIENT and beams[1] < t < beams[-1]]
-        rates.append((len(transients), round((beams[-1] - beams[1]) / (PACKET_PERIOD_NS / 1000.0))))
-    return rates
+        transients = [t for t, kind in port_frames(record, port) if kind == net.nf.TYPE_TRANSIENT]
+        periods.append([len([t for t in transients if start < t < end])
+                        for start, end in zip(beams[2:], beams[3:])])
+    return periods
+
+
+def check_take_rule(record, port):
+    """The frame writer took a transient frame at no more than 1,478 queued
+    words (6,144 less a five-beam and a four-beam frame) and refused it at
+    every larger queue, and it refused at least once, so the bound was met."""
+    counts = record["counts"]
+    assert counts[("transient_takes", port)] > 0
+    assert counts[("transient_refusals", port)] > 0
+    assert 0 <= counts[("take_queued_max", port)] <= TAKE_THRESHOLD, \
+        f"port {port}: transient frame taken at {counts[('take_queued_max', port)]} queued words"
+    assert counts[("refuse_queued_min", port)] > TAKE_THRESHOLD, \
+        f"port {port}: transient frame refused at {counts[('refuse_queued_min', port)]} queued words"
+
+
+def test_take_rule_check_rejects_late_take():
+    """The take-rule check fails on a take at 1,479 queued words."""
+    counts = {("transient_takes", 0): 5, ("transient_refusals", 0): 3,
+              ("take_queued_max", 0): 1478, ("refuse_queued_min", 0): 1479}
+    check_take_rule({"counts": counts}, 0)
+    counts[("take_queued_max", 0)] = 1479
+    with pytest.raises(AssertionError, match="taken at 1479"):
+        check_take_rule({"counts": counts}, 0)
 
 
 def test_readout_keeps_beam_rate_beside_beams(binaries):
-    """A word every three cycles, the readout's own rate: each port sends a
-    transient frame in every packet period, the beam rate of the link
-    budget."""
-    for sent, periods in beam_rate_run(binaries, "review_beam_rate", 3):
-        assert sent >= periods, f"{sent} transient frames in {periods} packet periods"
+    """A word every three cycles, the readout's own rate: each port sends
+    exactly one transient frame in each of ten packet periods beside its beam
+    frames, the beam rate of the link budget, with the five-beam transient
+    frames of port A beside four-beam beam frames and the four-beam ones of
+    port B beside five-beam beam frames."""
+    for port, counts in enumerate(beam_rate_run(binaries, "review_beam_rate", 3)):
+        assert len(counts) >= 8
+        assert counts == [1] * len(counts), f"port {port}: transient frames per period {counts}"
 
 
 def test_beam_rate_check_rejects_slower_words(binaries):
-    """A word every eight cycles fills a buffer in one packet period, and
-    the buffer is free again only after the frame writer has read it, so the
-    rate check above must fail."""
-    for sent, periods in beam_rate_run(binaries, "review_beam_rate_slow", 8):
-        assert sent < periods, f"{sent} transient frames in {periods} packet periods"
+    """A word every eight cycles fills port A's buffer in more than a packet
+    period and port B's in one, and the buffer is free again only after the
+    frame writer has read it, so the rate check above must fail."""
+    for port, counts in enumerate(beam_rate_run(binaries, "review_beam_rate_slow", 8)):
+        assert counts != [1] * len(counts), f"port {port}: transient frames per period {counts}"
 
 
 def dump_beside_readout(binaries, name, phase):
@@ -128,7 +159,11 @@ def test_dump_leaves_beside_saturated_readout(binaries, phase):
 def test_dump_check_rejects_transient_first(binaries, monkeypatch):
     """A copy of the network unit whose frame writer takes a waiting
     transient frame ahead of a dump frame: the same dump then takes longer
-    than one 240-frame integration."""
+    than in the unit by more than the writer time of a five-beam transient
+    frame (26.0 us). With 12,288-byte FIFOs the copy still reads the dump
+    out within one 240-frame integration, so that bound alone would not
+    catch it."""
+    took_unit = dump_beside_readout(binaries, "review_dump_phase_0", 0)
     copy = BUILD / "rtl_net_transient_first"
     shutil.rmtree(copy, ignore_errors=True)
     shutil.copytree(ROOT / "rtl" / "net", copy)
@@ -140,7 +175,8 @@ def test_dump_check_rejects_transient_first(binaries, monkeypatch):
     monkeypatch.setattr(net, "RTL_NET", copy)
     monkeypatch.setattr(net, "RTL", [ROOT / "rtl" / "bfc_pkg.sv"] + net.COMMON + sorted(copy.glob("*.sv")))
     took = dump_beside_readout({}, "review_dump_transient_first", 0)
-    assert took >= DUMP_SAMPLES_240 * 160.0, f"dump read out in {took / 1000.0:.1f} us"
+    assert took > took_unit + 26000.0, \
+        f"dump read out in {took / 1000.0:.1f} us against {took_unit / 1000.0:.1f} us"
 
 
 def dump_rate(binaries, name, frames):
