@@ -112,7 +112,7 @@ full-length-short:
 .PHONY: ring-drop
 ring-drop:
 	$(PYTEST) tests/full_length/test_ring_drop_check.py
-	RING_DROP_BLOCKS=8192 $(PYTEST) -n 2 tests/transient/test_ring_drop.py -k "not planted"
+	RING_DROP_BLOCKS=7281 $(PYTEST) -n 2 tests/transient/test_ring_drop.py -k "not planted"
 	$(PYTHON) tests/full_length/ring_drop.py $(if $(RING_DROP_PASS),,--short) --threads $(THREADS)
 
 # ----------------------------------------------------------------------------

@@ -76,7 +76,7 @@ module transient_ooc (
   logic [3:0]   spacing;
   logic [31:0]  noise;
   logic         record_valid;
-  logic [127:0] record_data;
+  logic [143:0] record_data;
 
   always_ff @(posedge clk)
     if (!rst_n) begin
@@ -89,7 +89,7 @@ module transient_ooc (
       noise   <= {noise[30:0], noise[31] ^ noise[21] ^ noise[1] ^ noise[0]};
       if (spacing == 4'd15) begin
         count       <= count + 64'd4;
-        record_data <= {record_data[95:0], noise};
+        record_data <= {record_data[111:0], noise};
       end
     end
 
@@ -138,6 +138,8 @@ module transient_ooc (
     .running          (noise[27] | noise[26]),
     .start_strobe     (noise[25] & noise[24] & noise[23]),
     .start_count      ({noise, noise}),
+    .ring_slot0       (noise[12:0]),
+    .ring_epoch0      (noise[15:13]),
     .pin_count        (count + 64'd8),
     .trigger_level    (trigger_sample),
     .trigger_write    (noise[22] & noise[21] & noise[20]),
