@@ -107,7 +107,7 @@ full-length-short:
 
 # Both links down over a readout, then a later window (runs/full_length.md,
 # section 3): the checker's tests, the unit cases on the design's ring of
-# 8,192 blocks and the whole design over the case's cut of 8.5 ms.
+# 7,281 blocks and the whole design over the case's cut of 8.5 ms.
 # RING_DROP_PASS=1 keeps the links down over a whole ring pass instead.
 .PHONY: ring-drop
 ring-drop:
