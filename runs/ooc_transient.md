@@ -84,3 +84,25 @@ ports and the register file, each through its arrival register in
 `bfc_core`, are not timed. The stimulus drives the
 window sizes from a shift register, while in the design they come from a
 register that holds still.
+
+## 4 Nine-Beam Unit
+
+The transient unit of the nine-beam image (144-bit records, nine bursts per block, the
+7,281-block ring kept by counters) was placed out of context at 133.33 MHz with
+`SEED=n sh flow/ooc/transient.sh`. Three long paths were fixed at their cause before it
+met the third of margin.
+
+| Build | Seed | Array clock | Limiting path and fix |
+|---|---|---|---|
+| first nine-beam build | 1 | 71.98 MHz | readout room test multiplied `bursts_in_flight` by 148 in front of the SDRAM request; replaced by a registered count without a multiplier |
+| room test registered | 1 | 133.89 MHz | writer decision driving the load of the 160 record bits; the record is now loaded in idle cycles |
+| record loaded in idle cycles | 1 | 142.15 MHz | |
+| record loaded in idle cycles | 2 | 132.19 MHz | abort step's 55-bit completion compare into `entry_clear`; the abort clear now takes a register of its own |
+| abort clear registered (c4c2dc8) | 1 | 144.13 MHz (0.562 ns) | |
+| abort clear registered (c4c2dc8) | 2 | 146.07 MHz (0.654 ns) | |
+
+Crossings and hold met on both seeds of c4c2dc8, with a worst hold slack of 0.059 ns. Yosys
+counts 2,142 LUT4, 3,268 flip-flops and 8 DP16KD against 1,433, 2,428 and 7 for release
+1.0. The harness change (144-bit record shift register, ring slot and epoch from the noise
+word) was applied to a copy for these runs and is now in `flow/ooc/transient_ooc.sv`;
+the committed harness was not run again.
