@@ -197,6 +197,28 @@ unit gives the cost below.
 nextpnr packs the unit into 6,968 TRELLIS_COMB against 6,972. The replica
 check passed on every run.
 
+## 8 Nine-Beam Unit
+
+The network unit of the nine-beam image (one requantizer per port, a five-beam port B,
+144-bit records, transient buffers of 1,280 and 1,024 words, six-RAM FIFOs) was placed out
+of context with `sh flow/ooc/net.sh N` against 133.33 MHz on `clk` and 166.67 MHz on
+`clk_tx`. The first build reached 123.46 MHz on `clk`: synthesis had put the five-beam
+transient buffer's bank select behind the block RAM outputs. Each bank is now read into
+a fabric register before the select, with no added latency.
+
+| Seed | Commit | clk | clk_tx |
+|---|---|---|---|
+| 1 | bf9a3e5 (same logic as da701c9) | 140.98 MHz, met | 165.21 MHz, missed by 0.053 ns |
+| 2 | ecdb264 | 147.58 MHz, met | 167.73 MHz, met by 0.038 ns |
+| 3 | ecdb264 | 157.08 MHz, met | 167.87 MHz, met by 0.043 ns |
+
+The `clk_tx` figure is limited, as in release 1.0, by the FIFO block RAM's clock-to-output
+delay (4.26 ns) into its holding register. The fix would use the DP16KD output register,
+which the project's simulation model and Yosys's mapping do not provide. On seed 1 the
+script stopped at the timing miss, so its hold check did not run; seeds 2 and 3 met hold
+and the replica check. Yosys counts 28 DP16KD (beam buffers 4 + 5, transient buffers 3 + 2,
+dump store 2, FIFOs 6 + 6), 7,317 TRELLIS_COMB and 9,792 flip-flops.
+
 ## 7 Not checked
 
 The RGMII output and input cells and their pin timing are replaced by
