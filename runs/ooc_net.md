@@ -197,7 +197,7 @@ unit gives the cost below.
 nextpnr packs the unit into 6,968 TRELLIS_COMB against 6,972. The replica
 check passed on every run.
 
-## 8 Nine-Beam Unit
+## 7 Nine-Beam Unit
 
 The network unit of the nine-beam image (one requantizer per port, a five-beam port B,
 144-bit records, transient buffers of 1,280 and 1,024 words, six-RAM FIFOs) was placed out
@@ -219,7 +219,7 @@ script stopped at the timing miss, so its hold check did not run; seeds 2 and 3 
 and the replica check. Yosys counts 28 DP16KD (beam buffers 4 + 5, transient buffers 3 + 2,
 dump store 2, FIFOs 6 + 6), 7,317 TRELLIS_COMB and 9,792 flip-flops.
 
-## 7 Not checked
+## 8 Not checked
 
 The RGMII output and input cells and their pin timing are replaced by
 stand-ins and belong to the interface budget. The asynchronous reset paths
