@@ -733,4 +733,16 @@ module bfc_sdram_model #(
     join_none
   endtask
 
+  // Contents at the end of the run, written only with +sdram_dump=FILE
+  final begin
+    string dump_name;
+    int    dump_file;
+    if ($value$plusargs("sdram_dump=%s", dump_name)) begin
+      dump_file = $fopen(dump_name, "w");
+      foreach (memory[address])
+        $fwrite(dump_file, "%06x %08x %01x\n", address, memory[address], written[address]);
+      $fclose(dump_file);
+    end
+  end
+
 endmodule

@@ -280,7 +280,7 @@ module bfc_core
   logic [1:0][3:0]                        link_status;
 
   logic                                   record_valid;
-  logic [127:0]                           record_data;
+  logic [RECORD_BITS-1:0]                 record_data;
   logic [61:0]                            record_count;
   logic [CONVERTERS-1:0]                  record_mask;
   logic                                   record_bank;
@@ -387,6 +387,8 @@ module bfc_core
   logic [31:0]                            ring_ignored;
   logic [1:0][31:0]                       ring_packets_dropped;
   logic                                   arrival_buffered;
+  logic [12:0]                            ring_slot0;
+  logic [2:0]                             ring_epoch0;
 
   // The buffers sit with the network unit, so their status bit takes an
   // arrival register of its own before the register file.
@@ -408,6 +410,8 @@ module bfc_core
     .spi_miso                   (spi_miso),
     .ref_sample                 (ref_sample),
     .start_strobe               (start_strobe),
+    .ring_slot0                 (ring_slot0),
+    .ring_epoch0                (ring_epoch0),
     .pps_sample                 (pps_sample),
     .geared_clock               (geared_clock),
     .rxc_a                      (eth_a_rxc),
@@ -509,6 +513,8 @@ module bfc_core
   logic                                   arrival_array_reset;
   logic                                   arrival_running;
   logic                                   arrival_start;
+  logic [12:0]                            arrival_ring_slot0;
+  logic [2:0]                             arrival_ring_epoch0;
   logic [COUNT_WIDTH-1:0]                 arrival_pin_count;
   logic                                   arrival_trigger_level;
   logic                                   arrival_trigger;
@@ -517,7 +523,7 @@ module bfc_core
   logic [12:0]                            arrival_after;
   logic [4:0]                             arrival_clear;
   logic                                   arrival_record_valid;
-  logic [127:0]                           arrival_record_data;
+  logic [RECORD_BITS-1:0]                 arrival_record_data;
   logic [61:0]                            arrival_record_count;
   logic [CONVERTERS-1:0]                  arrival_record_mask;
   logic                                   arrival_record_bank;
@@ -529,6 +535,8 @@ module bfc_core
     arrival_array_reset   <= !transient_array_rst_n;
     arrival_running       <= running;
     arrival_start         <= start_strobe;
+    arrival_ring_slot0    <= ring_slot0;
+    arrival_ring_epoch0   <= ring_epoch0;
     arrival_pin_count     <= slot_count + COUNT_WIDTH'(PIN_LATENCY_SLOTS);
     arrival_trigger_level <= trigger_sample;
     arrival_trigger       <= ring_trigger;
@@ -565,6 +573,8 @@ module bfc_core
     .running          (arrival_running),
     .start_strobe     (arrival_start),
     .start_count      (arrival_pin_count),
+    .ring_slot0       (arrival_ring_slot0),
+    .ring_epoch0      (arrival_ring_epoch0),
     .pin_count        (arrival_pin_count),
     .trigger_level    (arrival_trigger_level),
     .trigger_write    (arrival_trigger),

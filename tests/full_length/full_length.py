@@ -42,24 +42,32 @@ CASE = ROOT / "tests" / "cases" / "full_length" / "full_length.json"
 BUILD = ROOT / "build" / "full_length"
 
 # ---------------------------------------------------------------- targets
-# Beam frames leave every 512 beam samples (81.92 us) and take 4,178 B on
-# the wire with preamble and the 12-byte gap.
-BEAM_FRAME_WIRE_BYTES = 4_178
-BEAM_PORT_MBPS        = 6_250_000 / 512 * BEAM_FRAME_WIRE_BYTES * 8 / 1e6
-BEAM_PAYLOAD_MBPS     = 800.0
+# Beam frames leave every 512 beam samples (81.92 us). On the wire with
+# preamble and the 12-byte gap a frame of four beams takes 4,178 B and one
+# of five beams 5,202 B. Port A carries beams 0 to 3 and transient frames
+# of beams 0 to 3 and 8, port B the other way round.
+PACKET_PERIODS_PER_S  = 6_250_000 / 512
+BEAM_WIRE_BYTES       = (4_178, 5_202)
+TRANSIENT_WIRE_BYTES  = (5_202, 4_178)
+PORT_BEAMS            = (4, 5)
+BEAM_PORT_MBPS        = tuple(PACKET_PERIODS_PER_S * size * 8 / 1e6 for size in BEAM_WIRE_BYTES)
+TRANSIENT_PORT_MBPS   = tuple(PACKET_PERIODS_PER_S * size * 8 / 1e6
+                              for size in TRANSIENT_WIRE_BYTES)
+BEAM_PAYLOAD_MBPS     = 900.0
 RATE_TOLERANCE        = 1e-3
+PORT_TOTAL_TOLERANCE  = 1e-2
 ACCUMULATOR_BITS      = 54
 
-# Records of eight beams (16 B) are written at the beam sample rate, and the
+# Records of nine beams (18 B) are written at the beam sample rate, and the
 # readout reads a window back at the same rate. A burst is 256 words of 32
-# bits, and a block of 512 records takes eight bursts.
-SDRAM_WRITE_MBPS      = 6_250_000 * 128 / 1e6
-SDRAM_READ_MBPS       = 6_250_000 * 128 / 1e6
+# bits, and a block of 512 records takes nine bursts.
+SDRAM_WRITE_MBPS      = 6_250_000 * 144 / 1e6
+SDRAM_READ_MBPS       = 6_250_000 * 144 / 1e6
 SDRAM_SHARE_LIMIT     = 0.70
 SDRAM_CYCLE_PS        = 10_000
-BURST_WORDS           = 256
-BLOCK_BURSTS          = 8
-RING_BURSTS           = 65_536
+BURST_WORDS           = transient.BURST_WORDS
+BLOCK_BURSTS          = transient.BLOCK_BURSTS
+RING_BURSTS           = transient.RING_BURSTS
 CLOSE_MARGIN_PS       = 20_000_000
 
 
@@ -81,7 +89,7 @@ def load_case(path=CASE, short=False):
 def integration_bounds(case):
     """Counts of the first whole integration after the start and of its end."""
     start = case["arms"][0]["time_load"]
-    span = 20 * case["int_length"]
+    span = tb_station.FRAME_SLOTS * case["int_length"]
     first = -(-start // span) * span
     return first, first + span
 
@@ -157,7 +165,7 @@ class PortFigures:
 
 def port_figures(capture_path, port_number, window_ps):
     """Rates from the frames captured on the pins. A beam frame must carry
-    the port's four beams and follow its predecessor by exactly 2,048
+    the port's beams (0 to 3 or 4 to 8) and follow its predecessor by exactly 2,048
     counts, a frame must leave in every packet period of the window, and
     the wire rate is taken over the beam frames that start inside it."""
     from bfc_model import packets
@@ -177,7 +185,7 @@ def port_figures(capture_path, port_number, window_ps):
             continue
         if header.kind == packets.TYPE_BEAM:
             beams.append((frame.start_ps, header.count, len(frame.data)))
-            if (header.index, header.size) != (4 * port_number, 4):
+            if (header.index, header.size) != (4 * port_number, PORT_BEAMS[port_number]):
                 figures.faults.append(f"beam frame of count {header.count} carries beams "
                                       f"{header.index} to {header.index + header.size - 1}")
     figures.beam_frames = len(beams)
@@ -197,9 +205,10 @@ def port_figures(capture_path, port_number, window_ps):
     per_frame = np.mean([(8 + length + 12) * 8 for _, _, length in beams[:-1]])
     figures.beam_mbps = (len(beams) - 1) * per_frame / span_s / 1e6
     figures.port_mbps = wire_bits / ((high - low) * 1e-12) / 1e6
-    if abs(figures.beam_mbps - BEAM_PORT_MBPS) > RATE_TOLERANCE * BEAM_PORT_MBPS:
+    target = BEAM_PORT_MBPS[port_number]
+    if abs(figures.beam_mbps - target) > RATE_TOLERANCE * target:
         figures.faults.append(f"beam rate {figures.beam_mbps:.2f} Mb/s against "
-                              f"{BEAM_PORT_MBPS:.2f} Mb/s")
+                              f"{target:.2f} Mb/s")
     return figures
 
 
@@ -241,15 +250,6 @@ def integration_faults(capture_path, model_run, first_count, int_length):
 
 # ---------------------------------------------------------------- SDRAM bursts
 @dataclass
-class Burst:
-    time_ps: int
-    kind: str
-    number: int
-    beats: int
-    words: int
-
-
-@dataclass
 class SdramFigures:
     blocks: int = 0
     interval_ps: tuple = (0, 0)
@@ -263,28 +263,7 @@ class SdramFigures:
     faults: list = field(default_factory=list)
 
 
-def parse_bursts(path):
-    """Bursts and refreshes of the pin monitor's log. Burst n sits in bank
-    n[2:1], row n[15:3] and columns from 256 n[0]."""
-    path = Path(path)
-    if not path.exists():
-        raise SimulationError(f"SDRAM burst log {path} was not written")
-    bursts, refreshes = [], 0
-    for number, line in enumerate(path.read_text().splitlines()):
-        words = line.split()
-        try:
-            if words[1] == "F":
-                refreshes += 1
-            elif words[1] in ("W", "R"):
-                at, bank, row, column, beats, count = (int(word) for word in
-                                                       [words[0]] + words[2:7])
-                burst = (row << 3) | (bank << 1) | (column // BURST_WORDS)
-                if column % BURST_WORDS:
-                    burst = -1
-                bursts.append(Burst(at, words[1], burst, beats, count))
-        except (ValueError, IndexError) as error:
-            raise SimulationError(f"{path}:{number + 1}: unparsed line {line!r}") from error
-    return bursts, refreshes
+parse_bursts = transient.parse_bursts
 
 
 def model_totals(simulator_output):
@@ -328,9 +307,8 @@ def sdram_figures(log_path, blocks, totals=None):
                               f"{figures.totals[1]} written, the device model {totals[0]} and "
                               f"{totals[1]}")
 
-    # reads: eight bursts of each block's slot, in window order
-    wanted = [BLOCK_BURSTS * (block % (RING_BURSTS // BLOCK_BURSTS)) + step
-              for block in blocks for step in range(BLOCK_BURSTS)]
+    # reads: nine bursts of each block's slot, in window order
+    wanted = [burst for block in blocks for burst in transient.block_bursts(block)]
     got = [burst.number for burst in reads]
     if got != wanted:
         first = next((index for index, (a, b) in enumerate(zip(got, wanted)) if a != b),
@@ -396,12 +374,39 @@ def sent_blocks(expectation):
             if item.state == "send"]
 
 
-def transient_port_mbps(frames):
+def transient_port_mbps(frames, port_number):
     """Wire rate of a port's transient frames from the first to the last."""
     if len(frames) < 2:
         return 0.0
     span_s = (frames[-1][0].start_ps - frames[0][0].start_ps) * 1e-12
-    return (len(frames) - 1) * BEAM_FRAME_WIRE_BYTES * 8 / span_s / 1e6
+    return (len(frames) - 1) * TRANSIENT_WIRE_BYTES[port_number] * 8 / span_s / 1e6
+
+
+def readout_port_mbps(capture_path, frames):
+    """Wire rate of every frame of a port from its first transient frame to
+    its last, beam, dump and transient frames together."""
+    if len(frames) < 2:
+        return 0.0
+    low, high = frames[0][0].start_ps, frames[-1][0].start_ps
+    bits = sum((frame.preamble + 1 + len(frame.data) + 12) * 8
+               for frame in parse_capture(capture_path) if low <= frame.start_ps < high)
+    return bits / ((high - low) * 1e-12) / 1e6
+
+
+def readout_faults(transient_mbps, port_mbps):
+    """Transient frames at the beam rate of their port's other stream, and
+    the port's whole load beside them at the link budget's total."""
+    faults = []
+    for port in range(2):
+        target = TRANSIENT_PORT_MBPS[port]
+        if transient_mbps[port] < (1 - RATE_TOLERANCE) * target:
+            faults.append(f"port {'ab'[port]}: transient rate {transient_mbps[port]:.2f} Mb/s, "
+                          f"below {target:.2f} Mb/s")
+        total = BEAM_PORT_MBPS[port] + target
+        if port_mbps[port] < (1 - PORT_TOTAL_TOLERANCE) * total:
+            faults.append(f"port {'ab'[port]}: {port_mbps[port]:.2f} Mb/s during the readout, "
+                          f"below {total:.2f} Mb/s")
+    return faults
 
 
 # ---------------------------------------------------------------- check
@@ -441,8 +446,12 @@ def check(directory, built, model_run, window_ps, integration_first, expectation
     if figures[0].first_count != figures[1].first_count or \
             figures[0].last_count != figures[1].last_count:
         faults.append("the ports cover different beam samples")
-    payload_mbps = sum(port.beam_frames for port in figures) * 512 * 4 * 16 / \
-        ((window_ps[1] - window_ps[0]) * 1e-12) / 1e6
+    payload_mbps = sum(port.beam_frames * beams for port, beams in zip(figures, PORT_BEAMS)) * \
+        512 * 16 / ((window_ps[1] - window_ps[0]) * 1e-12) / 1e6
+    # one beam frame per port more or less at the window's ends
+    periods = PACKET_PERIODS_PER_S * (window_ps[1] - window_ps[0]) * 1e-12
+    if abs(payload_mbps - BEAM_PAYLOAD_MBPS) > 2 * BEAM_PAYLOAD_MBPS / periods:
+        faults.append(f"beam payload {payload_mbps:.2f} Mb/s against {BEAM_PAYLOAD_MBPS:.0f} Mb/s")
 
     integration, largest = integration_faults(directory / "eth_a.txt", model_run,
                                               integration_first, built.case["int_length"])
@@ -455,9 +464,13 @@ def check(directory, built, model_run, window_ps, integration_first, expectation
     sdram = sdram_figures(directory / "sdram.txt", blocks,
                           model_totals(directory / "simulator.txt"))
     faults += [f"SDRAM: {fault}" for fault in sdram.faults]
+    transient_mbps = [transient_port_mbps(handed[port], port) for port in range(2)]
+    readout_mbps = [readout_port_mbps(directory / f"eth_{letter}.txt", handed[number])
+                    for number, letter in enumerate("ab")]
+    faults += readout_faults(transient_mbps, readout_mbps)
     return faults, {"ports": figures, "payload_mbps": payload_mbps, "largest": largest,
                     "registers": registers, "sdram": sdram, "transient": outcome,
-                    "transient_mbps": [transient_port_mbps(handed[port]) for port in range(2)]}
+                    "transient_mbps": transient_mbps, "readout_port_mbps": readout_mbps}
 
 
 # ---------------------------------------------------------------- run
@@ -542,6 +555,7 @@ def main(argv=None):
                     "before": window.before, "after": window.after,
                     "blocks_sent": [len(sent) for sent in figures["transient"].sent]},
         "transient_mbps": [round(value, 3) for value in figures["transient_mbps"]],
+        "readout_port_mbps": [round(value, 3) for value in figures["readout_port_mbps"]],
         "sdram": {"interval_ps": list(sdram.interval_ps), "blocks_read": sdram.blocks,
                   "written_words": sdram.written_words, "read_words": sdram.read_words,
                   "write_mbps": round(sdram.write_mbps, 3), "read_mbps": round(sdram.read_mbps, 3),

@@ -159,15 +159,30 @@ def test_wrapped_sum_fails(short_run, tmp_path):
 
 
 def test_rate_target_is_the_link_budget():
-    assert np.isclose(full_length.BEAM_PORT_MBPS, 408.0, atol=0.05)
+    assert np.allclose(full_length.BEAM_PORT_MBPS, (408.0, 508.0), atol=0.05)
+    assert np.allclose(full_length.TRANSIENT_PORT_MBPS, (508.0, 408.0), atol=0.05)
+    assert np.isclose(full_length.SDRAM_WRITE_MBPS, 900.0)
+
+
+def test_readout_rates():
+    """Transient frames at their port's rate beside the beams pass, a
+    readout 0.2% slow or a port total 2% short fails."""
+    transient = list(full_length.TRANSIENT_PORT_MBPS)
+    totals = [917.0, 916.5]
+    assert full_length.readout_faults(transient, totals) == []
+    assert any("transient rate" in fault for fault in
+               full_length.readout_faults([transient[0] * 0.998, transient[1]], totals))
+    assert any("during the readout" in fault for fault in
+               full_length.readout_faults(transient, [totals[0], totals[1] * 0.98]))
 
 
 # ---------------------------------------------------------------- SDRAM bursts
 BLOCK_PS      = 81_920_000
-WRITE_PS      = 10_240_000
+WRITE_PS      = BLOCK_PS / 9
 READ_SPACE_PS = 2_600_000
-FIRST_WRITE   = 293_000
-WINDOW        = list(range(8_190, 8_196))
+FIRST_WRITE   = 65_520
+WINDOW        = list(range(7_279, 7_285))
+RING_BURSTS   = 65_529
 
 
 def burst_line(time_ps, kind, number, words=256):
@@ -176,16 +191,17 @@ def burst_line(time_ps, kind, number, words=256):
 
 
 def sdram_lines(blocks=WINDOW, start_ps=1_000_000_000):
-    """Monitor lines of a design that writes a burst every 10.24 us and
-    reads each window block's eight bursts in one block period, with a
-    refresh every 7.7 us."""
+    """Monitor lines of a design that writes a burst every 9.10 us across
+    the ring's end and reads each window block's nine bursts in one block
+    period, with a refresh every 7.7 us."""
     lines = []
-    for step in range(len(blocks) * 8 + 24):
-        lines.append(burst_line(start_ps + step * WRITE_PS, "W", (FIRST_WRITE + step) % 65_536))
+    for step in range(len(blocks) * 9 + 24):
+        lines.append(burst_line(start_ps + round(step * WRITE_PS), "W",
+                                (FIRST_WRITE + step) % RING_BURSTS))
     for index, block in enumerate(blocks):
-        for step in range(8):
+        for step in range(9):
             lines.append(burst_line(start_ps + 5_000_000 + index * BLOCK_PS + step * READ_SPACE_PS,
-                                    "R", (8 * block + step) % 65_536))
+                                    "R", 9 * (block % 7_281) + step))
     for step in range(int(len(blocks) * BLOCK_PS / 7_700_000)):
         lines.append([start_ps + 3_000_000 + step * 7_700_000, "F"])
     return lines
@@ -209,9 +225,9 @@ def test_sdram_log_passes(tmp_path):
                                         totals_of(lines))
     assert figures.faults == []
     assert figures.blocks == len(WINDOW) and figures.refreshes > 0
-    assert np.isclose(figures.write_mbps, 800.0, rtol=1e-3)
-    assert np.isclose(figures.read_mbps, 800.0, rtol=1e-3)
-    assert np.isclose(figures.data_share, 0.5, rtol=1e-2)
+    assert np.isclose(figures.write_mbps, 900.0, rtol=1e-3)
+    assert np.isclose(figures.read_mbps, 900.0, rtol=1e-3)
+    assert np.isclose(figures.data_share, 0.5625, rtol=1e-2)
 
 
 def test_missing_write_burst_fails(tmp_path):

@@ -55,7 +55,7 @@ def test_sdram_log_passes(tmp_path):
     faults, figures = ring_drop.sdram_faults(save_sdram(tmp_path / "sdram.txt", lines), WINDOW,
                                              totals_of(lines))
     assert faults == []
-    assert figures["read_bursts"] == 8 * len(WINDOW)
+    assert figures["read_bursts"] == 9 * len(WINDOW)
 
 
 def test_dropped_write_burst_fails(tmp_path):

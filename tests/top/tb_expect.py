@@ -6,10 +6,11 @@ from dataclasses import dataclass, field
 import numpy as np
 
 from tb_harness import link_faults, parse_capture
-from tb_station import (BANK, CONV_DROP_HI, CONV_DROP_LO, CONV_LOSSES, CONV_REJOIN_HI,
+from tb_station import (BANK, BEAMS, CONV_DROP_HI, CONV_DROP_LO, CONV_LOSSES, CONV_REJOIN_HI,
                         CONV_REJOIN_LO, DUMPS_SENT, FRAMES_DROPPED, FRAMES_SENT,
                         PIN_LATENCY_SLOTS, SATURATIONS, SLOT_PS, START_JOIN_READS, STATUS,
-                        STATUS_PLL_LOCK, STATUS_RUNNING, SWAP_REFUSED, WEIGHT_REFUSED,
+                        STATUS_PLL_LOCK, STATUS_RUNNING, SWAP_REFUSED,
+                        WEIGHT_REFUSED,
                         array_resets, conv_register, model, net_register, port_configs, us)
 
 # Frames whose last sample reached the pins within this time of the end of
@@ -19,6 +20,52 @@ from tb_station import (BANK, CONV_DROP_HI, CONV_DROP_LO, CONV_LOSSES, CONV_REJO
 # takes 33.3 us on the wire. A dump leaves one packet per beam period.
 BEAM_LATENCY_PS = 100_000_000
 DUMP_LATENCY_PS = 400_000_000
+
+# ---------------------------------------------------------------- frame sizes
+# Sizes of each frame kind on each port, typed in from the packet format
+# (format version 2) rather than taken from the model: UDP payload, UDP
+# length, IPv4 total length and frame from destination MAC to FCS, then
+# header bytes 10 and 11. Dump frames leave on port A only.
+TYPE_BEAM, TYPE_DUMP, TYPE_TRANSIENT = 1, 2, 3
+FORMAT_VERSION = 0x02
+FRAME_SIZES = {
+    (TYPE_BEAM, 0):      (4_112, 4_120, 4_140, 4_158, 0, 4),
+    (TYPE_BEAM, 1):      (5_136, 5_144, 5_164, 5_182, 4, 5),
+    (TYPE_DUMP, 0):      (2_880, 2_888, 2_908, 2_926, None, 176),
+    (TYPE_TRANSIENT, 0): (5_136, 5_144, 5_164, 5_182, 0, 5),
+    (TYPE_TRANSIENT, 1): (4_112, 4_120, 4_140, 4_158, 4, 4),
+}
+
+
+def length_faults(data, port):
+    """Every length field of a captured frame (destination MAC to FCS)
+    against the size of its kind on its port, with the version byte and
+    the beam fields of the common header."""
+    data = bytes(data)
+    if len(data) < 42 + 16 + 4:
+        return [f"frame of {len(data)} bytes"]
+    payload = data[42:-4]
+    kind = payload[8]
+    sizes = FRAME_SIZES.get((kind, port))
+    if sizes is None:
+        return [f"frame kind {kind} on port {port}"]
+    udp_payload, udp_length, ip_length, frame_length, first, count = sizes
+    faults = []
+    found = {"frame length": len(data), "IPv4 total length": int.from_bytes(data[16:18], "big"),
+             "UDP length": int.from_bytes(data[38:40], "big"), "UDP payload": len(payload)}
+    for name, want in (("frame length", frame_length), ("IPv4 total length", ip_length),
+                       ("UDP length", udp_length), ("UDP payload", udp_payload)):
+        if found[name] != want:
+            faults.append(f"kind {kind}: {name} {found[name]}, expected {want}")
+    if payload[9] != FORMAT_VERSION:
+        faults.append(f"kind {kind}: format version {payload[9]:#04x}")
+    if first is not None and payload[10] != first:
+        faults.append(f"kind {kind}: first beam {payload[10]}, expected {first}")
+    if first is None and payload[10] > 2:
+        faults.append(f"kind {kind}: packet index {payload[10]}")
+    if payload[11] != count:
+        faults.append(f"kind {kind}: byte 11 is {payload[11]}, expected {count}")
+    return faults
 
 
 
@@ -38,6 +85,7 @@ class ModelRun:
     frames: list                       # per port, list of Expected
     saturations: np.ndarray
     dumps: int
+    saturation_ps: list = field(default_factory=list)   # per beam, pin times of saturated samples
 
 
 # ---------------------------------------------------------------- validity
@@ -94,7 +142,8 @@ def expected_frames(plan, scenes, spans):
     case = plan.case
     ports = port_configs(case)
     frames = ([], [])
-    saturations = np.zeros(8, dtype=np.int64)
+    saturations = np.zeros(BEAMS, dtype=np.int64)
+    saturation_ps = [[] for _ in range(BEAMS)]
     dumps = 0
     for number, (epoch, epoch_scene) in enumerate(zip(plan.epochs, scenes)):
         first = epoch.first_read
@@ -112,12 +161,17 @@ def expected_frames(plan, scenes, spans):
             config = station.RunConfig(first_count=first, weight_re=weight_re,
                                        weight_im=weight_im, swap_at=plan.swap_at,
                                        int_length=case["int_length"],
-                                       shifts=(case["shift"],) * 8, station_id=case["station_id"],
+                                       shifts=(case["shift"],) * BEAMS,
+                                       station_id=case["station_id"],
                                        dumps_enabled=case.get("dumps_enabled", True),
                                        ports=tuple(ports))
             result = station.run_station(samples, valid, config)
             inside = (result.beam_sample >= first_b) & (result.beam_sample < next_b)
             saturations += result.saturated[inside].sum(axis=0)
+            sample_ps = epoch.start_ps + case["pin_offset_ps"] + \
+                (result.beam_sample * 4 - epoch.count) * SLOT_PS
+            for beam in range(BEAMS):
+                saturation_ps[beam].extend(sample_ps[inside & result.saturated[:, beam]].tolist())
             stream = [frame for frame in result.frames[0] if frame.kind == packets.TYPE_DUMP]
             if phase == 0:
                 dumps += len(stream) // 3
@@ -137,7 +191,8 @@ def expected_frames(plan, scenes, spans):
                 required = False
             frames[port].append(Expected(frame.kind, frame.count, frame.index, frame.payload,
                                          ready_ps, required, in_window))
-    return ModelRun(list(frames), saturations, dumps)
+    return ModelRun(list(frames), saturations, dumps,
+                    [np.sort(np.array(times, dtype=np.int64)) for times in saturation_ps])
 
 
 # ---------------------------------------------------------------- port comparison
@@ -159,11 +214,14 @@ class PortResult:
 def payload_difference(packets, got, want):
     if got[:16] != want[:16]:
         return f"header {got[:16].hex()} against {want[:16].hex()}"
+    if len(got) != len(want):
+        return f"payload of {len(got)} bytes against {len(want)}"
     if got[8] == packets.TYPE_BEAM:
-        body_got = np.frombuffer(got[16:], dtype=np.int8).reshape(512, 4, 2)
-        body_want = np.frombuffer(want[16:], dtype=np.int8).reshape(512, 4, 2)
+        body_got = np.frombuffer(got[16:], dtype=np.int8).reshape(512, got[11], 2)
+        body_want = np.frombuffer(want[16:], dtype=np.int8).reshape(512, got[11], 2)
         bad = np.argwhere(body_got != body_want)
-        return f"{len(bad)} beam values differ, first at sample {bad[0][0]} beam {bad[0][1]}"
+        return (f"{len(bad)} beam values differ, first at sample {bad[0][0]} "
+                f"beam {got[10] + bad[0][1]}")
     return "dump body differs"
 
 
@@ -200,6 +258,9 @@ def compare_port(capture_path, expected, port_number, case, reads_at_ps, transie
             frame.start_ps <= high and frame.start_ps + (8 + len(frame.data)) * 8000 >= low
             for low, high in windows))
     result.faults += link_faults(captured)
+    for number, frame in enumerate(captured):
+        result.faults += [f"frame {number}: {fault}" for fault in length_faults(frame.data,
+                                                                               port_number)]
 
     wanted = {(item.kind, item.count, item.index): item for item in expected}
     seen = set()
@@ -268,6 +329,45 @@ def compare_port(capture_path, expected, port_number, case, reads_at_ps, transie
 
 
 # ---------------------------------------------------------------- registers
+# A saturated sample reaches SATURATIONS within SATURATION_LATE of its
+# count at the pins (downconverter, engine array and requantizer), and the
+# read frame samples the counter somewhere inside its 2.64 us.
+SATURATION_LATE = 5_000_000
+SATURATION_READ = 2_640_000
+
+
+def saturation_faults(registers, model_run, read_times):
+    """SATURATIONS of every beam against the model's saturated samples that
+    reached the pins before its read. Without read times only a run whose
+    model saturates nowhere is checked, and every count must then be 0."""
+    faults = []
+    for beam in range(BEAMS):
+        address = SATURATIONS + beam
+        value = registers.get(address, 0)
+        times = model_run.saturation_ps[beam] if model_run.saturation_ps else np.zeros(0)
+        if read_times is None:
+            if value and not model_run.saturations.any():
+                faults.append(f"SATURATIONS[{beam}] is {value}, the model has none")
+            continue
+        if address in read_times:
+            low = int(np.searchsorted(times, read_times[address] - SATURATION_LATE))
+            high = int(np.searchsorted(times, read_times[address] + SATURATION_READ))
+        else:
+            low = high = int(model_run.saturations[beam])
+        if not low <= value <= high:
+            faults.append(f"SATURATIONS[{beam}] is {value}, the model gives "
+                          + (f"{low}" if low == high else f"{low} to {high}"))
+    return faults
+
+
+def final_read_times(events, reads_at_ps):
+    times = {}
+    for event in events:
+        if event.kind == "read" and event.time_ps >= reads_at_ps:
+            times[int(event.fields[0], 16)] = event.time_ps
+    return times
+
+
 def final_registers(events, reads_at_ps):
     values = {}
     for event in events:
@@ -276,7 +376,7 @@ def final_registers(events, reads_at_ps):
     return values
 
 
-def register_faults(registers, case, model_run, ports):
+def register_faults(registers, case, model_run, ports, read_times=None):
     """Counters and status at the end of the run against the scenario."""
     faults = []
     expect = case.get("expect", {})
@@ -294,10 +394,7 @@ def register_faults(registers, case, model_run, ports):
         if registers.get(address, 0) != expect.get(name, 0):
             faults.append(f"{name.upper()} is {registers.get(address, 0)}, "
                           f"expected {expect.get(name, 0)}")
-    if not model_run.saturations.any():
-        for beam in range(8):
-            if registers.get(SATURATIONS + beam, 0):
-                faults.append(f"SATURATIONS[{beam}] is {registers[SATURATIONS + beam]}, the model has none")
+    faults += saturation_faults(registers, model_run, read_times)
     for converter in range(4):
         losses = registers.get(conv_register(converter, CONV_LOSSES), 0)
         want = expect.get("losses", [0, 0, 0, 0])[converter]

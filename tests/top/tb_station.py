@@ -13,6 +13,14 @@ from tb_harness import (FLAG_BIT_ERROR, FLAG_BIT_SLIP, FLAG_CLOCK_STOP, FLAG_FRA
 
 CASES = ROOT / "tests" / "cases" / "top"
 
+# ---------------------------------------------------------------- beams
+# Port A carries beams 0 to 3 and port B beams 4 to 8. Transient readout
+# swaps the five-beam side: beams 0 to 3 and 8 on port A, 4 to 7 on port B.
+BEAMS           = 9
+PORT_BEAMS      = ((0, 1, 2, 3), (4, 5, 6, 7, 8))
+TRANSIENT_BEAMS = ((0, 1, 2, 3, 8), (4, 5, 6, 7))
+FRAME_SLOTS     = 24
+
 # ---------------------------------------------------------------- time grid (ps)
 SLOT_PS          = 40_000
 ARRAY_PS         = 10_000
@@ -58,6 +66,7 @@ LANE_FAULTS = {"lane_stuck", "bit_errors"}
 
 # ---------------------------------------------------------------- registers
 ID             = 0x000
+VERSION        = 0x001
 CONTROL        = 0x002
 STATUS         = 0x003
 TIME_LOAD_LO   = 0x004
@@ -75,8 +84,8 @@ BANK           = 0x023
 WEIGHT_REFUSED = 0x024
 SWAP_REFUSED   = 0x025
 STATION_ID     = 0x026
-REQUANT_SHIFT  = 0x028
-SATURATIONS    = 0x030
+REQUANT_SHIFT  = 0x0C0
+SATURATIONS    = 0x0D0
 DUMP_CONTROL   = 0x038
 DUMPS_SENT     = 0x039
 DUMPS_DROPPED  = 0x03A
@@ -325,14 +334,13 @@ def converter_streams(case, frames, scenes):
 # ---------------------------------------------------------------- weights
 def weight_set(setting, gains=None):
     """Steering weights towards the model's beam directions (reversed on
-    request). Sparse weights give each beam one element per converter
-    (element e to beam e mod 8), so every element reaches exactly one beam
-    with 32 writes."""
+    request). Sparse weights take element e to beam e mod 9, so every
+    element reaches exactly one beam with 32 writes."""
     _, run, scene, _ = model()
     directions = run.BEAM_DIRECTIONS[::-1] if setting.get("reverse") else run.BEAM_DIRECTIONS
     hr, hi = scene.steering_weights(directions, amplitude=setting["amplitude"], gains=gains)
     if setting["kind"] == "sparse":
-        keep = (np.arange(32)[None, :] % 8) == np.arange(8)[:, None]
+        keep = (np.arange(32)[None, :] % BEAMS) == np.arange(BEAMS)[:, None]
         hr, hi = np.where(keep, hr, 0), np.where(keep, hi, 0)
     return hr.astype(np.int64), hi.astype(np.int64)
 
@@ -340,7 +348,7 @@ def weight_set(setting, gains=None):
 def weight_writes(hr, hi, previous=None):
     """Writes of one weight set, skipping zeros over a zero bank."""
     writes = []
-    for beam in range(8):
+    for beam in range(BEAMS):
         for element in range(32):
             value_re, value_im = int(hr[beam, element]), int(hi[beam, element])
             if value_re or value_im or (previous is not None and previous[beam, element]):
@@ -364,7 +372,7 @@ def port_configs(case):
 def configuration_writes(case):
     writes = [(INT_LENGTH, case["int_length"]), (STATION_ID, case["station_id"]),
               (DUMP_CONTROL, int(case.get("dumps_enabled", True)))]
-    writes += [(REQUANT_SHIFT + beam, case["shift"]) for beam in range(8)]
+    writes += [(REQUANT_SHIFT + beam, case["shift"]) for beam in range(BEAMS)]
     for number, port in enumerate(port_configs(case)):
         writes += [(net_register(number, 1), port.src_mac >> 32),
                    (net_register(number, 2), port.src_mac & 0xFFFFFFFF),
@@ -381,7 +389,7 @@ def configuration_writes(case):
 # ---------------------------------------------------------------- script
 FINAL_READS = ([STATUS, BANK, WEIGHT_REFUSED, SWAP_REFUSED, DUMPS_SENT, DUMPS_DROPPED,
                 PPS_COUNT_LO, PPS_COUNT_HI, PPS_PERIOD]
-               + [SATURATIONS + beam for beam in range(8)]
+               + [SATURATIONS + beam for beam in range(BEAMS)]
                + [net_register(port, offset) for port in range(2)
                   for offset in (FRAMES_SENT, FRAMES_DROPPED, RX_FRAMES, LINK_STATUS)]
                + [conv_register(converter, offset) for converter in range(4)
@@ -395,7 +403,7 @@ class Plan:
     epochs: list
     frames: list
     swap_at: tuple
-    weight_phases: list        # (first b, weight_re (2, 8, 32), weight_im)
+    weight_phases: list        # (first b, weight_re (2, 9, 32), weight_im)
     script: Script
     schedule: PpsSchedule
     reads_at_ps: int
@@ -445,8 +453,8 @@ def plan(case):
     # Weight sets go to the shadow bank, each followed by a swap request
     # (SWAP_AT_LO, SWAP_AT_HI) at the first packet edge that reaches the pins
     # at least 5 us after the request
-    banks_re = np.zeros((2, 8, 32), dtype=np.int64)
-    banks_im = np.zeros((2, 8, 32), dtype=np.int64)
+    banks_re = np.zeros((2, BEAMS, 32), dtype=np.int64)
+    banks_im = np.zeros((2, BEAMS, 32), dtype=np.int64)
     phases = [(0, banks_re.copy(), banks_im.copy())]
     swaps = []
     shadow = 1

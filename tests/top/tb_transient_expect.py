@@ -2,12 +2,14 @@
 # tb_transient_expect.py  expected transient packets, windows and counters
 # ----------------------------------------------------------------------------
 from dataclasses import dataclass, field
+from pathlib import Path
 
 import numpy as np
 
-from tb_expect import valid_matrix
-from tb_station import (PIN_LATENCY_SLOTS, SLOT_PS, SPI_READ_PS, SPI_WRITE_PS,
-                        START_JOIN_READS, array_resets, model, net_register, us)
+from tb_expect import FORMAT_VERSION, TYPE_TRANSIENT, valid_matrix
+from tb_station import (BEAMS, PIN_LATENCY_SLOTS, SLOT_PS, SPI_READ_PS, SPI_WRITE_PS,
+                        START_JOIN_READS, TRANSIENT_BEAMS, array_resets, model, net_register,
+                        us)
 
 # ---------------------------------------------------------------- registers
 TRANSIENT_CONTROL         = 0x060
@@ -29,9 +31,18 @@ TRANSIENT_READS = [TRANSIENT_WINDOW, TRANSIENT_STATUS, TRANSIENT_DROPPED, TRANSI
                    TRIGGERS_IGNORED, TRANSIENT_PACKETS_DROPPED, TRANSIENT_PACKETS_DROPPED + 1]
 
 # ---------------------------------------------------------------- ring figures
+# The ring holds 7,281 blocks of 512 nine-beam records (18 B). Block m sits
+# in slot m mod 7,281 with the epoch tag (m div 7,281) mod 8, and slot s
+# takes SDRAM words 2,304 s to 2,304 s + 2,303, nine bursts of 256 words.
+# The clearing pass sweeps all 8,192 table addresses.
 BLOCK_RECORDS = 512
-RING_BLOCKS   = 8_192
-WINDOW_LIMIT  = 4_096
+RING_BLOCKS   = 7_281
+RING_EPOCHS   = 8
+WINDOW_LIMIT  = RING_BLOCKS // 2
+BLOCK_WORDS   = BLOCK_RECORDS * BEAMS // 2
+BURST_WORDS   = 256
+BLOCK_BURSTS  = BLOCK_WORDS // BURST_WORDS
+RING_BURSTS   = RING_BLOCKS * BLOCK_BURSTS
 CLEARING_PS   = 8_192 * 10_000
 
 # The clearing pass follows every power-on reset, from at most 8 array
@@ -54,15 +65,15 @@ def status_after_power_on(value, read_ps, release_ps):
 # ---------------------------------------------------------------- timing bounds (ps)
 # A block is complete once its last record has been written to the SDRAM,
 # within COMPLETE_LATE of its newest sample reaching the pins. The readout
-# sends a block in no less than FRAME_MIN (1,024 words per port at one word
-# per three array cycles) and starts the next one within SERVICE_MAX, which
+# sends a block in no less than FRAME_MIN (its 2,304 SDRAM words at one word
+# per array cycle) and starts the next one within SERVICE_MAX, which
 # allows for a beam frame of the port in between. A port's buffer holds a
 # frame for up to NET_HOLD after the readout's decision, and a port that
 # stops taking frames within it drops the frame itself, uncounted by the
 # readout. Events closer than MARGIN to a bound are refused, because either
 # outcome would then be correct.
 COMPLETE_LATE = 10_000_000
-FRAME_MIN     = 30_000_000
+FRAME_MIN     = 23_040_000
 SERVICE_MAX   = 90_000_000
 NET_HOLD      = 90_000_000
 DECIDE_LATE   = 3_000_000
@@ -76,6 +87,38 @@ class Ambiguous(ValueError):
     one outcome."""
 
 
+# ---------------------------------------------------------------- ring layout
+def ring_slot(block):
+    return block % RING_BLOCKS
+
+
+def ring_epoch(block):
+    return (block // RING_BLOCKS) % RING_EPOCHS
+
+
+def block_bursts(block):
+    """Burst numbers of a block's slot in the order the readout reads them."""
+    return [BLOCK_BURSTS * ring_slot(block) + step for step in range(BLOCK_BURSTS)]
+
+
+def sdram_address(word):
+    """Model address {bank, row, column} of a ring word: burst q = word div
+    256 sits in bank q[2:1], row q[15:3] and columns from 256 q[0]."""
+    burst, offset = divmod(word, BURST_WORDS)
+    bank, row, column = (burst >> 1) & 3, burst >> 3, BURST_WORDS * (burst & 1) + offset
+    return (bank << 22) | (row << 9) | column
+
+
+def block_words(quant_re, quant_im):
+    """The 2,304 SDRAM words of a block of records (512, 9): halfword 9r + k
+    holds {I, Q} of beam k of record r, and word w = {halfword 2w + 1,
+    halfword 2w}."""
+    halfwords = ((np.asarray(quant_re, dtype=np.int64) & 0xFF) << 8) | \
+        (np.asarray(quant_im, dtype=np.int64) & 0xFF)
+    halfwords = halfwords.reshape(-1)
+    return halfwords[0::2] | (halfwords[1::2] << 16)
+
+
 # ---------------------------------------------------------------- records
 @dataclass
 class Block:
@@ -85,25 +128,32 @@ class Block:
     mask: int
     bank: int
     payloads: tuple
+    words: np.ndarray = None
 
 
 def pins_ps(epoch, count, case):
     return epoch.start_ps + case["pin_offset_ps"] + (count - epoch.count) * SLOT_PS
 
 
-def transient_payload(packets, block, port, mask, bank, station_id, quant_re, quant_im):
-    columns = slice(4 * port, 4 * port + 4)
-    return packets.build_beam_payload(packets.BeamPacket(
-        count=4 * BLOCK_RECORDS * block, first_beam=4 * port, mask=mask, bank=bank,
-        station_id=station_id, quant_re=quant_re[:, columns], quant_im=quant_im[:, columns],
-        kind=packets.TYPE_TRANSIENT))
+def transient_payload(block, port, mask, bank, station_id, quant_re, quant_im):
+    """UDP payload of a block's transient packet on a port, in the beam
+    layout of its beams: 0 to 3 and 8 on port A, 4 to 7 on port B."""
+    beams = list(TRANSIENT_BEAMS[port])
+    header = (4 * BLOCK_RECORDS * block).to_bytes(8, "big") + \
+        bytes([TYPE_TRANSIENT, FORMAT_VERSION, beams[0], len(beams), mask & 0x0F, bank & 1]) + \
+        (station_id & 0xFFFF).to_bytes(2, "big")
+    body = np.stack([np.asarray(quant_re)[:, beams], np.asarray(quant_im)[:, beams]],
+                    axis=2).astype(np.int8)
+    return header + body.tobytes()
 
 
-def record_blocks(plan, scenes, spans):
+def record_blocks(plan, scenes, spans, strict=True):
     """Whole blocks of records of every epoch, from the model's requantized
     beam samples: one record per beam sample, mask and bank per record, and
-    a block only when all 512 records were formed in one epoch."""
-    packets, _, _, station = model()
+    a block only when all 512 records were formed in one epoch. Unless
+    strict, a block whose outcome the epoch's edges leave open is left out
+    instead of refused."""
+    _, _, _, station = model()
     case = plan.case
     blocks = {}
     for number, (epoch, epoch_scene) in enumerate(zip(plan.epochs, scenes)):
@@ -122,7 +172,7 @@ def record_blocks(plan, scenes, spans):
             config = station.RunConfig(first_count=first, weight_re=weight_re,
                                        weight_im=weight_im, swap_at=plan.swap_at,
                                        int_length=case["int_length"],
-                                       shifts=(case["shift"],) * 8,
+                                       shifts=(case["shift"],) * BEAMS,
                                        station_id=case["station_id"])
             result = station.run_station(samples, valid, config)
             records = result.beam_sample
@@ -135,6 +185,8 @@ def record_blocks(plan, scenes, spans):
                     continue
                 inside = slice(start - int(records[0]), start - int(records[0]) + BLOCK_RECORDS)
                 if start == int(records[0]):
+                    if not strict:
+                        continue
                     raise Ambiguous(f"block {block} starts on the first output of its run")
                 bank = result.beam_bank[inside]
                 if np.any(bank != bank[0]):
@@ -142,14 +194,16 @@ def record_blocks(plan, scenes, spans):
                 mask = int(np.bitwise_or.reduce(result.beam_mask[inside]))
                 complete = pins_ps(epoch, 4 * (start + BLOCK_RECORDS - 1), case)
                 if complete + COMPLETE_LATE + MARGIN > epoch.end_ps:
-                    if complete < epoch.end_ps + MARGIN and epoch.end_ps < us(case["duration_us"]):
+                    if strict and complete < epoch.end_ps + MARGIN and \
+                            epoch.end_ps < us(case["duration_us"]):
                         raise Ambiguous(f"block {block} completes at the end of epoch {number}")
                     continue
-                payloads = tuple(transient_payload(packets, block, port, mask, int(bank[0]),
+                payloads = tuple(transient_payload(block, port, mask, int(bank[0]),
                                                    case["station_id"], result.quant_re[inside],
                                                    result.quant_im[inside]) for port in range(2))
                 blocks[(number, block)] = Block(block, number, complete, mask, int(bank[0]),
-                                                payloads)
+                                                payloads, block_words(result.quant_re[inside],
+                                                                      result.quant_im[inside]))
     return blocks
 
 
@@ -539,7 +593,8 @@ def transient_faults(expectation, observed, case, reads_at_ps, lost_in_resets=(0
             if (parsed.src_port, parsed.dst_port) != tuple(ports[port]["transient_ports"]):
                 faults.append(f"port {port} transient frame {number}: UDP ports "
                               f"{parsed.src_port}, {parsed.dst_port}")
-            if header.index != 4 * port or header.size != 4:
+            if header.index != TRANSIENT_BEAMS[port][0] or \
+                    header.size != len(TRANSIENT_BEAMS[port]):
                 faults.append(f"port {port} transient frame {number}: beams {header.index}, "
                               f"{header.size}")
             if header.count % (4 * BLOCK_RECORDS):
@@ -642,7 +697,7 @@ def transient_difference(packets, got, want):
     if body_got.size != body_want.size:
         return f"payload of {len(got)} bytes"
     bad = np.nonzero(body_got != body_want)[0]
-    return f"{bad.size} beam values differ, first at record {bad[0] // 8}"
+    return f"{bad.size} beam values differ, first at record {bad[0] // (2 * got[11])}"
 
 
 def read_checks_faults(events, checks):
@@ -670,3 +725,136 @@ def frames_dropped_bounds(case, port, result, transient_dropped):
     high = low + result.window_frames + resets + result.missing_optional - result.missing_in_windows
     return low, high
 
+
+
+# ---------------------------------------------------------------- SDRAM at the pins
+@dataclass
+class Burst:
+    time_ps: int
+    kind: str
+    number: int
+    beats: int
+    words: int
+
+
+def parse_bursts(path):
+    """Bursts and refreshes of the pin monitor's log. Burst n sits in bank
+    n[2:1], row n[15:3] and columns from 256 n[0]."""
+    from tb_harness import SimulationError
+    path = Path(path)
+    if not path.exists():
+        raise SimulationError(f"SDRAM burst log {path} was not written")
+    bursts, refreshes = [], 0
+    for number, line in enumerate(path.read_text().splitlines()):
+        words = line.split()
+        try:
+            if words[1] == "F":
+                refreshes += 1
+            elif words[1] in ("W", "R"):
+                at, bank, row, column, beats, count = (int(word) for word in
+                                                       [words[0]] + words[2:7])
+                burst = (row << 3) | (bank << 1) | (column // BURST_WORDS)
+                if column % BURST_WORDS:
+                    burst = -1
+                bursts.append(Burst(at, words[1], burst, beats, count))
+            elif words[1] != "M":
+                raise ValueError(words[1])
+        except (ValueError, IndexError) as error:
+            raise SimulationError(f"{path}:{number + 1}: unparsed line {line!r}") from error
+    return bursts, refreshes
+
+
+def parse_dump(path):
+    """Word and written lanes of every SDRAM address the run wrote."""
+    from tb_harness import SimulationError
+    path = Path(path)
+    if not path.exists():
+        raise SimulationError(f"SDRAM dump {path} was not written")
+    contents = {}
+    for number, line in enumerate(path.read_text().splitlines()):
+        try:
+            address, word, lanes = (int(value, 16) for value in line.split())
+        except ValueError as error:
+            raise SimulationError(f"{path}:{number + 1}: unparsed line {line!r}") from error
+        contents[address] = (word, lanes)
+    return contents
+
+
+def epoch_block_ranges(plan):
+    """Per epoch, the blocks that its records can reach, from the block of
+    its first read to the block of the last count at the pins before its
+    end and one more for the records still in the pipeline."""
+    ranges = []
+    for epoch in plan.epochs:
+        last = epoch.count + (epoch.end_ps - epoch.start_ps) // SLOT_PS
+        ranges.append(range((epoch.first_read // 4) // BLOCK_RECORDS,
+                            (last // 4) // BLOCK_RECORDS + 2))
+    return ranges
+
+
+def sdram_faults(plan, blocks, windows, sent, log_path, dump_path=None):
+    """The ring layout on the SDRAM pins: every write burst inside the slot
+    of a block that the running epochs reach, consecutive except at a start,
+    every read a whole block slot of a window block in burst order, every
+    block sent on a port read from its own slot, and the words of every whole
+    block that no later epoch can overwrite packed as the model's records."""
+    faults = []
+    bursts, _ = parse_bursts(log_path)
+    writes = [burst for burst in bursts if burst.kind == "W"]
+    reads = [burst for burst in bursts if burst.kind == "R"]
+    ranges = epoch_block_ranges(plan)
+    reachable = {ring_slot(block) for blocks_of_epoch in ranges for block in blocks_of_epoch}
+
+    stray = [burst for burst in writes if not 0 <= burst.number < RING_BURSTS
+             or burst.number // BLOCK_BURSTS not in reachable]
+    for burst in stray[:3]:
+        faults.append(f"write burst {burst.number} at {burst.time_ps} ps lies in slot "
+                      f"{burst.number // BLOCK_BURSTS}, which no block of the run uses")
+    jumps = sum(1 for previous, burst in zip(writes, writes[1:])
+                if burst.number != (previous.number + 1) % RING_BURSTS)
+    if jumps > len(plan.epochs) - 1:
+        faults.append(f"{jumps} breaks in the write burst sequence over "
+                      f"{len(plan.epochs)} starts")
+
+    wanted_slots = {ring_slot(item.block) for window in windows for item in window.items
+                    if item.state == "send"}
+    read_slots = set()
+    for start in range(0, len(reads), BLOCK_BURSTS):
+        group = reads[start:start + BLOCK_BURSTS]
+        numbers = [burst.number for burst in group]
+        slot = numbers[0] // BLOCK_BURSTS if numbers[0] >= 0 else -1
+        if numbers != [BLOCK_BURSTS * slot + step for step in range(len(numbers))] or \
+                len(numbers) != BLOCK_BURSTS and start + BLOCK_BURSTS < len(reads):
+            faults.append(f"read bursts {numbers} at {group[0].time_ps} ps are not one "
+                          "block slot in order")
+            break
+        if any(burst.beats != BURST_WORDS for burst in group):
+            faults.append(f"read of slot {slot} at {group[0].time_ps} ps has a short burst")
+        if slot not in wanted_slots:
+            faults.append(f"read of slot {slot} at {group[0].time_ps} ps, which no window sends")
+        read_slots.add(slot)
+    for block in sorted(set(sent[0]) | set(sent[1])):
+        if ring_slot(block) not in read_slots:
+            faults.append(f"block {block} was sent but slot {ring_slot(block)} was never read")
+
+    if dump_path is not None:
+        contents = parse_dump(dump_path)
+        checked = 0
+        for (epoch_number, block), item in sorted(blocks.items()):
+            later = {ring_slot(other) for blocks_of_epoch in ranges[epoch_number + 1:]
+                     for other in blocks_of_epoch}
+            if ring_slot(block) in later:
+                continue
+            base = BLOCK_WORDS * ring_slot(block)
+            for word, value in enumerate(item.words):
+                stored = contents.get(sdram_address(base + word))
+                if stored is None or stored != (int(value), 0xF):
+                    faults.append(f"block {block} (slot {ring_slot(block)}) word {word}: "
+                                  + ("never written" if stored is None else
+                                     f"{stored[0]:08x} lanes {stored[1]:x}, expected "
+                                     f"{int(value):08x}"))
+                    break
+            checked += 1
+        if blocks and not checked:
+            faults.append("no whole block could be checked in the SDRAM")
+    return faults

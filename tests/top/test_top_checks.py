@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------------
 import pytest
 
-from tb_expect import compare_port, expected_frames, planned_validity, register_faults
+from tb_expect import (FRAME_SIZES, compare_port, expected_frames, length_faults,
+                       planned_validity, register_faults)
 from tb_station import (BANK, CONV_LOSSES, FRAMES_DROPPED, FRAMES_SENT, STATUS, conv_register,
                         load_case, model, net_register, plan, port_configs, render_scenes)
 
@@ -68,6 +69,29 @@ def bad_fcs(number, frame):
     return frame[:-1] + bytes([frame[-1] ^ 0xFF]) if number == 0 else frame
 
 
+def four_beams(number, frame):
+    """Frame 0 cut to a four-beam payload, every length field and the FCS
+    consistent with the cut, as a framer with four-beam constants sends it."""
+    if number != 0:
+        return frame
+    data = bytearray(frame[:42 + 16 + 512 * 8])
+    data[16:18] = (len(data) - 14).to_bytes(2, "big")
+    data[38:40] = (len(data) - 34).to_bytes(2, "big")
+    data[24:26] = bytes(2)
+    packets, _, _, _ = model()
+    data[24:26] = packets.ipv4_checksum(data[14:34]).to_bytes(2, "big")
+    data[42 + 11] = 4
+    return refcs(bytes(data) + bytes(4))
+
+
+def old_version(number, frame):
+    if number != 0:
+        return frame
+    data = bytearray(frame)
+    data[42 + 9] = 0x01
+    return refcs(bytes(data))
+
+
 @pytest.mark.parametrize("fault,phrase", [
     ("value", "beam values differ"),
     ("fcs", "bad FCS"),
@@ -75,6 +99,8 @@ def bad_fcs(number, frame):
     ("identification", "identification"),
     ("gap", "gap of 11 bytes"),
     ("twice", "sent twice"),
+    ("four_beams", "frame length 4158, expected 5182"),
+    ("version", "format version"),
 ])
 def test_port_check_catches(reference, tmp_path, fault, phrase):
     case, _, model_run = reference
@@ -89,6 +115,10 @@ def test_port_check_catches(reference, tmp_path, fault, phrase):
         text = capture_lines(case, items[:2], 1) + capture_lines(case, items[2:], 1, identification=7)
     elif fault == "gap":
         text = capture_lines(case, items, 1, gap=11)
+    elif fault == "four_beams":
+        text = capture_lines(case, items, 1, edit=four_beams)
+    elif fault == "version":
+        text = capture_lines(case, items, 1, edit=old_version)
     else:
         text = capture_lines(case, items + items[-1:], 1)
     faults = compare_port(write_capture(tmp_path, text), model_run.frames[1], 1, case,
@@ -139,3 +169,29 @@ def test_register_check_allows_counted_losses(reference, tmp_path):
         assert register_faults(at_limit, reset, model_run, ports) == []
         over = {**good, net_register(port, FRAMES_DROPPED): limit + 1}
         assert register_faults(over, reset, model_run, ports) != []
+
+
+def sized_frame(kind, port):
+    """A frame of the size of its kind on its port, every length field and
+    header byte as the packet format gives them."""
+    payload_bytes, udp_length, ip_length, frame_length, first, count = FRAME_SIZES[(kind, port)]
+    data = bytearray(frame_length)
+    data[16:18] = ip_length.to_bytes(2, "big")
+    data[38:40] = udp_length.to_bytes(2, "big")
+    data[42 + 8:42 + 12] = bytes([kind, 0x02, first or 0, count])
+    return data
+
+
+@pytest.mark.parametrize("kind,port", sorted(FRAME_SIZES))
+def test_length_fields_of_every_frame_kind(kind, port):
+    """Each frame kind on each port passes with its own sizes, and a wrong
+    IPv4 total length, UDP length, frame length or beam count is reported."""
+    assert length_faults(sized_frame(kind, port), port) == []
+    for offset, phrase in ((16, "IPv4 total length"), (38, "UDP length")):
+        data = sized_frame(kind, port)
+        data[offset + 1] ^= 0x02
+        assert any(phrase in fault for fault in length_faults(data, port))
+    data = sized_frame(kind, port)
+    assert any("frame length" in fault for fault in length_faults(data + bytes(20), port))
+    data[42 + 11] ^= 1
+    assert any("byte 11" in fault for fault in length_faults(data, port))

@@ -7,11 +7,12 @@ import numpy as np
 import pytest
 
 import tb_harness
-from tb_expect import (compare_port, expected_frames, final_registers, measured_validity,
-                       planned_validity, register_faults)
+from tb_expect import (compare_port, expected_frames, final_read_times, final_registers,
+                       measured_validity, planned_validity, register_faults)
 from tb_harness import check_script_finished, run_directory, simulate
 from tb_station import (CASES, DUMPS_DROPPED, FRAMES_DROPPED, SLOT_PS, load_case,
                         net_register, plan, read_faults, render_scenes, us, write_stimulus)
+from tb_transient_expect import record_blocks, sdram_faults
 
 SIMULATION_TIMEOUT = 3600
 
@@ -53,6 +54,7 @@ def run_scenario(name, case, seed=1):
     built, scenes, _ = prepare(case)
     directory = run_directory(name)
     plusargs = write_stimulus(directory, built, scenes)
+    plusargs.update(sdram_log="sdram.txt", sdram_dump="sdram_dump.txt")
     binary = tb_harness.build("top")
     run = simulate(binary, directory, plusargs, timeout=SIMULATION_TIMEOUT, seed=seed)
 
@@ -66,7 +68,12 @@ def run_scenario(name, case, seed=1):
              for number, letter in enumerate("ab")]
     for letter, port in zip("ab", ports):
         faults += [f"port {letter}: {fault}" for fault in port.faults]
-    faults += register_faults(registers, case, model_run, ports)
+    faults += register_faults(registers, case, model_run, ports,
+                              final_read_times(events, built.reads_at_ps))
+    blocks = record_blocks(built, scenes, measured_validity(registers), strict=False)
+    faults += [f"SDRAM: {fault}" for fault in
+               sdram_faults(built, blocks, [], (set(), set()), run.path("sdram.txt"),
+                            run.path("sdram_dump.txt"))]
     return Outcome(built, scenes, events, registers, model_run, ports, faults)
 
 

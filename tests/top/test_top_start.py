@@ -7,9 +7,9 @@ import pytest
 
 import tb_harness
 from tb_harness import Script, check_script_finished, parse_capture, run_directory, simulate
-from tb_station import (CONV_LOSSES, CONV_STATUS, FRAMES_DROPPED, FRAMES_SENT, ID, STATUS,
-                        STATUS_ALIGNED, STATUS_PLL_LOCK, STATUS_RUNNING, conv_register,
-                        net_register)
+from tb_station import (BEAMS, CONV_LOSSES, CONV_STATUS, FRAMES_DROPPED, FRAMES_SENT, ID,
+                        INT_LENGTH, REQUANT_SHIFT, SATURATIONS, STATUS, STATUS_ALIGNED,
+                        STATUS_PLL_LOCK, STATUS_RUNNING, VERSION, conv_register, net_register)
 from tb_transient_expect import (TRANSIENT_DROPPED, TRANSIENT_OMITTED,
                                  TRANSIENT_PACKETS_DROPPED, TRANSIENT_STATUS, TRIGGERS_IGNORED,
                                  status_after_power_on)
@@ -18,6 +18,10 @@ from test_top_scenarios import case_variant, run_scenario
 SIMULATION_TIMEOUT = 600
 US = 1_000_000
 ID_VALUE = 0x42464331
+VERSION_VALUE = 0x00020000
+INT_LENGTH_RESET = 104_167
+INT_LENGTH_MAX = 1_041_667
+REQUANT_SHIFT_RESET = 16
 STATUS_LINKS = 0x3 << 8
 CONV_ALIGNED = 1 << 0
 CONV_CLOCK_PRESENT = 1 << 2
@@ -28,7 +32,8 @@ SEEDS = [1, 2, 3, 4]
 # of reads takes about 55 us, and the second one ends with refreshes under
 # way and the transient unit's clearing pass over.
 READ_TIMES_US = (30, 240)
-STOP_US = 320
+MAP_US = 310
+STOP_US = 480
 
 SDRAM_SUMMARY = re.compile(r"bfc_tb_top\.sdram: (\d+) errors, (\d+) reads, (\d+) writes")
 
@@ -38,7 +43,8 @@ def start_reads(first):
     converters have no clock, so none may read aligned or present. The
     first round comes during the clearing pass that follows the power-on
     reset."""
-    reads = [(ID, ID_VALUE, 0xFFFFFFFF, "ID"),
+    reads = [(ID, ID_VALUE, 0xFFFFFFFF, "ID"), (VERSION, VERSION_VALUE, 0xFFFFFFFF, "VERSION"),
+             (INT_LENGTH, INT_LENGTH_RESET, 0xFFFFFFFF, "INT_LENGTH"),
              (STATUS, STATUS_PLL_LOCK | STATUS_LINKS,
               STATUS_PLL_LOCK | STATUS_RUNNING | STATUS_ALIGNED | STATUS_LINKS, "STATUS")]
     for converter in range(4):
@@ -58,6 +64,25 @@ def start_reads(first):
     return reads
 
 
+# The nine-beam register map: INT_LENGTH up to 1,041,667 with a write
+# above it ignored, nine shifts at 0x0C0 and nine saturation counts at
+# 0x0D0, and the old shift and saturation addresses 0x028 to 0x037 unmapped.
+UNMAPPED = (0x028, 0x02F, 0x030, 0x037, REQUANT_SHIFT + BEAMS, SATURATIONS + BEAMS)
+
+
+def map_steps():
+    """(write address, value) or (read address, expected value, what)."""
+    steps = [(INT_LENGTH, INT_LENGTH_MAX + 1), (INT_LENGTH, INT_LENGTH_RESET, "INT_LENGTH above the limit"),
+             (INT_LENGTH, INT_LENGTH_MAX), (INT_LENGTH, INT_LENGTH_MAX, "INT_LENGTH at the limit")]
+    steps += [(REQUANT_SHIFT + beam, REQUANT_SHIFT_RESET, f"REQUANT_SHIFT[{beam}]")
+              for beam in range(BEAMS)]
+    steps += [(SATURATIONS + beam, 0, f"SATURATIONS[{beam}]") for beam in range(BEAMS)]
+    steps += [(REQUANT_SHIFT + BEAMS - 1, 7), (REQUANT_SHIFT + BEAMS - 1, 7, "REQUANT_SHIFT[8] written")]
+    for address in UNMAPPED:
+        steps += [(address, 0x1F), (address, 0, f"unmapped {address:#05x}")]
+    return steps
+
+
 def plan():
     script = Script()
     script.link(0, True, 2, 1)
@@ -70,6 +95,13 @@ def plan():
         for address, value, mask, what in start_reads(time_us == READ_TIMES_US[0]):
             script.read(address)
             planned.append((address, value, mask, f"{what} at {time_us} us"))
+    script.at(MAP_US * US)
+    for step in map_steps():
+        if len(step) == 2:
+            script.write(*step)
+        else:
+            script.read(step[0])
+            planned.append((step[0], step[1], 0xFFFFFFFF, step[2]))
     script.finish()
     return script, planned
 

@@ -4,21 +4,25 @@
 import copy
 from dataclasses import dataclass
 
+import numpy as np
+
 import pytest
 
 import tb_harness
-from tb_expect import (compare_port, expected_frames, final_registers, measured_validity,
-                       planned_validity, register_faults)
-from tb_harness import check_script_finished, run_directory, simulate
-from tb_station import (DUMPS_DROPPED, DUMPS_SENT, FRAMES_DROPPED, load_case, model,
-                        net_register, plan, read_faults, render_scenes, write_stimulus)
+from tb_expect import (compare_port, expected_frames, final_read_times, final_registers,
+                       measured_validity, planned_validity, register_faults)
+from tb_harness import check_script_finished, parse_capture, run_directory, simulate
+from tb_station import (DUMPS_DROPPED, DUMPS_SENT, FRAME_SLOTS, FRAMES_DROPPED, load_case,
+                        model, net_register, plan, read_faults, render_scenes, write_stimulus)
 from tb_transient_expect import (TRANSIENT_DROPPED, TRANSIENT_OMITTED, TRANSIENT_PACKETS_DROPPED,
                                  TRANSIENT_STATUS, TRANSIENT_WINDOW,
                                  TRIGGERS_IGNORED, Ambiguous, Observed, action_delays,
                                  close_times, transient_reads_ps, transient_registers,
                                  expand_script, expect_transient, frames_dropped_bounds,
-                                 read_checks_faults, record_blocks, transient_faults,
-                                 with_actions)
+                                 BLOCK_BURSTS, BLOCK_RECORDS, BLOCK_WORDS, RING_BLOCKS,
+                                 epoch_block_ranges, parse_bursts, read_checks_faults,
+                                 record_blocks, ring_epoch, ring_slot, sdram_address, sdram_faults,
+                                 transient_faults, with_actions)
 
 SIMULATION_TIMEOUT = 3600
 TRANSIENT_PORTS = ([16387, 16387], [16388, 16388])
@@ -36,6 +40,7 @@ class Outcome:
     ports: list
     transient: object
     faults: list
+    directory: object = None
 
 
 # ---------------------------------------------------------------- cases
@@ -84,6 +89,7 @@ def run_transient(name, case):
     case, built, scenes, _ = prepare(case)
     directory = run_directory(name)
     plusargs = write_stimulus(directory, built, scenes)
+    plusargs.update(sdram_log="sdram.txt", sdram_dump="sdram_dump.txt")
     binary = tb_harness.build("top")
     run = simulate(binary, directory, plusargs, timeout=SIMULATION_TIMEOUT)
 
@@ -110,13 +116,17 @@ def run_transient(name, case):
         else (0, 0)
     result = transient_faults(expectation, observed, case, built.reads_at_ps, lost)
     faults += result.faults
+    faults += [f"SDRAM: {fault}" for fault in
+               sdram_faults(built, expectation.blocks, expectation.windows, result.sent,
+                            run.path("sdram.txt"), run.path("sdram_dump.txt"))]
 
     expect = dict(case.get("expect", {}))
     expect["frames_dropped"] = [
         frames_dropped_bounds(case, number, ports[number], result.packets_dropped[number])
         for number in range(2)]
-    faults += register_faults(registers, dict(case, expect=expect), model_run, ports)
-    return Outcome(built, expectation, observed, registers, ports, result, faults)
+    faults += register_faults(registers, dict(case, expect=expect), model_run, ports,
+                              final_read_times(events, built.reads_at_ps))
+    return Outcome(built, expectation, observed, registers, ports, result, faults, directory)
 
 
 def planted_misses(outcome, case):
@@ -152,7 +162,7 @@ def check(outcome, case):
 
 # ---------------------------------------------------------------- checks without the design
 CASE_NAMES = ["link_down", "before_start", "mask_bank", "reset_readout", "restart_readout",
-              "ignored", "abort", "load", "load_240"]
+              "ignored", "abort", "load", "load_240", "rejoin"]
 
 
 def synthetic_observation(expectation, case):
@@ -240,6 +250,53 @@ def test_refuses_trigger_at_block_edge():
     case["transient"][2]["at_us"] = 603.0
     with pytest.raises(Ambiguous, match="block edge"):
         prepare(case)
+
+
+def synthetic_sdram(built, expectation, directory, plant=None):
+    """Monitor log and contents of a design that lays the ring out as the
+    expectation says: every block of the run written, every sent block of a
+    window read. A plant puts the slots on a ring of 8,192 blocks, swaps two
+    read bursts or swaps the halfwords of each word."""
+    slots = RING_BLOCKS if plant != "ring" else 8_192
+    def line(time_ps, kind, burst):
+        return (f"{time_ps} {kind} {(burst >> 1) & 3} {burst >> 3} {256 * (burst & 1)} "
+                "256 256")
+    lines = []
+    time_ps = 0
+    for blocks in epoch_block_ranges(built):
+        for block in blocks:
+            for step in range(BLOCK_BURSTS):
+                time_ps += 10_000
+                lines.append(line(time_ps, "W", BLOCK_BURSTS * (block % slots) + step))
+    reads = [BLOCK_BURSTS * ring_slot(item.block) + step for window in expectation.windows
+             for item in window.items if item.state == "send" for step in range(BLOCK_BURSTS)]
+    if plant == "order":
+        reads[1], reads[2] = reads[2], reads[1]
+    for burst in reads:
+        time_ps += 10_000
+        lines.append(line(time_ps, "R", burst))
+    (directory / "sdram.txt").write_text("\n".join(lines) + "\n")
+    dump = []
+    for (_, block), item in sorted(expectation.blocks.items()):
+        words = item.words if plant != "packing" else (item.words >> 16) | ((item.words & 0xFFFF) << 16)
+        for word, value in enumerate(words):
+            dump.append(f"{sdram_address(BLOCK_WORDS * ring_slot(block) + word):06x} "
+                        f"{int(value):08x} f")
+    (directory / "sdram_dump.txt").write_text("\n".join(dump) + "\n")
+
+
+@pytest.mark.parametrize("plant", [None, "ring", "order", "packing"])
+def test_sdram_layout_check(tmp_path, plant):
+    """The ring layout check passes a design that follows the layout and
+    reports slots of an 8,192-block ring, two read bursts swapped and
+    halfwords swapped in the stored words."""
+    case, built, _, expectation = prepare(transient_case("before_start"))
+    synthetic_sdram(built, expectation, tmp_path, plant)
+    sent = tuple({item.block for window in expectation.windows for item in window.items
+                  if item.state == "send"} for _ in range(2))
+    faults = sdram_faults(built, expectation.blocks, expectation.windows, sent,
+                          tmp_path / "sdram.txt", tmp_path / "sdram_dump.txt")
+    assert (faults == []) == (plant is None), faults
 
 
 # ---------------------------------------------------------------- scenarios
@@ -356,3 +413,116 @@ def test_reset_alone_with_transient_traffic(reset):
     case = transient_case("reset_busy", reset)
     outcome = run_transient(f"transient_reset_{reset}", case)
     assert check(outcome, case) == []
+
+
+# ---------------------------------------------------------------- two boards
+# Board B is reset in mid-traffic and rejoins without an arm at the next
+# expected PPS cycle, with c0 = pps_count + COUNT_PER_SECOND. The flywheel
+# runs the short second of the testbench (8,160 counts), so the arm of
+# 24,983,680 two seconds earlier makes that c0 exactly 25,000,000, the
+# device's count one second after power-on. INT_LENGTH keeps its device
+# value of 104,167. Board A runs the same stimulus without the reset.
+REJOIN_COUNT = 25_000_000
+REJOIN_INT_LENGTH = 104_167
+
+
+def rejoin_arithmetic(count, int_length):
+    """Slot in the frame, frame in the integration, restart block, its ring
+    slot and epoch, as the timing unit forms them."""
+    block = count // (4 * BLOCK_RECORDS)
+    return (count % FRAME_SLOTS, (count // FRAME_SLOTS) % int_length, block, ring_slot(block),
+            ring_epoch(block))
+
+
+def board_frames(outcome):
+    """Payload of every beam, dump and transient frame of each port, by
+    kind, count and header byte 10."""
+    packets = model()[0]
+    frames = ({}, {})
+    for port, letter in enumerate("ab"):
+        for frame in parse_capture(outcome.directory / f"eth_{letter}.txt"):
+            try:
+                payload = packets.parse_frame(frame.data).payload
+            except packets.PacketError:
+                continue
+            header = packets.parse_header(payload)
+            frames[port][(header.kind, header.count, header.index)] = payload
+    return frames
+
+
+def test_rejoin_arithmetic():
+    """The worked case of the timing unit, and a restart one slot and one
+    block later, which must land elsewhere."""
+    assert rejoin_arithmetic(REJOIN_COUNT, REJOIN_INT_LENGTH) == (16, 104_163, 12_207, 4_926, 1)
+    assert rejoin_arithmetic(REJOIN_COUNT + 2_049, REJOIN_INT_LENGTH)[::3] != (16, 4_926)
+
+
+def test_two_boards_rejoin_on_grid():
+    """Board B's snapshots, integration ends, beam packets and ring blocks
+    after its rejoin fall on board A's grid: both match the model, B starts
+    at c0 = 25,000,000 (slot 16, frame 104,163 of integration 9, ring slot
+    4,926 of epoch 1), every frame that both boards send after the rejoin is
+    equal, and each board sends one partial dump of integration 9, which
+    ends at frame 1,041,669 on both."""
+    packets = model()[0]
+    case_b = transient_case("rejoin")
+    case_a = copy.deepcopy(case_b)
+    case_a["events"] = []
+    board_b = run_transient("transient_rejoin_b", case_b)
+    board_a = run_transient("transient_rejoin_a", case_a)
+    faults = [f"board A: {fault}" for fault in check(board_a, case_a)]
+    faults += [f"board B: {fault}" for fault in check(board_b, case_b)]
+
+    rejoin = board_b.plan.epochs[-1]
+    if rejoin.count != REJOIN_COUNT or not rejoin.cold or len(board_a.plan.epochs) != 1:
+        faults.append(f"board B restarts at {rejoin.count}, board A has "
+                      f"{len(board_a.plan.epochs)} starts")
+    slot, frame, block, ring, epoch = rejoin_arithmetic(rejoin.count, REJOIN_INT_LENGTH)
+    if (slot, frame, block, ring, epoch) != (16, 104_163, 12_207, 4_926, 1):
+        faults.append(f"rejoin at slot {slot}, frame {frame}, block {block}, ring slot {ring}, "
+                      f"epoch {epoch}")
+
+    # frames of both boards after the rejoin
+    frames_a, frames_b = board_frames(board_a), board_frames(board_b)
+    integration = (rejoin.count // FRAME_SLOTS) // REJOIN_INT_LENGTH
+    for port in range(2):
+        after = [key for key in frames_b[port] if key[1] >= rejoin.count
+                 and key[0] in (packets.TYPE_BEAM, packets.TYPE_TRANSIENT)]
+        if sum(1 for key in after if key[0] == packets.TYPE_BEAM) < 2:
+            faults.append(f"port {port}: board B sent {len(after)} beam frames after the rejoin")
+        for key in after:
+            if key not in frames_a[port]:
+                faults.append(f"port {port}: board A has no frame {key}")
+            elif frames_a[port][key] != frames_b[port][key]:
+                faults.append(f"port {port}: frame {key} differs between the boards")
+    # A partial dump carries the count of its first snapshot, so the two
+    # dumps of integration 9 differ in their labels but must both end it.
+    for name, frames in (("A", frames_a), ("B", frames_b)):
+        labels = sorted({key[1] for key in frames[0] if key[0] == packets.TYPE_DUMP})
+        inside = [count for count in labels
+                  if (count // FRAME_SLOTS) // REJOIN_INT_LENGTH == integration]
+        parts = [packets.parse_dump_payload(frames[0][(packets.TYPE_DUMP, count, index)])
+                 for count in inside for index in range(3)
+                 if (packets.TYPE_DUMP, count, index) in frames[0]]
+        if len(inside) != 1 or len(parts) != 3 or \
+                any(part.int_length != REJOIN_INT_LENGTH or not part.partial for part in parts):
+            faults.append(f"board {name}: dumps {labels}, not one partial dump of integration "
+                          f"{integration} of INT_LENGTH {REJOIN_INT_LENGTH}")
+        elif name == "B" and not 0 < parts[0].frames <= REJOIN_INT_LENGTH - frame:
+            faults.append(f"board B's partial integration holds {parts[0].frames} snapshots, "
+                          f"{REJOIN_INT_LENGTH - frame} frames were left")
+        if any((count // FRAME_SLOTS) // REJOIN_INT_LENGTH > integration for count in labels):
+            faults.append(f"board {name}: a dump of integration {integration + 1}, which "
+                          "cannot end within the run")
+
+    # the ring after the rejoin starts in the slot of block 12,207
+    writes = [burst for burst in parse_bursts(board_b.directory / "sdram.txt")[0]
+              if burst.kind == "W" and burst.time_ps >= rejoin.start_ps]
+    if not writes or writes[0].number // BLOCK_BURSTS not in (ring, ring + 1):
+        faults.append(f"board B's first write burst after the rejoin is "
+                      f"{writes[0].number if writes else None}, outside slots {ring} and "
+                      f"{ring + 1}")
+    sent = sorted(board_b.transient.sent[0])
+    if not sent or np.any(np.array(sent) <= block):
+        faults.append(f"board B sent transient blocks {sent}, not after block {block}")
+    assert faults == []
