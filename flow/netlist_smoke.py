@@ -197,7 +197,7 @@ def replay_flipped(source):
     run, with one data bit of port A's first frame inverted, so that the
     comparison is seen to fail without another run."""
     def simulate(product, directory, plusargs, timeout=0, **_):
-        for name in ("events.txt", "eth_a.txt", "eth_b.txt"):
+        for name in ("events.txt", "eth_a.txt", "eth_b.txt", "sdram.txt", "sdram_dump.txt"):
             shutil.copy(source / name, directory / name)
         lines = (directory / "eth_a.txt").read_text().splitlines()
         if not lines:

@@ -85,7 +85,7 @@ CASE_NAMES = sorted(path.stem for path in CASES.glob("*.json") if path.stem != "
 def test_case_prepares(name):
     """Every scenario file plans, renders and runs through the model without
     the design: beam frames on both ports, some of them required, the weight
-    swap inside the run and no saturation."""
+    swap inside the run and saturation only where the case asks for it."""
     variants = [{}]
     if name == "reset":
         variants = [{"reset": kind} for kind in load_case("reset")["resets"]]
@@ -97,7 +97,7 @@ def test_case_prepares(name):
             assert len(required) >= 2, (name, overrides, port)
         assert all(4 * block < built.epochs[-1].count + (us(case["duration_us"])
                    - built.epochs[-1].start_ps) // SLOT_PS for block in built.swap_at), built.swap_at
-        assert not planned.saturations.any(), planned.saturations
+        assert planned.saturations.any() == case.get("saturates", False), planned.saturations
 
 
 @pytest.mark.parametrize("change", [
@@ -237,6 +237,17 @@ def test_first_output_of_a_start_is_formed():
     if not any(item.kind == 2 and item.count == first and item.required
                for item in outcome.model_run.frames[0]):
         faults.append(f"no required dump labelled {first}")
+    assert faults == []
+
+
+def test_saturation_counts_of_nine_beams():
+    """Every beam's SATURATIONS equals the model's saturated samples up to
+    its read, with beams that saturate on every sample, on some and on none."""
+    outcome = run_scenario("saturation", case_variant("saturation"))
+    faults = list(outcome.faults)
+    counts = outcome.model_run.saturations
+    if not (counts[8] and counts.min() == 0 and counts.max() > 1000):
+        faults.append(f"the model's saturations {counts.tolist()} do not tell the beams apart")
     assert faults == []
 
 
