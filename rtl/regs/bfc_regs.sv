@@ -61,6 +61,8 @@ module bfc_regs
   output logic                                  frame_phase_valid,
   output logic [INT_LENGTH_WIDTH-1:0]           integration_phase,
   output logic [INT_LENGTH_WIDTH-1:0]           int_length,
+  output logic [12:0]                           ring_slot0,
+  output logic [2:0]                            ring_epoch0,
   output logic [CONVERTERS-1:0]                 converter_clock_present,
 
   // ---------------------------------------------------------------- engine array
@@ -258,6 +260,8 @@ module bfc_regs
     .frame_phase_valid (frame_phase_valid),
     .integration_phase (integration_phase),
     .active_int_length (int_length),
+    .ring_slot0        (ring_slot0),
+    .ring_epoch0       (ring_epoch0),
     .pps_count         (pps_count),
     .pps_armed         (pps_armed),
     .pps_locked        (pps_locked),

@@ -30,6 +30,8 @@ module bfc_timing
   output logic                        frame_phase_valid,
   output logic [INT_LENGTH_WIDTH-1:0] integration_phase,
   output logic [INT_LENGTH_WIDTH-1:0] active_int_length,
+  output logic [12:0]                 ring_slot0,
+  output logic [2:0]                  ring_epoch0,
 
   output logic [COUNT_WIDTH-1:0]      pps_count,
   output logic                        pps_armed,
@@ -40,11 +42,20 @@ module bfc_timing
 );
 
   localparam int          FRAME_SLOTS     = FRAME_CYCLES / SLOT_CYCLES;
+  localparam int          SLOT_WIDTH      = $clog2(FRAME_SLOTS);
+  localparam int          REMAINDER_WIDTH = SLOT_WIDTH + INT_LENGTH_WIDTH;
+  localparam int          BLOCK_SLOTS     = PERIOD_CYCLES / SLOT_CYCLES * BLOCK_RECORDS;
+  localparam int          BLOCK_SHIFT     = $clog2(BLOCK_SLOTS);
+  localparam int          BLOCK_BITS      = COUNT_WIDTH - BLOCK_SHIFT;
+  localparam int          RING_SLOT_WIDTH = 13;
+  localparam int          EPOCH_WIDTH     = 3;
+  localparam int          RING_EPOCHS     = 2 ** EPOCH_WIDTH;
+  localparam int          RING_PERIOD     = RING_BLOCKS * RING_EPOCHS;
+  localparam int          RING_WIDTH      = $clog2(RING_PERIOD);
   localparam int          REF_CYCLES      = 10;
   localparam int          PPS_PHASE       = 2;
   localparam int unsigned LATCH_CYCLES    = 1000;
-  localparam int          REMAINDER_WIDTH = 26;
-  localparam int          SEQUENCE_CYCLES = 2 + COUNT_WIDTH + REMAINDER_WIDTH;
+  localparam int          SEQUENCE_CYCLES = 1 + COUNT_WIDTH + REMAINDER_WIDTH + 1;
   localparam int          SECOND_WIDTH    = $clog2(CYCLES_PER_SECOND);
 
   if (CYCLES_PER_SECOND % REF_CYCLES != 0 ||
@@ -54,6 +65,14 @@ module bfc_timing
 
   if (CYCLES_PER_SECOND < 2 * LATCH_CYCLES || SEQUENCE_CYCLES + 2 >= LATCH_CYCLES) begin : latch_check
     $error("CYCLES_PER_SECOND leaves no room for the latch point and the restart divider");
+  end
+
+  if (PIN_LATENCY_SLOTS < 0 || PIN_LATENCY_SLOTS >= FRAME_SLOTS) begin : latency_check
+    $error("PIN_LATENCY_SLOTS must lie within one frame");
+  end
+
+  if (2 ** BLOCK_SHIFT != BLOCK_SLOTS || 2 ** RING_SLOT_WIDTH < RING_BLOCKS) begin : ring_check
+    $error("ring block is not a power of two in slots, or ring_slot0 is too narrow");
   end
 
   // ---------------------------------------------------------------- reference phase
@@ -293,11 +312,20 @@ module bfc_timing
     armed_latched <= armed_latched_next;
 
   // ---------------------------------------------------------------- restart divider
-  // Started at every latch point. The first pass reduces the restart label
-  // modulo 20 x INT_LENGTH one bit per cycle, and the second divides the
-  // remainder by 20 to give the slot within the frame and f mod INT_LENGTH.
+  // Started at every latch point. The first pass reduces c0 modulo
+  // FRAME_SLOTS x INT_LENGTH one bit per cycle, and the second divides the
+  // remainder by FRAME_SLOTS to give the slot within the frame and
+  // f mod INT_LENGTH of c0. The last step moves both back by
+  // PIN_LATENCY_SLOTS to the label of slot_count. Dividing the label itself
+  // would put a start at c0 < PIN_LATENCY_SLOTS, whose label wraps below
+  // 2^64, on another frame grid.
+  //
+  // The ring block m0 = c0 div BLOCK_SLOTS is the top BLOCK_BITS of c0, so
+  // its reduction modulo RING_BLOCKS x RING_EPOCHS takes the same bits in
+  // the first BLOCK_BITS steps of the first pass. The epoch is found in the
+  // first steps of the second pass.
   typedef enum logic [2:0] {
-    DIVIDER_IDLE, DIVIDER_LABEL, DIVIDER_LOAD, DIVIDER_MODULO, DIVIDER_FRAME
+    DIVIDER_IDLE, DIVIDER_LOAD, DIVIDER_MODULO, DIVIDER_FRAME, DIVIDER_LABEL
   } divider_state_t;
 
   divider_state_t              divider_state;
@@ -306,17 +334,36 @@ module bfc_timing
   logic [COUNT_WIDTH-1:0]      dividend;
   logic [REMAINDER_WIDTH-1:0]  divisor;
   logic [REMAINDER_WIDTH-1:0]  remainder;
-  logic [REMAINDER_WIDTH-1:0]  remainder_shifted;
-  logic [REMAINDER_WIDTH:0]    remainder_trial;
-  logic [5:0]                  frame_remainder_shifted;
-  logic [5:0]                  frame_remainder_trial;
-  logic [4:0]                  frame_remainder;
+  logic [REMAINDER_WIDTH:0]    remainder_shifted;
+  logic [REMAINDER_WIDTH+1:0]  remainder_trial;
+  logic [SLOT_WIDTH:0]         frame_remainder_shifted;
+  logic [SLOT_WIDTH+1:0]       frame_remainder_trial;
+  logic [SLOT_WIDTH-1:0]       frame_remainder;
   logic [INT_LENGTH_WIDTH-1:0] frame_quotient;
+  logic [SLOT_WIDTH-1:0]       start_slot;
+  logic [INT_LENGTH_WIDTH-1:0] start_frame;
 
-  assign remainder_shifted       = {remainder[REMAINDER_WIDTH-2:0], dividend[COUNT_WIDTH-1]};
-  assign remainder_trial         = {1'b0, remainder_shifted} - {1'b0, divisor};
+  logic [RING_WIDTH-1:0]       ring_remainder;
+  logic [RING_WIDTH:0]         ring_shifted;
+  logic [RING_WIDTH+1:0]       ring_trial;
+  logic [RING_WIDTH-1:0]       epoch_divisor;
+  logic [RING_WIDTH:0]         epoch_trial;
+  logic [EPOCH_WIDTH-1:0]      ring_epoch;
+
+  assign remainder_shifted       = {remainder, dividend[COUNT_WIDTH-1]};
+  assign remainder_trial         = {1'b0, remainder_shifted} - (REMAINDER_WIDTH+2)'(divisor);
   assign frame_remainder_shifted = {frame_remainder, remainder[REMAINDER_WIDTH-1]};
-  assign frame_remainder_trial   = frame_remainder_shifted - 6'(FRAME_SLOTS);
+  assign frame_remainder_trial   = {1'b0, frame_remainder_shifted} - (SLOT_WIDTH+2)'(FRAME_SLOTS);
+  assign ring_shifted            = {ring_remainder, dividend[COUNT_WIDTH-1]};
+  assign ring_trial              = {1'b0, ring_shifted} - (RING_WIDTH+2)'(RING_PERIOD);
+  assign epoch_trial             = {1'b0, ring_remainder} - {1'b0, epoch_divisor};
+
+  // FRAME_SLOTS x INT_LENGTH as a sum of shifted lengths
+  function automatic logic [REMAINDER_WIDTH-1:0] frame_multiple(input logic [INT_LENGTH_WIDTH-1:0] length);
+    frame_multiple = '0;
+    for (int i = 0; i < SLOT_WIDTH + 1; i++)
+      if (((FRAME_SLOTS >> i) & 1) != 0) frame_multiple = frame_multiple + (REMAINDER_WIDTH'(length) << i);
+  endfunction
 
   always_ff @(posedge clk)
     if (!rst_n) begin
@@ -328,43 +375,65 @@ module bfc_timing
       remainder       <= '0;
       frame_remainder <= '0;
       frame_quotient  <= '0;
+      start_slot      <= '0;
+      start_frame     <= '0;
+      ring_remainder  <= '0;
+      epoch_divisor   <= '0;
+      ring_epoch      <= '0;
     end else if (latch_point) begin
-      divider_state <= DIVIDER_LABEL;
+      divider_state <= DIVIDER_LOAD;
     end else begin
       case (divider_state)
-        DIVIDER_LABEL: begin
-          restart_label <= restart_count - COUNT_WIDTH'(PIN_LATENCY_SLOTS);
-          divider_state <= DIVIDER_LOAD;
-        end
-
         DIVIDER_LOAD: begin
-          dividend      <= restart_label;
-          divisor       <= (REMAINDER_WIDTH'(restart_length) << 4) +
-                           (REMAINDER_WIDTH'(restart_length) << 2);
-          remainder     <= '0;
-          divider_step  <= '0;
-          divider_state <= DIVIDER_MODULO;
+          restart_label  <= restart_count - COUNT_WIDTH'(PIN_LATENCY_SLOTS);
+          dividend       <= restart_count;
+          divisor        <= frame_multiple(restart_length);
+          remainder      <= '0;
+          ring_remainder <= '0;
+          divider_step   <= '0;
+          divider_state  <= DIVIDER_MODULO;
         end
 
         DIVIDER_MODULO: begin
           dividend     <= dividend << 1;
-          remainder    <= remainder_trial[REMAINDER_WIDTH] ? remainder_shifted
-                                                          : remainder_trial[REMAINDER_WIDTH-1:0];
+          remainder    <= remainder_trial[REMAINDER_WIDTH+1] ? remainder_shifted[REMAINDER_WIDTH-1:0]
+                                                             : remainder_trial[REMAINDER_WIDTH-1:0];
+          if (divider_step < 7'(BLOCK_BITS))
+            ring_remainder <= ring_trial[RING_WIDTH+1] ? ring_shifted[RING_WIDTH-1:0]
+                                                       : ring_trial[RING_WIDTH-1:0];
           divider_step <= divider_step + 7'd1;
           if (divider_step == 7'(COUNT_WIDTH - 1)) begin
             divider_step    <= '0;
             frame_remainder <= '0;
+            epoch_divisor   <= RING_WIDTH'(RING_BLOCKS * (RING_EPOCHS / 2));
+            ring_epoch      <= '0;
             divider_state   <= DIVIDER_FRAME;
           end
         end
 
         DIVIDER_FRAME: begin
           remainder       <= remainder << 1;
-          frame_remainder <= frame_remainder_trial[5] ? frame_remainder_shifted[4:0]
-                                                      : frame_remainder_trial[4:0];
-          frame_quotient  <= {frame_quotient[INT_LENGTH_WIDTH-2:0], !frame_remainder_trial[5]};
+          frame_remainder <= frame_remainder_trial[SLOT_WIDTH+1] ? frame_remainder_shifted[SLOT_WIDTH-1:0]
+                                                                 : frame_remainder_trial[SLOT_WIDTH-1:0];
+          frame_quotient  <= {frame_quotient[INT_LENGTH_WIDTH-2:0], !frame_remainder_trial[SLOT_WIDTH+1]};
+          if (divider_step < 7'(EPOCH_WIDTH)) begin
+            if (!epoch_trial[RING_WIDTH]) ring_remainder <= epoch_trial[RING_WIDTH-1:0];
+            ring_epoch    <= {ring_epoch[EPOCH_WIDTH-2:0], !epoch_trial[RING_WIDTH]};
+            epoch_divisor <= epoch_divisor >> 1;
+          end
           divider_step    <= divider_step + 7'd1;
-          if (divider_step == 7'(REMAINDER_WIDTH - 1)) divider_state <= DIVIDER_IDLE;
+          if (divider_step == 7'(REMAINDER_WIDTH - 1)) divider_state <= DIVIDER_LABEL;
+        end
+
+        DIVIDER_LABEL: begin
+          if (frame_remainder < SLOT_WIDTH'(PIN_LATENCY_SLOTS)) begin
+            start_slot  <= frame_remainder + SLOT_WIDTH'(FRAME_SLOTS - PIN_LATENCY_SLOTS);
+            start_frame <= frame_quotient == '0 ? restart_length - 1'b1 : frame_quotient - 1'b1;
+          end else begin
+            start_slot  <= frame_remainder - SLOT_WIDTH'(PIN_LATENCY_SLOTS);
+            start_frame <= frame_quotient;
+          end
+          divider_state <= DIVIDER_IDLE;
         end
 
         default: ;
@@ -390,7 +459,7 @@ module bfc_timing
   logic [1:0]                  phase_next;
   logic                        running_next;
   logic                        slot_end;
-  logic [4:0]                  frame_slot;
+  logic [SLOT_WIDTH-1:0]       frame_slot;
   logic [INT_LENGTH_WIDTH-1:0] phase_in_integration;
   logic                        first_pending;
 
@@ -415,31 +484,35 @@ module bfc_timing
 
       if (start) begin
         first_pending        <= 2'(READ_PHASE) != 2'd0;
-        frame_slot           <= frame_remainder;
-        phase_in_integration <= frame_quotient;
+        frame_slot           <= start_slot;
+        phase_in_integration <= start_frame;
       end else begin
         if (phase_next == 2'(READ_PHASE)) first_pending <= 1'b0;
         if (slot_end) begin
-          if (frame_slot == 5'(FRAME_SLOTS - 1)) begin
+          if (frame_slot == SLOT_WIDTH'(FRAME_SLOTS - 1)) begin
             frame_slot           <= '0;
             phase_in_integration <= phase_in_integration == active_int_length - 1'b1
                                   ? '0 : phase_in_integration + 1'b1;
           end else begin
-            frame_slot <= frame_slot + 5'd1;
+            frame_slot <= frame_slot + 1'b1;
           end
         end
       end
     end
 
-  // slot_count and the length in use hold their values through the array
-  // reset, so SAMPLE_COUNT keeps the last count read.
+  // slot_count, the length in use and the ring start hold their values
+  // through the array reset, so SAMPLE_COUNT keeps the last count read.
   always_ff @(posedge clk)
     if (!rst_n) begin
       slot_count        <= '0;
       active_int_length <= int_length;
+      ring_slot0        <= '0;
+      ring_epoch0       <= '0;
     end else if (datapath_rst_n && start) begin
       slot_count        <= restart_label;
       active_int_length <= restart_length;
+      ring_slot0        <= RING_SLOT_WIDTH'(ring_remainder);
+      ring_epoch0       <= ring_epoch;
     end else if (datapath_rst_n && slot_end) begin
       slot_count        <= slot_count + 1'b1;
     end

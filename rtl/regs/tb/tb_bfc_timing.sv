@@ -3,7 +3,9 @@
 // ----------------------------------------------------------------------------
 `timescale 1ns / 1ps
 
-module tb_bfc_timing #(
+module tb_bfc_timing
+  import bfc_pkg::*;
+#(
   parameter int          READ_PHASE        = 3,
   parameter int          PIN_LATENCY_SLOTS = 3,
   parameter int unsigned CYCLES_PER_SECOND = 2000,
@@ -14,7 +16,7 @@ module tb_bfc_timing #(
   localparam longint SECOND      = longint'(CYCLES_PER_SECOND);
   localparam longint LATCH       = 1000;
   localparam int     REF_CYCLES  = 10;
-  localparam int     FRAME_SLOTS = 20;
+  localparam int     FRAME_SLOTS = FRAME_CYCLES / SLOT_CYCLES;
 
   // The 5.046 Verilator build faults on an enum constant reached through the
   // hierarchy, so the idle encoding of the restart divider is repeated here.
@@ -28,7 +30,7 @@ module tb_bfc_timing #(
   logic        pps_arm = 1'b0;
   logic        pps_acquire = 1'b0;
   logic [63:0] time_load = '0;
-  logic [20:0] int_length = 21'd125_000;
+  logic [20:0] int_length = 21'd104_167;
 
   logic        slot_strobe;
   logic [63:0] slot_count;
@@ -45,6 +47,8 @@ module tb_bfc_timing #(
   logic [31:0] pps_period;
   logic [4:0]  slot_strobe_copy;
   logic [4:0]  running_copy;
+  logic [12:0] ring_slot0;
+  logic [2:0]  ring_epoch0;
 
   bfc_timing #(
     .READ_PHASE        (READ_PHASE),
@@ -92,7 +96,7 @@ module tb_bfc_timing #(
   bit          m_pending = 0;
   bit          m_latched = 0;
   logic [63:0] m_restart_count = '0;
-  logic [20:0] m_restart_length = 21'd125_000;
+  logic [20:0] m_restart_length = 21'd104_167;
   logic [63:0] m_pps_count = '0;
   bit          m_missing = 0;
   longint      m_last_edge = -1;
@@ -101,22 +105,38 @@ module tb_bfc_timing #(
   bit          m_running = 0;
   longint      m_start = 0;
   logic [63:0] m_label = '0;
-  logic [20:0] m_length = 21'd125_000;
+  logic [63:0] m_c0 = '0;
+  logic [20:0] m_length = 21'd104_167;
   bit          m_error_pps = 0;
   bit          m_error_reference = 0;
   bit          m_start_now = 0;
   bit          m_expected_now = 0;
   logic [63:0] previous_slot_count = '0;
+  logic [12:0] previous_ring_slot = '0;
+  logic [2:0]  previous_ring_epoch = '0;
 
   function automatic bit in_second(input longint n, input longint offset);
     return m_locked && n > m_first_edge && (n - m_first_edge) % SECOND == offset;
   endfunction
 
-  function automatic logic [20:0] phase_of(input logic [63:0] label, input longint slots,
+  // Integration phase of the slot `slots` after a start at c0, counted
+  // without wrapping, so a label below 0 or above 2^64 stays on the grid of
+  // the absolute count.
+  function automatic logic [20:0] phase_of(input logic [63:0] c0, input longint slots,
                                            input logic [20:0] length);
-    logic [127:0] wide;
-    wide = {64'b0, label} + 128'(slots);
-    return 21'((wide / 128'd20) % 128'(length));
+    logic signed [127:0] position, frame, phase;
+    position = $signed({64'b0, c0}) + 128'(slots) - 128'(PIN_LATENCY_SLOTS);
+    frame    = position >= 0 ? position / FRAME_SLOTS : -((-position + FRAME_SLOTS - 1) / FRAME_SLOTS);
+    phase    = frame % $signed({107'b0, length});
+    if (phase < 0) phase = phase + $signed({107'b0, length});
+    return 21'(phase);
+  endfunction
+
+  function automatic int slot_of(input logic [63:0] c0);
+    logic signed [127:0] position, slot;
+    position = $signed({64'b0, c0}) - 128'(PIN_LATENCY_SLOTS);
+    slot     = position % FRAME_SLOTS;
+    return int'(slot < 0 ? slot + FRAME_SLOTS : slot);
   endfunction
 
   always @(posedge clk) begin
@@ -147,6 +167,8 @@ module tb_bfc_timing #(
       m_start_now       = 0;
       m_expected_now    = 0;
       previous_slot_count = '0;
+      previous_ring_slot  = '0;
+      previous_ring_epoch = '0;
     end else begin
       // ------------------------------------------------ reference periods
       was_acquired = m_ref_acquired;
@@ -229,11 +251,12 @@ module tb_bfc_timing #(
         m_running = 1;
         m_waiting = 0;
         m_start   = n + 1;
+        m_c0      = m_restart_count;
         m_label   = m_restart_count - 64'(PIN_LATENCY_SLOTS);
         m_length  = m_restart_length;
         starts++;
         if (was_latched) armed_starts++;
-        start_frame_slots[int'(m_label % 64'(FRAME_SLOTS))]++;
+        start_frame_slots[slot_of(m_c0)]++;
       end
 
       // ------------------------------------------------ divider bound
@@ -241,6 +264,8 @@ module tb_bfc_timing #(
     end
 
     previous_slot_count = slot_count;
+    previous_ring_slot  = ring_slot0;
+    previous_ring_epoch = ring_epoch0;
     cycle = cycle + 1;
   end
 
@@ -275,11 +300,16 @@ module tb_bfc_timing #(
       if (slot_strobe !== strobe) fail($sformatf("slot_strobe %0d, model %0d", slot_strobe, strobe));
       if (start_strobe !== (strobe && offset < 4)) fail("start_strobe not with the first strobe after a start");
       if (active_int_length !== m_length) fail($sformatf("int_length %0d, model %0d", active_int_length, m_length));
+      if (ring_slot0 !== 13'((m_c0 >> 11) % 64'(RING_BLOCKS)) || ring_epoch0 !== 3'((m_c0 >> 11) / 64'(RING_BLOCKS)))
+        fail($sformatf("ring start %0d epoch %0d, model %0d epoch %0d for c0 %0d", ring_slot0, ring_epoch0,
+                       (m_c0 >> 11) % 64'(RING_BLOCKS), 3'((m_c0 >> 11) / 64'(RING_BLOCKS)), m_c0));
       if (strobe) begin
         strobes++;
-        if (integration_phase !== phase_of(m_label, offset / 4, m_length))
+        if (int'(dut.frame_slot) != (slot_of(m_c0) + int'(offset / 4)) % FRAME_SLOTS)
+          fail($sformatf("frame slot %0d, model %0d", dut.frame_slot, (slot_of(m_c0) + int'(offset / 4)) % FRAME_SLOTS));
+        if (integration_phase !== phase_of(m_c0, offset / 4, m_length))
           fail($sformatf("integration_phase %0d, model %0d at label %0d", integration_phase,
-                         phase_of(m_label, offset / 4, m_length), label));
+                         phase_of(m_c0, offset / 4, m_length), label));
       end
 
       // a running board has c = pps_count in every expected cycle
@@ -292,6 +322,8 @@ module tb_bfc_timing #(
     end else begin
       if (slot_strobe || start_strobe) fail("strobe while the data path is stopped");
       if (slot_count !== previous_slot_count) fail("slot_count moved while the data path is stopped");
+      if (ring_slot0 !== previous_ring_slot || ring_epoch0 !== previous_ring_epoch)
+        fail("ring start moved while the data path is stopped");
     end
   end
 
@@ -518,17 +550,18 @@ module tb_bfc_timing #(
     for (int i = 0; i < RESTARTS; i++) begin
       value = {$urandom, $urandom};
       case (i % 8)
-        0:       value = 64'(i / 8 * 20 + i % 20) + 64'(PIN_LATENCY_SLOTS);
+        0:       value = 64'(i / 8 * FRAME_SLOTS + i % FRAME_SLOTS) + 64'(PIN_LATENCY_SLOTS);
         1:       value = 64'hFFFF_FFFF_FFFF_FFE0 + 64'($urandom_range(0, 31));
         2:       value = 64'($urandom_range(0, 40));
         default: ;
       endcase
-      if (i < 20) value = 64'h0000_0001_0000_0000 + 64'(i) + 64'(PIN_LATENCY_SLOTS) - 64'h0000_0001_0000_0000 % 64'd20;
+      if (i < FRAME_SLOTS)
+        value = 64'h0000_0001_0000_0000 + 64'(i) + 64'(PIN_LATENCY_SLOTS) - 64'h0000_0001_0000_0000 % 64'(FRAME_SLOTS);
       case (i % 5)
         0:       length = 1;
-        1:       length = 1_250_000;
+        1:       length = INT_LENGTH_MAX;
         2:       length = $urandom_range(1, 30);
-        default: length = $urandom_range(1, 1_250_000);
+        default: length = $urandom_range(1, INT_LENGTH_MAX);
       endcase
       int_length = 21'(length);
       k = second_now() + 1;
