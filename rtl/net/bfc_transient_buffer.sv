@@ -4,7 +4,8 @@
 module bfc_transient_buffer
   import bfc_pkg::*;
 #(
-  parameter logic [7:0] FIRST_BEAM = 8'd0
+  parameter logic [7:0] FIRST_BEAM = 8'd0,
+  parameter int         BEAM_COUNT = 4
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -28,7 +29,7 @@ module bfc_transient_buffer
   output logic [15:0]            payload_data
 );
 
-  localparam int FRAME_WORDS  = 2 * PACKET_SAMPLES;
+  localparam int FRAME_WORDS  = BEAM_COUNT * PACKET_SAMPLES / 2;
   localparam int ADDRESS_BITS = $clog2(FRAME_WORDS);
 
   // ------------------------------------------------------------------ fill state
@@ -108,31 +109,57 @@ module bfc_transient_buffer
   end
 
   // ------------------------------------------------------------------ frame store
-  logic [31:0]             store [0:FRAME_WORDS-1];
-  logic [31:0]             store_q;
-  logic [31:0]             store_held;
-  logic [ADDRESS_BITS-1:0] read_word;
+  // One 512 x 36 block RAM per bank, each read into a fabric register before
+  // the bank select, so the slow block RAM output drives no logic. A frame
+  // of five beams takes three banks, and a store left to synthesis put the
+  // bank select straight behind the block RAM outputs.
+  localparam int BANK_DEPTH   = 512;
+  localparam int BANKS        = (FRAME_WORDS + BANK_DEPTH - 1) / BANK_DEPTH;
+  localparam int OFFSET_BITS  = $clog2(BANK_DEPTH);
+  localparam int BANK_BITS    = ADDRESS_BITS > OFFSET_BITS ? ADDRESS_BITS - OFFSET_BITS : 1;
 
-  always_ff @(posedge clk) begin
-    if (take_word)
-      store[address] <= word_data;
+  logic [ADDRESS_BITS-1:0]   read_word;
+  logic [BANK_BITS-1:0]      write_bank;
+  logic [BANK_BITS-1:0]      read_bank;
+  logic [BANK_BITS-1:0]      bank_read;
+  logic [BANK_BITS-1:0]      bank_select;
+  logic [BANKS-1:0][31:0]    bank_q;
+  logic [BANKS-1:0][31:0]    bank_held;
+  logic [31:0]               store_held;
+
+  assign read_word  = ADDRESS_BITS'(payload_offset[12:2] - 11'd4);
+  assign write_bank = BANK_BITS'(address >> OFFSET_BITS);
+  assign read_bank  = BANK_BITS'(read_word >> OFFSET_BITS);
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic [31:0] bank_store [0:BANK_DEPTH-1];
+
+    always_ff @(posedge clk) begin
+      if (take_word && write_bank == BANK_BITS'(b))
+        bank_store[address[OFFSET_BITS-1:0]] <= word_data;
+    end
+
+    always_ff @(posedge clk) begin
+      bank_q[b]    <= bank_store[read_word[OFFSET_BITS-1:0]];
+      bank_held[b] <= bank_q[b];
+    end
   end
 
-  assign read_word = ADDRESS_BITS'(payload_offset[12:2] - 11'd4);
-
-  // The block RAM output is registered once more before the pair select.
   always_ff @(posedge clk) begin
-    store_q    <= store[read_word];
-    store_held <= store_q;
+    bank_read   <= read_bank;
+    bank_select <= bank_read;
   end
+
+  assign store_held = int'(bank_select) < BANKS ? bank_held[bank_select] : 32'd0;
 
   // ------------------------------------------------------------------ payload pairs
-  // Bits 15:0 of a word hold the lower beam of its pair and leave first.
+  // Bits 15:0 of a word hold the earlier halfword of its pair and leave
+  // first, so the offset maps to the word without regard to the samples.
   logic [127:0] header;
   logic [12:0]  offset_read;
   logic [12:0]  offset_held;
 
-  assign header = {header_count, 8'h03, 8'h01, FIRST_BEAM, 8'd4,
+  assign header = {header_count, 8'h03, FORMAT_VERSION, FIRST_BEAM, 8'(BEAM_COUNT),
                    4'd0, header_mask, 7'd0, header_bank, station_id};
 
   always_ff @(posedge clk) begin
