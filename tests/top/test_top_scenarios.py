@@ -7,11 +7,12 @@ import numpy as np
 import pytest
 
 import tb_harness
-from tb_expect import (compare_port, expected_frames, final_registers, measured_validity,
-                       planned_validity, register_faults)
+from tb_expect import (compare_port, expected_frames, final_read_times, final_registers,
+                       measured_validity, planned_validity, register_faults)
 from tb_harness import check_script_finished, run_directory, simulate
 from tb_station import (CASES, DUMPS_DROPPED, FRAMES_DROPPED, SLOT_PS, load_case,
                         net_register, plan, read_faults, render_scenes, us, write_stimulus)
+from tb_transient_expect import record_blocks, sdram_faults
 
 SIMULATION_TIMEOUT = 3600
 
@@ -53,6 +54,7 @@ def run_scenario(name, case, seed=1):
     built, scenes, _ = prepare(case)
     directory = run_directory(name)
     plusargs = write_stimulus(directory, built, scenes)
+    plusargs.update(sdram_log="sdram.txt", sdram_dump="sdram_dump.txt")
     binary = tb_harness.build("top")
     run = simulate(binary, directory, plusargs, timeout=SIMULATION_TIMEOUT, seed=seed)
 
@@ -66,7 +68,12 @@ def run_scenario(name, case, seed=1):
              for number, letter in enumerate("ab")]
     for letter, port in zip("ab", ports):
         faults += [f"port {letter}: {fault}" for fault in port.faults]
-    faults += register_faults(registers, case, model_run, ports)
+    faults += register_faults(registers, case, model_run, ports,
+                              final_read_times(events, built.reads_at_ps))
+    blocks = record_blocks(built, scenes, measured_validity(registers), strict=False)
+    faults += [f"SDRAM: {fault}" for fault in
+               sdram_faults(built, blocks, [], (set(), set()), run.path("sdram.txt"),
+                            run.path("sdram_dump.txt"))]
     return Outcome(built, scenes, events, registers, model_run, ports, faults)
 
 
@@ -78,7 +85,7 @@ CASE_NAMES = sorted(path.stem for path in CASES.glob("*.json") if path.stem != "
 def test_case_prepares(name):
     """Every scenario file plans, renders and runs through the model without
     the design: beam frames on both ports, some of them required, the weight
-    swap inside the run and no saturation."""
+    swap inside the run and saturation only where the case asks for it."""
     variants = [{}]
     if name == "reset":
         variants = [{"reset": kind} for kind in load_case("reset")["resets"]]
@@ -90,7 +97,7 @@ def test_case_prepares(name):
             assert len(required) >= 2, (name, overrides, port)
         assert all(4 * block < built.epochs[-1].count + (us(case["duration_us"])
                    - built.epochs[-1].start_ps) // SLOT_PS for block in built.swap_at), built.swap_at
-        assert not planned.saturations.any(), planned.saturations
+        assert planned.saturations.any() == case.get("saturates", False), planned.saturations
 
 
 @pytest.mark.parametrize("change", [
@@ -230,6 +237,17 @@ def test_first_output_of_a_start_is_formed():
     if not any(item.kind == 2 and item.count == first and item.required
                for item in outcome.model_run.frames[0]):
         faults.append(f"no required dump labelled {first}")
+    assert faults == []
+
+
+def test_saturation_counts_of_nine_beams():
+    """Every beam's SATURATIONS equals the model's saturated samples up to
+    its read, with beams that saturate on every sample, on some and on none."""
+    outcome = run_scenario("saturation", case_variant("saturation"))
+    faults = list(outcome.faults)
+    counts = outcome.model_run.saturations
+    if not (counts[8] and counts.min() == 0 and counts.max() > 1000):
+        faults.append(f"the model's saturations {counts.tolist()} do not tell the beams apart")
     assert faults == []
 
 
