@@ -327,9 +327,11 @@ modulo 2^32. An event in the same cycle as a clearing write is counted after
 the clear, so the counter then reads 1.
 
 A 64-bit value is split into LO (bits 31:0) and HI (bits 63:32). For
-PPS_COUNT and SAMPLE_COUNT, reading LO latches HI, and a read of HI returns
-the value latched by the last LO read. CONV_DROP and CONV_REJOIN are not
-latched, and the host reads HI, LO and HI again, repeating when HI changed.
+PPS_COUNT, SAMPLE_COUNT, CONV_DROP and CONV_REJOIN, reading LO latches HI,
+and a read of HI returns the value latched by the last LO read of the same
+register (0 until the first one after the power-on reset), so a LO read
+followed by a HI read gives one 64-bit value. A HI read alone latches
+nothing.
 
 4.2 Register map
 ----------------
@@ -702,6 +704,16 @@ released for both turnaround bits and the data. Each data bit is taken
 380 ns after the rising MDC edge that precedes it, so the PHY may take up to
 380 ns to drive it (clause 22 allows 300 ns). A PHY that does not answer
 reads 0xFFFF through the pull-up.
+
+A write to MDIO_CONTROL that starts a frame sets MDIO_CONTROL.busy at the
+sixth rising edge of the array clock after the falling SCK edge that performs
+the write (section 3). The station drives the first preamble bit on MDIO at
+the seventh edge, 60 to 70 ns after that SCK edge, and MDC first rises at the
+27th edge, 200 ns after the first bit. The SPI request crosses into the array
+clock through a two-stage synchronizer, so a SCK edge that falls within its
+setup window can add one cycle (10 ns) to each figure. The register block
+testbench (tb_bfc_regs in ``tests/regs``) checks the three edge counts
+exactly.
 
 A management access is made in the order below.
 

@@ -138,8 +138,8 @@ module bfc_register_file
   localparam logic [15:0] ADDRESS_WEIGHT_REFUSED   = 16'h024;
   localparam logic [15:0] ADDRESS_SWAP_REFUSED     = 16'h025;
   localparam logic [15:0] ADDRESS_STATION_ID       = 16'h026;
-  localparam logic [15:0] ADDRESS_REQUANT_SHIFT    = 16'h028;
-  localparam logic [15:0] ADDRESS_SATURATIONS      = 16'h030;
+  localparam logic [15:0] ADDRESS_REQUANT_SHIFT    = 16'h0C0;
+  localparam logic [15:0] ADDRESS_SATURATIONS      = 16'h0D0;
   localparam logic [15:0] ADDRESS_DUMP_CONTROL     = 16'h038;
   localparam logic [15:0] ADDRESS_DUMPS_SENT       = 16'h039;
   localparam logic [15:0] ADDRESS_DUMPS_DROPPED    = 16'h03A;
@@ -181,11 +181,74 @@ module bfc_register_file
   localparam logic [2:0]  CONVERTER_REJOIN_HI      = 3'h5;
 
   localparam logic [31:0] ID_VALUE                 = 32'h4246_4331;
-  localparam logic [31:0] VERSION_VALUE            = 32'h0001_0000;
-  localparam int          INT_LENGTH_RESET         = 125_000;
-  localparam int          INT_LENGTH_MAX           = 1_250_000;
+  localparam logic [31:0] VERSION_VALUE            = 32'h0002_0000;
+  localparam int          INT_LENGTH_RESET         = 104_167;
   localparam int          REQUANT_SHIFT_RESET      = 16;
-  localparam int          WINDOW_LIMIT             = 4096;
+  localparam int          WINDOW_LIMIT             = RING_BLOCKS / 2;
+
+  // ---------------------------------------------------------------- address blocks
+  // Every decoded block with its base and size in words, one row each. The
+  // beam arrays and the decoders below take their sizes from this table.
+  localparam int BEAM_BLOCK_WORDS = 16;
+  localparam int BEAM_BLOCK_BITS  = $clog2(BEAM_BLOCK_WORDS);
+
+  localparam ADDRESS_MAP = {
+    ADDRESS_ID,                16'd1,
+    ADDRESS_VERSION,           16'd1,
+    ADDRESS_CONTROL,           16'd1,
+    ADDRESS_STATUS,            16'd1,
+    ADDRESS_TIME_LOAD_LO,      16'd2,
+    ADDRESS_PPS_COUNT_LO,      16'd2,
+    ADDRESS_SAMPLE_COUNT_LO,   16'd2,
+    ADDRESS_PPS_PERIOD,        16'd1,
+    ADDRESS_PPS_ERRORS,        16'd1,
+    ADDRESS_CLOCK_RATE,        16'd7,
+    ADDRESS_INT_LENGTH,        16'd1,
+    ADDRESS_SWAP_AT_LO,        16'd2,
+    ADDRESS_BANK,              16'd1,
+    ADDRESS_WEIGHT_REFUSED,    16'd1,
+    ADDRESS_SWAP_REFUSED,      16'd1,
+    ADDRESS_STATION_ID,        16'd1,
+    ADDRESS_DUMP_CONTROL,      16'd1,
+    ADDRESS_DUMPS_SENT,        16'd1,
+    ADDRESS_DUMPS_DROPPED,     16'd1,
+    ADDRESS_CONVERTER,         16'(8 * CONVERTERS),
+    ADDRESS_TRANSIENT_CONTROL, 16'd1,
+    ADDRESS_TRANSIENT_WINDOW,  16'd1,
+    ADDRESS_TRANSIENT_STATUS,  16'd1,
+    ADDRESS_TRANSIENT_DROPPED, 16'd1,
+    ADDRESS_TRANSIENT_OMITTED, 16'd1,
+    ADDRESS_TRIGGERS_IGNORED,  16'd1,
+    ADDRESS_TRANSIENT_PACKETS, 16'd2,
+    ADDRESS_NET,               16'd64,
+    ADDRESS_REQUANT_SHIFT,     16'(BEAM_BLOCK_WORDS),
+    ADDRESS_SATURATIONS,       16'(BEAM_BLOCK_WORDS),
+    ADDRESS_WEIGHT,            16'(32 * BEAMS)
+  };
+
+  localparam int MAP_BLOCKS = $bits(ADDRESS_MAP) / 32;
+
+  function automatic int block_base(input int i);
+    return int'(ADDRESS_MAP[32 * (MAP_BLOCKS - 1 - i) + 16 +: 16]);
+  endfunction
+
+  function automatic int block_size(input int i);
+    return int'(ADDRESS_MAP[32 * (MAP_BLOCKS - 1 - i) +: 16]);
+  endfunction
+
+  for (genvar i = 0; i < MAP_BLOCKS; i++) begin : map_check
+    for (genvar j = i + 1; j < MAP_BLOCKS; j++) begin : against
+      localparam int FIRST  = block_base(i);
+      localparam int SECOND = block_base(j);
+      if (FIRST < SECOND + block_size(j) && SECOND < FIRST + block_size(i)) begin : overlap
+        $error("two address blocks of the register map overlap");
+      end
+    end
+  end
+
+  if (BEAMS > BEAM_BLOCK_WORDS) begin : beam_block_check
+    $error("the beam register blocks have no room for every beam");
+  end
 
   // ---------------------------------------------------------------- status inputs
   // Status and events from the other units are registered where they
@@ -290,7 +353,8 @@ module bfc_register_file
   assign read_access     = bus_request && !bus_write;
   assign write_access    = bus_request &&  bus_write;
 
-  assign in_requant      = address[15:3] == ADDRESS_REQUANT_SHIFT[15:3];
+  assign in_requant      = address[15:BEAM_BLOCK_BITS] == ADDRESS_REQUANT_SHIFT[15:BEAM_BLOCK_BITS]
+                        && {1'b0, address[BEAM_BLOCK_BITS-1:0]} < (BEAM_BLOCK_BITS+1)'(BEAMS);
   assign converter       = address[4:3];
   assign converter_field = address[2:0];
   assign in_converter    = address[15:5] == ADDRESS_CONVERTER[15:5];
@@ -382,7 +446,7 @@ module bfc_register_file
       write_data       <= data;
       write_address    <= address[9:0];
 
-      // An integration length outside 1..1,250,000 is ignored and the
+      // An integration length outside 1..INT_LENGTH_MAX is ignored and the
       // register keeps a length the accumulators can take.
       hit_int_length   <= write_to(ADDRESS_INT_LENGTH) && data != 0 && data <= INT_LENGTH_MAX;
 
@@ -474,7 +538,7 @@ module bfc_register_file
       end
 
       if (hit_station_id)   station_id <= write_data[15:0];
-      if (hit_requant)      requant_shift[write_address[2:0]] <= write_data[4:0];
+      if (hit_requant)      requant_shift[write_address[BEAM_BLOCK_BITS-1:0]] <= write_data[4:0];
       if (hit_dump_control) dump_enable <= write_data[0];
       if (hit_dump_ports) begin
         dump_port_source      <= write_data[31:16];

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// tb_converter_counts.sv  CONV_DROP and CONV_REJOIN read as the host does
+// tb_converter_counts.sv  CONV_DROP and CONV_REJOIN latch and host reads
 // ----------------------------------------------------------------------------
 `timescale 1ns / 1ps
 
@@ -177,6 +177,36 @@ module tb_converter_counts;
     @(negedge clk);
     rst_n = 1'b1;
     repeat (4) @(negedge clk);
+
+    // ------------------------------------------------ HI is latched by the LO read
+    // HI reads 0 until the first LO read after the power-on reset, and then
+    // the HI word of the count at that LO read, however the count moves.
+    for (int converter = 0; converter < CONVERTERS; converter++)
+      for (int rejoin = 0; rejoin < 2; rejoin++) begin
+        logic [15:0] lo_address;
+        logic [31:0] word;
+        string       name;
+        name       = $sformatf("CONV_%s[%0d]", rejoin ? "REJOIN" : "DROP", converter);
+        lo_address = 16'(16'h042 + 8 * converter + (rejoin ? 2 : 0));
+        set_count(converter, 1'(rejoin), 64'h0000_0011_2222_2222);
+        repeat (4) @(negedge clk);
+        read_word(lo_address + 16'd1, word);
+        checks++;
+        if (word !== 32'h0) fail($sformatf("%s HI before any LO read gave %h, expected 0", name, word));
+        read_word(lo_address, word);
+        set_count(converter, 1'(rejoin), 64'h0000_0033_4444_4444);
+        repeat (4) @(negedge clk);
+        read_word(lo_address + 16'd1, word);
+        checks++;
+        if (word !== 32'h11) fail($sformatf("%s HI after a count change gave %h, latched 11", name, word));
+        read_word(lo_address + 16'd1, word);
+        checks++;
+        if (word !== 32'h11) fail($sformatf("%s HI read again gave %h, latched 11", name, word));
+        read_word(lo_address, word);
+        read_word(lo_address + 16'd1, word);
+        checks++;
+        if (word !== 32'h33) fail($sformatf("%s HI after a new LO read gave %h, expected 33", name, word));
+      end
 
     for (int converter = 0; converter < CONVERTERS; converter++)
       for (int rejoin = 0; rejoin < 2; rejoin++) begin

@@ -230,6 +230,12 @@ FAULTS = [
     ("transient_buffered_bit_lost", "regs/bfc_register_file.sv",
      "transient_status_in  <= {transient_buffered, transient_drop_flag,",
      "transient_status_in  <= {1'b0, transient_drop_flag,", "tb_transient_registers", icarus),
+    ("mdc_rises_a_cycle_late", "regs/bfc_mdio_master.sv",
+     "localparam int HALF        = CLOCK_DIVIDE / 2;",
+     "localparam int HALF        = CLOCK_DIVIDE / 2 + 1;", "tb_bfc_regs", verilator),
+    ("drop_high_word_live", "regs/bfc_register_file.sv",
+     "if (latch_drop_hi[n])   drop_count_hi[n]   <= drop_count_hi_input[n];",
+     "drop_count_hi[n]   <= drop_count_hi_input[n];", "tb_converter_counts", icarus),
     ("reset_assert_synchronous", "common/bfc_reset_sync.sv",
      "always_ff @(posedge clk or negedge async_rst_n)",
      "always_ff @(posedge clk)", "tb_bfc_regs", verilator),
@@ -254,3 +260,32 @@ def test_fault_is_caught(name, path, original, fault, top, simulator):
     output = simulator(top, work, rtl=copy, plusargs=("+stop_on_error",))
     (work / "simulation.txt").write_text(output)
     assert "FAIL" in output and f"PASS {top}" not in output, output[-3000:]
+
+
+# ---------------------------------------------------------------- address map
+# The register file refuses to elaborate when two blocks of its address
+# table overlap. A copy with SATURATIONS moved into the REQUANT_SHIFT block
+# must fail in every tool that reads the RTL.
+def test_overlapping_blocks_fail_elaboration():
+    work = BUILD / "map_overlap"
+    copy = work / "rtl"
+    if copy.exists():
+        shutil.rmtree(copy)
+    (copy / "common").mkdir(parents=True)
+    shutil.copy(ROOT / "rtl" / "bfc_pkg.sv", copy)
+    for name in COMMON:
+        shutil.copy(ROOT / "rtl" / "common" / name, copy / "common")
+    shutil.copytree(ROOT / "rtl" / "regs", copy / "regs", ignore=shutil.ignore_patterns("tb", "*.md"))
+    target = copy / "regs" / "bfc_register_file.sv"
+    original = "localparam logic [15:0] ADDRESS_SATURATIONS      = 16'h0D0;"
+    assert target.read_text().count(original) == 1
+    target.write_text(target.read_text().replace(original, original.replace("0D0", "0C8")))
+    sources = design_sources(copy)
+    message = "two address blocks of the register map overlap"
+
+    code, text = run([tool("verilator"), "--lint-only", "--top-module", "bfc_regs", *sources], work)
+    assert code != 0 and message in text, text[-2000:]
+    code, text = run([tool("iverilog"), "-g2012", "-o", work / "overlap.vvp", "-s", "bfc_regs", *sources], work)
+    assert code != 0 and message in text, text[-2000:]
+    code, text = run([tool("yosys"), "-p", f"read_slang {' '.join(map(str, sources))} --top bfc_regs"], work)
+    assert code != 0 and message in text, text[-2000:]

@@ -62,6 +62,8 @@ module tb_bfc_regs;
   logic        start_strobe;
   logic        running, frame_phase_valid;
   logic [20:0] integration_phase, int_length;
+  logic [12:0] ring_slot0;
+  logic [2:0]  ring_epoch0;
   logic [3:0]  converter_clock_present;
 
   logic        weight_valid;
@@ -77,8 +79,8 @@ module tb_bfc_regs;
   logic        swap_pending = 1'b0;
 
   logic [15:0]      station_id;
-  logic [7:0][4:0]  requant_shift;
-  logic [7:0]       saturation_pulse = '0;
+  logic [8:0][4:0]  requant_shift;
+  logic [8:0]       saturation_pulse = '0;
   logic             dump_enable;
   logic             dump_sent = 1'b0;
   logic             dump_dropped = 1'b0;
@@ -197,6 +199,7 @@ module tb_bfc_regs;
       captured = {captured[62:0], spi_miso};
       #(half_period());
       spi_sck  = 1'b0;
+      if (i == 55 && frame[63:56] == 8'h80) performed = 1'b1;
     end
     #(20.0);
     spi_cs_n = 1'b1;
@@ -219,6 +222,34 @@ module tb_bfc_regs;
     spi_read(address, data);
     expect_equal($sformatf("%s (0x%03h)", what, address), 64'(data), 64'(want));
   endtask
+
+  // ---------------------------------------------------------------- MDIO start delay
+  // Array clock edges are counted from the falling SCK edge that performs a
+  // write, and each port's first MDIO drive and first rising MDC edge take
+  // the count of the edge that makes them.
+  bit performed = 1'b0;
+  bit counting  = 1'b0;
+  int edges_after_write;
+  int first_busy [2];
+  int first_drive [2];
+  int first_mdc [2];
+
+  always @(posedge performed) begin
+    counting          = 1'b1;
+    edges_after_write = 0;
+    performed         = 1'b0;
+    first_busy        = '{-1, -1};
+    first_drive       = '{-1, -1};
+    first_mdc         = '{-1, -1};
+  end
+
+  always @(posedge clk) if (counting) edges_after_write++;
+
+  for (genvar p = 0; p < 2; p++) begin : mdio_watch
+    always @(posedge dut.mdio_busy[p]) if (counting && first_busy[p] < 0) first_busy[p] = edges_after_write;
+    always @(posedge mdio_oe[p]) if (counting && first_drive[p] < 0) first_drive[p] = edges_after_write;
+    always @(posedge mdc[p])     if (counting && first_mdc[p] < 0)   first_mdc[p]   = edges_after_write;
+  end
 
   // ---------------------------------------------------------------- engine array responder
   typedef enum int {ACCEPT, REFUSE, SILENT} respond_t;
@@ -312,8 +343,9 @@ module tb_bfc_regs;
   logic [31:0] value;
   logic [63:0] wide;
 
-  logic [15:0] unmapped [13] = '{16'h00C, 16'h00F, 16'h017, 16'h027, 16'h03B, 16'h046, 16'h05F,
-                                 16'h08E, 16'h0A8, 16'h0FF, 16'h100, 16'h400, 16'h4FF};
+  logic [15:0] unmapped [18] = '{16'h00C, 16'h00F, 16'h017, 16'h027, 16'h03B, 16'h046, 16'h05F,
+                                 16'h08E, 16'h0A8, 16'h0C9, 16'h0CF, 16'h0D9, 16'h0DF, 16'h0E0,
+                                 16'h0FF, 16'h100, 16'h400, 16'h51F};
   logic [7:0]  bad_command [4] = '{8'h01, 8'h81, 8'hff, 8'h7f};
 
   initial begin
@@ -329,15 +361,16 @@ module tb_bfc_regs;
 
     // ------------------------------------------------ reset values
     check_read("ID", 16'h000, 32'h4246_4331);
-    check_read("VERSION", 16'h001, 32'h0001_0000);
+    check_read("VERSION", 16'h001, 32'h0002_0000);
     check_read("CONTROL", 16'h002, 32'h0);
     check_read("TIME_LOAD_LO", 16'h004, 32'h0);
     check_read("TIME_LOAD_HI", 16'h005, 32'h0);
-    check_read("INT_LENGTH", 16'h020, 32'd125_000);
+    check_read("INT_LENGTH", 16'h020, 32'd104_167);
     check_read("SWAP_AT_LO", 16'h021, 32'h0);
     check_read("SWAP_AT_HI", 16'h022, 32'h0);
     check_read("STATION_ID", 16'h026, 32'h0);
-    for (int k = 0; k < 8; k++) check_read("REQUANT_SHIFT", 16'h028 + 16'(k), 32'd16);
+    for (int k = 0; k < 9; k++) check_read("REQUANT_SHIFT", 16'h0C0 + 16'(k), 32'd16);
+    for (int a = 16'h028; a < 16'h038; a++) check_read("released block 0x028-0x037", 16'(a), 32'h0);
     check_read("DUMP_CONTROL", 16'h038, 32'h1);
     for (int p = 0; p < 2; p++)
       for (int f = 0; f < 10; f++)
@@ -349,19 +382,26 @@ module tb_bfc_regs;
     spi_write(16'h005, ~value);       check_read("TIME_LOAD_HI", 16'h005, ~value);
     spi_write(16'h026, 32'hdead_beef); check_read("STATION_ID", 16'h026, 32'h0000_beef);
     expect_equal("station_id port", 64'(station_id), 64'h beef);
-    for (int k = 0; k < 8; k++) spi_write(16'h028 + 16'(k), 32'hffff_ffe0 | 32'(k * 3));
-    for (int k = 0; k < 8; k++) begin
-      check_read("REQUANT_SHIFT", 16'h028 + 16'(k), 32'(k * 3));
-      expect_equal("requant_shift port", 64'(requant_shift[k]), 64'(k * 3));
+    for (int k = 0; k < 9; k++) spi_write(16'h0C0 + 16'(k), 32'hffff_ffe0 | 32'(k * 3 + 1));
+    for (int a = 16'h028; a < 16'h038; a++) spi_write(16'(a), 32'hffff_ffff);
+    for (int a = 16'h0C9; a < 16'h0D0; a++) spi_write(16'(a), 32'hffff_ffff);
+    for (int k = 0; k < 9; k++) begin
+      check_read("REQUANT_SHIFT", 16'h0C0 + 16'(k), 32'(k * 3 + 1));
+      expect_equal("requant_shift port", 64'(requant_shift[k]), 64'(k * 3 + 1));
     end
+    for (int a = 16'h028; a < 16'h038; a++) check_read("released block after writes", 16'(a), 32'h0);
+    for (int a = 16'h0C9; a < 16'h0D0; a++) check_read("REQUANT_SHIFT block beyond beam 8", 16'(a), 32'h0);
     spi_write(16'h038, 32'hffff_fffe); check_read("DUMP_CONTROL", 16'h038, 32'h0);
     expect_equal("dump_enable port", 64'(dump_enable), 64'h0);
     spi_write(16'h038, 32'h1);
 
-    spi_write(16'h020, 32'd0);         check_read("INT_LENGTH zero ignored", 16'h020, 32'd125_000);
-    spi_write(16'h020, 32'd1_250_001); check_read("INT_LENGTH over ignored", 16'h020, 32'd125_000);
+    spi_write(16'h020, 32'd0);         check_read("INT_LENGTH zero ignored", 16'h020, 32'd104_167);
+    spi_write(16'h020, 32'd1_041_668); check_read("INT_LENGTH over ignored", 16'h020, 32'd104_167);
+    spi_write(16'h020, 32'd1_250_000); check_read("INT_LENGTH release 1.0 limit ignored", 16'h020, 32'd104_167);
+    spi_write(16'h020, 32'h0020_0001); check_read("INT_LENGTH above the field ignored", 16'h020, 32'd104_167);
     spi_write(16'h020, 32'd1);         check_read("INT_LENGTH 1", 16'h020, 32'd1);
-    spi_write(16'h020, 32'd1_250_000); check_read("INT_LENGTH max", 16'h020, 32'd1_250_000);
+    spi_write(16'h020, 32'd1_041_667); check_read("INT_LENGTH max", 16'h020, 32'd1_041_667);
+    expect_equal("INT_LENGTH at the timing unit", 64'(dut.timing.int_length), 64'd1_041_667);
     spi_write(16'h020, 32'd5);         check_read("INT_LENGTH 5", 16'h020, 32'd5);
 
     for (int p = 0; p < 2; p++) begin
@@ -437,6 +477,9 @@ module tb_bfc_regs;
     // ------------------------------------------------ unmapped and write-only words read 0
     foreach (unmapped[i]) check_read("unmapped", unmapped[i], 32'h0);
 
+    // ------------------------------------------------ management frame start
+    mdio_start_delay();
+
     // ------------------------------------------------ event counters
     count_events();
 
@@ -484,6 +527,7 @@ module tb_bfc_regs;
     if ((^{spi_miso, por_n, array_rst_n, capture_rst_n, capture_array_rst_n, tx_rst_n,
                     tx_array_rst_n, rx_a_rst_n, rx_a_array_rst_n, rx_b_rst_n, rx_b_array_rst_n,
                     slot_strobe, slot_count, running, frame_phase_valid, integration_phase, int_length,
+                    ring_slot0, ring_epoch0,
                     converter_clock_present, weight_valid, weight_beam, weight_element, weight_re,
                     weight_im, swap_request, swap_sample, station_id, requant_shift, dump_enable,
                     net_enable, source_mac, destination_mac, source_ip, destination_ip,
@@ -493,7 +537,7 @@ module tb_bfc_regs;
   endtask
 
   // ---------------------------------------------------------------- event counters
-  task automatic pulse_events(input int times, input logic [7:0] beams);
+  task automatic pulse_events(input int times, input logic [8:0] beams);
     repeat (times) begin
       @(negedge clk);
       saturation_pulse = beams;
@@ -503,23 +547,40 @@ module tb_bfc_regs;
   endtask
 
   task automatic count_events();
-    int expected [8];
-    for (int k = 0; k < 8; k++) expected[k] = 0;
+    int expected [9];
+    for (int k = 0; k < 9; k++) expected[k] = 0;
     for (int i = 0; i < 40; i++) begin
-      logic [7:0] beams;
-      beams = 8'($urandom);
+      logic [8:0] beams;
+      beams = 9'($urandom);
       pulse_events(1, beams);
-      for (int k = 0; k < 8; k++) expected[k] += beams[k];
+      for (int k = 0; k < 9; k++) expected[k] += beams[k];
     end
-    for (int k = 0; k < 8; k++) check_read("SATURATIONS", 16'h030 + 16'(k), 32'(expected[k]));
+    for (int k = 0; k < 9; k++) pulse_events(k + 1, 9'(1 << k));
+    for (int k = 0; k < 9; k++) expected[k] += k + 1;
+    for (int k = 0; k < 9; k++) check_read("SATURATIONS", 16'h0D0 + 16'(k), 32'(expected[k]));
 
-    spi_write(16'h033, 32'h0);
-    check_read("SATURATIONS[3] cleared", 16'h033, 32'h0);
-    check_read("SATURATIONS[4] kept", 16'h034, 32'(expected[4]));
+    // the release 1.0 addresses of the counters clear nothing
+    for (int a = 16'h028; a < 16'h038; a++) spi_write(16'(a), 32'h0);
+    for (int a = 16'h0D9; a < 16'h0E0; a++) spi_write(16'(a), 32'h0);
+    for (int k = 0; k < 9; k++) check_read("SATURATIONS after writes to 0x028-0x037", 16'h0D0 + 16'(k), 32'(expected[k]));
+    for (int k = 0; k < 9; k++) check_read("REQUANT_SHIFT after writes to 0x028-0x037", 16'h0C0 + 16'(k), 32'(k * 3 + 1));
+
+    // each counter clears alone
+    for (int k = 0; k < 9; k++) begin
+      spi_write(16'h0D0 + 16'(k), 32'h0);
+      expected[k] = 0;
+      for (int j = 0; j < 9; j++)
+        check_read($sformatf("SATURATIONS[%0d] after clearing %0d", j, k), 16'h0D0 + 16'(j), 32'(expected[j]));
+    end
+    pulse_events(3, 9'h1ff);
+    for (int k = 0; k < 9; k++) check_read("SATURATIONS counting again", 16'h0D0 + 16'(k), 32'd3);
+    spi_write(16'h0D3, 32'h0);
+    check_read("SATURATIONS[3] cleared", 16'h0D3, 32'h0);
+    check_read("SATURATIONS[4] kept", 16'h0D4, 32'd3);
 
     // an event in the clearing cycle is counted after the clear
     fork
-      spi_write(16'h035, 32'h0);
+      spi_write(16'h0D5, 32'h0);
       begin
         @(posedge dut.register_file.clear_saturations[5]);
         #1;
@@ -529,7 +590,7 @@ module tb_bfc_regs;
         saturation_pulse[5] = 1'b0;
       end
     join
-    check_read("SATURATIONS[5] event in clear cycle", 16'h035, 32'h1);
+    check_read("SATURATIONS[5] event in clear cycle", 16'h0D5, 32'h1);
 
     repeat (7) begin
       @(negedge clk); dump_sent = 1'b1; dump_dropped = 1'b1;
@@ -564,6 +625,36 @@ module tb_bfc_regs;
     check_read("FRAMES_DROPPED B kept", 16'h0AB, 32'd5);
   endtask
 
+  // ---------------------------------------------------------------- MDIO start
+  // The SCK edges are placed 1 ns after array clock edges, so the count of
+  // edges does not depend on how a simulator orders equal times. The figures
+  // are those of the interface document, section 4.4.
+  localparam int MDIO_BUSY_EDGES  = 6;
+  localparam int MDIO_DRIVE_EDGES = 7;
+  localparam int MDIO_MDC_EDGES   = 27;
+
+  task automatic mdio_start_delay();
+    jitter = 1'b0;
+    for (int p = 0; p < 2; p++) begin
+      @(posedge clk);
+      #(1.0 - cs_setup + 40.0);
+      spi_write(16'h090 + 16'(32 * p), 32'h1);
+      check_read("MDIO_CONTROL busy after the start", 16'h090 + 16'(32 * p), 32'h1);
+      expect_equal($sformatf("port %0d busy set, array clock edges after the write", p),
+                   64'(first_busy[p]), 64'(MDIO_BUSY_EDGES));
+      expect_equal($sformatf("port %0d first MDIO drive, array clock edges after the write", p),
+                   64'(first_drive[p]), 64'(MDIO_DRIVE_EDGES));
+      expect_equal($sformatf("port %0d first rising MDC edge, array clock edges after the write", p),
+                   64'(first_mdc[p]), 64'(MDIO_MDC_EDGES));
+      $display("MDIO port %0d: busy at edge %0d, first drive at edge %0d, first rising MDC edge at edge %0d after the write",
+               p, first_busy[p], first_drive[p], first_mdc[p]);
+      wait_cycles(64 * 40 + 40);
+      check_read("MDIO_CONTROL idle after the frame", 16'h090 + 16'(32 * p), 32'h0);
+      counting = 1'b0;
+    end
+    jitter = 1'b1;
+  endtask
+
   // ---------------------------------------------------------------- weights
   task automatic weight_traffic();
     int earlier;
@@ -571,7 +662,7 @@ module tb_bfc_regs;
       logic [3:0]  beam;
       logic [4:0]  element;
       logic [31:0] word;
-      beam    = 4'($urandom_range(0, 7));
+      beam    = 4'(i < 9 ? i : $urandom_range(0, 8));
       element = 5'($urandom);
       word    = $urandom;
       earlier  = accepted;
@@ -605,10 +696,14 @@ module tb_bfc_regs;
     respond  = ACCEPT;
 
     earlier = accepted;
-    spi_write(16'h500, 32'h5555_6666);
+    spi_write(16'h51F, 32'h7777_8888);
     wait_cycles(40);
-    expect_equal("beam 8 weight ignored", 64'(accepted), 64'(earlier));
-    check_read("WEIGHT_REFUSED unchanged by beam 8", 16'h024, 32'd5);
+    expect_equal("beam 8 element 31 weight taken", 64'(accepted), 64'(earlier + 1));
+    expect_equal("beam 8 element 31 address", 64'({last_beam, last_element}), 64'({4'd8, 5'd31}));
+    spi_write(16'h520, 32'h5555_6666);
+    wait_cycles(40);
+    expect_equal("weight beyond beam 8 ignored", 64'(accepted), 64'(earlier + 1));
+    check_read("WEIGHT_REFUSED unchanged beyond beam 8", 16'h024, 32'd5);
     spi_write(16'h024, 32'h0);
     check_read("WEIGHT_REFUSED cleared", 16'h024, 32'd0);
   endtask
@@ -955,7 +1050,7 @@ module tb_bfc_regs;
     wait (por_n === 1'b1);
     wait_cycles(3);
     check_read("STATION_ID after power-on reset", 16'h026, 32'h0);
-    check_read("INT_LENGTH after power-on reset", 16'h020, 32'd125_000);
+    check_read("INT_LENGTH after power-on reset", 16'h020, 32'd104_167);
     check_read("PPS_COUNT_LO after power-on reset", 16'h006, 32'h0);
     check_read("WEIGHT_REFUSED after power-on reset", 16'h024, 32'h0);
   endtask

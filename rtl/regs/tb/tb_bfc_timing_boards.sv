@@ -3,9 +3,13 @@
 // ----------------------------------------------------------------------------
 `timescale 1ns / 1ps
 
-module tb_bfc_timing_boards #(
+module tb_bfc_timing_boards
+  import bfc_pkg::*;
+#(
   parameter int unsigned CYCLES_PER_SECOND = 4000,
-  parameter int unsigned COUNT_PER_SECOND  = 1000
+  parameter int unsigned COUNT_PER_SECOND  = 1000,
+  parameter bit          REJOIN            = 1'b0,
+  parameter int          LENGTH            = 104_167
 );
 
   localparam int     BOARDS         = 2;
@@ -15,6 +19,8 @@ module tb_bfc_timing_boards #(
   localparam real    SLOT_TIME      = 40.0;
   localparam real    SECOND_TIME    = REF_PERIOD * REF_PER_SECOND;
   localparam real    SAME_GRID      = 5.0;
+  localparam int     LATENCY        = 3;
+  localparam int     FRAME_SLOTS    = FRAME_CYCLES / SLOT_CYCLES;
 
   // ---------------------------------------------------------------- scenarios
   // Each board has its own clk phase against the reference pin, within the
@@ -61,6 +67,7 @@ module tb_bfc_timing_boards #(
   // ---------------------------------------------------------------- boards
   logic        clk [BOARDS];
   logic        rst_n [BOARDS];
+  logic        array_rst_n [BOARDS];
   logic        ref_pin_at_flop [BOARDS];
   logic        pps_pin [BOARDS];
   logic        ref_sample [BOARDS];
@@ -74,6 +81,10 @@ module tb_bfc_timing_boards #(
   logic [63:0] pps_count [BOARDS];
   logic        pps_locked [BOARDS];
   logic [1:0]  pps_error_pulse [BOARDS];
+  logic        start_strobe [BOARDS];
+  logic [20:0] integration_phase [BOARDS];
+  logic [12:0] ring_slot0 [BOARDS];
+  logic [2:0]  ring_epoch0 [BOARDS];
 
   logic [63:0] last_label [BOARDS];
   realtime     last_strobe [BOARDS];
@@ -93,6 +104,11 @@ module tb_bfc_timing_boards #(
       end
     end
 
+    initial begin
+      ref_pin_at_flop[b] = 1'b0;
+      pps_pin[b]         = 1'b0;
+    end
+
     always @(ref_clk) ref_pin_at_flop[b] <= #(ref_route) ref_clk;
     always @(pps_source) pps_pin[b] <= #(pps_delay[b]) pps_source;
 
@@ -104,28 +120,30 @@ module tb_bfc_timing_boards #(
 
     bfc_timing #(
       .READ_PHASE        (3),
-      .PIN_LATENCY_SLOTS (3),
+      .PIN_LATENCY_SLOTS (LATENCY),
       .CYCLES_PER_SECOND (CYCLES_PER_SECOND),
       .COUNT_PER_SECOND  (COUNT_PER_SECOND)
     ) timing (
       .clk               (clk[b]),
       .rst_n             (rst_n[b]),
-      .array_rst_n       (1'b1),
+      .array_rst_n       (array_rst_n[b]),
       .ref_sample        (ref_sample[b]),
       .pps_sample        (pps_sample[b]),
       .pps_arm           (pps_arm[b]),
       .pps_acquire       (1'b0),
       .time_load         (time_load[b]),
-      .int_length        (21'd125_000),
+      .int_length        (21'(LENGTH)),
       .slot_strobe       (slot_strobe[b]),
       .slot_count        (slot_count[b]),
-      .start_strobe      (),
+      .start_strobe      (start_strobe[b]),
       .running           (running[b]),
       .slot_strobe_copy  (),
       .running_copy      (),
       .frame_phase_valid (),
-      .integration_phase (),
+      .integration_phase (integration_phase[b]),
       .active_int_length (),
+      .ring_slot0        (ring_slot0[b]),
+      .ring_epoch0       (ring_epoch0[b]),
       .pps_count         (pps_count[b]),
       .pps_armed         (),
       .pps_locked        (pps_locked[b]),
@@ -140,6 +158,61 @@ module tb_bfc_timing_boards #(
         last_strobe[b] = $realtime;
       end
       if (rst_n[b] && pps_error_pulse[b] != 2'b00) error_pulses[b]++;
+    end
+  end
+
+  // ---------------------------------------------------------------- arithmetic
+  // Every slot of a running board is checked against the grid of its start
+  // count c0, counted without wrapping: slot (c - LATENCY) mod FRAME_SLOTS,
+  // integration phase ((c - LATENCY) div FRAME_SLOTS) mod LENGTH, and the
+  // ring slot and epoch of block c0 div 2048.
+  logic [63:0] start_c0 [BOARDS];
+  logic [63:0] start_label [BOARDS];
+  bit          started [BOARDS];
+  logic [20:0] phase_before [BOARDS];
+  int          slot_checks = 0;
+
+  function automatic logic signed [127:0] floor_divide(input logic signed [127:0] value, input longint divisor);
+    return value >= 0 ? value / divisor : -((-value + divisor - 1) / divisor);
+  endfunction
+
+  for (genvar b = 0; b < BOARDS; b++) begin : arithmetic
+    always @(negedge clk[b]) begin
+      logic signed [127:0] position, frame;
+      logic [63:0]         block;
+      int                  slot;
+      int                  phase;
+
+      if (!rst_n[b] || !array_rst_n[b]) started[b] = 1'b0;
+      if (rst_n[b] && start_strobe[b]) begin
+        started[b]     = 1'b1;
+        start_label[b] = slot_count[b];
+        start_c0[b]    = slot_count[b] + 64'(LATENCY);
+        phase_before[b] = '1;
+        if (REJOIN)
+          $display("board %0d start c0 %0d slot %0d frame %0d label_slot %0d label_frame %0d ring %0d epoch %0d",
+                   b, start_c0[b], board[b].timing.frame_remainder, board[b].timing.frame_quotient,
+                   board[b].timing.frame_slot, integration_phase[b], ring_slot0[b], ring_epoch0[b]);
+      end
+
+      if (started[b] && slot_strobe[b]) begin
+        position = $signed({64'b0, start_c0[b]}) - LATENCY + $signed({64'b0, slot_count[b] - start_label[b]});
+        frame    = floor_divide(position, FRAME_SLOTS);
+        slot     = int'(position - frame * FRAME_SLOTS);
+        phase    = int'(frame % LENGTH);
+        if (phase < 0) phase += LENGTH;
+        block    = start_c0[b] >> 11;
+        slot_checks++;
+        if (int'(board[b].timing.frame_slot) != slot || int'(integration_phase[b]) != phase)
+          fail($sformatf("board %0d at label %0d: slot %0d phase %0d, arithmetic %0d and %0d", b, slot_count[b],
+                         board[b].timing.frame_slot, integration_phase[b], slot, phase));
+        if (int'(ring_slot0[b]) != int'(block % RING_BLOCKS) || int'(ring_epoch0[b]) != int'((block / RING_BLOCKS) % 8))
+          fail($sformatf("board %0d: ring start %0d epoch %0d, arithmetic %0d and %0d", b, ring_slot0[b],
+                         ring_epoch0[b], block % RING_BLOCKS, (block / RING_BLOCKS) % 8));
+        if (REJOIN && phase == 0 && phase_before[b] != 0)
+          $display("board %0d integration starts at label %0d", b, slot_count[b]);
+        phase_before[b] = 21'(phase);
+      end
     end
   end
 
@@ -174,10 +247,11 @@ module tb_bfc_timing_boards #(
     return (last_strobe[b] - last_strobe[0]) - labels * SLOT_TIME;
   endfunction
 
-  task automatic compare(input string what, input int s, input longint count_difference);
+  task automatic compare(input string what, input int s, input longint count_difference,
+                         input real spacing = SECOND_TIME / 7);
     real offset;
     for (int i = 0; i < 5; i++) begin
-      #(SECOND_TIME / 7 + 13.0 * i);
+      #(spacing + 13.0 * i);
       if (!running[0] || !running[1]) begin
         fail($sformatf("scenario %0d %s: a board is not running", s, what));
         return;
@@ -209,6 +283,8 @@ module tb_bfc_timing_boards #(
 
     for (int b = 0; b < BOARDS; b++) begin
       rst_n[b]        = 1'b0;
+      array_rst_n[b]  = 1'b1;
+      started[b]      = 1'b0;
       pps_arm[b]      = 1'b0;
       time_load[b]    = '0;
       error_pulses[b] = 0;
@@ -222,6 +298,52 @@ module tb_bfc_timing_boards #(
     // A route that puts the reference transition at a clk edge is a bad
     // input: the boards may then take different first edges.
     if ($value$plusargs("route_ps=%d", route_ps)) $display("reference route forced to %0d ps", route_ps);
+
+    // ------------------------------------------------ board B rejoins at the device second
+    // Both boards acquire the first PPS edge and are armed with TIME_LOAD 0.
+    // Board A starts at count 0, board B sits in array reset and rejoins one
+    // second later at c0 = COUNT_PER_SECOND, 25,000,000 at the device rate.
+    if (REJOIN) begin
+      for (int b = 0; b < BOARDS; b++) begin
+        clk_phase[b] = scenario_phase[0][b];
+        pps_delay[b] = scenario_pps[0][b];
+      end
+      ref_route      = scenario_route[0];
+      array_rst_n[1] = 1'b0;
+      #200;
+      rst_n[0] = 1'b1;
+      rst_n[1] = 1'b1;
+      wait_for(pps_time(0) + 1000.0);
+      if (!pps_locked[0] || !pps_locked[1] || pps_count[0] != pps_count[1])
+        fail("rejoin: boards did not acquire the same edge");
+
+      wait_for(pps_time(0) + 2000.0);
+      fork
+        arm(0, 64'd0);
+        arm(1, 64'd0);
+      join
+      wait_for(pps_time(1) + 1000.0);
+      if (!running[0] || running[1] || pps_count[0] != 0 || pps_count[1] != 0)
+        fail("rejoin: board A not started at count 0 with board B waiting");
+      if (started[0] && start_c0[0] != 64'd0) fail($sformatf("rejoin: board A started at %0d", start_c0[0]));
+
+      wait_for(pps_time(1) + SECOND_TIME / 2);
+      array_rst_n[1] = 1'b1;
+      wait_for(pps_time(2) + 1000.0);
+      if (!running[1] || pps_count[0] != 64'(COUNT_PER_SECOND) || pps_count[1] != 64'(COUNT_PER_SECOND))
+        fail("rejoin: board B did not restart with the second's count");
+      if (start_c0[1] != 64'(COUNT_PER_SECOND)) fail($sformatf("rejoin: board B started at %0d", start_c0[1]));
+      compare("rejoin", 0, 0, 2000.0);
+      #20000;
+
+      for (int b = 0; b < BOARDS; b++)
+        if (error_pulses[b] != 0) fail($sformatf("rejoin: board %0d counted %0d PPS errors", b, error_pulses[b]));
+      $display("boards: rejoin, %0d comparisons, %0d slots checked, worst grid offset %.2f ns", comparisons,
+               slot_checks, worst_same);
+      if (errors == 0 && comparisons == 5 && slot_checks > 0) $display("PASS tb_bfc_timing_boards");
+      else $display("FAIL tb_bfc_timing_boards: %0d errors", errors);
+      $finish;
+    end
 
     for (int s = 0; s < SCENARIOS; s++) begin
       for (int b = 0; b < BOARDS; b++) begin
@@ -281,7 +403,7 @@ module tb_bfc_timing_boards #(
   end
 
   initial begin
-    #100ms;
+    #(REJOIN ? 2500ms : 100ms);
     $display("FAIL tb_bfc_timing_boards: time-out");
     $finish;
   end

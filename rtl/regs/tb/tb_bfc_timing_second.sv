@@ -24,7 +24,7 @@ module tb_bfc_timing_second #(
   logic        pps_arm = 1'b0;
   logic        pps_acquire = 1'b0;
   logic [63:0] time_load = '0;
-  logic [20:0] int_length = 21'd125_000;
+  logic [20:0] int_length = 21'd104_167;
 
   logic        slot_strobe;
   logic [63:0] slot_count;
@@ -41,6 +41,8 @@ module tb_bfc_timing_second #(
   logic [31:0] pps_period;
   logic [4:0]  slot_strobe_copy;
   logic [4:0]  running_copy;
+  logic [12:0] ring_slot0;
+  logic [2:0]  ring_epoch0;
 
   bfc_timing #(
     .PIN_LATENCY_SLOTS (PIN_LATENCY_SLOTS),

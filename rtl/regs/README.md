@@ -90,9 +90,11 @@ Some registers have rules of their own, listed below.
 | CONTROL | pps_arm and pps_acquire are one-cycle pulses and read 0, and pps_acquire is sent only when bit 0 (array_reset) of the same write is 1 |
 | STATUS | bits 8 and 9 (link_a, link_b) are 1 when LINK_STATUS[p] reads 0xD (link up, 1,000 Mb/s, full duplex) and the clock monitor sees that port's receive clock. Bits 12 pps_missing, 13 pps_error (PPS_ERRORS not zero) and 14 pps_locked, as in section 4 |
 | PPS_ERRORS | counts off-time edges, missing edges and reference phase errors, up to two per cycle |
-| INT_LENGTH | a write outside 1 to 1,250,000 is ignored |
+| INT_LENGTH | a write outside 1 to INT_LENGTH_MAX (1,041,667) is ignored, reset value 104,167 |
 | SWAP_AT_HI | a write raises swap_request with swap_sample one cycle later, also during array reset |
-| WEIGHT | beam from address bits 8:5, element from bits 4:0, hr from data bits 31:16, hi from bits 15:0, addresses from 0x500 ignored |
+| WEIGHT | beam from address bits 9:5, element from bits 4:0, hr from data bits 31:16, hi from bits 15:0, addresses from 0x520 ignored |
+| REQUANT_SHIFT, SATURATIONS | one 16-word block each (0x0C0, 0x0D0), words beyond beam 8 unmapped; 0x028 to 0x037 are unmapped |
+| TRANSIENT_WINDOW | P cut to RING_BLOCKS / 2 (3,640) and Q to 3,640 - P as written |
 | WEIGHT_REFUSED | counts engine refusals and writes not taken within 64 cycles |
 | SWAP_REFUSED | counts engine refusals |
 | SAMPLE_COUNT | slot_count of the latest slot_strobe, held while the data path is stopped |
@@ -103,6 +105,10 @@ Some registers have rules of their own, listed below.
 
 STATUS bit 0 reads 1 in every served read, since the power-on reset holds the
 register block while the PLL is unlocked.
+
+Every decoded block of the map is one row of the ADDRESS_MAP table in
+`bfc_register_file`, with its base and size in words, and an elaboration
+check stops every tool when two rows overlap. VERSION reads 0x00020000.
 
 ## 4 Station Timing
 
@@ -172,12 +178,26 @@ comes is kept for the first latch point after the next acquisition.
 
 ### 4.3 Start and restart divider
 
-A divider starts at every latch point. It forms the read label
-c0 - PIN_LATENCY_SLOTS in one cycle, loads in one, reduces the label modulo
-20 x INT_LENGTH in 64 cycles and divides the remainder by 20 in 26, 92
-cycles in all against the 1,000 available. Its results are the slot within
-the frame and f mod INT_LENGTH of that label. The label is used rather than
-c0 because integration_phase describes the frame of slot_count.
+A divider starts at every latch point. It loads c0 and the read label
+c0 - PIN_LATENCY_SLOTS in one cycle, reduces c0 modulo FRAME_SLOTS x
+INT_LENGTH in 64 cycles (FRAME_SLOTS = FRAME_CYCLES / SLOT_CYCLES, 24 with
+nine beams), divides the remainder by FRAME_SLOTS in 26 and steps both results
+back by PIN_LATENCY_SLOTS in one, 92 cycles in all against the 1,000
+available. Its results are the slot within the frame and f mod INT_LENGTH of
+the label, because integration_phase describes the frame of slot_count. c0
+is divided rather than the label, since a label below 0 wraps to 2^64 - k,
+and 2^64 is no multiple of 24 x INT_LENGTH. Release 1.0 divided the label, so
+a start at c0 < PIN_LATENCY_SLOTS put the board on another frame grid.
+
+The remainder is SLOT_WIDTH bits plus INT_LENGTH_WIDTH wide (26), so every
+21-bit length divides without overflow. In the same 64 cycles the divider
+reduces the restart block m0 = c0 div 2048 (the top 53 bits of c0) modulo
+7,281 x 8, and the first three steps of the second pass split the result
+into ring_slot0 = m0 mod 7,281 and ring_epoch0 = (m0 div 7,281) mod 8. Both
+outputs change at the edge that starts the data path, before start_strobe,
+and hold until the next start, also through an array reset. For
+c0 = 25,000,000 and INT_LENGTH 104,167 the results are slot 16 and frame
+104,163 of c0, slot 12 of the label, ring slot 4,926 and epoch 1.
 
 The slot grid takes its start values at the clock edge that opens E_k. E_k
 is slot phase 0 of the slot whose count at the pins is c0, slot_count is
@@ -246,6 +266,10 @@ default of 40. The timing within a bit is as below.
 | MDC rises, read data bit taken from the synchronizer | 20 |
 | read data at the pin when it is taken | 18, which is 380 ns after the previous rising edge |
 
+A start written over SPI sets busy at the sixth array clock edge after the
+falling SCK edge that performs the write, drives the first preamble bit at
+the seventh and raises MDC first at the 27th.
+
 MDIO is released in both turnaround bits and the data of a read, and
 between frames. A start while busy is ignored and sets the ignored flag,
 which the next accepted start clears. The masters are reset by por_n only.
@@ -300,8 +324,15 @@ The unit tests are `tests/regs/test_regs.py`, run with
 `python3 -m pytest -q tests/regs`. They lint the RTL with Verilator,
 elaborate it in Yosys, run the testbenches of `rtl/regs/tb` in Icarus and in
 Verilator, run the SPI rate limit and a bad reference route, check the
-replicated flops in a synth_ecp5 netlist, and plant 17 faults in copies of
-the RTL that the testbenches must catch. tb_bfc_regs
+replicated flops in a synth_ecp5 netlist, plant 25 faults in copies of
+the RTL that the testbenches must catch, and elaborate a copy whose
+SATURATIONS block overlaps REQUANT_SHIFT, which Verilator, Icarus and Yosys
+must refuse. `tests/regs/test_restart_divider.py` runs 320 restarts (48
+chosen counts, among them the counts near 0, 2^64 and the block and
+integration edges, and 40 random 64-bit counts, each with INT_LENGTH 1,
+104,167, 1,041,667 and 2^21 - 1) and compares every divider result with
+integer arithmetic, and three planted divider faults must show there.
+`tests/regs/test_rejoin.py` runs the two-board rejoin on a short second. tb_bfc_regs
 takes about 90 s in Icarus, so Icarus only compiles it and Verilator runs it.
 
 | Testbench | Checks |
@@ -309,6 +340,7 @@ takes about 90 s in Icarus, so Icarus only compiles it and Verilator runs it.
 | tb_bfc_timing | every output in every cycle against a model written in absolute cycles, with a 2,000-cycle second: reference phase acquisition, a PPS high at power-on, the acquisition edge at a PPS rising in any reference phase, missing edges, glitches and an early edge, a late reference rise and a moved reference, array reset released before, one cycle before and in an expected cycle, restart after a missing edge, arming at each slot phase and from 2 cycles before to 2 cycles after the latch point, an arm taken during array reset, INT_LENGTH written after the latch point, 24 armed restarts over all 20 frame slots with counts near 2^64 and lengths 1, 1,250,000 and random, pps_acquire with the PPS and the reference moved, power-on reset, the divider finished before each expected cycle. A check in `bfc_timing` stops the simulation in any cycle where a strobe or running copy differs from the slot grid |
 | tb_bfc_timing_boards | two boards in real time on one reference, clk phases within 2 ns of the reference pin, PPS 3 ns and 12 ns after the reference edge, reference routes of 4 to 15 ns: both powered in one second start on one count grid, a board powered again after the start is 2 x COUNT_PER_SECOND behind once it starts, both armed with one TIME_LOAD restart on one grid again, no PPS errors, over six scenarios |
 | tb_bfc_register_file | weight writes and swap requests in the cycles after the array reset is set and cleared, pps_acquire with and without array_reset, STATUS bits 12 to 14, PPS_ERRORS with a clear, SAMPLE_COUNT_HI latched by the LO read, a read in the first cycle after power-on reset, STATUS link bits with each term of LINK_STATUS and the receive clock alone, and PHY management against a clause 22 PHY model on each port (300 ns and 10 ns drive delays, MDC period and high and low times, setup, no contention): a read started in the first cycle after a power-on reset, a write and read back, a start while busy, both start bits, an absent PHY |
+| tb_bfc_timing_divider | the divider results of a list of armed restarts, printed for the arithmetic of the test, divider idle before every expected cycle, ring start moved only at a start |
 | tb_bfc_regs | every register class over SPI at 25 MHz with jittered SCK, cut-short frames and bad commands, weight handshake with refusal and time-out, swap requests, each reset alone during SPI traffic, weights and swaps taken during array reset, acquisition and start through the registers with a 4,000-cycle second, armed restart, missing PPS, restart without an edge, pps_acquire, power-on reset during a frame, reads swept around the power-on release, clock rates and loss latency, LO/HI pairs across a carry, unknown outputs after reset, every reset and strobe copy equal to its source in every cycle |
 
 In Verilator tb_bfc_timing runs with READ_PHASE 0, PIN_LATENCY_SLOTS 4, a
@@ -316,4 +348,17 @@ In Verilator tb_bfc_timing runs with READ_PHASE 0, PIN_LATENCY_SLOTS 4, a
 3 and 3. Each testbench accepts `+stop_on_error`, which the fault tests use.
 The bad reference route puts the reference transition 1 ns from the clk
 edges of both boards, and tb_bfc_timing_boards must then see the two count
-grids a cycle apart. No run used the full 100,000,000-cycle second.
+grids a cycle apart.
+
+With REJOIN set, tb_bfc_timing_boards starts board A at count 0 by an armed
+TIME_LOAD of 0 while board B sits in array reset, and releases B during the
+next second, so B restarts at c0 = COUNT_PER_SECOND. Every slot of both
+boards is checked against the arithmetic of its start count (frame slot,
+integration phase, ring slot and epoch), and the test checks the start
+values and that both boards begin their integrations at the same labels.
+`make timing-second` runs it at the device second (c0 = 25,000,000,
+INT_LENGTH 104,167, 495 s in Verilator, 25,001,554 slots checked), and CI
+runs it on a 4,000-cycle second with INT_LENGTH 7. tb_bfc_regs checks
+VERSION, the nine REQUANT_SHIFT and SATURATIONS words, that 0x028 to 0x037
+read 0 and clear nothing, the INT_LENGTH limits and the MDIO start delay
+(busy, first bit and first rising MDC edge counted from the SCK edge).
