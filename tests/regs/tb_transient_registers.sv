@@ -244,16 +244,20 @@ module tb_transient_registers;
     checks++;
     if (transient_before != 0 || transient_after != 0) fail("window sizes not 0 after reset");
 
-    // TRANSIENT_WINDOW: P in [12:0], Q in [28:16], P cut to 4,096, Q to 4,096 - P
+    // TRANSIENT_WINDOW: P in [12:0], Q in [28:16], P cut to 3,640, Q to 3,640 - P
     expect_window(32'h0002_0003, 3, 2);
-    expect_window(32'h0FA0_0040, 64, 4000);
-    expect_window(32'h1FFF_1FFF, 4096, 0);
-    expect_window(32'h1000_1000, 4096, 0);
-    expect_window(32'h1000_0000, 0, 4096);
-    expect_window(32'h1000_000A, 10, 4086);
-    expect_window(32'h0FFF_0001, 1, 4095);
+    expect_window(32'h0C80_0040, 64, 3200);
+    expect_window(32'h1FFF_1FFF, 3640, 0);
+    expect_window(32'h0E38_0E38, 3640, 0);
+    expect_window(32'h0E39_0E37, 3639, 1);
+    expect_window(32'h0E38_0000, 0, 3640);
+    expect_window(32'h0E39_0000, 0, 3640);
+    expect_window(32'h1000_000A, 10, 3630);
+    expect_window(32'h0E37_0001, 1, 3639);
+    expect_window(32'h0FFF_0001, 1, 3639);
     expect_window(32'hE000_E005, 5, 0);
-    expect_window(32'h0001_0FFF, 4095, 1);
+    expect_window(32'h0001_0E39, 3640, 0);
+    expect_window(32'h0001_0E37, 3639, 1);
 
     // TRANSIENT_CONTROL: each bit acts once, in one cycle, and reads 0
     write_word(16'h060, 32'h0000_0001);

@@ -175,6 +175,7 @@ module tb_bfc_regs;
   // ---------------------------------------------------------------- SPI master
   // Half periods are 20 ns plus up to 0.5 ns of jitter, so SCK stays at or
   // below 25 MHz and drifts against the array clock.
+  bit  performed = 1'b0;
   real cs_setup = 20.0;
   real cs_idle  = 40.0;
   bit  jitter   = 1'b1;
@@ -204,7 +205,7 @@ module tb_bfc_regs;
     #(20.0);
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
-    #(cs_idle + real'($urandom_range(0, 200)));
+    #(cs_idle + (jitter ? real'($urandom_range(0, 200)) : 0.0));
     word = captured[31:0];
   endtask
 
@@ -227,7 +228,6 @@ module tb_bfc_regs;
   // Array clock edges are counted from the falling SCK edge that performs a
   // write, and each port's first MDIO drive and first rising MDC edge take
   // the count of the edge that makes them.
-  bit performed = 1'b0;
   bit counting  = 1'b0;
   int edges_after_write;
   int first_busy [2];
@@ -680,10 +680,12 @@ module tb_bfc_regs;
     check_read("WEIGHT_REFUSED after refusals", 16'h024, 32'd3);
 
     // A silent engine holds the bus for the whole wait. A read at the
-    // shortest frame spacing still gets its answer in time.
+    // shortest frame spacing still gets its answer in time. Chip select
+    // stays high for exactly 30 ns here, because a random gap would decide
+    // the 45 MHz case.
     respond  = SILENT;
     jitter   = 1'b0;
-    cs_idle  = 20.0;
+    cs_idle  = 30.0;
     spi_write(16'h4E0, 32'h3333_4444);
     spi_read(16'h024, data);
     expect_equal("WEIGHT_REFUSED right after a timed-out write", 64'(data), 64'd4);

@@ -67,7 +67,8 @@ the next request can come no sooner than 24 SCK periods (960 ns at 25 MHz).
 A read queued behind a weight write that times out has its word 770 ns after
 the write toggle and loads it 32 SCK periods after that toggle, so it holds
 for SCK up to 41 MHz with no chip select gap. The unit testbench passes at
-45.5 MHz with a 60 ns chip select gap and fails at 50 MHz.
+45.5 MHz with chip select high for 30 ns between frames (fixed, so the
+result does not hang on a random gap) and fails at 50 MHz.
 
 ## 3 Register Behaviour
 
