@@ -476,10 +476,31 @@ module bfc_register_file
   logic [12:0] window_before, window_after;
 
   // The window is cut to half the ring as it is written, so the register
-  // reads back the sizes in use.
+  // reads back the sizes in use. P is cut in the cycle of the write and Q a
+  // cycle later against the cut P, because the limit is no power of two and
+  // both compares in one cycle missed 133 MHz. Both sizes change together.
+  logic        window_pending;
+  logic [12:0] window_before_cut;
+  logic [12:0] window_after_written;
+  logic [12:0] window_after_room;
+
   assign window_before = write_data[12:0] > 13'(WINDOW_LIMIT) ? 13'(WINDOW_LIMIT) : write_data[12:0];
-  assign window_after  = write_data[28:16] > 13'(WINDOW_LIMIT) - window_before
-                       ? 13'(WINDOW_LIMIT) - window_before : write_data[28:16];
+  assign window_after  = window_after_written > window_after_room ? window_after_room : window_after_written;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      window_pending       <= 1'b0;
+      window_before_cut    <= '0;
+      window_after_written <= '0;
+      window_after_room    <= '0;
+    end else begin
+      window_pending <= hit_ring_window;
+      if (hit_ring_window) begin
+        window_before_cut    <= window_before;
+        window_after_written <= write_data[28:16];
+        window_after_room    <= write_data[12:0] > 13'(WINDOW_LIMIT) ? '0 : 13'(WINDOW_LIMIT) - write_data[12:0];
+      end
+    end
 
   assign time_load   = {time_load_hi, time_load_lo};
   assign swap_sample = {swap_at_hi, swap_at_lo};
@@ -544,8 +565,8 @@ module bfc_register_file
         dump_port_source      <= write_data[31:16];
         dump_port_destination <= write_data[15:0];
       end
-      if (hit_ring_window) begin
-        transient_before <= window_before;
+      if (window_pending) begin
+        transient_before <= window_before_cut;
         transient_after  <= window_after;
       end
     end
