@@ -95,7 +95,7 @@ Some registers have rules of their own, listed below.
 | SWAP_AT_HI | a write raises swap_request with swap_sample one cycle later, also during array reset |
 | WEIGHT | beam from address bits 9:5, element from bits 4:0, hr from data bits 31:16, hi from bits 15:0, addresses from 0x520 ignored |
 | REQUANT_SHIFT, SATURATIONS | one 16-word block each (0x0C0, 0x0D0), words beyond beam 8 unmapped; 0x028 to 0x037 are unmapped |
-| TRANSIENT_WINDOW | P cut to RING_BLOCKS / 2 (3,640) and Q to 3,640 - P as written |
+| TRANSIENT_WINDOW | P cut to RING_BLOCKS / 2 (3,640) and Q to 3,640 - P as written, both applied together one cycle later than the other RW registers |
 | WEIGHT_REFUSED | counts engine refusals and writes not taken within 64 cycles |
 | SWAP_REFUSED | counts engine refusals |
 | SAMPLE_COUNT | slot_count of the latest slot_strobe, held while the data path is stopped |
