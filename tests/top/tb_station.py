@@ -301,13 +301,25 @@ class EpochScene:
 
 def render_scenes(case, frames, epoch_list):
     """One scene render per epoch over every count a converter sends in it,
-    so the lanes and the model read the same samples."""
+    so the lanes and the model read the same samples. A continuous scene is
+    rendered once over every count of the run, so that a count carries the
+    same sample in every epoch and on every board that runs it."""
     _, run, scene, _ = model()
-    result = []
+    spans = []
     for number, epoch in enumerate(epoch_list):
         labels = np.concatenate([f.labels[f.epoch == number] for f in frames])
         first = int(min(labels.min(), epoch.count)) if labels.size else epoch.count
         last = int(labels.max()) if labels.size else epoch.count
+        spans.append((first, last))
+    if case["scene"].get("continuous"):
+        low = min(first for first, _ in spans)
+        high = max(last for _, last in spans)
+        value = run.reference_scene(case["scene"]["kind"], low, high - low + 1,
+                                    case["scene"].get("seed", 7))
+        samples = scene.render(value).element_samples
+        return [EpochScene(first, samples[first - low:last - low + 1]) for first, last in spans]
+    result = []
+    for first, last in spans:
         value = run.reference_scene(case["scene"]["kind"], first, last - first + 1,
                                     case["scene"].get("seed", 7))
         result.append(EpochScene(first, scene.render(value).element_samples))
@@ -516,8 +528,35 @@ def plan(case):
     schedule = PpsSchedule(edges=[(edge, case["pps"]["offset_ps"], PPS_WIDTH_NS)
                                   for edge in pps_edges(case)],
                            ref_start_ps=REF_START_PS, ref_period_fs=REF_PERIOD_PS * 1000)
+    # A reset that the script reaches late, behind weight writes, would fall
+    # elsewhere in the station timeline than the plan puts it
+    events = iter(sorted((us(event["at_us"]), event["reset"])
+                         for event in case.get("events", []) if "reset" in event))
+    for line, start in zip(script.lines, script_clock(script.lines)):
+        if line.startswith("mark reset_"):
+            at, kind = next(events)
+            if start > at + 1_000_000:
+                raise ValueError(f"the {kind} reset planned at {at} ps starts at {start} ps")
     return Plan(case, epoch_list, frames, tuple(swaps), phases, script, schedule, reads_at,
                 read_checks)
+
+
+def script_clock(lines):
+    """Start time of every script line, taking each poll as one read."""
+    now = 0
+    times = []
+    for line in lines:
+        words = line.split()
+        if words[0] == "at":
+            now = max(now, int(words[1]))
+        times.append(now)
+        if words[0] == "wait":
+            now += int(words[1])
+        elif words[0] in ("write", "abort"):
+            now += SPI_WRITE_PS
+        elif words[0] in ("read", "poll"):
+            now += SPI_READ_PS
+    return times
 
 
 def follow_up(script, accesses, at):

@@ -9,7 +9,7 @@ import numpy as np
 from tb_expect import FORMAT_VERSION, TYPE_TRANSIENT, valid_matrix
 from tb_station import (BEAMS, PIN_LATENCY_SLOTS, SLOT_PS, SPI_READ_PS, SPI_WRITE_PS,
                         START_JOIN_READS, TRANSIENT_BEAMS, array_resets, model, net_register,
-                        us)
+                        script_clock, us)
 
 # ---------------------------------------------------------------- registers
 TRANSIENT_CONTROL         = 0x060
@@ -278,24 +278,6 @@ def transient_registers(events):
                     int(event.fields[0], 16) in TRANSIENT_READS:
                 values.setdefault(int(event.fields[0], 16), int(event.fields[1], 16))
     return values
-
-
-def script_clock(lines):
-    """Start time of every script line, taking each poll as one read."""
-    now = 0
-    times = []
-    for line in lines:
-        words = line.split()
-        if words[0] == "at":
-            now = max(now, int(words[1]))
-        times.append(now)
-        if words[0] == "wait":
-            now += int(words[1])
-        elif words[0] in ("write", "abort"):
-            now += SPI_WRITE_PS
-        elif words[0] in ("read", "poll"):
-            now += SPI_READ_PS
-    return times
 
 
 def action_delays(built):

@@ -105,11 +105,13 @@ def test_case_prepares(name):
     {"pps": {"ref_edge": 150, "offset_ps": 5000}},
     {"pps": {"ref_edge": 300, "offset_ps": 20000}},
     {"events": [{"at_us": 677, "reset": "array", "hold_us": 10}]},
+    {"events": [{"at_us": 500, "reset": "array", "hold_us": 10}]},
 ])
 def test_case_check_rejects_bad_timeline(change):
     """An arm before the alignment poll, a PPS edge inside the power-on
-    reset, a PPS not taken at reference phase 2 and an array reset next to
-    an expected cycle are refused before any run."""
+    reset, a PPS not taken at reference phase 2, an array reset next to an
+    expected cycle and one that the script reaches late behind the steering
+    weights are refused before any run."""
     case = load_case("basic")
     case.update(change)
     with pytest.raises(ValueError):
@@ -223,7 +225,8 @@ def test_reset_alone_in_traffic(reset):
 
 
 def test_first_output_of_a_start_is_formed():
-    """The first output after the start is b0 = 18,831,360 (c0 - 3 = 4 b0).
+    """The first output after the start is b0 = 18,888,192 (c0 - 3 = 4 b0),
+    a snapshot in the last frame of an integration of 161 frames.
     Its beam packet on both ports and the one-snapshot partial dump
     labelled with its count must be sent and match the model bit for bit."""
     case = case_variant("first_output")
@@ -242,11 +245,12 @@ def test_first_output_of_a_start_is_formed():
 
 def test_saturation_counts_of_nine_beams():
     """Every beam's SATURATIONS equals the model's saturated samples up to
-    its read, with beams that saturate on every sample, on some and on none."""
+    its read, with beams that saturate on every sample and beams, beam 8
+    among them, that saturate on some."""
     outcome = run_scenario("saturation", case_variant("saturation"))
     faults = list(outcome.faults)
     counts = outcome.model_run.saturations
-    if not (counts[8] and counts.min() == 0 and counts.max() > 1000):
+    if not (0 < counts[8] < counts.max() and counts.max() > 1000):
         faults.append(f"the model's saturations {counts.tolist()} do not tell the beams apart")
     assert faults == []
 

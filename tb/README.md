@@ -98,11 +98,31 @@ Each scenario file in `tests/cases/top` overrides the station settings. The resu
 | `test_drifting_converter_zeroed_before_misindexing` | drift | 1.00 ms | pass |
 | `test_link_drop_on_port_b` | link_drop | 1.00 ms | pass |
 | `test_reset_alone_in_traffic` | reset, one run per reset, start without an arm | 1.00 ms | pass |
+| `test_first_output_of_a_start_is_formed` | first_output, INT_LENGTH 161 | 0.80 ms | pass |
+| `test_saturation_counts_of_nine_beams` | saturation, shift 18, INT_LENGTH 400 | 1.55 ms | pass |
 | `test_weight_swap_at_packet_edge` | weight_swap | 1.10 ms | pass |
 | `test_weight_write_refused_while_swap_pending` | weight_refused | 1.05 ms | pass |
 | `test_dump_during_full_beam_traffic` | dump_traffic, INT_LENGTH 200 | 1.40 ms | pass |
 
-Every scenario runs on the short second and start-up of section 4.1, with a few beam packets per port and INT_LENGTH 8 unless the table says otherwise. With INT_LENGTH 8 a dump is replaced every 6.4 us, so mostly the first packet of a dump leaves. These frames are compared with the model but not required, and only the scenarios with 200 or 400 snapshots require whole dumps. The channel tile takes no snapshot in the first two samples of a stream, because a snapshot needs the period before it known, so the expected dump frames are integrated from the third sample of each epoch on (`tb_expect.py`). phase_sweep_reset makes every restart follow an array reset, while phase_sweep arms its restarts at E2 and E4 with the data path running.
+Every scenario runs on the short second and start-up of section 4.1, with nine beams, a few beam packets per port and INT_LENGTH 8 unless the table says otherwise. With INT_LENGTH 8 a dump is replaced every 7.7 us, so mostly the first packet of a dump leaves. These frames are compared with the model but not required, and only the scenarios with 200 or 400 snapshots require whole dumps. The channel tile takes no snapshot in the first two samples of a stream, because a snapshot needs the period before it known, so the expected dump frames are integrated from the third sample of each epoch on (`tb_expect.py`). phase_sweep_reset makes every restart follow an array reset, while phase_sweep arms its restarts at E2 and E4 with the data path running.
+
+Port A carries beams 0 to 3 and port B beams 4 to 8, and the sparse weights take element e to beam e mod 9. Every captured frame is first checked against the sizes of its kind on its port, which `tb_expect.py` types in from the packet format rather than taking them from the model, so a framer and a model that shared a four-beam constant would still fail. The sizes are listed below, with header bytes 10 and 11 and format version 0x02 in byte 9.
+
+| Frame | Port | UDP payload | UDP length | IPv4 length | Frame with FCS | Bytes 10, 11 |
+|---|---|---|---|---|---|---|
+| beam | A | 4,112 | 4,120 | 4,140 | 4,158 | 0, 4 |
+| beam | B | 5,136 | 5,144 | 5,164 | 5,182 | 4, 5 |
+| dump | A | 2,880 | 2,888 | 2,908 | 2,926 | 0 to 2, 176 |
+| transient | A | 5,136 | 5,144 | 5,164 | 5,182 | 0, 5 |
+| transient | B | 4,112 | 4,120 | 4,140 | 4,158 | 4, 4 |
+
+`test_length_fields_of_every_frame_kind` changes each field of each kind in turn, and `test_port_check_catches` plants a port B beam frame cut to four beams with every length field consistent, which the sizes report and the model's own parser does not.
+
+SATURATIONS of every beam is compared with the model's saturated samples whose count reached the pins up to 5 us before its read and up to the end of its read frame. The saturation case saturates seven beams on every sample and beams 5 and 8 on some, so each of the nine counters and their pulses from the requantizers is seen. A scenario whose model saturates nowhere must read 0 in all nine.
+
+Each scenario also logs the SDRAM bursts on the pins (`+sdram_log`) and writes the model's contents at the end (`+sdram_dump`), and the ring layout is checked as in section 5.1.
+
+The plan refuses a reset that the script reaches more than 1 us after its planned time, because the SPI bus is still busy with weight writes, since the station timeline would then not be the planned one.
 
 The dump-traffic case passes since the framer writes two bytes per array cycle (specification 8.1). Before that, port A's frame writer took one byte per cycle, and beam frames and the three frames of each dump of 200 snapshots needed 105.7% of its time.
 
@@ -118,14 +138,14 @@ The transient scenarios of `test_top_transient.py` take their cases from `tests/
 | `trigger_pin` | `trigger_in` high for 100 ns |
 | `read` | reads at a time, with the value and mask each must show |
 
-`tb_transient_expect.py` builds the expectation from the model and the rules of the specification, sections 9.3 and 9.4, without reference to the RTL. The records of an epoch are the model's requantized beam samples with their converter mask and weight bank, and a block is whole when all 512 of its records were formed in one epoch and complete before its end. A transient payload is the block's records for the port's four beams in the beam layout, with header type 0x03, the OR of the record masks and the block's bank. The triggers are then followed in time. A trigger while a window is open, while the data path is stopped, in a clearing pass or together with an abort is ignored. A taken trigger opens the blocks P before and Q from the block of the count at the pins. Each block is omitted when it lies below the restart block, was not whole, or was released or cleared by an earlier window or abort, and is sent otherwise. An abort counts every block not yet taken, and an array reset or a restart ends the window uncounted.
+`tb_transient_expect.py` builds the expectation from the model and the rules of the specification, sections 9.3 and 9.4, without reference to the RTL. The records of an epoch are the model's requantized beam samples with their converter mask and weight bank, and a block is whole when all 512 of its records were formed in one epoch and complete before its end. A transient payload is the block's records for the port's transient beams in the beam layout (beams 0 to 3 and 8 on port A, byte 10 = 0 and byte 11 = 5, beams 4 to 7 on port B, byte 10 = 4 and byte 11 = 4), with header type 0x03, the OR of the record masks and the block's bank. `tb_transient_expect.py` builds it from the model's requantized values itself, from the packet format. The triggers are then followed in time. A trigger while a window is open, while the data path is stopped, in a clearing pass or together with an abort is ignored. A taken trigger opens the blocks P before and Q from the block of the count at the pins. Each block is omitted when it lies below the restart block, was not whole, or was released or cleared by an earlier window or abort, and is sent otherwise. An abort counts every block not yet taken, and an array reset or a restart ends the window uncounted.
 
 The readout timing is not specified to the cycle, so the expectation carries bounds for the time at which each block is taken. A scenario whose trigger, abort, reset, restart or link change falls within 3 us of a bound is refused before any run, since either outcome would then be correct. The bounds are given below.
 
 | Bound | Value |
 |---|---|
 | block complete after its newest sample at the pins | 0 to 10 us |
-| next block taken after a sent block | 30 to 90 us (1,024 words at one word per three cycles, and a beam frame between) |
+| next block taken after a sent block | 23.04 to 90 us (2,304 SDRAM words at one word per cycle, and a beam frame between) |
 | a port holds a frame after the readout's decision | up to 90 us (filling its buffer and waiting behind beam and dump frames) |
 | decision after the block is ready | up to 3 us |
 | port able again after link up or a receive or transmit reset | 5 us |
@@ -134,7 +154,9 @@ The service bound holds only with dumps off. In the load cases port A sends its 
 
 `test_transient_case_prepares` runs every case through the plan and the expectation without the design, feeds the comparison with the frames and counters of a design that does exactly what the expectation says, and checks that a wrong ignored-trigger count, mask or bank planted in the expectation is reported. Each scenario repeats the three plants against its own run once the run has matched. `test_port_comparison_hands_over_transient_frames` writes such frames into a capture file and checks that `compare_port` passes them to the transient comparison instead of reporting them, which it did on their UDP ports before this check was written.
 
-The writer drops a block only when it returns to a frozen block a ring pass (0.671 s) after writing it, or in the other cases of the specification, section 9.8, which need the controller to hold a burst. The readout waits only for the transient buffer of a port that can take frames, and the framer always empties it. No short top-level run can therefore make the writer drop blocks, and TRANSIENT_DROPPED is expected at zero in every scenario. The unit testbench covers the drops (`readout_held_off`, `buffer_overflow`). The scenario `before_start` instead shows invalid blocks omitted and counted and never sent under another count.
+The ring has 7,281 blocks of 512 records of 18 B (specification 9.5). Block m sits in slot m mod 7,281 with the epoch tag (m div 7,281) mod 8, slot s takes SDRAM words 2,304 s to 2,304 s + 2,303, its nine bursts of 256 words are bursts 9 s to 9 s + 8, and burst q lies in bank q[2:1], row q[15:3] and from column 256 q[0]. Within a block halfword 9 r + k holds {I, Q} of beam k of record r, and word w is {halfword 2 w + 1, halfword 2 w}. `sdram_faults` checks this layout on the pins of every scenario run: each write burst lies in the slot of a block that one of the run's epochs reaches, the write bursts are consecutive except at a start, each read is the nine bursts of one slot in order, of a block that a window sends, every block seen in a transient frame was read from its own slot, and the stored words of every whole block that no later epoch can overwrite equal the model's records packed as above. `test_sdram_layout_check` feeds it a made-up log and contents, and slots of an 8,192-block ring, two read bursts swapped and halfwords swapped in the stored words are each reported.
+
+The writer drops a block only when it returns to a frozen block a ring pass (0.596 s) after writing it, or in the other cases of the specification, section 9.8, which need the controller to hold a burst. The readout waits only for the transient buffer of a port that can take frames, and the framer always empties it. No short top-level run can therefore make the writer drop blocks, and TRANSIENT_DROPPED is expected at zero in every scenario. The unit testbench covers the drops (`readout_held_off`, `buffer_overflow`). The scenario `before_start` instead shows invalid blocks omitted and counted and never sent under another count.
 
 The scenarios are below. The 14 runs took 1 min 39 s with six workers on the RTL of commit 841783a, the longest 41 s, and 13 of them pass bit-exact. The load case is a strict expected failure (`raises=AssertionError`) with its cause in the test: at INT_LENGTH 160 beam frames and dumps take 96% of port A's wire (specification 8.1), transient frames are sent only after both, and the readout waits for both ports, so port A sent one block and port B two of the window's six before the final reads, and TRANSIENT_STATUS still showed the window open. The interface document specifies dumps beside transient frames down to 240 frames, and the case at that length passes. `make tb` took 3 min 35 s for 100 passes and that expected failure on the same RTL, a fresh Verilator build included, against 3 min 35 s for 86 passes and 13 expected failures on commit 8909ad5, before the unit was connected (both with six workers on a machine shared with other jobs).
 
@@ -151,6 +173,10 @@ The scenarios are below. The 14 runs took 1 min 39 s with six workers on the RTL
 | `test_reset_alone_with_transient_traffic` | reset_busy over the five cases of reset, window P 3, Q 2 | 1.13 ms each |
 | `test_reset_alone_during_sdram_bursts` | sdram_resets, array, capture 1, transmit, receive A and B and SPI resets inside SDRAM bursts (section 5.3), window P 3, Q 2 | 1.13 ms each |
 | `test_power_on_reset_during_sdram_bursts` | sdram_power_on, reference outage inside a read burst and a second start (section 5.3) | 1.61 ms |
+
+### 5.1.1 Two boards
+
+`test_two_boards_rejoin_on_grid` runs the case `rejoin` twice, as board B with an array reset from 802 to 815 us and as board A without it, on the same converter stimulus. The scene of the case is rendered once over every count (`"continuous"`), so a count carries the same sample on both boards. Both boards are armed with TIME_LOAD 24,983,680 at E1 and run INT_LENGTH 104,167, the device's 0.1 s. The flywheel runs the short second of section 4.1, and two of its seconds of 8,160 counts bring pps_count to 25,000,000 at E3 (1,009.32 us), where board B starts again without an arm, as a board does one device second after its acquisition. The restart count is the worked case of the specification: slot c0 mod 24 = 16, frame (c0 div 24) mod 104,167 = 104,163, restart block 12,207 in ring slot 4,926 of epoch 1. Each board must match the model on its own, with its transient window of P 1 and Q 2 from a trigger at 1,230 us. Every beam and transient frame that board B sends after the rejoin must also be byte for byte the frame of board A with the same count, each board sends exactly one dump of integration 9, partial and with INT_LENGTH 104,167 (board B's holds at most the 4 frames left of it), and none of integration 10. Board B's first write burst after the rejoin must lie in slot 4,926 or 4,927. A partial dump carries the count of its first snapshot, so the labels of the two dumps differ, and the end of integration 9 at frame 1,041,669 shows only through the sums, which the model takes over exactly the snapshots of frames 1,041,667 to 1,041,669 on board B. Integration 10 would need 0.1 s of simulation and is not run.
 
 ### 5.2 PHY management
 
@@ -196,7 +222,7 @@ On the branch that removes the expected failure of the power-on run, `python3 -m
 
 ### 5.4 Start from random values
 
-`test_top_start.py` runs the design from power-on without converter stimulus or PPS, with both links up, on Verilator seeds 1 to 4. The host polls PLL lock and reads two rounds of registers, at 30 us (in the transient unit's clearing pass) and at 240 us, after the SDRAM power-up sequence. The run ends at 320 us. It passes when no design or model check fires (the SDRAM model checks every command from the first clock edge), every read shows its reset value, with the clearing bit of TRANSIENT_STATUS set in the first round because the clearing pass follows the power-on reset (section 5.3), STATUS shows PLL lock and both links with no converter aligned, each CONV_STATUS shows its converter neither aligned nor clocked, and neither port sends a frame. `test_basic_traffic_from_seed_2` runs the basic scenario of section 5 on seed 2. `test_start_checks_reject_bad_runs` feeds the comparison a converter read as aligned, TRANSIENT_STATUS read as 0 in the clearing pass, a log without the release of the power-on reset, a frame on port B, an SDRAM model error and a run without the model's summary, and each must be reported.
+`test_top_start.py` runs the design from power-on without converter stimulus or PPS, with both links up, on Verilator seeds 1 to 4. The host polls PLL lock and reads two rounds of registers, at 30 us (in the transient unit's clearing pass) and at 240 us, after the SDRAM power-up sequence, with VERSION (0x00020000) and INT_LENGTH (104,167) among them. From 310 us it checks the nine-beam register map: a write of 1,041,668 to INT_LENGTH is ignored and one of 1,041,667 is taken, REQUANT_SHIFT[0] to [8] at 0x0C0 to 0x0C8 read 16 and [8] takes a write, SATURATIONS[0] to [8] at 0x0D0 to 0x0D8 read 0, and 0x028, 0x02F, 0x030, 0x037, 0x0C9 and 0x0D9 read 0 after a write. The run ends at 480 us. It passes when no design or model check fires (the SDRAM model checks every command from the first clock edge), every read shows its reset value, with the clearing bit of TRANSIENT_STATUS set in the first round because the clearing pass follows the power-on reset (section 5.3), STATUS shows PLL lock and both links with no converter aligned, each CONV_STATUS shows its converter neither aligned nor clocked, and neither port sends a frame. `test_basic_traffic_from_seed_2` runs the basic scenario of section 5 on seed 2. `test_start_checks_reject_bad_runs` feeds the comparison a converter read as aligned, TRANSIENT_STATUS read as 0 in the clearing pass, a log without the release of the power-on reset, a frame on port B, an SDRAM model error and a run without the model's summary, and each must be reported.
 
 The results below are from the commit that adds the scenario. Before its fixes every run on seeds 2 to 4 stopped within 1.81 us of power-on, about 11 array cycles after PLL lock, and once the SDRAM and reset faults were fixed the unclocked converters read aligned at random (STATUS 0x3C1, 0x3F1 and 0x3D1 on seeds 1, 3 and 4).
 
@@ -287,13 +313,13 @@ The build uses the device values of every parameter but the second, as listed be
 | CLOCK_GATE_CYCLES | 100,000 | 100,000 |
 | SPI_SETTLE | 2,000 | 2,000 |
 
-The PPS acquisition edge is placed at reference edge 17,500 (1.75 ms), after the power-on reset and the converters' clock rate gate, and the converters are aligned at 1.95 ms. The data path starts at 2.08 ms with c0 = 74,998,000, so a partial integration of 100 frames ends 80 us later and integration 30 (c = 75,000,000 to 77,499,999, INT_LENGTH 125,000) follows in full. The scene is one tone 0.5 MHz above fs/4 from the direction of beam 0 at 2,000 codes on every element, with the reference element gains of 0.80 to 1.20, so 13 of the 32 elements clip at the converter limits. The run ends 620 us after the integration, once its dump has left and the final registers are read, at 102.78 ms (10,277,652 array cycles).
+The PPS acquisition edge is placed at reference edge 17,500 (1.75 ms), after the power-on reset and the converters' clock rate gate, and the converters are aligned at 1.95 ms. The data path starts at 2.08 ms with c0 = 74,997,840, so a partial integration of 100 frames of 24 slots ends 96 us later and integration 30 (c = 75,000,240 to 77,500,247, INT_LENGTH 104,167) follows in full. The scene is one tone 0.5 MHz above fs/4 from the direction of beam 0 at 2,000 codes on every element, with the reference element gains of 0.80 to 1.20, so 13 of the 32 elements clip at the converter limits. The run ends 620 us after the integration, once its dump has left and the final registers are read, at 102.78 ms (10,277,652 array cycles).
 
 ### 8.1 Transient window
 
-The host sets TRANSIENT_PORTS at 3.0 ms, writes TRANSIENT_WINDOW with P = 100 and Q = 860 at 3.01 ms and triggers through TRANSIENT_CONTROL at 12.0 ms, the action list of section 5.1. The trigger block is 36,741, so the window holds blocks 36,641 to 37,600 (c = 75,040,768 to 77,008,895), all written after the weight swap of block 36,628 and inside integration 30. The readout sends one block per packet period on each port (section 5.1), so the window's 100 earlier blocks keep it 100 periods behind the writer, and the last block leaves at about 90.7 ms. The plan uses the readout bounds of section 5.1, under which the window closes by 101.3 ms, and is refused if it could still be open 20 us before the transient registers are read. A whole window of 4,096 blocks (0.336 s) could not be read back within a run of one 0.1 s integration.
+The host sets TRANSIENT_PORTS at 3.0 ms, writes TRANSIENT_WINDOW with P = 100 and Q = 860 at 3.01 ms and triggers through TRANSIENT_CONTROL at 12.0 ms, the action list of section 5.1. The trigger block is 36,741, so the window holds blocks 36,641 to 37,600 (c = 75,040,768 to 77,008,895), all written after the weight swap and inside integration 30. The readout sends one block per packet period on each port (section 5.1), so the window's 100 earlier blocks keep it 100 periods behind the writer, and the last block leaves at about 90.7 ms. The plan uses the readout bounds of section 5.1, under which the window closes by 101.3 ms, and is refused if it could still be open 20 us before the transient registers are read. A whole window of 4,096 blocks (0.336 s) could not be read back within a run of one 0.1 s integration.
 
-The SDRAM rates are taken while the window is read out, because the specification's bandwidth budget (section 9.2) counts the record writes and the readout at the beam rate at the same time, 100 MB/s each. The interval runs from the first READ of the window's first block to the first READ of its last block, which holds the reads of 959 blocks. The read rate is their words over the interval. The write rate is taken from the first to the last WRITE in the interval over the words of every write burst but the last, so that neither end counts a part of a burst period.
+The SDRAM rates are taken while the window is read out, because the specification's bandwidth budget (section 9.2) counts the record writes and the readout at the beam rate at the same time, 112.5 MB/s each with nine beams. The interval runs from the first READ of the window's first block to the first READ of its last block, which holds the reads of 959 blocks. The read rate is their words over the interval. The write rate is taken from the first to the last WRITE in the interval over the words of every write burst but the last, so that neither end counts a part of a burst period.
 
 ### 8.2 Checks
 
@@ -304,14 +330,15 @@ The run fails on any fault of the list below.
 | Every captured frame equal to the model, every required beam and dump frame present, link framing, identification and addresses | `compare_port` of `tb_expect.py` on both ports |
 | Final registers, no converter lost | `register_faults` and the drop and rejoin registers |
 | Beam frames inside the integration window follow each other by exactly 2,048 counts, the same counts on both ports | capture start times and headers |
-| Beam wire rate per port within 0.1% of 408.0 Mb/s (4,178 B per 81.92 us) | capture start times |
-| The whole integration's three dump packets present, INT_LENGTH and snapshots 125,000, not partial, every sum below 2^53 | dump packets on port A |
-| Eight beams on every sample: beams 0 to 3 on port A and 4 to 7 on port B in every beam frame, and a beam frame in every packet period of the integration window but one | beam headers and capture start times |
+| Beam wire rate within 0.1% of 408.0 Mb/s on port A (4,178 B per 81.92 us) and 508.0 Mb/s on port B (5,202 B), and the beam payload of both ports 900 Mb/s within one frame per port | capture start times |
+| Transient frames at no less than 508.0 Mb/s on port A and 408.0 Mb/s on port B less 0.1% from the first to the last, and every frame of a port over that span at no less than 916.0 Mb/s on port A and 916.0 Mb/s on port B less 1% | transient frames and capture start times |
+| The whole integration's three dump packets present, INT_LENGTH and snapshots 104,167, not partial, every sum below 2^53 | dump packets on port A |
+| Nine beams on every sample: beams 0 to 3 on port A and 4 to 8 on port B in every beam frame, and a beam frame in every packet period of the integration window but one | beam headers and capture start times |
 | Every block of the window sent once on each port, in order, equal to the model's records, and the transient registers at the end (`transient_faults` of `tb_transient_expect.py`) | transient frames on both ports, registers 0x061 to 0x067 |
-| SDRAM written within 0.1% of 800 Mb/s and read at no less than 800 Mb/s less 0.1% over the interval of section 8.1, data cycles at most 70% | burst monitor |
-| Every burst of 256 words at a burst boundary, the write bursts in the interval at consecutive burst numbers, the read bursts exactly the eight bursts of each window block in order, and the log's word sums equal to the device model's counts | burst monitor and the model's final line |
+| SDRAM written within 0.1% of 900 Mb/s and read at no less than 900 Mb/s less 0.1% over the interval of section 8.1, data cycles at most 70% | burst monitor |
+| Every burst of 256 words at a burst boundary, the write bursts in the interval at consecutive burst numbers, the read bursts exactly the nine bursts of each window block's slot in order, and the log's word sums equal to the device model's counts | burst monitor and the model's final line |
 
-The transient expectation is formed from the model before the simulation, so that a window that the plan refuses costs no run. The rest of the model runs after the simulation, because it and the simulator together would need more than the six cores that the run may take. The checker's test builds captures from the model for a short cut of the same case and plants a changed beam byte, a changed dump sum, a missing beam frame, a beam spacing 0.2 us too long, a sum at the accumulator limit, beams 4 to 7 on port A and beam frames that stop before the window ends. On a monitor log of a window of six blocks it plants a missing write burst, a missing read burst, a burst of 255 words, all times 0.2% longer and shorter, and a missing log, model count or read. Each must be reported.
+The transient expectation is formed from the model before the simulation, so that a window that the plan refuses costs no run. The rest of the model runs after the simulation, because it and the simulator together would need more than the six cores that the run may take. The checker's test builds captures from the model for a short cut of the same case and plants a changed beam byte, a changed dump sum, a missing beam frame, a beam spacing 0.2 us too long, a sum at the accumulator limit, beams 4 to 7 on port A, beam frames that stop before the window ends and a readout 0.2% slow or a port total 2% short. On a monitor log of a window of six blocks across the ring's end (blocks 7,279 to 7,284) it plants a missing write burst, a missing read burst, a burst of 255 words, all times 0.2% longer and shorter, and a missing log, model count or read. Each must be reported.
 
 The short cut (`--short`, 5.26 ms) keeps the case but takes integrations of 2,000 frames and a window of P = 4 and Q = 8 with a trigger at 3.1 ms, and runs every check. Its two SDRAM rate checks fail, because a window of 12 blocks read beside a dump is too short for the 0.1% bounds of the whole run, so the short cut shows that the run works but gives no rate figure (runs/full_length.md, section 1.3).
 
