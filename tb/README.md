@@ -86,7 +86,7 @@ A frame is required when its last sample reached the pins at least 100 us (beam)
 
 ## 5 Scenarios
 
-Each scenario file in `tests/cases/top` overrides the station settings. The results below are from the tests of `make tb` on the integrated design, run with three workers instead of six (`python3 -m pytest -q -n 3 tests/top`). They ran 59 tests (17 scenario runs, the rest harness, check and plan tests) in 9 min 29 s, a fresh Verilator build included, and gave 58 passes and 1 expected failure.
+Each scenario file in `tests/cases/top` overrides the station settings. The results below are from `python3 -m pytest -q -n 5 tests/top` on commit 9542c0b, the nine-beam design with every unit merged. It ran 148 tests in 11 min 36 s with every build cached, on a machine shared with other jobs, and gave 145 passes, the expected failure of the load case and two failures of section 5.1.
 
 | Test | Case | Simulated | Result |
 |---|---|---|---|
@@ -158,7 +158,9 @@ The ring has 7,281 blocks of 512 records of 18 B (specification 9.5). Block m si
 
 The writer drops a block only when it returns to a frozen block a ring pass (0.596 s) after writing it, or in the other cases of the specification, section 9.8, which need the controller to hold a burst. The readout waits only for the transient buffer of a port that can take frames, and the framer always empties it. No short top-level run can therefore make the writer drop blocks, and TRANSIENT_DROPPED is expected at zero in every scenario. The unit testbench covers the drops (`readout_held_off`, `buffer_overflow`). The scenario `before_start` instead shows invalid blocks omitted and counted and never sent under another count.
 
-The scenarios are below. The 14 runs took 1 min 39 s with six workers on the RTL of commit 841783a, the longest 41 s, and 13 of them pass bit-exact. The load case is a strict expected failure (`raises=AssertionError`) with its cause in the test: at INT_LENGTH 160 beam frames and dumps take 96% of port A's wire (specification 8.1), transient frames are sent only after both, and the readout waits for both ports, so port A sent one block and port B two of the window's six before the final reads, and TRANSIENT_STATUS still showed the window open. The interface document specifies dumps beside transient frames down to 240 frames, and the case at that length passes. `make tb` took 3 min 35 s for 100 passes and that expected failure on the same RTL, a fresh Verilator build included, against 3 min 35 s for 86 passes and 13 expected failures on commit 8909ad5, before the unit was connected (both with six workers on a machine shared with other jobs).
+On commit 9542c0b, `test_ignored_triggers` and the restart_readout run of `test_array_reset_and_restart_during_readout` fail on one count only: TRANSIENT_DROPPED reads 1 where no block was frozen. Both cases arm a restart while the data path runs (E2, 682.92 us), and in the ignored case no window is open then. Reads of TRANSIENT_DROPPED added to that case gave 0 at 660 us and 1 at 690 us and 700 us, so the transient unit counts a dropped block at an armed restart, which specification 9.3 rule 1 does not give. Every frame, every other counter and the SDRAM layout of both runs match.
+
+With eight beams, the scenarios below ran as follows. The 14 runs took 1 min 39 s with six workers on the RTL of commit 841783a, the longest 41 s, and 13 of them pass bit-exact. The load case is a strict expected failure (`raises=AssertionError`) with its cause in the test: at INT_LENGTH 160 beam frames and dumps take 96% of port A's wire (specification 8.1), transient frames are sent only after both, and the readout waits for both ports, so port A sent one block and port B two of the window's six before the final reads, and TRANSIENT_STATUS still showed the window open. The interface document specifies dumps beside transient frames down to 240 frames, and the case at that length passes. `make tb` took 3 min 35 s for 100 passes and that expected failure on the same RTL, a fresh Verilator build included, against 3 min 35 s for 86 passes and 13 expected failures on commit 8909ad5, before the unit was connected (both with six workers on a machine shared with other jobs).
 
 | Test | Case | Simulated |
 |---|---|---|
@@ -170,6 +172,7 @@ The scenarios are below. The 14 runs took 1 min 39 s with six workers on the RTL
 | `test_host_abort` | abort, a second window over the aborted blocks | 1.43 ms |
 | `test_beams_dumps_and_readout_at_load` | load, INT_LENGTH 160 and a window of P 3, Q 3 | 1.40 ms |
 | `test_beams_dumps_and_readout_at_240_frames` | load_240, INT_LENGTH 240 and a window of P 3, Q 1 | 1.60 ms |
+| `test_two_boards_rejoin_on_grid` | rejoin, board A and board B (section 5.1.1), window P 1, Q 2 | 1.75 ms each |
 | `test_reset_alone_with_transient_traffic` | reset_busy over the five cases of reset, window P 3, Q 2 | 1.13 ms each |
 | `test_reset_alone_during_sdram_bursts` | sdram_resets, array, capture 1, transmit, receive A and B and SPI resets inside SDRAM bursts (section 5.3), window P 3, Q 2 | 1.13 ms each |
 | `test_power_on_reset_during_sdram_bursts` | sdram_power_on, reference outage inside a read burst and a second start (section 5.3) | 1.61 ms |
@@ -340,7 +343,7 @@ The run fails on any fault of the list below.
 
 The transient expectation is formed from the model before the simulation, so that a window that the plan refuses costs no run. The rest of the model runs after the simulation, because it and the simulator together would need more than the six cores that the run may take. The checker's test builds captures from the model for a short cut of the same case and plants a changed beam byte, a changed dump sum, a missing beam frame, a beam spacing 0.2 us too long, a sum at the accumulator limit, beams 4 to 7 on port A, beam frames that stop before the window ends and a readout 0.2% slow or a port total 2% short. On a monitor log of a window of six blocks across the ring's end (blocks 7,279 to 7,284) it plants a missing write burst, a missing read burst, a burst of 255 words, all times 0.2% longer and shorter, and a missing log, model count or read. Each must be reported.
 
-The short cut (`--short`, 5.26 ms) keeps the case but takes integrations of 2,000 frames and a window of P = 4 and Q = 8 with a trigger at 3.1 ms, and runs every check. Its two SDRAM rate checks fail, because a window of 12 blocks read beside a dump is too short for the 0.1% bounds of the whole run, so the short cut shows that the run works but gives no rate figure (runs/full_length.md, section 1.3).
+The short cut (`--short`, 6.54 ms) keeps the case but takes integrations of 2,000 frames and a window of P = 4 and Q = 8 with a trigger at 3.1 ms, and runs every check. On the nine-beam RTL of merge 6f971c7, with the register map's new addresses patched in locally before the register unit's own map was merged, it simulated 654,292 cycles in 493 s on four threads (1,327 cycles/s). Every frame of both ports, the 12 blocks of the window on both ports, the dumps and the registers matched, and only its rate checks failed: beams 409.87 and 515.09 Mb/s, transient frames 511.88 and 355.82 Mb/s, port B 879.39 Mb/s during the readout, SDRAM 904.12 Mb/s written and 807.36 Mb/s read. Over 23 beam frames and 12 blocks, a frame that waits behind a transient or dump frame moves a rate by more than 1%, and the readout loses the time of the dump of its interval, which it does not make up (specification 9.3), so the short cut shows that the run works but gives no rate figure. At that speed the whole run of 10.3 million cycles would take about 2.2 hours on four threads. It was not run on the nine-beam design.
 
 ## 9 PHY Management Model
 
