@@ -320,7 +320,7 @@ The PPS acquisition edge is placed at reference edge 17,500 (1.75 ms), after the
 
 ### 8.1 Transient window
 
-The host sets TRANSIENT_PORTS at 3.0 ms, writes TRANSIENT_WINDOW with P = 100 and Q = 860 at 3.01 ms and triggers through TRANSIENT_CONTROL at 12.0 ms, the action list of section 5.1. The trigger block is 36,741, so the window holds blocks 36,641 to 37,600 (c = 75,040,768 to 77,008,895), all written after the weight swap and inside integration 30. The readout sends one block per packet period on each port (section 5.1), so the window's 100 earlier blocks keep it 100 periods behind the writer, and the last block leaves at about 90.7 ms. The plan uses the readout bounds of section 5.1, under which the window closes by 101.3 ms, and is refused if it could still be open 20 us before the transient registers are read. A whole window of 4,096 blocks (0.336 s) could not be read back within a run of one 0.1 s integration.
+The host sets TRANSIENT_PORTS at 3.0 ms, writes TRANSIENT_WINDOW with P = 100 and Q = 860 at 3.01 ms and triggers through TRANSIENT_CONTROL at 12.0 ms, the action list of section 5.1. The trigger block is 36,741, so the window holds blocks 36,641 to 37,600 (c = 75,040,768 to 77,008,895), all written after the weight swap and inside integration 30. The readout sends one block per packet period on each port (section 5.1), so the window's 100 earlier blocks keep it 100 periods behind the writer, and the last block leaves at about 90.7 ms. The plan uses the readout bounds of section 5.1, under which the window closes by 101.3 ms, and is refused if it could still be open 20 us before the transient registers are read. A whole window of 3,640 blocks (0.298 s) could not be read back within a run of one 0.1 s integration.
 
 The SDRAM rates are taken while the window is read out, because the specification's bandwidth budget (section 9.2) counts the record writes and the readout at the beam rate at the same time, 112.5 MB/s each with nine beams. The interval runs from the first READ of the window's first block to the first READ of its last block, which holds the reads of 959 blocks. The read rate is their words over the interval. The write rate is taken from the first to the last WRITE in the interval over the words of every write burst but the last, so that neither end counts a part of a burst period.
 
