@@ -155,6 +155,26 @@ judged from it, because nextpnr does not give the PLL output phase and the
 clock tree delay against the pin. The whole design must be checked the same
 way once integrated, since the flop can be placed elsewhere there.
 
+## Nine-beam register unit
+
+The register unit of the nine-beam image (restart divider on 24-slot frames from c0 with
+the ring slot and epoch outputs, register blocks of nine beams, window cut at 3,640
+blocks) was placed out of context with `bash flow/ooc/regs.sh` on seeds 1 to 4 against
+133.3 MHz. The 3,640 compare of the TRANSIENT_WINDOW cut was first the worst path on every
+seed (131.8, 140.9, 134.2 and 131.0 MHz, two seeds failing), so the cut is now spread over
+two cycles and the register takes effect one cycle later than the other read-write
+registers.
+
+| Seed | Array clock after the window fix |
+|---|---|
+| 1 | 166.9 MHz |
+| 2 | 159.7 MHz |
+| 3 | 161.4 MHz |
+| 4 | 154.9 MHz |
+
+Synthesis gives 4,091 LUT4 and 5,004 flip-flops. The divider takes 92 cycles of the 1,000
+before the expected cycle.
+
 ## Not covered
 
 Hold time was not reported by nextpnr for these runs. The block was timed
