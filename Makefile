@@ -15,7 +15,7 @@ PNR      := build/pnr/seed$(SEED)
 PYTEST   := $(PYTHON) -m pytest -q -p no:cacheprovider
 
 .PHONY: ci lint constraints-check model-test schedule-check ddc-test unit-tests tb timing-second mutants \
-        synth route pnr pnr-ci pack pack-ci release release-checks ooc model model-plants clean \
+        synth route pnr pnr-ci pack pack-ci release release-checks io-tables ooc model model-plants clean \
         coverage netlist-smoke fourstate align-faults full-length full-length-short ring-drop
 
 # ----------------------------------------------------------------------------
@@ -42,7 +42,7 @@ constraints-check:
 	$(PYTHON) flow/check_constraints.py
 	$(PYTHON) flow/check_flow.py
 	$(PYTEST) flow/pinplan flow/test_check_crossings.py flow/test_check_timing.py flow/test_route_clocks.py \
-	    flow/test_release_summary.py flow/test_check_io.py
+	    flow/test_release_summary.py flow/test_check_io.py flow/test_io_tables.py flow/test_check_tools.py
 
 model-test:
 	$(PYTEST) tests/model
@@ -165,8 +165,11 @@ pack-ci: pnr-ci
 
 # The four seeds and the testbench checks run side by side. A seed's checks
 # and each testbench check leave a verdict, and the summary decides: every
-# check met on the committed seed and on two of the three others.
+# check met on the committed seed and on two of the three others. The tools
+# and Python packages are checked first, because a missing one would only
+# show as a failed check after the seeds.
 release:
+	$(PYTHON) flow/check_tools.py
 	$(MAKE) synth
 	$(MAKE) -k -j8 $(addprefix release-seed,$(SEEDS)) \
 	    $(addprefix release-step-,coverage netlist-smoke fourstate align-faults)
@@ -175,6 +178,12 @@ release:
 release-seed%:
 	$(MAKE) pack SEED=$*
 	-$(MAKE) release-checks PNR=build/pnr/seed$*
+
+# The routed tables of specification 10.4 against the io.txt of each seed of
+# the run that they name (RUN=R50); WRITE=1 writes them from that run.
+io-tables:
+	$(if $(RUN),,$(error io-tables needs RUN, the run that the tables name))
+	$(PYTHON) flow/io_tables.py doc/specification.rst --run $(RUN) --seeds $(SEEDS) $(if $(WRITE),--write)
 
 release-step-%:
 	mkdir -p build/release

@@ -37,12 +37,16 @@ SWITCHES = DEVICE_FLAGS | {"--quiet", "--verbose", "--debug", "--Werror", "--tim
                            "--disable-router-lutperm", "--parallel-refine", "--tmg-ripup",
                            "--router2-alt-weights"}
 
+# The stand-in records its arguments and environment in argv.json beside its
+# folder, and exits with the code in its folder's exit file, because pnr.sh
+# clears the environment that nextpnr sees.
 STUB = """#!/usr/bin/env python3
 import json, os, sys
 arguments = sys.argv[1:]
-record = os.environ["FLOW_CHECK_ARGV"]
+folder = os.path.dirname(os.path.abspath(__file__))
+record = os.path.join(os.path.dirname(folder), "argv.json")
 calls = json.load(open(record)) if os.path.exists(record) else []
-json.dump(calls + [arguments], open(record, "w"))
+json.dump(calls + [{"argv": arguments, "environment": dict(os.environ)}], open(record, "w"))
 for option in ("--report", "--write", "--textcfg", "--log", "--sdf"):
     index = arguments.index(option) + 1 if option in arguments else len(arguments)
     if index < len(arguments):
@@ -50,8 +54,12 @@ for option in ("--report", "--write", "--textcfg", "--log", "--sdf"):
         if not os.path.isdir(os.path.dirname(path) or "."):
             sys.exit(f"nextpnr-ecp5 stand-in: cannot write {path}")
         open(path, "w").write("{}")
-sys.exit(int(os.environ.get("FLOW_CHECK_EXIT", "0")))
+exit_file = os.path.join(folder, "exit")
+sys.exit(int(open(exit_file).read()) if os.path.exists(exit_file) else 0)
 """
+
+# The only environment that nextpnr may see (CLOCK_ARRIVAL in the route call)
+ENVIRONMENT = {"PATH": "/usr/bin:/bin", "LC_ALL": "C", "PYTHONHASHSEED": "0"}
 
 PROBE = """
 module flow_probe_top (input logic clk, input logic [7:0] a, input logic [7:0] b,
@@ -126,8 +134,9 @@ def check_pnr(work, report):
     netlist.parent.mkdir()
     netlist.write_text("{}")
     out = work / "pnr"
+    # A variable of the caller must not reach nextpnr.
     env = dict(os.environ, PATH=f"{stub_dir}{os.pathsep}{os.environ.get('PATH', '')}",
-               FLOW_CHECK_ARGV=str(record))
+               FLOW_CHECK_PROBE="x" * 1000)
 
     result = run(["sh", "flow/pnr.sh", "7", str(netlist), str(out)], env=env)
     if result.returncode != 0:
@@ -136,6 +145,8 @@ def check_pnr(work, report):
         report.fail("pnr.sh did not run nextpnr-ecp5")
         return
     calls = json.loads(record.read_text())
+    environments = [call["environment"] for call in calls]
+    calls = [call["argv"] for call in calls]
     if len(calls) != 2:
         report.fail(f"pnr.sh ran nextpnr-ecp5 {len(calls)} times, required 2 (place, then route)")
         return
@@ -153,7 +164,13 @@ def check_pnr(work, report):
                    "--log": str(out / "nextpnr.log")},
          {"--no-pack", "--no-place"}),
     )
-    for (step, required, skips), arguments in zip(steps, calls):
+    route_environment = dict(ENVIRONMENT, CLOCK_ARRIVAL=str(out / "clock_arrival.txt"))
+    for (step, required, skips), arguments, environment, wanted in zip(steps, calls, environments,
+                                                                        (ENVIRONMENT, route_environment)):
+        if environment != wanted:
+            extra = sorted(set(environment) - set(wanted))[:5]
+            report.fail(f"pnr.sh {step}: nextpnr-ecp5 environment differs from {wanted}"
+                        + (f" (also {', '.join(extra)}...)" if extra else f": {environment}"))
         options, device = parse_arguments(arguments, report)
         if device != [DEVICE]:
             report.fail(f"pnr.sh {step}: device options {device}, required [{DEVICE}]")
@@ -175,8 +192,9 @@ def check_pnr(work, report):
         report.fail(f"pnr.sh fails when run again into {out}: {(again.stdout + again.stderr).strip()[-300:]}")
 
     record.unlink()
-    failing = run(["sh", "flow/pnr.sh", "7", str(netlist), str(work / "pnr_failing")],
-                  env=dict(env, FLOW_CHECK_EXIT="1"))
+    (stub_dir / "exit").write_text("1")
+    failing = run(["sh", "flow/pnr.sh", "7", str(netlist), str(work / "pnr_failing")], env=env)
+    (stub_dir / "exit").unlink()
     if failing.returncode == 0:
         report.fail("pnr.sh exits 0 when nextpnr-ecp5 fails")
 

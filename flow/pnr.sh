@@ -18,8 +18,15 @@ out=$3
 mkdir -p "$out"
 rm -f "$out/placed.json" "$out/routed.json"
 
+# The route of router1 changes with the size of nextpnr's environment and
+# arguments, though not with the folder or the address layout
+# (runs/full_size_pnr.md, section 16). Both calls therefore get the same
+# environment in every build, and the Makefile gives the same relative paths.
+nextpnr=$(command -v nextpnr-ecp5) || { echo "pnr.sh: nextpnr-ecp5 is not on PATH" >&2; exit 1; }
+fixed="env -i PATH=/usr/bin:/bin LC_ALL=C PYTHONHASHSEED=0"
+
 status=0
-${PNR_TIMEOUT:+timeout $PNR_TIMEOUT} nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
+${PNR_TIMEOUT:+timeout $PNR_TIMEOUT} $fixed "$nextpnr" --85k --package CABGA756 --speed 8 \
     --json "$netlist" --lpf constraints/bfc_top.lpf \
     --placer static --router router1 --pre-place flow/floorplan.py \
     --seed "$seed" ${PNR_EXTRA:-} \
@@ -29,8 +36,7 @@ ${PNR_TIMEOUT:+timeout $PNR_TIMEOUT} nextpnr-ecp5 --85k --package CABGA756 --spe
 # The reloaded placement has lost the clock constraints that packing copied
 # onto the global clock nets; flow/route_clocks.py sets them again.
 if [ "$status" -eq 0 ]; then
-    export CLOCK_ARRIVAL="$out/clock_arrival.txt"
-    ${PNR_TIMEOUT:+timeout $PNR_TIMEOUT} nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
+    ${PNR_TIMEOUT:+timeout $PNR_TIMEOUT} $fixed CLOCK_ARRIVAL="$out/clock_arrival.txt" "$nextpnr" --85k --package CABGA756 --speed 8 \
         --json "$out/placed.json" --lpf constraints/bfc_top.lpf --no-pack --no-place \
         --router router1 \
         --pre-route flow/route_clocks.py --post-route flow/clock_arrival.py \

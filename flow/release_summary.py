@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 import argparse
 import hashlib
+import re
 import sys
 from pathlib import Path
 
@@ -45,6 +46,17 @@ def read_clocks(path):
     return clocks
 
 
+def read_checksum(path):
+    """nextpnr's last design checksum in a log: after placement in the
+    placement call's log, after routing in the route call's."""
+    if not path.is_file():
+        raise ValueError(f"{path} is missing")
+    found = re.findall(r"^Info: Checksum: (0x[0-9a-f]{8})$", path.read_text(), re.M)
+    if not found:
+        raise ValueError(f"{path} has no checksum")
+    return found[-1]
+
+
 def read_step(path):
     if not path.is_file():
         raise ValueError(f"{path} is missing")
@@ -72,12 +84,15 @@ def main():
     clock_rows = {}
 
     # seeds
-    lines.append("seed  " + "  ".join(f"{check:>9}" for check in PNR_CHECKS) + "  bitstream sha256")
+    lines.append("seed  " + "  ".join(f"{check:>9}" for check in PNR_CHECKS)
+                 + "   placement       route  bitstream sha256")
     for seed in args.seeds:
         folder = args.pnr / f"seed{seed}"
         try:
             verdicts = read_checks(folder / "checks.txt")
             clocks = read_clocks(folder / "timing.txt")
+            placement = read_checksum(folder / "place.log")
+            route = read_checksum(folder / "nextpnr.log")
         except ValueError as error:
             errors.append(str(error))
             seed_met[seed] = False
@@ -89,7 +104,7 @@ def main():
             errors.append(f"{bitstream} is missing")
         seed_met[seed] = all(verdicts[check] == "met" for check in PNR_CHECKS) and bitstream.is_file()
         lines.append(f"{seed:>4}  " + "  ".join(f"{verdicts[check]:>9}" for check in PNR_CHECKS)
-                     + f"  {digest}")
+                     + f"  {placement:>10}  {route:>10}  {digest}")
         for name, target, fmax in clocks:
             clock_rows.setdefault((name, target), {})[seed] = fmax
 

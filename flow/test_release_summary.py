@@ -1,6 +1,7 @@
 # ----------------------------------------------------------------------------
 # test_release_summary.py  release verdict on made-up seed results
 # ----------------------------------------------------------------------------
+import hashlib
 import subprocess
 import sys
 from pathlib import Path
@@ -25,6 +26,8 @@ def make_release(root, failing=(), broken=None, steps=("coverage", "netlist-smok
         (folder / "checks.txt").write_text("\n".join(lines) + "\n")
         (folder / "timing.txt").write_text(TIMING)
         (folder / "bfc_top.bit").write_bytes(bytes([seed]) * 64)
+        (folder / "place.log").write_text(f"Info: Checksum: 0x0000000{seed}\n\nInfo: Checksum: 0x1000000{seed}\n")
+        (folder / "nextpnr.log").write_text(f"Info: Checksum: 0x2000000{seed}\nInfo: Program finished normally.\n")
     (root / "release").mkdir()
     for step in steps:
         (root / "release" / f"{step}.status").write_text("met\n")
@@ -42,6 +45,8 @@ def test_passes_when_every_seed_meets(tmp_path):
     result = run(tmp_path)
     assert result.returncode == 0, result.stdout
     assert "release: PASS" in result.stdout
+    sha = hashlib.sha256(bytes([3]) * 64).hexdigest()
+    assert "   3        met        met        met        met  0x10000003  0x20000003  " + sha in result.stdout
 
 
 def test_passes_with_one_other_seed_failing(tmp_path):
@@ -66,3 +71,12 @@ def test_fails_without_bitstream(tmp_path):
     make_release(tmp_path)
     (tmp_path / "pnr" / "seed3" / "bfc_top.bit").unlink()
     assert run(tmp_path).returncode == 1
+
+
+@pytest.mark.parametrize("log", ["place.log", "nextpnr.log"])
+def test_fails_without_checksum(tmp_path, log):
+    make_release(tmp_path)
+    (tmp_path / "pnr" / "seed1" / log).write_text("Info: Program finished normally.\n")
+    result = run(tmp_path)
+    assert result.returncode == 1, result.stdout
+    assert f"seed1/{log} has no checksum" in result.stdout
