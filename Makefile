@@ -180,10 +180,14 @@ release-seed%:
 	-$(MAKE) release-checks PNR=build/pnr/seed$*
 
 # The routed tables of specification 10.4 against the io.txt of each seed of
-# the run that they name (RUN=R50); WRITE=1 writes them from that run.
+# the run that they name (RUN=R50, RUN_PNR its pnr folder); WRITE=1 writes
+# them from that run.
+RUN_PNR  ?= build/pnr
+
 io-tables:
 	$(if $(RUN),,$(error io-tables needs RUN, the run that the tables name))
-	$(PYTHON) flow/io_tables.py doc/specification.rst --run $(RUN) --seeds $(SEEDS) $(if $(WRITE),--write)
+	$(PYTHON) flow/io_tables.py doc/specification.rst --run $(RUN) --seeds $(SEEDS) --pnr $(RUN_PNR) \
+	    $(if $(WRITE),--write)
 
 release-step-%:
 	mkdir -p build/release
