@@ -20,6 +20,8 @@ checksum.
 
 The image and its checks were built with the tools below. Other versions can
 place and route differently, so a different checksum is expected from them.
+Every tool of the table must be on the ``PATH``, and the Python packages are
+those of ``requirements.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -33,24 +35,40 @@ place and route differently, so a different checksum is expected from them.
      - nextpnr-0.11.1
    * - ecppack (Project Trellis)
      - as installed beside nextpnr-ecp5
-   * - Verilator
+   * - Verilator (with ``verilator_coverage``)
      - 5.046
-   * - Icarus Verilog
+   * - Icarus Verilog (``iverilog``, ``vvp``)
      - 13.0
    * - Python
-     - 3.11.7 with NumPy 2.4.6, pytest 9.2.0 and pytest-xdist
-   * - GNU Make
+     - 3.11.7 with NumPy 2.4.6, pytest 9.2.0 and pytest-xdist 3.9.0
+   * - GNU Make, GNU coreutils (``timeout``)
      - 4.4.1
 
 2.2 Commands
 ------------
 
-The commands below run from a clean checkout. ``make ci`` is the check of
-every landing. ``make release`` synthesizes the design, places, routes and
-packs it on four seeds side by side, runs every timing, crossing, hold and
+The image is built on a new machine by the commands below, with the tools of
+section 2.1 installed. The Python packages are installed first, into the
+Python that runs the flow (``PYTHON``, ``python3`` by default).
+
+.. code-block:: sh
+
+   git clone <repository> hualpen-bfc
+   cd hualpen-bfc
+   git checkout <commit of section 3>
+   python3 -m pip install -r requirements.txt
+   make release
+
+``make release`` first checks every tool and Python package that it needs
+(``flow/check_tools.py``). A missing one stops it before synthesis, with the
+name of what is missing and, for a package, the install command for that
+Python (``PYTHON -m pip install -r requirements.txt``). It then synthesizes the design, places, routes and packs
+it on four seeds side by side, runs every timing, crossing, hold and
 interface-budget check on each, and runs the coverage, netlist and
-four-state checks of the testbench beside them. Its verdict is written to
-``build/release/summary.txt``.
+four-state checks of the testbench beside them. Its verdict, with the
+placement and route checksums of nextpnr and the SHA-256 of each bitstream,
+is written to ``build/release/summary.txt``. The run times of the table were
+measured on a machine with 15 cores.
 
 .. list-table::
    :header-rows: 1
@@ -62,10 +80,10 @@ four-state checks of the testbench beside them. Its verdict is written to
    * - ``make ci``
      - lint, pin plan, model, unit and top-level testbenches, planted bugs,
        synthesis, placement, route and pack without timing
-     - 18 minutes (commit dcc68ec, 15 cores)
+     - 18 minutes (commit dcc68ec)
    * - ``make release``
      - the release image and every release check
-     - 27 minutes (R49, 15 cores)
+     - about 27 minutes (R49)
    * - ``make pnr SEED=3``
      - the released seed alone, with its checks
      - about 25 minutes
@@ -74,9 +92,15 @@ four-state checks of the testbench beside them. Its verdict is written to
      - about 25 minutes
 
 The bitstream is produced by ``ecppack --compress`` from the routed
-configuration of ``flow/pnr.sh``. Router1, the router of the flow, does not
-give the same route twice from one placement (section 4), so a rebuild can
-differ from the released bitstream while meeting the same checks.
+configuration of ``flow/pnr.sh``. Router1, the router of the flow, gave
+another route of one placement when the locale or the text of nextpnr's
+arguments changed (``runs/full_size_pnr.md``, section 16), so ``flow/pnr.sh``
+runs nextpnr in a fixed environment and the Makefile gives it the same
+relative paths in every build. From commit 7651fa4 on, the same commit, seed
+and tools give the same bitstream in every clean checkout (R50). The
+release 1.0 bitstream of section 3 was built before that change, so a
+rebuild of commit 792afde can differ from its checksum while meeting the
+same checks.
 
 3 Released Figures
 ==================

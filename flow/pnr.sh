@@ -18,10 +18,10 @@ out=$3
 mkdir -p "$out"
 rm -f "$out/placed.json" "$out/routed.json"
 
-# The route of router1 changes with the size of nextpnr's environment and
-# arguments, though not with the folder or the address layout
-# (runs/full_size_pnr.md, section 16). Both calls therefore get the same
-# environment in every build, and the Makefile gives the same relative paths.
+# The route of router1 changes with the locale and with the text of nextpnr's
+# arguments, though not with the folder, the address layout or the Python
+# hash seed (runs/full_size_pnr.md, section 16). Both calls therefore get the
+# same environment in every build, and the Makefile gives the same paths.
 nextpnr=$(command -v nextpnr-ecp5) || { echo "pnr.sh: nextpnr-ecp5 is not on PATH" >&2; exit 1; }
 fixed="env -i PATH=/usr/bin:/bin LC_ALL=C PYTHONHASHSEED=0"
 

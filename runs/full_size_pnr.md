@@ -86,6 +86,7 @@ netlist, placer and seed share one placement.
 | R47 | 2006aa0 | the DR-37 and DR-38 fixes, a copy of `taken`, the ignored-trigger pulse and `pattern_on` registered | router1 | 1 to 4 | **all missed** `clk`: 99.49, 98.19, 91.99, 95.52 MHz (converter SPI sequencer on seeds 1, 2 and 4, requantizer fit test on seed 3); section 15.3 |
 | R48 | fe83085 | sequencer pattern flags written beside `known` and `mode`, enables and requests registered once more | router1 | 1 to 4 | `clk` **110.04**, 82.21, **106.13**, **110.74** MHz; seeds 1, 3 and 4 meet every check, seed 2 misses on the requantizer fit test; section 15.3 |
 | R49 | 792afde | the requantizer fit test a stage early; `make release` from a clean clone (59,623 flip-flops, 32,521 LUT4) | router1 | 1 to 4 | **release 1.0**: `clk` **108.24**, **114.05**, **105.35**, **111.50** MHz; every clock, crossing, hold and interface check met on all four, coverage, netlist smoke, four-state and alignment faults met; section 15.4 |
+| R50 | 7651fa4 (netlist of 8fbd055) | nextpnr in a fixed environment (`env -i`) | router1 | 1 to 3; seed 3 in two clean clones | `clk` **111.81**, **109.93**, **111.12** MHz, every clock, crossing, hold and interface check met; seed 3 gave the same bitstream in both clones; section 16 |
 
 The T runs used a netlist synthesized while the engine array was still being changed,
 so only their routing behaviour is kept. Runs that were stopped wrote no placement.
@@ -916,3 +917,126 @@ The placement of seed 3 took 60,022 TRELLIS_COMB (71%), 59,502 TRELLIS_FF (71%),
 SIOLOGIC and 11 DCCA. The picture `full_size_r49_placement.png` is seed 3. Router1
 gives another route of the same placement on a rerun, so these figures are one
 sample of each seed; the four bitstreams (1.59 MB) are not committed.
+
+## 16 Reproducible Route (R50)
+
+### 16.1 Cause
+
+A second `make release` from a clean clone of the release commit routed seed 3 at
+108.54 MHz against R49's 105.35 MHz, with another bitstream. To find out why, the
+netlist of commit 8fbd055 (the RTL and flow of 792afde) was placed and routed on seed
+3 by `flow/pnr.sh` of that commit from two folders, and the route call was then
+repeated on the written placement with one factor changed at a time.
+
+Synthesis and placement are reproducible. `make synth` in two folders gave the same
+netlist (SHA-256 a1f9fb41...), and the placement call gave the same `placed.json`
+(9a3dcaf0...) and the same nextpnr checksum after placement (0x11ff503d) in both
+folders. With `--threads 1`, `PYTHONHASHSEED=0` and the address randomization off
+(`setarch -R`), every one of the 121,623 cells took the same site; the file and the
+checksum differ only because nextpnr stores the thread setting in the placement and
+numbers its names after it. The post-place estimate of `clk` is 75.80 MHz, as on R49
+seed 3, so the release placement was most likely the same and only the route moved.
+
+The route is a function of its call, not of chance. From the two folders it gave the
+same route checksum (0xfae79261), routed netlist, configuration and bitstream
+(a89741a6..., `clk` 106.77 MHz), with the address layout randomized and a random
+Python hash seed in each process. Router1 orders its nets by name index and breaks
+ties by its seeded random tags, so a change in how nextpnr numbers its names, or in
+anything else that the router sees, changes the whole route. The route calls below
+all start from the same `placed.json`. Each is compared by the arcs routed with and
+without rip-up after 20,000 and 60,000 router iterations, which already differ when
+the route differs.
+
+| Run | Change to the route call of `flow/pnr.sh` | 20,000 | 60,000 | Route |
+|---|---|---|---|---|
+| x | none (folders `/work/...` and `/var/cache/.../dir2`) | 2811/17188 | 6716/53283 | reference |
+| z | none, repeated later in the same folder | 2811/17188 | 6716/53283 | same |
+| w | a variable of 3,000 characters added to the environment | 2811/17188 | 6716/53283 | same |
+| q, v | `PYTHONHASHSEED=1`, `PYTHONHASHSEED=2` | 2811/17188 | 6716/53283 | same |
+| p, n | `PYTHONPATH` of two clones at paths of 24 and 49 characters | 2811/17188 | 6716/53283 | same |
+| l | `LANG=C` instead of `C.UTF-8` | 2810/17189 | 6762/53237 | other |
+| r_ctl | output folder `build/exp/r_ctl` instead of `build/exp/x` (twice) | 2838/17161 | 6680/53319 | other, same in both |
+| r_order | the placement's cells and nets written in reverse order, folder as r_ctl | 2839/17160 | 6702/53297 | other |
+| r_thr1, r_thr8 | `--threads 1`, `--threads 8` (folder names of 16 characters) | 2882/17117 | 6742/53257 | other, same in both |
+| e2, e3, r_env | `env -i` with a fixed set of variables; e3 with a long variable and a `MAKEFLAGS` outside, r_env with four cores (`taskset`) | 2799/17200 | 6844/53155 | other, same in all three |
+
+The thread count, the Python hash seed, the address layout, `PYTHONPATH`, the folder
+and the size of the environment leave the route unchanged. The locale and the text of
+nextpnr's arguments change it, and so does the order of the written placement. The
+Makefile gives nextpnr the same relative paths in every build, and `flow/pnr.sh`
+writes and reads the placement in one order, but the environment comes from the shell
+that starts `make`. The environment of R49 and of the second release run was not
+recorded, so which variable differed cannot be shown. A locale that differs between
+two sessions is enough to give another route of the same placement.
+
+### 16.2 Fix
+
+`flow/pnr.sh` now starts both nextpnr calls through `env -i` with `PATH=/usr/bin:/bin`,
+`LC_ALL=C` and `PYTHONHASHSEED=0` (and `CLOCK_ARRIVAL` for the route call), and names
+nextpnr by its full path. `flow/check_flow.py` runs `flow/pnr.sh` against a stand-in
+nextpnr with a 1,000-character variable in the caller's environment and fails unless
+each call sees exactly those variables; with `env` in place of `env -i` it failed on
+both calls. The fixed environment gives another route of the same placement than the
+old flow, so release 1.0's checksum cannot be rebuilt by the new flow.
+`flow/release_summary.py` now records nextpnr's checksum after placement and after
+routing beside each bitstream's SHA-256, and fails when a log has none.
+
+### 16.3 Two clean clones (R50)
+
+R50 is `make -o synth pack SEED=n` in two clones of commit 7651fa4, with the netlist of
+commit 8fbd055 copied to `build/synth/bfc_top.json` (the nine-beam RTL of that commit
+is not the release netlist). Clone A lies at `/var/cache/hualpen-bfc/flow-build/cloneA`
+and ran from the usual shell. Clone B lies at a path 26 characters longer and ran with
+`LANG=C` and a 700-character variable added, which gave another route in the old flow
+(run l above).
+
+Both clones gave the same files at every step of seed 3:
+
+| Output of seed 3 | Clone A | Clone B |
+|---|---|---|
+| nextpnr checksum after placement | 0x11ff503d | 0x11ff503d |
+| `placed.json` SHA-256 | 9a3dcaf0...709014 | 9a3dcaf0...709014 |
+| nextpnr checksum after routing | 0xa5eb76e1 | 0xa5eb76e1 |
+| `routed.json` SHA-256 | 904ea259...d52de | 904ea259...d52de |
+| `bfc_top.config` SHA-256 | 9a0f45a5...b60c | 9a0f45a5...b60c |
+| `bfc_top.bit` SHA-256 | a0cd2813b92498611d1dbaab1bf220139ef2987f44e357f8c6151d91eb6a6e79 | the same |
+| `clk`, every check of `make release-checks` | 111.12 MHz, met | 111.12 MHz, met, same `io.txt` and `timing.txt` |
+
+Before and after the fix, on the same placement of seed 3:
+
+| Flow | Builds | Route checksum | `clk` (MHz) | Bitstream SHA-256 |
+|---|---|---|---|---|
+| 8fbd055, usual shell | two folders | 0xfae79261 | 106.77 | a89741a6...d29d116c, same in both |
+| 8fbd055, `LANG=C` or another output folder | one each | other (runs l, r_ctl) | not routed to the end | |
+| 7651fa4, `env -i` | two clean clones, one with `LANG=C` | 0xa5eb76e1 | 111.12 | a0cd2813...f4e357f8c6151d91eb6a6e79, same in both |
+
+Seeds 1 and 2 were built in clone A alongside and checked by `make release-checks`.
+`flow/release_summary.py 1 2 3 --committed 3` gave the lines below. Its verdict was
+FAIL only because the testbench steps were not run with these seeds.
+
+```
+seed     timing  crossings       hold         io   placement       route  bitstream sha256
+   1        met        met        met        met  0x34879225  0xea3e0d3a  402682ae81d8190007891518247dea263c82ef71d12e5fc7bb5f15186ce04724
+   2        met        met        met        met  0x1848d60c  0x9f47452b  d2cde8c1d6b68bbf2d00d94a1704c1ff42953b3076223d96af3a183646e403a2
+   3        met        met        met        met  0x11ff503d  0xa5eb76e1  a0cd2813b92498611d1dbaab1bf220139ef2987f44e357f8c6151d91eb6a6e79
+```
+
+`clk` reached 111.81, 109.93 and 111.12 MHz on seeds 1 to 3, and every other clock met
+its target. The interface figures of each seed (`io.txt`) are the routed tables of
+specification 10.4, written there by `make io-tables RUN=R50 SEEDS="1 2 3"`. Before
+that, the check against the tables of R49 failed on 68 lines, among them the budget's
+5.366 ns reset release (an R44 figure) and its 2.252 ns command path, against 2.104
+and 2.778 ns on R50.
+
+### 16.4 Not run
+
+Seed 4 was not built, so the tables of specification 10.4 cover seeds 1 to 3. The
+coverage, netlist smoke, four-state and alignment-fault steps were not run with R50,
+and no whole `make release` ran from a clean clone after the fix; the two clones ran
+`make pack` on the netlist of 8fbd055. Each `flow/pnr.sh` run took 35 to 37 minutes here,
+four side by side with other work on the machine, against about 25 minutes for R49.
+Which factor differed between R49 and the second release run is not known, because
+neither run recorded its environment. The prose of specification 10.4 after the
+budget table still gives R49's reference phase (3.762 to 4.942 ns), which
+`flow/io_tables.py` does not check. Only the router's progress was compared for the
+route calls of section 16.1 other than x, so their routed files were not compared.
