@@ -41,8 +41,10 @@ those of ``requirements.txt``.
      - 13.0
    * - Python
      - 3.11.7 with NumPy 2.4.6, pytest 9.2.0 and pytest-xdist 3.9.0
-   * - GNU Make, GNU coreutils (``timeout``)
+   * - GNU Make
      - 4.4.1
+   * - GNU coreutils (``timeout``)
+     - as installed
 
 2.2 Commands
 ------------
