@@ -1093,10 +1093,13 @@ covered".
        of each frame kind on each port (beam 4,067 and 3,555 words, dump
        2,606, transient 1,478) and section 9.3, rule 2, the rate. The fix
        costs two DP16KD.
-     - Not yet covered. ``tests/net``: a step model of the frame writer's
-       rules over 200 packet periods on both ports, with both FIFO sizes,
-       and the readout rate on both ports in the full-length run of
-       release 2.0.
+     - ``tests/net/test_writer_model.py``: the writer rules stepped over 200
+       packet periods on both ports; with 10,240 B port A sends 151 transient
+       frames and port B 161, with 12,288 B both send 200
+       (``test_old_fifo_falls_below_beam_rate``, ``test_fifo_keeps_beam_rate``).
+       ``tests/net``, ``test_readout_keeps_beam_rate_beside_beams``: one
+       transient frame in each of 10 packet periods on both ports. The
+       readout rate on both ports in the full-length run of release 2.0.
    * - DR-40
      - The restart divider reduced the restart count modulo
        20 x INT_LENGTH, a fixed 20 from the eight-beam frame, and split the
@@ -1121,10 +1124,13 @@ covered".
        which seeds its slot and epoch counters from them at each start.
        Specification sections 2.1, 2.2, 2.4, 6.2 and 9.5 state c mod 24,
        the labels 24 x m x INT_LENGTH and this case.
-     - Not yet covered. ``tests/regs``: the divider at unit level with this
-       case. ``tests/top``: two boards, board B restarted at
-       c0 = 25,000,000, with equal snapshots, integration ends and dump
-       labels.
+     - ``tests/regs``: ``tb_bfc_timing`` checks the divider over 320
+       restarts against integer arithmetic, this case among them, and
+       ``test_rejoin.py`` runs two boards with board B rejoining after an
+       array reset (short second in CI, c0 = 25,000,000 with INT_LENGTH
+       104,167 under ``make timing-second``). ``tests/top``,
+       ``test_two_boards_rejoin_on_grid``: two boards at the top level on one
+       scene, with equal snapshots and dump labels.
    * - DR-41
      - The register map has no room for beam 8. REQUANT_SHIFT[0-7] sits at
        0x028 to 0x02F, SATURATIONS[0-7] at 0x030 to 0x037 and DUMP_CONTROL
@@ -1142,10 +1148,12 @@ covered".
        stay at 0x038 to 0x03A. The register file checks at elaboration that
        no two address blocks overlap, and VERSION reads 0x00020000
        (interface document section 4.2).
-     - Not yet covered. ``tests/regs``: every beam's shift written and read
-       back over SPI and every beam's saturation count raised and cleared,
-       with the elaboration check failing on a map with overlapping
-       blocks.
+     - ``tests/regs``: every beam's shift written and read back and every
+       beam's saturation count raised and cleared over SPI, 0x028 to 0x037
+       reading 0; ``test_overlapping_blocks_fail_elaboration`` (a map with
+       overlapping blocks is refused by Verilator, Icarus and Yosys).
+       ``tests/top``, saturation scenario: nine SATURATIONS registers against
+       the model.
    * - DR-42
      - Frame and buffer sizes assumed four beams. The UDP framer fixed the
        payload at 4,112 B and took a transient frame to be a beam frame of
@@ -1166,11 +1174,11 @@ covered".
        is the port's own beam frame. Port A's transient buffer holds 1,280
        words in three DP16KD, and records are 144 bits (specification
        sections 7.2, 7.4, 7.5, 8.1 and 9.8).
-     - Not yet covered. ``tests/top``: every frame of the nine-beam
-       scenarios checked for its IPv4 total and UDP lengths against its kind
-       and port and for its contents against the model, with transient
-       readout on both ports. ``tests/net``: the lengths of each frame kind
-       on each port.
+     - ``tests/top/test_top_checks.py``,
+       ``test_length_fields_of_every_frame_kind``: every frame kind on each
+       port checked for its IPv4 total and UDP lengths, and every frame of
+       the nine-beam scenarios against the model. ``tests/net``,
+       ``test_checker_rejects_wrong_lengths``.
    * - DR-43
      - The slot grid starts at the label of the first sample read, c0 less
        the pin latency of three slots, and the restart divider reduced that
@@ -1188,18 +1196,17 @@ covered".
        itself, but each board that is later reset rejoins on the other
        grid. Release 1.0 had the same fault on 20 slots (2^64 mod 20 = 16).
      - serious
-     - Open. The divider reduces c0 itself, r = c0 mod (24 x INT_LENGTH),
+     - Fixed. The divider reduces c0 itself, r = c0 mod (24 x INT_LENGTH),
        and takes the phase of the first label as r - 3 modulo
        24 x INT_LENGTH (r + 24 x INT_LENGTH - 3 for r below 3), so count c0
        sits in slot c0 mod 24 and frame (c0 div 24) mod INT_LENGTH for every
        c0. Specification section 2.4 states the rule and the case of a start
-       at 0. The RTL of ``bfc_timing`` still forms the 64-bit label
-       c0 - PIN_LATENCY_SLOTS before the reduction and must be changed.
-     - Not yet covered. ``tests/regs``: the divider at unit level with
-       c0 = 0, 1, 2, 3 and 25,000,000, each count c0 expected in slot
-       c0 mod 24 and frame (c0 div 24) mod INT_LENGTH. ``tests/top``: a board
-       started at TIME_LOAD 0 beside one restarted at c0 = 25,000,000, with
-       equal snapshots and integration ends.
+       at 0. ``bfc_timing`` divides c0 and steps the result back by the pin
+       latency.
+     - ``tests/regs``: ``test_rejoin_short_second`` (board A started at count
+       0, board B rejoined) and ``test_wrapped_label_fails_rejoin`` (a planted
+       copy of the old rule fails it), and the divider check of
+       ``tb_bfc_timing`` over 320 restarts.
    * - DR-44
      - Specification section 10.3 still closed the SDRAM budget of eight
        beams. It gave nine beams at most 58.8% of the bus cycles and called
