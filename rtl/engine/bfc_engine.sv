@@ -85,8 +85,8 @@ module bfc_engine
   assign bus_out = bus_q;
 
   // ---------------------------------------------------------------- schedule rows
-  // row_ahead holds the row of the slot after the current one, so that the
-  // tile read address can be presented one cycle ahead of the slot; the
+  // row_ahead holds the row of the slot after the current one for the dump
+  // read decision, and row_now, a cycle later, addresses the tile; the
   // look-up cycle and the row are each registered once more before that.
   schedule_row_t rom_row;
   schedule_row_t row_far;
@@ -168,17 +168,24 @@ module bfc_engine
   logic [TILE_WIDTH-1:0]         write_data;
   logic [TILE_ADDRESS_WIDTH-1:0] read_address;
   logic [TILE_WIDTH-1:0]         tile_q;
-  logic [TILE_WIDTH-1:0]         delay_1;
+  logic                          dump_bank_late;
+
+  // Every read is presented one cycle after its slot's row reaches
+  // row_ahead, from row_now and the engine's own bus register, so the block
+  // RAM's output register gives the word in the cycle in which a fabric
+  // register behind it used to. This saves 108 flip-flops per engine, which
+  // the static placer needs to legalise the nine-beam design. dump_index
+  // holds for three cycles after a read, and the window's bank is taken
+  // with it.
+  always_ff @(posedge clk)
+    dump_bank_late <= dump_window.bank;
 
   always_comb
-    unique case (row_ahead.kind)
-      KIND_BEAM: read_address = tile_address(REGION_WEIGHT, {bus_in.bank, bus_in.cycle[3:0]});
-      KIND_COV:  read_address = tile_address(REGION_ACCUMULATOR, row_ahead.index);
-      default:   read_address = tile_address(REGION_DUMP | 4'(dump_window.bank), dump_index);
+    unique case (row_now.kind)
+      KIND_BEAM: read_address = tile_address(REGION_WEIGHT, {bus_q.bank, bus_q.cycle[3:0]});
+      KIND_COV:  read_address = tile_address(REGION_ACCUMULATOR, row_now.index);
+      default:   read_address = tile_address(REGION_DUMP | 4'(dump_bank_late), dump_index);
     endcase
-
-  always_ff @(posedge clk)
-    delay_1 <= tile_q;
 
   bfc_tile_ram tile (
     .clk           (clk),
@@ -353,11 +360,11 @@ module bfc_engine
       end
   end
 
-  assign weight_0 = !use_cov[0] ? 17'($signed(delay_1[15:0]))
+  assign weight_0 = !use_cov[0] ? 17'($signed(tile_q[15:0]))
                   : 17'(use_fixed[0] ? fixed_b.real_part : fixed_a.real_part);
-  assign weight_1 = !use_cov[1] ? $signed(delay_1[49:33])
+  assign weight_1 = !use_cov[1] ? $signed(tile_q[49:33])
                   : use_fixed[1] ? fixed_b.sum : fixed_a.sum;
-  assign weight_2 = !use_cov[2] ? $signed(delay_1[32:16])
+  assign weight_2 = !use_cov[2] ? $signed(tile_q[32:16])
                   : use_fixed[2] ? fixed_b.difference : fixed_a.difference;
 
   bfc_multiplier multiplier_1 (.clk(clk), .a(s2_difference), .b(weight_0), .product(product_1));
@@ -406,7 +413,7 @@ module bfc_engine
 
   // ---------------------------------------------------------------- covariance read-modify-write
   // The tile word read for slot s waits for its product in a LUT RAM ring
-  // written every cycle from delay_1 and read four entries behind through
+  // written every cycle from the tile output and read four entries behind through
   // the RAM's own read port, straight into the adder, so that no copy of
   // the word sits in flip-flops. The ring turns over entries 0 to 14 only.
   // Entry 15 is never written and holds zero from configuration, so the
@@ -430,7 +437,7 @@ module bfc_engine
 
   always_ff @(posedge clk) begin
     if (ring_write != 4'(RING_ENTRIES))
-      delay_ring[ring_write] <= delay_1;
+      delay_ring[ring_write] <= tile_q;
     ring_write <= ring_write >= 4'(RING_ENTRIES - 1) ? 4'd0 : ring_write + 4'd1;
     ring_read  <= stage_5.first ? 4'(RING_ENTRIES) : ring_behind;
   end
@@ -482,9 +489,9 @@ module bfc_engine
 
   // ---------------------------------------------------------------- dump output
   // The word leaves unregistered and zero unless valid, so that the dump
-  // reader's group register takes it straight from delay_1.
+  // reader's group register takes it straight from the tile output.
   assign dump_valid = dump_pending[2];
-  assign dump_word  = dump_pending[2] ? delay_1 : '0;
+  assign dump_word  = dump_pending[2] ? tile_q : '0;
   assign dump_slot  = dump_pending[2] ? dump_rank[DUMP_SLOT_WIDTH-1:0] : '0;
 
 `ifndef SYNTHESIS
