@@ -238,6 +238,7 @@ module bfc_transient #(
     .restart          (restart),
     .clearing         (clearing),
     .start_load       (start_strobe),
+    .start_record     (start_count[63:2]),
     .start_block      (block_t'(start_count[63:11])),
     .start_slot       (ring_slot0),
     .start_epoch      (ring_epoch0),

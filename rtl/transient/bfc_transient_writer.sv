@@ -12,6 +12,7 @@ module bfc_transient_writer #(
   input  logic               clearing,
 
   input  logic               start_load,
+  input  logic [61:0]        start_record,
   input  logic signed [54:0] start_block,
   input  logic [12:0]        start_slot,
   input  logic [2:0]         start_epoch,
@@ -57,6 +58,11 @@ module bfc_transient_writer #(
   // The slot and epoch of a block are kept by counters, because the ring is
   // not a power of two long. The tracker is loaded at every start and then
   // follows the records one block at a time.
+  //
+  // The last records of the pass before an armed restart reach the writer
+  // after the start strobe. The tracker of that pass is kept as a second
+  // reference, so those records are written at their own slot instead of
+  // being dropped and counted as a block of the new pass.
   logic         track_ready;
   block_t       track_block_next;
   logic [12:0]  track_slot_next;
@@ -64,8 +70,19 @@ module bfc_transient_writer #(
   logic         input_same;
   logic         input_next;
 
-  assign input_same = block_t'(record_count[61:9]) == track_block;
-  assign input_next = block_t'(record_count[61:9]) == track_block_next;
+  block_t       former_block;
+  block_t       former_block_next;
+  logic [12:0]  former_slot;
+  logic [12:0]  former_slot_next;
+  logic [2:0]   former_epoch;
+  logic [2:0]   former_epoch_next;
+  logic         input_former_same;
+  logic         input_former_next;
+
+  assign input_same        = block_t'(record_count[61:9]) == track_block;
+  assign input_next        = block_t'(record_count[61:9]) == track_block_next;
+  assign input_former_same = block_t'(record_count[61:9]) == former_block;
+  assign input_former_next = block_t'(record_count[61:9]) == former_block_next;
 
   // ==================================================================== record intake
   logic         held_valid;
@@ -78,6 +95,11 @@ module bfc_transient_writer #(
   logic [61:0]  expected_count;
   logic         held_same;
   logic         held_next;
+  logic         held_former_same;
+  logic         held_former_next;
+  logic [61:0]  restart_record;
+  logic         held_below;
+  logic         previous_below;
 
   block_t       held_block;
   logic [8:0]   held_index;
@@ -86,10 +108,22 @@ module bfc_transient_writer #(
   assign held_block = block_t'(held_count[61:9]);
   assign held_index = held_count[8:0];
 
-  // the count compare is registered in phase 0
+  // The count compares are registered in phase 0 and 1. Without a count
+  // jump the new pass follows the old one's last records, so the first
+  // record at or above b0 = c0 div 4 is a decision point as well, and
+  // block m0 stays invalid unless the restart fell on its record 0.
   always_ff @(posedge clk)
+    if (start_load)
+      restart_record <= start_record;
+
+  always_ff @(posedge clk) begin
     if (held_valid && phase == 3'd0)
-      held_first <= fresh || held_count != expected_count;
+      held_below <= held_count < restart_record;
+    if (held_valid && phase == 3'd1)
+      held_first <= fresh || held_count != expected_count || (previous_below && !held_below);
+    if (held_valid && phase == 3'd3)
+      previous_below <= held_below;
+  end
 
   always_ff @(posedge clk)
     if (!rst_n) begin
@@ -106,6 +140,8 @@ module bfc_transient_writer #(
         held_bank  <= record_bank;
         held_same  <= input_same && track_ready;
         held_next  <= input_next && track_ready;
+        held_former_same <= input_former_same;
+        held_former_next <= input_former_next;
         phase      <= '0;
       end else if (held_valid) begin
         phase <= phase + 1'b1;
@@ -125,19 +161,24 @@ module bfc_transient_writer #(
       end
     end
 
-  // A record of the tracked block or the one after it takes its slot in
-  // phase 0. Any other record (a count jump without a start) is dropped,
-  // and the tracker keeps its place until the next start.
+  // A record of the tracked block or the one after it, or of the former
+  // pass's block or the one after that, takes its slot in phase 0. Any
+  // other record (a count jump without a start) is dropped, and the
+  // tracker keeps its place until the next start.
   logic [12:0] held_slot;
   logic [2:0]  held_epoch;
   logic        held_tracked;
+  logic        held_former;
 
   always_ff @(posedge clk)
     if (!rst_n) begin
-      track_ready <= 1'b0;
-      track_block <= '0;
-      track_slot  <= '0;
-      track_epoch <= '0;
+      track_ready  <= 1'b0;
+      track_block  <= '0;
+      track_slot   <= '0;
+      track_epoch  <= '0;
+      former_block <= '0;
+      former_slot  <= '0;
+      former_epoch <= '0;
     end else begin
       track_ready <= !start_load;
       if (start_load) begin
@@ -149,19 +190,43 @@ module bfc_transient_writer #(
         track_slot  <= track_slot_next;
         track_epoch <= track_epoch_next;
       end
+
+      if (start_load) begin
+        former_block <= track_block;
+        former_slot  <= track_slot;
+        former_epoch <= track_epoch;
+      end else if (held_valid && phase == 3'd0 && held_former_next && !held_same && !held_next) begin
+        former_block <= former_block_next;
+        former_slot  <= former_slot_next;
+        former_epoch <= former_epoch_next;
+      end
     end
 
+  // The successors are registered. At a start the former pass takes the
+  // tracker's, so its records are followed from the strobe's next cycle on.
   always_ff @(posedge clk) begin
     track_block_next <= track_block + 55'sd1;
     track_slot_next  <= track_slot == LAST_SLOT ? 13'd0 : track_slot + 1'b1;
     track_epoch_next <= track_slot == LAST_SLOT ? track_epoch + 1'b1 : track_epoch;
+    if (start_load) begin
+      former_block_next <= track_block_next;
+      former_slot_next  <= track_slot_next;
+      former_epoch_next <= track_epoch_next;
+    end else begin
+      former_block_next <= former_block + 55'sd1;
+      former_slot_next  <= former_slot == LAST_SLOT ? 13'd0 : former_slot + 1'b1;
+      former_epoch_next <= former_slot == LAST_SLOT ? former_epoch + 1'b1 : former_epoch;
+    end
   end
 
   always_ff @(posedge clk)
     if (held_valid && phase == 3'd0) begin
-      held_slot    <= held_next ? track_slot_next : track_slot;
-      held_epoch   <= held_next ? track_epoch_next : track_epoch;
-      held_tracked <= held_same || held_next;
+      held_slot    <= held_same ? track_slot : held_next ? track_slot_next
+                    : held_former_same ? former_slot : former_slot_next;
+      held_epoch   <= held_same ? track_epoch : held_next ? track_epoch_next
+                    : held_former_same ? former_epoch : former_epoch_next;
+      held_tracked <= held_same || held_next || held_former_same || held_former_next;
+      held_former  <= !held_same && !held_next && (held_former_same || held_former_next);
     end
 
   // Halfword 9r + k of the block holds beam k of record r, so record r
@@ -282,7 +347,9 @@ module bfc_transient_writer #(
 
   // The burst's information as it stands in every cycle, taken over with
   // the half in the cycle after its last record; fields in declaration
-  // order, which Icarus needs.
+  // order, which Icarus needs. A burst of the former pass carries the
+  // generation before the restart, because it can complete after the new
+  // pass's first record and must not move complete_block back to its block.
   logic        burst_gathered;
   burst_info_t gathered_info;
   logic        fetch_done;
@@ -290,7 +357,7 @@ module bfc_transient_writer #(
   always_ff @(posedge clk)
     gathered_info <= {block_burst == 4'd8,
                       decide ? held_index == 9'd0 : block_whole,
-                      generation,
+                      generation ^ held_former,
                       (decide ? 4'd0 : block_mask) | held_mask,
                       decide ? held_bank : block_bank,
                       burst_address,
@@ -353,7 +420,8 @@ module bfc_transient_writer #(
         end
         if (keep_now && !overflow)
           block_mask <= (decide ? 4'd0 : block_mask) | held_mask;
-        if (!(keep_now && !overflow) && held_index == 9'd511 && !restart && !array_reset) begin
+        if (!(keep_now && !overflow) && held_index == 9'd511 && !held_former
+            && !restart && !array_reset) begin
           dropped_end   <= 1'b1;
           dropped_block <= held_block;
         end
@@ -540,7 +608,7 @@ module bfc_transient_writer #(
         complete_block <= complete_next;
 
       // the block before the first record of a pass counts as complete
-      if (decide && held_first) begin
+      if (decide && held_first && !held_former) begin
         complete_step <= 1'b0;
         complete_block <= held_block - 55'sd1;
       end

@@ -269,9 +269,43 @@ module tb_transient;
 
   int record_spacing = 16;
 
+  // Records of the pass before an armed restart that are still in the data
+  // path reach the writer after the start strobe, the first of them
+  // lag cycles after it.
+  longint      tail_record    = 0;
+  int          tail_pass      = 0;
+  int          tail_left      = 0;
+  longint      tail_from      = 0;
+
   always @(posedge clk) begin
     record_valid <= 1'b0;
-    if (running && cycle >= pass_start_at && cycle - last_record_at >= record_spacing) begin
+    if (running && tail_left > 0 && cycle >= tail_from) begin
+      if (tail_record[8:0] == 9'd0) begin
+        building_pass  = tail_pass;
+        building_mask  = '0;
+        building_whole = 1'b1;
+      end
+      record_valid   <= 1'b1;
+      record_count   <= 62'(tail_record);
+      record_data    <= pattern(tail_record, tail_pass);
+      record_mask    <= mask_value;
+      record_bank    <= bank_value;
+      building_mask |= mask_value;
+      if (tail_record[8:0] == 9'd511 && building_whole && building_pass == tail_pass) begin
+        block_pass[tail_record >> 9] = tail_pass;
+        block_mask[tail_record >> 9] = building_mask;
+        block_bank[tail_record >> 9] = bank_value;
+        $display("EVENT whole %0d %0d %0d", cycle, tail_record >> 9, tail_pass);
+      end
+      $display("EVENT tail %0d %0d", cycle, tail_record);
+      tail_record++;
+      tail_left--;
+      tail_from      = cycle + record_spacing;
+      last_record_at = cycle;
+      if (pass_start_at < cycle + record_spacing)
+        pass_start_at = cycle + record_spacing;
+    end else if (running && tail_left == 0 && cycle >= pass_start_at
+                 && cycle - last_record_at >= record_spacing) begin
       longint block;
       logic [3:0] mask;
       if (mask_from >= 0 && next_record >= mask_from)
@@ -401,6 +435,22 @@ module tb_transient;
       $display("EVENT window_closed %0d", cycle);
   end
 
+  // first record at the unit from the cycle of a start strobe on
+  longint strobe_at     = -1;
+  bit     first_pending = 1'b0;
+
+  always @(posedge clk) begin
+    if (record_valid && (first_pending || start_strobe)) begin
+      $display("EVENT first_record %0d %0d %0d", cycle, start_strobe ? 0 : cycle - strobe_at,
+               record_count);
+      first_pending <= 1'b0;
+    end else if (start_strobe) begin
+      first_pending <= 1'b1;
+    end
+    if (start_strobe)
+      strobe_at <= cycle;
+  end
+
   longint previous_record_at = -100;
 
   always @(posedge clk) begin
@@ -467,21 +517,36 @@ module tb_transient;
   endtask
 
   // The timing unit gives the ring slot and epoch of m0 with every start.
-  task automatic start_at(input longint count);
+  task automatic start_at(input longint count, input int tail = 0, input int lag = 1);
     longint m0;
     m0 = count >>> 11;
+    // The first tail record keeps the spacing. At lag 0 it is the record
+    // that the source has just sent, which meets the strobe at the unit.
+    if (tail > 0 && lag == 0)
+      while (last_record_at != cycle - 1)
+        tick();
+    else if (tail > 0)
+      while (cycle + lag - 1 - last_record_at < record_spacing)
+        tick();
     $display("EVENT start %0d %0d %0d", cycle, count, running);
     start_count  = 64'(count);
     ring_slot0   = 13'(m0 % RING_BLOCKS);
     ring_epoch0  = 3'((m0 / RING_BLOCKS) % 8);
     start_strobe = 1'b1;
+    if (tail > 0) begin
+      tail_record = next_record;
+      tail_pass   = pass_number;
+      tail_left   = tail;
+      tail_from   = lag == 0 ? cycle - 1 + record_spacing : cycle + lag - 1;
+    end
     tick();
     start_strobe = 1'b0;
     running      = 1'b1;
     pass_number++;
     next_record    = count / 4;
     pass_start_at  = cycle + RESTART_GAP;
-    building_whole = 1'b0;
+    if (tail == 0)
+      building_whole = 1'b0;
   endtask
 
   task automatic wait_records(input longint count);
@@ -600,7 +665,7 @@ module tb_transient;
       $display("EVENT command %0d %s", cycle, command);
       case (command)
         "start":        start_at(a);
-        "restart":      start_at(a);
+        "restart":      start_at(a, int'(b), c < 0 ? 1 : int'(c));
         "records":      wait_records(a);
         "cycles":       tick(int'(a));
         "trigger":      trigger_window(a, b, c, 1'b0);
