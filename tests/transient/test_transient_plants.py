@@ -6,6 +6,7 @@ import pathlib
 import pytest
 from _pytest.outcomes import Failed
 
+import test_restart_in_flight as restart
 import test_transient as bench
 
 PLANTS = pathlib.Path(bench.BUILD).parent / "plants"
@@ -122,6 +123,18 @@ FAULTS = {
         [(READOUT, "            push_data <= held_half ? {split_data[15:0], half_word} : split_data;",
           "            push_data <= held_half ? {half_word, split_data[15:0]} : split_data;")],
         ["scenario:window_bit_exact"]),
+    "former_pass_untracked": (
+        [(WRITER, "      held_tracked <= held_same || held_next || held_former_same || held_former_next;",
+          "      held_tracked <= held_same || held_next;")],
+        ["restart:count_jump_lag_1"]),
+    "no_decision_at_restart_record": (
+        [(WRITER, "      held_first <= fresh || held_count != expected_count || (previous_below && !held_below);",
+          "      held_first <= fresh || held_count != expected_count;")],
+        ["restart:no_jump_after_record_0"]),
+    "former_burst_completes": (
+        [(WRITER, "                      generation ^ held_former,",
+          "                      generation,")],
+        ["restart:backward_jump"]),
     "window_slot_not_wrapped": (
         [(TOP, "  assign open_slot  = open_below ? 13'(open_position + 15'(RING_BLOCKS))",
           "  assign open_slot  = open_below ? 13'(open_position)")],
@@ -155,10 +168,10 @@ def test_fault_fails(fault, run):
     edits, _ = FAULTS[fault]
     sources = planted_sources(fault, edits)
     kind, name = run.split(":")
-    ring_blocks = 4 if kind == "model" else bench.SCENARIOS[name][0]
+    ring_blocks = {"model": 4, "restart": bench.RING}.get(kind) or bench.SCENARIOS[name][0]
     binary = bench.build(ring_blocks, 1 if kind == "model" else 3, sources=sources,
                          name=f"../plants/{fault}/ring{ring_blocks}")
     check = ((lambda b: bench.check_model_case(b, name)) if kind == "model"
-             else bench.SCENARIOS[name][1])
+             else restart.CHECKS[name] if kind == "restart" else bench.SCENARIOS[name][1])
     with pytest.raises((AssertionError, Failed)):
         check(binary)
