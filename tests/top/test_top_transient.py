@@ -344,16 +344,7 @@ def test_stored_mask_and_bank_in_headers():
     assert faults == []
 
 
-# The transient unit counts one dropped block at an armed restart while the
-# data path runs, with no block frozen (TRANSIENT_DROPPED 0 at 660 us and
-# 1 at 690 us around the restart at 682.92 us in the ignored case), which
-# specification 9.3 rule 1 does not give.
-RESTART_DROP = pytest.mark.xfail(strict=True, raises=AssertionError,
-                                 reason="an armed restart while running counts a dropped block")
-
-
-@pytest.mark.parametrize("name", ["reset_readout",
-                                  pytest.param("restart_readout", marks=RESTART_DROP)])
+@pytest.mark.parametrize("name", ["reset_readout", "restart_readout"])
 def test_array_reset_and_restart_during_readout(name):
     case = transient_case(name)
     outcome = run_transient(f"transient_{name}", case)
@@ -367,7 +358,6 @@ def test_array_reset_and_restart_during_readout(name):
     assert faults == []
 
 
-@RESTART_DROP
 def test_ignored_triggers():
     case = transient_case("ignored")
     outcome = run_transient("transient_ignored", case)
