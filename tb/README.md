@@ -86,7 +86,7 @@ A frame is required when its last sample reached the pins at least 100 us (beam)
 
 ## 5 Scenarios
 
-Each scenario file in `tests/cases/top` overrides the station settings. The results below are from `python3 -m pytest -q -n 5 tests/top` on commit 9542c0b, the nine-beam design with every unit merged. It ran 148 tests in 11 min 36 s with every build cached, on a machine shared with other jobs, and gave 145 passes, the expected failure of the load case and two failures of section 5.1.
+Each scenario file in `tests/cases/top` overrides the station settings. The results below are from `python3 -m pytest -q -n 5 tests/top` on commit 9542c0b, the nine-beam design with every unit merged. It ran 148 tests in 11 min 36 s with every build cached, on a machine shared with other jobs, and gave 145 passes, the expected failure of the load case and two failures of section 5.1, since fixed (see below).
 
 | Test | Case | Simulated | Result |
 |---|---|---|---|
@@ -158,7 +158,7 @@ The ring has 7,281 blocks of 512 records of 18 B (specification 9.5). Block m si
 
 The writer drops a block only when it returns to a frozen block a ring pass (0.596 s) after writing it, or in the other cases of the specification, section 9.8, which need the controller to hold a burst. The readout waits only for the transient buffer of a port that can take frames, and the framer always empties it. No short top-level run can therefore make the writer drop blocks, and TRANSIENT_DROPPED is expected at zero in every scenario. The unit testbench covers the drops (`readout_held_off`, `buffer_overflow`). The scenario `before_start` instead shows invalid blocks omitted and counted and never sent under another count.
 
-On commit 9542c0b, `test_ignored_triggers` and the restart_readout run of `test_array_reset_and_restart_during_readout` fail on one count only, and both are kept as strict expected failures: TRANSIENT_DROPPED reads 1 where no block was frozen. Both cases arm a restart while the data path runs (E2, 682.92 us), and in the ignored case no window is open then. Reads of TRANSIENT_DROPPED added to that case gave 0 at 660 us and 1 at 690 us and 700 us, so the transient unit counts a dropped block at an armed restart, which specification 9.3 rule 1 does not give. Every frame, every other counter and the SDRAM layout of both runs match.
+On commit 9542c0b, `test_ignored_triggers` and the restart_readout run of `test_array_reset_and_restart_during_readout` failed on one count only: TRANSIENT_DROPPED read 1 where no block was frozen, after a restart armed while the data path ran (E2, 682.92 us). The last records of the old run reached the transient writer after the start strobe, which had already moved its block tracker to the restart block, so the first of them was dropped and counted. The writer now keeps the previous run's tracker for those records (commit f841928, `tests/transient/test_restart_in_flight.py`), and both cases pass with their expected-failure markers removed.
 
 With eight beams, the scenarios below ran as follows. The 14 runs took 1 min 39 s with six workers on the RTL of commit 841783a, the longest 41 s, and 13 of them pass bit-exact. The load case is a strict expected failure (`raises=AssertionError`) with its cause in the test: at INT_LENGTH 160 beam frames and dumps take 96% of port A's wire (specification 8.1), transient frames are sent only after both, and the readout waits for both ports, so port A sent one block and port B two of the window's six before the final reads, and TRANSIENT_STATUS still showed the window open. The interface document specifies dumps beside transient frames down to 240 frames, and the case at that length passes. `make tb` took 3 min 35 s for 100 passes and that expected failure on the same RTL, a fresh Verilator build included, against 3 min 35 s for 86 passes and 13 expected failures on commit 8909ad5, before the unit was connected (both with six workers on a machine shared with other jobs).
 
