@@ -40,6 +40,17 @@ TRANSIENT_ACTIONS = [
 ]
 TRANSIENT_PORTS = ([16387, 16387], [16388, 16388])
 
+# Configuration start values. A flip-flop with neither reset nor start value
+# is configured to 0 (specification 13.1), and Icarus starts it at X. The
+# registers named here have no reset on purpose and settle from any value in
+# the device, but an X never settles, so the run starts them at the value
+# that configuration loads. No other register is given a start value, so a
+# missing reset elsewhere still shows as X.
+CONFIGURED = {
+    # engine LUT RAM ring counter, which wraps from any value
+    "bfc_engine": {"ring_write": "4'd0"},
+}
+
 
 # ---------------------------------------------------------------- design scan
 @dataclass
@@ -148,15 +159,34 @@ def design_files(replace=None):
     return files
 
 
-def dump_module(path, vcd, signals):
+def configured_values(scopes):
+    """Start values of CONFIGURED for every instance of its modules, by
+    hierarchical name. A listed module that is not built stops the run."""
+    values = {}
+    for module, registers in CONFIGURED.items():
+        paths = [scope.path for scope in scopes
+                 if scope.kind == module and scope.path.startswith(DUT + ".")]
+        if not paths:
+            raise SystemExit(f"fourstate: no instance of {module} for its configuration start values")
+        for path in paths:
+            for name, value in registers.items():
+                values[f"{path}.{name}"] = value
+    return values
+
+
+def dump_module(path, vcd, signals, configured):
     """The PLL model drives LOCK low in the same time step in which the
     design's processes start, so under Icarus the reset synchronizers can
     miss that edge and release without ever resetting. LOCK is made unknown
     at 1 ps and low at 2 ps, before any clock, so that the power-on reset
-    runs as it does from the device's configured flop values."""
+    runs as it does from the device's configured flop values. The
+    configured registers take their values at time 0, before any clock."""
     lines = ["`timescale 1ns/1ps", "module bfc_fourstate_dump;", "  initial begin",
              f'    $dumpfile("{vcd}");']
     lines += [f"    $dumpvars(0, {name});" for name in sorted(signals)]
+    lines += ["  end", "",
+              "  initial begin"]
+    lines += [f"    {name} = {value};" for name, value in sorted(configured.items())]
     lines += ["  end", "",
               "  initial begin",
               f"    #0.001 force {DUT}.pll_lock = 1'bx;",
@@ -367,8 +397,12 @@ def main():
     if not any(kind == "pin" for kind in selected.values()) or not resets:
         raise SystemExit("fourstate: the scan found no bfc_top pins or no reset ports")
 
+    configured = configured_values(scopes)
+    print(f"configuration start values: {len(configured)} registers, "
+          + ", ".join(f"{module}.{name} = {value}" for module, registers in CONFIGURED.items()
+                      for name, value in registers.items()))
     vcd = work / "control.vcd"
-    dump_module(work / "bfc_fourstate_dump.sv", vcd, wanted)
+    dump_module(work / "bfc_fourstate_dump.sv", vcd, wanted, configured)
     image = compile_image(work / "image", files + [str(work / "bfc_fourstate_dump.sv")],
                           ["bfc_fourstate_dump"])
 
