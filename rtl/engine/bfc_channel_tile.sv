@@ -63,19 +63,18 @@ module bfc_channel_tile
   localparam int RESTART_DELAY = 38;
 
   // ---------------------------------------------------------------- arrival registers
-  // Every input is registered on arrival. The sample then waits HOLD cycles
-  // in the arrival registers, which the downconverter output holds for 16,
+  // Every control input is registered on arrival. The sample waits HOLD
+  // cycles in the downconverter's output register, which holds it for 16,
   // while its frame period is found from its count, so that the bus cycle
   // count is set for it before it is streamed. The control below runs from
   // a second register stage on the held strobe, so the tile streams a
-  // sample HOLD + 2 cycles after its inputs. The samples are taken from the
-  // first stage by copies of the held strobe, one per four elements, and
-  // the element pick reads only that register.
+  // sample HOLD + 2 cycles after its inputs. The samples are taken by
+  // copies of the held strobe, one per four elements, and the element pick
+  // reads only that register.
   localparam int CAPTURE_COPIES = ELEMENTS / 4;
 
   logic [CAPTURE_COPIES-1:0]            capture_strobe;
   logic                                 strobe_arrival;
-  logic [ELEMENTS-1:0][2*DDC_WIDTH-1:0] sample_arrival;
   logic [CONVERTERS-1:0]                valid_arrival;
   logic [COUNT_WIDTH-1:0]               count_arrival;
   logic                                 start_arrival;
@@ -109,8 +108,6 @@ module bfc_channel_tile
     length_arrival      <= int_length;
     phase_valid_arrival <= phase_valid;
     phase_arrival       <= integration_phase;
-    for (int e = 0; e < ELEMENTS; e++)
-      sample_arrival[e] <= {ddc_re[e], ddc_im[e]};
   end
 
   // second stage, with a strobe copy for each group of control registers
@@ -194,13 +191,18 @@ module bfc_channel_tile
 
   // ---------------------------------------------------------------- sample register
   // Elements of an invalid converter are cleared here as well as in the
-  // downconverter, so beams and snapshots never see them.
+  // downconverter, so beams and snapshots never see them. The samples have
+  // no arrival register of their own: the downconverter holds each output
+  // for 16 cycles, and the sample register loads it in the last of them,
+  // straight from the downconverter's output register. This saves 1,024
+  // flip-flops, which the static placer needs to legalise the nine-beam
+  // design; the check at the end of this module holds the 16-cycle spacing.
   logic [ELEMENTS-1:0][2*DDC_WIDTH-1:0] sample;
 
   always_ff @(posedge clk)
     for (int e = 0; e < ELEMENTS; e++)
       if (capture_strobe[e / 4])
-        sample[e] <= valid_arrival[e / LANES] ? sample_arrival[e] : '0;
+        sample[e] <= valid_arrival[e / LANES] ? {ddc_re[e], ddc_im[e]} : '0;
 
   always_ff @(posedge clk)
     if (!rst_n) begin
@@ -737,6 +739,20 @@ module bfc_channel_tile
     end else begin
       spacing <= spacing + 1;
     end
+
+  // The samples must still be those of the strobe when the sample register
+  // takes them.
+  logic [ELEMENTS-1:0][2*DDC_WIDTH-1:0] strobe_samples;
+
+  always_ff @(posedge clk) begin
+    if (strobe_arrival)
+      for (int e = 0; e < ELEMENTS; e++)
+        strobe_samples[e] <= {ddc_re[e], ddc_im[e]};
+    if (rst_n && capture_strobe[0])
+      for (int e = 0; e < ELEMENTS; e++)
+        assert ({ddc_re[e], ddc_im[e]} == strobe_samples[e])
+          else $error("downconverter output of element %0d changed before the sample register took it", e);
+  end
 `endif
 
 endmodule
