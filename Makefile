@@ -126,9 +126,12 @@ synth:
 	$(PYTHON) flow/ooc/regs_copies.py $(SYNTH)/bfc_top.json --flat bfc_top
 
 # Release place and route: timing-driven, no allow-fail option, every check.
+# Each nextpnr call is bounded at 90 minutes, because the static placer's
+# legalisation can stall on a full die (runs/full_size_pnr.md, section 17),
+# and a stalled seed must end as a failed seed.
 route: synth
 	$(STAGE) pnr-seed$(SEED) --in $(SYNTH)/bfc_top.json constraints/bfc_top.lpf flow/pnr.sh flow/floorplan.py flow/clock_arrival.py flow/route_clocks.py flow/clocks.tsv \
-	    --out $(PNR)/report.json -- sh flow/pnr.sh $(SEED) $(SYNTH)/bfc_top.json $(PNR)
+	    --out $(PNR)/report.json -- env PNR_TIMEOUT=90m sh flow/pnr.sh $(SEED) $(SYNTH)/bfc_top.json $(PNR)
 
 pnr: route
 	$(MAKE) release-checks PNR=$(PNR)
