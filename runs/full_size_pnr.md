@@ -87,6 +87,7 @@ netlist, placer and seed share one placement.
 | R48 | fe83085 | sequencer pattern flags written beside `known` and `mode`, enables and requests registered once more | router1 | 1 to 4 | `clk` **110.04**, 82.21, **106.13**, **110.74** MHz; seeds 1, 3 and 4 meet every check, seed 2 misses on the requantizer fit test; section 15.3 |
 | R49 | 792afde | the requantizer fit test a stage early; `make release` from a clean clone (59,623 flip-flops, 32,521 LUT4) | router1 | 1 to 4 | **release 1.0**: `clk` **108.24**, **114.05**, **105.35**, **111.50** MHz; every clock, crossing, hold and interface check met on all four, coverage, netlist smoke, four-state and alignment faults met; section 15.4 |
 | R50 | 7651fa4 (netlist of 8fbd055) | nextpnr in a fixed environment (`env -i`) | router1 | 1 to 3; seed 3 in two clean clones | `clk` **111.81**, **109.93**, **111.12** MHz, every clock, crossing, hold and interface check met; seed 3 gave the same bitstream in both clones; section 16 |
+| R51 | c943405 (nine-beam merge), then probes | nine beams, every unit merged (61,290 flip-flops, 33,496 LUT4, 109 DP16KD) | router1 | 1 to 4, probes | strict legalisation of 72,728 cells not ended after 17 to 30 min on all four seeds, with the network and transient block RAMs spread over their row (F1) or the transient RAMs in the second row (F2), and with inverted clock enables made plain (a probe); a probe netlist without the engines' 2,592 tile-word flip-flops legalised in under 7 min; section 17 |
 
 The T runs used a netlist synthesized while the engine array was still being changed,
 so only their routing behaviour is kept. Runs that were stopped wrote no placement.
@@ -1040,3 +1041,33 @@ neither run recorded its environment. The prose of specification 10.4 after the
 budget table still gives R49's reference phase (3.762 to 4.942 ns), which
 `flow/io_tables.py` does not check. Only the router's progress was compared for the
 route calls of section 16.1 other than x, so their routed files were not compared.
+
+## 17 Nine Beams (R51 to R52)
+
+### 17.1 Legalisation
+
+The first netlist with every nine-beam unit merged (commit c943405: 61,290 flip-flops,
+33,496 LUT4, 7,740 CCU2C, 109 DP16KD) left the static placer in its strict legalisation
+of 72,728 cells on all four seeds, as the netlists of R24 and R40 did. Release 1.0 had
+legalised 71,015 cells (59,623 flip-flops) within two minutes. The growth came from the
+transient unit (745 flip-flops), the network (425), the collector (228) and the register
+block (186). Three probes were placed on seed 1 or 2 beside the stopped runs:
+
+| Probe | Change | Result after the analytic placement |
+|---|---|---|
+| F1 | network and transient block RAMs spread over the whole fourth row instead of centred | not legalised after 25 min |
+| F2 | transient block RAMs bound in the second row | not legalised after 25 min |
+| inverted enables | the 812 flip-flops with an inverted clock enable made plain (netlist edit, placement only) | not legalised after 8 min |
+| tile words | the 2,592 flip-flops of the engines' `delay_1` removed (netlist edit, placement only) | legalised; refinement under way after 7 min |
+
+The strict legaliser rips up and re-places single cells around each cell that has no
+legal site, with a growing radius, and stalls when the die is too full around the
+solver's positions, which the flip-flop probe bears out. The engines' tile word was
+registered twice: in the block RAM's output register and in a fabric register
+`delay_1` behind it. Each engine now presents its tile read one cycle later, from
+`row_now` and its own bus register instead of `row_ahead` and the bus input, so the
+word leaves the block RAM's output register in the cycle in which it used to leave
+`delay_1` (commit dc7e0b4). Every consumer (weights, covariance ring, dump word) sees
+the same word in the same cycle, and `tests/engine` passed at both beam counts
+(20 tests, 123 s). The netlist has 58,723 flip-flops.
+
