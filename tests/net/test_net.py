@@ -975,8 +975,6 @@ def build_frame(checksum_error=False):
 
 
 
-@pytest.mark.xfail(strict=True, reason="the packet model on this branch still builds format version 1 "
-                   "payloads of four beams; the frames above take their payloads from net_frames")
 def test_model_payloads_at_format_version_2():
     """The model's beam and transient payloads equal those of net_frames for
     every beam and transient packet of both ports, five-beam ones included."""

@@ -282,11 +282,14 @@ module tb_transient_review;
     .abort            (1'b0),
     .open             (open),
     .open_first       (open_first),
+    .open_slot        (13'(open_first & 55'sd7)),
+    .open_epoch       (3'(open_first >>> 3)),
     .open_blocks      (open_blocks),
     .restart_block    (55'sd0),
     .complete_block   (55'sd100000),
     .window_open      (window_open),
     .window_next      (window_next),
+    .window_slot      (),
     .window_remaining (window_remaining),
     .frame_active     (frame_active),
     .frame_slot       (frame_slot),
@@ -371,7 +374,7 @@ module tb_transient_review;
       ready_q    <= buffer_filling;
     end
 
-    bfc_transient_buffer #(.FIRST_BEAM(8'(4 * p))) buffer (
+    bfc_transient_buffer #(.FIRST_BEAM(8'(4 * p)), .BEAM_COUNT(p == 0 ? 5 : 4)) buffer (
       .clk            (clk),
       .rst_n          (rst_n),
       .frame_start    (start_held),
