@@ -2275,8 +2275,9 @@ The RTL decides the points below, which sections 9.3 and 9.4 leave open or
 which the model does not cover.
 
 1. The writer decides at record 0, at its first record after a restart or
-   an array reset, and at any record whose count does not follow the one
-   before. A block is whole only when that decision fell on its record 0.
+   an array reset, at its first record at or above b0 = c0 div 4, and at
+   any record whose count does not follow the one before. A block is whole
+   only when that decision fell on its record 0.
 2. The freeze test is made on slots. A block is dropped when an unreleased
    window block below it shares its slot, whether or not that window
    block is complete, or when a frame in progress reads its slot. Because a
@@ -2309,7 +2310,13 @@ which the model does not cover.
    record (only after an array reset, because the clearing pass of a
    restart ignores triggers for longer) finds no block complete, and the
    readout waits for the record. An abort in that time clears no entry,
-   and the table stays as the clearing pass left it.
+   and the table stays as the clearing pass left it. The last records of
+   the old run reach the writer after an armed restart's start strobe. The
+   writer keeps the old run's block, slot and epoch for them and writes
+   them at their own slot, and their bursts carry the old pass, so they
+   neither complete a block nor move ``complete_block``. At most the
+   record in the writer at the strobe and one arriving in its cycle go
+   unwritten and uncounted, and their block can never become valid.
 7. A window counts as open from the cycle after its trigger. An abort in
    that cycle acts on it.
 8. P is cut to 3,640 and Q to 3,640 - P. The cut sizes are registered in

@@ -88,6 +88,9 @@ netlist, placer and seed share one placement.
 | R49 | 792afde | the requantizer fit test a stage early; `make release` from a clean clone (59,623 flip-flops, 32,521 LUT4) | router1 | 1 to 4 | **release 1.0**: `clk` **108.24**, **114.05**, **105.35**, **111.50** MHz; every clock, crossing, hold and interface check met on all four, coverage, netlist smoke, four-state and alignment faults met; section 15.4 |
 | R50 | 7651fa4 (netlist of 8fbd055) | nextpnr in a fixed environment (`env -i`) | router1 | 1 to 3; seed 3 in two clean clones | `clk` **111.81**, **109.93**, **111.12** MHz, every clock, crossing, hold and interface check met; seed 3 gave the same bitstream in both clones; section 16 |
 | R51 | c943405 (nine-beam merge), then probes | nine beams, every unit merged (61,290 flip-flops, 33,496 LUT4, 109 DP16KD) | router1 | 1 to 4, probes | strict legalisation of 72,728 cells not ended after 17 to 30 min on all four seeds, with the network and transient block RAMs spread over their row (F1) or the transient RAMs in the second row (F2), and with inverted clock enables made plain (a probe); a probe netlist without the engines' 2,592 tile-word flip-flops legalised in under 7 min; section 17 |
+| R52 | dc7e0b4 | engine tile read a cycle later, `delay_1` removed (58,723 flip-flops, 33,503 LUT4) | router1 | 1 to 4 | strict legalisation of 70,168 cells not ended after 8 to 14 min on all four seeds, stopped |
+| R53 | 59ea8b5 | the transient writer's restart fix (58,941 flip-flops, 33,793 LUT4) | router1 | 1 to 4, HeAP 1 and 3 | seed 1 legalised and met every check, `clk` **102.69** MHz; seeds 2 to 4 not legalised after 5 to 14 min; HeAP with no cell time-out took over 8 min on its third iteration, stopped |
+| R54 | d31ab71 | the channel tile's sample arrival copy removed (57,917 flip-flops, 33,788 LUT4) | router1 | 1 to 4 | all four legalised and placed; routes stopped near their end to free the machine for R55, which builds the same netlist |
 
 The T runs used a netlist synthesized while the engine array was still being changed,
 so only their routing behaviour is kept. Runs that were stopped wrote no placement.
@@ -1070,4 +1073,19 @@ word leaves the block RAM's output register in the cycle in which it used to lea
 `delay_1` (commit dc7e0b4). Every consumer (weights, covariance ring, dump word) sees
 the same word in the same cycle, and `tests/engine` passed at both beam counts
 (20 tests, 123 s). The netlist has 58,723 flip-flops.
+
+The first fix alone (R52, 58,723 flip-flops) did not legalise on any seed, although the
+probe netlist with the same flip-flops removed by a netlist edit had; with the
+transient writer's restart fix on top (R53, 58,941 flip-flops) seed 1 legalised and met
+every release check, with `clk` at 102.69 MHz, and seeds 2 to 4 did not. The outcome of
+the legaliser therefore turns on small changes near this size. The channel tile's
+1,024-bit arrival copy of the downconverter outputs was then removed: the downconverter
+holds each output for 16 cycles, and the sample register now loads it in the last of
+them, which an assertion checks (seen to fail with the load a cycle later). With 57,917
+flip-flops (R54) all four seeds legalised in about 5 minutes. HeAP, tried on R53 with no
+cell time-out, reached 99 s per iteration and spent over 8 minutes on its third, and was
+stopped.
+
+`git diff 792afde -- constraints/bfc_top.lpf flow/clocks.tsv` prints nothing: the pins,
+banks, I/O standards and clock frequencies of release 2.0 are those of release 1.0.
 

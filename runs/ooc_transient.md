@@ -106,3 +106,16 @@ counts 2,142 LUT4, 3,268 flip-flops and 8 DP16KD against 1,433, 2,428 and 7 for 
 1.0. The harness change (144-bit record shift register, ring slot and epoch from the noise
 word) was applied to a copy for these runs and is now in `flow/ooc/transient_ooc.sv`;
 the committed harness was not run again.
+
+After the restart fix of the writer (commit f841928: the previous run's block tracker
+for the old run's last records, a decision at the first record at or above b0, old-pass
+bursts that do not complete a block) the unit was placed again on the same harness.
+
+| Seed | Before (c4c2dc8) | After (f841928) |
+|---|---|---|
+| 1 | 144.13 MHz | 141.90 MHz (0.453 ns) |
+| 2 | 146.07 MHz | 140.79 MHz (0.397 ns) |
+
+The worst path on both seeds is unchanged logic, `open_position` into the readout's
+`window_slot_last`, about 7.1 ns. Crossings and hold met, worst hold slack 0.059 ns.
+Yosys counts 2,419 LUT4 and 3,447 flip-flops.

@@ -470,3 +470,28 @@ check, a fault inside the 2.4 us of a converter SPI write, and a fault shorter t
 one attempt, so the lines of section 4.1 marked as fault or test stay unreached.
 `make tb` runs the bad-lane case (about 45 s of simulation), and `make align-faults`,
 which `make release` runs, runs the other three and the field check.
+
+## 6 Nine Beams
+
+The release checks of the testbench were run again on the nine-beam design before the
+release run.
+
+The four-state run of commit dc7e0b4 failed on one signal of 577: `eth_a_txd` was
+unknown from 499.704 us, inside port A's first covariance dump frame (498.798 us). With
+six-period frames the first, partial integration now ends inside the 600 us run; with
+eight beams it ended after it. All 2,816 B of sums and the FCS were unknown, the 64 B
+header known. Each engine's `ring_write` counter has no reset and no start value, by
+design, because it wraps from any value the device starts with; under Icarus it stays
+unknown, so `ring_read`, the ring word and every covariance write-back were unknown.
+Configuration loads the counter as 0 (specification 13.1), so `flow/fourstate.py` now
+starts the 24 counters at 0 at time 0 and names them in its report; no other register is
+given a value. On commit 6739d66 `make fourstate` passed both commands (600 us in
+684 s, no unknown among 577 outputs, both dump frames known; the planted `tx_en` fault
+reported at 21.864 us), in 12 min 12 s on a shared machine.
+
+The netlist smoke test ran the nine-beam basic scenario on the synthesized netlist of
+the merged design (commit 9542c0b): bit-exact, 13 and 13 beam frames and three dumps,
+the inverted pin reported, build 405 s and run 929 s. The alignment-fault cases ran on
+release 1.0's top level with the capture change of commit 2b5f6e3 (11 passed, 302 s),
+the strict expected failure removed because CONV_STATUS now keeps the last alignment's
+fields. The release run R55 runs all of them again on the release commit.
