@@ -2,7 +2,7 @@
 # Makefile  station beamformer build, test and release flow
 # ----------------------------------------------------------------------------
 PYTHON   ?= python3
-SEED     ?= 3
+SEED     ?= 4
 SEEDS    ?= 1 2 3 4
 JOBS     ?= 8
 export PYTHONPATH := $(CURDIR)/model

@@ -1,12 +1,15 @@
 =========================================
-hualpen-bfc Station Beamformer Release 1.0
+hualpen-bfc Station Beamformer Release 2.0
 =========================================
 
 1 Image
 =======
 
-Release 1.0 is the production image of the station beamformer for one
-LFE5U-85F-8BG756 on the station board. It is built from the commit named in
+Release 2.0 is the production image of the station beamformer for one
+LFE5U-85F-8BG756 on the station board. It forms nine beams, the ninth an
+interference reference, and the covariance on one sample in six, on the pins
+and clocks of release 1.0 (``git diff 792afde -- constraints/bfc_top.lpf
+flow/clocks.tsv`` prints nothing). It is built from the commit named in
 section 3 by the commands of section 2, and the bitstream of the released
 seed is identified by its SHA-256. The bitstream itself is not kept in the
 repository, so it is rebuilt from that commit and checked against the
@@ -82,16 +85,16 @@ measured on a machine with 15 cores.
    * - ``make ci``
      - lint, pin plan, model, unit and top-level testbenches, planted bugs,
        synthesis, placement, route and pack without timing
-     - 18 minutes (commit dcc68ec)
+     - <<CITIME>>
    * - ``make release``
      - the release image and every release check
-     - about 27 minutes (R49)
-   * - ``make pnr SEED=3``
+     - <<RELTIME>> (R55)
+   * - ``make pnr SEED=<<SEED>>``
      - the released seed alone, with its checks
-     - about 25 minutes
-   * - ``make pack SEED=3``
-     - the released bitstream, ``build/pnr/seed3/bfc_top.bit``
-     - about 25 minutes
+     - about 30 minutes
+   * - ``make pack SEED=<<SEED>>``
+     - the released bitstream, ``build/pnr/seed<<SEED>>/bfc_top.bit``
+     - about 30 minutes
 
 The bitstream is produced by ``ecppack --compress`` from the routed
 configuration of ``flow/pnr.sh``. Router1, the router of the flow, gave
@@ -100,13 +103,23 @@ arguments changed (``runs/full_size_pnr.md``, section 16), so ``flow/pnr.sh``
 runs nextpnr in a fixed environment and the Makefile gives it the same
 relative paths in every build. From commit 7651fa4 on, the same commit, seed
 and tools give the same bitstream in every clean checkout (R50). The
-release 1.0 bitstream of section 3 was built before that change, so a
+release 1.0 bitstream of section 3.2 was built before that change, so a
 rebuild of commit 792afde can differ from its checksum while meeting the
-same checks.
+same checks. Each nextpnr call of ``make release`` is bounded at 90 minutes,
+because the static placer's legalisation can stall on a full die (section 4).
 
 3 Released Figures
 ==================
 
+3.1 Release 2.0
+---------------
+
+<<REL2>>
+
+3.2 Release 1.0
+---------------
+
+Release 1.0 was the eight-beam image. Its figures are kept below as history.
 The figures below come from run R49, ``make release`` from a clean clone of
 commit 792afde with an empty HOME (``runs/full_size_pnr.md``, section 15.4).
 The committed seed is 3. Every check was met on all four seeds.
@@ -243,10 +256,14 @@ clock networks zero delay. The hold and crossing checks therefore add
 assumed skews (section 6), and the interface budgets of the specification
 (section 10.4) carry assumed figures for the pad and board terms. The
 asynchronous reset release of the SDRAM pin registers is not timed by
-nextpnr and is bounded from the SDF by ``flow/check_io.py``. Router1 gives
-another route from the same placement on a rerun, so a seed's figures are a
-sample, and the release requires every check on the committed seed and on
-two of the three other seeds.
+nextpnr and is bounded from the SDF by ``flow/check_io.py``. The same
+netlist, seed and flow give the same route, but any change of the netlist
+moves every figure, so the release requires every check on the committed
+seed and on two of the three other seeds. The static placer's strict
+legalisation stalled on every seed of the first nine-beam netlist (61,290
+flip-flops) and legalised after the flip-flops were brought down to 57,917
+(``runs/full_size_pnr.md``, section 17), so a netlist that grows by about a
+thousand flip-flops may stall again.
 
 5 Start-up Sequence
 ===================
@@ -265,7 +282,7 @@ over the station SPI with the registers of the interface document (section
    * - 1
      - power-on and configuration
      - The power-on reset holds the design until the PLL locks. Read ID
-       (0x42464331) and VERSION.
+       (0x42464331) and VERSION (0x00020000 for release 2.0).
    * - 2
      - PLL lock
      - Poll STATUS.pll_lock until it reads 1. A later loss of lock resets
@@ -288,9 +305,11 @@ over the station SPI with the registers of the interface document (section
        the acquisition edge and starts no data path.
    * - 6
      - configuration
-     - Write INT_LENGTH, STATION_ID, REQUANT_SHIFT[k], DUMP_CONTROL and,
-       for each port, the MAC and IP addresses, BEAM_PORTS, DUMP_PORTS and
-       TRANSIENT_PORTS.
+     - Write INT_LENGTH (frames of six beam samples, 104,167 for 0.1 s, at
+       most 1,041,667 for 1 s), STATION_ID, REQUANT_SHIFT[0-8] (0x0C0 to
+       0x0C8), DUMP_CONTROL and, for each port, the MAC and IP addresses,
+       BEAM_PORTS, DUMP_PORTS and TRANSIENT_PORTS. SATURATIONS[0-8] are read
+       at 0x0D0 to 0x0D8.
    * - 7
      - time load and start
      - Write TIME_LOAD_LO and TIME_LOAD_HI, then CONTROL.pps_arm, on every
@@ -299,19 +318,22 @@ over the station SPI with the registers of the interface document (section
        with the loaded count, and STATUS.running reads 1.
    * - 8
      - weights
-     - Write the 256 WEIGHT[k][e] words into the shadow bank, then
+     - Write the 288 WEIGHT[k][e] words (beams 0 to 8) into the shadow bank, then
        SWAP_AT_LO and SWAP_AT_HI with a beam sample number that is a
        multiple of 512 and lies ahead. BANK.swap_pending reads 1 until the
        swap. A weight write while a swap is pending is refused and counted
        in WEIGHT_REFUSED.
    * - 9
      - port enables
-     - Set NET_CONTROL[p].enable for each port. Beam frames, and on port A
-       the covariance dumps, are sent from the next packet.
+     - Set NET_CONTROL[p].enable for each port. Beam frames (beams 0 to 3 on
+       port A, 4 to 8 on port B, format version 2), and on port A the
+       covariance dumps, are sent from the next packet. The back end must
+       accept frames of 5,182 B.
    * - 10
      - trigger and readout
-     - Write TRANSIENT_WINDOW, then TRANSIENT_CONTROL.trigger, or use the
-       trigger pin. TRANSIENT_STATUS bit 0 reads 1 while the window is
+     - Write TRANSIENT_WINDOW (P + Q at most 3,640 blocks of the 7,281-block
+       ring), then TRANSIENT_CONTROL.trigger, or use the trigger pin. Port A
+       carries beams 0 to 3 and 8 of each block, port B beams 4 to 7. TRANSIENT_STATUS bit 0 reads 1 while the window is
        read out, and the window's frames have left the transient buffers
        once bits 0 and 3 both read 0. TRANSIENT_OMITTED and
        TRANSIENT_DROPPED count the blocks that could not be sent.
@@ -320,7 +342,8 @@ over the station SPI with the registers of the interface document (section
 ======================================
 
 The figures below are assumed in the specification and the checks. Each must
-be confirmed by the board owner before deployment.
+be confirmed by the board owner before deployment. Release 2.0 uses the pins,
+clocks and board of release 1.0 and adds no assumed board figure.
 
 The timing figures are given once, with their values, in the table at the
 end of section 10.4 of the specification, and the SDRAM terms in section 10.3.

@@ -2,10 +2,11 @@
 
 Production image of a 32-element aperture-array station beamformer on one
 LFE5U-85F-8BG756. Four octal 12-bit converters feed 32 fs/4 downconverters over 40
-LVDS pairs. A shared array of 24 complex multiply-accumulate engines forms eight beams
-on every sample and the 528-baseline covariance on one snapshot in five. Two RGMII
-gigabit ports carry the requantized beams and the covariance dumps as UDP, and the
-station controller reaches the registers over SPI.
+LVDS pairs. A shared array of 24 complex multiply-accumulate engines forms nine beams
+(eight and an interference reference) on every sample and the 528-baseline covariance
+on one snapshot in six. Two RGMII gigabit ports carry the requantized beams (beams 0 to
+3 on port A, 4 to 8 on port B), the covariance dumps and the transient readout of a
+0.596 s SDRAM ring as UDP, and the station controller reaches the registers over SPI.
 
 ## 1 Test command
 
@@ -40,56 +41,62 @@ is in `doc/release.rst`.
 
 ## 3 Status
 
-This is release 1.0. Its figures come from run R49: `make release` from a clean clone of
-commit 792afde with an empty HOME, which synthesized the design, placed, routed and
-packed it on seeds 1 to 4 side by side with every release check, and passed in 26 min
-40 s (`runs/full_size_pnr.md` section 15.4, `doc/release.rst`). The committed seed is 3.
-Its bitstream (not committed) has the SHA-256
-5787657ab4bffaf96f05f72e09f0d1616d21c736f845381adfa45620ad05cfda. Commits after
-792afde change documents and tests only; the test counts come from the commit that
-carries this README.
+This is release 2.0, the nine-beam image, on the pins and clocks of release 1.0. Its
+figures come from run R55: `make release` from a clean clone of commit <<COMMIT>> with an
+empty HOME, which synthesized the design, placed, routed and packed it on seeds 1 to 4
+side by side with every release check, and <<VERDICT>> in <<TIME>>
+(`runs/full_size_pnr.md` section 17, `doc/release.rst`). The committed seed is
+<<SEED>>. Its bitstream (not committed) has the SHA-256 <<SHA>>; the flow gives the same
+placement, route and bitstream for the same commit and seed (R50). Commits after
+<<COMMIT>> change documents only; the test counts come from the commit that carries this
+README. Release 1.0 (commit 792afde, run R49, eight beams) is kept as history in
+`doc/release.rst`.
 
 | Item | State | Source |
 |---|---|---|
-| Bit-exact model, 227 unit tests pass | met | `make model-test` |
-| Schedule tables for eight and nine beams, proved by enumeration and by an independent proof that follows the collector's half sums | met | `make schedule-check`, `tests/model` |
+| Bit-exact model at nine beams, 288 unit tests pass | met | `make model-test` |
+| Schedule tables for eight and nine beams, proved by enumeration and by an independent proof that follows the collector's half sums; the production build uses the nine-beam tables | met | `make schedule-check`, `tests/model` |
 | DDC image rejection at least 67 dB, DC leakage at most 0.001 | met: 95.9 dB bit-exact, leakage 0 | model, `tests/model` |
-| Top-level testbench, beams and dumps bit-exact on the real pins | met: the scenario, transient, SDRAM reset, start-up, management and alignment-fault runs of `make tb`; the transient run at 160-frame integrations is a strict expected failure (known issue 12) | `make tb` |
-| Pin plan: 180 pins on their banks, two converters per bank | met | `make constraints-check` |
-| Array clock at 100 MHz on the real pins | met on all four seeds of R49: 108.24, 114.05, 105.35 (committed seed 3) and 111.50 MHz | `make release` |
-| Other clocks at their targets on the real pins | met on all four seeds of R49 (`clk_tx` 164.74 MHz and above, geared clocks 86.93 and above against 75.01, receive clocks 183.45 and above, `spi_sck` 144.97 and above) | `make release` |
-| Same-clock hold (0.3 ns assumed skew), crossing bounds | met on all four seeds of R49, worst hold slack 0.059 ns | `make release` |
-| External interface budgets on routed delays (specification 10.4) | met on all four seeds of R49, every register the budget puts in an I/O cell found there | `flow/check_io.py`, `make release` |
-| Bitstream packs | met: all four seeds of R49 (1.59 MB each, not committed) and the CI route in CI | `make release`, `make pack-ci` |
-| Logic regions of the floorplan (specification 14.1) | not met: the unit regions are not applied, because they cost a third more wire and router2 diverged (R22, R26); one region holds the SDRAM pin reset register | `flow/floorplan.py` |
-| Planted bugs caught by CI | met: 16 of 16 (downconverter, engine array and collector, network, transient unit, capture, register unit with SPI and timing, SDRAM controller, MDIO, constraints, flow) | `make mutants` |
-| 90% line coverage of the RTL by the top-level testbench | met: 97.2% over `rtl/`, every top-level run merged (R49) | `make coverage` |
-| Four-state run, no unknown control output after reset | met to 600 us with an SDRAM responder on the pins and a transient window read back (R49) | `make fourstate` |
-| Netlist smoke test | met: basic scenario bit-exact on the synthesized netlist, 13 and 13 beam frames and three dumps, inverted pin reported (R49) | `make netlist-smoke` |
-| Converter training faults at the top level | met: bad lane, bit errors in the scan, frame that locks late, dead lane; one strict expected failure (known issue 27) | `make align-faults` |
-| PHY management (clause 22 MDIO) and STATUS link bits | met: unit tests, the PHY model's self-test (26 runs) and the top-level management scenario (known issue 15) | `tests/regs`, `tests/mdio_phy`, `make tb` |
-| SDRAM device model, 45 self-tests; controller against it | met: 97.0% data cycles with refresh | `tests/sdram_model`, `tests/sdram` |
-| Murphi model of the transient ring, 4 blocks of 2 records | met: no error, 6,935,010 states, 157 s (commit 814bfed) | `make model` |
-| Planted protocol errors caught by the ring model | met: 7 of 7 | `make model-plants` |
-| Transient unit, dropped blocks and a later trigger | met in the unit on a 16-block ring in CI and on the 8,192-block ring, and on the whole design over 8.5 ms with dead links; no writer drop seen on the pins (known issue 12) | `tests/transient`, `make ring-drop` |
-| Station timing unit at the device second | met: ten seconds of 100,000,000 cycles, PPS at both window edges, missing and extra (325 s) | `make timing-second` |
-| Full-length Verilator run at the stated rates | met on commit 5496532 (RTL of 484c34b): 408.008 Mb/s of beams per port, a 0.1 s integration equal to the model, and 800.03 Mb/s written and 800.46 Mb/s read at the SDRAM pins while a 960-block window is read back; 120.8 min. Not rerun on the release RTL | `make full-length`, `runs/full_length.md` |
-| Ninth beam, ARP | not built | |
+| Top-level testbench at nine beams, all nine beams and the covariance bit-exact on the real pins | met: 147 of 148 pass on commit d31ab71, the transient run at 160-frame integrations is a strict expected failure (known issue 12) | `make tb` |
+| Two boards, one rejoining after an array reset at c0 = 25,000,000 with INT_LENGTH 104,167 | met: slot 16, frame 104,163, ring slot 4,926, epoch 1, frames equal to the other board's | `tests/top`, `tests/regs/test_rejoin.py` |
+| Every length field of every frame kind on both ports | met | `tests/top/test_top_checks.py`, `tests/net` |
+| Pin plan: 180 pins on their banks, two converters per bank; LPF pin, bank and I/O-standard lines and `flow/clocks.tsv` unchanged from release 1.0 | met | `make constraints-check`, `runs/full_size_pnr.md` section 17 |
+| Array clock at 100 MHz on the real pins | <<CLKROW>> | `make release` |
+| Other clocks at their targets on the real pins | <<OTHERROW>> | `make release` |
+| Same-clock hold (0.3 ns assumed skew), crossing bounds | <<HOLDROW>> | `make release` |
+| External interface budgets on routed delays (specification 10.4) | <<IOROW>> | `flow/check_io.py`, `make release` |
+| Bitstream packs, same SHA-256 from the same commit and seed | <<PACKROW>> | `make release`, `make pack-ci` |
+| Logic regions of the floorplan (specification 14.1) | not met: the unit regions are not applied (R22, R26); one region holds the SDRAM pin reset register | `flow/floorplan.py` |
+| Planted bugs caught by CI | met: 16 of 16 | `make mutants` |
+| 90% line coverage of the RTL by the top-level testbench | <<COVROW>> | `make coverage` |
+| Four-state run, no unknown control output after reset | <<FSROW>> | `make fourstate` |
+| Netlist smoke test, nine-beam basic scenario | <<NSROW>> | `make netlist-smoke` |
+| Converter training faults at the top level, CONV_STATUS keeping the last alignment's fields | <<AFROW>> | `make align-faults` |
+| PHY management (clause 22 MDIO) and STATUS link bits | met: unit tests, the PHY model's self-test and the top-level management scenario (known issue 15) | `tests/regs`, `tests/mdio_phy`, `make tb` |
+| SDRAM device model, 45 self-tests; controller against it | met | `tests/sdram_model`, `tests/sdram` |
+| Murphi model of the transient ring, 4 blocks of 2 records | met on commit 814bfed; the protocol is unchanged at nine beams and the model was not rerun | `make model` |
+| Transient unit at nine beams (7,281-block ring, 18 B records, restart after a count jump) | met: 81 unit tests, 36 top-level transient runs | `tests/transient`, `make tb` |
+| Station timing unit at the device second | met: ten seconds and the two-board rejoin at c0 = 25,000,000 | `make timing-second` |
+| Full-length Verilator run at the stated rates (nine beams) | <<FLROW>> | `make full-length`, `runs/full_length.md` |
+| ARP replies | not built | |
 
 ## 4 Known issues
 
-1. Release 1.0 met every check on all four seeds of R49, with the array clock at 105.35
-   to 114.05 MHz. Router1 does not give the same route twice from the same placement
-   (R44: seed 2 met at 100.84 MHz and missed at 99.36 MHz in a rerun), so each figure
-   is one sample of its seed, and a netlist change moves the placement: R47, with the
-   fixes of DR-37 and DR-38, missed on all four seeds, and R48 on one. Each miss of
-   R44 and R46 to R48 was read and fixed where it starts (SDRAM gap flags, the PPS
-   edge and status, the snapshot-store write address, the dump packetizer's `taken`,
-   the ignored-trigger pulse, the converter SPI sequencer, the requantizer fit test;
-   `runs/full_size_pnr.md` section 15). The post-place estimate of the array clock is
-   75 to 81 MHz, and router1's timing-driven route makes up the rest. Router2 did not
-   converge on the design with the transient unit (R35 to R41); router1 runs because
-   `flow/pnr.sh` names it in both of its calls.
+1. Release 2.0 was placed and routed by `make release` (R55) with every check on
+   four seeds (section 3). Its netlist first did not place at all: the static placer's
+   strict legalisation of the first nine-beam netlist (61,290 flip-flops) stalled on all
+   four seeds (R51), with two floorplan variants too, and a probe without the engines'
+   2,592 tile-word flip-flops legalised. The engines now read the tile a cycle later so
+   that the block RAM's output register replaces that fabric register, and the channel
+   tile loads the downconverter outputs without an arrival copy (commits dc7e0b4 and
+   d31ab71, 57,917 flip-flops). The netlist between them (58,941 flip-flops) legalised on
+   one seed of four (R53), so the margin is thin: a netlist that grows by about a
+   thousand flip-flops may stall again, and a stalled seed now ends at the 90-minute
+   bound of each nextpnr call as a failed seed. Router1 gives the same route for the
+   same netlist, seed and flow since nextpnr runs in a fixed environment (R50, section
+   16), but a netlist change still moves every figure. Router2 did not converge on the
+   design with the transient unit (R35 to R41); router1 runs because `flow/pnr.sh` names
+   it in both of its calls.
 2. The floorplan's logic regions (specification 14.1) made routing worse on the
    netlists tried, so they are not applied. The placement-only tries P1 to P7 showed why regions
    are hard to use with nextpnr-ecp5: a region bounds only the cells assigned to it,
@@ -97,11 +104,9 @@ carries this README.
    only flip-flops are assigned. A region for the capture logic alone, beside its pins
    (R38), left the static placer's strict legalisation unfinished after 28 minutes.
 3. With every inter-unit signal registered the design had 66,099 flip-flops (78%),
-   and the static placer's strict legalisation did not end in 45 minutes (R24). The
-   engine's tile-word delay went back to a LUT RAM ring, which costs routing
-   (runs/full_size_pnr.md, R13 to R17). `make synth` of commit 792afde gives 59,623
-   flip-flops (71%), 32,521 LUT4, 7,472 CCU2C, 1,611 TRELLIS_DPR16X4, 104 DP16KD and
-   104 MULT18X18D.
+   and the static placer's strict legalisation did not end in 45 minutes (R24); the
+   nine-beam netlists of R51 stalled in the same way (known issue 1). `make synth` of
+   commit d31ab71 gives 57,917 flip-flops, 33,788 LUT4, 109 DP16KD and 104 MULT18X18D.
 4. CI places, routes and packs the design with `make pack-ci` (placement without
    timing, router1, bounded at 45 minutes per call); CI does not judge its timing.
    `.ci/run` in a clean clone with an empty HOME passed in 18.3 minutes on commit
@@ -165,21 +170,19 @@ carries this README.
     readout (specification 9.3 rule 2), so the writer drops blocks only when a port
     that can take frames keeps its buffer busy, which on the pins takes beam and dump
     load over about 0.93 s. `tests/transient/test_ring_drop.py` holds the readout off
-    over two passes of a 16-block ring: the dropped blocks are omitted and counted and
-    later windows are sent whole (the same cases on the 8,192-block ring run only
-    under `make ring-drop`, 300 to 348 s each). `make ring-drop` also runs the whole
-    design for 8.5 ms with both links down over a window across the ring wrap (every
-    check passed, 1,010 s, `runs/full_length.md` section 3); the ring-pass case at the
+    over two passes of a 13-block ring: the dropped blocks are omitted and counted and
+    later windows are sent whole (the same cases on the 7,281-block ring run only
+    under `make ring-drop`). `make ring-drop` also runs the whole design with both links
+    down over a window across the ring wrap; it passed on the eight-beam design (8.5 ms,
+    1,010 s, `runs/full_length.md` section 3) and was not run at nine beams; the ring-pass case at the
     top level needs about 40 GB for its plan and 9 to 22 hours, and is refused. No
     writer drop has been seen on the pins, and the scripted link changes can land up
-    to about 190 us late. The full-length run reads back one window of 960 blocks
-    (P 100, Q 860) at the rates of the specification, but no window of the largest
-    size, because a window of P earlier blocks ends P block periods after its last
-    block is complete and half a ring takes 0.336 s. It shows the controller
-    refreshing every 5.3 us on average rather than every 7.8 us, about 1.9% of the
-    cycles, which the bandwidth budget of specification 9.2 now counts (53.06% of the
-    bus cycles with eight beams, 59.46% with nine, where the refresh share was not
-    measured). The reset scenarios cover
+    to about 190 us late. The full-length run reads back one window (section 3) at the rates of the
+    specification, but no window of the largest size, because a window of P earlier
+    blocks ends P block periods after its last block is complete and half the ring
+    takes 0.298 s. The eight-beam run showed the controller refreshing every 5.3 us on
+    average rather than every 7.8 us, about 1.9% of the cycles, which the bandwidth
+    budget of specification 9.2 counts (59.46% of the bus cycles with nine beams). The reset scenarios cover
     the array, one capture, transmit and both receive resets during readout,
     and `tests/top/test_top_sdram_resets.py` runs each reset, the SPI reset
     and a power-on reset from loss of PLL lock among them, inside SDRAM
@@ -217,7 +220,13 @@ carries this README.
     top-level run cuts a frame with the power-on reset or starts one in the first cycle
     after it. `tb_bfc_register_file` covers the start in the first cycle, and no test
     cuts a frame with the power-on reset.
-16. A review of the transient ring covered DR-14, DR-15, DR-17, DR-20, DR-25 and DR-26
+16. The nine-beam change was reviewed before it was built (DR-39 to DR-42: the
+    transient take threshold of the release 1.0 FIFOs, the restart divider on 20 slots,
+    the register map without beam 8, four-beam frame and buffer sizes), and the changed
+    specification was read against the requirements by a reading with no part in the
+    change (DR-43, the divider's wrapped label at TIME_LOAD 0 to 2, also a fault of
+    release 1.0; DR-44, the SDRAM budget text); each is fixed with its test. A review of
+    the transient ring covered DR-14, DR-15, DR-17, DR-20, DR-25 and DR-26
     and gave DR-28 to DR-32. A later review (design review section 1.3) worked cases
     through the fixes of DR-18, DR-19, DR-21 to DR-24 and DR-28 to DR-32 and the three
     pipelined handshakes (engine `dump_ready` and `weight_ready` registered, the port
@@ -307,7 +316,12 @@ carries this README.
     among them), and a routed netlist with the testbench parameters would need a
     full-size run of its own. Under Icarus the power-on reset needs the PLL lock made
     unknown at 1 ps; the dump reader's per-pair counts stay unknown until the first
-    integration ends.
+    integration ends. With six-period frames the first dump now leaves inside the
+    four-state run, and its sums were unknown because each engine's `ring_write` counter
+    has no reset and an unknown never wraps; `flow/fourstate.py` starts those 24
+    counters at 0, the value configuration loads, and names them in its report. That
+    run compares no frame with the model, and a new reset-free register must be added to
+    its table.
 23. The ring model leaves out counters and the ignored-trigger rule, models a block's
     two packets as one frame, allows one restart and one abort per run, and takes four
     timing facts as guards that only the unit testbench checks. It runs in 2.5 to 3
@@ -341,10 +355,12 @@ carries this README.
     the capture unit have no declared start values, so the downconverters can act on
     random state for their first two cycles, and a converter whose clock stops after
     alignment keeps a stale alignment flag inside the capture unit (the register file
-    reads it as 0 while the clock is absent). CONV_STATUS bitslip and frame delay are
-    undefined until the first alignment, and read 0 during a realignment where the
-    interface document gives the values of the last alignment (the strict expected
-    failure of `make align-faults`). The MDIO master now releases the line 40 ns
+    reads it as 0 while the clock is absent). CONV_STATUS bitslip and frame delay read 0 until the
+    first alignment after power-on and then keep the last alignment's values through a
+    loss, a reset and a realignment, as the interface document now states (commit
+    2b5f6e3, checked by `make align-faults` on the dead-lane and bad-lane cases).
+    CONV_STATUS.aligned rises when the lanes lock, about 3.3 us before the converter
+    rejoins, so aligned and lost both read 1 for that time. The MDIO master now releases the line 40 ns
     after the last address edge, 10 ns more than the assumed hold and board delay,
     and the PHY model's turnaround probe drives the line low, which a real PHY would
     not do.
@@ -353,8 +369,10 @@ carries this README.
     in the routed netlists of R42 and R44, where neither path failed. The dump reader relies on takes at least two
     cycles apart, held by a simulation assertion only, and its flag copies are not
     covered by the replica check. Out of context `clk_tx` meets 167 MHz by 0.016 and
-    0.071 ns on seeds 2 and 3, limited by the FIFO block RAM's output delay, and the
-    results of one design swing from 128 to 152 MHz between seeds.
+    0.071 ns on seeds 2 and 3, limited by the FIFO block RAM's output delay, and the results of one design swing from 128 to 152 MHz between seeds. The nine-beam
+    network unit misses 166.67 MHz on `clk_tx` out of context on seed 1 (165.21 MHz)
+    and meets it on seeds 2 and 3, for the same reason; the DP16KD output register would
+    remove it, but the project's model and Yosys's mapping do not use it there.
 29. Transient and SDRAM checks and their limits. The reset runs inside SDRAM bursts
     place the first-cycle access as a trigger pulse only (a register access cannot
     land there, because the release is itself an SPI frame), the trigger is ignored
@@ -411,16 +429,60 @@ carries this README.
     a lane failing only in the word check, a fault during a converter SPI write and
     a fault shorter than one attempt are not tested.
 33. The planted-bug draw over the capture, register, timing, SDRAM, MDIO and
-    collector logic (M010 to M016) is caught, four rows only after new tests that pin
-    behaviour the documents state loosely: the interface document says CONV_DROP and
-    CONV_REJOIN are not latched, but the register file latches their HI word on a LO
-    read; it gives no delay from the MDIO_CONTROL write to the first MDIO bit, and the
-    test takes busy as exactly 2,560 cycles; specification 10.3 gives INIT_CYCLES of
-    NOP with CKE high, the RTL gives one more. Row M010 costs the capture script's
-    180 s time-out, so `make mutants` takes about 294 s. The rule that tells a build
-    failure from a catch goes by function names and message text.
+    collector logic (M010 to M016) is caught. The three places where it had found the
+    documents looser than the RTL are now stated and tested: the interface document says
+    that a LO read of CONV_DROP or CONV_REJOIN latches the HI word (checked by
+    `tb_converter_counts`), gives the MDIO start latency (busy 6, first MDIO bit 7 and
+    first rising MDC 27 array-clock edges after the SPI write, one more when the
+    synchronizer resolves late, checked exactly by `tb_bfc_regs`), and specification
+    10.3 gives INIT_CYCLES + 1 edges of NOP with CKE high (20,101 cycles, checked
+    exactly by `tests/sdram`). Row M010 costs the capture script's 180 s time-out, so
+    `make mutants` takes about 294 s. The rule that tells a build failure from a catch
+    goes by function names and message text.
 34. The requirements exclude committed bitstreams, so the released bitstream is
-    identified by its SHA-256, commit, seed and generator command
-    (`doc/release.rst`) and rebuilt with `make pack SEED=3`; router1 gives another
-    route of the same placement on a rerun, so a rebuild can have another checksum.
-
+    identified by its SHA-256, placement and route checksums, commit, seed and generator
+    command (`doc/release.rst`) and rebuilt with `make pack SEED=<<SEED>>`. Two clean
+    clones of one commit gave the same bitstream on seed 3 of the release 1.0 netlist
+    (R50); the release 2.0 bitstream was built once, by R55. The release 1.0 bitstream
+    came from the flow before the fixed environment and cannot be rebuilt bit for bit.
+35. Nine-beam network and transient figures rest partly on models and runs, not on
+    derivations. The writer rules were stepped over 200 packet periods
+    (`tests/net/test_writer_model.py`) with the two ports independent, while the real
+    readout waits for both buffers before each block; with the release 1.0 FIFOs port A
+    averaged 75% of the beam rate, below the 80% of the review's case. A transient frame
+    is taken with at most 1,478 words queued on either port. The readout budgets 148 and
+    120 words per burst in flight for ports A and B against 143 and 114 at most. The
+    writer needs records at least 15 cycles apart to lose no block during readout (16 at
+    the beam rate), and a write burst can wait 534 cycles behind a queued read and a
+    refresh, not the 272 of specification 9.2 (true of release 1.0 as well). The
+    testbench's service and hold bounds for transient frames (90 us) were not derived
+    again for ports loaded to 91.6%, its clearing pass is taken as 8,192 cycles, its
+    check of each write burst's slot only confirms that the slot belongs to the run,
+    and its saturation check allows samples up to 5 us before the read.
+36. Restarts at nine beams: after an armed restart the writer keeps the previous run's
+    block tracker for the old run's last records, which it writes at their own slot;
+    at most two of those records go unwritten and uncounted, as in release 1.0, and
+    their block can never become valid. A count jump without a start still drops and
+    counts once per block and is not tested. The old run's tracker covers two blocks,
+    and a trigger's window must start within one ring length of the tracked block; both
+    are held by simulation assertions only. A restart that keeps the count across block
+    m0 is tested only in the unit. The two-board case runs two simulations on one scene,
+    not two designs in one bench, on a short second, and shows the end of the first
+    integration through the dump sums only; the rejoin at the device second runs in the
+    timing unit alone (`make timing-second`, 495 s).
+37. The legalisation fixes rest on schedule facts held by simulation checks: the
+    channel tile's sample register loads the downconverter output in the last of the 16
+    cycles that it holds (an assertion in `bfc_channel_tile` compares it with the value
+    at the strobe and was seen to fail with the load a cycle later), and each engine's
+    tile read a cycle later relies on `dump_index` holding for three cycles after a
+    dump read. TRANSIENT_WINDOW now takes effect a cycle later than the other
+    read-write registers. The SPI rate case passes at 45.5 MHz only with a chip-select
+    gap of 30 ns; at 20 ns the read is about 6 ns late.
+38. Documents: the nine-beam specification was checked against the requirements by a
+    reading that did not include the RTL, the Murphi model, the schedule tables or the
+    clocks and budgets of section 10 (design review section 1.4, DR-39 to DR-44). The
+    step models behind some of its figures (dumps beside readout at 240 frames, 211 us
+    in one model against the 181 us estimate; the dump reader's staging time of about
+    6.1 us) were not committed. The beam latency of 54 cycles (specification 11) was not
+    checked again at nine beams. The Murphi model was not rerun, because the protocol
+    it checks is unchanged; its text still gives release 1.0's wait figures.
