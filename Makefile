@@ -170,11 +170,12 @@ pack-ci: pnr-ci
 # and each testbench check leave a verdict, and the summary decides: every
 # check met on the committed seed and on two of the three others. The tools
 # and Python packages are checked first, because a missing one would only
-# show as a failed check after the seeds.
+# show as a failed check after the seeds. A seed that fails leaves the
+# seeds and checks to run on (-k), and the summary still gives the verdict.
 release:
 	$(PYTHON) flow/check_tools.py
 	$(MAKE) synth
-	$(MAKE) -k -j8 $(addprefix release-seed,$(SEEDS)) \
+	-$(MAKE) -k -j8 $(addprefix release-seed,$(SEEDS)) \
 	    $(addprefix release-step-,coverage netlist-smoke fourstate align-faults)
 	$(PYTHON) flow/release_summary.py $(SEEDS) --committed $(SEED) --summary build/release/summary.txt
 
