@@ -4211,18 +4211,19 @@ register unit in the lower region, which is the least filled. The register
 read path is registered in every unit, so its distance to the units it reads
 costs latency and not timing.
 
-Release 1.0 applies the binding of every multiplier and block RAM given in the
+Release 2.0 applies the binding of every multiplier and block RAM given in the
 first table, and one region of its own: the active-high register that
 releases the SDRAM pin registers' asynchronous reset is kept in X116 to X124,
 Y84 to Y92, beside the command and DQM pins, because nextpnr does not time
 that release and nothing else pulls the register there (section 10.4). The
 unit regions of the second table are not applied. The picture below is the
-placement of the released seed (``doc/release_placement.png``, drawn by
-``flow/placement_png.py`` from the routed design of the release run). The
-engine halves fill the top and bottom thirds of the die, the downconverters
-and the capture logic the band of the middle multiplier row, and the
-transient unit and the SDRAM controller lie in the lower right beside their
-pins.
+placement of the released seed, seed 4 of the release run
+(``doc/release_placement.png``, drawn by ``flow/placement_png.py`` from the
+routed design). The engine halves (red) fill the top and bottom thirds of the
+die, the downconverters (yellow) the band of the middle multiplier row with
+the register unit (blue) below them, the network (green) the lower third
+beside the engines, and the transient unit (purple) and the SDRAM controller
+lie in the lower right beside their pins.
 
 .. image:: release_placement.png
    :alt: Placement of the released seed
