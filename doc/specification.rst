@@ -3068,7 +3068,7 @@ it.
    * - Interface
      - Routed figure
      - Bound (ns)
-     - R50, seeds 1 to 3 (ns)
+     - R57, seeds 1, 2 and 4 (ns)
      - Result
    * - Converter lanes and frame
      - IDDRX2F with its DELAYF in the I/O logic of each of the 36 pins, on
@@ -3084,7 +3084,7 @@ it.
    * - Reference
      - pad to ``ref_sample`` less pad to the EHXPLLL input
      - 2.00 to 8.00
-     - 3.690 to 4.668
+     - 4.176 to 5.060
      - met
    * - PPS
      - input register in the I/O cell on ``clk``
@@ -3099,17 +3099,17 @@ it.
    * - Trigger
      - pad to the first synchronizer flop
      - at most 10.00
-     - 3.762 to 4.925
+     - 3.971 to 5.137
      - met
    * - Station SPI
      - ``spi_mosi`` and ``spi_cs_n`` pads to every register
      - at most 10.80
-     - 2.643 to 4.533
+     - 2.120 to 4.883
      - met
    * - Station SPI
      - ``spi_miso``, clock to pad
      - at most 6.00
-     - 3.674 to 4.442
+     - 3.432 to 4.135
      - met
    * - RGMII transmit
      - ODDRX1F in the I/O cell, on ``clk_tx`` for TXD and TX_CTL and on
@@ -3130,17 +3130,17 @@ it.
    * - MDIO read data
      - MDC clock to pad plus MDIO pad to synchronizer
      - at most 30.00
-     - 4.951 to 6.674
+     - 5.158 to 7.724
      - met
    * - MDIO write data
      - MDIO data less MDC, both clock to pad
      - -170.00 to 170.00
-     - -0.938 to 0.939
+     - -0.887 to 0.918
      - met
    * - MDIO release
      - MDIO enable less MDC, both clock to pad
      - at least -10.00
-     - -0.355 to 1.586
+     - -0.627 to 1.536
      - met
    * - SDRAM command, address and DQM
      - falling-edge output register in the I/O cell on ``clk``, with the
@@ -3151,12 +3151,12 @@ it.
    * - SDRAM command, address and DQM
      - last fabric register to the I/O register input
      - at most 4.60
-     - 0.958 to 2.778
+     - 0.719 to 2.978
      - met
    * - SDRAM pin reset release
      - ``pin_reset`` to the reset input of the nine pin registers
      - at most 4.60
-     - 0.785 to 2.104
+     - 0.818 to 1.946
      - met
    * - SDRAM clock
      - ODDRX1F in the I/O cell on ``clk``
@@ -3181,47 +3181,47 @@ The figures that differ between seeds are given below, per seed.
    * - Routed figure (ns)
      - Seed 1
      - Seed 2
-     - Seed 3
+     - Seed 4
    * - Reference phase, shortest
-     - 4.041
-     - 4.188
-     - 3.690
+     - 4.176
+     - 4.521
+     - 4.299
    * - Reference phase, longest
-     - 4.482
-     - 4.668
-     - 4.124
+     - 4.624
+     - 5.060
+     - 4.749
    * - Trigger, longest
-     - 4.100
-     - 4.548
-     - 4.925
+     - 4.338
+     - 5.137
+     - 4.590
    * - MOSI and chip select, longest
-     - 4.260
-     - 4.533
-     - 4.383
+     - 4.883
+     - 4.178
+     - 4.631
    * - MISO, longest
-     - 4.442
-     - 4.245
-     - 4.132
+     - 3.987
+     - 4.135
+     - 3.844
    * - MDIO read data plus MDC, longest
-     - 6.531
-     - 6.674
-     - 6.174
+     - 7.724
+     - 6.900
+     - 7.282
    * - MDIO release less MDC, port A
-     - 0.269
-     - -0.229
-     - 0.258
+     - 0.106
+     - -0.205
+     - -0.053
    * - MDIO release less MDC, port B
-     - -0.355
-     - -0.079
-     - -0.041
+     - -0.073
+     - -0.627
+     - 0.069
    * - SDRAM command path into the I/O cell, longest
-     - 2.517
-     - 2.778
-     - 2.576
+     - 2.772
+     - 2.978
+     - 2.858
    * - SDRAM pin reset release, longest
-     - 2.104
-     - 1.762
-     - 1.774
+     - 1.787
+     - 1.892
+     - 1.946
 
 The budget of each interface is given below. Routed terms name R50, and
 terms marked "assumed" are listed again at the end of this section.
@@ -3259,12 +3259,12 @@ terms marked "assumed" are listed again at the end of this section.
    * - Converter lanes
      - pad to I/O logic, equal on every lane
      - 0.050
-     - routed, R50
+     - routed, R57
    * - Reference
      - reference transition at ``ref_sample`` after the ``clk`` edge
        aligned with the reference at the EHXPLLL input
-     - 3.690 to 4.668
-     - routed, R50
+     - 4.176 to 5.060
+     - routed, R57
    * - Reference
      - clearance needed from each ``clk`` edge, for the PLL static phase
        offset, the clock network difference between the PLL feedback and
@@ -3287,11 +3287,11 @@ terms marked "assumed" are listed again at the end of this section.
    * - PPS
      - pad to I/O logic
      - 0.050
-     - routed, R50
+     - routed, R57
    * - Trigger
      - pad to the first synchronizer flop
-     - 3.762 to 4.925
-     - routed, R50
+     - 3.971 to 5.137
+     - routed, R57
    * - Station SPI
      - half an SCK period at 25 MHz
      - 20.0
@@ -3323,8 +3323,8 @@ terms marked "assumed" are listed again at the end of this section.
      - assumed
    * - Station SPI
      - MOSI and chip select pads to registers, MISO clock to pad
-     - 4.533 and 4.442 at most
-     - routed, R50
+     - 4.883 and 4.135 at most
+     - routed, R57
    * - RGMII transmit
      - TXC edge after a data edge, 90 degrees of 125 MHz
      - 2.0
@@ -3353,7 +3353,7 @@ terms marked "assumed" are listed again at the end of this section.
    * - RGMII receive
      - pad to I/O logic
      - 0.050
-     - routed, R50
+     - routed, R57
    * - MDIO
      - MDIO set-up and hold needed at the PHY, each
      - 10
@@ -3369,19 +3369,19 @@ terms marked "assumed" are listed again at the end of this section.
    * - MDIO
      - MDC and MDIO clock to pad, MDIO pad to synchronizer
      - see the tables above
-     - routed, R50
+     - routed, R57
    * - SDRAM
      - board and device terms of section 10.3
      - section 10.3
      - assumed
    * - SDRAM
      - command path into the falling-edge I/O register, longest
-     - 2.778
-     - routed, R50
+     - 2.978
+     - routed, R57
    * - SDRAM
      - reset release into the falling-edge I/O registers, longest
-     - 2.104
-     - routed, R50
+     - 1.946
+     - routed, R57
    * - SDRAM
      - skew within the ``clk`` network
      - 0.3
@@ -3389,7 +3389,7 @@ terms marked "assumed" are listed again at the end of this section.
    * - SDRAM
      - set-up and reset recovery of the I/O register
      - 0.1
-     - routed, R50 (cell model of the SDF)
+     - routed, R57 (cell model of the SDF)
    * - SDRAM
      - DQ write word, bus release and read word
      - crossing bounds of section 10.3
