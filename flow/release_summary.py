@@ -57,6 +57,25 @@ def read_checksum(path):
     return found[-1]
 
 
+CLOCK_LINE = re.compile(r"^(Info|ERROR): Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz "
+                        r"\((PASS|FAIL) at ([0-9.]+) MHz\)$", re.M)
+
+
+def read_timing_stop(path):
+    """Clocks of a route that nextpnr ended at its own timing failure, from
+    the last clock summary of its log, or None when the log shows no such
+    failure. Such a seed is a failed seed whose checks never ran."""
+    if not path.is_file():
+        raise ValueError(f"{path} is missing")
+    found = CLOCK_LINE.findall(path.read_text(errors="replace"))
+    if not any(kind == "ERROR" and verdict == "FAIL" for kind, _name, _fmax, verdict, _target in found):
+        return None
+    clocks = {}
+    for _kind, name, fmax, _verdict, target in found:
+        clocks[name] = (target, fmax)
+    return [(name, target, fmax) for name, (target, fmax) in clocks.items()]
+
+
 def read_step(path):
     if not path.is_file():
         raise ValueError(f"{path} is missing")
@@ -88,6 +107,21 @@ def main():
                  + "   placement       route  bitstream sha256")
     for seed in args.seeds:
         folder = args.pnr / f"seed{seed}"
+        if not (folder / "checks.txt").is_file():
+            try:
+                stopped = read_timing_stop(folder / "nextpnr.log")
+                placement = read_checksum(folder / "place.log")
+            except ValueError as error:
+                stopped = None
+                errors.append(str(error))
+            if stopped:
+                seed_met[seed] = False
+                lines.append(f"{seed:>4}  " + "  ".join(f"{verdict:>9}" for verdict in
+                                                        ("failed", "not run", "not run", "not run"))
+                             + f"  {placement:>10}  {'-':>10}  nextpnr stopped at its timing failure")
+                for name, target, fmax in stopped:
+                    clock_rows.setdefault((name, target), {})[seed] = fmax
+                continue
         try:
             verdicts = read_checks(folder / "checks.txt")
             clocks = read_clocks(folder / "timing.txt")

@@ -80,3 +80,52 @@ def test_fails_without_checksum(tmp_path, log):
     result = run(tmp_path)
     assert result.returncode == 1, result.stdout
     assert f"seed1/{log} has no checksum" in result.stdout
+
+
+STOPPED_LOG = ("Info: Max frequency for clock '$glbnet$clk': 97.10 MHz (FAIL at 100.00 MHz)\n"
+               "Info: Max frequency for clock '$glbnet$clk_tx': 160.00 MHz (PASS at 125.00 MHz)\n"
+               "Info: Checksum: 0x20000001\n"
+               "Info: Max frequency for clock '$glbnet$clk_tx': 181.06 MHz (PASS at 125.00 MHz)\n"
+               "ERROR: Max frequency for clock             '$glbnet$clk': 98.36 MHz (FAIL at 100.00 MHz)\n"
+               "0 warnings, 1 error\n")
+
+
+def stop_seed_at_timing(root, seed, log=STOPPED_LOG):
+    folder = root / "pnr" / f"seed{seed}"
+    for name in ("checks.txt", "timing.txt", "bfc_top.bit"):
+        (folder / name).unlink()
+    (folder / "nextpnr.log").write_text(log)
+
+
+def test_seed_stopped_at_timing_is_a_failed_seed(tmp_path):
+    make_release(tmp_path)
+    stop_seed_at_timing(tmp_path, 1)
+    result = run(tmp_path)
+    assert result.returncode == 0, result.stdout
+    assert ("   1     failed    not run    not run    not run  0x10000001           -  "
+            "nextpnr stopped at its timing failure") in result.stdout
+    assert "other seeds meeting every check: 2 of 3" in result.stdout
+    clock = next(line for line in result.stdout.splitlines() if line.startswith("$glbnet$clk "))
+    assert clock.split()[2:4] == ["98.36", "109.83"]
+    tx = next(line for line in result.stdout.splitlines() if line.startswith("$glbnet$clk_tx "))
+    assert tx.split()[2] == "181.06"
+
+
+@pytest.mark.parametrize("log", [
+    "Info: Max frequency for clock '$glbnet$clk': 98.36 MHz (FAIL at 100.00 MHz)\nInfo: Program finished normally.\n",
+    "ERROR: Unable to route net 'x'\n",
+])
+def test_missing_checks_without_timing_stop_is_an_error(tmp_path, log):
+    make_release(tmp_path)
+    stop_seed_at_timing(tmp_path, 1, log)
+    result = run(tmp_path)
+    assert result.returncode == 1, result.stdout
+    assert "checks.txt is missing" in result.stdout
+
+
+def test_committed_seed_stopped_at_timing_fails(tmp_path):
+    make_release(tmp_path)
+    stop_seed_at_timing(tmp_path, 3)
+    result = run(tmp_path)
+    assert result.returncode == 1, result.stdout
+    assert "committed seed 3: failed" in result.stdout
