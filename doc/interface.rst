@@ -592,7 +592,8 @@ well.
      - RO
      - 0
      - [0] link up, [2:1] speed (0 10 Mb/s, 1 100 Mb/s, 2 1,000 Mb/s),
-       [3] full duplex, from the RGMII in-band status
+       [3] full duplex, from the RGMII in-band status. 0 while the port's
+       receive clock is absent (STATUS.link_a, link_b)
    * - 0x08E + 32p
      - MDIO_ADDRESS[p]
      - RW
@@ -1039,7 +1040,8 @@ Specification*, section 13.
    * - Receive A or B
      - LINK_STATUS[p] = 0, RX_FRAMES[p] = 0, so port p drops and counts
        each frame
-     - the link reads down until the next in-band status from the PHY
+     - the link reads down until the next in-band status from the PHY, and
+       RX_FRAMES[p] counts from 0
    * - SPI, ``spi_cs_n`` high
      - no access, a frame cut short has no effect
      - the first rising SCK edge after ``spi_cs_n`` falls is bit 1

@@ -2542,7 +2542,7 @@ tightest of their bounds.
      - 8.0 ns
    * - Link status, RX frame count
      - ``eth_*_rxc`` to ``clk``
-     - levels, Gray-coded counter
+     - levels, Gray-coded counter, reset release level
      - two flops
      - 8.0 ns
    * - Register access
@@ -3780,7 +3780,10 @@ duration and is counted as a loss.
 A port takes a frame only while it is enabled (NET_CONTROL), its link is up
 at 1,000 Mb/s full duplex by the in-band RGMII status, its receive clock is
 present, its transmitter is out of reset and its FIFO has room for the whole
-frame. The decision is made once per frame at its first byte. A beam frame
+frame. The decision is made once per frame at its first byte. The link and
+the receive clock's presence are those of STATUS.link_a and link_b
+(*hualpen-bfc Interface*, section 4.3): the port's view
+rises in the same array cycle as STATUS and falls one cycle after it. A beam frame
 that cannot be taken is dropped whole at the packetizer and counted in
 FRAMES_DROPPED. A dump frame or a full transient buffer waits for room but
 is dropped and counted when the port is unavailable. A transient frame that

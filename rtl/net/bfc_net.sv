@@ -12,6 +12,7 @@ module bfc_net
   input  logic                                  por_n,
   input  logic                                  tx_rst_n,
   input  logic [1:0]                            rx_rst_n,
+  input  logic [1:0]                            rx_clock_present,
   input  logic                                  clk_tx,
   input  logic                                  clk_tx90,
 
@@ -586,15 +587,16 @@ module bfc_net
 
     // receive status
     bfc_rgmii_rx_status rx_status (
-      .clk          (clk),
-      .por_n        (loss_por_n[p]),
-      .rx_rst_n     (rx_rst_n[p]),
-      .rgmii_rxc    (rgmii_rxc[p]),
-      .rgmii_rx_ctl (rgmii_rx_ctl[p]),
-      .rgmii_rxd    (rgmii_rxd[p]),
-      .link_status  (status),
-      .link_ready   (link_ready),
-      .rx_frames    (received)
+      .clk           (clk),
+      .por_n         (loss_por_n[p]),
+      .rx_rst_n      (rx_rst_n[p]),
+      .clock_present (rx_clock_present[p]),
+      .rgmii_rxc     (rgmii_rxc[p]),
+      .rgmii_rx_ctl  (rgmii_rx_ctl[p]),
+      .rgmii_rxd     (rgmii_rxd[p]),
+      .link_status   (status),
+      .link_ready    (link_ready),
+      .rx_frames     (received)
     );
 
     assign link_status[p] = status;

@@ -5,6 +5,7 @@ module bfc_rgmii_rx_status (
   input  logic        clk,
   input  logic        por_n,
   input  logic        rx_rst_n,
+  input  logic        clock_present,
 
   input  logic        rgmii_rxc,
   input  logic        rgmii_rx_ctl,
@@ -15,31 +16,19 @@ module bfc_rgmii_rx_status (
   output logic [31:0] rx_frames
 );
 
-  localparam int CLOCK_TIMEOUT = 1024;
-
-  // ------------------------------------------------------------------ receive clock resets
+  // ------------------------------------------------------------------ receive clock reset
   // verilator lint_off PROCASSINIT
   logic rx_reset_source_n = 1'b0;
-  logic por_source_n      = 1'b0;
   // verilator lint_on PROCASSINIT
   logic rxc_rst_n;
-  logic rxc_por_n;
 
-  always_ff @(posedge clk) begin
-    rx_reset_source_n <= rx_rst_n;
-    por_source_n      <= por_n;
-  end
+  always_ff @(posedge clk)
+    rx_reset_source_n <= rx_rst_n && por_n;
 
   bfc_reset_sync rx_reset_sync (
     .clk         (rgmii_rxc),
     .async_rst_n (rx_reset_source_n),
     .rst_n       (rxc_rst_n)
-  );
-
-  bfc_reset_sync por_reset_sync (
-    .clk         (rgmii_rxc),
-    .async_rst_n (por_source_n),
-    .rst_n       (rxc_por_n)
   );
 
   // ------------------------------------------------------------------ input cells
@@ -67,16 +56,13 @@ module bfc_rgmii_rx_status (
   logic [3:0] rxc_status;
   logic       receiving;
   logic       frame_start;
-  logic [3:0] heartbeat;
 
   always_ff @(posedge rgmii_rxc or negedge rxc_rst_n) begin
     if (!rxc_rst_n) begin
       rxc_status  <= '0;
       receiving   <= 1'b1;
       frame_start <= 1'b0;
-      heartbeat   <= '0;
     end else begin
-      heartbeat   <= heartbeat + 1'b1;
       receiving   <= rise[4];
       frame_start <= rise[4] && !receiving;
       if (!rise[4] && !fall[4] && rise[3:0] == fall[3:0])
@@ -85,12 +71,28 @@ module bfc_rgmii_rx_status (
   end
 
   // ------------------------------------------------------------------ frame count
+  // The receive side of the counter clears only on receive clock edges, so
+  // the array side stays in reset until the receive side has left its own.
+  // A count left over from a reset without a receive clock is never read.
+  logic rxc_released;
+  logic count_rst_n;
+
+  bfc_sync_bit release_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (rxc_rst_n),
+    .q     (rxc_released)
+  );
+
+  always_ff @(posedge clk)
+    count_rst_n <= por_n && rx_rst_n && rxc_released;
+
   bfc_gray_counter_sync #(.WIDTH(32)) frame_counter (
     .source_clk        (rgmii_rxc),
-    .source_rst_n      (rxc_por_n),
+    .source_rst_n      (rxc_rst_n),
     .source_increment  (frame_start),
     .destination_clk   (clk),
-    .destination_rst_n (por_n),
+    .destination_rst_n (count_rst_n),
     .destination_count (rx_frames)
   );
 
@@ -99,11 +101,8 @@ module bfc_rgmii_rx_status (
   // when two successive samples agree, so a change never shows a mixed word.
   (* async_reg = "true" *) logic [3:0] status_meta;
   (* async_reg = "true" *) logic [3:0] status_stable;
-  (* async_reg = "true" *) logic [2:0] heartbeat_sync;
-  logic [3:0]  status_previous;
-  logic [3:0]  status_held;
-  logic [$clog2(CLOCK_TIMEOUT)-1:0] silence;
-  logic        clock_present;
+  logic [3:0] status_previous;
+  logic [3:0] status_held;
 
   always_ff @(posedge clk) begin
     if (!por_n) begin
@@ -111,36 +110,25 @@ module bfc_rgmii_rx_status (
       status_stable   <= '0;
       status_previous <= '0;
       status_held     <= '0;
-      heartbeat_sync  <= '0;
-      silence         <= '0;
-      clock_present   <= 1'b0;
     end else begin
       status_meta     <= rxc_status;
       status_stable   <= status_meta;
       status_previous <= status_stable;
       if (status_stable == status_previous)
         status_held <= status_stable;
-
-      // receive clock watchdog
-      heartbeat_sync <= {heartbeat_sync[1:0], heartbeat[3]};
-      if (heartbeat_sync[2] != heartbeat_sync[1]) begin
-        silence       <= '0;
-        clock_present <= 1'b1;
-      end else if (silence == '1) begin
-        clock_present <= 1'b0;
-      end else begin
-        silence <= silence + 1'b1;
-      end
     end
   end
 
+  // ------------------------------------------------------------------ link
+  // Presence is the register block's clock monitor, the rule that STATUS
+  // shows. link_ready rises with STATUS.link and falls one cycle after it.
   always_ff @(posedge clk) begin
     if (!por_n) begin
       link_status <= '0;
       link_ready  <= 1'b0;
     end else begin
       link_status <= clock_present ? status_held : 4'd0;
-      link_ready  <= clock_present && status_held == 4'b1101;
+      link_ready  <= clock_present && link_status == 4'b1101;
     end
   end
 

@@ -43,7 +43,6 @@ module bfc_register_bus (
       bus_write      <= 1'b0;
       bus_address    <= '0;
       bus_write_data <= '0;
-      read_data      <= '0;
     end else begin
       bus_request <= 1'b0;
 
@@ -56,10 +55,15 @@ module bfc_register_bus (
         bus_write_data <= request_data;
       end
 
-      if (busy && bus_done) begin
-        busy <= 1'b0;
-        if (!bus_write) read_data <= bus_read_data;
-      end
+      if (busy && bus_done) busy <= 1'b0;
     end
+
+  // ---------------------------------------------------------------- read word
+  // The SPI slave loads this word on SCK alone. A loss of lock asserts the
+  // power-on reset and stops the clock together, so the word clears without
+  // a clock edge and every read in the reset returns 0.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)                              read_data <= '0;
+    else if (busy && bus_done && !bus_write) read_data <= bus_read_data;
 
 endmodule

@@ -64,6 +64,7 @@ module bfc_regs
   output logic [12:0]                           ring_slot0,
   output logic [2:0]                            ring_epoch0,
   output logic [CONVERTERS-1:0]                 converter_clock_present,
+  output logic [1:0]                            receive_clock_present,
 
   // ---------------------------------------------------------------- engine array
   output logic                                  weight_valid,
@@ -279,7 +280,6 @@ module bfc_regs
 
   // ---------------------------------------------------------------- clock monitors
   logic [6:0][31:0] clock_rate;
-  logic [1:0]       receive_clock_present;
 
   bfc_clock_monitor #(
     .GATE_CYCLES    (GATE_CYCLES),

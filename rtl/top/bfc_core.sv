@@ -278,6 +278,7 @@ module bfc_core
   logic [1:0][31:0]                       frames_sent;
   logic [1:0][31:0]                       rx_frames;
   logic [1:0][3:0]                        link_status;
+  logic [1:0]                             receive_clock_present;
 
   logic                                   record_valid;
   logic [RECORD_BITS-1:0]                 record_data;
@@ -303,6 +304,7 @@ module bfc_core
     .por_n                (net_por_n),
     .tx_rst_n             (tx_array_rst_n),
     .rx_rst_n             ({rx_b_array_rst_n, rx_a_array_rst_n}),
+    .rx_clock_present     (receive_clock_present),
     .clk_tx               (clk_tx),
     .clk_tx90             (clk_tx90),
     .beam_strobe          (beam_strobe),
@@ -445,6 +447,7 @@ module bfc_core
     .integration_phase          (integration_phase),
     .int_length                 (int_length),
     .converter_clock_present    (),
+    .receive_clock_present      (receive_clock_present),
     .weight_valid               (weight_valid),
     .weight_ready               (weight_ready),
     .weight_refused             (weight_refused),

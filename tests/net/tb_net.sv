@@ -73,6 +73,11 @@ module tb_net;
   logic                                 por_n    = 1'b0;
   logic                                 tx_rst_n = 1'b0;
   logic [1:0]                           rx_rst_n = 2'b00;
+  logic [1:0]                           rx_clock_present;
+
+  // The register block's clock monitor sees both receive clocks, which never
+  // stop here.
+  assign rx_clock_present = {2{por_n}};
 
   logic                                 beam_strobe = 1'b0;
   logic                                 beam_first  = 1'b0;
@@ -145,6 +150,7 @@ module tb_net;
     .por_n                (por_n),
     .tx_rst_n             (tx_rst_n),
     .rx_rst_n             (rx_rst_n),
+    .rx_clock_present     (rx_clock_present),
     .clk_tx               (clk_tx),
     .clk_tx90             (clk_tx90),
     .beam_strobe          (beam_strobe),
@@ -273,7 +279,8 @@ module tb_net;
   // ==================================================================== receive side of the PHYs
   // In-band status is driven between frames and a short frame now and then,
   // with data changing a quarter period after each RXC edge (PHY receive delay).
-  // Frames that start while the receiver is in reset are sent but not counted.
+  // Frames that start while the receiver is in reset are sent but not counted,
+  // and the receive reset clears the count.
   // No frame starts once rx_stop is set, so the final counts can settle.
   logic link_up [2];
   int   rx_sent [2];
@@ -306,6 +313,8 @@ module tb_net;
       forever begin
         logic [3:0] status;
         status = link_up[p] ? 4'b1101 : 4'b1100;
+        if (!rx_rst_n[p])
+          counted = 0;
         @(negedge rxc[p]);
         #(rx_half[p] / 2.0);
         control = 1'b0;

@@ -65,6 +65,7 @@ module tb_bfc_regs;
   logic [12:0] ring_slot0;
   logic [2:0]  ring_epoch0;
   logic [3:0]  converter_clock_present;
+  logic [1:0]  receive_clock_present;
 
   logic        weight_valid;
   logic        weight_ready = 1'b0;

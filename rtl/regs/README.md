@@ -245,7 +245,8 @@ edges fall between two array samples, and a rate above 262 MHz wraps. A
 stopped clock reads 0 after one full gate.
 
 converter_clock_present falls after 4 array cycles without a step, and the
-same rule gives the receive clock presence of each port for STATUS. A 75 MHz
+same rule gives the receive clock presence of each port for STATUS and for
+the network unit's frame decision. A 75 MHz
 clock sampled at 100 MHz never stands still for two samples in a row, and any
 clock below about 25 MHz reads as absent. The flag falls at most 10 cycles
 after the last edge of a lost clock, and 9 cycles were measured. The flag also
@@ -311,7 +312,7 @@ The block has the crossings below.
 |---|---|---|
 | request toggle, spi_sck to clk | bfc_sync_bit | metastability only |
 | request fields, spi_sck to clk | captured after the toggle passes two flops | 40 ns from field change to capture |
-| read word, clk to spi_sck | loaded 8 SCK periods after the toggle | 240 ns at 25 MHz |
+| read word, clk to spi_sck | loaded 8 SCK periods after the toggle, cleared by por_n without a clock edge | 240 ns at 25 MHz |
 | edge counts, monitored clocks to clk | 4-bit Gray code and bfc_sync_bit | one source clock period of skew |
 | reset requests, clk to other domains | bfc_reset_sync | asynchronous assertion |
 | pll_lock to clk | bfc_reset_sync | asynchronous assertion |
