@@ -669,15 +669,21 @@ The fields below need more than their name.
    * - STATUS.pps_error
      - PPS_ERRORS is not zero
    * - STATUS.converter_aligned[n], CONV_STATUS[n].aligned
-     - converter n's samples are valid and used. 0 while its clock is
-       absent (CONV_STATUS[n].clock present = 0).
+     - the last alignment of converter n has locked its lanes and restored
+       normal data (*hualpen-bfc Station Beamformer Specification*, section
+       12.3, steps 2 to 5), no realignment has started since, and its clock
+       is present. Its samples are used only while CONV_STATUS[n].lost is 0.
    * - STATUS.link_a, link_b
      - the port can take frames: LINK_STATUS[p] reads link up, 1,000 Mb/s
        and full duplex (0xD), and the clock monitor counts the port's
        receive clock (the clock is absent after 4 array cycles without an
        edge)
    * - CONV_STATUS.lost
-     - the converter was aligned since power-on and is not aligned now
+     - the converter is not joined to the running data path, and its
+       elements are zero. This holds from the power-on reset, from an array
+       reset or a start of the stopped data path until the converter joins,
+       and from a loss until it rejoins. A converter whose arrival stays
+       outside the window stays lost.
    * - CONV_STATUS.clock present
      - the converter's geared clock was counted in the last 1 ms gate
    * - CONV_STATUS.arrival phase
@@ -1026,9 +1032,9 @@ Specification*, section 13.
        TRANSIENT_STATUS.clearing = 1 for 8,192 array cycles, and a trigger
        in that time is ignored and counted in TRIGGERS_IGNORED
    * - Capture n
-     - CONV_STATUS[n].aligned = 0, lost = 1 if it was aligned, CONV_LOSSES
-       + 1 at assertion. Converter n's elements are zero and its mask bit set
-       in each packet.
+     - CONV_STATUS[n].aligned = 0, lost = 1, CONV_LOSSES + 1 at assertion
+       if the converter was valid. Converter n's elements are zero and its
+       mask bit set in each packet.
      - the converter starts aligning. It rejoins only after its
        realignment, with CONV_REJOIN latched.
    * - Transmit

@@ -422,7 +422,10 @@ over the station SPI with the registers of the interface document (section
        converter SPI, aligns its lanes and frame, and returns it to normal
        data by itself, at power-on and after every loss. Poll
        STATUS.converter_aligned until all four bits read 1, and read
-       CONV_STATUS[n] for a converter that does not align.
+       CONV_STATUS[n] for a converter that does not align. After the start
+       (step 7), CONV_STATUS[n].lost reads 0 for every converter whose
+       samples are used. A converter with lost 1 and arrival in window 0
+       does not join.
    * - 4
      - PHY set-up
      - Read each PHY through MDIO_ADDRESS, MDIO_CONTROL and MDIO_READ_DATA

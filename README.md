@@ -367,8 +367,7 @@ history in `doc/release.rst`.
     first alignment after power-on and then keep the last alignment's values through a
     loss, a reset and a realignment, as the interface document now states (commit
     2b5f6e3, checked by `make align-faults` on the dead-lane and bad-lane cases).
-    CONV_STATUS.aligned rises when the lanes lock, about 3.3 us before the converter
-    rejoins, so aligned and lost both read 1 for that time. The MDIO master now releases the line 40 ns
+    The MDIO master now releases the line 40 ns
     after the last address edge, 10 ns more than the assumed hold and board delay,
     and the PHY model's turnaround probe drives the line low, which a real PHY would
     not do.
