@@ -1163,7 +1163,9 @@ below. Header fields are held for the whole frame.
    * - Total length
      - 20 + UDP length
    * - Identification
-     - per port, +1 for each frame sent
+     - per port, 0 for the first frame after the power-on reset and each
+       array reset, then +1 for each frame taken whole into the port's
+       transmit FIFO
    * - Flags and fragment offset
      - 0x4000 (DF)
    * - TTL, protocol

@@ -207,14 +207,13 @@ history in `doc/release.rst`.
     samples c0 - 3 to c0 + 13 are invalid. The specification now states it; the
     testbench's model of it was not compared line by line with the new text.
 14. Network counts: DUMPS_SENT counts a dump when its last frame enters the FIFO; a
-    dump cut by an array reset before any packet is staged is counted nowhere; the
-    IPv4 identification restarts at an array reset; beam-strobe spacing is held by
-    simulation assertions only; the MAC sees the link state about 100 ns late; reset
-    losses are counted within 24 cycles of assertion and shorter resets were not
-    tested; the top-level FRAMES_DROPPED checks are upper bounds (the exact balance
-    is checked in `tests/net`). `DUMP_READY_LATENCY` of the network must match the
-    engine array's registered handshake, and a mismatch shows only as the
-    packetizer's index error in simulation.
+    dump cut by an array reset before any packet is staged is counted nowhere;
+    beam-strobe spacing is held by simulation assertions only; the MAC sees the link
+    state about 100 ns late; reset losses are counted within 24 cycles of assertion
+    and shorter resets were not tested; the top-level FRAMES_DROPPED checks are
+    upper bounds (the exact balance is checked in `tests/net`). `DUMP_READY_LATENCY`
+    of the network must match the engine array's registered handshake, and a
+    mismatch shows only as the packetizer's index error in simulation.
 15. The top-level PHY management run (`tests/top/test_top_mdio.py`) reads link, speed
     and duplex of both PHYs through the MDIO registers, writes a PHY register and reads
     it back, and checks the STATUS link bits through link changes, against a clause 22
