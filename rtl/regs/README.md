@@ -196,9 +196,10 @@ reduces the restart block m0 = c0 div 2048 (the top 53 bits of c0) modulo
 7,281 x 8, and the first three steps of the second pass split the result
 into ring_slot0 = m0 mod 7,281 and ring_epoch0 = (m0 div 7,281) mod 8. Both
 outputs change at the edge that starts the data path, before start_strobe,
-and hold until the next start, also through an array reset. For
-c0 = 25,000,000 and INT_LENGTH 104,167 the results are slot 16 and frame
-104,163 of c0, slot 12 of the label, ring slot 4,926 and epoch 1.
+and hold until the next start, also through an array reset. In `bfc_core`
+the first sample read after a start carries c0 - 3. For c0 = 25,000,000 and
+INT_LENGTH 104,167 the results are slot 16 and frame 104,163 of c0, slot 13
+and frame 104,163 of that label, ring slot 4,926 and epoch 1.
 
 The slot grid takes its start values at the clock edge that opens E_k. E_k
 is slot phase 0 of the slot whose count at the pins is c0, slot_count is
@@ -217,17 +218,18 @@ from the restart, which is 2^64 / 25,000,000 s (over 23,000 years) away.
 
 ### 4.4 Parameters
 
-The parameters below are set at integration.
+The parameters below are set at integration. The design uses the values of
+the `bfc_core` column.
 
-| Parameter | Default | Meaning |
-|---|---|---|
-| READ_PHASE | 2 | slot cycle in which the capture mailboxes are read |
-| PIN_LATENCY_SLOTS | 4 | whole slots from the converter pins to the mailbox read |
-| CYCLES_PER_SECOND | 100,000,000 | flywheel period in array cycles |
-| COUNT_PER_SECOND | 25,000,000 | pps_count increment per flywheel period |
-| STARTUP_CYCLES | 65,536 | cycles of lock before the power-on reset is released |
-| GATE_CYCLES | 100,000 | clock rate gate, 1 ms |
-| WEIGHT_WAIT_CYCLES | 64 | longest wait for the engine array to take a weight |
+| Parameter | `bfc_core` | Default | Meaning |
+|---|---|---|---|
+| READ_PHASE | 3 | 2 | slot cycle in which the capture mailboxes are read |
+| PIN_LATENCY_SLOTS | 3 | 4 | slots from the slot in which a sample is at the converter pins to the slot in which it is read, so slot_count trails the count at the pins by this number |
+| CYCLES_PER_SECOND | 100,000,000 | 100,000,000 | flywheel period in array cycles |
+| COUNT_PER_SECOND | 25,000,000 | 25,000,000 | pps_count increment per flywheel period |
+| STARTUP_CYCLES | 65,536 | 65,536 | cycles of lock before the power-on reset is released |
+| GATE_CYCLES | 100,000 | 100,000 | clock rate gate, 1 ms |
+| WEIGHT_WAIT_CYCLES | 64 | 64 | longest wait for the engine array to take a weight |
 
 A simulation may shorten the second with CYCLES_PER_SECOND and
 COUNT_PER_SECOND, for example to 30,000 cycles and 7,500 counts, so that
