@@ -908,11 +908,13 @@ product over the valid snapshots.
 
 Integration m covers frames m x INT_LENGTH to (m + 1) x INT_LENGTH - 1, and
 its dump is labelled with c of its first snapshot, 24 x m x INT_LENGTH for a
-full integration. INT_LENGTH is 1 to 1,041,667 frames (0.96 us to 1 s),
-104,167 frames being 0.1 s, and a new value is applied at the first restart
-whose latch point follows the write (section 2.4). Lengths down to a few
-snapshots serve the testbench, where an integration of 0.1 s (10^7 cycles)
-is too long.
+full integration. After a start or restart the first snapshot is that of the
+first frame f with 6f at or above b1 = ceil((c0 - 3) / 4), the run's first
+beam sample, and the partial dump that it opens is labelled 24f.
+INT_LENGTH is 1 to 1,041,667 frames (0.96 us to 1 s), 104,167 frames being
+0.1 s, and a new value is applied at the first restart whose latch point
+follows the write (section 2.4). Lengths down to a few snapshots serve the
+testbench, where an integration of 0.1 s (10^7 cycles) is too long.
 
 6.3 Dump protocol
 -----------------

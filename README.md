@@ -273,17 +273,17 @@ history in `doc/release.rst`.
     bench goes beyond what the design sees, and a sample read a cycle late is not
     planted.
 18. The engine array needs its input strobes consecutive and 16 cycles apart (held by a
-    simulation assertion only); the first period after a start gives no beam output and
-    covariance starts at the third sample; a swap never lands on the first strobe after
-    a restart; `weight_ready` stays low for 48 cycles after each accepted weight write
-    and the register bus must drop `weight_valid` the cycle after it. The reset copies
-    rely on their start value. Some broadcasts inside the array are still used
-    unregistered (the engines' dump words into the OR tree, the chain into the
-    collector, the channel tile's `fresh` into the reset of the 200 pair counts, which
-    is the worst path of the array on seed 2 out of context and makes the design
-    before the reader fix miss 133 MHz on that seed). The dump reader sees a word
-    that it waits for one cycle later than before its flag copies, which the
-    specification does not bound.
+    simulation assertion only); the first output of a run is a beam sample, and
+    covariance starts at the first snapshot at or after it (specification 6.2); a swap
+    never lands on the first strobe after a restart; `weight_ready` stays low for 48
+    cycles after each accepted weight write and the register bus must drop
+    `weight_valid` the cycle after it. The reset copies rely on their start value. Some
+    broadcasts inside the array are still used unregistered (the engines' dump words
+    into the OR tree, the chain into the collector, the channel tile's `fresh` into the
+    reset of the 200 pair counts, which is the worst path of the array on seed 2 out of
+    context and makes the design before the reader fix miss 133 MHz on that seed). The
+    dump reader sees a word that it waits for one cycle later than before its flag
+    copies, which the specification does not bound.
 19. At an armed restart while running the channel tile takes the first downconverter
     output after the timing unit's start strobe as the start of a run. The marker that
     finds it relies on the fixed two-read capture hold line and the 23-cycle
