@@ -939,8 +939,12 @@ design's events, and events against each other.
      - the frame in progress keeps the values taken at its start, the next
        frame uses the new ones
    * - REQUANT_SHIFT written
-     - applies from the next beam sample formed, so one packet can carry two
-       scalings. The header does not carry the shift.
+     - beam sample b takes the new shift when the count at the converter
+       pins reached 4b less than 96 array cycles before the falling SCK edge
+       that performs the write (section 3), or after that edge. It keeps the
+       old shift when the count reached 4b 97 or more cycles before the
+       edge, and between the two either shift can apply. One packet can
+       therefore carry two scalings. The header does not carry the shift.
    * - NET_CONTROL.enable cleared during a frame
      - the frame in progress is sent whole, later frames are dropped and
        counted
