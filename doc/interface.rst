@@ -496,7 +496,8 @@ well.
      - RO
      - 0
      - [0] window open, [1] clearing pass (after every array reset,
-       armed restart and power-on reset, section 6.2), [2] a block was
+       armed restart and power-on reset, and at every start of the data
+       path, section 6.2), [2] a block was
        dropped since the last trigger that opened a window, [3] buffered,
        a transient frame waits in the transient buffer of port A or B until
        that port's frame writer has read it out or dropped it
@@ -959,8 +960,9 @@ design's events, and events against each other.
      - the realignment stops and starts again after release
    * - Trigger while a window is open, while the data path is stopped,
        during the clearing pass of 8,192 cycles after an array reset
-       release, a power-on reset or an armed restart, or in the cycle of an
-       abort, a restart or an array reset release
+       release, a power-on reset or an armed restart and at every start of
+       the data path, or in the cycle of an abort, a restart or an array
+       reset release
      - ignored and counted in TRIGGERS_IGNORED
    * - Trigger taken
      - the window holds the P blocks before and the Q blocks from the block

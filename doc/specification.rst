@@ -1600,11 +1600,14 @@ been released, or until an array reset, a restart or an abort ends it (rules
    follows every power-on reset (section 13). An armed restart while running
    ends the window and starts the same pass at the restart. The readout then
    stops after the frame in progress and makes no further access to the table.
-   A block takes 512 records of 16 cycles, and its last record reaches the
-   writer at least 8,176 + 23 cycles after the restart, so the first block
-   that can become valid is complete after the pass has ended, and the pass
-   never clears an entry of the new pass. The SDRAM controller is reset only
-   by power-on and keeps refreshing through an array reset.
+   Every start of the data path from the stopped state, the first after
+   power-on included, starts the same pass again, and a trigger in the first
+   8,192 cycles of every run is therefore ignored and counted. A block takes
+   512 records of 16 cycles, and its last record reaches the writer at least
+   8,176 + 23 cycles after the start or restart, so the first block that can
+   become valid is complete after the pass has ended, and the pass never
+   clears an entry of the new pass. The SDRAM controller is reset only by
+   power-on and keeps refreshing through an array reset.
 
 6. At each restart the transient unit latches the absolute block number
    m0 = b0 div 512 of the restart, with b0 = c0 div 4 (m0 = c0 div 2,048), and
