@@ -23,7 +23,7 @@ The common modules below are used by other units as well.
 | bfc_sync_bit | rtl/common | two-stage synchronizer with synchronous reset |
 | bfc_reset_sync | rtl/common | asynchronous assertion, release after two destination edges |
 | bfc_gray_counter_sync | rtl/common | event count carried across clocks in Gray code |
-| bfc_clock_detect | rtl/regs | toggle-based clock loss detector for the capture unit |
+| bfc_clock_detect | rtl/regs | toggle-based clock loss detector, used by no unit of the design (only by tb_bfc_regs). Its output is free during and just after a reset. It falls while the monitored side is in reset, even with the clock running, and a clock that stopped with its toggle high reads present for four cycles after the clk-side reset |
 | bfc_event_counter | rtl/regs | saturating counter with write clear |
 
 ## 2 SPI Access
