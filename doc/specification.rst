@@ -549,10 +549,105 @@ and the accumulator width DDC_ACC_WIDTH. The commutation sign of each tap is
 folded into its coefficient. The generator forces an integer null of the
 filter at fs/4, where a DC input lands after mixing.
 
-The 16 products are accumulated exactly in DDC_ACC_WIDTH bits, the exact
-extreme over all 12-bit inputs recorded in the package. The result is
-rounded half up (add 2^(s-1), shift right arithmetically by
-s = DDC_OUTPUT_SHIFT) and limited to -32,767 to 32,767.
+The 16 products of an output are given below in the product order of the
+package, in which product p takes tap k = 15 - p and its partner 30 - k.
+The operand of an I pair is x[4b - k] - x[4b - 30 + k], that of a Q pair
+x[4b - k] + x[4b - 30 + k], and the centre tap takes x[4b - 15] alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 14 22 44
+
+   * - p
+     - k
+     - 30 - k
+     - Coefficient
+     - Operand
+   * - 0
+     - 15
+     - 15
+     - -123,560
+     - Q centre, alone
+   * - 1
+     - 14
+     - 16
+     - -111,711
+     - I pair, subtracted
+   * - 2
+     - 13
+     - 17
+     - 79,620
+     - Q pair, added
+   * - 3
+     - 12
+     - 18
+     - 39,539
+     - I pair, subtracted
+   * - 4
+     - 11
+     - 19
+     - -5,542
+     - Q pair, added
+   * - 5
+     - 10
+     - 20
+     - 14,831
+     - I pair, subtracted
+   * - 6
+     - 9
+     - 21
+     - -19,310
+     - Q pair, added
+   * - 7
+     - 8
+     - 22
+     - -12,866
+     - I pair, subtracted
+   * - 8
+     - 7
+     - 23
+     - 3,743
+     - Q pair, added
+   * - 9
+     - 6
+     - 24
+     - -3,282
+     - I pair, subtracted
+   * - 10
+     - 5
+     - 25
+     - 5,604
+     - Q pair, added
+   * - 11
+     - 4
+     - 26
+     - 4,026
+     - I pair, subtracted
+   * - 12
+     - 3
+     - 27
+     - -1,709
+     - Q pair, added
+   * - 13
+     - 2
+     - 28
+     - 17
+     - I pair, subtracted
+   * - 14
+     - 1
+     - 29
+     - -626
+     - Q pair, added
+   * - 15
+     - 0
+     - 30
+     - -270
+     - I pair, subtracted
+
+The eight I products and the eight Q products are each accumulated exactly
+in DDC_ACC_WIDTH bits, the exact extreme over all 12-bit inputs recorded in
+the package. Each sum is rounded half up (add 2^13, shift right
+arithmetically by DDC_OUTPUT_SHIFT = 14) and limited to -32,767 to 32,767.
 
 The downconverter must meet the limits below. Their check, planned under
 ``make model-test``, compares the folded model with an unfolded

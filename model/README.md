@@ -10,7 +10,7 @@ The downconverter coefficients are designed in `ddc.py` and written to `rtl/gen/
 
 ## 2 Downconverter
 
-The filter is a 31-tap symmetric lowpass designed by weighted least squares over three bands, with an exact zero at fs/4 as a constraint. The bands are the passband 0 to 2 MHz (weight 1), the alias band 4.25 to 8.25 MHz (weight 10) and the image band 10.5 to 12.5 MHz (weight 300). The taps are scaled so that the largest response is 2^19 and rounded. The centre tap is then moved by the rounding residue, so the zero at fs/4 holds exactly in integers and a DC input gives an output of exactly zero. The output is the accumulator shifted right by 14 after adding half an LSB, saturated to +/-32767. Product p uses tap k = 15 - p, as listed in the generated package.
+The filter is a 31-tap symmetric lowpass designed by weighted least squares over three bands, with an exact zero at fs/4 as a constraint. The bands are the passband 0 to 2 MHz (weight 1), the alias band 4.25 to 8.25 MHz (weight 10) and the image band 10.5 to 12.5 MHz (weight 300). The taps are scaled so that the largest response is 2^19 and rounded. The centre tap is then moved by the rounding residue, so the zero at fs/4 holds exactly in integers and a DC input gives an output of exactly zero. The output is the accumulator shifted right by 14 after adding half an LSB, saturated to +/-32767. Product p uses tap k = 15 - p, as listed in the generated package and with its integer coefficient in the *hualpen-bfc Station Beamformer Specification*, section 4.2.
 
 The figures below come from `python3 -m bfc_model.ddc`.
 
