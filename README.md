@@ -366,10 +366,9 @@ history in `doc/release.rst`.
     first alignment after power-on and then keep the last alignment's values through a
     loss, a reset and a realignment, as the interface document now states (commit
     2b5f6e3, checked by `make align-faults` on the dead-lane and bad-lane cases).
-    The MDIO master now releases the line 40 ns
-    after the last address edge, 10 ns more than the assumed hold and board delay,
-    and the PHY model's turnaround probe drives the line low, which a real PHY would
-    not do.
+    The MDIO master now releases the line 40 ns after the last address edge, 10 ns
+    more than the assumed hold and board delay, and the PHY model's turnaround probe
+    drives the line low, which a real PHY would not do.
 28. The two array-clock fixes after R30 (dump reader flag copies, beam packetizer
     header pair, `runs/ooc_engine.md` section 10, `runs/ooc_net.md` section 6) are
     in the routed netlists of R42 and R44, where neither path failed. The dump reader relies on takes at least two
