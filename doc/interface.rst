@@ -496,7 +496,8 @@ well.
      - RO
      - 0
      - [0] window open, [1] clearing pass (after every array reset,
-       armed restart and power-on reset, section 6.2), [2] a block was
+       armed restart and power-on reset, and at every start of the data
+       path, section 6.2), [2] a block was
        dropped since the last trigger that opened a window, [3] buffered,
        a transient frame waits in the transient buffer of port A or B until
        that port's frame writer has read it out or dropped it
@@ -670,15 +671,21 @@ The fields below need more than their name.
    * - STATUS.pps_error
      - PPS_ERRORS is not zero
    * - STATUS.converter_aligned[n], CONV_STATUS[n].aligned
-     - converter n's samples are valid and used. 0 while its clock is
-       absent (CONV_STATUS[n].clock present = 0).
+     - the last alignment of converter n has locked its lanes and restored
+       normal data (*hualpen-bfc Station Beamformer Specification*, section
+       12.3, steps 2 to 5), no realignment has started since, and its clock
+       is present. Its samples are used only while CONV_STATUS[n].lost is 0.
    * - STATUS.link_a, link_b
      - the port can take frames: LINK_STATUS[p] reads link up, 1,000 Mb/s
        and full duplex (0xD), and the clock monitor counts the port's
        receive clock (the clock is absent after 4 array cycles without an
        edge)
    * - CONV_STATUS.lost
-     - the converter was aligned since power-on and is not aligned now
+     - the converter is not joined to the running data path, and its
+       elements are zero. This holds from the power-on reset, from an array
+       reset or a start of the stopped data path until the converter joins,
+       and from a loss until it rejoins. A converter whose arrival stays
+       outside the window stays lost.
    * - CONV_STATUS.clock present
      - the converter's geared clock was counted in the last 1 ms gate
    * - CONV_STATUS.arrival phase
@@ -934,8 +941,12 @@ design's events, and events against each other.
      - the frame in progress keeps the values taken at its start, the next
        frame uses the new ones
    * - REQUANT_SHIFT written
-     - applies from the next beam sample formed, so one packet can carry two
-       scalings. The header does not carry the shift.
+     - beam sample b takes the new shift when the count at the converter
+       pins reached 4b less than 96 array cycles before the falling SCK edge
+       that performs the write (section 3), or after that edge. It keeps the
+       old shift when the count reached 4b 97 or more cycles before the
+       edge, and between the two either shift can apply. One packet can
+       therefore carry two scalings. The header does not carry the shift.
    * - NET_CONTROL.enable cleared during a frame
      - the frame in progress is sent whole, later frames are dropped and
        counted
@@ -950,8 +961,9 @@ design's events, and events against each other.
      - the realignment stops and starts again after release
    * - Trigger while a window is open, while the data path is stopped,
        during the clearing pass of 8,192 cycles after an array reset
-       release, a power-on reset or an armed restart, or in the cycle of an
-       abort, a restart or an array reset release
+       release, a power-on reset or an armed restart and at every start of
+       the data path, or in the cycle of an abort, a restart or an array
+       reset release
      - ignored and counted in TRIGGERS_IGNORED
    * - Trigger taken
      - the window holds the P blocks before and the Q blocks from the block
@@ -1027,9 +1039,9 @@ Specification*, section 13.
        TRANSIENT_STATUS.clearing = 1 for 8,192 array cycles, and a trigger
        in that time is ignored and counted in TRIGGERS_IGNORED
    * - Capture n
-     - CONV_STATUS[n].aligned = 0, lost = 1 if it was aligned, CONV_LOSSES
-       + 1 at assertion. Converter n's elements are zero and its mask bit set
-       in each packet.
+     - CONV_STATUS[n].aligned = 0, lost = 1, CONV_LOSSES + 1 at assertion
+       if the converter was valid. Converter n's elements are zero and its
+       mask bit set in each packet.
      - the converter starts aligning. It rejoins only after its
        realignment, with CONV_REJOIN latched.
    * - Transmit

@@ -549,10 +549,105 @@ and the accumulator width DDC_ACC_WIDTH. The commutation sign of each tap is
 folded into its coefficient. The generator forces an integer null of the
 filter at fs/4, where a DC input lands after mixing.
 
-The 16 products are accumulated exactly in DDC_ACC_WIDTH bits, the exact
-extreme over all 12-bit inputs recorded in the package. The result is
-rounded half up (add 2^(s-1), shift right arithmetically by
-s = DDC_OUTPUT_SHIFT) and limited to -32,767 to 32,767.
+The 16 products of an output are given below in the product order of the
+package, in which product p takes tap k = 15 - p and its partner 30 - k.
+The operand of an I pair is x[4b - k] - x[4b - 30 + k], that of a Q pair
+x[4b - k] + x[4b - 30 + k], and the centre tap takes x[4b - 15] alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 14 22 44
+
+   * - p
+     - k
+     - 30 - k
+     - Coefficient
+     - Operand
+   * - 0
+     - 15
+     - 15
+     - -123,560
+     - Q centre, alone
+   * - 1
+     - 14
+     - 16
+     - -111,711
+     - I pair, subtracted
+   * - 2
+     - 13
+     - 17
+     - 79,620
+     - Q pair, added
+   * - 3
+     - 12
+     - 18
+     - 39,539
+     - I pair, subtracted
+   * - 4
+     - 11
+     - 19
+     - -5,542
+     - Q pair, added
+   * - 5
+     - 10
+     - 20
+     - 14,831
+     - I pair, subtracted
+   * - 6
+     - 9
+     - 21
+     - -19,310
+     - Q pair, added
+   * - 7
+     - 8
+     - 22
+     - -12,866
+     - I pair, subtracted
+   * - 8
+     - 7
+     - 23
+     - 3,743
+     - Q pair, added
+   * - 9
+     - 6
+     - 24
+     - -3,282
+     - I pair, subtracted
+   * - 10
+     - 5
+     - 25
+     - 5,604
+     - Q pair, added
+   * - 11
+     - 4
+     - 26
+     - 4,026
+     - I pair, subtracted
+   * - 12
+     - 3
+     - 27
+     - -1,709
+     - Q pair, added
+   * - 13
+     - 2
+     - 28
+     - 17
+     - I pair, subtracted
+   * - 14
+     - 1
+     - 29
+     - -626
+     - Q pair, added
+   * - 15
+     - 0
+     - 30
+     - -270
+     - I pair, subtracted
+
+The eight I products and the eight Q products are each accumulated exactly
+in DDC_ACC_WIDTH bits, the exact extreme over all 12-bit inputs recorded in
+the package. Each sum is rounded half up (add 2^13, shift right
+arithmetically by DDC_OUTPUT_SHIFT = 14) and limited to -32,767 to 32,767.
 
 The downconverter must meet the limits below. Their check, planned under
 ``make model-test``, compares the folded model with an unfolded
@@ -908,11 +1003,13 @@ product over the valid snapshots.
 
 Integration m covers frames m x INT_LENGTH to (m + 1) x INT_LENGTH - 1, and
 its dump is labelled with c of its first snapshot, 24 x m x INT_LENGTH for a
-full integration. INT_LENGTH is 1 to 1,041,667 frames (0.96 us to 1 s),
-104,167 frames being 0.1 s, and a new value is applied at the first restart
-whose latch point follows the write (section 2.4). Lengths down to a few
-snapshots serve the testbench, where an integration of 0.1 s (10^7 cycles)
-is too long.
+full integration. After a start or restart the first snapshot is that of the
+first frame f with 6f at or above b1 = ceil((c0 - 3) / 4), the run's first
+beam sample, and the partial dump that it opens is labelled 24f.
+INT_LENGTH is 1 to 1,041,667 frames (0.96 us to 1 s), 104,167 frames being
+0.1 s, and a new value is applied at the first restart whose latch point
+follows the write (section 2.4). Lengths down to a few snapshots serve the
+testbench, where an integration of 0.1 s (10^7 cycles) is too long.
 
 6.3 Dump protocol
 -----------------
@@ -1163,7 +1260,9 @@ below. Header fields are held for the whole frame.
    * - Total length
      - 20 + UDP length
    * - Identification
-     - per port, +1 for each frame sent
+     - per port, 0 for the first frame after the power-on reset and each
+       array reset, then +1 for each frame taken whole into the port's
+       transmit FIFO
    * - Flags and fragment offset
      - 0x4000 (DF)
    * - TTL, protocol
@@ -1596,11 +1695,14 @@ been released, or until an array reset, a restart or an abort ends it (rules
    follows every power-on reset (section 13). An armed restart while running
    ends the window and starts the same pass at the restart. The readout then
    stops after the frame in progress and makes no further access to the table.
-   A block takes 512 records of 16 cycles, and its last record reaches the
-   writer at least 8,176 + 23 cycles after the restart, so the first block
-   that can become valid is complete after the pass has ended, and the pass
-   never clears an entry of the new pass. The SDRAM controller is reset only
-   by power-on and keeps refreshing through an array reset.
+   Every start of the data path from the stopped state, the first after
+   power-on included, starts the same pass again, and a trigger in the first
+   8,192 cycles of every run is therefore ignored and counted. A block takes
+   512 records of 16 cycles, and its last record reaches the writer at least
+   8,176 + 23 cycles after the start or restart, so the first block that can
+   become valid is complete after the pass has ended, and the pass never
+   clears an entry of the new pass. The SDRAM controller is reset only by
+   power-on and keeps refreshing through an array reset.
 
 6. At each restart the transient unit latches the absolute block number
    m0 = b0 div 512 of the restart, with b0 = c0 div 4 (m0 = c0 div 2,048), and
@@ -3031,16 +3133,18 @@ routed figure is a delay of a named place-and-route run, read from its SDF
 and routed netlist by ``flow/check_io.py`` against the bounds of
 ``flow/io_budget.tsv``, and ``make release-checks`` runs that check after
 the hold check. The routed figures of the tables of this section come from
-run R50, ``flow/pnr.sh`` of commit 7651fa4 on the netlist of release 1.0,
-seeds 1 to 3, and are written into the tables from each seed's ``io.txt`` by
-``flow/io_tables.py`` (``make io-tables RUN=R50 SEEDS="1 2 3"``), which also
-fails when a table differs from the run it names. A figure of a published
-standard is cited by title and clause. Every other board, part or device
-figure is assumed, is marked so, and is listed with what must be confirmed
-before deployment at the end of this section. No figure of the ECP5 and
-ECP5-5G Family Data Sheet is cited yet, so the pad buffer delays, the I/O
-register set-up and hold times, the PLL phase offset and the clock network
-insertion delay and skew of the device are all assumed.
+run R57, ``make release`` of commit 2bd994f, seeds 1, 2 and 4. They are
+written into the tables by ``flow/io_tables.py`` with
+``make io-tables RUN=R57 SEEDS="1 2 4" WRITE=1`` in the checkout of that
+run, which reads the ``io.txt`` of each seed from ``build/pnr/seedN``. The
+same command without ``WRITE=1`` fails when a table differs from the run it
+names. A figure of a published standard is cited by title and clause. Every
+other board, part or device figure is assumed, is marked so, and is listed
+with what must be confirmed before deployment at the end of this section. No
+figure of the ECP5 and ECP5-5G Family Data Sheet is cited yet, so the pad
+buffer delays, the I/O register set-up and hold times, the PLL phase offset
+and the clock network insertion delay and skew of the device are all
+assumed.
 
 nextpnr-ecp5 models the routes and cells of the fabric and of the I/O logic,
 but not the pad buffers, and it gives every sink of a global clock network a
@@ -3055,9 +3159,9 @@ budget places in an I/O cell, the check also reads the routed netlist for
 the cell, its mode and its clock, and it fails if the register has been
 moved into the fabric.
 
-The routed checks are given below with their range over the seeds of R50.
-A range outside its bound is a finding, and the bound is not changed for
-it.
+The routed checks are given below with their range over the seeds of the
+run. A range outside its bound is a finding, and the bound is not changed
+for it.
 
 .. Generated by flow/io_tables.py (summary) from the io.txt of each seed.
 
@@ -3223,8 +3327,8 @@ The figures that differ between seeds are given below, per seed.
      - 1.892
      - 1.946
 
-The budget of each interface is given below. Routed terms name R50, and
-terms marked "assumed" are listed again at the end of this section.
+The budget of each interface is given below. Routed terms name the run,
+and terms marked "assumed" are listed again at the end of this section.
 
 .. Generated by flow/io_tables.py (budget) in its routed rows, from the io.txt of each seed.
 

@@ -207,14 +207,13 @@ history in `doc/release.rst`.
     samples c0 - 3 to c0 + 13 are invalid. The specification now states it; the
     testbench's model of it was not compared line by line with the new text.
 14. Network counts: DUMPS_SENT counts a dump when its last frame enters the FIFO; a
-    dump cut by an array reset before any packet is staged is counted nowhere; the
-    IPv4 identification restarts at an array reset; beam-strobe spacing is held by
-    simulation assertions only; the MAC sees the link state about 100 ns late; reset
-    losses are counted within 24 cycles of assertion and shorter resets were not
-    tested; the top-level FRAMES_DROPPED checks are upper bounds (the exact balance
-    is checked in `tests/net`). `DUMP_READY_LATENCY` of the network must match the
-    engine array's registered handshake, and a mismatch shows only as the
-    packetizer's index error in simulation.
+    dump cut by an array reset before any packet is staged is counted nowhere;
+    beam-strobe spacing is held by simulation assertions only; the MAC sees the link
+    state about 100 ns late; reset losses are counted within 24 cycles of assertion
+    and shorter resets were not tested; the top-level FRAMES_DROPPED checks are
+    upper bounds (the exact balance is checked in `tests/net`). `DUMP_READY_LATENCY`
+    of the network must match the engine array's registered handshake, and a
+    mismatch shows only as the packetizer's index error in simulation.
 15. The top-level PHY management run (`tests/top/test_top_mdio.py`) reads link, speed
     and duplex of both PHYs through the MDIO registers, writes a PHY register and reads
     it back, and checks the STATUS link bits through link changes, against a clause 22
@@ -274,17 +273,17 @@ history in `doc/release.rst`.
     bench goes beyond what the design sees, and a sample read a cycle late is not
     planted.
 18. The engine array needs its input strobes consecutive and 16 cycles apart (held by a
-    simulation assertion only); the first period after a start gives no beam output and
-    covariance starts at the third sample; a swap never lands on the first strobe after
-    a restart; `weight_ready` stays low for 48 cycles after each accepted weight write
-    and the register bus must drop `weight_valid` the cycle after it. The reset copies
-    rely on their start value. Some broadcasts inside the array are still used
-    unregistered (the engines' dump words into the OR tree, the chain into the
-    collector, the channel tile's `fresh` into the reset of the 200 pair counts, which
-    is the worst path of the array on seed 2 out of context and makes the design
-    before the reader fix miss 133 MHz on that seed). The dump reader sees a word
-    that it waits for one cycle later than before its flag copies, which the
-    specification does not bound.
+    simulation assertion only); the first output of a run is a beam sample, and
+    covariance starts at the first snapshot at or after it (specification 6.2); a swap
+    never lands on the first strobe after a restart; `weight_ready` stays low for 48
+    cycles after each accepted weight write and the register bus must drop
+    `weight_valid` the cycle after it. The reset copies rely on their start value. Some
+    broadcasts inside the array are still used unregistered (the engines' dump words
+    into the OR tree, the chain into the collector, the channel tile's `fresh` into the
+    reset of the 200 pair counts, which is the worst path of the array on seed 2 out of
+    context and makes the design before the reader fix miss 133 MHz on that seed). The
+    dump reader sees a word that it waits for one cycle later than before its flag
+    copies, which the specification does not bound.
 19. At an armed restart while running the channel tile takes the first downconverter
     output after the timing unit's start strobe as the start of a run. The marker that
     finds it relies on the fixed two-read capture hold line and the 23-cycle
@@ -367,11 +366,9 @@ history in `doc/release.rst`.
     first alignment after power-on and then keep the last alignment's values through a
     loss, a reset and a realignment, as the interface document now states (commit
     2b5f6e3, checked by `make align-faults` on the dead-lane and bad-lane cases).
-    CONV_STATUS.aligned rises when the lanes lock, about 3.3 us before the converter
-    rejoins, so aligned and lost both read 1 for that time. The MDIO master now releases the line 40 ns
-    after the last address edge, 10 ns more than the assumed hold and board delay,
-    and the PHY model's turnaround probe drives the line low, which a real PHY would
-    not do.
+    The MDIO master now releases the line 40 ns after the last address edge, 10 ns
+    more than the assumed hold and board delay, and the PHY model's turnaround probe
+    drives the line low, which a real PHY would not do.
 28. The two array-clock fixes after R30 (dump reader flag copies, beam packetizer
     header pair, `runs/ooc_engine.md` section 10, `runs/ooc_net.md` section 6) are
     in the routed netlists of R42 and R44, where neither path failed. The dump reader relies on takes at least two
