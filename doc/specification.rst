@@ -3734,10 +3734,15 @@ samples before they are marked.
    * - Capture reset
      - CONTROL.capture_reset[n] set
 
-Any change of a converter from valid to invalid is a loss event, whatever
-its cause. It counts in CONV_LOSSES[n], latches the count c of the first
-invalid sample in CONV_DROP[n], and the count of the first valid sample after
-it in CONV_REJOIN[n]. The other converters run on.
+A loss event is a read of the running data path that finds any of these
+conditions on a joined converter (section 11). It counts in CONV_LOSSES[n],
+latches the count c of the first invalid sample in CONV_DROP[n], and the
+count of the first valid sample after it in CONV_REJOIN[n]. The other
+converters run on. A converter that is not joined counts no loss, so a
+condition during its alignment or before its join after a start adds nothing.
+The power-on reset and the array reset stop the data path and leave every
+converter unjoined without a loss event, and each converter joins again after
+the next start.
 
 12.2 Zero spans
 ---------------
