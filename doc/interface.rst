@@ -1042,8 +1042,9 @@ Specification*, section 13.
      - CONV_STATUS[n].aligned = 0, lost = 1, CONV_LOSSES + 1 at assertion
        if the converter was valid. Converter n's elements are zero and its
        mask bit set in each packet.
-     - the converter starts aligning. It rejoins only after its
-       realignment, with CONV_REJOIN latched.
+     - the converter starts aligning and joins the running data path after
+       its realignment. CONV_REJOIN is latched at that join only if a loss
+       was counted since the converter last joined.
    * - Transmit
      - the frames in both FIFOs and on the wire are discarded and counted,
        and each frame offered is dropped and counted on both ports
