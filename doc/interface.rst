@@ -687,7 +687,12 @@ The fields below need more than their name.
        and from a loss until it rejoins. A converter whose arrival stays
        outside the window stays lost.
    * - CONV_STATUS.clock present
-     - the converter's geared clock was counted in the last 1 ms gate
+     - the clock monitor sees edges of the converter's geared clock (the
+       clock is absent after 4 array cycles without an edge). The capture
+       unit stops the geared clock during a capture reset and for 34 array
+       cycles before each 1 ms gate of an alignment (*hualpen-bfc Station
+       Beamformer Specification*, section 12.3, step 1), so the bit also
+       reads 0 for most of that time.
    * - CONV_STATUS.arrival phase
      - cycle of the four-cycle slot in which the converter's latest sample
        was seen in the array domain
