@@ -1696,13 +1696,14 @@ been released, or until an array reset, a restart or an abort ends it (rules
    ends the window and starts the same pass at the restart. The readout then
    stops after the frame in progress and makes no further access to the table.
    Every start of the data path from the stopped state, the first after
-   power-on included, starts the same pass again, and a trigger in the first
-   8,192 cycles of every run is therefore ignored and counted. A block takes
-   512 records of 16 cycles, and its last record reaches the writer at least
-   8,176 + 23 cycles after the start or restart, so the first block that can
-   become valid is complete after the pass has ended, and the pass never
-   clears an entry of the new pass. The SDRAM controller is reset only by
-   power-on and keeps refreshing through an array reset.
+   power-on included, starts the same pass again at its start strobe, and a
+   trigger in the 8,192 cycles from that strobe is therefore ignored and
+   counted (section 9.8, rule 6, gives the three cycles before it). A block
+   takes 512 records of 16 cycles, and its last record reaches the writer at
+   least 8,176 + 23 cycles after the start or restart, so the first block
+   that can become valid is complete after the pass has ended, and the pass
+   never clears an entry of the new pass. The SDRAM controller is reset only
+   by power-on and keeps refreshing through an array reset.
 
 6. At each restart the transient unit latches the absolute block number
    m0 = b0 div 512 of the restart, with b0 = c0 div 4 (m0 = c0 div 2,048), and
@@ -2405,20 +2406,24 @@ which the model does not cover.
    and is tested in the third.
 6. At an array reset the readout finishes the frame in progress, as at an
    armed restart, and makes no further table access. Write bursts already
-   gathered are still written, and bursts of an earlier pass neither write
-   an entry nor count as complete. An array reset or a restart also sets
-   ``complete_block`` below every block, and the first record of the new
-   pass sets it to the block before its own. A trigger taken before that
-   record (only after an array reset, because the clearing pass of a
-   restart ignores triggers for longer) finds no block complete, and the
-   readout waits for the record. An abort in that time clears no entry,
-   and the table stays as the clearing pass left it. The last records of
-   the old run reach the writer after an armed restart's start strobe. The
-   writer keeps the old run's block, slot and epoch for them and writes
-   them at their own slot, and their bursts carry the old pass, so they
-   neither complete a block nor move ``complete_block``. At most the
-   record in the writer at the strobe and one arriving in its cycle go
-   unwritten and uncounted, and their block can never become valid.
+   gathered are still written, and bursts of an earlier pass neither write an
+   entry nor count as complete. An array reset or a restart also sets
+   ``complete_block`` below every block, and the first record of the new pass
+   sets it to the block before its own. That record reaches the writer while
+   the clearing pass of its start or restart still runs. After an array reset
+   every trigger is ignored until then, except in the three cycles in which
+   the transient unit sees ``running`` before the start strobe of a start
+   from the stopped state. A trigger in those cycles is taken if no clearing
+   pass runs, clears the drop flag and reads as an open window, and the start
+   strobe ends the window before the readout takes it, so nothing of it is
+   sent, omitted or counted. No window therefore finds ``complete_block``
+   below every block. The last records of the old run reach the writer after
+   an armed restart's start strobe. The writer keeps the old run's block,
+   slot and epoch for them and writes them at their own slot, and their
+   bursts carry the old pass, so they neither complete a block nor move
+   ``complete_block``. At most the record in the writer at the strobe and one
+   arriving in its cycle go unwritten and uncounted, and their block can
+   never become valid.
 7. A window counts as open from the cycle after its trigger. An abort in
    that cycle acts on it.
 8. P is cut to 3,640 and Q to 3,640 - P. The cut sizes are registered in
