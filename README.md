@@ -297,8 +297,9 @@ history in `doc/release.rst`.
     173.16 MHz. The full-length run used the RTL of 39cb13f, before this change;
     the new tile is in the routed netlists of R39 to R44. At a restart whose count jumps by other than a multiple of four the
     engine array drops the one or two outputs of the old run still in flight, and a
-    packet that would end with them is not sent. Known issue 18's first-period
-    statement was not re-checked against the new tile.
+    packet that would end with them is not sent. The top-level testbench expects
+    the first snapshot of a run at the first frame f with 6f at or above
+    b1 = ceil((c0 - 3) / 4), as specification 6.2 and known issue 18 state.
 21. The SDRAM DQ output registers run on the capture clock (5.25 ns), because one ECP5
     I/O cell has one clock for all its registers; the margins on assumed figures are
     0.95 ns of DQ setup at the SDRAM and 1.15 ns of read setup. The routed command,

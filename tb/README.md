@@ -104,7 +104,7 @@ Each scenario file in `tests/cases/top` overrides the station settings. The resu
 | `test_weight_write_refused_while_swap_pending` | weight_refused | 1.05 ms | pass |
 | `test_dump_during_full_beam_traffic` | dump_traffic, INT_LENGTH 200 | 1.40 ms | pass |
 
-Every scenario runs on the short second and start-up of section 4.1, with nine beams, a few beam packets per port and INT_LENGTH 8 unless the table says otherwise. With INT_LENGTH 8 a dump is replaced every 7.7 us, so mostly the first packet of a dump leaves. These frames are compared with the model but not required, and only the scenarios with 200 or 400 snapshots require whole dumps. The channel tile takes no snapshot in the first two samples of a stream, because a snapshot needs the period before it known, so the expected dump frames are integrated from the third sample of each epoch on (`tb_expect.py`). phase_sweep_reset makes every restart follow an array reset, while phase_sweep arms its restarts at E2 and E4 with the data path running.
+Every scenario runs on the short second and start-up of section 4.1, with nine beams, a few beam packets per port and INT_LENGTH 8 unless the table says otherwise. With INT_LENGTH 8 a dump is replaced every 7.7 us, so mostly the first packet of a dump leaves. These frames are compared with the model but not required, and only the scenarios with 200 or 400 snapshots require whole dumps. The expected dump frames come from the model's run of each epoch from its first read c0 - 3 (`tb_expect.py`), so their first snapshot is that of the first frame f with 6f at or above b1 = ceil((c0 - 3) / 4), the epoch's first beam sample, and the partial first dump is labelled 24f (specification 6.2). phase_sweep_reset makes every restart follow an array reset, while phase_sweep arms its restarts at E2 and E4 with the data path running.
 
 Port A carries beams 0 to 3 and port B beams 4 to 8, and the sparse weights take element e to beam e mod 9. Every captured frame is first checked against the sizes of its kind on its port, which `tb_expect.py` types in from the packet format rather than taking them from the model, so a framer and a model that shared a four-beam constant would still fail. The sizes are listed below, with header bytes 10 and 11 and format version 0x02 in byte 9.
 
