@@ -1,6 +1,6 @@
-=========================================
+==========================================
 hualpen-bfc Station Beamformer Release 2.0
-=========================================
+==========================================
 
 1 Image
 =======
