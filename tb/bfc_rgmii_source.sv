@@ -162,9 +162,9 @@ module bfc_rgmii_source #(
         rxd = current[7:4];
         rx_ctl = data_valid;
       end
+      // A stopped clock ends its high phase on time and then stays low
       wait_until(start_time + real'(h) * period / 2 + period / 4);
-      if (clock_running)
-        rxc = (h % 2 == 0);
+      rxc = clock_running && (h % 2 == 0);
     end
   end
 

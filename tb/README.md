@@ -12,7 +12,7 @@ The models are listed below.
 | `bfc_ref_bfm` | `ref_clk_10m`, `pps_in` | 10 MHz reference, PPS edges at a signed offset from a numbered reference edge, and an outage on request in which the reference has no edges, so the PLL model drops lock |
 | `bfc_spi_master` | station SPI | mode 0 at 25 MHz, write, read and cut frames, chip select gap set per run |
 | `bfc_rgmii_monitor` (2) | `eth_*_txc`, `eth_*_tx_ctl`, `eth_*_txd`, `phy_*_reset_n` | samples both TXC edges, strips preamble and SFD, writes each frame with its FCS, gap and error flags. Like a PHY in reset it takes nothing while `phy_*_reset_n` is low. |
-| `bfc_rgmii_source` (2) | `eth_*_rxc`, `eth_*_rx_ctl`, `eth_*_rxd` | RXC with centred data, in-band link status between frames, counted frames on request, RXC stop |
+| `bfc_rgmii_source` (2) | `eth_*_rxc`, `eth_*_rx_ctl`, `eth_*_rxd` | RXC with centred data, in-band link status between frames, counted frames on request, RXC stopped low |
 | `bfc_sdram_model` | `sdram_*` | 512 Mbit x32 SDR SDRAM with the timing and board budget of the specification, section 10.3 (section 6). Verilator builds only. |
 | `bfc_sdram_monitor` | `sdram_*` except DQ | one log line per read or write burst and per refresh, with `+sdram_log=FILE` only (section 6.1). Verilator builds only. |
 | `bfc_mdio_phy` (2) | `eth_*_mdc`, `eth_*_mdio`, `phy_*_reset_n` | clause 22 management side of a gigabit PHY at its own address, with the link state of the port's in-band status, checking every frame on the pins (section 9) |
@@ -43,7 +43,7 @@ The script is read line by line. Times are in ps, addresses and data in hexadeci
 | `poll A M V I T` | read A every I until (data and M) equals V, logged `done` or `timeout` after T |
 | `abort A D N` | write frame cut after N bits |
 | `spi H G` | SCK half period H and chip select gap G |
-| `link P U S D`, `rxclock P R`, `rxframes P N L` | in-band status, RXC running, N frames of L bytes on port P |
+| `link P U S D`, `rxclock P R`, `rxframes P N L` | in-band status, RXC running (R = 1) or stopped, N frames of L bytes on port P. A stopped RXC ends its high phase on time and stays low, while RX_CTL and RXD go on with the status and queued frames. |
 | `trigger L`, `mark W`, `finish` | trigger pin level, log mark, end of run |
 | `hold K F T` | the next held action waits until a burst of kind K (`read` or `write`) on the SDRAM pins is in cycle F to T after its column command, or with K `por` until the power-on reset is released, and then acts 2 ns after that array clock edge |
 | `hwrite A D`, `habort A D N` | a write whose performing SCK fall, or a cut frame whose chip select rise, is held as `hold` sets, logged `held` with the burst at that instant |
