@@ -241,6 +241,35 @@ With four workers and every build cached, `python3 -m pytest -q -n 4 tests/top` 
 
 The faults before are those of the basic scenario's stimulus run to 30 us on the RTL before the fixes. Seeds 5 to 16 of the same run after the fixes all pass, and the basic scenario gave the same frames on both ports and the same event log on seeds 1 to 4. Seed 7 failed once in between on the MAC's check that its FIFO ran dry inside a frame, at the first `clk_tx` edge, because the MAC's asynchronous reset had not yet acted there, which the MAC's start values fixed.
 
+### 5.5 Receive status, link loss and reads in reset
+
+`test_top_link_and_reads.py` checks the receive status of each port and the register reads of the power-on reset against the interface document (sections 4.3, 6.1 and 6.2), the specification (sections 12.4 and 13) and the release document's start-up sequence. The expected values are taken from these documents, not from the RTL. The runs are listed below.
+
+| Test | Run | Checked |
+|---|---|---|
+| `test_receive_reset_clears_rx_frames` | port A or B, RXC running or stopped across the receive reset, no converter stimulus or PPS, 91 to 115 us | RX_FRAMES[p] reads 3 after three frames, 0 about 2 us and 22 us after the CONTROL write asserts rx_reset and in the first read after the release, and 2 after two new frames. LINK_STATUS[p] reads 0 in the reset and 0xD after it, and the other port's count stays 1. With RXC running two frames arrive during the reset. With RXC stopped the count still reads 3 before the reset, and 0 after the release until new frames, also 10 us later and once RXC runs again. |
+| `test_frame_decision_follows_status_link` | station with dumps off, RXC of one port stopped for 45 us with its in-band status left at 0xD, 1 ms | as below |
+| `test_reads_return_zero_while_pll_unlocked` | station running, the last read before the stop of STATUS, reference stopped in a write burst after 470 us until 500.05 us | ID, INT_LENGTH and STATUS read 0 from 2 us after the stop, ID reads 0 in the start-up count after the PLL locks again, and after the power-on reset ID, VERSION and INT_LENGTH (104,167) read their reset values and STATUS shows pll_lock with running, pps_armed, swap_pending, active_bank and pps_locked at 0 |
+
+The clock-stop runs place the stop against the packet grid of the station timeline. With E1 at 356.52 us the newest sample of beam packet k is at the pins at 440.86 + 81.92 k us, and the packet's last beam sample is formed about 0.9 us later (three slots to the read, 23 cycles in the downconverter and 54 in the engine array), where the framer decides on it. In `packet_after_stop` the RXC of port B stops at 600.10 us, 5.5 us before packet 2 (count 75,005,952) is formed, and returns at 645.10 us. In `frame_on_wire` the RXC of port A stops at 655.32 us, 4.5 us before the planned end of the same packet's frame on the wire (20.9 us of writer and 33.3 us of wire, specification 8.1), and returns at 700.32 us. Each run checks the items below.
+
+- STATUS.link of the port reads 0 within 5 us of the stop and 3 us before the return, and 1 within 10 us of the return.
+- No frame starts on the port's pins while its link is down, and no packet formed while the clock is stopped is sent.
+- In `packet_after_stop` the packet is formed 3 to 8 us after the stop with the port's wire idle, and in `frame_on_wire` a frame is on the wire with 2 to 8 us left at the stop.
+- FRAMES_SENT and FRAMES_DROPPED of the port, read after the first frame sent after the return and at least 1 us from every packet decision and FCS, equal the frames sent whole with the link up and the other frames offered, and add up to the frames offered.
+- Every captured frame matches the model, every packet formed after the return is required, and the final registers pass the checks of section 5 with FRAMES_DROPPED exactly 1 on port B or 2 on port A (the frame on the wire and the packet formed in the outage) and 0 on the other port.
+
+`test_read_list_check_catches_faults`, `test_clock_stop_check_catches_faults` and `test_outage_check_catches_faults` run the checks without the design. A count read as 3 in the reset, a missing read, a timeout, a packet sent after the stop, the frame on the wire counted as sent, STATUS.link staying 1, an SPI read returning the last word in the power-on reset, a reset asserted after the first read and reset values read before the release are each reported.
+
+On commit 086a210 every run fails, as listed below. `python3 -m pytest -n 3 tests/top/test_top_link_and_reads.py` took 73 s and 62 s in two runs with the build cached, on a machine shared with a long simulation. The receive reset runs took 2 to 3 s each, the clock-stop runs 53 to 68 s and the outage run 29 to 32 s.
+
+| Test | Reported on 086a210 |
+|---|---|
+| `test_receive_reset_clears_rx_frames` (4 runs) | RX_FRAMES[p] read 3 at 2 us and 22 us into the reset and after the release, and 5 after two new frames. With RXC stopped it also read 3 at 10 us after the release and with RXC running again. |
+| `test_frame_decision_follows_status_link[packet_after_stop]` | port B's packet of count 75,005,952, formed 5.5 us after the stop, was sent, and started on the wire 31.85 us after the stop |
+| `test_frame_decision_follows_status_link[frame_on_wire]` | FRAMES_SENT[A] read 4 where 3 frames left whole with the link up, FRAMES_DROPPED[A] read 1 where 2 were not sent whole |
+| `test_reads_return_zero_while_pll_unlocked` | ID, INT_LENGTH and STATUS read 0x000047F3 2 us after the stop, the STATUS word read before it |
+
 ## 6 SDRAM Model
 
 `bfc_sdram_model` stands for the board's 512 Mbit x32 SDR SDRAM. Its ports carry the names of the design's `sdram_*` pins, so `bfc_sdram_model sdram (.*);` connects it, as in `bfc_tb_top`, where any broken rule stops the top-level run. It stores written words in an associative array and returns reads at the CAS latency, burst length and burst type of the mode register, full page and single-location writes included. Its timing figures are parameters with the assumed values of the specification, section 10.3, and `POWER_UP_NS` shortens the power-up wait for simulation (the self-test uses 2,000 ns).
