@@ -23,6 +23,7 @@ RUNS = [
     "tests/top/release_align_faults.py",
     "tests/top/test_top_start.py",
     "tests/top/test_top_mdio.py",
+    "tests/top/test_top_link_and_reads.py",
 ]
 MANIFEST = "manifest"
 

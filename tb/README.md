@@ -261,14 +261,7 @@ The clock-stop runs place the stop against the packet grid of the station timeli
 
 `test_read_list_check_catches_faults`, `test_clock_stop_check_catches_faults` and `test_outage_check_catches_faults` run the checks without the design. A count read as 3 in the reset, a missing read, a timeout, a packet sent after the stop, the frame on the wire counted as sent, STATUS.link staying 1, an SPI read returning the last word in the power-on reset, a reset asserted after the first read and reset values read before the release are each reported.
 
-On commit 086a210 every run fails, as listed below. `python3 -m pytest -n 3 tests/top/test_top_link_and_reads.py` took 73 s and 62 s in two runs with the build cached, on a machine shared with a long simulation. The receive reset runs took 2 to 3 s each, the clock-stop runs 53 to 68 s and the outage run 29 to 32 s.
-
-| Test | Reported on 086a210 |
-|---|---|
-| `test_receive_reset_clears_rx_frames` (4 runs) | RX_FRAMES[p] read 3 at 2 us and 22 us into the reset and after the release, and 5 after two new frames. With RXC stopped it also read 3 at 10 us after the release and with RXC running again. |
-| `test_frame_decision_follows_status_link[packet_after_stop]` | port B's packet of count 75,005,952, formed 5.5 us after the stop, was sent, and started on the wire 31.85 us after the stop |
-| `test_frame_decision_follows_status_link[frame_on_wire]` | FRAMES_SENT[A] read 4 where 3 frames left whole with the link up, FRAMES_DROPPED[A] read 1 where 2 were not sent whole |
-| `test_reads_return_zero_while_pll_unlocked` | ID, INT_LENGTH and STATUS read 0x000047F3 2 us after the stop, the STATUS word read before it |
+On commit 0eb3903 `python3 -m pytest -n 3 tests/top/test_top_link_and_reads.py` passed all 11 tests in 3 min 9 s, a fresh Verilator build included, on a machine shared with a release run and a long simulation. Each run fails on a design with the faults that it targets (`runs/receive_status.md`).
 
 ## 6 SDRAM Model
 
