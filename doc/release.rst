@@ -88,7 +88,7 @@ measured on a machine with 15 cores.
      - 40 minutes beside the release runs (commit d6f57dc); 18 minutes on an idle machine at release 1.0
    * - ``make release``
      - the release image and every release check
-     - 39 minutes (R57)
+     - 59 minutes beside a full-length simulation (R58)
    * - ``make pnr SEED=4``
      - the released seed alone, with its checks
      - about 30 minutes
@@ -114,16 +114,12 @@ because the static placer's legalisation can stall on a full die (section 4).
 3.1 Release 2.0
 ---------------
 
-The figures below come from run R57, ``make release`` from a clean clone of
-commit 2bd994f with an empty HOME (``runs/full_size_pnr.md``, section 17). The
-committed seed is 4. Seeds 1, 2 and 4 met every check, and seed 3 missed the
-array clock (98.36 MHz), so the committed seed and two of the three other
-seeds met every check. The run's summary reads FAIL, because nextpnr ended
-seed 3 at its timing failure before its checks and the summary counts the
-missing checks file as an error rather than as a failed seed (README known
-issue 41). R55, the same command on commit 18a71a6 with seed 3 committed, had built
-the same four seeds with the same figures; its recipe stopped at seed 3
-before the summary, a fault of the recipe since fixed.
+The figures below come from run R58, ``make release`` from a clean clone of
+commit f0ec891 with an empty HOME (``runs/full_size_pnr.md``, section 18). The
+committed seed is 4, and every check was met on all four seeds. This image
+replaces that of commit 2bd994f (run R57, SHA-256 faad50ab...), whose
+receive status and register read faults are recorded in
+``runs/receive_status.md``. Both images read VERSION 0x00020000.
 
 .. list-table::
    :header-rows: 1
@@ -132,13 +128,13 @@ before the summary, a fault of the recipe since fixed.
    * - Item
      - Value
    * - Commit
-     - 2bd994f
+     - f0ec891
    * - Released seed
      - 4
    * - Bitstream
-     - ``build/pnr/seed4/bfc_top.bit``, 1,604,740 bytes
+     - ``build/pnr/seed4/bfc_top.bit``, 1,608,121 bytes
    * - SHA-256
-     - faad50abc70a6a50f5b1676b8ed75991350600fbb4b46a57dace9fa8feb9f936
+     - aa1abc802b7c0cb2971436d13e732d0a05314a81913f0f23b578b86705839c88
    * - Generator
      - ``make pack SEED=4`` (``sh flow/pnr.sh 4`` then
        ``ecppack --compress``)
@@ -153,10 +149,10 @@ The utilization of the released seed is given below, from the placement log.
      - Used
      - Share of the device
    * - TRELLIS_COMB (LUT4 and carry halves)
-     - 62,105
+     - 62,065
      - 74%
    * - TRELLIS_FF
-     - 57,796
+     - 57,760
      - 69%
    * - TRELLIS_RAMW (LUT RAM write ports)
      - 1,611
@@ -185,37 +181,35 @@ The frequency of every clock on each seed is given below in MHz.
      - Seed 4
    * - ``clk`` (array, SDRAM)
      - 100
-     - 103.46
-     - 101.95
-     - 98.36 (missed)
-     - 108.08
+     - 106.80
+     - 104.54
+     - 105.49
+     - 104.20
    * - ``clk_tx``
      - 125
-     - 173.58
-     - 174.49
-     - 181.06
-     - 165.84
+     - 169.03
+     - 157.70
+     - 169.69
+     - 158.70
    * - ``geared_clock[0]`` to ``[3]``
      - 75.01
-     - 112.92 and above
-     - 116.06 and above
-     - 103.70 and above
-     - 118.47 and above
+     - 103.77 and above
+     - 111.83 and above
+     - 89.18 and above
+     - 111.21 and above
    * - ``eth_a_rxc``, ``eth_b_rxc``
      - 125
-     - 233.54 and above
-     - 209.16 and above
-     - 224.16 and above
-     - 238.83 and above
+     - 224.06 and above
+     - 150.11 and above
+     - 216.45 and above
+     - 225.28 and above
    * - ``spi_sck``
      - 25
-     - 105.57
-     - 110.50
-     - 89.93
-     - 97.18
+     - 118.93
+     - 105.89
+     - 106.56
+     - 106.50
 
-Seed 3 misses on the restart divider of the timing unit: the ring remainder
-passes a carry chain into the divider's state register (slack -0.167 ns).
 The other release checks are summarized below.
 
 .. list-table::
@@ -225,19 +219,21 @@ The other release checks are summarized below.
    * - Check
      - Result
    * - Same-clock hold (``flow/check_hold.py``)
-     - met on every clock of seeds 1, 2 and 4, worst slack 0.059 ns after
+     - met on every clock of all four seeds, worst slack 0.017 ns after
        the assumed 0.3 ns skew
    * - Clock crossings (``flow/check_crossings.py``)
-     - every listed crossing within its bound on seeds 1, 2 and 4; the SDRAM
-       capture crossings 0.60 to 1.97 ns on seed 4
+     - every listed crossing within its bound on all four seeds; the SDRAM
+       capture crossings 0.60 to 2.12 ns
    * - Interface budgets (``flow/check_io.py``)
-     - met on seeds 1, 2 and 4; SDRAM pin reset release 0.818 to 1.946 ns
-       against 4.60 ns, reference phase 4.18 to 5.06 ns against 2.00 to
+     - met on all four seeds; SDRAM pin reset release 0.894 to 2.006 ns
+       against 4.60 ns, reference phase 4.16 to 4.97 ns against 2.00 to
        8.00 ns
    * - Line coverage
      - 97.1% of the lines of ``rtl/`` over every top-level run
    * - Netlist smoke test
-     - met: the nine-beam basic scenario bit-exact on the synthesized netlist (13 and 13 beam frames, three complete dumps), inverted pin reported (R57)
+     - met: the nine-beam basic scenario bit-exact on the synthesized
+       netlist (13 and 13 beam frames, three complete dumps), inverted pin
+       reported
    * - Four-state run
      - no unknown control output after reset to 600 us, planted fault
        reported

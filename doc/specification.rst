@@ -3138,9 +3138,9 @@ routed figure is a delay of a named place-and-route run, read from its SDF
 and routed netlist by ``flow/check_io.py`` against the bounds of
 ``flow/io_budget.tsv``, and ``make release-checks`` runs that check after
 the hold check. The routed figures of the tables of this section come from
-run R57, ``make release`` of commit 2bd994f, seeds 1, 2 and 4. They are
+run R58, ``make release`` of commit f0ec891, seeds 1 to 4. They are
 written into the tables by ``flow/io_tables.py`` with
-``make io-tables RUN=R57 SEEDS="1 2 4" WRITE=1`` in the checkout of that
+``make io-tables RUN=R58 SEEDS="1 2 3 4" WRITE=1`` in the checkout of that
 run, which reads the ``io.txt`` of each seed from ``build/pnr/seedN``. The
 same command without ``WRITE=1`` fails when a table differs from the run it
 names. A figure of a published standard is cited by title and clause. Every
@@ -3177,7 +3177,7 @@ for it.
    * - Interface
      - Routed figure
      - Bound (ns)
-     - R57, seeds 1, 2 and 4 (ns)
+     - R58, seeds 1 to 4 (ns)
      - Result
    * - Converter lanes and frame
      - IDDRX2F with its DELAYF in the I/O logic of each of the 36 pins, on
@@ -3193,7 +3193,7 @@ for it.
    * - Reference
      - pad to ``ref_sample`` less pad to the EHXPLLL input
      - 2.00 to 8.00
-     - 4.176 to 5.060
+     - 4.162 to 4.971
      - met
    * - PPS
      - input register in the I/O cell on ``clk``
@@ -3208,17 +3208,17 @@ for it.
    * - Trigger
      - pad to the first synchronizer flop
      - at most 10.00
-     - 3.971 to 5.137
+     - 4.069 to 5.073
      - met
    * - Station SPI
      - ``spi_mosi`` and ``spi_cs_n`` pads to every register
      - at most 10.80
-     - 2.120 to 4.883
+     - 1.991 to 4.716
      - met
    * - Station SPI
      - ``spi_miso``, clock to pad
      - at most 6.00
-     - 3.432 to 4.135
+     - 3.196 to 4.106
      - met
    * - RGMII transmit
      - ODDRX1F in the I/O cell, on ``clk_tx`` for TXD and TX_CTL and on
@@ -3239,17 +3239,17 @@ for it.
    * - MDIO read data
      - MDC clock to pad plus MDIO pad to synchronizer
      - at most 30.00
-     - 5.158 to 7.724
+     - 4.906 to 7.496
      - met
    * - MDIO write data
      - MDIO data less MDC, both clock to pad
      - -170.00 to 170.00
-     - -0.887 to 0.918
+     - -1.031 to 0.720
      - met
    * - MDIO release
      - MDIO enable less MDC, both clock to pad
      - at least -10.00
-     - -0.627 to 1.536
+     - -0.380 to 1.700
      - met
    * - SDRAM command, address and DQM
      - falling-edge output register in the I/O cell on ``clk``, with the
@@ -3260,12 +3260,12 @@ for it.
    * - SDRAM command, address and DQM
      - last fabric register to the I/O register input
      - at most 4.60
-     - 0.719 to 2.978
+     - 0.883 to 2.832
      - met
    * - SDRAM pin reset release
      - ``pin_reset`` to the reset input of the nine pin registers
      - at most 4.60
-     - 0.818 to 1.946
+     - 0.894 to 2.006
      - met
    * - SDRAM clock
      - ODDRX1F in the I/O cell on ``clk``
@@ -3285,52 +3285,63 @@ The figures that differ between seeds are given below, per seed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 48 17 17 17
+   :widths: 48 13 13 13 13
 
    * - Routed figure (ns)
      - Seed 1
      - Seed 2
+     - Seed 3
      - Seed 4
    * - Reference phase, shortest
-     - 4.176
-     - 4.521
-     - 4.299
+     - 4.162
+     - 4.255
+     - 4.412
+     - 4.446
    * - Reference phase, longest
-     - 4.624
-     - 5.060
-     - 4.749
+     - 4.613
+     - 4.784
+     - 4.971
+     - 4.968
    * - Trigger, longest
-     - 4.338
-     - 5.137
-     - 4.590
+     - 4.422
+     - 4.746
+     - 5.073
+     - 4.742
    * - MOSI and chip select, longest
-     - 4.883
-     - 4.178
-     - 4.631
+     - 4.488
+     - 4.716
+     - 4.336
+     - 4.356
    * - MISO, longest
-     - 3.987
-     - 4.135
-     - 3.844
+     - 3.604
+     - 3.964
+     - 4.097
+     - 4.106
    * - MDIO read data plus MDC, longest
-     - 7.724
-     - 6.900
-     - 7.282
+     - 7.348
+     - 7.214
+     - 7.496
+     - 6.880
    * - MDIO release less MDC, port A
-     - 0.106
-     - -0.205
-     - -0.053
+     - -0.115
+     - -0.054
+     - -0.228
+     - 0.109
    * - MDIO release less MDC, port B
-     - -0.073
-     - -0.627
-     - 0.069
+     - 0.106
+     - -0.380
+     - 0.101
+     - 0.532
    * - SDRAM command path into the I/O cell, longest
-     - 2.772
-     - 2.978
-     - 2.858
+     - 2.832
+     - 2.592
+     - 2.023
+     - 2.294
    * - SDRAM pin reset release, longest
-     - 1.787
-     - 1.892
-     - 1.946
+     - 1.809
+     - 1.899
+     - 1.835
+     - 2.006
 
 The budget of each interface is given below. Routed terms name the run,
 and terms marked "assumed" are listed again at the end of this section.
@@ -3368,12 +3379,12 @@ and terms marked "assumed" are listed again at the end of this section.
    * - Converter lanes
      - pad to I/O logic, equal on every lane
      - 0.050
-     - routed, R57
+     - routed, R58
    * - Reference
      - reference transition at ``ref_sample`` after the ``clk`` edge
        aligned with the reference at the EHXPLLL input
-     - 4.176 to 5.060
-     - routed, R57
+     - 4.162 to 4.971
+     - routed, R58
    * - Reference
      - clearance needed from each ``clk`` edge, for the PLL static phase
        offset, the clock network difference between the PLL feedback and
@@ -3396,11 +3407,11 @@ and terms marked "assumed" are listed again at the end of this section.
    * - PPS
      - pad to I/O logic
      - 0.050
-     - routed, R57
+     - routed, R58
    * - Trigger
      - pad to the first synchronizer flop
-     - 3.971 to 5.137
-     - routed, R57
+     - 4.069 to 5.073
+     - routed, R58
    * - Station SPI
      - half an SCK period at 25 MHz
      - 20.0
@@ -3432,8 +3443,8 @@ and terms marked "assumed" are listed again at the end of this section.
      - assumed
    * - Station SPI
      - MOSI and chip select pads to registers, MISO clock to pad
-     - 4.883 and 4.135 at most
-     - routed, R57
+     - 4.716 and 4.106 at most
+     - routed, R58
    * - RGMII transmit
      - TXC edge after a data edge, 90 degrees of 125 MHz
      - 2.0
@@ -3462,7 +3473,7 @@ and terms marked "assumed" are listed again at the end of this section.
    * - RGMII receive
      - pad to I/O logic
      - 0.050
-     - routed, R57
+     - routed, R58
    * - MDIO
      - MDIO set-up and hold needed at the PHY, each
      - 10
@@ -3478,19 +3489,19 @@ and terms marked "assumed" are listed again at the end of this section.
    * - MDIO
      - MDC and MDIO clock to pad, MDIO pad to synchronizer
      - see the tables above
-     - routed, R57
+     - routed, R58
    * - SDRAM
      - board and device terms of section 10.3
      - section 10.3
      - assumed
    * - SDRAM
      - command path into the falling-edge I/O register, longest
-     - 2.978
-     - routed, R57
+     - 2.832
+     - routed, R58
    * - SDRAM
      - reset release into the falling-edge I/O registers, longest
-     - 1.946
-     - routed, R57
+     - 2.006
+     - routed, R58
    * - SDRAM
      - skew within the ``clk`` network
      - 0.3
@@ -3498,7 +3509,7 @@ and terms marked "assumed" are listed again at the end of this section.
    * - SDRAM
      - set-up and reset recovery of the I/O register
      - 0.1
-     - routed, R57 (cell model of the SDF)
+     - routed, R58 (cell model of the SDF)
    * - SDRAM
      - DQ write word, bus release and read word
      - crossing bounds of section 10.3
@@ -3513,12 +3524,12 @@ IDDRX2F window, one DELAYF step and the drift, 3.333 - 0.60 - 0.40 - 0.025 -
 gives no delay for the edge clock network, so the routed check covers the
 cells and the lane wires only.
 
-Reference and PPS. On every seed of R49 pin AD1 drives the EHXPLLL input
+Reference and PPS. On every seed of R58 pin AD1 drives the EHXPLLL input
 (0.25 ns) and ``ref_sample`` together. With ``CLKOP`` fed back through the
 ``clk`` network, the PLL places the ``clk`` edges at the registers at the
 reference edge at its input, within the terms of the 2.0 ns clearance. On
-R49 the reference transition reaches ``ref_sample`` 3.762 to 4.942 ns after
-that ``clk`` edge, at least 3.76 ns from either edge, which is 1.76 ns more
+R58 the reference transition reaches ``ref_sample`` 4.162 to 4.971 ns after
+that ``clk`` edge, at least 4.16 ns from either edge, which is 2.16 ns more
 than the clearance. The array edge that first sees the reference high is
 therefore the one 10 ns after the reference edge on every seed, and the used
 PPS sample (section 2.3) is taken 30 ns after the reference edge. A PPS that

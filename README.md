@@ -41,22 +41,20 @@ is in `doc/release.rst`.
 
 ## 3 Status
 
-This is release 2.0, the nine-beam image, on the pins and clocks of release 1.0. Its
-figures come from run R57: `make release` from a clean clone of commit 2bd994f with an
-empty HOME, which synthesized the design, placed, routed and packed it on seeds 1 to 4
-side by side with every release check in 39 min 8 s (`runs/full_size_pnr.md` section
-17, `doc/release.rst`). Seeds 1, 2 and 4 met every check and seed 3 missed the array
-clock at 98.36 MHz, so the committed seed 4 and two of the three other seeds met every
-check. The summary of that run nevertheless reads FAIL: nextpnr ended seed 3 at its
-timing failure, so its checks never ran, and `flow/release_summary.py` counts the
-missing checks file as an error rather than as a failed seed (known issue 41). The committed seed was chosen after run R55, which built the same four seeds
-with the same figures with seed 3 committed (known issue 39). The seed 4 bitstream (not
+This is release 2.0, the nine-beam image, on the pins and clocks of release 1.0, with
+the receive status and register read mends of commit f0ec891 (`runs/receive_status.md`).
+Its figures come from run R58: `make release` from a clean clone of commit f0ec891 with
+an empty HOME, which synthesized the design, placed, routed and packed it on seeds 1 to
+4 side by side with every release check in 59 min 3 s, beside a full-length simulation
+(`runs/full_size_pnr.md` section 18, `doc/release.rst`). Every check was met on all four
+seeds and the summary reads PASS. The committed seed is 4, and its bitstream (not
 committed) has the SHA-256
-faad50abc70a6a50f5b1676b8ed75991350600fbb4b46a57dace9fa8feb9f936 in both R55 and R57;
-the flow gives the same placement, route and bitstream for the same netlist and seed
-(R50). Commits after 2bd994f change documents only; the test counts come from the commit
-that carries this README. Release 1.0 (commit 792afde, run R49, eight beams) is kept as
-history in `doc/release.rst`.
+aa1abc802b7c0cb2971436d13e732d0a05314a81913f0f23b578b86705839c88; the flow gives the
+same placement, route and bitstream for the same netlist and seed (R50). Commits after
+f0ec891 change tests, flow checks and documents only, and the test counts come from the
+commit that carries this README. The image of run R57 (commit 2bd994f) is replaced.
+Release 1.0 (commit 792afde, run R49, eight beams) is kept as history in
+`doc/release.rst`.
 
 | Item | State | Source |
 |---|---|---|
@@ -67,17 +65,18 @@ history in `doc/release.rst`.
 | Two boards, one rejoining after an array reset at c0 = 25,000,000 with INT_LENGTH 104,167 | met: slot 16, frame 104,163, ring slot 4,926, epoch 1, frames equal to the other board's | `tests/top`, `tests/regs/test_rejoin.py` |
 | Every length field of every frame kind on both ports | met | `tests/top/test_top_checks.py`, `tests/net` |
 | Pin plan: 180 pins on their banks, two converters per bank; LPF pin, bank and I/O-standard lines and `flow/clocks.tsv` unchanged from release 1.0 | met | `make constraints-check`, `runs/full_size_pnr.md` section 17 |
-| Array clock at 100 MHz on the real pins | met on seeds 1, 2 and 4 of R57: 103.46, 101.95 and 108.08 (committed seed 4) MHz; seed 3 missed at 98.36 MHz on the timing unit's ring divider step (known issue 39) | `make release` |
-| Other clocks at their targets on the real pins | met on all four seeds (`clk_tx` 165.84 MHz and above, geared clocks 103.70 and above against 75.01, receive clocks 209.16 and above, `spi_sck` 89.93 and above) | `make release` |
-| Same-clock hold (0.3 ns assumed skew), crossing bounds | met on seeds 1, 2 and 4, worst hold slack 0.059 ns; every listed crossing within its bound; seed 3 was not checked after its timing miss | `make release` |
-| External interface budgets on routed delays (specification 10.4) | met on seeds 1, 2 and 4: SDRAM pin reset release 0.818 to 1.946 ns against 4.60 ns, reference phase 4.18 to 5.06 ns against 2.00 to 8.00 ns | `flow/check_io.py`, `make release` |
-| Bitstream packs, same SHA-256 from the same commit and seed | met: seeds 1, 2 and 4 (1.60 MB each, not committed) and the CI route; the flow gives the same bitstream for the same commit and seed (R50) | `make release`, `make pack-ci` |
+| Array clock at 100 MHz on the real pins | met on all four seeds of R58: 106.80, 104.54, 105.49 and 104.20 (committed seed 4) MHz | `make release` |
+| Other clocks at their targets on the real pins | met on all four seeds of R58 (`clk_tx` 157.70 MHz and above, geared clocks 89.18 and above against 75.01, receive clocks 150.11 and above, `spi_sck` 105.89 and above) | `make release` |
+| Same-clock hold (0.3 ns assumed skew), crossing bounds | met on all four seeds of R58, worst hold slack 0.017 ns; every listed crossing within its bound | `make release` |
+| External interface budgets on routed delays (specification 10.4) | met on all four seeds of R58: SDRAM pin reset release 0.894 to 2.006 ns against 4.60 ns, reference phase 4.16 to 4.97 ns against 2.00 to 8.00 ns | `flow/check_io.py`, `make release` |
+| Bitstream packs, same SHA-256 from the same commit and seed | met: all four seeds of R58 (1.61 MB each, not committed) and the CI route; the flow gives the same bitstream for the same commit and seed (R50) | `make release`, `make pack-ci` |
 | Logic regions of the floorplan (specification 14.1) | not met: the unit regions are not applied (R22, R26); one region holds the SDRAM pin reset register | `flow/floorplan.py` |
 | Planted bugs caught by CI | met: 16 of 16 | `make mutants` |
-| 90% line coverage of the RTL by the top-level testbench | met: 97.1% over `rtl/`, every top-level run merged (R57) | `make coverage` |
-| Four-state run, no unknown control output after reset | met to 600 us with the engines' ring counters started at their configuration value (known issue 22), planted fault reported (R57) | `make fourstate` |
-| Netlist smoke test, nine-beam basic scenario | met: the nine-beam basic scenario bit-exact on the synthesized netlist (13 and 13 beam frames, three complete dumps), inverted pin reported (R57) | `make netlist-smoke` |
-| Converter training faults at the top level, CONV_STATUS keeping the last alignment's fields | met: 11 cases, the dead-lane and bad-lane cases now read the last alignment's fields during the fault (R57) | `make align-faults` |
+| 90% line coverage of the RTL by the top-level testbench | met: 97.1% over `rtl/`, every top-level run of commit f0ec891 merged (R58) | `make coverage` |
+| Four-state run, no unknown control output after reset | met to 600 us with the engines' ring counters started at their configuration value (known issue 22), planted fault reported (R58) | `make fourstate` |
+| Netlist smoke test, nine-beam basic scenario | met: the nine-beam basic scenario bit-exact on the synthesized netlist (13 and 13 beam frames, three complete dumps), inverted pin reported (R58) | `make netlist-smoke` |
+| Converter training faults at the top level, CONV_STATUS keeping the last alignment's fields | met: 11 cases, the dead-lane and bad-lane cases now read the last alignment's fields during the fault (R58) | `make align-faults` |
+| Receive status and register reads: RX_FRAMES through the receive reset, the frame decision on STATUS.link's clock presence, SPI reads while the PLL is unlocked | met: 11 top-level tests (`tb/README.md` section 5.5) | `tests/top/test_top_link_and_reads.py`, `make tb` |
 | PHY management (clause 22 MDIO) and STATUS link bits | met: unit tests, the PHY model's self-test and the top-level management scenario (known issue 15) | `tests/regs`, `tests/mdio_phy`, `make tb` |
 | SDRAM device model, 45 self-tests; controller against it | met | `tests/sdram_model`, `tests/sdram` |
 | Murphi model of the transient ring, 4 blocks of 2 records | met on commit 814bfed; the protocol is unchanged at nine beams and the model was not rerun | `make model` |
@@ -88,7 +87,7 @@ history in `doc/release.rst`.
 
 ## 4 Known issues
 
-1. Release 2.0 was placed and routed by `make release` (R57) with every check on
+1. Release 2.0 was placed and routed by `make release` (R58) with every check on
    four seeds (section 3). Its netlist first did not place at all: the static placer's
    strict legalisation of the first nine-beam netlist (61,290 flip-flops) stalled on all
    four seeds (R51), with two floorplan variants too, and a probe without the engines'
@@ -449,7 +448,7 @@ history in `doc/release.rst`.
     identified by its SHA-256, placement and route checksums, commit, seed and generator
     command (`doc/release.rst`) and rebuilt with `make pack SEED=4`. Two clean
     clones of one commit gave the same bitstream on seed 3 of the release 1.0 netlist
-    (R50); the release 2.0 bitstream was built by R55 and R57. The release 1.0 bitstream
+    (R50); the release 2.0 bitstream was built once, by R58. The release 1.0 bitstream
     came from the flow before the fixed environment and cannot be rebuilt bit for bit.
 35. Nine-beam network and transient figures rest partly on models and runs, not on
     derivations. The writer rules were stepped over 200 packet periods
@@ -492,15 +491,13 @@ history in `doc/release.rst`.
     6.1 us) were not committed. The beam latency of 54 cycles (specification 11) was not
     checked again at nine beams. The Murphi model was not rerun, because the protocol
     it checks is unchanged; its text still gives release 1.0's wait figures.
-39. Seed 3 of the release run misses the array clock at 98.36 MHz (slack -0.167 ns) on
-    the restart divider of the timing unit: the ring remainder passes a carry chain and
-    four LUT levels into the divider's state register. The divider has 1,000 cycles for
-    a few hundred steps, so a registered trial result would remove the path; that
-    change was not made, because it would have needed another release run. The first
-    release run (R55) had seed 3 committed, failed on it and stopped before its summary,
-    a fault of the release recipe since fixed; the committed seed is now 4, chosen after
-    that run, and seeds 1, 2 and 4 met every check in R55 and R57. Out of context the
-    register unit met 133 MHz on four seeds before the path was seen.
+39. The timing unit's restart divider passes its ring remainder through a carry chain and
+    four LUT levels into the divider's state register in one cycle. That path missed
+    the array clock on seed 3 of R55 and R57 (98.36 MHz, slack -0.167 ns) and met on
+    every seed of R58, whose netlist differs, so its margin depends on placement. The
+    divider has 1,000 cycles for a few hundred steps, and a registered trial result
+    would remove the path; that change was not made. The committed seed 4 was chosen
+    after R55, in which seed 3 was committed and missed.
 40. The nine-beam full-length run (`make full-length`, commit dc7e0b4) was stopped at
     59.4 ms of its 102.8 ms of simulated time, after about two hours, to free the
     machine for the release run, and gave no figure: the beam rates of 408 and 508 Mb/s,
@@ -512,10 +509,30 @@ history in `doc/release.rst`.
     (52 bits with sign against the 54-bit accumulator, `tests/model/test_covariance.py`),
     not from a run, and no 1 s integration was simulated. `make ring-drop` was not run at
     nine beams.
-41. The release summary of R57 reads FAIL although the committed seed and two of the
-    three other seeds met every check. A seed whose route ends below a clock's target
-    stops in nextpnr (no allow-fail option), so its `checks.txt` is never written, and
-    `flow/release_summary.py` treats a missing verdict file as an error of the run, not
-    as a failed seed. The summary should take such a seed as failed from its nextpnr
-    log; that change was not made after the run, so `make release` of commit 2bd994f
-    exits with an error while its figures meet the release rule.
+41. Receive status and register reads (commit f0ec891). The port's link view falls one
+    array cycle after STATUS.link_a or link_b and rises with it, so a frame decided in
+    that cycle is still taken. The read word of the register bus is cleared by the
+    power-on reset without a clock edge; nextpnr does not time that asynchronous
+    clear. The top-level run reads 0 from 2 us after the reference stops, and earlier
+    reads were not tried. With the receive clock
+    absent through a receive reset and after it, RX_FRAMES reads 0 until the clock
+    returns. The clock-stop tests place their stop from the planned latencies (a
+    packet's last sample formed about 0.9 us after it reaches the pins, an estimate)
+    and check that the stop fell where planned. The mended image reads the same
+    VERSION (0x00020000) as the image of R57, so only its bitstream checksum tells
+    them apart.
+42. A trigger in the three array cycles between `running` and the start strobe of a
+    start is taken when no clearing pass runs, reads as an open window until the strobe
+    ends it, and is neither sent nor counted in TRIGGERS_IGNORED (specification 9.8,
+    rule 6). This was seen in a bench of the transient unit alone that is not
+    committed; the unit testbench raises the strobe before `running` and cannot see it.
+    The interface document does not give this case in pin terms.
+43. Document figures not checked by a run: the REQUANT_SHIFT bounds of interface 6.1
+    (96 and 97 array cycles) are derived from the RTL and the unit-tested latencies of
+    the capture, downconverter and engine array, not measured end to end. The
+    specification's bit-clock row of section 12.1 says the loss is seen within 1 ms,
+    while the capture port's presence flag falls after 4 array cycles without an edge,
+    and section 12.3 step 1 names the clock monitor's gate where the capture port uses
+    a counter of its own. The product order of the downconverter table (section 4.2) is
+    the package's, not the order in which the sequencer steps through the taps, which
+    section 4.4 does not give.

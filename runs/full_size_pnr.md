@@ -94,6 +94,7 @@ netlist, placer and seed share one placement.
 | R55 | 18a71a6 | `make release` from a clean clone, committed seed 3 | router1 | 1 to 4 | seeds 1, 2 and 4 met every check, `clk` **103.46**, **101.95**, **108.08** MHz; seed 3 missed at 98.36 MHz (timing unit's ring divider, -0.167 ns); coverage 97.1%, netlist smoke, four-state and alignment faults met; the recipe stopped at the failed seed before the summary, 48 min 15 s; section 17 |
 | R56 | 313b2be | committed seed 4 | router1 | 1 to 4 | stopped after synthesis: the release recipe would again have ended before its summary |
 | R57 | 2bd994f | the release recipe runs the summary after a failed seed | router1 | 1 to 4 | **release 2.0**: seeds 1, 2 and 4 met every check, `clk` **103.46**, **101.95**, **108.08** MHz, seed 3 98.36 MHz; coverage 97.1%, netlist smoke, four-state and alignment faults met; 39 min 8 s; summary FAIL on the missing checks file of seed 3; section 17 |
+| R58 | f0ec891 | receive status and register read mends (57,881 flip-flops, 33,780 LUT4), summary takes a seed stopped at its timing failure as failed | router1 | 1 to 4 | **release 2.0 as mended**: every check met on all four seeds, `clk` **106.80**, **104.54**, **105.49**, **104.20** MHz (committed seed 4); coverage 97.1%, netlist smoke, four-state and alignment faults met; summary PASS; 59 min 3 s beside a full-length run; section 18 |
 
 The T runs used a netlist synthesized while the engine array was still being changed,
 so only their routing behaviour is kept. Runs that were stopped wrote no placement.
@@ -1126,3 +1127,37 @@ the three others met every check.
 The figures are those of R55; R57 built the same four seeds from a clean clone of commit 2bd994f and gave the same figures, checks and seed 4 bitstream (SHA-256 faad50ab...). The placement picture of the released seed is
 `full_size_r57_placement.png`.
 
+## 18 Receive Status Mends (R58)
+
+Commit f0ec891 mends three faults of the receive status and the register bus
+(`runs/receive_status.md`): the receive reset now clears RX_FRAMES, the network unit
+takes its link view from the register block's clock monitor instead of a watchdog of
+its own, and the register bus's read word clears without a clock edge. The netlist
+has 57,881 flip-flops (36 fewer) and 33,780 LUT4. R58 ran `make release` from a clean
+clone of that commit with an empty HOME and committed seed 4, beside the nine-beam
+full-length run on six threads, at a load average of 11 to 16. Every seed legalised in
+about 5 minutes and the whole run took 59 min 3 s. The summary reads PASS:
+
+    committed seed 4: met; other seeds meeting every check: 3 of 3 (at least 2 needed)
+    release: PASS
+
+| Seed | `clk` (MHz) | `clk_tx` | geared, lowest | receive, lowest | `spi_sck` | checks |
+|---|---|---|---|---|---|---|
+| 1 | 106.80 | 169.03 | 103.77 | 224.06 | 118.93 | all met |
+| 2 | 104.54 | 157.70 | 111.83 | 150.11 | 105.89 | all met |
+| 3 | 105.49 | 169.69 | 89.18 | 216.45 | 106.56 | all met |
+| 4 | 104.20 | 158.70 | 111.21 | 225.28 | 106.50 | all met |
+
+The worst hold slack after the assumed 0.3 ns skew is 0.017 ns (`clk_tx` on every seed,
+a FIFO block RAM address, and `clk` on seed 4, a transient writer block RAM address).
+The SDRAM pin reset release is 0.894 to 2.006 ns against 4.60 ns and the reference
+reaches `ref_sample` 4.162 to 4.971 ns after the `clk` edge, within 2.00 to 8.00 ns.
+Coverage (97.1%), the netlist smoke test (13 and 13 beam frames, three complete dumps,
+inverted pin reported), the four-state run to 600 us (planted fault reported) and the
+11 alignment-fault cases met. The restart divider path that failed seed 3 of R55 and
+R57 met on every seed of R58; the divider is unchanged, so its margin still depends on
+placement. The seed 4 bitstream has the SHA-256
+aa1abc802b7c0cb2971436d13e732d0a05314a81913f0f23b578b86705839c88 (1,608,121 bytes),
+and the specification's routed tables of section 10.4 are now those of R58
+(`make io-tables RUN=R58 SEEDS="1 2 3 4"`). The placement picture of the released seed
+is `full_size_r58_placement.png`.
