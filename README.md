@@ -61,7 +61,7 @@ Release 1.0 (commit 792afde, run R49, eight beams) is kept as history in
 | Bit-exact model at nine beams, 288 unit tests pass | met | `make model-test` |
 | Schedule tables for eight and nine beams, proved by enumeration and by an independent proof that follows the collector's half sums; the production build uses the nine-beam tables | met | `make schedule-check`, `tests/model` |
 | DDC image rejection at least 67 dB, DC leakage at most 0.001 | met: 95.9 dB bit-exact, leakage 0 | model, `tests/model` |
-| Top-level testbench at nine beams, all nine beams and the covariance bit-exact on the real pins | met: 147 of 148 pass on commit d31ab71, the transient run at 160-frame integrations is a strict expected failure (known issue 12) | `make tb` |
+| Top-level testbench at nine beams, all nine beams and the covariance bit-exact on the real pins | met: 158 of 159 pass on commit cfe64af in 11 min 46 s, the transient run at 160-frame integrations is a strict expected failure (known issue 12) | `make tb` |
 | Two boards, one rejoining after an array reset at c0 = 25,000,000 with INT_LENGTH 104,167 | met: slot 16, frame 104,163, ring slot 4,926, epoch 1, frames equal to the other board's | `tests/top`, `tests/regs/test_rejoin.py` |
 | Every length field of every frame kind on both ports | met | `tests/top/test_top_checks.py`, `tests/net` |
 | Pin plan: 180 pins on their banks, two converters per bank; LPF pin, bank and I/O-standard lines and `flow/clocks.tsv` unchanged from release 1.0 | met | `make constraints-check`, `runs/full_size_pnr.md` section 17 |
