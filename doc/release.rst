@@ -85,7 +85,7 @@ measured on a machine with 15 cores.
    * - ``make ci``
      - lint, pin plan, model, unit and top-level testbenches, planted bugs,
        synthesis, placement, route and pack without timing
-     - 40 minutes beside the release runs (commit d6f57dc); 18 minutes on an idle machine at release 1.0
+     - 57 minutes beside a full-length simulation (commit 3ed1e3a); 18 minutes on an idle machine at release 1.0
    * - ``make release``
      - the release image and every release check
      - 59 minutes beside a full-length simulation (R58)

@@ -114,11 +114,11 @@ Release 1.0 (commit 792afde, run R49, eight beams) is kept as history in
    commit d31ab71 gives 57,917 flip-flops, 33,788 LUT4, 109 DP16KD and 104 MULT18X18D.
 4. CI places, routes and packs the design with `make pack-ci` (placement without
    timing, router1, bounded at 45 minutes per call); CI does not judge its timing.
-   `.ci/run` in a clean clone with an empty HOME passed on commit d6f57dc in 40.4
-   minutes, on a machine that was running the release runs R55 and R57
-   beside it; on an idle machine it took 18.3 minutes at release 1.0, and the nine-beam
-   CI was not timed alone, so it may lie above the twenty-minute aim. The top-level
-   testbench (147 runs, about 13 minutes there) and the unit tests (322, about 11
+   `.ci/run` in a clean clone with an empty HOME passed on commit 3ed1e3a in 56.6
+   minutes, on a machine that was running the nine-beam full-length simulation on six
+   threads beside it; on an idle machine it took 18.3 minutes at release 1.0, and the
+   nine-beam CI was not timed alone, so it may lie above the twenty-minute aim. The
+   top-level testbench (159 runs, 23.9 minutes there) and the unit tests (323, 19.3
    minutes) take most of it. Router2 had not converged within the CI time on the
    design with the transient unit (R31 to R37).
 5. nextpnr-ecp5 gives every sink of a global clock net a route delay of zero
