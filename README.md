@@ -82,7 +82,7 @@ Release 1.0 (commit 792afde, run R49, eight beams) is kept as history in
 | Murphi model of the transient ring, 4 blocks of 2 records | met on commit 814bfed; the protocol is unchanged at nine beams and the model was not rerun | `make model` |
 | Transient unit at nine beams (7,281-block ring, 18 B records, restart after a count jump) | met: 81 unit tests, 36 top-level transient runs | `tests/transient`, `make tb` |
 | Station timing unit at the device second | met: ten seconds and the two-board rejoin at c0 = 25,000,000 | `make timing-second` |
-| Full-length Verilator run at the stated rates (nine beams) | not met: the nine-beam run (commit dc7e0b4) reached 59.4 ms of its 102.8 ms and was stopped to free the machine for the release run, so it gave no rate figure (known issue 40); the eight-beam run of commit 5496532 met its rates | `make full-length`, `runs/full_length.md` |
+| Full-length Verilator run at the stated rates (nine beams) | partly met: the run of commit 086a210 stopped at 100.15 ms of 102.8 ms at its 4-hour bound; from its captures the beams ran at 408.03 and 508.01 Mb/s, both ports at 916.29 and 916.04 Mb/s while the window was read, the SDRAM pins at 900.03 Mb/s written and 900.36 Mb/s read, and every captured frame equal to the model; the 0.1 s integration was not reached (known issue 40) | `make full-length`, `runs/full_length.md` section 4 |
 | ARP replies | not built | |
 
 ## 4 Known issues
@@ -498,17 +498,16 @@ Release 1.0 (commit 792afde, run R49, eight beams) is kept as history in
     divider has 1,000 cycles for a few hundred steps, and a registered trial result
     would remove the path; that change was not made. The committed seed 4 was chosen
     after R55, in which seed 3 was committed and missed.
-40. The nine-beam full-length run (`make full-length`, commit dc7e0b4) was stopped at
-    59.4 ms of its 102.8 ms of simulated time, after about two hours, to free the
-    machine for the release run, and gave no figure: the beam rates of 408 and 508 Mb/s,
-    the transient readout beside them (about 917 and 916 Mb/s per port), the 900 Mb/s
-    written and read at the SDRAM pins and the 0.1 s integration equal to the model are
-    not shown at nine beams. Its short cut (6.54 ms) matched every frame, block and
-    register but is too short for the rate bounds (`tb/README.md` section 8). The
-    largest sum of a 1 s integration at full scale is therefore taken from the model
-    (52 bits with sign against the 54-bit accumulator, `tests/model/test_covariance.py`),
-    not from a run, and no 1 s integration was simulated. `make ring-drop` was not run at
-    nine beams.
+40. The nine-beam full-length run (`make full-length` on the RTL of commit 086a210,
+    `runs/full_length.md` section 4) was stopped by its 4-hour bound at 100.15 ms of its
+    102.8 ms, on a machine that ran a release run, `make tb` and CI beside it. Its
+    captures were checked with an empty simulator output and the last, cut-off line of
+    the burst log removed: the beam, readout and SDRAM rates met and every captured
+    frame matched the model, but the dump of the 0.1 s integration, the final register
+    reads and the device model's word totals fall after the stop. The largest sum of a
+    1 s integration at full scale is therefore taken from the model (52 bits with sign
+    against the 54-bit accumulator, `tests/model/test_covariance.py`), not from a run,
+    and no 1 s integration was simulated. `make ring-drop` was not run at nine beams.
 41. Receive status and register reads (commit f0ec891). The port's link view falls one
     array cycle after STATUS.link_a or link_b and rises with it, so a frame decided in
     that cycle is still taken. The read word of the register bus is cleared by the

@@ -267,3 +267,38 @@ The readout reads no SDRAM for a block whose packets are dropped on both ports, 
 the specification leaves open and the checker expects. No writer drop was seen on the
 pins, and the ring-pass case, dumps beside the readout, aborts, resets and the pin
 trigger were not run at the top level.
+
+## 4 Nine-Beam Run (RTL of 086a210)
+
+`nice -n 5 make full-length THREADS=6` ran the case of section 1 on the nine-beam design
+of commit 086a210, in a checkout of its own. The later commit f0ec891 changed only the
+receive status and the register bus, neither of which this case exercises. The
+checker's own 26 tests passed. Verilator built `bfc_tb_top` in 64 s. The machine ran
+the release run R58, `make tb` and a clean-clone CI beside it for about 2.5 of its 4
+hours, at load averages of 5 to 16.
+
+The simulation reached 100.15 ms of its 102.79 ms and was stopped by the script's bound
+of 14,400 s (about 695 array cycles/s, half the speed of section 1). The captures were
+then checked with `full_length.py --check-only` of the same commit. The simulator's
+output, which carries the SDRAM model's word totals, is written only at the end, so an
+empty `simulator.txt` was put in the folder, and the last line of the burst log, cut off
+by the stop (`99914350000 W 1 1`), was removed. The figures below come from that check.
+
+| Figure | Target | Measured |
+|---|---|---|
+| Window blocks sent per port, equal to the model's records | 960 | 960 on each port, blocks 36,641 to 37,600 |
+| Transient wire rate | port A five beams, port B four | 508.16 and 408.02 Mb/s |
+| Port A and port B while the window is read | about 917 and 916 Mb/s | 916.29 and 916.04 Mb/s |
+| SDRAM written while the window is read | 900 Mb/s | 900.03 Mb/s over 12.003 to 90.533 ms |
+| SDRAM read while the window is read | 900 Mb/s | 900.36 Mb/s (960 blocks) |
+| SDRAM data cycles in that interval | at most 70% | 56.3% |
+| Beam wire rate per port | 408 and 508 Mb/s | 408.03 and 508.01 Mb/s |
+| Beam frames, equal to the model | every 512 samples | 1,196 on each port, c = 74,999,808 to 77,447,168, none different |
+
+Every frame captured up to the stop matched the model. The check also listed the
+faults that the stop causes: the 24 beam packets of each port and the three dump
+packets of integration 30 after 100.15 ms are missing, the final register reads were
+never made, and the device model's totals are absent. The 0.1 s integration was
+therefore not compared with the model and gives no largest sum, and the register
+figures of section 1.2 have no nine-beam counterpart. A whole run needs either an idle
+machine (section 1.4 gives 1,418 cycles/s for eight beams) or a longer bound.
