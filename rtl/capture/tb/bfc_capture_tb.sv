@@ -489,9 +489,15 @@ module bfc_capture_tb;
     if (scenario == "capture_reset") begin
       // The reset goes to a converter that has joined: no earlier than
       // 130 us and after 100 valid samples of converter 3, so a change of
-      // the alignment time does not move the reset before the join.
+      // the alignment time does not move the reset before the join. The
+      // wait ends at 250 us of simulated time, so a converter that never
+      // joins fails the scenario instead of running into the time-out of
+      // the run script.
       wait_ns(130_000.0 - $realtime);
-      while (checked[3] < 100) @(posedge clk);
+      while (checked[3] < 100 && $realtime < 250_000.0) @(posedge clk);
+      if (checked[3] < 100)
+        fail($sformatf("converter 3 delivered %0d valid samples by 250 us, 100 expected before its reset",
+                       checked[3]));
       for (int m = 0; m < CONVERTERS; m++) checked_before[m] = checked[m];
       @(posedge clk) capture_rst_n[3] <= 1'b0;
       wait_ns(1_000.0);
