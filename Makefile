@@ -15,19 +15,19 @@ PNR      := build/pnr/seed$(SEED)
 PYTEST   := $(PYTHON) -m pytest -q -p no:cacheprovider
 
 .PHONY: ci lint constraints-check model-test schedule-check ddc-test unit-tests tb timing-second mutants \
-        synth route pnr pnr-ci pack pack-ci release release-checks io-tables ooc model model-plants clean \
+        synth device-pack route pnr pnr-ci pack pack-ci release release-checks io-tables ooc model model-plants clean \
         coverage netlist-smoke fourstate align-faults full-length full-length-short ring-drop
 
 # ----------------------------------------------------------------------------
 # continuous integration
 # ----------------------------------------------------------------------------
-# CI synthesizes, places, routes and packs the whole design (pack-ci: no
-# timing-driven placement, timing judged only by the release runs), beside
-# the checks and testbenches. With router1 the route takes about 11 minutes
-# (runs/full_size_pnr.md, section 14).
+# CI synthesizes the whole design and packs it into the device's cells with
+# the real pins (device-pack), beside the checks and testbenches. Placement,
+# routing and the bitstream are full-size runs of make release, because the
+# route alone takes 23 to 28 minutes (runs/ci_time.md).
 ci:
 	$(MAKE) -j$(JOBS) --output-sync=target lint constraints-check model-test schedule-check \
-	    unit-tests tb mutants synth pack-ci
+	    unit-tests tb mutants device-pack
 
 # ----------------------------------------------------------------------------
 # checks
@@ -42,7 +42,8 @@ constraints-check:
 	$(PYTHON) flow/check_constraints.py
 	$(PYTHON) flow/check_flow.py
 	$(PYTEST) flow/pinplan flow/test_check_crossings.py flow/test_check_timing.py flow/test_route_clocks.py \
-	    flow/test_release_summary.py flow/test_check_io.py flow/test_io_tables.py flow/test_check_tools.py
+	    flow/test_release_summary.py flow/test_check_io.py flow/test_io_tables.py flow/test_check_tools.py \
+	    flow/test_check_pack.py
 
 model-test:
 	$(PYTEST) tests/model
@@ -52,11 +53,11 @@ schedule-check:
 	$(PYTHON) model/gen_schedule.py --check
 
 unit-tests:
-	$(PYTEST) -n 5 --dist loadfile tests/ddc tests/net tests/regs tests/engine tests/capture \
+	$(PYTEST) -n 5 --dist loadfile --durations=12 tests/ddc tests/net tests/regs tests/engine tests/capture \
 	    tests/sdram_model tests/sdram tests/transient tests/mdio_phy
 
 tb:
-	$(PYTEST) -n 6 tests/top
+	$(PYTEST) -n 6 --durations=20 tests/top
 
 # Ten seconds of the station timing unit at 100,000,000 cycles per second,
 # run outside CI.
@@ -155,8 +156,18 @@ pack: route
 	$(STAGE) pack-seed$(SEED) --in $(PNR)/bfc_top.config --out $(PNR)/bfc_top.bit -- \
 	    ecppack --compress $(PNR)/bfc_top.config $(PNR)/bfc_top.bit
 
-# CI shows that the whole design places, routes and packs. It lets timing
-# fail, because timing is judged only by the release runs above.
+# Packing with the pin constraints, and a check that every cell type fits
+device-pack: synth
+	mkdir -p build/pack
+	$(STAGE) device-pack --in $(SYNTH)/bfc_top.json constraints/bfc_top.lpf \
+	    --out build/pack/pack.log -- \
+	    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(SYNTH)/bfc_top.json \
+	    --lpf constraints/bfc_top.lpf --pack-only --log build/pack/pack.log --quiet
+	$(PYTHON) flow/check_pack.py build/pack/pack.log --summary build/pack/utilisation.txt
+
+# The whole design placed, routed and packed without timing-driven placement,
+# run by hand outside CI. It lets timing fail, because timing is judged only
+# by the release runs above.
 pnr-ci: synth
 	$(STAGE) pnr-ci --in $(SYNTH)/bfc_top.json constraints/bfc_top.lpf flow/pnr.sh flow/floorplan.py flow/clock_arrival.py flow/route_clocks.py flow/clocks.tsv \
 	    --out build/pnr/ci/bfc_top.config -- \
