@@ -84,8 +84,11 @@ measured on a machine with 15 cores.
      - Run time
    * - ``make ci``
      - lint, pin plan, model, unit and top-level testbenches, planted bugs,
-       synthesis, placement, route and pack without timing
-     - 57 minutes beside a full-length simulation (commit 3ed1e3a); 18 minutes on an idle machine at release 1.0
+       synthesis and the device pack with the real pins
+     - 15.5 minutes on an idle machine (run C2, commit 99a1997)
+   * - ``make pack-ci``
+     - synthesis, placement, route and pack without timing
+     - 35 minutes after synthesis (run C1, beside the testbenches for its first 8 minutes)
    * - ``make release``
      - the release image and every release check
      - 59 minutes beside a full-length simulation (R58)

@@ -992,7 +992,10 @@ def main():
     draw.add_argument("--check", help="check command, when the file has none in CHECKS")
     run = verbs.add_parser("run", help="run every open row in its own copy of the tree")
     run.add_argument("--id", nargs="+")
-    run.add_argument("--timeout", type=float, default=240, help="seconds per check")
+    # The longest check took 126 s in CI with the testbenches beside it, and
+    # 215 s when the route also ran there. A time-out counts as not caught, so
+    # the bound lies well above what machine load alone can reach.
+    run.add_argument("--timeout", type=float, default=480, help="seconds per check")
     run.add_argument("--jobs", type=int, default=1)
     verbs.add_parser("check-table", help="find every anchor and confirm every replacement")
     args = parser.parse_args()

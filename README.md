@@ -16,11 +16,14 @@ on one snapshot in six. Two RGMII gigabit ports carry the requantized beams (bea
 `requirements.txt` and runs this command. It lints the RTL, checks the pin plan, the
 constraints and the flow settings, runs the model and schedule checks, the unit
 testbenches and the top-level testbench, runs the planted-bug checks, and
-synthesizes, places, routes and packs the whole design (`make pack-ci`: placement
-without timing, router1, timing not judged). The timing-driven full-size runs are
-`make release` (four seeds with every timing, crossing, hold and interface check,
-beside the coverage, netlist smoke, four-state and alignment-fault checks, judged by
-`flow/release_summary.py`) or `make pnr SEED=n`. The Murphi model (`make model`), the
+synthesizes the whole design and packs it into the device's cells with the real pins
+(`make device-pack`, every cell type checked against the device). It took 15.5 minutes
+on an idle machine on commit 99a1997 (run C2, `runs/ci_time.md`). Placement, routing
+and the bitstream are full-size runs outside CI: `make release` (four seeds with every
+timing, crossing, hold and interface check, beside the coverage, netlist smoke,
+four-state and alignment-fault checks, judged by `flow/release_summary.py`),
+`make pnr SEED=n`, or `make pack-ci` (placement without timing, router1, timing not
+judged). The Murphi model (`make model`), the
 full-length runs (`make full-length`, `make ring-drop`) and the device-second run of the
 timing unit (`make timing-second`) also run outside CI. How to build the release image
 is in `doc/release.rst`.
@@ -69,7 +72,8 @@ Release 1.0 (commit 792afde, run R49, eight beams) is kept as history in
 | Other clocks at their targets on the real pins | met on all four seeds of R58 (`clk_tx` 157.70 MHz and above, geared clocks 89.18 and above against 75.01, receive clocks 150.11 and above, `spi_sck` 105.89 and above) | `make release` |
 | Same-clock hold (0.3 ns assumed skew), crossing bounds | met on all four seeds of R58, worst hold slack 0.017 ns; every listed crossing within its bound | `make release` |
 | External interface budgets on routed delays (specification 10.4) | met on all four seeds of R58: SDRAM pin reset release 0.894 to 2.006 ns against 4.60 ns, reference phase 4.16 to 4.97 ns against 2.00 to 8.00 ns | `flow/check_io.py`, `make release` |
-| Bitstream packs, same SHA-256 from the same commit and seed | met: all four seeds of R58 (1.61 MB each, not committed) and the CI route; the flow gives the same bitstream for the same commit and seed (R50) | `make release`, `make pack-ci` |
+| Bitstream packs, same SHA-256 from the same commit and seed | met: all four seeds of R58 (1.61 MB each, not committed); the flow gives the same bitstream for the same commit and seed (R50) | `make release` |
+| CI within twenty minutes, the design packed into the device with the real pins | met: 15.5 minutes on an idle machine (C2, commit 99a1997); 62,065 of 83,640 LUT/carry cells, 57,760 flip-flops, 109 of 208 DP16KD, 104 of 156 MULT18X18D | `.ci/run`, `make device-pack` |
 | Logic regions of the floorplan (specification 14.1) | not met: the unit regions are not applied (R22, R26); one region holds the SDRAM pin reset register | `flow/floorplan.py` |
 | Planted bugs caught by CI | met: 16 of 16 | `make mutants` |
 | 90% line coverage of the RTL by the top-level testbench | met: 97.1% over `rtl/`, every top-level run of commit f0ec891 merged (R58) | `make coverage` |
@@ -112,15 +116,13 @@ Release 1.0 (commit 792afde, run R49, eight beams) is kept as history in
    and the static placer's strict legalisation did not end in 45 minutes (R24); the
    nine-beam netlists of R51 stalled in the same way (known issue 1). `make synth` of
    commit d31ab71 gives 57,917 flip-flops, 33,788 LUT4, 109 DP16KD and 104 MULT18X18D.
-4. CI places, routes and packs the design with `make pack-ci` (placement without
-   timing, router1, bounded at 45 minutes per call); CI does not judge its timing.
-   `.ci/run` in a clean clone with an empty HOME passed on commit 3ed1e3a in 56.6
-   minutes, on a machine that was running the nine-beam full-length simulation on six
-   threads beside it; on an idle machine it took 18.3 minutes at release 1.0, and the
-   nine-beam CI was not timed alone, so it may lie above the twenty-minute aim. The
-   top-level testbench (159 runs, 23.9 minutes there) and the unit tests (323, 19.3
-   minutes) take most of it. Router2 had not converged within the CI time on the
-   design with the transient unit (R31 to R37).
+4. CI no longer places or routes the design. The route of router1 alone takes 23 to 28
+   minutes, and with it CI took 47.2 minutes on an idle machine (C1) and failed once at
+   51.7 minutes when a planted fault's check passed its time-out under the load (C0,
+   `runs/ci_time.md`). CI now packs the synthesized design into the device's cells
+   with the real pins, and only `make release` and `make pack-ci` show that it places
+   and routes. The 15.5 minutes of C2 were measured on an idle machine, and CI on a
+   loaded machine takes longer.
 5. nextpnr-ecp5 gives every sink of a global clock net a route delay of zero
    (`flow/clock_arrival.py` writes the range after every route), so no clock skew can
    be taken from the routed clock nets, and no data-sheet figure for it is cited. The

@@ -128,7 +128,7 @@ The commands below are run from the repository root.
 `run` copies every file of `git ls-files`, the untracked files that are not
 ignored and the files listed in `flow/rtl.f` and `flow/sim.f` to
 `build/mutants/<id>/tree`, plants the fault, runs the check with a time-out of
-240 s and keeps its output in `build/mutants/<id>/check.log`. Each check also
+480 s and keeps its output in `build/mutants/<id>/check.log`. Each check also
 runs on an unchanged copy of its own in `build/mutants/baseline/<n>`. All of
 these runs share one pool of `--jobs` workers, the faults queued first.
 
@@ -203,6 +203,16 @@ named `build`. Before the plugin was added, `run` counted that fault as caught.
 
 On commit 91af73a the target, with the first nine rows and serial
 unchanged-copy runs, took 19 min 17 s on a more heavily loaded machine.
+
+In the CI of commit 7fe69e6, on an otherwise idle machine that also placed and
+routed the design, the check of M010 reached the time-out, then 240 s, and the
+fault counted as not caught. The capture_reset scenario waited without a bound for
+converter 3 to deliver 100 valid samples, which it never does under that fault, so
+the scenario ran into the 180 s time-out of the capture run script. The wait now
+ends at 250 us of simulated time with a failed assertion, and M010 was caught in
+79 s alone and in 97 s in CI (`runs/ci_time.md`). The time-out was raised to 480 s,
+because the checks of rows M001 to M003 and M012 had taken 200 to 215 s in the
+same CI.
 
 A separate draw of four network faults (seed 105, in a table outside the
 repository) was run on commit 91af73a. Three were caught, and one was not.
