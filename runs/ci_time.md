@@ -79,7 +79,22 @@ machine, with the unit tests at 15 min 18 s and the top-level testbench at 17 mi
 Nothing else changed that these steps run, so the 2.4 minutes between C2 and C3 are the
 spread of the machine.
 
-## 5 Not Checked
+## 5 Run Order of the Top-Level Testbench
+
+Run alone with `-n 6` on commit bd035ac, the top-level testbench took 13 min 31 s for
+66.7 minutes of runs, where six workers could end in 11.1 minutes. Its runs were sent
+out in the order of collection, so the longest run (`test_two_boards_rejoin_on_grid`,
+180 s), in the last file, started late and the session ended on it. The runs are now
+sent out longest first: eight runs of 100 s or more alone, then the files with the
+long scenario runs, then the rest (`tests/top/conftest.py`). On the same commit the
+testbench then took 12 min 16 s alone.
+
+| Run order | Wall time alone | User time |
+|---|---|---|
+| order of collection | 13 min 31 s | 66.3 min |
+| longest first | 12 min 16 s | 60.9 min |
+
+## 6 Not Checked
 
 CI no longer shows on each landing that the design places and routes. That is shown
 only by `make release` and `make pack-ci`. C2 ran on an idle machine, and CI on a
