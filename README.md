@@ -17,9 +17,9 @@ on one snapshot in six. Two RGMII gigabit ports carry the requantized beams (bea
 constraints and the flow settings, runs the model and schedule checks, the unit
 testbenches and the top-level testbench, runs the planted-bug checks, and
 synthesizes the whole design and packs it into the device's cells with the real pins
-(`make device-pack`, every cell type checked against the device). It took 15.5 and
-17.9 minutes on an idle machine on commits 99a1997 and bd035ac (runs C2 and C3,
-`runs/ci_time.md`). Placement, routing
+(`make device-pack`, every cell type checked against the device). It took 16.2 minutes
+on an idle machine on commit 76d83c3 (run C4, `runs/ci_time.md`), and 15.5 and 17.9
+minutes on the two commits before it. Placement, routing
 and the bitstream are full-size runs outside CI: `make release` (four seeds with every
 timing, crossing, hold and interface check, beside the coverage, netlist smoke,
 four-state and alignment-fault checks, judged by `flow/release_summary.py`),
@@ -74,7 +74,7 @@ Release 1.0 (commit 792afde, run R49, eight beams) is kept as history in
 | Same-clock hold (0.3 ns assumed skew), crossing bounds | met on all four seeds of R58, worst hold slack 0.017 ns; every listed crossing within its bound | `make release` |
 | External interface budgets on routed delays (specification 10.4) | met on all four seeds of R58: SDRAM pin reset release 0.894 to 2.006 ns against 4.60 ns, reference phase 4.16 to 4.97 ns against 2.00 to 8.00 ns | `flow/check_io.py`, `make release` |
 | Bitstream packs, same SHA-256 from the same commit and seed | met: all four seeds of R58 (1.61 MB each, not committed); the flow gives the same bitstream for the same commit and seed (R50) | `make release` |
-| CI within twenty minutes, the design packed into the device with the real pins | met: 15.5 and 17.9 minutes on an idle machine (C2 and C3, commits 99a1997 and bd035ac); 62,065 of 83,640 LUT/carry cells, 57,760 flip-flops, 109 of 208 DP16KD, 104 of 156 MULT18X18D | `.ci/run`, `make device-pack` |
+| CI within twenty minutes, the design packed into the device with the real pins | met: 16.2 minutes on an idle machine (C4, commit 76d83c3), 15.5 and 17.9 minutes in C2 and C3; 62,065 of 83,640 LUT/carry cells, 57,760 flip-flops, 109 of 208 DP16KD, 104 of 156 MULT18X18D | `.ci/run`, `make device-pack` |
 | Logic regions of the floorplan (specification 14.1) | not met: the unit regions are not applied (R22, R26); one region holds the SDRAM pin reset register | `flow/floorplan.py` |
 | Planted bugs caught by CI | met: 16 of 16 | `make mutants` |
 | 90% line coverage of the RTL by the top-level testbench | met: 97.1% over `rtl/`, every top-level run of commit f0ec891 merged (R58) | `make coverage` |
@@ -122,9 +122,9 @@ Release 1.0 (commit 792afde, run R49, eight beams) is kept as history in
    51.7 minutes when a planted fault's check passed its time-out under the load (C0,
    `runs/ci_time.md`). CI now packs the synthesized design into the device's cells
    with the real pins, and only `make release` and `make pack-ci` show that it places
-   and routes. The 15.5 and 17.9 minutes of C2 and C3 were measured on an idle
+   and routes. The 15.5 to 17.9 minutes of C2 to C4 were measured on an idle
    machine, so the margin to twenty minutes is small, and CI on a loaded machine takes
-   longer.
+   longer. The top-level testbench sets the length.
 5. nextpnr-ecp5 gives every sink of a global clock net a route delay of zero
    (`flow/clock_arrival.py` writes the range after every route), so no clock skew can
    be taken from the routed clock nets, and no data-sheet figure for it is cited. The

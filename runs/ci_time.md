@@ -13,6 +13,7 @@ otherwise.
 | C1 | d2722cd | place, route and pack (`make pack-ci`) | passed | 47.2 min |
 | C2 | 99a1997 | pack into the device's cells (`make device-pack`) | passed | 15.5 min |
 | C3 | bd035ac | pack into the device's cells, check time-out 480 s | passed | 17.9 min |
+| C4 | 76d83c3 | as C3, top-level runs sent out longest first | passed | 16.2 min |
 
 ## 2 Planted Fault Time-Out (C0)
 
@@ -87,7 +88,8 @@ out in the order of collection, so the longest run (`test_two_boards_rejoin_on_g
 180 s), in the last file, started late and the session ended on it. The runs are now
 sent out longest first: eight runs of 100 s or more alone, then the files with the
 long scenario runs, then the rest (`tests/top/conftest.py`). On the same commit the
-testbench then took 12 min 16 s alone.
+testbench then took 12 min 16 s alone, and 16 min 6 s in C4 (17 min 51 s in C3), where
+it still set the length of CI beside the unit tests (14 min 42 s).
 
 | Run order | Wall time alone | User time |
 |---|---|---|
