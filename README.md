@@ -15,19 +15,18 @@ on one snapshot in six. Two RGMII gigabit ports carry the requantized beams (bea
 `.ci/run` checks that the tools are installed, installs the Python packages of
 `requirements.txt` and runs this command. It lints the RTL, checks the pin plan, the
 constraints and the flow settings, runs the model and schedule checks, the unit
-testbenches and the top-level testbench, runs the planted-bug checks, and
-synthesizes the whole design and packs it into the device's cells with the real pins
-(`make device-pack`, every cell type checked against the device). It took 16.2 minutes
-on an idle machine on commit 76d83c3 (run C4, `runs/ci_time.md`), and 15.5 and 17.9
-minutes on the two commits before it. Placement, routing
-and the bitstream are full-size runs outside CI: `make release` (four seeds with every
-timing, crossing, hold and interface check, beside the coverage, netlist smoke,
-four-state and alignment-fault checks, judged by `flow/release_summary.py`),
-`make pnr SEED=n`, or `make pack-ci` (placement without timing, router1, timing not
-judged). The Murphi model (`make model`), the
-full-length runs (`make full-length`, `make ring-drop`) and the device-second run of the
-timing unit (`make timing-second`) also run outside CI. How to build the release image
-is in `doc/release.rst`.
+testbenches and the top-level testbench, runs the planted-bug checks, and synthesizes
+the whole design and packs it into the device's cells with the real pins (`make
+device-pack`, every cell type checked against the device). It took 16.2 minutes on an
+idle machine on commit 76d83c3 (run C4, `runs/ci_time.md`), and 15.5 and 17.9 minutes
+on the two commits before it. Placement, routing and the bitstream are full-size runs
+outside CI: `make release` (four seeds with every timing, crossing, hold and interface
+check, beside the coverage, netlist smoke, four-state and alignment-fault checks,
+judged by `flow/release_summary.py`), `make pnr SEED=n`, or `make pack-ci` (placement
+without timing, router1, timing not judged). The Murphi model (`make model`), the
+full-length runs (`make full-length`, `make ring-drop`) and the device-second run of
+the timing unit (`make timing-second`) also run outside CI. How to build the release
+image is in `doc/release.rst`.
 
 ## 2 Layout
 
