@@ -538,3 +538,10 @@ Release 1.0 (commit 792afde, run R49, eight beams) is kept as history in
     a counter of its own. The product order of the downconverter table (section 4.2) is
     the package's, not the order in which the sequencer steps through the taps, which
     section 4.4 does not give.
+44. Tests bounded by wall-clock time-outs can fail on a loaded machine without a fault,
+    as the check of planted fault M010 did in CI of commit 7fe69e6 (`runs/ci_time.md`).
+    That stall now ends in simulated time, and the mutation run's check time-out is
+    480 s, but the other wall-clock bounds (the capture run script's 180 s per scenario
+    and the per-test limits of the pytest drivers) were not each reviewed against a
+    loaded machine. The check times in section 6 of `tests/mutants/README.md` are still
+    those of commit 576063f.
