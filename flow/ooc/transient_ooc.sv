@@ -137,6 +137,7 @@ module transient_ooc (
     .array_reset      (noise[31] & noise[30] & noise[29] & noise[28]),
     .running          (noise[27] | noise[26]),
     .start_strobe     (noise[25] & noise[24] & noise[23]),
+    .start_pending    (noise[25] & noise[24] & !noise[23]),
     .start_count      ({noise, noise}),
     .ring_slot0       (noise[12:0]),
     .ring_epoch0      (noise[15:13]),

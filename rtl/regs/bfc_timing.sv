@@ -24,6 +24,7 @@ module bfc_timing
   output logic                        slot_strobe,
   output logic [COUNT_WIDTH-1:0]      slot_count,
   output logic                        start_strobe,
+  output logic                        start_pending,
   output logic                        running,
   output logic [STROBE_COPIES-1:0]    slot_strobe_copy,
   output logic [STROBE_COPIES-1:0]    running_copy,
@@ -461,7 +462,6 @@ module bfc_timing
   logic                        slot_end;
   logic [SLOT_WIDTH-1:0]       frame_slot;
   logic [INT_LENGTH_WIDTH-1:0] phase_in_integration;
-  logic                        first_pending;
 
   assign slot_end     = running && phase == 2'd3;
   assign running_next = running || start;
@@ -475,19 +475,19 @@ module bfc_timing
       phase_in_integration <= '0;
       slot_strobe          <= 1'b0;
       start_strobe         <= 1'b0;
-      first_pending        <= 1'b0;
+      start_pending        <= 1'b0;
     end else begin
       running      <= running_next;
       phase        <= phase_next;
       slot_strobe  <= running_next && phase_next == 2'(READ_PHASE);
-      start_strobe <= running_next && phase_next == 2'(READ_PHASE) && (start || first_pending);
+      start_strobe <= running_next && phase_next == 2'(READ_PHASE) && (start || start_pending);
 
       if (start) begin
-        first_pending        <= 2'(READ_PHASE) != 2'd0;
+        start_pending        <= 2'(READ_PHASE) != 2'd0;
         frame_slot           <= start_slot;
         phase_in_integration <= start_frame;
       end else begin
-        if (phase_next == 2'(READ_PHASE)) first_pending <= 1'b0;
+        if (phase_next == 2'(READ_PHASE)) start_pending <= 1'b0;
         if (slot_end) begin
           if (frame_slot == SLOT_WIDTH'(FRAME_SLOTS - 1)) begin
             frame_slot           <= '0;

@@ -98,6 +98,7 @@ module bfc_core
   logic [CONVERTERS:0]                    capture_slot_strobe;
   logic [CONVERTERS:0]                    capture_running;
   logic                                   start_strobe;
+  logic                                   start_pending;
   logic [COUNT_WIDTH-1:0]                 slot_count;
   logic                                   running;
   logic                                   frame_phase_valid;
@@ -412,6 +413,7 @@ module bfc_core
     .spi_miso                   (spi_miso),
     .ref_sample                 (ref_sample),
     .start_strobe               (start_strobe),
+    .start_pending              (start_pending),
     .ring_slot0                 (ring_slot0),
     .ring_epoch0                (ring_epoch0),
     .pps_sample                 (pps_sample),
@@ -516,6 +518,7 @@ module bfc_core
   logic                                   arrival_array_reset;
   logic                                   arrival_running;
   logic                                   arrival_start;
+  logic                                   arrival_start_pending;
   logic [12:0]                            arrival_ring_slot0;
   logic [2:0]                             arrival_ring_epoch0;
   logic [COUNT_WIDTH-1:0]                 arrival_pin_count;
@@ -538,6 +541,7 @@ module bfc_core
     arrival_array_reset   <= !transient_array_rst_n;
     arrival_running       <= running;
     arrival_start         <= start_strobe;
+    arrival_start_pending <= start_pending;
     arrival_ring_slot0    <= ring_slot0;
     arrival_ring_epoch0   <= ring_epoch0;
     arrival_pin_count     <= slot_count + COUNT_WIDTH'(PIN_LATENCY_SLOTS);
@@ -575,6 +579,7 @@ module bfc_core
     .array_reset      (arrival_array_reset),
     .running          (arrival_running),
     .start_strobe     (arrival_start),
+    .start_pending    (arrival_start_pending),
     .start_count      (arrival_pin_count),
     .ring_slot0       (arrival_ring_slot0),
     .ring_epoch0      (arrival_ring_epoch0),

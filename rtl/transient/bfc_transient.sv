@@ -12,6 +12,7 @@ module bfc_transient #(
   // timing
   input  logic               running,
   input  logic               start_strobe,
+  input  logic               start_pending,
   input  logic [63:0]        start_count,
   input  logic [12:0]        ring_slot0,
   input  logic [2:0]         ring_epoch0,
@@ -125,10 +126,12 @@ module bfc_transient #(
     else
       pin_before <= trigger_level;
 
+  // The start strobe of a start or restart ends every window, so a trigger
+  // in the cycles between the timing unit's start and its strobe is ignored.
   assign stop          = array_reset || restart;
   assign trigger       = (trigger_level && !pin_before) || trigger_write;
-  assign trigger_taken = trigger && running && !window_open && !clearing && !stop
-                         && !reset_release && !abort_write;
+  assign trigger_taken = trigger && running && !start_pending && !window_open && !clearing
+                         && !stop && !reset_release && !abort_write;
   assign abort_taken   = abort_write && window_open && !stop;
   assign trigger_block = block_t'(pin_count[63:11]);
 

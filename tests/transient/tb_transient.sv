@@ -111,6 +111,7 @@ module tb_transient;
   logic               array_reset   = 1'b1;
   logic               running       = 1'b0;
   logic               start_strobe  = 1'b0;
+  logic               start_pending = 1'b0;
   logic [63:0]        start_count   = '0;
   logic [12:0]        ring_slot0    = '0;
   logic [2:0]         ring_epoch0   = '0;
@@ -154,6 +155,7 @@ module tb_transient;
     .array_reset      (array_reset),
     .running          (running),
     .start_strobe     (start_strobe),
+    .start_pending    (start_pending),
     .start_count      (start_count),
     .ring_slot0       (ring_slot0),
     .ring_epoch0      (ring_epoch0),
@@ -696,6 +698,17 @@ module tb_transient;
           end
         end
         "stop_running": running = 1'b0;
+        "pending": begin
+          // held in its own process, so the next commands fall inside it
+          start_pending = 1'b1;
+          $display("EVENT pending %0d %0d", cycle, a);
+          fork
+            begin
+              tick(int'(a));
+              start_pending = 1'b0;
+            end
+          join_none
+        end
         "room":         port_free[a] = 1'(b);
         "able":         port_able[a] = 1'(b);
         "frame_of":     wait_until_frame(a);

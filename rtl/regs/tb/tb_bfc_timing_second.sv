@@ -29,6 +29,7 @@ module tb_bfc_timing_second #(
   logic        slot_strobe;
   logic [63:0] slot_count;
   logic        start_strobe;
+  logic        start_pending;
   logic        running;
   logic        frame_phase_valid;
   logic [20:0] integration_phase;
