@@ -49,8 +49,8 @@ FAULTS = {
          (READOUT, "    below_restart <= window_next < restart_block;", "    below_restart <= 1'b0;")],
         ["model:burst_in_flight_at_restart"]),
     "trigger_taken_while_clearing": (
-        [(TOP, "  assign trigger_taken = trigger && running && !window_open && !clearing && !stop",
-          "  assign trigger_taken = trigger && running && !window_open && !stop")],
+        [(TOP, "  assign trigger_taken = trigger && running && !start_pending && !window_open && !clearing\n",
+          "  assign trigger_taken = trigger && running && !start_pending && !window_open\n")],
         ["model:trigger_while_frame_finishes", "scenario:ignored_triggers"]),
     "abort_only_in_frame": (
         [(READOUT, "        WAIT:\n          if (abort)\n            state <= ABORT;\n          else if",

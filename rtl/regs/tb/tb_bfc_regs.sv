@@ -60,6 +60,7 @@ module tb_bfc_regs;
   logic        slot_strobe;
   logic [63:0] slot_count;
   logic        start_strobe;
+  logic        start_pending;
   logic        running, frame_phase_valid;
   logic [20:0] integration_phase, int_length;
   logic [12:0] ring_slot0;

@@ -35,6 +35,7 @@ module tb_bfc_timing
   logic        slot_strobe;
   logic [63:0] slot_count;
   logic        start_strobe;
+  logic        start_pending;
   logic        running;
   logic        frame_phase_valid;
   logic [20:0] integration_phase;
@@ -299,6 +300,8 @@ module tb_bfc_timing
       if (slot_count !== label) fail($sformatf("slot_count %0d, model %0d", slot_count, label));
       if (slot_strobe !== strobe) fail($sformatf("slot_strobe %0d, model %0d", slot_strobe, strobe));
       if (start_strobe !== (strobe && offset < 4)) fail("start_strobe not with the first strobe after a start");
+      if (start_pending !== (offset < longint'(READ_PHASE)))
+        fail($sformatf("start_pending %0d at %0d cycles after a start", start_pending, offset));
       if (active_int_length !== m_length) fail($sformatf("int_length %0d, model %0d", active_int_length, m_length));
       if (ring_slot0 !== 13'((m_c0 >> 11) % 64'(RING_BLOCKS)) || ring_epoch0 !== 3'((m_c0 >> 11) / 64'(RING_BLOCKS)))
         fail($sformatf("ring start %0d epoch %0d, model %0d epoch %0d for c0 %0d", ring_slot0, ring_epoch0,
@@ -321,6 +324,7 @@ module tb_bfc_timing
       end
     end else begin
       if (slot_strobe || start_strobe) fail("strobe while the data path is stopped");
+      if (start_pending) fail("start_pending while the data path is stopped");
       if (slot_count !== previous_slot_count) fail("slot_count moved while the data path is stopped");
       if (ring_slot0 !== previous_ring_slot || ring_epoch0 !== previous_ring_epoch)
         fail("ring start moved while the data path is stopped");
