@@ -240,7 +240,11 @@ The pins behave as below in this release.
      - driven by the converter SPI sequencer at power-on and during
        realignment with 24-bit write frames (*hualpen-bfc Station
        Beamformer Specification*, section 12.3), idle (chip selects high)
-       otherwise
+       otherwise. A frame to converter n that is in progress when its
+       capture reset asserts or the converter returns to step 1 of its
+       realignment (a loss of its clock, for example) is cut, and
+       ``adc_spi_cs_n[n]`` rises after fewer than 24 bits. The converter
+       is assumed to discard such a frame, and step 1 writes it again.
 
 3 SPI Frame
 ===========

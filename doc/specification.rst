@@ -3858,7 +3858,11 @@ bits of the frame lane.
 The sequencer writes one register per frame and never reads. A frame is 24
 bits, MSB first, in SPI mode 0 at 10 MHz (``clk`` / 10), framed by
 ``adc_spi_cs_n[n]`` low, with at least one SCLK period high between frames.
-Its fields are as below.
+A frame to converter n that is in progress when its capture reset asserts
+or the converter returns to step 1 (a loss of its clock, for example) is
+cut, and ``adc_spi_cs_n[n]`` rises after fewer than 24 bits. The converter
+is assumed to discard such a frame, and step 1 writes it again. The fields
+of a frame are as below.
 
 .. list-table::
    :header-rows: 1
@@ -3883,8 +3887,8 @@ Its fields are as below.
 The channel index registers are left at their power-on value, which
 selects all eight channels. The register addresses and values, the
 single-word mode, the placement of the 12-bit word in the two pattern
-registers (right-justified) and the converter behaviour noted above are
-assumptions from a typical octal 12-bit converter with a three-wire SPI, and
+registers (right-justified), the discard of a frame cut short and the
+converter behaviour noted above are assumptions from a typical octal 12-bit converter with a three-wire SPI, and
 must be confirmed against the data sheet of the fitted part. The sequencer
 drives ``adc_spi_sclk`` and ``adc_spi_sdio`` for all converters and selects
 one with ``adc_spi_cs_n[n]``.
