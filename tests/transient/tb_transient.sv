@@ -699,12 +699,15 @@ module tb_transient;
         end
         "stop_running": running = 1'b0;
         "pending": begin
-          // held in its own process, so the next commands fall inside it
+          // Held in its own process, so the next commands fall inside it.
+          // The process starts only when the script waits, after the next
+          // line has been read into a, so it takes a copy of the length.
           start_pending = 1'b1;
           $display("EVENT pending %0d %0d", cycle, a);
           fork
+            automatic int length = int'(a);
             begin
-              tick(int'(a));
+              tick(length);
               start_pending = 1'b0;
             end
           join_none
