@@ -263,6 +263,43 @@ The clock-stop runs place the stop against the packet grid of the station timeli
 
 On commit 0eb3903 `python3 -m pytest -n 3 tests/top/test_top_link_and_reads.py` passed all 11 tests in 3 min 9 s, a fresh Verilator build included, on a machine shared with a release run and a long simulation. Each run fails on a design with the faults that it targets (`runs/receive_status.md`).
 
+### 5.6 Trigger pin edges at a start
+
+`test_top_trigger_at_start.py` drives `trigger_in` across the expected cycles in which the data path starts, with the case `trigger_at_start`. The station runs without converter stimulus, with dumps off, TRANSIENT_WINDOW at P = 1 and Q = 1 and both links up. Each rising edge near a start falls while the data path is stopped, between the start and its start strobe, in the strobe's cycle or in the clearing pass that follows, so every one must be ignored and counted in TRIGGERS_IGNORED (interface document, section 6.1, specification, section 9.3, rules 4 and 5).
+
+Cycle n of a start is the array cycle that begins n edges after the edge that opens E_k. The timing unit raises running at that edge and sends the start strobe three cycles later, and both reach the transient unit one cycle later, so running is seen from cycle 1 and the strobe in cycle 4. A pin edge reaches the unit in the third cycle after the first array edge that samples it. An edge t ns after E_k is therefore seen in cycle floor(t / 10) + 3, and the edges at -15, -5 and 5 ns fall in cycles 1, 2 and 3. The plan refuses an edge within 2 ns of an array edge, a pulse high or low for less than two array cycles, and an edge before an armed restart, which would open a window. The sweeps are listed below, each pulse 40 ns high.
+
+| Start | Time | Kind | Rising edges (ns from E_k) | Cycles |
+|---|---|---|---|---|
+| E1 | 356.52 us | first start after power-on | -85, -15, 85 | -6, 1, 11 |
+| E2 | 682.92 us | armed, TIME_LOAD 24,480 (no count jump) | 5, 85 | 3, 11 |
+| E3 | 1,009.32 us | after the array reset at 800 us | -85, -5, 85 | -6, 2, 11 |
+| E4 | 1,335.72 us | armed, TIME_LOAD 40,800 (no count jump) | -15, 85 | 1, 11 |
+| E5 | 1,662.12 us | after the array reset at 1,453 us | -85, 5, 85 | -6, 3, 11 |
+| E6 | 1,988.52 us | armed, TIME_LOAD 75,001,792 | -5, 85 | 2, 11 |
+
+Each array reset is held for 3 us and released about 200 us before the next expected cycle, so its clearing pass has ended and the data path starts unarmed there. TRIGGERS_IGNORED is read 12 us before E_k, TRANSIENT_STATUS and TRIGGERS_IGNORED 300 ns after the last pulse, and both again 100 us after E_k, once the clearing pass has ended. The script finishes at 2.11 ms, and the run fails on any of the items below.
+
+- TRIGGERS_IGNORED advances over a sweep by other than its number of rising edges, or changes between sweeps.
+- TRANSIENT_STATUS reads other than 0x2 (clearing) after the pulses or other than 0 after the clearing pass.
+- A `probe trigger` rise of the log lies in another cycle than planned, so the sweep covers every cycle that it names.
+- A transient frame leaves either port, or TRANSIENT_OMITTED, TRANSIENT_DROPPED or TRANSIENT_PACKETS_DROPPED is not 0 at the end.
+- STATUS does not show running at the end, a read is missing or the script does not finish.
+
+A run that a design check stops is reported with the sweeps that it completed. `test_trigger_sweep_checks_catch_faults` feeds the checks the log of a design that ignores every edge and then plants an edge counted one short (the result before the fix below), a window shown open after the pulses and after the clearing pass, a count between sweeps, a probe one cycle late, a transient frame on port B, TRANSIENT_OMITTED at 1, a log without finish and a log that stops after E3. Each must be reported, and the log without plants must pass.
+
+The results are listed below. On commit d156721 the transient unit took a trigger in cycles 1 to 3, whose window the strobe then ended, so nothing was sent and the count missed it. At the count jump of E6 the taken trigger also stopped the run on the unit's own check of the window start (`transient: window start 36593 blocks from the tracked block`). The second column is from commit a803406, on which the unit takes no trigger while the timing unit's start_pending is high.
+
+| Start | d156721 | a803406 |
+|---|---|---|
+| E1, E3, E5 | TRIGGERS_IGNORED advanced by 2 over 3 rising edges, TRANSIENT_STATUS 0x2 | advanced by 3 |
+| E2, E4 | advanced by 1 over 2 rising edges, TRANSIENT_STATUS 0x2 | advanced by 2 |
+| E6 | run stopped at 1,988.56 us by the check above | advanced by 2 |
+
+The run simulates 2.11 ms. It took 46 to 61 s of test time per run on a machine shared with other simulations, about 45 us of simulated time per second at best. It is not among the long runs that `tests/top/conftest.py` starts first.
+
+`tests/transient/test_start_pending.py` checks the same rule on the unit alone. The bench holds `start_pending` high for 40 cycles (`pending 40`) while the data path runs and no window is open, and a register trigger and a pin trigger inside those cycles must both be ignored and counted, while a register trigger after them opens the window of blocks 1 and 2, which are sent. With `!start_pending` removed from `trigger_taken`, the first trigger opened a window and the test failed.
+
 ## 6 SDRAM Model
 
 `bfc_sdram_model` stands for the board's 512 Mbit x32 SDR SDRAM. Its ports carry the names of the design's `sdram_*` pins, so `bfc_sdram_model sdram (.*);` connects it, as in `bfc_tb_top`, where any broken rule stops the top-level run. It stores written words in an associative array and returns reads at the CAS latency, burst length and burst type of the mode register, full page and single-location writes included. Its timing figures are parameters with the assumed values of the specification, section 10.3, and `POWER_UP_NS` shortens the power-up wait for simulation (the self-test uses 2,000 ns).
