@@ -1685,9 +1685,10 @@ been released, or until an array reset, a restart or an abort ends it (rules
    a frame (section 9.8), and the window's frames have all left the buffers
    once it and window_open both read 0.
 
-4. A trigger while a window is open, while the data path is stopped, while a
-   clearing pass of rule 5 runs, or in the same cycle as an abort, a restart
-   or an array reset release, is ignored and counted.
+4. A trigger while a window is open, while the data path is stopped, between
+   a start or restart and its start strobe, while a clearing pass of rule 5
+   runs, or in the same cycle as an abort, a restart or an array reset
+   release, is ignored and counted.
 
 5. An array reset ends the window, stops the writer and clears all valid
    bits of the metadata table in a pass of 8,192 cycles that starts at the
@@ -1696,9 +1697,10 @@ been released, or until an array reset, a restart or an abort ends it (rules
    ends the window and starts the same pass at the restart. The readout then
    stops after the frame in progress and makes no further access to the table.
    Every start of the data path from the stopped state, the first after
-   power-on included, starts the same pass again at its start strobe, and a
-   trigger in the 8,192 cycles from that strobe is therefore ignored and
-   counted (section 9.8, rule 6, gives the three cycles before it). A block
+   power-on included, starts the same pass again at its start strobe. The
+   strobe comes three cycles after the start (section 9.8, rule 6), so a
+   trigger from the start to the end of the pass is ignored and counted, at
+   a start from the stopped state and at an armed restart alike. A block
    takes 512 records of 16 cycles, and its last record reaches the writer at
    least 8,176 + 23 cycles after the start or restart, so the first block
    that can become valid is complete after the pass has ended, and the pass
@@ -2205,6 +2207,10 @@ unit's inputs from the data path are given below.
      - 1, 1, 64
      - data path state. A start strobe while running is an armed restart.
        m0 = start_count[63:11] is latched at every start strobe.
+   * - ``start_pending``
+     - 1
+     - high in the cycles between a start or armed restart and its start
+       strobe (three with the read phase of ``bfc_core``)
    * - ``ring_slot0``, ``ring_epoch0``
      - 13, 3
      - slot and epoch of m0 from the timing unit's divider (section 2.4),
@@ -2411,13 +2417,12 @@ which the model does not cover.
    ``complete_block`` below every block, and the first record of the new pass
    sets it to the block before its own. That record reaches the writer while
    the clearing pass of its start or restart still runs. After an array reset
-   every trigger is ignored until then, except in the three cycles in which
-   the transient unit sees ``running`` before the start strobe of a start
-   from the stopped state. A trigger in those cycles is taken if no clearing
-   pass runs, clears the drop flag and reads as an open window, and the start
-   strobe ends the window before the readout takes it, so nothing of it is
-   sent, omitted or counted. No window therefore finds ``complete_block``
-   below every block. The last records of the old run reach the writer after
+   every trigger is ignored until then. The transient unit sees ``running``,
+   or at an armed restart the new slot grid, three cycles before the start
+   strobe, and a window taken in those cycles would end at the strobe before
+   the readout took it. The unit therefore takes no trigger while
+   ``start_pending`` is high, and counts each as ignored. No window
+   therefore finds ``complete_block`` below every block. The last records of the old run reach the writer after
    an armed restart's start strobe. The writer keeps the old run's block,
    slot and epoch for them and writes them at their own slot, and their
    bursts carry the old pass, so they neither complete a block nor move
@@ -2454,7 +2459,8 @@ controller keeps its power-on reset.
    * - ``record_*``
      - the network unit's record outputs, the requantizer outputs registered
        once there (one record every 16 cycles)
-   * - ``running``, ``start_strobe``, ``ring_slot0``, ``ring_epoch0``
+   * - ``running``, ``start_strobe``, ``start_pending``, ``ring_slot0``,
+       ``ring_epoch0``
      - the timing unit
    * - ``pin_count``, ``start_count``
      - ``slot_count`` plus the pin latency of three slots, registered. The

@@ -288,13 +288,7 @@ Each array reset is held for 3 us and released about 200 us before the next expe
 
 A run that a design check stops is reported with the sweeps that it completed. `test_trigger_sweep_checks_catch_faults` feeds the checks the log of a design that ignores every edge and then plants an edge counted one short (the result before the fix below), a window shown open after the pulses and after the clearing pass, a count between sweeps, a probe one cycle late, a transient frame on port B, TRANSIENT_OMITTED at 1, a log without finish and a log that stops after E3. Each must be reported, and the log without plants must pass.
 
-The results are listed below. On commit d156721 the transient unit took a trigger in cycles 1 to 3, whose window the strobe then ended, so nothing was sent and the count missed it. At the count jump of E6 the taken trigger also stopped the run on the unit's own check of the window start (`transient: window start 36593 blocks from the tracked block`). The second column is from commit a803406, on which the unit takes no trigger while the timing unit's start_pending is high.
-
-| Start | d156721 | a803406 |
-|---|---|---|
-| E1, E3, E5 | TRIGGERS_IGNORED advanced by 2 over 3 rising edges, TRANSIENT_STATUS 0x2 | advanced by 3 |
-| E2, E4 | advanced by 1 over 2 rising edges, TRANSIENT_STATUS 0x2 | advanced by 2 |
-| E6 | run stopped at 1,988.56 us by the check above | advanced by 2 |
+The runs on the design before and after the change that made these edges count are recorded in `runs/trigger_at_start.md`.
 
 The run simulates 2.11 ms. It took 46 to 61 s of test time per run on a machine shared with other simulations, about 45 us of simulated time per second at best. It is not among the long runs that `tests/top/conftest.py` starts first.
 
