@@ -970,9 +970,10 @@ design's events, and events against each other.
      - the realignment stops and starts again after release
    * - Trigger while a window is open, while the data path is stopped,
        during the clearing pass of 8,192 cycles after an array reset
-       release, a power-on reset or an armed restart and at every start of
-       the data path, or in the cycle of an abort, a restart or an array
-       reset release
+       release or a power-on reset, from the expected PPS cycle of every
+       start of the data path and every armed restart to the end of the
+       clearing pass that begins three array cycles later, or in the cycle
+       of an abort, a restart or an array reset release
      - ignored and counted in TRIGGERS_IGNORED
    * - Trigger taken
      - the window holds the P blocks before and the Q blocks from the block

@@ -523,12 +523,17 @@ Release 1.0 (commit 792afde, run R49, eight beams) is kept as history in
     and check that the stop fell where planned. The mended image reads the same
     VERSION (0x00020000) as the image of R57, so only its bitstream checksum tells
     them apart.
-42. A trigger in the three array cycles between `running` and the start strobe of a
-    start is taken when no clearing pass runs, reads as an open window until the strobe
-    ends it, and is neither sent nor counted in TRIGGERS_IGNORED (specification 9.8,
-    rule 6). This was seen in a bench of the transient unit alone that is not
-    committed; the unit testbench raises the strobe before `running` and cannot see it.
-    The interface document does not give this case in pin terms.
+42. Triggers at a start (commit a803406). A trigger between a start or armed restart
+    and its start strobe is ignored and counted in TRIGGERS_IGNORED, as is one in the
+    clearing pass that follows (specification 9.3, rules 4 and 5, and 9.8, rule 6).
+    The top-level sweep places its pin edges from the planned start cycle and checks
+    them against the transient unit's trigger probe, but reads no probe of `running` or
+    `start_pending`, runs without converter stimulus and needs the RTL's probes, so it
+    does not run on the netlist (`runs/trigger_at_start.md`). A trigger taken four or
+    more cycles before an armed restart's strobe opens a window that the restart then
+    ends, as the restart rule says (top-level case `transient/restart_readout` has a
+    window in readout at an armed restart). The unit testbench holds `start_pending` by command only and
+    does not model the timing unit's three cycles at each start.
 43. Document figures not checked by a run: the REQUANT_SHIFT bounds of interface 6.1
     (96 and 97 array cycles) are derived from the RTL and the unit-tested latencies of
     the capture, downconverter and engine array, not measured end to end. The
