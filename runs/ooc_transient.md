@@ -119,3 +119,21 @@ bursts that do not complete a block) the unit was placed again on the same harne
 The worst path on both seeds is unchanged logic, `open_position` into the readout's
 `window_slot_last`, about 7.1 ns. Crossings and hold met, worst hold slack 0.059 ns.
 Yosys counts 2,419 LUT4 and 3,447 flip-flops.
+
+## 5 Start Pending Input
+
+Commit a803406 adds the input `start_pending`, one more term of `trigger_taken`, and
+the harness drives it from its shift register. `sh flow/ooc/transient.sh` (seed 1) on
+commit 62da3d2, on a machine shared with a release run:
+
+| Item | Result |
+|---|---|
+| `clk` fmax, target 133.33 MHz | 136.50 MHz, slack 0.174 ns |
+| Read word, capture to `clk` | 0.60 to 1.45 ns (limit -3.44 to 3.06) |
+| Write word, `clk` to capture | 0.72 to 1.93 ns (limit -3.06 to 3.44) |
+| Same-clock hold slack | 0.059 ns at an assumed skew of 0.30 ns |
+| LUT4, CCU2C, PFUMX, L6MUX21, TRELLIS_FF | 2,410, 682, 306, 7, 3,447 |
+
+The worst path is unchanged readout logic, from the readout state through the entry
+test into the clock enable of `window_next` (7.33 ns, 5.72 ns of it routing). The
+trigger logic is not on it. Seed 2 was not run.
