@@ -91,7 +91,7 @@ measured on a machine with 15 cores.
      - 35 minutes after synthesis (run C1, beside the testbenches for its first 8 minutes)
    * - ``make release``
      - the release image and every release check
-     - 59 minutes beside a full-length simulation (R58)
+     - 64 minutes beside the testbenches (R59)
    * - ``make pnr SEED=4``
      - the released seed alone, with its checks
      - about 30 minutes
@@ -117,12 +117,14 @@ because the static placer's legalisation can stall on a full die (section 4).
 3.1 Release 2.0
 ---------------
 
-The figures below come from run R58, ``make release`` from a clean clone of
-commit f0ec891 with an empty HOME (``runs/full_size_pnr.md``, section 18). The
+The figures below come from run R59, ``make release`` from a clean clone of
+commit 88c3031 with an empty HOME (``runs/full_size_pnr.md``, section 19). The
 committed seed is 4, and every check was met on all four seeds. This image
-replaces that of commit 2bd994f (run R57, SHA-256 faad50ab...), whose
-receive status and register read faults are recorded in
-``runs/receive_status.md``. Both images read VERSION 0x00020000.
+replaces that of commit f0ec891 (run R58, SHA-256 aa1abc80...), which took a
+trigger between a start and its start strobe without counting it
+(``runs/trigger_at_start.md``), and that of commit 2bd994f (run R57, SHA-256
+faad50ab...), whose receive status and register read faults are recorded in
+``runs/receive_status.md``. All three images read VERSION 0x00020000.
 
 .. list-table::
    :header-rows: 1
@@ -131,13 +133,13 @@ receive status and register read faults are recorded in
    * - Item
      - Value
    * - Commit
-     - f0ec891
+     - 88c3031
    * - Released seed
      - 4
    * - Bitstream
-     - ``build/pnr/seed4/bfc_top.bit``, 1,608,121 bytes
+     - ``build/pnr/seed4/bfc_top.bit``, 1,604,268 bytes
    * - SHA-256
-     - aa1abc802b7c0cb2971436d13e732d0a05314a81913f0f23b578b86705839c88
+     - 6458f1a6a46e3ddb4c1fb770395b2eff875e04e081b2b0dbd5c83fe349bc9241
    * - Generator
      - ``make pack SEED=4`` (``sh flow/pnr.sh 4`` then
        ``ecppack --compress``)
@@ -152,10 +154,10 @@ The utilization of the released seed is given below, from the placement log.
      - Used
      - Share of the device
    * - TRELLIS_COMB (LUT4 and carry halves)
-     - 62,065
+     - 62,049
      - 74%
    * - TRELLIS_FF
-     - 57,760
+     - 57,761
      - 69%
    * - TRELLIS_RAMW (LUT RAM write ports)
      - 1,611
@@ -184,34 +186,34 @@ The frequency of every clock on each seed is given below in MHz.
      - Seed 4
    * - ``clk`` (array, SDRAM)
      - 100
-     - 106.80
-     - 104.54
-     - 105.49
-     - 104.20
+     - 106.76
+     - 109.41
+     - 107.52
+     - 105.71
    * - ``clk_tx``
      - 125
-     - 169.03
-     - 157.70
-     - 169.69
-     - 158.70
+     - 174.67
+     - 142.25
+     - 162.87
+     - 148.39
    * - ``geared_clock[0]`` to ``[3]``
      - 75.01
-     - 103.77 and above
-     - 111.83 and above
-     - 89.18 and above
-     - 111.21 and above
+     - 99.84 and above
+     - 104.57 and above
+     - 100.32 and above
+     - 118.68 and above
    * - ``eth_a_rxc``, ``eth_b_rxc``
      - 125
-     - 224.06 and above
-     - 150.11 and above
-     - 216.45 and above
-     - 225.28 and above
+     - 199.00 and above
+     - 219.25 and above
+     - 233.54 and above
+     - 223.66 and above
    * - ``spi_sck``
      - 25
-     - 118.93
-     - 105.89
-     - 106.56
-     - 106.50
+     - 104.67
+     - 102.63
+     - 92.71
+     - 111.78
 
 The other release checks are summarized below.
 
@@ -226,10 +228,10 @@ The other release checks are summarized below.
        the assumed 0.3 ns skew
    * - Clock crossings (``flow/check_crossings.py``)
      - every listed crossing within its bound on all four seeds; the SDRAM
-       capture crossings 0.60 to 2.12 ns
+       capture crossings 0.60 to 2.32 ns
    * - Interface budgets (``flow/check_io.py``)
-     - met on all four seeds; SDRAM pin reset release 0.894 to 2.006 ns
-       against 4.60 ns, reference phase 4.16 to 4.97 ns against 2.00 to
+     - met on all four seeds; SDRAM pin reset release 0.684 to 2.204 ns
+       against 4.60 ns, reference phase 3.53 to 5.54 ns against 2.00 to
        8.00 ns
    * - Line coverage
      - 97.1% of the lines of ``rtl/`` over every top-level run

@@ -3144,9 +3144,9 @@ routed figure is a delay of a named place-and-route run, read from its SDF
 and routed netlist by ``flow/check_io.py`` against the bounds of
 ``flow/io_budget.tsv``, and ``make release-checks`` runs that check after
 the hold check. The routed figures of the tables of this section come from
-run R58, ``make release`` of commit f0ec891, seeds 1 to 4. They are
+run R59, ``make release`` of commit 88c3031, seeds 1 to 4. They are
 written into the tables by ``flow/io_tables.py`` with
-``make io-tables RUN=R58 SEEDS="1 2 3 4" WRITE=1`` in the checkout of that
+``make io-tables RUN=R59 SEEDS="1 2 3 4" WRITE=1`` in the checkout of that
 run, which reads the ``io.txt`` of each seed from ``build/pnr/seedN``. The
 same command without ``WRITE=1`` fails when a table differs from the run it
 names. A figure of a published standard is cited by title and clause. Every
@@ -3183,7 +3183,7 @@ for it.
    * - Interface
      - Routed figure
      - Bound (ns)
-     - R58, seeds 1 to 4 (ns)
+     - R59, seeds 1 to 4 (ns)
      - Result
    * - Converter lanes and frame
      - IDDRX2F with its DELAYF in the I/O logic of each of the 36 pins, on
@@ -3199,7 +3199,7 @@ for it.
    * - Reference
      - pad to ``ref_sample`` less pad to the EHXPLLL input
      - 2.00 to 8.00
-     - 4.162 to 4.971
+     - 3.531 to 5.537
      - met
    * - PPS
      - input register in the I/O cell on ``clk``
@@ -3214,17 +3214,17 @@ for it.
    * - Trigger
      - pad to the first synchronizer flop
      - at most 10.00
-     - 4.069 to 5.073
+     - 3.872 to 5.252
      - met
    * - Station SPI
      - ``spi_mosi`` and ``spi_cs_n`` pads to every register
      - at most 10.80
-     - 1.991 to 4.716
+     - 2.037 to 4.871
      - met
    * - Station SPI
      - ``spi_miso``, clock to pad
      - at most 6.00
-     - 3.196 to 4.106
+     - 3.405 to 4.367
      - met
    * - RGMII transmit
      - ODDRX1F in the I/O cell, on ``clk_tx`` for TXD and TX_CTL and on
@@ -3245,17 +3245,17 @@ for it.
    * - MDIO read data
      - MDC clock to pad plus MDIO pad to synchronizer
      - at most 30.00
-     - 4.906 to 7.496
+     - 5.271 to 7.822
      - met
    * - MDIO write data
      - MDIO data less MDC, both clock to pad
      - -170.00 to 170.00
-     - -1.031 to 0.720
+     - -0.961 to 0.823
      - met
    * - MDIO release
      - MDIO enable less MDC, both clock to pad
      - at least -10.00
-     - -0.380 to 1.700
+     - -0.186 to 1.664
      - met
    * - SDRAM command, address and DQM
      - falling-edge output register in the I/O cell on ``clk``, with the
@@ -3266,12 +3266,12 @@ for it.
    * - SDRAM command, address and DQM
      - last fabric register to the I/O register input
      - at most 4.60
-     - 0.883 to 2.832
+     - 0.883 to 2.387
      - met
    * - SDRAM pin reset release
      - ``pin_reset`` to the reset input of the nine pin registers
      - at most 4.60
-     - 0.894 to 2.006
+     - 0.684 to 2.204
      - met
    * - SDRAM clock
      - ODDRX1F in the I/O cell on ``clk``
@@ -3299,55 +3299,55 @@ The figures that differ between seeds are given below, per seed.
      - Seed 3
      - Seed 4
    * - Reference phase, shortest
-     - 4.162
-     - 4.255
-     - 4.412
-     - 4.446
+     - 4.234
+     - 4.640
+     - 3.531
+     - 4.945
    * - Reference phase, longest
-     - 4.613
-     - 4.784
-     - 4.971
-     - 4.968
+     - 4.706
+     - 5.167
+     - 3.921
+     - 5.537
    * - Trigger, longest
-     - 4.422
+     - 4.235
+     - 4.633
+     - 5.252
      - 4.746
-     - 5.073
-     - 4.742
    * - MOSI and chip select, longest
-     - 4.488
-     - 4.716
-     - 4.336
-     - 4.356
+     - 4.871
+     - 4.715
+     - 4.310
+     - 4.587
    * - MISO, longest
-     - 3.604
-     - 3.964
-     - 4.097
-     - 4.106
+     - 3.804
+     - 4.367
+     - 4.096
+     - 4.252
    * - MDIO read data plus MDC, longest
-     - 7.348
-     - 7.214
-     - 7.496
-     - 6.880
+     - 6.671
+     - 7.655
+     - 7.700
+     - 7.822
    * - MDIO release less MDC, port A
-     - -0.115
-     - -0.054
-     - -0.228
-     - 0.109
+     - 0.155
+     - -0.163
+     - -0.184
+     - -0.063
    * - MDIO release less MDC, port B
-     - 0.106
-     - -0.380
-     - 0.101
-     - 0.532
+     - 0.310
+     - 0.144
+     - -0.186
+     - 0.363
    * - SDRAM command path into the I/O cell, longest
-     - 2.832
-     - 2.592
-     - 2.023
-     - 2.294
+     - 2.073
+     - 2.387
+     - 2.012
+     - 2.063
    * - SDRAM pin reset release, longest
-     - 1.809
-     - 1.899
-     - 1.835
      - 2.006
+     - 2.204
+     - 1.832
+     - 1.505
 
 The budget of each interface is given below. Routed terms name the run,
 and terms marked "assumed" are listed again at the end of this section.
@@ -3385,12 +3385,12 @@ and terms marked "assumed" are listed again at the end of this section.
    * - Converter lanes
      - pad to I/O logic, equal on every lane
      - 0.050
-     - routed, R58
+     - routed, R59
    * - Reference
      - reference transition at ``ref_sample`` after the ``clk`` edge
        aligned with the reference at the EHXPLLL input
-     - 4.162 to 4.971
-     - routed, R58
+     - 3.531 to 5.537
+     - routed, R59
    * - Reference
      - clearance needed from each ``clk`` edge, for the PLL static phase
        offset, the clock network difference between the PLL feedback and
@@ -3413,11 +3413,11 @@ and terms marked "assumed" are listed again at the end of this section.
    * - PPS
      - pad to I/O logic
      - 0.050
-     - routed, R58
+     - routed, R59
    * - Trigger
      - pad to the first synchronizer flop
-     - 4.069 to 5.073
-     - routed, R58
+     - 3.872 to 5.252
+     - routed, R59
    * - Station SPI
      - half an SCK period at 25 MHz
      - 20.0
@@ -3449,8 +3449,8 @@ and terms marked "assumed" are listed again at the end of this section.
      - assumed
    * - Station SPI
      - MOSI and chip select pads to registers, MISO clock to pad
-     - 4.716 and 4.106 at most
-     - routed, R58
+     - 4.871 and 4.367 at most
+     - routed, R59
    * - RGMII transmit
      - TXC edge after a data edge, 90 degrees of 125 MHz
      - 2.0
@@ -3479,7 +3479,7 @@ and terms marked "assumed" are listed again at the end of this section.
    * - RGMII receive
      - pad to I/O logic
      - 0.050
-     - routed, R58
+     - routed, R59
    * - MDIO
      - MDIO set-up and hold needed at the PHY, each
      - 10
@@ -3495,19 +3495,19 @@ and terms marked "assumed" are listed again at the end of this section.
    * - MDIO
      - MDC and MDIO clock to pad, MDIO pad to synchronizer
      - see the tables above
-     - routed, R58
+     - routed, R59
    * - SDRAM
      - board and device terms of section 10.3
      - section 10.3
      - assumed
    * - SDRAM
      - command path into the falling-edge I/O register, longest
-     - 2.832
-     - routed, R58
+     - 2.387
+     - routed, R59
    * - SDRAM
      - reset release into the falling-edge I/O registers, longest
-     - 2.006
-     - routed, R58
+     - 2.204
+     - routed, R59
    * - SDRAM
      - skew within the ``clk`` network
      - 0.3
@@ -3515,7 +3515,7 @@ and terms marked "assumed" are listed again at the end of this section.
    * - SDRAM
      - set-up and reset recovery of the I/O register
      - 0.1
-     - routed, R58 (cell model of the SDF)
+     - routed, R59 (cell model of the SDF)
    * - SDRAM
      - DQ write word, bus release and read word
      - crossing bounds of section 10.3
@@ -3530,12 +3530,12 @@ IDDRX2F window, one DELAYF step and the drift, 3.333 - 0.60 - 0.40 - 0.025 -
 gives no delay for the edge clock network, so the routed check covers the
 cells and the lane wires only.
 
-Reference and PPS. On every seed of R58 pin AD1 drives the EHXPLLL input
+Reference and PPS. On every seed of R59 pin AD1 drives the EHXPLLL input
 (0.25 ns) and ``ref_sample`` together. With ``CLKOP`` fed back through the
 ``clk`` network, the PLL places the ``clk`` edges at the registers at the
 reference edge at its input, within the terms of the 2.0 ns clearance. On
-R58 the reference transition reaches ``ref_sample`` 4.162 to 4.971 ns after
-that ``clk`` edge, at least 4.16 ns from either edge, which is 2.16 ns more
+R59 the reference transition reaches ``ref_sample`` 3.531 to 5.537 ns after
+that ``clk`` edge, at least 3.53 ns from either edge, which is 1.53 ns more
 than the clearance. The array edge that first sees the reference high is
 therefore the one 10 ns after the reference edge on every seed, and the used
 PPS sample (section 2.3) is taken 30 ns after the reference edge. A PPS that

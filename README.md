@@ -45,19 +45,21 @@ image is in `doc/release.rst`.
 ## 3 Status
 
 This is release 2.0, the nine-beam image, on the pins and clocks of release 1.0, with
-the receive status and register read mends of commit f0ec891 (`runs/receive_status.md`).
-Its figures come from run R58: `make release` from a clean clone of commit f0ec891 with
-an empty HOME, which synthesized the design, placed, routed and packed it on seeds 1 to
-4 side by side with every release check in 59 min 3 s, beside a full-length simulation
-(`runs/full_size_pnr.md` section 18, `doc/release.rst`). Every check was met on all four
+the receive status and register read mends of commit f0ec891 (`runs/receive_status.md`)
+and the trigger mend of commit a803406, which ignores and counts a trigger between a
+start and its start strobe (`runs/trigger_at_start.md`). Its figures come from run R59:
+`make release` from a clean clone of commit 88c3031 (the RTL of a803406) with an empty
+HOME, which synthesized the design, placed, routed and packed it on seeds 1 to 4 side by
+side with every release check in 64 min 19 s, beside the testbenches
+(`runs/full_size_pnr.md` section 19, `doc/release.rst`). Every check was met on all four
 seeds and the summary reads PASS. The committed seed is 4, and its bitstream (not
 committed) has the SHA-256
-aa1abc802b7c0cb2971436d13e732d0a05314a81913f0f23b578b86705839c88; the flow gives the
+6458f1a6a46e3ddb4c1fb770395b2eff875e04e081b2b0dbd5c83fe349bc9241; the flow gives the
 same placement, route and bitstream for the same netlist and seed (R50). Commits after
-f0ec891 change tests, flow checks and documents only, and the test counts come from the
-commit that carries this README. The image of run R57 (commit 2bd994f) is replaced.
-Release 1.0 (commit 792afde, run R49, eight beams) is kept as history in
-`doc/release.rst`.
+88c3031 change tests and documents only, and the test counts come from the commit that
+carries this README. The images of runs R58 (commit f0ec891) and R57 (commit 2bd994f)
+are replaced, and no ECO was made, so no ECO script exists. Release 1.0 (commit
+792afde, run R49, eight beams) is kept as history in `doc/release.rst`.
 
 | Item | State | Source |
 |---|---|---|
@@ -68,30 +70,31 @@ Release 1.0 (commit 792afde, run R49, eight beams) is kept as history in
 | Two boards, one rejoining after an array reset at c0 = 25,000,000 with INT_LENGTH 104,167 | met: slot 16, frame 104,163, ring slot 4,926, epoch 1, frames equal to the other board's | `tests/top`, `tests/regs/test_rejoin.py` |
 | Every length field of every frame kind on both ports | met | `tests/top/test_top_checks.py`, `tests/net` |
 | Pin plan: 180 pins on their banks, two converters per bank; LPF pin, bank and I/O-standard lines and `flow/clocks.tsv` unchanged from release 1.0 | met | `make constraints-check`, `runs/full_size_pnr.md` section 17 |
-| Array clock at 100 MHz on the real pins | met on all four seeds of R58: 106.80, 104.54, 105.49 and 104.20 (committed seed 4) MHz | `make release` |
-| Other clocks at their targets on the real pins | met on all four seeds of R58 (`clk_tx` 157.70 MHz and above, geared clocks 89.18 and above against 75.01, receive clocks 150.11 and above, `spi_sck` 105.89 and above) | `make release` |
-| Same-clock hold (0.3 ns assumed skew), crossing bounds | met on all four seeds of R58, worst hold slack 0.017 ns; every listed crossing within its bound | `make release` |
-| External interface budgets on routed delays (specification 10.4) | met on all four seeds of R58: SDRAM pin reset release 0.894 to 2.006 ns against 4.60 ns, reference phase 4.16 to 4.97 ns against 2.00 to 8.00 ns | `flow/check_io.py`, `make release` |
-| Bitstream packs, same SHA-256 from the same commit and seed | met: all four seeds of R58 (1.61 MB each, not committed); the flow gives the same bitstream for the same commit and seed (R50) | `make release` |
+| Array clock at 100 MHz on the real pins | met on all four seeds of R59: 106.76, 109.41, 107.52 and 105.71 (committed seed 4) MHz | `make release` |
+| Other clocks at their targets on the real pins | met on all four seeds of R59 (`clk_tx` 142.25 MHz and above, geared clocks 99.84 and above against 75.01, receive clocks 199.00 and above, `spi_sck` 92.71 and above) | `make release` |
+| Same-clock hold (0.3 ns assumed skew), crossing bounds | met on all four seeds of R59, worst hold slack 0.017 ns; every listed crossing within its bound | `make release` |
+| External interface budgets on routed delays (specification 10.4) | met on all four seeds of R59: SDRAM pin reset release 0.684 to 2.204 ns against 4.60 ns, reference phase 3.53 to 5.54 ns against 2.00 to 8.00 ns | `flow/check_io.py`, `make release` |
+| Bitstream packs, same SHA-256 from the same commit and seed | met: all four seeds of R59 (1.60 to 1.61 MB, not committed); the flow gives the same bitstream for the same commit and seed (R50) | `make release` |
 | CI within twenty minutes, the design packed into the device with the real pins | met: 16.2 minutes on an idle machine (C4, commit 76d83c3), 15.5 and 17.9 minutes in C2 and C3; 62,065 of 83,640 LUT/carry cells, 57,760 flip-flops, 109 of 208 DP16KD, 104 of 156 MULT18X18D | `.ci/run`, `make device-pack` |
 | Logic regions of the floorplan (specification 14.1) | not met: the unit regions are not applied (R22, R26); one region holds the SDRAM pin reset register | `flow/floorplan.py` |
 | Planted bugs caught by CI | met: 16 of 16 | `make mutants` |
-| 90% line coverage of the RTL by the top-level testbench | met: 97.1% over `rtl/`, every top-level run of commit f0ec891 merged (R58) | `make coverage` |
-| Four-state run, no unknown control output after reset | met to 600 us with the engines' ring counters started at their configuration value (known issue 22), planted fault reported (R58) | `make fourstate` |
-| Netlist smoke test, nine-beam basic scenario | met: the nine-beam basic scenario bit-exact on the synthesized netlist (13 and 13 beam frames, three complete dumps), inverted pin reported (R58) | `make netlist-smoke` |
-| Converter training faults at the top level, CONV_STATUS keeping the last alignment's fields | met: 11 cases, the dead-lane and bad-lane cases now read the last alignment's fields during the fault (R58) | `make align-faults` |
+| 90% line coverage of the RTL by the top-level testbench | met: 97.1% over `rtl/`, every top-level run of commit 88c3031 merged (R59) | `make coverage` |
+| Four-state run, no unknown control output after reset | met to 600 us with the engines' ring counters started at their configuration value (known issue 22), planted fault reported (R59) | `make fourstate` |
+| Netlist smoke test, nine-beam basic scenario | met: the nine-beam basic scenario bit-exact on the synthesized netlist (13 and 13 beam frames, three complete dumps), inverted pin reported (R59) | `make netlist-smoke` |
+| Converter training faults at the top level, CONV_STATUS keeping the last alignment's fields | met: 11 cases, the dead-lane and bad-lane cases now read the last alignment's fields during the fault (R59) | `make align-faults` |
 | Receive status and register reads: RX_FRAMES through the receive reset, the frame decision on STATUS.link's clock presence, SPI reads while the PLL is unlocked | met: 11 top-level tests (`tb/README.md` section 5.5) | `tests/top/test_top_link_and_reads.py`, `make tb` |
+| Every trigger at a start or armed restart ignored and counted in TRIGGERS_IGNORED | met: pin edges in each of the three cycles before the start strobe at three starts and three armed restarts (`tb/README.md` section 5.6), a unit test of the transient unit and the timing unit's start_pending against its model | `tests/top/test_top_trigger_at_start.py`, `tests/transient`, `tests/regs` |
 | PHY management (clause 22 MDIO) and STATUS link bits | met: unit tests, the PHY model's self-test and the top-level management scenario (known issue 15) | `tests/regs`, `tests/mdio_phy`, `make tb` |
 | SDRAM device model, 45 self-tests; controller against it | met | `tests/sdram_model`, `tests/sdram` |
 | Murphi model of the transient ring, 4 blocks of 2 records | met on commit 814bfed; the protocol is unchanged at nine beams and the model was not rerun | `make model` |
-| Transient unit at nine beams (7,281-block ring, 18 B records, restart after a count jump) | met: 81 unit tests, 36 top-level transient runs | `tests/transient`, `make tb` |
+| Transient unit at nine beams (7,281-block ring, 18 B records, restart after a count jump) | met: 82 unit tests, 36 top-level transient runs | `tests/transient`, `make tb` |
 | Station timing unit at the device second | met: ten seconds and the two-board rejoin at c0 = 25,000,000 | `make timing-second` |
 | Full-length Verilator run at the stated rates (nine beams) | partly met: the run of commit 086a210 stopped at 100.15 ms of 102.8 ms at its 4-hour bound; from its captures the beams ran at 408.03 and 508.01 Mb/s, both ports at 916.29 and 916.04 Mb/s while the window was read, the SDRAM pins at 900.03 Mb/s written and 900.36 Mb/s read, and every captured frame equal to the model; the 0.1 s integration was not reached (known issue 40) | `make full-length`, `runs/full_length.md` section 4 |
 | ARP replies | not built | |
 
 ## 4 Known issues
 
-1. Release 2.0 was placed and routed by `make release` (R58) with every check on
+1. Release 2.0 was placed and routed by `make release` (R59) with every check on
    four seeds (section 3). Its netlist first did not place at all: the static placer's
    strict legalisation of the first nine-beam netlist (61,290 flip-flops) stalled on all
    four seeds (R51), with two floorplan variants too, and a probe without the engines'
@@ -451,7 +454,7 @@ Release 1.0 (commit 792afde, run R49, eight beams) is kept as history in
     identified by its SHA-256, placement and route checksums, commit, seed and generator
     command (`doc/release.rst`) and rebuilt with `make pack SEED=4`. Two clean
     clones of one commit gave the same bitstream on seed 3 of the release 1.0 netlist
-    (R50); the release 2.0 bitstream was built once, by R58. The release 1.0 bitstream
+    (R50); the release 2.0 bitstream of commit 88c3031 was built once, by R59. The release 1.0 bitstream
     came from the flow before the fixed environment and cannot be rebuilt bit for bit.
 35. Nine-beam network and transient figures rest partly on models and runs, not on
     derivations. The writer rules were stepped over 200 packet periods
@@ -497,7 +500,7 @@ Release 1.0 (commit 792afde, run R49, eight beams) is kept as history in
 39. The timing unit's restart divider passes its ring remainder through a carry chain and
     four LUT levels into the divider's state register in one cycle. That path missed
     the array clock on seed 3 of R55 and R57 (98.36 MHz, slack -0.167 ns) and met on
-    every seed of R58, whose netlist differs, so its margin depends on placement. The
+    every seed of R58 and R59, whose netlists differ, so its margin depends on placement. The
     divider has 1,000 cycles for a few hundred steps, and a registered trial result
     would remove the path; that change was not made. The committed seed 4 was chosen
     after R55, in which seed 3 was committed and missed.
@@ -520,9 +523,8 @@ Release 1.0 (commit 792afde, run R49, eight beams) is kept as history in
     absent through a receive reset and after it, RX_FRAMES reads 0 until the clock
     returns. The clock-stop tests place their stop from the planned latencies (a
     packet's last sample formed about 0.9 us after it reaches the pins, an estimate)
-    and check that the stop fell where planned. The mended image reads the same
-    VERSION (0x00020000) as the image of R57, so only its bitstream checksum tells
-    them apart.
+    and check that the stop fell where planned. The images of R57, R58 and R59 all
+    read VERSION 0x00020000, so only their bitstream checksums tell them apart.
 42. Triggers at a start (commit a803406). A trigger between a start or armed restart
     and its start strobe is ignored and counted in TRIGGERS_IGNORED, as is one in the
     clearing pass that follows (specification 9.3, rules 4 and 5, and 9.8, rule 6).

@@ -95,6 +95,7 @@ netlist, placer and seed share one placement.
 | R56 | 313b2be | committed seed 4 | router1 | 1 to 4 | stopped after synthesis: the release recipe would again have ended before its summary |
 | R57 | 2bd994f | the release recipe runs the summary after a failed seed | router1 | 1 to 4 | **release 2.0**: seeds 1, 2 and 4 met every check, `clk` **103.46**, **101.95**, **108.08** MHz, seed 3 98.36 MHz; coverage 97.1%, netlist smoke, four-state and alignment faults met; 39 min 8 s; summary FAIL on the missing checks file of seed 3; section 17 |
 | R58 | f0ec891 | receive status and register read mends (57,881 flip-flops, 33,780 LUT4), summary takes a seed stopped at its timing failure as failed | router1 | 1 to 4 | **release 2.0 as mended**: every check met on all four seeds, `clk` **106.80**, **104.54**, **105.49**, **104.20** MHz (committed seed 4); coverage 97.1%, netlist smoke, four-state and alignment faults met; summary PASS; 59 min 3 s beside a full-length run; section 18 |
+| R59 | 88c3031 | triggers between a start and its strobe ignored and counted (57,882 flip-flops, 33,762 LUT4) | router1 | 1 to 4 | **release 2.0, trigger mend**: every check met on all four seeds, `clk` **106.76**, **109.41**, **107.52**, **105.71** MHz (committed seed 4); coverage 97.1%, netlist smoke, four-state and alignment faults met; summary PASS; 64 min 19 s beside the unit and top-level testbenches; section 19 |
 
 The T runs used a netlist synthesized while the engine array was still being changed,
 so only their routing behaviour is kept. Runs that were stopped wrote no placement.
@@ -1161,3 +1162,36 @@ aa1abc802b7c0cb2971436d13e732d0a05314a81913f0f23b578b86705839c88 (1,608,121 byte
 and the specification's routed tables of section 10.4 are now those of R58
 (`make io-tables RUN=R58 SEEDS="1 2 3 4"`). The placement picture of the released seed
 is `full_size_r58_placement.png`.
+
+## 19 Trigger at a Start (R59)
+
+Commit a803406 makes the transient unit ignore and count a trigger in the three cycles
+between a start or armed restart and its start strobe (`runs/trigger_at_start.md`).
+It adds the timing unit's `start_pending` register as an output, one arrival register
+in `bfc_core` and one term of `trigger_taken`. The netlist has 57,882 flip-flops (one
+more) and 33,762 LUT4. R59 ran `make release` from a clean clone of commit 88c3031
+(the RTL of a803406 with testbench changes) with an empty HOME and committed seed 4,
+beside the unit and top-level testbenches and other simulations for its first 40
+minutes. The whole run took 64 min 19 s, and the summary reads PASS:
+
+    committed seed 4: met; other seeds meeting every check: 3 of 3 (at least 2 needed)
+    release: PASS
+
+| Seed | `clk` (MHz) | `clk_tx` | geared, lowest | receive, lowest | `spi_sck` | checks |
+|---|---|---|---|---|---|---|
+| 1 | 106.76 | 174.67 | 99.84 | 199.00 | 104.67 | all met |
+| 2 | 109.41 | 142.25 | 104.57 | 219.25 | 102.63 | all met |
+| 3 | 107.52 | 162.87 | 100.32 | 233.54 | 92.71 | all met |
+| 4 | 105.71 | 148.39 | 118.68 | 223.66 | 111.78 | all met |
+
+The worst hold slack after the assumed 0.3 ns skew is 0.017 ns (`clk_tx` on every seed,
+a transmit FIFO block RAM address), and 0.059 ns on `clk`. The SDRAM pin reset release
+is 0.684 to 2.204 ns against 4.60 ns, the SDRAM capture crossings 0.60 to 2.32 ns, and
+the reference reaches `ref_sample` 3.531 to 5.537 ns after the `clk` edge, within 2.00
+to 8.00 ns. Coverage (97.1%), the netlist smoke test (13 and 13 beam frames, three
+complete dumps, inverted pin reported), the four-state run to 600 us (planted fault
+reported) and the 11 alignment-fault cases met. The seed 4 bitstream has the SHA-256
+6458f1a6a46e3ddb4c1fb770395b2eff875e04e081b2b0dbd5c83fe349bc9241 (1,604,268 bytes),
+and the specification's routed tables of section 10.4 are now those of R59
+(`make io-tables RUN=R59 SEEDS="1 2 3 4"`). No ECO was made. The placement picture of
+the released seed is `full_size_r59_placement.png`.
