@@ -85,7 +85,7 @@ measured on a machine with 15 cores.
    * - ``make ci``
      - lint, pin plan, model, unit and top-level testbenches, planted bugs,
        synthesis and the device pack with the real pins
-     - 16.2 minutes on an idle machine (run C4, commit 76d83c3)
+     - 15.5 minutes on an idle machine (run C5, commit 329493e)
    * - ``make pack-ci``
      - synthesis, placement, route and pack without timing
      - 35 minutes after synthesis (run C1, beside the testbenches for its first 8 minutes)

@@ -17,9 +17,9 @@ on one snapshot in six. Two RGMII gigabit ports carry the requantized beams (bea
 constraints and the flow settings, runs the model and schedule checks, the unit
 testbenches and the top-level testbench, runs the planted-bug checks, and synthesizes
 the whole design and packs it into the device's cells with the real pins (`make
-device-pack`, every cell type checked against the device). It took 16.2 minutes on an
-idle machine on commit 76d83c3 (run C4, `runs/ci_time.md`), and 15.5 and 17.9 minutes
-on the two commits before it. Placement, routing and the bitstream are full-size runs
+device-pack`, every cell type checked against the device). It took 15.5 minutes on an
+idle machine on commit 329493e (run C5, `runs/ci_time.md`), and 15.5 to 17.9 minutes
+on three earlier commits. Placement, routing and the bitstream are full-size runs
 outside CI: `make release` (four seeds with every timing, crossing, hold and interface
 check, beside the coverage, netlist smoke, four-state and alignment-fault checks,
 judged by `flow/release_summary.py`), `make pnr SEED=n`, or `make pack-ci` (placement
@@ -66,7 +66,7 @@ are replaced, and no ECO was made, so no ECO script exists. Release 1.0 (commit
 | Bit-exact model at nine beams, 288 unit tests pass | met | `make model-test` |
 | Schedule tables for eight and nine beams, proved by enumeration and by an independent proof that follows the collector's half sums; the production build uses the nine-beam tables | met | `make schedule-check`, `tests/model` |
 | DDC image rejection at least 67 dB, DC leakage at most 0.001 | met: 95.9 dB bit-exact, leakage 0 | model, `tests/model` |
-| Top-level testbench at nine beams, all nine beams and the covariance bit-exact on the real pins | met: 158 of 159 pass on commit cfe64af in 11 min 46 s, the transient run at 160-frame integrations is a strict expected failure (known issue 12) | `make tb` |
+| Top-level testbench at nine beams, all nine beams and the covariance bit-exact on the real pins | met: 162 of 163 pass on commit 329493e in 15 min 28 s (CI run C5), the transient run at 160-frame integrations is a strict expected failure (known issue 12) | `make tb` |
 | Two boards, one rejoining after an array reset at c0 = 25,000,000 with INT_LENGTH 104,167 | met: slot 16, frame 104,163, ring slot 4,926, epoch 1, frames equal to the other board's | `tests/top`, `tests/regs/test_rejoin.py` |
 | Every length field of every frame kind on both ports | met | `tests/top/test_top_checks.py`, `tests/net` |
 | Pin plan: 180 pins on their banks, two converters per bank; LPF pin, bank and I/O-standard lines and `flow/clocks.tsv` unchanged from release 1.0 | met | `make constraints-check`, `runs/full_size_pnr.md` section 17 |
@@ -75,7 +75,7 @@ are replaced, and no ECO was made, so no ECO script exists. Release 1.0 (commit
 | Same-clock hold (0.3 ns assumed skew), crossing bounds | met on all four seeds of R59, worst hold slack 0.017 ns; every listed crossing within its bound | `make release` |
 | External interface budgets on routed delays (specification 10.4) | met on all four seeds of R59: SDRAM pin reset release 0.684 to 2.204 ns against 4.60 ns, reference phase 3.53 to 5.54 ns against 2.00 to 8.00 ns | `flow/check_io.py`, `make release` |
 | Bitstream packs, same SHA-256 from the same commit and seed | met: all four seeds of R59 (1.60 to 1.61 MB, not committed); the flow gives the same bitstream for the same commit and seed (R50) | `make release` |
-| CI within twenty minutes, the design packed into the device with the real pins | met: 16.2 minutes on an idle machine (C4, commit 76d83c3), 15.5 and 17.9 minutes in C2 and C3; 62,065 of 83,640 LUT/carry cells, 57,760 flip-flops, 109 of 208 DP16KD, 104 of 156 MULT18X18D | `.ci/run`, `make device-pack` |
+| CI within twenty minutes, the design packed into the device with the real pins | met: 15.5 minutes on an idle machine (C5, commit 329493e), 15.5 to 17.9 minutes in C2 to C4; 62,049 of 83,640 LUT/carry cells, 57,761 flip-flops, 109 of 208 DP16KD, 104 of 156 MULT18X18D | `.ci/run`, `make device-pack` |
 | Logic regions of the floorplan (specification 14.1) | not met: the unit regions are not applied (R22, R26); one region holds the SDRAM pin reset register | `flow/floorplan.py` |
 | Planted bugs caught by CI | met: 16 of 16 | `make mutants` |
 | 90% line coverage of the RTL by the top-level testbench | met: 97.1% over `rtl/`, every top-level run of commit 88c3031 merged (R59) | `make coverage` |
@@ -124,7 +124,7 @@ are replaced, and no ECO was made, so no ECO script exists. Release 1.0 (commit
    51.7 minutes when a planted fault's check passed its time-out under the load (C0,
    `runs/ci_time.md`). CI now packs the synthesized design into the device's cells
    with the real pins, and only `make release` and `make pack-ci` show that it places
-   and routes. The 15.5 to 17.9 minutes of C2 to C4 were measured on an idle
+   and routes. The 15.5 to 17.9 minutes of C2 to C5 were measured on an idle
    machine, so the margin to twenty minutes is small, and CI on a loaded machine takes
    longer. The top-level testbench sets the length.
 5. nextpnr-ecp5 gives every sink of a global clock net a route delay of zero

@@ -14,6 +14,7 @@ otherwise.
 | C2 | 99a1997 | pack into the device's cells (`make device-pack`) | passed | 15.5 min |
 | C3 | bd035ac | pack into the device's cells, check time-out 480 s | passed | 17.9 min |
 | C4 | 76d83c3 | as C3, top-level runs sent out longest first | passed | 16.2 min |
+| C5 | 329493e | as C4, with the trigger tests at a start (unit tests 13:14, top-level 15:28) | passed | 15.5 min |
 
 ## 2 Planted Fault Time-Out (C0)
 
